@@ -8,8 +8,9 @@ stored metric vectors are 64-bit.
 
 Every unit runs on ``clk`` except the ring node. ``rst_n`` inside the block
 means the synchronized core reset. A unit with a clock gate takes the free
-clock and a ``clock_enable`` input and instantiates ``clock_gate`` as
-``u_clock_gate``.
+clock, a ``clock_enable`` input and a ``scan_enable`` input (the gate's test
+enable), and instantiates ``clock_gate`` (ports ``clk``, ``enable``,
+``test_enable``, ``gated_clk``) as ``u_clock_gate``.
 
 Hierarchy
 ---------
@@ -107,10 +108,10 @@ one), ``FIRST`` (its first step is step 0, known start state) and ``LAST``
      - Dir
      - Width
      - Use
-   * - ``clk``, ``rst_n``, ``clock_enable``
+   * - ``clk``, ``rst_n``, ``clock_enable``, ``scan_enable``
      - in
      - 1
-     - free clock, reset, clock gate enable
+     - free clock, reset, clock gate enable, its test enable
    * - ``start``
      - in
      - 1
@@ -199,7 +200,7 @@ The demapper takes a carrier pair per transfer and writes duos.
      - Dir
      - Width
      - Use
-   * - ``clk``, ``rst_n``, ``clock_enable``
+   * - ``clk``, ``rst_n``, ``clock_enable``, ``scan_enable``
      - in
      - 1
      -
@@ -269,7 +270,7 @@ Re-estimator
      - Dir
      - Width
      - Use
-   * - ``clk``, ``rst_n``, ``clock_enable``
+   * - ``clk``, ``rst_n``, ``clock_enable``, ``scan_enable``
      - in
      - 1
      -
