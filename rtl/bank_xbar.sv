@@ -129,28 +129,40 @@ module bank_xbar #(
 
   logic       read_active;
   logic [9:0] read_step;
+  logic       read_active_next;
+  logic [9:0] read_step_next;
+
+  always_comb begin
+    read_active_next = read_active;
+    read_step_next = read_step;
+    if (half_start) begin
+      read_active_next = 1'b1;
+      read_step_next = '0;
+    end else if (read_active) begin
+      read_step_next = read_step + 1'b1;
+      if (read_step == 10'(STEPS - 1)) begin
+        read_active_next = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_step <= '0;
-    end else if (half_start) begin
-      read_active <= 1'b1;
-      read_step <= '0;
-    end else if (read_active) begin
-      read_step <= read_step + 1'b1;
-      if (read_step == 10'(STEPS - 1)) begin
-        read_active <= 1'b0;
-      end
+    end else begin
+      read_active <= read_active_next;
+      read_step <= read_step_next;
     end
   end
 
-  // Share the read interleaver with the re-estimator's reads
+  // Feed the next step to the interleaver, so that its pair arrives with
+  // the step. The re-estimator's reads share it outside half-iterations.
   logic [9:0] read_interleaver_step;
   logic [9:0] read_pair;
   logic       read_swap;
 
-  assign read_interleaver_step = read_active ? read_step : {1'b0, app_duo};
+  assign read_interleaver_step = read_active_next ? read_step_next : {1'b0, app_duo};
 
   interleaver u_read_interleaver (
     .clk   (clk),
@@ -165,15 +177,8 @@ module bank_xbar #(
   logic [9:0] r1_pair;
   logic       r1_swap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      r1_valid <= 1'b0;
-      r1_step <= '0;
-    end else begin
-      r1_valid <= read_active;
-      r1_step <= read_step;
-    end
-  end
+  assign r1_valid = read_active;
+  assign r1_step = read_step;
 
   // Core 0 addresses pair r1_pair, core 1 the same word of the other bank
   assign r1_pair = interleaved ? read_pair : r1_step;
@@ -292,14 +297,10 @@ module bank_xbar #(
     end
   end
 
-  // Report the end of the half-iteration after the core's last result
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      half_done <= 1'b0;
-    end else begin
-      half_done <= core_done[0];
-    end
-  end
+  // End the half-iteration with the core's done, which follows its last
+  // result. The next sweep reads the banks two cycles after its start, so
+  // after the last write has landed.
+  assign half_done = core_done[0];
 
   // Duo writes
 
