@@ -1,0 +1,322 @@
+// Demapper duo packer
+
+module demap_packer (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Sweep control
+  input  logic             clear,
+  input  logic [9:0]       context1_duo,
+  input  logic             flush,
+  input  logic             fill,
+  output logic             flush_busy,
+  output logic             idle,
+
+  // Carrier pairs from the lanes
+  output logic             advance,
+  output logic             merged,
+  input  logic             in_valid,
+  input  logic             in_context,
+  input  logic [12:0]      in_position,
+  input  logic [3:0]       in_count0,
+  input  logic [3:0]       in_count1,
+  input  logic [9:0][6:0]  in_llr0,
+  input  logic [9:0][6:0]  in_llr1,
+
+  // Duo writes
+  output logic             duo_valid,
+  input  logic             duo_ready,
+  output logic [8:0]       duo_index,
+  output logic [1:0][6:0]  duo_la,
+  output logic [1:0][6:0]  duo_lb,
+  output logic [1:0][6:0]  duo_lp,
+  output logic [1:0][6:0]  duo_lq,
+  output logic [1:0][3:0]  duo_write
+);
+
+  localparam logic [9:0] DUOS = 10'd512;
+
+  // Stage 1: both lanes in stream order
+  logic              pk1_valid;
+  logic              pk1_context;
+  logic [12:0]       pk1_position;
+  logic [4:0]        pk1_count;
+  logic [19:0][6:0]  pk1_llr;
+  logic [19:0][6:0]  joined;
+
+  assign joined = {70'd0, in_llr0} | ({70'd0, in_llr1} << (7 * in_count0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pk1_valid <= 1'b0;
+      pk1_context <= 1'b0;
+      pk1_position <= '0;
+      pk1_count <= '0;
+      pk1_llr <= '0;
+    end else if (advance) begin
+      pk1_valid <= in_valid;
+      pk1_context <= in_context;
+      pk1_position <= in_position;
+      pk1_count <= 5'(in_count0) + 5'(in_count1);
+      pk1_llr <= joined;
+    end
+  end
+
+  // Stage 2: place at the offset inside the duo
+  logic              pk2_valid;
+  logic              pk2_context;
+  logic [9:0]        pk2_duo;
+  logic [1:0]        pk2_complete;
+  logic [31:0][6:0]  pk2_slot;
+  logic [31:0]       pk2_filled;
+  logic [2:0]        offset;
+  logic [31:0][6:0]  placed;
+  logic [31:0]       placed_filled;
+  logic [5:0]        reach;
+
+  assign offset = pk1_position[2:0];
+  assign placed = {84'd0, pk1_llr} << (7 * offset);
+  assign placed_filled = ((32'd1 << pk1_count) - 32'd1) << offset;
+  assign reach = 6'(offset) + 6'(pk1_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pk2_valid <= 1'b0;
+      pk2_context <= 1'b0;
+      pk2_duo <= '0;
+      pk2_complete <= '0;
+      pk2_slot <= '0;
+      pk2_filled <= '0;
+    end else if (advance) begin
+      pk2_valid <= pk1_valid;
+      pk2_context <= pk1_context;
+      pk2_duo <= pk1_position[12:3];
+      pk2_complete <= reach[4:3];
+      pk2_slot <= placed;
+      pk2_filled <= placed_filled;
+    end
+  end
+
+  // Partial duo of each stream
+  logic [1:0][7:0][6:0] partial_slot;
+  logic [1:0][7:0]      partial_filled;
+  logic [1:0][9:0]      partial_duo;
+
+  // Duos waiting to leave
+  logic [2:0][7:0][6:0] line_slot;
+  logic [2:0][7:0]      line_filled;
+  logic [9:0]           line_duo;
+  logic [1:0]           line_count;
+
+  logic emit;
+  logic line_free;
+
+  assign emit = (line_count != 2'd0) && (!duo_valid || duo_ready);
+  assign line_free = (line_count == 2'd0) || (line_count == 2'd1 && emit);
+  assign advance = !(pk2_valid && !line_free);
+  assign merged = pk2_valid && line_free;
+
+  // Merge with the stream's partial duo
+  logic [3:0][7:0][6:0] group_slot;
+  logic [3:0][7:0]      group_filled;
+  logic [9:0]           room;
+  logic [1:0]           emit_count;
+
+  always_comb begin
+    group_slot = pk2_slot;
+    group_filled = pk2_filled;
+    for (int s = 0; s < 8; s++) begin
+      if (!pk2_filled[s]) begin
+        group_slot[0][s] = partial_slot[pk2_context][s];
+      end
+    end
+    group_filled[0] = pk2_filled[7:0] | partial_filled[pk2_context];
+  end
+
+  // Drop the duos past the last one
+  assign room = DUOS - pk2_duo;
+
+  always_comb begin
+    if (pk2_duo >= DUOS) begin
+      emit_count = 2'd0;
+    end else if (room < 10'(pk2_complete)) begin
+      emit_count = room[1:0];
+    end else begin
+      emit_count = pk2_complete;
+    end
+  end
+
+  // Flush of the partial duos and zero fill
+  typedef enum logic [1:0] {
+    FLUSH_IDLE,
+    FLUSH_FIRST,
+    FLUSH_SECOND,
+    FLUSH_FILL
+  } flush_state_t;
+
+  flush_state_t flush_state;
+  logic [9:0]   fill_duo;
+  logic         fill_first;
+  logic         flush_load;
+  logic [7:0][6:0] flush_slot;
+  logic [7:0]   flush_filled;
+  logic [9:0]   flush_duo;
+  logic         flush_has_data;
+
+  assign flush_busy = flush_state != FLUSH_IDLE;
+
+  always_comb begin
+    flush_slot = '0;
+    flush_filled = '0;
+    flush_duo = fill_duo;
+    flush_has_data = 1'b0;
+    case (flush_state)
+      FLUSH_FIRST: begin
+        flush_slot = partial_slot[0];
+        flush_filled = partial_filled[0];
+        flush_duo = partial_duo[0];
+        flush_has_data = (partial_filled[0] != 8'd0) && (partial_duo[0] < DUOS);
+      end
+      FLUSH_SECOND: begin
+        flush_slot = partial_slot[1];
+        flush_filled = partial_filled[1];
+        flush_duo = partial_duo[1];
+        flush_has_data = (partial_filled[1] != 8'd0) && (partial_duo[1] < DUOS);
+      end
+      FLUSH_FILL: begin
+        for (int s = 0; s < 8; s++) begin
+          if (fill_first && partial_filled[0][s]) begin
+            flush_slot[s] = partial_slot[0][s];
+          end
+        end
+        flush_filled = 8'hff;
+        flush_has_data = fill_duo < DUOS;
+      end
+      default: begin
+        flush_has_data = 1'b0;
+      end
+    endcase
+  end
+
+  assign flush_load = flush_busy && flush_has_data && line_free && !pk2_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_state <= FLUSH_IDLE;
+      fill_duo <= '0;
+      fill_first <= 1'b0;
+    end else if (clear) begin
+      flush_state <= FLUSH_IDLE;
+      fill_first <= 1'b0;
+    end else begin
+      case (flush_state)
+        FLUSH_IDLE: begin
+          if (flush && fill) begin
+            flush_state <= FLUSH_FILL;
+            fill_duo <= partial_duo[0];
+            fill_first <= 1'b1;
+          end else if (flush) begin
+            flush_state <= FLUSH_FIRST;
+          end
+        end
+        FLUSH_FIRST: begin
+          if (!flush_has_data || flush_load) begin
+            flush_state <= FLUSH_SECOND;
+          end
+        end
+        FLUSH_SECOND: begin
+          if (!flush_has_data || flush_load) begin
+            flush_state <= FLUSH_IDLE;
+          end
+        end
+        default: begin
+          if (!flush_has_data) begin
+            flush_state <= FLUSH_IDLE;
+          end else if (flush_load) begin
+            fill_duo <= fill_duo + 10'd1;
+            fill_first <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Partial duos
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_slot <= '0;
+      partial_filled <= '0;
+      partial_duo <= '0;
+    end else if (clear) begin
+      partial_slot <= '0;
+      partial_filled <= '0;
+      partial_duo[0] <= '0;
+      partial_duo[1] <= context1_duo;
+    end else if (merged) begin
+      partial_slot[pk2_context] <= group_slot[pk2_complete];
+      partial_filled[pk2_context] <= group_filled[pk2_complete];
+      partial_duo[pk2_context] <= pk2_duo + 10'(pk2_complete);
+    end else if (flush_load && flush_state == FLUSH_FIRST) begin
+      partial_filled[0] <= '0;
+    end else if (flush_load && flush_state == FLUSH_SECOND) begin
+      partial_filled[1] <= '0;
+    end else if (flush_load && fill_first) begin
+      partial_filled[0] <= '0;
+    end
+  end
+
+  // Line of complete duos
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_slot <= '0;
+      line_filled <= '0;
+      line_duo <= '0;
+      line_count <= '0;
+    end else if (clear) begin
+      line_count <= '0;
+    end else if (merged) begin
+      line_slot <= group_slot[2:0];
+      line_filled <= group_filled[2:0];
+      line_duo <= pk2_duo;
+      line_count <= emit_count;
+    end else if (flush_load) begin
+      line_slot[0] <= flush_slot;
+      line_filled[0] <= flush_filled;
+      line_duo <= flush_duo;
+      line_count <= 2'd1;
+    end else if (emit) begin
+      line_slot[1:0] <= line_slot[2:1];
+      line_filled[1:0] <= line_filled[2:1];
+      line_duo <= line_duo + 10'd1;
+      line_count <= line_count - 2'd1;
+    end
+  end
+
+  // Duo write register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      duo_valid <= 1'b0;
+      duo_index <= '0;
+      duo_la <= '0;
+      duo_lb <= '0;
+      duo_lp <= '0;
+      duo_lq <= '0;
+      duo_write <= '0;
+    end else if (emit) begin
+      duo_valid <= 1'b1;
+      duo_index <= line_duo[8:0];
+      for (int pair = 0; pair < 2; pair++) begin
+        duo_la[pair] <= line_slot[0][4 * pair];
+        duo_lb[pair] <= line_slot[0][4 * pair + 1];
+        duo_lp[pair] <= line_slot[0][4 * pair + 2];
+        duo_lq[pair] <= line_slot[0][4 * pair + 3];
+        duo_write[pair] <= line_filled[0][4 * pair +: 4];
+      end
+    end else if (duo_ready) begin
+      duo_valid <= 1'b0;
+    end
+  end
+
+  assign idle = !pk1_valid && !pk2_valid && line_count == 2'd0 && !duo_valid;
+
+endmodule
