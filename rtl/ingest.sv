@@ -60,11 +60,7 @@ module ingest (
   output logic [1:0]       car_erase
 );
 
-  localparam int DEPTH = 6;
-
-  localparam logic [63:0] ESTIMATE_MASK = 64'h0FFF_FFF0_0000_0000;
-  localparam logic [63:0] SYMBOL0_MASK = 64'hF000_0000_0003_FFFF;
-  localparam logic [63:0] SYMBOL1_MASK = 64'h0000_000F_FFFC_0000;
+  localparam int DEPTH = 5;
 
   typedef enum logic [1:0] {
     HUNT,
@@ -79,15 +75,6 @@ module ingest (
     logic [1:0][3:0] load;
     logic [1:0][17:0] y;
   } beat_t;
-
-  typedef struct packed {
-    logic             last;
-    logic             symbol;
-    logic [1:0][3:0]  load;
-    logic [1:0][17:0] y;
-    logic [1:0][17:0] h;
-    logic [1:0][5:0]  noise;
-  } carrier_t;
 
   // Capture the port
   logic        in_valid;
@@ -198,12 +185,19 @@ module ingest (
   assign copy_write_data[0] = in_data[23:0];
   assign copy_write_data[1] = in_data[47:24];
 
-  // Write the carrier store
-  logic             own_store_request;
-  logic [8:0]       own_store_address;
-  logic [1:0][63:0] own_store_write_data;
-  logic [1:0][63:0] own_store_write_mask;
-  logic [1:0][3:0]  beat_load;
+  // Write the carrier store. One value register per lane serves the
+  // sample and estimate fields, and the mask picks the field.
+  logic                  own_store_request;
+  logic [8:0]            own_store_address;
+  logic                  store_estimate;
+  logic                  store_symbol0;
+  logic                  store_symbol1;
+  logic [1:0][17:0]      store_value;
+  logic [1:0][5:0]       store_noise;
+  logic [1:0][3:0]       store_load;
+  logic [1:0][63:0]      own_store_write_data;
+  logic [1:0][63:0]      own_store_write_mask;
+  logic [1:0][3:0]       beat_load;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_load
     logic [3:0] raw_load;
@@ -215,24 +209,31 @@ module ingest (
     if (!rst_n) begin
       own_store_request <= 1'b0;
       own_store_address <= '0;
-      own_store_write_data <= '0;
-      own_store_write_mask <= '0;
+      store_estimate <= 1'b0;
+      store_symbol0 <= 1'b0;
+      store_symbol1 <= 1'b0;
+      store_value <= '0;
+      store_noise <= '0;
+      store_load <= '0;
     end else begin
       own_store_request <= take_estimate || take_data;
       own_store_address <= copy_address;
+      store_estimate <= !is_data;
+      store_symbol0 <= is_data && !symbol;
+      store_symbol1 <= is_data && symbol;
       for (int lane = 0; lane < 2; lane++) begin
-        if (!is_data) begin
-          own_store_write_data[lane] <= {4'd0, in_data[24 * lane + 18 +: 6], in_data[24 * lane +: 18], 36'd0};
-          own_store_write_mask[lane] <= ESTIMATE_MASK;
-        end else if (!symbol) begin
-          own_store_write_data[lane] <= {beat_load[lane], 42'd0, in_data[18 * lane +: 18]};
-          own_store_write_mask[lane] <= SYMBOL0_MASK;
-        end else begin
-          own_store_write_data[lane] <= {28'd0, in_data[18 * lane +: 18], 18'd0};
-          own_store_write_mask[lane] <= SYMBOL1_MASK;
-        end
+        store_value[lane] <= is_data ? in_data[18 * lane +: 18] : in_data[24 * lane +: 18];
+        store_noise[lane] <= in_data[24 * lane + 18 +: 6];
+        store_load[lane] <= beat_load[lane];
       end
     end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_store
+    assign own_store_write_data[lane] = {store_load[lane], store_noise[lane], store_value[lane],
+                                         store_value[lane], store_value[lane]};
+    assign own_store_write_mask[lane] = {{4{store_symbol0}}, {24{store_estimate}},
+                                         {18{store_symbol1}}, {18{store_symbol0}}};
   end
 
   // Hand the store to the re-estimator in re-estimation
@@ -242,75 +243,64 @@ module ingest (
   assign store_write_data = reestimate ? reest_store_write_data : own_store_write_data;
   assign store_write_mask = reestimate ? reest_store_write_mask : own_store_write_mask;
 
-  // Carry data beats until the estimate copy arrives
-  logic [2:0] stage_valid;
-  beat_t      stage_beat [3];
-  beat_t      decoded_beat;
+  // Queue the data beats and complete each with its estimate copy,
+  // which arrives three cycles after the beat
+  localparam int COUNT = $clog2(DEPTH + 1);
 
-  assign decoded_beat.last = end_marker;
-  assign decoded_beat.symbol = symbol;
-  assign decoded_beat.load = beat_load;
-  assign decoded_beat.y[0] = in_data[17:0];
-  assign decoded_beat.y[1] = in_data[35:18];
+  beat_t             push_beat;
+  beat_t             head_beat;
+  logic [1:0][23:0]  head_estimate;
+  logic [2:0]        copy_pending;
+  logic              queue_pop;
+  logic              queue_valid;
+  logic [COUNT-1:0]  queue_count;
+
+  assign push_beat.last = end_marker;
+  assign push_beat.symbol = symbol;
+  assign push_beat.load = beat_load;
+  assign push_beat.y[0] = in_data[17:0];
+  assign push_beat.y[1] = in_data[35:18];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
-      for (int s = 0; s < 3; s++) begin
-        stage_beat[s] <= '0;
-      end
+      copy_pending <= '0;
+    end else if (starts_block) begin
+      copy_pending <= '0;
     end else begin
-      if (starts_block) begin
-        stage_valid <= '0;
-      end else begin
-        stage_valid <= {stage_valid[1:0], take_data};
-      end
-      stage_beat[0] <= decoded_beat;
-      stage_beat[1] <= stage_beat[0];
-      stage_beat[2] <= stage_beat[1];
+      copy_pending <= {copy_pending[1:0], take_data};
     end
   end
 
-  // Queue the carrier pairs for the demapper
-  carrier_t                   push_carrier;
-  carrier_t                   head_carrier;
-  logic                       fifo_pop;
-  logic                       fifo_valid;
-  logic [$clog2(DEPTH+1)-1:0] fifo_count;
-
-  assign push_carrier.last = stage_beat[2].last;
-  assign push_carrier.symbol = stage_beat[2].symbol;
-  assign push_carrier.load = stage_beat[2].load;
-  assign push_carrier.y = stage_beat[2].y;
-  assign push_carrier.h[0] = copy_read_data[0][17:0];
-  assign push_carrier.h[1] = copy_read_data[1][17:0];
-  assign push_carrier.noise[0] = copy_read_data[0][23:18];
-  assign push_carrier.noise[1] = copy_read_data[1][23:18];
-
-  ingest_fifo #(
-    .WIDTH ($bits(carrier_t)),
-    .DEPTH (DEPTH)
-  ) u_fifo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .flush      (starts_block),
-    .push       (stage_valid[2]),
-    .push_data  (push_carrier),
-    .pop        (fifo_pop),
-    .head_valid (fifo_valid),
-    .head_data  (head_carrier),
-    .count      (fifo_count)
+  ingest_queue #(
+    .BEAT_WIDTH     ($bits(beat_t)),
+    .ESTIMATE_WIDTH (48),
+    .DEPTH          (DEPTH)
+  ) u_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (starts_block),
+    .push          (take_data),
+    .push_beat     (push_beat),
+    .fill          (copy_pending[2]),
+    .fill_estimate (copy_read_data),
+    .pop           (queue_pop),
+    .head_valid    (queue_valid),
+    .head_beat     (head_beat),
+    .head_estimate (head_estimate),
+    .count         (queue_count)
   );
 
-  assign fifo_pop = fifo_valid && car_ready && !reestimate;
+  assign queue_pop = queue_valid && car_ready && !reestimate;
 
   // Pick the carrier source
-  assign car_valid = reestimate ? reest_car_valid : fifo_valid;
-  assign car_symbol = reestimate ? reest_car_symbol : head_carrier.symbol;
-  assign car_y = reestimate ? reest_car_y : head_carrier.y;
-  assign car_h = reestimate ? reest_car_h : head_carrier.h;
-  assign car_noise = reestimate ? reest_car_noise : head_carrier.noise;
-  assign car_load = reestimate ? reest_car_load : head_carrier.load;
+  assign car_valid = reestimate ? reest_car_valid : queue_valid;
+  assign car_symbol = reestimate ? reest_car_symbol : head_beat.symbol;
+  assign car_y = reestimate ? reest_car_y : head_beat.y;
+  assign car_h[0] = reestimate ? reest_car_h[0] : head_estimate[0][17:0];
+  assign car_h[1] = reestimate ? reest_car_h[1] : head_estimate[1][17:0];
+  assign car_noise[0] = reestimate ? reest_car_noise[0] : head_estimate[0][23:18];
+  assign car_noise[1] = reestimate ? reest_car_noise[1] : head_estimate[1][23:18];
+  assign car_load = reestimate ? reest_car_load : head_beat.load;
   assign car_erase = reestimate ? reest_car_erase : 2'b00;
   assign reest_car_ready = reestimate && car_ready;
 
@@ -319,14 +309,14 @@ module ingest (
     if (!rst_n) begin
       data_end <= 1'b0;
     end else begin
-      data_end <= fifo_pop && head_carrier.last;
+      data_end <= queue_pop && head_beat.last;
     end
   end
 
   // Offer a beat only where the queue has room for every beat in flight.
   // The block-end beat closes the port in the same cycle, so that no beat
   // of the next block is taken while the block is decoded.
-  localparam int OCCUPANCY = $clog2(DEPTH + 1) + 2;
+  localparam int OCCUPANCY = COUNT + 1;
 
   logic [OCCUPANCY-1:0] occupancy_next;
   logic                 closing;
@@ -335,8 +325,7 @@ module ingest (
     if (starts_block) begin
       occupancy_next = OCCUPANCY'(fft_ready);
     end else begin
-      occupancy_next = OCCUPANCY'(fifo_count) + OCCUPANCY'(stage_valid[2]) - OCCUPANCY'(fifo_pop)
-                     + OCCUPANCY'(stage_valid[1]) + OCCUPANCY'(stage_valid[0]) + OCCUPANCY'(take_data)
+      occupancy_next = OCCUPANCY'(queue_count) + OCCUPANCY'(take_data) - OCCUPANCY'(queue_pop)
                      + OCCUPANCY'(fft_ready);
     end
   end
