@@ -27,5 +27,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
 echo "== running case $case_name block $block"
 "$build/Vtop_smoke_tb" \
   +beats="tests/cases/$case_name/block${block}_beats.hex" \
-  +words="tests/cases/$case_name/block${block}_words.hex" | tee "$build/run.log"
+  +words="tests/cases/$case_name/block${block}_words.hex" \
+  +config="tests/cases/$case_name/config.hex" | tee "$build/run.log"
 grep -q "^PASS" "$build/run.log"

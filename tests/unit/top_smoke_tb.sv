@@ -20,6 +20,8 @@ module top_smoke_tb;
   logic [31:0] mac_data;
   logic        mac_last;
   logic [7:0]  mac_status;
+  logic [7:0]  ring_in;
+  logic        ring_in_start;
   logic [7:0]  ring_out;
   logic        ring_out_start;
   logic [7:0]  scan_out;
@@ -37,8 +39,8 @@ module top_smoke_tb;
     .mac_data       (mac_data),
     .mac_last       (mac_last),
     .mac_status     (mac_status),
-    .ring_in        (8'd0),
-    .ring_in_start  (1'b0),
+    .ring_in        (ring_in),
+    .ring_in_start  (ring_in_start),
     .ring_out       (ring_out),
     .ring_out_start (ring_out_start),
     .scan_mode      (1'b0),
@@ -60,9 +62,29 @@ module top_smoke_tb;
 
   logic [63:0] beats [BEATS];
   logic [40:0] expected [WORDS];
+  logic [7:0]  config_bytes [3];
   string       beats_file;
   string       words_file;
+  string       config_file;
 
+  // Write one register through the ring, as the node's own frame
+  task automatic ring_write(input logic [6:0] address, input logic [7:0] value);
+    logic [7:0] frame [4];
+    frame[0] = 8'd0;
+    frame[1] = {1'b1, address};
+    frame[2] = value;
+    frame[3] = 8'd0;
+    for (int i = 0; i < 4; i++) begin
+      @(negedge ring_clk);
+      ring_in = frame[i];
+      ring_in_start = i == 0;
+    end
+    @(negedge ring_clk);
+    ring_in = 8'd0;
+    ring_in_start = 1'b0;
+  endtask
+
+  logic start_beats;
   int cycle;
   int first_beat_cycle;
   int last_word_cycle;
@@ -83,7 +105,7 @@ module top_smoke_tb;
         end
         beat_index = beat_index + 1;
       end
-      fft_valid <= beat_index < BEATS;
+      fft_valid <= start_beats && beat_index < BEATS;
       fft_data <= (beat_index < BEATS) ? beats[beat_index] : 64'd0;
     end
   end
@@ -124,10 +146,15 @@ module top_smoke_tb;
     if (!$value$plusargs("words=%s", words_file)) begin
       $fatal(1, "no +words= file");
     end
+    if (!$value$plusargs("config=%s", config_file)) begin
+      $fatal(1, "no +config= file");
+    end
+    $readmemh(config_file, config_bytes);
     $readmemh(beats_file, beats);
     $readmemh(words_file, expected);
     $display("beats %s", beats_file);
     $display("words %s", words_file);
+    $display("config ITERS %02x ERASE_THR %02x EST_GAIN %02x", config_bytes[0], config_bytes[1], config_bytes[2]);
 
     cycle = 0;
     beat_index = 0;
@@ -135,9 +162,12 @@ module top_smoke_tb;
     mismatches = 0;
     first_beat_cycle = -1;
     last_word_cycle = -1;
+    start_beats = 1'b0;
     fft_valid = 1'b0;
     fft_data = '0;
     mac_ready = 1'b1;
+    ring_in = 8'd0;
+    ring_in_start = 1'b0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
 
@@ -149,6 +179,14 @@ module top_smoke_tb;
 
     wait (fft_ready === 1'b1);
     $display("cycle %0d: fft_ready after reset", cycle);
+
+    // Program the case's configuration and let it cross to the core
+    ring_write(7'h01, config_bytes[0]);
+    ring_write(7'h02, config_bytes[1]);
+    ring_write(7'h03, config_bytes[2]);
+    repeat (40) @(posedge ring_clk);
+    $display("cycle %0d: configuration written", cycle);
+    start_beats = 1'b1;
 
     fork
       begin
