@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module top_smoke_tb;
+module top_smoke_tb #(
+  parameter int CORES = 2
+);
 
   localparam int BEATS = 1536;
   localparam int WORDS = 64;
@@ -26,7 +28,9 @@ module top_smoke_tb;
   logic        ring_out_start;
   logic [7:0]  scan_out;
 
-  tdec u_dut (
+  tdec #(
+    .CORES (CORES)
+  ) u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
