@@ -583,7 +583,12 @@ def ingest(beats):
                 framing = True
             expected = 0
         if p["kind"] == "estimate":
-            framing = True
+            # a marked estimate beat drops the block and starts a new one
+            if p["first"]:
+                estimates, data, framing, phase = [p], [], False, "estimate"
+                expected = p["index"] + 1
+            else:
+                framing = True
             continue
         if p["index"] != expected % CARRIER_PAIRS or p["symbol"] != expected // CARRIER_PAIRS:
             framing = True

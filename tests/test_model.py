@@ -263,3 +263,12 @@ def test_all_cases_are_present():
     expected = {"workload", "mixed", "qam1024", "impulse", "underfill", "overfill", "iters_zero",
                 "iters_odd", "config_a", "config_b", "reset"}
     assert expected <= set(case_folders())
+
+
+def test_marked_estimate_beat_in_data_phase_restarts_the_block():
+    rng = np.random.default_rng(12)
+    cut = model.make_block(rng, qpsk_all(), noise_var=500.0)
+    block = model.make_block(rng, qpsk_all(), noise_var=500.0)
+    result = model.decode_block(cut.beats[:700] + block.beats)
+    assert result.status & 0x08 == 0
+    assert result.words == model.decode_block(block.beats).words
