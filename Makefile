@@ -1,0 +1,35 @@
+# Jellyfish-TDEC build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/tdec.toml
+
+.PHONY: all model cases test-model unit bench early signoff lock clean
+
+all: bench
+
+# Reference model and vectors
+model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Unit testbenches
+unit:
+	@for runner in tests/unit/run_*.sh; do echo "== $$runner"; bash $$runner || exit 1; done
+
+# Sign-off groups used while working
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+early: build/tdec/placed.odb
+	$(SIGNOFF) run $(CONFIG) --early build/tdec/placed.odb --out build/signoff/early
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/tdec build/signoff
