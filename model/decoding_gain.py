@@ -49,6 +49,13 @@ def main():
               f"{c['bler1'] / args.blocks:7.2f} {c['bler2'] / args.blocks:7.2f} "
               f"{c['erased'] / args.blocks:7.1f}", flush=True)
 
+    # 1024-QAM, where the estimate update moves small gains
+    print("205 carriers at 1024-QAM, no impulse noise, 4 blocks a point")
+    for noise_var in (0.05, 0.3, 1.0):
+        c = run_point(rng, np.array([10] * 205 + [0] * 819), noise_var, 0, 0.0, 4)
+        print(f"  N0 {noise_var:4.2f}: bit errors pass 1 {c['ber1']}, pass 2 {c['ber2']}, "
+              f"blocks in error {c['bler1']} and {c['bler2']}", flush=True)
+
     # clean channel at high SNR
     failures = 0
     print("high SNR without impulse noise")

@@ -1,0 +1,397 @@
+Reference model
+===============
+
+The reference model (``model/tdec_model.py``) is a Python 3.11 and NumPy
+implementation of the Jellyfish-TDEC specification. It encodes a block, maps
+it onto carriers, passes it through a powerline channel, produces the
+1,536 FFT beats, and decodes them exactly as the decoder must: same widths,
+same floors and clips, same field writes. The top-level testbench compares
+every MAC word and status byte of the RTL with the model's, and the unit
+testbenches of the SISO core, the demapper and the re-estimator compare
+their streams with its traces.
+
+You need only NumPy (``pip install numpy``), and pytest for the tests. Every
+script runs single-threaded from the repository root.
+
+Running the model
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+     - Time
+   * - ``python3 -m pytest tests/test_model.py``
+     - model tests, including a decode of every committed vector
+     - 15 s
+   * - ``python3 model/make_cases.py``
+     - writes the testbench vectors into ``tests/cases/``
+     - 15 s
+   * - ``python3 model/dump_units.py``
+     - writes the unit dumps of one block into ``tests/cases/unit_*``
+     - 2 s
+   * - ``python3 model/worst_map.py --steps 20000 --starts 6 --output model/worst_tone_map.txt``
+     - worst tone map search and its schedule
+     - 70 s
+   * - ``python3 model/widths.py``
+     - largest recursion spread and candidate difference
+     - 16 s
+   * - ``python3 model/queues.py``
+     - crossbar queue depths and Q-write collisions
+     - 4 s
+   * - ``python3 model/decoding_gain.py``
+     - decoding gain of the second pass, clean-channel check
+     - 50 s
+
+The main functions are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Use
+   * - ``encode_block(info_bits)``
+     - A, B, P and Q of 2,048 information bits (``Q[j]`` is step j's parity)
+   * - ``pi(j)``, ``check_permutation(...)``
+     - the interleaver, and the check that it is a permutation with the
+       two-core bank property
+   * - ``coded_stream``, ``map_carriers``, ``carrier_point``, ``demap``
+     - stream order, Gray PAM mapping per loading, and the demapper
+   * - ``make_block(rng, loads, noise_var, impulses, ...)``
+     - a block over a multipath channel with AWGN and impulse-hit
+       carrier-symbols, with the preamble estimate, noise code and beats
+   * - ``decode_block(beats, config, cores=2, trace=False)``
+     - 64 output words, status and, with ``trace``, the memories after
+       every phase and half-iteration, each core's input and output stream,
+       and the demapper's transfers and duo writes
+   * - ``half_iteration(...)``
+     - one half-iteration of both cores, for the SISO unit testbench
+   * - ``schedule(loads, config)``
+     - cycles per phase, queue depths and collisions of one block
+
+Channel
+-------
+
+Each carrier has a complex integer gain, the response of four multipath taps
+with its magnitude squeezed into 0.55 to 1 and scaled so that the outermost
+point of the carrier's constellation stays inside the 9-bit sample range.
+Noise of variance ``N0`` (squared sample units per complex sample) is added
+to every sample, and an impulse of standard deviation 600 to each hit
+carrier-symbol, before rounding and clipping to 9 bits. The preamble estimate
+is the gain plus noise of variance ``N0 / 64``, rounded, and the noise code
+is ``N0 + 1/6`` on the quarter-octave scale. SNR figures are the mean
+``Es/N0`` of the loaded carriers.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the model takes the simplest
+reading:
+
+* The natural half of the last iteration writes its extrinsic values as
+  well as PAPP. Only the interleaved half of the last iteration writes
+  a-posteriori values in place of the extrinsic values.
+* The forward metric that bypasses the metric RAM is used in its stored
+  8-bit form, like the other 31 of the window.
+* A coded bit past 4,096 gives the re-estimator a hard bit of 0, so the
+  decision of a partly or wholly dropped carrier-symbol is still formed and
+  its erasure test still counts. The transmitter of the model sends 0 on
+  such bits.
+* The carrier store keeps the loading of the symbol-0 beat, limited to 10.
+  The re-estimator uses it for both symbols, and symbol 1 starts at the
+  position that symbol 1's first data beat had in the data phase.
+* A data beat costs its coded bits, so bits past 4,096 cost nothing.
+* Memories start at zero for every block. Normal blocks never read a field
+  before it is written, so this is invisible, but a block with missing beats
+  (framing bit set) leaves fields that the RTL keeps from the previous block.
+* Bit 24 of an extrinsic word is 0 in the model until PAPP is written.
+
+Testbench vectors
+-----------------
+
+``tests/cases/<case>/`` holds ``config.hex`` (ITERS, ERASE_THR and
+EST_GAIN, two hex digits each), ``block<N>_beats.hex`` (1,536 beats in
+stream order, 16 hex digits) and ``block<N>_words.hex`` (64 words of 11 hex
+digits: ``mac_last`` in bit 40, ``mac_status`` in bits 39:32 and
+``mac_data`` in bits 31:0). ``info.txt`` gives each block's tone map, SNR,
+impulse count, expected status, schedule estimate and bit errors after
+pass 2. Every file is written by ``model/make_cases.py``, which must be run
+again rather than the files edited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Configuration
+     - Blocks
+     - Status per block
+   * - ``workload``
+     - 33 0C 80
+     - worst tone map, N0 0.05
+     - 0x02 0x02 0x02 0x02
+   * - ``mixed``
+     - 33 0C 80
+     - QPSK, mixed map with 1024-QAM and notches, random notched map
+     - 0x10 0x00 0x00
+   * - ``qam1024``
+     - 33 0C 80
+     - 204 carriers at 1024-QAM, then 205 (overfull, N0 0.2)
+     - 0x00 0x02
+   * - ``impulse``
+     - 33 0C 80
+     - QPSK with 10 and 160 hit carrier-symbols
+     - 0x80 0xf0
+   * - ``underfill``
+     - 33 0C 80
+     - QPSK with 100 carriers notched (3,696 bits)
+     - 0x11
+   * - ``overfill``
+     - 33 0C 80
+     - 16-QAM on every carrier (8,192 bits)
+     - 0x12
+   * - ``iters_zero``
+     - 00 0C 80
+     - QPSK
+     - 0x14
+   * - ``iters_odd``
+     - 21 06 40
+     - QPSK with 40 hits
+     - 0xf0
+   * - ``config_a``
+     - 33 0C 80
+     - QPSK with 100 hits
+     - 0xf0
+   * - ``config_b``
+     - 11 04 00
+     - the same beats as ``config_a``
+     - 0xf0
+   * - ``reset``
+     - 33 0C 80
+     - QPSK, 16-QAM, notched QPSK
+     - 0x10 0x12 0x01
+
+``config_a`` and ``config_b`` differ in all 64 words. The generator picks
+their block so that each of the eight mixtures of the two configurations'
+registers gives a different output, so a torn configuration cannot pass for
+either one. The notched QPSK blocks end with 17 and 19 bit errors, because
+the 100 unfilled pairs at the end of each half have no channel values. The
+second ``qam1024`` block ends with 14 (see below).
+
+The unit dumps in ``tests/cases/unit_siso``, ``unit_demapper`` and
+``unit_reestimator`` come from one block of mixed loadings (capacity 5,520
+bits, status 0xc2) and each folder's ``README`` gives its line format.
+
+Cycle schedule
+--------------
+
+``schedule()`` counts the cycles of a block from the first estimate beat to
+the last word offered, with the FFT always offering and the MAC always
+ready:
+
+* Estimate beats take 512 cycles, a half-iteration 512 + 32 + 16 and the
+  output 520.
+* A data beat takes max(1, ceil(coded bits / 8)) cycles. Its estimate-copy
+  read is in its first cycle, and its duo writes enter the crossbar six
+  cycles later, one per cycle. The phase ends when the last write, including
+  the zero fill past the capacity, has landed.
+* In re-estimation, a duo is read by the first carrier pair that has bits in
+  it, so a carrier pair takes max(1, 2 * new duos) cycles. Port B reads in
+  the pair's first cycles and takes the Q writes in the others.
+
+.. list-table:: Cycles per phase (``python3 model/worst_map.py ...``)
+   :header-rows: 1
+
+   * - Phase
+     - QPSK, all carriers
+     - 205 at 1024-QAM
+     - 206 at 64-QAM, 818 BPSK
+     - Worst map found
+   * - Estimate beats
+     - 512
+     - 512
+     - 512
+     - 512
+   * - Data beats
+     - 1,030
+     - 1,433
+     - 1,230
+     - 1,505
+   * - Pass 1
+     - 3,360
+     - 3,360
+     - 3,360
+     - 3,360
+   * - Re-estimation
+     - 1,289
+     - 1,433
+     - 1,240
+     - 1,423
+   * - Pass 2
+     - 3,360
+     - 3,360
+     - 3,360
+     - 3,360
+   * - Output
+     - 520
+     - 520
+     - 520
+     - 520
+   * - Total
+     - 10,071
+     - 10,618
+     - 10,222
+     - 10,680
+
+The worst map found takes 10,680 cycles, 320 (2.9%) within the
+specification's 11,000. It has about 120 carrier pairs of 17 bits (9 + 8 or
+10 + 7 bits) and the rest unloaded. The search ranks 578 maps of
+parametrised families (one loading on n carriers at several spacings, beat
+patterns of two loadings, two-level maps) and then climbs from the best six
+by single-carrier changes, swaps and moves of one bit, 20,000 steps each.
+None of the climbs found a higher paced cost. The reason is simple: the
+re-estimation reads about 512 duos at 2 cycles each plus 1 cycle per carrier
+pair without a new duo, and a beat of 17 bits pays 2 extra data cycles for
+the fewest bits. With 120.5 such pairs needed for 4,096 bits, the variable
+part is 1,024 + 2 * 120 * 2 + 1,024 + 392, about 2,920 cycles.
+
+Note that the bound holds only because bits past 4,096 cost no demapping
+cycles. If a beat cost all its bits, a map of 1024-QAM on every carrier
+would take 3,072 data cycles and 12,155 in all.
+
+Recursion widths
+----------------
+
+``python3 model/widths.py`` decodes blocks of eight kinds (QPSK from clean to
+Es/N0 of 0.7 dB, 16-QAM, the worst map, 1024-QAM mixed, random maps with
+impulses), each with one and two cores and seven iterations per pass, and
+200 half-iterations on random inputs at the ends of the 7-bit range. The
+model raises an error if a spread or candidate difference reaches 1,024,
+because the 11-bit modulo compare would then differ from the true maximum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Largest seen
+     - Bound
+   * - Spread of the eight metrics
+     - 439
+     - 630
+   * - Difference between the candidates of a state
+     - 630
+     - 945
+   * - ``|b(s')|`` in the soft output
+     - 433
+     - 630
+   * - Soft-output totals
+     - -882 to 630
+     - -2,048 to 2,047
+
+Queues and collisions
+---------------------
+
+``python3 model/queues.py`` runs the schedule's crossbar model. Inside a
+half-iteration no write can meet a read of the same word, because each word
+is read once and written at least a window later. In the data phase a Q
+write to word ``pi(k)`` is held one cycle when port A reads the same word
+offset for a beat's estimate copy. In the re-estimation model port A reads
+only in the cycles in which port B reads, so the two never collide there.
+
+.. list-table:: Data phase with a write latency of 6 cycles
+   :header-rows: 1
+
+   * - Map
+     - Collisions per block
+     - LLR queue
+     - Port B queue
+     - Re-estimation port B queue
+   * - QPSK, all carriers
+     - 2
+     - 0
+     - 1
+     - 2
+   * - 205 at 1024-QAM
+     - 0
+     - 1
+     - 0
+     - 3
+   * - 206 at 64-QAM, 818 BPSK
+     - 2
+     - 1
+     - 1
+     - 4
+   * - Worst map found
+     - 4
+     - 0
+     - 1
+     - 4
+   * - 60 random maps of 4,096 bits
+     - 1.7 mean, 6 largest
+     - 5
+     - 1
+     - 5
+
+Queue depths are the writes still waiting at the end of a cycle. With write
+latencies of 4 and 8 cycles the collision counts stay between 0 and 4 on the
+named maps. The LLR queue grows when a beat's bits touch one duo more than
+its cycle count, because a pair split between two beats is written in two
+parts.
+
+Decoding gain of the second pass
+--------------------------------
+
+``python3 model/decoding_gain.py`` decodes 30 blocks a point of QPSK on every
+carrier, with 160 of the 2,048 carrier-symbols (7.8%) hit by impulses, at the
+default configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N0
+     - Es/N0 (dB)
+     - BER pass 1
+     - BER pass 2
+     - Block errors pass 1
+     - Block errors pass 2
+     - Erased per block
+   * - 3,000
+     - 10.7
+     - 2.05e-3
+     - 2.93e-4
+     - 0.63
+     - 0.13
+     - 137.7
+   * - 4,500
+     - 8.9
+     - 1.58e-3
+     - 3.09e-4
+     - 0.57
+     - 0.10
+     - 116.2
+   * - 6,000
+     - 7.7
+     - 1.14e-3
+     - 5.53e-4
+     - 0.43
+     - 0.17
+     - 101.9
+
+The same run decodes five blocks each of QPSK, 16-QAM, the mixed 1024-QAM
+map and the worst map at high SNR without impulses, and all 20 decode
+without a bit error after both passes.
+
+Known behaviour
+---------------
+
+The channel update rounds by floor, so a carrier whose correlation sum is
+slightly negative loses one unit of gain in each pass. At 1024-QAM the gain
+is at most about 8, and one unit moves the outer points by more than half
+their spacing. 205 carriers at 1024-QAM decode without error after pass 1
+at N0 of 0.3 and 1.0, but pass 2 ends with 907 and 1,949 bit errors over
+four blocks (``model/decoding_gain.py``). At N0 0.05 the residuals are
+mostly exactly zero and both passes decode.
+
+The quarter-octave code saturates at 63, so no carrier-symbol can be erased
+when its noise code plus ERASE_THR exceeds 63. With the default threshold
+this happens above a noise variance of about 6,900.
