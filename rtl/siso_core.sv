@@ -51,7 +51,6 @@ module siso_core #(
   localparam int BOUNDARY_READ = 3;
   localparam int FORWARD_WRITE = 5;
   localparam int BOUNDARY_LOAD = 5;
-  localparam int STACK_READ = 34;
   localparam int METRIC_READ = 36;
   localparam int BACKWARD_LOAD = 37;
   localparam int OUTPUT = 41;
@@ -99,10 +98,7 @@ module siso_core #(
   logic                  backward_sample_next;
   logic                  boundary_load_next;
   logic [1:0]            boundary_source_next;
-  logic                  direct_load_next;
-  logic                  stack_write_next;
-  logic [4:0]            stack_write_address_next;
-  logic [4:0]            stack_read_address_next;
+  logic                  stack_down_next;
   logic                  alpha_ram_next;
   logic                  out_valid_next;
   logic [9:0]            out_step_next;
@@ -124,10 +120,7 @@ module siso_core #(
   logic                  backward_sample;
   logic                  boundary_load;
   logic [1:0]            boundary_source;
-  logic                  direct_load;
-  logic                  stack_write;
-  logic [4:0]            stack_write_address;
-  logic [4:0]            stack_read_address;
+  logic                  stack_down;
   logic                  alpha_ram;
 
   logic [63:0]           ram_write_data;
@@ -195,10 +188,7 @@ module siso_core #(
     backward_sample_next = 1'b0;
     boundary_load_next = 1'b0;
     boundary_source_next = LOAD_UNIFORM;
-    direct_load_next = 1'b0;
-    stack_write_next = 1'b0;
-    stack_write_address_next = '0;
-    stack_read_address_next = '0;
+    stack_down_next = 1'b0;
     alpha_ram_next = 1'b0;
     out_valid_next = 1'b0;
     out_step_next = '0;
@@ -209,14 +199,9 @@ module siso_core #(
     access_b = '0;
     write_access = '0;
 
-    // Input stack, window parity sets the address direction
+    // Input stack direction, from the parity of the window being written
     offset = count_next - COUNT_BITS'(STACK_WRITE);
-    if (count_next >= COUNT_BITS'(STACK_WRITE) && count_next < COUNT_BITS'(STEPS + STACK_WRITE)) begin
-      stack_write_next = 1'b1;
-      stack_write_address_next = offset[5] ? ~offset[4:0] : offset[4:0];
-    end
-    offset = count_next - COUNT_BITS'(STACK_READ);
-    stack_read_address_next = offset[5] ? offset[4:0] : ~offset[4:0];
+    stack_down_next = !offset[5];
 
     // Forward recursion start, from the fixed start, uniform or the kept alpha
     if (count_next == COUNT_BITS'(START_LOAD)) begin
@@ -234,9 +219,7 @@ module siso_core #(
     // Forward metric writes, the last of each window bypasses the RAM
     offset = count_next - COUNT_BITS'(FORWARD_WRITE);
     if (count_next >= COUNT_BITS'(FORWARD_WRITE) && count_next < COUNT_BITS'(STEPS + FORWARD_WRITE)) begin
-      if (offset[4:0] == 5'd31) begin
-        direct_load_next = 1'b1;
-      end else begin
+      if (offset[4:0] != 5'd31) begin
         ram_request_next[offset[5]] = 1'b1;
         ram_write_next[offset[5]] = 1'b1;
         ram_address_next[offset[5]] = {1'b0, offset[4:0]};
@@ -370,10 +353,7 @@ module siso_core #(
       backward_sample <= 1'b0;
       boundary_load <= 1'b0;
       boundary_source <= LOAD_UNIFORM;
-      direct_load <= 1'b0;
-      stack_write <= 1'b0;
-      stack_write_address <= '0;
-      stack_read_address <= '0;
+      stack_down <= 1'b0;
       alpha_ram <= 1'b0;
       out_valid <= 1'b0;
       out_step <= '0;
@@ -390,10 +370,7 @@ module siso_core #(
       backward_sample <= backward_sample_next;
       boundary_load <= boundary_load_next;
       boundary_source <= boundary_source_next;
-      direct_load <= direct_load_next;
-      stack_write <= stack_write_next;
-      stack_write_address <= stack_write_address_next;
-      stack_read_address <= stack_read_address_next;
+      stack_down <= stack_down_next;
       alpha_ram <= alpha_ram_next;
       out_valid <= out_valid_next;
       out_step <= out_step_next;
@@ -454,24 +431,22 @@ module siso_core #(
 
   assign alpha_out = forward_distance;
 
-  // Last forward metric of each window, straight to the soft outputs
+  // Last forward metric of each window, straight to the soft outputs one cycle later
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       direct_distance <= '0;
-    end else if (direct_load) begin
+    end else begin
       direct_distance <= forward_distance;
     end
   end
 
   // Input stack for the backward pass
   siso_input_stack u_input_stack (
-    .clk           (gated_clk),
-    .rst_n         (rst_n),
-    .write         (stack_write),
-    .write_address (stack_write_address),
-    .write_data    (step_word),
-    .read_address  (stack_read_address),
-    .read_data     (stack_word)
+    .clk        (gated_clk),
+    .rst_n      (rst_n),
+    .shift_down (stack_down),
+    .write_data (step_word),
+    .read_data  (stack_word)
   );
 
   // Backward recursion and the stored beta at each window start

@@ -3,24 +3,31 @@
 module siso_input_stack (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        write,
-  input  logic [4:0]  write_address,
+  input  logic        shift_down,
   input  logic [31:0] write_data,
-  input  logic [4:0]  read_address,
   output logic [31:0] read_data
 );
 
   logic [31:0] entry [32];
   logic [31:0] read_stage;
 
-  // One window deep: each step overwrites the entry that the backward pass reads in the same cycle
+  // Shift one way per window, the other way in the next. The word that leaves at one end is
+  // the previous window's, last step first, while the new step enters at the other end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 32; i++) begin
         entry[i] <= '0;
       end
-    end else if (write) begin
-      entry[write_address] <= write_data;
+    end else if (shift_down) begin
+      entry[31] <= write_data;
+      for (int i = 0; i < 31; i++) begin
+        entry[i] <= entry[i + 1];
+      end
+    end else begin
+      entry[0] <= write_data;
+      for (int i = 1; i < 32; i++) begin
+        entry[i] <= entry[i - 1];
+      end
     end
   end
 
@@ -30,7 +37,7 @@ module siso_input_stack (
       read_stage <= '0;
       read_data <= '0;
     end else begin
-      read_stage <= entry[read_address];
+      read_stage <= shift_down ? entry[0] : entry[31];
       read_data <= read_stage;
     end
   end

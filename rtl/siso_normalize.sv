@@ -43,15 +43,13 @@ module siso_normalize (
       larger_high <= '0;
     end else begin
       stage_enable <= enable;
-      if (enable) begin
-        metric_stage <= metric;
-        larger_low <= larger_low_next;
-        larger_high <= larger_high_next;
-      end
+      metric_stage <= metric;
+      larger_low <= larger_low_next;
+      larger_high <= larger_high_next;
     end
   end
 
-  // Distances below the largest, clipped at 255
+  // Distances below the largest, clipped at 255, held until the next enabled sample
   assign top = modulo_max(larger_low, larger_high);
 
   for (genvar s = 0; s < 8; s++) begin : g_distance

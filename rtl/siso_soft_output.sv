@@ -13,10 +13,9 @@ module siso_soft_output (
   output logic [3:0]       out_papp
 );
 
-  logic [3:0][10:0]        group_metric [8];
-  logic [3:0][8:0]         group_alpha [8];
-  logic [7:0][10:0]        group_best_next;
-  logic [7:0][10:0]        group_best;
+  logic [3:0][10:0]        group_sum [8];
+  logic [1:0][10:0]        pair_best_next [8];
+  logic [1:0][10:0]        pair_best [8];
   logic [10:0]             beta_zero;
   logic [7:0][8:0]         branch_stage;
   logic signed [11:0]      total_next [8];
@@ -36,6 +35,12 @@ module siso_soft_output (
   logic signed [15:0]      extrinsic [3];
   logic signed [15:0]      posterior_a;
   logic signed [15:0]      posterior_b;
+
+  function automatic logic [10:0] modulo_max(input logic [10:0] first, input logic [10:0] second);
+    logic [10:0] difference;
+    difference = first - second;
+    return difference[10] ? second : first;
+  endfunction
 
   function automatic logic signed [11:0] larger(input logic signed [11:0] first,
                                                 input logic signed [11:0] second);
@@ -65,27 +70,28 @@ module siso_soft_output (
       localparam int P = U ^ S2 ^ S3;
       localparam int NEXT = 4 * U + 2 * (S1 ^ B) + (S2 ^ B);
       localparam int MEMBER = 2 * S1 + S3;
-      assign group_metric[2 * z + P][MEMBER] = beta[NEXT];
-      assign group_alpha[2 * z + P][MEMBER] = {1'b1, ~alpha_distance[8*s +: 8]};
+      assign group_sum[2 * z + P][MEMBER] = beta[NEXT] + {3'b111, ~alpha_distance[8*s +: 8]};
     end
   end
 
-  // Best beta(s') - d(s) - 1 per group, modulo 2048; the branch metric is common to a group
-  for (genvar g = 0; g < 8; g++) begin : g_group
-    siso_acs u_group (
-      .metric (group_metric[g]),
-      .branch (group_alpha[g]),
-      .best   (group_best_next[g])
-    );
+  // Best beta(s') - d(s) - 1 of each pair in a group, modulo 2048; the branch metric is common
+  // to a group, so it is added after the maximum
+  for (genvar g = 0; g < 8; g++) begin : g_pair
+    assign pair_best_next[g][0] = modulo_max(group_sum[g][0], group_sum[g][1]);
+    assign pair_best_next[g][1] = modulo_max(group_sum[g][2], group_sum[g][3]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_best <= '0;
+      for (int g = 0; g < 8; g++) begin
+        pair_best[g] <= '0;
+      end
       beta_zero <= '0;
       branch_stage <= '0;
     end else begin
-      group_best <= group_best_next;
+      for (int g = 0; g < 8; g++) begin
+        pair_best[g] <= pair_best_next[g];
+      end
       beta_zero <= beta[0];
       branch_stage <= branch;
     end
@@ -93,8 +99,10 @@ module siso_soft_output (
 
   // Totals relative to beta(0), now exact, plus the branch metric
   for (genvar g = 0; g < 8; g++) begin : g_total
+    logic [10:0]        group_best;
     logic signed [10:0] relative;
-    assign relative = group_best[g] - beta_zero;
+    assign group_best = modulo_max(pair_best[g][0], pair_best[g][1]);
+    assign relative = group_best - beta_zero;
     assign total_next[g] = 12'(relative) + 12'($signed(branch_stage[g]));
   end
 
