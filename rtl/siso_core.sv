@@ -531,11 +531,17 @@ module siso_core #(
   );
 
   // Input window and metric RAM slots
-  assert property (@(posedge gated_clk) disable iff (!rst_n) running && count < COUNT_BITS'(STEPS) |-> in_valid);
-  assert property (@(posedge gated_clk) disable iff (!rst_n) running && count >= COUNT_BITS'(STEPS) |-> !in_valid);
-  assert property (@(posedge gated_clk) disable iff (!rst_n) start |-> !running);
-  assert property (@(posedge gated_clk) disable iff (!rst_n) $onehot0(access_a));
-  assert property (@(posedge gated_clk) disable iff (!rst_n) $onehot0(access_b));
-  assert property (@(posedge gated_clk) disable iff (!rst_n) $onehot0(write_access));
+  input_held: assert property (@(posedge gated_clk) disable iff (!rst_n)
+    running && count < COUNT_BITS'(STEPS) |-> in_valid);
+  input_ended: assert property (@(posedge gated_clk) disable iff (!rst_n)
+    running && count >= COUNT_BITS'(STEPS) |-> !in_valid);
+  start_idle: assert property (@(posedge gated_clk) disable iff (!rst_n)
+    start |-> !running);
+  metric_a_slot: assert property (@(posedge gated_clk) disable iff (!rst_n)
+    $onehot0(access_a));
+  metric_b_slot: assert property (@(posedge gated_clk) disable iff (!rst_n)
+    $onehot0(access_b));
+  metric_write_source: assert property (@(posedge gated_clk) disable iff (!rst_n)
+    $onehot0(write_access));
 
 endmodule

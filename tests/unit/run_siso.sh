@@ -29,6 +29,23 @@ for cores in 2 1; do
   fi
 done
 
+# An input window one step short or long must trip the core's assertions
+for check in 511:input_held 513:input_ended; do
+  steps=${check%%:*}
+  label=${check##*:}
+  echo "run_siso: in_valid for $steps cycles, expecting $label"
+  if "$work/obj_cores2/Vsiso_core_tb" +vectors="$work/vectors/cores2" +input_steps="$steps" > "$work/window_$steps.log" 2>&1; then
+    echo "run_siso: ran to the end without an assertion"
+    status=1
+  elif grep -q "Assertion failed.*$label" "$work/window_$steps.log"; then
+    grep -m1 "Assertion failed" "$work/window_$steps.log"
+  else
+    echo "run_siso: failed without the $label assertion"
+    tail -5 "$work/window_$steps.log"
+    status=1
+  fi
+done
+
 if [ "$status" -eq 0 ]; then
   echo "run_siso: PASS"
 else

@@ -52,6 +52,7 @@ module siso_core_tb #(
   int beta_seen [CORES];
   int done_cycle [CORES];
   int worst_latency = 0;
+  int input_steps = STEPS;
   string directory;
 
   always #4.166 clk = ~clk;
@@ -201,6 +202,9 @@ module siso_core_tb #(
       $readmemh($sformatf("%s/core%0d_beta.hex", directory, c), expected_beta, c * HALVES, (c + 1) * HALVES - 1);
     end
     $display("siso_core_tb: %0d core(s) of %0d steps, %0d half-iterations from %s", CORES, STEPS, HALVES, directory);
+    if ($value$plusargs("input_steps=%d", input_steps)) begin
+      $display("siso_core_tb: in_valid held for %0d cycles, the core's input assertion must fire", input_steps);
+    end
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -224,7 +228,7 @@ module siso_core_tb #(
       start = 1'b0;
       gap = half % 4;
       repeat (gap) @(negedge clk);
-      for (int t = 0; t < STEPS; t++) begin
+      for (int t = 0; t < input_steps; t++) begin
         in_valid = 1'b1;
         for (int c = 0; c < CORES; c++) begin
           {in_apriori_11[c], in_apriori_10[c], in_apriori_01[c], in_lp[c], in_lb[c], in_la[c]} = stimulus[(c * HALVES + half) * STEPS + t];

@@ -44,13 +44,12 @@ def write_case(directory, halves, cores):
     print(f"  {directory}: {len(halves)} half-iterations, {cores} core(s) of {steps} steps")
 
 
-def decoded_block(rng, cores, noise_var):
-    """Half-iterations of a full decode, two passes of three iterations."""
-    loads = np.full(model.CARRIERS, 2, dtype=np.int64)
+def decoded_block(rng, cores, loads, noise_var, iters):
+    """Half-iterations of a full decode through the model's channel, demapper and re-estimator."""
     block = model.make_block(rng, loads, noise_var=noise_var, impulses=20)
-    result = model.decode_block(block.beats, model.Config(), cores=cores, trace=True)
+    result = model.decode_block(block.beats, model.Config(iters=iters), cores=cores, trace=True)
     errors = int(np.sum(result.trace["bits"] != block.info_bits))
-    print(f"  decode with {cores} core(s), noise {noise_var}: {errors} bit errors, "
+    print(f"  decode with {cores} core(s), ITERS 0x{iters:02x}, noise {noise_var}: {errors} bit errors, "
           f"largest spread {result.stats.spread}, totals {result.stats.total_low} to {result.stats.total_high}")
     return result.trace["halves"]
 
@@ -89,9 +88,13 @@ def main():
     rng = np.random.default_rng(arguments.seed)
     began = time.time()
 
-    # Realistic decodes, then random and extreme inputs, for two cores and for one
+    # Realistic decodes, then random and extreme inputs, for two cores and for one.
+    # ITERS 0x41 gives a pass whose only iteration is both first and last, then two middle ones.
+    qpsk = np.full(model.CARRIERS, 2, dtype=np.int64)
+    mixed = rng.choice([0, 2, 4, 6], size=model.CARRIERS, p=[0.05, 0.35, 0.4, 0.2])
     for cores in (2, 1):
-        halves = decoded_block(rng, cores, noise_var=60.0)
+        halves = decoded_block(rng, cores, qpsk, noise_var=60.0, iters=0x33)
+        halves += decoded_block(rng, cores, mixed, noise_var=900.0, iters=0x41)
         halves += random_halves(rng, cores, iterations=3, passes=1, extreme=False)
         halves += random_halves(rng, cores, iterations=2, passes=1, extreme=True)
         write_case(os.path.join(arguments.directory, f"cores{cores}"), halves, cores)
