@@ -259,7 +259,8 @@ For carrier ``c`` with loading ``b > 0`` and symbol ``s``:
    ``p = |e|^2``.
 4. The carrier-symbol is erased when ``code(p) >= c + ERASE_THR``, and is
    used for the update when it is not erased, has no bit past 4,096 and
-   ``r >= 8``. This is the soft symbol: the decision, weighted 1 when
+   ``r >= 8``. Since ``code()`` saturates at 63, nothing is erased on a
+   carrier whose noise code plus ``ERASE_THR`` exceeds 63. This is the soft symbol: the decision, weighted 1 when
    reliable and 0 otherwise.
 5. Over the used symbols::
 
@@ -268,7 +269,11 @@ For carrier ``c`` with loading ``b > 0`` and symbol ``s``:
    When N > 0, with ``e2 = floor(log2 N)``, ``f`` the two bits below N's
    leading one and ``r = [256, 205, 171, 146][f]``::
 
-     h = clip(h + floor(D * EST_GAIN * r / 2^(16 + e2)), -256, 255)     (each axis)
+     h = clip(h + floor((D * EST_GAIN * r + 2^(15 + e2)) / 2^(16 + e2)), -256, 255)     (each axis)
+
+   The correction is rounded to the nearest unit. With a floor, every
+   slightly negative ``D`` took one unit off ``h``, which on 1024-QAM
+   carriers (small ``h``) made the second pass decode worse than the first.
 
    When u > 0::
 

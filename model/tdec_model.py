@@ -783,8 +783,9 @@ class Decoder:
                 fraction = ((energy << 2) >> exponent) & 3
                 scale = config.est_gain * RECIPROCAL[fraction]
                 shift = 16 + exponent
-                new_h[0] = max(-256, min(255, h[0] + ((d_i * scale) >> shift)))
-                new_h[1] = max(-256, min(255, h[1] + ((d_q * scale) >> shift)))
+                half = 1 << (shift - 1)
+                new_h[0] = max(-256, min(255, h[0] + ((d_i * scale + half) >> shift)))
+                new_h[1] = max(-256, min(255, h[1] + ((d_q * scale + half) >> shift)))
             new_code = code
             if used > 0:
                 new_code = (code + log_code(power_sum // used)) // 2
