@@ -38,7 +38,7 @@ module siso_core #(
 );
 
   localparam int WINDOWS = STEPS / 32;
-  localparam int COUNT_BITS = $clog2(STEPS + 64);
+  localparam int COUNT_BITS = (STEPS + 64 > 1024) ? 11 : 10;
   localparam logic [4:0] LAST_WINDOW = 5'(WINDOWS - 1);
 
   // Cycles after the first input: the forward recursion takes step t in cycle t+3 and the

@@ -101,9 +101,11 @@ module siso_soft_output (
   for (genvar g = 0; g < 8; g++) begin : g_total
     logic [10:0]        group_best;
     logic signed [10:0] relative;
+    logic signed [8:0]  branch_value;
     assign group_best = modulo_max(pair_best[g][0], pair_best[g][1]);
     assign relative = group_best - beta_zero;
-    assign total_next[g] = 12'(relative) + 12'($signed(branch_stage[g]));
+    assign branch_value = branch_stage[g];
+    assign total_next[g] = 12'(relative) + 12'(branch_value);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
