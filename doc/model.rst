@@ -372,7 +372,7 @@ default configuration.
    * - 6,000
      - 7.7
      - 1.14e-3
-     - 5.53e-4
+     - 5.70e-4
      - 0.43
      - 0.17
      - 101.9
@@ -384,13 +384,12 @@ without a bit error after both passes.
 Known behaviour
 ---------------
 
-The channel update rounds by floor, so a carrier whose correlation sum is
-slightly negative loses one unit of gain in each pass. At 1024-QAM the gain
-is at most about 8, and one unit moves the outer points by more than half
-their spacing. 205 carriers at 1024-QAM decode without error after pass 1
-at N0 of 0.3 and 1.0, but pass 2 ends with 907 and 1,949 bit errors over
-four blocks (``model/decoding_gain.py``). At N0 0.05 the residuals are
-mostly exactly zero and both passes decode.
+The channel update rounds its correction to the nearest unit. An earlier
+reading with a floor took one unit of gain off every carrier whose
+correlation sum was slightly negative, and with 205 carriers at 1024-QAM
+pass 2 then ended with 907 and 1,949 bit errors over four blocks at N0 of 0.3
+and 1.0. With rounding, the same run decodes those blocks without error
+after both passes (``model/decoding_gain.py``).
 
 The quarter-octave code saturates at 63, so no carrier-symbol can be erased
 when its noise code plus ERASE_THR exceeds 63. With the default threshold
