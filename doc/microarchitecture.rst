@@ -182,6 +182,10 @@ one), ``FIRST`` (its first step is step 0, known start state) and ``LAST``
      - 64, 1
      - the other core's ``beta_out``, kept per half type
 
+The two cores start each half-iteration in the same cycle, so a core's
+``alpha_out`` and ``beta_out`` reach the other core within the half-iteration
+that made them, long before the next one of the same half type reads them.
+
 The core never stalls: once ``in_valid`` rises it takes one step per cycle,
 and its results leave in backward order within each window. It must finish
 (``done``) within 48 cycles after its last input. An assertion in the core

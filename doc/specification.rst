@@ -184,7 +184,8 @@ forward recursion does the next one. The boundary metrics are:
        iteration of the same half type
    * - beta at step 512 (core 0's end)
      - 0 for every state
-     - core 1's stored beta at step 512, from the previous iteration
+     - core 1's stored beta at step 512, from the previous iteration of the
+       same half type
    * - beta at step 1,024
      - 0 for every state
      - 0 for every state
