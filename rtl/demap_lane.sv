@@ -16,7 +16,7 @@ module demap_lane #(
   output logic [TAG_WIDTH-1:0] tag_out
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 10;
 
   // Fold one level: 2^weight * energy - |previous|
   function automatic logic signed [24:0] fold(
@@ -25,10 +25,10 @@ module demap_lane #(
     input logic        [2:0]  weight
   );
     logic signed [24:0] scaled;
-    logic signed [24:0] magnitude;
+    logic signed [24:0] operand;
     scaled = $signed({5'd0, energy}) <<< weight;
-    magnitude = previous[24] ? -previous : previous;
-    fold = scaled - magnitude;
+    operand = previous[24] ? previous : ~previous;
+    fold = scaled + operand + 25'(!previous[24]);
   endfunction
 
   // Clip to -63..63 and negate
@@ -91,25 +91,27 @@ module demap_lane #(
   end
 
   // Stage 1: products and noise weight
-  logic [8:0]         multiplier;
+  logic [4:0]         terms;
   logic signed [17:0] s1_yi_hi;
   logic signed [17:0] s1_yq_hq;
   logic signed [17:0] s1_yq_hi;
   logic signed [17:0] s1_yi_hq;
   logic [16:0]        s1_hi_hi;
   logic [16:0]        s1_hq_hq;
-  logic [8:0]         s1_multiplier;
+  logic [4:0]         s1_terms;
   logic [4:0]         s1_shift;
   logic [2:0]         s1_bits_i;
   logic [2:0]         s1_bits_q;
   logic               s1_erase;
 
+  // Weight m = 256 - k, with k = 0, 41, 75 or 104 as a sum of the terms
+  // 64, 32, 8, 2 and 1 (bits 4 to 0)
   always_comb begin
     case (s0_noise[1:0])
-      2'd0:    multiplier = 9'd256;
-      2'd1:    multiplier = 9'd215;
-      2'd2:    multiplier = 9'd181;
-      default: multiplier = 9'd152;
+      2'd0:    terms = 5'b00000;
+      2'd1:    terms = 5'b01101;
+      2'd2:    terms = 5'b10111;
+      default: terms = 5'b11100;
     endcase
   end
 
@@ -121,7 +123,7 @@ module demap_lane #(
       s1_yi_hq <= '0;
       s1_hi_hi <= '0;
       s1_hq_hq <= '0;
-      s1_multiplier <= '0;
+      s1_terms <= '0;
       s1_shift <= '0;
       s1_bits_i <= '0;
       s1_bits_q <= '0;
@@ -133,7 +135,7 @@ module demap_lane #(
       s1_yi_hq <= s0_y_i * s0_h_q;
       s1_hi_hi <= s0_h_i * s0_h_i;
       s1_hq_hq <= s0_h_q * s0_h_q;
-      s1_multiplier <= multiplier;
+      s1_terms <= terms;
       s1_shift <= 5'd6 + 5'(s0_noise[5:2]);
       s1_bits_i <= s0_bits_i;
       s1_bits_q <= s0_bits_q;
@@ -145,7 +147,7 @@ module demap_lane #(
   logic signed [18:0] s2_z_i;
   logic signed [18:0] s2_z_q;
   logic [17:0]        s2_energy;
-  logic [8:0]         s2_multiplier;
+  logic [4:0]         s2_terms;
   logic [4:0]         s2_shift;
   logic [2:0]         s2_bits_i;
   logic [2:0]         s2_bits_q;
@@ -156,7 +158,7 @@ module demap_lane #(
       s2_z_i <= '0;
       s2_z_q <= '0;
       s2_energy <= '0;
-      s2_multiplier <= '0;
+      s2_terms <= '0;
       s2_shift <= '0;
       s2_bits_i <= '0;
       s2_bits_q <= '0;
@@ -165,7 +167,7 @@ module demap_lane #(
       s2_z_i <= s1_yi_hi + s1_yq_hq;
       s2_z_q <= s1_yq_hi - s1_yi_hq;
       s2_energy <= s1_hi_hi + s1_hq_hq;
-      s2_multiplier <= s1_multiplier;
+      s2_terms <= s1_terms;
       s2_shift <= s1_shift;
       s2_bits_i <= s1_bits_i;
       s2_bits_q <= s1_bits_q;
@@ -182,6 +184,17 @@ module demap_lane #(
   logic [2:0]         s3_bits_q;
   logic               s3_erase;
 
+  function automatic logic signed [27:0] weigh(input logic signed [18:0] value, input logic [4:0] selection);
+    logic signed [27:0] wide;
+    wide = 28'(value);
+    weigh = (wide <<< 8)
+            - (selection[4] ? (wide <<< 6) : 28'sd0)
+            - (selection[3] ? (wide <<< 5) : 28'sd0)
+            - (selection[2] ? (wide <<< 3) : 28'sd0)
+            - (selection[1] ? (wide <<< 1) : 28'sd0)
+            - (selection[0] ? wide : 28'sd0);
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_z_i <= '0;
@@ -192,9 +205,9 @@ module demap_lane #(
       s3_bits_q <= '0;
       s3_erase <= 1'b0;
     end else if (advance) begin
-      s3_z_i <= s2_z_i * $signed({1'b0, s2_multiplier});
-      s3_z_q <= s2_z_q * $signed({1'b0, s2_multiplier});
-      s3_energy <= s2_energy * s2_multiplier;
+      s3_z_i <= weigh(s2_z_i, s2_terms);
+      s3_z_q <= weigh(s2_z_q, s2_terms);
+      s3_energy <= 27'(weigh($signed({1'b0, s2_energy}), s2_terms));
       s3_shift <= s2_shift;
       s3_bits_i <= s2_bits_i;
       s3_bits_q <= s2_bits_q;
@@ -228,91 +241,70 @@ module demap_lane #(
     end
   end
 
-  // Stage 5: levels 0 to 2 of both axes
-  logic signed [1:0][24:0] level0;
-  logic signed [1:0][24:0] level1;
-  logic signed [1:0][24:0] level2;
-  logic [1:0][2:0]         axis_bits4;
-  logic [1:0][2:0][6:0]    s5_llr;
-  logic signed [1:0][24:0] s5_level;
-  logic [19:0]             s5_energy;
-  logic [1:0][2:0]         s5_bits;
-  logic                    s5_erase;
+  // Stages 5 to 8: one level of both axes each
+  logic signed [4:0][1:0][24:0] level;
+  logic [4:0][19:0]             level_energy;
+  logic [4:0][1:0][2:0]         level_bits;
+  logic [4:0]                   level_erase;
+  logic [4:0][1:0][4:0][6:0]    level_llr;
 
-  assign axis_bits4[0] = s4_bits_i;
-  assign axis_bits4[1] = s4_bits_q;
-  assign level0[0] = 25'(s4_z_i);
-  assign level0[1] = 25'(s4_z_q);
+  assign level[0][0] = 25'(s4_z_i);
+  assign level[0][1] = 25'(s4_z_q);
+  assign level_energy[0] = s4_energy;
+  assign level_bits[0][0] = s4_bits_i;
+  assign level_bits[0][1] = s4_bits_q;
+  assign level_erase[0] = s4_erase;
+  assign level_llr[0] = '0;
 
-  for (genvar axis = 0; axis < 2; axis++) begin : g_fold_low
-    assign level1[axis] = fold(level0[axis], s4_energy, axis_bits4[axis] - 3'd1);
-    assign level2[axis] = fold(level1[axis], s4_energy, axis_bits4[axis] - 3'd2);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s5_llr <= '0;
-      s5_level <= '0;
-      s5_energy <= '0;
-      s5_bits <= '0;
-      s5_erase <= 1'b0;
-    end else if (advance) begin
-      for (int axis = 0; axis < 2; axis++) begin
-        s5_llr[axis][0] <= clip_negate(level0[axis]);
-        s5_llr[axis][1] <= clip_negate(level1[axis]);
-        s5_llr[axis][2] <= clip_negate(level2[axis]);
+  for (genvar k = 1; k < 5; k++) begin : g_level
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        level[k] <= '0;
+        level_energy[k] <= '0;
+        level_bits[k] <= '0;
+        level_erase[k] <= 1'b0;
+        level_llr[k] <= '0;
+      end else if (advance) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          level[k][axis] <= fold(level[k - 1][axis], level_energy[k - 1], level_bits[k - 1][axis] - 3'(k));
+          for (int i = 0; i < k - 1; i++) begin
+            level_llr[k][axis][i] <= level_llr[k - 1][axis][i];
+          end
+          level_llr[k][axis][k - 1] <= clip_negate(level[k - 1][axis]);
+        end
+        level_energy[k] <= level_energy[k - 1];
+        level_bits[k] <= level_bits[k - 1];
+        level_erase[k] <= level_erase[k - 1];
       end
-      s5_level <= level2;
-      s5_energy <= s4_energy;
-      s5_bits <= axis_bits4;
-      s5_erase <= s4_erase;
     end
   end
 
-  // Stage 6: levels 3 and 4
-  logic signed [1:0][24:0] level3;
-  logic signed [1:0][24:0] level4;
-  logic [1:0][4:0][6:0]    s6_llr;
-  logic [1:0][2:0]         s6_bits;
-  logic                    s6_erase;
+  // Stage 9: I bits, then Q bits, zero when erased
+  logic [1:0][4:0][6:0] axis_llr;
+  logic [1:0][2:0]      axis_bits;
+  logic [9:0][6:0]      ordered;
 
-  for (genvar axis = 0; axis < 2; axis++) begin : g_fold_high
-    assign level3[axis] = fold(s5_level[axis], s5_energy, s5_bits[axis] - 3'd3);
-    assign level4[axis] = fold(level3[axis], s5_energy, s5_bits[axis] - 3'd4);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s6_llr <= '0;
-      s6_bits <= '0;
-      s6_erase <= 1'b0;
-    end else if (advance) begin
-      for (int axis = 0; axis < 2; axis++) begin
-        s6_llr[axis][2:0] <= s5_llr[axis];
-        s6_llr[axis][3] <= clip_negate(level3[axis]);
-        s6_llr[axis][4] <= clip_negate(level4[axis]);
-      end
-      s6_bits <= s5_bits;
-      s6_erase <= s5_erase;
+  always_comb begin
+    axis_bits = level_bits[4];
+    for (int axis = 0; axis < 2; axis++) begin
+      axis_llr[axis] = level_llr[4][axis];
+      axis_llr[axis][4] = clip_negate(level[4][axis]);
     end
   end
-
-  // Stage 7: I bits, then Q bits, zero when erased
-  logic [9:0][6:0] ordered;
 
   always_comb begin
     ordered = '0;
     for (int j = 0; j < 10; j++) begin
-      if (j < 5 && 3'(j) < s6_bits[0]) begin
-        ordered[j] = s6_llr[0][j];
+      if (j < 5 && 3'(j) < axis_bits[0]) begin
+        ordered[j] = axis_llr[0][j];
       end
       for (int k = 0; k < 5; k++) begin
-        if (3'(k) < s6_bits[1] && 4'(k) + 4'(s6_bits[0]) == 4'(j)) begin
-          ordered[j] = s6_llr[1][k];
+        if (3'(k) < axis_bits[1] && 4'(k) + 4'(axis_bits[0]) == 4'(j)) begin
+          ordered[j] = axis_llr[1][k];
         end
       end
     end
-    if (s6_erase) begin
+    if (level_erase[4]) begin
       ordered = '0;
     end
   end
