@@ -36,33 +36,7 @@ module demap_packer (
 
   localparam logic [9:0] DUOS = 10'd512;
 
-  // Stage 1: both lanes in stream order
-  logic              pk1_valid;
-  logic              pk1_context;
-  logic [12:0]       pk1_position;
-  logic [4:0]        pk1_count;
-  logic [19:0][6:0]  pk1_llr;
-  logic [19:0][6:0]  joined;
-
-  assign joined = {70'd0, in_llr0} | ({70'd0, in_llr1} << (7 * in_count0));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pk1_valid <= 1'b0;
-      pk1_context <= 1'b0;
-      pk1_position <= '0;
-      pk1_count <= '0;
-      pk1_llr <= '0;
-    end else if (advance) begin
-      pk1_valid <= in_valid;
-      pk1_context <= in_context;
-      pk1_position <= in_position;
-      pk1_count <= 5'(in_count0) + 5'(in_count1);
-      pk1_llr <= joined;
-    end
-  end
-
-  // Stage 2: place at the offset inside the duo
+  // Place both lanes at the offset inside the duo
   logic              pk2_valid;
   logic              pk2_context;
   logic [9:0]        pk2_duo;
@@ -70,14 +44,18 @@ module demap_packer (
   logic [31:0][6:0]  pk2_slot;
   logic [31:0]       pk2_filled;
   logic [2:0]        offset;
+  logic [4:0]        count;
+  logic [4:0]        second_offset;
   logic [31:0][6:0]  placed;
   logic [31:0]       placed_filled;
   logic [5:0]        reach;
 
-  assign offset = pk1_position[2:0];
-  assign placed = {84'd0, pk1_llr} << (7 * offset);
-  assign placed_filled = ((32'd1 << pk1_count) - 32'd1) << offset;
-  assign reach = 6'(offset) + 6'(pk1_count);
+  assign offset = in_position[2:0];
+  assign count = 5'(in_count0) + 5'(in_count1);
+  assign second_offset = 5'(offset) + 5'(in_count0);
+  assign placed = ({154'd0, in_llr0} << (7 * offset)) | ({154'd0, in_llr1} << (7 * second_offset));
+  assign placed_filled = ((32'd1 << count) - 32'd1) << offset;
+  assign reach = 6'(offset) + 6'(count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,9 +66,9 @@ module demap_packer (
       pk2_slot <= '0;
       pk2_filled <= '0;
     end else if (advance) begin
-      pk2_valid <= pk1_valid;
-      pk2_context <= pk1_context;
-      pk2_duo <= pk1_position[12:3];
+      pk2_valid <= in_valid;
+      pk2_context <= in_context;
+      pk2_duo <= in_position[12:3];
       pk2_complete <= reach[4:3];
       pk2_slot <= placed;
       pk2_filled <= placed_filled;
@@ -317,6 +295,6 @@ module demap_packer (
     end
   end
 
-  assign idle = !pk1_valid && !pk2_valid && line_count == 2'd0 && !duo_valid;
+  assign idle = !pk2_valid && line_count == 2'd0 && !duo_valid;
 
 endmodule
