@@ -398,12 +398,12 @@ module bank_xbar #(
     end
   end
 
-  // Leave port B to the Q writes while two or more wait
+  // Hold the reads only while the Q queue is full, so that the writes drain
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       app_ready <= 1'b0;
     end else begin
-      app_ready <= occupancy_next < OCCUPANCY'(2);
+      app_ready <= occupancy_next < OCCUPANCY'(QUEUE_DEPTH);
     end
   end
 
