@@ -59,7 +59,7 @@ module cfg_sync (
   logic                    status_acknowledge;
   logic                    status_fresh;
 
-  // Core reset seen in the ring domain
+  // Watch the core reset in the ring domain
   reset_sync u_core_reset_ring (
     .clk         (ring_clk),
     .scan_mode   (scan_mode),
@@ -71,7 +71,7 @@ module cfg_sync (
   // whole configuration is sent again once both sides are running.
   assign config_source_rst_n = ring_rst_n & core_alive_ring;
 
-  // Configuration source, ring side
+  // Send the configuration
   sync_2ff u_sync_config_acknowledge (
     .clk   (ring_clk),
     .rst_n (1'b1),
@@ -104,7 +104,7 @@ module cfg_sync (
     end
   end
 
-  // Configuration destination, core side
+  // Receive the configuration
   sync_2ff u_sync_config_request (
     .clk   (clk),
     .rst_n (rst_n),
@@ -113,8 +113,8 @@ module cfg_sync (
   );
 
   // Take a request only once it has been seen in two cycles. A request
-  // cut short by a reset at its rising edge is then ignored, together with
-  // any word that the same edge may have loaded in part.
+  // cut short by a reset right after its rising edge is then ignored,
+  // together with any word that the same edge may have loaded in part.
   assign config_capture = config_request_core & config_request_held & ~config_acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,7 +141,7 @@ module cfg_sync (
     end
   end
 
-  // Status source, core side
+  // Send the status
   sync_2ff u_sync_status_acknowledge (
     .clk   (clk),
     .rst_n (1'b1),
@@ -149,9 +149,10 @@ module cfg_sync (
     .q     (status_acknowledge_core)
   );
 
-  // After a core reset the first status waits for the configuration. The
-  // ring node sends it only after its own request synchronizer has dropped
-  // a status request that the reset cut, so the held word is then free.
+  // After a core reset, hold the first status until the configuration has
+  // arrived. The ring side sends it only once its request synchronizer has
+  // dropped any status request that the reset cut, so the held word can
+  // then change without being captured.
   assign status_load = status_pending & config_valid & ~status_request & ~status_acknowledge_core;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,7 +180,7 @@ module cfg_sync (
     end
   end
 
-  // Status destination, ring side
+  // Receive the status
   sync_2ff u_sync_status_request (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -207,7 +208,7 @@ module cfg_sync (
     end
   end
 
-  // Core registers are valid from the first status after a core reset
+  // Mark the core registers valid
   always_ff @(posedge ring_clk or negedge core_alive_ring) begin
     if (!core_alive_ring) begin
       status_fresh <= 1'b0;
@@ -216,8 +217,8 @@ module cfg_sync (
     end
   end
 
-  // Resynchronize the flag, whose clear arrives with the core reset at
-  // any time, before the ring node decodes frames with it
+  // Resynchronize the flag before the ring node decodes frames with it,
+  // because its clear arrives with the core reset at any time.
   sync_2ff u_sync_core_ready (
     .clk   (ring_clk),
     .rst_n (1'b1),

@@ -17,7 +17,7 @@ module reset_sync (
     .q     (released)
   );
 
-  // Bypass in test mode, so scan controls the reset directly
+  // Bypass in test mode
   assign sync_rst_n = scan_mode ? async_rst_n : released;
 
 endmodule

@@ -59,7 +59,7 @@ module ring_node (
   assign address_core = (frame_address == ADDRESS_STATUS) || (frame_address == ADDRESS_BLOCKS);
   assign address_read_only = (frame_address == ADDRESS_ID) || address_core;
 
-  // Answer a taken frame unless it needs the core while the core is away
+  // Answer a taken frame unless the core is away
   assign answer = frame_taken && !(address_core && !core_ready);
   assign access_error = !address_known || (frame_write && address_read_only);
   assign register_write = (frame_state == FRAME_DATA) && answer && frame_write && !access_error;

@@ -21,7 +21,7 @@ module sram_ext (
   logic [31:0] macro_a_read_data;
   logic [31:0] macro_b_read_data;
 
-  // Read enables are low on a write, so each output keeps its last read word
+  // Drop the read enables on a write, so each output keeps its last read word
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (a_request),
@@ -65,8 +65,7 @@ module sram_ext (
     b_read_data <= macro_b_read_data;
   end
 
-  // The macro has no collision handling, so one word must never be
-  // written on one port while the other port accesses it.
+  // Check for port collisions, which the macro does not resolve
   always @(posedge clk) begin
     port_collision: assert (!(a_request && b_request && (a_address == b_address) && (a_write || b_write)));
   end

@@ -12,7 +12,7 @@ module sram_llr (
 
   logic [31:0] macro_read_data;
 
-  // Read enable is low on a write, so the output keeps the last read word
+  // Drop the read enable on a write, so the output keeps the last read word
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (request),
