@@ -13,7 +13,10 @@
     "rtl/output_unit.sv",
     "rtl/reest_decision.sv",
     "rtl/reest_log_code.sv",
+    "rtl/reest_stream.sv",
     "rtl/reest_symbol.sv",
+    "rtl/reest_update.sv",
+    "rtl/reestimator.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_node.sv",
     "rtl/sequencer.sv",

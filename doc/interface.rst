@@ -334,18 +334,21 @@ A write to ``ITERS``, ``ERASE_THR`` or ``EST_GAIN`` takes effect at the
 start of the next block, if its transfer to the core has completed by then
 (about 12 ring clocks and 6 core clocks after byte 2 of the frame). A block
 that starts during a transfer keeps the previous values. Two writes in
-quick succession reach the core in order, and the core sees the later one
-at the next block start at the latest.
+quick succession reach the core in order, and the core uses the later one
+from the first block that starts after its transfer completes.
 
 ``STATUS`` and ``BLOCKS`` are the core's and reach the ring about 4 ring
 clocks after the block's last word is taken. They read their reset values
-after a core reset, once the core has sent them again.
+after a core reset, once the core has sent them again, and after a ring
+reset until the next block's status arrives.
 
 Resets
 ------
 
 Each reset asserts asynchronously and releases through a two-stage
-synchronizer in its own domain.
+synchronizer in its own domain, so the logic behind it leaves reset on the
+second clock edge after the pin rises. ``ring_out`` and ``ring_out_start``
+stay low until then.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +375,7 @@ configuration or status transfer cut by either reset is sent again after
 the release, so no value is torn, lost or doubled. The first access after
 a release is served normally: a beat offered in the first cycle in which
 ``fft_ready`` is high is accepted, and a frame whose start arrives in the
-first ring clock after ``ring_rst_n`` releases is taken.
+first ring clock after the ring node leaves reset is taken.
 
 Requests that meet
 ------------------
