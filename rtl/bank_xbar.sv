@@ -368,7 +368,7 @@ module bank_xbar #(
   logic [OCCUPANCY-1:0] occupancy_next;
 
   assign occupancy_next = OCCUPANCY'(queue_count) + OCCUPANCY'(d1_valid) + OCCUPANCY'(duo_accept)
-              - OCCUPANCY'(queue_pop);
+                        - OCCUPANCY'(queue_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -543,7 +543,7 @@ module bank_xbar #(
   logic q_blocked;
 
   assign q_blocked = a1_valid || w1_valid || sign_request
-          || (ext_a_request_next != 2'b00 && ext_a_address_next == queue_head.word);
+                   || (ext_a_request_next != 2'b00 && ext_a_address_next == queue_head.word);
   assign queue_pop = queue_head_valid && !q_blocked;
 
   // Serve port B: core writes, re-estimator Q reads, sign reads, Q writes
