@@ -1,0 +1,50 @@
+# Flow settings of tdec
+
+# Design
+export DESIGN_NAME = tdec
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = constraints/func.sdc
+export TDEC_SDC = constraints/func.sdc
+export NUM_CORES ?= 8
+export OR_SEED ?= 42
+export OR_ARGS ?=
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Corners
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export DIE_AREA = 0 0 3495.36 884.52
+export CORE_AREA = 7.68 7.56 3487.68 876.96
+export MAKE_TRACKS = flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = flow/scripts/fastroute.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
+export TDEC_PIN_GAP = 200
+export POST_MACRO_PLACE_TCL = flow/scripts/pin_place.tcl
+export TAPCELL_TCL = flow/scripts/tapcell.tcl
+export PDN_TCL = flow/scripts/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/check_place.tcl
