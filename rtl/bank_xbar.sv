@@ -539,11 +539,13 @@ module bank_xbar #(
     end
   end
 
-  // Hold a Q write for one cycle when port A takes its word
+  // Hold a Q write while port B reads, and for one cycle when the estimate
+  // copy takes its word on port A. The other port A sources never meet a
+  // queued write, so only the copy address is compared, off the port mux.
   logic q_blocked;
 
-  assign q_blocked = a1_valid || w1_valid || sign_request
-                   || (ext_a_request_next != 2'b00 && ext_a_address_next == queue_head.word);
+  assign q_blocked = r1_valid || a1_valid || w1_valid || sign_request
+                   || (copy_request && copy_address == queue_head.word);
   assign queue_pop = queue_head_valid && !q_blocked;
 
   // Serve port B: core writes, re-estimator Q reads, sign reads, Q writes
