@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
-.PHONY: all model cases test-model unit bench early signoff lock clean
+.PHONY: all model cases unit bench early signoff lock ci clean
 
 all: bench
 
@@ -30,6 +30,12 @@ early: build/tdec/placed.odb
 	$(SIGNOFF) run $(CONFIG) --early build/tdec/placed.odb --out build/signoff/early
 
 -include flow/flow.mk
+
+# Checks of every landing
+ci: model bench place early floorplan-check
+
+floorplan-check:
+	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb
 
 clean:
 	rm -rf build/tdec build/signoff
