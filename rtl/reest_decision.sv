@@ -6,22 +6,25 @@ module reest_decision (
   output logic signed [5:0] level
 );
 
-  // Unfold from the last bit: x(i-1) = sign(i-1) * (2^(n-i) - x(i))
+  // The bits are the complemented Gray code of the level's index from the
+  // most negative level, first bit most significant
+  logic [4:0] index;
+  logic [5:0] span;
+
   always_comb begin
-    logic signed [6:0] x;
-    logic signed [6:0] magnitude;
-    x = '0;
-    magnitude = '0;
-    if (count != 3'd0) begin
-      x = bits[count - 3'd1] ? -7'sd1 : 7'sd1;
-      for (int i = 4; i >= 1; i--) begin
-        if (3'(i) < count) begin
-          magnitude = (7'sd1 <<< (count - 3'(i))) - x;
-          x = bits[i - 1] ? -magnitude : magnitude;
-        end
+    logic running;
+    index = '0;
+    running = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      if (3'(k) < count) begin
+        running = running ^ !bits[k];
+        index = {index[3:0], running};
       end
     end
-    level = 6'(x);
   end
+
+  // x = 2 * index - (2^n - 1), and 0 on an axis without bits
+  assign span = (6'd1 << count) - 6'd1;
+  assign level = (count == 3'd0) ? 6'sd0 : $signed({index, 1'b0} - span);
 
 endmodule

@@ -9,21 +9,18 @@ module reest_log_code #(
   output logic [5:0]       code
 );
 
-  logic [WIDTH+1:0] padded;
+  // Normalize in five halving steps: a step that finds its upper part empty
+  // shifts it out and leaves its exponent bit at 0
+  logic [5:0][31:0] normal;
 
-  assign padded = {value, 2'b00};
+  assign normal[5] = 32'(value);
 
-  // Find the leading one and the two bits below it
-  always_comb begin
-    exponent = '0;
-    fraction = '0;
-    for (int i = 0; i < WIDTH; i++) begin
-      if (value[i]) begin
-        exponent = 5'(i);
-        fraction = padded[i + 1 -: 2];
-      end
-    end
+  for (genvar k = 4; k >= 0; k--) begin : g_normalize
+    assign exponent[k] = normal[k + 1][31 -: (1 << k)] != '0;
+    assign normal[k] = exponent[k] ? normal[k + 1] : normal[k + 1] << (1 << k);
   end
+
+  assign fraction = normal[0][30:29];
 
   // Saturate at 63
   always_comb begin

@@ -6,32 +6,28 @@ module reest_update #(
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          step,
-  input  logic                          phase,
   input  logic [7:0]                    gain,
 
-  // Sums of a carrier pair, held for two steps from a phase-0 step
-  input  logic                          pair_valid,
+  // Sums of one carrier per step, the even carrier of a pair first
+  input  logic                          carrier_valid,
+  input  logic                          carrier_last,
   input  logic [COMMON_WIDTH-1:0]       pair_common,
-  input  logic signed [1:0][16:0]       sum_re,
-  input  logic signed [1:0][16:0]       sum_im,
-  input  logic [1:0][11:0]              sum_energy,
-  input  logic [1:0][29:0]              sum_power,
-  input  logic [1:0][1:0]               sum_count,
-  input  logic [1:0][17:0]              estimate,
-  input  logic [1:0][5:0]               noise,
+  input  logic signed [16:0]            sum_re,
+  input  logic signed [16:0]            sum_im,
+  input  logic [11:0]                   sum_energy,
+  input  logic [29:0]                   sum_power,
+  input  logic [1:0]                    sum_count,
+  input  logic [17:0]                   estimate,
+  input  logic [5:0]                    noise,
 
-  // New estimates, with a phase-0 step
+  // New estimates of both carriers, with the odd carrier's step
   output logic                          result_valid,
   output logic [COMMON_WIDTH-1:0]       result_common,
   output logic [1:0][17:0]              result_estimate,
   output logic [1:0][5:0]               result_noise
 );
 
-  // One carrier per step: the even one on a phase-0 step, the odd one on
-  // the next, so only the first stage picks by phase
-
   // Stage 1: reciprocal, h*N and the new noise code
-  logic               carrier;
   logic [11:0]        energy1;
   logic [4:0]         exponent1;
   logic [1:0]         fraction1;
@@ -42,12 +38,11 @@ module reest_update #(
   logic signed [8:0]  h_i1;
   logic signed [8:0]  h_q1;
 
-  assign carrier = phase;
-  assign energy1 = sum_energy[carrier];
-  assign count1 = sum_count[carrier];
-  assign h_i1 = estimate[carrier][8:0];
-  assign h_q1 = estimate[carrier][17:9];
-  assign mean_power = (count1 == 2'd2) ? (sum_power[carrier] >> 1) : sum_power[carrier];
+  assign energy1 = sum_energy;
+  assign count1 = sum_count;
+  assign h_i1 = estimate[8:0];
+  assign h_q1 = estimate[17:9];
+  assign mean_power = (count1 == 2'd2) ? (sum_power >> 1) : sum_power;
 
   reest_log_code #(
     .WIDTH (12)
@@ -104,18 +99,18 @@ module reest_update #(
       estimate2 <= '0;
       noise2 <= '0;
     end else if (step) begin
-      valid2 <= pair_valid;
-      last2 <= carrier;
+      valid2 <= carrier_valid;
+      last2 <= carrier_last;
       common2 <= pair_common;
-      sum_re2 <= sum_re[carrier];
-      sum_im2 <= sum_im[carrier];
+      sum_re2 <= sum_re;
+      sum_im2 <= sum_im;
       scaled_i2 <= h_i1 * $signed({1'b0, energy1});
       scaled_q2 <= h_q1 * $signed({1'b0, energy1});
       weight2 <= gain * reciprocal;
       exponent2 <= exponent1[3:0];
       update2 <= energy1 != 12'd0;
-      estimate2 <= estimate[carrier];
-      noise2 <= (count1 == 2'd0) ? noise[carrier] : 6'((7'(noise[carrier]) + 7'(power_code)) >> 1);
+      estimate2 <= estimate;
+      noise2 <= (count1 == 2'd0) ? noise : 6'((7'(noise) + 7'(power_code)) >> 1);
     end
   end
 
@@ -157,12 +152,12 @@ module reest_update #(
     end
   end
 
-  // Stage 3: D * EST_GAIN * r
+  // Stage 3: D * EST_GAIN * r in two halves of the weight
   logic                    valid4;
   logic                    last4;
   logic [COMMON_WIDTH-1:0] common4;
-  logic signed [37:0]      product_i4;
-  logic signed [37:0]      product_q4;
+  logic signed [1:0][29:0] low_i4;
+  logic signed [1:0][29:0] low_q4;
   logic [3:0]              exponent4;
   logic                    update4;
   logic [17:0]             estimate4;
@@ -173,8 +168,8 @@ module reest_update #(
       valid4 <= 1'b0;
       last4 <= 1'b0;
       common4 <= '0;
-      product_i4 <= '0;
-      product_q4 <= '0;
+      low_i4 <= '0;
+      low_q4 <= '0;
       exponent4 <= '0;
       update4 <= 1'b0;
       estimate4 <= '0;
@@ -183,8 +178,10 @@ module reest_update #(
       valid4 <= valid3;
       last4 <= last3;
       common4 <= common3;
-      product_i4 <= delta_i3 * $signed({1'b0, weight3});
-      product_q4 <= delta_q3 * $signed({1'b0, weight3});
+      low_i4[0] <= delta_i3 * $signed({1'b0, weight3[7:0]});
+      low_i4[1] <= delta_i3 * $signed({1'b0, weight3[15:8]});
+      low_q4[0] <= delta_q3 * $signed({1'b0, weight3[7:0]});
+      low_q4[1] <= delta_q3 * $signed({1'b0, weight3[15:8]});
       exponent4 <= exponent3;
       update4 <= update3;
       estimate4 <= estimate3;
@@ -192,18 +189,58 @@ module reest_update #(
     end
   end
 
-  // Stage 4: round at bit 16 + e2, add and clip
-  function automatic logic [8:0] step_axis(
-    input logic signed [8:0]  current,
-    input logic signed [37:0] product,
+  // Stage 4: whole product, cut at bit 15 + e2
+  function automatic logic signed [22:0] cut(
+    input logic signed [29:0] low,
+    input logic signed [29:0] high,
     input logic [3:0]         exponent
   );
-    logic signed [22:0] scaled;
-    logic signed [22:0] change;
+    logic signed [37:0] product;
+    product = 38'(low) + (38'(high) <<< 8);
+    cut = 23'((product >>> 15) >>> exponent);
+  endfunction
+
+  logic                    valid5;
+  logic                    last5;
+  logic [COMMON_WIDTH-1:0] common5;
+  logic signed [22:0]      scaled_i5;
+  logic signed [22:0]      scaled_q5;
+  logic                    update5;
+  logic [17:0]             estimate5;
+  logic [5:0]              noise5;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid5 <= 1'b0;
+      last5 <= 1'b0;
+      common5 <= '0;
+      scaled_i5 <= '0;
+      scaled_q5 <= '0;
+      update5 <= 1'b0;
+      estimate5 <= '0;
+      noise5 <= '0;
+    end else if (step) begin
+      valid5 <= valid4;
+      last5 <= last4;
+      common5 <= common4;
+      scaled_i5 <= cut($signed(low_i4[0]), $signed(low_i4[1]), exponent4);
+      scaled_q5 <= cut($signed(low_q4[0]), $signed(low_q4[1]), exponent4);
+      update5 <= update4;
+      estimate5 <= estimate4;
+      noise5 <= noise4;
+    end
+  end
+
+  // Stage 5: round to nearest, add and clip; 2h + scaled + 1 halves to
+  // h + floor((scaled + 1) / 2)
+  function automatic logic [8:0] step_axis(
+    input logic signed [8:0]  current,
+    input logic signed [22:0] scaled
+  );
+    logic signed [24:0] twice;
     logic signed [23:0] sum;
-    scaled = 23'((product >>> 15) >>> exponent);
-    change = (scaled + 23'sd1) >>> 1;
-    sum = current + change;
+    twice = (25'(current) <<< 1) + 25'(scaled) + 25'sd1;
+    sum = 24'(twice >>> 1);
     if (sum > 24'sd255) begin
       step_axis = 9'd255;
     end else if (sum < -24'sd256) begin
@@ -218,10 +255,10 @@ module reest_update #(
   logic [5:0]  first_noise;
 
   always_comb begin
-    estimate_new = estimate4;
-    if (update4) begin
-      estimate_new[8:0] = step_axis(estimate4[8:0], product_i4, exponent4);
-      estimate_new[17:9] = step_axis(estimate4[17:9], product_q4, exponent4);
+    estimate_new = estimate5;
+    if (update5) begin
+      estimate_new[8:0] = step_axis(estimate5[8:0], scaled_i5);
+      estimate_new[17:9] = step_axis(estimate5[17:9], scaled_q5);
     end
   end
 
@@ -229,15 +266,15 @@ module reest_update #(
     if (!rst_n) begin
       first_estimate <= '0;
       first_noise <= '0;
-    end else if (step && !last4) begin
+    end else if (step && !last5) begin
       first_estimate <= estimate_new;
-      first_noise <= noise4;
+      first_noise <= noise5;
     end
   end
 
-  assign result_valid = valid4 && last4;
-  assign result_common = common4;
+  assign result_valid = valid5 && last5;
+  assign result_common = common5;
   assign result_estimate = {estimate_new, first_estimate};
-  assign result_noise = {noise4, first_noise};
+  assign result_noise = {noise5, first_noise};
 
 endmodule

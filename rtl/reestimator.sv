@@ -55,20 +55,11 @@ module reestimator (
   );
 
   // The pipeline moves one step per cycle unless the demapper holds a
-  // transfer. Tokens are (pair, symbol 0) on a phase-0 step followed by
-  // (pair, symbol 1), so every stage knows its symbol from the phase.
+  // transfer. A pair enters as (pair, symbol 0) and (pair, symbol 1) on
+  // two consecutive steps.
   logic step;
-  logic phase;
 
   assign step = !(car_valid && !car_ready);
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= 1'b0;
-    end else if (step) begin
-      phase <= !phase;
-    end
-  end
 
   // Sweep control
   logic        active;
@@ -153,13 +144,16 @@ module reestimator (
     logic [1:0][3:0]  load;
   } pair_t;
 
+  logic  admit0;
+  logic  admit1;
   logic  read_slot;
   logic  capture;
   pair_t captured;
   logic  captured_loaded;
 
   assign read_slot = active && read_pair < PAIRS && !write_pending
-                     && 3'(queue_count) + 3'(read_stage[0]) + 3'(read_stage[1]) + 3'(read_stage[2]) < 3'd3;
+                     && 3'(queue_count) - 3'(admit1) + 3'(read_stage[0]) + 3'(read_stage[1])
+                        + 3'(read_stage[2]) < 3'd3;
   assign capture = read_stage[2];
 
   always_comb begin
@@ -216,8 +210,6 @@ module reestimator (
 
   // Pair queue
   pair_t [2:0] queue;
-  logic        admit0;
-  logic        admit1;
   logic        push;
 
   assign push = capture && captured_loaded;
@@ -270,7 +262,7 @@ module reestimator (
     assign pop_amount[s] = (3'(passed) < stream_present[s]) ? passed : stream_present[s][1:0];
   end
 
-  assign admit0 = step && active && !second && !phase && queue_count != 2'd0
+  assign admit0 = step && active && !second && queue_count != 2'd0
                   && stream_ready[0] && stream_ready[1];
   assign admit1 = step && second;
   assign stream_pop[0] = admit0 ? pop_amount[0] : 2'd0;
@@ -496,19 +488,46 @@ module reestimator (
     logic [1:0][1:0]  erase;
   } common_t;
 
+  // Sums of the pair, handed to the update one carrier per step
   logic                    sums_valid;
+  logic                    sums_last;
   common_t                 sums_common;
-  logic signed [1:0][16:0] sum_re;
-  logic signed [1:0][16:0] sum_im;
-  logic [1:0][11:0]        sum_energy;
-  logic [1:0][29:0]        sum_power;
-  logic [1:0][1:0]         sum_count;
-  logic [1:0][17:0]        sum_estimate;
-  logic [1:0][5:0]         sum_noise;
+  logic signed [16:0]      sum_re;
+  logic signed [16:0]      sum_im;
+  logic [11:0]             sum_energy;
+  logic [29:0]             sum_power;
+  logic [1:0]              sum_count;
+  logic [17:0]             sum_estimate;
+  logic [5:0]              sum_noise;
+  logic signed [16:0]      wait_re;
+  logic signed [16:0]      wait_im;
+  logic [11:0]             wait_energy;
+  logic [29:0]             wait_power;
+  logic [1:0]              wait_count;
+  logic [17:0]             wait_estimate;
+  logic [5:0]              wait_noise;
+  logic signed [1:0][16:0] total_re;
+  logic signed [1:0][16:0] total_im;
+  logic [1:0][11:0]        total_energy;
+  logic [1:0][29:0]        total_power;
+  logic [1:0][1:0]         total_count;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      total_re[c] = (held_used[c] ? 17'($signed(held_re[c])) : 17'sd0)
+                    + (used[c] ? 17'($signed(product_re[c])) : 17'sd0);
+      total_im[c] = (held_used[c] ? 17'($signed(held_im[c])) : 17'sd0)
+                    + (used[c] ? 17'($signed(product_im[c])) : 17'sd0);
+      total_energy[c] = (held_used[c] ? 12'(held_energy[c]) : 12'd0) + (used[c] ? 12'(energy[c]) : 12'd0);
+      total_power[c] = (held_used[c] ? 30'(held_power[c]) : 30'd0) + (used[c] ? 30'(power[c]) : 30'd0);
+      total_count[c] = 2'(held_used[c]) + 2'(used[c]);
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sums_valid <= 1'b0;
+      sums_last <= 1'b0;
       sums_common <= '0;
       sum_re <= '0;
       sum_im <= '0;
@@ -517,34 +536,58 @@ module reestimator (
       sum_count <= '0;
       sum_estimate <= '0;
       sum_noise <= '0;
+      wait_re <= '0;
+      wait_im <= '0;
+      wait_energy <= '0;
+      wait_power <= '0;
+      wait_count <= '0;
+      wait_estimate <= '0;
+      wait_noise <= '0;
     end else if (step) begin
-      if (phase) begin
-        sums_valid <= token_valid && token_symbol;
-      end
       if (token_valid && token_symbol) begin
+        sums_valid <= 1'b1;
+        sums_last <= 1'b0;
         sums_common.pair <= token_pair;
         sums_common.load <= token_load;
         sums_common.sample0 <= held_sample;
         sums_common.sample1 <= sample;
         for (int c = 0; c < 2; c++) begin
           sums_common.erase[c] <= {erase[c], held_erase[c]};
-          sum_re[c] <= (held_used[c] ? 17'($signed(held_re[c])) : 17'sd0) + (used[c] ? 17'($signed(product_re[c])) : 17'sd0);
-          sum_im[c] <= (held_used[c] ? 17'($signed(held_im[c])) : 17'sd0) + (used[c] ? 17'($signed(product_im[c])) : 17'sd0);
-          sum_energy[c] <= (held_used[c] ? 12'(held_energy[c]) : 12'd0) + (used[c] ? 12'(energy[c]) : 12'd0);
-          sum_power[c] <= (held_used[c] ? 30'(held_power[c]) : 30'd0) + (used[c] ? 30'(power[c]) : 30'd0);
-          sum_count[c] <= 2'(held_used[c]) + 2'(used[c]);
         end
-        sum_estimate <= estimate;
-        sum_noise <= noise;
+        sum_re <= total_re[0];
+        sum_im <= total_im[0];
+        sum_energy <= total_energy[0];
+        sum_power <= total_power[0];
+        sum_count <= total_count[0];
+        sum_estimate <= estimate[0];
+        sum_noise <= noise[0];
+        wait_re <= total_re[1];
+        wait_im <= total_im[1];
+        wait_energy <= total_energy[1];
+        wait_power <= total_power[1];
+        wait_count <= total_count[1];
+        wait_estimate <= estimate[1];
+        wait_noise <= noise[1];
+      end else if (sums_valid && !sums_last) begin
+        sums_last <= 1'b1;
+        sum_re <= wait_re;
+        sum_im <= wait_im;
+        sum_energy <= wait_energy;
+        sum_power <= wait_power;
+        sum_count <= wait_count;
+        sum_estimate <= wait_estimate;
+        sum_noise <= wait_noise;
+      end else begin
+        sums_valid <= 1'b0;
       end
     end
   end
 
-  // Symbol 1 of a pair reaches the sums on a phase-1 step
+  // Symbol 1 of a pair finds the odd carrier of the last pair handed on
   always_ff @(posedge gated_clk) begin
     if (step && token_valid && token_symbol) begin
-      assert (phase)
-        else $error("reestimator: symbol 1 token out of phase");
+      assert (!sums_valid || sums_last)
+        else $error("reestimator: pair sums overwritten");
     end
   end
 
@@ -561,9 +604,9 @@ module reestimator (
     .clk             (gated_clk),
     .rst_n           (rst_n),
     .step            (step),
-    .phase           (phase),
     .gain            (estimator_gain),
-    .pair_valid      (sums_valid),
+    .carrier_valid   (sums_valid),
+    .carrier_last    (sums_last),
     .pair_common     (sums_common),
     .sum_re          (sum_re),
     .sum_im          (sum_im),
@@ -580,8 +623,9 @@ module reestimator (
 
   assign result_common = result_bits;
 
-  // Output pair: symbol 0 on a phase-1 step, symbol 1 on the next
+  // Output pair: symbol 0, then symbol 1
   logic             out_valid;
+  logic             out_second;
   logic [1:0][17:0] out_sample0;
   logic [1:0][17:0] out_sample1;
   logic [1:0][17:0] out_estimate;
@@ -590,32 +634,43 @@ module reestimator (
   logic [1:0][1:0]  out_erase;
   logic             load_result;
 
-  assign load_result = step && !phase && result_valid;
+  assign load_result = step && result_valid;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_second <= 1'b0;
       out_sample0 <= '0;
       out_sample1 <= '0;
       out_estimate <= '0;
       out_noise <= '0;
       out_load <= '0;
       out_erase <= '0;
-    end else if (step && !phase) begin
-      out_valid <= result_valid;
-      if (result_valid) begin
-        out_sample0 <= result_common.sample0;
-        out_sample1 <= result_common.sample1;
-        out_estimate <= result_estimate;
-        out_noise <= result_noise;
-        out_load <= result_common.load;
-        out_erase <= result_common.erase;
-      end
+    end else if (load_result) begin
+      out_valid <= 1'b1;
+      out_second <= 1'b0;
+      out_sample0 <= result_common.sample0;
+      out_sample1 <= result_common.sample1;
+      out_estimate <= result_estimate;
+      out_noise <= result_noise;
+      out_load <= result_common.load;
+      out_erase <= result_common.erase;
+    end else if (step && out_valid) begin
+      out_valid <= !out_second;
+      out_second <= !out_second;
+    end
+  end
+
+  // A new pair arrives only as the last one's symbol 1 leaves
+  always_ff @(posedge gated_clk) begin
+    if (load_result) begin
+      assert (!out_valid || out_second)
+        else $error("reestimator: output pair overwritten");
     end
   end
 
   assign car_valid = out_valid;
-  assign car_symbol = !phase;
+  assign car_symbol = out_second;
   assign car_h = out_estimate;
   assign car_noise = out_noise;
   assign car_load = out_load;
@@ -664,7 +719,7 @@ module reestimator (
     end else if (start) begin
       pairs_active <= '0;
     end else begin
-      pairs_active <= pairs_active + 9'(admit0) - 9'(step && out_valid && !phase);
+      pairs_active <= pairs_active + 9'(admit0) - 9'(step && out_valid && out_second);
     end
   end
 

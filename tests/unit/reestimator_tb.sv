@@ -195,7 +195,7 @@ module reestimator_tb;
     end
     q_waiting <= occupancy;
     duo_ready <= rst_n && occupancy < 4 && random_ready;
-    app_ready <= rst_n && occupancy < 2 && random_ready;
+    app_ready <= rst_n && occupancy < 4 && random_ready;
     if (read_accept) begin
       automatic int when = cycle + latency + $urandom_range(0, jitter);
       if (due.size() > 0 && when <= due[$]) begin
