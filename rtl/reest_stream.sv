@@ -34,7 +34,7 @@ module reest_stream (
   logic [1:0][2:0]             tail;
   logic [1:0][3:0]             pending;
   logic [1:0][9:0]             next_duo;
-  logic [1:0][9:0]             head_duo;
+  logic [1:0][10:0]            remaining;
   logic [1:0][9:0]             limit;
   logic [1:0]                  enabled;
 
@@ -135,7 +135,7 @@ module reest_stream (
         count[s] <= '0;
         pending[s] <= '0;
         next_duo[s] <= '0;
-        head_duo[s] <= '0;
+        remaining[s] <= '0;
         limit[s] <= '0;
         enabled[s] <= 1'b0;
       end else if (clear) begin
@@ -144,7 +144,8 @@ module reest_stream (
         count[s] <= '0;
         pending[s] <= '0;
         next_duo[s] <= first_duo[s];
-        head_duo[s] <= first_duo[s];
+        remaining[s] <= (stream_open[s] && first_duo[s] <= last_duo[s])
+                        ? 11'(last_duo[s]) + 11'd1 - 11'(first_duo[s]) : 11'd0;
         limit[s] <= last_duo[s];
         enabled[s] <= stream_open[s];
       end else begin
@@ -158,23 +159,13 @@ module reest_stream (
         pending[s] <= pending[s] + 4'(requested) - 4'(written);
         count[s] <= count[s] + 4'(written) - 4'(pop[s]);
         head[s] <= head[s] + 3'(pop[s]);
-        head_duo[s] <= head_duo[s] + 10'(pop[s]);
+        remaining[s] <= remaining[s] - 11'(pop[s]);
       end
     end
 
     // Window and the duos of it that the stream will ever read
-    logic [10:0] remaining;
-
-    assign remaining = 11'(limit[s]) + 11'd1 - 11'(head_duo[s]);
-
     always_comb begin
-      if (!enabled[s] || head_duo[s] > limit[s]) begin
-        present[s] = '0;
-      end else if (remaining > 11'd4) begin
-        present[s] = 3'd4;
-      end else begin
-        present[s] = remaining[2:0];
-      end
+      present[s] = (remaining[s] > 11'd4) ? 3'd4 : remaining[s][2:0];
       for (int j = 0; j < 4; j++) begin
         window[s][j] = entry[s][head[s] + 3'(j)];
       end

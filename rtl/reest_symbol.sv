@@ -212,6 +212,7 @@ module reest_symbol #(
   logic [17:0]          m3_sample;
   logic [17:0]          m3_estimate;
   logic [5:0]           m3_noise;
+  logic [8:0]           m3_limit;
   logic [TAG_WIDTH-1:0] m3_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,6 +227,7 @@ module reest_symbol #(
       m3_sample <= '0;
       m3_estimate <= '0;
       m3_noise <= '0;
+      m3_limit <= '0;
       m3_tag <= '0;
     end else if (step) begin
       m3_square_i <= m2_magnitude_i * m2_magnitude_i;
@@ -238,6 +240,7 @@ module reest_symbol #(
       m3_sample <= m2_sample;
       m3_estimate <= m2_estimate;
       m3_noise <= m2_noise;
+      m3_limit <= 9'(m2_noise) + 9'(threshold);
       m3_tag <= m2_tag;
     end
   end
@@ -258,7 +261,7 @@ module reest_symbol #(
     .code     (power_code)
   );
 
-  assign erased = m3_loaded && 9'(power_code) >= 9'(m3_noise) + 9'(threshold);
+  assign erased = m3_loaded && 9'(power_code) >= m3_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

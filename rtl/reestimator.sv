@@ -137,6 +137,7 @@ module reestimator (
   // Carrier store reads, three pairs ahead at most
   typedef struct packed {
     logic [8:0]       pair;
+    logic [4:0]       bits;
     logic [1:0][17:0] sample0;
     logic [1:0][17:0] sample1;
     logic [1:0][17:0] estimate;
@@ -165,6 +166,7 @@ module reestimator (
       captured.noise[bank] = store_read_data[bank][59:54];
       captured.load[bank] = (store_read_data[bank][63:60] > 4'd10) ? 4'd10 : store_read_data[bank][63:60];
     end
+    captured.bits = 5'(captured.load[0]) + 5'(captured.load[1]);
   end
 
   assign captured_loaded = captured.load != '0;
@@ -245,7 +247,7 @@ module reestimator (
   logic [1:0]       stream_ready;
 
   assign head = queue[0];
-  assign bits = 5'(head.load[0]) + 5'(head.load[1]);
+  assign bits = head.bits;
 
   for (genvar s = 0; s < 2; s++) begin : g_need
     logic [5:0] reach;
@@ -713,13 +715,18 @@ module reestimator (
   end
 
   // Pairs between the gather and the last transfer
+  logic admitted;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      admitted <= 1'b0;
       pairs_active <= '0;
     end else if (start) begin
+      admitted <= 1'b0;
       pairs_active <= '0;
     end else begin
-      pairs_active <= pairs_active + 9'(admit0) - 9'(step && out_valid && out_second);
+      admitted <= admit0;
+      pairs_active <= pairs_active + 9'(admitted) - 9'(step && out_valid && out_second);
     end
   end
 
