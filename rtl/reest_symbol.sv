@@ -215,6 +215,16 @@ module reest_symbol #(
   logic [8:0]           m3_limit;
   logic [TAG_WIDTH-1:0] m3_tag;
 
+  // Square from the upper triangle of the partial products
+  function automatic logic [27:0] square(input logic [13:0] value);
+    logic [27:0] total;
+    total = '0;
+    for (int i = 0; i < 14; i++) begin
+      total = total + ((((28'(value) >> (i + 1)) << (2 * i + 2)) | (28'd1 << (2 * i))) & {28{value[i]}});
+    end
+    square = total;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m3_square_i <= '0;
@@ -230,8 +240,8 @@ module reest_symbol #(
       m3_limit <= '0;
       m3_tag <= '0;
     end else if (step) begin
-      m3_square_i <= m2_magnitude_i * m2_magnitude_i;
-      m3_square_q <= m2_magnitude_q * m2_magnitude_q;
+      m3_square_i <= square(m2_magnitude_i);
+      m3_square_q <= square(m2_magnitude_q);
       m3_product_re <= m2_product_re;
       m3_product_im <= m2_product_im;
       m3_energy <= m2_energy;

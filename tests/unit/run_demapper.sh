@@ -11,7 +11,7 @@ echo "run_demapper: writing model vectors to $cases"
 python3 "$root/tests/unit/front_vectors.py" --out "$cases"
 
 echo "run_demapper: building with Verilator"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --top-module demapper_tb -Mdir "$work/obj" -o demapper_tb \
   "$root/tests/unit/sg13g2_slgcp_1.sv" \
   "$root/rtl/clock_gate.sv" \

@@ -12,7 +12,7 @@ echo "run_reestimator: writing model vectors to $cases"
 python3 "$root/tests/unit/front_vectors.py" --out "$cases"
 
 echo "run_reestimator: building with Verilator"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
+verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -DFUNCTIONAL \
   -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-MULTIDRIVEN -Wno-INITIALDLY \
   --top-module reestimator_tb -Mdir "$work/obj" -o reestimator_tb \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
