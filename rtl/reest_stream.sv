@@ -24,7 +24,8 @@ module reest_stream (
   output logic [1:0][3:0]       count,
   output logic [1:0][2:0]       present,
   output logic [1:0][3:0][15:0] window,
-  input  logic [1:0][1:0]       pop
+  input  logic [1:0]            pop,
+  input  logic [1:0][1:0]       pop_count
 );
 
   localparam int DEPTH = 8;
@@ -121,8 +122,11 @@ module reest_stream (
 
   // Stream buffers
   for (genvar s = 0; s < 2; s++) begin : g_stream
-    logic written;
-    logic requested;
+    logic       written;
+    logic       requested;
+    logic [3:0] count_popped;
+
+    assign count_popped = count[s] - 4'(pop_count[s]);
 
     assign written = app_valid && response_stream == 1'(s);
     assign requested = load && chosen == 1'(s);
@@ -157,9 +161,11 @@ module reest_stream (
           next_duo[s] <= next_duo[s] + 10'd1;
         end
         pending[s] <= pending[s] + 4'(requested) - 4'(written);
-        count[s] <= count[s] + 4'(written) - 4'(pop[s]);
-        head[s] <= head[s] + 3'(pop[s]);
-        remaining[s] <= remaining[s] - 11'(pop[s]);
+        count[s] <= pop[s] ? count_popped + 4'(written) : count[s] + 4'(written);
+        if (pop[s]) begin
+          head[s] <= head[s] + 3'(pop_count[s]);
+          remaining[s] <= remaining[s] - 11'(pop_count[s]);
+        end
       end
     end
 

@@ -53,15 +53,6 @@ module reest_update #(
     .code     ()
   );
 
-  reest_log_code #(
-    .WIDTH (30)
-  ) u_power_log (
-    .value    (mean_power),
-    .exponent (),
-    .fraction (),
-    .code     (power_code)
-  );
-
   always_comb begin
     case (fraction1)
       2'd0:    reciprocal = 9'd256;
@@ -78,7 +69,9 @@ module reest_update #(
   logic signed [16:0]      sum_im2;
   logic signed [20:0]      scaled_i2;
   logic signed [20:0]      scaled_q2;
-  logic [15:0]             weight2;
+  logic [8:0]              reciprocal2;
+  logic [29:0]             mean_power2;
+  logic [1:0]              count2;
   logic [3:0]              exponent2;
   logic                    update2;
   logic [17:0]             estimate2;
@@ -93,7 +86,9 @@ module reest_update #(
       sum_im2 <= '0;
       scaled_i2 <= '0;
       scaled_q2 <= '0;
-      weight2 <= '0;
+      reciprocal2 <= '0;
+      mean_power2 <= '0;
+      count2 <= '0;
       exponent2 <= '0;
       update2 <= 1'b0;
       estimate2 <= '0;
@@ -106,15 +101,26 @@ module reest_update #(
       sum_im2 <= sum_im;
       scaled_i2 <= h_i1 * $signed({1'b0, energy1});
       scaled_q2 <= h_q1 * $signed({1'b0, energy1});
-      weight2 <= gain * reciprocal;
+      reciprocal2 <= reciprocal;
+      mean_power2 <= mean_power;
+      count2 <= count1;
       exponent2 <= exponent1[3:0];
       update2 <= energy1 != 12'd0;
       estimate2 <= estimate;
-      noise2 <= (count1 == 2'd0) ? noise : 6'((7'(noise) + 7'(power_code)) >> 1);
+      noise2 <= noise;
     end
   end
 
   // Stage 2: D = sum of y*conj(x) - h*N, which equals the sum of e*conj(x)
+  reest_log_code #(
+    .WIDTH (30)
+  ) u_power_log (
+    .value    (mean_power2),
+    .exponent (),
+    .fraction (),
+    .code     (power_code)
+  );
+
   logic                    valid3;
   logic                    last3;
   logic [COMMON_WIDTH-1:0] common3;
@@ -144,11 +150,11 @@ module reest_update #(
       common3 <= common2;
       delta_i3 <= sum_re2 - scaled_i2;
       delta_q3 <= sum_im2 - scaled_q2;
-      weight3 <= weight2;
+      weight3 <= gain * reciprocal2;
       exponent3 <= exponent2;
       update3 <= update2;
       estimate3 <= estimate2;
-      noise3 <= noise2;
+      noise3 <= (count2 == 2'd0) ? noise2 : 6'((7'(noise2) + 7'(power_code)) >> 1);
     end
   end
 

@@ -111,7 +111,8 @@ module reestimator (
   logic [1:0][3:0]       stream_count;
   logic [1:0][2:0]       stream_present;
   logic [1:0][3:0][15:0] stream_window;
-  logic [1:0][1:0]       stream_pop;
+  logic [1:0]            stream_pop;
+  logic [1:0][1:0]       pop_amount;
 
   reest_stream u_stream (
     .clk         (gated_clk),
@@ -131,7 +132,8 @@ module reestimator (
     .count       (stream_count),
     .present     (stream_present),
     .window      (stream_window),
-    .pop         (stream_pop)
+    .pop         (stream_pop),
+    .pop_count   (pop_amount)
   );
 
   // Carrier store reads, three pairs ahead at most
@@ -243,7 +245,6 @@ module reestimator (
   logic [4:0]       bits;
   logic [1:0][12:0] position;
   logic [1:0][2:0]  offset;
-  logic [1:0][1:0]  pop_amount;
   logic [1:0]       stream_ready;
 
   assign head = queue[0];
@@ -267,8 +268,8 @@ module reestimator (
   assign admit0 = step && active && !second && queue_count != 2'd0
                   && stream_ready[0] && stream_ready[1];
   assign admit1 = step && second;
-  assign stream_pop[0] = admit0 ? pop_amount[0] : 2'd0;
-  assign stream_pop[1] = admit1 ? pop_amount[1] : 2'd0;
+  assign stream_pop[0] = admit0;
+  assign stream_pop[1] = admit1;
   assign fetch = active && !(capture_pair == PAIRS && read_stage == 3'd0 && queue_count == 2'd0 && !second);
 
   // Advance a stream past the pair, saturating past the last coded bit
