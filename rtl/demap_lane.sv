@@ -55,7 +55,7 @@ module demap_lane #(
 
   assign tag_out = tag[STAGES-1];
 
-  // Stage 0: inputs
+  // Register the inputs
   logic [3:0]        load_clamped;
   logic signed [8:0] s0_y_i;
   logic signed [8:0] s0_y_q;
@@ -90,7 +90,7 @@ module demap_lane #(
     end
   end
 
-  // Stage 1: products and noise weight
+  // Multiply sample and estimate
   logic [4:0]         terms;
   logic signed [17:0] s1_yi_hi;
   logic signed [17:0] s1_yq_hq;
@@ -143,7 +143,7 @@ module demap_lane #(
     end
   end
 
-  // Stage 2: equalized point and energy
+  // Sum the equalized point and the energy
   logic signed [18:0] s2_z_i;
   logic signed [18:0] s2_z_q;
   logic [17:0]        s2_energy;
@@ -175,7 +175,7 @@ module demap_lane #(
     end
   end
 
-  // Stage 3: noise weight
+  // Weigh by the noise mantissa
   logic signed [27:0] s3_z_i;
   logic signed [27:0] s3_z_q;
   logic [26:0]        s3_energy;
@@ -215,7 +215,7 @@ module demap_lane #(
     end
   end
 
-  // Stage 4: noise shift, rounding toward minus infinity
+  // Shift by the noise exponent, rounding toward minus infinity
   logic signed [21:0] s4_z_i;
   logic signed [21:0] s4_z_q;
   logic [19:0]        s4_energy;
@@ -241,7 +241,7 @@ module demap_lane #(
     end
   end
 
-  // Stages 5 to 8: one level of both axes each
+  // Fold one level of both axes per stage
   logic signed [4:0][1:0][24:0] level;
   logic [4:0][19:0]             level_energy;
   logic [4:0][1:0][2:0]         level_bits;
@@ -279,7 +279,7 @@ module demap_lane #(
     end
   end
 
-  // Stage 9: I bits, then Q bits, zero when erased
+  // Order the I bits, then the Q bits, and zero an erased carrier
   logic [1:0][4:0][6:0] axis_llr;
   logic [1:0][2:0]      axis_bits;
   logic [9:0][6:0]      ordered;

@@ -75,12 +75,12 @@ module demap_packer (
     end
   end
 
-  // Partial duo of each stream
+  // Hold the partial duo of each stream
   logic [1:0][7:0][6:0] partial_slot;
   logic [1:0][7:0]      partial_filled;
   logic [1:0][9:0]      partial_duo;
 
-  // Duos waiting to leave
+  // Hold the complete duos waiting to leave
   logic [2:0][7:0][6:0] line_slot;
   logic [2:0][7:0]      line_filled;
   logic [9:0]           line_duo;
@@ -124,7 +124,7 @@ module demap_packer (
     end
   end
 
-  // Flush of the partial duos and zero fill
+  // Flush the partial duos, or fill with zeros to the last duo
   typedef enum logic [1:0] {
     FLUSH_IDLE,
     FLUSH_FIRST,
@@ -219,7 +219,7 @@ module demap_packer (
     end
   end
 
-  // Partial duos
+  // Keep what the line leaves of each stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_slot <= '0;
@@ -243,7 +243,7 @@ module demap_packer (
     end
   end
 
-  // Line of complete duos
+  // Load, flush or shift the line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_slot <= '0;
@@ -270,7 +270,7 @@ module demap_packer (
     end
   end
 
-  // Duo write register
+  // Hand over one duo per cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       duo_valid <= 1'b0;

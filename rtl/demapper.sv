@@ -92,7 +92,7 @@ module demapper (
     end
   end
 
-  // Sweep ends
+  // Find the end of the sweep
   logic [12:0] end0;
   logic [12:0] end1;
   logic        end_reached;
@@ -149,7 +149,7 @@ module demapper (
 
   assign done = state == SWEEP_DONE;
 
-  // Stream positions
+  // Advance the stream positions
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
@@ -161,7 +161,7 @@ module demapper (
     end
   end
 
-  // Start of symbol 1 and capacity, kept from the data phase
+  // Keep the start of symbol 1 and the capacity from the data phase
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol1_seen <= 1'b0;
@@ -187,7 +187,7 @@ module demapper (
     end
   end
 
-  // Carrier pairs between the input and the packer
+  // Count the carrier pairs between the input and the packer
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
@@ -198,7 +198,7 @@ module demapper (
     end
   end
 
-  // Lanes
+  // Demap both carriers
   localparam int TAG_WIDTH = 23;
 
   logic [TAG_WIDTH-1:0] tag_in;
@@ -241,7 +241,7 @@ module demapper (
     .tag_out  (unused_tag)
   );
 
-  // Packer
+  // Pack into duos
   logic        clear;
   logic [9:0]  context1_duo;
 

@@ -23,7 +23,7 @@ module reest_decision (
     end
   end
 
-  // x = 2 * index - (2^n - 1), and 0 on an axis without bits
+  // Map the index to x = 2 * index - (2^n - 1), 0 on an axis without bits
   assign span = (6'd1 << count) - 6'd1;
   assign level = (count == 3'd0) ? 6'sd0 : $signed({index, 1'b0} - span);
 

@@ -39,7 +39,7 @@ module reest_stream (
   logic [1:0][9:0]             limit;
   logic [1:0]                  enabled;
 
-  // Streams in request order
+  // Remember the stream of each request
   logic [15:0] order;
   logic [3:0]  order_write;
   logic [3:0]  order_read;
@@ -120,7 +120,7 @@ module reest_stream (
     end
   end
 
-  // Stream buffers
+  // Buffer the responses of each stream
   for (genvar s = 0; s < 2; s++) begin : g_stream
     logic       written;
     logic       requested;
@@ -169,7 +169,7 @@ module reest_stream (
       end
     end
 
-    // Window and the duos of it that the stream will ever read
+    // Show the window and the duos of it that the stream will ever read
     always_comb begin
       present[s] = (remaining[s] > 11'd4) ? 3'd4 : remaining[s][2:0];
       for (int j = 0; j < 4; j++) begin

@@ -31,7 +31,7 @@ module reest_symbol #(
   output logic [TAG_WIDTH-1:0]  tag_out
 );
 
-  // Decision stage
+  // Decide the point
   logic [2:0]        bits_i;
   logic [2:0]        bits_q;
   logic [9:0]        mask;
@@ -93,7 +93,7 @@ module reest_symbol #(
     end
   end
 
-  // Products with the decision
+  // Multiply estimate and sample by the decision
   logic signed [14:0]   m1_hi_xi;
   logic signed [14:0]   m1_hq_xq;
   logic signed [14:0]   m1_hi_xq;
@@ -155,7 +155,7 @@ module reest_symbol #(
     end
   end
 
-  // Residual, correlation with the sample, decision energy
+  // Form the residual, the correlation with the sample and the decision energy
   logic signed [16:0]   residual_i;
   logic signed [16:0]   residual_q;
   logic [13:0]          m2_magnitude_i;
@@ -201,7 +201,7 @@ module reest_symbol #(
     end
   end
 
-  // Squares
+  // Square the residual
   logic [27:0]          m3_square_i;
   logic [27:0]          m3_square_q;
   logic signed [15:0]   m3_product_re;
@@ -255,7 +255,7 @@ module reest_symbol #(
     end
   end
 
-  // Residual power and the erasure test
+  // Test the residual power against the erasure limit
   logic [28:0] residual_power;
   logic [5:0]  power_code;
   logic        erased;

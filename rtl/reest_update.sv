@@ -27,7 +27,7 @@ module reest_update #(
   output logic [1:0][5:0]               result_noise
 );
 
-  // Stage 1: reciprocal, h*N and the new noise code
+  // Look up the reciprocal of N and form h*N
   logic [11:0]        energy1;
   logic [4:0]         exponent1;
   logic [1:0]         fraction1;
@@ -111,7 +111,8 @@ module reest_update #(
     end
   end
 
-  // Stage 2: D = sum of y*conj(x) - h*N, which equals the sum of e*conj(x)
+  // Form D = sum of y*conj(x) - h*N, which equals the sum of e*conj(x),
+  // the gain product and the new noise code
   reest_log_code #(
     .WIDTH (30)
   ) u_power_log (
@@ -158,7 +159,7 @@ module reest_update #(
     end
   end
 
-  // Stage 3: D * EST_GAIN * r in two halves of the weight
+  // Multiply D by EST_GAIN * r, in two halves of the weight
   logic                    valid4;
   logic                    last4;
   logic [COMMON_WIDTH-1:0] common4;
@@ -195,7 +196,7 @@ module reest_update #(
     end
   end
 
-  // Stage 4: whole product, cut at bit 15 + e2
+  // Add the halves and cut at bit 15 + e2
   function automatic logic signed [22:0] cut(
     input logic signed [29:0] low,
     input logic signed [29:0] high,
@@ -237,8 +238,8 @@ module reest_update #(
     end
   end
 
-  // Stage 5: round to nearest, add and clip; 2h + scaled + 1 halves to
-  // h + floor((scaled + 1) / 2)
+  // Round to nearest, add and clip: (2h + scaled + 1) / 2 rounds once
+  // instead of twice
   function automatic logic [8:0] step_axis(
     input logic signed [8:0]  current,
     input logic signed [22:0] scaled

@@ -61,7 +61,7 @@ module reestimator (
 
   assign step = !(car_valid && !car_ready);
 
-  // Sweep control
+  // Run a sweep from start to the last store write
   logic        active;
   logic        finished;
   logic        fetch;
@@ -96,7 +96,7 @@ module reestimator (
     end
   end
 
-  // Stream ranges: symbol 0 up to the start of symbol 1, symbol 1 to the end
+  // Read symbol 0 up to the start of symbol 1, and symbol 1 to the end
   logic [1:0]      stream_open;
   logic [1:0][9:0] first_duo;
   logic [1:0][9:0] last_duo;
@@ -136,7 +136,7 @@ module reestimator (
     .pop_count   (pop_amount)
   );
 
-  // Carrier store reads, three pairs ahead at most
+  // Read the carrier store three pairs ahead at most
   typedef struct packed {
     logic [8:0]       pair;
     logic [4:0]       bits;
@@ -173,7 +173,7 @@ module reestimator (
 
   assign captured_loaded = captured.load != '0;
 
-  // Store port: a pending write goes first
+  // Give the store port to a pending write first
   logic [8:0]       write_pair;
   logic [1:0][17:0] write_estimate;
   logic [1:0][5:0]  write_noise;
@@ -212,7 +212,7 @@ module reestimator (
     assign store_write_mask[bank] = {4'd0, {24{write_enable[bank]}}, 36'd0};
   end
 
-  // Pair queue
+  // Queue the loaded pairs
   pair_t [2:0] queue;
   logic        push;
 
@@ -240,7 +240,7 @@ module reestimator (
     end
   end
 
-  // Gather: both streams must hold the head pair's duos before symbol 0 goes
+  // Admit the head pair once both streams hold its duos
   pair_t            head;
   logic [4:0]       bits;
   logic [1:0][12:0] position;
@@ -326,7 +326,7 @@ module reestimator (
   assign slot_weak = 20'(flat_weak >> offset[second]);
   assign slot_absent = 20'(flat_absent >> offset[second]);
 
-  // Gathered token
+  // Register the gathered symbol
   logic             g_valid;
   logic             g_symbol;
   logic [8:0]       g_pair;
@@ -364,7 +364,7 @@ module reestimator (
     end
   end
 
-  // Carrier-symbol pipelines, the odd carrier's bits after the even one's
+  // Run both carriers, the odd carrier's bits after the even one's
   localparam int TAG_WIDTH = 19;
 
   logic [19:0]          odd_hard;
@@ -491,7 +491,7 @@ module reestimator (
     logic [1:0][1:0]  erase;
   } common_t;
 
-  // Sums of the pair, handed to the update one carrier per step
+  // Sum the pair and hand it to the update one carrier per step
   logic                    sums_valid;
   logic                    sums_last;
   common_t                 sums_common;
@@ -586,7 +586,7 @@ module reestimator (
     end
   end
 
-  // Symbol 1 of a pair finds the odd carrier of the last pair handed on
+  // Check that symbol 1 of a pair finds the last pair handed on
   always_ff @(posedge gated_clk) begin
     if (step && token_valid && token_symbol) begin
       assert (!sums_valid || sums_last)
@@ -594,7 +594,7 @@ module reestimator (
     end
   end
 
-  // Update
+  // Update the estimates
   logic                  result_valid;
   logic [COMMON_WIDTH-1:0] result_bits;
   common_t               result_common;
@@ -626,7 +626,7 @@ module reestimator (
 
   assign result_common = result_bits;
 
-  // Output pair: symbol 0, then symbol 1
+  // Send symbol 0, then symbol 1
   logic             out_valid;
   logic             out_second;
   logic [1:0][17:0] out_sample0;
@@ -664,7 +664,7 @@ module reestimator (
     end
   end
 
-  // A new pair arrives only as the last one's symbol 1 leaves
+  // Check that a new pair arrives only as the last one's symbol 1 leaves
   always_ff @(posedge gated_clk) begin
     if (load_result) begin
       assert (!out_valid || out_second)
@@ -685,7 +685,7 @@ module reestimator (
     end
   end
 
-  // New estimates back to the store, and the erasure count
+  // Write the new estimates back and count the erasures
   logic [2:0] erased_now;
 
   assign erased_now = 3'(result_common.erase[0][0]) + 3'(result_common.erase[0][1])
@@ -715,7 +715,7 @@ module reestimator (
     end
   end
 
-  // Pairs between the gather and the last transfer
+  // Count the pairs between the gather and the last transfer
   logic admitted;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -73,7 +73,7 @@ module demapper_tb;
     .duo_write        (duo_write)
   );
 
-  // Memory image seen through the duo writes
+  // Collect the memory image from the duo writes
   logic [6:0] image [0:1023][0:3];
   int         writes [0:1023][0:3];
   int         duo_count;
@@ -104,12 +104,12 @@ module demapper_tb;
     end
   end
 
-  // Write back-pressure
+  // Hold the duo writes back at random
   always @(negedge clk) begin
     duo_ready = $urandom_range(0, 99) < ready_percent;
   end
 
-  // Cycle counter
+  // Count cycles
   int cycle = 0;
 
   always @(posedge clk) begin
@@ -237,7 +237,7 @@ module demapper_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // Data phase
+    // Run the data phase
     $display("demapper_tb: %s data phase, %0d carrier pairs, ready %0d%%, gaps %0d%%",
              folder, settings[7], ready_percent, gap_percent);
     reestimate = 1'b0;
@@ -262,7 +262,7 @@ module demapper_tb;
     $display("demapper_tb: data phase %0d cycles, %0d duo writes, %0d mismatches",
              data_cycles, duo_count, data_fails);
 
-    // Re-estimation
+    // Run the re-estimation sweep
     clear_writes();
     duo_count = 0;
     reestimate = 1'b1;

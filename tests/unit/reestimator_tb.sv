@@ -155,7 +155,7 @@ module reestimator_tb;
     .duo_write        (duo_write)
   );
 
-  // Pair permutation
+  // Compute the pair permutation
   function automatic int pi(input int j);
     int offset;
     case (j % 4)
@@ -167,8 +167,8 @@ module reestimator_tb;
     return (43 * j + offset + 1) % 1024;
   endfunction
 
-  // Crossbar stand-in: port B takes a Q write or an a-posteriori read per
-  // cycle, with the same ready rules as the bank crossbar
+  // Stand in for the crossbar: port B takes a Q write or an a-posteriori
+  // read per cycle, with the ready rules of the bank crossbar
   int   q_waiting = 0;
   logic random_ready = 1'b1;
   logic [2:0] read_delay = '0;
@@ -217,7 +217,7 @@ module reestimator_tb;
     end
   end
 
-  // Memory image seen through the duo writes
+  // Collect the memory image from the duo writes
   logic [6:0] image [0:1023][0:3];
   int         writes [0:1023][0:3];
 
@@ -255,7 +255,7 @@ module reestimator_tb;
     end
   endtask
 
-  // Transfers from the re-estimator, in order
+  // Check the re-estimator's transfers in order
   int expected_transfer = 0;
   int seen_transfers = 0;
 
@@ -367,7 +367,7 @@ module reestimator_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    // Carrier store as the pass left it
+    // Load the carrier store as the pass left it
     $display("reestimator_tb: %s, app latency %0d+%0d, ready %0d%%", folder, latency, jitter, ready_percent);
     for (int m = 0; m < 512; m++) begin
       pair_words[0] = store_init[2 * m];
@@ -375,7 +375,7 @@ module reestimator_tb;
       store_access(1'b1, m, pair_words);
     end
 
-    // Data phase of the demapper, for its stream state and the first image
+    // Run the demapper's data phase for its stream state and first image
     pulse(demap_start);
     for (int t = 0; t < int'(settings[7]); t++) begin
       send(data_transfers[t]);
@@ -393,7 +393,7 @@ module reestimator_tb;
       end
     end
 
-    // Re-estimation and demapping again
+    // Re-estimate and demap again
     tb_store = 1'b0;
     reestimating = 1'b1;
     @(negedge clk);
@@ -416,7 +416,7 @@ module reestimator_tb;
     reestimating = 1'b0;
     tb_store = 1'b1;
 
-    // Transfers, erasures, store, image
+    // Check transfers, erasures, store and image
     while (expected_transfer < int'(settings[8]) && reest_transfers[expected_transfer][95]) begin
       expected_transfer++;
     end
