@@ -36,6 +36,9 @@ def tone_map(name, rng):
     elif name == "odd":
         loads = rng.choice([1, 3, 5, 7, 9], model.CARRIERS)
         loads[rng.random(model.CARRIERS) < 0.6] = 0
+    elif name == "sparse":
+        loads = np.zeros(model.CARRIERS, dtype=np.int64)
+        loads[1000:1003] = 3
     elif name == "uneven":
         loads = rng.choice([0, 1, 2, 3, 4], model.CARRIERS)
         symbol1 = loads.copy()
@@ -53,6 +56,7 @@ CASES = {
     "bpsk": dict(seed=17, impulses=30, noise=6.0),
     "odd": dict(seed=18, impulses=15, random_app=True),
     "uneven": dict(seed=19, impulses=5),
+    "sparse": dict(seed=20, impulses=0),
 }
 
 
