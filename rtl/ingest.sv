@@ -60,7 +60,7 @@ module ingest (
   output logic [1:0]       car_erase
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 6;
 
   typedef enum logic [1:0] {
     HUNT,
@@ -178,13 +178,6 @@ module ingest (
     end
   end
 
-  // Write the estimate copy and read it for data beats
-  assign copy_request = take_estimate || take_data;
-  assign copy_write = take_estimate;
-  assign copy_address = is_data ? data_index : estimate_index;
-  assign copy_write_data[0] = in_data[23:0];
-  assign copy_write_data[1] = in_data[47:24];
-
   // Write the carrier store. One value register per lane serves the
   // sample and estimate fields, and the mask picks the field.
   logic                  own_store_request;
@@ -217,7 +210,7 @@ module ingest (
       store_load <= '0;
     end else begin
       own_store_request <= take_estimate || take_data;
-      own_store_address <= copy_address;
+      own_store_address <= is_data ? data_index : estimate_index;
       store_estimate <= !is_data;
       store_symbol0 <= is_data && !symbol;
       store_symbol1 <= is_data && symbol;
@@ -236,6 +229,13 @@ module ingest (
                                          {18{store_symbol1}}, {18{store_symbol0}}};
   end
 
+  // Write the estimate copy from the same registers, and read it for data beats
+  assign copy_request = own_store_request;
+  assign copy_write = store_estimate;
+  assign copy_address = own_store_address;
+  assign copy_write_data[0] = {store_noise[0], store_value[0]};
+  assign copy_write_data[1] = {store_noise[1], store_value[1]};
+
   // Hand the store to the re-estimator in re-estimation
   assign store_request = reestimate ? reest_store_request : own_store_request;
   assign store_write = reestimate ? reest_store_write : 1'b1;
@@ -244,13 +244,13 @@ module ingest (
   assign store_write_mask = reestimate ? reest_store_write_mask : own_store_write_mask;
 
   // Queue the data beats and complete each with its estimate copy,
-  // which arrives three cycles after the beat
+  // which arrives four cycles after the beat
   localparam int COUNT = $clog2(DEPTH + 1);
 
   beat_t             push_beat;
   beat_t             head_beat;
   logic [1:0][23:0]  head_estimate;
-  logic [2:0]        copy_pending;
+  logic [3:0]        copy_pending;
   logic              queue_pop;
   logic              queue_valid;
   logic [COUNT-1:0]  queue_count;
@@ -267,7 +267,7 @@ module ingest (
     end else if (starts_block) begin
       copy_pending <= '0;
     end else begin
-      copy_pending <= {copy_pending[1:0], take_data};
+      copy_pending <= {copy_pending[2:0], take_data};
     end
   end
 
@@ -281,7 +281,7 @@ module ingest (
     .flush         (starts_block),
     .push          (take_data),
     .push_beat     (push_beat),
-    .fill          (copy_pending[2]),
+    .fill          (copy_pending[3]),
     .fill_estimate (copy_read_data),
     .pop           (queue_pop),
     .head_valid    (queue_valid),
