@@ -158,11 +158,37 @@ module bank_xbar #(
 
   // Feed the next step to the interleaver, so that its pair arrives with
   // the step. The re-estimator's reads share it outside half-iterations.
+  // The step ahead and the half-iteration flag come from their own
+  // registers, to keep the sweep's fanout off the interleaver's adder.
+  logic       sweeping;
+  logic [9:0] step_ahead;
   logic [9:0] read_interleaver_step;
   logic [9:0] read_pair;
   logic       read_swap;
 
-  assign read_interleaver_step = read_active_next ? read_step_next : {1'b0, app_duo};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweeping <= 1'b0;
+      step_ahead <= '0;
+    end else begin
+      if (half_start) begin
+        sweeping <= 1'b1;
+      end else if (core_done[0]) begin
+        sweeping <= 1'b0;
+      end
+      step_ahead <= read_step_next + 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (half_start) begin
+      read_interleaver_step = '0;
+    end else if (sweeping) begin
+      read_interleaver_step = step_ahead;
+    end else begin
+      read_interleaver_step = {1'b0, app_duo};
+    end
+  end
 
   interleaver u_read_interleaver (
     .clk   (clk),
