@@ -284,7 +284,8 @@ byte on one ring clock later. A frame is four bytes, the first marked by
 A node that takes a frame for a core register while the core is in reset
 does not answer: bytes 2 and 3 pass unchanged. Bytes that arrive without a
 frame start are passed unchanged. A start marker in the middle of a frame
-begins a new frame.
+begins a new frame, and the cut frame has no effect: a write takes effect
+only when its response byte passes the node.
 
 Registers:
 

@@ -97,7 +97,7 @@ def case_specs(worst):
     return {
         "workload": {
             "config": model.Config(),
-            "blocks": [("worst_map", worst, 0.05, 0)] * 4,
+            "blocks": [("worst_map", worst, 0.05, 0), ("qam1024_205", qam1024_overfull(), 0.2, 0)] * 2,
         },
         "mixed": {
             "config": model.Config(),
