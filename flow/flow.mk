@@ -22,7 +22,9 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
-	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.odb
+	cp -p $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.odb
+
+$(FLOW_WORK)/placed.odb: place
 
 cts: place
 	$(ORFS) cts

@@ -53,36 +53,44 @@ set metric_0b [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist *u_core0*u_metric_b*u_m
 set metric_1a [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist *u_core1*u_metric_a*u_macro]
 set metric_1b [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist *u_core1*u_metric_b*u_macro]
 
-# Zone A, front end
+# Lay the zones out from the east edge
+# Zone C takes its set width and zone A everything west of the pin gap, because the demapper and the
+# re-estimator, which sit in zone A's band, hold most of the logic.
+set pin_gap $::env(TDEC_PIN_GAP)
+set core_zone_width $::env(TDEC_CORE_ZONE)
+if {$core_zone_width < 1100.0} {
+  utl::error FLW 913 [format "Zone C is %.1f um wide, below 1100 um." $core_zone_width]
+}
+set core_zone [expr {$core_right - $core_zone_width}]
+set bank_zone [expr {$core_zone - 2 * $halo - [width $ext0]}]
+set gap_zone [expr {$bank_zone - 2 * $halo - $pin_gap - [width $llr0]}]
+set front_zone [expr {$gap_zone - 2 * $halo - [width $carrier0]}]
+if {$front_zone < $core_left} {
+  utl::error FLW 915 "The macro rows are wider than the core."
+}
+
+# Zone A, front end, with the carrier stores at its east end beside the pin gap
 # North-row macros are R0 and south-row macros MX, so every pin edge faces the band.
-put_macro $carrier0 $core_left [expr {$core_top - [height $carrier0]}] R0
-put_macro $carrier1 $core_left $core_bottom MX
+put_macro $carrier0 $front_zone [expr {$core_top - [height $carrier0]}] R0
+put_macro $carrier1 $front_zone $core_bottom MX
 
 # Pin gap, with the MAC pins east of LLR bank 0 and the FFT pins west of LLR bank 1
-set pin_gap $::env(TDEC_PIN_GAP)
-set gap_zone [expr {$core_left + [width $carrier0] + 2 * $halo}]
 put_macro $llr0 $gap_zone [expr {$core_top - [height $llr0]}] R0
 put_macro $llr1 [expr {$gap_zone + $pin_gap}] $core_bottom MX
 
 # Zone B, banks
-set bank_zone [expr {$gap_zone + $pin_gap + [width $llr0] + 2 * $halo}]
 put_macro $ext0 $bank_zone [expr {$core_top - [height $ext0]}] R0
 put_macro $ext1 $bank_zone $core_bottom MX
 
 # Zone C, cores
 # Metric RAMs 0b and 1b stand back to back on the centre line, so each core lies between its own two RAMs.
-set core_zone [expr {$bank_zone + [width $ext0] + $halo}]
-set core_zone_width [expr {$core_right - $core_zone}]
-if {$core_zone_width < 1100.0} {
-  utl::error FLW 913 [format "Zone C is %.1f um wide, below 1100 um." $core_zone_width]
-}
 set metric_left [expr {$core_right - [width $metric_0a]}]
 set centre [expr {$core_bottom + round(($core_top - $core_bottom) / 2.0 / $row_height) * $row_height}]
 put_macro $metric_0a $metric_left [expr {$core_top - [height $metric_0a]}] R0
 put_macro $metric_0b $metric_left $centre MX
 put_macro $metric_1b $metric_left [expr {$centre - [height $metric_1b]}] R0
 put_macro $metric_1a $metric_left $core_bottom MX
-utl::info FLW 914 [format "Zone C is %.1f um wide." $core_zone_width]
+utl::info FLW 914 [format "Zone A is %.1f um and zone C %.1f um wide." [expr {$gap_zone - $core_left}] $core_zone_width]
 
 # Add soft blockages at the channel mouths
 # Keep the band in front of each channel between row macros free during global placement,

@@ -78,12 +78,11 @@ set ext0 [find_macro RM_IHPSG13_2P_512x32_c2_bm_bist *u_ext0*u_macro]
 set mac_pins [concat [ports mac_valid] [ports mac_ready] [ports mac_last] [ports mac_data*] [ports mac_status*]]
 spread $mac_pins Metal2 north [expr {([box $llr0 xMax] + [box $ext0 xMin]) / 2.0}] 2.4
 
-# Ring, clock, reset and scan pins, west, across the band with the clocks in the middle
-set carrier0 [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist *u_carrier0*u_macro]
+# Ring, clock, reset and scan pins, west, with the clocks at mid-height
 set west_pins [concat [ports scan_out*] [ports scan_in*] [ports scan_en] [ports scan_mode] \
   [ports rst_n] [ports clk] [ports ring_clk] [ports ring_rst_n] \
   [ports ring_out_start] [ports {ring_out\[*}] [ports ring_in_start] [ports {ring_in\[*}]]
-spread $west_pins Metal3 west [expr {([box $carrier1 yMax] + [box $carrier0 yMin]) / 2.0}] 2.52
+spread $west_pins Metal3 west [expr {($die_bottom + $die_top) / 2.0}] 2.52
 
 # Check that every port has a pin
 foreach bterm [$block getBTerms] {

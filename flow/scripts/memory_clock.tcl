@@ -1,0 +1,305 @@
+# Early memory clocks
+
+# Share the settings with the procedures below, because the flow sources this file inside a procedure
+global block db units lead_target lead_low lead_high fast_lead_low
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set lead_target 0.9
+set lead_low 0.8
+set lead_high 1.0
+set fast_lead_low 0.3
+
+# List the memory clock pins that were taken off before the tree, with their former nets
+proc memory_clock_pins {} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set property [odb::dbStringProperty_find $inst "tdec_clock_$pin"]
+      if {$property ne "NULL"} {
+        lappend found [list $inst $pin [$block findNet [$property getValue]]]
+      }
+    }
+  }
+  return $found
+}
+
+# Find the input of the cell that drives a clock net, or NULL at the port
+proc clock_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      foreach name {CLK A} {
+        set input [$inst findITerm $name]
+        if {$input ne "NULL"} {
+          return $input
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
+# List the nets from a register's clock pin back to the clock port
+proc clock_path {inst} {
+  set nets {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength $nets] < 64} {
+    lappend nets $net
+    set source [clock_source $net]
+    if {$source eq "NULL"} {
+      break
+    }
+    set net [$source getNet]
+  }
+  return $nets
+}
+
+# Find the register nearest the memory's clock pin among those that take its read data
+proc read_register {memory port} {
+  set best ""
+  set best_distance 1e30
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$inst findITerm CLK] eq "NULL" || [[$load getMTerm] getName] ni {D SCD}} {
+        continue
+      }
+      lassign [$inst getLocation] lx ly
+      lassign [[$memory findITerm ${port}_CLK] getAvgXY] ok px py
+      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Get the latest arrival of a rising clock at a pin of the slow corner
+proc clock_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  set vertex [lindex [$pin vertices] end]
+  set path [sta::vertex_worst_arrival_path_rf $vertex [sta::find_rf rise] max]
+  if {$path eq "NULL" || $path eq ""} {
+    return 0.0
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Get the clock arrival at the driver of a net, zero at the port
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [clock_arrival [pin_name $iterm]]
+    }
+  }
+  return 0.0
+}
+
+# Measure how far a memory port's clock leads the registers around it at one corner
+proc memory_lead {memory port corner} {
+  set name [$memory getName]
+  set memory_latency {}
+  set register_latency {}
+  set inputs [get_pins -quiet [list $name/${port}_ADDR* $name/${port}_DIN* $name/${port}_BM* $name/${port}_MEN $name/${port}_WEN $name/${port}_REN]]
+  foreach end [find_timing_paths -to $inputs -corner $corner -path_delay max -group_path_count 64 -endpoint_path_count 1] {
+    lappend memory_latency [$end target_clk_delay]
+    lappend register_latency [$end source_clk_latency]
+  }
+  set outputs [get_pins -quiet $name/${port}_DOUT*]
+  foreach end [find_timing_paths -through $outputs -corner $corner -path_delay max -group_path_count 64 -endpoint_path_count 1] {
+    lappend memory_latency [$end source_clk_latency]
+    lappend register_latency [$end target_clk_delay]
+  }
+  if {![llength $memory_latency]} {
+    return {}
+  }
+  set memory_mean [expr {[tcl::mathop::+ {*}$memory_latency] / [llength $memory_latency]}]
+  set register_mean [expr {[tcl::mathop::+ {*}$register_latency] / [llength $register_latency]}]
+  return [list [sta::time_sta_ui $memory_mean] [sta::time_sta_ui $register_mean]]
+}
+
+# Report each memory clock against its registers at both corners
+proc report_memory_clocks {} {
+  set misses 0
+  foreach entry [memory_clock_pins] {
+    lassign $entry memory pin
+    set port [string index $pin 0]
+    set line [format "%-40s %s" [$memory getName] $pin]
+    foreach corner {slow fast} {
+      set measured [memory_lead $memory $port $corner]
+      if {![llength $measured]} {
+        append line "  $corner: no paths"
+        incr misses
+        continue
+      }
+      lassign $measured memory_latency register_latency
+      set lead [expr {$register_latency - $memory_latency}]
+      append line [format "  %s: memory %.3f registers %.3f lead %.3f ns" $corner $memory_latency $register_latency $lead]
+      if {($corner eq "slow" && ($lead < $::lead_low || $lead > $::lead_high)) || ($corner eq "fast" && $lead < $::fast_lead_low)} {
+        incr misses
+      }
+    }
+    puts $line
+  }
+  utl::info FLW 961 "Memory clock pins outside their lead: $misses."
+  return $misses
+}
+
+# Count the hold buffers that repair put on memory input nets
+proc report_memory_hold_buffers {} {
+  global block
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match "hold*" [[$driver getInst] getName]]} {
+          incr buffers
+        }
+      }
+    }
+  }
+  utl::info FLW 962 "Hold buffers on memory input nets: $buffers."
+  return $buffers
+}
+
+# Hang one memory clock pin on the net, through a buffer or a copy of its clock gate
+proc tap {memory pin net gate index} {
+  global block db units
+  set iterm [$memory findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    foreach driver [$old getITerms] {
+      if {[$driver isOutputSignal]} {
+        odb::dbInst_destroy [$driver getInst]
+      }
+    }
+    odb::dbNet_destroy $old
+  }
+  set bbox [$memory getBBox]
+  lassign [$iterm getAvgXY] ok x y
+  if {[$memory getOrient] eq "R0"} {
+    set y [expr {[$bbox yMin] - 22 * $units}]
+  } else {
+    set y [expr {[$bbox yMax] + 22 * $units}]
+  }
+  set tap_net [odb::dbNet_create $block "memory_clock_$index"]
+  $tap_net setSigType CLOCK
+  $iterm connect $tap_net
+  if {$gate eq ""} {
+    set cell [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "memory_clock_tap_$index"]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $tap_net
+  } else {
+    set cell [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] "memory_clock_gate_$index"]
+    [$cell findITerm CLK] connect $net
+    [$cell findITerm GATE] connect [[$gate findITerm GATE] getNet]
+    [$cell findITerm SCE] connect [[$gate findITerm SCE] getNet]
+    [$cell findITerm GCLK] connect $tap_net
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+# Hang each memory clock pin where the tree runs about 0.9 ns ahead of its read register
+# A clock gate on the way is copied, because a tap above it must keep the gating.
+set pins [memory_clock_pins]
+set plans {}
+set index 0
+foreach entry $pins {
+  lassign $entry memory pin former
+  set port [string index $pin 0]
+  set register [read_register $memory $port]
+  if {$register eq ""} {
+    utl::error FLW 963 "No register reads [$memory getName] port $port."
+  }
+  set nets [clock_path $register]
+  set target [expr {[clock_arrival [$register getName]/CLK] - $lead_target}]
+  set gate ""
+  set candidates {}
+  foreach net $nets {
+    set source [clock_source $net]
+    set gated [expr {$source ne "NULL" && [[[$source getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
+    if {$gated && $net ne $former && $gate eq ""} {
+      set candidates {}
+      continue
+    }
+    set delay [expr {$gate eq "" ? 0.15 : 0.3}]
+    set arrival [net_arrival $net]
+    lappend candidates [list $net $gate [expr {abs($arrival + $delay - $target)}]]
+    if {$gated && $net eq $former} {
+      set gate [$source getInst]
+    }
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 964 "No clock net of [$memory getName] port $port lies on its register's clock path."
+  }
+  set level 0
+  set best 1e30
+  for {set i 0} {$i < [llength $candidates]} {incr i} {
+    if {[lindex $candidates $i 2] < $best} {
+      set best [lindex $candidates $i 2]
+      set level $i
+    }
+  }
+  lassign [lindex $candidates $level] net gate
+  dict set plans $index [list $memory $pin $candidates $level]
+  tap $memory $pin $net $gate $index
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+
+# Step each tap one level up or down the tree where its slow lead misses, then measure again
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  dict for {index plan} $plans {
+    lassign $plan memory pin candidates level
+    set measured [memory_lead $memory [string index $pin 0] slow]
+    if {![llength $measured]} {
+      continue
+    }
+    set lead [expr {[lindex $measured 1] - [lindex $measured 0]}]
+    set next $level
+    if {$lead < $lead_low && $level < [llength $candidates] - 1} {
+      incr next
+    } elseif {$lead > $lead_high && $level > 0} {
+      incr next -1
+    }
+    if {$next != $level} {
+      lassign [lindex $candidates $next] net gate
+      tap $memory $pin $net $gate $index
+      dict set plans $index [list $memory $pin $candidates $next]
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+report_memory_clocks
