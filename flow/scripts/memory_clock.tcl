@@ -86,15 +86,11 @@ proc read_register {memory port} {
   return $best
 }
 
-# Get the latest arrival of a rising clock at a pin of the slow corner
-proc clock_arrival {pin_name} {
-  set pin [sta::find_pin $pin_name]
-  set vertex [lindex [$pin vertices] end]
-  set path [sta::vertex_worst_arrival_path_rf $vertex [sta::find_rf rise] max]
-  if {$path eq "NULL" || $path eq ""} {
-    return 0.0
-  }
-  return [sta::time_sta_ui [$path arrival]]
+# Get the clock arrival at a pin, late at the slow corner or early at the fast corner
+proc clock_arrival {pin_name {corner slow}} {
+  set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+  set arrival [get_property [get_pins $pin_name] $property]
+  return [expr {$arrival eq "" ? 0.0 : $arrival}]
 }
 
 proc pin_name {iterm} {
@@ -111,27 +107,74 @@ proc net_arrival {net} {
   return 0.0
 }
 
-# Measure how far a memory port's clock leads the registers around it at one corner
+# Find the flops that drive a net through at most a few levels of logic
+proc fanin_flops {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm D] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        lappend found {*}[fanin_flops [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Find the flops that a net reaches through at most a few levels of logic
+proc fanout_flops {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[fanout_flops [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Measure how far a memory port's clock leads the flops that feed it and read it at one corner
 proc memory_lead {memory port corner} {
   set name [$memory getName]
-  set memory_latency {}
-  set register_latency {}
-  set inputs [get_pins -quiet [list $name/${port}_ADDR* $name/${port}_DIN* $name/${port}_BM* $name/${port}_MEN $name/${port}_WEN $name/${port}_REN]]
-  foreach end [find_timing_paths -to $inputs -corner $corner -path_delay max -group_path_count 64 -endpoint_path_count 1] {
-    lappend memory_latency [$end target_clk_delay]
-    lappend register_latency [$end source_clk_latency]
+  set flops {}
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![string match "${port}_*" $pin] || [string match "${port}_BIST*" $pin]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend flops {*}[fanout_flops $net 4]
+    } elseif {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend flops {*}[fanin_flops $net 4]
+    }
   }
-  set outputs [get_pins -quiet $name/${port}_DOUT*]
-  foreach end [find_timing_paths -through $outputs -corner $corner -path_delay max -group_path_count 64 -endpoint_path_count 1] {
-    lappend memory_latency [$end source_clk_latency]
-    lappend register_latency [$end target_clk_delay]
-  }
-  if {![llength $memory_latency]} {
+  set flops [lsort -unique $flops]
+  if {![llength $flops]} {
     return {}
   }
-  set memory_mean [expr {[tcl::mathop::+ {*}$memory_latency] / [llength $memory_latency]}]
-  set register_mean [expr {[tcl::mathop::+ {*}$register_latency] / [llength $register_latency]}]
-  return [list [sta::time_sta_ui $memory_mean] [sta::time_sta_ui $register_mean]]
+  set total 0.0
+  foreach flop $flops {
+    set total [expr {$total + [clock_arrival [$flop getName]/CLK $corner]}]
+  }
+  return [list [clock_arrival $name/${port}_CLK $corner] [expr {$total / [llength $flops]}] [llength $flops]]
 }
 
 # Report each memory clock against its registers at both corners
@@ -148,9 +191,9 @@ proc report_memory_clocks {} {
         incr misses
         continue
       }
-      lassign $measured memory_latency register_latency
+      lassign $measured memory_latency register_latency count
       set lead [expr {$register_latency - $memory_latency}]
-      append line [format "  %s: memory %.3f registers %.3f lead %.3f ns" $corner $memory_latency $register_latency $lead]
+      append line [format "  %s: memory %.3f, %d flops %.3f, lead %.3f ns" $corner $memory_latency $count $register_latency $lead]
       if {($corner eq "slow" && ($lead < $::lead_low || $lead > $::lead_high)) || ($corner eq "fast" && $lead < $::fast_lead_low)} {
         incr misses
       }
@@ -237,7 +280,8 @@ foreach entry $pins {
     utl::error FLW 963 "No register reads [$memory getName] port $port."
   }
   set nets [clock_path $register]
-  set target [expr {[clock_arrival [$register getName]/CLK] - $lead_target}]
+  set measured [memory_lead $memory $port slow]
+  set target [expr {[lindex $measured 1] - $lead_target}]
   set gate ""
   set candidates {}
   foreach net $nets {
