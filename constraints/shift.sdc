@@ -30,8 +30,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [get_ports {fft_ready mac_valid mac_data[*] mac_last mac_status[*]}]
-set_load 0.020 [get_ports {ring_out[*] ring_out_start scan_out[*]}]
+set_load 0.020 [all_outputs]
 
 # Port budgets from the mean clock arrival
 set core [at_mean_arrival clk]
