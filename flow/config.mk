@@ -48,6 +48,7 @@ export PDN_TCL = flow/scripts/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/check_place.tcl
@@ -66,3 +67,9 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/supplies.tcl
+
+# Fill
+# Fill cells only and ahead of detailed routing, because decap cells break Metal1 spacing to the wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/fill.tcl
