@@ -194,12 +194,17 @@ Both clocks enter at mid-height on the west edge. ``clk`` feeds the decoding
 logic and ``ring_clk`` the ring node alone. The tree builder runs from the
 west pins along the band, with at most 8 sinks per leaf (``CTS_CLUSTER_SIZE``),
 because the kit's fanout limit of 8 binds the clock nets too, and buffers every
-100 um on the way (``CTS_BUF_DISTANCE``). Each SISO core, the demapper and the
+200 um on the way (``CTS_BUF_DISTANCE``). A repeater every 100 um gave an
+insertion delay of about 4 ns at the slow corner, most of it in single-fanout
+repeaters. Each SISO core, the demapper and the
 re-estimator have their own clock gate, and the tree builder balances each
 gated branch below it.
 
 The SRAM clock pins run ahead of the registers around them, 0.8 to 1.0 ns at
-the slow corner and at least 0.3 ns at the fast corner. That early clock meets
+the slow corner and at least 0.3 ns at the fast corner. The lead is the mean
+clock arrival at the flops within four logic levels of the SRAM's pins less the
+arrival at its clock pin, both late at the slow corner or both early at the fast
+corner. That early clock meets
 the SRAM input hold times without hold buffers, and gives the read paths more
 margin. ``flow/scripts/cts_pre.tcl`` takes the SRAM clock pins off their nets
 before the tree is built. ``flow/scripts/memory_clock.tcl`` then follows the

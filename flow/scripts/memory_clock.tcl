@@ -5,7 +5,7 @@ global block db units lead_target lead_low lead_high fast_lead_low
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
-set lead_target 0.9
+set lead_target 0.92
 set lead_low 0.8
 set lead_high 1.0
 set fast_lead_low 0.3
@@ -267,7 +267,7 @@ proc tap {memory pin net gate index} {
   $cell setPlacementStatus PLACED
 }
 
-# Hang each memory clock pin where the tree runs about 0.9 ns ahead of its read register
+# Hang each memory clock pin where the tree runs about 0.92 ns ahead of the flops around it
 # A clock gate on the way is copied, because a tap above it must keep the gating.
 set pins [memory_clock_pins]
 set plans {}
@@ -310,33 +310,37 @@ foreach entry $pins {
     }
   }
   lassign [lindex $candidates $level] net gate
-  dict set plans $index [list $memory $pin $candidates $level]
+  dict set plans $index [list $memory $pin $candidates $level [list $level]]
   tap $memory $pin $net $gate $index
   incr index
 }
 global_connect
 estimate_parasitics -placement
 
-# Step each tap one level up or down the tree where its slow lead misses, then measure again
+# Step each tap one level up or down the tree where its lead misses at either corner, then measure again
+# A level is tried once, so a tap whose window lies between two levels stays at the second.
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
   dict for {index plan} $plans {
-    lassign $plan memory pin candidates level
-    set measured [memory_lead $memory [string index $pin 0] slow]
-    if {![llength $measured]} {
+    lassign $plan memory pin candidates level tried
+    set port [string index $pin 0]
+    set slow [memory_lead $memory $port slow]
+    set fast [memory_lead $memory $port fast]
+    if {![llength $slow] || ![llength $fast]} {
       continue
     }
-    set lead [expr {[lindex $measured 1] - [lindex $measured 0]}]
+    set slow_lead [expr {[lindex $slow 1] - [lindex $slow 0]}]
+    set fast_lead [expr {[lindex $fast 1] - [lindex $fast 0]}]
     set next $level
-    if {$lead < $lead_low && $level < [llength $candidates] - 1} {
-      incr next
-    } elseif {$lead > $lead_high && $level > 0} {
-      incr next -1
+    if {($slow_lead < $lead_low || $fast_lead < $fast_lead_low) && $slow_lead < $lead_high} {
+      set next [expr {$level + 1}]
+    } elseif {$slow_lead > $lead_high} {
+      set next [expr {$level - 1}]
     }
-    if {$next != $level} {
+    if {$next != $level && $next >= 0 && $next < [llength $candidates] && $next ni $tried} {
       lassign [lindex $candidates $next] net gate
       tap $memory $pin $net $gate $index
-      dict set plans $index [list $memory $pin $candidates $next]
+      dict set plans $index [list $memory $pin $candidates $next [concat $tried $next]]
       incr moved
     }
   }
