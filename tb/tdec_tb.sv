@@ -27,7 +27,8 @@ module tdec_tb;
   localparam int FRAME_SLOTS    = 256;
   localparam real RING_PERIOD   = 40.0;
   localparam int IDLE_LIMIT     = 40000;
-  localparam int FAILURE_LIMIT  = 10;
+  localparam int FAILURE_LIMIT  = 5000;
+  localparam int REPEAT_LIMIT   = 3;
   localparam int CYCLE_LIMIT    = 11000;
 
   // Frame states and the core's reset as the ring node sees it
@@ -139,7 +140,35 @@ module tdec_tb;
     return 0.1 + real'(director_random % 800) / 1000.0;
   endfunction
 
+  // Failures are queued and printed by one process, each kind only a few times
+  string failure_log [$];
+  int    failure_kinds [string];
+
+  // Key a message by its text without numbers
+  function automatic string failure_kind(string message);
+    string kind;
+    bit in_number;
+    kind = "";
+    in_number = 1'b0;
+    for (int i = 0; i < message.len(); i++) begin
+      if (message[i] inside {["0":"9"]}) in_number = 1'b1;
+      else if (in_number && !(message[i] inside {["a":"f"], "x"})) in_number = 1'b0;
+      if (!in_number) kind = {kind, string'(message[i])};
+    end
+    return kind;
+  endfunction
+
+  function void print_failure(string message);
+    string kind;
+    kind = failure_kind(message);
+    if (!failure_kinds.exists(kind)) failure_kinds[kind] = 0;
+    failure_kinds[kind]++;
+    if (failure_kinds[kind] <= REPEAT_LIMIT) $display("BENCH FAIL %s", message);
+    else if (failure_kinds[kind] == REPEAT_LIMIT + 1) $display("BENCH FAIL (the failure above repeats, further ones are counted only)");
+  endfunction
+
   function void finish_run();
+    while (failure_log.size() > 0) print_failure(failure_log.pop_front());
     if (failures == 0) begin
       $display("[%0.3f us] %s: every check passed", $realtime / 1000.0, test_name);
       $display("BENCH PASS");
@@ -151,9 +180,16 @@ module tdec_tb;
 
   function void fail(string message);
     failures++;
-    $display("BENCH FAIL at %0.3f us (cycle %0d): %s", $realtime / 1000.0, cycle, message);
-    if (failures >= FAILURE_LIMIT) finish_run();
+    failure_log.push_back($sformatf("at %0.3f us (cycle %0d): %s", $realtime / 1000.0, cycle, message));
   endfunction
+
+  initial begin
+    forever begin
+      wait (failure_log.size() > 0);
+      print_failure(failure_log.pop_front());
+      if (failures >= FAILURE_LIMIT) finish_run();
+    end
+  end
 
   function void note(string message);
     $display("[%0.3f us] %s: %s", $realtime / 1000.0, test_name, message);
@@ -350,6 +386,8 @@ module tdec_tb;
   logic [7:0]  last_status = 8'h00;
   int          last_block_cycles = 0;
   int          measured_cycles = 0;
+  int          decode_cycles_of [LIBRARY_SIZE];
+  int          block_cycles_of [LIBRARY_SIZE];
   realtime     last_done_time = 0.0;
   bit          mac_ready_q = 1'b0;
   bit          mac_release = 1'b0;
@@ -386,10 +424,12 @@ module tdec_tb;
     last_match = primary_match ? 0 : (alternative_match ? 1 : -1);
     if (alternative >= 0 && last_match < 0)
       fail($sformatf("block %0d matches neither %s nor %s; first difference in word %0d: got %s, expected %s or %s",
-                     blocks_done, library_name[primary], library_name[alternative], first_bad,
+                     blocks_done + 1, library_name[primary], library_name[alternative], first_bad,
                      word_text(block_words[first_bad]), word_text(library_words[primary][first_bad]),
                      word_text(library_words[alternative][first_bad])));
     last_status = block_words[WORDS - 1][39:32];
+    decode_cycles_of[primary] = int'(first_word_cycle - end_marker_cycle);
+    block_cycles_of[primary] = last_block_cycles;
     last_done_time = $realtime;
     blocks_done++;
     core_blocks++;
@@ -407,7 +447,7 @@ module tdec_tb;
       if (!word_reported) fail($sformatf("word %0d sent while no block was expected: %s", word_count, word_text(word)));
       word_reported = 1'b1;
     end else if (expect_alternative[0] < 0 && word != library_words[expect_primary[0]][word_count] && !word_reported) begin
-      fail($sformatf("block %0d (%s) word %0d: got %s, expected %s", blocks_done, library_name[expect_primary[0]],
+      fail($sformatf("block %0d (%s) word %0d: got %s, expected %s", blocks_done + 1, library_name[expect_primary[0]],
                      word_count, word_text(word), word_text(library_words[expect_primary[0]][word_count])));
       word_reported = 1'b1;
     end
@@ -938,7 +978,6 @@ module tdec_tb;
 
   task automatic run_core_reset();
     int reset_blocks;
-    int decode_cycles;
     int most;
     int ids [$];
     string phase_names [4] = '{"estimate", "data", "decoding", "output"};
@@ -947,11 +986,12 @@ module tdec_tb;
     reset_blocks = case_blocks["reset"];
     deadline_ns = 2500000.0;
 
-    // Measure the decoding time on a whole block
+    // Measure the decoding time of both configurations on whole blocks
     ids.push_back(block_of("reset", 0));
+    ids.push_back(other_block);
     run_blocks(ids, most);
-    decode_cycles = int'(first_word_cycle - end_marker_cycle);
-    note($sformatf("decoding takes %0d cycles after the last beat", decode_cycles));
+    for (int k = 0; k < ids.size(); k++)
+      note($sformatf("%s decodes in %0d cycles after its last beat", library_name[ids[k]], decode_cycles_of[ids[k]]));
 
     for (int trial = 0; trial < 8; trial++) begin
       int phase;
@@ -966,7 +1006,7 @@ module tdec_tb;
       set_config(checked);
       push_block(victim);
       wait_started(blocks_started + 1);
-      wait_phase(phase, decode_cycles);
+      wait_phase(phase, decode_cycles_of[ids[trial % 2 == 0 ? 1 : 0]]);
       #(pick_fraction() * clk_period);
       low_time = longer ? (pick(5, 60) + pick_fraction()) * clk_period : 4.0 * clk_period;
       note($sformatf("rst_n low for %0.2f ns in the %s phase, then %s", low_time, phase_names[phase], library_name[checked]));
@@ -1086,22 +1126,25 @@ module tdec_tb;
     find_default();
     for (int k = 0; k < case_blocks["reset"]; k++) candidates.push_back(block_of("reset", k));
     candidates.push_back(other_block);
+    foreach (candidates[k]) block_cycles_of[candidates[k]] = 5300;
     deadline_ns = 1500000.0;
     for (int trial = 0; trial < 3; trial++) begin
       int victim;
       int delay;
       real offset;
+      string first;
       victim = candidates[pick(0, candidates.size() - 1)];
       set_config(victim);
       push_block(victim);
       wait_started(blocks_started + 1);
-      delay = pick(1, 10500);
+      delay = pick(1, block_cycles_of[victim] + 40);
       repeat (delay) @(posedge clk);
       #(pick_fraction() * clk_period);
       offset = real'(pick(-60, 200)) + pick_fraction();
+      first = offset + 4.0 * clk_period < 4.0 * RING_PERIOD ? "rst_n" : "ring_rst_n";
       note($sformatf("%s, %0d cycles after its start: ring_rst_n and rst_n low %0.2f ns apart, %s released first",
                      library_name[victim], delay, offset < 0.0 ? -offset : offset,
-                     offset + 4.0 * clk_period < 4.0 * RING_PERIOD ? "rst_n" : "ring_rst_n"));
+                     first));
       if (offset >= 0.0) begin
         fork
           ring_reset_pulse(4.0 * RING_PERIOD);
@@ -1196,6 +1239,7 @@ module tdec_tb;
 
     // The next block waits until the reset ends; its output tells which configuration the core held
     if (ring_part) begin
+      wait (beat_queue.size() == 0);
       fft_hold = 1'b1;
       push_block(pair_new, pair_old);
     end
@@ -1273,17 +1317,20 @@ module tdec_tb;
   endtask
 
   function void report_sweep_outcome(bit ring_part, int delay);
+    string outcome;
     // last_match is 0 for config_b's output and 1 for config_a's
     if (ring_part) begin
       if (last_match == 0) sweep_old_count++;
       if (last_match == 1) sweep_new_count++;
-      note($sformatf("ring reset %0d cycles into the transfer: the next block used the %s configuration",
-                     delay, last_match == 0 ? "old" : last_match == 1 ? "new" : "wrong"));
+      outcome = last_match == 0 ? "old" : "wrong";
+      if (last_match == 1) outcome = "new";
+      note($sformatf("ring reset %0d cycles into the transfer: the next block used the %s configuration", delay, outcome));
       if (last_match == 0 && sweep_must_be_new == 1)
         fail($sformatf("ring reset %0d cycles into the transfer, long after it began: the old configuration was used", delay));
     end else begin
-      note($sformatf("core reset %0d cycles after the last write: the next block used the %s configuration",
-                     delay, last_match == 0 ? "new" : last_match == 1 ? "old" : "wrong"));
+      outcome = last_match == 0 ? "new" : "wrong";
+      if (last_match == 1) outcome = "old";
+      note($sformatf("core reset %0d cycles after the last write: the next block used the %s configuration", delay, outcome));
       if (last_match != 0) fail($sformatf("core reset %0d cycles after the last write: the block did not use the configuration written last", delay));
     end
   endfunction

@@ -1,0 +1,276 @@
+Jellyfish-TDEC verification
+===========================
+
+The top-level testbench ``tdec_tb`` (``tb/tdec_tb.sv``) drives ``tdec``
+through its ports alone. It checks every output word and status byte against
+the reference model's vectors in ``tests/cases``. It also checks every byte
+that the ring node passes on, against the rules of the interface document.
+The design is instantiated once as ``dut`` with its default parameters.
+
+Running the bench
+-----------------
+
+The sign-off builds the bench with Verilator (``--binary --timing``) and
+starts each run from the project's root, with the plusargs of one entry of
+the ``bench`` section of ``design.json`` and ``+period_ns`` last::
+
+   signoff run signoff/tdec.toml --only design,bench
+
+To build it by hand, give Verilator the bench, the RTL files of
+``design.json``, the four SRAM models and the two behavioural SRAM cores of
+the PDK, and a behavioural model of ``sg13g2_slgcp_1``::
+
+   verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+     --top-module tdec_tb tb/tdec_tb.sv <RTL files> <SRAM models> <clock gate model>
+   obj_dir/Vtdec_tb +test=workload +period_ns=8.333
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints
+a line that starts with ``BENCH FAIL``, with the time, the cycle and what was
+expected. A failure that repeats is printed three times and then only
+counted, and the run goes on, so that one fault does not hide others. The run
+ends with ``BENCH FAIL`` and the number of failed checks.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Use
+   * - ``+test=NAME``
+     - ``workload``
+     - the run, from the table of runs below
+   * - ``+seed=N``
+     - 1
+     - random points, gaps and values, and the phase of ``ring_clk``
+   * - ``+period_ns=T``
+     - 8.333
+     - ``clk`` period
+   * - ``+ring_window=N``, ``+core_window=N``
+     - 100, 80
+     - trials of the two parts of ``transfer_resets``
+
+Stimulus and checks
+-------------------
+
+``clk`` runs at ``+period_ns`` and ``ring_clk`` at 40 ns. The ring clock
+starts at a phase of 1 to 39 ns that depends on the seed, so the two clocks
+meet at other points with each seed. Both resets are asserted 2 ns after
+time 0 and released after 240 ns, so that no output is judged before a reset
+has acted. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+The FFT source offers the beats of a queue in order, and keeps each beat on
+``fft_data`` with ``fft_valid`` high until it is taken. In the ``gaps`` runs
+it leaves ``fft_valid`` low before a part of the beats, with bursts of 10 to
+200 idle cycles, and drives random data while ``fft_valid`` is low. While
+``rst_n`` is low the FFT source and the MAC are in reset, as in the chip, and
+the beats in flight are dropped.
+
+The MAC sink compares each word with the expected block as it is taken.
+``mac_status`` must be zero on words 0 to 62, and ``mac_last`` must be high
+on word 63 alone. A word that is offered and not taken must stay exactly as
+it was until it is taken. A word that arrives when no block is expected is a
+failure, so a block cut by a reset or by a new block start must give no
+output. Where a run allows two outcomes (the old or the new configuration),
+the whole block is compared with both vectors and must equal one of them.
+
+The ring master drives each byte on the falling edge of ``ring_clk``. The
+ring monitor checks every byte on ``ring_out`` one ring clock after the node
+sampled it:
+
+* the hop count of a frame start, less one modulo 256, with the start marker
+* bytes 1 to 3 of frames for other nodes, and bytes outside a frame, unchanged
+* on a taken read, byte 2 replaced with the register value that the bench
+  tracks (``ID``, ``ITERS`` with bits 3 and 7 read as 0, ``ERASE_THR``,
+  ``EST_GAIN``), and byte 3 replaced with 0x01
+* 0x02 for an unknown address and for a write to ``ID``, ``STATUS`` or
+  ``BLOCKS``
+* bytes 2 and 3 unchanged on a frame for ``STATUS`` or ``BLOCKS`` while the
+  core is in reset
+
+Within one ring clock before and six ring clocks after an edge of ``rst_n``,
+a frame for ``STATUS`` or ``BLOCKS`` may be answered or not. The values of
+``STATUS`` and ``BLOCKS`` are judged by the runs.
+
+While ``rst_n`` is low, ``fft_ready`` and ``mac_valid`` must be low, checked
+1 ps after the assertion and at every ``clk`` edge. While ``ring_rst_n`` is
+low, ``ring_out_start`` must be low and ``ring_out`` zero, checked 1 ps after
+the assertion and at every edge of either clock.
+
+A configuration written on the ring is given 24 ring clocks to reach the core
+before a block that must use it starts. ``STATUS`` and ``BLOCKS`` are read 16
+ring clocks after the last word of a block is taken, and must then hold that
+block's status and the number of blocks since the last core reset. A
+watchdog fails a run after 40,000 ``clk`` cycles without a beat, a word or a
+ring frame, and after a limit of simulated time for the run.
+
+Runs
+----
+
+Each run reads the cases that it needs with ``$readmemh``. A case that is
+missing or malformed fails the run. Wall times were measured on Verilator 5.046
+with one thread, for the plusargs of ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 8 14
+
+   * - Plusargs
+     - What it checks
+     - Time
+     - State
+   * - ``+test=workload``
+     - The four worst-map blocks back to back, with the FFT always offering
+       and the MAC always ready. Prints ``FIGURE block_cycles N``, the
+       largest count from the first estimate beat taken to the first cycle
+       in which word 63 is offered, and fails above 11,000. This run gives
+       the activity for power.
+     - 0.40 s
+     - pass, 10,131 cycles
+   * - ``+test=maps``
+     - The ``mixed`` and ``qam1024`` blocks, with their configurations.
+     - 0.50 s
+     - pass
+   * - ``+test=impulse``
+     - The ``impulse`` blocks, whose status carries erasure counts.
+     - 0.20 s
+     - pass
+   * - ``+test=gaps +seed=1``, ``+test=gaps +seed=7``
+     - A ``qam1024`` and a ``mixed`` block with seeded gaps on ``fft_valid``
+       (15 to 50% of the beats, with bursts) and on ``mac_ready`` (15 to
+       60% of the cycles). Checks that the beat order is kept and that a
+       word stays unchanged while ``mac_ready`` is low.
+     - 0.24 s, 0.26 s
+     - pass
+   * - ``+test=core_reset +seed=2``
+     - ``rst_n`` alone at a random point of each phase (estimate beats, data
+       beats, decoding, output), once for 4 ``clk`` cycles and once for 5
+       to 60 cycles. The block after each reset must decode correctly. The
+       beat offered in the first cycle with ``fft_ready`` high must be taken
+       as that block's start. Half of the blocks use config_b's
+       configuration, written on the ring before the reset, so the core must
+       receive it again after the reset.
+     - 0.99 s
+     - pass
+   * - ``+test=ring_reset +seed=3``
+     - ``ring_rst_n`` alone, 4 or 5 to 20 ring clocks, while a write frame
+       is on the ring, during decoding, output and data beats. The block in
+       flight must come out as decoded with its configuration. A read of
+       ``ITERS`` whose start arrives in the first ring clock after the
+       release must be answered with 0x33. Every register must read its
+       reset value. The next block must use the default configuration.
+     - 0.34 s
+     - fail
+   * - ``+test=both_resets +seed=4``
+     - Three trials of ``rst_n`` (4 ``clk`` cycles) and ``ring_rst_n`` (4
+       ring clocks) together, at a random point of a random block, with a
+       random offset that gives either order of release. The next block
+       must use the default configuration, and the registers must read
+       their reset values.
+     - 0.42 s
+     - pass
+   * - ``+test=transfer_resets``
+     - A reset in each ``clk`` cycle of a configuration transfer and of a
+       status transfer, described below.
+     - 11.7 s
+     - fail
+   * - ``+test=cut_preamble``
+     - Stray data beats and estimate beats without the marker, three cut
+       preambles (a random length, the first beat alone, all 512 estimate
+       beats), then a whole block. Then a block cut by a new block start
+       after a random number of data beats, and stray data beats after the
+       last block. Only the two whole blocks may come out, and
+       ``BLOCKS`` must count two.
+     - 0.25 s
+     - pass
+   * - ``+test=fill_iters``
+     - The ``underfill``, ``overfill``, ``iters_zero`` (``ITERS`` = 0x00)
+       and ``iters_odd`` (0x21) blocks, output and status.
+     - 0.34 s
+     - pass
+   * - ``+test=ring``
+     - Reset values of all registers. Writes and read-back, with bits 3 and
+       7 of ``ITERS`` set. Frames with hop counts 1, 128, 255 and random
+       values, which must pass on and change nothing. Error responses. A
+       write frame cut after byte 1 by a new start, which must change
+       nothing. Two writes of ``ITERS`` in quick succession, of which the
+       later must reach the core. No answer for ``STATUS`` and ``BLOCKS``
+       while ``rst_n`` is low, and their reset values after the core has
+       sent them again.
+     - 0.09 s
+     - fail
+
+The total wall time of the twelve runs is 15.7 s, measured on a shared machine (8.8 s on a quieter run), within the 40 s that the sign-off allows.
+
+Transfer sweep
+~~~~~~~~~~~~~~
+
+The blocks of config_a and config_b carry the same beats. config_a holds the
+default configuration (0x33, 0x0C, 0x80) and config_b holds 0x11, 0x04, 0x00,
+so the output of a block tells which of the two configurations the core held
+at its start. In each trial the MAC holds back the last word of the block in
+flight until the transfer starts, so that the status transfer of that block
+and the configuration transfer begin together. The reset then starts
+``d`` ``clk`` cycles and half a cycle after that word is taken, for every
+``d`` of the window, and lasts its minimum time.
+
+In the first part the core holds config_b's configuration. A first
+``ring_rst_n`` of 4 ring clocks returns the registers to config_a's values
+and starts their transfer, and the swept ``ring_rst_n`` cuts it. The next
+block is offered as the swept reset ends, before a new transfer can complete,
+and must come out as config_b's (old) or config_a's (new) output, never as
+anything else. A reset that starts more than 18 ring clocks and 6 ``clk``
+cycles after the transfer began must leave the new value. The two cases
+differ in all three registers, so one write frame cannot move the core from
+one case to the other. The transfer that follows a ring reset carries the
+whole configuration at once, which is why it is the one that is swept.
+
+In the second part the core holds config_a's configuration, and config_b's
+three registers are written in back-to-back frames. The swept ``rst_n``
+starts after the last byte of the last frame. After the release the ring node
+sends its whole configuration again, so the next block must come out as
+config_b's.
+
+Through each trial ``STATUS`` and ``BLOCKS`` are read in turn, and every
+answer must be the old value, the new value or the reset value 0x00. After a
+ring reset that starts less than one ring clock after the last word is taken,
+the status transfer cannot have completed, so it must be sent again and the
+new values must be read. After a core reset both must read 0x00.
+
+Not checked
+-----------
+
+* Scan: the scan inputs are held at 0 and ``scan_out`` is not looked at.
+* ``CORES`` = 1, since the bench never overrides a parameter.
+* The stall-free metric RAMs, which the assertion in ``siso_core`` checks.
+* The cost of a data beat and the exact cycle count of each phase. Only
+  the bound of 11,000 cycles on the workload is checked.
+* The framing status bit, because no case holds beats out of order.
+* Byte 2 of a read of an unknown address, which the interface does not fix.
+* A write frame cut by a start marker after its data byte.
+* The intermediate configurations of several writes in quick succession,
+  for which there are no vectors. Only the last value is checked.
+* The time at which ``STATUS`` and ``BLOCKS`` reach the ring, beyond the 16
+  ring clocks that the bench allows.
+
+Results
+-------
+
+The runs above were made on the RTL of commit e5e4d95. Nine pass. Three
+fail, on two faults of the ring node:
+
+* For two ring clocks after ``ring_rst_n`` releases, the node passes nothing
+  on and takes no frame. A read of ``ITERS`` started in the first ring clock
+  after the release comes back with its hop count as 0x00 instead of 0xFF,
+  its data byte unchanged and no response. ``ring_reset`` fails on the read
+  in the first ring clock after each release. ``transfer_resets`` fails on
+  the reads of ``STATUS`` and ``BLOCKS`` that follow its releases. Every
+  other check of these two runs passes. The sweep found the old
+  configuration for ring resets up to 39 cycles into the transfer and the
+  new one from 40 cycles on, the new configuration after every core reset,
+  and no torn, lost or doubled ``STATUS`` or ``BLOCKS`` value.
+* A write frame cut after byte 1 by a new start marker writes the new
+  frame's hop count (0x00) into the register. In ``ring`` the read of
+  ``ERASE_THR`` then returns 0x00, not the value written before.
+
+The scoreboard was also run on copies of the vectors with one data bit and
+one status bit inverted, and reported the first wrong word in each case.
