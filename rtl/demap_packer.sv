@@ -35,12 +35,14 @@ module demap_packer (
 );
 
   localparam logic [9:0] DUOS = 10'd512;
+  localparam logic [2:0] LINE_DEPTH = 3'd4;
 
   // Place both lanes at the offset inside the duo
   logic              pk2_valid;
   logic              pk2_context;
   logic [9:0]        pk2_duo;
   logic [1:0]        pk2_complete;
+  logic [1:0]        pk2_emit_count;
   logic [31:0][6:0]  pk2_slot;
   logic [31:0]       pk2_filled;
   logic [2:0]        offset;
@@ -49,6 +51,10 @@ module demap_packer (
   logic [31:0][6:0]  placed;
   logic [31:0]       placed_filled;
   logic [5:0]        reach;
+  logic [9:0]        in_duo;
+  logic [9:0]        in_room;
+  logic [1:0]        in_complete;
+  logic [1:0]        in_emit_count;
 
   assign offset = in_position[2:0];
   assign count = 5'(in_count0) + 5'(in_count1);
@@ -56,6 +62,21 @@ module demap_packer (
   assign placed = ({154'd0, in_llr0} << (7 * offset)) | ({154'd0, in_llr1} << (7 * second_offset));
   assign placed_filled = ((32'd1 << count) - 32'd1) << offset;
   assign reach = 6'(offset) + 6'(count);
+  assign in_duo = in_position[12:3];
+  assign in_complete = reach[4:3];
+
+  // Count the complete duos that the pair hands to the line, none past the last duo
+  assign in_room = DUOS - in_duo;
+
+  always_comb begin
+    if (in_duo >= DUOS) begin
+      in_emit_count = 2'd0;
+    end else if (in_room < 10'(in_complete)) begin
+      in_emit_count = in_room[1:0];
+    end else begin
+      in_emit_count = in_complete;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,13 +84,15 @@ module demap_packer (
       pk2_context <= 1'b0;
       pk2_duo <= '0;
       pk2_complete <= '0;
+      pk2_emit_count <= '0;
       pk2_slot <= '0;
       pk2_filled <= '0;
     end else if (advance) begin
       pk2_valid <= in_valid;
       pk2_context <= in_context;
-      pk2_duo <= in_position[12:3];
-      pk2_complete <= reach[4:3];
+      pk2_duo <= in_duo;
+      pk2_complete <= in_complete;
+      pk2_emit_count <= in_emit_count;
       pk2_slot <= placed;
       pk2_filled <= placed_filled;
     end
@@ -80,25 +103,25 @@ module demap_packer (
   logic [1:0][7:0]      partial_filled;
   logic [1:0][9:0]      partial_duo;
 
-  // Hold the complete duos waiting to leave
-  logic [2:0][7:0][6:0] line_slot;
-  logic [2:0][7:0]      line_filled;
-  logic [9:0]           line_duo;
-  logic [1:0]           line_count;
+  // Queue the complete duos waiting to leave
+  logic [3:0][7:0][6:0] line_slot;
+  logic [3:0][7:0]      line_filled;
+  logic [3:0][8:0]      line_duo;
+  logic [2:0]           line_count;
+  logic [2:0]           line_count_next;
 
   logic emit;
-  logic line_free;
+  logic line_room;
 
-  assign emit = (line_count != 2'd0) && (!duo_valid || duo_ready);
-  assign line_free = (line_count == 2'd0) || (line_count == 2'd1 && emit);
-  assign advance = !(pk2_valid && !line_free);
-  assign merged = pk2_valid && line_free;
+  // Merge a pair only where the line has room for its duos without counting the duo that
+  // leaves in the same cycle, so that no enable depends on duo_ready
+  assign emit = (line_count != 3'd0) && (!duo_valid || duo_ready);
+  assign line_room = line_count + 3'(pk2_emit_count) <= LINE_DEPTH;
+  assign merged = pk2_valid && line_room;
 
   // Merge with the stream's partial duo
   logic [3:0][7:0][6:0] group_slot;
   logic [3:0][7:0]      group_filled;
-  logic [9:0]           room;
-  logic [1:0]           emit_count;
 
   always_comb begin
     group_slot = pk2_slot;
@@ -109,19 +132,6 @@ module demap_packer (
       end
     end
     group_filled[0] = pk2_filled[7:0] | partial_filled[pk2_context];
-  end
-
-  // Drop the duos past the last one
-  assign room = DUOS - pk2_duo;
-
-  always_comb begin
-    if (pk2_duo >= DUOS) begin
-      emit_count = 2'd0;
-    end else if (room < 10'(pk2_complete)) begin
-      emit_count = room[1:0];
-    end else begin
-      emit_count = pk2_complete;
-    end
   end
 
   // Flush the partial duos, or fill with zeros to the last duo
@@ -176,7 +186,7 @@ module demap_packer (
     endcase
   end
 
-  assign flush_load = flush_busy && flush_has_data && line_free && !pk2_valid;
+  assign flush_load = flush_busy && flush_has_data && line_count < LINE_DEPTH && !pk2_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,30 +253,80 @@ module demap_packer (
     end
   end
 
-  // Load, flush or shift the line
+  // Shift the line and append the merged or flushed duos behind what stays
+  logic [2:0]      line_base;
+  logic [3:0][2:0] line_index;
+  logic [3:0]      line_take_group;
+  logic [3:0]      line_take_flush;
+
+  assign line_base = line_count - 3'(emit);
+
+  always_comb begin
+    line_count_next = line_count - 3'(emit) + (merged ? 3'(pk2_emit_count) : 3'd0) + 3'(flush_load);
+    if (clear) begin
+      line_count_next = 3'd0;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      line_index[entry] = 3'(entry) - line_base;
+      line_take_group[entry] = merged && 3'(entry) >= line_base && line_index[entry] < 3'(pk2_emit_count);
+      line_take_flush[entry] = flush_load && 3'(entry) == line_base;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_slot <= '0;
       line_filled <= '0;
       line_duo <= '0;
       line_count <= '0;
-    end else if (clear) begin
-      line_count <= '0;
-    end else if (merged) begin
-      line_slot <= group_slot[2:0];
-      line_filled <= group_filled[2:0];
-      line_duo <= pk2_duo;
-      line_count <= emit_count;
-    end else if (flush_load) begin
-      line_slot[0] <= flush_slot;
-      line_filled[0] <= flush_filled;
-      line_duo <= flush_duo;
-      line_count <= 2'd1;
-    end else if (emit) begin
-      line_slot[1:0] <= line_slot[2:1];
-      line_filled[1:0] <= line_filled[2:1];
-      line_duo <= line_duo + 10'd1;
-      line_count <= line_count - 2'd1;
+    end else begin
+      line_count <= line_count_next;
+      for (int entry = 0; entry < 4; entry++) begin
+        if (line_take_group[entry]) begin
+          line_slot[entry] <= group_slot[line_index[entry][1:0]];
+          line_filled[entry] <= group_filled[line_index[entry][1:0]];
+          line_duo[entry] <= 9'(pk2_duo + 10'(line_index[entry]));
+        end else if (line_take_flush[entry]) begin
+          line_slot[entry] <= flush_slot;
+          line_filled[entry] <= flush_filled;
+          line_duo[entry] <= flush_duo[8:0];
+        end else if (emit && entry < 3) begin
+          line_slot[entry] <= line_slot[entry + 1];
+          line_filled[entry] <= line_filled[entry + 1];
+          line_duo[entry] <= line_duo[entry + 1];
+        end
+      end
+    end
+  end
+
+  // Decide one cycle ahead whether the lanes and the pair stage move, from the line
+  // count and pair that the next cycle will hold
+  logic       pk2_valid_next;
+  logic [1:0] pk2_emit_next;
+
+  assign pk2_valid_next = advance ? in_valid : pk2_valid;
+  assign pk2_emit_next = advance ? in_emit_count : pk2_emit_count;
+
+  logic stall;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= pk2_valid_next && line_count_next + 3'(pk2_emit_next) > LINE_DEPTH;
+    end
+  end
+
+  assign advance = !stall;
+
+  // Check that a waiting pair is never overwritten
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (advance == (!pk2_valid || line_room))
+        else $error("demap_packer: advance differs from the line room");
     end
   end
 
@@ -282,7 +342,7 @@ module demap_packer (
       duo_write <= '0;
     end else if (emit) begin
       duo_valid <= 1'b1;
-      duo_index <= line_duo[8:0];
+      duo_index <= line_duo[0];
       for (int pair = 0; pair < 2; pair++) begin
         duo_la[pair] <= line_slot[0][4 * pair];
         duo_lb[pair] <= line_slot[0][4 * pair + 1];
