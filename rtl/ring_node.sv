@@ -44,6 +44,7 @@ module ring_node (
   logic [6:0]   frame_address;
   logic         frame_answered;
   logic         frame_error;
+  logic [7:0]   frame_data;
 
   logic         address_known;
   logic         address_core;
@@ -62,7 +63,10 @@ module ring_node (
   // Answer a taken frame unless the core is away
   assign answer = frame_taken && !(address_core && !core_ready);
   assign access_error = !address_known || (frame_write && address_read_only);
-  assign register_write = (frame_state == FRAME_DATA) && answer && frame_write && !access_error;
+
+  // Write only as the response byte passes, so that a frame cut by a new start has no effect
+  assign register_write = (frame_state == FRAME_RESPONSE) && !ring_in_start && frame_answered && frame_write
+                          && !frame_error;
   assign config_written = register_write;
 
   // Select the register value for a read
@@ -110,6 +114,7 @@ module ring_node (
       frame_address <= 7'h00;
       frame_answered <= 1'b0;
       frame_error <= 1'b0;
+      frame_data <= 8'h00;
     end else if (ring_in_start) begin
       frame_state <= FRAME_COMMAND;
       frame_taken <= ring_in == 8'h00;
@@ -124,6 +129,7 @@ module ring_node (
           frame_state <= FRAME_RESPONSE;
           frame_answered <= answer;
           frame_error <= access_error;
+          frame_data <= ring_in;
         end
         default: begin
           frame_state <= FRAME_IDLE;
@@ -142,14 +148,14 @@ module ring_node (
     end else if (register_write) begin
       case (frame_address)
         ADDRESS_ITERS: begin
-          iterations_pass1 <= ring_in[2:0];
-          iterations_pass2 <= ring_in[6:4];
+          iterations_pass1 <= frame_data[2:0];
+          iterations_pass2 <= frame_data[6:4];
         end
         ADDRESS_ERASE_THR: begin
-          erase_threshold <= ring_in;
+          erase_threshold <= frame_data;
         end
         default: begin
-          estimator_gain <= ring_in;
+          estimator_gain <= frame_data;
         end
       endcase
     end

@@ -146,6 +146,7 @@ module ring_tb;
   logic [6:0] model_address = 7'h00;
   logic       model_answered = 1'b0;
   logic       model_error = 1'b0;
+  logic [7:0] model_data = 8'h00;
   logic [7:0] model_out;
   logic       model_out_start;
   int         bytes_checked = 0;
@@ -198,17 +199,18 @@ module ring_tb;
           default: register_value = blocks;
         endcase
         if (model_answered && !model_write && known) model_out = register_value;
-        if (model_answered && model_write && !model_error) begin
-          case (model_address)
-            ITERS: model_iters = value & 8'h77;
-            ERASE_THR: model_threshold = value;
-            default: model_gain = value;
-          endcase
-        end
+        model_data = value;
         model_position = 3;
       end
       3: begin
         if (model_answered) model_out = model_error ? 8'h02 : 8'h01;
+        if (model_answered && model_write && !model_error) begin
+          case (model_address)
+            ITERS: model_iters = model_data & 8'h77;
+            ERASE_THR: model_threshold = model_data;
+            default: model_gain = model_data;
+          endcase
+        end
         model_position = 0;
       end
       default: begin
@@ -863,10 +865,11 @@ module ring_tb;
     int         overlaps;
     overlaps = 0;
 
-    // A write cut short by the next frame start puts two writes three ring clocks apart
+    // Back-to-back frames put two writes four ring clocks apart
     for (int trial = 0; trial < 40; trial++) begin
       drive(8'h00, 1'b1);
       drive({1'b1, ERASE_THR}, 1'b0);
+      drive(8'($urandom), 1'b0);
       drive(8'($urandom), 1'b0);
       if ($urandom_range(0, 1) == 0) idle($urandom_range(1, 4));
       write_register(ERASE_THR, 8'($urandom), response);
@@ -876,6 +879,61 @@ module ring_tb;
     end
     if (overlaps < 10) fail($sformatf("only %0d second writes met a transfer in flight", overlaps));
     finish_test("quick_writes", $sformatf("40 pairs of writes, %0d during a transfer, order checked by the monitors", overlaps));
+  endtask
+
+  // Read one writable register as the ring returns it
+  function automatic logic [7:0] ring_value(input logic [6:0] address);
+    case (address)
+      ITERS:     return {1'b0, ring_iterations_pass2, 1'b0, ring_iterations_pass1};
+      ERASE_THR: return ring_erase_threshold;
+      default:   return ring_estimator_gain;
+    endcase
+  endfunction
+
+  task automatic test_cut_writes();
+    logic [7:0]  previous;
+    logic [7:0]  value;
+    logic [7:0]  returned;
+    logic [7:0]  response;
+    logic [21:0] core_before;
+    int          loads_before;
+    int          cuts;
+    cuts = 0;
+    settle("cut writes start");
+
+    // A new start on byte 1, 2 or 3 of a write frame, or after a whole frame (position 4)
+    for (int address = 1; address <= 3; address++) begin
+      for (int position = 1; position <= 4; position++) begin
+        previous = ring_value(7'(address));
+        core_before = {iterations_pass2, iterations_pass1, erase_threshold, estimator_gain};
+        loads_before = config_load_times.size();
+        value = ~previous & ((address == ITERS) ? 8'h77 : 8'hFF);
+        drive(8'h00, 1'b1);
+        if (position > 1) drive({1'b1, 7'(address)}, 1'b0);
+        if (position > 2) drive(value, 1'b0);
+        if (position > 3) drive(8'($urandom_range(3, 255)), 1'b0);
+
+        // The frame that cuts it reads the register back
+        read_register(7'(address), returned, response);
+        if (response !== 8'h01) fail($sformatf("read after a write cut at byte %0d answered %h", position, response));
+        settle("cut writes");
+        if (position < 4) begin
+          cuts++;
+          if (returned !== previous || ring_value(7'(address)) !== previous) begin
+            fail($sformatf("write to %0d cut at byte %0d took effect: read %h, previous %h", address, position, returned, previous));
+          end
+          if ({iterations_pass2, iterations_pass1, erase_threshold, estimator_gain} !== core_before) begin
+            fail($sformatf("write to %0d cut at byte %0d reached the core", address, position));
+          end
+          if (config_load_times.size() != loads_before) begin
+            fail($sformatf("write to %0d cut at byte %0d started a transfer", address, position));
+          end
+        end else if (returned !== value || ring_value(7'(address)) !== value) begin
+          fail($sformatf("whole write to %0d not taken: read %h, written %h", address, returned, value));
+        end
+      end
+    end
+    finish_test("cut_writes", $sformatf("%0d write frames cut at bytes 1 to 3 without effect, whole frames taken", cuts));
   endtask
 
   // Measure one transfer without a reset: load to idle at the source
@@ -1088,6 +1146,7 @@ module ring_tb;
     if (only == "all" || only == "core_reset_frames") test_core_reset_frames();
     if (only == "all" || only == "ring_reset_frames") test_ring_reset_frames();
     if (only == "all" || only == "quick_writes") test_quick_writes();
+    if (only == "all" || only == "cut_writes") test_cut_writes();
     if (only == "all" || only == "sweeps" || only == "config_ring") sweep("config_ring_reset", 0, 0);
     if (only == "all" || only == "sweeps" || only == "config_core") sweep("config_core_reset", 0, 1);
     if (only == "all" || only == "sweeps" || only == "config_both") sweep("config_both_resets", 0, 2);
