@@ -55,8 +55,8 @@ Stimulus and checks
 ``clk`` runs at ``+period_ns`` and ``ring_clk`` at 40 ns. The ring clock
 starts at a phase of 1 to 39 ns that depends on the seed, so the two clocks
 meet at other points with each seed. Both resets are asserted 2 ns after
-time 0 and released after 240 ns, so that no output is judged before a reset
-has acted. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+time 0, so that no output is judged before a reset has acted. ``ring_rst_n``
+is released 240 ns later and ``rst_n`` three ``clk`` cycles after it. ``scan_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
 The FFT source offers the beats of a queue in order, and keeps each beat on
 ``fft_data`` with ``fft_valid`` high until it is taken. In the ``gaps`` runs
@@ -199,7 +199,9 @@ with one thread, for the plusargs of ``design.json``.
      - 0.09 s
      - fail
 
-The total wall time of the twelve runs is 15.7 s, measured on a shared machine (8.8 s on a quieter run), within the 40 s that the sign-off allows.
+The sign-off's ``bench`` check gives 10.0 s for the twelve runs together
+(``rtl_simulation_s``), within the 40 s allowed. The times in the table come
+from a build by hand on a shared machine, where the total was 8.8 to 15.7 s.
 
 Transfer sweep
 ~~~~~~~~~~~~~~
@@ -271,6 +273,14 @@ fail, on two faults of the ring node:
 * A write frame cut after byte 1 by a new start marker writes the new
   frame's hop count (0x00) into the register. In ``ring`` the read of
   ``ERASE_THR`` then returns 0x00, not the value written before.
+
+The sign-off builds the bench with random initial values
+(``--x-initial unique``, ``+verilator+seed+1``). The workload then alternates
+between 10,127 and 10,632 cycles a block. Blocks 2 and 4 take 37 more cycles
+in the data beats and 468 more in decoding, with correct output, so the
+design's timing depends on state that its reset does not set. The figure
+``bench_block_cycles`` is 10,632 from that build, against 10,131 for every
+block with zero initial values.
 
 The scoreboard was also run on copies of the vectors with one data bit and
 one status bit inverted, and reported the first wrong word in each case.

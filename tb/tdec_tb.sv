@@ -436,7 +436,9 @@ module tdec_tb;
     measured_cycles = last_block_cycles;
     matched = last_match == 1 ? library_name[alternative] : library_name[primary];
     if (last_match < 0) matched = {matched, " (wrong)"};
-    note($sformatf("block %0d done as %s, status 0x%02h, %0d cycles", blocks_done, matched, last_status, last_block_cycles));
+    note($sformatf("block %0d done as %s, status 0x%02h, %0d cycles (beats %0d, decoding %0d, output %0d)",
+                   blocks_done, matched, last_status, last_block_cycles, end_marker_cycle - start_cycle,
+                   first_word_cycle - end_marker_cycle, start_cycle + last_block_cycles - first_word_cycle));
   endfunction
 
   function void sink_take_word();
@@ -1069,7 +1071,6 @@ module tdec_tb;
   endtask
 
   task automatic run_ring_reset();
-    int decode_cycles;
     int delay;
     int word;
     int beat;
@@ -1090,7 +1091,6 @@ module tdec_tb;
     wait_done(1);
     settle_status();
     check_status_registers(last_status, 8'(core_blocks), "after the block decoded across a ring reset");
-    decode_cycles = int'(first_word_cycle - end_marker_cycle);
 
     // Reset during the output of a block
     push_block(default_block);
@@ -1116,7 +1116,6 @@ module tdec_tb;
     wait_done(4);
     settle_status();
     check_status_registers(last_status, 8'(core_blocks), "after the block that followed a ring reset");
-    note($sformatf("decoding took %0d cycles", decode_cycles));
   endtask
 
   task automatic run_both_resets();
