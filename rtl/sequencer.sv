@@ -67,6 +67,7 @@ module sequencer (
     PASS_WAIT,
     REEST_START,
     REEST_WAIT,
+    REEST_DRAIN,
     OUTPUT_WAIT
   } state_t;
 
@@ -230,8 +231,17 @@ module sequencer (
             state <= REEST_WAIT;
           end
 
+          // End the demapper's sweep once the re-estimator has sent its last carrier,
+          // in case the stored loadings never bring both streams to their ends
           REEST_WAIT: begin
-            if (settle == 2'd0 && reest_done && demap_done && duo_idle) begin
+            if (settle == 2'd0 && reest_done) begin
+              demap_finish <= 1'b1;
+              state <= REEST_DRAIN;
+            end
+          end
+
+          REEST_DRAIN: begin
+            if (demap_done && duo_idle) begin
               reestimate <= 1'b0;
               reest_clock_enable <= 1'b0;
               demap_clock_enable <= 1'b0;
