@@ -125,7 +125,7 @@ with one thread, for the plusargs of ``design.json``.
        in which word 63 is offered, and fails above 11,000. This run gives
        the activity for power.
      - 0.40 s
-     - pass, 10,131 cycles
+     - pass
    * - ``+test=maps``
      - The ``mixed`` and ``qam1024`` blocks, with their configurations.
      - 0.50 s
@@ -197,9 +197,9 @@ with one thread, for the plusargs of ``design.json``.
        while ``rst_n`` is low, and their reset values after the core has
        sent them again.
      - 0.09 s
-     - fail
+     - pass
 
-The sign-off's ``bench`` check gives 10.0 s for the twelve runs together
+The sign-off's ``bench`` check gives 11.2 s for the twelve runs together
 (``rtl_simulation_s``), within the 40 s allowed. The times in the table come
 from a build by hand on a shared machine, where the total was 8.8 to 15.7 s.
 
@@ -257,30 +257,25 @@ Not checked
 Results
 -------
 
-The runs above were made on the RTL of commit e5e4d95. Nine pass. Three
-fail, on two faults of the ring node:
-
-* For two ring clocks after ``ring_rst_n`` releases, the node passes nothing
-  on and takes no frame. A read of ``ITERS`` started in the first ring clock
-  after the release comes back with its hop count as 0x00 instead of 0xFF,
-  its data byte unchanged and no response. ``ring_reset`` fails on the read
-  in the first ring clock after each release. ``transfer_resets`` fails on
-  the reads of ``STATUS`` and ``BLOCKS`` that follow its releases. Every
-  other check of these two runs passes. The sweep found the old
-  configuration for ring resets up to 39 cycles into the transfer and the
-  new one from 40 cycles on, the new configuration after every core reset,
-  and no torn, lost or doubled ``STATUS`` or ``BLOCKS`` value.
-* A write frame cut after byte 1 by a new start marker writes the new
-  frame's hop count (0x00) into the register. In ``ring`` the read of
-  ``ERASE_THR`` then returns 0x00, not the value written before.
+The last runs were made with the sign-off on the RTL of commit 929424f.
+Ten runs pass. ``ring_reset`` and ``transfer_resets`` fail on one fault of
+the ring node: for two ring clocks after ``ring_rst_n`` releases, the node
+passes nothing on and takes no frame. A read of ``ITERS`` started in the
+first ring clock after the release comes back with its hop count as 0x00
+instead of 0xFF, its data byte unchanged and no response. ``ring_reset``
+fails on the read in the first ring clock after each release, and
+``transfer_resets`` on the reads of ``STATUS`` and ``BLOCKS`` that follow
+its releases. Every other check of these two runs passes. The sweep found
+the old configuration for ring resets up to 39 cycles into the transfer and
+the new one from 40 cycles on, the new configuration after every core
+reset, and no torn, lost or doubled ``STATUS`` or ``BLOCKS`` value.
 
 The sign-off builds the bench with random initial values
 (``--x-initial unique``, ``+verilator+seed+1``). The workload then alternates
-between 10,127 and 10,632 cycles a block. Blocks 2 and 4 take 37 more cycles
-in the data beats and 468 more in decoding, with correct output, so the
+between 9,856 and 10,629 cycles a block. Blocks 2 and 4 take 302 more cycles
+in the data beats and 471 more in decoding, with correct output, so the
 design's timing depends on state that its reset does not set. The figure
-``bench_block_cycles`` is 10,632 from that build, against 10,131 for every
-block with zero initial values.
+``bench_block_cycles`` is 10,629 from that build.
 
 The scoreboard was also run on copies of the vectors with one data bit and
 one status bit inverted, and reported the first wrong word in each case.
