@@ -221,12 +221,12 @@ The demapper takes a carrier pair per transfer and writes duos.
    * - ``finish``
      - in
      - 1
-     - pulse after the last carrier of the data phase: fields past the
-       capacity are written with 0
+     - pulse after the last carrier of a sweep. In the data phase the
+       fields past the capacity are then written with 0
    * - ``car_valid``, ``car_ready``
      - in, out
      - 1
-     - carrier pair handshake
+     - carrier pair handshake, ``car_ready`` from registers
    * - ``car_symbol``
      - in
      - 1
@@ -263,6 +263,24 @@ The demapper takes a carrier pair per transfer and writes duos.
      - out
      - 1
      - valid from ``done`` of the data phase to the next ``start``
+   * - ``symbol1_position``
+     - out
+     - 13
+     - first stream bit of symbol 1, from the data phase
+
+Both lanes and the packer's first stage move on one enable, which is a
+register. It is computed a cycle ahead from the count of complete duos
+waiting in the packer (at most four) and the pair that the next cycle will
+hold, not from the duo that leaves in the same cycle. ``car_ready`` is that
+enable while a sweep runs, so neither ``car_ready`` nor any lane register
+depends on ``duo_ready`` in the same cycle. The re-estimator's pipeline
+stalls on ``car_valid`` and ``car_ready``, which both come from registers.
+
+A data-phase sweep ends at ``finish``. A re-estimation sweep ends when both
+streams reach the positions at which they ended in the data phase, or at
+``finish``, which the sequencer pulses once the re-estimator is done. The
+second way matters only where the loadings that the carrier store holds
+differ from those of the symbol-1 beats.
 
 Re-estimator
 ------------
