@@ -282,7 +282,9 @@ byte on one ring clock later. A frame is four bytes, the first marked by
        or 0x02 (error: unknown address, or a write to a read-only register)
 
 A node that takes a frame for a core register while the core is in reset
-does not answer: bytes 2 and 3 pass unchanged. Bytes that arrive without a
+does not answer: bytes 2 and 3 pass unchanged. The core counts as in reset
+from the assertion of ``rst_n`` until it has sent its status again after the
+release, which takes at most 16 ring clocks. Bytes that arrive without a
 frame start are passed unchanged. A start marker in the middle of a frame
 begins a new frame, and the cut frame has no effect: a write takes effect
 only when its response byte passes the node.

@@ -577,7 +577,7 @@ module tdec_tb;
 
   function int core_view(realtime frame_start);
     if (!rst_n && core_reset_fall <= frame_start - RING_PERIOD) return CORE_IN_RESET;
-    if (rst_n && core_reset_rise <= frame_start - 6.0 * RING_PERIOD) return CORE_RUNNING;
+    if (rst_n && core_reset_rise <= frame_start - 16.0 * RING_PERIOD) return CORE_RUNNING;
     return CORE_EITHER;
   endfunction
 
@@ -663,9 +663,16 @@ module tdec_tb;
     register_est_gain = DEFAULT_EST_GAIN;
   endfunction
 
+  // Count the ring clocks since release; the node leaves reset on the second edge, through its synchronizer
+  int ring_release_edges = 0;
+
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_model_reset();
+      ring_release_edges = 0;
+    end else if (ring_release_edges < 2) begin
+      ring_model_reset();
+      ring_release_edges++;
     end else begin
       if (ring_previous_valid) check_ring_byte(ring_position, ring_previous_byte);
       if (ring_in_start) begin
@@ -1027,7 +1034,7 @@ module tdec_tb;
     end
   endtask
 
-  // Reset the ring node while a write frame is on the ring, then read in the first ring clock after release
+  // Reset the ring node while a write frame is on the ring, then read in the first ring clock it is out of reset
   task automatic ring_reset_in_frame(input int low_periods, input bit expect_zero_status);
     logic [7:0] frame [5];
     int sent;
@@ -1046,9 +1053,10 @@ module tdec_tb;
     ring_in = frame[sent];
     note($sformatf("ring_rst_n low for %0d ring clocks, %0d bytes into a write frame", low_periods, sent));
 
-    // Start a read of ITERS together with the release, so the first edge after it samples the start
+    // Start a read of ITERS in the first ring clock after the node leaves reset, two edges after release
     repeat (low_periods) @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    repeat (2) @(negedge ring_clk);
     ring_in_start = 1'b1;
     ring_in = 8'h00;
     drive_time = $realtime;
@@ -1059,7 +1067,7 @@ module tdec_tb;
     @(negedge ring_clk);
     ring_result(drive_time, complete, data_out, response);
     if (!complete || response != RESPONSE_DONE || data_out != DEFAULT_ITERS)
-      fail($sformatf("frame in the first ring clock after release: complete %0b, ITERS 0x%02h, response 0x%02h",
+      fail($sformatf("frame in the first ring clock out of reset: complete %0b, ITERS 0x%02h, response 0x%02h",
                      complete, data_out, response));
     check_config_registers(DEFAULT_ITERS, DEFAULT_ERASE_THR, DEFAULT_EST_GAIN, "after a ring reset");
     if (expect_zero_status) begin
