@@ -273,8 +273,7 @@ register. It is computed a cycle ahead from the count of complete duos
 waiting in the packer (at most four) and the pair that the next cycle will
 hold, not from the duo that leaves in the same cycle. ``car_ready`` is that
 enable while a sweep runs, so neither ``car_ready`` nor any lane register
-depends on ``duo_ready`` in the same cycle. The re-estimator's pipeline
-stalls on ``car_valid`` and ``car_ready``, which both come from registers.
+depends on ``duo_ready`` in the same cycle.
 
 A data-phase sweep ends at ``finish``. A re-estimation sweep ends when both
 streams reach the positions at which they ended in the data phase, or at
@@ -334,6 +333,10 @@ Re-estimator
      - out
      - 4
      - erased carrier-symbols of the block, saturating at 15
+
+The re-estimator holds up to two carrier pairs for the demapper and steps
+its pipeline while a slot is free, so ``car_ready`` reaches only the two
+slots and never the pipeline.
 
 Crossbar
 --------

@@ -54,12 +54,13 @@ module reestimator (
     .gated_clk   (gated_clk)
   );
 
-  // The pipeline moves one step per cycle unless the demapper holds a
-  // transfer. A pair enters as (pair, symbol 0) and (pair, symbol 1) on
-  // two consecutive steps.
-  logic step;
+  // The pipeline moves one step per cycle unless both output slots hold a
+  // pair. A pair enters as (pair, symbol 0) and (pair, symbol 1) on two
+  // consecutive steps.
+  logic       step;
+  logic [1:0] out_count;
 
-  assign step = !(car_valid && !car_ready);
+  assign step = !out_count[1];
 
   // Run a sweep from start to the last store write
   logic        active;
@@ -626,62 +627,75 @@ module reestimator (
 
   assign result_common = result_bits;
 
-  // Send symbol 0, then symbol 1
-  logic             out_valid;
-  logic             out_second;
-  logic [1:0][17:0] out_sample0;
-  logic [1:0][17:0] out_sample1;
-  logic [1:0][17:0] out_estimate;
-  logic [1:0][5:0]  out_noise;
-  logic [1:0][3:0]  out_load;
-  logic [1:0][1:0]  out_erase;
-  logic             load_result;
+  // Queue two pairs for the demapper and send symbol 0, then symbol 1.
+  // The second slot lets the pipeline step on the registered count alone,
+  // so that car_ready reaches only the slots.
+  typedef struct packed {
+    logic [1:0][17:0] sample0;
+    logic [1:0][17:0] sample1;
+    logic [1:0][17:0] estimate;
+    logic [1:0][5:0]  noise;
+    logic [1:0][3:0]  load;
+    logic [1:0][1:0]  erase;
+  } out_pair_t;
+
+  out_pair_t       result_pair;
+  out_pair_t [1:0] out_slot;
+  logic            out_second;
+  logic            load_result;
+  logic            send;
+  logic            send_last;
+
+  assign result_pair.sample0 = result_common.sample0;
+  assign result_pair.sample1 = result_common.sample1;
+  assign result_pair.estimate = result_estimate;
+  assign result_pair.noise = result_noise;
+  assign result_pair.load = result_common.load;
+  assign result_pair.erase = result_common.erase;
 
   assign load_result = step && result_valid;
+  assign send = car_valid && car_ready;
+  assign send_last = send && out_second;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      out_count <= '0;
       out_second <= 1'b0;
-      out_sample0 <= '0;
-      out_sample1 <= '0;
-      out_estimate <= '0;
-      out_noise <= '0;
-      out_load <= '0;
-      out_erase <= '0;
-    end else if (load_result) begin
-      out_valid <= 1'b1;
-      out_second <= 1'b0;
-      out_sample0 <= result_common.sample0;
-      out_sample1 <= result_common.sample1;
-      out_estimate <= result_estimate;
-      out_noise <= result_noise;
-      out_load <= result_common.load;
-      out_erase <= result_common.erase;
-    end else if (step && out_valid) begin
-      out_valid <= !out_second;
-      out_second <= !out_second;
+      out_slot <= '0;
+    end else begin
+      out_count <= out_count + 2'(load_result) - 2'(send_last);
+      if (send) begin
+        out_second <= !out_second;
+      end
+      if (load_result && (out_count == 2'd0 || (out_count == 2'd1 && send_last))) begin
+        out_slot[0] <= result_pair;
+      end else if (send_last) begin
+        out_slot[0] <= out_slot[1];
+      end
+      if (load_result && out_count == 2'd1 && !send_last) begin
+        out_slot[1] <= result_pair;
+      end
     end
   end
 
-  // Check that a new pair arrives only as the last one's symbol 1 leaves
+  // Check that the slots never overflow
   always_ff @(posedge gated_clk) begin
-    if (load_result) begin
-      assert (!out_valid || out_second)
-        else $error("reestimator: output pair overwritten");
+    if (rst_n) begin
+      assert (out_count != 2'd3)
+        else $error("reestimator: output slots overflow");
     end
   end
 
-  assign car_valid = out_valid;
+  assign car_valid = out_count != 2'd0;
   assign car_symbol = out_second;
-  assign car_h = out_estimate;
-  assign car_noise = out_noise;
-  assign car_load = out_load;
+  assign car_h = out_slot[0].estimate;
+  assign car_noise = out_slot[0].noise;
+  assign car_load = out_slot[0].load;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      car_y[lane] = car_symbol ? out_sample1[lane] : out_sample0[lane];
-      car_erase[lane] = out_erase[lane][car_symbol];
+      car_y[lane] = car_symbol ? out_slot[0].sample1[lane] : out_slot[0].sample0[lane];
+      car_erase[lane] = out_slot[0].erase[lane][car_symbol];
     end
   end
 
@@ -727,7 +741,7 @@ module reestimator (
       pairs_active <= '0;
     end else begin
       admitted <= admit0;
-      pairs_active <= pairs_active + 9'(admitted) - 9'(step && out_valid && out_second);
+      pairs_active <= pairs_active + 9'(admitted) - 9'(send_last);
     end
   end
 
