@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
-.PHONY: all model cases unit bench early signoff lock ci clean
+.PHONY: all model cases unit bench bench-mutants early signoff lock ci floorplan-check clean
 
 all: bench
 
@@ -32,7 +32,10 @@ early: build/tdec/placed.odb
 -include flow/flow.mk
 
 # Checks of every landing
-ci: model bench place early floorplan-check
+ci: model bench-mutants place early floorplan-check
+
+bench-mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/bench
 
 floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb
