@@ -41,14 +41,13 @@ export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
 export MACRO_PLACE_HALO = 20 20
 export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
 export TDEC_PIN_GAP = 200
-export TDEC_CORE_ZONE = 1300
+export TDEC_CORE_ZONE = 1400
 export POST_MACRO_PLACE_TCL = flow/scripts/pin_place.tcl
 export TAPCELL_TCL = flow/scripts/tapcell.tcl
 export PDN_TCL = flow/scripts/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/check_place.tcl
@@ -70,6 +69,6 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/supplies.tcl
 
 # Fill
-# Fill cells only and ahead of detailed routing, because decap cells break Metal1 spacing to the wires.
+# Fill cells only, after detailed routing, because decap cells break Metal1 spacing to the wires and
+# rows filled ahead of routing leave no room for the antenna diodes that repair adds after it.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export PRE_DETAIL_ROUTE_TCL = flow/scripts/fill.tcl
