@@ -335,7 +335,7 @@ Registers:
 
 A write to ``ITERS``, ``ERASE_THR`` or ``EST_GAIN`` takes effect at the
 start of the next block, if its transfer to the core has completed by then
-(about 12 ring clocks and 6 core clocks after byte 2 of the frame). A block
+(about 3 ring clocks after the frame's response byte). A block
 that starts during a transfer keeps the previous values. Two writes in
 quick succession reach the core in order, and the core uses the later one
 from the first block that starts after its transfer completes.
