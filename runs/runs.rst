@@ -1,0 +1,74 @@
+Runs of tdec
+============
+
+Every run below was made on this machine with the thread count pinned
+(8 threads for the flow). Slack is at the slow corner (``slow_1p08V_125C``),
+in the ``func`` mode, from the flow's own reports. Placement figures use ideal
+clocks; global-route figures use the built clock tree and placement
+parasitics. Nothing here is a sign-off figure: the full ``signoff run`` has
+not been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL / flow commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / area
+   * - ``synth-1``
+     - ef61cf7 / c9cf3f2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 140,247 cells (131,965 without buffers and ties), 2.80 mm2 with macros
+   * - ``synth-2``
+     - 897a25e, ABC speed script
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 142,708 cells, 3.04 mm2
+   * - ``synth-3``
+     - 897a25e, Booth multipliers, ripple carries
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 131,243 cells (122,948 without buffers), 2.75 mm2
+   * - ``place-1``
+     - d326e75 / cdd6461
+     - global route
+     - -0.43 placed, -0.60 routed globally
+     - -5.26 placed, -45.01 routed globally
+     - 0 violations after repair (1,038 hold buffers, none on SRAM inputs)
+     - 0
+     - not run
+     - 153,073 placed instances, 51.9% starting utilization
+   * - ``ci-1``
+     - f05ac8d / e262adf
+     - placement
+     - -9.05
+     - -1,543.56
+     - -0.58 at an SRAM input, ideal clock
+     - not run
+     - not run
+     - 54% utilization after placement
+
+Records
+-------
+
+The records of the runs that decided something are ``runs/synthesis.rst``,
+``runs/placement.rst`` and ``runs/clock_tree.rst``. The placed picture in the
+README is from ``place-1`` (``flow/scripts/layout_picture.py``).
