@@ -69,6 +69,12 @@ def qam16_all():
     return np.full(model.CARRIERS, 4)
 
 
+def qam16_odd():
+    loads = np.zeros(model.CARRIERS, dtype=np.int64)
+    loads[1::2] = 4
+    return loads
+
+
 # Figures of a block
 
 def mean_snr_db(block):
@@ -135,6 +141,12 @@ def case_specs(worst):
             "blocks": [("qpsk_all", qpsk_all(), 3000.0, 0), ("qam16_all", qam16_all(), 300.0, 0),
                        ("qpsk_100_notched", qpsk_notched(), 3000.0, 0)],
         },
+        # Poor preamble estimates and no erasures leave the second pass to the channel update,
+        # and the block still carries bit errors, so a small change in any update shows
+        "reestimate": {
+            "config": model.Config(erase_thr=0x30, est_gain=0xFF),
+            "blocks": [("qam16_odd", qam16_odd(), 200.0, 0, 3000.0)],
+        },
     }
 
 
@@ -145,10 +157,11 @@ def decode_case(name, config, blocks, rng, folder):
     write_hex(os.path.join(folder, "config.hex"), [config.iters, config.erase_thr, config.est_gain], 2)
     lines = []
     results = []
-    for index, (map_name, loads, noise_var, impulses) in enumerate(blocks):
+    for index, (map_name, loads, noise_var, impulses, *estimate_var) in enumerate(blocks):
         if isinstance(loads, str):
             loads = random_exact(rng)
-        block = model.make_block(rng, loads, noise_var=noise_var, impulses=impulses, impulse_sigma=600.0)
+        block = model.make_block(rng, loads, noise_var=noise_var, impulses=impulses, impulse_sigma=600.0,
+                                 estimate_var=estimate_var[0] if estimate_var else None)
         result = model.decode_block(block.beats, config)
         words = model.mac_words(result)
         write_hex(os.path.join(folder, f"block{index}_beats.hex"), block.beats, 16)
