@@ -170,6 +170,10 @@ again rather than the files edited.
      - 33 0C 80
      - QPSK, 16-QAM, notched QPSK
      - 0x10 0x12 0x01
+   * - ``reestimate``
+     - 33 30 FF
+     - 16-QAM on the odd carriers alone, N0 200, estimate noise 3000
+     - 0x00
 
 ``config_a`` and ``config_b`` differ in all 64 words. The generator picks
 their block so that each of the eight mixtures of the two configurations'
@@ -177,6 +181,13 @@ registers gives a different output, so a torn configuration cannot pass for
 either one. The notched QPSK blocks end with 17 and 19 bit errors, because
 the 100 unfilled pairs at the end of each half have no channel values. The
 second ``qam1024`` block ends with 14 (see below).
+
+The ``reestimate`` block starts from preamble estimates with a noise
+variance of 3,000, and its threshold of 0x30 erases no carrier, so every
+loaded carrier is updated with the largest gain. It still ends with 706 bit
+errors. Its output therefore changes with almost any change in the channel
+update, the odd-carrier residual or the extrinsic values, which makes it a
+sensitive check of the re-estimator and the soft output.
 
 The unit dumps in ``tests/cases/unit_siso``, ``unit_demapper`` and
 ``unit_reestimator`` come from one block of mixed loadings (capacity 5,520

@@ -127,8 +127,9 @@ with one thread, for the plusargs of ``design.json``.
      - 0.40 s
      - pass
    * - ``+test=maps``
-     - The ``mixed`` and ``qam1024`` blocks, with their configurations.
-     - 0.50 s
+     - The ``mixed``, ``qam1024`` and ``reestimate`` blocks, with their
+       configurations.
+     - 0.52 s
      - pass
    * - ``+test=impulse``
      - The ``impulse`` blocks, whose status carries erasure counts.
@@ -137,9 +138,10 @@ with one thread, for the plusargs of ``design.json``.
    * - ``+test=gaps +seed=1``, ``+test=gaps +seed=7``
      - A ``qam1024`` and a ``mixed`` block with seeded gaps on ``fft_valid``
        (15 to 50% of the beats, with bursts) and on ``mac_ready`` (15 to
-       60% of the cycles). Checks that the beat order is kept and that a
-       word stays unchanged while ``mac_ready`` is low.
-     - 0.24 s, 0.26 s
+       60% of the cycles, with bursts of 20 to 200 cycles). Checks that the
+       beat order is kept and that a word stays unchanged while
+       ``mac_ready`` is low.
+     - 0.24 s, 0.24 s
      - pass
    * - ``+test=core_reset +seed=2``
      - ``rst_n`` alone at a random point of each phase (estimate beats, data
@@ -199,9 +201,11 @@ with one thread, for the plusargs of ``design.json``.
      - 0.09 s
      - pass
 
-The sign-off's ``bench`` check gives 11.2 s for the twelve runs together
-(``rtl_simulation_s``), within the 40 s allowed. The times in the table come
-from a build by hand on a shared machine, where the total was 8.8 to 15.7 s.
+The sign-off's ``bench`` check gives 10.7 s for the twelve runs together
+(``rtl_simulation_s``), within the 40 s allowed. The times of ``maps`` and
+``gaps`` are those of the sign-off's own logs. The other times in the table
+come from a build by hand on a shared machine, where the total was 8.8 to
+15.7 s.
 
 Transfer sweep
 ~~~~~~~~~~~~~~

@@ -393,6 +393,8 @@ module tdec_tb;
   bit          mac_release = 1'b0;
   bit          mac_hold_last = 1'b0;
   int          mac_gap_percent = 0;
+  int          mac_burst_permille = 0;
+  int          mac_gap_left = 0;
   bit          mac_waiting = 1'b0;
   logic [40:0] mac_waiting_word;
 
@@ -469,9 +471,17 @@ module tdec_tb;
 
   function bit sink_ready_next();
     if (mac_hold_last && word_count == WORDS - 1) return 1'b0;
+    if (mac_gap_left > 0) begin
+      mac_gap_left--;
+      return 1'b0;
+    end
     if (mac_gap_percent == 0) return 1'b1;
     sink_random = next_random(sink_random);
-    return sink_random % 100 >= mac_gap_percent;
+    if (sink_random % 1000 < mac_burst_permille) begin
+      mac_gap_left = 20 + int'((sink_random >> 10) % 180);
+      return 1'b0;
+    end
+    return (sink_random >> 20) % 100 >= mac_gap_percent;
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
@@ -946,7 +956,8 @@ module tdec_tb;
     fft_gap_percent = pick(15, 50);
     fft_burst_permille = pick(2, 10);
     mac_gap_percent = pick(15, 60);
-    note($sformatf("fft_valid low in %0d%% of beats with bursts of 10 to 200, mac_ready low in %0d%% of cycles",
+    mac_burst_permille = pick(5, 20);
+    note($sformatf("fft_valid low in %0d%% of beats with bursts of 10 to 200, mac_ready low in %0d%% of cycles with bursts of 20 to 200",
                    fft_gap_percent, mac_gap_percent));
     deadline_ns = 600000.0 * ids.size();
     run_blocks(ids, most);
@@ -1558,7 +1569,7 @@ module tdec_tb;
 
     case (test_name)
       "workload":        run_workload();
-      "maps":            begin string names [$] = '{"mixed", "qam1024"}; run_cases(names); end
+      "maps":            begin string names [$] = '{"mixed", "qam1024", "reestimate"}; run_cases(names); end
       "impulse":         begin string names [$] = '{"impulse"}; run_cases(names); end
       "gaps":            run_gaps();
       "core_reset":      run_core_reset();
