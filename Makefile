@@ -40,5 +40,9 @@ bench-mutants:
 floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb
 
+# Full sign-off from a clean checkout
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j 8
+
 clean:
 	rm -rf build/tdec build/signoff

@@ -11,20 +11,24 @@ eight scan chains.
 
 ![Placed tdec](runs/placed.png)
 
-The design is not signed off. The placed layout above is the furthest stage
-whose figures are in this repository; routing, the full sign-off run and the
-kit-update ECO are still open (see Status).
+The design is not signed off. The picture shows the placed design, coloured by
+unit (re-estimator cyan, demapper blue, crossbar green, core 0 red, core 1
+orange, macros grey). Routing, the full sign-off run and the kit-update ECO
+are still open (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Block of 2,048 bits, worst tone map | at most 11,000 cycles | FIGURE_CYCLES | bench run `workload` (BENCH_COMMIT) |
-| Setup at the slow corner, placed, ideal clock | WNS no worse than -0.42 ns at placement | PLACE_WNS | PLACE_RUN |
-| Starting utilization | 52% | 51.9% | floorplan of the first synthesis (doc/floorplan.rst) |
-| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | CTS_LEAD | CTS_RUN |
-| Hold buffers on SRAM inputs | none needed | 0 | CTS_RUN |
-| Synthesized cells | planned 68,000 (limit 1.5 times) | SYNTH_CELLS | flow synthesis (runs/) |
+| Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff run --only design,bench` at 976925a |
+| Setup at the slow corner, placed, ideal clock | WNS no worse than -0.42 ns (5% of the period) | -0.43 ns (TNS -5.26 ns) | `place-1` in runs/, RTL d326e75, flow cdd6461 |
+| Starting utilization | 52% | 51.9% | floorplan of `synth-1` (doc/floorplan.rst) |
+| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast | `place-1` clock tree (runs/clock_tree.rst) |
+| Hold buffers on SRAM inputs | none needed | 0 (1,038 hold buffers elsewhere) | `place-1` clock tree |
+| Bench runs | every run passes | 12 of 12 | `signoff run --only design,bench` at 976925a |
+| Mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 70% (14 of 20): missed | `signoff run --only mutants` at fccfa85 |
+| Synthesized cells | planned 68,000 (limit 1.5 times) | 140,247 (131,965 without buffers): missed | `synth-1` (runs/synthesis.rst) |
+| Global route overflow | none | 0 on every layer, WNS -0.60 ns with the tree | `place-1` |
 | Setup and hold in every mode with OCV, routed | met | not yet run | |
 | Static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
@@ -33,14 +37,30 @@ kit-update ECO are still open (see Status).
 ## Status
 
 Closed: the specification and interface, the bit-exact reference model and its
-vectors, the full RTL at `CORES` = 2, the self-checking testbench, constraints
-for `func` and `shift`, and the flow through placement and clock tree with the
-own floorplan, pins, power grid, scan and memory clock scripts.
+vectors, the full RTL at `CORES` = 2, the self-checking testbench (all twelve
+runs pass), constraints for `func` and `shift`, and the flow through placement,
+clock tree and global routing with the own floorplan, pins, power grid, scan
+chains and early SRAM clocks. CI runs the model tests, the bench and mutants,
+the flow through placement with its own checks, the early sign-off run and the
+floorplan check.
 
-Open items stand in `signoff/pending`, each with its figure and cause. The
-synthesized design is about twice the planned size, because the demapper and
-the re-estimator carry far more arithmetic than the plan estimated; the
-function was neither cut nor padded.
+Open:
+
+- The synthesized design is about twice the 68,000 cells of the limits (four
+  times the 34,000 of the plan), because the demapper and the re-estimator
+  carry far more arithmetic than the plan estimated. The function was neither
+  cut nor padded, and the size check will fail until the arithmetic is
+  shared.
+- Placed setup slack was -0.43 ns against -0.42 ns; the worst path (a
+  demapper stall enable) has been registered since, and the next placement
+  has not been measured. The latest committed placement setting (cell
+  padding) spread the recursions and is being taken out.
+- Mutants: 22 of 30 caught over all modules (26 needed).
+- Detailed routing, GDS, the full `signoff run`, the own scan-shift,
+  four-state and port-skew scripts, coverage, RTL freeze and the kit-update
+  ECO.
+
+Misses that CI sees stand in `signoff/pending` with their figures.
 
 ## Using the repository
 
@@ -53,7 +73,7 @@ function was neither cut nor padded.
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | every level from a clean checkout to GDS, then the full sign-off |
+| `make signoff` | the level from a clean checkout to GDS, then the full sign-off run (the own scan, four-state and port-skew scripts are not written yet) |
 
 The test command is `make ci`.
 
