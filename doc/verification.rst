@@ -157,11 +157,11 @@ with one thread, for the plusargs of ``design.json``.
      - ``ring_rst_n`` alone, 4 or 5 to 20 ring clocks, while a write frame
        is on the ring, during decoding, output and data beats. The block in
        flight must come out as decoded with its configuration. A read of
-       ``ITERS`` whose start arrives in the first ring clock after the
-       release must be answered with 0x33. Every register must read its
+       ``ITERS`` whose start arrives in the first ring clock after the node
+       leaves reset must be answered with 0x33. Every register must read its
        reset value. The next block must use the default configuration.
      - 0.34 s
-     - fail
+     - pass
    * - ``+test=both_resets +seed=4``
      - Three trials of ``rst_n`` (4 ``clk`` cycles) and ``ring_rst_n`` (4
        ring clocks) together, at a random point of a random block, with a
@@ -174,7 +174,7 @@ with one thread, for the plusargs of ``design.json``.
      - A reset in each ``clk`` cycle of a configuration transfer and of a
        status transfer, described below.
      - 11.7 s
-     - fail
+     - pass
    * - ``+test=cut_preamble``
      - Stray data beats and estimate beats without the marker, three cut
        preambles (a random length, the first beat alone, all 512 estimate
@@ -261,25 +261,69 @@ Not checked
 Results
 -------
 
-The last runs were made with the sign-off on the RTL of commit 929424f.
-Ten runs pass. ``ring_reset`` and ``transfer_resets`` fail on one fault of
-the ring node: for two ring clocks after ``ring_rst_n`` releases, the node
-passes nothing on and takes no frame. A read of ``ITERS`` started in the
-first ring clock after the release comes back with its hop count as 0x00
-instead of 0xFF, its data byte unchanged and no response. ``ring_reset``
-fails on the read in the first ring clock after each release, and
-``transfer_resets`` on the reads of ``STATUS`` and ``BLOCKS`` that follow
-its releases. Every other check of these two runs passes. The sweep found
-the old configuration for ring resets up to 39 cycles into the transfer and
-the new one from 40 cycles on, the new configuration after every core
-reset, and no torn, lost or doubled ``STATUS`` or ``BLOCKS`` value.
+The last run was made with ``signoff run signoff/tdec.toml --only
+design,bench`` at commit 976925a, and all twelve runs pass. Earlier,
+``ring_reset`` and ``transfer_resets`` failed because the bench started a
+frame in the first ring clock after the ``ring_rst_n`` pin rose, while the
+ring node leaves reset on the second clock edge after that, as the interface
+document's Resets section says. The bench's ring model now follows that
+document. The sweep found the old configuration for ring resets up to 39
+cycles into the transfer and the new one from 40 cycles on, the new
+configuration after every core reset, and no torn, lost or doubled
+``STATUS`` or ``BLOCKS`` value.
 
-The sign-off builds the bench with random initial values
-(``--x-initial unique``, ``+verilator+seed+1``). The workload then alternates
-between 9,856 and 10,629 cycles a block. Blocks 2 and 4 take 302 more cycles
-in the data beats and 471 more in decoding, with correct output, so the
-design's timing depends on state that its reset does not set. The figure
-``bench_block_cycles`` is 10,629 from that build.
+The workload alternates the model's worst map (9,856 cycles a block) with 205
+carriers at 1024-QAM (10,628 cycles), which is the slower map in the RTL. The
+top-level smoke test, which starts from zero, gives the same counts.
+``bench_block_cycles`` is 10,628.
 
 The scoreboard was also run on copies of the vectors with one data bit and
 one status bit inverted, and reported the first wrong word in each case.
+
+Mutant survivors
+----------------
+
+``signoff run signoff/tdec.toml --only mutants`` at commit 992b93d catches 23
+of 30 mutants over all modules (26 are needed) and 14 of 20 in control logic.
+The ``reestimate`` case (16-QAM on the odd carriers, poor preamble estimates,
+full estimator gain) was added for the residual products and caught one more.
+These survive, and each still needs a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What was tried or found
+   * - 5
+     - overfill status bit inverted at block start
+     - the bit is written again before ``mac_status`` or ``STATUS`` use it;
+       not proved equivalent
+   * - 8
+     - the saturated extrinsic -63 read as -61
+     - a Python copy of the change alters the ``reestimate`` block, the RTL
+       mutant does not; not understood yet
+   * - 12
+     - the 4,096-bit clamp of the symbol-1 position changed
+     - ``qam1024`` already overfills symbol 0; the change seems to move only
+       the end of the re-estimation sweep, which the bench does not time
+   * - 14
+     - a write-data constant during sign reads
+     - the data is not written during those reads; not proved
+   * - 15, 25, 28
+     - lost resets of registers that reload every cycle and of a
+       synchronizer stage
+     - no output found that depends on them
+   * - 90
+     - ``!is_data`` stuck at 1 in the ingest's block start
+     - shows only on a data beat with bit 57 set, which the interface
+       keeps zero
+   * - 91, 97
+     - the output unit's read condition stuck at 1
+     - long ``mac_ready`` bursts in the ``gaps`` runs did not catch it
+   * - 93, 95
+     - a SISO sample counter and the sequencer's a-priori flag
+     - not looked at yet
+   * - 101
+     - the first entry of the re-estimator's reciprocal table
+     - as for mutant 8

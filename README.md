@@ -26,7 +26,7 @@ are still open (see Status).
 | SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast | `place-1` clock tree (runs/clock_tree.rst) |
 | Hold buffers on SRAM inputs | none needed | 0 (1,038 hold buffers elsewhere) | `place-1` clock tree |
 | Bench runs | every run passes | 12 of 12 | `signoff run --only design,bench` at 976925a |
-| Mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 70% (14 of 20): missed | `signoff run --only mutants` at fccfa85 |
+| Mutants | 85% of 30, 70% of 20 in control | 77% (23 of 30), 70% (14 of 20): missed | `signoff run --only mutants` at 992b93d |
 | Synthesized cells | planned 68,000 (limit 1.5 times) | 140,247 (131,965 without buffers): missed | `synth-1` (runs/synthesis.rst) |
 | Global route overflow | none | 0 on every layer, WNS -0.60 ns with the tree | `place-1` |
 | Setup and hold in every mode with OCV, routed | met | not yet run | |
@@ -55,7 +55,7 @@ Open:
   demapper stall enable) has been registered since, and the next placement
   has not been measured. The latest committed placement setting (cell
   padding) spread the recursions and is being taken out.
-- Mutants: 22 of 30 caught over all modules (26 needed).
+- Mutants: 23 of 30 caught over all modules (26 needed).
 - Detailed routing, GDS, the full `signoff run`, the own scan-shift,
   four-state and port-skew scripts, coverage, RTL freeze and the kit-update
   ECO.
