@@ -46,5 +46,8 @@ removes that without a buffer.
 
 Global routing of the same run had no overflow on any layer (Metal2 48.9%,
 Metal3 45.8%, Metal4 11.1%, Metal5 8.2% used) and 10.09 m of wire. Its worst
-setup slack with the tree's latencies was -0.60 ns (103 endpoints). Detailed
-routing of that run had not finished when this record was written.
+setup slack with the tree's latencies was -0.60 ns (103 endpoints), with no
+hold violation. Detailed routing of the same run ended with 0 violations after
+3,465 s on 7 threads (``[INFO DRT-0199] Number of violations = 0``). The
+antenna check after it found 71 violations (``GRT-0012``), and the repair and
+second detailed route had not finished when this record was written.

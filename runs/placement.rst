@@ -19,12 +19,30 @@ instead of 2,756, and the re-estimator's pipeline moves on a registered slot
 count instead of ``car_ready`` (03fca06). Neither change alters any output,
 and the worst-map block went from 10,128 to 9,856 cycles.
 
-The next placement, ``ci-1`` (flow at e262adf, which added one site of cell
-padding to lower zone C's local density), ended at -9.05 ns. Its worst paths
-are inside the forward recursion of core 1, where single gates drive long
-wires with 1 to 2 ns of delay each, and its wirelength after detailed
-placement rose from 6.44 to 7.05 m. The padding spread the recursion's cells,
-so it is taken out again, and zone C is widened instead (1,400 um).
+The next placement, ``ci-1`` (RTL f05ac8d, flow e262adf, which added one
+site of cell padding to lower zone C's local density), ended at -9.05 ns
+(TNS -1,543.56 ns), and a placement without the padding and with zone C
+widened to 1,400 um (RTL 2222bdc and later, ``place-2`` in the table) ended at
+-8.26 ns (TNS -38,812 ns). So the padding is not the cause. In both, the
+worst paths start at the SISO cores' window selects (``backward_load``,
+``forward_load``) and the input stack's direction flag, each of which drives
+over a thousand loads. Placement turns each into a chain of seven or more
+small buffers (about 4 ns), in front of up to 11 levels of soft-output or
+recursion logic whose gates then drive long wires (1 to 2 ns a gate)::
 
-Not yet measured: placement of the RTL with both stall fixes. That run is the
-next one, and its figure replaces ``place-1`` in the README.
+   Startpoint: u_core0/backward_load$_DFF_PN0_
+   Endpoint: u_core0/u_soft_output/pair_best[170]$_DFF_PN0_
+   ...
+   0.61    4.50 ^ u_core0/place52454/X (sg13g2_buf_1)
+   ...
+   2.04   12.94 ^ u_core0/u_soft_output/_12053_/Y (sg13g2_xnor2_1)
+   ...
+          15.70   data arrival time
+
+``place-1`` had the same SISO RTL and met -0.43 ns, so the result of the
+timing-driven placement and its buffering is not stable on these nets. The fix
+that follows from the paths is in the RTL: give each window select and the
+stack direction one register per group of loads (kept apart in synthesis), so
+no select needs a buffer tree. That change has not been made yet, and the
+placed slack of the current RTL is therefore -8.26 ns, not within 5% of the
+period.

@@ -21,7 +21,7 @@ are still open (see Status).
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff run --only design,bench` at 976925a |
-| Setup at the slow corner, placed, ideal clock | WNS no worse than -0.42 ns (5% of the period) | -0.43 ns (TNS -5.26 ns) | `place-1` in runs/, RTL d326e75, flow cdd6461 |
+| Setup at the slow corner, placed, ideal clock | WNS no worse than -0.42 ns (5% of the period) | -0.43 ns in `place-1` (RTL d326e75), -8.26 ns in `place-2` (current RTL): missed | runs/placement.rst |
 | Starting utilization | 52% | 51.9% | floorplan of `synth-1` (doc/floorplan.rst) |
 | SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast | `place-1` clock tree (runs/clock_tree.rst) |
 | Hold buffers on SRAM inputs | none needed | 0 (1,038 hold buffers elsewhere) | `place-1` clock tree |
@@ -29,6 +29,7 @@ are still open (see Status).
 | Mutants | 85% of 30, 70% of 20 in control | 77% (23 of 30), 70% (14 of 20): missed | `signoff run --only mutants` at 992b93d |
 | Synthesized cells | planned 68,000 (limit 1.5 times) | 140,247 (131,965 without buffers): missed | `synth-1` (runs/synthesis.rst) |
 | Global route overflow | none | 0 on every layer, WNS -0.60 ns with the tree | `place-1` |
+| Detailed routing | no violation | 0 (before antenna repair; 71 antenna violations then found) | `place-1` |
 | Setup and hold in every mode with OCV, routed | met | not yet run | |
 | Static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
@@ -51,10 +52,11 @@ Open:
   carry far more arithmetic than the plan estimated. The function was neither
   cut nor padded, and the size check will fail until the arithmetic is
   shared.
-- Placed setup slack was -0.43 ns against -0.42 ns; the worst path (a
-  demapper stall enable) has been registered since, and the next placement
-  has not been measured. The latest committed placement setting (cell
-  padding) spread the recursions and is being taken out.
+- Placed setup slack: the first placement met -0.43 ns against -0.42 ns, but
+  later placements of the same SISO RTL end at -8 to -9 ns. The cause is in
+  the paths: the cores' window selects drive over a thousand loads each and
+  become long buffer chains. The RTL fix (a register per group of loads) is
+  the next change (runs/placement.rst).
 - Mutants: 23 of 30 caught over all modules (26 needed).
 - Detailed routing, GDS, the full `signoff run`, the own scan-shift,
   four-state and port-skew scripts, coverage, RTL freeze and the kit-update
