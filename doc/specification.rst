@@ -406,6 +406,22 @@ offered.
      - 520
 
 The bound is 11,000 cycles for the worst tone map, without back-pressure.
+The model's schedule puts its worst map found at 10,680 cycles (see the
+reference model document). In the RTL the slowest map is 205 carriers at
+1024-QAM, at 10,628 cycles in the testbench's ``workload`` run, and a
+half-iteration takes 559 cycles.
+
+Size
+----
+
+The first synthesis of the full design (``CORES`` = 2) has 140,247 cells,
+131,965 without buffers and ties, against the planned 34,000. The SISO cores
+take about 28,000 each, the demapper 34,000 and the re-estimator 40,000, where
+the plan allowed 11,000, 7,000 and 5,000. The count comes from the arithmetic
+that the algorithm above needs at two carriers per cycle, and the function was
+neither cut nor padded. ``CORES`` stays 2, since one core takes about 16,800
+cycles a block. The per-unit figures are in the run record of the first
+synthesis.
 
 Configuration and status
 ------------------------
