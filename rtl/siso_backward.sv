@@ -4,7 +4,7 @@ module siso_backward (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [31:0]      step_word,
-  input  logic             load,
+  input  logic [7:0]       load,
   input  logic [63:0]      end_distance,
   output logic [7:0][10:0] operand,
   output logic [7:0][10:0] metric,
@@ -33,7 +33,7 @@ module siso_backward (
   // Take the window's end metrics in place of the register on its last step.
   // A distance d enters as -d-1: a common offset changes no comparison and no stored distance.
   for (genvar s = 0; s < 8; s++) begin : g_operand
-    assign operand[s] = load ? {3'b111, ~end_distance[8*s +: 8]} : metric[s];
+    assign operand[s] = load[s] ? {3'b111, ~end_distance[8*s +: 8]} : metric[s];
   end
 
   // Gather the successors of state s

@@ -115,12 +115,12 @@ module siso_core #(
   logic [1:0]            ram_write;
   logic [1:0][5:0]       ram_address;
   logic [1:0]            write_source;
-  logic                  forward_load;
-  logic                  backward_load;
+  logic [7:0]            forward_load;
+  logic [15:0]           backward_load;
   logic                  backward_sample;
   logic                  boundary_load;
   logic [1:0]            boundary_source;
-  logic                  stack_down;
+  logic [31:0]           stack_down;
   logic                  alpha_ram;
 
   logic [63:0]           ram_write_data;
@@ -348,12 +348,9 @@ module siso_core #(
       ram_write <= '0;
       ram_address <= '0;
       write_source <= WRITE_FORWARD;
-      forward_load <= 1'b0;
-      backward_load <= 1'b0;
       backward_sample <= 1'b0;
       boundary_load <= 1'b0;
       boundary_source <= LOAD_UNIFORM;
-      stack_down <= 1'b0;
       alpha_ram <= 1'b0;
       out_valid <= 1'b0;
       out_step <= '0;
@@ -365,18 +362,52 @@ module siso_core #(
       ram_write <= ram_write_next;
       ram_address <= ram_address_next;
       write_source <= write_source_next;
-      forward_load <= forward_load_next;
-      backward_load <= backward_load_next;
       backward_sample <= backward_sample_next;
       boundary_load <= boundary_load_next;
       boundary_source <= boundary_source_next;
-      stack_down <= stack_down_next;
       alpha_ram <= alpha_ram_next;
       out_valid <= out_valid_next;
       out_step <= out_step_next;
       done <= done_next;
       alpha_out_valid <= alpha_out_valid_next;
       beta_out_valid <= beta_out_valid_next;
+    end
+  end
+
+  // Copy the window selects and the stack direction, one flop per group of loads.
+  // Give each copy its own block marked keep, or Yosys merges the equal flops back into one.
+  for (genvar c = 0; c < 8; c++) begin : g_forward_load
+    (* keep *)
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        forward_load[c] <= 1'b0;
+      end else begin
+        forward_load[c] <= forward_load_next;
+      end
+    end
+  end
+
+  // Drive the backward states from copies 0 to 7, the alpha lanes from copies 8 to 15
+  for (genvar c = 0; c < 16; c++) begin : g_backward_load
+    (* keep *)
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        backward_load[c] <= 1'b0;
+      end else begin
+        backward_load[c] <= backward_load_next;
+      end
+    end
+  end
+
+  // Drive one stack entry from each copy
+  for (genvar c = 0; c < 32; c++) begin : g_stack_down
+    (* keep *)
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stack_down[c] <= 1'b0;
+      end else begin
+        stack_down[c] <= stack_down_next;
+      end
     end
   end
 
@@ -454,7 +485,7 @@ module siso_core #(
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .step_word    (stack_word),
-    .load         (backward_load),
+    .load         (backward_load[7:0]),
     .end_distance (boundary),
     .operand      (backward_operand),
     .metric       (backward_metric),
@@ -515,7 +546,10 @@ module siso_core #(
   );
 
   // Soft outputs
-  assign alpha_distance = backward_load ? direct_distance : (alpha_ram ? read_data_b : read_data_a);
+  for (genvar s = 0; s < 8; s++) begin : g_alpha_distance
+    assign alpha_distance[8*s +: 8] = backward_load[8 + s] ? direct_distance[8*s +: 8]
+                                    : (alpha_ram ? read_data_b[8*s +: 8] : read_data_a[8*s +: 8]);
+  end
 
   siso_soft_output u_soft_output (
     .clk            (gated_clk),

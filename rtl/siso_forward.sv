@@ -4,7 +4,7 @@ module siso_forward (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [31:0]      step_word,
-  input  logic             load,
+  input  logic [7:0]       load,
   input  logic [63:0]      start_distance,
   output logic [7:0][10:0] operand
 );
@@ -33,7 +33,7 @@ module siso_forward (
   // Take the start metrics in place of the register on the first step.
   // A distance d enters as -d-1: a common offset changes no comparison and no stored distance.
   for (genvar s = 0; s < 8; s++) begin : g_operand
-    assign operand[s] = load ? {3'b111, ~start_distance[8*s +: 8]} : metric[s];
+    assign operand[s] = load[s] ? {3'b111, ~start_distance[8*s +: 8]} : metric[s];
   end
 
   // Route state s with input z to its successor
