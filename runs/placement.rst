@@ -43,6 +43,9 @@ recursion logic whose gates then drive long wires (1 to 2 ns a gate)::
 timing-driven placement and its buffering is not stable on these nets. The fix
 that follows from the paths is in the RTL: give each window select and the
 stack direction one register per group of loads (kept apart in synthesis), so
-no select needs a buffer tree. That change has not been made yet, and the
-placed slack of the current RTL is therefore -8.26 ns, not within 5% of the
+no select needs a buffer tree. Commit 79f29ed makes that change: 8 copies of
+``forward_load``, 16 of ``backward_load`` and 32 of the stack direction, each
+kept apart in synthesis and driving at most 64 loads (53 flip-flops more per
+core), with every unit and bench output unchanged. It has not been placed
+yet, so the last measured placed slack is still -8.26 ns, not within 5% of the
 period.

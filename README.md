@@ -55,8 +55,8 @@ Open:
 - Placed setup slack: the first placement met -0.43 ns against -0.42 ns, but
   later placements of the same SISO RTL end at -8 to -9 ns. The cause is in
   the paths: the cores' window selects drive over a thousand loads each and
-  become long buffer chains. The RTL fix (a register per group of loads) is
-  the next change (runs/placement.rst).
+  become long buffer chains. The RTL now copies those registers (79f29ed),
+  which has not been placed yet (runs/placement.rst).
 - Mutants: 23 of 30 caught over all modules (26 needed).
 - Detailed routing, GDS, the full `signoff run`, the own scan-shift,
   four-state and port-skew scripts, coverage, RTL freeze and the kit-update
