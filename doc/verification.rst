@@ -252,7 +252,8 @@ Not checked
   the bound of 11,000 cycles on the workload is checked.
 * The framing status bit, because no case holds beats out of order.
 * Byte 2 of a read of an unknown address, which the interface does not fix.
-* A write frame cut by a start marker after its data byte.
+* A write frame cut by a start marker after its data byte. The ring unit
+  test (``tests/unit/run_ring.sh``) cuts writes at bytes 1 to 3 instead.
 * The intermediate configurations of several writes in quick succession,
   for which there are no vectors. Only the last value is checked.
 * The time at which ``STATUS`` and ``BLOCKS`` reach the ring, beyond the 16
