@@ -41,13 +41,13 @@ export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
 export MACRO_PLACE_HALO = 20 20
 export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
 export TDEC_PIN_GAP = 200
-export TDEC_CORE_ZONE = 1400
+export TDEC_CORE_ZONE = 1300
 export POST_MACRO_PLACE_TCL = flow/scripts/pin_place.tcl
 export TAPCELL_TCL = flow/scripts/tapcell.tcl
 export PDN_TCL = flow/scripts/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.56
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/check_place.tcl
