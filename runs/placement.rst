@@ -46,6 +46,8 @@ stack direction one register per group of loads (kept apart in synthesis), so
 no select needs a buffer tree. Commit 79f29ed makes that change: 8 copies of
 ``forward_load``, 16 of ``backward_load`` and 32 of the stack direction, each
 kept apart in synthesis and driving at most 64 loads (53 flip-flops more per
-core), with every unit and bench output unchanged. It has not been placed
-yet, so the last measured placed slack is still -8.26 ns, not within 5% of the
-period.
+core), with every unit and bench output unchanged. Placed at 79f29ed
+(``place-3``), the design ends at -7.87 ns with TNS -18,447 ns, against -8.26
+and -38,812 ns before, so the copies halve the total but leave the worst
+path far out. The worst paths there have not been read yet, and the placed
+slack is not within 5% of the period.

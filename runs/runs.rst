@@ -65,6 +65,15 @@ not been made yet.
      - not run
      - not run
      - 
+   * - ``place-3``
+     - 79f29ed / HEAD config
+     - placement
+     - -7.87
+     - -18,447
+     - not reported
+     - not run
+     - not run
+     - 
    * - ``ci-1``
      - f05ac8d / e262adf
      - placement

@@ -21,7 +21,7 @@ are still open (see Status).
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff run --only design,bench` at 976925a |
-| Setup at the slow corner, placed, ideal clock | WNS no worse than -0.42 ns (5% of the period) | -0.43 ns in `place-1` (RTL d326e75), -8.26 ns in `place-2` (current RTL): missed | runs/placement.rst |
+| Setup at the slow corner, placed, ideal clock | WNS no worse than -0.42 ns (5% of the period) | -0.43 ns in `place-1` (RTL d326e75), -7.87 ns in `place-3` (current RTL): missed | runs/placement.rst |
 | Starting utilization | 52% | 51.9% | floorplan of `synth-1` (doc/floorplan.rst) |
 | SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast | `place-1` clock tree (runs/clock_tree.rst) |
 | Hold buffers on SRAM inputs | none needed | 0 (1,038 hold buffers elsewhere) | `place-1` clock tree |
@@ -55,8 +55,9 @@ Open:
 - Placed setup slack: the first placement met -0.43 ns against -0.42 ns, but
   later placements of the same SISO RTL end at -8 to -9 ns. The cause is in
   the paths: the cores' window selects drive over a thousand loads each and
-  become long buffer chains. The RTL now copies those registers (79f29ed),
-  which has not been placed yet (runs/placement.rst).
+  become long buffer chains. Copying those registers (79f29ed) took the
+  placed TNS from -38,812 to -18,447 ns but the WNS only to -7.87 ns
+  (runs/placement.rst).
 - Mutants: 23 of 30 caught over all modules (26 needed).
 - Detailed routing, GDS, the full `signoff run`, the own scan-shift,
   four-state and port-skew scripts, coverage, RTL freeze and the kit-update
