@@ -208,9 +208,11 @@ corner. That early clock meets
 the SRAM input hold times without hold buffers, and gives the read paths more
 margin. ``flow/scripts/cts_pre.tcl`` takes the SRAM clock pins off their nets
 before the tree is built. ``flow/scripts/memory_clock.tcl`` then follows the
-clock path of each SRAM's read register back towards the pin, hangs the SRAM
-clock pin through a buffer on the tree net that arrives about 0.9 ns ahead, and
-moves the tap one level up or down where the measured lead misses. Where that
+clock path of the flop nearest each SRAM clock pin among those that read it
+(or else feed it) back towards the clock pin, hangs the SRAM clock pin through a
+buffer on the tree net that arrives about 0.9 ns ahead, and moves the tap one
+level up or down where the measured lead misses at either corner. Each level is
+tried once, and a tap that still misses returns to the level that missed least. Where that
 net lies above the SRAM's clock gate, the tap is a copy of the gate with the
 same enables. The clock-tree stage prints the lead of every SRAM clock pin
 against its registers at both corners, and the number of hold buffers on SRAM

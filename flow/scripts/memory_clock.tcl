@@ -60,27 +60,32 @@ proc clock_path {inst} {
   return $nets
 }
 
-# Find the register nearest the memory's clock pin among those that take its read data
+# Find the flop nearest the memory's clock pin among those that take its read data, or else feed it
 proc read_register {memory port} {
-  set best ""
-  set best_distance 1e30
+  set reading {}
+  set feeding {}
   foreach iterm [$memory getITerms] {
     set net [$iterm getNet]
-    if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![string match "${port}_*" $pin] || [string match "${port}_BIST*" $pin]} {
       continue
     }
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {[$inst findITerm CLK] eq "NULL" || [[$load getMTerm] getName] ni {D SCD}} {
-        continue
-      }
-      lassign [$inst getLocation] lx ly
-      lassign [[$memory findITerm ${port}_CLK] getAvgXY] ok px py
-      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-      if {$distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
+    if {[$iterm isOutputSignal]} {
+      lappend reading {*}[fanout_flops $net 4]
+    } elseif {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend feeding {*}[fanin_flops $net 4]
+    }
+  }
+  set flops [expr {[llength $reading] ? $reading : $feeding}]
+  lassign [[$memory findITerm ${port}_CLK] getAvgXY] ok px py
+  set best ""
+  set best_distance 1e30
+  foreach inst [lsort -unique $flops] {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
   }
   return $best
@@ -277,7 +282,7 @@ foreach entry $pins {
   set port [string index $pin 0]
   set register [read_register $memory $port]
   if {$register eq ""} {
-    utl::error FLW 963 "No register reads [$memory getName] port $port."
+    utl::error FLW 963 "No flop reads or feeds [$memory getName] port $port."
   }
   set nets [clock_path $register]
   set measured [memory_lead $memory $port slow]
@@ -310,43 +315,75 @@ foreach entry $pins {
     }
   }
   lassign [lindex $candidates $level] net gate
-  dict set plans $index [list $memory $pin $candidates $level [list $level]]
+  dict set plans $index [list $memory $pin $candidates $level {}]
   tap $memory $pin $net $gate $index
   incr index
 }
 global_connect
 estimate_parasitics -placement
 
+# Score how far a tap's leads lie outside their windows, in ns
+proc lead_miss {memory pin} {
+  global lead_low lead_high fast_lead_low
+  set port [string index $pin 0]
+  set slow [memory_lead $memory $port slow]
+  set fast [memory_lead $memory $port fast]
+  if {![llength $slow] || ![llength $fast]} {
+    return [list 1e9 0.0 0.0]
+  }
+  set slow_lead [expr {[lindex $slow 1] - [lindex $slow 0]}]
+  set fast_lead [expr {[lindex $fast 1] - [lindex $fast 0]}]
+  set miss [expr {max(0.0, $lead_low - $slow_lead) + max(0.0, $slow_lead - $lead_high) + max(0.0, $fast_lead_low - $fast_lead)}]
+  return [list $miss $slow_lead $fast_lead]
+}
+
 # Step each tap one level up or down the tree where its lead misses at either corner, then measure again
-# A level is tried once, so a tap whose window lies between two levels stays at the second.
+# Each level is tried once, and a tap that still misses goes back to the level that missed least.
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
   dict for {index plan} $plans {
-    lassign $plan memory pin candidates level tried
-    set port [string index $pin 0]
-    set slow [memory_lead $memory $port slow]
-    set fast [memory_lead $memory $port fast]
-    if {![llength $slow] || ![llength $fast]} {
-      continue
-    }
-    set slow_lead [expr {[lindex $slow 1] - [lindex $slow 0]}]
-    set fast_lead [expr {[lindex $fast 1] - [lindex $fast 0]}]
+    lassign $plan memory pin candidates level misses
+    lassign [lead_miss $memory $pin] miss slow_lead fast_lead
+    dict set misses $level $miss
     set next $level
-    if {($slow_lead < $lead_low || $fast_lead < $fast_lead_low) && $slow_lead < $lead_high} {
+    if {$miss > 0.0 && ($slow_lead < $lead_low || $fast_lead < $fast_lead_low) && $slow_lead < $lead_high} {
       set next [expr {$level + 1}]
-    } elseif {$slow_lead > $lead_high} {
+    } elseif {$miss > 0.0 && $slow_lead > $lead_high} {
       set next [expr {$level - 1}]
     }
-    if {$next != $level && $next >= 0 && $next < [llength $candidates] && $next ni $tried} {
+    if {$next != $level && $next >= 0 && $next < [llength $candidates] && ![dict exists $misses $next]} {
       lassign [lindex $candidates $next] net gate
       tap $memory $pin $net $gate $index
-      dict set plans $index [list $memory $pin $candidates $next [concat $tried $next]]
+      set level $next
       incr moved
     }
+    dict set plans $index [list $memory $pin $candidates $level $misses]
   }
   if {!$moved} {
     break
   }
+  global_connect
+  estimate_parasitics -placement
+}
+set moved 0
+dict for {index plan} $plans {
+  lassign $plan memory pin candidates level misses
+  if {![dict exists $misses $level]} {
+    dict set misses $level [lindex [lead_miss $memory $pin] 0]
+  }
+  set best $level
+  dict for {tried miss} $misses {
+    if {$miss < [dict get $misses $best]} {
+      set best $tried
+    }
+  }
+  if {$best != $level} {
+    lassign [lindex $candidates $best] net gate
+    tap $memory $pin $net $gate $index
+    incr moved
+  }
+}
+if {$moved} {
   global_connect
   estimate_parasitics -placement
 }
