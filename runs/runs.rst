@@ -49,13 +49,13 @@ not been made yet.
      - 131,243 cells (122,948 without buffers), 2.75 mm2
    * - ``place-1``
      - d326e75 / cdd6461
-     - detailed route (0 violations); antenna repair and a second detailed route running
-     - -0.43 placed, -0.60 routed globally
-     - -5.26 placed, -45.01 routed globally
+     - GDS (detailed route 0 violations, 0 antenna violations after repair)
+     - -0.43 placed, -0.60 routed globally, +0.07 at finish (flow report)
+     - -5.26 placed, -45.01 routed globally, 0 at finish
      - 0 violations after repair (1,038 hold buffers, none on SRAM inputs)
      - 0
      - not run
-     - 153,073 placed instances, 51.9% starting utilization
+     - 153,073 placed instances, 51.9% starting utilization, 57% (3.20 mm2) at finish
    * - ``place-2``
      - 2222bdc and later / config with zone C at 1,400 um, no padding
      - placement

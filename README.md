@@ -29,7 +29,8 @@ are still open (see Status).
 | Mutants | 85% of 30, 70% of 20 in control | 77% (23 of 30), 70% (14 of 20): missed | `signoff run --only mutants` at 992b93d |
 | Synthesized cells | planned 68,000 (limit 1.5 times) | 140,247 (131,965 without buffers): missed | `synth-1` (runs/synthesis.rst) |
 | Global route overflow | none | 0 on every layer, WNS -0.60 ns with the tree | `place-1` |
-| Detailed routing | no violation | 0 (before antenna repair; 71 antenna violations then found) | `place-1` |
+| Detailed routing and antennas | no violation | 0 and 0 after repair, GDS written; finish WNS +0.07 ns (flow report, not sign-off) | `place-1` (RTL d326e75) |
+| Zone C local density | below 65% | 67.1 to 69.3% at placement density 0.60: missed | flow runs, `tests/floorplan_check.py` |
 | Setup and hold in every mode with OCV, routed | met | not yet run | |
 | Static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
@@ -59,7 +60,7 @@ Open:
   placed TNS from -38,812 to -18,447 ns but the WNS only to -7.87 ns
   (runs/placement.rst).
 - Mutants: 23 of 30 caught over all modules (26 needed).
-- Detailed routing, GDS, the full `signoff run`, the own scan-shift,
+- A routed GDS exists only for the older RTL of `place-1`; the full `signoff run`, the own scan-shift,
   four-state and port-skew scripts, coverage, RTL freeze and the kit-update
   ECO.
 
