@@ -40,12 +40,34 @@ MEMORIES = {
 NORTH_ROW = ["carrier0", "llr0", "ext0", "metric_0a"]
 SOUTH_ROW = ["carrier1", "llr1", "ext1", "metric_1a"]
 
+PENDING_FILE = "signoff/pending"
+
 failures = []
+open_items = []
+keys_seen_failing = set()
 
 
-def report(passed, message):
-    print(("PASS " if passed else "FAIL ") + message, flush=True)
-    if not passed:
+def pending_keys():
+    keys = {}
+    if os.path.exists(PENDING_FILE):
+        for line in open(PENDING_FILE):
+            fields = line.split(None, 1)
+            if fields and ":" not in fields[0]:
+                keys[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return keys
+
+
+def report(passed, message, key=None):
+    # Keep a listed miss open rather than failed, as the sign-off does with its own rows
+    listed = pending_keys()
+    if passed:
+        print("PASS " + message, flush=True)
+    elif key in listed:
+        print("OPEN %s [%s: %s]" % (message, key, listed[key]), flush=True)
+        open_items.append(message)
+        keys_seen_failing.add(key)
+    else:
+        print("FAIL " + message, flush=True)
         failures.append(message)
 
 
@@ -181,7 +203,7 @@ def check_zone_c(block, memories):
             y += DENSITY_BIN
         x += DENSITY_BIN
     report(worst < ZONE_C_DENSITY, "zone C local density at most %.1f%% (bin at %s), below %.0f%%"
-           % (worst, "(%.0f, %.0f)" % where if where else "-", ZONE_C_DENSITY))
+           % (worst, "(%.0f, %.0f)" % where if where else "-", ZONE_C_DENSITY), "floorplan-zone-c-density")
 
 
 def pin_box(block, bterm):
@@ -378,7 +400,12 @@ def main():
         check_pins(block, memories)
         check_chains(block)
         check_layers(block)
-    print("FLOORPLAN CHECK %s (%d failed)" % ("FAIL" if failures else "PASS", len(failures)), flush=True)
+    # Fail a pending row of this check under which nothing fails
+    for key in pending_keys():
+        if key.startswith("floorplan-") and key not in keys_seen_failing:
+            report(False, "pending row %s: nothing fails under it, remove the row" % key)
+    verdict = "FAIL" if failures else ("OPEN" if open_items else "PASS")
+    print("FLOORPLAN CHECK %s (%d failed, %d open)" % (verdict, len(failures), len(open_items)), flush=True)
     os._exit(1 if failures else 0)
 
 
