@@ -66,7 +66,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/supplies.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_pre.tcl
 
 # Fill
 # Fill cells only, after detailed routing, because decap cells break Metal1 spacing to the wires and
