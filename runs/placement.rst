@@ -51,3 +51,43 @@ core), with every unit and bench output unchanged. Placed at 79f29ed
 and -38,812 ns before, so the copies halve the total but leave the worst
 path far out. The worst paths there have not been read yet, and the placed
 slack is not within 5% of the period.
+
+The placement of the current RTL and flow (``place-4``, commit 20251a5, with
+placement density 0.60) ends at -0.00 ns with a TNS of -0.01 ns at the slow
+corner, with ideal clocks, scan flops, clock gates, the 5% derates and the
+250 ps uncertainty in. Two endpoints miss by less than 5 ps. The worst path
+runs through the re-estimator's residual code, 48 gates from a registered
+square to the erasure decision::
+
+   Startpoint: u_reestimator/u_even/m3_square_q[3]$_DFFE_PN0P_
+   Endpoint: u_reestimator/u_even/used$_DFFE_PN0P_
+   ...
+   7.73   data arrival time
+   7.73   data required time
+
+The window-select paths of ``place-2`` and ``place-3`` are gone from the
+list, since the copied selects of 79f29ed each drive at most 64 loads. At
+global placement (before the resizer's repair of slew and capacitance) the
+worst path was the scan output ``scan_out[0]`` (-1.61 ns), which the resizer
+then buffered. Zone C's densest bin is 62.9%, below the 65% of the floorplan,
+so the pending row for zone C was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Zone C density
+   * - ``place-3`` (79f29ed, density 0.56)
+     - -7.87
+     - -18,447
+     - 59.6%
+   * - ``place-4`` (20251a5, density 0.60)
+     - -0.00
+     - -0.01
+     - 62.9%
+
+The figures are from ``report_worst_slack`` and ``report_tns`` on
+``3_place.odb`` with placement parasitics, in one OpenROAD session with the
+slow and fast corners loaded.

@@ -83,6 +83,15 @@ not been made yet.
      - not run
      - not run
      - 54% utilization after placement
+   * - ``place-4``
+     - 20251a5 / 20251a5
+     - placement
+     - -0.00 (ideal clock)
+     - -0.01
+     - -0.60 at an SRAM input, ideal clock (the early SRAM clock comes with the tree)
+     - not run
+     - not run
+     - 142,560 synthesized cells (133,803 without buffers and ties), 150,352 placed instances, 52.75% starting utilization, 55% after placement
 
 Records
 -------
