@@ -75,6 +75,52 @@ def qam16_odd():
     return loads
 
 
+def symbol0_overfull():
+    """1024-QAM, 64-QAM and QPSK carriers that fill symbol 0 past the 4,096 coded bits."""
+    loads = np.full(model.CARRIERS, 2)
+    loads[0:300] = 10
+    loads[300:600] = 6
+    return loads
+
+
+# Beat edits, each applied to the 1,536 beats of a block
+
+LOAD_FIELDS = (45, 49)
+
+
+def raise_loads(beats):
+    """Write 11 to 15 in some loading fields of 10, which the decoder takes as 10."""
+    edited = list(beats)
+    for i in range(model.CARRIER_PAIRS, len(edited)):
+        for lane, low in enumerate(LOAD_FIELDS):
+            if (edited[i] >> low) & 15 == 10:
+                value = 10 + (i + lane) % 6
+                edited[i] = edited[i] & ~(15 << low) | value << low
+    return edited
+
+
+def out_of_order(beats):
+    """Swap estimate beats 510 and 511 and data beats 0 and 1, and put an estimate beat
+    without the marker in place of the symbol-1 beat of notched pair 240."""
+    edited = list(beats)
+    data = model.CARRIER_PAIRS
+    edited[510], edited[511] = edited[511], edited[510]
+    edited[data], edited[data + 1] = edited[data + 1], edited[data]
+    edited[data + model.CARRIER_PAIRS + 240] = edited[240]
+    return edited
+
+
+def symbol0_only(beats):
+    """End the block on symbol 0's last beat, and leave symbol 1's beats after it as strays."""
+    edited = list(beats)
+    last = 2 * model.CARRIER_PAIRS - 1
+    edited[last] |= 1 << 55
+    return edited
+
+
+EDITS = {"raise_loads": raise_loads, "out_of_order": out_of_order, "symbol0_only": symbol0_only}
+
+
 # Figures of a block
 
 def mean_snr_db(block):
@@ -145,7 +191,27 @@ def case_specs(worst):
         # and the block still carries bit errors, so a small change in any update shows
         "reestimate": {
             "config": model.Config(erase_thr=0x30, est_gain=0xFF),
-            "blocks": [("qam16_odd", qam16_odd(), 200.0, 0, 3000.0)],
+            "blocks": [("qam16_odd", qam16_odd(), 200.0, 0, {"estimate_var": 3000.0})],
+        },
+        # Symbol 0 alone holds more than 4,096 coded bits, so symbol 1 carries none; the
+        # loading fields of the 1024-QAM carriers read 10 to 15
+        "symbol0_overfill": {
+            "config": model.Config(),
+            "blocks": [("symbol0_overfull", symbol0_overfull(), 0.05, 0, {"edit": "raise_loads"})],
+        },
+        # Gains at the edge of the 9-bit range and poor preamble estimates, so the update
+        # clips the estimate
+        "strong_channel": {
+            "config": model.Config(est_gain=0xFF),
+            "blocks": [("qpsk_all", qpsk_all(), 4000.0, 0, {"estimate_var": 3000.0, "scale": 330.0})],
+        },
+        # Beats out of the order of a normal block set the framing bit. Nothing is erased,
+        # because the symbol-1 samples that these blocks leave out keep the previous block's
+        # values in the carrier store, and an erasure decision would read them.
+        "framing": {
+            "config": model.Config(erase_thr=0x40),
+            "blocks": [("qpsk_100_notched", qpsk_notched(), 3000.0, 0, {"edit": "out_of_order"}),
+                       ("symbol0_overfull", symbol0_overfull(), 0.05, 0, {"edit": "symbol0_only"})],
         },
     }
 
@@ -157,18 +223,23 @@ def decode_case(name, config, blocks, rng, folder):
     write_hex(os.path.join(folder, "config.hex"), [config.iters, config.erase_thr, config.est_gain], 2)
     lines = []
     results = []
-    for index, (map_name, loads, noise_var, impulses, *estimate_var) in enumerate(blocks):
+    for index, (map_name, loads, noise_var, impulses, *options) in enumerate(blocks):
+        options = options[0] if options else {}
         if isinstance(loads, str):
             loads = random_exact(rng)
         block = model.make_block(rng, loads, noise_var=noise_var, impulses=impulses, impulse_sigma=600.0,
-                                 estimate_var=estimate_var[0] if estimate_var else None)
-        result = model.decode_block(block.beats, config)
+                                 estimate_var=options.get("estimate_var"), scale=options.get("scale", 165.0))
+        beats = block.beats
+        if "edit" in options:
+            beats = EDITS[options["edit"]](beats)
+        result = model.decode_block(beats, config)
         words = model.mac_words(result)
-        write_hex(os.path.join(folder, f"block{index}_beats.hex"), block.beats, 16)
+        write_hex(os.path.join(folder, f"block{index}_beats.hex"), beats, 16)
         write_hex(os.path.join(folder, f"block{index}_words.hex"), words, 11)
         cycles = model.schedule(block.loads, config)["total"]
         errors = int((result.trace["bits"] != block.info_bits).sum())
-        lines.append(f"block{index} map={map_name} snr_db={mean_snr_db(block):.1f} impulses={impulses} "
+        edit = f" edit={options['edit']}" if "edit" in options else ""
+        lines.append(f"block{index} map={map_name}{edit} snr_db={mean_snr_db(block):.1f} impulses={impulses} "
                      f"status=0x{result.status:02x} cycles={cycles} bit_errors={errors}")
         print(f"  {name} {lines[-1]}", flush=True)
         results.append((block, result))

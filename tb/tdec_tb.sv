@@ -397,6 +397,9 @@ module tdec_tb;
   int          mac_gap_left = 0;
   bit          mac_waiting = 1'b0;
   logic [40:0] mac_waiting_word;
+  int          mac_stall_word = -1;
+  int          mac_stall_cycles = 0;
+  int          mac_stall_left = 0;
 
   assign mac_ready = mac_ready_q | mac_release;
 
@@ -461,6 +464,7 @@ module tdec_tb;
     word_count++;
     if (word_count == WORDS) begin
       if (expect_primary.size() > 0) finish_block();
+      mac_stall_left = mac_stall_cycles;
       word_count = 0;
       word_reported = 1'b0;
       word63_seen = 1'b0;
@@ -471,6 +475,10 @@ module tdec_tb;
 
   function bit sink_ready_next();
     if (mac_hold_last && word_count == WORDS - 1) return 1'b0;
+    if (word_count == mac_stall_word && mac_stall_left > 0) begin
+      mac_stall_left--;
+      return 1'b0;
+    end
     if (mac_gap_left > 0) begin
       mac_gap_left--;
       return 1'b0;
@@ -957,8 +965,14 @@ module tdec_tb;
     fft_burst_permille = pick(2, 10);
     mac_gap_percent = pick(15, 60);
     mac_burst_permille = pick(5, 20);
+
+    // Stall on word 62 long enough for word 63 to wait in the output unit behind it
+    mac_stall_word = WORDS - 2;
+    mac_stall_cycles = pick(40, 120);
+    mac_stall_left = mac_stall_cycles;
     note($sformatf("fft_valid low in %0d%% of beats with bursts of 10 to 200, mac_ready low in %0d%% of cycles with bursts of 20 to 200",
                    fft_gap_percent, mac_gap_percent));
+    note($sformatf("mac_ready low for %0d cycles at word %0d of each block", mac_stall_cycles, mac_stall_word));
     deadline_ns = 600000.0 * ids.size();
     run_blocks(ids, most);
   endtask
@@ -1542,7 +1556,7 @@ module tdec_tb;
   endtask
 
   task automatic run_fill_iters();
-    string names [$] = '{"underfill", "overfill", "iters_zero", "iters_odd"};
+    string names [$] = '{"underfill", "overfill", "iters_zero", "iters_odd", "symbol0_overfill", "framing"};
     run_cases(names);
   endtask
 
@@ -1569,7 +1583,7 @@ module tdec_tb;
 
     case (test_name)
       "workload":        run_workload();
-      "maps":            begin string names [$] = '{"mixed", "qam1024", "reestimate"}; run_cases(names); end
+      "maps":            begin string names [$] = '{"mixed", "qam1024", "reestimate", "strong_channel"}; run_cases(names); end
       "impulse":         begin string names [$] = '{"impulse"}; run_cases(names); end
       "gaps":            run_gaps();
       "core_reset":      run_core_reset();
