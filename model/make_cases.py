@@ -26,6 +26,13 @@ def qpsk_notched(count=100, first=462):
     return loads
 
 
+def qpsk_notched_odd():
+    """Notched QPSK with one 8-QAM carrier, so the capacity (3,698 bits) ends inside a duo."""
+    loads = qpsk_notched()
+    loads[10] = 3
+    return loads
+
+
 def mixed_qam1024_notched():
     loads = np.zeros(model.CARRIERS, dtype=np.int64)
     loads[0:80] = 10
@@ -168,7 +175,8 @@ def case_specs(worst):
         },
         "underfill": {
             "config": model.Config(),
-            "blocks": [("qpsk_100_notched", qpsk_notched(), 3000.0, 0)],
+            "blocks": [("qpsk_100_notched", qpsk_notched(), 3000.0, 0),
+                       ("qpsk_100_notched_odd", qpsk_notched_odd(), 3000.0, 0)],
         },
         "overfill": {
             "config": model.Config(),

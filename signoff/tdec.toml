@@ -33,3 +33,18 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[coverage.exclude]]
+module = "sequencer"
+text = ["default: begin"]
+reason = "the state register holds only the eleven named codes, so no input leads to the default arm"
+
+[[coverage.exclude]]
+module = "demapper"
+text = ["(car_load[0] > 4'd10)", "(car_load[1] > 4'd10)"]
+reason = "both carrier sources limit the loading to 10 before the demapper, the ingest at the port and the re-estimator when it reads the carrier store"
+
+[[coverage.exclude]]
+module = "demap_lane"
+text = ["(load > 4'd10)"]
+reason = "both carrier sources limit the loading to 10 before the demapper, the ingest at the port and the re-estimator when it reads the carrier store"
