@@ -199,7 +199,8 @@ def case_specs(worst):
         # and the block still carries bit errors, so a small change in any update shows
         "reestimate": {
             "config": model.Config(erase_thr=0x30, est_gain=0xFF),
-            "blocks": [("qam16_odd", qam16_odd(), 200.0, 0, {"estimate_var": 3000.0})],
+            "blocks": [("qam16_odd", qam16_odd(), 200.0, 0, {"estimate_var": 3000.0}),
+                       ("qam16_odd", qam16_odd(), 200.0, 0, {"estimate_var": 3000.0})],
         },
         # Symbol 0 alone holds more than 4,096 coded bits, so symbol 1 carries none; the
         # loading fields of the 1024-QAM carriers read 10 to 15
