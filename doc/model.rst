@@ -144,8 +144,9 @@ again rather than the files edited.
      - 0x80 0xf0
    * - ``underfill``
      - 33 0C 80
-     - QPSK with 100 carriers notched (3,696 bits)
-     - 0x11
+     - QPSK with 100 carriers notched (3,696 bits), then the same map with
+       carrier 10 at 8-QAM (3,698 bits)
+     - 0x11 0x01
    * - ``overfill``
      - 33 0C 80
      - 16-QAM on every carrier (8,192 bits)
@@ -172,8 +173,23 @@ again rather than the files edited.
      - 0x10 0x12 0x01
    * - ``reestimate``
      - 33 30 FF
-     - 16-QAM on the odd carriers alone, N0 200, estimate noise 3000
-     - 0x00
+     - two blocks of 16-QAM on the odd carriers alone, N0 200, estimate
+       noise 3000
+     - 0x00 0x00
+   * - ``symbol0_overfill``
+     - 33 0C 80
+     - 300 carriers at 1024-QAM, 300 at 64-QAM and 424 at QPSK (5,648 bits
+       in symbol 0 alone), loading fields of 10 written as 10 to 15
+     - 0x02
+   * - ``strong_channel``
+     - 33 0C FF
+     - QPSK with gains up to the 9-bit limit, N0 4000, estimate noise 3000
+     - 0xf0
+   * - ``framing``
+     - 33 40 80
+     - notched QPSK with beats out of order, then the ``symbol0_overfill``
+       map ended on symbol 0
+     - 0x09 0x02
 
 ``config_a`` and ``config_b`` differ in all 64 words. The generator picks
 their block so that each of the eight mixtures of the two configurations'
@@ -182,12 +198,30 @@ either one. The notched QPSK blocks end with 17 and 19 bit errors, because
 the 100 unfilled pairs at the end of each half have no channel values. The
 second ``qam1024`` block ends with 14 (see below).
 
-The ``reestimate`` block starts from preamble estimates with a noise
-variance of 3,000, and its threshold of 0x30 erases no carrier, so every
-loaded carrier is updated with the largest gain. It still ends with 706 bit
-errors. Its output therefore changes with almost any change in the channel
-update, the odd-carrier residual or the extrinsic values, which makes it a
-sensitive check of the re-estimator and the soft output.
+The ``reestimate`` blocks start from preamble estimates with a noise
+variance of 3,000, and their threshold of 0x30 erases no carrier, so every
+loaded carrier is updated with the largest gain. They still end with 706 and
+703 bit errors. Their output therefore changes with almost any change in the
+channel update, the odd-carrier residual or the extrinsic values, which makes
+them a sensitive check of the re-estimator and the soft output. The second
+block was added because the first one's output stays the same when the
+reciprocal of ``N`` for the fraction bits 11 is taken as 256, and the
+second one's does not.
+
+The ``symbol0_overfill`` map fills symbol 0 alone past 4,096 bits, so
+symbol 1 carries no coded bit, and its 1024-QAM carriers carry 10 to 15 in
+the loading field, which the decoder takes as 10. The ``strong_channel``
+gains reach the limit of the 9-bit estimate, so the channel update clips.
+
+The ``framing`` blocks set the framing bit. In the first, estimate beats 510
+and 511 and data beats 0 and 1 are exchanged, and the symbol-1 beat of
+notched pair 240 is replaced by an estimate beat without the marker. The
+second ends on symbol 0's last beat, which carries the end marker, and
+symbol 1's beats follow as strays that the decoder discards. Both blocks
+leave symbol-1 samples unwritten, which the RTL keeps from the previous
+block. These samples belong to notched carriers or to bits past 4,096, so
+only an erasure decision could read them, and the case sets ``ERASE_THR`` to
+0x40 so that nothing is erased.
 
 The unit dumps in ``tests/cases/unit_siso``, ``unit_demapper`` and
 ``unit_reestimator`` come from one block of mixed loadings (capacity 5,520

@@ -107,8 +107,8 @@ Runs
 ----
 
 Each run reads the cases that it needs with ``$readmemh``. A case that is
-missing or malformed fails the run. Wall times were measured on Verilator 5.046
-with one thread, for the plusargs of ``design.json``.
+missing or malformed fails the run. The times are the wall times of the
+sign-off's own logs (Verilator 5.046, one thread) at commit 0e6a233.
 
 .. list-table::
    :header-rows: 1
@@ -124,24 +124,26 @@ with one thread, for the plusargs of ``design.json``.
        largest count from the first estimate beat taken to the first cycle
        in which word 63 is offered, and fails above 11,000. This run gives
        the activity for power.
-     - 0.40 s
+     - 0.38 s
      - pass
    * - ``+test=maps``
-     - The ``mixed``, ``qam1024`` and ``reestimate`` blocks, with their
-       configurations.
-     - 0.52 s
+     - The ``mixed``, ``qam1024``, ``reestimate`` and ``strong_channel``
+       blocks, with their configurations.
+     - 0.82 s
      - pass
    * - ``+test=impulse``
      - The ``impulse`` blocks, whose status carries erasure counts.
-     - 0.20 s
+     - 0.26 s
      - pass
    * - ``+test=gaps +seed=1``, ``+test=gaps +seed=7``
      - A ``qam1024`` and a ``mixed`` block with seeded gaps on ``fft_valid``
        (15 to 50% of the beats, with bursts) and on ``mac_ready`` (15 to
-       60% of the cycles, with bursts of 20 to 200 cycles). Checks that the
-       beat order is kept and that a word stays unchanged while
-       ``mac_ready`` is low.
-     - 0.24 s, 0.24 s
+       60% of the cycles, with bursts of 20 to 200 cycles). ``mac_ready``
+       is also held low for 40 to 120 cycles at word 62 of each block, so
+       that word 63 and its status wait in the output unit's holding
+       register. Checks that the beat order is kept and that a word stays
+       unchanged while ``mac_ready`` is low.
+     - 0.25 s, 0.22 s
      - pass
    * - ``+test=core_reset +seed=2``
      - ``rst_n`` alone at a random point of each phase (estimate beats, data
@@ -151,7 +153,7 @@ with one thread, for the plusargs of ``design.json``.
        as that block's start. Half of the blocks use config_b's
        configuration, written on the ring before the reset, so the core must
        receive it again after the reset.
-     - 0.99 s
+     - 0.92 s
      - pass
    * - ``+test=ring_reset +seed=3``
      - ``ring_rst_n`` alone, 4 or 5 to 20 ring clocks, while a write frame
@@ -160,7 +162,7 @@ with one thread, for the plusargs of ``design.json``.
        ``ITERS`` whose start arrives in the first ring clock after the node
        leaves reset must be answered with 0x33. Every register must read its
        reset value. The next block must use the default configuration.
-     - 0.34 s
+     - 0.37 s
      - pass
    * - ``+test=both_resets +seed=4``
      - Three trials of ``rst_n`` (4 ``clk`` cycles) and ``ring_rst_n`` (4
@@ -168,12 +170,12 @@ with one thread, for the plusargs of ``design.json``.
        random offset that gives either order of release. The next block
        must use the default configuration, and the registers must read
        their reset values.
-     - 0.42 s
+     - 0.31 s
      - pass
    * - ``+test=transfer_resets``
      - A reset in each ``clk`` cycle of a configuration transfer and of a
        status transfer, described below.
-     - 11.7 s
+     - 10.0 s
      - pass
    * - ``+test=cut_preamble``
      - Stray data beats and estimate beats without the marker, three cut
@@ -182,12 +184,15 @@ with one thread, for the plusargs of ``design.json``.
        after a random number of data beats, and stray data beats after the
        last block. Only the two whole blocks may come out, and
        ``BLOCKS`` must count two.
-     - 0.25 s
+     - 0.19 s
      - pass
    * - ``+test=fill_iters``
-     - The ``underfill``, ``overfill``, ``iters_zero`` (``ITERS`` = 0x00)
-       and ``iters_odd`` (0x21) blocks, output and status.
-     - 0.34 s
+     - The ``underfill`` (two blocks), ``overfill``, ``iters_zero``
+       (``ITERS`` = 0x00), ``iters_odd`` (0x21), ``symbol0_overfill`` and
+       ``framing`` blocks, output and status. These cover a capacity that
+       ends inside a duo, symbol 0 alone past 4,096 bits, loading fields
+       above 10, beats out of order and a block that ends on symbol 0.
+     - 0.70 s
      - pass
    * - ``+test=ring``
      - Reset values of all registers. Writes and read-back, with bits 3 and
@@ -201,11 +206,8 @@ with one thread, for the plusargs of ``design.json``.
      - 0.09 s
      - pass
 
-The sign-off's ``bench`` check gives 10.7 s for the twelve runs together
-(``rtl_simulation_s``), within the 40 s allowed. The times of ``maps`` and
-``gaps`` are those of the sign-off's own logs. The other times in the table
-come from a build by hand on a shared machine, where the total was 8.8 to
-15.7 s.
+The sign-off's ``bench`` check gives 14.5 s for the twelve runs together
+(``rtl_simulation_s``), within the 40 s allowed.
 
 Transfer sweep
 ~~~~~~~~~~~~~~
@@ -250,7 +252,6 @@ Not checked
 * The stall-free metric RAMs, which the assertion in ``siso_core`` checks.
 * The cost of a data beat and the exact cycle count of each phase. Only
   the bound of 11,000 cycles on the workload is checked.
-* The framing status bit, because no case holds beats out of order.
 * Byte 2 of a read of an unknown address, which the interface does not fix.
 * A write frame cut by a start marker after its data byte. The ring unit
   test (``tests/unit/run_ring.sh``) cuts writes at bytes 1 to 3 instead.
@@ -262,69 +263,192 @@ Not checked
 Results
 -------
 
-The last run was made with ``signoff run signoff/tdec.toml --only
-design,bench`` at commit 976925a, and all twelve runs pass. Earlier,
-``ring_reset`` and ``transfer_resets`` failed because the bench started a
-frame in the first ring clock after the ``ring_rst_n`` pin rose, while the
-ring node leaves reset on the second clock edge after that, as the interface
-document's Resets section says. The bench's ring model now follows that
-document. The sweep found the old configuration for ring resets up to 39
-cycles into the transfer and the new one from 40 cycles on, the new
-configuration after every core reset, and no torn, lost or doubled
-``STATUS`` or ``BLOCKS`` value.
+The last bench run was made with ``signoff run signoff/tdec.toml --only
+lock,design,bench,mutants -j 4`` at commit 0e6a233, and all twelve runs
+pass, in the times of the table of runs.
+
+Earlier, ``ring_reset`` and ``transfer_resets`` failed because the bench
+started a frame in the first ring clock after the ``ring_rst_n`` pin rose,
+while the ring node leaves reset on the second clock edge after that, as the
+interface document's Resets section says. The bench's ring model now follows
+that document. At commit 0e6a233 the sweep found the old configuration for
+ring resets up to 39 cycles into the transfer (40 trials) and the new one
+from 40 cycles on (60 trials), the new configuration after each of the 80
+core resets, and no torn, lost or doubled ``STATUS`` or ``BLOCKS`` value.
 
 The workload alternates the model's worst map (9,856 cycles a block) with 205
-carriers at 1024-QAM (10,628 cycles), which is the slower map in the RTL. The
-top-level smoke test, which starts from zero, gives the same counts.
-``bench_block_cycles`` is 10,628.
+carriers at 1024-QAM (10,628 cycles). The top-level smoke test, which starts
+from zero, gives the same counts. ``bench_block_cycles`` is 10,628. The
+``symbol0_overfill`` block takes 10,636 cycles in ``fill_iters`` (1,803
+cycles of beats, 8,329 of decoding), so it is now the slowest map measured
+in the RTL. It is not part of the workload and stays below 11,000.
 
 The scoreboard was also run on copies of the vectors with one data bit and
 one status bit inverted, and reported the first wrong word in each case.
 
-Mutant survivors
-----------------
+Mutants
+-------
 
-``signoff run signoff/tdec.toml --only mutants`` at commit 992b93d catches 23
-of 30 mutants over all modules (26 are needed) and 14 of 20 in control logic.
-The ``reestimate`` case (16-QAM on the odd carriers, poor preamble estimates,
-full estimator gain) was added for the residual products and caught one more.
-These survive, and each still needs a better test:
+At commit 0e6a233 the sign-off catches 23 of 30 mutants over all modules
+(26 are needed) and 15 of 20 in control logic (14 are needed). The second
+``reestimate`` block catches mutant 101, which takes the reciprocal of ``N``
+as 256 for the fraction bits 11 and left the first block's output
+unchanged. The other cases of this round catch none of the survivors.
+
+The prover cannot try any survivor for equivalence on this design. Yosys
+finds a combinational loop in ``bank_xbar``, where the ``always_comb``
+block that builds the Q queue entry (``push_entry``) writes its fields at a
+computed index and so reads the bits that it has not yet written. ABC then
+refuses the model (``proofs/proof_model.log``: "Network contains a
+combinational loop"). Each survivor below is therefore counted, including
+those that change no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Finding
+   * - 5
+     - bit 1 (overfill) of the sequencer's output status inverted at every
+       block start
+     - The sequencer writes the whole status in the last half-iteration of
+       pass 2, before the output starts, and a block start is taken only
+       after the previous block's last word. The inverted bit never reaches
+       ``mac_status`` or ``STATUS``, so the mutant is equivalent.
+   * - 8
+     - bit 1 of the 2-bit select that Yosys builds for core 1's two clip
+       values (63 and -63) stuck at 1
+     - In the mutated netlist the bit is used only in the arm for fields
+       below -63, where it is already 1, so the mutant is equivalent. This
+       is why a Python copy that read -63 as -61 changed the ``reestimate``
+       block and the RTL mutant did not.
+   * - 12
+     - the 4,096-bit limit of the symbol-0 end in the demapper's
+       re-estimation sweep changed to 4,100
+     - It differs only when symbol 0 alone passes 4,096 bits. The stream
+       position then stops at 4,097, and the sweep ends on the sequencer's
+       finish pulse instead of on its position. The ``symbol0_overfill``
+       and ``framing`` blocks reach this case, and with the mutant they give
+       the same words, status and cycle counts. No timing difference was
+       found, and the bench does not check exact cycle counts.
+   * - 14
+     - a constant bit of port A's write data in the arm that serves sign
+       reads
+     - Port A's write enable is low in that arm, so the bit reaches the
+       macro only during a read. Equivalent.
+   * - 15
+     - the reset of core 1's forward normalization stage
+       (``metric_stage``) removed
+     - The stage loads on every gated clock edge, and its distance is taken
+       only once ``stage_enable``, which keeps its reset, has risen a cycle
+       later. Equivalent.
+   * - 25
+     - the reset of core 1's input stack output (``read_data``) removed
+     - It reloads from a reset register on the first gated clock edge, and
+       the backward recursion reads it only a window after the
+       half-iteration starts. No output depends on it.
+   * - 28
+     - the reset of the first stage of the core's configuration request
+       synchronizer removed
+     - The stage samples the request at every ``clk`` edge, and the request
+       stays low from the assertion of ``rst_n`` until after the
+       synchronized core reset is released. The stage is 0 at the release
+       in either case. Equivalent.
+   * - 90
+     - ``!is_data`` stuck at 1 in the ingest's block start
+     - A data beat would start a block only with bit 57 set, which the
+       interface keeps zero, so no legal beat shows the change.
+   * - 91
+     - the output unit's read condition stuck at 1 for ``sign_address``
+     - The address changes in cycles without a read, and the crossbar uses
+       it only with ``sign_request``. Equivalent.
+   * - 93
+     - core 0's backward sample window not closed at ``STEPS`` + 69
+     - The cycle count returns to 0 at ``done`` (``STEPS`` + 41) and never
+       reaches that point. Equivalent.
+   * - 95
+     - the core's ``done`` inverted in the sequencer's clear of
+       ``half_zero_apriori``
+     - The flag then clears one cycle after each pass start. The crossbar
+       samples it only with ``half_start``, which is in that cycle, so no
+       output depends on it.
+   * - 97
+     - the output unit's read condition stuck at 1 for ``reading``
+     - ``reading`` is cleared only on the last slot of word 63, which the
+       original condition also passes. Equivalent.
+
+To check a survivor by hand, build the bench against the sign-off's
+``mutants/mutated.v`` (its command is in ``mutants/bench0/build.log.cmd``)
+and run it with ``+signoff_mutant=N``. Without that plusarg no mutant is on.
+
+Coverage
+--------
+
+``signoff run signoff/tdec.toml --only coverage -j 4`` at commit 0e6a233
+gives these figures, against a bar of 90% for both:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Change
-     - What was tried or found
-   * - 5
-     - overfill status bit inverted at block start
-     - the bit is written again before ``mac_status`` or ``STATUS`` use it;
-       not proved equivalent
-   * - 8
-     - the saturated extrinsic -63 read as -61
-     - a Python copy of the change alters the ``reestimate`` block, the RTL
-       mutant does not; not understood yet
-   * - 12
-     - the 4,096-bit clamp of the symbol-1 position changed
-     - ``qam1024`` already overfills symbol 0; the change seems to move only
-       the end of the re-estimation sweep, which the bench does not time
-   * - 14
-     - a write-data constant during sign reads
-     - the data is not written during those reads; not proved
-   * - 15, 25, 28
-     - lost resets of registers that reload every cycle and of a
-       synchronizer stage
-     - no output found that depends on them
-   * - 90
-     - ``!is_data`` stuck at 1 in the ingest's block start
-     - shows only on a data beat with bit 57 set, which the interface
-       keeps zero
-   * - 91, 97
-     - the output unit's read condition stuck at 1
-     - long ``mac_ready`` bursts in the ``gaps`` runs did not catch it
-   * - 93, 95
-     - a SISO sample counter and the sequencer's a-priori flag
-     - not looked at yet
-   * - 101
-     - the first entry of the re-estimator's reciprocal table
-     - as for mutant 8
+   * - Commit
+     - Lines
+     - Branches
+   * - 20251a5
+     - 99.01% (2,205 of 2,227)
+     - 96.80% (757 of 782)
+   * - 0e6a233
+     - 99.91% (2,220 of 2,222)
+     - 98.97% (767 of 775)
+
+The new cases reached the framing checks of the ingest, the symbol-0
+overflow limits of the demapper and the re-estimator, the demapper's
+missing-symbol-1 branch, a duo line that ends past the last duo, the flush
+of a partial symbol-1 duo in re-estimation and the upper clip of the channel
+update. The word-62 stall reached the output unit's held last word.
+
+These exclusions in ``signoff/tdec.toml`` take seven points out of the
+count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Module
+     - Code
+     - Reason
+   * - ``sequencer``
+     - ``default`` arm of the state case
+     - The state register holds only the eleven named codes.
+   * - ``demapper``
+     - loading limits of ``count0`` and ``count1``
+     - The ingest limits the loading to 10 at the port, and the
+       re-estimator limits it again when it reads the carrier store.
+   * - ``demap_lane``
+     - loading limit of ``load_clamped``
+     - The same two sources feed the lanes.
+
+These points are reachable through the ports and are not excluded, but no
+run reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Code
+     - Why no run reaches it
+   * - ``demap_packer`` flush states, waiting arms
+     - The duo line would have to be full when a flush starts.
+   * - ``demap_packer`` and ``reestimator``, reset arms of the assertion
+       blocks
+     - The clock gates stop while the core reset is asserted, so only
+       ``scan_en`` high reaches them.
+   * - ``reest_update``, clip at -256
+     - The ``strong_channel`` block reaches only the clip at 255. Negated
+       and stronger channels tried in the model did not reach -256.
+   * - ``reestimator``, loading limit on a store read
+     - The store holds loadings of 10 at most, except in a word that no
+       block has written since power-up.
+   * - ``reset_sync``, ``scan_mode`` bypass
+     - The bench holds ``scan_mode`` at 0.

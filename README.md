@@ -25,8 +25,9 @@ are still open (see Status).
 | Starting utilization | 52% | 51.9% | floorplan of `synth-1` (doc/floorplan.rst) |
 | SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast | `place-1` clock tree (runs/clock_tree.rst) |
 | Hold buffers on SRAM inputs | none needed | 0 (1,038 hold buffers elsewhere) | `place-1` clock tree |
-| Bench runs | every run passes | 12 of 12 | `signoff run --only design,bench` at 976925a |
-| Mutants | 85% of 30, 70% of 20 in control | 77% (23 of 30), 70% (14 of 20): missed | `signoff run --only mutants` at 992b93d |
+| Bench runs | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants` at 0e6a233 |
+| Mutants | 85% of 30, 70% of 20 in control | 77% (23 of 30): missed, 75% (15 of 20) | `signoff run --only lock,design,bench,mutants` at 0e6a233 |
+| Coverage | 90% of lines and of branches | 99.91% of lines, 98.97% of branches | `signoff run --only coverage` at 0e6a233 |
 | Synthesized cells | planned 68,000 (limit 1.5 times) | 140,247 (131,965 without buffers): missed | `synth-1` (runs/synthesis.rst) |
 | Global route overflow | none | 0 on every layer, WNS -0.60 ns with the tree | `place-1` |
 | Detailed routing and antennas | no violation | 0 and 0 after repair, GDS written; finish WNS +0.07 ns (flow report, not sign-off) | `place-1` (RTL d326e75) |
@@ -59,9 +60,12 @@ Open:
   become long buffer chains. Copying those registers (79f29ed) took the
   placed TNS from -38,812 to -18,447 ns but the WNS only to -7.87 ns
   (runs/placement.rst).
-- Mutants: 23 of 30 caught over all modules (26 needed).
+- Mutants: 23 of 30 caught over all modules (26 needed). Six of the seven
+  survivors change no output, but the prover cannot show it while the
+  crossbar's Q queue entry forms a combinational loop (verification guide,
+  Mutants).
 - A routed GDS exists only for the older RTL of `place-1`; the full `signoff run`, the own scan-shift,
-  four-state and port-skew scripts, coverage, RTL freeze and the kit-update
+  four-state and port-skew scripts, RTL freeze and the kit-update
   ECO.
 
 Misses that CI sees stand in `signoff/pending` with their figures.
