@@ -289,11 +289,12 @@ one status bit inverted, and reported the first wrong word in each case.
 Mutants
 -------
 
-At commit 0e6a233 the sign-off catches 23 of 30 mutants over all modules
+At commit 0e6a233, ``signoff run signoff/tdec.toml --only
+lock,design,bench,mutants -j 4`` catches 23 of 30 mutants over all modules
 (26 are needed) and 15 of 20 in control logic (14 are needed). The second
 ``reestimate`` block catches mutant 101, which takes the reciprocal of ``N``
 as 256 for the fraction bits 11 and left the first block's output
-unchanged. The other cases of this round catch none of the survivors.
+unchanged. The other cases added with it catch none of the survivors.
 
 The prover cannot try any survivor for equivalence on this design. Yosys
 finds a combinational loop in ``bank_xbar``, where the ``always_comb``
