@@ -24,8 +24,10 @@ set_timing_derate -late -net_delay 1.05
 set_max_fanout 8 [current_design]
 
 # Test mode
-# Hold scan_mode low, because the functional mode releases the resets through their synchronizers.
+# Hold scan_mode and scan_en low, because the functional mode releases the resets through their synchronizers
+# and never shifts the chains.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -4,8 +4,8 @@
 export DESIGN_NAME = tdec
 export PLATFORM = ihp-sg13g2
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export SDC_FILE = constraints/func.sdc
-export TDEC_SDC = constraints/func.sdc
+export SDC_FILE = constraints/flow.sdc
+export TDEC_SDC = constraints/flow.sdc
 export NUM_CORES ?= 8
 export OR_SEED ?= 42
 export OR_ARGS ?=
