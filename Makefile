@@ -35,7 +35,7 @@ early: build/tdec/placed.odb
 ci: model bench-mutants place early floorplan-check
 
 bench-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb

@@ -414,14 +414,46 @@ half-iteration takes 559 cycles.
 Size
 ----
 
-The first synthesis of the full design (``CORES`` = 2) has 140,247 cells,
-131,965 without buffers and ties, against the planned 34,000. The SISO cores
-take about 28,000 each, the demapper 34,000 and the re-estimator 40,000, where
-the plan allowed 11,000, 7,000 and 5,000. The count comes from the arithmetic
+The synthesis of the frozen RTL (``CORES`` = 2) has 142,560 cells, 133,803
+without buffers and ties, against the planned 34,000. The SISO cores take
+about 28,000 each, the demapper 37,000 and the re-estimator 39,000, where the
+plan allowed 11,000, 7,000 and 5,000. The count comes from the arithmetic
 that the algorithm above needs at two carriers per cycle, and the function was
 neither cut nor padded. ``CORES`` stays 2, since one core takes about 16,800
-cycles a block. The per-unit figures are in the run record of the first
-synthesis.
+cycles a block. The per-unit figures are in the placement record of
+``place-4``.
+
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at commit 79f29ed, the last commit that changed ``rtl/``.
+From then on every RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
+
+The frozen outline follows from a starting utilization of 52% at a ratio of
+4:1. The area counted is the synthesized standard cells with their scan
+flops plus the ten macros, over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Core (313 rows of 3.78 um, 9,860 sites of 0.48 um)
+     - 4,732.80 x 1,183.14 um (5.600 mm2)
+   * - Die (margin of 7.68 um across and 7.56 um up)
+     - 4,748.16 x 1,198.26 um (5.690 mm2, ``die_area_um2`` = 5,689,530)
+   * - Macros
+     - 962,901 um2
+   * - Starting utilization, frozen RTL (``place-4``, floorplan check)
+     - 52.75%
+
+The core was sized from the first synthesis as (cells with scan + macros) /
+0.52, with the height rounded to whole rows and the width to whole sites.
+The frozen RTL's synthesis is 1.7% larger in cells than the first one, which
+is inside the 51% to 53% band that the floorplan check allows, so the outline
+was kept. The outline, the pins and the macro positions are fixed from here
+on.
 
 Configuration and status
 ------------------------
