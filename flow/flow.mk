@@ -38,3 +38,17 @@ final: route
 	$(ORFS) finish
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
+
+# Timing ECO on the routed database, as the variant "closed"
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/closed
+
+.PHONY: eco-timing
+eco-timing:
+	TDEC_ECO_BASE=$(FLOW_RESULTS) TDEC_ECO_SDC=constraints/func.sdc \
+		$(ORFS) FLOW_VARIANT=closed run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
+	$(ORFS) FLOW_VARIANT=closed do-6_report do-gds
+
+# Routed picture for runs/, reduced from the flow's final routing picture
+.PHONY: routed-picture
+routed-picture:
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/tdec/base/final_routing.webp.png -resize 1600x -colors 128 runs/routed.png
