@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
 .PHONY: all model cases unit bench bench-mutants early signoff lock ci floorplan-check clean
+.PHONY: scan-shift four-state targets-check handoff
 
 all: bench
 
@@ -40,9 +41,37 @@ bench-mutants:
 floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb
 
-# Full sign-off from a clean checkout
+# Full sign-off from a clean checkout, then the own checks even if it fails
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j 8
+	$(SIGNOFF) run $(CONFIG) -j 8; status=$$?; \
+	$(MAKE) --no-print-directory scan-shift four-state targets-check || status=1; \
+	exit $$status
+
+# Own checks of the final design
+FINAL_DB ?= build/tdec/final.odb
+
+scan-shift:
+	bash tests/scan_shift/run.sh $(FINAL_DB)
+
+four-state:
+	bash tests/four_state/run.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+targets-check:
+	$(PYTHON) tests/targets_check.py --spef $(FLOW_RESULTS)/6_final.spef $(FINAL_DB)
+
+# Hand-off views, one corner a session
+HANDOFF = build/tdec/handoff
+HANDOFF_RUN = HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(HANDOFF)/tdec.spef \
+	openroad -no_splash -exit -threads 1 flow/handoff.tcl
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_WORK)/final.gds $(HANDOFF)/tdec.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tdec.spef
+	HANDOFF_VIEW=layout $(HANDOFF_RUN)
+	HANDOFF_VIEW=slow $(HANDOFF_RUN)
+	HANDOFF_VIEW=typical $(HANDOFF_RUN)
+	HANDOFF_VIEW=fast $(HANDOFF_RUN)
 
 clean:
 	rm -rf build/tdec build/signoff

@@ -46,3 +46,34 @@ mode, the reset synchronizers are bypassed and the clock gates are opened by
 ``scan_en``. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain
 7 ends on the ring node's registers, so ``scan_out[7]`` is timed against
 ``ring_clk``.
+
+Views
+-----
+
+``make handoff`` writes the block's views from the final database into
+``build/tdec/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``tdec.gds``
+     - layout, as the flow streamed it
+   * - ``tdec.lef``
+     - abstract, with the occupied layers blocked
+   * - ``tdec.v``
+     - netlist without fill cells
+   * - ``tdec.spef``
+     - parasitics that the flow extracted from the final database
+   * - ``tdec.sdc``
+     - the functional constraints as read against the built tree
+   * - ``tdec_slow.lib``, ``tdec_typical.lib``, ``tdec_fast.lib``
+     - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+
+Each timing model is written in an OpenROAD session that loads its own corner
+alone, because with several corners loaded the fast model gets the slow
+clock-to-output. The models are written from the functional constraints
+without their driving cells, so the chip does not count the port drivers
+twice.

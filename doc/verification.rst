@@ -246,6 +246,7 @@ Not checked
 -----------
 
 * Scan: the scan inputs are held at 0 and ``scan_out`` is not looked at.
+  The scan shift script below shifts the chains of the netlist instead.
 * ``CORES`` = 1, since the bench never overrides a parameter.
 * The stall-free metric RAMs, which the assertion in ``siso_core`` checks.
 * The cost of a data beat and the exact cycle count of each phase. Only
@@ -328,3 +329,180 @@ These survive, and each still needs a better test:
    * - 101
      - the first entry of the re-estimator's reciprocal table
      - as for mutant 8
+
+Netlist and layout checks
+-------------------------
+
+Three scripts check what the sign-off run leaves out: that the scan chains
+shift, that the control outputs come out of reset with known values in a
+four-state simulator, and the layout and clock targets of the floorplan
+document. ``make signoff`` runs all three after the sign-off command, even when
+that fails, and each has a target of its own. Each script prints its progress,
+a PASS or FAIL line for every item, and a last line with its verdict. A
+missing tool, file or database is a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+   * - ``make scan-shift``
+     - ``tests/scan_shift/run.sh``
+     - a database or netlist, ``build/tdec/final.odb`` by default
+   * - ``make four-state``
+     - ``tests/four_state/run.sh``
+     - a netlist, the synthesized ``1_2_yosys.v`` by default
+   * - ``make targets-check``
+     - ``tests/targets_check.py``
+     - ``build/tdec/final.odb``, with the flow's ``6_final.spef``
+
+Scan shift
+~~~~~~~~~~
+
+The script writes the netlist from the database with ``write_verilog`` and
+traces each chain from ``scan_in[i]`` to ``scan_out[i]`` through buffers and
+the lockup latch. A chain that forks, loops or ends elsewhere fails here, and
+the traced lengths go to the testbench. The cells are built from the kit's
+typical Liberty by Yosys (``read_liberty``). That leaves out the clock gate, so
+the clock gate model of the unit tests is used, and the SRAMs are the PDK's
+behavioural models. Verilator builds the testbench in about three and a half
+minutes without optimization.
+
+The testbench holds ``scan_mode`` and ``scan_en`` high, resets the flops for
+three clocks, and runs ``clk`` and ``ring_clk`` in phase at 40 ns. It shifts a
+pseudo-random stream of twice the longest chain into each ``scan_in``, and
+every ``scan_out`` must give back its own stream bit for bit, delayed by
+exactly the chain's length.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Icarus Verilog cannot read the RTL: it rejects the concurrent assertions in
+``siso_core``, and the casts and variable array indices in ``ingest`` and
+``demap_lane``. The simulation therefore runs the synthesized netlist with the
+kit's cell models and primitives and the PDK's behavioural SRAM models. A copy
+of the cell models, made at run time, gives every flop output a delay of
+0.1 ns. With zero delay, a flop behind a clock gate samples data that the
+flops ahead of the gate changed in the same time step.
+
+Both resets are asserted 20 ns into the run. ``ring_rst_n`` is released after
+six ring clocks and ``rst_n`` three ``clk`` cycles later, the inputs stay idle
+for 4,000 ``clk`` cycles (``IDLE_CYCLES``), and the bench then reads ``ID``
+and ``ITERS`` on the ring. From the assertion on, each control output is
+sampled at every rising edge of its own clock and must be 0 or 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Outputs
+   * - ``clk``
+     - ``fft_ready``, ``mac_valid``, ``mac_last``, ``mac_status``,
+       ``scan_out[6:0]``
+   * - ``ring_clk``
+     - ``ring_out_start``, ``ring_out``, ``scan_out[7]``
+
+The two reads must pass on 0x71 and 0x33 with the response 0x01.
+
+Targets
+~~~~~~~
+
+The targets check reads the database with OpenROAD's Python for the layout
+figures, and starts one OpenROAD session for each corner for the clock
+figures. The slow session loads ``slow_1p08V_125C`` with the SRAMs' slow view,
+and the fast session ``fast_1p32V_m40C`` with the SRAMs' ``fast_1p32V_m55C``
+view. Each reads ``constraints/func.sdc`` against the built tree and the flow's
+SPEF (``--spef``). Without a SPEF the wires are estimated from placement, and
+the session says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Target
+   * - Starting utilization
+     - synthesized cells with scan flops, and macros, over the core, in
+       ``2_floorplan.odb``
+     - 51 to 53%
+   * - Final utilization
+     - every cell but fill, and the macros, over the core
+     - reported only
+   * - Zone C local density
+     - cell area over free area in 100 um bins, from the halo of extrinsic
+       bank 0 to the east edge, in bins that are at least a quarter free
+     - below 65% in every bin
+   * - SRAM clock lead
+     - mean clock arrival at the registers within four cells of an SRAM
+       port, less the arrival at its clock pin, late at the slow corner and
+       early at the fast corner
+     - 0.8 to 1.0 ns at slow, at least 0.3 ns at fast
+   * - Hold buffers on SRAM inputs
+     - ``hold*`` cells that drive an SRAM input
+     - none
+   * - Port register skew
+     - spread of the clock arrival over the registers on the paths of the
+       ``fft_*``, ``mac_*`` and ``ring_in*``/``ring_out*`` ports, at each
+       corner
+     - at most the clock's setup uncertainty in the functional constraints
+       (0.25 ns for ``clk``, 1.2 ns for ``ring_clk``)
+   * - Port register insertion delay
+     - mean of those arrivals, printed for each interface
+     - ``fft_*`` and ``mac_*`` within 0.25 ns of each other
+
+The skew and insertion targets follow from the integration notes, which give
+the chip one insertion delay for the FFT and MAC registers. A miss listed in
+``signoff/pending`` under a key that starts with ``targets-`` stays open
+instead of failing, and such a row under which nothing fails is a failure.
+
+Runs of the checks
+~~~~~~~~~~~~~~~~~~
+
+The runs below used the design of commit 20251a5, built by the flow on this
+machine, and the scripts as committed with them. No routed database of that
+design existed yet, so the clock figures of the targets check come from a
+database without a tree and say nothing about the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Check
+     - Input
+     - Printed
+   * - Scan shift
+     - ``3_3_place_gp.odb`` (after stitching) and ``placed.odb``
+     - ``SCAN SHIFT PASS``. The trace found 14,449 scan flops, 1,807 on
+       chain 0 and 1,806 on each other chain, with the lockup latch on
+       chain 7. Every ``scan_out`` gave back 1,808 or 1,809 bits of its
+       stream.
+   * - Scan shift, chain 3 cut
+     - the netlist of ``3_3_place_gp.odb`` with the scan input of chain 3's
+       900th flop tied low
+     - ``FAIL chain 3 ends nowhere after 899 flops``, then
+       ``SCAN SHIFT FAIL: the chains could not be traced``
+   * - Scan shift, one scan enable off
+     - the same netlist with that flop's scan enable tied low instead
+     - the trace passes, then ``FAIL chain 3: 1806 flops, 936 of 1809 bits
+       wrong`` and ``SCAN SHIFT FAIL (1 of 8 chains failed)``
+   * - Four-state
+     - ``1_2_yosys.v``
+     - ``FOUR-STATE PASS`` after 4,589 ``clk`` and 956 ``ring_clk`` edges
+       with no unknown sample. The reads passed on ``ID`` 0x71 and
+       ``ITERS`` 0x33 with the response 0x01.
+   * - Four-state, resets never asserted
+     - ``1_2_yosys.v``
+     - ``FOUR-STATE FAIL`` with 6,358 unknown samples, the first on
+       ``fft_ready``, ``mac_valid``, ``mac_last`` and ``mac_status`` at
+       20.8 ns
+   * - Targets
+     - ``placed.odb``
+     - starting utilization 52.75% (PASS), 54.81% at placement, zone C at
+       most 62.9% in the bin at (4320, 408) (PASS), no hold buffer on an
+       SRAM input (PASS). Without a tree the clock arrivals are 20 to 110 ns
+       and every clock figure fails.
+
+The zone C figure agrees with the floorplan check on the same database, which
+therefore fails the pending row for zone C, since nothing fails under it any
+more.

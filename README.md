@@ -60,9 +60,9 @@ Open:
   placed TNS from -38,812 to -18,447 ns but the WNS only to -7.87 ns
   (runs/placement.rst).
 - Mutants: 23 of 30 caught over all modules (26 needed).
-- A routed GDS exists only for the older RTL of `place-1`; the full `signoff run`, the own scan-shift,
-  four-state and port-skew scripts, coverage, RTL freeze and the kit-update
-  ECO.
+- A routed GDS exists only for the older RTL of `place-1`; the full `signoff run`, coverage, RTL
+  freeze and the kit-update ECO. The own scan-shift, four-state and targets
+  checks run, but not yet on a routed database of the current RTL.
 
 Misses that CI sees stand in `signoff/pending` with their figures.
 
@@ -77,7 +77,11 @@ Misses that CI sees stand in `signoff/pending` with their figures.
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the level from a clean checkout to GDS, then the full sign-off run (the own scan, four-state and port-skew scripts are not written yet) |
+| `make signoff` | the level from a clean checkout to GDS, then the full sign-off run and the three own checks below |
+| `make scan-shift` | shifts a stream through each scan chain of `build/tdec/final.odb` (`tests/scan_shift/run.sh`) |
+| `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
+| `make targets-check` | utilization, zone C density, SRAM clock lead and port-register clocks of the final database (`tests/targets_check.py`) |
+| `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner in `build/tdec/handoff` |
 
 The test command is `make ci`.
 
@@ -89,7 +93,7 @@ with an empty one.
 
 The project needs the installed `signoff` command (the sign-off: only
 `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys
-(with `read_slang`), Verilator, Python 3 with NumPy and pytest, and the IHP
+(with `read_slang`), Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the IHP
 SG13G2 PDK under `$PDK_ROOT/ihp-sg13g2`. `.ci/run` installs the Python
 packages it uses.
 
