@@ -461,8 +461,9 @@ Runs of the checks
 
 The runs below used the design of commit 20251a5, built by the flow on this
 machine, and the scripts as committed with them. No routed database of that
-design existed yet, so the clock figures of the targets check come from a
-database without a tree and say nothing about the design.
+design existed yet. The clock figures of ``placed.odb`` come from a database
+without a tree and say nothing about the design, and those of ``4_cts.odb``
+use placement estimates for the wires.
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +492,9 @@ database without a tree and say nothing about the design.
      - ``FOUR-STATE PASS`` after 4,589 ``clk`` and 956 ``ring_clk`` edges
        with no unknown sample. The reads passed on ``ID`` 0x71 and
        ``ITERS`` 0x33 with the response 0x01.
+   * - Four-state
+     - the netlist of ``placed.odb``, with the scan chains
+     - ``FOUR-STATE PASS``, with the same counts and reads
    * - Four-state, resets never asserted
      - ``1_2_yosys.v``
      - ``FOUR-STATE FAIL`` with 6,358 unknown samples, the first on
@@ -502,7 +506,20 @@ database without a tree and say nothing about the design.
        most 62.9% in the bin at (4320, 408) (PASS), no hold buffer on an
        SRAM input (PASS). Without a tree the clock arrivals are 20 to 110 ns
        and every clock figure fails.
+   * - Targets
+     - ``4_cts.odb``, after the tree and its repair
+     - starting utilization 52.75% (PASS), 57.47% after the tree, zone C at
+       most 70.3% in the bin at (3920, 608) (FAIL), 5 hold buffers on SRAM
+       inputs (FAIL). SRAM clock leads of 0.733 to 0.988 ns at slow, with
+       ``u_ext1`` A and B and ``u_llr1`` under 0.8 ns (FAIL), and 0.217 to
+       0.478 ns at fast, with both metric RAMs of core 0, ``u_ext1`` A and B
+       and ``u_llr1`` under 0.3 ns (FAIL). Port registers within 0.214 ns
+       (``fft_*``), 0.032 ns (``mac_*``) and 0.031 ns (``ring_*``) at slow,
+       with insertion delays of 3.522, 3.731 and 0.443 ns, and the ``fft_*``
+       and ``mac_*`` means 0.209 ns apart (PASS).
 
-The zone C figure agrees with the floorplan check on the same database, which
-therefore fails the pending row for zone C, since nothing fails under it any
-more.
+The zone C figure of ``placed.odb`` agrees with the floorplan check on the
+same database, which therefore fails the pending row for zone C, since nothing
+fails under it there. The SRAM leads of ``4_cts.odb`` agree within 0.02 ns
+with the clock-tree stage's own report, which counts 8 pins outside their lead
+and 5 hold buffers on memory input nets.
