@@ -473,9 +473,10 @@ use placement estimates for the wires.
      - Input
      - Printed
    * - Scan shift
-     - ``3_3_place_gp.odb`` (after stitching) and ``placed.odb``
-     - ``SCAN SHIFT PASS``. The trace found 14,449 scan flops, 1,807 on
-       chain 0 and 1,806 on each other chain, with the lockup latch on
+     - ``3_3_place_gp.odb`` (after stitching), ``placed.odb`` and
+       ``4_cts.odb`` (with the tree and the repair buffers)
+     - ``SCAN SHIFT PASS`` on each. The trace found 14,449 scan flops, 1,807
+       on chain 0 and 1,806 on each other chain, with the lockup latch on
        chain 7. Every ``scan_out`` gave back 1,808 or 1,809 bits of its
        stream.
    * - Scan shift, chain 3 cut
