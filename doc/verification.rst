@@ -463,7 +463,7 @@ The runs below used the design of commit 20251a5, built by the flow on this
 machine, and the scripts as committed with them. No routed database of that
 design existed yet. The clock figures of ``placed.odb`` come from a database
 without a tree and say nothing about the design, and those of ``4_cts.odb``
-use placement estimates for the wires.
+and ``5_1_grt.odb`` use placement estimates for the wires.
 
 .. list-table::
    :header-rows: 1
@@ -518,6 +518,10 @@ use placement estimates for the wires.
        (``fft_*``), 0.032 ns (``mac_*``) and 0.031 ns (``ring_*``) at slow,
        with insertion delays of 3.522, 3.731 and 0.443 ns, and the ``fft_*``
        and ``mac_*`` means 0.209 ns apart (PASS).
+   * - Targets
+     - ``5_1_grt.odb``, after global routing and its repair
+     - 57.53%, zone C at most 72.4% in the same bin (FAIL), and the same
+       hold buffers, SRAM leads and port figures as ``4_cts.odb``
 
 The zone C figure of ``placed.odb`` agrees with the floorplan check on the
 same database, which therefore fails the pending row for zone C, since nothing
