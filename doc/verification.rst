@@ -460,8 +460,8 @@ Runs of the checks
 ~~~~~~~~~~~~~~~~~~
 
 The runs below used the design of commit 20251a5, built by the flow on this
-machine, and the scripts as committed with them. No routed database of that
-design existed yet. The clock figures of ``placed.odb`` come from a database
+machine, and the scripts as committed with them. The clock figures of
+``placed.odb`` come from a database
 without a tree and say nothing about the design, and those of ``4_cts.odb``
 and ``5_1_grt.odb`` use placement estimates for the wires.
 
@@ -522,6 +522,15 @@ and ``5_1_grt.odb`` use placement estimates for the wires.
      - ``5_1_grt.odb``, after global routing and its repair
      - 57.53%, zone C at most 72.4% in the same bin (FAIL), and the same
        hold buffers, SRAM leads and port figures as ``4_cts.odb``
+   * - Targets
+     - ``6_final.odb`` with the flow's ``6_final.spef``
+     - 57.53%, zone C at most 72.4% (FAIL), 5 hold buffers on SRAM inputs
+       (FAIL). SRAM clock leads of 0.779 to 1.083 ns at slow, with
+       ``u_core1/u_metric_a`` over 1.0 ns and ``u_llr1`` under 0.8 ns
+       (FAIL), and 0.311 to 0.434 ns at fast (PASS). Port registers within
+       0.195, 0.027 and 0.034 ns at slow and 0.084, 0.014 and 0.031 ns at
+       fast, with insertion delays of 3.061, 3.077 and 0.433 ns at slow and
+       1.244, 1.272 and 0.163 ns at fast (PASS).
 
 The zone C figure of ``placed.odb`` agrees with the floorplan check on the
 same database, which therefore fails the pending row for zone C, since nothing

@@ -23,17 +23,17 @@ are still open (see Status).
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff run --only design,bench` at 976925a |
 | Setup at the slow corner, placed, ideal clock | WNS no worse than -0.42 ns (5% of the period) | -0.43 ns in `place-1` (RTL d326e75), -7.87 ns in `place-3` (current RTL): missed | runs/placement.rst |
 | Starting utilization | 52% | 51.9% in `synth-1`, 52.75% at 20251a5 | floorplan of `synth-1` (doc/floorplan.rst), `tests/targets_check.py` |
-| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast in `place-1`; 0.73 to 0.99 ns at slow, 0.22 to 0.48 ns at fast at 20251a5, five pins missed | `place-1` clock tree (runs/clock_tree.rst), `tests/targets_check.py` on the clock-tree database |
-| Hold buffers on SRAM inputs | none needed | 0 in `place-1` (1,038 hold buffers elsewhere), 5 at 20251a5: missed | `place-1` clock tree, `tests/targets_check.py` on the clock-tree database |
+| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast in `place-1`; 0.78 to 1.08 ns at slow (two pins missed), 0.31 to 0.43 ns at fast at 20251a5, routed | `place-1` clock tree (runs/clock_tree.rst), `tests/targets_check.py` on `6_final.odb` |
+| Hold buffers on SRAM inputs | none needed | 0 in `place-1` (1,038 hold buffers elsewhere), 5 at 20251a5, routed: missed | `place-1` clock tree, `tests/targets_check.py` on `6_final.odb` |
 | Bench runs | every run passes | 12 of 12 | `signoff run --only design,bench` at 976925a |
 | Mutants | 85% of 30, 70% of 20 in control | 77% (23 of 30), 70% (14 of 20): missed | `signoff run --only mutants` at 992b93d |
 | Synthesized cells | planned 68,000 (limit 1.5 times) | 140,247 (131,965 without buffers): missed | `synth-1` (runs/synthesis.rst) |
 | Global route overflow | none | 0 on every layer, WNS -0.60 ns with the tree | `place-1` |
 | Detailed routing and antennas | no violation | 0 and 0 after repair, GDS written; finish WNS +0.07 ns (flow report, not sign-off) | `place-1` (RTL d326e75) |
-| Zone C local density | below 65% | 67.1 to 69.3% at placement density 0.60 in earlier runs; 62.9% placed and 70.3% after the tree at 20251a5: missed | flow runs, `tests/floorplan_check.py`, `tests/targets_check.py` |
+| Zone C local density | below 65% | 67.1 to 69.3% at placement density 0.60 in earlier runs; 62.9% placed and 72.4% routed at 20251a5: missed | flow runs, `tests/floorplan_check.py`, `tests/targets_check.py` |
 | Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `tests/scan_shift/run.sh` on the placed and clock-tree databases of 20251a5 |
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized and placed netlists of 20251a5 |
-| Port register skew | within the clock's setup uncertainty | 0.214 ns (`fft_*`), 0.032 ns (`mac_*`), 0.031 ns (`ring_*`) at slow | `tests/targets_check.py` on the clock-tree database of 20251a5 |
+| Port register skew | within the clock's setup uncertainty | 0.195 ns (`fft_*`), 0.027 ns (`mac_*`), 0.034 ns (`ring_*`) at slow | `tests/targets_check.py` on `6_final.odb` of 20251a5 |
 | Setup and hold in every mode with OCV, routed | met | not yet run | |
 | Static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
