@@ -473,8 +473,9 @@ and ``5_1_grt.odb`` use placement estimates for the wires.
      - Input
      - Printed
    * - Scan shift
-     - ``3_3_place_gp.odb`` (after stitching), ``placed.odb`` and
-       ``4_cts.odb`` (with the tree and the repair buffers)
+     - ``3_3_place_gp.odb`` (after stitching), ``placed.odb``,
+       ``4_cts.odb`` (with the tree and the repair buffers) and the routed
+       ``6_final.odb`` (383,491 cells with fill)
      - ``SCAN SHIFT PASS`` on each. The trace found 14,449 scan flops, 1,807
        on chain 0 and 1,806 on each other chain, with the lockup latch on
        chain 7. Every ``scan_out`` gave back 1,808 or 1,809 bits of its

@@ -31,7 +31,7 @@ are still open (see Status).
 | Global route overflow | none | 0 on every layer, WNS -0.60 ns with the tree | `place-1` |
 | Detailed routing and antennas | no violation | 0 and 0 after repair, GDS written; finish WNS +0.07 ns (flow report, not sign-off) | `place-1` (RTL d326e75) |
 | Zone C local density | below 65% | 67.1 to 69.3% at placement density 0.60 in earlier runs; 62.9% placed and 72.4% routed at 20251a5: missed | flow runs, `tests/floorplan_check.py`, `tests/targets_check.py` |
-| Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `tests/scan_shift/run.sh` on the placed and clock-tree databases of 20251a5 |
+| Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `tests/scan_shift/run.sh` on the placed, clock-tree and routed databases of 20251a5 |
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized and placed netlists of 20251a5 |
 | Port register skew | within the clock's setup uncertainty | 0.195 ns (`fft_*`), 0.027 ns (`mac_*`), 0.034 ns (`ring_*`) at slow | `tests/targets_check.py` on `6_final.odb` of 20251a5 |
 | Setup and hold in every mode with OCV, routed | met | not yet run | |
@@ -64,8 +64,9 @@ Open:
   (runs/placement.rst).
 - Mutants: 23 of 30 caught over all modules (26 needed).
 - A routed GDS exists only for the older RTL of `place-1`; the full `signoff run`, coverage, RTL
-  freeze and the kit-update ECO. The own scan-shift, four-state and targets
-  checks run, but not yet on a routed database of the current RTL.
+  freeze and the kit-update ECO. On the routed database of 20251a5 the
+  own scan shift passes, and the targets check misses two SRAM clock pins at
+  the slow corner, zone C and the hold buffers on SRAM inputs.
 
 Misses that CI sees stand in `signoff/pending` with their figures.
 
