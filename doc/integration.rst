@@ -77,3 +77,8 @@ alone, because with several corners loaded the fast model gets the slow
 clock-to-output. The models are written from the functional constraints
 without their driving cells, so the chip does not count the port drivers
 twice.
+
+On the routed database of 20251a5 the layout, slow and fast sessions wrote
+their views. The clock-to-output of ``mac_valid`` at the smallest slew and load
+is 3.30 ns in the slow model and 1.55 ns in the fast one. The typical model
+and a full ``make handoff`` have not been run yet.
