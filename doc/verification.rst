@@ -248,6 +248,7 @@ Not checked
 -----------
 
 * Scan: the scan inputs are held at 0 and ``scan_out`` is not looked at.
+  The scan shift script below shifts the chains of the netlist instead.
 * ``CORES`` = 1, since the bench never overrides a parameter.
 * The stall-free metric RAMs, which the assertion in ``siso_core`` checks.
 * The cost of a data beat and the exact cycle count of each phase. Only
@@ -453,3 +454,212 @@ run reaches them:
        block has written since power-up.
    * - ``reset_sync``, ``scan_mode`` bypass
      - The bench holds ``scan_mode`` at 0.
+
+Netlist and layout checks
+-------------------------
+
+Three scripts check what the sign-off run leaves out: that the scan chains
+shift, that the control outputs come out of reset with known values in a
+four-state simulator, and the layout and clock targets of the floorplan
+document. ``make signoff`` runs all three after the sign-off command, even when
+that fails, and each has a target of its own. Each script prints its progress,
+a PASS or FAIL line for every item, and a last line with its verdict. A
+missing tool, file or database is a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+   * - ``make scan-shift``
+     - ``tests/scan_shift/run.sh``
+     - a database or netlist, ``build/tdec/final.odb`` by default
+   * - ``make four-state``
+     - ``tests/four_state/run.sh``
+     - a netlist, the synthesized ``1_2_yosys.v`` by default
+   * - ``make targets-check``
+     - ``tests/targets_check.py``
+     - ``build/tdec/final.odb``, with the flow's ``6_final.spef``
+
+Scan shift
+~~~~~~~~~~
+
+The script writes the netlist from the database with ``write_verilog`` and
+traces each chain from ``scan_in[i]`` to ``scan_out[i]`` through buffers and
+the lockup latch. A chain that forks, loops or ends elsewhere fails here, and
+the traced lengths go to the testbench. The cells are built from the kit's
+typical Liberty by Yosys (``read_liberty``). That leaves out the clock gate, so
+the clock gate model of the unit tests is used, and the SRAMs are the PDK's
+behavioural models. Verilator builds the testbench in about three and a half
+minutes without optimization.
+
+The testbench holds ``scan_mode`` and ``scan_en`` high, resets the flops for
+three clocks, and runs ``clk`` and ``ring_clk`` in phase at 40 ns. It shifts a
+pseudo-random stream of twice the longest chain into each ``scan_in``, and
+every ``scan_out`` must give back its own stream bit for bit, delayed by
+exactly the chain's length.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Icarus Verilog cannot read the RTL: it rejects the concurrent assertions in
+``siso_core``, and the casts and variable array indices in ``ingest`` and
+``demap_lane``. The simulation therefore runs the synthesized netlist with the
+kit's cell models and primitives and the PDK's behavioural SRAM models. A copy
+of the cell models, made at run time, gives every flop output a delay of
+0.1 ns. With zero delay, a flop behind a clock gate samples data that the
+flops ahead of the gate changed in the same time step.
+
+Both resets are asserted 20 ns into the run. ``ring_rst_n`` is released after
+six ring clocks and ``rst_n`` three ``clk`` cycles later, the inputs stay idle
+for 4,000 ``clk`` cycles (``IDLE_CYCLES``), and the bench then reads ``ID``
+and ``ITERS`` on the ring. From the assertion on, each control output is
+sampled at every rising edge of its own clock and must be 0 or 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Outputs
+   * - ``clk``
+     - ``fft_ready``, ``mac_valid``, ``mac_last``, ``mac_status``,
+       ``scan_out[6:0]``
+   * - ``ring_clk``
+     - ``ring_out_start``, ``ring_out``, ``scan_out[7]``
+
+The two reads must pass on 0x71 and 0x33 with the response 0x01.
+
+Targets
+~~~~~~~
+
+The targets check reads the database with OpenROAD's Python for the layout
+figures, and starts one OpenROAD session for each corner for the clock
+figures. The slow session loads ``slow_1p08V_125C`` with the SRAMs' slow view,
+and the fast session ``fast_1p32V_m40C`` with the SRAMs' ``fast_1p32V_m55C``
+view. Each reads ``constraints/func.sdc`` against the built tree and the flow's
+SPEF (``--spef``). Without a SPEF the wires are estimated from placement, and
+the session says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Target
+   * - Starting utilization
+     - synthesized cells with scan flops, and macros, over the core, in
+       ``2_floorplan.odb``
+     - 51 to 53%
+   * - Final utilization
+     - every cell but fill, and the macros, over the core
+     - reported only
+   * - Zone C local density
+     - cell area over free area in 100 um bins, from the halo of extrinsic
+       bank 0 to the east edge, in bins that are at least a quarter free
+     - below 65% in every bin
+   * - SRAM clock lead
+     - mean clock arrival at the registers within four cells of an SRAM
+       port, less the arrival at its clock pin, late at the slow corner and
+       early at the fast corner
+     - 0.8 to 1.0 ns at slow, at least 0.3 ns at fast
+   * - Hold buffers on SRAM inputs
+     - ``hold*`` cells that drive an SRAM input
+     - none
+   * - Port register skew
+     - spread of the clock arrival over the registers on the paths of the
+       ``fft_*``, ``mac_*`` and ``ring_in*``/``ring_out*`` ports, at each
+       corner
+     - at most the clock's setup uncertainty in the functional constraints
+       (0.25 ns for ``clk``, 1.2 ns for ``ring_clk``)
+   * - Port register insertion delay
+     - mean of those arrivals, printed for each interface
+     - ``fft_*`` and ``mac_*`` within 0.25 ns of each other
+
+The skew and insertion targets follow from the integration notes, which give
+the chip one insertion delay for the FFT and MAC registers. A miss listed in
+``signoff/pending`` under a key that starts with ``targets-`` stays open
+instead of failing, and such a row under which nothing fails is a failure.
+
+Runs of the checks
+~~~~~~~~~~~~~~~~~~
+
+The runs below used the design of commit 20251a5, built by the flow on this
+machine, and the scripts as committed with them. The clock figures of
+``placed.odb`` come from a database
+without a tree and say nothing about the design, and those of ``4_cts.odb``
+and ``5_1_grt.odb`` use placement estimates for the wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Check
+     - Input
+     - Printed
+   * - Scan shift
+     - ``3_3_place_gp.odb`` (after stitching), ``placed.odb``,
+       ``4_cts.odb`` (with the tree and the repair buffers) and the routed
+       ``6_final.odb`` (383,491 cells with fill)
+     - ``SCAN SHIFT PASS`` on each. The trace found 14,449 scan flops, 1,807
+       on chain 0 and 1,806 on each other chain, with the lockup latch on
+       chain 7. Every ``scan_out`` gave back 1,808 or 1,809 bits of its
+       stream.
+   * - Scan shift, chain 3 cut
+     - the netlist of ``3_3_place_gp.odb`` with the scan input of chain 3's
+       900th flop tied low
+     - ``FAIL chain 3 ends nowhere after 899 flops``, then
+       ``SCAN SHIFT FAIL: the chains could not be traced``
+   * - Scan shift, one scan enable off
+     - the same netlist with that flop's scan enable tied low instead
+     - the trace passes, then ``FAIL chain 3: 1806 flops, 936 of 1809 bits
+       wrong`` and ``SCAN SHIFT FAIL (1 of 8 chains failed)``
+   * - Four-state
+     - ``1_2_yosys.v``
+     - ``FOUR-STATE PASS`` after 4,589 ``clk`` and 956 ``ring_clk`` edges
+       with no unknown sample. The reads passed on ``ID`` 0x71 and
+       ``ITERS`` 0x33 with the response 0x01.
+   * - Four-state
+     - the netlist of ``placed.odb``, with the scan chains
+     - ``FOUR-STATE PASS``, with the same counts and reads
+   * - Four-state, resets never asserted
+     - ``1_2_yosys.v``
+     - ``FOUR-STATE FAIL`` with 6,358 unknown samples, the first on
+       ``fft_ready``, ``mac_valid``, ``mac_last`` and ``mac_status`` at
+       20.8 ns
+   * - Targets
+     - ``placed.odb``
+     - starting utilization 52.75% (PASS), 54.81% at placement, zone C at
+       most 62.9% in the bin at (4320, 408) (PASS), no hold buffer on an
+       SRAM input (PASS). Without a tree the clock arrivals are 20 to 110 ns
+       and every clock figure fails.
+   * - Targets
+     - ``4_cts.odb``, after the tree and its repair
+     - starting utilization 52.75% (PASS), 57.47% after the tree, zone C at
+       most 70.3% in the bin at (3920, 608) (FAIL), 5 hold buffers on SRAM
+       inputs (FAIL). SRAM clock leads of 0.733 to 0.988 ns at slow, with
+       ``u_ext1`` A and B and ``u_llr1`` under 0.8 ns (FAIL), and 0.217 to
+       0.478 ns at fast, with both metric RAMs of core 0, ``u_ext1`` A and B
+       and ``u_llr1`` under 0.3 ns (FAIL). Port registers within 0.214 ns
+       (``fft_*``), 0.032 ns (``mac_*``) and 0.031 ns (``ring_*``) at slow,
+       with insertion delays of 3.522, 3.731 and 0.443 ns, and the ``fft_*``
+       and ``mac_*`` means 0.209 ns apart (PASS).
+   * - Targets
+     - ``5_1_grt.odb``, after global routing and its repair
+     - 57.53%, zone C at most 72.4% in the same bin (FAIL), and the same
+       hold buffers, SRAM leads and port figures as ``4_cts.odb``
+   * - Targets
+     - ``6_final.odb`` with the flow's ``6_final.spef``
+     - 57.53%, zone C at most 72.4% (FAIL), 5 hold buffers on SRAM inputs
+       (FAIL). SRAM clock leads of 0.779 to 1.083 ns at slow, with
+       ``u_core1/u_metric_a`` over 1.0 ns and ``u_llr1`` under 0.8 ns
+       (FAIL), and 0.311 to 0.434 ns at fast (PASS). Port registers within
+       0.195, 0.027 and 0.034 ns at slow and 0.084, 0.014 and 0.031 ns at
+       fast, with insertion delays of 3.061, 3.077 and 0.433 ns at slow and
+       1.244, 1.272 and 0.163 ns at fast (PASS).
+
+The zone C figure of ``placed.odb`` agrees with the floorplan check on the
+same database, which therefore fails the pending row for zone C, since nothing
+fails under it there. The SRAM leads of ``4_cts.odb`` agree within 0.02 ns
+with the clock-tree stage's own report, which counts 8 pins outside their lead
+and 5 hold buffers on memory input nets.

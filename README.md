@@ -22,16 +22,18 @@ are still open (see Status).
 | --- | --- | --- | --- |
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff run --only design,bench` at 976925a |
 | Setup at the slow corner, placed, ideal clock | WNS no worse than -0.42 ns (5% of the period) | -0.43 ns in `place-1` (RTL d326e75), -7.87 ns in `place-3` (current RTL): missed | runs/placement.rst |
-| Starting utilization | 52% | 51.9% | floorplan of `synth-1` (doc/floorplan.rst) |
-| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast | `place-1` clock tree (runs/clock_tree.rst) |
-| Hold buffers on SRAM inputs | none needed | 0 (1,038 hold buffers elsewhere) | `place-1` clock tree |
-| Bench runs | every run passes | 12 of 12 | `signoff run --only lock,design,bench,mutants` at 0e6a233 |
-| Mutants | 85% of 30, 70% of 20 in control | 77% (23 of 30): missed, 75% (15 of 20) | `signoff run --only lock,design,bench,mutants` at 0e6a233 |
-| Coverage | 90% of lines and of branches | 99.91% of lines, 98.97% of branches | `signoff run --only coverage` at 0e6a233 |
+| Starting utilization | 52% | 51.9% in `synth-1`, 52.75% at 20251a5 | floorplan of `synth-1` (doc/floorplan.rst), `tests/targets_check.py` |
+| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast in `place-1`; 0.78 to 1.08 ns at slow (two pins missed), 0.31 to 0.43 ns at fast at 20251a5, routed | `place-1` clock tree (runs/clock_tree.rst), `tests/targets_check.py` on `6_final.odb` |
+| Hold buffers on SRAM inputs | none needed | 0 in `place-1` (1,038 hold buffers elsewhere), 5 at 20251a5, routed: missed | `place-1` clock tree, `tests/targets_check.py` on `6_final.odb` |
+| Bench runs | every run passes | 12 of 12 | `signoff run --only design,bench` at 976925a |
+| Mutants | 85% of 30, 70% of 20 in control | 77% (23 of 30), 70% (14 of 20): missed | `signoff run --only mutants` at 992b93d |
 | Synthesized cells | planned 68,000 (limit 1.5 times) | 140,247 (131,965 without buffers): missed | `synth-1` (runs/synthesis.rst) |
 | Global route overflow | none | 0 on every layer, WNS -0.60 ns with the tree | `place-1` |
 | Detailed routing and antennas | no violation | 0 and 0 after repair, GDS written; finish WNS +0.07 ns (flow report, not sign-off) | `place-1` (RTL d326e75) |
-| Zone C local density | below 65% | 67.1 to 69.3% at placement density 0.60: missed | flow runs, `tests/floorplan_check.py` |
+| Zone C local density | below 65% | 67.1 to 69.3% at placement density 0.60 in earlier runs; 62.9% placed and 72.4% routed at 20251a5: missed | flow runs, `tests/floorplan_check.py`, `tests/targets_check.py` |
+| Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `tests/scan_shift/run.sh` on the placed, clock-tree and routed databases of 20251a5 |
+| Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized and placed netlists of 20251a5 |
+| Port register skew | within the clock's setup uncertainty | 0.195 ns (`fft_*`), 0.027 ns (`mac_*`), 0.034 ns (`ring_*`) at slow | `tests/targets_check.py` on `6_final.odb` of 20251a5 |
 | Setup and hold in every mode with OCV, routed | met | not yet run | |
 | Static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
@@ -60,13 +62,11 @@ Open:
   become long buffer chains. Copying those registers (79f29ed) took the
   placed TNS from -38,812 to -18,447 ns but the WNS only to -7.87 ns
   (runs/placement.rst).
-- Mutants: 23 of 30 caught over all modules (26 needed). Six of the seven
-  survivors change no output, but the prover cannot show it while the
-  crossbar's Q queue entry forms a combinational loop (verification guide,
-  Mutants).
-- A routed GDS exists only for the older RTL of `place-1`; the full `signoff run`, the own scan-shift,
-  four-state and port-skew scripts, RTL freeze and the kit-update
-  ECO.
+- Mutants: 23 of 30 caught over all modules (26 needed).
+- A routed GDS exists only for the older RTL of `place-1`; the full `signoff run`, coverage, RTL
+  freeze and the kit-update ECO. On the routed database of 20251a5 the
+  own scan shift passes, and the targets check misses two SRAM clock pins at
+  the slow corner, zone C and the hold buffers on SRAM inputs.
 
 Misses that CI sees stand in `signoff/pending` with their figures.
 
@@ -81,7 +81,11 @@ Misses that CI sees stand in `signoff/pending` with their figures.
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the level from a clean checkout to GDS, then the full sign-off run (the own scan, four-state and port-skew scripts are not written yet) |
+| `make signoff` | the level from a clean checkout to GDS, then the full sign-off run and the three own checks below |
+| `make scan-shift` | shifts a stream through each scan chain of `build/tdec/final.odb` (`tests/scan_shift/run.sh`) |
+| `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
+| `make targets-check` | utilization, zone C density, SRAM clock lead and port-register clocks of the final database (`tests/targets_check.py`) |
+| `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner in `build/tdec/handoff` |
 
 The test command is `make ci`.
 
@@ -93,7 +97,7 @@ with an empty one.
 
 The project needs the installed `signoff` command (the sign-off: only
 `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys
-(with `read_slang`), Verilator, Python 3 with NumPy and pytest, and the IHP
+(with `read_slang`), Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the IHP
 SG13G2 PDK under `$PDK_ROOT/ihp-sg13g2`. `.ci/run` installs the Python
 packages it uses.
 
