@@ -48,3 +48,13 @@ reason = "both carrier sources limit the loading to 10 before the demapper, the 
 module = "demap_lane"
 text = ["(load > 4'd10)"]
 reason = "both carrier sources limit the loading to 10 before the demapper, the ingest at the port and the re-estimator when it reads the carrier store"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_7"]
+reason = "lockup latch where scan chain 7 passes from the clk flops to the ring_clk flops, open while clk is low"
+
+[[allow]]
+what = "unread_input"
+names = ["fft_data[58]", "fft_data[59]", "fft_data[60]", "fft_data[61]", "fft_data[62]"]
+reason = "bits 62 to 58 are zero fields in both beat kinds of the FFT stream, and the decoder ignores them"
