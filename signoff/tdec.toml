@@ -58,3 +58,32 @@ reason = "lockup latch where scan chain 7 passes from the clk flops to the ring_
 what = "unread_input"
 names = ["fft_data[58]", "fft_data[59]", "fft_data[60]", "fft_data[61]", "fft_data[62]"]
 reason = "bits 62 to 58 are zero fields in both beat kinds of the FFT stream, and the decoder ignores them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.config_request", "u_cfg_sync.config_acknowledge", "u_cfg_sync.status_request", "u_cfg_sync.status_acknowledge"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.first_stage", "u_ring_reset.u_sync.q"]
+reason = "the ring reset asserts asynchronously and releases through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first_stage", "u_core_reset.u_sync.q", "u_cfg_sync.u_core_reset_ring.u_sync.first_stage", "u_cfg_sync.u_core_reset_ring.u_sync.q"]
+reason = "the core reset releases through a two-stage synchronizer in clk, and the ring node sees it through one in ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.config_hold"]
+to = ["u_cfg_sync.erase_threshold", "u_cfg_sync.estimator_gain", "u_cfg_sync.iterations_pass1", "u_cfg_sync.iterations_pass2"]
+reason = "held configuration, captured in clk only after the synchronized request rises and stable until the acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.status_hold"]
+to = ["u_cfg_sync.ring_block_count", "u_cfg_sync.ring_status_byte"]
+reason = "held status, captured in ring_clk only after the synchronized request rises and stable until the acknowledge falls"
