@@ -22,11 +22,74 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup and hold with the fill taken out
+# Take the fill out and open the incremental route
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+
+# Repair slew and capacitance with room for the maximum RC
+# The sign-off reads the extraction at 1.12 times its capacitance at the slow corner, so the margins
+# cover that on top of the nominal parasitics read here.
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+
+# Upsize the buffers of the core reset tree
+# In the shift mode the raw rst_n reaches every flop through the synchronizer bypass within the 8 ns
+# bound, which a tree of the smallest buffers misses by about 0.5 ns.
+set reset_nets {}
+foreach inst [$block getInsts] {
+  if {[string match "u_core_reset/*" [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend reset_nets [$iterm getNet]
+      }
+    }
+  }
+}
+set upsized 0
+while {[llength $reset_nets]} {
+  set net [lindex $reset_nets 0]
+  set reset_nets [lrange $reset_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] || ![string match "sg13g2_buf_*" $master]} {
+      continue
+    }
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [$inst getName] sg13g2_buf_4
+      incr upsized
+    }
+    lappend reset_nets [[$inst findITerm X] getNet]
+  }
+}
+utl::info FLW 972 "Upsized $upsized buffers of the core reset tree."
+
+# Split clock buffers that drive more than the fanout limit
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} {
+    continue
+  }
+  set name [$net getName]
+  set half [lrange [lsort $loads] [expr {[llength $loads] / 2}] end]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $name -load_pins $half \
+    -buffer_name eco_split_[string map {/ _} $name] -net_name eco_split_net_[string map {/ _} $name]
+  utl::info FLW 973 "Split clock net $name: [llength $half] of [llength $loads] loads behind a new buffer."
+}
+
+# Repair setup and hold
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # Move only new and resized cells
 set locked {}
@@ -70,7 +133,11 @@ utl::info FLW 971 "ECO touched $touched_cells cells of [dict size $before] and [
 # Route the touched nets again
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
