@@ -363,10 +363,13 @@ module bank_xbar #(
 
   always_comb begin
     push_entry.word = write_pair[8:0];
-    push_entry.enable[write_pair[9]] = d1_enable[0];
-    push_entry.enable[!write_pair[9]] = d1_enable[1];
-    push_entry.q[write_pair[9]] = d1_q[0];
-    push_entry.q[!write_pair[9]] = d1_q[1];
+    if (write_pair[9]) begin
+      push_entry.enable = {d1_enable[0], d1_enable[1]};
+      push_entry.q = {d1_q[0], d1_q[1]};
+    end else begin
+      push_entry.enable = d1_enable;
+      push_entry.q = d1_q;
+    end
   end
 
   logic     queue_pop;
