@@ -426,9 +426,23 @@ cycles a block. The per-unit figures are in the placement record of
 Outline and RTL freeze
 ----------------------
 
-The RTL is frozen at commit 79f29ed, the last commit that changed ``rtl/``.
-From then on every RTL change needs a reason from a report, a review or a
-failing test, written in its commit message.
+The RTL is frozen at commit 79f29ed, the last commit that changed ``rtl/``
+before the first routed database. From then on every RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message. These changes were made after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - e96bc65
+     - the crossbar builds its Q queue entry with a select on the bank bit
+       instead of writes at computed indices, with the same function
+     - the ``rtl`` check of ``signoff-1`` found loops through the entry only
+       in the RTL and could not match 64 queue registers, and the synthesis
+       log reports 48 logic loops at the same lines
 
 The frozen outline follows from a starting utilization of 52% at a ratio of
 4:1. The area counted is the synthesized standard cells with their scan

@@ -3,10 +3,13 @@ include = "signoff/tdec.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
 synth = "build/tdec/results/ihp-sg13g2/tdec/base/1_2_yosys.v"
-odb = "build/tdec/results/ihp-sg13g2/tdec/base/6_final.odb"
-gds = "build/tdec/results/ihp-sg13g2/tdec/base/6_final.gds"
+odb = "build/tdec/results/ihp-sg13g2/tdec/$variant/6_final.odb"
+gds = "build/tdec/results/ihp-sg13g2/tdec/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,81 @@
+First full sign-off run
+=======================
+
+``signoff-1`` is ``signoff run signoff/tdec.toml -j 8 --record`` on the
+routed database and GDS of ``route-1`` (RTL 79f29ed, flow 47703d5), with
+the sign-off configuration of commit 47703d5 and later. It is the first run
+with every check. It ended SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - What it printed
+   * - lock, design, bench, coverage, placement, antenna, equiv, grid,
+       parasitics, corners, macros, gatesim, exceptions, constrained, clocks,
+       sdc, power, routing, ir, lvs
+     - pass
+     - gatesim 24 of 24 items, lvs 13 of 13, ir 0.07% on VDD and 0.06% on VSS
+   * - size
+     - fail
+     - ``1.338e+05 cells (at most 1.02e+05), buffers and ties aside; 68000 planned``
+   * - structure
+     - fail
+     - the scan lockup latch of chain 7, and the unread zero bits
+       ``fft_data[62:58]``, were not listed under ``[[allow]]``
+   * - crossings
+     - fail
+     - ``48 crossings with no [[crossing]] entry``
+   * - rtl
+     - fail
+     - ``64 of 14768 registers' next states differ from the RTL:
+       u_xbar.u_q_queue.entries[0]`` and ``loops: only in the RTL: the loop
+       through u_xbar.push_entry[14]``
+   * - slack
+     - fail
+     - ``setup/func/slow_1p08V_125C: -0.19703 ns ... u_ingest/u_queue/head[0]
+       to u_demapper/position[13]; 20 of 29815 endpoints miss``,
+       ``hold/func/fast_1p32V_m40C: -0.000106 ns ... fft_data[56] to
+       u_ingest/in_data[56]``, ``recovery/shift/slow_1p08V_125C: -0.52099 ns
+       ... rst_n to u_reestimator/held_power[17]; 285 of 13873 endpoints``
+   * - electrical
+     - fail
+     - 35 slew and 76 capacitance pins over at the slow corner (worst
+       ``u_backward_normalize/distance[63]`` at 413 fF against 300), and
+       ``clkbuf_0_ring_clk/X 16 (at most 8)``
+   * - mutants
+     - open
+     - 23 of 30 (pending row)
+   * - drc
+     - DRC_RESULT
+     -
+
+Fixes that followed
+-------------------
+
+The structure and crossings misses were missing entries, not faults. The
+lockup latch and the five zero bits of the FFT beats went under
+``[[allow]]``, and the five crossings under ``[[crossing]]`` (the two
+synchronized handshakes, both reset synchronizers, and the held
+configuration and status words as qualified data). ``signoff run --only
+structure,crossings`` then passed both checks on the same database.
+
+The rtl miss came from the RTL. The crossbar built its Q queue entry with
+writes at computed indices, which the sign-off's reading of the RTL turns
+into loops, so the queue's registers could not be matched. Commit e96bc65
+builds the entry with a select on the bank bit. ``signoff run --only
+rtl,coverage`` on the same routed netlist then passed rtl (7 of 7) and
+coverage.
+
+The timing and electrical misses come from the sign-off's extraction, which
+takes the capacitance 1.12 times the nominal rules at the slow corner, while
+the flow repaired against the nominal figures (the flow's own finish report
+read WNS +0.09 ns and no slew miss). The recovery miss is the raw ``rst_n``
+in the shift mode, where the reset synchronizers are bypassed and the reset
+tree of small buffers takes 8.24 ns against the 8 ns bound. The routed
+database ECO (``flow/scripts/eco_timing.tcl``, ``make eco-timing``, variant
+``closed``) repairs slew and capacitance with 15% margins, upsizes the 2,231
+smallest buffers of the core reset tree, splits the ring clock root that
+drives 16 buffers, and repairs setup and hold with margins of 0.25 and
+0.05 ns. It touched 2,341 cells and rerouted 2,482 nets.

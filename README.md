@@ -9,66 +9,75 @@ carriers for erasure, and sends 2,048 decoded bits a block to the MAC. It is
 one flat block with ten SRAM macros, a register ring on its own clock, and
 eight scan chains.
 
-![Placed tdec](runs/placed.png)
+![Routed tdec](runs/routed.png)
 
-The design is not signed off. The picture shows the placed design, coloured by
-unit (re-estimator cyan, demapper blue, crossbar green, core 0 red, core 1
-orange, macros grey). Routing, the full sign-off run and the kit-update ECO
-are still open (see Status).
+The design is not signed off. The picture shows the routed design of
+`route-1` (macros light green, Metal2 to Metal5 wiring over the band). The
+first full sign-off run, `signoff-1`, ended SIGNOFF FAIL, and its misses are
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
+Figures of `signoff-1` come from `signoff run signoff/tdec.toml` on the routed
+database of `route-1` (RTL 79f29ed, flow 47703d5), unless the row names
+another run.
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff run --only design,bench` at 976925a |
-| Setup at the slow corner, placed, ideal clock | WNS no worse than -0.42 ns (5% of the period) | -0.43 ns in `place-1` (RTL d326e75), -7.87 ns in `place-3` (current RTL): missed | runs/placement.rst |
-| Starting utilization | 52% | 51.9% in `synth-1`, 52.75% at 20251a5 | floorplan of `synth-1` (doc/floorplan.rst), `tests/targets_check.py` |
-| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.81 to 0.98 ns at slow, 0.30 to 0.43 ns at fast in `place-1`; 0.78 to 1.08 ns at slow (two pins missed), 0.31 to 0.43 ns at fast at 20251a5, routed | `place-1` clock tree (runs/clock_tree.rst), `tests/targets_check.py` on `6_final.odb` |
-| Hold buffers on SRAM inputs | none needed | 0 in `place-1` (1,038 hold buffers elsewhere), 5 at 20251a5, routed: missed | `place-1` clock tree, `tests/targets_check.py` on `6_final.odb` |
-| Bench runs | every run passes | 12 of 12 | `signoff run --only design,bench` at 976925a |
-| Mutants | 85% of 30, 70% of 20 in control | 77% (23 of 30), 70% (14 of 20): missed | `signoff run --only mutants` at 992b93d |
-| Synthesized cells | planned 68,000 (limit 1.5 times) | 140,247 (131,965 without buffers): missed | `synth-1` (runs/synthesis.rst) |
-| Global route overflow | none | 0 on every layer, WNS -0.60 ns with the tree | `place-1` |
-| Detailed routing and antennas | no violation | 0 and 0 after repair, GDS written; finish WNS +0.07 ns (flow report, not sign-off) | `place-1` (RTL d326e75) |
-| Zone C local density | below 65% | 67.1 to 69.3% at placement density 0.60 in earlier runs; 62.9% placed and 72.4% routed at 20251a5: missed | flow runs, `tests/floorplan_check.py`, `tests/targets_check.py` |
-| Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `tests/scan_shift/run.sh` on the placed, clock-tree and routed databases of 20251a5 |
-| Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized and placed netlists of 20251a5 |
-| Port register skew | within the clock's setup uncertainty | 0.195 ns (`fft_*`), 0.027 ns (`mac_*`), 0.034 ns (`ring_*`) at slow | `tests/targets_check.py` on `6_final.odb` of 20251a5 |
-| Setup and hold in every mode with OCV, routed | met | not yet run | |
-| Static IR drop | 3% per rail | not yet run | |
-| DRC, LVS, antennas | clean | not yet run | |
-| ECO on the updated kit | under 4% of instances touched | not yet run | |
+| Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff-1` |
+| Bench runs on RTL, synthesized and final netlists | every run passes | 12 of 12 on RTL; 24 of 24 gate-level items | `signoff-1` (bench, gatesim) |
+| Coverage | 90% of lines and of branches | 99.91% of lines, 98.97% of branches | `signoff run --only coverage` at 0e6a233; passes again at e96bc65 |
+| Mutants | 26 of 30, 14 of 20 in control | 23 of 30: missed; 15 of 20 | `signoff-1` (mutants) |
+| Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.00 ns, TNS -0.01 ns | `place-4` (runs/placement.rst) |
+| Setup, `func`, slow corner, routed | met | -0.197 ns, 20 of 29,815 endpoints: missed | `signoff-1` (slack) |
+| Hold, fast corner, routed | met | -0.0001 ns at `fft_data[56]`, 1 endpoint: missed | `signoff-1` (slack) |
+| Recovery, `shift`, slow corner | met | -0.52 ns on the raw `rst_n` through the synchronizer bypass: missed | `signoff-1` (slack) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 35 slew and 76 capacitance pins over at slow, one ring clock buffer with 16 loads: missed | `signoff-1` (electrical) |
+| Synthesized cells | at most 1.5 times the 68,000 planned | 133,803 without buffers and ties: missed | `signoff-1` (size) |
+| Starting utilization | 52% | 52.75% | `tests/targets_check.py` on `route-1` |
+| Static IR drop | 3% per rail | 0.07% (VDD), 0.06% (VSS), fed at every TopMetal1 pin | `signoff-1` (ir) |
+| DRC | clean | DRC_RESULT | `signoff-1` (drc) |
+| LVS, antennas, routing | clean | passed | `signoff-1` (lvs, antenna, routing) |
+| Equivalence, final to synthesized and to RTL | proved | passed (RTL after e96bc65) | `signoff-1` (equiv), `signoff run --only rtl` at e96bc65 |
+| Clock-domain crossings | listed schemes | passed once listed | `signoff run --only structure,crossings` at the allow and crossing entries |
+| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.78 to 1.08 ns at slow (two pins outside), 0.31 to 0.43 ns at fast: missed | `tests/targets_check.py` on `route-1` |
+| Hold buffers on SRAM inputs | none | 5: missed | `tests/targets_check.py` on `route-1` |
+| Zone C local density | below 65% | 62.9% placed, 72.4% routed: missed | `tests/floorplan_check.py`, `tests/targets_check.py` |
+| Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `tests/scan_shift/run.sh` on `route-1` |
+| Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized netlist |
+| Port register skew | within the clock's setup uncertainty | 0.195 ns (`fft_*`), 0.027 ns (`mac_*`), 0.034 ns (`ring_*`) at slow | `tests/targets_check.py` on `route-1` |
+| ECO on the updated kit | under 4% of instances touched | not started | |
+
+Timing across the block is the sign-off's own flat timing, since `tdec` is a
+single flat level with no partition. The IR-drop figure assumes a feed at
+every TopMetal1 pin shape, so it is an optimistic estimate until the chip's
+feed points are given to the sign-off as sources.
 
 ## Status
 
-Closed: the specification and interface, the bit-exact reference model and its
-vectors, the full RTL at `CORES` = 2, the self-checking testbench (all twelve
-runs pass), constraints for `func` and `shift`, and the flow through placement,
-clock tree and global routing with the own floorplan, pins, power grid, scan
-chains and early SRAM clocks. CI runs the model tests, the bench and mutants,
-the flow through placement with its own checks, the early sign-off run and the
-floorplan check.
+Closed: the specification, interface and integration notes; the bit-exact
+reference model and its vectors; the full RTL at `CORES` = 2, frozen at
+79f29ed with one reasoned change since (e96bc65, listed in the
+specification); the self-checking testbench; constraints for `func` and
+`shift`; the flow from synthesis to GDS with the own floorplan, pins, power
+grid, scan chains, clock tree with early SRAM clocks, and routing; the first
+full sign-off run; and the own scan-shift, four-state and targets checks.
+The outline is frozen at 4,748.16 by 1,198.26 um (specification, Outline and
+RTL freeze).
 
-Open:
+Open, each with its figure in `signoff/pending` or the table above:
 
-- The synthesized design is about twice the 68,000 cells of the limits (four
-  times the 34,000 of the plan), because the demapper and the re-estimator
-  carry far more arithmetic than the plan estimated. The function was neither
-  cut nor padded, and the size check will fail until the arithmetic is
-  shared.
-- Placed setup slack: the first placement met -0.43 ns against -0.42 ns, but
-  later placements of the same SISO RTL end at -8 to -9 ns. The cause is in
-  the paths: the cores' window selects drive over a thousand loads each and
-  become long buffer chains. Copying those registers (79f29ed) took the
-  placed TNS from -38,812 to -18,447 ns but the WNS only to -7.87 ns
-  (runs/placement.rst).
-- Mutants: 23 of 30 caught over all modules (26 needed).
-- A routed GDS exists only for the older RTL of `place-1`; the full `signoff run`, coverage, RTL
-  freeze and the kit-update ECO. On the routed database of 20251a5 the
-  own scan shift passes, and the targets check misses two SRAM clock pins at
-  the slow corner, zone C and the hold buffers on SRAM inputs.
-
-Misses that CI sees stand in `signoff/pending` with their figures.
+- Setup, hold, recovery and electrical misses of `signoff-1`. The routed-database
+  ECO (`make eco-timing`, variant `closed`) repairs slew and capacitance
+  with margins for the maximum RC, upsizes the core reset tree, splits the
+  ring clock root and repairs setup and hold (runs/signoff.rst).
+- Size: 133,803 logic cells against at most 102,000. The demapper and the
+  re-estimator carry far more arithmetic than the plan estimated, and the
+  function was neither cut nor padded.
+- Mutants: 23 of 30 (26 needed). Six survivors change no output.
+- SRAM clock leads, hold buffers on SRAM inputs and zone C density after the
+  tree and repair (own targets check).
+- The kit-update ECO (`tdec_eco`) is not started.
 
 ## Using the repository
 
