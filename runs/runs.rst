@@ -5,8 +5,8 @@ Every run below was made on this machine with the thread count pinned
 (8 threads for the flow). Slack is at the slow corner (``slow_1p08V_125C``),
 in the ``func`` mode, from the flow's own reports. Placement figures use ideal
 clocks; global-route figures use the built clock tree and placement
-parasitics. Nothing here is a sign-off figure: the full ``signoff run`` has
-not been made yet.
+parasitics. Only the ``signoff-*`` rows are sign-off figures, from the
+sign-off's own extraction at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +92,29 @@ not been made yet.
      - not run
      - not run
      - 142,560 synthesized cells (133,803 without buffers and ties), 150,352 placed instances, 52.75% starting utilization, 55% after placement
+   * - ``route-1``
+     - 79f29ed / 47703d5
+     - GDS
+     - -0.53 at global route; +0.09 at finish (flow report, nominal RC)
+     - 0 at finish
+     - met at finish (flow report)
+     - 0
+     - 0 routing violations, 0 antenna violations (flow)
+     - 154,447 instances before fill, 57.53% utilization at finish
+   * - ``signoff-1``
+     - 79f29ed / 47703d5
+     - full sign-off run on ``route-1``
+     - -0.197 (``func``, slow, maximum RC)
+     - -1.912 (20 endpoints)
+     - -0.0001 (``func``, fast, one input port)
+     - 
+     - see runs/signoff.rst
+     - 133,803 logic cells (size check)
 
 Records
 -------
 
 The records of the runs that decided something are ``runs/synthesis.rst``,
-``runs/placement.rst`` and ``runs/clock_tree.rst``. The placed picture in the
+``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst`` and
+``runs/signoff.rst``. The placed picture in the
 README is from ``place-1`` (``flow/scripts/layout_picture.py``).
