@@ -116,5 +116,5 @@ Records
 
 The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst`` and
-``runs/signoff.rst``. The placed picture in the
-README is from ``place-1`` (``flow/scripts/layout_picture.py``).
+``runs/signoff.rst``. The routed picture in the
+README is from ``route-1`` (``make routed-picture``), and ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
