@@ -94,6 +94,8 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make scan-shift` | shifts a stream through each scan chain of `build/tdec/final.odb` (`tests/scan_shift/run.sh`) |
 | `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
 | `make targets-check` | utilization, zone C density, SRAM clock lead and port-register clocks of the final database (`tests/targets_check.py`) |
+| `make eco-timing` | the routed-database ECO for the last timing and electrical misses, as the flow variant `closed`; judge it with `signoff run signoff/tdec.toml -D variant=closed` |
+| `make routed-picture` | the routed picture in runs/ from the flow's final report |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner in `build/tdec/handoff` |
 
 The test command is `make ci`.
