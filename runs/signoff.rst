@@ -48,7 +48,7 @@ with every check. It ended SIGNOFF FAIL.
      - open
      - 23 of 30 (pending row)
    * - drc
-     - DRC_RESULT
+     - no verdict yet: the main, front-end, wells and three extra rule sets report 0 errors; three extra rule sets were still running when the run was stopped
      -
 
 Fixes that followed

@@ -36,7 +36,7 @@ another run.
 | Synthesized cells | at most 1.5 times the 68,000 planned | 133,803 without buffers and ties: missed | `signoff-1` (size) |
 | Starting utilization | 52% | 52.75% | `tests/targets_check.py` on `route-1` |
 | Static IR drop | 3% per rail | 0.07% (VDD), 0.06% (VSS), fed at every TopMetal1 pin | `signoff-1` (ir) |
-| DRC | clean | DRC_RESULT | `signoff-1` (drc) |
+| DRC | clean | no verdict: the deck sets finished so far (main, front, wells and three extra sets) report 0 errors, three extra sets were still running at stop | `signoff-1` (drc) |
 | LVS, antennas, routing | clean | passed | `signoff-1` (lvs, antenna, routing) |
 | Equivalence, final to synthesized and to RTL | proved | passed (RTL after e96bc65) | `signoff-1` (equiv), `signoff run --only rtl` at e96bc65 |
 | Clock-domain crossings | listed schemes | passed once listed | `signoff run --only structure,crossings` at the allow and crossing entries |
