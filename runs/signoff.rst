@@ -4,7 +4,7 @@ First full sign-off run
 ``signoff-1`` is ``signoff run signoff/tdec.toml -j 8 --record`` on the
 routed database and GDS of ``route-1`` (RTL 79f29ed, flow 47703d5), with
 the sign-off configuration of commit 47703d5 and later. It is the first run
-with every check. It ended SIGNOFF FAIL.
+with every check. It had failing checks, and its DRC was still running when it was stopped, so it gave no final verdict.
 
 .. list-table::
    :header-rows: 1

@@ -13,8 +13,9 @@ eight scan chains.
 
 The design is not signed off. The picture shows the routed design of
 `route-1` (macros light green, Metal2 to Metal5 wiring over the band). The
-first full sign-off run, `signoff-1`, ended SIGNOFF FAIL, and its misses are
-listed below and in `signoff/pending`.
+first full sign-off run, `signoff-1`, had failing checks and was stopped
+while its DRC still ran, so it gave no verdict. Its misses are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
