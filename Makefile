@@ -41,14 +41,17 @@ bench-mutants:
 floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb
 
-# Full sign-off from a clean checkout, then the own checks even if it fails
-signoff: final
+# Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
+# the variant "closed3": the routed database after the three ECO stages.
+signoff: eco-hold
 	$(SIGNOFF) run $(CONFIG) -j 8; status=$$?; \
 	$(MAKE) --no-print-directory scan-shift four-state targets-check || status=1; \
 	exit $$status
 
 # Own checks of the final design
-FINAL_DB ?= build/tdec/final.odb
+FINAL_VARIANT ?= closed3
+FINAL_RESULTS = build/tdec/results/ihp-sg13g2/tdec/$(FINAL_VARIANT)
+FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
 
 scan-shift:
 	bash tests/scan_shift/run.sh $(FINAL_DB)
@@ -57,17 +60,17 @@ four-state:
 	bash tests/four_state/run.sh $(FLOW_RESULTS)/1_2_yosys.v
 
 targets-check:
-	$(PYTHON) tests/targets_check.py --spef $(FLOW_RESULTS)/6_final.spef $(FINAL_DB)
+	$(PYTHON) tests/targets_check.py --spef $(FINAL_RESULTS)/6_final.spef $(FINAL_DB)
 
 # Hand-off views, one corner a session
 HANDOFF = build/tdec/handoff
 HANDOFF_RUN = HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(HANDOFF)/tdec.spef \
 	openroad -no_splash -exit -threads 1 flow/handoff.tcl
 
-handoff: final
+handoff: eco-hold
 	mkdir -p $(HANDOFF)
-	cp $(FLOW_WORK)/final.gds $(HANDOFF)/tdec.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/tdec.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/tdec.gds
+	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/tdec.spef
 	HANDOFF_VIEW=layout $(HANDOFF_RUN)
 	HANDOFF_VIEW=slow $(HANDOFF_RUN)
 	HANDOFF_VIEW=typical $(HANDOFF_RUN)

@@ -1,0 +1,153 @@
+# Steps shared by the ECO stages on the routed database
+#
+# A stage records every cell before its edits (eco::snapshot), moves only the new and resized
+# cells (eco::place_new), strips the wires of every net on a changed cell (eco::strip_touched),
+# and routes those nets again, repairs antennas, fills and writes the database as the fill stage
+# of its variant (eco::route_and_write). The hook runs these inside a procedure, so the state
+# lives in the namespace.
+
+namespace eval eco {
+  variable before [dict create]
+}
+
+# Loads the sign-off's extraction of the base database for one corner, before and after the SDC:
+# an SDC that asks for a clock arrival keeps each net's reduced model, which a later load does not
+# reach until the SPEF is read again.
+proc eco::read_timing {base sdc spefs} {
+  read_db $base/6_final.odb
+  dict for {corner spef} $spefs {
+    if {$corner eq ""} { read_spef $spef } else { read_spef -corner $corner $spef }
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  dict for {corner spef} $spefs {
+    if {$corner eq ""} { read_spef $spef } else { read_spef -corner $corner $spef }
+  }
+}
+
+proc eco::snapshot {} {
+  variable before
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+
+# Legalises the new and resized cells with every other cell locked in place
+proc eco::place_new {} {
+  variable before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc eco::strip_touched {} {
+  variable before
+  set cells 0
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 983 "ECO touched $cells cells of [dict size $before] and [dict size $nets] nets."
+}
+
+proc eco::route_and_write {} {
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  set round 0
+  while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] && $round < 3} {
+    incr round
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set results $::env(RESULTS_DIR)
+  file mkdir $results
+  write_db $results/6_1_fill.odb
+  write_sdc -no_timestamp $results/6_1_fill.sdc
+}
+
+# Pins that report_check_types lists as violators of one kind (max_slew, max_capacitance)
+proc eco::violators {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name] && $name ni $pins} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc eco::find_pin {name} {
+  set slash [string last / $name]
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$cell ne ""} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_full_name $pin] eq $name} {
+        return $pin
+      }
+    }
+  }
+  utl::error FLW 985 "ECO cannot find the pin $name that the timer reports."
+}
+
+# Fixes what repair_design leaves: a buffer after each driver over its capacitance limit, and a
+# buffer right before each load pin over its slew limit. Clock nets are left to the tree.
+proc eco::fix_electrical {} {
+  set fixed 0
+  foreach name [eco::violators max_capacitance] {
+    set pin [eco::find_pin $name]
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set tag [incr fixed]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -buffer_name eco_cap_$tag -net_name eco_cap_net_$tag
+  }
+  foreach name [eco::violators max_slew] {
+    set pin [eco::find_pin $name]
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set tag [incr fixed]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name eco_slew_$tag -net_name eco_slew_net_$tag
+  }
+  utl::info FLW 986 "Inserted $fixed buffers where repair_design left capacitance or slew over the limits."
+}
