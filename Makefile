@@ -42,14 +42,14 @@ floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb
 
 # Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
-# the variant "closed3": the routed database after the three ECO stages.
-signoff: eco-hold
+# the variant "closed2": the routed database after the two ECO stages.
+signoff: eco-close
 	$(SIGNOFF) run $(CONFIG) -j 8; status=$$?; \
 	$(MAKE) --no-print-directory scan-shift four-state targets-check || status=1; \
 	exit $$status
 
 # Own checks of the final design
-FINAL_VARIANT ?= closed3
+FINAL_VARIANT ?= closed2
 FINAL_RESULTS = build/tdec/results/ihp-sg13g2/tdec/$(FINAL_VARIANT)
 FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
 
@@ -67,7 +67,7 @@ HANDOFF = build/tdec/handoff
 HANDOFF_RUN = HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(HANDOFF)/tdec.spef \
 	openroad -no_splash -exit -threads 1 flow/handoff.tcl
 
-handoff: eco-hold
+handoff: eco-close
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/tdec.gds
 	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/tdec.spef

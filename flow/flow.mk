@@ -44,7 +44,7 @@ final: route
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/closed
 STAMPED = bash flow/scripts/stamped.sh
 
-.PHONY: eco-timing eco-close eco-timing-run eco-close-run eco-hold-run
+.PHONY: eco-timing eco-close eco-timing-run eco-close-run
 eco-timing: final
 	$(STAMPED) closed $(ECO_RESULTS)/6_final.gds \
 		flow/scripts/eco_timing.tcl constraints/func.sdc flow/config.mk $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef -- \
@@ -61,7 +61,7 @@ CLOSE_RC = build/signoff/closed_rc
 
 eco-close: eco-timing
 	$(STAMPED) closed2 $(CLOSE_RESULTS)/6_final.gds \
-		flow/scripts/eco_close.tcl constraints/flow.sdc constraints/func.sdc flow/config.mk $(ECO_RESULTS)/6_final.odb -- \
+		flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl constraints/flow.sdc constraints/func.sdc flow/config.mk $(ECO_RESULTS)/6_final.odb -- \
 		$(MAKE) --no-print-directory eco-close-run
 
 eco-close-run:
@@ -69,23 +69,6 @@ eco-close-run:
 	TDEC_ECO_BASE=$(ECO_RESULTS) TDEC_ECO_PARASITICS=$(CLOSE_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
 		$(ORFS) FLOW_VARIANT=closed2 run RUN_SCRIPT=flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close
 	$(ORFS) FLOW_VARIANT=closed2 SKIP_REPORT_METRICS=1 do-6_report do-gds
-
-# Hold ECO at the fast corner alone on the variant "closed2", as the variant "closed3"
-HOLD_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/closed3
-HOLD_RC = build/signoff/closed2_rc
-
-.PHONY: eco-hold
-eco-hold: eco-close
-	$(STAMPED) closed3 $(HOLD_RESULTS)/6_final.gds \
-		flow/scripts/eco_hold.tcl flow/scripts/eco_common.tcl constraints/flow.sdc constraints/func.sdc flow/config.mk \
-		$(CLOSE_RESULTS)/6_final.odb -- \
-		$(MAKE) --no-print-directory eco-hold-run
-
-eco-hold-run:
-	$(SIGNOFF) run signoff/tdec.toml -D variant=closed2 --only parasitics --out $(HOLD_RC)
-	TDEC_ECO_BASE=$(CLOSE_RESULTS) TDEC_ECO_PARASITICS=$(HOLD_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
-		$(ORFS) FLOW_VARIANT=closed3 run RUN_SCRIPT=flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
-	$(ORFS) FLOW_VARIANT=closed3 SKIP_REPORT_METRICS=1 do-6_report do-gds
 
 # Routed picture for runs/, reduced from the flow's final routing picture
 .PHONY: routed-picture

@@ -72,7 +72,6 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
-  set_dont_touch [get_cells eco_port_$tag]
   lappend port_buffers $port
 }
 utl::info FLW 981 "Buffered [llength $port_buffers] ports: $port_buffers"

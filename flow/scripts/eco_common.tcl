@@ -10,9 +10,10 @@ namespace eval eco {
   variable before [dict create]
 }
 
-# Loads the sign-off's extraction of the base database for one corner, before and after the SDC:
-# an SDC that asks for a clock arrival keeps each net's reduced model, which a later load does not
-# reach until the SPEF is read again.
+# Loads the sign-off's extraction of the base database, before and after the SDC. The port
+# budgets take the mean clock arrival when the SDC is read: read without parasitics, it put
+# the fast corner's input hold at fft_data[56] 0.12 ns better than the sign-off's. A later load
+# reaches the timer only when the SPEF is read again.
 proc eco::read_timing {base sdc spefs} {
   read_db $base/6_final.odb
   dict for {corner spef} $spefs {
