@@ -190,6 +190,11 @@ again rather than the files edited.
      - notched QPSK with beats out of order, then the ``symbol0_overfill``
        map ended on symbol 0
      - 0x09 0x02
+   * - ``reestimate_dense``
+     - 33 30 FF
+     - two blocks of 16-QAM on carriers 0 to 511 alone, N0 200, estimate
+       noise 3000
+     - 0x00 0x00
 
 ``config_a`` and ``config_b`` differ in all 64 words. The generator picks
 their block so that each of the eight mixtures of the two configurations'
@@ -207,6 +212,13 @@ them a sensitive check of the re-estimator and the soft output. The second
 block was added because the first one's output stays the same when the
 reciprocal of ``N`` for the fraction bits 11 is taken as 256, and the
 second one's does not.
+
+The ``reestimate_dense`` blocks are made in the same way, with the loaded
+carriers next to each other instead of on the odd carriers alone. Both
+demapper lanes therefore carry the second sweep, in which the noise codes
+differ from carrier to carrier, and the packer stalls the lanes while the
+re-estimator holds port B of the extrinsic banks. They end with 732 and 717
+bit errors.
 
 The ``symbol0_overfill`` map fills symbol 0 alone past 4,096 bits, so
 symbol 1 carries no coded bit, and its 1024-QAM carriers carry 10 to 15 in

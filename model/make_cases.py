@@ -82,6 +82,13 @@ def qam16_odd():
     return loads
 
 
+def qam16_lower_half():
+    """16-QAM on carriers 0 to 511 and nothing above, so both lanes carry every pair there."""
+    loads = np.zeros(model.CARRIERS, dtype=np.int64)
+    loads[0:512] = 4
+    return loads
+
+
 def symbol0_overfull():
     """1024-QAM, 64-QAM and QPSK carriers that fill symbol 0 past the 4,096 coded bits."""
     loads = np.full(model.CARRIERS, 2)
@@ -221,6 +228,14 @@ def case_specs(worst):
             "config": model.Config(erase_thr=0x40),
             "blocks": [("qpsk_100_notched", qpsk_notched(), 3000.0, 0, {"edit": "out_of_order"}),
                        ("symbol0_overfull", symbol0_overfull(), 0.05, 0, {"edit": "symbol0_only"})],
+        },
+        # As reestimate, with the loaded carriers side by side. Both demapper lanes then carry
+        # the second sweep, whose noise codes differ from carrier to carrier, and the packer
+        # stalls the lanes while the re-estimator holds port B of the extrinsic banks.
+        "reestimate_dense": {
+            "config": model.Config(erase_thr=0x30, est_gain=0xFF),
+            "blocks": [("qam16_lower_half", qam16_lower_half(), 200.0, 0, {"estimate_var": 3000.0}),
+                       ("qam16_lower_half", qam16_lower_half(), 200.0, 0, {"estimate_var": 3000.0})],
         },
     }
 

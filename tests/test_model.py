@@ -262,7 +262,7 @@ def test_committed_vectors_match_the_model(case):
 def test_all_cases_are_present():
     expected = {"workload", "mixed", "qam1024", "impulse", "underfill", "overfill", "iters_zero",
                 "iters_odd", "config_a", "config_b", "reset", "reestimate", "symbol0_overfill",
-                "strong_channel", "framing"}
+                "strong_channel", "framing", "reestimate_dense"}
     assert expected <= set(case_folders())
 
 
