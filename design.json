@@ -84,7 +84,8 @@
       "+test=cut_preamble",
       "+test=fill_iters",
       "+test=ring",
-      "+test=gaps +seed=7"
+      "+test=gaps +seed=7",
+      "+test=reestimate_dense"
     ],
     "timescale": "1ns/1ps"
   },
