@@ -84,8 +84,7 @@
       "+test=cut_preamble",
       "+test=fill_iters",
       "+test=ring",
-      "+test=gaps +seed=7",
-      "+test=reestimate_dense"
+      "+test=gaps +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

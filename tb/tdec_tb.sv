@@ -1582,19 +1582,18 @@ module tdec_tb;
     repeat (4) @(posedge ring_clk);
 
     case (test_name)
-      "workload":         run_workload();
-      "maps":             begin string names [$] = '{"mixed", "qam1024", "reestimate", "strong_channel"}; run_cases(names); end
-      "impulse":          begin string names [$] = '{"impulse"}; run_cases(names); end
-      "reestimate_dense": begin string names [$] = '{"reestimate_dense"}; run_cases(names); end
-      "gaps":             run_gaps();
-      "core_reset":       run_core_reset();
-      "ring_reset":       run_ring_reset();
-      "both_resets":      run_both_resets();
-      "transfer_resets":  run_transfer_resets();
-      "cut_preamble":     run_cut_preamble();
-      "fill_iters":       run_fill_iters();
-      "ring":             run_ring_access();
-      default:            fail($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "maps":            begin string names [$] = '{"mixed", "qam1024", "reestimate", "reestimate_dense", "strong_channel"}; run_cases(names); end
+      "impulse":         begin string names [$] = '{"impulse"}; run_cases(names); end
+      "gaps":            run_gaps();
+      "core_reset":      run_core_reset();
+      "ring_reset":      run_ring_reset();
+      "both_resets":     run_both_resets();
+      "transfer_resets": run_transfer_resets();
+      "cut_preamble":    run_cut_preamble();
+      "fill_iters":      run_fill_iters();
+      "ring":            run_ring_access();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     if (expect_primary.size() != 0) fail($sformatf("%0d expected blocks never came out", expect_primary.size()));
     finish_run();
