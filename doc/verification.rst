@@ -107,8 +107,12 @@ Runs
 ----
 
 Each run reads the cases that it needs with ``$readmemh``. A case that is
-missing or malformed fails the run. The times are the wall times of the
-sign-off's own logs (Verilator 5.046, one thread) at commit 0e6a233.
+missing or malformed fails the run. The sign-off's design check allows at
+most twelve runs, so a new case joins the run that fits it best. The times
+are the wall times of the sign-off's own logs (Verilator 5.046, one thread)
+at commit 0e6a233, except for ``maps``, which gained the
+``reestimate_dense`` blocks at commit 65501d9 and was timed there on a
+machine shared with a flow run.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +131,9 @@ sign-off's own logs (Verilator 5.046, one thread) at commit 0e6a233.
      - 0.38 s
      - pass
    * - ``+test=maps``
-     - The ``mixed``, ``qam1024``, ``reestimate`` and ``strong_channel``
-       blocks, with their configurations.
-     - 0.82 s
+     - The ``mixed``, ``qam1024``, ``reestimate``, ``reestimate_dense`` and
+       ``strong_channel`` blocks, with their configurations.
+     - 1.78 s
      - pass
    * - ``+test=impulse``
      - The ``impulse`` blocks, whose status carries erasure counts.
@@ -206,8 +210,10 @@ sign-off's own logs (Verilator 5.046, one thread) at commit 0e6a233.
      - 0.09 s
      - pass
 
-The sign-off's ``bench`` check gives 14.5 s for the twelve runs together
-(``rtl_simulation_s``), within the 40 s allowed.
+The sign-off's ``bench`` check gave 14.5 s for the twelve runs together
+(``rtl_simulation_s``) at commit 0e6a233, and 22.7 s at commit 65501d9 on
+the shared machine, where ``transfer_resets`` alone took 15.8 s. Both are
+within the 40 s allowed.
 
 Transfer sweep
 ~~~~~~~~~~~~~~
@@ -265,8 +271,8 @@ Results
 -------
 
 The last bench run was made with ``signoff run signoff/tdec.toml --only
-lock,design,bench,mutants -j 4`` at commit 0e6a233, and all twelve runs
-pass, in the times of the table of runs.
+lock,design,bench -j 3`` at commit 65501d9. The design and bench checks
+pass, all twelve runs pass, and ``bench_block_cycles`` is 10,628.
 
 Earlier, ``ring_reset`` and ``transfer_resets`` failed because the bench
 started a frame in the first ring clock after the ``ring_rst_n`` pin rose,
@@ -290,20 +296,35 @@ one status bit inverted, and reported the first wrong word in each case.
 Mutants
 -------
 
-At commit 0e6a233, ``signoff run signoff/tdec.toml --only
-lock,design,bench,mutants -j 4`` catches 23 of 30 mutants over all modules
-(26 are needed) and 15 of 20 in control logic (14 are needed). The second
-``reestimate`` block catches mutant 101, which takes the reciprocal of ``N``
-as 256 for the fraction bits 11 and left the first block's output
-unchanged. The other cases added with it catch none of the survivors.
+The sign-off's mutants check of commit c07a2a5 draws 32 mutants over all
+modules and 21 in control logic. Over all modules it catches 24 of the 30
+that it counts (26 are needed). Mutant 8 is proved equivalent and mutant 14
+is set aside, and mutants 5, 12, 15, 25, 28 and 30 survive. In control logic
+it catches 15, enough to pass, proves mutant 97 equivalent, and mutants 90,
+91, 93, 95 and 110 survive. The second ``reestimate`` block catches mutant
+101, which takes the reciprocal of ``N`` as 256 for the fraction bits 11 and
+leaves the first block's output unchanged.
 
-The prover cannot try any survivor for equivalence on this design. Yosys
-finds a combinational loop in ``bank_xbar``, where the ``always_comb``
-block that builds the Q queue entry (``push_entry``) writes its fields at a
-computed index and so reads the bits that it has not yet written. ABC then
-refuses the model (``proofs/proof_model.log``: "Network contains a
-combinational loop"). Each survivor below is therefore counted, including
-those that change no output.
+The prover can try the survivors for equivalence again. Commit e96bc65 builds
+the Q queue entry of ``bank_xbar`` (``push_entry``) with a select on the bank
+bit instead of writes at computed indices, so Yosys no longer finds a
+combinational loop there and ABC accepts the model. In the run of commit
+c07a2a5 it proved mutants 8 and 97 equivalent. The survivors below are
+counted as survived, including those that the table finds equivalent.
+
+Each finding was measured by building the bench against the mutated netlist
+of the sign-off run of commit c07a2a5 and running it with
+``+signoff_mutant=N``:
+
+* The ``reestimate_dense`` blocks, which ``+test=maps`` now runs after
+  ``reestimate``, catch mutant 110. Both blocks differ from word 0 on, with
+  either Verilator seed. They catch no other survivor.
+* The twelve runs of ``design.json`` catch none of the other ten
+  survivors. Each run but ``transfer_resets`` was tried with
+  ``+verilator+seed+1`` and ``+verilator+seed+2``.
+* ``core_reset`` and ``both_resets`` with seeds 11 to 16, and Verilator
+  seeds 3 and 4, catch none of mutants 5, 15, 25, 28 and 30. These runs put
+  ``rst_n`` of the minimum length into every phase of a block.
 
 .. list-table::
    :header-rows: 1
@@ -319,45 +340,62 @@ those that change no output.
        pass 2, before the output starts, and a block start is taken only
        after the previous block's last word. The inverted bit never reaches
        ``mac_status`` or ``STATUS``, so the mutant is equivalent.
-   * - 8
-     - bit 1 of the 2-bit select that Yosys builds for core 1's two clip
-       values (63 and -63) stuck at 1
-     - In the mutated netlist the bit is used only in the arm for fields
-       below -63, where it is already 1, so the mutant is equivalent. This
-       is why a Python copy that read -63 as -61 changed the ``reestimate``
-       block and the RTL mutant did not.
    * - 12
      - the 4,096-bit limit of the symbol-0 end in the demapper's
        re-estimation sweep changed to 4,100
      - It differs only when symbol 0 alone passes 4,096 bits. The stream
        position then stops at 4,097, and the sweep ends on the sequencer's
-       finish pulse instead of on its position. The ``symbol0_overfill``
-       and ``framing`` blocks reach this case, and with the mutant they give
-       the same words, status and cycle counts. No timing difference was
-       found, and the bench does not check exact cycle counts.
+       finish pulse instead of on its position. The original can end it
+       earlier only in a cycle in which no carrier is taken or in flight,
+       and even then the carriers that follow carry no bits, so only the
+       timing could change, which the bench does not check. The
+       ``symbol0_overfill`` and ``framing`` blocks, and a trial block with
+       1024-QAM on every carrier that was not kept as a case, give the same
+       words, status and cycle counts with the mutant (10,745 cycles for
+       the trial block).
    * - 14
      - a constant bit of port A's write data in the arm that serves sign
        reads
      - Port A's write enable is low in that arm, so the bit reaches the
-       macro only during a read. Equivalent.
+       macro only during a read. Set aside by the sign-off.
    * - 15
      - the reset of core 1's forward normalization stage
        (``metric_stage``) removed
-     - The stage loads on every gated clock edge, and its distance is taken
-       only once ``stage_enable``, which keeps its reset, has risen a cycle
-       later. Equivalent.
+     - The clock gate stops from the assertion of ``rst_n`` until the
+       sequencer enables the cores again. The stage loads on every gated
+       clock edge, and its distance is taken only once ``stage_enable``,
+       which keeps its reset, has risen at the first of those edges. The
+       value left by a reset is therefore never used. Equivalent.
    * - 25
      - the reset of core 1's input stack output (``read_data``) removed
-     - It reloads from a reset register on the first gated clock edge, and
-       the backward recursion reads it only a window after the
-       half-iteration starts. No output depends on it.
+     - After a reset the output holds the word of the cut half-iteration
+       instead of 0, until the first gated clock edge reloads it from the
+       stack stage, which keeps its reset. The backward recursion loads its
+       metrics at each window start and reads the stack only a window after
+       the half-iteration starts, so no output depends on it.
    * - 28
      - the reset of the first stage of the core's configuration request
        synchronizer removed
-     - The stage samples the request at every ``clk`` edge, and the request
-       stays low from the assertion of ``rst_n`` until after the
-       synchronized core reset is released. The stage is 0 at the release
-       in either case. Equivalent.
+     - The configuration source in the ring domain is reset by the core
+       reset through the ring's reset synchronizer, which asserts with
+       ``rst_n``. The request is therefore low from the assertion, and the
+       stage samples 0 at each of the at least 4 ``clk`` edges of a legal
+       reset. After the release the request can rise only once the ring
+       synchronizer has released, at the second ring clock edge after
+       ``rst_n`` rises, which is after the core domain has left reset.
+       Equivalent.
+   * - 30
+     - port B's read enable of extrinsic bank 0 held high during writes
+     - The macro model then also loads a port B write into its output,
+       which the original keeps at the last word read. The crossbar
+       registers port B's output in the cycle after a Q read of the
+       re-estimator or a sign read of the output unit reaches the macro,
+       and uses only that copy. A write could therefore show only if it
+       took port B in place of one of those reads. The core writes, the
+       only ones served ahead of them, come in the half-iterations, while
+       the Q reads come in the re-estimation and the sign reads in the
+       output, and a Q write waits while either read is requested
+       (``q_blocked``). Equivalent.
    * - 90
      - ``!is_data`` stuck at 1 in the ingest's block start
      - A data beat would start a block only with bit 57 set, which the
@@ -376,14 +414,21 @@ those that change no output.
      - The flag then clears one cycle after each pass start. The crossbar
        samples it only with ``half_start``, which is in that cycle, so no
        output depends on it.
-   * - 97
-     - the output unit's read condition stuck at 1 for ``reading``
-     - ``reading`` is cleared only on the last slot of word 63, which the
-       original condition also passes. Equivalent.
+   * - 110
+     - lane 0 of the demapper loads ``s2_terms`` while the packer stalls
+     - Caught by ``+test=maps`` since ``reestimate_dense`` was added. A
+       carrier held in stage 2 during a stall takes the noise weighting of
+       the next carrier. Every case gives all carriers of a block one noise
+       code in its estimate beats, so only the re-estimation sweep, which
+       computes a code for each carrier, shows it, and only in a lane that
+       carries loaded carriers. The ``reestimate`` blocks load the odd
+       carriers alone, which lane 1 demaps.
 
 To check a survivor by hand, build the bench against the sign-off's
 ``mutants/mutated.v`` (its command is in ``mutants/bench0/build.log.cmd``)
 and run it with ``+signoff_mutant=N``. Without that plusarg no mutant is on.
+The build takes about ten minutes. Against the netlist ``maps`` runs in
+about 3 s and ``transfer_resets`` in about 30 s.
 
 Coverage
 --------
