@@ -216,9 +216,8 @@ second one's does not.
 The ``reestimate_dense`` blocks are made in the same way, with the loaded
 carriers next to each other instead of on the odd carriers alone. Both
 demapper lanes therefore carry the second sweep, in which the noise codes
-differ from carrier to carrier, and the packer stalls the lanes while the
-re-estimator holds port B of the extrinsic banks. They end with 732 and 717
-bit errors.
+differ from carrier to carrier, and the packer stalls the lanes during
+that sweep. They end with 732 and 717 bit errors.
 
 The ``symbol0_overfill`` map fills symbol 0 alone past 4,096 bits, so
 symbol 1 carries no coded bit, and its 1024-QAM carriers carry 10 to 15 in

@@ -231,7 +231,7 @@ def case_specs(worst):
         },
         # As reestimate, with the loaded carriers side by side. Both demapper lanes then carry
         # the second sweep, whose noise codes differ from carrier to carrier, and the packer
-        # stalls the lanes while the re-estimator holds port B of the extrinsic banks.
+        # stalls the lanes during it.
         "reestimate_dense": {
             "config": model.Config(erase_thr=0x30, est_gain=0xFF),
             "blocks": [("qam16_lower_half", qam16_lower_half(), 200.0, 0, {"estimate_var": 3000.0}),
