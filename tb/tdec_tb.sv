@@ -1583,7 +1583,7 @@ module tdec_tb;
 
     case (test_name)
       "workload":        run_workload();
-      "maps":            begin string names [$] = '{"mixed", "qam1024", "reestimate", "strong_channel"}; run_cases(names); end
+      "maps":            begin string names [$] = '{"mixed", "qam1024", "reestimate", "reestimate_dense", "strong_channel"}; run_cases(names); end
       "impulse":         begin string names [$] = '{"impulse"}; run_cases(names); end
       "gaps":            run_gaps();
       "core_reset":      run_core_reset();
