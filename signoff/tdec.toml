@@ -1,7 +1,7 @@
 # Jellyfish-TDEC sign-off
 include = "signoff/tdec.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 [vars]
 variant = "base"
