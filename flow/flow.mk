@@ -73,4 +73,4 @@ eco-close-run:
 # Routed picture for runs/, reduced from the flow's final routing picture
 .PHONY: routed-picture
 routed-picture:
-	convert $(FLOW_WORK)/reports/ihp-sg13g2/tdec/base/final_routing.webp.png -resize 1600x -colors 128 runs/routed.png
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/tdec/closed2/final_routing.webp.png -resize 1600x -colors 128 runs/routed.png

@@ -59,7 +59,15 @@ foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   set tag [string map {[ _ ] {}} $port]
   set inst [odb::dbInst_create $block $buffer_master eco_port_$tag]
-  set side [odb::dbNet_create $block eco_port_net_$tag]
+
+  # Keep the port's name on the net that touches the port. A netlist writer names a port's net after
+  # the port, so a net that keeps that name behind the buffer would be written onto the port itself.
+  set side_name eco_port_net_$tag
+  if {[$net getName] eq $port} {
+    $net rename $side_name
+    set side_name $port
+  }
+  set side [odb::dbNet_create $block $side_name]
   $bterm disconnect
   $bterm connect $side
   if {[$bterm getIoType] eq "INPUT"} {
