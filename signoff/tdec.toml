@@ -4,7 +4,7 @@ design = "design.json"
 patience = 8
 
 [vars]
-variant = "base"
+variant = "closed2"
 
 [files]
 synth = "build/tdec/results/ihp-sg13g2/tdec/base/1_2_yosys.v"

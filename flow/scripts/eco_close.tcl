@@ -86,6 +86,10 @@ utl::info FLW 981 "Buffered [llength $port_buffers] ports: $port_buffers"
 
 # Repair slew, capacitance and fanout; the loads are the sign-off's own, so a small margin serves
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Buffer what repair_design leaves, from 95% of the cells' 300 fF limit
+# A net just under the limit here came out at 311 fF once its neighbours were routed again.
+set_max_capacitance 0.285 [current_design]
 eco::fix_electrical
 
 # Keep every clock driver within the fanout limit: move the loads beyond seven behind a new buffer
