@@ -702,6 +702,29 @@ and ``5_1_grt.odb`` use placement estimates for the wires.
        0.195, 0.027 and 0.034 ns at slow and 0.084, 0.014 and 0.031 ns at
        fast, with insertion delays of 3.061, 3.077 and 0.433 ns at slow and
        1.244, 1.272 and 0.163 ns at fast (PASS).
+   * - Scan shift
+     - ``6_final.odb`` of the first ECO (variant ``closed``, commit c07a2a5)
+     - ``SCAN SHIFT PASS (0 of 8 chains failed)``, 1,806 flops and 1,809
+       bits on each of chains 2 to 7
+   * - Scan shift
+     - ``6_final.odb`` of the closing ECO (variant ``closed2``, commit
+       1518b3f)
+     - ``SCAN SHIFT FAIL: the testbench did not build``. Verilator stops on
+       ``Assigning to input/const variable: 'scan_in'`` at the new buffers of
+       ``scan_in[2]`` to ``scan_in[4]``, whose output nets kept the ports'
+       names. The ECO script was corrected after this run, and the variant
+       has not been rebuilt yet.
+   * - Four-state
+     - ``1_2_yosys.v`` at commit 1827be3
+     - ``FOUR-STATE PASS`` with the same counts and reads
+   * - Targets
+     - ``6_final.odb`` of ``closed2`` with its ``6_final.spef``
+     - 52.75% starting utilization (PASS), zone C at most 74.1% in the bin
+       at (3920, 608) (FAIL), 5 hold buffers on SRAM inputs (FAIL). SRAM
+       clock leads of 0.781 to 1.081 ns at slow, with ``u_core1/u_metric_a``
+       over 1.0 ns and ``u_llr1`` under 0.8 ns (FAIL), and 0.312 to 0.432 ns
+       at fast (PASS). Port registers within 0.195, 0.026 and 0.318 ns at
+       slow and 0.083, 0.014 and 0.129 ns at fast (PASS).
 
 The zone C figure of ``placed.odb`` agrees with the floorplan check on the
 same database, which therefore fails the pending row for zone C, since nothing

@@ -70,39 +70,65 @@ leaves.
      - -0.197
      - -0.036
      - +0.046
-     - see below
+     - met
    * - Hold, fast (ns)
      - -0.0001
      - -0.0010
      - -0.0011
-     -
+     - met
    * - Recovery, ``shift``, slow (ns)
      - -0.52
      - met
      - met
-     -
+     - met
    * - Capacitance pins over, slow
      - 76
      - 51
      - 41
-     -
+     - 1 (311.4 fF)
    * - Slew pins over, slow
      - 35
      - 5
      - 4
-     -
+     - 0
    * - Clock fanout over 8
      - 1 (16 loads)
      - 1 (9 loads)
      - 0
-     -
+     - 0
    * - Ports without a buffer
      - not printed
      - 5
      - 0
-     -
+     - 0
    * - Cells touched by the stage
      -
      - 2,341
      - 149
-     -
+     - 106
+
+The figures of ``closed2`` come from ``signoff-3``. The stage inserted 48
+buffers where repair_design left capacitance or slew over the limits, buffered
+the five scan ports, moved 2 of the ring clock root's 9 loads behind a new
+buffer, upsized 2 cells for setup and inserted 39 hold buffers. Detailed
+routing ended with 0 violations. Antenna repair took two rounds (19 nets,
+then 2, then none), each with another detailed route, so the stage took 1 hour
+54 minutes from reading the SPEF to the GDS.
+
+One pin stayed over its limit: ``g_core1.u_core1/u_boundary/alpha_pending[38]``
+drives 311.4 fF against 300. It was under the limit when the stage read it,
+and rose once its neighbours were routed again, so the script now buffers
+drivers from 95% of the limit.
+
+The stage also left a fault that the sign-off's structure check and the scan
+shift testbench found. When it buffered ``scan_in[2]`` to ``scan_in[4]``, the
+nets behind the new buffers kept the ports' names, so a netlist written from
+the database connects the buffers' outputs to the ports::
+
+   fail drivers: 3 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_in[2], scan_in[3], scan_in[4]
+   %Error-ASSIGNIN: build/scan_shift/netlist.v:388631:38: Assigning to input/const variable: 'scan_in'
+
+The database's own connections are right (timing, routing and equivalence
+passed), but every netlist view of ``closed2`` is wrong at those three ports.
+The script now gives the port's name to the new net at the port. ``closed2``
+has not yet been rebuilt with it.

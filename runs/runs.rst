@@ -111,10 +111,56 @@ sign-off's own extraction at each corner.
      - see runs/signoff.rst
      - 133,803 logic cells (size check)
 
+   * - ``eco-1``
+     - 79f29ed / c07a2a5, variant ``closed``
+     - GDS (ECO on ``route-1``, 2,341 cells touched)
+     - -0.036 (sign-off)
+     - -0.036 (1 endpoint)
+     - -0.001 at ``fft_data[56]`` (sign-off, fast)
+     -
+     - 0 routing, 0 antenna violations
+     - see ``signoff-2``
+   * - ``signoff-2``
+     - 79f29ed and e96bc65 / c07a2a5
+     - full sign-off run on ``eco-1``, verdict FAIL
+     - -0.036 (``func``, slow, maximum RC)
+     - -0.036
+     - -0.001 (``func``, fast)
+     -
+     - 0 errors in every rule set
+     - 133,803 logic cells, 2.28 mm2 of cells, 133.8 mW (workload, typical)
+   * - ``eco-2a``
+     - 1518b3f (first version), variant ``closed2a``
+     - GDS (149 cells touched)
+     - +0.046 (sign-off, ``--only slack,electrical``)
+     - 0
+     - -0.0011 at ``fft_data[56]`` (sign-off, fast)
+     -
+     - 0 routing, 0 antenna violations
+     - 41 capacitance and 4 slew pins over at slow
+   * - ``eco-2``
+     - 1518b3f, variant ``closed2``
+     - GDS (106 cells touched, two antenna repair rounds)
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     -
+     - 0 routing, 0 antenna violations (flow); DRC not run
+     - 1 capacitance pin over at slow (311.4 fF)
+   * - ``signoff-3``
+     - 1827be3 / 1518b3f
+     - every check but DRC on ``eco-2``
+     - met
+     - 0
+     - met
+     -
+     - not run
+     - see runs/signoff.rst
+
 Records
 -------
 
 The records of the runs that decided something are ``runs/synthesis.rst``,
-``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst`` and
-``runs/signoff.rst``. The routed picture in the
-README is from ``route-1`` (``make routed-picture``), and ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
+``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst``,
+``runs/eco.rst`` and ``runs/signoff.rst``. The routed picture in the
+README is from ``eco-2`` (``make routed-picture``), and ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).

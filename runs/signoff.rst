@@ -79,3 +79,43 @@ database ECO (``flow/scripts/eco_timing.tcl``, ``make eco-timing``, variant
 smallest buffers of the core reset tree, splits the ring clock root that
 drives 16 buffers, and repairs setup and hold with margins of 0.25 and
 0.05 ns. It touched 2,341 cells and rerouted 2,482 nets.
+
+Full run on the first ECO (signoff-2)
+-------------------------------------
+
+``signoff-2`` is ``signoff run signoff/tdec.toml -D variant=closed -j 6
+--record`` on the routed database and GDS of ``eco-1`` (variant ``closed``,
+runs/eco.rst), at commit c07a2a5. Every check ran. The lines it printed for
+the checks that did not pass:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed
+           fail cells: 1.338e+05 cells (at most 1.02e+05), buffers and ties aside; 68000 planned
+   OPEN  electrical   4 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 51 pins over; worst g_core1.u_core1/u_boundary/alpha_pending[42]$_DFFE_PN0P_/Q 376.8 fF (at most 300)
+           fail slew/func/slow_1p08V_125C: 5 pins over; worst g_core1.u_core1/u_metric_b/u_macro/A_DIN[52] 0.7183 ns (at most 0.5952)
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_ring_clk/X 9 (at most 8)
+           fail capacitance/func/fast_1p32V_m40C: 1 pins over; worst u_carrier0/u_macro/A_DOUT[53] 64.47 fF (at most 64)
+   OPEN  slack        36 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.035922 ns (at least 0) ... 1 of 29815 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.000958 ns (at least 0), fft_data[56] to u_ingest/in_data[56]$_DFF_PN0_/D; 2 of 29807 endpoints miss
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 969 of 14649 registers' next states differ from the RTL: u_demapper.u_lane0.s0_bits_i, ...
+           fail macros: 448 of 2616 macro inputs differ from the RTL: u_llr1.u_macro/A_ADDR[0], ...
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+
+Lock, design, bench, coverage, structure, placement, crossings, antenna,
+equiv, grid, parasitics, corners, power, exceptions, clocks, constrained,
+sdc, macros, gatesim (24 of 24), ir, routing and lvs (13 of 13) passed.
+
+The rtl miss is not in the design. The same RTL passed rtl (7 of 7) on
+``route-1`` on a quiet machine, and equiv proves the ECO's netlist equal to
+the synthesized one. In this run the check shared the machine with the DRC
+decks and an ECO. Its first reading of the RTL (``read_slang-written``)
+finished at 14:44, and 52 minutes later the check read the RTL again with
+Yosys's optimisation (``read_slang-optimised``), which merges equal
+registers of the two demapper lanes. The register pairs then no longer
+matched (209 RTL registers and 32 netlist registers without a partner).
+The sign-off's patience went from 4 to 8 for the next run.

@@ -11,42 +11,47 @@ eight scan chains.
 
 ![Routed tdec](runs/routed.png)
 
-The design is not signed off. The picture shows the routed design of
-`route-1` (macros light green, Metal2 to Metal5 wiring over the band). The
-first full sign-off run, `signoff-1`, had failing checks and was stopped
-while its DRC still ran, so it gave no verdict. Its misses are listed below
-and in `signoff/pending`.
+The design is not signed off. The picture shows the routed design after the
+closing ECO (variant `closed2`; macros light green, Metal2 to Metal5 wiring
+over the band). The latest complete sign-off run, `signoff-2`, ran every
+check on the first ECO's database (variant `closed`) and ended SIGNOFF FAIL:
+the rtl check failed, and slack, electrical, size and mutants were open. The
+closing ECO then met setup and hold at every corner in `signoff-3`, which ran
+every check but DRC on `closed2` (runs/signoff.rst). Each miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures of `signoff-1` come from `signoff run signoff/tdec.toml` on the routed
-database of `route-1` (RTL 79f29ed, flow 47703d5), unless the row names
-another run.
+Figures come from `signoff run signoff/tdec.toml` as named in the Run
+column. `signoff-2` is the complete run on variant `closed` (commit c07a2a5),
+and `signoff-3` ran every check but DRC on variant `closed2` (commit 1827be3).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff-1` |
-| Bench runs on RTL, synthesized and final netlists | every run passes | 12 of 12 on RTL; 24 of 24 gate-level items | `signoff-1` (bench, gatesim) |
-| Coverage | 90% of lines and of branches | 99.91% of lines, 98.97% of branches | `signoff run --only coverage` at 0e6a233; passes again at e96bc65 |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30: missed; 15 of 20 | `signoff-1` (mutants) |
+| Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff-2` |
+| Bench runs on RTL, synthesized and final netlists | every run passes | 12 of 12 on RTL; 24 of 24 gate-level items | `signoff-2` (bench, gatesim) |
+| Coverage | 90% of lines and of branches | 99.91% of lines, 98.97% of branches | `signoff-2` (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at d6e7ae7 |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.00 ns, TNS -0.01 ns | `place-4` (runs/placement.rst) |
-| Setup, `func`, slow corner, routed | met | -0.197 ns, 20 of 29,815 endpoints: missed | `signoff-1` (slack) |
-| Hold, fast corner, routed | met | -0.0001 ns at `fft_data[56]`, 1 endpoint: missed | `signoff-1` (slack) |
-| Recovery, `shift`, slow corner | met | -0.52 ns on the raw `rst_n` through the synchronizer bypass: missed | `signoff-1` (slack) |
-| Slew, capacitance, fanout | Liberty and SDC limits | 35 slew and 76 capacitance pins over at slow, one ring clock buffer with 16 loads: missed | `signoff-1` (electrical) |
-| Synthesized cells | at most 1.5 times the 68,000 planned | 133,803 without buffers and ties: missed | `signoff-1` (size) |
-| Starting utilization | 52% | 52.75% | `tests/targets_check.py` on `route-1` |
-| Static IR drop | 3% per rail | 0.07% (VDD), 0.06% (VSS), fed at every TopMetal1 pin | `signoff-1` (ir) |
-| DRC | clean | no verdict: the deck sets finished so far (main, front, wells and three extra sets) report 0 errors, three extra sets were still running at stop | `signoff-1` (drc) |
-| LVS, antennas, routing | clean | passed | `signoff-1` (lvs, antenna, routing) |
-| Equivalence, final to synthesized and to RTL | proved | passed (RTL after e96bc65) | `signoff-1` (equiv), `signoff run --only rtl` at e96bc65 |
-| Clock-domain crossings | listed schemes | passed once listed | `signoff run --only structure,crossings` at the allow and crossing entries |
-| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.78 to 1.08 ns at slow (two pins outside), 0.31 to 0.43 ns at fast: missed | `tests/targets_check.py` on `route-1` |
-| Hold buffers on SRAM inputs | none | 5: missed | `tests/targets_check.py` on `route-1` |
-| Zone C local density | below 65% | 62.9% placed, 72.4% routed: missed | `tests/floorplan_check.py`, `tests/targets_check.py` |
-| Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `tests/scan_shift/run.sh` on `route-1` |
+| Setup, every mode, slow corner, routed | met | -0.036 ns, 1 endpoint (`closed`); met (`closed2`) | `signoff-2`, `signoff-3` (slack) |
+| Hold, every mode, fast corner, routed | met | -0.001 ns at `fft_data[56]` (`closed`); met (`closed2`) | `signoff-2`, `signoff-3` (slack) |
+| Recovery and removal, every mode | met | met | `signoff-2` (slack) |
+| Slew, capacitance, fanout | Liberty and SDC limits | 51 capacitance and 5 slew pins over (`closed`); one flop output at 311.4 fF against 300 (`closed2`): missed | `signoff-2`, `signoff-3` (electrical) |
+| Synthesized cells | at most 1.5 times the 68,000 planned | 133,803 without buffers and ties: missed | `signoff-2` (size) |
+| Starting utilization | 52% | 52.75% | `tests/targets_check.py` on `closed2` |
+| Static IR drop | 3% per rail | 0.067% (VDD), 0.060% (VSS), fed at every TopMetal1 pin | `signoff-2` (ir) |
+| Power, workload at typical | reported | 133.8 mW | `signoff-2` (power) |
+| DRC | clean | 0 errors in every rule set (about 4 hours) | `signoff-2` (drc); not run on `closed2` |
+| LVS, antennas, routing | clean | passed | `signoff-2` (lvs, antenna, routing) |
+| Equivalence, final to synthesized | proved | passed | `signoff-2`, `signoff-3` (equiv) |
+| Final netlist to RTL | proved | failed in `signoff-2` after the check retried under load (see signoff/pending); passed 7 of 7 on `route-1` | `signoff-2` (rtl) |
+| Clock-domain crossings | listed schemes | passed | `signoff-2` (crossings) |
+| SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.78 to 1.08 ns at slow (two pins outside), 0.31 to 0.43 ns at fast: missed | `tests/targets_check.py` on `closed2` |
+| Hold buffers on SRAM inputs | none | 5: missed | `tests/targets_check.py` on `closed2` |
+| Zone C local density | below 65% | 62.9% placed, 74.1% after the ECOs: missed | `tests/floorplan_check.py`, `tests/targets_check.py` on `closed2` |
+| Scan chains shift | every chain | 8 of 8, 1,806 flops each (`closed`); the testbench does not build on `closed2` (see Status) | `tests/scan_shift/run.sh` |
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized netlist |
-| Port register skew | within the clock's setup uncertainty | 0.195 ns (`fft_*`), 0.027 ns (`mac_*`), 0.034 ns (`ring_*`) at slow | `tests/targets_check.py` on `route-1` |
+| Port register skew | within the clock's setup uncertainty | 0.195 ns (`fft_*`), 0.026 ns (`mac_*`), 0.318 ns (`ring_*`) at slow | `tests/targets_check.py` on `closed2` |
 | ECO on the updated kit | under 4% of instances touched | not started | |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
@@ -61,23 +66,30 @@ reference model and its vectors; the full RTL at `CORES` = 2, frozen at
 79f29ed with one reasoned change since (e96bc65, listed in the
 specification); the self-checking testbench; constraints for `func` and
 `shift`; the flow from synthesis to GDS with the own floorplan, pins, power
-grid, scan chains, clock tree with early SRAM clocks, and routing; the first
-full sign-off run; and the own scan-shift, four-state and targets checks.
-The outline is frozen at 4,748.16 by 1,198.26 um (specification, Outline and
-RTL freeze).
+grid, scan chains, clock tree with early SRAM clocks, and routing; two ECO
+stages on the routed database (runs/eco.rst); the first complete sign-off
+run with a verdict (`signoff-2`, DRC clean); and the own scan-shift,
+four-state and targets checks. The outline is frozen at 4,748.16 by
+1,198.26 um (specification, Outline and RTL freeze).
 
 Open, each with its figure in `signoff/pending` or the table above:
 
-- Setup, hold, recovery and electrical misses of `signoff-1`. The routed-database
-  ECO (`make eco-timing`, variant `closed`) repairs slew and capacitance
-  with margins for the maximum RC, upsizes the core reset tree, splits the
-  ring clock root and repairs setup and hold (runs/signoff.rst).
+- The closing ECO of this session (commit 1518b3f) left the nets behind the
+  new scan-input buffers with the ports' names, so the netlist written from
+  `closed2` drives `scan_in[2]` to `scan_in[4]` from those buffers. The
+  sign-off's structure check and the scan shift build both fail on it. The
+  script now keeps each port's name on the port's net and buffers drivers
+  from 95% of the capacitance limit, and `make eco-close` will rebuild
+  `closed2` with it (about two hours). DRC has not run on `closed2`.
 - Size: 133,803 logic cells against at most 102,000. The demapper and the
   re-estimator carry far more arithmetic than the plan estimated, and the
   function was neither cut nor padded.
-- Mutants: 23 of 30 (26 needed). Six survivors change no output.
+- Mutants: 24 of 30 (26 needed). The six survivors change no output under
+  the interface's rules (verification guide, Mutants).
 - SRAM clock leads, hold buffers on SRAM inputs and zone C density after the
   tree and repair (own targets check).
+- The rtl check of `signoff-2` failed after retrying under load; the next
+  full run, with patience 8, has to show it passing on the final database.
 - The kit-update ECO (`tdec_eco`) is not started.
 
 ## Using the repository
@@ -91,11 +103,12 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the level from a clean checkout to GDS, then the full sign-off run and the three own checks below |
-| `make scan-shift` | shifts a stream through each scan chain of `build/tdec/final.odb` (`tests/scan_shift/run.sh`) |
+| `make signoff` | the level from a clean checkout to GDS and through both ECO stages, then the full sign-off run on `closed2` and the three own checks below |
+| `make scan-shift` | shifts a stream through each scan chain of the final database, variant `closed2` unless `FINAL_VARIANT` names another (`tests/scan_shift/run.sh`) |
 | `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
 | `make targets-check` | utilization, zone C density, SRAM clock lead and port-register clocks of the final database (`tests/targets_check.py`) |
-| `make eco-timing` | the routed-database ECO for the last timing and electrical misses, as the flow variant `closed`; judge it with `signoff run signoff/tdec.toml -D variant=closed` |
+| `make eco-timing` | the first routed-database ECO, as the flow variant `closed` |
+| `make eco-close` | the closing ECO on `closed`, timed with the sign-off's extraction, as the variant `closed2`, which `signoff/tdec.toml` judges by default |
 | `make routed-picture` | the routed picture in runs/ from the flow's final report |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner in `build/tdec/handoff` |
 
