@@ -70,12 +70,12 @@ leaves.
      - -0.197
      - -0.036
      - +0.046
-     - met
+     - +0.046
    * - Hold, fast (ns)
      - -0.0001
      - -0.0010
      - -0.0011
-     - met
+     - +0.032
    * - Recovery, ``shift``, slow (ns)
      - -0.52
      - met
@@ -128,7 +128,8 @@ the database connects the buffers' outputs to the ports::
    fail drivers: 3 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_in[2], scan_in[3], scan_in[4]
    %Error-ASSIGNIN: build/scan_shift/netlist.v:388631:38: Assigning to input/const variable: 'scan_in'
 
-The database's own connections are right (timing, routing and equivalence
-passed), but every netlist view of ``closed2`` is wrong at those three ports.
+The database's own connections are right (timing, routing, equiv, gatesim,
+lvs and rtl passed), but every netlist view of ``closed2`` is wrong at those
+three ports.
 The script now gives the port's name to the new net at the port. ``closed2``
 has not yet been rebuilt with it.

@@ -141,18 +141,18 @@ sign-off's own extraction at each corner.
    * - ``eco-2``
      - 1518b3f, variant ``closed2``
      - GDS (106 cells touched, two antenna repair rounds)
-     - met (sign-off)
+     - +0.046 (sign-off)
      - 0
-     - met (sign-off)
+     - +0.032 (sign-off, fast)
      -
      - 0 routing, 0 antenna violations (flow); DRC not run
      - 1 capacitance pin over at slow (311.4 fF)
    * - ``signoff-3``
      - 1827be3 / 1518b3f
-     - every check but DRC on ``eco-2``
-     - met
+     - every check but DRC on ``eco-2``, verdict FAIL
+     - +0.046 (``func``, slow, maximum RC)
      - 0
-     - met
+     - +0.032 (fast)
      -
      - not run
      - see runs/signoff.rst
@@ -164,3 +164,7 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst``,
 ``runs/eco.rst`` and ``runs/signoff.rst``. The routed picture in the
 README is from ``eco-2`` (``make routed-picture``), and ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
+
+``runs/signoff.csv`` is written by the sign-off itself (``signoff run
+--record``), last by ``signoff-3``; its record check compares each later run's
+main figures with it.

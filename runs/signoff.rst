@@ -119,3 +119,40 @@ Yosys's optimisation (``read_slang-optimised``), which merges equal
 registers of the two demapper lanes. The register pairs then no longer
 matched (209 RTL registers and 32 netlist registers without a partner).
 The sign-off's patience went from 4 to 8 for the next run.
+
+DRC of ``signoff-2`` ran every rule set of the kit's deck, one thread each,
+for 14,895 seconds in all, and reported 0 errors (``PASS drc 3 of 3 items``,
+with the SRAMs as black boxes and density not checked). The run ended
+``SIGNOFF FAIL tdec (not signed off): 24 passed; failed: rtl; open: mutants,
+size, slack, electrical``, and wrote its figures to runs/signoff.csv.
+
+Closing ECO, every check but DRC (signoff-3)
+--------------------------------------------
+
+``signoff-3`` is ``signoff run signoff/tdec.toml -D variant=closed2 --only``
+with every check but drc, ``-j 10 --record``, on the database and GDS of
+``eco-2`` (runs/eco.rst), at commit 1827be3 with patience 8. DRC was left
+out because its rule sets took over four hours in ``signoff-2``.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed
+           fail undriven: 3 undriven nets and pins not listed under [[allow]] what = "undriven": hold54971.A, hold54972.A, hold54985.A
+           fail drivers: 3 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_in[2], scan_in[3], scan_in[4]
+   OPEN  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_core1.u_core1/u_boundary/alpha_pending[38]$_DFFE_PN0P_/Q 311.4 fF (at most 300)
+   FAIL  slack        39 of 40 items passed
+           fail pending/*: nothing fails under the pending row tdec:slack: remove the row
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+   figures: ... setup_slack_ns=0.045687 hold_slack_ns=0.031655 ...
+   SIGNOFF FAIL tdec (not signed off): 23 passed; failed: structure, slack; open: mutants, size, electrical; ... not run: drc
+
+Every timing item passed: setup +0.046 ns in ``func`` at slow, hold +0.032
+ns at fast, and shift setup +0.709 ns. The slack check failed only on the
+pending row of ``signoff-1``, which the pending list has since replaced with
+rows for each variant. Gatesim (24 of 24), lvs (13 of 13), equiv and rtl (7
+of 7) passed. The structure miss is the port naming fault of the closing ECO
+(runs/eco.rst), and the electrical miss the one flop output that rose after
+rerouting. Both are corrected in the ECO script, and ``closed2`` has to be
+rebuilt and judged again, DRC included.

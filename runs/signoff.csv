@@ -1,0 +1,15 @@
+name,figure,value
+tdec,bench_block_cycles,10628
+tdec,cell_area_um2,2.27788e+06
+tdec,core_area_um2,5.59956e+06
+tdec,die_area_um2,5.68953e+06
+tdec,excepted_endpoints,27954
+tdec,exceptions,16
+tdec,hold_slack_ns,0.031655
+tdec,max_delays_ns,8
+tdec,period_ns,8.333
+tdec,power_mw,133.814
+tdec,setup_slack_ns,0.045687
+tdec,synth_cells,142560
+tdec,timed_endpoints,87494
+tdec,wire_length_um,7.38797e+06

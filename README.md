@@ -33,18 +33,18 @@ and `signoff-3` ran every check but DRC on variant `closed2` (commit 1827be3).
 | Coverage | 90% of lines and of branches | 99.91% of lines, 98.97% of branches | `signoff-2` (coverage) |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` at d6e7ae7 |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.00 ns, TNS -0.01 ns | `place-4` (runs/placement.rst) |
-| Setup, every mode, slow corner, routed | met | -0.036 ns, 1 endpoint (`closed`); met (`closed2`) | `signoff-2`, `signoff-3` (slack) |
-| Hold, every mode, fast corner, routed | met | -0.001 ns at `fft_data[56]` (`closed`); met (`closed2`) | `signoff-2`, `signoff-3` (slack) |
-| Recovery and removal, every mode | met | met | `signoff-2` (slack) |
+| Setup, every mode, slow corner, routed | met | -0.036 ns, 1 endpoint (`closed`); +0.046 ns (`closed2`) | `signoff-2`, `signoff-3` (slack) |
+| Hold, every mode, fast corner, routed | met | -0.001 ns at `fft_data[56]` (`closed`); +0.032 ns (`closed2`) | `signoff-2`, `signoff-3` (slack) |
+| Recovery and removal, every mode | met | met | `signoff-2`, `signoff-3` (slack) |
 | Slew, capacitance, fanout | Liberty and SDC limits | 51 capacitance and 5 slew pins over (`closed`); one flop output at 311.4 fF against 300 (`closed2`): missed | `signoff-2`, `signoff-3` (electrical) |
 | Synthesized cells | at most 1.5 times the 68,000 planned | 133,803 without buffers and ties: missed | `signoff-2` (size) |
 | Starting utilization | 52% | 52.75% | `tests/targets_check.py` on `closed2` |
 | Static IR drop | 3% per rail | 0.067% (VDD), 0.060% (VSS), fed at every TopMetal1 pin | `signoff-2` (ir) |
 | Power, workload at typical | reported | 133.8 mW | `signoff-2` (power) |
 | DRC | clean | 0 errors in every rule set (about 4 hours) | `signoff-2` (drc); not run on `closed2` |
-| LVS, antennas, routing | clean | passed | `signoff-2` (lvs, antenna, routing) |
+| LVS, antennas, routing | clean | passed | `signoff-2`, `signoff-3` (lvs, antenna, routing) |
 | Equivalence, final to synthesized | proved | passed | `signoff-2`, `signoff-3` (equiv) |
-| Final netlist to RTL | proved | failed in `signoff-2` after the check retried under load (see signoff/pending); passed 7 of 7 on `route-1` | `signoff-2` (rtl) |
+| Final netlist to RTL | proved | failed in `signoff-2` after the check retried under load (see signoff/pending); 7 of 7 on `closed2` | `signoff-2`, `signoff-3` (rtl) |
 | Clock-domain crossings | listed schemes | passed | `signoff-2` (crossings) |
 | SRAM clock lead | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.78 to 1.08 ns at slow (two pins outside), 0.31 to 0.43 ns at fast: missed | `tests/targets_check.py` on `closed2` |
 | Hold buffers on SRAM inputs | none | 5: missed | `tests/targets_check.py` on `closed2` |
@@ -88,8 +88,8 @@ Open, each with its figure in `signoff/pending` or the table above:
   the interface's rules (verification guide, Mutants).
 - SRAM clock leads, hold buffers on SRAM inputs and zone C density after the
   tree and repair (own targets check).
-- The rtl check of `signoff-2` failed after retrying under load; the next
-  full run, with patience 8, has to show it passing on the final database.
+- The rtl check of `signoff-2` failed after retrying under load. With
+  patience 8 it passed 7 of 7 on `closed2` in `signoff-3`.
 - The kit-update ECO (`tdec_eco`) is not started.
 
 ## Using the repository
