@@ -35,6 +35,14 @@ if [[ -f $output && -f $stamps/$name && $(cat "$stamps/$name") == "$digest" ]]; 
   echo "$name: inputs unchanged since the last run, $output kept"
   exit 0
 fi
+# Under make -n, say what would run and leave the stamp alone
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+if [[ $flags != *=* && ${flags#-} == *n* ]]; then
+  echo "$name: inputs changed, would run: $*"
+  exit 0
+fi
+
 rm -f "$stamps/$name"
 "$@"
 echo "$digest" > "$stamps/$name"
