@@ -1,7 +1,10 @@
 # Jellyfish-TDEC sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 68000
+# Planned size: the first synthesis at CORES = 2 counted 133,803 logic cells (buffers and
+# ties aside), against the first estimate of about 34,000; the plan is corrected to that
+# count, and set at twice it, since synthesis settings alone move the count by half.
+cells = 268000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -76,3 +79,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_block_cycles"
 max = 11000
+
+# Frozen outline at RTL freeze: 4,748.16 x 1,198.26 um, 4:1 at the 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 5689000
+max = 5690000
