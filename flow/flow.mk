@@ -2,42 +2,65 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK = build/tdec
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/base
-FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tdec/base
+FLOW_VARIANT ?= main
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tdec/$(FLOW_VARIANT)
 FLOW_THREADS ?= 8
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
 	$(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
+
+# Each stage runs again only when the content of its inputs changes (flow/scripts/stamped.sh): its own
+# settings and scripts, and the stamp of the stage before it. The stock flow's own rules go by dates.
+STAMPED = bash flow/scripts/stamped.sh
+STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: synth floorplan place cts route final
 
 synth:
-	$(ORFS) synth
+	$(STAMPED) $(FLOW_VARIANT)/synth $(FLOW_RESULTS)/1_synth.odb \
+		design.json $(RTL_FILES) constraints/flow.sdc constraints/func.sdc flow/config.mk flow/stages/synth.mk -- \
+		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v
 
 floorplan: synth
-	$(ORFS) floorplan
+	$(STAMPED) $(FLOW_VARIANT)/floorplan $(FLOW_RESULTS)/2_floorplan.odb \
+		$(STAMPS)/synth flow/stages/floorplan.mk flow/scripts/make_tracks.tcl flow/scripts/scan_replace.tcl \
+		flow/scripts/macro_place.tcl flow/scripts/pin_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl -- \
+		$(ORFS) do-floorplan
 
 place: floorplan
-	$(ORFS) place
+	$(STAMPED) $(FLOW_VARIANT)/place $(FLOW_RESULTS)/3_place.odb \
+		$(STAMPS)/floorplan flow/stages/place.mk flow/scripts/layer_rc.tcl flow/scripts/zone_density.tcl \
+		flow/scripts/scan_stitch.tcl flow/scripts/detail_place_pre.tcl flow/scripts/port_buffers.tcl flow/scripts/reset_tree.tcl \
+		flow/scripts/supplies.tcl flow/scripts/check_place.tcl -- \
+		$(ORFS) do-place
 	cp -p $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/placed.odb
 
 $(FLOW_WORK)/placed.odb: place
 
 cts: place
-	$(ORFS) cts
-	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cts.odb
+	$(STAMPED) $(FLOW_VARIANT)/cts $(FLOW_RESULTS)/4_cts.odb \
+		$(STAMPS)/place flow/stages/cts.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+		flow/scripts/memory_clock.tcl flow/scripts/clock_fanout.tcl -- \
+		$(ORFS) do-cts
 
 route: cts
-	$(ORFS) route
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/routed.odb
+	$(STAMPED) $(FLOW_VARIANT)/route $(FLOW_RESULTS)/5_route.odb \
+		$(STAMPS)/cts flow/stages/route.mk flow/scripts/fastroute.tcl flow/scripts/route_pre.tcl -- \
+		$(ORFS) do-route
 
 final: route
-	$(ORFS) finish
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
+	$(STAMPED) $(FLOW_VARIANT)/final $(FLOW_RESULTS)/6_final.gds \
+		$(STAMPS)/route -- \
+		$(ORFS) do-finish do-gds
+
+# Earlier line: two ECO stages on route-1 (variant "base", placed before the stage settings above), as
+# the variants "closed" and "closed2". They read the base variant's results as they stand.
+BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/base
 
 # Timing ECO on the routed database, as the variant "closed"
 # Each ECO stage runs again only when the content of its inputs changes (flow/scripts/stamped.sh).
@@ -45,13 +68,13 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/closed
 STAMPED = bash flow/scripts/stamped.sh
 
 .PHONY: eco-timing eco-close eco-timing-run eco-close-run
-eco-timing: final
+eco-timing:
 	$(STAMPED) closed $(ECO_RESULTS)/6_final.gds \
-		flow/scripts/eco_timing.tcl constraints/func.sdc flow/config.mk $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef -- \
+		flow/scripts/eco_timing.tcl constraints/func.sdc flow/config.mk $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.spef -- \
 		$(MAKE) --no-print-directory eco-timing-run
 
 eco-timing-run:
-	TDEC_ECO_BASE=$(FLOW_RESULTS) TDEC_ECO_SDC=constraints/func.sdc \
+	TDEC_ECO_BASE=$(BASE_RESULTS) TDEC_ECO_SDC=constraints/func.sdc \
 		$(ORFS) FLOW_VARIANT=closed run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(ORFS) FLOW_VARIANT=closed do-6_report do-gds
 
@@ -61,7 +84,7 @@ CLOSE_RC = build/signoff/closed_rc
 
 eco-close: eco-timing
 	$(STAMPED) closed2 $(CLOSE_RESULTS)/6_final.gds \
-		flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl constraints/flow.sdc constraints/func.sdc flow/config.mk $(ECO_RESULTS)/6_final.odb -- \
+		flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl constraints/flow.sdc constraints/func.sdc flow/config.mk $(ECO_RESULTS)/6_final.odb -- \
 		$(MAKE) --no-print-directory eco-close-run
 
 eco-close-run:

@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 # Hang the memory clock pins on the tree ahead of their registers
 source flow/scripts/memory_clock.tcl
 
+# Keep every clock net within the fanout limit
+source flow/scripts/clock_fanout.tcl
+
 # Read the constraints again against the built tree
 read_sdc $::env(TDEC_SDC)
 estimate_parasitics -placement

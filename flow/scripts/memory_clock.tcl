@@ -1,14 +1,20 @@
 # Early memory clocks
 
 # Share the settings with the procedures below, because the flow sources this file inside a procedure
-global block db units lead_target lead_low lead_high fast_lead_low
+global block db units lead_target lead_low lead_high fast_lead_low feed_lead_low
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
-set lead_target 0.92
+set lead_target 0.9
 set lead_low 0.8
 set lead_high 1.0
 set fast_lead_low 0.3
+
+# Keep the earliest flop that feeds a memory input 0.25 ns behind the memory clock at the fast corner
+# The inputs' hold time there is 0.30 ns, plus 0.05 ns of uncertainty and the flow's 0.02 ns margin,
+# against a fastest clock-to-output of 0.12 ns. A tap that leads only the average of the port's flops
+# left 14 hold buffers on LLR bank 1, extrinsic bank 1 and metric RAM 0b inputs in route-1.
+set feed_lead_low 0.25
 
 # List the memory clock pins that were taken off before the tree, with their former nets
 proc memory_clock_pins {} {
@@ -182,6 +188,28 @@ proc memory_lead {memory port corner} {
   return [list [clock_arrival $name/${port}_CLK $corner] [expr {$total / [llength $flops]}] [llength $flops]]
 }
 
+# Measure how far a memory port's clock leads the earliest flop that feeds its inputs at the fast corner
+proc feed_lead {memory port} {
+  set flops {}
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![string match "${port}_*" $pin] || [string match "${port}_BIST*" $pin]
+        || [$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lappend flops {*}[fanin_flops $net 4]
+  }
+  if {![llength $flops]} {
+    return 1e9
+  }
+  set earliest 1e9
+  foreach flop [lsort -unique $flops] {
+    set earliest [expr {min($earliest, [clock_arrival [$flop getName]/CLK fast])}]
+  }
+  return [expr {$earliest - [clock_arrival [$memory getName]/${port}_CLK fast]}]
+}
+
 # Report each memory clock against its registers at both corners
 proc report_memory_clocks {} {
   set misses 0
@@ -202,6 +230,11 @@ proc report_memory_clocks {} {
       if {($corner eq "slow" && ($lead < $::lead_low || $lead > $::lead_high)) || ($corner eq "fast" && $lead < $::fast_lead_low)} {
         incr misses
       }
+    }
+    set feed [feed_lead $memory $port]
+    append line [format "  earliest feeding flop %.3f ns" $feed]
+    if {$feed < $::feed_lead_low} {
+      incr misses
     }
     puts $line
   }
@@ -272,7 +305,7 @@ proc tap {memory pin net gate index} {
   $cell setPlacementStatus PLACED
 }
 
-# Hang each memory clock pin where the tree runs about 0.92 ns ahead of the flops around it
+# Hang each memory clock pin where the tree runs about 0.9 ns ahead of the flops around it
 # A clock gate on the way is copied, because a tap above it must keep the gating.
 set pins [memory_clock_pins]
 set plans {}
@@ -324,7 +357,7 @@ estimate_parasitics -placement
 
 # Score how far a tap's leads lie outside their windows, in ns
 proc lead_miss {memory pin} {
-  global lead_low lead_high fast_lead_low
+  global lead_low lead_high fast_lead_low feed_lead_low
   set port [string index $pin 0]
   set slow [memory_lead $memory $port slow]
   set fast [memory_lead $memory $port fast]
@@ -333,6 +366,7 @@ proc lead_miss {memory pin} {
   }
   set slow_lead [expr {[lindex $slow 1] - [lindex $slow 0]}]
   set fast_lead [expr {[lindex $fast 1] - [lindex $fast 0]}]
+  set fast_lead [expr {min($fast_lead, [feed_lead $memory $port] - $feed_lead_low + $fast_lead_low)}]
   set miss [expr {max(0.0, $lead_low - $slow_lead) + max(0.0, $slow_lead - $lead_high) + max(0.0, $fast_lead_low - $fast_lead)}]
   return [list $miss $slow_lead $fast_lead]
 }

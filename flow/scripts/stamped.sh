@@ -29,7 +29,7 @@ for input in "${inputs[@]}"; do
 done
 
 stamps=build/tdec/stamps
-mkdir -p "$stamps"
+mkdir -p "$(dirname "$stamps/$name")"
 digest=$(sha256sum "${inputs[@]}" | sha256sum | cut -d' ' -f1)
 if [[ -f $output && -f $stamps/$name && $(cat "$stamps/$name") == "$digest" ]]; then
   echo "$name: inputs unchanged since the last run, $output kept"
@@ -44,5 +44,9 @@ if [[ $flags != *=* && ${flags#-} == *n* ]]; then
 fi
 
 rm -f "$stamps/$name"
+start=$(date +%s)
 "$@"
+seconds=$(( $(date +%s) - start ))
 echo "$digest" > "$stamps/$name"
+printf '%s %s %d\n' "$(date -u +%FT%TZ)" "$name" "$seconds" >> "$stamps/times.log"
+echo "$name: done in $seconds s"
