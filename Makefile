@@ -42,16 +42,17 @@ floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb
 
 # Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
-# the variant "closed2": the routed database after the two ECO stages.
-signoff: eco-close
-	$(SIGNOFF) run $(CONFIG) -j 8; status=$$?; \
+# the variant "closing": the flow's routed database after the closing ECO.
+signoff: eco-closing
+	$(SIGNOFF) run $(CONFIG) -j 8 --record; status=$$?; \
 	$(MAKE) --no-print-directory scan-shift four-state targets-check || status=1; \
 	exit $$status
 
 # Own checks of the final design
-FINAL_VARIANT ?= closed2
+FINAL_VARIANT ?= closing
 FINAL_RESULTS = build/tdec/results/ihp-sg13g2/tdec/$(FINAL_VARIANT)
 FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
+SIGNOFF_RC ?= build/signoff/tdec/parasitics
 
 scan-shift:
 	bash tests/scan_shift/run.sh $(FINAL_DB)
@@ -60,14 +61,14 @@ four-state:
 	bash tests/four_state/run.sh $(FLOW_RESULTS)/1_2_yosys.v
 
 targets-check:
-	$(PYTHON) tests/targets_check.py --spef $(FINAL_RESULTS)/6_final.spef $(FINAL_DB)
+	$(PYTHON) tests/targets_check.py --parasitics $(SIGNOFF_RC) $(FINAL_DB)
 
 # Hand-off views, one corner a session
 HANDOFF = build/tdec/handoff
 HANDOFF_RUN = HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(HANDOFF)/tdec.spef \
 	openroad -no_splash -exit -threads 1 flow/handoff.tcl
 
-handoff: eco-close
+handoff: eco-closing
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/tdec.gds
 	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/tdec.spef

@@ -55,8 +55,26 @@ route: cts
 
 final: route
 	$(STAMPED) $(FLOW_VARIANT)/final $(FLOW_RESULTS)/6_final.gds \
-		$(STAMPS)/route -- \
+		$(STAMPS)/route flow/scripts/final_report_post.tcl -- \
 		$(ORFS) do-finish do-gds
+
+# Closing ECO on the flow's routed database, timed with the sign-off's own extraction of it, as the
+# variant "closing", which the sign-off judges
+CLOSING_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/closing
+CLOSING_RC = build/signoff/$(FLOW_VARIANT)_rc
+
+.PHONY: eco-closing eco-closing-run
+eco-closing: final
+	$(STAMPED) $(FLOW_VARIANT)/closing $(CLOSING_RESULTS)/6_final.gds \
+		$(STAMPS)/final flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl \
+		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
+		$(MAKE) --no-print-directory eco-closing-run
+
+eco-closing-run:
+	$(SIGNOFF) run signoff/tdec.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(CLOSING_RC)
+	TDEC_ECO_BASE=$(FLOW_RESULTS) TDEC_ECO_PARASITICS=$(CLOSING_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
+		$(ORFS) FLOW_VARIANT=closing run RUN_SCRIPT=flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close
+	$(ORFS) FLOW_VARIANT=closing SKIP_REPORT_METRICS=1 do-6_report do-gds
 
 # Earlier line: two ECO stages on route-1 (variant "base", placed before the stage settings above), as
 # the variants "closed" and "closed2". They read the base variant's results as they stand.
@@ -96,4 +114,4 @@ eco-close-run:
 # Routed picture for runs/, reduced from the flow's final routing picture
 .PHONY: routed-picture
 routed-picture:
-	convert $(FLOW_WORK)/reports/ihp-sg13g2/tdec/closed2/final_routing.webp.png -resize 1600x -colors 128 runs/routed.png
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/tdec/$(FINAL_VARIANT)/final_routing.webp.png -resize 1600x -colors 128 runs/routed.png

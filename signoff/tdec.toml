@@ -4,10 +4,11 @@ design = "design.json"
 patience = 8
 
 [vars]
-variant = "closed2"
+variant = "closing"
+flow = "main"
 
 [files]
-synth = "build/tdec/results/ihp-sg13g2/tdec/base/1_2_yosys.v"
+synth = "build/tdec/results/ihp-sg13g2/tdec/$flow/1_2_yosys.v"
 odb = "build/tdec/results/ihp-sg13g2/tdec/$variant/6_final.odb"
 gds = "build/tdec/results/ihp-sg13g2/tdec/$variant/6_final.gds"
 

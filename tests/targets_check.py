@@ -207,7 +207,8 @@ def run_corners(path, spef):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     sessions = {}
     for corner in ("slow", "fast"):
-        environment = dict(os.environ, TARGETS_CORNER=corner, TARGETS_DB=path, TARGETS_SPEF=spef or "",
+        corner_spef = spef.get(corner) if isinstance(spef, dict) else spef
+        environment = dict(os.environ, TARGETS_CORNER=corner, TARGETS_DB=path, TARGETS_SPEF=corner_spef or "",
                            FLOW_HOME=flow_home)
         print("starting the %s corner session" % corner, flush=True)
         sessions[corner] = subprocess.Popen(["openroad", "-no_splash", "-exit", "-threads", "1", TIMING_SCRIPT],
@@ -281,11 +282,21 @@ def main():
     parser.add_argument("database", nargs="?", default="build/tdec/final.odb")
     parser.add_argument("--floorplan", default=FLOORPLAN_DB)
     parser.add_argument("--spef", default=None)
+    parser.add_argument("--parasitics", default=None,
+                        help="folder of the sign-off's extraction, one SPEF for each corner")
     arguments = parser.parse_args()
     spef = arguments.spef
-    if spef is None and os.path.isfile(os.path.splitext(arguments.database)[0] + ".spef"):
+    if arguments.parasitics is not None:
+        spef = {corner: os.path.join(arguments.parasitics, name + ".spef")
+                for corner, name in (("slow", "slow_1p08V_125C"), ("fast", "fast_1p32V_m40C"))}
+        for corner, path in spef.items():
+            if not os.path.isfile(path):
+                report(False, "the sign-off's %s parasitics %s are missing" % (corner, path))
+                spef = None
+                break
+    if spef is None and arguments.parasitics is None and os.path.isfile(os.path.splitext(arguments.database)[0] + ".spef"):
         spef = os.path.splitext(arguments.database)[0] + ".spef"
-    if spef is not None and not os.path.isfile(spef):
+    if isinstance(spef, str) and not os.path.isfile(spef):
         report(False, "parasitics %s are missing" % spef)
         spef = None
     print("Targets check of %s" % arguments.database, flush=True)

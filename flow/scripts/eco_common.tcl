@@ -21,7 +21,11 @@ proc eco::read_timing {base sdc spefs} {
   }
   set ::clock_tree_built 1
   read_sdc $sdc
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
   set_propagated_clock [all_clocks]
   dict for {corner spef} $spefs {
     if {$corner eq ""} { read_spef $spef } else { read_spef -corner $corner $spef }

@@ -3,6 +3,9 @@
 export FASTROUTE_TCL = flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_pre.tcl
 
+# Final report at each corner with the sign-off's capacitance scale
+export POST_FINAL_REPORT_TCL = flow/scripts/final_report_post.tcl
+
 # Fill
 # Fill cells only, after detailed routing, because decap cells break Metal1 spacing to the wires and
 # rows filled ahead of routing leave no room for the antenna diodes that repair adds after it.
