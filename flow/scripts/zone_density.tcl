@@ -11,9 +11,8 @@ set bank [$block findInst u_ext0/u_macro]
 if {$bank eq "NULL"} {
   utl::error FLW 991 "Extrinsic bank 0 not found, so zone C has no west edge."
 }
-lassign $::env(MACRO_PLACE_HALO) halo
 set core [$block getCoreArea]
-set west [expr {double([[$bank getBBox] xMax]) / $units + $halo}]
+set west [expr {double([[$bank getBBox] xMax]) / $units}]
 set region [list $west [expr {double([$core yMin]) / $units}] \
   [expr {double([$core xMax]) / $units}] [expr {double([$core yMax]) / $units}]]
 create_blockage -region $region -max_density $::env(TDEC_ZONE_C_DENSITY)
