@@ -271,8 +271,9 @@ Results
 -------
 
 The last bench run was made with ``signoff run signoff/tdec.toml --only
-lock,design,bench -j 3`` at commit 65501d9. The design and bench checks
-pass, all twelve runs pass, and ``bench_block_cycles`` is 10,628.
+lock,design,bench,coverage,mutants -j 3`` at commit c42ee7b. The design and
+bench checks pass, all twelve runs pass, and ``bench_block_cycles`` is
+10,628.
 
 Earlier, ``ring_reset`` and ``transfer_resets`` failed because the bench
 started a frame in the first ring clock after the ``ring_rst_n`` pin rose,
@@ -296,25 +297,82 @@ one status bit inverted, and reported the first wrong word in each case.
 Mutants
 -------
 
-The sign-off's mutants check of commit c07a2a5 draws 32 mutants over all
-modules and 21 in control logic. Over all modules it catches 24 of the 30
-that it counts (26 are needed). Mutant 8 is proved equivalent and mutant 14
-is set aside, and mutants 5, 12, 15, 25, 28 and 30 survive. In control logic
-it catches 15, enough to pass, proves mutant 97 equivalent, and mutants 90,
-91, 93, 95 and 110 survive. The second ``reestimate`` block catches mutant
-101, which takes the reciprocal of ``N`` as 256 for the fraction bits 11 and
-leaves the first block's output unchanged.
+The sign-off's mutants check draws 32 mutants over all modules and 21 in
+control logic. At commit d6e7ae7 it catches 24 of the 30 that it counts over
+all modules, where 26 are needed. Mutant 8 is proved equivalent, mutant 14 is
+set aside, and mutants 5, 12, 15, 25, 28 and 30 survive. In control logic it
+catches 16 of 20, where 14 are needed, proves mutant 97 equivalent, and
+mutants 90, 91, 93 and 95 survive. The second ``reestimate`` block catches
+mutant 101, which takes the reciprocal of ``N`` as 256 for the fraction bits
+11 and leaves the first block's output unchanged. The ``reestimate_dense``
+blocks catch mutant 110.
 
-The prover can try the survivors for equivalence again. Commit e96bc65 builds
-the Q queue entry of ``bank_xbar`` (``push_entry``) with a select on the bank
-bit instead of writes at computed indices, so Yosys no longer finds a
-combinational loop there and ABC accepts the model. In the run of commit
-c07a2a5 it proved mutants 8 and 97 equivalent. The survivors below are
-counted as survived, including those that the table finds equivalent.
+``signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants
+-j 3`` at commit c42ee7b, with the RTL, bench and cases of d6e7ae7, draws the
+same mutants and gives each the same verdict, so the counts are unchanged.
+All twelve runs pass there, in 19.7 s together (``rtl_simulation_s``), and
+lines and branches stay at 99.91% and 98.97%.
+
+Prover verdicts
+~~~~~~~~~~~~~~~
+
+The sign-off's proofs use ABC, and their logs are kept in ``mutants/proofs``
+of the run's folder. For every mutant, ``proofN.log`` compares the mutated
+design with the original over the whole model (``dprove``, stopped after
+20 s of CPU time). In both runs each of these logs is empty, for caught
+mutants and survivors alike. For a mutant that no run catches,
+``spreadN.log`` then runs property-directed reachability (``pdr``, stopped
+after 36 s) on a model cut down to what the mutant can reach. A proof there
+ends in ``Property proved`` (mutants 8 and 97), and a counterexample in a
+line such as ``Output 0 of miter "spread" was asserted in frame 10``, which
+is how mutant 90 ends. A mutant that neither log settles is counted as
+survived, and so is one that the table below argues to be equivalent. Both
+runs used the same limits, although the sign-off's ``patience`` was 4 at
+d6e7ae7 and 8 at c42ee7b.
+
+No survivor over all modules has a counterexample, so there is no stimulus
+to replay and no test was added. The last line of each ``spreadN.log`` at
+d6e7ae7 is below. The first number is the frame that ``pdr`` had reached and
+the last is its time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Mutant
+     - Verdict
+     - Last line of ``spreadN.log``
+   * - 5
+     - undecided
+     - ``17 : 0 9 5 4 6 3 7 12 18 14 266 297 348 396 479 296 46 323  368  203  24.57 sec``
+   * - 12
+     - undecided
+     - empty, ABC printed nothing before it was stopped
+   * - 15
+     - undecided
+     - ``34 : ... 1 1 1 1 1 1 1 2 2 1 2 7 4 6 2 1 2 7 4 4 2 2 109 100 79 977  14  352  23.94 sec``
+   * - 25
+     - undecided
+     - ``11 : 0 5 2 1 3 1 303 1 19 15 13 1047  7  674  23.90 sec``
+   * - 28
+     - undecided
+     - empty, ABC printed nothing before it was stopped
+   * - 30
+     - undecided
+     - ``8 : 0 103 136 159 319 266 140 111 388  252  672  18.49 sec``
+
+At c42ee7b the logs stop in the same frames or earlier (frames 17, 32, 11
+and 8 for mutants 5, 15, 25 and 30), and those of mutants 12 and 28 are
+empty again. Of the control survivors, mutants 91, 93 and 95 are undecided
+as well. Mutant 90 has the counterexample above in both runs. ABC does not
+write its trace, but the change can act only on a data beat with bit 57 set,
+and the data beat table of the interface document (section FFT beats) holds
+bits 62 to 56 at zero. The survivors therefore stay, each with the finding
+in the table below.
 
 Each finding was measured by building the bench against the mutated netlist
-of the sign-off run of commit c07a2a5 and running it with
-``+signoff_mutant=N``:
+of the sign-off run of commit c07a2a5, whose RTL is that of d6e7ae7 and
+c42ee7b, and running it with ``+signoff_mutant=N``:
 
 * The ``reestimate_dense`` blocks, which ``+test=maps`` now runs after
   ``reestimate``, catch mutant 110. Both blocks differ from word 0 on, with
@@ -383,7 +441,11 @@ of the sign-off run of commit c07a2a5 and running it with
        reset. After the release the request can rise only once the ring
        synchronizer has released, at the second ring clock edge after
        ``rst_n`` rises, which is after the core domain has left reset.
-       Equivalent.
+       Only a reset with no ``clk`` edge could leave the old value in the
+       stage, and the interface document's Resets section forbids it (4
+       ``clk`` cycles at least). Even then the old value would reach
+       ``config_request_core`` for one cycle, and a request is taken only
+       once it has been seen in two, so it would not be taken.
    * - 30
      - port B's read enable of extrinsic bank 0 held high during writes
      - The macro model then also loads a port B write into its output,
@@ -399,7 +461,8 @@ of the sign-off run of commit c07a2a5 and running it with
    * - 90
      - ``!is_data`` stuck at 1 in the ingest's block start
      - A data beat would start a block only with bit 57 set, which the
-       interface keeps zero, so no legal beat shows the change.
+       interface document's FFT beats section keeps zero, so no legal beat
+       shows the change. The prover's counterexample needs such a beat.
    * - 91
      - the output unit's read condition stuck at 1 for ``sign_address``
      - The address changes in cycles without a read, and the crossbar uses
