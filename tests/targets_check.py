@@ -58,12 +58,17 @@ def report(passed, message, key=None):
         failures.append(message)
 
 
-def setting(name):
-    with open(CONFIG) as handle:
+def setting(name, path=CONFIG):
+    with open(path) as handle:
         for line in handle:
             found = re.match(r"\s*export\s+%s\s*\??=\s*(.*)$" % name, line)
             if found:
                 return found.group(1).strip()
+            included = re.match(r"\s*include\s+(\S+)\s*$", line)
+            if included:
+                value = setting(name, included.group(1))
+                if value is not None:
+                    return value
     return None
 
 
