@@ -39,6 +39,13 @@ final: route
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
 
+# Kit update after freeze, derived from the installed kit
+KIT = build/kit
+
+.PHONY: kit
+kit:
+	$(PYTHON) flow/scripts/kit_update.py --flow-home $(FLOW_HOME) --out $(KIT)
+
 # Timing ECO on the routed database, as the variant "closed"
 # Each ECO stage runs again only when the content of its inputs changes (flow/scripts/stamped.sh).
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/closed
