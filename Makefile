@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
 .PHONY: all model cases unit bench bench-mutants early signoff lock ci floorplan-check clean
-.PHONY: scan-shift four-state targets-check handoff
+.PHONY: scan-shift four-state targets-check handoff eco-check cap-study
 
 all: bench
 
@@ -61,6 +61,19 @@ four-state:
 
 targets-check:
 	$(PYTHON) tests/targets_check.py --spef $(FINAL_RESULTS)/6_final.spef $(FINAL_DB)
+
+# Kit update ECO against its signed-off base, beside signoff/tdec_eco.toml
+BASE ?= build/tdec/results/ihp-sg13g2/tdec/closed2/6_final.odb
+ECO ?= build/tdec/results/ihp-sg13g2/tdec/kit/6_final.odb
+
+eco-check:
+	$(PYTHON) tests/eco_check.py --base $(BASE) --eco $(ECO) --barred $(KIT)/barred_cells.txt
+
+# Timing of a routed database with the kit's and the updated wire capacitance
+STUDY_DB ?= $(FINAL_DB)
+
+cap-study:
+	bash tests/cap_study/run.sh $(STUDY_DB) slow fast
 
 # Hand-off views, one corner a session
 HANDOFF = build/tdec/handoff
