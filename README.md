@@ -111,6 +111,9 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make eco-close` | the closing ECO on `closed`, timed with the sign-off's extraction, as the variant `closed2`, which `signoff/tdec.toml` judges by default |
 | `make routed-picture` | the routed picture in runs/ from the flow's final report |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner in `build/tdec/handoff` |
+| `make kit` | the updated kit of the requirements' kit update in `build/kit`: technology LEF and extraction rules with 12% more wire capacitance, and the barred cell list (`flow/scripts/kit_update.py`) |
+| `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`) against its base (`BASE`), beside `signoff/tdec_eco.toml` (`tests/eco_check.py`) |
+| `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
 
 The test command is `make ci`.
 
