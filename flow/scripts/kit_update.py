@@ -134,12 +134,13 @@ def liberty_cells(text):
     for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text, re.M):
         depth, position = 1, match.end()
         while depth:
-            position = text.find("}", position) if text.find("{", position) < 0 else min(
-                text.find("{", position), text.find("}", position))
-            if position < 0:
+            opening, closing = text.find("{", position), text.find("}", position)
+            if closing < 0:
                 raise KitError(f"unbalanced braces in cell {match.group(1)}")
-            depth += 1 if text[position] == "{" else -1
-            position += 1
+            if 0 <= opening < closing:
+                depth, position = depth + 1, opening + 1
+            else:
+                depth, position = depth - 1, closing + 1
         cells[match.group(1)] = text[match.end():position]
     return cells
 
@@ -351,8 +352,7 @@ def main():
                          if not any(key[0] == number for key in ratios) and abs(factors[number] - 1) > 1e-9]
             if untouched:
                 raise KitError(f"{corner}: no capacitance of {', '.join(untouched)} changed")
-            say(f"    resistance and spacing columns unchanged: "
-                f"{'yes' if not any(key[2] in (0, 3) for key in ratios) else 'NO'}")
+            say("    no spacing or resistance number changed")
             rules_out[corner] = text
 
         # Find the barred cells
