@@ -321,6 +321,46 @@ the raised figures can be read against the sign-off's.
      - 0
      - 0
 
+The sign-off's own sessions of run ``kit12`` (the parasitics group, which
+times every mode and corner to judge the annotation, 32 minutes at one
+thread) agree with the study and add the other corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner (run ``kit12``)
+     - Wire capacitance (pF)
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func, slow_1p08V_125C
+     - 1433.8
+     - -0.163 (26 endpoints)
+     - +0.107
+   * - func, typ_1p20V_25C
+     - 1280.2
+     - +2.377
+     - +0.079
+   * - func, fast_1p32V_m40C
+     - 1126.5
+     - +3.110
+     - +0.032
+   * - shift, slow_1p08V_125C
+     - 1433.8
+     - +0.461
+     - +0.107
+   * - shift, typ_1p20V_25C
+     - 1280.2
+     - +3.313
+     - +0.079
+   * - shift, fast_1p32V_m40C
+     - 1126.5
+     - +4.859
+     - +0.032
+
+Every one of the 154,856 loaded nets has parasitics at each corner there.
+The figures are read from each session's ``sta.tsv``. The slack check itself
+was not part of that run.
+
 The design holds 2,101 such cells (1,891 sg13g2_a22oi_1 and 210
 sg13g2_a221oi_1). The worst raised setup path runs from
 ``u_ingest/u_queue/head[0]`` to ``u_demapper/position[13]``, the path that
@@ -343,11 +383,12 @@ at fast does not move.
 Unchecked
 ---------
 
-- Typical-corner timing and the ``shift`` mode were not timed with the raised
-  extraction. The ``kit12`` sign-off run times them, and its result was not
-  read for this record.
+- The study times the ``func`` mode at slow and fast only. The other
+  corners and the ``shift`` mode come from the ``kit12`` sessions above,
+  whose slack check was not run.
 - The replacement estimate charges a flat 0.3 ns for each cell and does not
   time any replacement netlist.
 - ``tests/cap_study/timing.tcl`` finds 599 drivers without parasitics in
-  both runs. The sign-off reports every routed net annotated on the same
-  SPEF, so these are taken to be nets with no wire.
+  both runs, while the sign-off finds every loaded net annotated at every
+  corner. These 599 are taken to be drivers of nets with no wire, and were
+  not listed one by one.
