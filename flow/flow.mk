@@ -80,6 +80,13 @@ eco-closing-run:
 # the variants "closed" and "closed2". They read the base variant's results as they stand.
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/base
 
+# Kit update after freeze, derived from the installed kit
+KIT = build/kit
+
+.PHONY: kit
+kit:
+	$(PYTHON) flow/scripts/kit_update.py --flow-home $(FLOW_HOME) --out $(KIT)
+
 # Timing ECO on the routed database, as the variant "closed"
 # Each ECO stage runs again only when the content of its inputs changes (flow/scripts/stamped.sh).
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/closed
