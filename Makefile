@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
 .PHONY: all model cases unit bench bench-mutants early signoff lock ci floorplan-check clean
-.PHONY: scan-shift four-state targets-check handoff
+.PHONY: scan-shift four-state targets-check handoff handoff-check
 
 all: bench
 
@@ -62,19 +62,55 @@ four-state:
 targets-check:
 	$(PYTHON) tests/targets_check.py --spef $(FINAL_RESULTS)/6_final.spef $(FINAL_DB)
 
-# Hand-off views, one corner a session
-HANDOFF = build/tdec/handoff
-HANDOFF_RUN = HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(HANDOFF)/tdec.spef \
+# Hand-off views of the final database, one corner a session
+# The views only read the database, so building it is left to the flow targets.
+HANDOFF = build/tdec/handoff/$(FINAL_VARIANT)
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RCX_SCALE_slow ?= 1.12
+RCX_SCALE_typical ?= 1
+RCX_SCALE_fast ?= 0.88
+HANDOFF_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_RUN = HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_CELLS=$(HANDOFF_CELLS) \
 	openroad -no_splash -exit -threads 1 flow/handoff.tcl
 
-handoff: eco-close
-	mkdir -p $(HANDOFF)
-	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/tdec.gds
-	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/tdec.spef
-	HANDOFF_VIEW=layout $(HANDOFF_RUN)
-	HANDOFF_VIEW=slow $(HANDOFF_RUN)
-	HANDOFF_VIEW=typical $(HANDOFF_RUN)
-	HANDOFF_VIEW=fast $(HANDOFF_RUN)
+handoff: $(HANDOFF)/tdec.gds $(HANDOFF)/tdec.lef $(HANDOFF)/tdec.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tdec_$(corner).spef $(HANDOFF)/tdec_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tdec_$(mode).sdc)
+	@echo "Hand-off views of $(FINAL_VARIANT) in $(HANDOFF)"
+
+$(FINAL_DB) $(FINAL_RESULTS)/6_final.gds:
+	@echo "$@ is missing: build the variant $(FINAL_VARIANT) first" >&2; exit 1
+
+$(HANDOFF)/tdec.gds: $(FINAL_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)/logs
+	cp $< $@
+
+$(HANDOFF)/tdec.lef: $(FINAL_DB) flow/handoff.tcl
+	mkdir -p $(HANDOFF)/logs
+	HANDOFF_VIEW=layout $(HANDOFF_RUN) > $(HANDOFF)/logs/layout.log 2>&1 && test -s $@ || { tail $(HANDOFF)/logs/layout.log; exit 1; }
+
+$(HANDOFF)/tdec.v: $(HANDOFF)/tdec.lef
+
+$(HANDOFF)/tdec_%.spef: $(FINAL_DB) $(RCX_RULES)
+	mkdir -p $(HANDOFF)/logs
+	HANDOFF_VIEW=extract HANDOFF_CORNER=$* HANDOFF_RULES=$(RCX_RULES) HANDOFF_SCALE=$(RCX_SCALE_$*) \
+		$(HANDOFF_RUN) > $(HANDOFF)/logs/extract_$*.log 2>&1 && test -s $@ || { tail $(HANDOFF)/logs/extract_$*.log; exit 1; }
+
+$(HANDOFF)/tdec_%.lib: $(HANDOFF)/tdec_%.spef flow/handoff.tcl constraints/func.sdc
+	HANDOFF_VIEW=liberty HANDOFF_CORNER=$* \
+		$(HANDOFF_RUN) > $(HANDOFF)/logs/liberty_$*.log 2>&1 && test -s $@ || { tail $(HANDOFF)/logs/liberty_$*.log; exit 1; }
+
+$(HANDOFF)/tdec_%.sdc: $(HANDOFF)/tdec_slow.spef flow/handoff.tcl constraints/%.sdc
+	HANDOFF_VIEW=sdc HANDOFF_CORNER=slow HANDOFF_MODE=$* \
+		$(HANDOFF_RUN) > $(HANDOFF)/logs/sdc_$*.log 2>&1 && test -s $@ || { tail $(HANDOFF)/logs/sdc_$*.log; exit 1; }
+
+# Hand-off views against the sign-off run's own timing
+HANDOFF_SIGNOFF ?= build/signoff/tdec
+
+handoff-check:
+	$(PYTHON) tests/handoff_check.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --cells $(HANDOFF_CELLS)
 
 clean:
 	rm -rf build/tdec build/signoff
