@@ -156,13 +156,22 @@ sign-off's own extraction at each corner.
      -
      - not run
      - see runs/signoff.rst
+   * - ``handoff-1``
+     - f79f5b2 / 1518b3f
+     - hand-off views of ``eco-2`` and their check against ``signoff-3``
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 arcs within 0.08 ns, see runs/handoff.rst
 
 Records
 -------
 
 The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst``,
-``runs/eco.rst`` and ``runs/signoff.rst``. The routed picture in the
+``runs/eco.rst``, ``runs/signoff.rst`` and ``runs/handoff.rst``. The routed picture in the
 README is from ``eco-2`` (``make routed-picture``), and ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
 
 ``runs/signoff.csv`` is written by the sign-off itself (``signoff run

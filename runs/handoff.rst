@@ -1,0 +1,173 @@
+Hand-off views of closed2
+=========================
+
+``handoff-1`` is ``make -j2 handoff`` at commit f79f5b2 on a copy of the
+closing ECO's database and GDS (variant ``closed2``, the files that
+``signoff-3`` judged), followed by ``make handoff-check`` with
+``HANDOFF_SIGNOFF`` set to the folder of ``signoff-3``. The views took 659
+seconds with two jobs, on a machine shared with other runs (load average
+about 17 on 15 cores). Each extraction took 1.5 to 2 minutes, each SDC
+session about 2.5 minutes and each Liberty session about 3 minutes. The
+check took 2 seconds.
+
+The three SPEF files equal the sign-off's extraction of ``closed2`` line for
+line, apart from the date. The ``func`` and ``shift`` SDC views equal the
+constraints that the sign-off read at the slow corner, with the same
+reference registers, apart from the unit of the output loads (pF here, fF in
+the sign-off's copy).
+
+Mapping a view to the sign-off
+------------------------------
+
+The sign-off times every port against the mean clock arrival at the block's
+registers, with 5% early and late derates and a ``sg13g2_buf_4`` at every
+input. The views are nominal and start at an ideal clock pin. The check
+therefore moves each sign-off figure to the view's terms before it compares.
+
+For a clock-to-output arc, the sign-off's arrival at the port is the period,
+plus the late derate times the reference register's mean arrival, less the
+output budget, the setup uncertainty and the slack. The required time takes
+the reference register's late arrival with no reconvergence credit, as the
+sign-off's path reports show (``u_xbar/w1_x0[1]`` at 3.2369 ns at slow, its
+mean 3.0828 times 1.05). The delay of the clock pin's driver, read from the
+``clk (in)`` or ``ring_clk (in)`` line of the sign-off's setup report, is
+taken off, and the rest is divided by the late derate. The view's table is
+read at the pin's capacitance plus the sign-off's load on the port.
+
+For a setup arc, the period less the setup uncertainty, the input budget,
+the reference register's late arrival and the slack leaves the late data
+delay plus the setup time less the early capture latency. The check divides
+it by the late derate, moves the capture latency (the sign-off's mean
+arrival at the capturing register) from early to nominal, adds the clock
+pin's driver and takes off the input's driver, the driving cell's delay into
+the pin's capacitance from the cell Liberty file.
+
+The tolerance is 0.08 ns. The views have ideal transitions at the ports,
+where the sign-off's ``sg13g2_buf_4`` gives ``clk`` a 0.25 ns transition at
+slow, and that slows the first clock buffer by 0.055 ns (``wire53761``,
+0.2417 against 0.1871 ns in sessions with and without the drivers, both
+with the kit's 0.1.4 cell files). The
+setup time's own share of the derate, which the mapping leaves out, is at
+most 5% of 0.5 ns.
+
+Each group's ports are the ones of its worst sign-off path at slow, output
+setup for the clock-to-output arc and input setup for the setup arc, and the
+same ports are read at every corner.
+
+.. code-block:: text
+
+   corner   group arc   port         clock       slack  sign-off     view    diff
+   slow     fft   c2q   fft_ready    clk         3.779     3.834    3.778  -0.056 ok
+   slow     fft   setup fft_data[63] clk         2.155    -0.671   -0.618  +0.053 ok
+   slow     mac   c2q   mac_data[7]  clk         3.038     4.111    4.054  -0.057 ok
+   slow     mac   setup mac_ready    clk         1.285    -0.291   -0.239  +0.052 ok
+   slow     ring  c2q   ring_out[7]  ring_clk   19.982     1.192    1.156  -0.036 ok
+   slow     ring  setup ring_in[0]   ring_clk   18.636     1.612    1.651  +0.038 ok
+   slow     scan  c2q   scan_out[0]  clk         1.988     5.112    5.043  -0.069 ok
+   slow     scan  setup scan_in[0]   clk         1.949    -0.678   -0.679  -0.002 ok
+   typical  fft   c2q   fft_ready    clk         4.197     2.388    2.374  -0.014 ok
+   typical  fft   setup fft_data[63] clk         3.183    -0.493   -0.479  +0.014 ok
+   typical  mac   c2q   mac_data[7]  clk         3.527     2.597    2.583  -0.014 ok
+   typical  mac   setup mac_ready    clk         2.457    -0.243   -0.228  +0.015 ok
+   typical  ring  c2q   ring_out[7]  ring_clk   20.292     0.748    0.729  -0.018 ok
+   typical  ring  setup ring_in[0]   ring_clk   19.474     0.976    0.997  +0.021 ok
+   typical  scan  c2q   scan_out[0]  clk         2.811     3.280    3.250  -0.030 ok
+   typical  scan  setup scan_in[0]   clk         3.032    -0.482   -0.491  -0.009 ok
+   fast     fft   c2q   fft_ready    clk         4.421     1.597    1.605  +0.008 ok
+   fast     fft   setup fft_data[63] clk         3.755    -0.400   -0.407  -0.007 ok
+   fast     mac   c2q   mac_data[7]  clk         3.788     1.771    1.778  +0.007 ok
+   fast     mac   setup mac_ready    clk         3.150    -0.261   -0.266  -0.005 ok
+   fast     ring  c2q   ring_out[7]  ring_clk   20.469     0.497    0.488  -0.008 ok
+   fast     ring  setup ring_in[0]   ring_clk   19.939     0.623    0.635  +0.011 ok
+   fast     scan  c2q   scan_out[0]  clk         3.311     2.225    2.215  -0.010 ok
+   fast     scan  setup scan_in[0]   clk         3.617    -0.359   -0.371  -0.013 ok
+
+   Tolerance 0.080 ns
+   PASS 24 arcs compared, 0 failures
+
+The slack column is the sign-off's, and the two columns after it are in ns
+from an ideal clock pin without derate. The largest difference is 0.069 ns,
+at the slow corner, where the transitions differ most.
+
+Causes and fixes
+----------------
+
+The first sessions read the parasitics with about 2,000 warnings of missing
+instances and nets, such as ``clkbuf_leaf_410_u_demapper/gated_clk:X not
+found``. The tree builder escapes the slashes in the names that it makes
+under a kept module, and the extraction keeps that form, which a SPEF
+reader with the ``|`` divider cannot match. Every session now renames the
+4,478 escaped instances and nets to plain slashes first, as the sign-off's
+own export of the layout does, and stops when a loaded driver has no
+parasitics. The 599 drivers left bare have no load (the tree's dummy loads,
+44 unread SRAM outputs and the unread ``fft_data`` bits).
+
+A first slow session read the cell files of the kit under ``$PDK_ROOT``
+(revision 0.1.4), where the sign-off and the flow read the flow's copy
+(revision 0.1.3). The two differ in the delay tables of a few cells
+(``a21oi``, ``a22oi``, ``nor4``, ``o21ai``, ``nand4``) and in the setup of the
+scan flops, by up to 4 ps a table entry. On the same database, SPEF and SDC,
+a session with the kit's files read ``mac_ready`` to
+``u_output/mac_data[15]`` at 1.114 ns of slack, where ``signoff-3`` reads
+1.285 ns, and ``fft_data[63]`` at 2.075 against 2.155 ns. The views now read
+the cell files named by ``HANDOFF_CELLS``, the flow's by default.
+
+``write_timing_model`` kept the constraints' 10 fF load on each output in the
+path's arrival and then added the table's load on top of it. The Liberty
+sessions now leave out the loads along with the drivers.
+
+The model carries no derate. In a session without the drivers, the path
+from a falling ``mac_ready`` into ``u_output/mac_data[15]`` gives a setup
+arc of +0.146 ns with the derates and -0.101 ns without them, and the slow
+view written with the same files held -0.101 ns (all with the kit's 0.1.4
+files). The check maps the
+sign-off's figures to nominal terms, and the integration guide tells the
+chip to apply its own derates.
+
+The first mapping read the clock-to-output tables at the sign-off's load
+alone and kept the input's driver in the setup figure. The scan ports, whose
+wires inside the block are long, then missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc at slow (difference, ns)
+     - First mapping
+     - Final mapping
+     - Slow view with one arc edited
+   * - ``scan_out[0]`` clock-to-output
+     - -0.399 (MISMATCH)
+     - -0.069
+     - -0.069
+   * - ``scan_in[0]`` setup
+     - -0.146 (MISMATCH)
+     - -0.002
+     - -0.002
+   * - ``mac_data[7]`` clock-to-output
+     - -0.062
+     - -0.057
+     - +0.141 (MISMATCH)
+
+The check is seen to fail on bad inputs. With 0.2 ns added to the
+``cell_rise`` values of ``mac_data[7]`` in a copy of the slow view in
+``/tmp``, it printed::
+
+   slow     mac   c2q   mac_data[7]  clk         3.038     4.111    4.252  +0.141 MISMATCH
+   FAIL slow mac clock-to-output mac_data[7]: view 4.252 ns, sign-off 4.111 ns
+   FAIL 24 arcs compared, 1 failures
+
+With the typical view copied in place of the fast one, six of the eight
+fast arcs missed (``fft_ready`` 2.374 against 1.597 ns). With every setup arc
+of the fast view renamed to ``setup_falling``, it printed four lines such as
+``FAIL fast mac setup mac_ready: no setup_rising arc from clk at
+mac_ready``, and with a sign-off folder that does not exist, one line for
+each corner's ``effective.sdc``. Each of these runs exited with status 1.
+
+Not checked
+-----------
+
+The check reads setup arcs and the late clock-to-output only. Hold arcs, the
+early clock-to-output, the ``shift`` mode and the clock pins' tree paths are
+not compared. The abstract and the netlist are not compared with the GDS,
+and the netlist of ``closed2`` keeps the closing ECO's port naming fault at
+``scan_in[2]`` to ``scan_in[4]`` (``signoff/pending``).

@@ -90,7 +90,9 @@ Open, each with its figure in `signoff/pending` or the table above:
   tree and repair (own targets check).
 - The rtl check of `signoff-2` failed after retrying under load. With
   patience 8 it passed 7 of 7 on `closed2` in `signoff-3`.
-- The kit-update ECO (`tdec_eco`) is not started.
+- The kit-update ECO (`tdec_eco`) is not started. `make handoff` and
+  `make handoff-check` were run on `closed2` (runs/handoff.rst), and the
+  released views will come from the kit-update ECO's database.
 
 ## Using the repository
 
@@ -110,7 +112,8 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make eco-timing` | the first routed-database ECO, as the flow variant `closed` |
 | `make eco-close` | the closing ECO on `closed`, timed with the sign-off's extraction, as the variant `closed2`, which `signoff/tdec.toml` judges by default |
 | `make routed-picture` | the routed picture in runs/ from the flow's final report |
-| `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner in `build/tdec/handoff` |
+| `make handoff` | the hand-off views of the final database in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner, and the SDC of each mode (about 11 minutes with `-j2`; doc/integration.rst) |
+| `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`tests/handoff_check.py`) |
 
 The test command is `make ci`.
 
