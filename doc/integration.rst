@@ -72,8 +72,12 @@ For the kit-update ECO, run ``make -j2 handoff FINAL_VARIANT=kit`` with
        at the slow corner, with the port budgets resolved to their
        reference registers
 
-Each timing model is written in an OpenROAD session that loads one corner
-and that corner's own SPEF. With several corners loaded, the fast model would
+In ``handoff-1`` the three SPEF files equal the sign-off's own extraction
+line for line, apart from the date, and the two SDC files equal the
+constraints that the sign-off read at the slow corner, apart from the unit
+of the loads. Each timing model is
+written in an OpenROAD session that loads one corner and that corner's own
+SPEF. With several corners loaded, the fast model would
 get the slow clock-to-output. Read the models with these properties in mind:
 
 * Their delays are nominal. ``write_timing_model`` leaves out the 5% early
@@ -178,10 +182,11 @@ corner, the furthest ``clk`` port register is 0.497 ns from the mean (limit
 0.5 ns), and the furthest ``ring_clk`` one 0.159 ns (limit 1.2 ns)
 (``signoff-3``). Balance the chip's tree so that the FFT and MAC registers on
 the other side of the ports are clocked at the block's pin arrival plus the
-block's mean arrival. Each model also states the spread of its registers as
-``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock pin: 1.75 to
-3.38 ns for ``clk`` and 0.25 to 0.56 ns for ``ring_clk`` at the slow corner,
-without derate (``handoff-1``).
+block's mean arrival. Each model also states the earliest and latest clock
+arrival inside the block as ``min_clock_tree_path`` and
+``max_clock_tree_path`` at the clock pin: 1.75 to 3.38 ns for ``clk`` and
+0.25 to 0.56 ns for ``ring_clk`` at the slow corner, without derate
+(``handoff-1``).
 
 Resets
 ------
@@ -202,7 +207,12 @@ constraints bound each reset pin to every register it reaches to 8 ns, not
 counting clock latency, and drop the removal check, because the
 synchronizers retime the release. In test mode (``scan_mode`` high) the
 synchronizers are bypassed, so the reset then reaches the registers
-directly, and the same 8 ns bound applies in the shift mode.
+directly, and the same 8 ns bound applies in the shift mode. The timing
+models turn the bound into setup arcs of ``rst_n`` against ``clk`` and
+``ring_clk`` and of ``ring_rst_n`` against ``ring_clk`` (-2.197, -0.034 and
++0.154 ns at the slow corner, ``handoff-1``). Where the chip's reset is
+asynchronous to these clocks, constrain the reset pins as the block does,
+with a bound of their own.
 
 Port budgets
 ------------
