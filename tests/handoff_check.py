@@ -253,6 +253,11 @@ def choose(slow):
     chosen = {}
     inputs = set(re.findall(r"^set_input_delay [\d.]+ -clock \[get_clocks {\S+}\] -max -add_delay -reference_pin \S+ \S+ "
                             r"\[get_ports {(\S+)}\]$", slow.sdc, re.M))
+
+    # Leave out the ports that a path delay bounds instead of a clock, the resets here
+    for command in re.findall(r"^set_max_delay(?:[^\n]*\\\n)*[^\n]*$", slow.sdc, re.M):
+        inputs -= set(re.findall(r"get_ports {(\S+)}", command))
+
     for group in GROUPS:
         try:
             output = slow.worst(lambda line: line["port"] and line["role"] == "output setup" and group_of(line["end"]) == group)
