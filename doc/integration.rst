@@ -19,7 +19,7 @@ Views
 -----
 
 ``make handoff`` writes the views of the final database into
-``build/tdec/handoff/<variant>``. It only reads what the flow has built: it
+``build/tdec/handoff/<variant>``. It only reads what the flow has built and
 depends on no flow target, and it stops with a message when the database or
 the GDS of the variant is missing. Choose the variant and the kit's files with
 make variables:
@@ -75,10 +75,10 @@ For the kit-update ECO, run ``make -j2 handoff FINAL_VARIANT=kit`` with
 In ``handoff-1`` the three SPEF files equal the sign-off's own extraction
 line for line, apart from the date, and the two SDC files equal the
 constraints that the sign-off read at the slow corner, apart from the unit
-of the loads. Each timing model is
-written in an OpenROAD session that loads one corner and that corner's own
-SPEF. With several corners loaded, the fast model would
-get the slow clock-to-output. Read the models with these properties in mind:
+of the loads. Each timing model is written in an OpenROAD session that loads
+one corner and that corner's own SPEF, because with several corners loaded
+the fast model would get the slow clock-to-output. Read the models with these
+properties in mind:
 
 * Their delays are nominal. ``write_timing_model`` leaves out the 5% early
   and late derates that the block was signed off with, so apply your own
@@ -218,9 +218,9 @@ Port budgets
 ------------
 
 The block was closed to these budgets, in both directions. Every budget
-counts from the mean clock arrival at the block's registers, which the
-constraints name as a reference register (``at_mean_arrival``, resolved in
-``tdec_func.sdc``). The functional mode uses the figures below. In the shift
+counts from the mean clock arrival at the block's registers. The constraints
+take that arrival at the register nearest the mean (``at_mean_arrival``),
+which ``tdec_func.sdc`` names. The functional mode uses the figures below. In the shift
 mode every port of ``clk`` gets 40% of the 40 ns period as its input budget
 and 45% as its output budget, and the ring ports keep 18 ns.
 
@@ -309,9 +309,9 @@ Power
 -----
 
 The supply pins are 63 VDD and 63 VSS straps on TopMetal1, 4.0 um wide, that
-run the whole height of the core (y from about 7 to 1,191 um). VSS straps
-stand at x = 19.28 + 75.6 n um and VDD straps at x = 27.28 + 75.6 n um
-(centre lines at +2 um), for n = 0 to 62. The block's grid joins them down to
+run the whole height of the core (y from about 7 to 1,191 um). The left
+edges of the VSS straps lie at x = 19.28 + 75.6 n um and those of the VDD
+straps at x = 27.28 + 75.6 n um, for n = 0 to 62. The block's grid joins them down to
 the Metal1 cell rails and, through Metal5 straps, to the SRAMs' supply pins.
 
 The workload used 133.8 mW at the typical corner (``signoff-3``), about
