@@ -100,7 +100,10 @@ reader with the ``|`` divider cannot match. Every session now renames the
 4,478 escaped instances and nets to plain slashes first, as the sign-off's
 own export of the layout does, and stops when a loaded driver has no
 parasitics. The 599 drivers left bare have no load (the tree's dummy loads,
-44 unread SRAM outputs and the unread ``fft_data`` bits).
+44 unread SRAM outputs and the unread ``fft_data`` bits). With the net
+``accept_enable`` cut out of a copy of the slow SPEF, the SDC session stopped
+with ``1 loaded drivers without parasitics (u_sequencer/_346_/Y)`` and exit
+status 1.
 
 A first slow session read the cell files of the kit under ``$PDK_ROOT``
 (revision 0.1.4), where the sign-off and the flow read the flow's copy
