@@ -28,7 +28,9 @@ switch $corner {
     error "unknown corner $corner"
   }
 }
-read_liberty $libraries/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# Read the cells' Liberty from the flow's platform, as the sign-off does; the kit's newer copy has
+# wider pin capacitance ranges and times the same paths about 0.28 ns slower at slow.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 foreach memory $memories {
   read_liberty $libraries/sg13g2_sram/lib/${memory}_$memory_corner.lib
 }
