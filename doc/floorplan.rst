@@ -245,20 +245,27 @@ Running the flow
    * - Target
      - Result
    * - ``make synth``
-     - ``build/tdec/synth.v``
+     - the synthesized netlist, also copied to ``build/tdec/synth.v``
    * - ``make floorplan``
      - macros, pins, scan flops and grid
    * - ``make place``
-     - ``build/tdec/placed.odb``, after the placement checks
+     - the placed database, also copied to ``build/tdec/placed.odb``, after
+       the placement checks
    * - ``make cts``
-     - ``build/tdec/cts.odb``
+     - the clock tree with the memory taps, and the first timing repair
    * - ``make route``
-     - ``build/tdec/routed.odb``
+     - global and detailed routing
    * - ``make final``
-     - ``build/tdec/final.odb`` and ``build/tdec/final.gds``
+     - the final database, netlist, SPEF and GDS
+   * - ``make eco-closing``
+     - the closing ECO on the final database, as the variant ``closing``
 
-The stage results stay under ``build/tdec/results``, so a target restarts from
-the first stage whose inputs changed. Set ``FLOW_THREADS`` to change the thread
+The stage results stay under ``build/tdec/results/ihp-sg13g2/tdec/main``. Each
+stage runs again only when the content of its settings file in
+``flow/stages``, its scripts or the stage before it has changed
+(``flow/scripts/stamped.sh``), and its wall time is added to
+``build/tdec/stamps/times.log``. Dates play no part, so a fresh checkout of
+the same commit redoes nothing that a build folder already holds. Set ``FLOW_THREADS`` to change the thread
 count (8 by default). The placement stage fails when the constraints name an
 object that does not exist, when ``check_setup`` reports an unconstrained
 endpoint or an unclocked register, when a cell or macro is illegal, or when a
@@ -266,3 +273,57 @@ supply pin or shape is unconnected. ``tests/floorplan_check.py`` then holds the
 placed design to the outline, keep-outs, pin sides, macro orientations, the
 local density of zone C (below 65% in every 100 um bin), the eight chains and
 the routing layers.
+
+Closure settings
+----------------
+
+The flow's own stages carry every fix that the earlier routed-database ECOs
+made, so the closing ECO only finishes the last violations.
+
+Wire RC. The platform's layer table reads 15 to 20% more capacitance than
+the extraction on Metal2 to Metal4 and about half of it on Metal5, so global
+routing read long nets 27% low against the nominal extraction of ``route-1``
+(0.731 of the extracted capacitance on the 632 nets above 0.1 pF), and short
+nets twice too high. A least-squares fit of the nominal extraction of
+``route-1`` against each net's routed length per layer (154,665 nets) gives
+0.140, 0.159, 0.142 and 0.156 fF/um on Metal2 to Metal5.
+``flow/scripts/layer_rc.tcl`` sets these per corner, times 1.12 at the slow
+corner and 0.88 at the fast corner, which is how the sign-off scales the same
+extraction. Resistance keeps the platform's values, since the sign-off does
+not scale it.
+
+Zone C density. Zone C's densest 100 um bin was 62.9% placed and 74.1% after
+the tree, hold buffers, repair and both ECOs (factor 1.18). A partial
+placement blockage over zone C (``flow/scripts/zone_density.tcl``) lets global
+placement fill it to 84% of the free area that the rest of the core gets, and
+is removed before detailed placement. In ``place-5`` this put the densest bin
+at 56.1% after global placement, against 62.6% without it, which is less
+than the 84% asked for: global placement lets the densest bins overshoot.
+
+Reset trees and ports. The buffers that repair puts on the ``rst_n`` and
+``ring_rst_n`` trees are upsized to ``sg13g2_buf_4`` before detailed placement
+(2,244 in ``place-5``), since the shift mode bounds both resets at 8 ns from
+the port and a tree of the smallest buffers missed that by 0.52 ns. Scan ports
+that meet logic directly get a buffer at the port at the same point (11 in
+``place-5``), because the scan chains are stitched after the flow's own port
+buffering.
+
+Clock tree. After the memory taps, every clock net with more than 8 loads is
+split over buffers of at most 8 loads (``flow/scripts/clock_fanout.tcl``), so
+the ring clock's root (16 loads) meets the Liberty fanout limit. The memory
+taps aim at a lead of 0.9 ns at slow, and also keep the earliest flop that
+feeds a memory input at least 0.25 ns behind the memory clock at fast: the
+inputs' 0.30 ns hold time plus 0.05 ns of uncertainty and the 0.02 ns margin,
+against a 0.12 ns clock-to-output. The closing ECO moves any tap whose routed
+lead, timed with the sign-off's extraction, lies outside its window
+(``flow/scripts/memory_retap.tcl``).
+
+Setup margin. The tree and global-route stages repair setup to 0.1 ns, for
+the residual error of the calibrated estimate. The kit update is left to its
+own ECO. Timed with 12% more wire capacitance, the closing ECO's database of
+the earlier line missed setup by 0.163 ns at 26 endpoints, and about 60 more
+endpoints had their worst path through an AND-OR cell that the update bars,
+which comes to a few hundred repaired cells against an allowance of about
+6,000 (runs/kit_update.rst). A base margin of 0.5 ns, which would cover both,
+was not carried, because repair at that margin costs area in every path of
+the design for a change that touches few of them.

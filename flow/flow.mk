@@ -66,13 +66,13 @@ CLOSING_RC = build/signoff/$(FLOW_VARIANT)_rc
 .PHONY: eco-closing eco-closing-run
 eco-closing: final
 	$(STAMPED) $(FLOW_VARIANT)/closing $(CLOSING_RESULTS)/6_final.gds \
-		$(STAMPS)/final flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl \
+		$(STAMPS)/final flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl flow/scripts/memory_retap.tcl \
 		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
 		$(MAKE) --no-print-directory eco-closing-run
 
 eco-closing-run:
 	$(SIGNOFF) run signoff/tdec.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(CLOSING_RC)
-	TDEC_ECO_BASE=$(FLOW_RESULTS) TDEC_ECO_PARASITICS=$(CLOSING_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
+	TDEC_ECO_BASE=$(FLOW_RESULTS) TDEC_ECO_PARASITICS=$(CLOSING_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc TDEC_ECO_RETAP=1 \
 		$(ORFS) FLOW_VARIANT=closing run RUN_SCRIPT=flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close
 	$(ORFS) FLOW_VARIANT=closing SKIP_REPORT_METRICS=1 do-6_report do-gds
 

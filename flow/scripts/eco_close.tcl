@@ -24,6 +24,11 @@ eco::snapshot
 remove_fillers
 global_route -start_incremental
 
+# Move the memory clock taps whose routed leads miss their window
+if {[info exists ::env(TDEC_ECO_RETAP)] && $::env(TDEC_ECO_RETAP)} {
+  source [file join [file dirname [info script]] memory_retap.tcl]
+}
+
 # Buffer every switching port that meets logic directly
 source [file join [file dirname [info script]] port_buffers.tcl]
 
@@ -34,6 +39,9 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # A net just under the limit here came out at 311 fF once its neighbours were routed again.
 set_max_capacitance 0.285 [current_design]
 eco::fix_electrical
+
+# Give the written constraints the Liberty limit back
+set_max_capacitance 0.3 [current_design]
 
 # Keep every clock driver within the fanout limit: move the loads beyond seven behind a new buffer
 foreach net [$block getNets] {

@@ -128,18 +128,55 @@ proc eco::find_pin {name} {
   utl::error FLW 985 "ECO cannot find the pin $name that the timer reports."
 }
 
-# Fixes what repair_design leaves: a buffer after each driver over its capacitance limit, and a
-# buffer right before each load pin over its slew limit. Clock nets are left to the tree.
+# Fixes what repair_design leaves: the far loads of each driver over its capacitance limit behind a
+# buffer at their centre (a repeater half way for a single load), and a buffer right before each load
+# pin over its slew limit. Clock nets are left to the tree. A buffer at the driver would only move the
+# whole wire onto the buffer, as the first closing ECO showed (0.53 pF behind one buffer).
 proc eco::fix_electrical {} {
   set fixed 0
   foreach name [eco::violators max_capacitance] {
     set pin [eco::find_pin $name]
     set net [get_nets -of_objects $pin]
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [get_property $pin direction] ne "output"} {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [get_property $pin direction] ne "output"} {
       continue
     }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok driver_x driver_y
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        set load [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend loads [list $load $x $y \
+          [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set loads [lsort -real -index 3 $loads]
+    if {[llength $loads] == 1} {
+      set far $loads
+      set x [expr {($driver_x + [lindex $loads 0 1]) / 2}]
+      set y [expr {($driver_y + [lindex $loads 0 2]) / 2}]
+    } else {
+      set far [lrange $loads [expr {[llength $loads] / 2}] end]
+      set x 0
+      set y 0
+      foreach load $far {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set x [expr {$x / [llength $far]}]
+      set y [expr {$y / [llength $far]}]
+    }
+    set pins {}
+    foreach load $far {
+      lappend pins [eco::find_pin [lindex $load 0]]
+    }
     set tag [incr fixed]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_cap_$tag -net_name eco_cap_net_$tag
   }
   foreach name [eco::violators max_slew] {
