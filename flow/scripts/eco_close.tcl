@@ -11,9 +11,18 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 
 # The flow's corners are named slow and fast; the sign-off writes one SPEF for each of its corners
+# Read the slow corner's wires 5% heavier than the sign-off does, so that the repairs leave room
+# under every capacitance limit: a net just under the limit here came out at 311 fF against 300
+# once its neighbours were routed again, and an SRAM output at 64.8 fF against 64.
 set rc $::env(TDEC_ECO_PARASITICS)
+file mkdir $::env(RESULTS_DIR)
+set slow_spef $::env(RESULTS_DIR)/eco_slow_margin.spef
+exec sed -e {s/^\*C_UNIT 1.12 PF/*C_UNIT 1.176 PF/} $rc/slow_1p08V_125C.spef > $slow_spef
+if {[catch {exec grep -m1 -c {^\*C_UNIT 1.176 PF} $slow_spef}]} {
+  utl::error FLW 987 "The slow SPEF $rc/slow_1p08V_125C.spef does not carry the sign-off's 1.12 capacitance unit."
+}
 eco::read_timing $::env(TDEC_ECO_BASE) $::env(TDEC_ECO_SDC) \
-  [dict create slow $rc/slow_1p08V_125C.spef fast $rc/fast_1p32V_m40C.spef]
+  [dict create slow $slow_spef fast $rc/fast_1p32V_m40C.spef]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -35,13 +44,8 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 # Repair slew, capacitance and fanout; the loads are the sign-off's own, so a small margin serves
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-# Buffer what repair_design leaves, from 95% of the cells' 300 fF limit
-# A net just under the limit here came out at 311 fF once its neighbours were routed again.
-set_max_capacitance 0.285 [current_design]
+# Buffer what repair_design leaves over its limits
 eco::fix_electrical
-
-# Give the written constraints the Liberty limit back
-set_max_capacitance 0.3 [current_design]
 
 # Keep every clock driver within the fanout limit: move the loads beyond seven behind a new buffer
 foreach net [$block getNets] {

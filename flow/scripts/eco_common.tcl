@@ -130,8 +130,8 @@ proc eco::find_pin {name} {
 
 # Fixes what repair_design leaves: the far loads of each driver over its capacitance limit behind a
 # buffer at their centre (a repeater half way for a single load), and a buffer right before each load
-# pin over its slew limit. Clock nets are left to the tree. A buffer at the driver would only move the
-# whole wire onto the buffer, as the first closing ECO showed (0.53 pF behind one buffer).
+# pin over its slew limit. Clock nets are left to the tree. A buffer at the driver would take the
+# whole wire over, which suits only a driver whose limit is far below the buffer's.
 proc eco::fix_electrical {} {
   set fixed 0
   foreach name [eco::violators max_capacitance] {
