@@ -1,0 +1,172 @@
+Closure
+=======
+
+Two lines of work ran side by side on this machine. The closing ECO of the
+earlier line was run again with its corrected script, to give a routed
+database that the complete sign-off can judge early (``eco-3``, variant
+``closed2``). Beside it, the flow was rebuilt from synthesis with every fix
+that the routed-database ECOs had made moved into its own stages
+(``place-5`` to ``route-2``, variant ``main``), so that one small ECO finishes
+it (variant ``closing``). Both used the frozen RTL and outline. The
+rebuild's floorplan has the same outline, the same 10 macro places and
+orientations, and the same 151 pin shapes as the earlier line's floorplan
+(compared by an odb script on both ``2_floorplan.odb``).
+
+The closing ECO again: eco-3
+----------------------------
+
+``make eco-close`` ran at 8d24062 (8 threads) on ``closed``, with the script
+that keeps each port's name on the port's net. It buffered the five scan
+ports, put 86 buffers where repair_design left capacitance or slew over the
+limits, moved 2 of the ring clock root's 9 loads behind a new buffer, and
+touched 144 cells and 300 nets. Detailed routing ended with 0 violations and
+antenna repair took three rounds (32, 3, 1, then 0 nets). The stage wrote its
+database after 2 hours 29 minutes. The make process that ran it then ended
+without running the report and GDS steps and without an error line in its
+log, and the cause was not found. The same two steps (``do-6_report do-gds``
+of the variant ``closed2``) were then started by hand and took 20 minutes.
+
+The rebuilt ``closed2`` passes the structure check (7 of 7), which failed on
+the port naming before, and the scan shift testbench shifts all eight chains
+(``make scan-shift FINAL_VARIANT=closed2``: 8 of 8, 1,806 or 1,807 flops
+each). Its sign-off run is ``signoff-4`` below.
+
+The rebuild
+-----------
+
+Each fix below has its cause in an earlier report. The settings and their
+derivation are in the floorplan guide (Closure settings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause in the earlier line
+     - Fix in the flow's own stages
+   * - Setup and capacitance after extraction
+     - The flow repaired against the platform's wire table, which reads
+       Metal5 at about half the extracted capacitance and long nets 27% low
+       at global route, and the sign-off scales the extraction by 1.12 at
+       slow
+     - Per-layer wire capacitance fitted to the nominal extraction of
+       ``route-1``, set per corner with the sign-off's 1.12 and 0.88
+   * - Recovery in ``shift``
+     - The reset trees of the smallest buffers missed the 8 ns bound by
+       0.52 ns, and the first ECO upsized 2,231 of them
+     - Reset-tree buffers upsized to ``sg13g2_buf_4`` before detailed
+       placement (2,244)
+   * - Port buffers
+     - Scan ports arrive after the flow's port buffering, and five met
+       logic directly
+     - Scan ports buffered before detailed placement (11)
+   * - Clock fanout
+     - The ring clock root had 16 loads
+     - Clock nets over 8 loads split after the memory taps (1 net, 16 loads
+       over 2 buffers)
+   * - Zone C density (R4)
+     - 62.9% placed grew to 74.1% after the tree, hold buffers, repair and
+       both ECOs
+     - Partial placement blockage at 84% over zone C in global placement
+   * - SRAM clock leads (R3)
+     - Taps chosen on placement estimates ended at 1.081 and 0.781 ns
+     - Taps aim at 0.9 ns, keep the earliest feeding flop 0.25 ns behind at
+       fast, and the closing ECO retaps on the routed leads
+   * - Hold buffers on SRAM inputs
+     - The feeding flops of LLR bank 1, extrinsic bank 1 and metric RAM 0b
+       were clocked too early at fast for the inputs' 0.30 ns hold time
+       (``u_xbar/llr_write_data[32]`` led ``u_llr1`` by 0.17 ns, so repair
+       put a 0.26 ns delay cell on ``A_DIN[0]``)
+     - The earliest-feeding-flop lead above
+
+Stage by stage, with 7 threads for synthesis to placement and 8 after it
+(wall times from ``build/tdec/stamps/times.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Wall time
+     - Figures (flow's own, slow corner)
+   * - ``synth-4``
+     - synthesis of the RTL at e96bc65
+     - 7 min
+     - 142,718 cells, 133,964 without buffers and ties (142,560 and 133,803
+       in ``synth-3``'s netlist, which predates the crossbar change e96bc65),
+       counted from the netlist
+   * - ``floor-4``
+     - floorplan
+     - 6.5 min
+     - outline, macros and pins equal to the earlier line's
+   * - ``place-5``
+     - placement
+     - 52 min
+     - WNS -0.22 ns with ideal clocks (TNS -6.72 ns), 150,817 instances;
+       zone C's densest bin 56.1% after global placement (62.6% in
+       ``route-1``) and 57.8% placed (62.9%); floorplan check passes
+   * - ``cts-5``
+     - clock tree and first repair
+     - 23 min
+     - WNS -0.67 ns (TNS -57.46 ns), 724 hold buffers, 4 of them on SRAM
+       inputs (5 in ``route-1``)
+   * - ``route-2``
+     - global route and repair
+     - 44 min
+     - WNS -0.67 ns (TNS -17.71 ns) at global route, no overflow, 10.29 m
+       of wire (10.04 m in ``route-1``)
+
+The setup figures of the rebuild are not comparable with ``route-1``'s at
+the same stages, because the calibrated table reads long nets up to twice
+as heavy. The zone C blockage gave less than it asked for (84% of the free
+area gave 90% of the former density), so the routed figure decides whether
+84% was enough. The placement estimates put 12 memory clock pins outside
+their windows in ``cts-5``, which is why the closing ECO measures the leads
+again on the routed database.
+
+Worst paths of signoff-4
+------------------------
+
+``tests/worst_paths/summary.py`` times a routed database with the sign-off's
+own SPEF of each corner, loaded one corner a session as the sign-off does, and
+lists the worst path of the ten worst endpoints in each path group
+(``build/worst_paths_closed2``). On ``closed2`` with ``signoff-4``'s
+extraction it reproduces the sign-off's worst setup slack (-0.060 ns). In
+``clk`` at slow, all ten worst setup endpoints are bits of the demapper's
+``position`` register, fed from the ingest queue's read pointer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Startpoint
+     - Endpoint
+     - Cells on the data path
+   * - -0.060
+     - ``u_ingest/u_queue/head[1]``
+     - ``u_demapper/position[13]``
+     - 39
+   * - -0.024
+     - ``u_ingest/u_queue/head[1]``
+     - ``u_demapper/position[0]``
+     - 39
+   * - -0.005
+     - ``u_ingest/u_queue/head[1]``
+     - ``u_demapper/position[22]``
+     - 37
+   * - +0.016 to +0.042
+     - ``u_ingest/u_queue/head[1]``
+     - ``u_demapper/position[21, 7, 17, 19, 20, 14, 6]``
+     - 37 or 38
+
+The path is limited by its depth: the queue's head pointer selects the
+waiting beat, whose carrier count and loading decide the demapper's next
+position, 37 to 39 cells in one cycle, with the launching flop's 0.645 ns
+clock-to-output as the largest single stage. The recovery paths from the
+core reset synchronizer have 3.46 ns or more to spare, the ``rst_n`` bound
+4.19 ns, and ``ring_clk`` paths 18.6 ns.
+
+In ``clk`` at fast the ten worst hold endpoints have 0.041 to 0.049 ns,
+three stages each, the launching flop included, mostly the held configuration and status
+words of the register ring's handshake and the input stack of core 1
+feeding core 0. The worst ``ring_clk`` hold endpoint has 0.032 ns (ring
+output shift register), and the worst removal path 0.254 ns.
