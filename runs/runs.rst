@@ -156,6 +156,53 @@ sign-off's own extraction at each corner.
      -
      - not run
      - see runs/signoff.rst
+   * - ``eco-3``
+     - 8d24062, variant ``closed2`` rebuilt
+     - GDS (closing ECO on ``closed``, 144 cells touched, three antenna
+       rounds)
+     - -0.060 (sign-off)
+     - -0.089 (3 endpoints)
+     - met at fast (sign-off)
+     -
+     - 0 routing, 0 antenna violations (flow); DRC running
+     - one SRAM output at 64.79 fF against 64 at slow
+   * - ``signoff-4``
+     - a30f5c5 / 8d24062
+     - every check but DRC on ``eco-3`` (``--only``, so PARTIAL), DRC in a
+       run of its own
+     - -0.060 (``func``, slow, maximum RC)
+     - -0.089
+     - met
+     -
+     - see runs/signoff.rst
+     - 133,800 logic cells (size check)
+   * - ``place-5``
+     - e96bc65 / 81b8825, variant ``main``
+     - placement (synthesis and floorplan run again, 7 threads)
+     - -0.22 (ideal clock, calibrated wire RC)
+     - -6.72
+     - not reported
+     -
+     -
+     - 150,817 placed instances, 55.2% utilization after placement
+   * - ``cts-5``
+     - e96bc65 / ab51a4c
+     - clock tree and its repair
+     - -0.67
+     - -57.46
+     - met (724 hold buffers)
+     -
+     -
+     -
+   * - ``route-2``
+     - e96bc65 / ab51a4c
+     - global route and its repair, detailed route running
+     - -0.67 at global route
+     - -17.71
+     - met (70 hold buffers)
+     - 0
+     - 0 after the first detailed routing
+     - 10.29 m of wire at global route
    * - ``handoff-1``
      - f79f5b2 / 1518b3f
      - hand-off views of ``eco-2`` and their check against ``signoff-3``
@@ -171,7 +218,7 @@ Records
 
 The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst``,
-``runs/eco.rst``, ``runs/signoff.rst`` and ``runs/handoff.rst``. The routed picture in the
+``runs/eco.rst``, ``runs/closure.rst``, ``runs/kit_update.rst``, ``runs/signoff.rst`` and ``runs/handoff.rst``. The routed picture in the
 README is from ``eco-2`` (``make routed-picture``), and ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
 
 ``runs/signoff.csv`` is written by the sign-off itself (``signoff run

@@ -129,8 +129,9 @@ proc eco::find_pin {name} {
 }
 
 # Fixes what repair_design leaves: the far loads of each driver over its capacitance limit behind a
-# buffer at their centre (a repeater half way for a single load), and a buffer right before each load
-# pin over its slew limit. Clock nets are left to the tree. A buffer at the driver would take the
+# buffer at their centre (a repeater half way for a single load), a buffer right before each load
+# pin over its slew limit, and the far half of the loads of a driver over the fanout limit behind
+# a buffer. Clock nets are left to the tree. A buffer at the driver would take the
 # whole wire over, which suits only a driver whose limit is far below the buffer's.
 proc eco::fix_electrical {} {
   set fixed 0
@@ -191,5 +192,35 @@ proc eco::fix_electrical {} {
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
       -buffer_name eco_slew_$tag -net_name eco_slew_net_$tag
   }
-  utl::info FLW 986 "Inserted $fixed buffers where repair_design left capacitance or slew over the limits."
+  # Put the far half of the loads of each signal driver over the fanout limit behind a buffer
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set done {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\d+\s+\d+\s.*\(VIOLATED\)} $line -> name] || [dict exists $done $name]} {
+      continue
+    }
+    dict set done $name 1
+    set pin [eco::find_pin $name]
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$db_net getSigType] eq "CLOCK" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $x]
+      }
+    }
+    set pins {}
+    foreach load [lrange [lsort -real -index 1 $loads] [expr {[llength $loads] / 2}] end] {
+      lappend pins [eco::find_pin [lindex $load 0]]
+    }
+    set tag [incr fixed]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pins \
+      -buffer_name eco_fanout_$tag -net_name eco_fanout_net_$tag
+  }
+  utl::info FLW 986 "Inserted $fixed buffers where repair_design left capacitance, slew or fanout over the limits."
 }

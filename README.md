@@ -11,14 +11,16 @@ eight scan chains.
 
 ![Routed tdec](runs/routed.png)
 
-The design is not signed off. The picture shows the routed design after the
-closing ECO (variant `closed2`; macros light green, Metal2 to Metal5 wiring
-over the band). The latest complete sign-off run, `signoff-2`, ran every
-check on the first ECO's database (variant `closed`) and ended SIGNOFF FAIL:
-the rtl check failed, and slack, electrical, size and mutants were open. The
-closing ECO then met setup and hold at every corner in `signoff-3`, which ran
-every check but DRC on `closed2` (runs/signoff.rst). Each miss stands in
-`signoff/pending`.
+The design is not signed off. The picture shows the routed closing ECO of the
+earlier line (variant `closed2`; macros light green, Metal2 to Metal5 wiring
+over the band). Its latest sign-off run, `signoff-4`, ran every check but DRC
+on `closed2` as rebuilt at 8d24062 and found two misses: setup -0.060 ns at
+3 endpoints of the ingest-to-demapper path, and one SRAM output at 64.79 fF
+against 64 (runs/signoff.rst). DRC on the same database was started beside
+it. The flow itself has been rebuilt so that its own stages carry the fixes
+that the routed ECOs made (runs/closure.rst); its routed database and the
+closing ECO on it (variant `closing`, which `signoff/tdec.toml` judges by
+default) have not been judged yet. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
