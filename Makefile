@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
 .PHONY: all model cases unit bench bench-mutants early signoff lock ci floorplan-check clean
-.PHONY: scan-shift four-state targets-check handoff handoff-check eco-check cap-study
+.PHONY: scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study
 
 all: bench
 
@@ -59,6 +59,9 @@ scan-shift:
 
 four-state:
 	bash tests/four_state/run.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+worst-paths:
+	$(PYTHON) tests/worst_paths/summary.py $(FINAL_DB) $(SIGNOFF_RC) build/worst_paths/$(FINAL_VARIANT)
 
 targets-check:
 	$(PYTHON) tests/targets_check.py --parasitics $(SIGNOFF_RC) $(FINAL_DB)

@@ -156,3 +156,47 @@ of 7) passed. The structure miss is the port naming fault of the closing ECO
 (runs/eco.rst), and the electrical miss the one flop output that rose after
 rerouting. Both are corrected in the ECO script, and ``closed2`` has to be
 rebuilt and judged again, DRC included.
+
+Rebuilt closing ECO, every check but DRC (signoff-4)
+----------------------------------------------------
+
+``signoff-4`` is ``signoff run signoff/tdec.toml -D variant=closed2 -D
+flow=base --only`` with every check but drc, ``-j 4``, on the database and
+GDS of ``eco-3`` (``closed2`` rebuilt at 8d24062), at commit a30f5c5. DRC ran
+beside it as ``--only drc`` with its own output folder, because its rule sets
+take about four hours. The run took 67 minutes.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 1562 s
+   FAIL  electrical   17 of 19 items passed, 1949 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_carrier1/u_macro/A_DOUT[10] 64.79 fF (at most 64)
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_carrier1/u_macro/A_DOUT[10] 64.79 fF (at most 64)
+   FAIL  slack        38 of 39 items passed, 1955 s
+           fail setup/func/slow_1p08V_125C: -0.060488 ns (at least 0), u_ingest/u_queue/head[1]$_DFFE_PN0P_/Q to u_demapper/position[13]$_DFFE_PN0P_/D; 3 of 29815 endpoints miss, by 0.08902 ns in all
+   PASS  lvs          13 of 13 items passed, 3281 s
+   PASS  rtl          7 of 7 items passed, 3321 s
+   PASS  gatesim      24 of 24 items passed, 3370 s
+   OPEN  mutants      1 of 2 items passed, 4005 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL tdec (not signed off): 26 passed; failed: slack, electrical; open: mutants; not applicable: frozen, rebuilt, levels, faults; not run: drc
+
+The structure check passes now that the port buffers keep the ports' names,
+and the scan shift testbench builds and shifts all eight chains again. Hold
+met at every corner (+0.032 ns in ``func`` at fast), shift setup has 0.718
+ns, and recovery and removal passed. The goals check reads the outline at
+5,689,530 um2, inside the frozen 5,689,000 to 5,690,000, and the worst-map
+block at 10,628 cycles. Power is 133.8 mW at typical and the static drop
+0.066%.
+
+Two misses remain, each on a net that the rebuilt ECO routed again. Its
+routing and antenna rounds took the ingest-to-demapper path from +0.046 ns
+in ``signoff-3`` to -0.060 ns (the stage's own timing read +0.10 ns with its
+0.1 ns margin before routing), and left one carrier-store output 0.79 fF
+over the SRAM's own 64 fF limit. The closing ECO now reads the slow wires 5%
+heavier than the sign-off, which puts both nets inside its repair, and it is
+run on the rebuilt flow's database rather than on ``closed2`` again.
+
+The pending rows ``tdec:slack`` and ``tdec:electrical`` were written after
+this run started, so it reports both misses as failures.
