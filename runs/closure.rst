@@ -115,6 +115,32 @@ Stage by stage, with 7 threads for synthesis to placement and 8 after it
      - WNS -0.67 ns (TNS -17.71 ns) at global route, no overflow, 10.29 m
        of wire (10.04 m in ``route-1``)
 
+   * - ``route-2``
+     - detailed routing with one antenna round
+     - 1 hour 47 minutes
+     - 0 routing violations after the first pass (35,149 at its start)
+   * - ``final-2``
+     - fill, final report and GDS
+     - 27 min
+     - with the sign-off's capacitance scale: setup -0.19 ns (TNS -0.26
+       ns); 7 slew pins, 4 fanout pins (repair buffers with 9 or 10 loads)
+       and 45 capacitance pins over (core 1's boundary and backward
+       normalization flops up to 0.40 pF against 0.30, and carrier-store
+       outputs up to 0.09 pF against 0.064)
+
+The routed database of the rebuild, timed with the sign-off's own extraction
+of it (``signoff run --only parasitics``, run ``main_rc``) in the targets
+check, meets R4: zone C's densest bin is 62.6% routed, against 74.7% on
+``closed2``. The SRAM clock leads are not met yet: four pins lie outside the
+window at slow (core 1's metric RAM 1.109 ns, extrinsic bank 1 A 1.186 ns,
+carrier store 1 0.793 ns, LLR bank 1 0.716 ns) and LLR bank 1 leads by only
+0.276 ns at fast. The 4 hold buffers that drive SRAM inputs (17 delay cells
+counted along their chains) all drive LLR bank 1, whose tap stayed on the
+latest tree net the tree stage found and whose feeding flops in the crossbar
+therefore sit within the inputs' hold time. The closing ECO retaps every pin
+outside its window on these routed leads; it does not remove delay cells
+that a retap makes redundant, so LLR bank 1's are expected to remain.
+
 The setup figures of the rebuild are not comparable with ``route-1``'s at
 the same stages, because the calibrated table reads long nets up to twice
 as heavy. The zone C blockage gave less than it asked for (84% of the free

@@ -196,13 +196,22 @@ sign-off's own extraction at each corner.
      -
    * - ``route-2``
      - e96bc65 / ab51a4c
-     - global route and its repair, detailed route running
+     - detailed route, one antenna round
      - -0.67 at global route
      - -17.71
      - met (70 hold buffers)
      - 0
-     - 0 after the first detailed routing
+     - 0 routing violations (flow)
      - 10.29 m of wire at global route
+   * - ``final-2``
+     - e96bc65 / ab51a4c
+     - GDS of the rebuilt flow (variant ``main``)
+     - -0.19 (flow report with the sign-off's capacitance scale)
+     - -0.26
+     - see runs/closure.rst
+     -
+     - not run
+     - 57.91% utilization; zone C 62.6% (targets check with the sign-off's extraction)
    * - ``handoff-1``
      - f79f5b2 / 1518b3f
      - hand-off views of ``eco-2`` and their check against ``signoff-3``

@@ -55,7 +55,7 @@ the first ECO (variant `closed`, commit c07a2a5). The rebuilt flow (variant
 | Netlist structure | no undriven or fighting nets | 7 of 7 | `signoff-4` (structure) |
 | SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.782 to 1.095 ns at slow (two pins outside), 0.317 to 0.433 ns at fast: missed | `make targets-check FINAL_VARIANT=closed2` with `signoff-4`'s extraction |
 | Hold buffers on SRAM inputs | none | 5: missed | same |
-| Zone C local density (R4) | below 65% | 74.7% routed on `closed2`: missed; 57.8% placed in the rebuild (`place-5`) | same; `tests/floorplan_check.py` |
+| Zone C local density (R4) | below 65% | 62.6% on the rebuild's routed database (`final-2`); 74.7% on `closed2` | `make targets-check` with the sign-off's extraction of each |
 | Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `make scan-shift FINAL_VARIANT=closed2` |
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized netlist |
 | Port register skew | within the clock's setup uncertainty | 0.204 ns (`fft_*`), 0.029 ns (`mac_*`), 0.315 ns (`ring_*`) at slow | `make targets-check FINAL_VARIANT=closed2` |
@@ -99,10 +99,11 @@ Open, each with its figure in `signoff/pending` or the table above:
 - Mutants: 24 of 30 (26 needed). The prover left all six survivors
   undecided, and each changes no output under the interface's rules
   (verification guide, Mutants).
-- SRAM clock leads (two pins outside at slow), hold buffers on SRAM inputs
-  (5) and zone C density (74.7%) on `closed2`; the rebuild's fixes for each
-  are described in runs/closure.rst and are measured on its routed database
-  next.
+- SRAM clock leads: on the rebuild's routed database four pins lie outside
+  the window at slow (0.716 to 1.186 ns) and LLR bank 1 leads by 0.276 ns at
+  fast; the closing ECO retaps them on the routed leads. Its 4 hold buffers
+  on SRAM inputs all drive LLR bank 1, and the ECO does not remove them.
+  Zone C meets R4 on the rebuild (62.6%).
 - The kit-update ECO (`tdec_eco`) has a scripted stage (`make eco-kit`) that
   was tried on a copy of the earlier `closed2`; the final one starts from the
   database that closure signs off. The hand-off views were built and checked
