@@ -196,3 +196,55 @@ three stages each, the launching flop included, mostly the held configuration an
 words of the register ring's handshake and the input stack of core 1
 feeding core 0. The worst ``ring_clk`` hold endpoint has 0.032 ns (ring
 output shift register), and the worst removal path 0.254 ns.
+
+Before the closing ECO
+----------------------
+
+``tests/worst_paths/summary.py`` on the rebuild's final database with the
+sign-off's extraction of it (``build/worst_paths/main``) gives setup -0.186
+ns at slow at 2 endpoints, both in the re-estimator's odd lane
+(``u_reestimator/u_odd/m3_square_i[3]`` to ``used`` and ``erase``, 54 cells
+deep), with +0.207 ns next. Hold at fast misses by up to 0.138 ns at the
+ten worst ``clk`` endpoints, all flop to flop through three stages (core 0's
+input stack to the output unit, and the crossbar and bank read registers)
+and one FFT input. Global routing reads a short net at about twice its
+extracted capacitance (0-5 fF nets, ratio 2.03 in the calibration data),
+which the per-layer table cannot remove, so hold at the flow's fast corner
+reads better than extracted and its hold repair stops short.
+
+The closing ECO (``make eco-closing`` at cb7a79e, 8 threads) read the
+sign-off's extraction of that database, with the slow wires 5% heavier
+(WNS -0.27 ns and hold -0.23 ns as read). It moved 4 memory clock taps on
+the routed leads (estimated figures, read before rerouting):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory clock pin
+     - Lead at slow before (ns)
+     - Move
+     - Lead at slow after, estimated (ns)
+   * - core 1 metric RAM a, ``A_CLK``
+     - 1.069
+     - one tree level down, ``sg13g2_buf_4``
+     - 0.921
+   * - extrinsic bank 0, ``A_CLK``
+     - 1.015
+     - one tree level down, ``sg13g2_buf_2``
+     - 0.924
+   * - extrinsic bank 1, ``A_CLK``
+     - 1.237
+     - two tree levels down, ``sg13g2_buf_16``
+     - 0.901
+   * - LLR bank 1, ``A_CLK``
+     - 0.788
+     - same net, ``sg13g2_buf_16``
+     - 0.900
+
+Carrier store 1 kept its tap (0.870 ns, but its earliest feeding flop leads
+by 0.242 ns at fast, and no tree net on its register's path did better).
+The ECO then put 47 buffers where repair_design left capacitance, slew or
+fanout over the limits, upsized 2 cells for setup and inserted 137 hold
+buffers, and read +0.09 ns setup and +0.04 ns hold with its margins. It
+touched 222 cells and 483 nets, against 2,341 cells in the earlier line's
+first ECO.
