@@ -298,6 +298,9 @@ kit::step electrical {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   set_max_capacitance 0.285 [current_design]
   eco::fix_electrical
+
+  # Lift the design limit above every cell's own, so that Liberty's limits bind again in the figures
+  set_max_capacitance 1.0 [current_design]
 }
 
 # Repair setup, then the hold that the delay cells gave
