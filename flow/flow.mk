@@ -82,34 +82,32 @@ eco-close-run:
 routed-picture:
 	convert $(FLOW_WORK)/reports/ihp-sg13g2/tdec/closed2/final_routing.webp.png -resize 1600x -colors 128 runs/routed.png
 
-# Kit-update ECO on a routed variant (KIT_BASE), with the updated kit's files from KIT_DIR, as the variant "kit"
+# Kit-update ECO on a routed variant (KIT_BASE), timed with the sign-off's extraction under the updated kit,
+# as the variant "kit"
 KIT_BASE ?= closed2
-KIT_DIR ?= build/kit
 KIT_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(KIT_BASE)
 KIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/kit
-KIT_RC = build/kit_rc
-KIT_RULES = $(KIT_DIR)/slow_1p08V_125C.rules $(KIT_DIR)/fast_1p32V_m40C.rules $(KIT_DIR)/typ_1p20V_25C.rules
+KIT_RC = build/signoff/kit_rc
+KIT_RULES = $(KIT)/slow_1p08V_125C.rules $(KIT)/fast_1p32V_m40C.rules $(KIT)/typ_1p20V_25C.rules
 
 .PHONY: eco-kit eco-kit-run kit-check
-eco-kit:
+eco-kit: kit
 	$(STAMPED) eco_kit $(KIT_RESULTS)/6_final.gds \
-		flow/scripts/eco_kit.tcl flow/scripts/eco_common.tcl flow/scripts/kit_extract.tcl flow/scripts/kit_check.tcl \
+		flow/scripts/eco_kit.tcl flow/scripts/eco_common.tcl flow/scripts/kit_check.tcl signoff/tdec_eco.toml \
 		constraints/flow.sdc constraints/func.sdc flow/config.mk $(KIT_BASE_RESULTS)/6_final.odb \
-		$(KIT_DIR)/barred_cells.txt $(KIT_RULES) -- \
+		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
 		$(MAKE) --no-print-directory eco-kit-run
 
 # The flow's run target pipes the session through tee, so a failed session shows as a missing database
 eco-kit-run:
 	rm -f $(KIT_RESULTS)/6_1_fill.odb
-	KIT_ODB=$(KIT_BASE_RESULTS)/6_final.odb KIT_RULES_DIR=$(KIT_DIR) KIT_SPEF_DIR=$(KIT_RC) \
-		openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/scripts/kit_extract.tcl
-	TDEC_ECO_BASE=$(KIT_BASE_RESULTS) TDEC_ECO_PARASITICS=$(KIT_RC) TDEC_ECO_SDC=constraints/flow.sdc \
-	TDEC_KIT_BARRED=$(KIT_DIR)/barred_cells.txt TDEC_KIT_RULES=$(KIT_DIR) TDEC_KIT_CAP_SCALE=1.12 \
+	$(SIGNOFF) run signoff/tdec_eco.toml -D variant=$(KIT_BASE) --only parasitics -j $(FLOW_THREADS) --out $(KIT_RC)
+	TDEC_ECO_BASE=$(KIT_BASE_RESULTS) TDEC_ECO_PARASITICS=$(KIT_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
+	TDEC_KIT_BARRED=$(KIT)/barred_cells.txt TDEC_KIT_RULES=$(KIT) TDEC_KIT_CAP_SCALE=1.12 \
 		$(ORFS) FLOW_VARIANT=kit run RUN_SCRIPT=flow/scripts/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_eco_kit
-	$(ORFS) FLOW_VARIANT=kit SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT_DIR)/typ_1p20V_25C.rules) do-6_report do-gds
-	$(MAKE) --no-print-directory kit-check
+	$(ORFS) FLOW_VARIANT=kit SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
+	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb
 
 kit-check:
 	KIT_CHECK_ODB=$(KIT_RESULTS)/6_final.odb KIT_CHECK_BASE=$(KIT_BASE_RESULTS)/6_final.odb \
-	KIT_CHECK_BARRED=$(KIT_DIR)/barred_cells.txt \
 		openroad -no_splash -no_init -threads 1 -exit flow/scripts/kit_check.tcl
