@@ -216,32 +216,48 @@ if {$barred eq {}} {
 }
 utl::info FLW 995 "Barred cells: $barred"
 
-# Read the base with the updated kit's extraction, one SPEF for each corner
-set rc $::env(TDEC_ECO_PARASITICS)
-kit::step read {
-  eco::read_timing $::env(TDEC_ECO_BASE) $::env(TDEC_ECO_SDC) \
-    [dict create slow $rc/slow_1p08V_125C.spef fast $rc/fast_1p32V_m40C.spef]
+proc kit::read_spefs {rc} {
+  read_spef -corner slow $rc/slow_1p08V_125C.spef
+  read_spef -corner fast $rc/fast_1p32V_m40C.spef
 }
 
-# Scale the platform's wire capacitance on the updated layers for the nets that repair estimates
-# The platform gives no TopMetal1 value, and routing stops at Metal5, so that layer keeps its default.
-set scale $::env(TDEC_KIT_CAP_SCALE)
-set scaled_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
-set scaled 0
-set setrc [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $setrc] \n] {
-  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]
-      && $layer in $scaled_layers} {
-    set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
-    incr scaled
-  } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
-    set_wire_rc $kind -resistance $res -capacitance [expr {$cap * $scale}]
-    incr scaled
+# Read the base with the updated kit's extraction, one SPEF for each corner, before and after the SDC
+# The port budgets take the mean clock arrival when the SDC is read (see eco::read_timing).
+set rc $::env(TDEC_ECO_PARASITICS)
+kit::step read {
+  read_db $::env(TDEC_ECO_BASE)/6_final.odb
+  kit::read_spefs $rc
+  set ::clock_tree_built 1
+  read_sdc $::env(TDEC_ECO_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Scale the platform's wire capacitance on the updated layers for the nets that repair estimates
+  # The platform gives no TopMetal1 value, and routing stops at Metal5, so that layer keeps its default.
+  set scale $::env(TDEC_KIT_CAP_SCALE)
+  set scaled_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+  set scaled 0
+  set setrc [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $setrc] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]
+        && $layer in $scaled_layers} {
+      set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+      incr scaled
+    } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+      set_wire_rc $kind -resistance $res -capacitance [expr {$cap * $scale}]
+      incr scaled
+    }
   }
-}
-close $setrc
-if {$scaled != 7} {
-  utl::error FLW 996 "Scaled $scaled of the 7 wire RC lines expected in setRC.tcl."
+  close $setrc
+  if {$scaled != 7} {
+    utl::error FLW 996 "Scaled $scaled of the 7 wire RC lines expected in setRC.tcl."
+  }
+  set_propagated_clock [all_clocks]
+
+  # Estimate every net, then put the extraction back over the estimates
+  # Repair then estimates only the nets that it changes, with the scaled RC. Without an estimate
+  # first, it falls back to wire load models (EST-0027), which give no wire at all on this kit.
+  estimate_parasitics -placement
+  kit::read_spefs $rc
 }
 
 set_dont_use [concat $barred $::env(DONT_USE_CELLS)]
