@@ -1,0 +1,224 @@
+Kit-update ECO on the routed database
+=====================================
+
+The kit update after freeze (customer requirements, "Kit update, after
+freeze") bars seven cells and raises wire capacitance by 12% on Metal1 to
+Metal5 and TopMetal1. ``flow/scripts/eco_kit.tcl`` takes a signed-off routed
+variant through the update as an ECO and writes the flow variant ``kit``. It
+replaces every barred instance, repairs electrical limits, setup and hold
+under the updated extraction with allowed cells only, routes the touched nets
+again, repairs antennas, fills, and leaves the report and GDS to the flow.
+Macros, pins and the outline are not edited.
+
+Running the stage
+-----------------
+
+Run ``make eco-kit``. The target first runs ``make kit``, which writes the
+updated kit to ``build/kit``, and then runs the stage only when one of its
+inputs has changed (``flow/scripts/stamped.sh``). Set ``KIT_BASE`` to the
+variant to start from (default ``closed2``) and ``FLOW_THREADS`` to the thread
+count. The base's ``6_final.odb`` must already exist, since the target does not
+rebuild it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of ``eco-kit-run``
+     - Command
+   * - Extraction of the base
+     - ``signoff run signoff/tdec_eco.toml -D variant=$(KIT_BASE) --only
+       parasitics`` into ``build/signoff/kit_rc``
+   * - ECO session
+     - ``flow/scripts/eco_kit.tcl`` through the flow's ``run`` target, log
+       ``6_0_eco_kit.log``
+   * - Report and GDS
+     - ``make do-6_report do-gds`` with ``FLOW_VARIANT=kit``,
+       ``SKIP_REPORT_METRICS=1`` and the updated typical rules as
+       ``RCX_RULES``
+   * - Own checks
+     - ``make kit-check`` (net names, ``flow/scripts/kit_check.tcl``) and
+       ``make eco-check`` (barred cells, macros, touched cells)
+
+The session prints the barred instances by cell before and after, its own
+worst slacks and electrical violation counts at four points, the touched
+instances against 4% of the base, and the wall time of each step. Its lines
+start with ``barred``, ``timing``, ``summary``, ``touched`` and ``wall``.
+
+Steps
+-----
+
+Read
+   The base database is read with one SPEF for each corner, before and after
+   the SDC (``constraints/flow.sdc``), as in the closing ECO. The platform's
+   ``setRC.tcl`` values are then multiplied by 1.12 on Metal1 to Metal5 and
+   for the average signal and clock wire (TopMetal1 has no entry there, and
+   routing ends at Metal5). Every net is estimated once and the SPEFs are read
+   again over the estimates, so repair re-estimates only the nets that it
+   changes, with the raised values.
+
+Replace
+   A barred buffer or inverter keeps its instance name and takes the next
+   allowed size of its function (``sg13g2_buf_1`` to ``sg13g2_buf_2``,
+   ``sg13g2_inv_1`` to ``sg13g2_inv_2``), clock tree cells included. A delay
+   cell becomes the smallest allowed buffer (``sg13g2_buf_2``) in place, so
+   its hold delay is lost and hold repair follows. ``sg13g2_a22oi_1`` and
+   ``sg13g2_a221oi_1`` have one size only. Each becomes an ``sg13g2_a21oi_1``
+   (``kit_<name>_1``) fed by an ``sg13g2_and2_1`` or ``sg13g2_a21o_1``
+   (``kit_<name>_2``) over a new net ``kit_<name>_net``. The input pair with
+   the worse setup slack goes straight into the a21oi, and the other pair
+   (with ``C1``) takes the extra stage. Every existing net keeps its name.
+
+Electrical
+   ``repair_design`` with 10% margins, then a buffer behind each driver over
+   95% of its capacitance limit and ahead of each load over its slew limit
+   (``eco::fix_electrical``). The design limit is lifted again afterwards, so
+   the later figures count against Liberty's limits, as the first one does.
+
+Setup and hold
+   ``repair_timing -setup`` with a margin of 0.05 ns, without buffer removal
+   (which would take nets out of the netlist), then ``repair_timing -hold``
+   with a margin of 0.04 ns. The barred cells are set as dont-use together
+   with the platform's own list, so neither step can bring one back.
+
+Place, route and write
+   Only new and resized cells are legalized (``eco::place_new``), the nets on
+   every changed cell are stripped, and ``eco::route_and_write`` routes them
+   incrementally, runs up to three rounds of antenna repair, fills, and writes
+   ``6_1_fill.odb`` and ``6_1_fill.sdc``.
+
+Extract
+   After the database is written, the session extracts it with each corner's
+   updated rules and times the result once more, for the ``routed`` figures.
+
+Trial ``eco-kit-1``
+-------------------
+
+The first trial ran on a copy of the routed ``closed2`` database of commit
+1518b3f (the database that ``signoff-3`` judged) at commit 26cda20, with 4
+threads on a shared machine. The kit branch had not landed yet, so the trial
+used the barred list of the requirements in a file of its own and its own
+extraction rules, the kit's OpenRCX rules with the coupling and fringe columns
+of Metal1 to TopMetal1 multiplied by 1.12. The same rules served both corners,
+through an own OpenRCX run of the sign-off's settings. The sign-off's
+extraction of the updated kit also carries each corner's spread (1.2544 at
+slow, 0.9856 at fast, runs/kit_update.rst), so the trial's slow-corner loads
+are 12% lighter than the sign-off's, and its slack figures are optimistic at
+slow.
+
+The repaired nets of this trial were timed with wire load models (EST-0027),
+because no net had been estimated before the SPEFs were read. The script now
+estimates every net first (commit daff4d3).
+
+Barred instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Before
+     - After
+   * - sg13g2_buf_1
+     - 11,305
+     - 0
+   * - sg13g2_inv_1
+     - 12,573
+     - 0
+   * - sg13g2_dlygate4sd3_1
+     - 1,022
+     - 0
+   * - sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1
+     - 0
+     - 0
+   * - sg13g2_a22oi_1
+     - 1,891
+     - 0
+   * - sg13g2_a221oi_1
+     - 210
+     - 0
+   * - Total
+     - 27,001
+     - 0
+
+The stage swapped 24,900 cells in place and split 2,101 into 4,202.
+
+Timing from the session (worst over both corners and the ``flow.sdc`` paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup (ns)
+     - Hold (ns)
+     - Slew pins
+     - Capacitance pins
+     - Fanout pins
+   * - Base, trial extraction
+     - +0.046
+     - +0.031
+     - 0
+     - 2
+     - 1
+   * - After replacement
+     - +0.048
+     - -0.152
+     - 0
+     - 2
+     - 1
+   * - After repair
+     - +0.081
+     - +0.040
+     - 0
+     - 47 (against 285 fF)
+     - 0
+
+The capacitance count after repair is against the 95% design limit that the
+trial still held at that point. The script now lifts it before the figures.
+
+Repair inserted 9 buffers in ``repair_design``, 44 buffers for capacitance
+and slew that it left, and 295 hold buffers for 161 hold endpoints, and
+swapped the pins of one instance for setup. Legalization moved the 29,450 new
+and resized cells by 0.3 um on average and 29.6 um at most, and 47,681 nets
+were stripped for routing.
+
+Wall times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - Extraction of the base (own OpenRCX run, two corners)
+     - about 5 minutes
+   * - Read
+     - 384 s
+   * - Replace
+     - 40 s
+   * - Electrical
+     - 71 s
+   * - Setup
+     - 33 s
+   * - Hold
+     - 15 s
+   * - Place
+     - 5 s
+   * - Detailed route (pin access 24 minutes, seven iterations, 0 violations)
+     - 1 h 51 min
+
+Detailed routing found 31 nets over the antenna rules afterwards, and the
+first repair round inserted 48 diodes and routed again. The rest of the trial
+(further antenna rounds, fill, the flow's report and GDS, the routed figures
+and the own checks) had not finished when this record was written.
+
+Open
+----
+
+- The trial's slack figures use rules without the corner spread, and its
+  repaired nets had no wire estimate. A second trial with the kit's files and
+  the sign-off's extraction (``make eco-kit``) is needed for figures that can
+  be read against the sign-off's. The kit's own timing study of ``closed2``
+  under the sign-off's raised extraction reads setup -0.163 ns at slow over 26
+  endpoints before any replacement (runs/kit_update.rst).
+- The touched count against 4% of the base is printed at the end of the
+  session and was not yet available.
+- ``signoff run signoff/tdec_eco.toml -D variant=kit --only slack,electrical``
+  has not run.
