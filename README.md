@@ -113,6 +113,8 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model for each corner in `build/tdec/handoff` |
 | `make kit` | the updated kit of the requirements' kit update in `build/kit`: technology LEF and extraction rules with 12% more wire capacitance, and the barred cell list (`flow/scripts/kit_update.py`) |
 | `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`) against its base (`BASE`), beside `signoff/tdec_eco.toml` (`tests/eco_check.py`) |
+| `make eco-kit` | the kit-update ECO on `KIT_BASE` (default `closed2`), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, then `make kit-check` and `make eco-check` (runs/eco_kit.rst) |
+| `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `kit` (`flow/scripts/kit_check.tcl`) |
 | `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
 
 The test command is `make ci`.
