@@ -203,11 +203,26 @@ Wall times:
      - 5 s
    * - Detailed route (pin access 24 minutes, seven iterations, 0 violations)
      - 1 h 51 min
+   * - First antenna round (31 nets, 48 diodes) and its detailed route
+     - about 1 h 15 min
+   * - Second antenna round (2 nets, 2 diodes)
+     - killed in pin access
 
-Detailed routing found 31 nets over the antenna rules afterwards, and the
-first repair round inserted 48 diodes and routed again. The rest of the trial
-(further antenna rounds, fill, the flow's report and GDS, the routed figures
-and the own checks) had not finished when this record was written.
+Detailed routing found 31 nets over the antenna rules afterwards. The first
+repair round inserted 48 diodes and routed again (pin access 30 minutes, then
+the iterations, 1 h 15 min in all), after which 2 nets were still over and
+the second round inserted 2 diodes. The machine then ran out of memory, with
+other runs holding about 30 GB, and the kernel killed the session (exit 137)
+in the third detailed route's pin access, about 4 hours after the stage began::
+
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO GRT-0015] Inserted 2 diodes.
+   ...
+   Out of memory: Killed process 27156 (openroad.bin) total-vm:11560388kB, anon-rss:11102172kB
+
+The session writes nothing before the routing ends, so the trial left no
+database, and the fill, the flow's report and GDS, the routed figures, the
+touched count and the own checks did not run.
 
 Open
 ----
