@@ -253,11 +253,10 @@ kit::step read {
   }
   set_propagated_clock [all_clocks]
 
-  # Estimate every net, then put the extraction back over the estimates
-  # Repair then estimates only the nets that it changes, with the scaled RC. Without an estimate
-  # first, it falls back to wire load models (EST-0027), which give no wire at all on this kit.
-  estimate_parasitics -placement
-  kit::read_spefs $rc
+  # Let repair estimate the nets that it changes, with the scaled RC, and keep the extraction elsewhere
+  # Without a source, repair takes wire load models (EST-0027), which give no wire on this kit.
+  # estimate_parasitics followed by read_spef stops repair with EST-0104, so set the source alone.
+  est::set_parasitics_src placement
 }
 
 set_dont_use [concat $barred $::env(DONT_USE_CELLS)]
