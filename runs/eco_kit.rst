@@ -224,6 +224,53 @@ The session writes nothing before the routing ends, so the trial left no
 database, and the fill, the flow's report and GDS, the routed figures, the
 touched count and the own checks did not run.
 
+Trial ``eco-kit-2``
+-------------------
+
+The second trial ran ``make eco-kit FLOW_THREADS=4`` at commit daff4d3, after
+the kit branch was merged, so it used ``make kit``'s files and the
+sign-off's own extraction of ``closed2`` under ``signoff/tdec_eco.toml``
+(parasitics group passed, 715 s). Its first figures agree with the kit's
+timing study of the same database (setup -0.1633 ns at slow, runs/kit_update.rst),
+which shows that the session reads the sign-off's loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup (ns)
+     - Hold (ns)
+     - Slew pins
+     - Capacitance pins
+     - Fanout pins
+   * - Base, sign-off's extraction of the updated kit
+     - -0.163 (TNS -2.63)
+     - +0.032
+     - 7
+     - 14
+     - 1
+   * - After replacement
+     - -0.121
+     - -0.236
+     - 7
+     - 14
+     - 1
+
+The replacement gained setup, since every upsized buffer and inverter is
+faster than the barred one, and cost 0.27 ns of hold, mostly where the delay
+cells were. ``repair_design`` then stopped the session::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+This version estimated every net and read the SPEFs again over the
+estimates. A scratch session on ``closed2`` showed that OpenROAD refuses any
+repair once a SPEF is read after ``estimate_parasitics`` (with ``-placement``
+or ``-global_routing``, with or without incremental global routing). Setting
+the estimate source alone (``est::set_parasitics_src placement``) after the
+SPEFs kept the worst slack at -0.1633 ns, let ``repair_design`` and
+``repair_timing`` run, and gave no EST-0027. The script does that from commit
+6d302e6.
+
 Open
 ----
 
