@@ -87,12 +87,14 @@ worst-path report. The outline is frozen at 4,748.16 by 1,198.26 um
 Open, each with its figure in `signoff/pending` or the table above:
 
 - The rebuilt flow (variant `main`) reached its final database: no overflow
-  at global route and 0 routing violations. Its own final report, read with
-  the sign-off's capacitance scale, shows setup at -0.19 ns and capacitance,
-  fanout and slew pins over their limits, which the closing ECO (variant
-  `closing`) is there to repair. The closing ECO and the sign-off of its
-  result have not finished, so `make signoff` from a clean checkout has not
-  yet ended in a verdict.
+  at global route, 0 routing violations, and zone C at 62.6%. Timed with
+  the sign-off's extraction of it, setup misses by 0.186 ns at 2 endpoints
+  and hold by up to 0.138 ns at fast, and its own final report shows
+  capacitance, fanout and slew pins over their limits, which the closing ECO
+  (variant `closing`) repairs. That ECO moved 4 SRAM clock taps, added 47
+  buffers for the electrical limits and 137 hold buffers (222 cells
+  touched), and was still routing when this was written, so neither its
+  result nor `make signoff` from a clean checkout has a sign-off verdict yet.
 - `signoff-4` on `closed2`: setup -0.060 ns at 3 endpoints and one SRAM
   output 0.79 fF over its limit, both on nets that the ECO routed again. DRC
   on `closed2` was started beside it and has not reported.
