@@ -248,3 +248,33 @@ fanout over the limits, upsized 2 cells for setup and inserted 137 hold
 buffers, and read +0.09 ns setup and +0.04 ns hold with its margins. It
 touched 222 cells and 483 nets, against 2,341 cells in the earlier line's
 first ECO.
+
+After the closing ECO
+---------------------
+
+The ECO's detailed routing ended with 0 violations, after three antenna
+rounds (20 nets, then 1, then none). The flow's final report of the variant
+``closing``, read with the sign-off's capacitance scale, shows no capacitance
+or slew pin over its limit and one fanout pin (``fanout55996/X``, 9 loads),
+but setup at -0.85 ns (TNS -6.85 ns) with both corners loaded, against the
++0.09 ns that the ECO read before routing. Timed one corner a session with
+the same scaled extraction (``build/worst_paths/closing_flow``), the worst
+``clk`` setup path is -0.265 ns, from ``u_sequencer/reest_clock_enable``
+through the ingest's select logic to carrier store 1's byte-mask inputs
+(``A_BM``), ten endpoints between -0.265 and -0.208 ns:
+
+.. code-block:: text
+
+        9    1.344    6.498 ^ fanout55996/X (sg13g2_buf_1)
+        7    0.909    7.407 ^ u_ingest/place49788/X (sg13g2_buf_1)
+        5    1.226    9.943 v u_ingest/_0787_/Y (sg13g2_nand2_1)
+                     -0.265   slack (VIOLATED)
+
+The cause is the ECO's own repair: repair_design split that enable net with
+a smallest buffer (``fanout55996``), which the ECO timed with an estimated
+wire before routing, and which drives 9 loads over a long routed wire. This
+is the first run of the rebuilt flow's closing ECO, and it is not closed:
+the next step is a second, short pass of the same ECO on the variant
+``closing`` that upsizes or splits that buffer, or keeps repair_design off
+the smallest buffer in the ECO. The sign-off of ``closing`` was started
+after this record was written.

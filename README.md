@@ -93,8 +93,12 @@ Open, each with its figure in `signoff/pending` or the table above:
   capacitance, fanout and slew pins over their limits, which the closing ECO
   (variant `closing`) repairs. That ECO moved 4 SRAM clock taps, added 47
   buffers for the electrical limits and 137 hold buffers (222 cells
-  touched), and was still routing when this was written, so neither its
-  result nor `make signoff` from a clean checkout has a sign-off verdict yet.
+  touched). It routed with 0 violations, but its own repair put a smallest
+  buffer with 9 loads on a select path into carrier store 1, so setup misses
+  by 0.265 ns at slow when timed one corner a session with the flow's
+  extraction scaled as the sign-off scales it (runs/closure.rst). No
+  sign-off verdict exists yet for `closing`, so `make signoff` from a clean
+  checkout has not ended in a verdict.
 - `signoff-4` on `closed2`: setup -0.060 ns at 3 endpoints and one SRAM
   output 0.79 fF over its limit, both on nets that the ECO routed again. DRC
   on `closed2` was started beside it and has not reported.
