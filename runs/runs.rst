@@ -212,6 +212,25 @@ sign-off's own extraction at each corner.
      -
      - not run
      - 57.91% utilization; zone C 62.6% (targets check with the sign-off's extraction)
+   * - ``closing-1``
+     - e96bc65 / cb7a79e, variant ``closing``
+     - GDS (closing ECO on ``final-2``, 222 cells touched, three antenna
+       rounds)
+     - -0.265 (sign-off)
+     - -5.146 (33 endpoints)
+     - +0.026 (sign-off, fast)
+     -
+     - 0 routing, 0 antenna violations (flow); DRC not run
+     - no slew, capacitance or fanout pin over (sign-off)
+   * - ``signoff-5``
+     - 232c51c / cb7a79e
+     - structure, parasitics, slack and electrical on ``closing-1``
+     - -0.265 (``func``, slow)
+     - -5.146
+     - +0.026
+     -
+     - not run
+     - see runs/signoff.rst
    * - ``handoff-1``
      - f79f5b2 / 1518b3f
      - hand-off views of ``eco-2`` and their check against ``signoff-3``

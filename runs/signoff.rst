@@ -200,3 +200,27 @@ run on the rebuilt flow's database rather than on ``closed2`` again.
 
 The pending rows ``tdec:slack`` and ``tdec:electrical`` were written after
 this run started, so it reports both misses as failures.
+
+Closing ECO of the rebuilt flow, timing and electrical (signoff-5)
+------------------------------------------------------------------
+
+``signoff-5`` is ``signoff run signoff/tdec.toml --only
+structure,parasitics,slack,electrical -j 8`` on the variant ``closing`` (the
+default), at commit 232c51c. It took 10 minutes.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 82 s
+   FAIL  electrical   19 of 20 items passed, 612 s
+           fail pending/*: nothing fails under the pending row tdec:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 620 s
+   OPEN  slack        38 of 39 items passed, 622 s
+           fail setup/func/slow_1p08V_125C: -0.2654 ns (at least 0), u_sequencer/reest_clock_enable$_DFFE_PN0P_/Q to u_carrier1/u_macro/A_BM[36]; 33 of 29815 endpoints miss, by 5.146 ns in all
+   figures: period_ns=8.333 setup_slack_ns=-0.2654 hold_slack_ns=0.026368
+
+Every slew, capacitance and fanout item passed on the rebuilt flow's closing
+ECO, so the electrical row that ``signoff-4`` left was stale here and has
+been removed. Hold is met at every corner (+0.026 ns). Setup misses at 33
+endpoints behind the smallest buffer that the ECO's repair_design put on a
+select path into carrier store 1 (runs/closure.rst, After the closing ECO).
+The other checks, DRC included, were not run on ``closing`` in this run.

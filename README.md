@@ -38,10 +38,10 @@ the first ECO (variant `closed`, commit c07a2a5). The rebuilt flow (variant
 | Coverage | 90% of lines and of branches | 99.91% of lines, 98.97% of branches | `signoff-4` (coverage) |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | `signoff-4` (mutants); the prover left all six survivors undecided |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
-| Setup, every mode, slow corner, routed | met | -0.060 ns at 3 endpoints in `func`: missed; `shift` +0.718 ns | `signoff-4` (slack) |
-| Hold, every mode, fast corner, routed | met | +0.032 ns | `signoff-4` (slack) |
+| Setup, every mode, slow corner, routed | met | -0.265 ns at 33 endpoints in `func` on `closing`, -0.060 ns at 3 on `closed2`: missed; `shift` +0.718 ns on `closed2` | `signoff-5`, `signoff-4` (slack) |
+| Hold, every mode, fast corner, routed | met | +0.026 ns (`closing`), +0.032 ns (`closed2`) | `signoff-5`, `signoff-4` (slack) |
 | Recovery and removal, every mode | met | met | `signoff-4` (slack) |
-| Slew, capacitance, fanout | Liberty and SDC limits | one SRAM output at 64.79 fF against 64: missed | `signoff-4` (electrical) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met on the rebuilt flow's closing ECO (`closing`); one SRAM output at 64.79 fF against 64 on `closed2` | `signoff-5`, `signoff-4` (electrical) |
 | Synthesized cells | at most 1.5 times the 268,000 planned | 133,800 without buffers and ties | `signoff-4` (size) |
 | Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um) | `signoff-4` (goals) |
 | Starting utilization | 52% | 52.75% | `tests/targets_check.py` on `closed2` |
@@ -93,12 +93,12 @@ Open, each with its figure in `signoff/pending` or the table above:
   capacitance, fanout and slew pins over their limits, which the closing ECO
   (variant `closing`) repairs. That ECO moved 4 SRAM clock taps, added 47
   buffers for the electrical limits and 137 hold buffers (222 cells
-  touched). It routed with 0 violations, but its own repair put a smallest
-  buffer with 9 loads on a select path into carrier store 1, so setup misses
-  by 0.265 ns at slow when timed one corner a session with the flow's
-  extraction scaled as the sign-off scales it (runs/closure.rst). No
-  sign-off verdict exists yet for `closing`, so `make signoff` from a clean
-  checkout has not ended in a verdict.
+  touched). It routed with 0 violations, and `signoff-5` passed every
+  slew, capacitance and fanout item and hold on it, but its own repair put
+  a smallest buffer with 9 loads on a select path into carrier store 1, so
+  setup misses by 0.265 ns at 33 endpoints (runs/closure.rst). The other
+  checks, DRC included, have not run on `closing`, so `make signoff` from a
+  clean checkout has not ended in a complete verdict.
 - `signoff-4` on `closed2`: setup -0.060 ns at 3 endpoints and one SRAM
   output 0.79 fF over its limit, both on nets that the ECO routed again. DRC
   on `closed2` was started beside it and has not reported.
