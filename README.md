@@ -18,9 +18,11 @@ on `closed2` as rebuilt at 8d24062 and found two misses: setup -0.060 ns at
 3 endpoints of the ingest-to-demapper path, and one SRAM output at 64.79 fF
 against 64 (runs/signoff.rst). DRC on the same database was started beside
 it. The flow itself has been rebuilt so that its own stages carry the fixes
-that the routed ECOs made (runs/closure.rst); its routed database and the
-closing ECO on it (variant `closing`, which `signoff/tdec.toml` judges by
-default) have not been judged yet. Each miss stands in `signoff/pending`.
+that the routed ECOs made (runs/closure.rst). The closing ECO on its routed
+database (variant `closing`, which `signoff/tdec.toml` judges by default)
+met every electrical item and hold in `signoff-5`, which ran the timing and
+electrical checks only, and missed setup by 0.265 ns at 33 endpoints. Each
+miss stands in `signoff/pending`.
 
 ## Targets and results
 
