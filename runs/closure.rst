@@ -278,3 +278,12 @@ the next step is a second, short pass of the same ECO on the variant
 ``closing`` that upsizes or splits that buffer, or keeps repair_design off
 the smallest buffer in the ECO. The sign-off of ``closing`` was started
 after this record was written.
+
+The targets check of ``closing`` with ``signoff-5``'s extraction meets R4
+(zone C's densest bin 62.6%) and leaves 2 hold buffers on SRAM inputs (4
+before the ECO). R3 is still missed: at slow carrier store 1 reads 0.792 ns,
+extrinsic bank 1 A 0.709 ns and B 1.067 ns, and LLR bank 1 0.739 ns, and at
+fast extrinsic bank 1 A reads 0.266 ns and LLR bank 1 0.287 ns. The retap's
+estimates were made on the routed parasitics of the nets before the move
+(extrinsic bank 1 A was estimated at 0.901 ns and routed at 0.709 ns), so a
+retap needs its result measured again after routing.

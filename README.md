@@ -55,9 +55,9 @@ the first ECO (variant `closed`, commit c07a2a5). The rebuilt flow (variant
 | Final netlist to RTL | proved | 7 of 7 | `signoff-4` (rtl) |
 | Clock-domain crossings | listed schemes | passed | `signoff-4` (crossings) |
 | Netlist structure | no undriven or fighting nets | 7 of 7 | `signoff-4` (structure) |
-| SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.782 to 1.095 ns at slow (two pins outside), 0.317 to 0.433 ns at fast: missed | `make targets-check FINAL_VARIANT=closed2` with `signoff-4`'s extraction |
-| Hold buffers on SRAM inputs | none | 5: missed | same |
-| Zone C local density (R4) | below 65% | 62.6% on the rebuild's routed database (`final-2`); 74.7% on `closed2` | `make targets-check` with the sign-off's extraction of each |
+| SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | on `closing` 0.709 to 1.067 ns at slow (four pins outside) and 0.266 to 0.432 ns at fast (two under): missed | `make targets-check` with `signoff-5`'s extraction |
+| Hold buffers on SRAM inputs | none | 2 on `closing` (4 before its ECO, 5 on `closed2`): missed | same |
+| Zone C local density (R4) | below 65% | 62.6% on `closing` and on the rebuild's routed database; 74.7% on `closed2` | same |
 | Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `make scan-shift FINAL_VARIANT=closed2` |
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized netlist |
 | Port register skew | within the clock's setup uncertainty | 0.204 ns (`fft_*`), 0.029 ns (`mac_*`), 0.315 ns (`ring_*`) at slow | `make targets-check FINAL_VARIANT=closed2` |
@@ -107,11 +107,11 @@ Open, each with its figure in `signoff/pending` or the table above:
 - Mutants: 24 of 30 (26 needed). The prover left all six survivors
   undecided, and each changes no output under the interface's rules
   (verification guide, Mutants).
-- SRAM clock leads: on the rebuild's routed database four pins lie outside
-  the window at slow (0.716 to 1.186 ns) and LLR bank 1 leads by 0.276 ns at
-  fast; the closing ECO retaps them on the routed leads. Its 4 hold buffers
-  on SRAM inputs all drive LLR bank 1, and the ECO does not remove them.
-  Zone C meets R4 on the rebuild (62.6%).
+- SRAM clock leads (R3): the closing ECO moved 4 taps on the routed leads,
+  but its estimates were made before rerouting, and on `closing` four pins
+  still lie outside the window at slow (0.709 to 1.067 ns) and two under 0.3
+  ns at fast. 2 hold buffers still drive SRAM inputs. Zone C meets R4 on
+  `closing` (62.6%).
 - The kit-update ECO (`tdec_eco`) has a scripted stage (`make eco-kit`) that
   was tried on a copy of the earlier `closed2`; the final one starts from the
   database that closure signs off. The hand-off views were built and checked
