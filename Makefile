@@ -39,7 +39,7 @@ bench-mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 floorplan-check:
-	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb
+	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb $(FLOW_RESULTS)/2_floorplan.odb
 
 # Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
 # the variant "closing": the flow's routed database after the closing ECO.
@@ -64,7 +64,7 @@ worst-paths:
 	$(PYTHON) tests/worst_paths/summary.py $(FINAL_DB) $(SIGNOFF_RC) build/worst_paths/$(FINAL_VARIANT)
 
 targets-check:
-	$(PYTHON) tests/targets_check.py --parasitics $(SIGNOFF_RC) $(FINAL_DB)
+	$(PYTHON) tests/targets_check.py --parasitics $(SIGNOFF_RC) --floorplan $(FLOW_RESULTS)/2_floorplan.odb $(FINAL_DB)
 
 # Kit update ECO against its signed-off base, beside signoff/tdec_eco.toml
 BASE ?= build/tdec/results/ihp-sg13g2/tdec/closed2/6_final.odb

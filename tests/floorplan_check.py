@@ -14,7 +14,7 @@ except ImportError:
     sys.exit(0 if subprocess.call(command) == 0 else 1)
 
 CONFIG = "flow/config.mk"
-FLOORPLAN_DB = "build/tdec/results/ihp-sg13g2/tdec/base/2_floorplan.odb"
+FLOORPLAN_DB = "build/tdec/results/ihp-sg13g2/tdec/main/2_floorplan.odb"
 TARGET_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 MINIMUM_HALO = 20.0

@@ -14,7 +14,7 @@ except ImportError:
     command = ["openroad", "-python", "-no_splash", os.path.abspath(__file__)] + sys.argv[1:]
     sys.exit(0 if subprocess.call(command) == 0 else 1)
 
-FLOORPLAN_DB = "build/tdec/results/ihp-sg13g2/tdec/base/2_floorplan.odb"
+FLOORPLAN_DB = "build/tdec/results/ihp-sg13g2/tdec/main/2_floorplan.odb"
 CONSTRAINTS = "constraints/func.sdc"
 CONFIG = "flow/config.mk"
 TIMING_SCRIPT = "tests/targets_timing.tcl"

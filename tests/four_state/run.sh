@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-netlist="${1:-build/tdec/results/ihp-sg13g2/tdec/base/1_2_yosys.v}"
+netlist="${1:-build/tdec/results/ihp-sg13g2/tdec/main/1_2_yosys.v}"
 build="${FOUR_STATE_BUILD:-build/four_state}"
 idle_cycles="${IDLE_CYCLES:-4000}"
 
