@@ -67,7 +67,7 @@ targets-check:
 	$(PYTHON) tests/targets_check.py --parasitics $(SIGNOFF_RC) --floorplan $(FLOW_RESULTS)/2_floorplan.odb $(FINAL_DB)
 
 # Kit update ECO against its signed-off base, beside signoff/tdec_eco.toml
-BASE ?= build/tdec/results/ihp-sg13g2/tdec/closed2/6_final.odb
+BASE ?= build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb
 ECO ?= build/tdec/results/ihp-sg13g2/tdec/kit/6_final.odb
 
 eco-check:

@@ -76,6 +76,25 @@ eco-closing-run:
 		$(ORFS) FLOW_VARIANT=closing run RUN_SCRIPT=flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close
 	$(ORFS) FLOW_VARIANT=closing SKIP_REPORT_METRICS=1 do-6_report do-gds
 
+# Second pass of the closing ECO on the routed database of the first, timed with the sign-off's
+# extraction of that database, as the variant "closing2", which the sign-off judges
+CLOSING2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/closing2
+CLOSING2_RC = build/signoff/closing_rc
+
+.PHONY: eco-closing2 eco-closing2-run
+eco-closing2: eco-closing
+	$(STAMPED) $(FLOW_VARIANT)/closing2 $(CLOSING2_RESULTS)/6_final.gds \
+		$(STAMPS)/closing flow/scripts/eco_finish.tcl flow/scripts/eco_common.tcl \
+		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
+		$(MAKE) --no-print-directory eco-closing2-run
+
+eco-closing2-run:
+	rm -f $(CLOSING2_RESULTS)/6_1_fill.odb
+	$(SIGNOFF) run signoff/tdec.toml -D variant=closing --only parasitics --out $(CLOSING2_RC)
+	TDEC_ECO_BASE=$(CLOSING_RESULTS) TDEC_ECO_PARASITICS=$(CLOSING2_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
+		$(ORFS) FLOW_VARIANT=closing2 run RUN_SCRIPT=flow/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
+	$(ORFS) FLOW_VARIANT=closing2 SKIP_REPORT_METRICS=1 do-6_report do-gds
+
 # Earlier line: two ECO stages on route-1 (variant "base", placed before the stage settings above), as
 # the variants "closed" and "closed2". They read the base variant's results as they stand.
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/base
@@ -125,7 +144,7 @@ routed-picture:
 
 # Kit-update ECO on a routed variant (KIT_BASE), timed with the sign-off's extraction under the updated kit,
 # as the variant "kit"
-KIT_BASE ?= closed2
+KIT_BASE ?= closing2
 KIT_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(KIT_BASE)
 KIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/kit
 KIT_RC = build/signoff/kit_rc

@@ -5,10 +5,11 @@ patience = 8
 
 [vars]
 variant = "kit"
-base = "closed2"
+base = "closing2"
+flow = "main"
 
 [files]
-synth = "build/tdec/results/ihp-sg13g2/tdec/base/1_2_yosys.v"
+synth = "build/tdec/results/ihp-sg13g2/tdec/$flow/1_2_yosys.v"
 odb = "build/tdec/results/ihp-sg13g2/tdec/$variant/6_final.odb"
 gds = "build/tdec/results/ihp-sg13g2/tdec/$variant/6_final.gds"
 
