@@ -42,14 +42,14 @@ floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb $(FLOW_RESULTS)/2_floorplan.odb
 
 # Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
-# the variant "closing": the flow's routed database after the closing ECO.
-signoff: eco-closing
+# the variant "closing2": the flow's routed database after both passes of the closing ECO.
+signoff: eco-closing2
 	$(SIGNOFF) run $(CONFIG) -j 8 --record; status=$$?; \
 	$(MAKE) --no-print-directory scan-shift four-state targets-check || status=1; \
 	exit $$status
 
 # Own checks of the final design
-FINAL_VARIANT ?= closing
+FINAL_VARIANT ?= closing2
 FINAL_RESULTS = build/tdec/results/ihp-sg13g2/tdec/$(FINAL_VARIANT)
 FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_RC ?= build/signoff/tdec/parasitics

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 8
 
 [vars]
-variant = "closing"
+variant = "closing2"
 flow = "main"
 
 [files]
