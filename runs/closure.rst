@@ -287,3 +287,62 @@ fast extrinsic bank 1 A reads 0.266 ns and LLR bank 1 0.287 ns. The retap's
 estimates were made on the routed parasitics of the nets before the move
 (extrinsic bank 1 A was estimated at 0.901 ns and routed at 0.709 ns), so a
 retap needs its result measured again after routing.
+
+Second pass of the closing ECO
+------------------------------
+
+``make eco-closing2`` runs ``flow/scripts/eco_finish.tcl`` on the routed
+database of the first pass (``closing``) and writes the variant
+``closing2``, which ``signoff/tdec.toml`` and ``make signoff`` now judge. It
+reads the sign-off's extraction of ``closing`` (``--only parasitics``, into
+``build/signoff/closing_rc``) with the slow wires 5% heavier, as the first
+pass does.
+
+First run (commit 98978df, 8 threads, 63 minutes). The pass barred
+``sg13g2_buf_1`` and ``sg13g2_inv_1`` and repaired what missed. As read,
+setup was -0.955 ns in the flow's constraints (``scan_en`` to the SISO
+cores' clock gates, through ``fanout56012``, another smallest buffer of the
+first pass, at a slew of 1.95 ns) and -0.519 ns on the carrier store 1
+byte-mask path, with ``fanout55996`` at 9 loads. Repair inserted 3 buffers,
+upsized 6 cells, swapped pins on 14 and added 6 hold buffers, and read +0.109
+ns setup and +0.041 ns hold; 14 cells and 27 nets were touched, and the
+route ended with 0 violations after one antenna round (1 diode). Both
+smallest buffers were gone. A complete sign-off of that database
+(``signoff-6``, started through ``make signoff`` at 3dddb8c) printed
+structure, equiv, electrical (19 of 19), antenna, crossings, grid,
+parasitics and coverage passed, and then:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed, 652 s
+           fail setup/func/slow_1p08V_125C: -0.15563 ns (at least 0), u_reestimator/u_odd/m3_square_i[3]$_DFFE_PN0P_/Q to u_reestimator/u_odd/used$_DFFE_PN0P_/D; 2 of 29815 endpoints miss, by 0.1974 ns in all
+
+The session had read +0.109 ns on that same path after repair. Its log
+shows why: ``[WARNING EST-0027] no estimated parasitics. Using wire load
+models.`` at each repair command. Both passes read the sign-off's SPEF but
+set no estimate source, so every net that a repair changed was timed with
+wire load models, which give no wire on this kit, and the repair judged its
+moves on optimistic delays. The same cause put ``fanout55996`` on 9 loads in
+the first pass. The sign-off's own path (``build/worst_paths/closing2``
+then) has the same 54 cells as the session's, each 5 to 10% slower, and four
+``sg13g2_buf_1`` rebuffer cells of an earlier repair in series on it, each
+with one load (0.47 ns together). ``signoff-6`` was stopped, before its DRC,
+lvs, rtl, gatesim and mutants checks ended, so that the corrected pass could
+take its place.
+
+Second run (commit of this record's stage script, 8 threads). The pass now
+sets the placement estimate as the source after reading the SPEFs (as the
+kit ECO does), so changed nets are estimated with the calibrated layer RC and
+no ``EST-0027`` appears; takes out the rebuffer cells with one load on setup
+paths within 0.1 ns (5 cells: the four on the odd lane and one on the
+``scan_en`` tree), by hand, since ``remove_buffers`` stopped with
+``GRT-0703`` inside incremental global routing; repairs with buffer removal
+off; and strips, besides the nets of changed cells, every net whose
+connections changed (removed buffers and swapped pins), which the first
+pass's stripping does not see. As read: setup -0.955 ns, -0.758 ns with the
+rebuffer cells out. Repair inserted 3 buffers in repair_design, 68 setup
+buffers, upsized 5 cells, swapped pins on 20 and added 6 hold buffers, and
+read +0.069 ns setup (the 0.1 ns margin was not reached: ``RSZ-0062``) and
++0.041 ns hold, with one flop output at 0.31 pF against 0.30 under the 5%
+heavier wires. It touched 81 cells of 383,689 and 102 nets, and stripped 36
+more nets whose connections changed.

@@ -271,6 +271,54 @@ SPEFs kept the worst slack at -0.1633 ns, let ``repair_design`` and
 ``repair_timing`` run, and gave no EST-0027. The script does that from commit
 6d302e6.
 
+Trials ``eco-kit-3`` and ``eco-kit-4``
+--------------------------------------
+
+Both ran ``make eco-kit FLOW_THREADS=6`` at commit 98978df with the kit's
+files from ``make kit`` and the sign-off's extraction of the base under
+``signoff/tdec_eco.toml``, beside other runs. ``eco-kit-3`` started from the
+rebuilt flow's closing ECO (``KIT_BASE=closing``) and was stopped in its
+detailed routing once the second pass of the closing ECO had written
+``closing2``; ``eco-kit-4`` started from that first ``closing2``, which the
+closing ECO's second pass has since replaced (runs/closure.rst), so it too is
+a trial. Figures from the sessions' own lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - ``eco-kit-3`` setup / hold (ns)
+     - ``eco-kit-4`` setup / hold (ns)
+   * - Base, sign-off's extraction of the updated kit
+     - -1.123 / +0.039
+     - -0.356 / +0.040
+   * - After replacement
+     - -0.280 / -0.119
+     - -0.345 / -0.121
+   * - After repair
+     - -0.070 / +0.040
+     - -0.168 / +0.040
+
+In ``eco-kit-3`` the base's worst path ran through two smallest buffers that
+the closing ECO's first pass had put on 9 loads, which the replacement
+upsized. In ``eco-kit-4`` (25,123 cells swapped in place and 2,080 split)
+repair added 13 buffers in repair_design, 73 for the capacitance and slew
+that it left, 133 setup buffers, 7 upsized cells, 28 pin swaps and 70 hold
+buffers, and its setup repair stopped at -0.168 ns
+(``RSZ-0062``), on the re-estimator's odd lane (``u_reestimator/u_odd/erase``
+and ``used``, 54 cells from ``m3_square_i``): after 133 buffers the worst
+slack had not moved past -0.168 ns. That lane is the base's own tightest
+path (runs/closure.rst), so the kit ECO needs more margin on it than the
+closing ECO leaves, or a repair of its own there. The session touched 30,132
+cells of 383,688 and 48,568 nets before routing, the 27,203 replaced or
+split cells included. Its detailed routing was still running when this
+record was written.
+
+Pin swaps (``RSZ-0043``) change the nets of a cell whose master and place
+stay, which ``eco::strip_touched`` does not see. The closing ECO's second
+pass strips such nets too (``flow/scripts/eco_finish.tcl``); the kit ECO does
+not yet, so its result is to be judged by lvs before use.
+
 Open
 ----
 

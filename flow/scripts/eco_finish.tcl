@@ -1,11 +1,18 @@
 # Second pass of the closing ECO on the routed database of the first (variant "closing")
 #
 # The first pass's repair_design put a smallest buffer (sg13g2_buf_1) on a net of nine carrier
-# store byte-mask pins and timed it on an estimated wire; once routed, that buffer took 1.344 ns
-# and left setup -0.265 ns at 33 endpoints in the sign-off (signoff-5). This pass reads the
-# sign-off's extraction of the first pass's result, with the slow wires 5% heavier as there, bars
-# the smallest buffer and inverter from every repair, repairs only what still misses, and routes
-# the touched nets again. It moves no memory clock tap.
+# store byte-mask pins and left setup -0.265 ns at 33 endpoints in the sign-off (signoff-5). Both
+# passes read the sign-off's SPEF, but without an estimate source the timer took wire load models
+# (EST-0027) for every net that repair changed, which on this kit give no wire: the repairs were
+# judged on optimistic delays. The first run of this pass read +0.109 ns after repair where the
+# sign-off then read -0.156 ns (re-estimator odd lane, 54 cells, four fanout-one rebuffer cells of
+# an earlier repair in series on it).
+#
+# This pass reads the sign-off's extraction of the first pass's result, with the slow wires 5%
+# heavier as there, sets the placement estimate as the source for changed nets, bars the smallest
+# buffer and inverter, takes out chains of fanout-one rebuffer cells on paths within the setup
+# margin, repairs what still misses, and routes again every net whose cells or connections changed.
+# It moves no memory clock tap.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,6 +27,10 @@ if {[catch {exec grep -m1 -c {^\*C_UNIT 1.176 PF} $heavier}]} {
 }
 eco::read_timing $::env(TDEC_ECO_BASE) $::env(TDEC_ECO_SDC) \
   [dict create slow $heavier fast $rc/fast_1p32V_m40C.spef]
+# Without a source, repair takes wire load models (EST-0027). estimate_parasitics followed by
+# read_spef stops repair with EST-0104, so set the source alone: changed nets are then estimated
+# on placement with the calibrated layer RC, and the rest keep the sign-off's parasitics.
+est::set_parasitics_src placement
 
 proc finish_report {label} {
   puts "timing $label:"
@@ -32,17 +43,116 @@ finish_report start
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
+# The pins of every signal net, to find the nets whose connections change
+proc finish_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+# Buffers named rebuffer* with a single load on a setup path within the margin: a chain of them
+# only adds delay
+proc finish_chains {margin} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set cells [get_cells -quiet -of_objects $pin]
+      if {$cells eq ""} {
+        continue
+      }
+      set name [get_full_name $cells]
+      if {![string match *rebuffer* $name] || $name in $names} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          if {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+            lappend names $name
+          }
+        }
+      }
+    }
+  }
+  return $names
+}
+
 set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 eco::snapshot
+set connections_before [finish_connections]
 remove_fillers
 global_route -start_incremental
 
+set chains [finish_chains 0.1]
+puts "chains: [llength $chains] fanout-one rebuffer cells on setup paths within 0.1 ns: $chains"
+# remove_buffers stops here with GRT-0703 (no global route segment at the merged pin), so each
+# buffer is taken out by hand: its load moves to its input net, then the buffer and its output
+# net go. The input net's pins change, so its wires are stripped below.
+foreach name $chains {
+  set inst [[ord::get_db_block] findInst $name]
+  set in_net NULL
+  set out_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set in_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set out_net [$iterm getNet]
+    }
+  }
+  if {$in_net eq "NULL" || $out_net eq "NULL"} {
+    utl::error FLW 978 "Rebuffer cell $name has no input or output net."
+  }
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+finish_report unbuffered
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.04 -verbose
 finish_report repaired
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 
 eco::place_new
 eco::strip_touched
+# Nets whose connections changed on a cell that kept its master and place: removed buffers and
+# swapped pins
+set changed 0
+dict for {name pins} [finish_connections] {
+  if {[dict exists $connections_before $name] && [dict get $connections_before $name] eq $pins} {
+    continue
+  }
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+utl::info FLW 979 "ECO stripped $changed more nets whose connections changed."
 eco::route_and_write
