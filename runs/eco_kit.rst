@@ -311,8 +311,11 @@ slack had not moved past -0.168 ns. That lane is the base's own tightest
 path (runs/closure.rst), so the kit ECO needs more margin on it than the
 closing ECO leaves, or a repair of its own there. The session touched 30,132
 cells of 383,688 and 48,568 nets before routing, the 27,203 replaced or
-split cells included. Its detailed routing was still running when this
-record was written.
+split cells included. Its detailed routing took 1 h 12 min with 6 threads
+and ended with 0 violations; 40 nets were then over the antenna rules, and
+the first repair round inserted 59 diodes. The trial was stopped in that
+round's detailed route, at about 10:25 of the session's clock, so that the
+sign-off of the new ``closing2`` had the machine; it wrote no database.
 
 Pin swaps (``RSZ-0043``) change the nets of a cell whose master and place
 stay, which ``eco::strip_touched`` does not see. The closing ECO's second
@@ -322,13 +325,14 @@ not yet, so its result is to be judged by lvs before use.
 Open
 ----
 
-- The trial's slack figures use rules without the corner spread, and its
-  repaired nets had no wire estimate. A second trial with the kit's files and
-  the sign-off's extraction (``make eco-kit``) is needed for figures that can
-  be read against the sign-off's. The kit's own timing study of ``closed2``
-  under the sign-off's raised extraction reads setup -0.163 ns at slow over 26
-  endpoints before any replacement (runs/kit_update.rst).
-- The touched count against 4% of the base is printed at the end of the
-  session and was not yet available.
-- ``signoff run signoff/tdec_eco.toml -D variant=kit --only slack,electrical``
-  has not run.
+- No trial has reached a database yet: the first was killed for memory, the
+  second stopped on ``EST-0104``, and the third and fourth were stopped in
+  routing for the closing ECO's runs. The final ECO starts from the signed-off
+  ``closing2``.
+- Setup repair stops at -0.168 ns on the re-estimator's odd lane under the
+  updated kit (``eco-kit-4``); the ECO needs a repair of its own there.
+- Pin swaps are not yet stripped for rerouting in the kit ECO.
+- The touched count against 4% of the base (``make eco-check``) has not been
+  measured on a routed result: ``eco-kit-4`` touched 30,132 cells before
+  routing, 27,203 of them replaced or split barred cells.
+- ``signoff run signoff/tdec_eco.toml`` has not run on any ECO result.

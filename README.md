@@ -129,19 +129,20 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the flow from a clean checkout to GDS and through the closing ECO (variant `closing`), then the full sign-off run on it with `--record` and the three own checks below |
-| `make scan-shift` | shifts a stream through each scan chain of the final database, variant `closed2` unless `FINAL_VARIANT` names another (`tests/scan_shift/run.sh`) |
+| `make signoff` | the flow from a clean checkout to GDS and through both passes of the closing ECO (variant `closing2`), then the full sign-off run on it with `--record` and the three own checks below |
+| `make scan-shift` | shifts a stream through each scan chain of the final database, variant `closing2` unless `FINAL_VARIANT` names another (`tests/scan_shift/run.sh`) |
 | `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
 | `make targets-check` | utilization, zone C density, SRAM clock lead, hold buffers on SRAM inputs and port-register clocks of the final database, timed with the sign-off's extraction in `SIGNOFF_RC` (`tests/targets_check.py`) |
 | `make worst-paths` | the worst path of the ten worst endpoints in each path group, setup at slow and hold at fast, timed with the sign-off's extraction in `SIGNOFF_RC` (`tests/worst_paths/summary.py`) |
-| `make eco-closing` | the closing ECO on the flow's final database, timed with the sign-off's own extraction of it, as the variant `closing`, which `signoff/tdec.toml` judges by default |
+| `make eco-closing` | the closing ECO's first pass on the flow's final database, timed with the sign-off's own extraction of it, as the variant `closing` |
+| `make eco-closing2` | the closing ECO's second pass on `closing`, timed with the sign-off's extraction of `closing`, as the variant `closing2`, which `signoff/tdec.toml` judges by default (`flow/scripts/eco_finish.tcl`) |
 | `make eco-timing`, `make eco-close` | the two ECO stages of the earlier line on the routed `base` variant, as `closed` and `closed2` (runs/eco.rst) |
 | `make routed-picture` | the routed picture in runs/ from the flow's final report |
 | `make handoff` | the hand-off views of the final database in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner, and the SDC of each mode (about 11 minutes with `-j2`; doc/integration.rst) |
 | `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`tests/handoff_check.py`) |
 | `make kit` | the updated kit of the requirements' kit update in `build/kit`: technology LEF and extraction rules with 12% more wire capacitance, and the barred cell list (`flow/scripts/kit_update.py`) |
 | `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`) against its base (`BASE`), beside `signoff/tdec_eco.toml` (`tests/eco_check.py`) |
-| `make eco-kit` | the kit-update ECO on `KIT_BASE` (default `closed2`), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, then `make kit-check` and `make eco-check` (runs/eco_kit.rst) |
+| `make eco-kit` | the kit-update ECO on `KIT_BASE` (default `closing2`), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, then `make kit-check` and `make eco-check` (runs/eco_kit.rst) |
 | `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `kit` (`flow/scripts/kit_check.tcl`) |
 | `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
 
