@@ -330,7 +330,7 @@ with one load (0.47 ns together). ``signoff-6`` was stopped, before its DRC,
 lvs, rtl, gatesim and mutants checks ended, so that the corrected pass could
 take its place.
 
-Second run (commit of this record's stage script, 8 threads). The pass now
+Second run (commit 5acfc5c, 8 threads, 93 minutes). The pass now
 sets the placement estimate as the source after reading the SPEFs (as the
 kit ECO does), so changed nets are estimated with the calibrated layer RC and
 no ``EST-0027`` appears; takes out the rebuffer cells with one load on setup
@@ -346,3 +346,36 @@ read +0.069 ns setup (the 0.1 ns margin was not reached: ``RSZ-0062``) and
 +0.041 ns hold, with one flop output at 0.31 pF against 0.30 under the 5%
 heavier wires. It touched 81 cells of 383,689 and 102 nets, and stripped 36
 more nets whose connections changed.
+
+The route ended with 0 violations after one antenna round (2 nets, 2
+diodes). The complete sign-off of this database (``signoff-7``, ``make
+signoff`` at a1af51c, with the setup row taken off the pending list) then
+printed lock, design, size, bench, structure, placement, antenna, coverage,
+crossings, grid, equiv, parasitics, electrical (19 of 19) and corners
+passed, and:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 1025 s
+           fail setup/func/slow_1p08V_125C: -0.47676 ns (at least 0), u_reestimator/u_odd/m3_square_i[3]$_DFFE_PN0P_/Q to u_reestimator/u_odd/erase$_DFFE_PN0P_/D; 2 of 29815 endpoints miss, by 0.9426 ns in all
+
+The worst path (``build/worst_paths/closing2``) is new: from ``_06691_`` it
+runs through 29 ``sg13g2_buf_2`` cells named ``rebuffer56202`` to
+``rebuffer56230``, each with one load and 0.10 to 0.21 ns, 3.6 ns in all,
+into ``_06879_``. Repair's buffering had put the side load of ``_06691_``
+behind a buffer again and again, and read the chain on placement estimates
+with every cell at the same spot; once legalised and routed, the side path
+became the critical one. This is the trap that the stock flow's notes give
+for repair_timing on a routed block. The rest of ``signoff-7`` (DRC, lvs,
+rtl, gatesim, mutants, power, IR) was left running, to give the other
+classes their verdict on this layout.
+
+Third run (trial into the variant ``closing2b``, not yet the stage's
+output). Repair now sizes and swaps pins only (``-skip_buffering``), and a
+flop whose input still misses the margin while every path from its output
+has more than 1 ns gets its clock delayed by three ``sg13g2_buf_2`` on its
+clock pin (useful skew). A scratch timing run of ``closing2`` at slow,
+without wire parasitics, showed the odd lane's ``erase`` flop feeding the
+re-estimator's held decision registers through one multiplexer with 7.2 ns
+to spare; the pass itself tests each flop with the extracted wires before it
+delays a clock.

@@ -11,7 +11,8 @@
 # This pass reads the sign-off's extraction of the first pass's result, with the slow wires 5%
 # heavier as there, sets the placement estimate as the source for changed nets, bars the smallest
 # buffer and inverter, takes out chains of fanout-one rebuffer cells on paths within the setup
-# margin, repairs what still misses, and routes again every net whose cells or connections changed.
+# margin, repairs by sizing and pin swaps, delays the clock of flops that still miss where their
+# outputs have slack to give, and routes again every net whose cells or connections changed.
 # It moves no memory clock tap.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -133,8 +134,51 @@ foreach name $chains {
 }
 finish_report unbuffered
 
+# Delays the clock of each flop whose input misses the margin while every path from its output has
+# more than the given slack: a chain of smallest allowed buffers on its clock pin, next to the flop
+proc finish_skew {margin downstream stages} {
+  set block [ord::get_db_block]
+  # Read every figure before the first edit: an edit leaves earlier path objects stale
+  set flops {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set pin [get_property $path_end endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_full_name $pin] eq "[get_full_name $cell]/D"
+        && [get_full_name $cell] ni $flops && [get_pins -quiet [get_full_name $cell]/CLK] ne ""} {
+      lappend flops [get_full_name $cell]
+    }
+  }
+  set skewed {}
+  foreach name $flops {
+    set after [find_timing_paths -from [get_cells $name] -path_delay max -group_path_count 1]
+    if {[llength $after] && [get_property [lindex $after 0] slack] >= $downstream} {
+      lappend skewed $name
+    }
+  }
+  set tag 0
+  foreach name $skewed {
+    set clock_pin [get_pins $name/CLK]
+    lassign [[$block findInst $name] getLocation] x y
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $clock_pin] -load_pins [list $clock_pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_skew_${tag}_$stage -net_name eco_skew_net_${tag}_$stage
+    }
+    incr tag
+  }
+  return $skewed
+}
+
+# repair_timing's buffering strung 29 rebuffer cells with one load each on a side path of the odd
+# lane in the second run of this pass, which its estimates read as cheap and the sign-off at 3.6 ns:
+# repair here sizes and swaps only, and the flops that still miss borrow time from their outputs.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+finish_report sized
+set skewed [finish_skew 0.1 1.0 3]
+puts "skew: [llength $skewed] flops behind three sg13g2_buf_2 on their clock pin: $skewed"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.04 -verbose
 finish_report repaired
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 3

@@ -11,58 +11,61 @@ eight scan chains.
 
 ![Routed tdec](runs/routed.png)
 
-The design is not signed off. The picture shows the routed closing ECO of the
-earlier line (variant `closed2`; macros light green, Metal2 to Metal5 wiring
-over the band). Its latest sign-off run, `signoff-4`, ran every check but DRC
-on `closed2` as rebuilt at 8d24062 and found two misses: setup -0.060 ns at
-3 endpoints of the ingest-to-demapper path, and one SRAM output at 64.79 fF
-against 64 (runs/signoff.rst). DRC on the same database was started beside
-it. The flow itself has been rebuilt so that its own stages carry the fixes
-that the routed ECOs made (runs/closure.rst). The closing ECO on its routed
-database (variant `closing`, which `signoff/tdec.toml` judges by default)
-met every electrical item and hold in `signoff-5`, which ran the timing and
-electrical checks only, and missed setup by 0.265 ns at 33 endpoints. Each
-miss stands in `signoff/pending`.
+The design is not signed off. The picture shows the routed final database of
+the rebuilt flow after both passes of its closing ECO (variant `closing2`;
+macros light green, Metal2 to Metal5 wiring over the band), which
+`signoff/tdec.toml` and `make signoff` judge. Its complete sign-off run,
+`signoff-7`, passed every class that had reported when this page was
+written (structure, electrical, equivalence, gate-level simulation, clocks,
+constraints, routing, power and the rest), but failed setup by 0.477 ns at 2
+endpoints in the re-estimator's odd lane, behind a chain of 29 buffers that
+the closing ECO's own repair put on a side path (runs/closure.rst). Its DRC,
+lvs, rtl, IR and mutants checks were still running. A third run of that ECO
+pass, which repairs by sizing and useful skew only, is on trial. Each open
+item stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from `signoff run signoff/tdec.toml` as named in the Run column,
-or from the project's own checks. `signoff-4` ran every check but DRC on the
-rebuilt closing ECO of the earlier line (variant `closed2`, flow 8d24062, run
-at commit a30f5c5); `signoff-2` is the last complete run, DRC included, on
-the first ECO (variant `closed`, commit c07a2a5). The rebuilt flow (variant
-`main`) and its closing ECO have no sign-off figure yet.
+or from the project's own checks. `signoff-7` is the complete run on the
+rebuilt flow's final database after both passes of the closing ECO (variant
+`closing2`, `make signoff` at commit a1af51c); where it had not reported a
+figure when this page was written, the row names the earlier run:
+`signoff-4` ran every check but DRC on the closing ECO of the earlier line
+(variant `closed2`, run at commit a30f5c5), and `signoff-2` is the last
+complete run with DRC on the first ECO of that line (variant `closed`,
+commit c07a2a5).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff-4` (goals) |
-| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | `signoff-4` (bench, gatesim) |
-| Coverage | 90% of lines and of branches | 99.91% of lines, 98.97% of branches | `signoff-4` (coverage) |
+| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | `signoff-7` (bench, gatesim) |
+| Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | `signoff-7`, `signoff-4` (coverage) |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | `signoff-4` (mutants); the prover left all six survivors undecided |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
-| Setup, every mode, slow corner, routed | met | -0.265 ns at 33 endpoints in `func` on `closing`, -0.060 ns at 3 on `closed2`: missed; `shift` +0.718 ns on `closed2` | `signoff-5`, `signoff-4` (slack) |
-| Hold, every mode, fast corner, routed | met | +0.026 ns (`closing`), +0.032 ns (`closed2`) | `signoff-5`, `signoff-4` (slack) |
-| Recovery and removal, every mode | met | met | `signoff-4` (slack) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met on the rebuilt flow's closing ECO (`closing`); one SRAM output at 64.79 fF against 64 on `closed2` | `signoff-5`, `signoff-4` (electrical) |
-| Synthesized cells | at most 1.5 times the 268,000 planned | 133,800 without buffers and ties | `signoff-4` (size) |
+| Setup, every mode, slow corner, routed | met | -0.477 ns at 2 endpoints in `func` on `closing2`: missed; every other setup item met (`shift` +0.718 ns on `closed2`) | `signoff-7`, `signoff-4` (slack) |
+| Hold, every mode, fast corner, routed | met | met; +0.041 ns in `clk` at fast on `closing2` | `signoff-7` (slack), `make worst-paths` with its extraction |
+| Recovery and removal, every mode | met | met | `signoff-7` (slack) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | `signoff-7` (electrical) |
+| Synthesized cells | at most 1.5 times the 268,000 planned | 133,960 | `signoff-7` (size) |
 | Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um) | `signoff-4` (goals) |
-| Starting utilization | 52% | 52.75% | `tests/targets_check.py` on `closed2` |
+| Starting utilization | 52% | 52.77% | `make targets-check` on `closing2` |
 | Static IR drop | 3% per rail | 0.066%, fed at every TopMetal1 pin | `signoff-4` (ir) |
 | Power, workload at typical | reported | 133.8 mW | `signoff-4` (power) |
-| DRC | clean | 0 errors in every rule set on `closed` (about 4 hours); running on `closed2` | `signoff-2` (drc) |
-| LVS, antennas, routing | clean | passed | `signoff-4` (lvs, antenna, routing) |
-| Equivalence, final to synthesized | proved | passed | `signoff-4` (equiv) |
+| DRC | clean | 0 errors in every rule set on `closed` (about 4 hours); running on `closing2` in `signoff-7` | `signoff-2` (drc) |
+| LVS, antennas, routing | clean | antennas and routing passed on `closing2`; lvs 13 of 13 on `closed2` | `signoff-7` (antenna, routing), `signoff-4` (lvs) |
+| Equivalence, final to synthesized | proved | passed | `signoff-7` (equiv) |
 | Final netlist to RTL | proved | 7 of 7 | `signoff-4` (rtl) |
-| Clock-domain crossings | listed schemes | passed | `signoff-4` (crossings) |
-| Netlist structure | no undriven or fighting nets | 7 of 7 | `signoff-4` (structure) |
-| SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | on `closing` 0.709 to 1.067 ns at slow (four pins outside) and 0.266 to 0.432 ns at fast (two under): missed | `make targets-check` with `signoff-5`'s extraction |
-| Hold buffers on SRAM inputs | none | 2 on `closing` (4 before its ECO, 5 on `closed2`): missed | same |
-| Zone C local density (R4) | below 65% | 62.6% on `closing` and on the rebuild's routed database; 74.7% on `closed2` | same |
+| Clock-domain crossings | listed schemes | passed | `signoff-7` (crossings) |
+| Netlist structure | no undriven or fighting nets | 7 of 7 | `signoff-7` (structure) |
+| SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | on `closing2` 0.709 to 1.067 ns at slow (four pins outside) and 0.266 to 0.432 ns at fast (two under): missed | `make targets-check` with `signoff-7`'s extraction |
+| Hold buffers on SRAM inputs | none | 2 on `closing2` (4 before the closing ECO): missed | same |
+| Zone C local density (R4) | below 65% | 62.6% on `closing2`; 74.7% on `closed2` | same |
 | Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `make scan-shift FINAL_VARIANT=closed2` |
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized netlist |
-| Port register skew | within the clock's setup uncertainty | 0.204 ns (`fft_*`), 0.029 ns (`mac_*`), 0.315 ns (`ring_*`) at slow | `make targets-check FINAL_VARIANT=closed2` |
+| Port register skew | within the clock's setup uncertainty | 0.088 ns (`fft_*`), 0.045 ns (`mac_*`), 0.011 ns (`ring_*`) at slow | `make targets-check` on `closing2` |
 | Kit update: 12% more wire capacitance | reported before choosing the base's margin | setup -0.163 ns at 26 endpoints on the earlier `closed2` | `cap-study-1` (runs/kit_update.rst) |
-| ECO on the updated kit | under 4% of instances touched, no barred cell | trial on the earlier `closed2` running | runs/kit_update.rst |
+| ECO on the updated kit | under 4% of instances touched, no barred cell | no routed result yet; trial `eco-kit-4` read -0.168 ns setup after its repair, before routing | runs/eco_kit.rst |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
 single flat level with no partition. The IR-drop figure assumes a feed at
@@ -79,8 +82,8 @@ specification); the self-checking testbench; constraints for `func` and
 grid, scan chains, clock tree with early SRAM clocks, and routing, whose
 stages now carry the wire RC calibrated to the sign-off's extraction, zone C's
 own placement density, the reset trees, the scan port buffers and the clock
-fanout limit; the closing ECO with retapping of the SRAM clocks on the
-routed leads; the derived kit of the kit update, its sign-off configuration
+fanout limit; the two-pass closing ECO with retapping of the SRAM clocks on
+the routed leads; the derived kit of the kit update, its sign-off configuration
 (`signoff/tdec_eco.toml`) and own ECO check; the hand-off views and their
 check against the sign-off; and the own scan-shift, four-state, targets and
 worst-path report. The outline is frozen at 4,748.16 by 1,198.26 um
@@ -88,35 +91,38 @@ worst-path report. The outline is frozen at 4,748.16 by 1,198.26 um
 
 Open, each with its figure in `signoff/pending` or the table above:
 
-- The rebuilt flow (variant `main`) reached its final database: no overflow
-  at global route, 0 routing violations, and zone C at 62.6%. Timed with
-  the sign-off's extraction of it, setup misses by 0.186 ns at 2 endpoints
-  and hold by up to 0.138 ns at fast, and its own final report shows
-  capacitance, fanout and slew pins over their limits, which the closing ECO
-  (variant `closing`) repairs. That ECO moved 4 SRAM clock taps, added 47
-  buffers for the electrical limits and 137 hold buffers (222 cells
-  touched). It routed with 0 violations, and `signoff-5` passed every
-  slew, capacitance and fanout item and hold on it, but its own repair put
-  a smallest buffer with 9 loads on a select path into carrier store 1, so
-  setup misses by 0.265 ns at 33 endpoints (runs/closure.rst). The other
-  checks, DRC included, have not run on `closing`, so `make signoff` from a
-  clean checkout has not ended in a complete verdict.
-- `signoff-4` on `closed2`: setup -0.060 ns at 3 endpoints and one SRAM
-  output 0.79 fF over its limit, both on nets that the ECO routed again. DRC
-  on `closed2` was started beside it and has not reported.
+- Setup on the final database. The closing ECO now runs in two passes on
+  the rebuilt flow's routed database: the first (`closing`) moved 4 SRAM
+  clock taps and touched 222 cells; the second (`closing2`) repairs what the
+  sign-off's extraction of the first still shows. Both passes read the
+  sign-off's SPEF but, until the second pass's second run, timed every net
+  that a repair changed with wire load models (`EST-0027`), so their repairs
+  were judged on optimistic delays; and the second run's own buffering then
+  strung 29 single-load buffers on a side path of the re-estimator's odd
+  lane, which `signoff-7` reads as -0.477 ns at 2 endpoints. A third run of
+  the pass repairs by sizing and pin swaps only and delays the clock of the
+  two odd-lane flops that still miss (useful skew); it is on trial in the
+  variant `closing2b`, and `make signoff` has to be run again on it
+  (runs/closure.rst). The first pass still lacks the estimate source, which
+  the next rebuild of that pass takes in.
+- `signoff-7`'s DRC, lvs, rtl, IR, goals and mutants checks had not
+  reported when this page was written.
 - Mutants: 24 of 30 (26 needed). The prover left all six survivors
   undecided, and each changes no output under the interface's rules
   (verification guide, Mutants).
-- SRAM clock leads (R3): the closing ECO moved 4 taps on the routed leads,
-  but its estimates were made before rerouting, and on `closing` four pins
-  still lie outside the window at slow (0.709 to 1.067 ns) and two under 0.3
-  ns at fast. 2 hold buffers still drive SRAM inputs. Zone C meets R4 on
-  `closing` (62.6%).
-- The kit-update ECO (`tdec_eco`) has a scripted stage (`make eco-kit`) that
-  was tried on a copy of the earlier `closed2`; the final one starts from the
-  database that closure signs off. The hand-off views were built and checked
-  on `closed2` (runs/handoff.rst), and the released views will come from the
-  kit-update ECO's database.
+- SRAM clock leads (R3): the closing ECO's first pass moved 4 taps on the
+  routed leads, but its estimates were made before rerouting, and on
+  `closing2` four pins still lie outside the window at slow (0.709 to 1.067
+  ns) and two under 0.3 ns at fast. 2 hold buffers still drive SRAM inputs.
+  Zone C meets R4 on `closing2` (62.6%).
+- The kit-update ECO (`tdec_eco`) has a scripted stage (`make eco-kit`).
+  Four trials have run, none to a database: the latest (`eco-kit-4`, from
+  the first `closing2`) routed 48,568 nets in 1 h 12 min to 0 violations
+  and was stopped in its first antenna round, and its setup repair stopped
+  at -0.168 ns on the same odd lane (runs/eco_kit.rst). The final ECO starts
+  from the database that closure signs off. The hand-off views were built
+  and checked on `closed2` (runs/handoff.rst), and the released views will
+  come from the kit-update ECO's database.
 
 ## Using the repository
 
@@ -155,11 +161,15 @@ dates, so a fresh checkout over a kept build folder redoes nothing. A stopped
 wall times at 7 and 8 threads (`build/tdec/stamps/times.log`, run of
 e96bc65 and ab51a4c): synthesis 7 minutes, floorplan 6.5, placement 52, clock
 tree 23, routing 2 hours 31 (global route 44 minutes, detailed routing with
-its antenna round the rest), final report and GDS 27. The closing ECO took
-2 hours 49 minutes on the earlier line (runs/closure.rst), and a complete
-sign-off about 67 minutes without DRC and about four hours with it, so the
-whole of `make signoff` takes about 11 hours and spans two sessions of this
-machine.
+its antenna round the rest), final report and GDS 27. The closing ECO's
+first pass took 1 hour 59 minutes (cb7a79e) and its second 1 hour 33
+minutes (5acfc5c), each with the sign-off's extraction of its input and the
+final report and GDS. A complete sign-off takes about 67 minutes without
+DRC and about four hours with it. The whole of `make signoff` therefore
+takes about 12 hours and spans two sessions of this machine. `signoff-7`
+came from `make signoff` over a build folder in which the stages had run
+before, some in an earlier session: every stage was skipped as unchanged,
+and only the sign-off and the own checks ran.
 
 `build/` is where every result goes. Make it a link to a folder under
 `/var/cache` on a work machine (`ln -s /var/cache/tdec/build build`); CI starts
