@@ -231,6 +231,55 @@ sign-off's own extraction at each corner.
      -
      - not run
      - see runs/signoff.rst
+   * - ``closing2-1``
+     - e96bc65 / 98978df, variant ``closing2``
+     - GDS (second pass of the closing ECO on ``closing-1``, 14 cells
+       touched, one antenna round); replaced by ``closing2-2``
+     - -0.156 (sign-off)
+     - -0.197 (2 endpoints)
+     - met (sign-off)
+     -
+     - 0 routing, 0 antenna violations (flow); DRC not run
+     - every electrical item met (sign-off)
+   * - ``signoff-6``
+     - 3dddb8c / 98978df
+     - complete sign-off of ``closing2-1`` through ``make signoff``, stopped
+       after slack, before DRC, lvs, rtl, gatesim and mutants ended
+     - -0.156
+     - -0.197
+     - met
+     -
+     - not reached
+     - see runs/closure.rst
+   * - ``closing2-2``
+     - e96bc65 / 5acfc5c, variant ``closing2``
+     - GDS (second pass again, with an estimate source; 81 cells touched
+       and 36 more nets rerouted, one antenna round)
+     - -0.477 (sign-off)
+     - -0.943 (2 endpoints)
+     - +0.041 (fast, ``make worst-paths``)
+     -
+     - 0 routing, 0 antenna violations (flow)
+     - every electrical item met (sign-off); zone C 62.6%
+   * - ``signoff-7``
+     - a1af51c / 5acfc5c
+     - complete sign-off of ``closing2-2`` through ``make signoff``
+     - -0.477
+     - -0.943
+     - met
+     -
+     - running when recorded
+     - see runs/closure.rst and the README
+   * - ``eco-kit-3``, ``eco-kit-4``
+     - 98978df, variant ``kit``
+     - kit-update ECO trials from ``closing-1`` and ``closing2-1``, stopped in
+       detailed routing and in its first antenna round
+     - -0.070, -0.168 (session, before routing)
+     -
+     - +0.040 (session)
+     -
+     - 0 routing violations (``eco-kit-4``, 1 h 12 min)
+     - see runs/eco_kit.rst
    * - ``handoff-1``
      - f79f5b2 / 1518b3f
      - hand-off views of ``eco-2`` and their check against ``signoff-3``

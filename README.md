@@ -61,7 +61,7 @@ commit c07a2a5).
 | SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | on `closing2` 0.709 to 1.067 ns at slow (four pins outside) and 0.266 to 0.432 ns at fast (two under): missed | `make targets-check` with `signoff-7`'s extraction |
 | Hold buffers on SRAM inputs | none | 2 on `closing2` (4 before the closing ECO): missed | same |
 | Zone C local density (R4) | below 65% | 62.6% on `closing2`; 74.7% on `closed2` | same |
-| Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `make scan-shift FINAL_VARIANT=closed2` |
+| Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `make scan-shift` on `closing2` |
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized netlist |
 | Port register skew | within the clock's setup uncertainty | 0.088 ns (`fft_*`), 0.045 ns (`mac_*`), 0.011 ns (`ring_*`) at slow | `make targets-check` on `closing2` |
 | Kit update: 12% more wire capacitance | reported before choosing the base's margin | setup -0.163 ns at 26 endpoints on the earlier `closed2` | `cap-study-1` (runs/kit_update.rst) |
