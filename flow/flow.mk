@@ -84,7 +84,7 @@ CLOSING2_RC = build/signoff/closing_rc
 .PHONY: eco-closing2 eco-closing2-run
 eco-closing2: eco-closing
 	$(STAMPED) $(FLOW_VARIANT)/closing2 $(CLOSING2_RESULTS)/6_final.gds \
-		$(STAMPS)/closing flow/scripts/eco_finish.tcl flow/scripts/eco_common.tcl \
+		$(STAMPS)/closing flow/scripts/eco_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
 		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
 		$(MAKE) --no-print-directory eco-closing2-run
 
@@ -153,7 +153,7 @@ KIT_RULES = $(KIT)/slow_1p08V_125C.rules $(KIT)/fast_1p32V_m40C.rules $(KIT)/typ
 .PHONY: eco-kit eco-kit-run kit-check
 eco-kit: kit
 	$(STAMPED) eco_kit $(KIT_RESULTS)/6_final.gds \
-		flow/scripts/eco_kit.tcl flow/scripts/eco_common.tcl flow/scripts/kit_check.tcl signoff/tdec_eco.toml \
+		flow/scripts/eco_kit.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl flow/scripts/kit_check.tcl signoff/tdec_eco.toml \
 		constraints/flow.sdc constraints/func.sdc flow/config.mk $(KIT_BASE_RESULTS)/6_final.odb \
 		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
 		$(MAKE) --no-print-directory eco-kit-run

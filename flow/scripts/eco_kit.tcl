@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_repair.tcl]
 
 namespace eval kit {
   variable times {}
@@ -272,6 +273,7 @@ report_tns
 
 set block [ord::get_db_block]
 eco::snapshot
+set connections_before [eco::connections]
 remove_fillers
 global_route -start_incremental
 
@@ -319,9 +321,14 @@ kit::step electrical {
 }
 
 # Repair setup, then the hold that the delay cells gave
-# Buffer removal stays off, because it would take nets and their names out of the netlist.
+# Buffer removal stays off, because it would take nets and their names out of the netlist. Buffering
+# stays off too: in the closing ECO it strung single-load rebuffer chains that its estimates read
+# as cheap. Flops that still miss get a later clock where their outputs have slack to give.
 kit::step setup {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+  set skewed [eco::skew_flops 0.05 1.0 3]
+  utl::info FLW 977 "[llength $skewed] flops behind three sg13g2_buf_2 on their clock pin: $skewed"
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 }
 kit::step hold {
   repair_timing -hold -hold_margin 0.04 -verbose
@@ -334,6 +341,7 @@ kit::step place {
 set touched [kit::count_touched]
 kit::step route {
   eco::strip_touched
+  eco::strip_changed $connections_before
   eco::route_and_write
 }
 
