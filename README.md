@@ -17,12 +17,12 @@ macros light green, Metal2 to Metal5 wiring over the band), which
 `signoff/tdec.toml` and `make signoff` judge. Its complete sign-off run,
 `signoff-7`, passed every class that had reported when this page was
 written (structure, electrical, equivalence, gate-level simulation, clocks,
-constraints, routing, power and the rest), but failed setup by 0.477 ns at 2
-endpoints in the re-estimator's odd lane, behind a chain of 29 buffers that
-the closing ECO's own repair put on a side path (runs/closure.rst). Its DRC,
-lvs, rtl, IR and mutants checks were still running. A third run of that ECO
-pass, which repairs by sizing and useful skew only, is on trial. Each open
-item stands in `signoff/pending`.
+constraints, routing, power, IR, lvs, rtl and the rest), but failed setup
+by 0.477 ns at 2 endpoints in the re-estimator's odd lane, behind a chain of
+29 buffers that the closing ECO's own repair put on a side path
+(runs/closure.rst), and left mutants open. Its DRC was still running. A
+third run of that ECO pass, which repairs by sizing and useful skew only, is
+on trial. Each open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ commit c07a2a5).
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff-4` (goals) |
 | Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | `signoff-7` (bench, gatesim) |
 | Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | `signoff-7`, `signoff-4` (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | `signoff-4` (mutants); the prover left all six survivors undecided |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed (open in `signoff-7`, 1 of 2 items); 16 of 20 | `signoff-7`, `signoff-4` (mutants); the prover left all six survivors undecided |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
 | Setup, every mode, slow corner, routed | met | -0.477 ns at 2 endpoints in `func` on `closing2`: missed; every other setup item met (`shift` +0.718 ns on `closed2`) | `signoff-7`, `signoff-4` (slack) |
 | Hold, every mode, fast corner, routed | met | met; +0.041 ns in `clk` at fast on `closing2` | `signoff-7` (slack), `make worst-paths` with its extraction |
@@ -50,12 +50,12 @@ commit c07a2a5).
 | Synthesized cells | at most 1.5 times the 268,000 planned | 133,960 | `signoff-7` (size) |
 | Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um) | `signoff-4` (goals) |
 | Starting utilization | 52% | 52.77% | `make targets-check` on `closing2` |
-| Static IR drop | 3% per rail | 0.066%, fed at every TopMetal1 pin | `signoff-4` (ir) |
-| Power, workload at typical | reported | 133.8 mW | `signoff-4` (power) |
+| Static IR drop | 3% per rail | passed on `closing2`; 0.066% on `closed2`, fed at every TopMetal1 pin | `signoff-7`, `signoff-4` (ir) |
+| Power, workload at typical | reported | power passed on `closing2`; 133.8 mW on `closed2` | `signoff-7`, `signoff-4` (power) |
 | DRC | clean | 0 errors in every rule set on `closed` (about 4 hours); running on `closing2` in `signoff-7` | `signoff-2` (drc) |
-| LVS, antennas, routing | clean | antennas and routing passed on `closing2`; lvs 13 of 13 on `closed2` | `signoff-7` (antenna, routing), `signoff-4` (lvs) |
+| LVS, antennas, routing | clean | passed on `closing2`, lvs 13 of 13 | `signoff-7` (lvs, antenna, routing) |
 | Equivalence, final to synthesized | proved | passed | `signoff-7` (equiv) |
-| Final netlist to RTL | proved | 7 of 7 | `signoff-4` (rtl) |
+| Final netlist to RTL | proved | 7 of 7 | `signoff-7` (rtl) |
 | Clock-domain crossings | listed schemes | passed | `signoff-7` (crossings) |
 | Netlist structure | no undriven or fighting nets | 7 of 7 | `signoff-7` (structure) |
 | SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | on `closing2` 0.709 to 1.067 ns at slow (four pins outside) and 0.266 to 0.432 ns at fast (two under): missed | `make targets-check` with `signoff-7`'s extraction |
@@ -105,8 +105,9 @@ Open, each with its figure in `signoff/pending` or the table above:
   variant `closing2b`, and `make signoff` has to be run again on it
   (runs/closure.rst). The first pass still lacks the estimate source, which
   the next rebuild of that pass takes in.
-- `signoff-7`'s DRC, lvs, rtl, IR, goals and mutants checks had not
-  reported when this page was written.
+- `signoff-7`'s DRC had not reported when this page was written (its
+  rule sets take about four hours); lvs (13 of 13), rtl (7 of 7) and IR
+  passed, and mutants stayed open at the shortfall below.
 - Mutants: 24 of 30 (26 needed). The prover left all six survivors
   undecided, and each changes no output under the interface's rules
   (verification guide, Mutants).
