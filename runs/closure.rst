@@ -379,3 +379,16 @@ without wire parasitics, showed the odd lane's ``erase`` flop feeding the
 re-estimator's held decision registers through one multiplexer with 7.2 ns
 to spare; the pass itself tests each flop with the extracted wires before it
 delays a clock.
+
+The trial (commit 0665f1a's pass, 6 threads) read setup -0.955 ns as
+before, -0.758 ns with the same 5 rebuffer cells out, and -0.024 ns after
+sizing and pin swaps (5 cells upsized, 12 swaps). It then delayed the clocks
+of ``u_reestimator/u_odd/used`` and ``erase``, the only flops still inside
+the margin whose outputs had over 1 ns to give, repaired setup without
+violations and added 6 hold buffers: setup +0.122 ns and hold +0.041 ns as
+read with the 5% heavier wires, one flop output at 0.31 pF against 0.30.
+It touched 19 cells and 34 nets and stripped 26 more nets whose connections
+changed; the route ended with 0 violations and no antenna net. The flow's
+final report of ``closing2b`` with the sign-off's capacitance scale, both
+corners loaded, reads setup +0.20 ns, hold +0.04 ns and TNS 0 (against
+-0.48 ns for the second run and -0.16 ns for the first).
