@@ -392,3 +392,15 @@ changed; the route ended with 0 violations and no antenna net. The flow's
 final report of ``closing2b`` with the sign-off's capacitance scale, both
 corners loaded, reads setup +0.20 ns, hold +0.04 ns and TNS 0 (against
 -0.48 ns for the second run and -0.16 ns for the first).
+
+``signoff-8`` is ``signoff run signoff/tdec.toml -D variant=closing2b
+--only structure,parasitics,slack,electrical -j 4`` on that database (commit
+0665f1a's tree): structure 7 of 7, parasitics, and electrical 19 of 19
+passed, and every timing item of slack met, with the run's figures
+``setup_slack_ns=0.20775 hold_slack_ns=0.038665``. The slack check failed
+only on the pending row of ``signoff-7``, under which nothing fails here.
+The third run of the pass thus closes setup and hold in the sign-off's own
+timing on the trial database. It is not yet the database that ``make
+signoff`` builds: the stage ``eco-closing2`` has to run again (its script
+changed since ``closing2`` was written), and the complete sign-off, DRC
+included, has to judge that result.

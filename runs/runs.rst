@@ -270,6 +270,25 @@ sign-off's own extraction at each corner.
      -
      - running when recorded
      - see runs/closure.rst and the README
+   * - ``closing2b``
+     - e96bc65 / 0665f1a, variant ``closing2b`` (trial)
+     - GDS (third run of the second pass on ``closing-1``: sizing, pin swaps
+       and useful skew on 2 flops; 19 cells touched)
+     - +0.208 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     -
+     - 0 routing, 0 antenna violations (flow); DRC not run
+     - every electrical item met (sign-off)
+   * - ``signoff-8``
+     - 0665f1a / 0665f1a
+     - structure, parasitics, slack and electrical on ``closing2b``
+     - +0.208
+     - 0
+     - +0.039
+     -
+     - not run
+     - every timing item met; slack failed only on the stale pending row
    * - ``eco-kit-3``, ``eco-kit-4``
      - 98978df, variant ``kit``
      - kit-update ECO trials from ``closing-1`` and ``closing2-1``, stopped in

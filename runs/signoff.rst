@@ -224,3 +224,59 @@ been removed. Hold is met at every corner (+0.026 ns). Setup misses at 33
 endpoints behind the smallest buffer that the ECO's repair_design put on a
 select path into carrier store 1 (runs/closure.rst, After the closing ECO).
 The other checks, DRC included, were not run on ``closing`` in this run.
+
+Second pass of the closing ECO (signoff-6, signoff-7, signoff-8)
+----------------------------------------------------------------
+
+``signoff-6`` (``make signoff`` at 3dddb8c) judged the first run of the
+closing ECO's second pass and was stopped after its slack check read -0.156
+ns, before DRC, lvs, rtl, gatesim and mutants ended; its slack miss came
+from repairs timed on wire load models (runs/closure.rst).
+
+``signoff-7`` (``make signoff`` at a1af51c, ``-j 8 --record``) is the
+complete run on the second run of that pass (variant ``closing2``, flow
+commit 5acfc5c), with the setup row taken off the pending list. Lines it
+printed, in order of finishing, up to the time of this record:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 96 s
+   PASS  bench        16 of 16 items passed, 136 s
+   PASS  structure    7 of 7 items passed, 137 s
+   PASS  placement    3 of 3 items passed, 191 s
+   PASS  antenna      1 of 1 items passed, 342 s
+   PASS  coverage     7 of 7 items passed, 386 s
+   PASS  crossings    7 of 7 items passed, 426 s
+   PASS  grid         7 of 7 items passed, 443 s
+   PASS  equiv        6 of 6 items passed, 463 s
+   PASS  parasitics   3 of 3 items passed, 1014 s
+   PASS  electrical   19 of 19 items passed, 1014 s
+   FAIL  slack        38 of 39 items passed, 1025 s
+           fail setup/func/slow_1p08V_125C: -0.47676 ns (at least 0), u_reestimator/u_odd/m3_square_i[3]$_DFFE_PN0P_/Q to u_reestimator/u_odd/erase$_DFFE_PN0P_/D; 2 of 29815 endpoints miss, by 0.9426 ns in all
+   PASS  corners      12 of 12 items passed, 1028 s
+   PASS  exceptions   3 of 3 items passed, 1667 s
+   PASS  clocks       16 of 16 items passed, 1670 s
+   PASS  constrained  19 of 19 items passed, 1677 s
+   PASS  sdc          23 of 23 items passed, 1687 s
+   PASS  gatesim      24 of 24 items passed, 1800 s
+   PASS  macros       19 of 19 items passed, 1897 s
+   PASS  power        4 of 4 items passed, 2020 s
+   PASS  routing      6 of 6 items passed, 2391 s
+   OPEN  mutants      1 of 2 items passed, 2669 s
+   PASS  ir           2 of 2 items passed, 2761 s
+   PASS  rtl          7 of 7 items passed, 3127 s
+   PASS  lvs          13 of 13 items passed, 3315 s
+
+Its DRC, whose rule sets run about four hours, had not reported when this
+record was written, so the run has no verdict line here and its figures
+(power, IR drop, coverage) are not yet in runs/signoff.csv. lvs passing
+shows that the pass's stripping of nets whose connections changed (pin swaps
+and removed buffers) left no open or short.
+
+``signoff-8`` (structure, parasitics, slack and electrical, ``-j 4``) on the
+trial of the pass's third run (``closing2b``): every timing and electrical
+item met, setup +0.208 ns and hold +0.039 ns, structure 7 of 7; the slack
+check failed only because the pending row of ``signoff-7`` had nothing to
+cover.
