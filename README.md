@@ -21,8 +21,11 @@ constraints, routing, power, IR, lvs, rtl and the rest), but failed setup
 by 0.477 ns at 2 endpoints in the re-estimator's odd lane, behind a chain of
 29 buffers that the closing ECO's own repair put on a side path
 (runs/closure.rst), and left mutants open. Its DRC was still running. A
-third run of that ECO pass, which repairs by sizing and useful skew only, is
-on trial. Each open item stands in `signoff/pending`.
+third run of that ECO pass, which repairs by sizing, pin swaps and useful
+skew only, met every timing and electrical item of the sign-off on its trial
+database (`signoff-8` on variant `closing2b`: setup +0.208 ns, hold +0.039
+ns); `make signoff` has yet to rebuild `closing2` with it and run the
+complete sign-off. Each open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,7 +46,7 @@ commit c07a2a5).
 | Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | `signoff-7`, `signoff-4` (coverage) |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed (open in `signoff-7`, 1 of 2 items); 16 of 20 | `signoff-7`, `signoff-4` (mutants); the prover left all six survivors undecided |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
-| Setup, every mode, slow corner, routed | met | -0.477 ns at 2 endpoints in `func` on `closing2`: missed; every other setup item met (`shift` +0.718 ns on `closed2`) | `signoff-7`, `signoff-4` (slack) |
+| Setup, every mode, slow corner, routed | met | -0.477 ns at 2 endpoints in `func` on `closing2`: missed; every other setup item met. On the trial `closing2b` of the pass's third run, +0.208 ns, every item met | `signoff-7`, `signoff-8` (slack) |
 | Hold, every mode, fast corner, routed | met | met; +0.041 ns in `clk` at fast on `closing2` | `signoff-7` (slack), `make worst-paths` with its extraction |
 | Recovery and removal, every mode | met | met | `signoff-7` (slack) |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | `signoff-7` (electrical) |
@@ -101,9 +104,11 @@ Open, each with its figure in `signoff/pending` or the table above:
   strung 29 single-load buffers on a side path of the re-estimator's odd
   lane, which `signoff-7` reads as -0.477 ns at 2 endpoints. A third run of
   the pass repairs by sizing and pin swaps only and delays the clock of the
-  two odd-lane flops that still miss (useful skew); it is on trial in the
-  variant `closing2b`, and `make signoff` has to be run again on it
-  (runs/closure.rst). The first pass still lacks the estimate source, which
+  two odd-lane flops that still miss (useful skew); on its trial database
+  (variant `closing2b`) the sign-off's slack and electrical checks met every
+  item (`signoff-8`: setup +0.208 ns, hold +0.039 ns), and `make signoff`
+  has to rebuild `closing2` with it and run the complete sign-off, DRC
+  included (runs/closure.rst). The first pass still lacks the estimate source, which
   the next rebuild of that pass takes in.
 - `signoff-7`'s DRC had not reported when this page was written (its
   rule sets take about four hours); lvs (13 of 13), rtl (7 of 7) and IR
