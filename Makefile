@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
-.PHONY: all model cases unit bench bench-mutants early signoff lock ci floorplan-check clean
+.PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco lock ci floorplan-check clean
 .PHONY: scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study
 
 all: bench
@@ -42,11 +42,28 @@ floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb $(FLOW_RESULTS)/2_floorplan.odb
 
 # Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
-# the variant "closing2": the flow's routed database after both passes of the closing ECO.
-signoff: eco-closing2
-	$(SIGNOFF) run $(CONFIG) -j 8 --record; status=$$?; \
+# the variant "closing2": the flow's routed database after both passes of the closing ECO. The kit
+# update's ECO (variant "kit", signed off as tdec_eco) starts from it. The two sign-offs run side by
+# side, and each writes its status, so that one that fails does not stop the other.
+ECO_CONFIG := signoff/tdec_eco.toml
+SIGNOFF_STATUS = build/signoff/status
+
+signoff:
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/*
+	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+	@status=0; for part in base eco; do \
+	  if [ -f $(SIGNOFF_STATUS)/$$part ]; then s=$$(cat $(SIGNOFF_STATUS)/$$part); else s=missing; fi; \
+	  echo "make signoff: $$part $$s"; [ "$$s" = 0 ] || status=1; done; exit $$status
+
+signoff-base: eco-closing2
+	status=0; $(SIGNOFF) run $(CONFIG) -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory scan-shift four-state targets-check || status=1; \
-	exit $$status
+	mkdir -p $(SIGNOFF_STATUS) && echo $$status > $(SIGNOFF_STATUS)/base
+
+signoff-eco: eco-kit
+	status=0; $(SIGNOFF) run $(ECO_CONFIG) -j 6 --record || status=1; \
+	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb || status=1; \
+	mkdir -p $(SIGNOFF_STATUS) && echo $$status > $(SIGNOFF_STATUS)/eco
 
 # Own checks of the final design
 FINAL_VARIANT ?= closing2
@@ -84,7 +101,22 @@ cap-study:
 HANDOFF = build/tdec/handoff/$(FINAL_VARIANT)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
+# The kit-update ECO (variant kit) is extracted with the updated kit's rules of each corner, which
+# carry the corner's capacitance spread already, as signoff/tdec_eco.toml reads them; every other
+# variant with the kit's nominal rules and the sign-off's scale of each corner.
+ifeq ($(FINAL_VARIANT),kit)
+RCX_RULES_slow ?= $(KIT)/slow_1p08V_125C.rules
+RCX_RULES_typical ?= $(KIT)/typ_1p20V_25C.rules
+RCX_RULES_fast ?= $(KIT)/fast_1p32V_m40C.rules
+RCX_SCALE_slow ?= 1
+RCX_SCALE_typical ?= 1
+RCX_SCALE_fast ?= 1
+HANDOFF_SIGNOFF ?= build/signoff/tdec_eco
+endif
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RCX_RULES_slow ?= $(RCX_RULES)
+RCX_RULES_typical ?= $(RCX_RULES)
+RCX_RULES_fast ?= $(RCX_RULES)
 RCX_SCALE_slow ?= 1.12
 RCX_SCALE_typical ?= 1
 RCX_SCALE_fast ?= 0.88
@@ -110,9 +142,10 @@ $(HANDOFF)/tdec.lef: $(FINAL_DB) flow/handoff.tcl
 
 $(HANDOFF)/tdec.v: $(HANDOFF)/tdec.lef
 
-$(HANDOFF)/tdec_%.spef: $(FINAL_DB) $(RCX_RULES)
+.SECONDEXPANSION:
+$(HANDOFF)/tdec_%.spef: $(FINAL_DB) $$(RCX_RULES_$$*)
 	mkdir -p $(HANDOFF)/logs
-	HANDOFF_VIEW=extract HANDOFF_CORNER=$* HANDOFF_RULES=$(RCX_RULES) HANDOFF_SCALE=$(RCX_SCALE_$*) \
+	HANDOFF_VIEW=extract HANDOFF_CORNER=$* HANDOFF_RULES=$(RCX_RULES_$*) HANDOFF_SCALE=$(RCX_SCALE_$*) \
 		$(HANDOFF_RUN) > $(HANDOFF)/logs/extract_$*.log 2>&1 && test -s $@ || { tail $(HANDOFF)/logs/extract_$*.log; exit 1; }
 
 $(HANDOFF)/tdec_%.lib: $(HANDOFF)/tdec_%.spef flow/handoff.tcl constraints/func.sdc

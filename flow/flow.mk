@@ -145,13 +145,15 @@ routed-picture:
 # Kit-update ECO on a routed variant (KIT_BASE), timed with the sign-off's extraction under the updated kit,
 # as the variant "kit"
 KIT_BASE ?= closing2
+# The kit ECO runs with its own pinned thread count, beside the base's sign-off in make signoff
+KIT_THREADS ?= 6
 KIT_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(KIT_BASE)
 KIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/kit
 KIT_RC = build/signoff/kit_rc
 KIT_RULES = $(KIT)/slow_1p08V_125C.rules $(KIT)/fast_1p32V_m40C.rules $(KIT)/typ_1p20V_25C.rules
 
 .PHONY: eco-kit eco-kit-run kit-check
-eco-kit: kit
+eco-kit: kit $(if $(filter closing2,$(KIT_BASE)),eco-closing2)
 	$(STAMPED) eco_kit $(KIT_RESULTS)/6_final.gds \
 		flow/scripts/eco_kit.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl flow/scripts/kit_check.tcl signoff/tdec_eco.toml \
 		constraints/flow.sdc constraints/func.sdc flow/config.mk $(KIT_BASE_RESULTS)/6_final.odb \
@@ -159,6 +161,7 @@ eco-kit: kit
 		$(MAKE) --no-print-directory eco-kit-run
 
 # The flow's run target pipes the session through tee, so a failed session shows as a missing database
+eco-kit-run: override FLOW_THREADS = $(KIT_THREADS)
 eco-kit-run:
 	rm -f $(KIT_RESULTS)/6_1_fill.odb
 	$(SIGNOFF) run signoff/tdec_eco.toml -D variant=$(KIT_BASE) --only parasitics -j $(FLOW_THREADS) --out $(KIT_RC)
