@@ -16,9 +16,11 @@ Running the stage
 Run ``make eco-kit``. The target first runs ``make kit``, which writes the
 updated kit to ``build/kit``, and then runs the stage only when one of its
 inputs has changed (``flow/scripts/stamped.sh``). Set ``KIT_BASE`` to the
-variant to start from (default ``closed2``) and ``FLOW_THREADS`` to the thread
-count. The base's ``6_final.odb`` must already exist, since the target does not
-rebuild it.
+variant to start from (default ``closing2``, the signed-off base, which the
+target builds first through ``make eco-closing2``; any other base's
+``6_final.odb`` must already exist). The stage runs with its own pinned
+thread count ``KIT_THREADS`` (default 6), so that it repeats exactly beside
+the base's sign-off in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
