@@ -404,3 +404,13 @@ timing on the trial database. It is not yet the database that ``make
 signoff`` builds: the stage ``eco-closing2`` has to run again (its script
 changed since ``closing2`` was written), and the complete sign-off, DRC
 included, has to judge that result.
+
+Third run as the stage's output (``closing2-3``). ``make eco-closing2``
+(commit 2a7a62e's tree, whose pass is 578ff74's, 8 threads) rebuilt
+``closing2`` from ``closing-1`` in 3,989 s. Its log reads the same steps and
+counts as the trial (-0.955, -0.758 and -0.024 ns, 19 cells and 34 nets
+touched, 26 more nets stripped), and its ``6_final.odb``, ``6_final.v`` and
+``6_final.def`` are byte-identical to those of ``closing2b`` (``cmp``),
+made with 6 threads. The figures of ``signoff-8`` thus hold for the
+database that ``make signoff`` signs off, and the setup row left the
+pending list before the complete sign-off of it (``signoff-9``).

@@ -324,6 +324,77 @@ stay, which ``eco::strip_touched`` does not see. The closing ECO's second
 pass strips such nets too (``flow/scripts/eco_finish.tcl``); the kit ECO does
 not yet, so its result is to be judged by lvs before use.
 
+The ECO ``eco-kit-5``
+---------------------
+
+``make eco-kit KIT_BASE=closing2b FLOW_THREADS=6`` at commit 2a7a62e (the
+kit ECO's script of 578ff74: setup repair without buffering, useful skew,
+stripping of nets whose connections changed) ran from 13:52 to 17:09,
+12,062 s with the base's extraction, beside the rebuild of ``closing2``
+(8 threads) and the sign-off ``signoff-9``. Its base ``closing2b`` is
+byte-identical to the ``closing2`` that ``make eco-closing2`` rebuilt
+during the run (runs/closure.rst), so this result is the kit ECO of the
+signed-off base. Because the stage's stamp holds the base's path as well as
+its content, ``make eco-kit`` with the default ``KIT_BASE=closing2`` runs
+the stage once more; that rerun has not been made, and its result is to be
+compared with this one byte for byte.
+
+Barred instances in the base, from the session's own count: 27,200
+(``sg13g2_dlygate4sd3_1`` 937, ``sg13g2_buf_1`` 11,629, ``sg13g2_inv_1``
+12,554, ``sg13g2_a221oi_1`` 206, ``sg13g2_a22oi_1`` 1,874; none of the
+other two delay cells). After the ECO: 0 of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (session's own timing, updated kit's rules)
+     - Setup (ns)
+     - Hold (ns)
+     - Slew / capacitance / fanout misses
+   * - Base, sign-off's extraction of ``closing2`` under the updated kit
+     - -0.053
+     - +0.040
+     - 0 / 14 / 0
+   * - After replacement (25,120 swapped in place, 2,080 split)
+     - -0.015
+     - -0.121
+     - 0 / 14 / 0
+   * - After repair
+     - +0.071
+     - +0.040
+     - 4 / 1 / 0
+   * - Routed, own extraction with the updated kit's rules
+     - +0.038
+     - -0.002
+     - 1 / 6 / 1
+
+Repair added 13 buffers in repair_design and 73 where it left capacitance,
+slew or fanout over the limits, upsized 4 cells and swapped pins on 6 in
+setup repair (no buffering; no flop needed useful skew), and added 71 hold
+buffers. The session touched 29,995 cells and 48,426 nets before routing
+(the replaced cells included) and stripped 3 more nets whose connections
+changed. The run's wall time by step: read 188 s, replace 34 s, electrical
+60 s, setup 29 s, hold 13 s, place 5 s, route 9,227 s (incremental global
+route, detailed route of every touched net to 0 violations, then antenna
+rounds with 42, 2 and 0 nets), extract 355 s; the base's extraction took
+666 s, and report and GDS the rest.
+
+``make eco-check`` on the result against ``closing2b``: ECO CHECK PASS, no
+instance of a barred cell, every macro at its place and orientation, no
+macro added, and 715 touched cells (712 added, 3 resized, 0 removed, 0
+moved), 0.46% of the base's 155,328 cells against 4%. The count leaves out
+fill, taps and antenna diodes, the barred cells swapped in place, the
+barred cells removed and the replacement cells named after them
+(``tests/eco_check.py``). ``make kit-check``: PASS.
+
+The flow's final report of ``kit`` (both corners loaded, the updated kit's
+typical rules with the sign-off's capacitance scale) reads setup +0.04 ns,
+hold -0.00 ns and TNS 0, but it is incomplete: reading the flow's own SPEF,
+OpenSTA did not find over 1,000 instances whose names the replacement gave
+(``STA-1648``, for example ``kit_g_core1.u_core1/u_soft_output/_08639__1``),
+so their nets were timed without parasitics there. The sign-off extracts
+and reads its own parasitics (``signoff-eco-1``).
+
 Open
 ----
 

@@ -13,3 +13,5 @@ tdec,setup_slack_ns,0.045687
 tdec,synth_cells,142560
 tdec,timed_endpoints,87494
 tdec,wire_length_um,7.38797e+06
+tdec_eco,bench_block_cycles,10628
+tdec_eco,synth_cells,142718
