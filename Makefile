@@ -43,7 +43,7 @@ floorplan-check:
 
 # Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
 # the variant "closing2": the flow's routed database after both passes of the closing ECO. The kit
-# update's ECO (variant "kit", signed off as tdec_eco) starts from it. The two sign-offs run side by
+# update's ECO (variants "kit" and "kit2", the second signed off as tdec_eco) starts from it. The two sign-offs run side by
 # side, and each writes its status, so that one that fails does not stop the other.
 ECO_CONFIG := signoff/tdec_eco.toml
 SIGNOFF_STATUS = build/signoff/status
@@ -60,8 +60,8 @@ signoff-base: eco-closing2
 	$(MAKE) --no-print-directory scan-shift four-state targets-check || status=1; \
 	mkdir -p $(SIGNOFF_STATUS) && echo $$status > $(SIGNOFF_STATUS)/base
 
-signoff-eco: eco-kit
-	status=0; $(SIGNOFF) run $(ECO_CONFIG) -j 6 --record || status=1; \
+signoff-eco: eco-kit2
+	status=0; $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j 6 --record || status=1; \
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb || status=1; \
 	mkdir -p $(SIGNOFF_STATUS) && echo $$status > $(SIGNOFF_STATUS)/eco
 
@@ -85,7 +85,7 @@ targets-check:
 
 # Kit update ECO against its signed-off base, beside signoff/tdec_eco.toml
 BASE ?= build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb
-ECO ?= build/tdec/results/ihp-sg13g2/tdec/kit/6_final.odb
+ECO ?= build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb
 
 eco-check:
 	$(PYTHON) tests/eco_check.py --base $(BASE) --eco $(ECO) --barred $(KIT)/barred_cells.txt
@@ -101,10 +101,10 @@ cap-study:
 HANDOFF = build/tdec/handoff/$(FINAL_VARIANT)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-# The kit-update ECO (variant kit) is extracted with the updated kit's rules of each corner, which
+# The kit-update ECO (variants kit and kit2) is extracted with the updated kit's rules of each corner, which
 # carry the corner's capacitance spread already, as signoff/tdec_eco.toml reads them; every other
 # variant with the kit's nominal rules and the sign-off's scale of each corner.
-ifeq ($(FINAL_VARIANT),kit)
+ifneq ($(filter kit kit2,$(FINAL_VARIANT)),)
 RCX_RULES_slow ?= $(KIT)/slow_1p08V_125C.rules
 RCX_RULES_typical ?= $(KIT)/typ_1p20V_25C.rules
 RCX_RULES_fast ?= $(KIT)/fast_1p32V_m40C.rules

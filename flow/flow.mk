@@ -169,8 +169,34 @@ eco-kit-run:
 	TDEC_KIT_BARRED=$(KIT)/barred_cells.txt TDEC_KIT_RULES=$(KIT) TDEC_KIT_CAP_SCALE=1.12 \
 		$(ORFS) FLOW_VARIANT=kit run RUN_SCRIPT=flow/scripts/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_eco_kit
 	$(ORFS) FLOW_VARIANT=kit SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
-	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit
+
+# Second pass of the kit-update ECO on its routed result, timed with the sign-off's extraction of it,
+# as the variant "kit2", which signoff/tdec_eco.toml judges
+KIT2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/kit2
+KIT2_RC = build/signoff/kit2_rc
+
+.PHONY: eco-kit2 eco-kit2-run
+eco-kit2: eco-kit
+	$(STAMPED) eco_kit2 $(KIT2_RESULTS)/6_final.gds \
+		$(FLOW_WORK)/stamps/eco_kit flow/scripts/eco_kit_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
+		signoff/tdec_eco.toml constraints/flow.sdc constraints/func.sdc constraints/shift.sdc flow/config.mk \
+		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
+		$(MAKE) --no-print-directory eco-kit2-run
+
+eco-kit2-run: override FLOW_THREADS = $(KIT_THREADS)
+eco-kit2-run:
+	rm -f $(KIT2_RESULTS)/6_1_fill.odb
+	$(SIGNOFF) run signoff/tdec_eco.toml -D variant=kit --only parasitics -j $(FLOW_THREADS) --out $(KIT2_RC)
+	TDEC_ECO_BASE=$(KIT_RESULTS) TDEC_ECO_PARASITICS=$(KIT2_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
+	TDEC_KIT_BARRED=$(KIT)/barred_cells.txt \
+		$(ORFS) FLOW_VARIANT=kit2 run RUN_SCRIPT=flow/scripts/eco_kit_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_kit_finish
+	$(ORFS) FLOW_VARIANT=kit2 SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
+	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit2
+
+# Own checks of a kit ECO variant (KIT_FINAL) against the base
+KIT_FINAL ?= kit2
 
 kit-check:
-	KIT_CHECK_ODB=$(KIT_RESULTS)/6_final.odb KIT_CHECK_BASE=$(KIT_BASE_RESULTS)/6_final.odb \
+	KIT_CHECK_ODB=$(FLOW_WORK)/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb KIT_CHECK_BASE=$(KIT_BASE_RESULTS)/6_final.odb \
 		openroad -no_splash -no_init -threads 1 -exit flow/scripts/kit_check.tcl

@@ -1,0 +1,72 @@
+# Second pass of the kit-update ECO (variant "kit2")
+#
+# The first pass repairs on estimates and its own extraction, then adds hold buffers and reroutes
+# 48,000 nets. Its sign-off (signoff-eco-1) read setup -0.070 ns at 4 endpoints of the
+# re-estimator's even lane where the pass had read +0.038 ns, hold -0.021 ns at one input port, 6
+# driver pins over their capacitance limit and one SRAM data input over its slew limit. This pass
+# reads the sign-off's own extraction of that result under the updated kit, with the slow wires 5%
+# heavier as in the closing ECO's second pass, keeps the barred cells barred, and repairs what
+# misses there. It replaces no cell.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_repair.tcl]
+
+set rc $::env(TDEC_ECO_PARASITICS)
+file mkdir $::env(RESULTS_DIR)
+set heavier $::env(RESULTS_DIR)/eco_slow_margin.spef
+exec sed -e {s/^\*C_UNIT 1 PF/*C_UNIT 1.05 PF/} $rc/slow_1p08V_125C.spef > $heavier
+if {[catch {exec grep -m1 -c {^\*C_UNIT 1.05 PF} $heavier}]} {
+  utl::error FLW 970 "The sign-off's slow SPEF in $rc lacks its unit capacitance of 1 PF."
+}
+eco::read_timing $::env(TDEC_ECO_BASE) $::env(TDEC_ECO_SDC) \
+  [dict create slow $heavier fast $rc/fast_1p32V_m40C.spef]
+est::set_parasitics_src placement
+
+proc finish_report {label} {
+  puts "timing $label:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+finish_report start
+
+# Keep the barred cells out
+set barred {}
+foreach line [split [read [open $::env(TDEC_KIT_BARRED)]] \n] {
+  if {[string trim $line] ne ""} {
+    lappend barred [string trim $line]
+  }
+}
+if {$barred eq {}} {
+  utl::error FLW 974 "The barred list $::env(TDEC_KIT_BARRED) is empty."
+}
+set_dont_use [concat $barred $::env(DONT_USE_CELLS)]
+
+eco::snapshot
+set connections_before [eco::connections]
+remove_fillers
+global_route -start_incremental
+
+# Repair the electrical misses, then buffer what repair_design leaves from 95% of the limit
+# The margins are 20% because new wires are estimated with the kit's capacitance, 12% under the
+# update's.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_max_capacitance 0.285 [current_design]
+eco::fix_electrical
+set_max_capacitance 1.0 [current_design]
+
+# Repair setup by sizing and pin swaps, and give flops that still miss a later clock
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+set skewed [eco::skew_flops 0.05 1.0 3]
+puts "skew: [llength $skewed] flops behind three sg13g2_buf_2 on their clock pin: $skewed"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+repair_timing -hold -hold_margin 0.04 -verbose
+finish_report repaired
+
+eco::place_new
+eco::strip_touched
+eco::strip_changed $connections_before
+eco::route_and_write
