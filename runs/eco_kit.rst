@@ -395,17 +395,56 @@ OpenSTA did not find over 1,000 instances whose names the replacement gave
 so their nets were timed without parasitics there. The sign-off extracts
 and reads its own parasitics (``signoff-eco-1``).
 
+Sign-off of the first pass (``signoff-eco-1``)
+----------------------------------------------
+
+``signoff run signoff/tdec_eco.toml -j 6 --record`` on ``kit`` (commit
+6b84bb1's tree, started at 17:11 beside ``signoff-9``'s DRC) passed lock,
+design, size, structure, bench, placement, antenna, coverage, equiv,
+crossings, grid, frozen and parasitics, and failed two classes that the
+pass's own timing had read as met or nearly so:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 1444 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_llr1/u_macro/A_DIN[18] 0.6123 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_core0/u_input_stack/read_stage[12]$_DFF_PN0_/Q 630 fF (at most 600), g_core1.u_core1/u_boundary/alpha_pending[54]$_DFFE_PN0P_/Q 323.7 fF (at most 300)
+   FAIL  slack        34 of 39 items passed, 1624 s
+           fail setup/func/slow_1p08V_125C: -0.070016 ns (at least 0), u_reestimator/u_even/m3_square_i[3]$_DFFE_PN0P_/Q to u_reestimator/u_even/used$_DFFE_PN0P_/D; 4 of 29815 endpoints miss, by 0.1234 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.0205 ns (at least 0), fft_data[63] to u_ingest/in_data[63]$_DFF_PN0_/D; 1 of 29807 endpoints miss, by 0.0205 ns in all
+
+The same hold miss shows at slow and in ``shift``. The other four
+capacitance pins are three flop outputs at 304.8 to 310.6 fF against 300 and the
+SRAM output ``u_carrier0/u_macro/A_DOUT[30]`` at 68.2 fF against 64. The
+pass had read setup +0.038 ns and hold -0.002 ns on its own extraction with
+the updated kit's rules, so the sign-off reads setup 0.108 ns worse, and it
+had left 1 slew, 6 capacitance and 1 fanout misses on its own count. The
+cause is the one that the closing ECO met: the pass repairs on estimates,
+then 71 hold buffers and the reroute of 48,000 nets change the loads that
+were repaired, and nothing repairs after the routed extraction.
+
+The fix is a second pass in the manner of the closing ECO's
+(``flow/scripts/eco_kit_finish.tcl``, ``make eco-kit2``, variant
+``kit2``): it reads the sign-off's extraction of ``kit`` under
+``signoff/tdec_eco.toml`` with the slow wires 5% heavier, keeps every
+barred cell barred, repairs capacitance and slew (20% margins, since new
+wires are estimated with the kit's capacitance), setup by sizing and pin
+swaps with useful skew for flops that still miss, and hold, and reroutes
+only the nets whose cells or connections changed. ``make signoff`` signs
+off ``kit2`` as ``tdec_eco``.
+
 Open
 ----
 
-- No trial has reached a database yet: the first was killed for memory, the
-  second stopped on ``EST-0104``, and the third and fourth were stopped in
-  routing for the closing ECO's runs. The final ECO starts from the signed-off
-  ``closing2``.
-- Setup repair stops at -0.168 ns on the re-estimator's odd lane under the
-  updated kit (``eco-kit-4``); the ECO needs a repair of its own there.
-- Pin swaps are not yet stripped for rerouting in the kit ECO.
-- The touched count against 4% of the base (``make eco-check``) has not been
-  measured on a routed result: ``eco-kit-4`` touched 30,132 cells before
-  routing, 27,203 of them replaced or split barred cells.
-- ``signoff run signoff/tdec_eco.toml`` has not run on any ECO result.
+- ``kit2``: the second pass's first run (``kit2-1``) was started as a
+  trial on ``kit`` at 17:39 through ``make eco-kit2-run``, which writes no
+  stamp; its result and sign-off are not yet in this record.
+- ``kit`` came from the trial base ``closing2b``, byte-identical to
+  ``closing2``. ``make eco-kit`` with the default base runs the stage once
+  more because its stamp holds the base's path, and that rerun is to be
+  compared with ``eco-kit-5`` byte for byte.
+- ``signoff-eco-1``'s DRC, lvs, rtl, gatesim, power, IR and mutants had
+  not reported when this record was written.
+- The flow's final report of ``kit`` lost the parasitics of over 1,000
+  replacement cells (``STA-1648``); the ECO's own and the sign-off's
+  timing read their own extraction and are not affected.

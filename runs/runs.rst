@@ -268,7 +268,7 @@ sign-off's own extraction at each corner.
      - -0.943
      - met
      -
-     - running when recorded
+     - stopped at the session's end before DRC reported
      - see runs/closure.rst and the README
    * - ``closing2b``
      - e96bc65 / 0665f1a, variant ``closing2b`` (trial)
@@ -289,6 +289,45 @@ sign-off's own extraction at each corner.
      -
      - not run
      - every timing item met; slack failed only on the stale pending row
+   * - ``closing2-3``
+     - e96bc65 / 578ff74, variant ``closing2``
+     - GDS (third run of the second pass, rebuilt by ``make eco-closing2``,
+       3,989 s; byte-identical to ``closing2b``)
+     - +0.208 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     -
+     - 0 routing, 0 antenna violations (flow)
+     - every electrical item met (sign-off)
+   * - ``signoff-9``
+     - 6b84bb1 / 578ff74
+     - complete sign-off of ``closing2-3`` through ``make signoff-base``:
+       SIGNOFF OPEN, mutants only
+     - +0.208
+     - 0
+     - +0.039
+     -
+     - passed, 3 of 3 rule sets
+     - 28 checks passed; 135.7 mW; see runs/signoff.rst
+   * - ``eco-kit-5``
+     - e96bc65 / 578ff74, variant ``kit``
+     - GDS (kit-update ECO from ``closing2b``; 0 barred instances left, 715
+       cells touched, 0.46%)
+     - +0.038 (session), -0.070 (sign-off)
+     - -0.123 (sign-off, 4 endpoints)
+     - -0.002 (session), -0.021 (sign-off)
+     -
+     - 0 routing violations, antennas repaired in 2 rounds (flow)
+     - 1 slew and 6 capacitance misses (sign-off); 12,062 s
+   * - ``signoff-eco-1``
+     - 6b84bb1 / 578ff74
+     - ``signoff run signoff/tdec_eco.toml`` on ``eco-kit-5``
+     - -0.070
+     - -0.123
+     - -0.021
+     -
+     - see runs/eco_kit.rst
+     - electrical 15 of 19, slack 34 of 39; see runs/eco_kit.rst
    * - ``eco-kit-3``, ``eco-kit-4``
      - 98978df, variant ``kit``
      - kit-update ECO trials from ``closing-1`` and ``closing2-1``, stopped in
@@ -314,9 +353,12 @@ Records
 
 The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst``,
-``runs/eco.rst``, ``runs/closure.rst``, ``runs/kit_update.rst``, ``runs/signoff.rst`` and ``runs/handoff.rst``. The routed picture in the
-README is from ``eco-2`` (``make routed-picture``), and ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
+``runs/eco.rst``, ``runs/closure.rst``, ``runs/worst_paths.rst``,
+``runs/kit_update.rst``, ``runs/eco_kit.rst``, ``runs/signoff.rst`` and
+``runs/handoff.rst``. The routed picture in the README is from
+``closing2-3`` (``make routed-picture``), and ``runs/placed.png`` from
+``place-4`` (``flow/scripts/layout_picture.py``).
 
 ``runs/signoff.csv`` is written by the sign-off itself (``signoff run
---record``), last by ``signoff-3``; its record check compares each later run's
-main figures with it.
+--record``): the ``tdec`` rows last by ``signoff-9``, the ``tdec_eco`` rows
+by ``signoff-eco-1`` once it ends.

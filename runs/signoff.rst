@@ -280,3 +280,62 @@ trial of the pass's third run (``closing2b``): every timing and electrical
 item met, setup +0.208 ns and hold +0.039 ns, structure 7 of 7; the slack
 check failed only because the pending row of ``signoff-7`` had nothing to
 cover.
+
+Sign-off of the rebuilt closing2 (signoff-9)
+--------------------------------------------
+
+``make signoff-base`` at commit 6b84bb1 (every flow stage and both passes of
+the closing ECO skipped as unchanged, ``closing2`` from ``closing2-3``),
+that is ``signoff run signoff/tdec.toml -j 8 --record`` followed by the own
+checks. It started at 15:00, beside the kit ECO ``eco-kit-5``. The lines it
+printed, notes left out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  bench        16 of 16 items passed, 164 s
+   PASS  structure    7 of 7 items passed, 169 s
+   PASS  placement    3 of 3 items passed, 206 s
+   PASS  coverage     7 of 7 items passed, 255 s
+   PASS  antenna      1 of 1 items passed, 326 s
+   PASS  crossings    7 of 7 items passed, 399 s
+   PASS  equiv        6 of 6 items passed, 440 s
+   PASS  grid         7 of 7 items passed, 590 s
+   PASS  electrical   19 of 19 items passed, 834 s
+   PASS  parasitics   3 of 3 items passed, 841 s
+   PASS  slack        39 of 39 items passed, 847 s
+   PASS  corners      12 of 12 items passed, 849 s
+   PASS  exceptions   3 of 3 items passed, 1328 s
+   PASS  constrained  19 of 19 items passed, 1330 s
+   PASS  clocks       16 of 16 items passed, 1332 s
+   PASS  sdc          23 of 23 items passed, 1332 s
+   PASS  gatesim      24 of 24 items passed, 1337 s
+   PASS  power        4 of 4 items passed, 1376 s
+   PASS  macros       19 of 19 items passed, 1519 s
+   PASS  routing      6 of 6 items passed, 1779 s
+   PASS  ir           2 of 2 items passed, 2052 s
+   OPEN  mutants      1 of 2 items passed, 2206 s
+   PASS  rtl          7 of 7 items passed, 2631 s
+   PASS  lvs          13 of 13 items passed, 2897 s
+   PASS  drc          3 of 3 items passed, 11991 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_block_cycles=10628 synth_cells=1.4272e+05 die_area_um2=5.6895e+06 core_area_um2=5.5996e+06 cell_area_um2=2.2832e+06 wire_length_um=7.6268e+06 power_mw=135.7 period_ns=8.333 setup_slack_ns=0.20775 hold_slack_ns=0.038665 timed_endpoints=87493 exceptions=16 excepted_endpoints=27952 max_delays_ns=8
+   SIGNOFF OPEN tdec (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+This is the first complete run with every class but mutants passed on the
+database that ``make signoff`` builds: setup and hold in both modes at every
+corner, recovery and removal, electrical, lvs (13 of 13), rtl (7 of 7),
+equivalence, crossings, IR and DRC with the kit's rule sets, which took
+3 hours 20 minutes of the run with ``-j 8``. The DRC notes that the SRAMs
+are black boxes (the kit's) and that density was not checked. The rtl check
+notes that 26 of 46,668 compare points, in the re-estimator's even lane,
+rest on 20,000 random cycles rather than a full proof. The open item is the
+mutant shortfall, 24 of 30, with the six survivors that the prover left
+undecided (verification guide, Mutants). The own checks that followed in
+``make signoff-base``: scan shift 8 of 8 chains passed; the targets check
+on ``signoff-9``'s extraction is OPEN only on the two pending rows of the
+SRAM clock leads (4 pins at slow, 2 at fast) and the 2 hold buffers on SRAM
+inputs, with zone C at 62.6% and every port-register skew met.

@@ -11,64 +11,73 @@ eight scan chains.
 
 ![Routed tdec](runs/routed.png)
 
-The design is not signed off. The picture shows the routed final database of
-the rebuilt flow after both passes of its closing ECO (variant `closing2`;
-macros light green, Metal2 to Metal5 wiring over the band), which
-`signoff/tdec.toml` and `make signoff` judge. Its complete sign-off run,
-`signoff-7`, passed every class that had reported when this page was
-written (structure, electrical, equivalence, gate-level simulation, clocks,
-constraints, routing, power, IR, lvs, rtl and the rest), but failed setup
-by 0.477 ns at 2 endpoints in the re-estimator's odd lane, behind a chain of
-29 buffers that the closing ECO's own repair put on a side path
-(runs/closure.rst), and left mutants open. Its DRC was still running. A
-third run of that ECO pass, which repairs by sizing, pin swaps and useful
-skew only, met every timing and electrical item of the sign-off on its trial
-database (`signoff-8` on variant `closing2b`: setup +0.208 ns, hold +0.039
-ns); `make signoff` has yet to rebuild `closing2` with it and run the
-complete sign-off. Each open item stands in `signoff/pending`.
+The design is not signed off, and release 1.0 has not been made. The picture
+shows the routed final database of the flow after both passes of its closing
+ECO (variant `closing2`; macros light green, Metal2 to Metal5 wiring over
+the band), which `signoff/tdec.toml` judges. Its complete sign-off run,
+`signoff-9`, passed every class that had reported when this page was
+written, setup and hold in both modes at every corner, electrical, lvs and
+rtl among them, and DRC with all three rule sets, and it ends SIGNOFF OPEN
+with the mutant shortfall as its only open item.
+
+The kit update after freeze is taken in by an ECO on that database. Its
+first pass (variant `kit`) replaced all 27,200 barred instances and touched
+715 other cells (0.46% of the base), but its sign-off (`signoff-eco-1`
+under `signoff/tdec_eco.toml`) read setup -0.070 ns at 4 endpoints, hold
+-0.021 ns at one input port, and 7 slew and capacitance pins over their
+limits. A second pass (variant `kit2`) repairs them from the sign-off's own
+extraction; KIT2_STATUS The hand-off views of `kit` agree with its sign-off
+within 0.069 ns on all 24 arcs compared (`handoff-2`). Each open item
+stands in `signoff/pending` or in the list below.
 
 ## Targets and results
 
 Figures come from `signoff run signoff/tdec.toml` as named in the Run column,
-or from the project's own checks. `signoff-7` is the complete run on the
-rebuilt flow's final database after both passes of the closing ECO (variant
-`closing2`, `make signoff` at commit a1af51c); where it had not reported a
-figure when this page was written, the row names the earlier run:
-`signoff-4` ran every check but DRC on the closing ECO of the earlier line
-(variant `closed2`, run at commit a30f5c5), and `signoff-2` is the last
-complete run with DRC on the first ECO of that line (variant `closed`,
-commit c07a2a5).
+or from the project's own checks. `signoff-9` is the complete run on the
+flow's final database after both passes of the closing ECO (variant
+`closing2`, `make signoff-base` at commit 6b84bb1, flow scripts of 578ff74).
+Where it gives no figure, the row names the run that does: `signoff-8` is
+`--only structure,parasitics,slack,electrical` on `closing2b`, which is
+byte-identical to `closing2`; `signoff-4` ran every check but DRC on the
+closing ECO of the earlier line (variant `closed2`, commit a30f5c5), and
+`signoff-2` is the last complete run with DRC on the first ECO of that line
+(variant `closed`, commit c07a2a5). `signoff-eco-1` is
+`signoff run signoff/tdec_eco.toml` on the kit ECO's first pass (variant
+`kit`, commit 6b84bb1).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff-4` (goals) |
-| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | `signoff-7` (bench, gatesim) |
-| Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | `signoff-7`, `signoff-4` (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed (open in `signoff-7`, 1 of 2 items); 16 of 20 | `signoff-7`, `signoff-4` (mutants); the prover left all six survivors undecided |
+| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | `signoff-9` (bench, gatesim) |
+| Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | `signoff-9`, `signoff-4` (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed (open, 1 of 2 items); 16 of 20 | `signoff-9`, `signoff-4` (mutants); the prover left all six survivors undecided |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
-| Setup, every mode, slow corner, routed | met | -0.477 ns at 2 endpoints in `func` on `closing2`: missed; every other setup item met. On the trial `closing2b` of the pass's third run, +0.208 ns, every item met | `signoff-7`, `signoff-8` (slack) |
-| Hold, every mode, fast corner, routed | met | met; +0.041 ns in `clk` at fast on `closing2` | `signoff-7` (slack), `make worst-paths` with its extraction |
-| Recovery and removal, every mode | met | met | `signoff-7` (slack) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | `signoff-7` (electrical) |
-| Synthesized cells | at most 1.5 times the 268,000 planned | 133,960 | `signoff-7` (size) |
+| Setup, every mode, slow corner, routed | met | met; +0.208 ns in `func` | `signoff-9` (slack, 39 of 39), `signoff-8` (figure) |
+| Hold, every mode, fast corner, routed | met | met; +0.039 ns | `signoff-9` (slack), `signoff-8` (figure) |
+| Recovery and removal, every mode | met | met; +3.669 ns at slow | `signoff-9` (slack), `make worst-paths` (runs/worst_paths.rst) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | `signoff-9` (electrical) |
+| Synthesized cells | at most 1.5 times the 268,000 planned | 133,960 | `signoff-9` (size) |
 | Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um) | `signoff-4` (goals) |
 | Starting utilization | 52% | 52.77% | `make targets-check` on `closing2` |
-| Static IR drop | 3% per rail | passed on `closing2`; 0.066% on `closed2`, fed at every TopMetal1 pin | `signoff-7`, `signoff-4` (ir) |
-| Power, workload at typical | reported | power passed on `closing2`; 133.8 mW on `closed2` | `signoff-7`, `signoff-4` (power) |
-| DRC | clean | 0 errors in every rule set on `closed` (about 4 hours); running on `closing2` in `signoff-7` | `signoff-2` (drc) |
-| LVS, antennas, routing | clean | passed on `closing2`, lvs 13 of 13 | `signoff-7` (lvs, antenna, routing) |
-| Equivalence, final to synthesized | proved | passed | `signoff-7` (equiv) |
-| Final netlist to RTL | proved | 7 of 7 | `signoff-7` (rtl) |
-| Clock-domain crossings | listed schemes | passed | `signoff-7` (crossings) |
-| Netlist structure | no undriven or fighting nets | 7 of 7 | `signoff-7` (structure) |
-| SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | on `closing2` 0.709 to 1.067 ns at slow (four pins outside) and 0.266 to 0.432 ns at fast (two under): missed | `make targets-check` with `signoff-7`'s extraction |
-| Hold buffers on SRAM inputs | none | 2 on `closing2` (4 before the closing ECO): missed | same |
-| Zone C local density (R4) | below 65% | 62.6% on `closing2`; 74.7% on `closed2` | same |
+| Static IR drop | 3% per rail | passed; 0.05% (VDD) and 0.09% (VSS), fed at every TopMetal1 pin | `signoff-9` (ir) |
+| Power, workload at typical | reported | 135.7 mW | `signoff-9` (power) |
+| DRC | clean | passed, 3 of 3 rule sets (the sign-off notes that density was not checked) | `signoff-9` (drc) |
+| LVS, antennas, routing | clean | passed, lvs 13 of 13 | `signoff-9` (lvs, antenna, routing) |
+| Equivalence, final to synthesized | proved | passed | `signoff-9` (equiv) |
+| Final netlist to RTL | proved | 7 of 7 | `signoff-9` (rtl) |
+| Clock-domain crossings | listed schemes | passed | `signoff-9` (crossings) |
+| Netlist structure | no undriven or fighting nets | 7 of 7 | `signoff-9` (structure) |
+| SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.711 to 1.065 ns at slow (four pins outside) and 0.266 to 0.433 ns at fast (two under): missed | `make targets-check` with `signoff-9`'s extraction |
+| Hold buffers on SRAM inputs | none | 2: missed | same |
+| Zone C local density (R4) | below 65% | 62.6% | same |
 | Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `make scan-shift` on `closing2` |
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized netlist |
 | Port register skew | within the clock's setup uncertainty | 0.088 ns (`fft_*`), 0.045 ns (`mac_*`), 0.011 ns (`ring_*`) at slow | `make targets-check` on `closing2` |
-| Kit update: 12% more wire capacitance | reported before choosing the base's margin | setup -0.163 ns at 26 endpoints on the earlier `closed2` | `cap-study-1` (runs/kit_update.rst) |
-| ECO on the updated kit | under 4% of instances touched, no barred cell | no routed result yet; trial `eco-kit-4` read -0.168 ns setup after its repair, before routing | runs/eco_kit.rst |
+| Kit update: 12% more wire capacitance | reported before choosing the base's margin | setup -0.163 ns at 26 endpoints on the earlier `closed2`; -0.053 ns on `closing2` as the kit ECO read it | `cap-study-1` (runs/kit_update.rst), `eco-kit-5` |
+| ECO on the updated kit: barred cells | none left | 0 of 27,200 | `make eco-check` on `kit` (`eco-kit-5`) |
+| ECO on the updated kit: touched cells | under 4% of the base's instances | 715, 0.46% of 155,328 | same |
+| ECO on the updated kit: sign-off | as the base | setup -0.070 ns at 4 endpoints, hold -0.021 ns at 1, electrical 15 of 19: missed on `kit`; the second pass `kit2` is to repair them | `signoff-eco-1` |
+| Hand-off views against the sign-off | | 24 of 24 arcs within 0.08 ns on `kit` | `handoff-2` (runs/handoff.rst) |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
 single flat level with no partition. The IR-drop figure assumes a feed at
@@ -83,52 +92,36 @@ reference model and its vectors; the full RTL at `CORES` = 2, frozen at
 specification); the self-checking testbench; constraints for `func` and
 `shift`; the flow from synthesis to GDS with the own floorplan, pins, power
 grid, scan chains, clock tree with early SRAM clocks, and routing, whose
-stages now carry the wire RC calibrated to the sign-off's extraction, zone C's
+stages carry the wire RC calibrated to the sign-off's extraction, zone C's
 own placement density, the reset trees, the scan port buffers and the clock
-fanout limit; the two-pass closing ECO with retapping of the SRAM clocks on
-the routed leads; the derived kit of the kit update, its sign-off configuration
-(`signoff/tdec_eco.toml`) and own ECO check; the hand-off views and their
-check against the sign-off; and the own scan-shift, four-state, targets and
-worst-path report. The outline is frozen at 4,748.16 by 1,198.26 um
+fanout limit; the two-pass closing ECO, whose second pass repairs by sizing,
+pin swaps and useful skew from the sign-off's extraction of the first and
+touched 19 cells (runs/closure.rst); setup, hold and every electrical item
+of the base in the sign-off; the derived kit of the kit update, the kit
+ECO's first pass with no barred cell left, its own checks, and the hand-off
+views and their check. The outline is frozen at 4,748.16 by 1,198.26 um
 (specification, Outline and RTL freeze).
 
 Open, each with its figure in `signoff/pending` or the table above:
 
-- Setup on the final database. The closing ECO now runs in two passes on
-  the rebuilt flow's routed database: the first (`closing`) moved 4 SRAM
-  clock taps and touched 222 cells; the second (`closing2`) repairs what the
-  sign-off's extraction of the first still shows. Both passes read the
-  sign-off's SPEF but, until the second pass's second run, timed every net
-  that a repair changed with wire load models (`EST-0027`), so their repairs
-  were judged on optimistic delays; and the second run's own buffering then
-  strung 29 single-load buffers on a side path of the re-estimator's odd
-  lane, which `signoff-7` reads as -0.477 ns at 2 endpoints. A third run of
-  the pass repairs by sizing and pin swaps only and delays the clock of the
-  two odd-lane flops that still miss (useful skew); on its trial database
-  (variant `closing2b`) the sign-off's slack and electrical checks met every
-  item (`signoff-8`: setup +0.208 ns, hold +0.039 ns), and `make signoff`
-  has to rebuild `closing2` with it and run the complete sign-off, DRC
-  included (runs/closure.rst). The first pass still lacks the estimate source, which
-  the next rebuild of that pass takes in.
-- `signoff-7`'s DRC had not reported when this page was written (its
-  rule sets take about four hours); lvs (13 of 13), rtl (7 of 7) and IR
-  passed, and mutants stayed open at the shortfall below.
 - Mutants: 24 of 30 (26 needed). The prover left all six survivors
   undecided, and each changes no output under the interface's rules
   (verification guide, Mutants).
 - SRAM clock leads (R3): the closing ECO's first pass moved 4 taps on the
   routed leads, but its estimates were made before rerouting, and on
-  `closing2` four pins still lie outside the window at slow (0.709 to 1.067
+  `closing2` four pins still lie outside the window at slow (0.711 to 1.065
   ns) and two under 0.3 ns at fast. 2 hold buffers still drive SRAM inputs.
-  Zone C meets R4 on `closing2` (62.6%).
-- The kit-update ECO (`tdec_eco`) has a scripted stage (`make eco-kit`).
-  Four trials have run, none to a database: the latest (`eco-kit-4`, from
-  the first `closing2`) routed 48,568 nets in 1 h 12 min to 0 violations
-  and was stopped in its first antenna round, and its setup repair stopped
-  at -0.168 ns on the same odd lane (runs/eco_kit.rst). The final ECO starts
-  from the database that closure signs off. The hand-off views were built
-  and checked on `closed2` (runs/handoff.rst), and the released views will
-  come from the kit-update ECO's database.
+  Zone C meets R4 (62.6%).
+- The kit ECO (`tdec_eco`): its first pass `kit` misses setup, hold and 7
+  electrical pins in the sign-off (runs/eco_kit.rst), because it repairs on
+  estimates before its hold buffers and the reroute of 48,000 nets. The
+  second pass `kit2` (`make eco-kit2`) repairs from the sign-off's
+  extraction of `kit`; OPEN_KIT2 `kit` was made from `closing2b`, which is
+  byte-identical to `closing2`, so `make eco-kit` runs once more from
+  `closing2` (its stamp holds the base's path) and its result is to match.
+- The hand-off views are of `kit` (`handoff-2`); the released views are to
+  be written from `kit2` once it is signed off. Release 1.0 (`signoff run
+  --release` on both configurations) has not been run.
 
 ## Using the repository
 
@@ -141,7 +134,7 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the flow from a clean checkout to GDS and through both passes of the closing ECO (variant `closing2`), then the full sign-off run on it with `--record` and the three own checks below |
+| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`) and both passes of the kit ECO (variant `kit2`); then, side by side, the complete sign-off of `closing2` under `signoff/tdec.toml` with the three own checks below (`make signoff-base`) and of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check` (`make signoff-eco`), each with `--record`; fails if either does |
 | `make scan-shift` | shifts a stream through each scan chain of the final database, variant `closing2` unless `FINAL_VARIANT` names another (`tests/scan_shift/run.sh`) |
 | `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
 | `make targets-check` | utilization, zone C density, SRAM clock lead, hold buffers on SRAM inputs and port-register clocks of the final database, timed with the sign-off's extraction in `SIGNOFF_RC` (`tests/targets_check.py`) |
@@ -150,12 +143,13 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make eco-closing2` | the closing ECO's second pass on `closing`, timed with the sign-off's extraction of `closing`, as the variant `closing2`, which `signoff/tdec.toml` judges by default (`flow/scripts/eco_finish.tcl`) |
 | `make eco-timing`, `make eco-close` | the two ECO stages of the earlier line on the routed `base` variant, as `closed` and `closed2` (runs/eco.rst) |
 | `make routed-picture` | the routed picture in runs/ from the flow's final report |
-| `make handoff` | the hand-off views of the final database in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner, and the SDC of each mode (about 11 minutes with `-j2`; doc/integration.rst) |
+| `make handoff` | the hand-off views of the variant `FINAL_VARIANT` in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner (the kit variants with the updated kit's rules of each corner), and the SDC of each mode, each corner in a session of its own (about 11 minutes with `-j2`; doc/integration.rst) |
 | `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`tests/handoff_check.py`) |
 | `make kit` | the updated kit of the requirements' kit update in `build/kit`: technology LEF and extraction rules with 12% more wire capacitance, and the barred cell list (`flow/scripts/kit_update.py`) |
-| `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`) against its base (`BASE`), beside `signoff/tdec_eco.toml` (`tests/eco_check.py`) |
-| `make eco-kit` | the kit-update ECO on `KIT_BASE` (default `closing2`), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, then `make kit-check` and `make eco-check` (runs/eco_kit.rst) |
-| `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `kit` (`flow/scripts/kit_check.tcl`) |
+| `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`, default the variant `KIT_FINAL`) against its base (`BASE`), beside `signoff/tdec_eco.toml` (`tests/eco_check.py`) |
+| `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned `KIT_THREADS` (6), then `make kit-check eco-check` on it (runs/eco_kit.rst) |
+| `make eco-kit2` | the kit ECO's second pass on `kit`, timed with the sign-off's extraction of `kit`, as the variant `kit2`, which `make signoff` signs off as `tdec_eco` (`flow/scripts/eco_kit_finish.tcl`) |
+| `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `KIT_FINAL` (default `kit2`; `flow/scripts/kit_check.tcl`) |
 | `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
 
 The test command is `make ci`.
@@ -168,14 +162,18 @@ wall times at 7 and 8 threads (`build/tdec/stamps/times.log`, run of
 e96bc65 and ab51a4c): synthesis 7 minutes, floorplan 6.5, placement 52, clock
 tree 23, routing 2 hours 31 (global route 44 minutes, detailed routing with
 its antenna round the rest), final report and GDS 27. The closing ECO's
-first pass took 1 hour 59 minutes (cb7a79e) and its second 1 hour 33
-minutes (5acfc5c), each with the sign-off's extraction of its input and the
-final report and GDS. A complete sign-off takes about 67 minutes without
-DRC and about four hours with it. The whole of `make signoff` therefore
-takes about 12 hours and spans two sessions of this machine. `signoff-7`
-came from `make signoff` over a build folder in which the stages had run
-before, some in an earlier session: every stage was skipped as unchanged,
-and only the sign-off and the own checks ran.
+first pass took 1 hour 59 minutes (cb7a79e) and its second 1 hour 6 minutes
+(`closing2-3`), each with the sign-off's extraction of its input and the
+final report and GDS. The kit ECO's first pass took 3 hours 21 minutes at 6
+threads beside other runs (`eco-kit-5`, 2 hours 34 minutes of it in
+rerouting 48,000 nets with two antenna rounds); its second pass is shorter,
+since it reroutes a few hundred nets. The complete sign-off of `closing2`
+took 3 hours 20 minutes with `-j 8`, 48 minutes of it before DRC
+(`signoff-9`), and the own checks about 20 minutes more. With the two
+sign-offs side by side, `make signoff` from an empty build folder takes
+about 17 hours and spans three sessions of this machine; `signoff-9` came
+from `make signoff-base` over a build folder in which every stage had
+already run, so only the sign-off and the own checks ran.
 
 `build/` is where every result goes. Make it a link to a folder under
 `/var/cache` on a work machine (`ln -s /var/cache/tdec/build build`); CI starts
