@@ -8,12 +8,16 @@ VDD and VSS straps on TopMetal1. Its own wiring stays on Metal2 to Metal5, and
 TopMetal2 is left to the chip. This guide tells you what the chip must provide
 around the block and which views describe it.
 
-The released block will be the kit-update ECO (variant ``kit``, signed off as
-``tdec_eco``). The hand-off was built and checked on the closing ECO's
-database (variant ``closed2``), so every figure below is of ``closed2`` and
-names the run that made it. ``signoff-3`` is the sign-off run on ``closed2``
-(runs/signoff.rst), and ``handoff-1`` is the run of the hand-off views and
-their check (runs/handoff.rst).
+The block that you receive is the kit-update ECO, flow variant ``kit``
+(``eco-kit-5`` in the run record Kit-update ECO on the routed database).
+Every figure below is of ``kit`` and names the run that made it.
+``signoff-eco-1`` is the sign-off run on ``kit`` (``signoff run
+signoff/tdec_eco.toml -j 6 --record``), and ``handoff-2`` is the run of the
+hand-off views and their check (run record Hand-off views). The sign-off
+found electrical and slack misses on ``kit``, and some of its checks had not
+reported when this guide was written (see Known limits and open items). A
+second pass of the ECO is to repair the listed misses, and the views are then
+to be written again from its database.
 
 Views
 -----
@@ -21,33 +25,46 @@ Views
 ``make handoff`` writes the views of the final database into
 ``build/tdec/handoff/<variant>``. It only reads what the flow has built and
 depends on no flow target, and it stops with a message when the database or
-the GDS of the variant is missing. Choose the variant and the kit's files with
-make variables:
+the GDS of the variant is missing. ``FINAL_VARIANT`` names the flow variant
+under ``build/tdec/results/ihp-sg13g2/tdec`` (``closing2`` by default). For
+``kit``, run::
+
+   make -j2 handoff FINAL_VARIANT=kit
+
+The variant sets the defaults of the other make variables:
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
-     - Default
+     - Default for ``kit``
+     - Default for other variants
      - Use
-   * - ``FINAL_VARIANT``
-     - ``closed2``
-     - flow variant under ``build/tdec/results/ihp-sg13g2/tdec``
-   * - ``RCX_RULES``
-     - the kit's ``IHP_rcx_patterns.rules``
-     - OpenRCX rules for the parasitics
+   * - ``RCX_RULES_slow``, ``_typical``, ``_fast``
+     - ``build/kit/slow_1p08V_125C.rules``, ``typ_1p20V_25C.rules``,
+       ``fast_1p32V_m40C.rules``
+     - ``RCX_RULES``, the kit's ``IHP_rcx_patterns.rules``
+     - OpenRCX rules of each corner
    * - ``RCX_SCALE_slow``, ``_typical``, ``_fast``
+     - 1, 1, 1
      - 1.12, 1, 0.88
-     - capacitance scale of each corner, as the sign-off applies it to the
-       nominal rules
+     - capacitance scale of each corner
    * - ``HANDOFF_CELLS``
      - ``$(FLOW_HOME)/platforms/ihp-sg13g2/lib``
-     - folder of the cell Liberty files, the ones that the flow and the
-       sign-off read
+     - the same
+     - folder of the cell Liberty files
+   * - ``HANDOFF_SIGNOFF``
+     - ``build/signoff/tdec_eco``
+     - ``build/signoff/tdec``
+     - sign-off run that ``make handoff-check`` compares with
 
-For the kit-update ECO, run ``make -j2 handoff FINAL_VARIANT=kit`` with
-``RCX_RULES`` and ``HANDOFF_CELLS`` set to the updated kit's files. On
-``closed2`` the whole target took 11 minutes with two jobs (``handoff-1``).
+The rules of the updated kit in ``build/kit`` (written by ``make kit``)
+already carry each corner's capacitance spread and the kit update's 12% on
+the wiring layers, so they are read at scale 1, as ``signoff-eco-1`` reads
+them. The cell Liberty files are the flow's, the ones that ``signoff-eco-1``
+read, because the updated kit brings no cell timing of its own. The whole
+target took 850 s with two jobs on ``kit``, beside the sign-off run
+(``handoff-2``).
 
 .. list-table::
    :header-rows: 1
@@ -72,13 +89,13 @@ For the kit-update ECO, run ``make -j2 handoff FINAL_VARIANT=kit`` with
        at the slow corner, with the port budgets resolved to their
        reference registers
 
-In ``handoff-1`` the three SPEF files equal the sign-off's own extraction
-line for line, apart from the date, and the two SDC files equal the
-constraints that the sign-off read at the slow corner, apart from the unit
-of the loads. Each timing model is written in an OpenROAD session that loads
-one corner and that corner's own SPEF, because with several corners loaded
-the fast model would get the slow clock-to-output. Read the models with these
-properties in mind:
+In ``handoff-2`` the three SPEF files equal the sign-off's own extraction of
+``kit`` line for line, apart from the date, and the two SDC files equal the
+constraints that ``signoff-eco-1`` read at the slow corner, apart from the
+unit of the loads (pF in the views, fF in the sign-off's copy). Each timing
+model is written in an OpenROAD session that loads one corner and that
+corner's own SPEF, because with several corners loaded the fast model would
+get the slow clock-to-output. Read the models with these properties in mind:
 
 * Their delays are nominal. ``write_timing_model`` leaves out the 5% early
   and late derates that the block was signed off with, so apply your own
@@ -88,17 +105,17 @@ properties in mind:
   clock-to-output tables at the pin's own capacitance plus your load, since
   the pin capacitance holds the block's wire to the port. The check below
   reads them so.
-* The ``scan_out`` pins carry up to 0.56 pF of wire inside the block at the
-  slow corner, beyond the tables' last load of 0.30 pF, so a timer
-  extrapolates those arcs.
+* ``scan_out[0]``, ``scan_out[3]`` and ``scan_out[4]`` carry 0.24 to 0.44 pF
+  of wire inside the block at the slow corner, within the tables' last load
+  of 1.2 pF.
 
-``make handoff-check`` (``tests/handoff_check.py``) compares the models with
-the sign-off's own timing in the folder that ``HANDOFF_SIGNOFF`` names
-(``build/signoff/tdec`` by default). For each port group and corner it
-reads one clock-to-output and one setup arc and the same path in the
-sign-off's reports. On ``closed2`` all 24 arcs agreed within 0.069 ns, against
-a tolerance of 0.08 ns (``handoff-1``). runs/handoff.rst explains the mapping
-and the tolerance.
+``make handoff-check FINAL_VARIANT=kit`` (``tests/handoff_check.py``)
+compares the models with the sign-off's own timing in the folder that
+``HANDOFF_SIGNOFF`` names. For each port group and corner it reads one
+clock-to-output and one setup arc and the same path in the sign-off's
+reports. On ``kit`` all 24 arcs agreed within 0.069 ns, against a tolerance
+of 0.08 ns (``handoff-2``). The run record Hand-off views explains the
+mapping and the tolerance.
 
 Pins
 ----
@@ -107,7 +124,9 @@ Every signal pin lies on the block's edge. North and south pins are Metal2
 shapes of 0.2 by 0.8 um, and west pins are Metal3 shapes of 0.8 by 0.2 um.
 Positions are the pin centres along the edge, from the south-west corner of
 the outline. The table was written by ``flow/scripts/pin_table.py`` from the
-abstract of ``closed2`` (``handoff-1``).
+abstract of ``kit`` (``handoff-2``). The ECO was not allowed to move ports,
+pins or the outline, and the sign-off's ``frozen`` check found them equal to
+those of the base database ``closing2`` (``signoff-eco-1``).
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +162,9 @@ To list the pins of another database, run
 Clocks
 ------
 
-``clk`` and ``ring_clk`` are asynchronous to each other. The block's tree
-starts at its pins, so the insertion delays below count from the pin. The
-mean arrival is the mean over the registers that each clock reaches, as the
-sign-off measures it.
+``clk`` and ``ring_clk`` are asynchronous to each other. The mean arrival is
+the mean over the registers that each clock reaches (14,344 for ``clk`` and
+106 for ``ring_clk``), as the sign-off measures it, without derate.
 
 .. list-table::
    :header-rows: 1
@@ -161,32 +179,34 @@ sign-off measures it.
      - 8.333 ns (120 MHz)
      - 40 ns
      - 0.25 ns, 0.05 ns
-     - 151 fF
-     - 3.085, 1.965, 1.333 ns
+     - 142 fF
+     - 2.801, 1.810, 1.249 ns
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - 40 ns
      - 1.2 ns, 0.05 ns
-     - 28 fF
-     - 0.486, 0.310, 0.210 ns
+     - 41 fF
+     - 0.474, 0.301, 0.204 ns
 
 Periods and uncertainties are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc``, the mean arrivals are from ``signoff-3``, and the
-pin capacitances from the slow model of ``handoff-1``. The sign-off drove
+``constraints/shift.sdc``, the mean arrivals are from ``signoff-eco-1``, and
+the pin capacitances from the slow model of ``handoff-2``. The sign-off drove
 each clock pin with ``sg13g2_buf_4``, which gave ``clk`` a transition of
-0.25 ns and a delay of 0.215 ns into the pin at the slow corner
-(``signoff-3``). The models assume an ideal transition at the pin.
+0.238 ns and a delay of 0.198 ns into the pin at the slow corner, with the
+late derate (``signoff-eco-1``). The mean arrivals count from the clock
+source ahead of that driver, so they include its delay (0.189 ns for ``clk``
+at slow without derate). The models assume an ideal transition at the pin.
 
-The registers behind the ports are clocked close to the mean: at the slow
-corner, the furthest ``clk`` port register is 0.497 ns from the mean (limit
-0.5 ns), and the furthest ``ring_clk`` one 0.159 ns (limit 1.2 ns)
-(``signoff-3``). Balance the chip's tree so that the FFT and MAC registers on
-the other side of the ports are clocked at the block's pin arrival plus the
-block's mean arrival. Each model also states the earliest and latest clock
-arrival inside the block as ``min_clock_tree_path`` and
-``max_clock_tree_path`` at the clock pin: 1.75 to 3.38 ns for ``clk`` and
-0.25 to 0.56 ns for ``ring_clk`` at the slow corner, without derate
-(``handoff-1``).
+Balance the chip's tree so that the FFT and MAC registers on the other side
+of the ports are clocked at the block's pin arrival plus the block's mean
+arrival. Each model also states the earliest and latest clock arrival inside
+the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock
+pin: 1.67 to 3.02 ns for ``clk`` and 0.37 to 0.39 ns for ``ring_clk`` at the
+slow corner, from the pin and without derate (``handoff-2``).
+
+The sign-off's ``clocks`` check, which holds the registers on port paths
+near the mean arrival, had not reported for ``signoff-eco-1``, so no figure
+of their spread on ``kit`` is given here.
 
 Resets
 ------
@@ -207,12 +227,14 @@ constraints bound each reset pin to every register it reaches to 8 ns, not
 counting clock latency, and drop the removal check, because the
 synchronizers retime the release. In test mode (``scan_mode`` high) the
 synchronizers are bypassed, so the reset then reaches the registers
-directly, and the same 8 ns bound applies in the shift mode. The timing
-models turn the bound into setup arcs of ``rst_n`` against ``clk`` and
-``ring_clk`` and of ``ring_rst_n`` against ``ring_clk`` (-2.197, -0.034 and
-+0.154 ns at the slow corner, ``handoff-1``). Where the chip's reset is
-asynchronous to these clocks, constrain the reset pins as the block does,
-with a bound of their own.
+directly, and the same 8 ns bound applies in the shift mode. At the slow
+corner the worst reset paths left 4.606 ns (``rst_n``) and 7.132 ns
+(``ring_rst_n``) of that bound (``signoff-eco-1``). The timing models turn
+the bound into setup arcs of ``rst_n`` against ``clk`` and ``ring_clk`` and
+of ``ring_rst_n`` against ``ring_clk`` (-2.318, +0.028 and -0.044 ns at the
+slow corner, ``handoff-2``). Where the chip's reset is asynchronous to these
+clocks, constrain the reset pins as the block does, with a bound of their
+own.
 
 Port budgets
 ------------
@@ -220,9 +242,11 @@ Port budgets
 The block was closed to these budgets, in both directions. Every budget
 counts from the mean clock arrival at the block's registers. The constraints
 take that arrival at the register nearest the mean (``at_mean_arrival``),
-which ``tdec_func.sdc`` names. The functional mode uses the figures below. In the shift
-mode every port of ``clk`` gets 40% of the 40 ns period as its input budget
-and 45% as its output budget, and the ring ports keep 18 ns.
+which ``tdec_func.sdc`` names (``u_core0/u_metric_b/read_data[38]`` for
+``clk`` and ``u_ring/erase_threshold[4]`` for ``ring_clk`` at slow). The
+functional mode uses the figures below. In the shift mode every port of
+``clk`` gets 40% of the 40 ns period as its input budget and 45% as its
+output budget, and the ring ports keep 18 ns.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +297,7 @@ follows from the budgets:
   neighbour's capture register must not be clocked later than the block's
   mean arrival.
 
-The worst port paths in ``signoff-3`` (``func`` mode, setup at the slow
+The worst port paths in ``signoff-eco-1`` (``func`` mode, setup at the slow
 corner, hold at the fast corner) show the room left inside the block:
 
 .. list-table::
@@ -285,25 +309,31 @@ corner, hold at the fast corner) show the room left inside the block:
      - Hold, input
      - Hold, output
    * - ``fft``
-     - 2.155 ns (``fft_data[63]``)
-     - 3.779 ns (``fft_ready``)
-     - 0.049 ns (``fft_data[30]``)
-     - 0.253 ns (``fft_ready``)
+     - 2.587 ns (``fft_valid``)
+     - 3.365 ns (``fft_ready``)
+     - -0.021 ns (``fft_data[63]``)
+     - 0.375 ns (``fft_ready``)
    * - ``mac``
-     - 1.285 ns (``mac_ready``)
-     - 3.038 ns (``mac_data[7]``)
-     - 0.064 ns (``mac_ready``)
-     - 0.197 ns (``mac_data[6]``)
+     - 1.534 ns (``mac_ready``)
+     - 3.205 ns (``mac_valid``)
+     - 0.043 ns (``mac_ready``)
+     - 0.238 ns (``mac_data[18]``)
    * - ``ring``
-     - 18.636 ns (``ring_in[0]``)
-     - 19.982 ns (``ring_out[7]``)
-     - 0.090 ns (``ring_in[7]``)
-     - 0.097 ns (``ring_out[1]``)
+     - 18.446 ns (``ring_in[0]``)
+     - 20.115 ns (``ring_out[4]``)
+     - 0.082 ns (``ring_in_start``)
+     - 0.152 ns (``ring_out[3]``)
    * - ``scan``
-     - 1.949 ns (``scan_in[0]``)
-     - 1.988 ns (``scan_out[0]``)
-     - 0.296 ns (``scan_in[7]``)
-     - 0.256 ns (``scan_out[5]``)
+     - 2.835 ns (``scan_in[1]``)
+     - 1.488 ns (``scan_out[1]``)
+     - 0.056 ns (``scan_in[7]``)
+     - 0.223 ns (``scan_out[7]``)
+
+``fft_data[63]`` into ``u_ingest/in_data[63]`` misses hold by 0.021 ns at
+the fast corner and by 0.014 ns at the slow corner, in both modes. Until the
+block is repaired, the FFT block must keep ``fft_data[63]`` stable for at
+least 0.021 ns after the block's mean clock arrival instead of the budget's
+0.
 
 Power
 -----
@@ -311,13 +341,16 @@ Power
 The supply pins are 63 VDD and 63 VSS straps on TopMetal1, 4.0 um wide, that
 run the whole height of the core (y from about 7 to 1,191 um). The left
 edges of the VSS straps lie at x = 19.28 + 75.6 n um and those of the VDD
-straps at x = 27.28 + 75.6 n um, for n = 0 to 62. The block's grid joins them down to
-the Metal1 cell rails and, through Metal5 straps, to the SRAMs' supply pins.
+straps at x = 27.28 + 75.6 n um, for n = 0 to 62 (abstract of ``handoff-2``).
+The block's grid joins them down to the Metal1 cell rails and, through
+Metal5 straps, to the SRAMs' supply pins. The sign-off's ``grid`` check
+passed on ``kit`` (``signoff-eco-1``).
 
-The workload used 133.8 mW at the typical corner (``signoff-3``), about
-112 mA at 1.2 V on average. The static drop was 0.065% on VDD and 0.058% on
-VSS (``signoff-3``), but that figure assumed an ideal supply along the whole
-length of every TopMetal1 strap. The chip must provide:
+The workload power and the static drop of ``kit`` are not given here,
+because the sign-off's ``power`` and ``ir`` checks had not reported for
+``signoff-eco-1``. Its ``ir`` check feeds each net along the whole length of
+every TopMetal1 strap, so its figure will not include the chip's feed. The
+chip must provide:
 
 * Horizontal TopMetal2 straps across the block that cross every TopMetal1
   strap, with TopVia2 at each crossing of a strap of the same net.
@@ -344,10 +377,13 @@ chip decides the halo around it.
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,806 flops each
-(``tests/scan_shift/run.sh`` on ``closed``). Chains 0 to 6 are clocked by
-``clk``. Chain 7 ends on the ring node's registers behind a lockup latch, so
-``scan_out[7]`` is timed against ``ring_clk``.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. On the base
+database ``closing2``, chain 0 holds 1,807 flops and chains 1 to 7 hold
+1,806 each, and all eight shifted correctly (``make scan-shift`` on
+``closing2``). The kit-update ECO adds and resizes cells but removes no
+flop. The scan-shift testbench has not been run on ``kit``. Chains 0 to 6
+are clocked by ``clk``. Chain 7 ends on the ring node's registers behind a
+lockup latch, so ``scan_out[7]`` is timed against ``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +404,8 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,806 flops each
 Hold ``scan_mode`` and ``scan_en`` low in functional operation. In test mode
 the reset synchronizers are bypassed and the clock gates are opened by
 ``scan_en``. In the shift mode at the slow corner, the worst scan paths had
-19.40 ns (``scan_out[0]``) and 20.95 ns (``scan_in[0]``) of setup slack
-(``signoff-3``). No test patterns come with the block.
+18.905 ns (``scan_out[1]``) and 21.835 ns (``scan_in[1]``) of setup slack
+(``signoff-eco-1``). No test patterns come with the block.
 
 Ring
 ----
@@ -386,33 +422,47 @@ and ``ring_out`` stay low. The registers and the frame rules are in the
 interface document (Ring).
 
 The ring ports have 18 ns of the 40 ns period on each side of the block,
-counted from the mean ``ring_clk`` arrival of 0.486 ns at the slow corner
-(``signoff-3``).
+counted from the mean ``ring_clk`` arrival of 0.474 ns at the slow corner
+(``signoff-eco-1``).
 
 Known limits and open items
 ---------------------------
 
-These stand in ``signoff/pending`` or were found by the hand-off, and hold
-for ``closed2``:
+These hold for ``kit``. The sign-off's misses are to be repaired by a second
+pass of the kit-update ECO, and the views are then to be written again from
+its database and checked against its own sign-off.
 
-* The netlist of ``closed2`` drives ``scan_in[2]`` to ``scan_in[4]`` from the
-  closing ECO's port buffers, and leaves the delay cells behind them
-  undriven (``tdec.v`` of ``handoff-1`` shows the same). The ECO script is
-  corrected, and the next build of the final database must be checked for
-  it before its netlist is used. The scan-shift testbench does not build on
-  ``closed2`` for the same reason.
-* One flop output drives 311.4 fF against its limit of 300 fF at the slow
-  corner (``signoff-3``).
-* DRC has not been run on ``closed2``. ``signoff-2`` found 0 errors on the
-  first ECO's database.
-* The IR-drop figure assumes a feed along every TopMetal1 strap (see Power).
+* The ``electrical`` check failed 4 of its 19 items (``signoff-eco-1``), the
+  same two pins in both modes at the slow corner. The SRAM input
+  ``u_llr1/u_macro/A_DIN[18]`` sees a transition of 0.612 ns against its
+  limit of 0.595 ns. Six flop outputs drive more than their capacitance
+  limit, the worst being
+  ``u_core0/u_input_stack/read_stage[12]$_DFF_PN0_/Q`` with 630 fF against
+  600 fF and ``g_core1.u_core1/u_boundary/alpha_pending[54]$_DFFE_PN0P_/Q``
+  with 323.7 fF against 300 fF.
+* The ``slack`` check failed 5 of its 39 items (``signoff-eco-1``). In the
+  ``func`` mode at the slow corner, 4 of 29,815 endpoints miss setup, by
+  0.070 ns at worst, from ``u_reestimator/u_even/m3_square_i[3]`` to
+  ``u_reestimator/u_even/used``, so the block does not yet meet its 8.333 ns
+  period there. The port ``fft_data[63]`` misses hold into
+  ``u_ingest/in_data[63]`` by 0.0205 ns at fast and 0.0136 ns at slow, in
+  both modes (see Port budgets).
+* These checks of ``signoff-eco-1`` had not reported when this guide was
+  written: drc, lvs, rtl, routing, macros, power, ir, clocks, sdc,
+  constrained, exceptions and mutants, and with them the run's final
+  verdict. Until drc and lvs report, the GDS of ``kit`` is not verified
+  against the kit's rules or against its netlist.
+* The IR-drop check feeds every TopMetal1 strap along its whole length (see
+  Power).
 * The timing models carry no on-chip variation derate (see Views).
-* The views of ``closed2`` are timed with the flow's cell files (revision
-  0.1.3), as the sign-off was. The kit under ``$PDK_ROOT`` is revision 0.1.4,
-  and its cell files time ``mac_ready`` 0.17 ns slower at the slow corner
-  (runs/handoff.rst), so the kit-update ECO must be handed off with its own
-  files.
-* The block is larger than planned (133,803 logic cells against at most
-  102,000), 24 of 30 mutants are caught against the 26 needed, and the SRAM
-  clock leads, the hold buffers on SRAM inputs and the density of zone C
-  miss their targets. None of these changes what the chip must provide.
+* The benches catch 24 of 30 mutants, against the 26 needed
+  (``signoff/pending``).
+* On the base ``closing2``, the SRAM clock leads and the hold buffers on SRAM
+  inputs miss their targets (``signoff/pending``). At the slow corner the
+  leads of ``u_carrier1`` (0.792 ns), ``u_ext1`` port A (0.709 ns), port B
+  (1.067 ns) and ``u_llr1`` (0.739 ns) lie outside 0.8 to 1.0 ns, and at the
+  fast corner ``u_ext1`` port A (0.266 ns) and ``u_llr1`` (0.287 ns) lie
+  below 0.3 ns, and two hold buffers drive SRAM inputs. These were measured
+  on ``closing2`` and not again on ``kit``.
+
+Neither of the last two items changes what the chip must provide.

@@ -1,5 +1,223 @@
-Hand-off views of closed2
-=========================
+Hand-off views
+==============
+
+``make handoff`` writes the views that chip integration receives (abstract,
+netlist, GDS, SPEF, timing models and SDC) from the final database, and
+``make handoff-check`` compares the timing models with the sign-off's own
+timing. ``handoff-2`` is the run on the kit-update ECO (variant ``kit``),
+whose views the integration guide describes. ``handoff-1``, on the closing
+ECO's database ``closed2``, is kept below as history.
+
+Mapping a view to the sign-off
+------------------------------
+
+The sign-off times every port against the mean clock arrival at the block's
+registers, with 5% early and late derates and a ``sg13g2_buf_4`` at every
+input. The views are nominal and start at an ideal clock pin. The check
+therefore moves each sign-off figure to the view's terms before it compares.
+
+For a clock-to-output arc, the sign-off's arrival at the port is the period,
+plus the late derate times the reference register's mean arrival, less the
+output budget, the setup uncertainty and the slack. The required time takes
+the reference register's late arrival with no reconvergence credit, as the
+sign-off's path reports show (in ``signoff-eco-1``,
+``u_core0/u_metric_b/read_data[38]`` at 2.9410 ns at slow, its mean 2.8009
+times 1.05). The delay of the clock pin's driver, read from the ``clk (in)``
+or ``ring_clk (in)`` line of the sign-off's setup report, is taken off, and
+the rest is divided by the late derate. The view's table is read at the
+pin's capacitance plus the sign-off's load on the port.
+
+For a setup arc, the period less the setup uncertainty, the input budget,
+the reference register's late arrival and the slack leaves the late data
+delay plus the setup time less the early capture latency. The check divides
+it by the late derate, moves the capture latency (the sign-off's mean
+arrival at the capturing register) from early to nominal, adds the clock
+pin's driver and takes off the input's driver, the driving cell's delay into
+the pin's capacitance from the cell Liberty file.
+
+The tolerance is 0.08 ns. The views have ideal transitions at the ports,
+where the sign-off's ``sg13g2_buf_4`` gives ``clk`` a transition of 0.238 ns
+at slow on ``kit`` (``signoff-eco-1``). On ``closed2`` that slowed the first
+clock buffer by 0.055 ns (``wire53761``, 0.2417 against 0.1871 ns in sessions
+with and without the drivers, both with the kit's 0.1.4 cell files,
+``handoff-1``). The setup time's own share of the derate, which the mapping
+leaves out, is at most 5% of 0.5 ns.
+
+Each group's ports are the ones of its worst sign-off path at slow, output
+setup for the clock-to-output arc and input setup for the setup arc, and the
+same ports are read at every corner. The ports therefore change with the
+database.
+
+handoff-2, kit-update ECO
+-------------------------
+
+``handoff-2`` is ``make -j2 handoff FINAL_VARIANT=kit`` on the tree of commit
+6b84bb1, on the database and GDS of ``eco-kit-5`` (variant ``kit``), the
+files that ``signoff-eco-1`` judges. For ``kit`` the Makefile extracts each
+corner with the updated kit's rules of that corner from ``make kit``
+(``build/kit/slow_1p08V_125C.rules``, ``typ_1p20V_25C.rules`` and
+``fast_1p32V_m40C.rules``) at scale 1, as ``signoff/tdec_eco.toml`` does,
+and times the models with the flow's cell Liberty files, the ones that the
+sign-off read. The run went from 17:11:57 to 17:26:07, 850 s with two jobs,
+and started beside ``signoff-eco-1`` (``-j 6``). The views were finished in
+this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Finished
+   * - ``tdec.gds``, ``tdec.lef``, ``tdec.v``
+     - 17:12:42
+   * - ``tdec_slow.spef``, ``tdec_typical.spef``, ``tdec_fast.spef``
+     - 17:14:59, 17:16:05, 17:17:58
+   * - ``tdec_func.sdc``, ``tdec_shift.sdc``
+     - 17:19:19, 17:21:20
+   * - ``tdec_slow.lib``, ``tdec_typical.lib``, ``tdec_fast.lib``
+     - 17:22:47, 17:24:42, 17:26:07
+
+Every extraction log reads the same counts, for example at slow::
+
+   [INFO RCX-0435] Reading extraction model file build/kit/slow_1p08V_125C.rules ...
+   [INFO RCX-0045] Extract 158151 nets, 916712 rsegs, 916712 caps, 1280642 ccs
+   Wrote build/tdec/handoff/kit/tdec_slow.spef with *C_UNIT 1 PF
+
+Every session renamed 4,534 instances and nets with escaped slashes, and
+every SDC and Liberty session read::
+
+   Parasitics: 673 drivers without a load are bare, 0 partly annotated
+
+Views against the sign-off's own files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SPEF view was compared with ``diff`` against the sign-off's extraction
+of the same corner (``build/signoff/tdec_eco/parasitics/<corner>.spef``).
+The three pairs differ in line 3 only, the ``*DATE`` line, and each file has
+6,245,064 lines.
+
+Each SDC view was compared with the constraints that ``signoff-eco-1`` read
+in its mode at the slow corner
+(``build/signoff/tdec_eco/timing/<mode>/slow_1p08V_125C/effective.sdc``).
+Without changes, ``diff`` finds the 60 ``set_load`` lines of each mode
+different, 0.010000 or 0.020000 in the view against 10.000000 or 20.000000
+in the sign-off's copy. With the view's loads multiplied by 1000 (pF to fF),
+``diff`` finds no difference in either mode (485 lines each). Both name the
+same reference registers, ``u_core0/u_metric_b/read_data[38]$_DFF_P_/CLK``
+for the 253 budget lines of ``clk`` and
+``u_ring/erase_threshold[4]$_DFFE_PN0P_/CLK`` for the 39 of ``ring_clk``.
+The comparison was seen to fail once: with the maximum input delay of
+``fft_data[63]`` changed from 3.3 to 3.2 ns in a copy of ``tdec_func.sdc``,
+``diff`` printed that line and exited with status 1.
+
+Timing models against the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check FINAL_VARIANT=kit`` printed PASS, 24 arcs compared and
+0 failures. The table below is from the same script run again once
+``signoff-eco-1`` had reported its slack check, with the paths given
+explicitly (2.4 s)::
+
+   python3 tests/handoff_check.py --views build/tdec/handoff/kit \
+       --signoff build/signoff/tdec_eco --cells $FLOW_HOME/platforms/ihp-sg13g2/lib
+
+.. code-block:: text
+
+   corner   group arc   port         clock       slack  sign-off     view    diff
+   slow     fft   c2q   fft_ready    clk         3.365     3.963    3.896  -0.067 ok
+   slow     fft   setup fft_valid    clk         2.587    -0.818   -0.754  +0.063 ok
+   slow     mac   c2q   mac_valid    clk         3.205     3.687    3.620  -0.067 ok
+   slow     mac   setup mac_ready    clk         1.534    -0.244   -0.176  +0.069 ok
+   slow     ring  c2q   ring_out[4]  ring_clk   20.115     1.072    1.028  -0.043 ok
+   slow     ring  setup ring_in[0]   ring_clk   18.446     1.771    1.818  +0.047 ok
+   slow     scan  c2q   scan_out[1]  clk         1.488     5.322    5.259  -0.064 ok
+   slow     scan  setup scan_in[1]   clk         2.835    -1.251   -1.262  -0.010 ok
+   typical  fft   c2q   fft_ready    clk         3.970     2.469    2.445  -0.023 ok
+   typical  fft   setup fft_valid    clk         3.451    -0.613   -0.590  +0.023 ok
+   typical  mac   c2q   mac_valid    clk         3.678     2.318    2.295  -0.024 ok
+   typical  mac   setup mac_ready    clk         2.603    -0.236   -0.210  +0.026 ok
+   typical  ring  c2q   ring_out[4]  ring_clk   20.382     0.663    0.643  -0.021 ok
+   typical  ring  setup ring_in[0]   ring_clk   19.367     1.066    1.089  +0.023 ok
+   typical  scan  c2q   scan_out[1]  clk         2.562     3.381    3.360  -0.021 ok
+   typical  scan  setup scan_in[1]   clk         3.570    -0.857   -0.865  -0.008 ok
+   fast     fft   c2q   fft_ready    clk         4.284     1.651    1.650  -0.001 ok
+   fast     fft   setup fft_valid    clk         3.925    -0.486   -0.485  +0.002 ok
+   fast     mac   c2q   mac_valid    clk         3.915     1.573    1.572  -0.001 ok
+   fast     mac   setup mac_ready    clk         3.216    -0.242   -0.239  +0.003 ok
+   fast     ring  c2q   ring_out[4]  ring_clk   20.533     0.435    0.428  -0.008 ok
+   fast     ring  setup ring_in[0]   ring_clk   19.887     0.666    0.676  +0.010 ok
+   fast     scan  c2q   scan_out[1]  clk         3.163     2.291    2.290  -0.000 ok
+   fast     scan  setup scan_in[1]   clk         3.971    -0.619   -0.626  -0.007 ok
+
+   Tolerance 0.080 ns
+   PASS 24 arcs compared, 0 failures
+
+The slack column is the sign-off's, and the two columns after it are in ns
+from an ideal clock pin without derate. The largest differences are -0.067 ns (``fft_ready`` and ``mac_valid``
+clock-to-output) and +0.069 ns (``mac_ready`` setup), all at the slow corner,
+where the sign-off's clock transition is largest (0.238 ns at slow, 0.141 ns
+at typical and 0.082 ns at fast). At typical and fast every arc agrees
+within 0.026 ns.
+
+The check still fails on a bad input with these views. With the typical
+model in place of the fast one (links in a scratch folder), seven of the
+eight fast arcs missed and the run exited with status 1::
+
+   fast     fft   c2q   fft_ready    clk         4.284     1.651    2.445  +0.795 MISMATCH
+   ...
+   FAIL 24 arcs compared, 7 failures
+
+handoff-1 against handoff-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``handoff-1`` (``closed2``)
+     - ``handoff-2`` (``kit``)
+   * - Extraction rules and scale (slow, typical, fast)
+     - kit's nominal rules, 1.12, 1, 0.88
+     - updated kit's rules of each corner, 1, 1, 1
+   * - Wall time, two jobs
+     - 659 s
+     - 850 s
+   * - Escaped names renamed
+     - 4,478
+     - 4,534
+   * - Drivers without a load, left bare
+     - 599
+     - 673
+   * - ``clk`` pin capacitance, slow model
+     - 151 fF
+     - 142 fF
+   * - SPEF and SDC against the sign-off
+     - equal but for the date and the load unit
+     - equal but for the date and the load unit
+   * - Arcs within 0.08 ns, largest difference
+     - 24 of 24, 0.069 ns
+     - 24 of 24, 0.069 ns
+
+The netlist of ``kit`` no longer has the closing ECO's port fault of
+``closed2``. Each of ``scan_in[2]`` to ``scan_in[4]`` drives only its own
+``sg13g2_buf_4`` port buffer in ``tdec.v``, and the sign-off's structure
+check passed 7 of 7 items on ``kit`` (``signoff-eco-1``).
+
+Not checked in handoff-2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check reads setup arcs and the late clock-to-output only. Hold arcs, the
+early clock-to-output, the ``shift`` mode and the clock pins' tree paths are
+not compared, so the hold miss at ``fft_data[63]`` that ``signoff-eco-1``
+reports is not seen by it. The abstract and the netlist are not compared with
+the GDS. ``signoff-eco-1`` had not reported drc, lvs and several other
+checks when the views were compared, so the GDS in the views is not yet
+verified. The scan-shift testbench has not been run on the netlist of
+``kit``. The views carry the electrical and slack misses of ``kit`` as they
+are. A second pass of the kit-update ECO is to repair them, and the views are
+then to be written and checked again from its database.
+
+handoff-1, closing ECO
+----------------------
 
 ``handoff-1`` is ``make -j2 handoff`` at commit f79f5b2 on a copy of the
 closing ECO's database and GDS (variant ``closed2``, the files that
@@ -15,44 +233,6 @@ line, apart from the date. The ``func`` and ``shift`` SDC views equal the
 constraints that the sign-off read at the slow corner, with the same
 reference registers, apart from the unit of the output loads (pF here, fF in
 the sign-off's copy).
-
-Mapping a view to the sign-off
-------------------------------
-
-The sign-off times every port against the mean clock arrival at the block's
-registers, with 5% early and late derates and a ``sg13g2_buf_4`` at every
-input. The views are nominal and start at an ideal clock pin. The check
-therefore moves each sign-off figure to the view's terms before it compares.
-
-For a clock-to-output arc, the sign-off's arrival at the port is the period,
-plus the late derate times the reference register's mean arrival, less the
-output budget, the setup uncertainty and the slack. The required time takes
-the reference register's late arrival with no reconvergence credit, as the
-sign-off's path reports show (``u_xbar/w1_x0[1]`` at 3.2369 ns at slow, its
-mean 3.0828 times 1.05). The delay of the clock pin's driver, read from the
-``clk (in)`` or ``ring_clk (in)`` line of the sign-off's setup report, is
-taken off, and the rest is divided by the late derate. The view's table is
-read at the pin's capacitance plus the sign-off's load on the port.
-
-For a setup arc, the period less the setup uncertainty, the input budget,
-the reference register's late arrival and the slack leaves the late data
-delay plus the setup time less the early capture latency. The check divides
-it by the late derate, moves the capture latency (the sign-off's mean
-arrival at the capturing register) from early to nominal, adds the clock
-pin's driver and takes off the input's driver, the driving cell's delay into
-the pin's capacitance from the cell Liberty file.
-
-The tolerance is 0.08 ns. The views have ideal transitions at the ports,
-where the sign-off's ``sg13g2_buf_4`` gives ``clk`` a 0.25 ns transition at
-slow, and that slows the first clock buffer by 0.055 ns (``wire53761``,
-0.2417 against 0.1871 ns in sessions with and without the drivers, both
-with the kit's 0.1.4 cell files). The
-setup time's own share of the derate, which the mapping leaves out, is at
-most 5% of 0.5 ns.
-
-Each group's ports are the ones of its worst sign-off path at slow, output
-setup for the clock-to-output arc and input setup for the setup arc, and the
-same ports are read at every corner.
 
 .. code-block:: text
 
@@ -90,7 +270,7 @@ from an ideal clock pin without derate. The largest difference is 0.069 ns,
 at the slow corner, where the transitions differ most.
 
 Causes and fixes
-----------------
+~~~~~~~~~~~~~~~~
 
 The first sessions read the parasitics with about 2,000 warnings of missing
 instances and nets, such as ``clkbuf_leaf_410_u_demapper/gated_clk:X not
@@ -167,7 +347,7 @@ mac_ready``, and with a sign-off folder that does not exist, one line for
 each corner's ``effective.sdc``. Each of these runs exited with status 1.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The check reads setup arcs and the late clock-to-output only. Hold arcs, the
 early clock-to-output, the ``shift`` mode and the clock pins' tree paths are
