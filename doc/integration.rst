@@ -14,8 +14,8 @@ Every figure below is of ``kit`` and names the run that made it.
 ``signoff-eco-1`` is the sign-off run on ``kit`` (``signoff run
 signoff/tdec_eco.toml -j 6 --record``), and ``handoff-2`` is the run of the
 hand-off views and their check (run record Hand-off views). The sign-off
-found electrical and slack misses on ``kit``, and some of its checks had not
-reported when this guide was written (see Known limits and open items). A
+found electrical and slack misses on ``kit``, and it stopped before six of
+its checks had reported (see Known limits and open items). A
 second pass of the ECO is to repair the listed misses, and the views are then
 to be written again from its database.
 
@@ -194,19 +194,23 @@ the pin capacitances from the slow model of ``handoff-2``. The sign-off drove
 each clock pin with ``sg13g2_buf_4``, which gave ``clk`` a transition of
 0.238 ns and a delay of 0.198 ns into the pin at the slow corner, with the
 late derate (``signoff-eco-1``). The mean arrivals count from the clock
-source ahead of that driver, so they include its delay (0.189 ns for ``clk``
-at slow without derate). The models assume an ideal transition at the pin.
+source ahead of that driver, so they include its delay. Without derate that
+delay is 0.189 ns for ``clk`` and 0.055 ns for ``ring_clk`` at the slow
+corner, so the mean arrivals from the pin are 2.612 ns and 0.419 ns there.
+The models assume an ideal transition at the pin.
 
 Balance the chip's tree so that the FFT and MAC registers on the other side
 of the ports are clocked at the block's pin arrival plus the block's mean
-arrival. Each model also states the earliest and latest clock arrival inside
+arrival from the pin. Each model also states the earliest and latest clock arrival inside
 the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock
 pin: 1.67 to 3.02 ns for ``clk`` and 0.37 to 0.39 ns for ``ring_clk`` at the
 slow corner, from the pin and without derate (``handoff-2``).
 
-The sign-off's ``clocks`` check, which holds the registers on port paths
-near the mean arrival, had not reported for ``signoff-eco-1``, so no figure
-of their spread on ``kit`` is given here.
+The registers behind the ports are clocked close to the mean. The
+sign-off's ``clocks`` check passed 16 of 16 items on ``kit``
+(``signoff-eco-1``), so at every corner each register on a port path is
+clocked within 0.5 ns of the mean arrival for ``clk`` and within 1.2 ns for
+``ring_clk``.
 
 Resets
 ------
@@ -346,11 +350,14 @@ The block's grid joins them down to the Metal1 cell rails and, through
 Metal5 straps, to the SRAMs' supply pins. The sign-off's ``grid`` check
 passed on ``kit`` (``signoff-eco-1``).
 
-The workload power and the static drop of ``kit`` are not given here,
-because the sign-off's ``power`` and ``ir`` checks had not reported for
-``signoff-eco-1``. Its ``ir`` check feeds each net along the whole length of
-every TopMetal1 strap, so its figure will not include the chip's feed. The
-chip must provide:
+The workload used 138.8 mW at the typical corner, about 116 mA at 1.2 V on
+average (``signoff-eco-1``, whose ``power`` check passed). The figure is the
+sum over the check's own table of instances (``power/instances.tsv``),
+because the run stopped before it wrote its report. The static drop of
+``kit`` has no verdict. The ``ir`` check of ``signoff-eco-1`` did not report,
+and only its VSS session finished, with a worst drop of 0.09% (1.06 mV).
+That check feeds each net along the whole length of every TopMetal1 strap,
+so its figure does not include the chip's feed. The chip must provide:
 
 * Horizontal TopMetal2 straps across the block that cross every TopMetal1
   strap, with TopVia2 at each crossing of a strap of the same net.
@@ -432,8 +439,8 @@ These hold for ``kit``. The sign-off's misses are to be repaired by a second
 pass of the kit-update ECO, and the views are then to be written again from
 its database and checked against its own sign-off.
 
-* The ``electrical`` check failed 4 of its 19 items (``signoff-eco-1``), the
-  same two pins in both modes at the slow corner. The SRAM input
+* The ``electrical`` check failed 4 of its 19 items (``signoff-eco-1``),
+  slew and capacitance at the slow corner in both modes. The SRAM input
   ``u_llr1/u_macro/A_DIN[18]`` sees a transition of 0.612 ns against its
   limit of 0.595 ns. Six flop outputs drive more than their capacitance
   limit, the worst being
@@ -447,16 +454,16 @@ its database and checked against its own sign-off.
   period there. The port ``fft_data[63]`` misses hold into
   ``u_ingest/in_data[63]`` by 0.0205 ns at fast and 0.0136 ns at slow, in
   both modes (see Port budgets).
-* These checks of ``signoff-eco-1`` had not reported when this guide was
-  written: drc, lvs, rtl, routing, macros, power, ir, clocks, sdc,
-  constrained, exceptions and mutants, and with them the run's final
-  verdict. Until drc and lvs report, the GDS of ``kit`` is not verified
-  against the kit's rules or against its netlist.
+* ``signoff-eco-1`` stopped after its ``sdc`` check (2,110 s) and gave no
+  verdict for drc, lvs, routing, rtl, ir and mutants, and no final verdict.
+  Of the checks that reported, electrical and slack failed and the other 21
+  passed. Until drc and lvs report on this GDS, the layout of ``kit`` is not
+  verified against the kit's rules or against its netlist.
 * The IR-drop check feeds every TopMetal1 strap along its whole length (see
   Power).
 * The timing models carry no on-chip variation derate (see Views).
-* The benches catch 24 of 30 mutants, against the 26 needed
-  (``signoff/pending``).
+* The benches catch 24 of 30 mutants, against the 26 needed, as measured at
+  commits d6e7ae7 and c42ee7b (``signoff/pending``).
 * On the base ``closing2``, the SRAM clock leads and the hold buffers on SRAM
   inputs miss their targets (``signoff/pending``). At the slow corner the
   leads of ``u_carrier1`` (0.792 ns), ``u_ext1`` port A (0.709 ns), port B

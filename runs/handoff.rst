@@ -209,9 +209,10 @@ The check reads setup arcs and the late clock-to-output only. Hold arcs, the
 early clock-to-output, the ``shift`` mode and the clock pins' tree paths are
 not compared, so the hold miss at ``fft_data[63]`` that ``signoff-eco-1``
 reports is not seen by it. The abstract and the netlist are not compared with
-the GDS. ``signoff-eco-1`` had not reported drc, lvs and several other
-checks when the views were compared, so the GDS in the views is not yet
-verified. The scan-shift testbench has not been run on the netlist of
+the GDS. ``signoff-eco-1`` stopped after its ``sdc`` check and gave no
+verdict for drc, lvs, routing, rtl, ir and mutants, so the GDS in the views
+is not verified against the kit's rules or against the netlist. The
+scan-shift testbench has not been run on the netlist of
 ``kit``. The views carry the electrical and slack misses of ``kit`` as they
 are. A second pass of the kit-update ECO is to repair them, and the views are
 then to be written and checked again from its database.
