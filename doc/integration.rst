@@ -201,10 +201,11 @@ The models assume an ideal transition at the pin.
 
 Balance the chip's tree so that the FFT and MAC registers on the other side
 of the ports are clocked at the block's pin arrival plus the block's mean
-arrival from the pin. Each model also states the earliest and latest clock arrival inside
-the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` at the clock
-pin: 1.67 to 3.02 ns for ``clk`` and 0.37 to 0.39 ns for ``ring_clk`` at the
-slow corner, from the pin and without derate (``handoff-2``).
+arrival from the pin. Each model also states the earliest and latest clock
+arrival inside the block as ``min_clock_tree_path`` and
+``max_clock_tree_path`` at the clock pin: 1.67 to 3.02 ns for ``clk`` and
+0.37 to 0.39 ns for ``ring_clk`` at the slow corner, from the pin and
+without derate (``handoff-2``).
 
 The registers behind the ports are clocked close to the mean. The
 sign-off's ``clocks`` check passed 16 of 16 items on ``kit``
