@@ -112,10 +112,9 @@ The comparison was seen to fail once: with the maximum input delay of
 Timing models against the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-check FINAL_VARIANT=kit`` printed PASS, 24 arcs compared and
-0 failures. The table below is from the same script run again once
-``signoff-eco-1`` had reported its slack check, with the paths given
-explicitly (2.4 s)::
+The check is the command that ``make handoff-check FINAL_VARIANT=kit``
+runs. The table below is from that command with its paths given explicitly,
+run once ``signoff-eco-1`` had reported its slack check (2.4 s)::
 
    python3 tests/handoff_check.py --views build/tdec/handoff/kit \
        --signoff build/signoff/tdec_eco --cells $FLOW_HOME/platforms/ihp-sg13g2/lib
