@@ -413,6 +413,18 @@ pass's own timing had read as met or nearly so:
            fail setup/func/slow_1p08V_125C: -0.070016 ns (at least 0), u_reestimator/u_even/m3_square_i[3]$_DFFE_PN0P_/Q to u_reestimator/u_even/used$_DFFE_PN0P_/D; 4 of 29815 endpoints miss, by 0.1234 ns in all
            fail hold/func/fast_1p32V_m40C: -0.0205 ns (at least 0), fft_data[63] to u_ingest/in_data[63]$_DFF_PN0_/D; 1 of 29807 endpoints miss, by 0.0205 ns in all
 
+It also passed corners (15 of 15), gatesim (24 of 24), power, macros,
+exceptions, clocks, constrained and sdc, the last at 2,110 s. Then, at
+17:50:45, the kernel's out-of-memory killer stopped the run's own process
+(``python3``, 13.3 GB resident): the machine's 47 GB were shared at that
+moment by this run, the DRC of ``signoff-9`` and the extraction of ``kit``
+that the second pass below had just started. The run wrote no report and
+no verdict line, and routing, IR, mutants, rtl, lvs and DRC never reported
+on ``kit``; its three orphaned DRC processes were stopped by hand at 18:31.
+At most two of these heavy runs go side by side from here, which is what
+``make signoff`` starts (the base's sign-off beside the kit ECO, then the
+kit's sign-off beside the end of the base's).
+
 The same hold miss shows at slow and in ``shift``. The other four
 capacitance pins are three flop outputs at 304.8 to 310.6 fF against 300 and the
 SRAM output ``u_carrier0/u_macro/A_DOUT[30]`` at 68.2 fF against 64. The
@@ -443,8 +455,9 @@ Open
   ``closing2``. ``make eco-kit`` with the default base runs the stage once
   more because its stamp holds the base's path, and that rerun is to be
   compared with ``eco-kit-5`` byte for byte.
-- ``signoff-eco-1``'s DRC, lvs, rtl, gatesim, power, IR and mutants had
-  not reported when this record was written.
+- ``signoff-eco-1`` was stopped by the out-of-memory killer before
+  routing, IR, mutants, rtl, lvs and DRC reported, so ``kit`` has no
+  verdict in those classes.
 - The flow's final report of ``kit`` lost the parasitics of over 1,000
   replacement cells (``STA-1648``); the ECO's own and the sign-off's
   timing read their own extraction and are not affected.

@@ -327,7 +327,9 @@ sign-off's own extraction at each corner.
      - -0.021
      -
      - see runs/eco_kit.rst
-     - electrical 15 of 19, slack 34 of 39; see runs/eco_kit.rst
+     - electrical 15 of 19, slack 34 of 39; stopped by the out-of-memory
+       killer after sdc, before DRC, lvs, rtl, IR and mutants reported; see
+       runs/eco_kit.rst
    * - ``eco-kit-3``, ``eco-kit-4``
      - 98978df, variant ``kit``
      - kit-update ECO trials from ``closing-1`` and ``closing2-1``, stopped in
@@ -360,5 +362,6 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``place-4`` (``flow/scripts/layout_picture.py``).
 
 ``runs/signoff.csv`` is written by the sign-off itself (``signoff run
---record``): the ``tdec`` rows last by ``signoff-9``, the ``tdec_eco`` rows
-by ``signoff-eco-1`` once it ends.
+--record``): the ``tdec`` rows last by ``signoff-9``. No run of
+``signoff/tdec_eco.toml`` has ended yet, so its rows are from an earlier
+partial run.

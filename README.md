@@ -25,7 +25,8 @@ first pass (variant `kit`) replaced all 27,200 barred instances and touched
 715 other cells (0.46% of the base), but its sign-off (`signoff-eco-1`
 under `signoff/tdec_eco.toml`) read setup -0.070 ns at 4 endpoints, hold
 -0.021 ns at one input port, and 7 slew and capacitance pins over their
-limits. A second pass (variant `kit2`) repairs them from the sign-off's own
+limits, before the machine's out-of-memory killer stopped it ahead of DRC
+and lvs. A second pass (variant `kit2`) repairs them from the sign-off's own
 extraction; KIT2_STATUS The hand-off views of `kit` agree with its sign-off
 within 0.069 ns on all 24 arcs compared (`handoff-2`). Each open item
 stands in `signoff/pending` or in the list below.
