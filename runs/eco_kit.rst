@@ -448,9 +448,22 @@ off ``kit2`` as ``tdec_eco``.
 Open
 ----
 
-- ``kit2``: the second pass's first run (``kit2-1``) was started as a
-  trial on ``kit`` at 17:39 through ``make eco-kit2-run``, which writes no
-  stamp; its result and sign-off are not yet in this record.
+- ``kit2``: the second pass's first run (``kit2-1``) was started on
+  ``kit`` at 17:39 through ``make eco-kit2-run`` (commit 29f17f5's pass),
+  which writes no stamp. Its session read setup -0.067 ns and hold -0.018
+  ns on the sign-off's extraction of ``kit`` with the slow wires 5%
+  heavier (the sign-off itself: -0.070 and -0.021 ns), with 2 slew pins
+  listed. Repair inserted 26 buffers and resized 4 cells in repair_design,
+  54 buffers where it left capacitance, slew or fanout from 95% of the
+  limit, upsized 8 cells and swapped pins on 30 in setup repair, delayed
+  the clock of ``u_reestimator/u_even/used`` by three ``sg13g2_buf_2``, and
+  added 39 hold buffers: setup +0.050 ns, hold +0.040 ns and no electrical
+  violator as read after repair. It touched 193 cells and 404 nets and
+  stripped 55 more nets whose connections changed. Detailed routing ended
+  with 0 violations; the first antenna round found 14 nets and inserted 22
+  diodes, and its detailed route was still working on one Metal3 short
+  (guide-tile iteration 14) when this record was written. Its result and
+  sign-off are not yet in this record.
 - ``kit`` came from the trial base ``closing2b``, byte-identical to
   ``closing2``. ``make eco-kit`` with the default base runs the stage once
   more because its stamp holds the base's path, and that rerun is to be
@@ -461,3 +474,9 @@ Open
 - The flow's final report of ``kit`` lost the parasitics of over 1,000
   replacement cells (``STA-1648``); the ECO's own and the sign-off's
   timing read their own extraction and are not affected.
+- ``flow/scripts/eco_kit_finish.tcl`` repeats, with another capacitance
+  unit, the closing ECO second pass's lines that read the sign-off's slow
+  SPEF 5% heavier and report the timing (``flow/scripts/eco_finish.tcl``).
+  They are to move into the shared ``flow/scripts/eco_repair.tcl`` at the
+  next change of the closing ECO, since editing either file runs both
+  passes again (over an hour for the closing ECO, four for the kit ECO).

@@ -15,10 +15,9 @@ The design is not signed off, and release 1.0 has not been made. The picture
 shows the routed final database of the flow after both passes of its closing
 ECO (variant `closing2`; macros light green, Metal2 to Metal5 wiring over
 the band), which `signoff/tdec.toml` judges. Its complete sign-off run,
-`signoff-9`, passed every class that had reported when this page was
-written, setup and hold in both modes at every corner, electrical, lvs and
-rtl among them, and DRC with all three rule sets, and it ends SIGNOFF OPEN
-with the mutant shortfall as its only open item.
+`signoff-9`, passed 28 checks, among them setup and hold in both modes at
+every corner, electrical, lvs, rtl and DRC with all three rule sets, and
+ended SIGNOFF OPEN with the mutant shortfall as its only open item.
 
 The kit update after freeze is taken in by an ECO on that database. Its
 first pass (variant `kit`) replaced all 27,200 barred instances and touched
@@ -27,8 +26,11 @@ under `signoff/tdec_eco.toml`) read setup -0.070 ns at 4 endpoints, hold
 -0.021 ns at one input port, and 7 slew and capacitance pins over their
 limits, before the machine's out-of-memory killer stopped it ahead of DRC
 and lvs. A second pass (variant `kit2`) repairs them from the sign-off's own
-extraction; KIT2_STATUS The hand-off views of `kit` agree with its sign-off
-within 0.069 ns on all 24 arcs compared (`handoff-2`). Each open item
+extraction. Its first run (`kit2-1`) read setup +0.050 ns, hold +0.040 ns
+and no electrical miss after its repairs, and was still routing when this
+page was written, so no database or sign-off of it is in. The hand-off
+views of `kit` agree with its sign-off within 0.069 ns on all 24 arcs
+compared (`handoff-2`). Each open item
 stands in `signoff/pending` or in the list below.
 
 ## Targets and results
@@ -117,7 +119,9 @@ Open, each with its figure in `signoff/pending` or the table above:
   electrical pins in the sign-off (runs/eco_kit.rst), because it repairs on
   estimates before its hold buffers and the reroute of 48,000 nets. The
   second pass `kit2` (`make eco-kit2`) repairs from the sign-off's
-  extraction of `kit`; OPEN_KIT2 `kit` was made from `closing2b`, which is
+  extraction of `kit`; its first run had not finished routing when this page
+  was written, and the complete sign-off of `kit2`, DRC included, has yet
+  to run. `kit` was made from `closing2b`, which is
   byte-identical to `closing2`, so `make eco-kit` runs once more from
   `closing2` (its stamp holds the base's path) and its result is to match.
 - The hand-off views are of `kit` (`handoff-2`); the released views are to
