@@ -445,25 +445,59 @@ swaps with useful skew for flops that still miss, and hold, and reroutes
 only the nets whose cells or connections changed. ``make signoff`` signs
 off ``kit2`` as ``tdec_eco``.
 
+Second pass ``kit2-1``
+----------------------
+
+``make eco-kit2-run`` at commit 29f17f5 ran from 17:39 to 20:29 (6 threads,
+the first 20 minutes beside two sign-off runs), from ``kit`` with the
+sign-off's extraction of it under ``signoff/tdec_eco.toml``. Its session
+read setup -0.067 ns and hold -0.018 ns with the slow wires 5% heavier,
+against the sign-off's -0.070 and -0.021 ns on the same database, and
+listed the same SRAM input over its slew limit. Repair inserted 26 buffers
+and resized 4 cells in repair_design, added 54 buffers where it left
+capacitance, slew or fanout from 95% of the limit, upsized 8 cells and
+swapped pins on 30 in setup repair, delayed the clock of
+``u_reestimator/u_even/used`` by three ``sg13g2_buf_2``, and added 39 hold
+buffers, for setup +0.050 ns, hold +0.040 ns and no electrical violator as
+read after repair. It touched 193 cells and 404 nets and stripped 55 more
+nets whose connections changed. Detailed routing ended with 0 violations;
+three antenna rounds found 14, 2 and 1 nets and inserted 22, 3 and 2
+diodes, after which no net was over the rules. Each round ran the router's
+pin access over the whole block again (about 14 minutes each), so the
+rounds took longer than the repair and the first route together.
+
+``make kit-check``: PASS (0 of 155,361 base nets missing, 0 of 151 ports on
+another net). ``make eco-check`` against ``closing2``: ECO CHECK PASS, no
+barred instance, macros unchanged, 905 touched cells (893 added, 12
+resized), 0.58% of the base against 4%. The flow's final report reads
+setup +0.06 ns and hold +0.03 ns, with the same ``STA-1648`` gap as on
+``kit``.
+
+``signoff-eco-2`` is ``signoff run signoff/tdec_eco.toml -D variant=kit2
+--only structure,parasitics,electrical,slack -j 6`` on it (commit 12050a4's
+tree):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  electrical   19 of 19 items passed, 501 s
+   PASS  parasitics   3 of 3 items passed, 507 s
+   PASS  slack        39 of 39 items passed, 508 s
+   figures: period_ns=8.333 setup_slack_ns=0.009742 hold_slack_ns=0.034437
+
+Every timing and electrical item that failed on ``kit`` is met on ``kit2``,
+setup by 0.010 ns. That setup margin is far smaller than the pass's own
++0.050 ns with the 5% heavier wires; the difference is in the wires that
+the pass estimated on placement, which the routed extraction reads longer.
+The complete sign-off of ``kit2``, with DRC, lvs, rtl, IR and mutants, has
+not run.
+
 Open
 ----
 
-- ``kit2``: the second pass's first run (``kit2-1``) was started on
-  ``kit`` at 17:39 through ``make eco-kit2-run`` (commit 29f17f5's pass),
-  which writes no stamp. Its session read setup -0.067 ns and hold -0.018
-  ns on the sign-off's extraction of ``kit`` with the slow wires 5%
-  heavier (the sign-off itself: -0.070 and -0.021 ns), with 2 slew pins
-  listed. Repair inserted 26 buffers and resized 4 cells in repair_design,
-  54 buffers where it left capacitance, slew or fanout from 95% of the
-  limit, upsized 8 cells and swapped pins on 30 in setup repair, delayed
-  the clock of ``u_reestimator/u_even/used`` by three ``sg13g2_buf_2``, and
-  added 39 hold buffers: setup +0.050 ns, hold +0.040 ns and no electrical
-  violator as read after repair. It touched 193 cells and 404 nets and
-  stripped 55 more nets whose connections changed. Detailed routing ended
-  with 0 violations; the first antenna round found 14 nets and inserted 22
-  diodes, and its detailed route was still working on one Metal3 short
-  (guide-tile iteration 14) when this record was written. Its result and
-  sign-off are not yet in this record.
+- ``kit2`` is not yet signed off in full: only ``signoff-eco-2`` (four
+  checks) has judged it, and its stage has run only as ``make
+  eco-kit2-run``, which writes no stamp.
 - ``kit`` came from the trial base ``closing2b``, byte-identical to
   ``closing2``. ``make eco-kit`` with the default base runs the stage once
   more because its stamp holds the base's path, and that rerun is to be

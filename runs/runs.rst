@@ -330,6 +330,27 @@ sign-off's own extraction at each corner.
      - electrical 15 of 19, slack 34 of 39; stopped by the out-of-memory
        killer after sdc, before DRC, lvs, rtl, IR and mutants reported; see
        runs/eco_kit.rst
+   * - ``kit2-1``
+     - e96bc65 / 29f17f5, variant ``kit2``
+     - GDS (second pass of the kit ECO on ``eco-kit-5``; 193 cells touched,
+       three antenna rounds)
+     - +0.010 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     -
+     - 0 routing, 0 antenna violations (flow)
+     - every electrical item met (sign-off); 905 touched cells against
+       ``closing2``, 0.58%
+   * - ``signoff-eco-2``
+     - 12050a4 / 29f17f5
+     - structure, parasitics, electrical and slack of ``tdec_eco`` on
+       ``kit2-1``
+     - +0.010
+     - 0
+     - +0.034
+     -
+     - not run
+     - 4 of 4 checks passed; see runs/eco_kit.rst
    * - ``eco-kit-3``, ``eco-kit-4``
      - 98978df, variant ``kit``
      - kit-update ECO trials from ``closing-1`` and ``closing2-1``, stopped in

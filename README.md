@@ -26,11 +26,14 @@ under `signoff/tdec_eco.toml`) read setup -0.070 ns at 4 endpoints, hold
 -0.021 ns at one input port, and 7 slew and capacitance pins over their
 limits, before the machine's out-of-memory killer stopped it ahead of DRC
 and lvs. A second pass (variant `kit2`) repairs them from the sign-off's own
-extraction. Its first run (`kit2-1`) read setup +0.050 ns, hold +0.040 ns
-and no electrical miss after its repairs, and was still routing when this
-page was written, so no database or sign-off of it is in. The hand-off
-views of `kit` agree with its sign-off within 0.069 ns on all 24 arcs
-compared (`handoff-2`). Each open item
+extraction. Its first run (`kit2-1`, 193 cells touched, routed with 0
+violations and no antenna net) meets every timing and electrical item of
+the sign-off (`signoff-eco-2`, four checks: setup +0.010 ns, hold +0.034
+ns, electrical 19 of 19), passes the own ECO checks (no barred instance,
+macros unchanged, 905 touched cells or 0.58% of the base), and has yet to
+have its complete sign-off with DRC and lvs. The hand-off views of `kit`
+agree with its sign-off within 0.069 ns on all 24 arcs compared
+(`handoff-2`). Each open item
 stands in `signoff/pending` or in the list below.
 
 ## Targets and results
@@ -77,9 +80,9 @@ closing ECO of the earlier line (variant `closed2`, commit a30f5c5), and
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized netlist |
 | Port register skew | within the clock's setup uncertainty | 0.088 ns (`fft_*`), 0.045 ns (`mac_*`), 0.011 ns (`ring_*`) at slow | `make targets-check` on `closing2` |
 | Kit update: 12% more wire capacitance | reported before choosing the base's margin | setup -0.163 ns at 26 endpoints on the earlier `closed2`; -0.053 ns on `closing2` as the kit ECO read it | `cap-study-1` (runs/kit_update.rst), `eco-kit-5` |
-| ECO on the updated kit: barred cells | none left | 0 of 27,200 | `make eco-check` on `kit` (`eco-kit-5`) |
-| ECO on the updated kit: touched cells | under 4% of the base's instances | 715, 0.46% of 155,328 | same |
-| ECO on the updated kit: sign-off | as the base | setup -0.070 ns at 4 endpoints, hold -0.021 ns at 1, electrical 15 of 19: missed on `kit`; the second pass `kit2` is to repair them | `signoff-eco-1` |
+| ECO on the updated kit: barred cells | none left | 0 of 27,200 | `make eco-check` on `kit2` (`kit2-1`) and on `kit` (`eco-kit-5`) |
+| ECO on the updated kit: touched cells | under 4% of the base's instances | 905, 0.58% of 155,328 (715 after the first pass) | same |
+| ECO on the updated kit: sign-off | as the base | on `kit2`: setup +0.010 ns, hold +0.034 ns, electrical 19 of 19, structure 7 of 7; DRC, lvs and the rest not yet run. On `kit`: setup -0.070 ns, hold -0.021 ns, electrical 15 of 19 | `signoff-eco-2` (4 checks), `signoff-eco-1` |
 | Hand-off views against the sign-off | | 24 of 24 arcs within 0.08 ns on `kit` | `handoff-2` (runs/handoff.rst) |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
@@ -115,18 +118,20 @@ Open, each with its figure in `signoff/pending` or the table above:
   `closing2` four pins still lie outside the window at slow (0.711 to 1.065
   ns) and two under 0.3 ns at fast. 2 hold buffers still drive SRAM inputs.
   Zone C meets R4 (62.6%).
-- The kit ECO (`tdec_eco`): its first pass `kit` misses setup, hold and 7
+- The kit ECO (`tdec_eco`): its first pass `kit` missed setup, hold and 7
   electrical pins in the sign-off (runs/eco_kit.rst), because it repairs on
   estimates before its hold buffers and the reroute of 48,000 nets. The
   second pass `kit2` (`make eco-kit2`) repairs from the sign-off's
-  extraction of `kit`; its first run had not finished routing when this page
-  was written, and the complete sign-off of `kit2`, DRC included, has yet
-  to run. `kit` was made from `closing2b`, which is
-  byte-identical to `closing2`, so `make eco-kit` runs once more from
-  `closing2` (its stamp holds the base's path) and its result is to match.
-- The hand-off views are of `kit` (`handoff-2`); the released views are to
-  be written from `kit2` once it is signed off. Release 1.0 (`signoff run
-  --release` on both configurations) has not been run.
+  extraction of `kit`, and `signoff-eco-2` met every timing and electrical
+  item on it, setup by only 0.010 ns. Its complete sign-off, DRC included,
+  has yet to run. `kit` was made from `closing2b`, which is byte-identical
+  to `closing2`, so `make eco-kit` runs once more from `closing2` (its
+  stamp holds the base's path), and `make eco-kit2` after it; both results
+  are to match.
+- The hand-off views and the integration guide are of `kit` (`handoff-2`);
+  the released views are to be written from `kit2` once it is signed off.
+  Release 1.0 (`signoff run --release` on both configurations) has not been
+  run.
 
 ## Using the repository
 
