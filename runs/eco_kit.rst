@@ -489,14 +489,17 @@ Every timing and electrical item that failed on ``kit`` is met on ``kit2``,
 setup by 0.010 ns. That setup margin is far smaller than the pass's own
 +0.050 ns with the 5% heavier wires; the difference is in the wires that
 the pass estimated on placement, which the routed extraction reads longer.
-The complete sign-off of ``kit2``, with DRC, lvs, rtl, IR and mutants, has
+``signoff-eco-3`` (``--only lvs,routing,antenna,frozen,equiv -j 10``,
+same tree) then passed antenna (1 of 1), equiv (6 of 6), frozen (4 of 4),
+routing (7 of 7) and lvs (13 of 13) on ``kit2``, in 2,033 s. The complete
+sign-off of ``kit2``, with DRC, rtl, IR, gatesim, power and mutants, has
 not run.
 
 Open
 ----
 
-- ``kit2`` is not yet signed off in full: only ``signoff-eco-2`` (four
-  checks) has judged it, and its stage has run only as ``make
+- ``kit2`` is not yet signed off in full: only ``signoff-eco-2`` and
+  ``signoff-eco-3`` (nine checks) have judged it, and its stage has run only as ``make
   eco-kit2-run``, which writes no stamp.
 - ``kit`` came from the trial base ``closing2b``, byte-identical to
   ``closing2``. ``make eco-kit`` with the default base runs the stage once

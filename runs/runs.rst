@@ -351,6 +351,15 @@ sign-off's own extraction at each corner.
      -
      - not run
      - 4 of 4 checks passed; see runs/eco_kit.rst
+   * - ``signoff-eco-3``
+     - 7c4c3c4 / 29f17f5
+     - lvs, routing, antenna, frozen and equiv of ``tdec_eco`` on ``kit2-1``
+     -
+     -
+     -
+     -
+     - not run
+     - 5 of 5 checks passed, lvs 13 of 13
    * - ``eco-kit-3``, ``eco-kit-4``
      - 98978df, variant ``kit``
      - kit-update ECO trials from ``closing-1`` and ``closing2-1``, stopped in

@@ -29,9 +29,10 @@ and lvs. A second pass (variant `kit2`) repairs them from the sign-off's own
 extraction. Its first run (`kit2-1`, 193 cells touched, routed with 0
 violations and no antenna net) meets every timing and electrical item of
 the sign-off (`signoff-eco-2`, four checks: setup +0.010 ns, hold +0.034
-ns, electrical 19 of 19), passes the own ECO checks (no barred instance,
-macros unchanged, 905 touched cells or 0.58% of the base), and has yet to
-have its complete sign-off with DRC and lvs. The hand-off views of `kit`
+ns, electrical 19 of 19) and passes lvs (13 of 13), routing, antenna,
+equivalence and the frozen outline and pins (`signoff-eco-3`), as well as
+the own ECO checks (no barred instance, macros unchanged, 905 touched cells
+or 0.58% of the base). Its complete sign-off, DRC included, has yet to run. The hand-off views of `kit`
 agree with its sign-off within 0.069 ns on all 24 arcs compared
 (`handoff-2`). Each open item
 stands in `signoff/pending` or in the list below.
@@ -82,7 +83,7 @@ closing ECO of the earlier line (variant `closed2`, commit a30f5c5), and
 | Kit update: 12% more wire capacitance | reported before choosing the base's margin | setup -0.163 ns at 26 endpoints on the earlier `closed2`; -0.053 ns on `closing2` as the kit ECO read it | `cap-study-1` (runs/kit_update.rst), `eco-kit-5` |
 | ECO on the updated kit: barred cells | none left | 0 of 27,200 | `make eco-check` on `kit2` (`kit2-1`) and on `kit` (`eco-kit-5`) |
 | ECO on the updated kit: touched cells | under 4% of the base's instances | 905, 0.58% of 155,328 (715 after the first pass) | same |
-| ECO on the updated kit: sign-off | as the base | on `kit2`: setup +0.010 ns, hold +0.034 ns, electrical 19 of 19, structure 7 of 7; DRC, lvs and the rest not yet run. On `kit`: setup -0.070 ns, hold -0.021 ns, electrical 15 of 19 | `signoff-eco-2` (4 checks), `signoff-eco-1` |
+| ECO on the updated kit: sign-off | as the base | on `kit2`: setup +0.010 ns, hold +0.034 ns, electrical 19 of 19, structure 7 of 7, lvs 13 of 13, routing, antenna, equiv and frozen passed; DRC, rtl, IR, gatesim, power and mutants not yet run. On `kit`: setup -0.070 ns, hold -0.021 ns, electrical 15 of 19 | `signoff-eco-2`, `signoff-eco-3` (9 checks), `signoff-eco-1` |
 | Hand-off views against the sign-off | | 24 of 24 arcs within 0.08 ns on `kit` | `handoff-2` (runs/handoff.rst) |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
