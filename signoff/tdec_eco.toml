@@ -4,7 +4,7 @@ design = "design.json"
 patience = 8
 
 [vars]
-variant = "kit"
+variant = "kit2"
 base = "closing2"
 flow = "main"
 
