@@ -63,6 +63,8 @@ signoff-base: eco-closing2
 signoff-eco: eco-kit2
 	status=0; $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j 6 --record || status=1; \
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb || status=1; \
+	SCAN_SHIFT_BUILD=build/scan_shift_$(KIT_FINAL) $(MAKE) --no-print-directory scan-shift \
+		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb || status=1; \
 	mkdir -p $(SIGNOFF_STATUS) && echo $$status > $(SIGNOFF_STATUS)/eco
 
 # Own checks of the final design
@@ -96,15 +98,18 @@ STUDY_DB ?= $(FINAL_DB)
 cap-study:
 	bash tests/cap_study/run.sh $(STUDY_DB) slow fast
 
-# Hand-off views of the final database, one corner a session
+# Hand-off views of the released design, the kit update's ECO (KIT_FINAL), one corner a session.
 # The views only read the database, so building it is left to the flow targets.
-HANDOFF = build/tdec/handoff/$(FINAL_VARIANT)
+HANDOFF_VARIANT ?= $(KIT_FINAL)
+HANDOFF_RESULTS = build/tdec/results/ihp-sg13g2/tdec/$(HANDOFF_VARIANT)
+HANDOFF_DB ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF = build/tdec/handoff/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 # The kit-update ECO (variants kit and kit2) is extracted with the updated kit's rules of each corner, which
 # carry the corner's capacitance spread already, as signoff/tdec_eco.toml reads them; every other
 # variant with the kit's nominal rules and the sign-off's scale of each corner.
-ifneq ($(filter kit kit2,$(FINAL_VARIANT)),)
+ifneq ($(filter kit kit2,$(HANDOFF_VARIANT)),)
 RCX_RULES_slow ?= $(KIT)/slow_1p08V_125C.rules
 RCX_RULES_typical ?= $(KIT)/typ_1p20V_25C.rules
 RCX_RULES_fast ?= $(KIT)/fast_1p32V_m40C.rules
@@ -121,29 +126,29 @@ RCX_SCALE_slow ?= 1.12
 RCX_SCALE_typical ?= 1
 RCX_SCALE_fast ?= 0.88
 HANDOFF_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-HANDOFF_RUN = HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_CELLS=$(HANDOFF_CELLS) \
+HANDOFF_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_CELLS=$(HANDOFF_CELLS) \
 	openroad -no_splash -exit -threads 1 flow/handoff.tcl
 
 handoff: $(HANDOFF)/tdec.gds $(HANDOFF)/tdec.lef $(HANDOFF)/tdec.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tdec_$(corner).spef $(HANDOFF)/tdec_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tdec_$(mode).sdc)
-	@echo "Hand-off views of $(FINAL_VARIANT) in $(HANDOFF)"
+	@echo "Hand-off views of $(HANDOFF_VARIANT) in $(HANDOFF)"
 
-$(FINAL_DB) $(FINAL_RESULTS)/6_final.gds:
-	@echo "$@ is missing: build the variant $(FINAL_VARIANT) first" >&2; exit 1
+$(HANDOFF_DB) $(HANDOFF_RESULTS)/6_final.gds:
+	@echo "$@ is missing: build the variant $(HANDOFF_VARIANT) first" >&2; exit 1
 
-$(HANDOFF)/tdec.gds: $(FINAL_RESULTS)/6_final.gds
+$(HANDOFF)/tdec.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)/logs
 	cp $< $@
 
-$(HANDOFF)/tdec.lef: $(FINAL_DB) flow/handoff.tcl
+$(HANDOFF)/tdec.lef: $(HANDOFF_DB) flow/handoff.tcl
 	mkdir -p $(HANDOFF)/logs
 	HANDOFF_VIEW=layout $(HANDOFF_RUN) > $(HANDOFF)/logs/layout.log 2>&1 && test -s $@ || { tail $(HANDOFF)/logs/layout.log; exit 1; }
 
 $(HANDOFF)/tdec.v: $(HANDOFF)/tdec.lef
 
 .SECONDEXPANSION:
-$(HANDOFF)/tdec_%.spef: $(FINAL_DB) $$(RCX_RULES_$$*)
+$(HANDOFF)/tdec_%.spef: $(HANDOFF_DB) $$(RCX_RULES_$$*)
 	mkdir -p $(HANDOFF)/logs
 	HANDOFF_VIEW=extract HANDOFF_CORNER=$* HANDOFF_RULES=$(RCX_RULES_$*) HANDOFF_SCALE=$(RCX_SCALE_$*) \
 		$(HANDOFF_RUN) > $(HANDOFF)/logs/extract_$*.log 2>&1 && test -s $@ || { tail $(HANDOFF)/logs/extract_$*.log; exit 1; }
