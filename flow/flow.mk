@@ -137,10 +137,13 @@ eco-close-run:
 		$(ORFS) FLOW_VARIANT=closed2 run RUN_SCRIPT=flow/scripts/eco_close.tcl RUN_LOG_NAME_STEM=6_0_eco_close
 	$(ORFS) FLOW_VARIANT=closed2 SKIP_REPORT_METRICS=1 do-6_report do-gds
 
-# Routed picture for runs/, reduced from the flow's final routing picture
+# Routed picture for runs/, reduced from the flow's final routing picture: runs/routed.png of the base
+# (FINAL_VARIANT), runs/routed_kit2.png of the released design with PICTURE_VARIANT=kit2
+PICTURE_VARIANT ?= $(FINAL_VARIANT)
+PICTURE ?= runs/routed$(if $(filter $(FINAL_VARIANT),$(PICTURE_VARIANT)),,_$(PICTURE_VARIANT)).png
 .PHONY: routed-picture
 routed-picture:
-	convert $(FLOW_WORK)/reports/ihp-sg13g2/tdec/$(FINAL_VARIANT)/final_routing.webp.png -resize 1600x -colors 128 runs/routed.png
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/tdec/$(PICTURE_VARIANT)/final_routing.webp.png -resize 1600x -colors 128 $(PICTURE)
 
 # Kit-update ECO on a routed variant (KIT_BASE), timed with the sign-off's extraction under the updated kit,
 # as the variant "kit"
