@@ -72,6 +72,27 @@ if {$view eq "layout"} {
   read_database
   write_abstract_lef -bloat_occupied_layers $out/tdec.lef
 
+  # The obstructions cover the occupied layers' shapes, which can stop short of the outline
+  # (0.335 um at the east edge of kit2): widen each one to the whole outline.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set file [open $out/tdec.lef]
+  set lef [read $file]
+  close $file
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $lef span]} { error "no OBS section in $out/tdec.lef" }
+  lassign $span first last
+  set obs [string range $lef $first $last]
+  set rects [regsub -all {RECT\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s*;} $obs $outline obs]
+  set layers [regexp -all {LAYER (Metal[1-5]|TopMetal1) ;} $obs]
+  if {$layers != 6 || $rects < 6} { error "the abstract obstructs $layers of Metal1 to TopMetal1 with $rects rectangles" }
+  set file [open $out/tdec.lef w]
+  puts -nonewline $file [string replace $lef $first $last $obs]
+  close $file
+  puts "Obstructions of Metal1 to TopMetal1 widened to the outline ($outline, $rects rectangles)"
+
   # Leave out the cells without a signal pin
   set physical {}
   foreach instance [[ord::get_db_block] getInsts] {
