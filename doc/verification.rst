@@ -688,6 +688,12 @@ The skew and insertion targets follow from the integration notes, which give
 the chip one insertion delay for the FFT and MAC registers. A miss listed in
 ``signoff/pending`` under a key that starts with ``targets-`` stays open
 instead of failing, and such a row under which nothing fails is a failure.
+The floorplan check keeps its rows under ``floorplan-`` in the same way, and
+both checks take this reporting, the database loading and the reading of
+``flow/config.mk`` from ``tests/layout_report.py``. With a row
+``floorplan-bogus`` added to ``signoff/pending``, the floorplan check on
+``placed.odb`` printed ``FAIL pending row floorplan-bogus: nothing fails
+under it, remove the row`` and exited with status 1.
 
 Runs of the checks
 ~~~~~~~~~~~~~~~~~~
@@ -788,6 +794,23 @@ and ``5_1_grt.odb`` use placement estimates for the wires.
        over 1.0 ns and ``u_llr1`` under 0.8 ns (FAIL), and 0.312 to 0.432 ns
        at fast (PASS). Port registers within 0.195, 0.026 and 0.318 ns at
        slow and 0.083, 0.014 and 0.129 ns at fast (PASS).
+   * - Targets
+     - ``6_final.odb`` of the released ``kit2`` with the extraction of
+       ``signoff-eco-4`` (the SPEF views of ``handoff-3``, equal to it but
+       for the date), commit bd9d337 and again after the shared module was
+       split out
+     - 52.77% starting utilization (PASS), zone C at most 63.0% (PASS), 2
+       hold buffers on SRAM inputs (OPEN). SRAM clock leads of 0.726 to
+       1.088 ns at slow, with ``u_ext1`` A (0.726 ns) and ``u_llr1``
+       (0.758 ns) under 0.8 and ``u_ext1`` B (1.088 ns) over 1.0 (OPEN), and
+       0.270 to 0.439 ns at fast, with ``u_ext1`` A (0.270 ns) and ``u_llr1``
+       (0.292 ns) under 0.3 (OPEN). Port registers within 0.101, 0.047 and
+       0.011 ns at slow and 0.046, 0.017 and 0.010 ns at fast (PASS).
+       ``TARGETS CHECK OPEN (0 failed, 6 open)``, the same output both times
+   * - Scan shift
+     - ``6_final.odb`` of ``kit2``, commit bd9d337
+     - ``SCAN SHIFT PASS (0 of 8 chains failed)``, 1,807 flops on chain 0
+       and 1,806 on each other chain, 1,808 or 1,809 bits out
 
 The zone C figure of ``placed.odb`` agrees with the floorplan check on the
 same database, which therefore fails the pending row for zone C, since nothing

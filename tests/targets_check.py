@@ -14,11 +14,12 @@ except ImportError:
     command = ["openroad", "-python", "-no_splash", os.path.abspath(__file__)] + sys.argv[1:]
     sys.exit(0 if subprocess.call(command) == 0 else 1)
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_report import box, finish, load, microns, report, setting
+
 FLOORPLAN_DB = "build/tdec/results/ihp-sg13g2/tdec/main/2_floorplan.odb"
 CONSTRAINTS = "constraints/func.sdc"
-CONFIG = "flow/config.mk"
 TIMING_SCRIPT = "tests/targets_timing.tcl"
-PENDING_FILE = "signoff/pending"
 KEY_PREFIX = "targets-"
 
 START_UTILIZATION = 52.0
@@ -29,48 +30,6 @@ SLOW_LEAD = (0.8, 1.0)
 FAST_LEAD = 0.3
 PORT_CLOCKS = {"fft": "clk", "mac": "clk", "ring": "ring_clk"}
 
-failures = []
-open_items = []
-keys_seen_failing = set()
-
-
-def pending_keys():
-    keys = {}
-    if os.path.exists(PENDING_FILE):
-        for line in open(PENDING_FILE):
-            fields = line.split(None, 1)
-            if fields and ":" not in fields[0]:
-                keys[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
-    return keys
-
-
-def report(passed, message, key=None):
-    # Keep a listed miss open rather than failed, as the sign-off does with its own rows
-    listed = pending_keys()
-    if passed:
-        print("PASS " + message, flush=True)
-    elif key in listed:
-        print("OPEN %s [%s: %s]" % (message, key, listed[key]), flush=True)
-        open_items.append(message)
-        keys_seen_failing.add(key)
-    else:
-        print("FAIL " + message, flush=True)
-        failures.append(message)
-
-
-def setting(name, path=CONFIG):
-    with open(path) as handle:
-        for line in handle:
-            found = re.match(r"\s*export\s+%s\s*\??=\s*(.*)$" % name, line)
-            if found:
-                return found.group(1).strip()
-            included = re.match(r"\s*include\s+(\S+)\s*$", line)
-            if included:
-                value = setting(name, included.group(1))
-                if value is not None:
-                    return value
-    return None
-
 
 def setup_uncertainty(clock):
     with open(CONSTRAINTS) as handle:
@@ -79,23 +38,6 @@ def setup_uncertainty(clock):
             if found:
                 return float(found.group(1))
     return None
-
-
-def load(path):
-    if not os.path.isfile(path):
-        report(False, "database %s is missing" % path)
-        return None
-    database = odb.dbDatabase.create()
-    odb.read_db(database, path)
-    return database.getChip().getBlock()
-
-
-def microns(block, value):
-    return value / block.getDbUnitsPerMicron()
-
-
-def box(block, shape):
-    return [microns(block, value) for value in (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
 
 
 def core_area(block):
@@ -316,13 +258,7 @@ def main():
         check_memory_leads(results)
         check_port_clocks(results)
 
-    # Fail a pending row of this check under which nothing fails
-    for key in pending_keys():
-        if key.startswith(KEY_PREFIX) and key not in keys_seen_failing:
-            report(False, "pending row %s: nothing fails under it, remove the row" % key)
-    verdict = "FAIL" if failures else ("OPEN" if open_items else "PASS")
-    print("TARGETS CHECK %s (%d failed, %d open)" % (verdict, len(failures), len(open_items)), flush=True)
-    os._exit(1 if failures else 0)
+    finish("TARGETS CHECK", KEY_PREFIX)
 
 
 try:
