@@ -43,25 +43,30 @@ floorplan-check:
 
 # Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
 # the variant "closing2": the flow's routed database after both passes of the closing ECO. The kit
-# update's ECO (variants "kit" and "kit2", the second signed off as tdec_eco) starts from it. The two sign-offs run side by
-# side, and each writes its status, so that one that fails does not stop the other.
+# update's ECO (variants "kit" and "kit2", the second signed off as tdec_eco) starts from it. The base's
+# sign-off runs beside the kit ECO, and each line writes its status, so that one that fails does not stop
+# the other.
 ECO_CONFIG := signoff/tdec_eco.toml
 SIGNOFF_STATUS = build/signoff/status
 
+# Hold apart the sign-off runs that make signoff can start together, the kit ECO's extractions included:
+# tdec_eco alone peaked at 40 GB of the machine's 47, and two at once were stopped by the out-of-memory killer.
+SIGNOFF_ONE_AT_A_TIME = flock $(SIGNOFF_STATUS)/run.lock
+
 signoff:
-	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/*
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/base $(SIGNOFF_STATUS)/eco
 	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
 	@status=0; for part in base eco; do \
 	  if [ -f $(SIGNOFF_STATUS)/$$part ]; then s=$$(cat $(SIGNOFF_STATUS)/$$part); else s=missing; fi; \
 	  echo "make signoff: $$part $$s"; [ "$$s" = 0 ] || status=1; done; exit $$status
 
 signoff-base: eco-closing2
-	status=0; $(SIGNOFF) run $(CONFIG) -j 8 --record || status=1; \
+	mkdir -p $(SIGNOFF_STATUS); status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(CONFIG) -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory scan-shift four-state targets-check || status=1; \
 	mkdir -p $(SIGNOFF_STATUS) && echo $$status > $(SIGNOFF_STATUS)/base
 
 signoff-eco: eco-kit2
-	status=0; $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j 6 --record || status=1; \
+	mkdir -p $(SIGNOFF_STATUS); status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb || status=1; \
 	SCAN_SHIFT_BUILD=build/scan_shift_$(KIT_FINAL) $(MAKE) --no-print-directory scan-shift \
 		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb || status=1; \

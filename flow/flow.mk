@@ -167,7 +167,8 @@ eco-kit: kit $(if $(filter closing2,$(KIT_BASE)),eco-closing2)
 eco-kit-run: override FLOW_THREADS = $(KIT_THREADS)
 eco-kit-run:
 	rm -f $(KIT_RESULTS)/6_1_fill.odb
-	$(SIGNOFF) run signoff/tdec_eco.toml -D variant=$(KIT_BASE) --only parasitics -j $(FLOW_THREADS) --out $(KIT_RC)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/tdec_eco.toml -D variant=$(KIT_BASE) --only parasitics -j $(FLOW_THREADS) --out $(KIT_RC)
 	TDEC_ECO_BASE=$(KIT_BASE_RESULTS) TDEC_ECO_PARASITICS=$(KIT_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
 	TDEC_KIT_BARRED=$(KIT)/barred_cells.txt TDEC_KIT_RULES=$(KIT) TDEC_KIT_CAP_SCALE=1.12 \
 		$(ORFS) FLOW_VARIANT=kit run RUN_SCRIPT=flow/scripts/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_eco_kit
@@ -190,7 +191,8 @@ eco-kit2: eco-kit
 eco-kit2-run: override FLOW_THREADS = $(KIT_THREADS)
 eco-kit2-run:
 	rm -f $(KIT2_RESULTS)/6_1_fill.odb
-	$(SIGNOFF) run signoff/tdec_eco.toml -D variant=kit --only parasitics -j $(FLOW_THREADS) --out $(KIT2_RC)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/tdec_eco.toml -D variant=kit --only parasitics -j $(FLOW_THREADS) --out $(KIT2_RC)
 	TDEC_ECO_BASE=$(KIT_RESULTS) TDEC_ECO_PARASITICS=$(KIT2_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
 	TDEC_KIT_BARRED=$(KIT)/barred_cells.txt \
 		$(ORFS) FLOW_VARIANT=kit2 run RUN_SCRIPT=flow/scripts/eco_kit_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_kit_finish
