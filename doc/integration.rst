@@ -8,28 +8,26 @@ VDD and VSS straps on TopMetal1. Its own wiring stays on Metal2 to Metal5, and
 TopMetal2 is left to the chip. This guide tells you what the chip must provide
 around the block and which views describe it.
 
-The block that you receive is the kit-update ECO, flow variant ``kit``
-(``eco-kit-5`` in the run record Kit-update ECO on the routed database).
-Every figure below is of ``kit`` and names the run that made it.
-``signoff-eco-1`` is the sign-off run on ``kit`` (``signoff run
-signoff/tdec_eco.toml -j 6 --record``), and ``handoff-2`` is the run of the
-hand-off views and their check (run record Hand-off views). The sign-off
-found electrical and slack misses on ``kit``, and it stopped before six of
-its checks had reported (see Known limits and open items). A
-second pass of the ECO is to repair the listed misses, and the views are then
-to be written again from its database.
+The block that you receive is the kit-update ECO after its second pass,
+flow variant ``kit2`` (``kit2-1`` in the run record Kit-update ECO on the
+routed database), released as 1.0. Every figure below is of ``kit2`` and
+names the run that made it. ``signoff-eco-5`` is the complete sign-off run
+on ``kit2`` (``signoff run signoff/tdec_eco.toml -j 8 --record``), and
+``handoff-4`` is the run of the hand-off views and their check (run record
+Hand-off views). What the sign-off leaves open is listed under Known limits
+and open items.
 
 Views
 -----
 
-``make handoff`` writes the views of the final database into
+``make handoff`` writes the views of the released database into
 ``build/tdec/handoff/<variant>``. It only reads what the flow has built and
 depends on no flow target, and it stops with a message when the database or
-the GDS of the variant is missing. ``FINAL_VARIANT`` names the flow variant
-under ``build/tdec/results/ihp-sg13g2/tdec`` (``closing2`` by default). For
-``kit``, run::
+the GDS of the variant is missing. ``HANDOFF_VARIANT`` names the flow variant
+under ``build/tdec/results/ihp-sg13g2/tdec`` (``kit2`` by default), so the
+released views come from::
 
-   make -j2 handoff FINAL_VARIANT=kit
+   make -j2 handoff
 
 The variant sets the defaults of the other make variables:
 
@@ -37,7 +35,7 @@ The variant sets the defaults of the other make variables:
    :header-rows: 1
 
    * - Variable
-     - Default for ``kit``
+     - Default for ``kit2`` and ``kit``
      - Default for other variants
      - Use
    * - ``RCX_RULES_slow``, ``_typical``, ``_fast``
@@ -60,11 +58,12 @@ The variant sets the defaults of the other make variables:
 
 The rules of the updated kit in ``build/kit`` (written by ``make kit``)
 already carry each corner's capacitance spread and the kit update's 12% on
-the wiring layers, so they are read at scale 1, as ``signoff-eco-1`` reads
-them. The cell Liberty files are the flow's, the ones that ``signoff-eco-1``
+the wiring layers, so they are read at scale 1, as ``signoff-eco-5`` reads
+them. The cell Liberty files are the flow's, the ones that ``signoff-eco-5``
 read, because the updated kit brings no cell timing of its own. The whole
-target took 850 s with two jobs on ``kit``, beside the sign-off run
-(``handoff-2``).
+target took about 16 minutes with one job on ``kit2`` (``handoff-3``), and
+the layout, Liberty and SDC views about 12 minutes more with two jobs once
+the abstract's obstructions were widened (``handoff-4``).
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +74,8 @@ target took 850 s with two jobs on ``kit``, beside the sign-off run
      - layout, as the flow streamed it
    * - ``tdec.lef``
      - abstract: pins, supply straps, and every layer from Metal1 to
-       TopMetal1 obstructed over the whole outline
+       TopMetal1 obstructed over the whole outline (0 0 to 4748.16
+       1198.26 um)
    * - ``tdec.v``
      - flat netlist without the fill cells
    * - ``tdec_slow.spef``, ``tdec_typical.spef``, ``tdec_fast.spef``
@@ -89,9 +89,9 @@ target took 850 s with two jobs on ``kit``, beside the sign-off run
        at the slow corner, with the port budgets resolved to their
        reference registers
 
-In ``handoff-2`` the three SPEF files equal the sign-off's own extraction of
-``kit`` line for line, apart from the date, and the two SDC files equal the
-constraints that ``signoff-eco-1`` read at the slow corner, apart from the
+In ``handoff-3`` the three SPEF files equal the sign-off's own extraction of
+``kit2`` line for line, apart from the date, and the two SDC files equal the
+constraints that the sign-off read at the slow corner, apart from the
 unit of the loads (pF in the views, fF in the sign-off's copy). Each timing
 model is written in an OpenROAD session that loads one corner and that
 corner's own SPEF, because with several corners loaded the fast model would
@@ -109,12 +109,12 @@ get the slow clock-to-output. Read the models with these properties in mind:
   of wire inside the block at the slow corner, within the tables' last load
   of 1.2 pF.
 
-``make handoff-check FINAL_VARIANT=kit`` (``tests/handoff_check.py``)
+``make handoff-check`` (``tests/handoff_check.py``)
 compares the models with the sign-off's own timing in the folder that
 ``HANDOFF_SIGNOFF`` names. For each port group and corner it reads one
 clock-to-output and one setup arc and the same path in the sign-off's
-reports. On ``kit`` all 24 arcs agreed within 0.069 ns, against a tolerance
-of 0.08 ns (``handoff-2``). The run record Hand-off views explains the
+reports. On ``kit2`` all 24 arcs agreed within 0.069 ns, against a tolerance
+of 0.08 ns (``handoff-4``). The run record Hand-off views explains the
 mapping and the tolerance.
 
 Pins
@@ -124,9 +124,9 @@ Every signal pin lies on the block's edge. North and south pins are Metal2
 shapes of 0.2 by 0.8 um, and west pins are Metal3 shapes of 0.8 by 0.2 um.
 Positions are the pin centres along the edge, from the south-west corner of
 the outline. The table was written by ``flow/scripts/pin_table.py`` from the
-abstract of ``kit`` (``handoff-2``). The ECO was not allowed to move ports,
+abstract of ``kit2`` (``handoff-4``). The ECO was not allowed to move ports,
 pins or the outline, and the sign-off's ``frozen`` check found them equal to
-those of the base database ``closing2`` (``signoff-eco-1``).
+those of the base database ``closing2`` (``signoff-eco-5``).
 
 .. list-table::
    :header-rows: 1
@@ -180,36 +180,36 @@ the mean over the registers that each clock reaches (14,344 for ``clk`` and
      - 40 ns
      - 0.25 ns, 0.05 ns
      - 142 fF
-     - 2.801, 1.810, 1.249 ns
+     - 2.796, 1.806, 1.246 ns
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - 40 ns
      - 1.2 ns, 0.05 ns
      - 41 fF
-     - 0.474, 0.301, 0.204 ns
+     - 0.473, 0.301, 0.204 ns
 
 Periods and uncertainties are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc``, the mean arrivals are from ``signoff-eco-1``, and
-the pin capacitances from the slow model of ``handoff-2``. The sign-off drove
+``constraints/shift.sdc``, the mean arrivals are from ``signoff-eco-5``, and
+the pin capacitances from the slow model of ``handoff-4``. The sign-off drove
 each clock pin with ``sg13g2_buf_4``, which gave ``clk`` a transition of
 0.238 ns and a delay of 0.198 ns into the pin at the slow corner, with the
-late derate (``signoff-eco-1``). The mean arrivals count from the clock
+late derate (``signoff-eco-5``). The mean arrivals count from the clock
 source ahead of that driver, so they include its delay. Without derate that
 delay is 0.189 ns for ``clk`` and 0.055 ns for ``ring_clk`` at the slow
-corner, so the mean arrivals from the pin are 2.612 ns and 0.419 ns there.
+corner, so the mean arrivals from the pin are 2.607 ns and 0.418 ns there.
 The models assume an ideal transition at the pin.
 
 Balance the chip's tree so that the FFT and MAC registers on the other side
 of the ports are clocked at the block's pin arrival plus the block's mean
 arrival from the pin. Each model also states the earliest and latest clock
 arrival inside the block as ``min_clock_tree_path`` and
-``max_clock_tree_path`` at the clock pin: 1.67 to 3.02 ns for ``clk`` and
+``max_clock_tree_path`` at the clock pin: 1.66 to 3.02 ns for ``clk`` and
 0.37 to 0.39 ns for ``ring_clk`` at the slow corner, from the pin and
-without derate (``handoff-2``).
+without derate (``handoff-4``).
 
 The registers behind the ports are clocked close to the mean. The
-sign-off's ``clocks`` check passed 16 of 16 items on ``kit``
-(``signoff-eco-1``), so at every corner each register on a port path is
+sign-off's ``clocks`` check passed 16 of 16 items on ``kit2``
+(``signoff-eco-5``), so at every corner each register on a port path is
 clocked within 0.5 ns of the mean arrival for ``clk`` and within 1.2 ns for
 ``ring_clk``.
 
@@ -233,11 +233,11 @@ counting clock latency, and drop the removal check, because the
 synchronizers retime the release. In test mode (``scan_mode`` high) the
 synchronizers are bypassed, so the reset then reaches the registers
 directly, and the same 8 ns bound applies in the shift mode. At the slow
-corner the worst reset paths left 4.606 ns (``rst_n``) and 7.132 ns
-(``ring_rst_n``) of that bound (``signoff-eco-1``). The timing models turn
+corner the worst reset paths left 4.611 ns (``rst_n``) and 7.132 ns
+(``ring_rst_n``) of that bound (``signoff-eco-5``). The timing models turn
 the bound into setup arcs of ``rst_n`` against ``clk`` and ``ring_clk`` and
-of ``ring_rst_n`` against ``ring_clk`` (-2.318, +0.028 and -0.044 ns at the
-slow corner, ``handoff-2``). Where the chip's reset is asynchronous to these
+of ``ring_rst_n`` against ``ring_clk`` (-2.317, +0.029 and -0.044 ns at the
+slow corner, ``handoff-4``). Where the chip's reset is asynchronous to these
 clocks, constrain the reset pins as the block does, with a bound of their
 own.
 
@@ -247,8 +247,10 @@ Port budgets
 The block was closed to these budgets, in both directions. Every budget
 counts from the mean clock arrival at the block's registers. The constraints
 take that arrival at the register nearest the mean (``at_mean_arrival``),
-which ``tdec_func.sdc`` names (``u_core0/u_metric_b/read_data[38]`` for
-``clk`` and ``u_ring/erase_threshold[4]`` for ``ring_clk`` at slow). The
+which ``tdec_func.sdc`` names (``u_reestimator/u_stream/next_duo[4]`` for
+``clk`` and ``u_cfg_sync/config_pending`` for ``ring_clk`` at slow). The
+ECO's repairs moved the register nearest the mean, so these names differ
+from those of earlier databases. The
 functional mode uses the figures below. In the shift mode every port of
 ``clk`` gets 40% of the 40 ns period as its input budget and 45% as its
 output budget, and the ring ports keep 18 ns.
@@ -302,7 +304,7 @@ follows from the budgets:
   neighbour's capture register must not be clocked later than the block's
   mean arrival.
 
-The worst port paths in ``signoff-eco-1`` (``func`` mode, setup at the slow
+The worst port paths in ``signoff-eco-5`` (``func`` mode, setup at the slow
 corner, hold at the fast corner) show the room left inside the block:
 
 .. list-table::
@@ -314,31 +316,29 @@ corner, hold at the fast corner) show the room left inside the block:
      - Hold, input
      - Hold, output
    * - ``fft``
-     - 2.587 ns (``fft_valid``)
-     - 3.365 ns (``fft_ready``)
-     - -0.021 ns (``fft_data[63]``)
-     - 0.375 ns (``fft_ready``)
+     - 2.470 ns (``fft_data[63]``)
+     - 3.360 ns (``fft_ready``)
+     - 0.035 ns (``fft_data[10]``)
+     - 0.377 ns (``fft_ready``)
    * - ``mac``
      - 1.534 ns (``mac_ready``)
-     - 3.205 ns (``mac_valid``)
-     - 0.043 ns (``mac_ready``)
-     - 0.238 ns (``mac_data[18]``)
+     - 3.201 ns (``mac_valid``)
+     - 0.040 ns (``mac_ready``)
+     - 0.240 ns (``mac_data[18]``)
    * - ``ring``
      - 18.446 ns (``ring_in[0]``)
-     - 20.115 ns (``ring_out[4]``)
+     - 20.114 ns (``ring_out[4]``)
      - 0.082 ns (``ring_in_start``)
      - 0.152 ns (``ring_out[3]``)
    * - ``scan``
-     - 2.835 ns (``scan_in[1]``)
-     - 1.488 ns (``scan_out[1]``)
-     - 0.056 ns (``scan_in[7]``)
+     - 2.793 ns (``scan_in[0]``)
+     - 1.561 ns (``scan_out[2]``)
+     - 0.054 ns (``scan_in[7]``)
      - 0.223 ns (``scan_out[7]``)
 
-``fft_data[63]`` into ``u_ingest/in_data[63]`` misses hold by 0.021 ns at
-the fast corner and by 0.014 ns at the slow corner, in both modes. Until the
-block is repaired, the FFT block must keep ``fft_data[63]`` stable for at
-least 0.021 ns after the block's mean clock arrival instead of the budget's
-0.
+Every port meets its budget at every corner. The hold margins at the inputs
+are small (0.035 to 0.082 ns at fast), so a neighbour that launches before
+the block's mean clock arrival takes them away first.
 
 Power
 -----
@@ -346,17 +346,14 @@ Power
 The supply pins are 63 VDD and 63 VSS straps on TopMetal1, 4.0 um wide, that
 run the whole height of the core (y from about 7 to 1,191 um). The left
 edges of the VSS straps lie at x = 19.28 + 75.6 n um and those of the VDD
-straps at x = 27.28 + 75.6 n um, for n = 0 to 62 (abstract of ``handoff-2``).
+straps at x = 27.28 + 75.6 n um, for n = 0 to 62 (abstract of ``handoff-4``).
 The block's grid joins them down to the Metal1 cell rails and, through
 Metal5 straps, to the SRAMs' supply pins. The sign-off's ``grid`` check
-passed on ``kit`` (``signoff-eco-1``).
+passed on ``kit2`` (``signoff-eco-5``).
 
-The workload used 138.8 mW at the typical corner, about 116 mA at 1.2 V on
-average (``signoff-eco-1``, whose ``power`` check passed). The figure is the
-sum over the check's own table of instances (``power/instances.tsv``),
-because the run stopped before it wrote its report. The static drop of
-``kit`` has no verdict. The ``ir`` check of ``signoff-eco-1`` did not report,
-and only its VSS session finished, with a worst drop of 0.09% (1.06 mV).
+The workload used 138.8 mW at the typical corner, about 116 mA at
+1.2 V on average (``signoff-eco-5``). The static drop was 0.05% on VDD
+(0.65 mV) and 0.09% on VSS (1.06 mV) at worst (``signoff-eco-5``, ``ir``).
 That check feeds each net along the whole length of every TopMetal1 strap,
 so its figure does not include the chip's feed. The chip must provide:
 
@@ -385,11 +382,10 @@ chip decides the halo around it.
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. On the base
-database ``closing2``, chain 0 holds 1,807 flops and chains 1 to 7 hold
-1,806 each, and all eight shifted correctly (``make scan-shift`` on
-``closing2``). The kit-update ECO adds and resizes cells but removes no
-flop. The scan-shift testbench has not been run on ``kit``. Chains 0 to 6
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds
+1,807 flops and chains 1 to 7 hold 1,806 each, and all eight shifted
+correctly on ``kit2`` (``tests/scan_shift/run.sh`` on its database, run
+``scan-shift-kit2``) as on the base ``closing2``. Chains 0 to 6
 are clocked by ``clk``. Chain 7 ends on the ring node's registers behind a
 lockup latch, so ``scan_out[7]`` is timed against ``ring_clk``.
 
@@ -412,8 +408,8 @@ lockup latch, so ``scan_out[7]`` is timed against ``ring_clk``.
 Hold ``scan_mode`` and ``scan_en`` low in functional operation. In test mode
 the reset synchronizers are bypassed and the clock gates are opened by
 ``scan_en``. In the shift mode at the slow corner, the worst scan paths had
-18.905 ns (``scan_out[1]``) and 21.835 ns (``scan_in[1]``) of setup slack
-(``signoff-eco-1``). No test patterns come with the block.
+18.978 ns (``scan_out[2]``) and 21.793 ns (``scan_in[0]``) of setup slack
+(``signoff-eco-5``). No test patterns come with the block.
 
 Ring
 ----
@@ -430,47 +426,30 @@ and ``ring_out`` stay low. The registers and the frame rules are in the
 interface document (Ring).
 
 The ring ports have 18 ns of the 40 ns period on each side of the block,
-counted from the mean ``ring_clk`` arrival of 0.474 ns at the slow corner
-(``signoff-eco-1``).
+counted from the mean ``ring_clk`` arrival of 0.473 ns at the slow corner
+(``signoff-eco-5``).
 
 Known limits and open items
 ---------------------------
 
-These hold for ``kit``. The sign-off's misses are to be repaired by a second
-pass of the kit-update ECO, and the views are then to be written again from
-its database and checked against its own sign-off.
+These hold for ``kit2``, release 1.0.
 
-* The ``electrical`` check failed 4 of its 19 items (``signoff-eco-1``),
-  slew and capacitance at the slow corner in both modes. The SRAM input
-  ``u_llr1/u_macro/A_DIN[18]`` sees a transition of 0.612 ns against its
-  limit of 0.595 ns. Six flop outputs drive more than their capacitance
-  limit, the worst being
-  ``u_core0/u_input_stack/read_stage[12]$_DFF_PN0_/Q`` with 630 fF against
-  600 fF and ``g_core1.u_core1/u_boundary/alpha_pending[54]$_DFFE_PN0P_/Q``
-  with 323.7 fF against 300 fF.
-* The ``slack`` check failed 5 of its 39 items (``signoff-eco-1``). In the
-  ``func`` mode at the slow corner, 4 of 29,815 endpoints miss setup, by
-  0.070 ns at worst, from ``u_reestimator/u_even/m3_square_i[3]`` to
-  ``u_reestimator/u_even/used``, so the block does not yet meet its 8.333 ns
-  period there. The port ``fft_data[63]`` misses hold into
-  ``u_ingest/in_data[63]`` by 0.0205 ns at fast and 0.0136 ns at slow, in
-  both modes (see Port budgets).
-* ``signoff-eco-1`` stopped after its ``sdc`` check (2,110 s) and gave no
-  verdict for drc, lvs, routing, rtl, ir and mutants, and no final verdict.
-  Of the checks that reported, electrical and slack failed and the other 21
-  passed. Until drc and lvs report on this GDS, the layout of ``kit`` is not
-  verified against the kit's rules or against its netlist.
+* The block is not signed off. Its complete sign-off (``signoff-eco-5``)
+  passed 29 checks, among them setup, hold, electrical, lvs, rtl, IR and DRC with every rule set, and ended SIGNOFF OPEN on the mutant item alone. The benches catch 24 of 30 mutants against the 26 needed
+  (``signoff/pending``), and the release run (``release-eco-1``) fails on
+  that item alone. None of this changes what the chip must provide.
+* Setup is met by 0.010 ns at the slow corner, on paths inside the
+  re-estimator's even lane. No port path is near its budget (see Port
+  budgets), so the margin does not move the chip's constraints, but a
+  derate larger than the sign-off's 5% would show misses there.
 * The IR-drop check feeds every TopMetal1 strap along its whole length (see
   Power).
-* The timing models carry no on-chip variation derate (see Views).
-* The benches catch 24 of 30 mutants, against the 26 needed, as measured at
-  commits d6e7ae7 and c42ee7b (``signoff/pending``).
-* On the base ``closing2``, the SRAM clock leads and the hold buffers on SRAM
-  inputs miss their targets (``signoff/pending``). At the slow corner the
-  leads of ``u_carrier1`` (0.792 ns), ``u_ext1`` port A (0.709 ns), port B
-  (1.067 ns) and ``u_llr1`` (0.739 ns) lie outside 0.8 to 1.0 ns, and at the
-  fast corner ``u_ext1`` port A (0.266 ns) and ``u_llr1`` (0.287 ns) lie
-  below 0.3 ns, and two hold buffers drive SRAM inputs. These were measured
-  on ``closing2`` and not again on ``kit``.
-
-Neither of the last two items changes what the chip must provide.
+* The timing models carry no on-chip variation derate (see Views), and the
+  hand-off check compares setup arcs and the late clock-to-output only.
+* The SRAM clock leads and the hold buffers on SRAM inputs miss their
+  targets (``signoff/pending``). At the slow corner the leads of ``u_ext1``
+  port A (0.726 ns), port B (1.088 ns) and ``u_llr1`` (0.758 ns) lie outside
+  0.8 to 1.0 ns, at the fast corner ``u_ext1`` port A (0.270 ns) and
+  ``u_llr1`` (0.292 ns) lie below 0.3 ns, and two hold buffers drive SRAM
+  inputs (``make targets-check`` with the sign-off's extraction of
+  ``kit2``). The sign-off's setup and hold checks on these paths passed.

@@ -797,8 +797,8 @@ and ``5_1_grt.odb`` use placement estimates for the wires.
    * - Targets
      - ``6_final.odb`` of the released ``kit2`` with the extraction of
        ``signoff-eco-4`` (the SPEF views of ``handoff-3``, equal to it but
-       for the date), commit bd9d337 and again after the shared module was
-       split out
+       for the date), at commit 3be0576 and again with the shared module
+       of 7a92c1e
      - 52.77% starting utilization (PASS), zone C at most 63.0% (PASS), 2
        hold buffers on SRAM inputs (OPEN). SRAM clock leads of 0.726 to
        1.088 ns at slow, with ``u_ext1`` A (0.726 ns) and ``u_llr1``

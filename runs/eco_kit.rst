@@ -421,9 +421,9 @@ moment by this run, the DRC of ``signoff-9`` and the extraction of ``kit``
 that the second pass below had just started. The run wrote no report and
 no verdict line, and routing, IR, mutants, rtl, lvs and DRC never reported
 on ``kit``; its three orphaned DRC processes were stopped by hand at 18:31.
-At most two of these heavy runs go side by side from here, which is what
-``make signoff`` starts (the base's sign-off beside the kit ECO, then the
-kit's sign-off beside the end of the base's).
+Two sign-off runs side by side were later stopped the same way
+(``signoff-eco-4``, below), so ``make signoff`` now holds its sign-off runs
+apart with a lock and lets only the kit ECO's sessions run beside one.
 
 The same hold miss shows at slow and in ``shift``. The other four
 capacitance pins are three flop outputs at 304.8 to 310.6 fF against 300 and the
@@ -495,19 +495,131 @@ routing (7 of 7) and lvs (13 of 13) on ``kit2``, in 2,033 s. The complete
 sign-off of ``kit2``, with DRC, rtl, IR, gatesim, power and mutants, has
 not run.
 
+Sign-off of the second pass
+---------------------------
+
+``signoff-eco-4`` (``signoff run signoff/tdec_eco.toml -j 8 --record`` on
+``kit2``, commit bd9d337, from 22:03:50) ran beside the base's release run
+``release-base-1`` (``-j 6``). It passed 23 checks and left mutants open,
+with setup, hold, electrical, gatesim and power among them, and was
+stopped by the out-of-memory killer at 22:31:39 while its rule sets, lvs and
+IR sessions ran beside those of the other run (its own process held 14 GB).
+It wrote no report, and its orphaned rule-set processes were stopped by
+hand. Run alone, ``tdec_eco`` used up to 40 GB of the machine's 47
+(``signoff-eco-5``, sampled every 30 s), so no sign-off run shares the
+machine with another from here.
+
+``signoff-eco-5`` is the complete run, alone: ``signoff run
+signoff/tdec_eco.toml -j 8 --record`` at commit 3be0576 on the database and
+GDS of ``kit2-1``, from 22:53:59. The lines it printed, notes left out but
+for the open item:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  bench        16 of 16 items passed, 82 s
+   PASS  structure    7 of 7 items passed, 121 s
+   PASS  placement    3 of 3 items passed, 178 s
+   PASS  antenna      1 of 1 items passed, 282 s
+   PASS  crossings    7 of 7 items passed, 350 s
+   PASS  coverage     7 of 7 items passed, 354 s
+   PASS  grid         7 of 7 items passed, 381 s
+   PASS  equiv        6 of 6 items passed, 387 s
+   PASS  parasitics   3 of 3 items passed, 652 s
+   PASS  electrical   19 of 19 items passed, 653 s
+   PASS  slack        39 of 39 items passed, 662 s
+   PASS  corners      15 of 15 items passed, 666 s
+   PASS  frozen       4 of 4 items passed, 710 s
+   PASS  gatesim      24 of 24 items passed, 1087 s
+   PASS  macros       19 of 19 items passed, 1164 s
+   PASS  exceptions   3 of 3 items passed, 1183 s
+   PASS  constrained  19 of 19 items passed, 1184 s
+   PASS  clocks       16 of 16 items passed, 1184 s
+   PASS  sdc          23 of 23 items passed, 1235 s
+   PASS  power        4 of 4 items passed, 1327 s
+   PASS  ir           2 of 2 items passed, 1821 s
+   PASS  routing      7 of 7 items passed, 1938 s
+   OPEN  mutants      1 of 2 items passed, 2001 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside) [open: ...]
+   PASS  lvs          13 of 13 items passed, 2308 s
+   PASS  rtl          7 of 7 items passed, 2327 s
+   PASS  drc          3 of 3 items passed, 10298 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_block_cycles=10628 synth_cells=1.4272e+05 die_area_um2=5.6895e+06 core_area_um2=5.5996e+06 cell_area_um2=2.3452e+06 wire_length_um=7.6942e+06 power_mw=138.8 period_ns=8.333 setup_slack_ns=0.009742 hold_slack_ns=0.034437 timed_endpoints=87493 exceptions=16 excepted_endpoints=27952 max_delays_ns=8
+   SIGNOFF OPEN tdec_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+The run took 10,359 s, 10,298 of them in the kit's rule sets (862 KLayout
+rules with the extra ones, 0 markers). Setup, hold, recovery and removal in
+both modes at every corner, every electrical item, lvs (13 of 13), rtl
+(7 of 7), equivalence, the frozen ports, pins, pin order and outline, IR
+(0.05% on VDD, 0.09% on VSS) and DRC passed on ``kit2``, and the only open
+item is the mutant shortfall that ``tdec`` has too. The ``frozen`` check's
+own figures count 5,053 cells added, 2,080 removed, 25,132 resized and
+11,409 moved against ``closing2``. They include fill and every barred cell
+replaced: a scratch count on the two databases found 11,403 of the moved
+cells to be barred cells given an allowed master (wider cells, legalized
+beside their old places) and the other 6 to be resized allowed cells, and
+no cell that kept its master moved. ``make eco-check`` leaves the
+replacements out by definition and counts 905 touched cells (0.58%).
+``runs/signoff.csv`` took the run's figures (``--record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base ``closing2`` (``signoff-9``, installed kit)
+     - First pass ``kit`` (``signoff-eco-1``)
+     - Second pass ``kit2`` (``signoff-eco-5``)
+   * - Barred instances
+     - 27,200 (``dlygate4sd3_1`` 937, ``buf_1`` 11,629, ``inv_1`` 12,554,
+       ``a221oi_1`` 206, ``a22oi_1`` 1,874)
+     - 0
+     - 0
+   * - Touched cells against ``closing2`` (``make eco-check``)
+     -
+     - 715 (0.46%)
+     - 905 (0.58%)
+   * - Setup, slow corner (ns)
+     - +0.208
+     - -0.070 (4 endpoints)
+     - +0.010
+   * - Hold, fast corner (ns)
+     - +0.039
+     - -0.021 (``fft_data[63]``)
+     - +0.034
+   * - Electrical items
+     - 19 of 19
+     - 15 of 19 (1 slew, 6 capacitance pins)
+     - 19 of 19
+   * - Power, workload at typical (mW)
+     - 135.7
+     - 138.8 (summed from its instance table)
+     - 138.8
+   * - Verdict
+     - SIGNOFF OPEN (mutants)
+     - none (stopped after ``sdc``)
+     - SIGNOFF OPEN (mutants)
+   * - Run time of the stage
+     - 1 h 6 min (``closing2-3``, the closing ECO's second pass)
+     - 3 h 21 min (``eco-kit-5``, 6 threads)
+     - 2 h 50 min (``kit2-1``, 6 threads)
+
 Open
 ----
 
-- ``kit2`` is not yet signed off in full: only ``signoff-eco-2`` and
-  ``signoff-eco-3`` (nine checks) have judged it, and its stage has run only as ``make
-  eco-kit2-run``, which writes no stamp.
-- ``kit`` came from the trial base ``closing2b``, byte-identical to
-  ``closing2``. ``make eco-kit`` with the default base runs the stage once
-  more because its stamp holds the base's path, and that rerun is to be
-  compared with ``eco-kit-5`` byte for byte.
-- ``signoff-eco-1`` was stopped by the out-of-memory killer before
-  routing, IR, mutants, rtl, lvs and DRC reported, so ``kit`` has no
-  verdict in those classes.
+- ``make eco-kit`` with the default base and ``make eco-kit2`` have not run
+  through their stamps. ``kit`` came from the trial base ``closing2b``,
+  byte-identical to ``closing2``, and the stage's stamp holds the base's
+  path, so ``make signoff`` runs the first pass once more, and the second
+  pass after it, since ``kit2-1`` was made by ``make eco-kit2-run``, which
+  writes no stamp. Both reruns are to be compared with ``eco-kit-5`` and
+  ``kit2-1`` byte for byte.
 - The flow's final report of ``kit`` lost the parasitics of over 1,000
   replacement cells (``STA-1648``); the ECO's own and the sign-off's
   timing read their own extraction and are not affected.
@@ -516,4 +628,4 @@ Open
   SPEF 5% heavier and report the timing (``flow/scripts/eco_finish.tcl``).
   They are to move into the shared ``flow/scripts/eco_repair.tcl`` at the
   next change of the closing ECO, since editing either file runs both
-  passes again (over an hour for the closing ECO, four for the kit ECO).
+  passes again (over an hour for the closing ECO, six for the kit ECO).

@@ -4,9 +4,11 @@ Hand-off views
 ``make handoff`` writes the views that chip integration receives (abstract,
 netlist, GDS, SPEF, timing models and SDC) from the final database, and
 ``make handoff-check`` compares the timing models with the sign-off's own
-timing. ``handoff-2`` is the run on the kit-update ECO (variant ``kit``),
-whose views the integration guide describes. ``handoff-1``, on the closing
-ECO's database ``closed2``, is kept below as history.
+timing. ``handoff-3`` and ``handoff-4`` are the runs on the released design,
+the kit-update ECO's second pass (variant ``kit2``), whose views the
+integration guide describes. ``handoff-2``, on the first pass ``kit``, and
+``handoff-1``, on the closing ECO's database ``closed2``, are kept below as
+history.
 
 Mapping a view to the sign-off
 ------------------------------
@@ -47,6 +49,98 @@ Each group's ports are the ones of its worst sign-off path at slow, output
 setup for the clock-to-output arc and input setup for the setup arc, and the
 same ports are read at every corner. The ports therefore change with the
 database.
+
+handoff-3 and handoff-4, released design
+----------------------------------------
+
+``handoff-3`` is ``make handoff`` (one job) at commit ea22f42 on the database
+and GDS of ``kit2-1`` (variant ``kit2``, ``HANDOFF_VARIANT`` by default). It
+ran from 22:06:02 to 22:21:48 (946 s) beside two sign-off runs, and wrote
+every view with the updated kit's rules of each corner at scale 1, as for
+``kit``. Every extraction log reads::
+
+   [INFO RCX-0045] Extract 158332 nets, 917705 rsegs, 917705 caps, 1283499 ccs
+
+and every session renamed 4,534 instances and nets with escaped slashes and
+read ``Parasitics: 673 drivers without a load are bare, 0 partly annotated``.
+
+The abstract of ``handoff-3`` obstructed Metal1 to TopMetal1 from x = 0 to
+4,747.825 um only, the extent of the occupied shapes, which left a strip of
+0.335 um inside the east edge of the 4,748.16 um outline open to the chip's
+wiring (on ``kit`` the rectangles ended at 4,747.345 um). The layout session
+of ``flow/handoff.tcl`` now widens each obstruction to the outline and stops
+when one of the six layers is missing; with ``LAYER TopMetal1`` taken out of
+a copy of the abstract, the same lines stopped with ``the abstract obstructs
+5 of Metal1 to TopMetal1 with 6 rectangles`` and status 1. ``handoff-4`` is
+``make -j2 handoff`` after that change (commit 3be0576), which
+wrote the abstract, netlist, Liberty and SDC views again from 22:35:49 to
+22:41:23 (334 s) and kept the SPEF files of ``handoff-3``. Its abstract
+differs from that of ``handoff-3`` in the six ``OBS`` rectangles only
+(``RECT 0 0 4748.16 1198.26``); the pin table from it equals that of
+``kit`` (``flow/scripts/pin_table.py``, 149 signal pins).
+
+Each SPEF view equals the sign-off's extraction of the same corner in
+``signoff-eco-4`` (``build/signoff/tdec_eco/parasitics``) apart from the
+``*DATE`` line, 6,254,355 lines each. Each SDC view, with its 60
+``set_load`` values taken from pF to fF, equals the constraints that the
+sign-off read in its mode at the slow corner (485 lines each). Both name
+the reference registers ``u_reestimator/u_stream/next_duo[4]$_DFFE_PN0P_/CLK``
+for the 253 budget lines of ``clk`` and
+``u_cfg_sync/config_pending$_DFF_PN1_/CLK`` for the 39 of ``ring_clk``: the
+ECO's repairs moved the register nearest the mean arrival.
+
+``make handoff-check`` on the views of ``handoff-4`` against the timing of
+``signoff-eco-4`` printed the table below, equal line for line to the one it
+printed on the views of ``handoff-3``, and again equal once the complete run
+``signoff-eco-5`` had replaced that folder (same database, commit 3be0576).
+The three SPEF views also equal ``signoff-eco-5``'s extraction but for the
+date:
+
+.. code-block:: text
+
+   corner   group arc   port         clock       slack  sign-off     view    diff
+   slow     fft   c2q   fft_ready    clk         3.360     3.962    3.896  -0.067 ok
+   slow     fft   setup fft_data[63] clk         2.470    -0.717   -0.663  +0.054 ok
+   slow     mac   c2q   mac_valid    clk         3.201     3.685    3.619  -0.067 ok
+   slow     mac   setup mac_ready    clk         1.534    -0.239   -0.170  +0.069 ok
+   slow     ring  c2q   ring_out[4]  ring_clk   20.114     1.071    1.028  -0.043 ok
+   slow     ring  setup ring_in[0]   ring_clk   18.446     1.771    1.818  +0.047 ok
+   slow     scan  c2q   scan_out[2]  clk         1.561     5.247    5.181  -0.067 ok
+   slow     scan  setup scan_in[0]   clk         2.793    -1.241   -1.223  +0.018 ok
+   typical  fft   c2q   fft_ready    clk         3.966     2.468    2.445  -0.023 ok
+   typical  fft   setup fft_data[63] clk         3.383    -0.554   -0.535  +0.018 ok
+   typical  mac   c2q   mac_valid    clk         3.674     2.318    2.294  -0.024 ok
+   typical  mac   setup mac_ready    clk         2.604    -0.233   -0.207  +0.025 ok
+   typical  ring  c2q   ring_out[4]  ring_clk   20.382     0.663    0.643  -0.021 ok
+   typical  ring  setup ring_in[0]   ring_clk   19.368     1.066    1.089  +0.023 ok
+   typical  scan  c2q   scan_out[2]  clk         2.669     3.275    3.251  -0.023 ok
+   typical  scan  setup scan_in[0]   clk         3.548    -0.853   -0.835  +0.018 ok
+   fast     fft   c2q   fft_ready    clk         4.281     1.650    1.650  -0.001 ok
+   fast     fft   setup fft_data[63] clk         3.880    -0.446   -0.447  -0.000 ok
+   fast     mac   c2q   mac_valid    clk         3.913     1.573    1.572  -0.001 ok
+   fast     mac   setup mac_ready    clk         3.218    -0.240   -0.237  +0.003 ok
+   fast     ring  c2q   ring_out[4]  ring_clk   20.533     0.435    0.428  -0.008 ok
+   fast     ring  setup ring_in[0]   ring_clk   19.887     0.666    0.676  +0.010 ok
+   fast     scan  c2q   scan_out[2]  clk         3.270     2.185    2.184  -0.001 ok
+   fast     scan  setup scan_in[0]   clk         3.947    -0.606   -0.598  +0.008 ok
+
+   Tolerance 0.080 ns
+   PASS 24 arcs compared, 0 failures
+
+The largest differences are again -0.067 ns (``fft_ready``, ``mac_valid``
+and ``scan_out[2]`` clock-to-output) and +0.069 ns (``mac_ready`` setup),
+all at the slow corner. The ECO moved the sign-off's figures by at most
+0.2 ns (``fft_data[63]`` setup, now the worst ``fft`` input at 2.470 ns) and
+the views followed them.
+
+Not checked in handoff-3 and handoff-4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check reads setup arcs and the late clock-to-output only. Hold arcs, the
+early clock-to-output, the ``shift`` mode and the clock pins' tree paths are
+not compared, and the abstract and the netlist are not compared with the
+GDS. The check was not run again on a bad input with these views; its
+failures on bad inputs are shown under ``handoff-2`` and ``handoff-1``.
 
 handoff-2, kit-update ECO
 -------------------------

@@ -360,6 +360,58 @@ sign-off's own extraction at each corner.
      -
      - not run
      - 5 of 5 checks passed, lvs 13 of 13
+   * - ``signoff-eco-4``
+     - bd9d337 / 29f17f5
+     - every check of ``tdec_eco`` on ``kit2-1``; stopped by the
+       out-of-memory killer after 24 checks (beside ``release-base-1``)
+     - +0.010
+     - 0
+     - +0.034
+     -
+     - no verdict (stopped while its rule sets ran)
+     - 23 checks passed and mutants open (pending row) before the stop; see
+       runs/release.rst
+   * - ``signoff-eco-5``
+     - 3be0576 / 29f17f5, variant ``kit2``
+     - ``signoff run signoff/tdec_eco.toml -j 8 --record`` on ``kit2-1``,
+       alone
+     - +0.010
+     - 0
+     - +0.034
+     -
+     - 0 (every rule set, 862 rules, 10,298 s)
+     - SIGNOFF OPEN on mutants only, 29 checks passed, 10,359 s; see
+       runs/eco_kit.rst
+   * - ``release-base-1``
+     - bd9d337 / 578ff74, variant ``closing2``
+     - ``signoff run signoff/tdec.toml -j 6 --release`` on ``closing2-3``
+     - +0.208
+     - 0
+     - +0.039
+     -
+     - 0 (main rule sets; a release of over 10,000 cells leaves out the extra
+       ones)
+     - SIGNOFF FAIL on mutants only, 29 checks passed, 2,982 s; see
+       runs/release.rst
+   * - ``handoff-3``, ``handoff-4``
+     - ea22f42, 3be0576 / 29f17f5
+     - hand-off views of ``kit2-1`` and their check against ``signoff-eco-4``'s
+       timing
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 arcs within 0.08 ns (largest 0.069 ns), see runs/handoff.rst
+   * - ``scan-shift-kit2``
+     - bd9d337 / 29f17f5
+     - ``tests/scan_shift/run.sh`` on the database of ``kit2-1``
+     -
+     -
+     -
+     -
+     -
+     - 8 of 8 chains shifted (1,807 and 1,806 flops)
    * - ``eco-kit-3``, ``eco-kit-4``
      - 98978df, variant ``kit``
      - kit-update ECO trials from ``closing-1`` and ``closing2-1``, stopped in
@@ -386,12 +438,12 @@ Records
 The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst``,
 ``runs/eco.rst``, ``runs/closure.rst``, ``runs/worst_paths.rst``,
-``runs/kit_update.rst``, ``runs/eco_kit.rst``, ``runs/signoff.rst`` and
-``runs/handoff.rst``. The routed picture in the README is from
-``closing2-3`` (``make routed-picture``), and ``runs/placed.png`` from
-``place-4`` (``flow/scripts/layout_picture.py``).
+``runs/kit_update.rst``, ``runs/eco_kit.rst``, ``runs/signoff.rst``,
+``runs/handoff.rst`` and ``runs/release.rst``. The routed pictures are from
+``closing2-3`` (``runs/routed.png``) and ``kit2-1``
+(``runs/routed_kit2.png``), both by ``make routed-picture``, and
+``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
 
 ``runs/signoff.csv`` is written by the sign-off itself (``signoff run
---record``): the ``tdec`` rows last by ``signoff-9``. No run of
-``signoff/tdec_eco.toml`` has ended yet, so its rows are from an earlier
-partial run.
+--record``): the ``tdec`` rows last by ``signoff-9``, the ``tdec_eco`` rows
+by ``signoff-eco-5``.

@@ -1,0 +1,140 @@
+Release runs
+============
+
+``signoff run --release`` applies the release bars: an item on the pending
+list fails instead of standing open. On IHP, a release of over 10,000 cells
+runs the kit's main DRC rule sets and leaves out its extra ones, which the
+complete runs (``signoff-9`` on the base, ``signoff-eco-5`` on the released
+design) ran and passed. Each release run below wrote into a folder of its
+own (``--out``), so the complete runs' folders were kept.
+
+release-base-1: the base, ``tdec``
+----------------------------------
+
+``signoff run signoff/tdec.toml -j 6 --release --out
+build/signoff/tdec_release`` at commit bd9d337, on ``closing2`` (the
+database and GDS of ``closing2-3``, the ones that ``signoff-9`` judged). It
+ran from 22:03:52 to 22:53:34 (2,982 s), for its first half beside
+``signoff-eco-4``. The lines it printed, notes left out but for the failing
+item:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  structure    7 of 7 items passed, 130 s
+   PASS  bench        16 of 16 items passed, 248 s
+   PASS  antenna      1 of 1 items passed, 357 s
+   PASS  crossings    7 of 7 items passed, 361 s
+   PASS  coverage     7 of 7 items passed, 375 s
+   PASS  placement    3 of 3 items passed, 460 s
+   PASS  equiv        6 of 6 items passed, 463 s
+   PASS  grid         7 of 7 items passed, 715 s
+   PASS  parasitics   3 of 3 items passed, 801 s
+   PASS  electrical   19 of 19 items passed, 802 s
+   PASS  slack        39 of 39 items passed, 808 s
+   PASS  corners      12 of 12 items passed, 1019 s
+   PASS  exceptions   3 of 3 items passed, 1241 s
+   PASS  clocks       16 of 16 items passed, 1243 s
+   PASS  constrained  19 of 19 items passed, 1243 s
+   PASS  sdc          23 of 23 items passed, 1250 s
+   PASS  power        4 of 4 items passed, 1375 s
+   PASS  lvs          13 of 13 items passed, 2453 s
+   PASS  routing      6 of 6 items passed, 2455 s
+   PASS  ir           2 of 2 items passed, 2509 s
+   PASS  macros       19 of 19 items passed, 2525 s
+   PASS  gatesim      24 of 24 items passed, 2545 s
+   PASS  drc          3 of 3 items passed, 2632 s
+   FAIL  mutants      1 of 2 items passed, 2891 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  rtl          7 of 7 items passed, 2964 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_block_cycles=10628 synth_cells=1.4272e+05 die_area_um2=5.6895e+06 core_area_um2=5.5996e+06 cell_area_um2=2.2832e+06 wire_length_um=7.6268e+06 power_mw=135.7 period_ns=8.333 setup_slack_ns=0.20775 hold_slack_ns=0.038665 timed_endpoints=87493 exceptions=16 excepted_endpoints=27952 max_delays_ns=8
+   SIGNOFF FAIL tdec (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Left open by the release bars: the mutant shortfall, ``mutants:all``, 24 of
+30 caught (80% against 85%), the one item that stands in
+``signoff/pending`` for ``tdec``. The control set passed (16 of 20, 80%
+against 70%). Every other check passed, and the figures equal those of
+``signoff-9`` (the ``record`` check compared all 16 with
+``runs/signoff.csv``). The drc check ran the main rule sets (590 KLayout
+rules, 0 markers) and notes that the extra rules were not run, as at every
+release of over 10,000 cells, and that density was not checked; the rtl
+check notes again that 26 of 46,668 compare points rest on 20,000 random
+cycles rather than a full proof.
+
+release-eco-1: the released design, ``tdec_eco``
+-------------------------------------------------
+
+``signoff run signoff/tdec_eco.toml -j 8 --release --out
+build/signoff/tdec_eco_release`` at commit 3426ead, release 1.0, on ``kit2``
+(the database and GDS of ``kit2-1``, the ones that ``signoff-eco-5``
+judged). It ran alone from 02:07:48 to 02:54:55 (2,827 s). The lines it
+printed, notes left out:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 80 s
+   PASS  bench        16 of 16 items passed, 117 s
+   PASS  structure    7 of 7 items passed, 149 s
+   PASS  antenna      1 of 1 items passed, 301 s
+   PASS  coverage     7 of 7 items passed, 349 s
+   PASS  placement    3 of 3 items passed, 384 s
+   PASS  grid         7 of 7 items passed, 404 s
+   PASS  equiv        6 of 6 items passed, 418 s
+   PASS  crossings    7 of 7 items passed, 698 s
+   PASS  parasitics   3 of 3 items passed, 806 s
+   PASS  electrical   19 of 19 items passed, 807 s
+   PASS  slack        39 of 39 items passed, 815 s
+   PASS  corners      15 of 15 items passed, 820 s
+   PASS  frozen       4 of 4 items passed, 896 s
+   PASS  gatesim      24 of 24 items passed, 1186 s
+   PASS  exceptions   3 of 3 items passed, 1316 s
+   PASS  clocks       16 of 16 items passed, 1318 s
+   PASS  constrained  19 of 19 items passed, 1321 s
+   PASS  sdc          23 of 23 items passed, 1326 s
+   PASS  macros       19 of 19 items passed, 1385 s
+   PASS  power        4 of 4 items passed, 1414 s
+   PASS  routing      7 of 7 items passed, 1867 s
+   PASS  ir           2 of 2 items passed, 1918 s
+   FAIL  mutants      1 of 2 items passed, 1929 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  rtl          7 of 7 items passed, 2316 s
+   PASS  drc          3 of 3 items passed, 2398 s
+   PASS  lvs          13 of 13 items passed, 2799 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_block_cycles=10628 synth_cells=1.4272e+05 die_area_um2=5.6895e+06 core_area_um2=5.5996e+06 cell_area_um2=2.3452e+06 wire_length_um=7.6942e+06 power_mw=138.8 period_ns=8.333 setup_slack_ns=0.009742 hold_slack_ns=0.034437 timed_endpoints=87493 exceptions=16 excepted_endpoints=27952 max_delays_ns=8
+   SIGNOFF FAIL tdec_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Left open by the release bars: the mutant shortfall, ``mutants:all``, 24 of
+30 caught, the one item that stands in ``signoff/pending`` for
+``tdec_eco``; the control set passed. Every other check passed, among them
+the ``record`` check, which found all 16 figures equal to those that
+``signoff-eco-5`` wrote to ``runs/signoff.csv``, and ``frozen`` (4 of 4).
+The drc check ran the main rule sets (590 KLayout rules, 0 markers) and
+notes that the extra rules were not run, as at every release of over 10,000
+cells; ``signoff-eco-5`` ran them on the same GDS (862 rules, 0 markers).
+After the run, ``make eco-check`` at the same commit against ``closing2``
+printed ``ECO CHECK PASS (0 failed)``: no barred instance, every macro in
+place, 905 touched cells (893 added, 12 resized), 0.58% of 155,328.
+
+Open items at release 1.0
+-------------------------
+
+- The mutant shortfall, 24 of 30 caught against 26, in both configurations:
+  both release runs fail on it and on nothing else. The prover left the six
+  survivors undecided (verification guide, Mutants).
+- The own targets of the SRAM clock leads and of the hold buffers on SRAM
+  inputs (``signoff/pending``), which the sign-off does not judge.

@@ -9,87 +9,103 @@ carriers for erasure, and sends 2,048 decoded bits a block to the MAC. It is
 one flat block with ten SRAM macros, a register ring on its own clock, and
 eight scan chains.
 
-![Routed tdec](runs/routed.png)
+![Routed tdec, release 1.0](runs/routed_kit2.png)
 
-The design is not signed off, and release 1.0 has not been made. The picture
-shows the routed final database of the flow after both passes of its closing
-ECO (variant `closing2`; macros light green, Metal2 to Metal5 wiring over
-the band), which `signoff/tdec.toml` judges. Its complete sign-off run,
-`signoff-9`, passed 28 checks, among them setup and hold in both modes at
-every corner, electrical, lvs, rtl and DRC with all three rule sets, and
-ended SIGNOFF OPEN with the mutant shortfall as its only open item.
+Release 1.0 is the block taken through the kit update after freeze: the
+flow variant `kit2`, the second pass of the kit ECO on the signed-off base
+`closing2`, judged by `signoff/tdec_eco.toml`. The picture shows its routed
+final database (macros light green, Metal2 to Metal5 wiring over the band).
+Its complete sign-off run, `signoff-eco-5`, passed 29 checks, among them
+setup (+0.010 ns) and hold (+0.034 ns) in both modes at every corner,
+electrical, lvs, rtl, the frozen outline and pins, IR and DRC with every
+rule set, and ended SIGNOFF OPEN with the mutant shortfall as its only open
+item. Its release run, `release-eco-1`, passed 30 checks under the release bars and ended SIGNOFF FAIL on that item alone. The base `closing2`, judged by
+`signoff/tdec.toml`, ended SIGNOFF OPEN on the same item in its complete
+run `signoff-9` and SIGNOFF FAIL on it alone in its release run
+`release-base-1`. Neither configuration is signed off (only SIGNOFF PASS
+is), and every open item stands in `signoff/pending` or in the list under
+Status.
 
-The kit update after freeze is taken in by an ECO on that database. Its
-first pass (variant `kit`) replaced all 27,200 barred instances and touched
-715 other cells (0.46% of the base), but its sign-off (`signoff-eco-1`
-under `signoff/tdec_eco.toml`) read setup -0.070 ns at 4 endpoints, hold
--0.021 ns at one input port, and 7 slew and capacitance pins over their
-limits, before the machine's out-of-memory killer stopped it ahead of DRC
-and lvs. A second pass (variant `kit2`) repairs them from the sign-off's own
-extraction. Its first run (`kit2-1`, 193 cells touched, routed with 0
-violations and no antenna net) meets every timing and electrical item of
-the sign-off (`signoff-eco-2`, four checks: setup +0.010 ns, hold +0.034
-ns, electrical 19 of 19) and passes lvs (13 of 13), routing, antenna,
-equivalence and the frozen outline and pins (`signoff-eco-3`), as well as
-the own ECO checks (no barred instance, macros unchanged, 905 touched cells
-or 0.58% of the base). Its complete sign-off, DRC included, has yet to run. The hand-off views of `kit`
-agree with its sign-off within 0.069 ns on all 24 arcs compared
-(`handoff-2`). Each open item
-stands in `signoff/pending` or in the list below.
+## Release 1.0
+
+Release 1.0 is commit 3426ead (tag `v1.0`), the commit at which `release-eco-1` ran; the commits after it add records and documents only. Its runs, all on this machine:
+
+| Run | Command | Commit | Result |
+| --- | --- | --- | --- |
+| `release-eco-1` | `signoff run signoff/tdec_eco.toml -j 8 --release --out build/signoff/tdec_eco_release` on `kit2` | 3426ead | SIGNOFF FAIL: 30 checks passed, mutants failed (24 of 30), 2,827 s |
+| `release-base-1` | `signoff run signoff/tdec.toml -j 6 --release --out build/signoff/tdec_release` on `closing2` | bd9d337 | SIGNOFF FAIL: 29 checks passed, mutants failed (24 of 30), 2,982 s |
+| `signoff-eco-5` | `signoff run signoff/tdec_eco.toml -j 8 --record` on `kit2` | 3be0576 | SIGNOFF OPEN: 29 checks passed, mutants open (pending row), DRC with every rule set, 10,359 s |
+| `signoff-9` | `make signoff-base` on `closing2` | 6b84bb1 | SIGNOFF OPEN: 28 checks passed, mutants open, DRC with every rule set |
+| `handoff-4` | `make -j2 handoff` and `make handoff-check` on `kit2` | 3be0576 | 24 of 24 arcs within 0.08 ns |
+| `kit2-1` | `make eco-kit2-run` (the kit ECO's second pass) | 29f17f5 | 193 cells touched, routed with 0 violations; `make eco-check` PASS, 905 touched cells (0.58%) |
+| `eco-kit-5` | `make eco-kit KIT_BASE=closing2b` (first pass) | 2a7a62e | 27,200 barred instances replaced, 0 left |
+| `closing2-3` | `make eco-closing2` (the base) | 2a7a62e | byte-identical to `closing2b` |
+
+The stage settings and scripts that built `closing2`, `kit` and `kit2` are
+the same at every commit from 2a7a62e to 1.0, the second pass's script
+having been added at 29f17f5. The commits after it changed the sign-off's
+default variant, the pending rows, the lock between sign-off runs, the
+hand-off's abstract, the own checks' shared code and the records.
+`release-base-1` ran at bd9d337, and of what it reads only the text of the
+two own pending rows of the SRAM targets and the `tdec_eco` rows of
+`runs/signoff.csv` changed up to 1.0.
+
+What 1.0 holds: the RTL frozen at 79f29ed with one reasoned change
+(e96bc65); constraints for `func` and `shift`; the flow from synthesis to
+GDS and both passes of the closing ECO; the updated kit written by script
+and both passes of the kit ECO, with no barred instance left and 0.58% of
+the base's cells touched; the hand-off views (`make handoff`) and the
+integration guide (doc/integration.rst); both sign-off configurations and
+the own checks (scan shift, four-state, targets, kit and ECO checks,
+hand-off check). What it leaves open is listed under Status.
 
 ## Targets and results
 
-Figures come from `signoff run signoff/tdec.toml` as named in the Run column,
-or from the project's own checks. `signoff-9` is the complete run on the
-flow's final database after both passes of the closing ECO (variant
-`closing2`, `make signoff-base` at commit 6b84bb1, flow scripts of 578ff74).
-Where it gives no figure, the row names the run that does: `signoff-8` is
-`--only structure,parasitics,slack,electrical` on `closing2b`, which is
-byte-identical to `closing2`; `signoff-4` ran every check but DRC on the
-closing ECO of the earlier line (variant `closed2`, commit a30f5c5), and
-`signoff-2` is the last complete run with DRC on the first ECO of that line
-(variant `closed`, commit c07a2a5). `signoff-eco-1` is
-`signoff run signoff/tdec_eco.toml` on the kit ECO's first pass (variant
-`kit`, commit 6b84bb1).
+Figures of the released design come from the release run `release-eco-1`
+(commit 3426ead) and the complete run `signoff-eco-5` (3be0576) on `kit2`,
+which measured the same figures, and those of the base from
+`release-base-1` (bd9d337) and `signoff-9` (6b84bb1) on `closing2`, or from
+the own checks named in the Run column. Figures that no run of `kit2`
+measures name the earlier run that does.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | bench run `workload`, `signoff-4` (goals) |
-| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | `signoff-9` (bench, gatesim) |
-| Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | `signoff-9`, `signoff-4` (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed (open, 1 of 2 items); 16 of 20 | `signoff-9`, `signoff-4` (mutants); the prover left all six survivors undecided |
-| Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
-| Setup, every mode, slow corner, routed | met | met; +0.208 ns in `func` | `signoff-9` (slack, 39 of 39), `signoff-8` (figure) |
-| Hold, every mode, fast corner, routed | met | met; +0.039 ns | `signoff-9` (slack), `signoff-8` (figure) |
-| Recovery and removal, every mode | met | met; +3.669 ns at slow | `signoff-9` (slack), `make worst-paths` (runs/worst_paths.rst) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | `signoff-9` (electrical) |
-| Synthesized cells | at most 1.5 times the 268,000 planned | 133,960 | `signoff-9` (size) |
-| Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um) | `signoff-4` (goals) |
-| Starting utilization | 52% | 52.77% | `make targets-check` on `closing2` |
-| Static IR drop | 3% per rail | passed; 0.05% (VDD) and 0.09% (VSS), fed at every TopMetal1 pin | `signoff-9` (ir) |
-| Power, workload at typical | reported | 135.7 mW | `signoff-9` (power) |
-| DRC | clean | passed, 3 of 3 rule sets (the sign-off notes that density was not checked) | `signoff-9` (drc) |
-| LVS, antennas, routing | clean | passed, lvs 13 of 13 | `signoff-9` (lvs, antenna, routing) |
-| Equivalence, final to synthesized | proved | passed | `signoff-9` (equiv) |
-| Final netlist to RTL | proved | 7 of 7 | `signoff-9` (rtl) |
-| Clock-domain crossings | listed schemes | passed | `signoff-9` (crossings) |
-| Netlist structure | no undriven or fighting nets | 7 of 7 | `signoff-9` (structure) |
-| SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.711 to 1.065 ns at slow (four pins outside) and 0.266 to 0.433 ns at fast (two under): missed | `make targets-check` with `signoff-9`'s extraction |
-| Hold buffers on SRAM inputs | none | 2: missed | same |
-| Zone C local density (R4) | below 65% | 62.6% | same |
-| Scan chains shift | every chain | 8 of 8, 1,806 or 1,807 flops each | `make scan-shift` on `closing2` |
-| Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges | `tests/four_state/run.sh` on the synthesized netlist |
-| Port register skew | within the clock's setup uncertainty | 0.088 ns (`fft_*`), 0.045 ns (`mac_*`), 0.011 ns (`ring_*`) at slow | `make targets-check` on `closing2` |
-| Kit update: 12% more wire capacitance | reported before choosing the base's margin | setup -0.163 ns at 26 endpoints on the earlier `closed2`; -0.053 ns on `closing2` as the kit ECO read it | `cap-study-1` (runs/kit_update.rst), `eco-kit-5` |
-| ECO on the updated kit: barred cells | none left | 0 of 27,200 | `make eco-check` on `kit2` (`kit2-1`) and on `kit` (`eco-kit-5`) |
-| ECO on the updated kit: touched cells | under 4% of the base's instances | 905, 0.58% of 155,328 (715 after the first pass) | same |
-| ECO on the updated kit: sign-off | as the base | on `kit2`: setup +0.010 ns, hold +0.034 ns, electrical 19 of 19, structure 7 of 7, lvs 13 of 13, routing, antenna, equiv and frozen passed; DRC, rtl, IR, gatesim, power and mutants not yet run. On `kit`: setup -0.070 ns, hold -0.021 ns, electrical 15 of 19 | `signoff-eco-2`, `signoff-eco-3` (9 checks), `signoff-eco-1` |
-| Hand-off views against the sign-off | | 24 of 24 arcs within 0.08 ns on `kit` | `handoff-2` (runs/handoff.rst) |
+| Target | Specification | Released design `kit2` | Base `closing2` | Run |
+| --- | --- | --- | --- | --- |
+| Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | 10,628 | bench run `workload`, each run's `figures` line |
+| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | the same | `release-eco-1`, `release-base-1` (bench, gatesim) |
+| Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | passed | `release-eco-1`, `release-base-1`, `signoff-4` (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | the same | `release-eco-1`, `release-base-1` (mutants); the prover left all six survivors undecided |
+| Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
+| Setup, every mode, slow corner, routed | met | met; +0.010 ns in `func` | met; +0.208 ns | `release-eco-1`, `release-base-1` (slack, 39 of 39) |
+| Hold, every mode, fast corner, routed | met | met; +0.034 ns | met; +0.039 ns | same |
+| Recovery and removal, every mode | met | met; recovery +3.288 ns in `func` and +1.246 ns in `shift` at slow | met; +3.669 ns and +1.373 ns | same (slack); the sign-off's `sta.tsv` of each mode |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | met, 19 of 19 | same (electrical) |
+| Synthesized cells | at most 1.5 times the 268,000 planned | 133,960 | 133,960 | same (size) |
+| Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-4` (goals); `release-eco-1` (frozen) |
+| Starting utilization | 52% | 52.77% | 52.77% | `make targets-check` |
+| Static IR drop | 3% per rail | passed; 0.05% (VDD) and 0.09% (VSS), fed at every TopMetal1 pin | passed; 0.05% and 0.09% | `release-eco-1`, `release-base-1` (ir) |
+| Power, workload at typical | reported | 138.8 mW | 135.7 mW | same (power) |
+| DRC | clean | passed: main rule sets (590 rules) in `release-eco-1`, every rule set (862 rules) in `signoff-eco-5`, 0 markers | passed: main rule sets in `release-base-1`, main and extra in `signoff-9` | `release-eco-1`, `signoff-eco-5`, `release-base-1`, `signoff-9` (drc) |
+| LVS, antennas, routing | clean | passed, lvs 13 of 13, routing 7 of 7 | passed, lvs 13 of 13 | `release-eco-1`, `release-base-1` |
+| Equivalence, final to synthesized | proved | passed | passed | same (equiv) |
+| Final netlist to RTL | proved | 7 of 7 | 7 of 7 | same (rtl) |
+| Clock-domain crossings | listed schemes | passed | passed | same (crossings) |
+| Netlist structure | no undriven or fighting nets | 7 of 7 | 7 of 7 | same (structure) |
+| SRAM clock lead (R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.726 to 1.088 ns at slow (three pins outside) and 0.270 to 0.439 ns at fast (two under): missed | 0.711 to 1.065 ns (four outside), 0.266 to 0.433 ns (two under): missed | `make targets-check` with each design's sign-off extraction (`signoff-eco-4`'s for `kit2`, equal to `signoff-eco-5`'s but for the date) |
+| Hold buffers on SRAM inputs | none | 2: missed | 2: missed | same |
+| Zone C local density (R4) | below 65% | 63.0% | 62.6% | same |
+| Port register skew | within the clock's setup uncertainty | 0.101 ns (`fft_*`), 0.047 ns (`mac_*`), 0.011 ns (`ring_*`) at slow | 0.088, 0.045 and 0.011 ns | same |
+| Scan chains shift | every chain | 8 of 8 | 8 of 8 | `scan-shift-kit2`, `make scan-shift` in `signoff-9`'s `make signoff-base` |
+| Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges (synthesized netlist, common to both) | | `tests/four_state/run.sh` |
+| Kit update: barred cells | none left | 0 of 27,200 | | `make eco-check` on `kit2` at 3426ead |
+| Kit update: touched cells | under 4% of the base's instances | 905, 0.58% of 155,328 | | same |
+| Kit update: macros, pins, outline | unchanged | unchanged | | `make eco-check`; `release-eco-1` (frozen) |
+| Hand-off views against the sign-off | agree with the sign-off's timing | 24 of 24 arcs within the check's 0.08 ns, largest 0.069 ns | | `handoff-4` (runs/handoff.rst) |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
 single flat level with no partition. The IR-drop figure assumes a feed at
 every TopMetal1 pin shape, so it is an optimistic estimate until the chip's
-feed points are given to the sign-off as sources.
+feed points are given to the sign-off as sources. Setup on `kit2` is met by
+0.010 ns only, in the re-estimator's even lane (runs/eco_kit.rst).
 
 ## Status
 
@@ -98,41 +114,41 @@ reference model and its vectors; the full RTL at `CORES` = 2, frozen at
 79f29ed with one reasoned change since (e96bc65, listed in the
 specification); the self-checking testbench; constraints for `func` and
 `shift`; the flow from synthesis to GDS with the own floorplan, pins, power
-grid, scan chains, clock tree with early SRAM clocks, and routing, whose
-stages carry the wire RC calibrated to the sign-off's extraction, zone C's
-own placement density, the reset trees, the scan port buffers and the clock
-fanout limit; the two-pass closing ECO, whose second pass repairs by sizing,
-pin swaps and useful skew from the sign-off's extraction of the first and
-touched 19 cells (runs/closure.rst); setup, hold and every electrical item
-of the base in the sign-off; the derived kit of the kit update, the kit
-ECO's first pass with no barred cell left, its own checks, and the hand-off
-views and their check. The outline is frozen at 4,748.16 by 1,198.26 um
+grid, scan chains, clock tree with early SRAM clocks, and routing; the
+two-pass closing ECO (runs/closure.rst); the updated kit written by script
+(runs/kit_update.rst); the two-pass kit ECO, which replaced every barred
+instance and repaired setup, hold and every electrical item under the
+updated extraction (runs/eco_kit.rst); setup, hold, electrical, lvs, DRC,
+IR and every other check of the sign-off but mutants on both designs; the
+hand-off views and their check (runs/handoff.rst); the release runs
+(runs/release.rst). The outline is frozen at 4,748.16 by 1,198.26 um
 (specification, Outline and RTL freeze).
 
 Open, each with its figure in `signoff/pending` or the table above:
 
-- Mutants: 24 of 30 (26 needed). The prover left all six survivors
-  undecided, and each changes no output under the interface's rules
-  (verification guide, Mutants).
-- SRAM clock leads (R3): the closing ECO's first pass moved 4 taps on the
-  routed leads, but its estimates were made before rerouting, and on
-  `closing2` four pins still lie outside the window at slow (0.711 to 1.065
-  ns) and two under 0.3 ns at fast. 2 hold buffers still drive SRAM inputs.
-  Zone C meets R4 (62.6%).
-- The kit ECO (`tdec_eco`): its first pass `kit` missed setup, hold and 7
-  electrical pins in the sign-off (runs/eco_kit.rst), because it repairs on
-  estimates before its hold buffers and the reroute of 48,000 nets. The
-  second pass `kit2` (`make eco-kit2`) repairs from the sign-off's
-  extraction of `kit`, and `signoff-eco-2` met every timing and electrical
-  item on it, setup by only 0.010 ns. Its complete sign-off, DRC included,
-  has yet to run. `kit` was made from `closing2b`, which is byte-identical
-  to `closing2`, so `make eco-kit` runs once more from `closing2` (its
-  stamp holds the base's path), and `make eco-kit2` after it; both results
-  are to match.
-- The hand-off views and the integration guide are of `kit` (`handoff-2`);
-  the released views are to be written from `kit2` once it is signed off.
-  Release 1.0 (`signoff run --release` on both configurations) has not been
-  run.
+- Mutants: 24 of 30 (26 needed) in both configurations, so neither release
+  run passes. The prover left all six survivors undecided, and each changes
+  no output under the interface's rules (verification guide, Mutants).
+- SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
+  (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
+  at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
+  still drive SRAM inputs. The closing ECO's retap estimated its moves before
+  rerouting, and no later pass moved a tap. Zone C meets R4.
+- `make signoff` has not run in one piece from an empty build folder. Every
+  stage that it runs has run as committed, but `kit` came from `closing2b`,
+  a byte-identical copy of `closing2`, and the kit ECO's stamp holds the
+  base's path, so `make signoff` runs `make eco-kit` once more from
+  `closing2`, then `make eco-kit2`, whose run `kit2-1` was made by
+  `make eco-kit2-run` without a stamp. Those reruns are expected to equal
+  `eco-kit-5` and `kit2-1`, as `closing2-3` equalled `closing2b`, but have
+  not been compared.
+- `flow/scripts/eco_kit_finish.tcl` repeats the closing ECO second pass's
+  lines that read the sign-off's SPEF and report the timing; moving them
+  into `flow/scripts/eco_repair.tcl` reruns both ECO lines, so it waits for
+  their next change.
+- The sign-off's rtl check rests 26 of 46,668 compare points, in the
+  re-estimator's even lane, on 20,000 random cycles rather than a full
+  proof, on both designs.
 
 ## Using the repository
 
@@ -145,7 +161,7 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`) and both passes of the kit ECO (variant `kit2`); then, side by side, the complete sign-off of `closing2` under `signoff/tdec.toml` with the three own checks below (`make signoff-base`) and of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check` (`make signoff-eco`), each with `--record`; fails if either does |
+| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`) and both passes of the kit ECO (variant `kit2`); the complete sign-off of `closing2` under `signoff/tdec.toml` with the three own checks below (`make signoff-base`), beside the kit ECO, and then that of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check` and the scan shift of `kit2` (`make signoff-eco`), each with `--record`; a lock holds every sign-off run apart from the others; fails if either line does |
 | `make scan-shift` | shifts a stream through each scan chain of the final database, variant `closing2` unless `FINAL_VARIANT` names another (`tests/scan_shift/run.sh`) |
 | `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
 | `make targets-check` | utilization, zone C density, SRAM clock lead, hold buffers on SRAM inputs and port-register clocks of the final database, timed with the sign-off's extraction in `SIGNOFF_RC` (`tests/targets_check.py`) |
@@ -153,9 +169,9 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make eco-closing` | the closing ECO's first pass on the flow's final database, timed with the sign-off's own extraction of it, as the variant `closing` |
 | `make eco-closing2` | the closing ECO's second pass on `closing`, timed with the sign-off's extraction of `closing`, as the variant `closing2`, which `signoff/tdec.toml` judges by default (`flow/scripts/eco_finish.tcl`) |
 | `make eco-timing`, `make eco-close` | the two ECO stages of the earlier line on the routed `base` variant, as `closed` and `closed2` (runs/eco.rst) |
-| `make routed-picture` | the routed picture in runs/ from the flow's final report |
-| `make handoff` | the hand-off views of the variant `FINAL_VARIANT` in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner (the kit variants with the updated kit's rules of each corner), and the SDC of each mode, each corner in a session of its own (about 11 minutes with `-j2`; doc/integration.rst) |
-| `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`tests/handoff_check.py`) |
+| `make routed-picture` | the routed picture in runs/ from the flow's final report: `runs/routed.png` of the base, `runs/routed_kit2.png` with `PICTURE_VARIANT=kit2` |
+| `make handoff` | the hand-off views of the released design (`HANDOFF_VARIANT`, default `kit2`) in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner (the kit variants with the updated kit's rules of each corner), and the SDC of each mode, each corner in a session of its own (16 minutes with one job; doc/integration.rst) |
+| `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`build/signoff/tdec_eco` for the kit variants; `tests/handoff_check.py`) |
 | `make kit` | the updated kit of the requirements' kit update in `build/kit`: technology LEF and extraction rules with 12% more wire capacitance, and the barred cell list (`flow/scripts/kit_update.py`) |
 | `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`, default the variant `KIT_FINAL`) against its base (`BASE`), beside `signoff/tdec_eco.toml` (`tests/eco_check.py`) |
 | `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned `KIT_THREADS` (6), then `make kit-check eco-check` on it (runs/eco_kit.rst) |
@@ -168,23 +184,33 @@ The test command is `make ci`.
 Each flow stage reruns only when the content of its own settings
 (`flow/stages/*.mk`), its scripts or the stage before it changes, never on
 dates, so a fresh checkout over a kept build folder redoes nothing. A stopped
-`make signoff` therefore resumes from its last finished stage. The stages'
-wall times at 7 and 8 threads (`build/tdec/stamps/times.log`, run of
-e96bc65 and ab51a4c): synthesis 7 minutes, floorplan 6.5, placement 52, clock
-tree 23, routing 2 hours 31 (global route 44 minutes, detailed routing with
-its antenna round the rest), final report and GDS 27. The closing ECO's
-first pass took 1 hour 59 minutes (cb7a79e) and its second 1 hour 6 minutes
-(`closing2-3`), each with the sign-off's extraction of its input and the
-final report and GDS. The kit ECO's first pass took 3 hours 21 minutes at 6
-threads beside other runs (`eco-kit-5`, 2 hours 34 minutes of it in
-rerouting 48,000 nets with two antenna rounds); its second pass is shorter,
-since it reroutes a few hundred nets. The complete sign-off of `closing2`
-took 3 hours 20 minutes with `-j 8`, 48 minutes of it before DRC
-(`signoff-9`), and the own checks about 20 minutes more. With the two
-sign-offs side by side, `make signoff` from an empty build folder takes
-about 17 hours and spans three sessions of this machine; `signoff-9` came
-from `make signoff-base` over a build folder in which every stage had
-already run, so only the sign-off and the own checks ran.
+`make signoff` therefore resumes from its last finished stage; a stopped
+sign-off run starts again from its beginning. The stages' wall times
+(`build/tdec/stamps/times.log` and the run records):
+
+| Stage | Threads | Wall time | Run |
+| --- | --- | --- | --- |
+| Synthesis | 8 | 7 min | e96bc65 |
+| Floorplan | 8 | 6.5 min | e96bc65 |
+| Placement | 8 | 52 min | e96bc65 |
+| Clock tree | 8 | 23 min | e96bc65 |
+| Routing (global 44 min, detailed with its antenna round the rest) | 8 | 2 h 31 min | ab51a4c |
+| Final report and GDS | 8 | 27 min | ab51a4c |
+| Closing ECO, first pass | 8 | 1 h 59 min | cb7a79e |
+| Closing ECO, second pass | 8 | 1 h 6 min | `closing2-3` |
+| Kit ECO, first pass (2 h 34 min of it rerouting 48,000 nets) | 6 | 3 h 21 min | `eco-kit-5` |
+| Kit ECO, second pass (three antenna rounds of about 14 min each) | 6 | 2 h 50 min | `kit2-1` |
+| Sign-off of `closing2`, with every DRC rule set | 8 | 3 h 20 min | `signoff-9` |
+| Sign-off of `kit2`, with every DRC rule set | 8 | 2 h 53 min | `signoff-eco-5` |
+| Release run of `closing2` (main DRC rule sets) | 6 | 50 min | `release-base-1` |
+| Release run of `kit2` (main DRC rule sets) | 8 | 47 min | `release-eco-1` |
+| Own checks after each sign-off | 1 to 3 | about 20 min | `signoff-9` |
+
+The kit ECO runs beside the base's sign-off, so `make signoff` from an
+empty build folder takes about 17 and a half hours, and up to 3 hours 20 minutes more
+when the base's sign-off takes the lock ahead of the kit ECO's first
+extraction. It spans three sessions of this machine and has not run in one
+piece (see Status).
 
 `build/` is where every result goes. Make it a link to a folder under
 `/var/cache` on a work machine (`ln -s /var/cache/tdec/build build`); CI starts
