@@ -263,10 +263,16 @@ Running the flow
 The stage results stay under ``build/tdec/results/ihp-sg13g2/tdec/main``. Each
 stage runs again only when the content of its settings file in
 ``flow/stages``, its scripts or the stage before it has changed
-(``flow/scripts/stamped.sh``), and its wall time is added to
-``build/tdec/stamps/times.log``. Dates play no part, so a fresh checkout of
-the same commit redoes nothing that a build folder already holds. Set ``FLOW_THREADS`` to change the thread
-count (8 by default). The placement stage fails when the constraints name an
+(``flow/scripts/stamped.sh``), or its thread count has. Its wall time is
+added to ``build/tdec/stamps/times.log`` and the SHA-256 of its outputs is
+written to ``build/tdec/stamps/``. Dates play no part, so a fresh checkout of
+the same commit redoes nothing that a build folder already holds. Each stage
+runs with the thread count that made the signed-off databases (7 threads for
+synthesis to placement, 8 from the clock tree to the closing ECO, 6 for the
+kit update's ECO, set in ``flow/flow.mk``), because placement and routing can
+give another result with another count. ``make rebuild-compare`` compares
+every stage's outputs with the digests of the signed-off line in
+``runs/stage_digests.sha256``. The placement stage fails when the constraints name an
 object that does not exist, when ``check_setup`` reports an unconstrained
 endpoint or an unclocked register, when a cell or macro is illegal, or when a
 supply pin or shape is unconnected. ``tests/floorplan_check.py`` then holds the

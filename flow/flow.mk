@@ -5,35 +5,67 @@ FLOW_WORK = build/tdec
 FLOW_VARIANT ?= main
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/tdec/$(FLOW_VARIANT)
-FLOW_THREADS ?= 8
+THREADS ?= 8
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow runs the steps named in one call in order (-j1): it would otherwise take the caller's
+# job slots and start them together, and the second would read what the first has not written yet.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
 	$(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
 
 # Each stage runs again only when the content of its inputs changes (flow/scripts/stamped.sh): its own
-# settings and scripts, and the stamp of the stage before it. The stock flow's own rules go by dates.
+# settings, scripts and thread count, and the stamp of the stage before it. The stock flow's own rules go
+# by dates. The stamping script also writes the SHA-256 of each stage's outputs.
 STAMPED = bash flow/scripts/stamped.sh
 STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Threads of each stage of the signed-off line. Placement and routing can give another result with
+# another count, so a rebuild runs each stage with the count that made the signed-off databases.
+SYNTH_THREADS = 7
+FLOORPLAN_THREADS = 7
+PLACE_THREADS = 7
+CTS_THREADS = 8
+ROUTE_THREADS = 8
+FINAL_THREADS = 8
+CLOSING_THREADS = 8
+CLOSING2_THREADS = 8
+KIT_THREADS = 6
+
+synth: override THREADS = $(SYNTH_THREADS)
+floorplan: override THREADS = $(FLOORPLAN_THREADS)
+place: override THREADS = $(PLACE_THREADS)
+cts: override THREADS = $(CTS_THREADS)
+route: override THREADS = $(ROUTE_THREADS)
+final: override THREADS = $(FINAL_THREADS)
+eco-closing eco-closing-run: override THREADS = $(CLOSING_THREADS)
+eco-closing2 eco-closing2-run: override THREADS = $(CLOSING2_THREADS)
+eco-kit eco-kit-run eco-kit2 eco-kit2-run: override THREADS = $(KIT_THREADS)
+
+# Outputs of each stage, whose digests are recorded. The first of each list tells whether the stage has run.
+FINAL_OUTPUTS = 6_final.gds 6_final.odb 6_final.v 6_final.def
+VARIANT_OUTPUTS = $(subst $(space),$(comma),$(addprefix $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(1)/,$(FINAL_OUTPUTS)))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
 .PHONY: synth floorplan place cts route final
 
 synth:
-	$(STAMPED) $(FLOW_VARIANT)/synth $(FLOW_RESULTS)/1_synth.odb \
+	$(STAMPED) $(FLOW_VARIANT)/synth $(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/1_2_yosys.v threads=$(THREADS) \
 		design.json $(RTL_FILES) constraints/flow.sdc constraints/func.sdc flow/config.mk flow/stages/synth.mk -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v
 
 floorplan: synth
-	$(STAMPED) $(FLOW_VARIANT)/floorplan $(FLOW_RESULTS)/2_floorplan.odb \
+	$(STAMPED) $(FLOW_VARIANT)/floorplan $(FLOW_RESULTS)/2_floorplan.odb threads=$(THREADS) \
 		$(STAMPS)/synth flow/stages/floorplan.mk flow/scripts/make_tracks.tcl flow/scripts/scan_replace.tcl \
 		flow/scripts/macro_place.tcl flow/scripts/pin_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl -- \
 		$(ORFS) do-floorplan
 
 place: floorplan
-	$(STAMPED) $(FLOW_VARIANT)/place $(FLOW_RESULTS)/3_place.odb \
+	$(STAMPED) $(FLOW_VARIANT)/place $(FLOW_RESULTS)/3_place.odb threads=$(THREADS) \
 		$(STAMPS)/floorplan flow/stages/place.mk flow/scripts/layer_rc.tcl flow/scripts/zone_density.tcl \
 		flow/scripts/scan_stitch.tcl flow/scripts/detail_place_pre.tcl flow/scripts/port_buffers.tcl flow/scripts/reset_tree.tcl \
 		flow/scripts/supplies.tcl flow/scripts/check_place.tcl -- \
@@ -43,18 +75,18 @@ place: floorplan
 $(FLOW_WORK)/placed.odb: place
 
 cts: place
-	$(STAMPED) $(FLOW_VARIANT)/cts $(FLOW_RESULTS)/4_cts.odb \
+	$(STAMPED) $(FLOW_VARIANT)/cts $(FLOW_RESULTS)/4_cts.odb threads=$(THREADS) \
 		$(STAMPS)/place flow/stages/cts.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
 		flow/scripts/memory_clock.tcl flow/scripts/clock_fanout.tcl -- \
 		$(ORFS) do-cts
 
 route: cts
-	$(STAMPED) $(FLOW_VARIANT)/route $(FLOW_RESULTS)/5_route.odb \
+	$(STAMPED) $(FLOW_VARIANT)/route $(FLOW_RESULTS)/5_route.odb threads=$(THREADS) \
 		$(STAMPS)/cts flow/stages/route.mk flow/scripts/fastroute.tcl flow/scripts/route_pre.tcl -- \
 		$(ORFS) do-route
 
 final: route
-	$(STAMPED) $(FLOW_VARIANT)/final $(FLOW_RESULTS)/6_final.gds \
+	$(STAMPED) $(FLOW_VARIANT)/final $(call VARIANT_OUTPUTS,$(FLOW_VARIANT)) threads=$(THREADS) \
 		$(STAMPS)/route flow/scripts/final_report_post.tcl -- \
 		$(ORFS) do-finish do-gds
 
@@ -65,7 +97,7 @@ CLOSING_RC = build/signoff/$(FLOW_VARIANT)_rc
 
 .PHONY: eco-closing eco-closing-run
 eco-closing: final
-	$(STAMPED) $(FLOW_VARIANT)/closing $(CLOSING_RESULTS)/6_final.gds \
+	$(STAMPED) $(FLOW_VARIANT)/closing $(call VARIANT_OUTPUTS,closing) threads=$(THREADS) \
 		$(STAMPS)/final flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl flow/scripts/memory_retap.tcl \
 		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
 		$(MAKE) --no-print-directory eco-closing-run
@@ -83,7 +115,7 @@ CLOSING2_RC = build/signoff/closing_rc
 
 .PHONY: eco-closing2 eco-closing2-run
 eco-closing2: eco-closing
-	$(STAMPED) $(FLOW_VARIANT)/closing2 $(CLOSING2_RESULTS)/6_final.gds \
+	$(STAMPED) $(FLOW_VARIANT)/closing2 $(call VARIANT_OUTPUTS,closing2) threads=$(THREADS) \
 		$(STAMPS)/closing flow/scripts/eco_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
 		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
 		$(MAKE) --no-print-directory eco-closing2-run
@@ -107,9 +139,7 @@ kit:
 	$(PYTHON) flow/scripts/kit_update.py --flow-home $(FLOW_HOME) --out $(KIT)
 
 # Timing ECO on the routed database, as the variant "closed"
-# Each ECO stage runs again only when the content of its inputs changes (flow/scripts/stamped.sh).
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/closed
-STAMPED = bash flow/scripts/stamped.sh
 
 .PHONY: eco-timing eco-close eco-timing-run eco-close-run
 eco-timing:
@@ -148,8 +178,6 @@ routed-picture:
 # Kit-update ECO on a routed variant (KIT_BASE), timed with the sign-off's extraction under the updated kit,
 # as the variant "kit"
 KIT_BASE ?= closing2
-# The kit ECO runs with its own pinned thread count, beside the base's sign-off in make signoff
-KIT_THREADS ?= 6
 KIT_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(KIT_BASE)
 KIT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/kit
 KIT_RC = build/signoff/kit_rc
@@ -157,18 +185,17 @@ KIT_RULES = $(KIT)/slow_1p08V_125C.rules $(KIT)/fast_1p32V_m40C.rules $(KIT)/typ
 
 .PHONY: eco-kit eco-kit-run kit-check
 eco-kit: kit $(if $(filter closing2,$(KIT_BASE)),eco-closing2)
-	$(STAMPED) eco_kit $(KIT_RESULTS)/6_final.gds \
+	$(STAMPED) eco_kit $(call VARIANT_OUTPUTS,kit) threads=$(THREADS) \
 		flow/scripts/eco_kit.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl flow/scripts/kit_check.tcl signoff/tdec_eco.toml \
 		constraints/flow.sdc constraints/func.sdc flow/config.mk $(KIT_BASE_RESULTS)/6_final.odb \
 		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
 		$(MAKE) --no-print-directory eco-kit-run
 
 # The flow's run target pipes the session through tee, so a failed session shows as a missing database
-eco-kit-run: override FLOW_THREADS = $(KIT_THREADS)
 eco-kit-run:
 	rm -f $(KIT_RESULTS)/6_1_fill.odb
 	mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/tdec_eco.toml -D variant=$(KIT_BASE) --only parasitics -j $(FLOW_THREADS) --out $(KIT_RC)
+	$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/tdec_eco.toml -D variant=$(KIT_BASE) --only parasitics -j $(THREADS) --out $(KIT_RC)
 	TDEC_ECO_BASE=$(KIT_BASE_RESULTS) TDEC_ECO_PARASITICS=$(KIT_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
 	TDEC_KIT_BARRED=$(KIT)/barred_cells.txt TDEC_KIT_RULES=$(KIT) TDEC_KIT_CAP_SCALE=1.12 \
 		$(ORFS) FLOW_VARIANT=kit run RUN_SCRIPT=flow/scripts/eco_kit.tcl RUN_LOG_NAME_STEM=6_0_eco_kit
@@ -182,17 +209,16 @@ KIT2_RC = build/signoff/kit2_rc
 
 .PHONY: eco-kit2 eco-kit2-run
 eco-kit2: eco-kit
-	$(STAMPED) eco_kit2 $(KIT2_RESULTS)/6_final.gds \
+	$(STAMPED) eco_kit2 $(call VARIANT_OUTPUTS,kit2) threads=$(THREADS) \
 		$(FLOW_WORK)/stamps/eco_kit flow/scripts/eco_kit_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
 		signoff/tdec_eco.toml constraints/flow.sdc constraints/func.sdc constraints/shift.sdc flow/config.mk \
 		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
 		$(MAKE) --no-print-directory eco-kit2-run
 
-eco-kit2-run: override FLOW_THREADS = $(KIT_THREADS)
 eco-kit2-run:
 	rm -f $(KIT2_RESULTS)/6_1_fill.odb
 	mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/tdec_eco.toml -D variant=kit --only parasitics -j $(FLOW_THREADS) --out $(KIT2_RC)
+	$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/tdec_eco.toml -D variant=kit --only parasitics -j $(THREADS) --out $(KIT2_RC)
 	TDEC_ECO_BASE=$(KIT_RESULTS) TDEC_ECO_PARASITICS=$(KIT2_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
 	TDEC_KIT_BARRED=$(KIT)/barred_cells.txt \
 		$(ORFS) FLOW_VARIANT=kit2 run RUN_SCRIPT=flow/scripts/eco_kit_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_kit_finish
@@ -205,3 +231,18 @@ KIT_FINAL ?= kit2
 kit-check:
 	KIT_CHECK_ODB=$(FLOW_WORK)/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb KIT_CHECK_BASE=$(KIT_BASE_RESULTS)/6_final.odb \
 		openroad -no_splash -no_init -threads 1 -exit flow/scripts/kit_check.tcl
+
+# Digests of every stage's outputs in the build folder, against those of the signed-off line in
+# runs/stage_digests.sha256 (written by make stage-digests). A GDS carries its write date, so one that
+# differs is compared again by KLayout's strmcmp.
+STAGE_DIGESTS = runs/stage_digests.sha256
+STAGE_OUTPUTS = $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb) \
+	$(foreach variant,$(FLOW_VARIANT) closing closing2 kit kit2,$(addprefix $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(variant)/,$(FINAL_OUTPUTS)))
+
+.PHONY: stage-digests rebuild-compare
+stage-digests:
+	{ echo "# SHA-256 of each stage's outputs of the signed-off line, written by make stage-digests"; \
+	  sha256sum $(STAGE_OUTPUTS); } > $(STAGE_DIGESTS)
+
+rebuild-compare:
+	bash flow/scripts/compare_digests.sh $(STAGE_DIGESTS)

@@ -174,7 +174,7 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`build/signoff/tdec_eco` for the kit variants; `tests/handoff_check.py`) |
 | `make kit` | the updated kit of the requirements' kit update in `build/kit`: technology LEF and extraction rules with 12% more wire capacitance, and the barred cell list (`flow/scripts/kit_update.py`) |
 | `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`, default the variant `KIT_FINAL`) against its base (`BASE`), beside `signoff/tdec_eco.toml` (`tests/eco_check.py`) |
-| `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned `KIT_THREADS` (6), then `make kit-check eco-check` on it (runs/eco_kit.rst) |
+| `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned thread count (6), then `make kit-check eco-check` on it (runs/eco_kit.rst) |
 | `make eco-kit2` | the kit ECO's second pass on `kit`, timed with the sign-off's extraction of `kit`, as the variant `kit2`, which `make signoff` signs off as `tdec_eco` (`flow/scripts/eco_kit_finish.tcl`) |
 | `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `KIT_FINAL` (default `kit2`; `flow/scripts/kit_check.tcl`) |
 | `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
