@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
 .PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco lock ci floorplan-check clean
-.PHONY: scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study
+.PHONY: scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study chip-feed
 
 all: bench
 
@@ -171,6 +171,22 @@ HANDOFF_SIGNOFF ?= build/signoff/tdec
 
 handoff-check:
 	$(PYTHON) tests/handoff_check.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --cells $(HANDOFF_CELLS)
+
+# Feed points of the chip's TopMetal2 straps on the released database, for the sign-off's ir check
+CHIP_FEED_PITCH ?= 150
+CHIP_FEED_WIDTH ?= 10
+CHIP_FEED_OFFSET ?=
+CHIP_FEED_DB ?= build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb
+CHIP_FEED ?= signoff/chip_feed.toml
+
+chip-feed:
+	@test -f $(CHIP_FEED_DB) || { echo "$(CHIP_FEED_DB) is missing: build the variant $(KIT_FINAL) first" >&2; exit 1; }
+	rm -f $(CHIP_FEED)
+	CHIP_FEED_ODB=$(CHIP_FEED_DB) CHIP_FEED_PITCH=$(CHIP_FEED_PITCH) CHIP_FEED_WIDTH=$(CHIP_FEED_WIDTH) \
+		CHIP_FEED_OFFSET=$(CHIP_FEED_OFFSET) CHIP_FEED_OUT=$(CHIP_FEED) \
+		CHIP_FEED_COMMAND="make chip-feed CHIP_FEED_PITCH=$(CHIP_FEED_PITCH) CHIP_FEED_WIDTH=$(CHIP_FEED_WIDTH)$(if $(CHIP_FEED_OFFSET), CHIP_FEED_OFFSET=$(CHIP_FEED_OFFSET))" \
+		openroad -no_splash -no_init -threads 1 -exit flow/scripts/chip_feed.tcl
+	@test -s $(CHIP_FEED) || { echo "chip-feed: $(CHIP_FEED) was not written" >&2; exit 1; }
 
 clean:
 	rm -rf build/tdec build/signoff
