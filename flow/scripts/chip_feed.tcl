@@ -30,7 +30,14 @@ proc straps {block name} {
   set found {}
   foreach box $boxes {
     if {[[$box getTechLayer] getName] ne "TopMetal1" || [$box getDY] <= [$box getDX]} continue
-    dict set found "[$box xMin] [$box xMax]" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set key "[$box xMin] [$box xMax]"
+    set low [$box yMin]
+    set high [$box yMax]
+    if {[dict exists $found $key]} {
+      set low [expr {min($low, [lindex [dict get $found $key] 1])}]
+      set high [expr {max($high, [lindex [dict get $found $key] 3])}]
+    }
+    dict set found $key [list [$box xMin] $low [$box xMax] $high]
   }
   return [lsort -integer -index 0 [dict values $found]]
 }
