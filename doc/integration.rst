@@ -352,20 +352,43 @@ Metal5 straps, to the SRAMs' supply pins. The sign-off's ``grid`` check
 passed on ``kit2`` (``signoff-eco-5``).
 
 The workload used 138.8 mW at the typical corner, about 116 mA at
-1.2 V on average (``signoff-eco-5``). The static drop was 0.05% on VDD
-(0.65 mV) and 0.09% on VSS (1.06 mV) at worst (``signoff-eco-5``, ``ir``).
-That check feeds each net along the whole length of every TopMetal1 strap,
-so its figure does not include the chip's feed. The chip must provide:
+1.2 V on average (``signoff-eco-5``). The sign-off's ``ir`` check feeds each
+net along the whole length of every TopMetal1 strap, and found a static drop
+of 0.05% on VDD (0.65 mV) and 0.09% on VSS (1.06 mV) at worst
+(``signoff-eco-5``). The chip must provide:
 
 * Horizontal TopMetal2 straps across the block that cross every TopMetal1
   strap, with TopVia2 at each crossing of a strap of the same net.
 * A feed whose own drop, added to the block's, stays within the 3% per rail
   that the specification allows.
 
-The drop with the chip's real feed points has not been computed. Once your
-TopMetal2 grid is known, give its via positions to the sign-off as
-``[power]`` sources (``sources.VDD``, ``sources.VSS``) and run its ``ir``
-check.
+The block was also checked with the feed of the TopMetal2 straps that the
+chip is assumed to use: 10 um wide, VDD and VSS alternating, at a pitch of
+150 um per net, with a feed point at every crossing of a TopMetal1 strap of
+the same net (run record Static IR drop with the chip's feed, which gives
+the reasons from the kit's rules). The drop was then 0.059% on VDD (0.71 mV)
+and 0.090% on VSS (1.08 mV) (``ir-feed-1``). With a single strap per net at
+either end of the TopMetal1 straps it was at most 0.74% (8.84 mV on VDD)
+(``ir-feed-2``, ``ir-feed-3``), so the block's own drop sets no limit on your
+pitch. The largest pitch per net that keeps the block within 3% per rail is
+1,173 um for 10 um straps. It is set by geometry: the TopMetal1 straps span
+y = 7.34 to 1,190.92 um, and at that pitch each of them meets a strap of its
+net wherever your grid lies.
+
+``make chip-feed`` writes the feed points of such a grid as
+``signoff/chip_feed.toml`` (``CHIP_FEED_PITCH``, ``CHIP_FEED_WIDTH`` and
+``CHIP_FEED_OFFSET`` in um, the last the height of the first VDD strap). Add
+the file to the include list of a copy of ``signoff/tdec_eco.toml`` and run
+``signoff run <copy> --only ir``, which took 26 to 34 minutes with 4 threads
+(``ir-feed-1`` to ``ir-feed-3``).
+The checked file holds the assumed grid.
+
+The feed points are ideal, so your drop in TopMetal2 and TopVia2 comes on
+top and will limit the pitch in practice. As an estimate from the kit's
+0.0145 ohm per square and the current of ``signoff-eco-5``, a 10 um strap
+that carries an eighth of the block's current, held at the supply at both
+ends of the block, drops about 12 mV (1.0%) along its 4,748 um. With one
+strap per net it would drop about 100 mV, well over the limit.
 
 TopMetal2 and keep-outs
 -----------------------
@@ -442,8 +465,9 @@ These hold for ``kit2``, release 1.0.
   re-estimator's even lane. No port path is near its budget (see Port
   budgets), so the margin does not move the chip's constraints, but a
   derate larger than the sign-off's 5% would show misses there.
-* The IR-drop check feeds every TopMetal1 strap along its whole length (see
-  Power).
+* The sign-off's IR-drop check feeds every TopMetal1 strap along its whole
+  length. The runs with the chip's feed (see Power) are not part of the
+  sign-off, and leave out the drop in TopMetal2 and TopVia2.
 * The timing models carry no on-chip variation derate (see Views), and the
   hand-off check compares setup arcs and the late clock-to-output only.
 * The SRAM clock leads and the hold buffers on SRAM inputs miss their

@@ -83,6 +83,7 @@ measures name the earlier run that does.
 | Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-4` (goals); `release-eco-1` (frozen) |
 | Starting utilization | 52% | 52.77% | 52.77% | `make targets-check` |
 | Static IR drop | 3% per rail | passed; 0.05% (VDD) and 0.09% (VSS), fed at every TopMetal1 pin | passed; 0.05% and 0.09% | `release-eco-1`, `release-base-1` (ir) |
+| Static IR drop, fed from assumed chip TopMetal2 straps | 3% per rail | 0.059% (VDD) and 0.090% (VSS) at 150 um per net; at most 0.74% (8.84 mV) with one strap per net at either end | | `ir-feed-1` to `ir-feed-3` (runs/ir_feed.rst) |
 | Power, workload at typical | reported | 138.8 mW | 135.7 mW | same (power) |
 | DRC | clean | passed: main rule sets (590 rules) in `release-eco-1`, every rule set (862 rules) in `signoff-eco-5`, 0 markers | passed: main rule sets in `release-base-1`, main and extra in `signoff-9` | `release-eco-1`, `signoff-eco-5`, `release-base-1`, `signoff-9` (drc) |
 | LVS, antennas, routing | clean | passed, lvs 13 of 13, routing 7 of 7 | passed, lvs 13 of 13 | `release-eco-1`, `release-base-1` |
@@ -178,6 +179,7 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make eco-kit2` | the kit ECO's second pass on `kit`, timed with the sign-off's extraction of `kit`, as the variant `kit2`, which `make signoff` signs off as `tdec_eco` (`flow/scripts/eco_kit_finish.tcl`) |
 | `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `KIT_FINAL` (default `kit2`; `flow/scripts/kit_check.tcl`) |
 | `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
+| `make chip-feed` | feed points of assumed chip TopMetal2 straps (`CHIP_FEED_PITCH`, `CHIP_FEED_WIDTH`, `CHIP_FEED_OFFSET` in um) on the TopMetal1 straps of `KIT_FINAL`, written to `signoff/chip_feed.toml` for the sign-off's ir check (`flow/scripts/chip_feed.tcl`, runs/ir_feed.rst) |
 
 The test command is `make ci`.
 
