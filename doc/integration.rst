@@ -377,11 +377,13 @@ net wherever your grid lies.
 
 ``make chip-feed`` writes the feed points of such a grid as
 ``signoff/chip_feed.toml`` (``CHIP_FEED_PITCH``, ``CHIP_FEED_WIDTH`` and
-``CHIP_FEED_OFFSET`` in um, the last the height of the first VDD strap). Add
-the file to the include list of a copy of ``signoff/tdec_eco.toml`` and run
-``signoff run <copy> --only ir``, which took 26 to 34 minutes with 4 threads
-(``ir-feed-1`` to ``ir-feed-3``).
-The checked file holds the assumed grid.
+``CHIP_FEED_OFFSET`` in um, the last the height of the first VDD strap). The
+checked file holds the assumed grid, and both sign-off configurations
+include it, so the sign-off's ``ir`` check feeds the block from the assumed
+straps from now on. To check your own grid, write its file and run
+``signoff run signoff/tdec_eco.toml --only ir`` with its own ``--out``,
+which took 26 to 34 minutes with 4 threads (``ir-feed-1`` to
+``ir-feed-3``).
 
 The feed points are ideal, so your drop in TopMetal2 and TopVia2 comes on
 top and will limit the pitch in practice. As an estimate from the kit's

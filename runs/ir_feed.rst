@@ -193,3 +193,9 @@ What was not run
   138.8 mW. Dynamic drop and current density were not judged. The largest
   TopMetal1 segment current was 3.96 mA on VDD in ``ir-feed-2``, against
   the LEF's 15 mA/um (60 mA for a 4 um strap).
+
+After these runs both sign-off configurations (``signoff/tdec.toml`` and
+``signoff/tdec_eco.toml``) include ``signoff/chip_feed.toml`` at the assumed
+grid, so the next complete sign-off of each design judges its ``ir`` check
+with this feed instead of the whole strap length. The figures above are
+from the scratch configurations, not yet from a complete sign-off.

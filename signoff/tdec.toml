@@ -1,5 +1,5 @@
 # Jellyfish-TDEC sign-off
-include = "signoff/tdec.limits.toml"
+include = ["signoff/tdec.limits.toml", "signoff/chip_feed.toml"]
 design = "design.json"
 patience = 8
 
