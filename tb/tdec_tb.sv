@@ -168,6 +168,8 @@ module tdec_tb;
   endfunction
 
   function void finish_run();
+    if (cost_checks > 0)
+      note($sformatf("%0d data phases within their beat cost, the closest %s", cost_checks, cost_closest_text));
     while (failure_log.size() > 0) print_failure(failure_log.pop_front());
     if (failures == 0) begin
       $display("[%0.3f us] %s: every check passed", $realtime / 1000.0, test_name);
@@ -325,6 +327,69 @@ module tdec_tb;
     return (source_random >> 20) % 100 < fft_gap_percent;
   endfunction
 
+  // Block phase at the port, after the framing rules of the interface document, section FFT beats
+  localparam int PORT_HUNT     = 0;
+  localparam int PORT_ESTIMATE = 1;
+  localparam int PORT_DATA     = 2;
+  localparam int PORT_CLOSED   = 3;
+
+  int     port_phase = PORT_HUNT;
+  bit     estimate_from_hunt = 1'b0;
+  bit     ready_steady = 1'b0;
+  bit     data_uncosted = 1'b0;
+  longint data_first_cycle = 0;
+  int     data_cost = 0;
+  int     data_last_cost = 0;
+  int     cost_checks = 0;
+  int     cost_closest = 0;
+  string  cost_closest_text = "";
+
+  // Cycles of a data beat: the larger of one and its coded bits over 8, rounded up
+  function automatic int beat_cost(logic [63:0] beat);
+    int bits;
+    bits = (beat[48:45] > 4'd10 ? 10 : int'(beat[48:45])) + (beat[52:49] > 4'd10 ? 10 : int'(beat[52:49]));
+    return bits <= 8 ? 1 : (bits + 7) / 8;
+  endfunction
+
+  function void track_port_phase(logic [63:0] beat);
+    if (port_phase == PORT_DATA && !beat[63]) data_uncosted = 1'b1;
+    if (!beat[63] && beat[57]) begin
+      // A restart inside the data phase may wait for the beats of the cut block
+      estimate_from_hunt = port_phase == PORT_HUNT;
+      if (!estimate_from_hunt) ready_steady = 1'b0;
+      port_phase = PORT_ESTIMATE;
+    end else if (beat[63] && (port_phase == PORT_ESTIMATE || port_phase == PORT_DATA)) begin
+      if (port_phase == PORT_ESTIMATE) begin
+        data_first_cycle = cycle;
+        data_cost = 0;
+        data_uncosted = 1'b0;
+      end
+      data_last_cost = beat_cost(beat);
+      data_cost += data_last_cost;
+      ready_steady = 1'b0;
+      port_phase = beat[55] ? PORT_CLOSED : PORT_DATA;
+      if (beat[55]) check_data_phase();
+    end
+  endfunction
+
+  // The data beats of a block offered without gaps take no longer than their cost. The RTL takes
+  // them faster than that on dense maps, so the cost is checked as a bound only. An estimate beat
+  // among the data beats has no cost in the interface document, so such a block is left out.
+  function void check_data_phase();
+    int expected;
+    int measured;
+    if (data_uncosted) return;
+    expected = data_cost - data_last_cost;
+    measured = int'(cycle - data_first_cycle);
+    cost_checks++;
+    if (expected - measured < cost_closest || cost_checks == 1) begin
+      cost_closest = expected - measured;
+      cost_closest_text = $sformatf("%0d cycles against a cost of %0d", measured, expected);
+    end
+    if (measured > expected)
+      fail($sformatf("the data beats took %0d cycles, more than their cost of %0d", measured, expected));
+  endfunction
+
   function void source_accept(logic [63:0] beat);
     last_activity = cycle;
     if (!beat[63] && beat[57]) begin
@@ -338,16 +403,27 @@ module tdec_tb;
       data_ends++;
       end_marker_cycle = cycle;
     end
+    track_port_phase(beat);
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_valid <= 1'b0;
+      port_phase = PORT_HUNT;
+      ready_steady = 1'b0;
     end else begin
+      // The interface document, section FFT beats: no beat is taken from the block-end beat until
+      // the last word is taken, and fft_ready stays high between blocks and through the estimate beats
+      if (port_phase == PORT_CLOSED && fft_ready)
+        fail("fft_ready high after the block-end beat, before the last word was taken");
+      if (ready_steady && !fft_ready)
+        fail(port_phase == PORT_HUNT ? "fft_ready fell between blocks" : "fft_ready fell during the estimate beats");
+      if (port_phase == PORT_DATA && !fft_valid) data_uncosted = 1'b1;
       if (fft_valid && fft_ready) begin
         source_accept(fft_data);
         void'(beat_queue.pop_front());
       end
+      if (fft_ready && (port_phase == PORT_HUNT || (port_phase == PORT_ESTIMATE && estimate_from_hunt))) ready_steady = 1'b1;
       if (ready_watch && fft_ready) begin
         ready_watch = 1'b0;
         first_ready_seen = 1'b1;
@@ -460,6 +536,7 @@ module tdec_tb;
     end
     if (!mac_last && mac_status != 8'h00) fail($sformatf("mac_status 0x%02h on word %0d, which is not the last", mac_status, word_count));
     if (mac_last && word_count != WORDS - 1) fail($sformatf("mac_last on word %0d", word_count));
+    if (mac_last && port_phase == PORT_CLOSED) port_phase = PORT_HUNT;
     block_words[word_count] = word;
     word_count++;
     if (word_count == WORDS) begin
@@ -640,18 +717,20 @@ module tdec_tb;
         else if (address <= ADDRESS_EST_GAIN) expect_ring(1'b0, register_value(address), $sformatf("read of register %0d", address));
         else if (core_register && frame_core[slot] == CORE_IN_RESET) expect_ring(1'b0, byte_in, "core register read while the core is in reset");
         else if (ring_out_start !== 1'b0) fail("ring start marker on byte 2");
+      end
+      3: begin
+        frame_response_out[slot] = ring_out;
+
+        // The interface document, section Ring: a write takes effect only when its response byte passes
         if (taken && write) begin
           case (address)
-            ADDRESS_ITERS:     register_iters = byte_in;
-            ADDRESS_ERASE_THR: register_erase_thr = byte_in;
-            ADDRESS_EST_GAIN:  register_est_gain = byte_in;
+            ADDRESS_ITERS:     register_iters = frame_data_in[slot];
+            ADDRESS_ERASE_THR: register_erase_thr = frame_data_in[slot];
+            ADDRESS_EST_GAIN:  register_est_gain = frame_data_in[slot];
             default: ;
           endcase
           if (address >= ADDRESS_ITERS && address <= ADDRESS_EST_GAIN) last_config_write = $realtime;
         end
-      end
-      3: begin
-        frame_response_out[slot] = ring_out;
         if (!taken) begin
           expect_ring(1'b0, byte_in, "response byte of a passing frame");
         end else begin
@@ -689,6 +768,10 @@ module tdec_tb;
       ring_model_reset();
       ring_release_edges = 0;
     end else if (ring_release_edges < 2) begin
+      // The interface document, section Resets: ring outputs stay low until the second edge after release
+      if (ring_out_start !== 1'b0 || ring_out !== 8'h00)
+        fail($sformatf("ring_out_start %b, ring_out 0x%02h at ring clock edge %0d after ring_rst_n rose",
+                       ring_out_start, ring_out, ring_release_edges + 1));
       ring_model_reset();
       ring_release_edges++;
     end else begin
@@ -726,6 +809,20 @@ module tdec_tb;
     #0.001;
     if (ring_out_start !== 1'b0 || ring_out !== 8'h00)
       fail($sformatf("ring_out_start %b, ring_out 0x%02h just after ring_rst_n fell", ring_out_start, ring_out));
+  end
+
+  // The interface document, section Resets: after a core reset fft_ready waits for the ring node to send
+  // the configuration, so it stays low while the ring node is still in its own reset
+  bit config_blocked = 1'b0;
+
+  always @(posedge rst_n) begin
+    if (!ring_rst_n || ring_release_edges < 2) config_blocked = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (config_blocked && ring_rst_n && ring_release_edges >= 2) config_blocked = 1'b0;
+    if (config_blocked && fft_ready !== 1'b0)
+      fail("fft_ready rose after a core reset while the ring node was still in reset");
   end
 
   // ---------------------------------------------------------------------
@@ -859,13 +956,44 @@ module tdec_tb;
     repeat (16) @(posedge ring_clk);
   endtask
 
+  int status_reads_checked = 0;
+
+  // Read STATUS and BLOCKS until a block is done. The interface document, section Ring: the status
+  // reaches the ring only after the last word is taken, so until then they hold the previous block's values.
+  task automatic watch_status_registers(input int done_count, input logic [7:0] status, input logic [7:0] blocks);
+    logic [7:0] value;
+    bit answered;
+    int address;
+    int reads;
+    int checked;
+    reads = 0;
+    checked = 0;
+    while (blocks_done < done_count) begin
+      address = reads % 2 == 0 ? ADDRESS_STATUS : ADDRESS_BLOCKS;
+      register_read(address, value, answered);
+      if (answered && blocks_done < done_count) begin
+        checked++;
+        if (value != (address == ADDRESS_STATUS ? status : blocks))
+          fail($sformatf("%s read 0x%02h before the last word of block %0d, expected the previous 0x%02h",
+                         address == ADDRESS_STATUS ? "STATUS" : "BLOCKS", value, done_count,
+                         address == ADDRESS_STATUS ? status : blocks));
+      end
+      reads++;
+    end
+    status_reads_checked += checked;
+  endtask
+
   // Decode blocks back to back, changing the configuration where the case changes
   task automatic run_blocks(input int ids [$], output int most_cycles);
     int started;
     int done;
+    logic [7:0] previous_status;
+    logic [7:0] previous_blocks;
     started = blocks_started;
     done = blocks_done;
     most_cycles = 0;
+    previous_status = core_blocks == 0 ? 8'h00 : last_status;
+    previous_blocks = 8'(core_blocks);
     set_config(ids[0]);
     push_block(ids[0]);
     for (int k = 0; k < ids.size(); k++) begin
@@ -874,11 +1002,14 @@ module tdec_tb;
         set_config(ids[k + 1]);
         push_block(ids[k + 1]);
       end
-      wait_done(done + k + 1);
+      watch_status_registers(done + k + 1, previous_status, previous_blocks);
       if (measured_cycles > most_cycles) most_cycles = measured_cycles;
       settle_status();
       check_status_registers(last_status, 8'(core_blocks), $sformatf("after %s", library_name[ids[k]]));
+      previous_status = last_status;
+      previous_blocks = 8'(core_blocks);
     end
+    note($sformatf("%0d reads of STATUS and BLOCKS during the blocks checked", status_reads_checked));
   endtask
 
   // Blocks of the default configuration and the pair of configurations
@@ -1520,7 +1651,17 @@ module tdec_tb;
     if (!complete || data_out != ID_VALUE || response != RESPONSE_DONE)
       fail($sformatf("frame started inside another: ID 0x%02h, response 0x%02h", data_out, response));
     expect_register(ADDRESS_ERASE_THR, value, "after a cut write frame");
-    note("frame cut by a start marker checked");
+
+    // A write cut in place of its response byte changes nothing either (the interface document, section Ring)
+    value = register_est_gain;
+    ring_drive(1'b1, 8'h00);
+    ring_drive(1'b0, {1'b1, 7'(ADDRESS_EST_GAIN)});
+    ring_drive(1'b0, ~value);
+    ring_access(8'h00, {1'b0, 7'(ADDRESS_ID)}, 8'h00, 8'h00, complete, data_out, response);
+    if (!complete || data_out != ID_VALUE || response != RESPONSE_DONE)
+      fail($sformatf("frame started in place of a response byte: ID 0x%02h, response 0x%02h", data_out, response));
+    expect_register(ADDRESS_EST_GAIN, value, "after a write frame cut before its response byte");
+    note("frames cut by a start marker after bytes 1 and 2 checked");
 
     // Two writes in quick succession: the later one reaches the core
     set_config(pair_new);
