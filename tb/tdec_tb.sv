@@ -169,7 +169,8 @@ module tdec_tb;
 
   function void finish_run();
     if (cost_checks > 0)
-      note($sformatf("%0d data phases within their beat cost, the closest %s", cost_checks, cost_closest_text));
+      note($sformatf("%0d data phases within their beat cost, the closest %s, the widest %s",
+                     cost_checks, cost_closest_text, cost_widest_text));
     while (failure_log.size() > 0) print_failure(failure_log.pop_front());
     if (failures == 0) begin
       $display("[%0.3f us] %s: every check passed", $realtime / 1000.0, test_name);
@@ -342,7 +343,9 @@ module tdec_tb;
   int     data_last_cost = 0;
   int     cost_checks = 0;
   int     cost_closest = 0;
+  int     cost_widest = 0;
   string  cost_closest_text = "";
+  string  cost_widest_text = "";
 
   // Cycles of a data beat: the larger of one and its coded bits over 8, rounded up
   function automatic int beat_cost(logic [63:0] beat);
@@ -385,6 +388,10 @@ module tdec_tb;
     if (expected - measured < cost_closest || cost_checks == 1) begin
       cost_closest = expected - measured;
       cost_closest_text = $sformatf("%0d cycles against a cost of %0d", measured, expected);
+    end
+    if (expected - measured > cost_widest || cost_checks == 1) begin
+      cost_widest = expected - measured;
+      cost_widest_text = $sformatf("%0d cycles against %0d", measured, expected);
     end
     if (measured > expected)
       fail($sformatf("the data beats took %0d cycles, more than their cost of %0d", measured, expected));
