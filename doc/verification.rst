@@ -493,6 +493,203 @@ and run it with ``+signoff_mutant=N``. Without that plusarg no mutant is on.
 The build takes about ten minutes. Against the netlist ``maps`` runs in
 about 3 s and ``transfer_resets`` in about 30 s.
 
+Interface checks added
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants check counts an output in every cycle, whether it is valid or
+not. The bench was therefore compared with everything that the interface
+document defines for each output, outside the valid beats and in each phase
+of a block. The behaviors below are defined there and were not checked
+before. The bench now checks each of them in every cycle or on every frame
+of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - Defined behavior
+     - Section
+     - Runs that check it
+   * - ``fft_ready`` is low from the cycle after the block-end beat is taken
+       until the block's last word is taken, so no beat is taken while the
+       block is decoded or sent.
+     - FFT beats
+     - every run that decodes a whole block
+   * - Once ``fft_ready`` has risen after a block or a reset, it stays high
+       through the discarded beats and the estimate beats, up to the first
+       data beat. A block that cuts another is left out, because the beats of
+       the cut block may still hold the port.
+     - FFT beats
+     - every run
+   * - A block offered without gaps takes its data beats in no more cycles
+       than their cost, the larger of one cycle and the beat's coded bits
+       over 8. A block with an estimate beat among its data beats is left
+       out, because the document gives such a beat no cost.
+     - FFT beats
+     - every run but ``gaps``
+   * - ``ring_out`` and ``ring_out_start`` are low at the first and second
+       ring clock edges after ``ring_rst_n`` rises.
+     - Resets
+     - every run at start-up, ``ring_reset``, ``both_resets``,
+       ``transfer_resets``
+   * - After a core reset, ``fft_ready`` stays low while the ring node is
+       still in its own reset, because the configuration must be sent again
+       first.
+     - Resets
+     - every run at start-up, ``both_resets`` where ``rst_n`` is released
+       first
+   * - A write frame cut by a start marker in place of its response byte
+       leaves the register unchanged.
+     - Ring
+     - ``ring``
+   * - ``STATUS`` and ``BLOCKS`` read the previous block's values until the
+       block's last word is taken.
+     - Ring
+     - ``workload``, ``maps``, ``impulse``, both ``gaps`` runs,
+       ``fill_iters``, ``core_reset``
+
+The RTL takes data beats faster than the document's cost on dense maps, so
+the cost is checked as a bound and not as an exact figure. In the bench
+check of the mutants run at commit d211016 (below), the worst map's data
+beats took 1,023 cycles against a cost of 1,505 (``workload``), and those of
+``symbol0_overfill`` took 1,291 against 1,923 (``fill_iters``). Blocks whose beats carry at most 8 bits take
+exactly their cost of 1,023 cycles. Either the document or the RTL must
+change before the exact cost can be checked.
+
+Each check was seen to fail once. The bench of commit 6e5f78e was built on a
+copy of the RTL with one change and run with Verilator seed 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Change in the copy
+     - Run
+     - First failure printed
+   * - ``ingest``: ``fft_ready`` not closed by the block-end beat
+       (``!closing`` removed)
+     - ``workload``
+     - ``fft_ready high after the block-end beat, before the last word was
+       taken``
+   * - ``ingest``: ``fft_ready`` only where the queue and the beats in
+       flight come to 0 (limit 1 in place of ``DEPTH``)
+     - ``workload``
+     - ``fft_ready fell during the estimate beats``
+   * - ``ingest``: the same limit set to 2
+     - ``workload``
+     - ``the data beats took 3067 cycles, more than their cost of 1505``
+   * - ``tdec``: the ring node reset straight from ``ring_rst_n``
+     - ``ring_reset +seed=3``
+     - ``ring_out_start 0, ring_out 0x82 at ring clock edge 2 after
+       ring_rst_n rose``
+   * - ``sequencer``: ``accept_enable`` without ``config_valid``
+     - ``both_resets +seed=4``
+     - ``fft_ready rose after a core reset while the ring node was still in
+       reset``
+   * - ``ring_node``: a write taken even when a start marker arrives in
+       place of the response byte
+     - ``ring``
+     - ``after a write frame cut before its response byte: register 3 read
+       0x0e (answered 1), expected 0xf1``
+   * - ``sequencer``: the status sent as the output starts, in place of
+       after the last word
+     - ``workload``
+     - ``BLOCKS read 0x01 before the last word of block 1, expected the
+       previous 0x00``
+
+These behaviors stay unchecked:
+
+* ``mac_data``, ``mac_last`` and ``mac_status`` while ``mac_valid`` is
+  low. The document gives them no value there (``mac_status`` is valid with
+  ``mac_last``), so no test is legal.
+* Bits 62 to 58 of an estimate beat and 62 to 56 of a data beat. The
+  document makes them zero as a rule for the sender and does not say what
+  the decoder does with other values, so the bench never sets them.
+* ``scan_out`` low until the chains are stitched. The same bench runs on
+  the stitched netlist in the sign-off's gate simulation, where
+  ``scan_out`` carries the chains.
+* The cycle in which ``fft_ready`` rises after the last word or after the
+  configuration transfer, and the arrival of a configuration or a status
+  on the other side. The document gives no bound, only "about 3" and
+  "about 4" ring clocks.
+* ``BLOCKS`` counting modulo 256. It takes 256 blocks, about 2.5 million
+  ``clk`` cycles, which does not fit in the 40 s of the bench.
+* The clamped status bit with one of the two iteration counts at 0. The
+  cases hold ``ITERS`` = 0x00 alone, and no vectors exist for the others.
+
+Survivors against the added checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor was run with the bench of commit 6e5f78e against the mutated
+netlist of release-eco-1 (commit 3426ead), built as the sign-off builds it,
+with ``+signoff_mutant=N``. Commit d211016 changed only a printed figure.
+The same bench and netlist pass every run without a mutant. Start values of
+all ones are those of the sign-off's own runs. Random start values
+(``+verilator+rand+reset+2``) fail without a mutant as well, on the check
+of ``ring_out`` at the assertion of ``ring_rst_n``, because the netlist's
+flops behind a reset synchronizer that starts at 0 see no falling edge and
+keep their start values until the next clock edge. Those runs therefore
+decide nothing, and start values of zero were used instead.
+
+Two sets of runs were tried on each survivor. Set A is the twelve runs of
+``design.json`` with start values of all ones and Verilator seed 1. Set B is
+``core_reset`` and ``both_resets`` with seeds 21 to 24, ``gaps`` with seeds
+21 and 22, ``ring_reset`` with seed 21 and ``fill_iters``, with start
+values of zero and Verilator seed 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 72
+
+   * - Mutant
+     - Tried
+     - Caught
+     - Why no added check sees it
+   * - 5
+     - A, B
+     - no
+     - The bit reaches ``mac_status`` and ``STATUS`` only after the last
+       half-iteration of pass 2 has written it again, and the document
+       defines no output that carries it before then.
+   * - 12
+     - A, B
+     - no
+     - It can change only the decoding time of a block whose symbol 0 passes
+       4,096 bits (``symbol0_overfill``, ``framing``). The document bounds
+       no decoding time, and the cost check ends at the block-end beat.
+   * - 15
+     - A, B
+     - no
+     - It acts only inside core 1 after a core reset. The added reset checks
+       look at ``fft_ready``, ``ring_out`` and the registers, which it does
+       not reach.
+   * - 25
+     - A, B
+     - no
+     - As for mutant 15, in core 1's input stack.
+   * - 28
+     - A, B
+     - no
+     - It needs a core reset without a ``clk`` edge, which the minimum low
+       time of 4 ``clk`` cycles rules out.
+   * - 30
+     - A, B
+     - no
+     - It shows only if a write took port B of extrinsic bank 0 in place of
+       a read, and no port-level check can choose that cycle.
+
+``signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants
+-j 4`` at commit d211016 draws the same mutants. It catches 24 of 30 over all
+modules, where 26 are needed, and 16 of 20 in control logic, where 14 are
+needed. The survivors are again 5, 12, 15, 25, 28 and 30, and 90, 91, 93 and
+95 in control logic. Mutant 11, a bit of the ingest queue's count stuck at
+0, is now caught first by ``+test=ring`` with ``fft_ready fell between
+blocks``, where release-eco-1 caught it with ``+test=gaps +seed=1``. All
+twelve runs pass, in 13.7 s together (``rtl_simulation_s``), and lines and
+branches stay at 99.91% and 98.97%. In the same runs, ``STATUS`` and
+``BLOCKS`` were read during blocks 10,222 times in all, from 516 times in
+``core_reset`` to 3,451 in ``maps``.
+
 Coverage
 --------
 
