@@ -217,8 +217,11 @@ Framing and recovery:
 ``fft_ready`` is low while ``rst_n`` is low or its synchronizer has not
 released, until the configuration has been received after a core reset,
 while a block is decoded or sent, and while the demapper cannot take the
-next beat. A data beat costs the larger of one cycle and its coded bits over
-8 (rounded up).
+next beat. The demapper writes 8 coded bits a cycle, so a data beat costs
+the larger of one cycle and its coded bits over 8 (rounded up). The ingest
+and crossbar queues take beats ahead of that rate while they have room, so
+the data beats of a block offered without gaps are all accepted within the
+sum of their costs, and on dense maps sooner.
 
 MAC words
 ---------

@@ -257,11 +257,14 @@ Not checked
   The scan shift script below shifts the chains of the netlist instead.
 * ``CORES`` = 1, since the bench never overrides a parameter.
 * The stall-free metric RAMs, which the assertion in ``siso_core`` checks.
-* The cost of a data beat and the exact cycle count of each phase. Only
-  the bound of 11,000 cycles on the workload is checked.
+* The exact cycle count of each phase. The data phase is held to the sum
+  of its beats' costs (Interface checks added, under Mutants) and the block
+  to 11,000 cycles on the workload.
 * Byte 2 of a read of an unknown address, which the interface does not fix.
-* A write frame cut by a start marker after its data byte. The ring unit
-  test (``tests/unit/run_ring.sh``) cuts writes at bytes 1 to 3 instead.
+* A write frame cut by a start marker at bytes 1 and 2. The bench's
+  ``ring`` run cuts a write in place of its response byte (Interface checks
+  added, under Mutants), and the ring unit test (``tests/unit/run_ring.sh``)
+  cuts writes at bytes 1 to 3.
 * The intermediate configurations of several writes in quick succession,
   for which there are no vectors. Only the last value is checked.
 * The time at which ``STATUS`` and ``BLOCKS`` reach the ring, beyond the 16
@@ -553,8 +556,8 @@ the cost is checked as a bound and not as an exact figure. In the bench
 check of the mutants run at commit d211016 (below), the worst map's data
 beats took 1,023 cycles against a cost of 1,505 (``workload``), and those of
 ``symbol0_overfill`` took 1,291 against 1,923 (``fill_iters``). Blocks whose beats carry at most 8 bits take
-exactly their cost of 1,023 cycles. Either the document or the RTL must
-change before the exact cost can be checked.
+exactly their cost of 1,023 cycles. The interface document (FFT beats)
+now gives the cost as that bound, with the queues taking beats ahead of it.
 
 Each check was seen to fail once. The bench of commit 6e5f78e was built on a
 copy of the RTL with one change and run with Verilator seed 1:
