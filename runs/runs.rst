@@ -2,7 +2,8 @@ Runs of tdec
 ============
 
 Every run below was made on this machine with the thread count pinned
-(8 threads for the flow). Slack is at the slow corner (``slow_1p08V_125C``),
+(8 threads for the flow, 7 for synthesis to placement of the signed-off
+line, 6 for the kit ECO). Slack is at the slow corner (``slow_1p08V_125C``),
 in the ``func`` mode, from the flow's own reports. Placement figures use ideal
 clocks; global-route figures use the built clock tree and placement
 parasitics. Only the ``signoff-*`` rows are sign-off figures, from the
@@ -431,6 +432,72 @@ sign-off's own extraction at each corner.
      -
      -
      - 24 of 24 arcs within 0.08 ns, see runs/handoff.rst
+   * - ``race-1``, ``race-2``
+     - 4a7daba, 3993f98
+     - ``make -j4 synth`` on a clean checkout with an empty build folder
+     -
+     -
+     -
+     -
+     -
+     - ``race-1`` stopped after 15 s (synthesis read the canonicalized design
+       before it was written); ``race-2`` passed in 244 s, its netlist and
+       database equal to the signed-off line's; see runs/rebuild.rst
+   * - ``rebuild-1``
+     - 3993f98
+     - ``make signoff`` on a clean clone with an empty build folder, resumed
+       through its stamps
+     -
+     -
+     -
+     -
+     -
+     - synthesis, floorplan, placement and clock tree equal to the signed-off
+       line byte for byte, in 235, 289, 2,286 and 1,161 s; routing under way;
+       see runs/rebuild.rst
+   * - ``mutants-patience32``
+     - 3993f98
+     - ``signoff run`` of ``signoff/tdec.toml`` with ``patience = 32``,
+       ``--only lock,design,bench,mutants``
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30 and 16 of 20, the same survivors; the prover's limits stay at
+       20 s and 36 s of CPU time; see doc/verification.rst (Mutants)
+   * - ``bench-mutants-2``
+     - d211016
+     - ``signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants
+       -j 4`` with the added interface checks
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30 and 16 of 20, the same survivors; twelve runs in 13.7 s;
+       99.91% of lines and 98.97% of branches
+   * - ``gatesim-bench2``
+     - 9c506e8 / 29f17f5
+     - ``signoff run signoff/tdec_eco.toml --only gatesim -j 4`` on ``kit2``
+       with the added interface checks
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 items passed, 579 s
+   * - ``ir-feed-1`` to ``ir-feed-3``
+     - a41d08a / 29f17f5
+     - ``signoff run --only ir -j 4`` on ``kit2`` fed from assumed chip
+       TopMetal2 straps
+     -
+     -
+     -
+     -
+     -
+     - 0.059% (VDD), 0.090% (VSS) at 150 um per net; at most 0.74% with one
+       strap per net; see runs/ir_feed.rst
 
 Records
 -------
@@ -439,7 +506,8 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst``,
 ``runs/eco.rst``, ``runs/closure.rst``, ``runs/worst_paths.rst``,
 ``runs/kit_update.rst``, ``runs/eco_kit.rst``, ``runs/signoff.rst``,
-``runs/handoff.rst`` and ``runs/release.rst``. The routed pictures are from
+``runs/handoff.rst``, ``runs/release.rst``, ``runs/ir_feed.rst`` and
+``runs/rebuild.rst``. The routed pictures are from
 ``closing2-3`` (``runs/routed.png``) and ``kit2-1``
 (``runs/routed_kit2.png``), both by ``make routed-picture``, and
 ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
