@@ -84,6 +84,14 @@ resumes across sessions through its stamps, with no stage run by hand.
      - 7
      - 289 s
      - ``2_floorplan.odb`` equal
+   * - Placement
+     - 7
+     - 2,286 s
+     - ``3_place.odb`` equal
+   * - Clock tree
+     - 8
+     - 1,161 s
+     - ``4_cts.odb`` equal
 
 Time in the kit ECO's first pass
 --------------------------------
