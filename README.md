@@ -103,9 +103,11 @@ measures name the earlier run that does.
 | Hand-off views against the sign-off | agree with the sign-off's timing | 24 of 24 arcs within the check's 0.08 ns, largest 0.069 ns | | `handoff-4` (runs/handoff.rst) |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
-single flat level with no partition. The IR-drop figure assumes a feed at
-every TopMetal1 pin shape, so it is an optimistic estimate until the chip's
-feed points are given to the sign-off as sources. Setup on `kit2` is met by
+single flat level with no partition. The release runs fed each net along every
+TopMetal1 strap. Both configurations now take the feed points of the chip's
+assumed TopMetal2 straps (10 um wide, 150 um per net; `make chip-feed`), with
+which the drop on `kit2` was 0.059% and 0.090% (`ir-feed-1`), and at most
+0.74% with a single strap per net (runs/ir_feed.rst). Setup on `kit2` is met by
 0.010 ns only, in the re-estimator's even lane (runs/eco_kit.rst).
 
 ## Status
@@ -135,14 +137,20 @@ Open, each with its figure in `signoff/pending` or the table above:
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
   still drive SRAM inputs. The closing ECO's retap estimated its moves before
   rerouting, and no later pass moved a tap. Zone C meets R4.
-- `make signoff` has not run in one piece from an empty build folder. Every
-  stage that it runs has run as committed, but `kit` came from `closing2b`,
-  a byte-identical copy of `closing2`, and the kit ECO's stamp holds the
-  base's path, so `make signoff` runs `make eco-kit` once more from
-  `closing2`, then `make eco-kit2`, whose run `kit2-1` was made by
-  `make eco-kit2-run` without a stamp. Those reruns are expected to equal
-  `eco-kit-5` and `kit2-1`, as `closing2-3` equalled `closing2b`, but have
-  not been compared.
+- `make signoff` has not yet run in one piece. On an empty build folder it
+  stopped in its first minute, because the stock flow started the steps of
+  one call together under the caller's `-j2`; every stock-flow call now runs
+  its steps in order, and `make -j4 synth` on a clean checkout passes
+  (runs/rebuild.rst). Its one-piece run `rebuild-1`, on a clean clone of
+  3993f98 with an empty build folder, has rebuilt synthesis, floorplan,
+  placement and clock tree equal to the signed-off line byte for byte, and
+  resumes through its stamps from routing. `closing2` and `kit2` are still
+  to be compared, and both to be signed off by it.
+- The kit ECO's first pass reroutes about 48,000 nets. Inverters widened in
+  place could keep their wires (21% of those nets), and the two antenna
+  rounds cost more than the first route (runs/rebuild.rst). No cut is made
+  while `rebuild-1` compares `kit2` with the signed-off database, since
+  either changes its routing.
 - `flow/scripts/eco_kit_finish.tcl` repeats the closing ECO second pass's
   lines that read the sign-off's SPEF and report the timing; moving them
   into `flow/scripts/eco_repair.tcl` reruns both ECO lines, so it waits for
@@ -187,15 +195,20 @@ Each flow stage reruns only when the content of its own settings
 (`flow/stages/*.mk`), its scripts or the stage before it changes, never on
 dates, so a fresh checkout over a kept build folder redoes nothing. A stopped
 `make signoff` therefore resumes from its last finished stage; a stopped
-sign-off run starts again from its beginning. The stages' wall times
-(`build/tdec/stamps/times.log` and the run records):
+sign-off run starts again from its beginning. Each stage runs with the thread count
+that made the signed-off databases, pinned in `flow/flow.mk` and part of its
+stamp, and records its wall time (`build/tdec/stamps/times.log`) and the
+SHA-256 of its outputs; `make rebuild-compare` compares them with those of
+the signed-off line in `runs/stage_digests.sha256` (runs/rebuild.rst). The
+stages' wall times, in brackets those of the one-piece run `rebuild-1` so
+far:
 
 | Stage | Threads | Wall time | Run |
 | --- | --- | --- | --- |
-| Synthesis | 8 | 7 min | e96bc65 |
-| Floorplan | 8 | 6.5 min | e96bc65 |
-| Placement | 8 | 52 min | e96bc65 |
-| Clock tree | 8 | 23 min | e96bc65 |
+| Synthesis | 7 | 7 min (4 min in `rebuild-1`) | e96bc65 |
+| Floorplan | 7 | 6.5 min (5 min) | e96bc65 |
+| Placement | 7 | 52 min (38 min) | e96bc65 |
+| Clock tree | 8 | 23 min (19 min) | e96bc65 |
 | Routing (global 44 min, detailed with its antenna round the rest) | 8 | 2 h 31 min | ab51a4c |
 | Final report and GDS | 8 | 27 min | ab51a4c |
 | Closing ECO, first pass | 8 | 1 h 59 min | cb7a79e |
@@ -222,7 +235,7 @@ with an empty one.
 
 The project needs the installed `signoff` command (the sign-off: only
 `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys
-(with `read_slang`), Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the IHP
+(with `read_slang`), SymbiYosys with ABC and Yices (`make proofs`), Verilator, Icarus Verilog, Python 3 with NumPy and pytest, and the IHP
 SG13G2 PDK under `$PDK_ROOT/ihp-sg13g2`. `.ci/run` installs the Python
 packages it uses.
 
