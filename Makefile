@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
 .PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco lock ci floorplan-check clean
-.PHONY: scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study
+.PHONY: scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study proofs
 
 all: bench
 
@@ -37,6 +37,10 @@ ci: model bench-mutants place early floorplan-check
 
 bench-mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
+
+# Equivalence proofs of the mutants that the bench leaves alive
+proofs:
+	bash tests/formal/run.sh
 
 floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb $(FLOW_RESULTS)/2_floorplan.odb

@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+# Equivalence proofs of surviving mutants
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/formal
+out=${FORMAL_BUILD:-$root/build/formal}
+
+# Folder, task and the status that the task must end in
+runs=(
+  "mutant28 proof PASS"
+  "mutant28 reach PASS"
+  "mutant28 no_clock_rule FAIL"
+)
+if [ $# -gt 0 ]; then
+  selected=()
+  for run in "${runs[@]}"; do
+    for name in "$@"; do
+      case " $run " in *" $name "*) selected+=("$run") ;; esac
+    done
+  done
+  runs=("${selected[@]}")
+fi
+
+for tool in sby yosys yosys-abc yices-smt2 patch python3; do
+  command -v $tool > /dev/null || { echo "formal: $tool is missing"; exit 1; }
+done
+
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failed=0
+prepared=" "
+
+for run in "${runs[@]}"; do
+  read -r folder task expected <<< "$run"
+  work=$out/$folder
+
+  # Build the original and the mutant sources once per folder
+  if [[ "$prepared" != *" $folder "* ]]; then
+    rm -rf "$work"
+    mkdir -p "$work/original" "$work/mutant"
+    cp -r "$root/rtl" "$work/original/rtl"
+    cp -r "$root/rtl" "$work/mutant/rtl"
+    if ! patch -s -p1 -d "$work/mutant" < "$here/$folder/mutant.patch"; then
+      echo "formal: $folder: the mutant patch does not apply"
+      echo "$folder $task ERROR patch" >> "$summary"
+      failed=1
+      continue
+    fi
+    prepared+="$folder "
+  fi
+
+  # Run the task
+  echo "formal: $folder $task (expected $expected) ..."
+  start=$(date +%s)
+  (cd "$here/$folder" && sby -f -d "$work/$task" proof.sby "$task") > "$work/$task.log" 2>&1
+  seconds=$(( $(date +%s) - start ))
+  status=$(awk '{print $1}' "$work/$task/status" 2>/dev/null)
+  status=${status:-ERROR}
+
+  # Read the depth that the engine reached
+  detail=""
+  if [ "$status" = PASS ] && [ -f "$work/$task/engine_0/logfile.txt" ]; then
+    frame=$(grep -o "solved or timed out in frame [0-9]*" "$work/$task/engine_0/logfile.txt" | tail -1 | awk '{print $NF}')
+    [ -n "$frame" ] && detail="frame $frame"
+    reached=$(grep -o "reached cover statement.* step [0-9]*" "$work/$task.log" | tail -1 | awk '{print $NF}')
+    [ -n "$reached" ] && detail="cover at step $reached"
+  fi
+  if [ "$status" = FAIL ]; then
+    step=$(grep -o "failed assertion.* step [0-9]*" "$work/$task.log" | tail -1 | awk '{print $NF}')
+    if [ -n "$step" ]; then
+      detail="counterexample failing at step $step"
+    else
+      status=ERROR
+      detail="no counterexample trace"
+    fi
+  fi
+
+  if [ "$status" = "$expected" ]; then
+    verdict=ok
+  else
+    verdict=MISS
+    failed=1
+  fi
+  line="$folder $task $status $seconds s $detail ($verdict)"
+  echo "formal: $line"
+  echo "$line" >> "$summary"
+done
+
+echo "formal: summary in $summary"
+if [ $failed -ne 0 ]; then
+  echo "formal: FAILED"
+  exit 1
+fi
+echo "formal: all runs ended as expected"
