@@ -11,6 +11,9 @@ runs=(
   "mutant28 proof PASS"
   "mutant28 reach PASS"
   "mutant28 no_clock_rule FAIL"
+  "mutant15 proof PASS"
+  "mutant15 reach PASS"
+  "mutant15 stage_enable_unreset FAIL"
 )
 if [ $# -gt 0 ]; then
   selected=()
@@ -36,7 +39,7 @@ for run in "${runs[@]}"; do
   read -r folder task expected <<< "$run"
   work=$out/$folder
 
-  # Build the original and the mutant sources once per folder
+  # Build the original, the mutant and the failing variant's sources once per folder
   if [[ "$prepared" != *" $folder "* ]]; then
     rm -rf "$work"
     mkdir -p "$work/original" "$work/mutant"
@@ -47,6 +50,15 @@ for run in "${runs[@]}"; do
       echo "$folder $task ERROR patch" >> "$summary"
       failed=1
       continue
+    fi
+    if [ -f "$here/$folder/variant.patch" ]; then
+      cp -r "$work/mutant" "$work/variant"
+      if ! patch -s -p1 -d "$work/variant" < "$here/$folder/variant.patch"; then
+        echo "formal: $folder: the variant patch does not apply"
+        echo "$folder $task ERROR patch" >> "$summary"
+        failed=1
+        continue
+      fi
     fi
     prepared+="$folder "
   fi
