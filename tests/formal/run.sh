@@ -14,6 +14,10 @@ runs=(
   "mutant15 proof PASS"
   "mutant15 reach PASS"
   "mutant15 stage_enable_unreset FAIL"
+  "mutant5 proof PASS"
+  "mutant5 reach PASS"
+  "mutant5 mutant96 FAIL"
+  "mutant25 proof PASS"
 )
 if [ $# -gt 0 ]; then
   selected=()
@@ -52,7 +56,8 @@ for run in "${runs[@]}"; do
       continue
     fi
     if [ -f "$here/$folder/variant.patch" ]; then
-      cp -r "$work/mutant" "$work/variant"
+      mkdir -p "$work/variant"
+      cp -r "$root/rtl" "$work/variant/rtl"
       if ! patch -s -p1 -d "$work/variant" < "$here/$folder/variant.patch"; then
         echo "formal: $folder: the variant patch does not apply"
         echo "$folder $task ERROR patch" >> "$summary"
@@ -74,7 +79,8 @@ for run in "${runs[@]}"; do
   # Read the depth that the engine reached
   detail=""
   if [ "$status" = PASS ] && [ -f "$work/$task/engine_0/logfile.txt" ]; then
-    frame=$(grep -o "solved or timed out in frame [0-9]*" "$work/$task/engine_0/logfile.txt" | tail -1 | awk '{print $NF}')
+    frame=$(grep -o "Proved output [0-9]* in frame [0-9]*" "$work/$task/engine_0/logfile.txt" | awk '{print $NF}' | sort -n | tail -1)
+    [ -z "$frame" ] && frame=$(grep -o "solved or timed out in frame [0-9]*" "$work/$task/engine_0/logfile.txt" | tail -1 | awk '{print $NF}')
     [ -n "$frame" ] && detail="frame $frame"
     reached=$(grep -o "reached cover statement.* step [0-9]*" "$work/$task.log" | tail -1 | awk '{print $NF}')
     [ -n "$reached" ] && detail="cover at step $reached"

@@ -1,0 +1,222 @@
+// Cores and crossbar as in tdec
+
+module cluster (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             core_clock_enable,
+  input  logic             half_start,
+  input  logic             half_interleaved,
+  input  logic             half_first_iteration,
+  input  logic             half_last_iteration,
+  input  logic             half_zero_apriori,
+  output logic             half_done,
+  input  logic             copy_request,
+  input  logic             copy_write,
+  input  logic [8:0]       copy_address,
+  input  logic [1:0][23:0] copy_write_data,
+  output logic [1:0][23:0] copy_read_data,
+  input  logic             duo_valid,
+  output logic             duo_ready,
+  input  logic [8:0]       duo_index,
+  input  logic [1:0][6:0]  duo_la,
+  input  logic [1:0][6:0]  duo_lb,
+  input  logic [1:0][6:0]  duo_lp,
+  input  logic [1:0][6:0]  duo_lq,
+  input  logic [1:0][3:0]  duo_write,
+  output logic             duo_idle,
+  input  logic             app_request,
+  output logic             app_ready,
+  input  logic [8:0]       app_duo,
+  output logic             app_valid,
+  output logic [1:0][31:0] app_word,
+  output logic [1:0][31:0] app_q_word,
+  input  logic             sign_request,
+  input  logic [9:0]       sign_address,
+  output logic             sign_valid,
+  output logic [1:0][31:0] sign_word,
+  output logic [1:0]       llr_request,
+  output logic [1:0]       llr_write,
+  output logic [1:0][8:0]  llr_address,
+  output logic [1:0][31:0] llr_write_data,
+  output logic [1:0][31:0] llr_write_mask,
+  input  logic [1:0][31:0] llr_read_data,
+  output logic [1:0]       ext_a_request,
+  output logic [1:0]       ext_a_write,
+  output logic [1:0][8:0]  ext_a_address,
+  output logic [1:0][31:0] ext_a_write_data,
+  output logic [1:0][31:0] ext_a_write_mask,
+  input  logic [1:0][31:0] ext_a_read_data,
+  output logic [1:0]       ext_b_request,
+  output logic [1:0]       ext_b_write,
+  output logic [1:0][8:0]  ext_b_address,
+  output logic [1:0][31:0] ext_b_write_data,
+  output logic [1:0][31:0] ext_b_write_mask,
+  input  logic [1:0][31:0] ext_b_read_data
+);
+
+  logic            core_in_valid;
+  logic [1:0][6:0] core_in_la;
+  logic [1:0][6:0] core_in_lb;
+  logic [1:0][6:0] core_in_lp;
+  logic [1:0][6:0] core_in_apriori_01;
+  logic [1:0][6:0] core_in_apriori_10;
+  logic [1:0][6:0] core_in_apriori_11;
+  logic [1:0]      core_out_valid;
+  logic [1:0][9:0] core_out_step;
+  logic [1:0][6:0] core_out_x0;
+  logic [1:0][6:0] core_out_x1;
+  logic [1:0][6:0] core_out_x2;
+  logic [1:0][3:0] core_out_papp;
+  logic [1:0]      core_done;
+  logic [1:0][63:0] alpha;
+  logic [1:0]       alpha_valid;
+  logic [1:0][63:0] beta;
+  logic [1:0]       beta_valid;
+
+  siso_core #(
+    .STEPS (512),
+    .FIRST (1),
+    .LAST  (0)
+  ) u_core0 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clock_enable    (core_clock_enable),
+    .scan_enable     (1'b0),
+    .start           (half_start),
+    .interleaved     (half_interleaved),
+    .first_iteration (half_first_iteration),
+    .last_iteration  (half_last_iteration),
+    .in_valid        (core_in_valid),
+    .in_la           (core_in_la[0]),
+    .in_lb           (core_in_lb[0]),
+    .in_lp           (core_in_lp[0]),
+    .in_apriori_01   (core_in_apriori_01[0]),
+    .in_apriori_10   (core_in_apriori_10[0]),
+    .in_apriori_11   (core_in_apriori_11[0]),
+    .out_valid       (core_out_valid[0]),
+    .out_step        (core_out_step[0]),
+    .out_x0          (core_out_x0[0]),
+    .out_x1          (core_out_x1[0]),
+    .out_x2          (core_out_x2[0]),
+    .out_papp        (core_out_papp[0]),
+    .done            (core_done[0]),
+    .alpha_out       (alpha[0]),
+    .alpha_out_valid (alpha_valid[0]),
+    .alpha_in        (alpha[1]),
+    .alpha_in_valid  (alpha_valid[1]),
+    .beta_out        (beta[0]),
+    .beta_out_valid  (beta_valid[0]),
+    .beta_in         (beta[1]),
+    .beta_in_valid   (beta_valid[1])
+  );
+
+`ifdef MUTANT
+  siso_core_mutant #(
+`else
+  siso_core #(
+`endif
+    .STEPS (512),
+    .FIRST (0),
+    .LAST  (1)
+  ) u_core1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clock_enable    (core_clock_enable),
+    .scan_enable     (1'b0),
+    .start           (half_start),
+    .interleaved     (half_interleaved),
+    .first_iteration (half_first_iteration),
+    .last_iteration  (half_last_iteration),
+    .in_valid        (core_in_valid),
+    .in_la           (core_in_la[1]),
+    .in_lb           (core_in_lb[1]),
+    .in_lp           (core_in_lp[1]),
+    .in_apriori_01   (core_in_apriori_01[1]),
+    .in_apriori_10   (core_in_apriori_10[1]),
+    .in_apriori_11   (core_in_apriori_11[1]),
+    .out_valid       (core_out_valid[1]),
+    .out_step        (core_out_step[1]),
+    .out_x0          (core_out_x0[1]),
+    .out_x1          (core_out_x1[1]),
+    .out_x2          (core_out_x2[1]),
+    .out_papp        (core_out_papp[1]),
+    .done            (core_done[1]),
+    .alpha_out       (alpha[1]),
+    .alpha_out_valid (alpha_valid[1]),
+    .alpha_in        (alpha[0]),
+    .alpha_in_valid  (alpha_valid[0]),
+    .beta_out        (beta[1]),
+    .beta_out_valid  (beta_valid[1]),
+    .beta_in         (beta[0]),
+    .beta_in_valid   (beta_valid[0])
+  );
+
+  bank_xbar #(
+    .CORES (2)
+  ) u_xbar (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .half_start          (half_start),
+    .half_interleaved    (half_interleaved),
+    .half_zero_apriori   (half_zero_apriori),
+    .half_last_iteration (half_last_iteration),
+    .half_done           (half_done),
+    .core_in_valid       (core_in_valid),
+    .core_in_la          (core_in_la),
+    .core_in_lb          (core_in_lb),
+    .core_in_lp          (core_in_lp),
+    .core_in_apriori_01  (core_in_apriori_01),
+    .core_in_apriori_10  (core_in_apriori_10),
+    .core_in_apriori_11  (core_in_apriori_11),
+    .core_out_valid      (core_out_valid),
+    .core_out_step       (core_out_step),
+    .core_out_x0         (core_out_x0),
+    .core_out_x1         (core_out_x1),
+    .core_out_x2         (core_out_x2),
+    .core_out_papp       (core_out_papp),
+    .core_done           (core_done),
+    .copy_request        (copy_request),
+    .copy_write          (copy_write),
+    .copy_address        (copy_address),
+    .copy_write_data     (copy_write_data),
+    .copy_read_data      (copy_read_data),
+    .duo_valid           (duo_valid),
+    .duo_ready           (duo_ready),
+    .duo_index           (duo_index),
+    .duo_la              (duo_la),
+    .duo_lb              (duo_lb),
+    .duo_lp              (duo_lp),
+    .duo_lq              (duo_lq),
+    .duo_write           (duo_write),
+    .duo_idle            (duo_idle),
+    .app_request         (app_request),
+    .app_ready           (app_ready),
+    .app_duo             (app_duo),
+    .app_valid           (app_valid),
+    .app_word            (app_word),
+    .app_q_word          (app_q_word),
+    .sign_request        (sign_request),
+    .sign_address        (sign_address),
+    .sign_valid          (sign_valid),
+    .sign_word           (sign_word),
+    .llr_request         (llr_request),
+    .llr_write           (llr_write),
+    .llr_address         (llr_address),
+    .llr_write_data      (llr_write_data),
+    .llr_write_mask      (llr_write_mask),
+    .llr_read_data       (llr_read_data),
+    .ext_a_request       (ext_a_request),
+    .ext_a_write         (ext_a_write),
+    .ext_a_address       (ext_a_address),
+    .ext_a_write_data    (ext_a_write_data),
+    .ext_a_write_mask    (ext_a_write_mask),
+    .ext_a_read_data     (ext_a_read_data),
+    .ext_b_request       (ext_b_request),
+    .ext_b_write         (ext_b_write),
+    .ext_b_address       (ext_b_address),
+    .ext_b_write_data    (ext_b_write_data),
+    .ext_b_write_mask    (ext_b_write_mask),
+    .ext_b_read_data     (ext_b_read_data)
+  );
+
+endmodule
