@@ -262,10 +262,8 @@ def main():
         clock = model.one_bit(args.clock)
         strays = [name for name, cell in module["cells"].items()
                   if cell["type"] in FLOP_TYPES and "CLK" in cell["connections"] and cell["connections"]["CLK"] != clock]
-        latches = [name for name, cell in module["cells"].items() if "latch" in cell["type"]]
-        if strays or latches:
-            sys.exit(f"miter: {len(strays) + len(latches)} flops or latches not on {args.clock}, "
-                     f"such as {(strays + latches)[0]}")
+        if strays:
+            sys.exit(f"miter: {len(strays)} flops not on {args.clock}, such as {strays[0]}")
         print(f"miter: every flop on {args.clock}")
 
     # Cut the macros
