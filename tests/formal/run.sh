@@ -28,6 +28,10 @@ if [ $# -gt 0 ]; then
   done
   runs=("${selected[@]}")
 fi
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "formal: no run matches $*"
+  exit 1
+fi
 
 for tool in sby yosys yosys-abc yices-smt2 patch python3; do
   command -v $tool > /dev/null || { echo "formal: $tool is missing"; exit 1; }
@@ -84,6 +88,10 @@ for run in "${runs[@]}"; do
     [ -n "$frame" ] && detail="frame $frame"
     reached=$(grep -o "reached cover statement.* step [0-9]*" "$work/$task.log" | tail -1 | awk '{print $NF}')
     [ -n "$reached" ] && detail="cover at step $reached"
+  fi
+  if [ "$status" != PASS ] && [ "$status" != FAIL ] && [ -f "$work/$task/engine_0/logfile.txt" ]; then
+    frame=$(grep -o "^ *[0-9]* :" "$work/$task/engine_0/logfile.txt" | tail -1 | tr -dc 0-9)
+    [ -n "$frame" ] && detail="stopped in frame $frame"
   fi
   if [ "$status" = FAIL ]; then
     step=$(grep -o "failed assertion.* step [0-9]*" "$work/$task.log" | tail -1 | awk '{print $NF}')
