@@ -80,18 +80,19 @@ for run in "${runs[@]}"; do
   status=$(awk '{print $1}' "$work/$task/status" 2>/dev/null)
   status=${status:-ERROR}
 
-  # Read the depth that the engine reached
+  # Read the deepest frame that pdr built, or the step of a cover or a counterexample
   detail=""
-  if [ "$status" = PASS ] && [ -f "$work/$task/engine_0/logfile.txt" ]; then
-    frame=$(grep -o "Proved output [0-9]* in frame [0-9]*" "$work/$task/engine_0/logfile.txt" | awk '{print $NF}' | sort -n | tail -1)
-    [ -z "$frame" ] && frame=$(grep -o "solved or timed out in frame [0-9]*" "$work/$task/engine_0/logfile.txt" | tail -1 | awk '{print $NF}')
+  frame=""
+  if [ -f "$work/$task/engine_0/logfile.txt" ]; then
+    frame=$( (grep -o "^ *[0-9]* :" "$work/$task/engine_0/logfile.txt" | tr -dc '0-9\n';
+              grep -o "in frame [0-9]*" "$work/$task/engine_0/logfile.txt" | awk '{print $NF}') | sort -n | tail -1)
+  fi
+  if [ "$status" = PASS ]; then
     [ -n "$frame" ] && detail="frame $frame"
     reached=$(grep -o "reached cover statement.* step [0-9]*" "$work/$task.log" | tail -1 | awk '{print $NF}')
     [ -n "$reached" ] && detail="cover at step $reached"
-  fi
-  if [ "$status" != PASS ] && [ "$status" != FAIL ] && [ -f "$work/$task/engine_0/logfile.txt" ]; then
-    frame=$(grep -o "^ *[0-9]* :" "$work/$task/engine_0/logfile.txt" | tail -1 | tr -dc 0-9)
-    [ -n "$frame" ] && detail="stopped in frame $frame"
+  elif [ "$status" != FAIL ] && [ -n "$frame" ]; then
+    detail="stopped in frame $frame"
   fi
   if [ "$status" = FAIL ]; then
     step=$(grep -o "failed assertion.* step [0-9]*" "$work/$task.log" | tail -1 | awk '{print $NF}')

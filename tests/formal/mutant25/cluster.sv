@@ -73,6 +73,7 @@ module cluster (
   logic [1:0][63:0] beta;
   logic [1:0]       beta_valid;
 
+  // Both cores with scan_en at 0 (the interface document, section Ports: 0 in functional operation)
   siso_core #(
     .STEPS (512),
     .FIRST (1),

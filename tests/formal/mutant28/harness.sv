@@ -15,7 +15,8 @@ module harness (
   input  logic [7:0] block_count
 );
 
-  // Reset synchronizers as in tdec
+  // Reset synchronizers as in tdec, with scan_mode at 0 (the interface document, section Ports:
+  // 0 in functional operation)
   logic core_rst_n;
   logic ring_sync_rst_n;
 
