@@ -493,6 +493,151 @@ and run it with ``+signoff_mutant=N``. Without that plusarg no mutant is on.
 The build takes about ten minutes. Against the netlist ``maps`` runs in
 about 3 s and ``transfer_resets`` in about 30 s.
 
+Own proofs
+~~~~~~~~~~
+
+``make proofs`` runs ``tests/formal/run.sh``, which proves with SymbiYosys
+that a survivor's change reaches no output of a group of modules, and shows
+each proof failing once on a changed input. Each survivor has a folder in
+``tests/formal`` with the patch that makes the mutant copy of the changed
+modules, the group as it is wired in ``tdec``, and a ``proof.sby`` whose tasks
+are the proof, a reach check and the failing variant. The patch renames the
+changed modules (``_mutant``), so that both copies can be read together. The
+patches are applied to copies of ``rtl/`` in ``build/formal``, so ``rtl/``
+itself is never changed.
+
+The original and the mutant copy of the group get the same inputs, and every
+output of the group is compared in every cycle. An input that the group does
+not drive itself is free, so a proof holds whatever the rest of the design
+does. Both copies start from one arbitrary state in the first cycle of the
+first core reset, which is how the sign-off's bench starts. The flops that
+this reset clears start from their reset value, and every other flop of the
+original starts from the same free value as its namesake in the mutant
+(``tests/formal/miter.py``). Beyond that, only rules of the interface
+document are assumed, each named by its section in the harness.
+
+Where the group holds a metric RAM, each pair of ``RM_IHPSG13_1P_64x64``
+macros is cut. Both copies read one free value in its place, and the proof
+asserts that the two macros get the same inputs. The clock gate cell is modelled by
+``tests/unit/sg13g2_slgcp_1.sv``, and the flops behind it are moved to
+``clk`` with an enable. The run stops if a flop is left on another clock.
+
+Every proof uses ABC's ``pdr``, which is unbounded. For the larger groups
+ABC's signal correspondence (``&scorr``) first merges the flops that both
+copies share. Mutant 5's proof adds an invariant of the output phase to the
+property, written in its wrapper, and proves it together with the outputs.
+The sign reads issued equal the responses taken plus those in flight, and
+outside ``OUTPUT_WAIT`` the output unit has nothing left to send. The
+invariant is proved and never assumed.
+
+A run that ends in a time-out or an error counts as a miss, and the runner
+then exits with 1, so ``make proofs`` fails. ``build/formal/summary.txt``
+lists every run, and ``bash tests/formal/run.sh mutant28`` runs the tasks of
+one folder. The whole target takes about 12 minutes on one core, 10 of them
+in mutant 25's proof, which stops at its 600 s limit.
+
+The figures below are from ``make proofs`` of 26 December 2026 at commit
+acf478a, which failed on mutant 25 alone. A depth is the deepest frame that
+``pdr`` built, a time is the task's wall-clock time with the model's build,
+and a counterexample is given by the step in which the property fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 20 19 12 11 7 7 17
+
+   * - Mutant
+     - Group
+     - Rules
+     - Engine
+     - Result
+     - Depth
+     - Time
+     - Failing variant
+   * - 28
+     - ``cfg_sync``, with both ``reset_sync`` as in ``tdec``
+     - Ports: ``clk`` rises at least once between two rising edges of
+       ``ring_clk`` (120 and 25 MHz), and ``scan_mode`` is 0
+     - ``pdr``, both clocks with free edges
+     - proved
+     - 27
+     - 24 s
+     - fails at step 15 without the clock rule
+   * - 15
+     - ``siso_normalize``
+     - none
+     - ``pdr``, free clock
+     - proved
+     - 5
+     - 6 s
+     - fails at step 3 with ``stage_enable`` also without reset
+   * - 5
+     - ``sequencer``, ``output_unit`` and ``bank_xbar``
+     - none
+     - ``&scorr``, then ``pdr``
+     - proved
+     - 91
+     - 11 s
+     - mutant 96 fails at step 21
+   * - 25
+     - both ``siso_core`` and ``bank_xbar``, metric RAMs cut
+     - Ports: ``scan_en`` is 0
+     - ``&scorr``, then ``pdr``
+     - undecided (time-out)
+     - 16
+     - 603 s
+     - not run
+   * - 30
+     - not attempted
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 12
+     - not attempted
+     -
+     -
+     -
+     -
+     -
+     -
+
+Mutant 28's proof assumes no rule on the length of a reset, so it holds
+without the four-cycle rule of the Resets section. After ``rst_n`` rises, the
+core's synchronizer holds ``cfg_sync`` in reset for two ``clk`` edges, and
+the request stays low until the ring side has seen four ``ring_clk`` edges,
+so the first stage is overwritten with 0 before it is used. The clock rule is
+needed. Without it, four ``ring_clk`` edges can come before the second
+``clk`` edge, and the mutant then raises ``config_valid`` one cycle early.
+
+Each proved group also has a reach task, which covers a point past the reset
+in the original (a captured status for mutant 28, a loaded distance for
+mutant 15, ``output_start`` for mutant 5), so the rules are seen to leave the
+copies room to work. Mutant 5's failing variant puts mutant 96, which the
+bench catches, in the mutant copy. Its counterexample fails on the
+output-phase invariant, in the cycle in which its sequencer enters
+``OUTPUT_WAIT`` without writing the status. Mutant 15 has no caught mutant in its module, so its failing variant
+also removes the reset of ``stage_enable``, the flop that hides the stage's
+old value.
+
+Mutant 25 stays open. Its change is hidden only by the half-iteration
+schedule. Core 1's backward recursion loads its first window at count 37,
+the first valid result comes at count 41, and the crossbar writes the core's
+fields only with a valid result. ``pdr`` did not find that invariant by
+itself. A trial that added a ghost count of the gated edges since the first
+window load, and allowed each stage to differ only up to a set count, was
+stopped undecided after about five minutes and was not kept.
+
+Mutants 30 and 12 were not attempted. Mutant 30 is hidden only because core
+writes, Q reads and sign reads fall in different phases of the sequencer.
+With the crossbar's inputs free, a core write and a Q read can meet in one
+cycle, so its proof needs the sequencer, both cores, the re-estimator and the
+output unit around the crossbar, and a model of the dual-port macro. By the
+finding above, mutant 12 can move the cycle in which the re-estimation sweep
+ends, and a cycle-by-cycle comparison of the demapper's outputs would report
+that. Its words and status can only be compared over the whole decoder.
+
 Coverage
 --------
 
