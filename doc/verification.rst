@@ -625,9 +625,13 @@ Mutant 25 stays open. Its change is hidden only by the half-iteration
 schedule. Core 1's backward recursion loads its first window at count 37,
 the first valid result comes at count 41, and the crossbar writes the core's
 fields only with a valid result. ``pdr`` did not find that invariant by
-itself. A trial that added a ghost count of the gated edges since the first
-window load, and allowed each stage to differ only up to a set count, was
-stopped undecided after about five minutes and was not kept.
+itself. Trials that added a ghost count of the gated edges since the first
+window load, and allowed each stage to differ only up to a set count, were
+stopped undecided after 5 to 15 minutes, on the whole group and on core 1
+alone with its results compared only under their valid (``pdr``, and
+``smtbmc`` induction of depth 1). They were not kept. Core 1 alone, the
+crossbar's use of the results only under core 0's valid, and the two cores'
+valids in step are the three smaller proofs that would close it.
 
 Mutants 30 and 12 were not attempted. Mutant 30 is hidden only because core
 writes, Q reads and sign reads fall in different phases of the sequencer.
