@@ -498,10 +498,11 @@ Own proofs
 
 ``make proofs`` runs ``tests/formal/run.sh``, which proves with SymbiYosys
 that a survivor's change reaches no output of a group of modules, and shows
-each proof failing once on a changed input. Each survivor has a folder in
-``tests/formal`` with the patch that makes the mutant copy of the changed
-modules, the group as it is wired in ``tdec``, and a ``proof.sby`` whose tasks
-are the proof, a reach check and the failing variant. The patch renames the
+each proof failing once on a changed input. Each survivor that was tried has
+a folder in ``tests/formal`` with the patch that makes the mutant copy of the
+changed modules, the group as it is wired in ``tdec``, and a ``proof.sby``
+whose tasks are the proof, a reach check and the failing variant (mutant 25's
+has the proof alone). The patch renames the
 changed modules (``_mutant``), so that both copies can be read together. The
 patches are applied to copies of ``rtl/`` in ``build/formal``, so ``rtl/``
 itself is never changed.
