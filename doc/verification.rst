@@ -333,6 +333,19 @@ survived, and so is one that the table below argues to be equivalent. Both
 runs used the same limits, although the sign-off's ``patience`` was 4 at
 d6e7ae7 and 8 at c42ee7b.
 
+The overview of the sign-off command says that ``patience`` multiplies
+every tool's time-out. ``mutants-patience32`` ran the mutants check once with
+``patience = 32``: ``signoff run`` of a copy of ``signoff/tdec.toml`` that
+differs only in that line, ``--only lock,design,bench,mutants -j 4 --out
+build/signoff/mutants_patience32`` at commit 3993f98, 809 s. Its proof
+commands (``proofN.log.cmd``, ``spreadN.log.cmd``) still stop ``dprove``
+after 20 s and ``pdr`` after 36 s of CPU time (``prlimit --cpu=20`` and
+``--cpu=36``), so ``patience`` does not reach the mutant prover. The counts
+and the survivors were the same as before. The logs stopped as at d6e7ae7:
+``proofN.log`` empty for every survivor, ``spreadN.log`` at frame 17
+(mutant 5, 25.1 s), 34 (15, 23.9 s), 11 (25, 24.5 s) and 8 (30, 17.6 s), and
+empty for mutants 12 and 28.
+
 No survivor over all modules has a counterexample, so there is no stimulus
 to replay and no test was added. The last line of each ``spreadN.log`` at
 d6e7ae7 is below. The first number is the frame that ``pdr`` had reached and
@@ -400,7 +413,8 @@ c42ee7b, and running it with ``+signoff_mutant=N``:
      - The sequencer writes the whole status in the last half-iteration of
        pass 2, before the output starts, and a block start is taken only
        after the previous block's last word. The inverted bit never reaches
-       ``mac_status`` or ``STATUS``, so the mutant is equivalent.
+       ``mac_status`` or ``STATUS``. The own proof below shows it for the
+       sequencer, output unit and crossbar with free inputs.
    * - 12
      - the 4,096-bit limit of the symbol-0 end in the demapper's
        re-estimation sweep changed to 4,100
@@ -426,7 +440,8 @@ c42ee7b, and running it with ``+signoff_mutant=N``:
        sequencer enables the cores again. The stage loads on every gated
        clock edge, and its distance is taken only once ``stage_enable``,
        which keeps its reset, has risen at the first of those edges. The
-       value left by a reset is therefore never used. Equivalent.
+       value left by a reset is therefore never used. The own proof below
+       shows it for ``siso_normalize`` with free inputs.
    * - 25
      - the reset of core 1's input stack output (``read_data``) removed
      - After a reset the output holds the word of the cut half-iteration
@@ -437,18 +452,12 @@ c42ee7b, and running it with ``+signoff_mutant=N``:
    * - 28
      - the reset of the first stage of the core's configuration request
        synchronizer removed
-     - The configuration source in the ring domain is reset by the core
-       reset through the ring's reset synchronizer, which asserts with
-       ``rst_n``. The request is therefore low from the assertion, and the
-       stage samples 0 at each of the at least 4 ``clk`` edges of a legal
-       reset. After the release the request can rise only once the ring
-       synchronizer has released, at the second ring clock edge after
-       ``rst_n`` rises, which is after the core domain has left reset.
-       Only a reset with no ``clk`` edge could leave the old value in the
-       stage, and the interface document's Resets section forbids it (4
-       ``clk`` cycles at least). Even then the old value would reach
-       ``config_request_core`` for one cycle, and a request is taken only
-       once it has been seen in two, so it would not be taken.
+     - The own proof below shows that the change reaches no output of
+       ``cfg_sync`` as long as ``clk`` rises at least once between two rising
+       edges of ``ring_clk``, which the clock rates of the Ports section
+       give. It needs no rule on the length of a reset: the stage is
+       overwritten with 0 before the request can rise. Without the clock
+       rule the mutant raises ``config_valid`` one cycle early.
    * - 30
      - port B's read enable of extrinsic bank 0 held high during writes
      - The macro model then also loads a port B write into its output,
@@ -692,6 +701,155 @@ twelve runs pass, in 13.7 s together (``rtl_simulation_s``), and lines and
 branches stay at 99.91% and 98.97%. In the same runs, ``STATUS`` and
 ``BLOCKS`` were read during blocks 10,222 times in all, from 516 times in
 ``core_reset`` to 3,451 in ``maps``.
+Own proofs
+~~~~~~~~~~
+
+``make proofs`` runs ``tests/formal/run.sh``, which proves with SymbiYosys
+that a survivor's change reaches no output of a group of modules, and shows
+each proof failing once on a changed input. Each survivor that was tried has
+a folder in ``tests/formal`` with the patch that makes the mutant copy of the
+changed modules, the group as it is wired in ``tdec``, and a ``proof.sby``
+whose tasks are the proof, a reach check and the failing variant (mutant 25's
+has the proof alone). The patch renames the
+changed modules (``_mutant``), so that both copies can be read together. The
+patches are applied to copies of ``rtl/`` in ``build/formal``, so ``rtl/``
+itself is never changed.
+
+The original and the mutant copy of the group get the same inputs, and every
+output of the group is compared in every cycle. An input that the group does
+not drive itself is free, so a proof holds whatever the rest of the design
+does. Both copies start from one arbitrary state in the first cycle of the
+first core reset, which is how the sign-off's bench starts. The flops that
+this reset clears start from their reset value, and every other flop of the
+original starts from the same free value as its namesake in the mutant
+(``tests/formal/miter.py``). Beyond that, only rules of the interface
+document are assumed, each named by its section in the harness.
+
+Where the group holds a metric RAM, each pair of ``RM_IHPSG13_1P_64x64``
+macros is cut. Both copies read one free value in its place, and the proof
+asserts that the two macros get the same inputs. The clock gate cell is modelled by
+``tests/unit/sg13g2_slgcp_1.sv``, and the flops behind it are moved to
+``clk`` with an enable. The run stops if a flop is left on another clock.
+
+Every proof uses ABC's ``pdr``, which is unbounded. For the larger groups
+ABC's signal correspondence (``&scorr``) first merges the flops that both
+copies share. Mutant 5's proof adds an invariant of the output phase to the
+property, written in its wrapper, and proves it together with the outputs.
+The sign reads issued equal the responses taken plus those in flight, and
+outside ``OUTPUT_WAIT`` the output unit has nothing left to send. The
+invariant is proved and never assumed.
+
+A run that ends in a time-out or an error counts as a miss, and the runner
+then exits with 1, so ``make proofs`` fails. ``build/formal/summary.txt``
+lists every run, and ``bash tests/formal/run.sh mutant28`` runs the tasks of
+one folder. The whole target takes about 12 minutes on one core, 10 of them
+in mutant 25's proof, which stops at its 600 s limit.
+
+The figures below are from ``make proofs`` of 26 December 2026 at commit
+acf478a, which failed on mutant 25 alone. A depth is the deepest frame that
+``pdr`` built, a time is the task's wall-clock time with the model's build,
+and a counterexample is given by the step in which the property fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 20 19 12 11 7 7 17
+
+   * - Mutant
+     - Group
+     - Rules
+     - Engine
+     - Result
+     - Depth
+     - Time
+     - Failing variant
+   * - 28
+     - ``cfg_sync``, with both ``reset_sync`` as in ``tdec``
+     - Ports: ``clk`` rises at least once between two rising edges of
+       ``ring_clk`` (120 and 25 MHz), and ``scan_mode`` is 0
+     - ``pdr``, both clocks with free edges
+     - proved
+     - 27
+     - 24 s
+     - fails at step 15 without the clock rule
+   * - 15
+     - ``siso_normalize``
+     - none
+     - ``pdr``, free clock
+     - proved
+     - 5
+     - 6 s
+     - fails at step 3 with ``stage_enable`` also without reset
+   * - 5
+     - ``sequencer``, ``output_unit`` and ``bank_xbar``
+     - none
+     - ``&scorr``, then ``pdr``
+     - proved
+     - 91
+     - 11 s
+     - mutant 96 fails at step 21
+   * - 25
+     - both ``siso_core`` and ``bank_xbar``, metric RAMs cut
+     - Ports: ``scan_en`` is 0
+     - ``&scorr``, then ``pdr``
+     - undecided (time-out)
+     - 16
+     - 603 s
+     - not run
+   * - 30
+     - not attempted
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 12
+     - not attempted
+     -
+     -
+     -
+     -
+     -
+     -
+
+Mutant 28's proof assumes no rule on the length of a reset, so it holds
+without the four-cycle rule of the Resets section. After ``rst_n`` rises, the
+core's synchronizer holds ``cfg_sync`` in reset for two ``clk`` edges, and
+the request stays low until the ring side has seen four ``ring_clk`` edges,
+so the first stage is overwritten with 0 before it is used. The clock rule is
+needed. Without it, four ``ring_clk`` edges can come before the second
+``clk`` edge, and the mutant then raises ``config_valid`` one cycle early.
+
+Each proved group also has a reach task, which covers a point past the reset
+in the original (a captured status for mutant 28, a loaded distance for
+mutant 15, ``output_start`` for mutant 5), so the rules are seen to leave the
+copies room to work. Mutant 5's failing variant puts mutant 96, which the
+bench catches, in the mutant copy. Its counterexample fails on the
+output-phase invariant, in the cycle in which its sequencer enters
+``OUTPUT_WAIT`` without writing the status. Mutant 15 has no caught mutant in its module, so its failing variant
+also removes the reset of ``stage_enable``, the flop that hides the stage's
+old value.
+
+Mutant 25 stays open. Its change is hidden only by the half-iteration
+schedule. Core 1's backward recursion loads its first window at count 37,
+the first valid result comes at count 41, and the crossbar writes the core's
+fields only with a valid result. ``pdr`` did not find that invariant by
+itself. Trials that added a ghost count of the gated edges since the first
+window load, and allowed each stage to differ only up to a set count, were
+stopped undecided after 5 to 15 minutes, on the whole group and on core 1
+alone with its results compared only under their valid (``pdr``, and
+``smtbmc`` induction of depth 1). They were not kept. Core 1 alone, the
+crossbar's use of the results only under core 0's valid, and the two cores'
+valids in step are the three smaller proofs that would close it.
+
+Mutants 30 and 12 were not attempted. Mutant 30 is hidden only because core
+writes, Q reads and sign reads fall in different phases of the sequencer.
+With the crossbar's inputs free, a core write and a Q read can meet in one
+cycle, so its proof needs the sequencer, both cores, the re-estimator and the
+output unit around the crossbar, and a model of the dual-port macro. By the
+finding above, mutant 12 can move the cycle in which the re-estimation sweep
+ends, and a cycle-by-cycle comparison of the demapper's outputs would report
+that. Its words and status can only be compared over the whole decoder.
 
 Coverage
 --------
