@@ -92,6 +92,10 @@ resumes across sessions through its stamps, with no stage run by hand.
      - 8
      - 1,161 s
      - ``4_cts.odb`` equal
+   * - Routing
+     - 8
+     - 6,198 s
+     - ``5_route.odb`` equal
 
 Time in the kit ECO's first pass
 --------------------------------

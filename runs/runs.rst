@@ -452,8 +452,8 @@ sign-off's own extraction at each corner.
      -
      -
      -
-     - synthesis, floorplan, placement and clock tree equal to the signed-off
-       line byte for byte, in 235, 289, 2,286 and 1,161 s; routing under way;
+     - synthesis, floorplan, placement, clock tree and routing equal to the
+       signed-off line byte for byte, in 235, 289, 2,286, 1,161 and 6,198 s;
        see runs/rebuild.rst
    * - ``mutants-patience32``
      - 3993f98
