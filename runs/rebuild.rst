@@ -60,7 +60,11 @@ build folder that ``signoff-9`` and ``signoff-eco-5`` judged.
 write date in its header and in each structure, so two streams of one
 database differ in about 2,500 bytes (``closing2`` against ``closing2b``);
 one whose digest differs is compared again by KLayout's ``strmcmp`` against
-the reference folder given in ``COMPARE_REFERENCE``.
+the reference folder given in ``COMPARE_REFERENCE``. The comparison
+(``flow/scripts/compare_digests.sh``) was seen to fail on a list with one
+digest changed and one file missing (``differs`` and ``missing``, exit 1)
+and on a list with no digest (exit 2), and it passes on the build folder of
+the signed-off line (26 outputs, none differs).
 
 The one-piece run
 -----------------
