@@ -73,7 +73,7 @@ measures name the earlier run that does.
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | 10,628 | bench run `workload`, each run's `figures` line |
 | Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | the same | `release-eco-1`, `release-base-1` (bench, gatesim) |
 | Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | passed | `release-eco-1`, `release-base-1`, `signoff-4` (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | the same | `release-eco-1`, `release-base-1` (mutants); the prover left all six survivors undecided |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | the same | `release-eco-1`, `release-base-1` (mutants), again with the added interface checks (`bench-mutants-2`) and at patience 32 (`mutants-patience32`); own proofs: 5, 15 and 28 change no output, 25 undecided, 12 and 30 neither tested nor proved (`make proofs`, `proofs-1`) |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
 | Setup, every mode, slow corner, routed | met | met; +0.010 ns in `func` | met; +0.208 ns | `release-eco-1`, `release-base-1` (slack, 39 of 39) |
 | Hold, every mode, fast corner, routed | met | met; +0.034 ns | met; +0.039 ns | same |
@@ -130,8 +130,13 @@ hand-off views and their check (runs/handoff.rst); the release runs
 Open, each with its figure in `signoff/pending` or the table above:
 
 - Mutants: 24 of 30 (26 needed) in both configurations, so neither release
-  run passes. The prover left all six survivors undecided, and each changes
-  no output under the interface's rules (verification guide, Mutants).
+  run passes. The sign-off's prover left all six survivors undecided, and
+  its limits (20 s and 36 s of CPU time) do not grow with `patience`. Seven
+  checks of what the interface document defines were added to the bench,
+  and none catches a survivor. The own proofs (`make proofs`) show that
+  mutants 5, 15 and 28 change no output of their module groups; the proof of
+  25 is undecided, and 12 and 30 have neither a test nor a proof
+  (verification guide, Mutants). `make proofs` fails on mutant 25.
 - SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
   (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
