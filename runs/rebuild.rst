@@ -100,6 +100,12 @@ resumes across sessions through its stamps, with no stage run by hand.
      - 8
      - 6,198 s
      - ``5_route.odb`` equal
+   * - Final report and GDS
+     - 8
+     - 1,042 s
+     - ``6_final.odb``, ``.v`` and ``.def`` equal; ``6_final.gds`` equal to
+       the signed-off line's by ``strmcmp``, its digest other by the write
+       dates
 
 Time in the kit ECO's first pass
 --------------------------------
