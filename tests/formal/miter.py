@@ -227,6 +227,47 @@ def share_pairs(model, original, mutant):
     return assumed, shared, unpaired
 
 
+def visible_state_pairs(model, original, mutant, skip):
+    """Pair the named state bits of both copies, as they show behind the reset and start muxes."""
+    module = model.module
+    driver = {}
+    for name, cell in module["cells"].items():
+        for port, direction in cell["port_directions"].items():
+            if direction == "output":
+                for index, bit in enumerate(cell["connections"][port]):
+                    if isinstance(bit, int):
+                        driver[bit] = (name, cell, index)
+
+    # Trace a bit back through the settle buffers, the start muxes and async2sync's muxes to a flop
+    def from_flop(bit, depth=0):
+        if not isinstance(bit, int) or bit not in driver or depth > 4:
+            return False
+        name, cell, index = driver[bit]
+        if cell["type"] == "$ff":
+            return True
+        if cell["type"] == "$pos" and name.startswith("miter_settle_"):
+            return from_flop(cell["connections"]["A"][index], depth + 1)
+        if cell["type"] == "$mux" and name.startswith("miter_start_"):
+            return from_flop(cell["connections"]["A"][index], depth + 1)
+        if cell["type"] == "$mux" and "async2sync" in name:
+            return any(from_flop(cell["connections"][port][index], depth + 1) for port in ("A", "B"))
+        return False
+
+    pairs = {}
+    for name, net in module["netnames"].items():
+        if not name.startswith(original):
+            continue
+        other = module["netnames"].get(mutant + name[len(original):])
+        if other is None or len(other["bits"]) != len(net["bits"]):
+            continue
+        for bit, partner in zip(net["bits"], other["bits"]):
+            if bit in skip or bit == partner or bit in pairs:
+                continue
+            if from_flop(bit) and from_flop(partner):
+                pairs[bit] = partner
+    return sorted(pairs.items())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("model")
@@ -245,6 +286,8 @@ def main():
                         help="one-bit net of an invariant to prove together with the outputs")
     parser.add_argument("--equal-unless", action="append", default=[], metavar="NET:QUIET",
                         help="net of the original that equals the mutant's unless the one-bit net QUIET is high")
+    parser.add_argument("--equal-rest", action="store_true",
+                        help="prove every other named state bit of the original equal to the mutant's")
     args = parser.parse_args()
 
     with open(args.model) as handle:
@@ -295,8 +338,22 @@ def main():
         print(f"miter: {args.first_low} low in the first step")
 
     # Prove the invariants and the outputs as one property
-    if args.strengthen or args.equal_unless:
+    if args.strengthen or args.equal_unless or args.equal_rest:
         terms = []
+        if args.equal_rest:
+            skip = set()
+            for pair in args.equal_unless:
+                net = module["netnames"].get(pair.split(":")[0])
+                if net is None:
+                    sys.exit(f"miter: no net {pair.split(':')[0]}")
+                skip.update(net["bits"])
+            rest = visible_state_pairs(model, args.original, args.mutant, skip)
+            if not rest:
+                sys.exit("miter: no state bits to prove equal")
+            match = model.equal("miter_rest_compare", [a for a, _ in rest], [b for _, b in rest])
+            model.add_net("miter_rest_equal", match)
+            terms += match
+            print(f"miter: {len(rest)} other state bits proved equal")
         for name in args.strengthen:
             terms += model.one_bit(name)
         for index, pair in enumerate(args.equal_unless):
@@ -310,6 +367,7 @@ def main():
             model.add_cell(f"miter_unless_{index}", "$or", {"A": match, "B": model.one_bit(quiet), "Y": held},
                            {"A": "input", "B": "input", "Y": "output"},
                            {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1})
+            model.add_net(f"miter_unless_held_{index}", held)
             terms += held
         for name in [name for name, cell in module["cells"].items() if cell["type"] == "$assert"]:
             cell = module["cells"].pop(name)
