@@ -17,7 +17,13 @@ runs=(
   "mutant5 proof PASS"
   "mutant5 reach PASS"
   "mutant5 mutant96 FAIL"
-  "mutant25 proof PASS"
+  "mutant25 core PASS"
+  "mutant25 core_base PASS"
+  "mutant25 crossbar PASS"
+  "mutant25 lockstep PASS"
+  "mutant25 core_mutant21 FAIL"
+  "mutant25 crossbar_free_fields FAIL"
+  "mutant25 lockstep_mutant29 FAIL"
 )
 if [ $# -gt 0 ]; then
   selected=()
@@ -47,7 +53,7 @@ for run in "${runs[@]}"; do
   read -r folder task expected <<< "$run"
   work=$out/$folder
 
-  # Build the original, the mutant and the failing variant's sources once per folder
+  # Build the original, the mutant and the failing variants' sources once per folder
   if [[ "$prepared" != *" $folder "* ]]; then
     rm -rf "$work"
     mkdir -p "$work/original" "$work/mutant"
@@ -59,16 +65,19 @@ for run in "${runs[@]}"; do
       failed=1
       continue
     fi
-    if [ -f "$here/$folder/variant.patch" ]; then
-      mkdir -p "$work/variant"
-      cp -r "$root/rtl" "$work/variant/rtl"
-      if ! patch -s -p1 -d "$work/variant" < "$here/$folder/variant.patch"; then
-        echo "formal: $folder: the variant patch does not apply"
+    # Give each other patch its own copy, named after the patch
+    for variant in "$here/$folder"/*.patch; do
+      name=$(basename "$variant" .patch)
+      [ "$name" = mutant ] && continue
+      mkdir -p "$work/$name"
+      cp -r "$root/rtl" "$work/$name/rtl"
+      if ! patch -s -p1 -d "$work/$name" < "$variant"; then
+        echo "formal: $folder: the $name patch does not apply"
         echo "$folder $task ERROR patch" >> "$summary"
         failed=1
-        continue
+        continue 2
       fi
-    fi
+    done
     prepared+="$folder "
   fi
 
@@ -83,11 +92,20 @@ for run in "${runs[@]}"; do
   # Read the deepest frame that pdr built, or the step of a cover or a counterexample
   detail=""
   frame=""
+  inducted=0
   if [ -f "$work/$task/engine_0/logfile.txt" ]; then
     frame=$( (grep -o "^ *[0-9]* :" "$work/$task/engine_0/logfile.txt" | tr -dc '0-9\n';
               grep -o "in frame [0-9]*" "$work/$task/engine_0/logfile.txt" | awk '{print $NF}') | sort -n | tail -1)
   fi
-  if [ "$status" = PASS ]; then
+  # ABC skips pdr once its induction (ind) has proved the property, and sby then reports no status
+  if [ "$status" != PASS ] && [ "$status" != FAIL ] \
+     && grep -q "^Networks are equivalent" "$work/$task/engine_0/logfile.txt" 2>/dev/null; then
+    status=PASS
+    inducted=1
+  fi
+  if [ "$status" = PASS ] && [ $inducted -eq 1 ]; then
+    detail="induction over one step"
+  elif [ "$status" = PASS ]; then
     [ -n "$frame" ] && detail="frame $frame"
     reached=$(grep -o "reached cover statement.* step [0-9]*" "$work/$task.log" | tail -1 | awk '{print $NF}')
     [ -n "$reached" ] && detail="cover at step $reached"
