@@ -446,9 +446,10 @@ c42ee7b, and running it with ``+signoff_mutant=N``:
      - the reset of core 1's input stack output (``read_data``) removed
      - After a reset the output holds the word of the cut half-iteration
        instead of 0, until the first gated clock edge reloads it from the
-       stack stage, which keeps its reset. The backward recursion loads its
-       metrics at each window start and reads the stack only a window after
-       the half-iteration starts, so no output depends on it.
+       stack stage, which keeps its reset. The backward metrics can differ
+       from then until the first window load at count 37, and results are
+       valid only from count 41, so no result that the crossbar writes
+       depends on it. The own proofs below show it in three parts.
    * - 28
      - the reset of the first stage of the core's configuration request
        synchronizer removed
@@ -710,10 +711,11 @@ each proof failing once on a changed input. Each survivor that was tried has
 a folder in ``tests/formal`` with the patch that makes the mutant copy of the
 changed modules, the group as it is wired in ``tdec``, and a ``proof.sby``
 whose tasks are the proof, a reach check and the failing variant (mutant 25's
-has the proof alone). The patch renames the
+are described below). The patch renames the
 changed modules (``_mutant``), so that both copies can be read together. The
 patches are applied to copies of ``rtl/`` in ``build/formal``, so ``rtl/``
-itself is never changed.
+itself is never changed. Every other patch in a folder (``variant.patch``,
+``mutant21.patch``) gets its own patched copy, named after the patch.
 
 The original and the mutant copy of the group get the same inputs, and every
 output of the group is compared in every cycle. An input that the group does
@@ -731,9 +733,10 @@ asserts that the two macros get the same inputs. The clock gate cell is modelled
 ``tests/unit/sg13g2_slgcp_1.sv``, and the flops behind it are moved to
 ``clk`` with an enable. The run stops if a flop is left on another clock.
 
-Every proof uses ABC's ``pdr``, which is unbounded. For the larger groups
-ABC's signal correspondence (``&scorr``) first merges the flops that both
-copies share. Mutant 5's proof adds an invariant of the output phase to the
+Every proof but one uses ABC's ``pdr``, which is unbounded. For the larger
+groups ABC's signal correspondence (``&scorr``) first merges the flops that
+both copies share. Mutant 25's core proof uses ABC's induction (``ind``) in
+place of ``pdr``, as described below. Mutant 5's proof adds an invariant of the output phase to the
 property, written in its wrapper, and proves it together with the outputs.
 The sign reads issued equal the responses taken plus those in flight, and
 outside ``OUTPUT_WAIT`` the output unit has nothing left to send. The
@@ -742,13 +745,14 @@ invariant is proved and never assumed.
 A run that ends in a time-out or an error counts as a miss, and the runner
 then exits with 1, so ``make proofs`` fails. ``build/formal/summary.txt``
 lists every run, and ``bash tests/formal/run.sh mutant28`` runs the tasks of
-one folder. The whole target takes about 12 minutes on one core, 10 of them
-in mutant 25's proof, which stops at its 600 s limit.
+one folder. The whole target takes about 8 minutes on one core, 5 of them
+in mutant 25's core proof.
 
 The figures below are from ``make proofs`` of 26 December 2026 at commit
-acf478a, which failed on mutant 25 alone. A depth is the deepest frame that
-``pdr`` built, a time is the task's wall-clock time with the model's build,
-and a counterexample is given by the step in which the property fails.
+0075a5b, in which every run ended as expected. A depth is the deepest frame
+that ``pdr`` built, a time is the task's wall-clock time with the model's
+build, and a counterexample is given by the step in which the property
+fails.
 
 .. list-table::
    :header-rows: 1
@@ -768,8 +772,8 @@ and a counterexample is given by the step in which the property fails.
        ``ring_clk`` (120 and 25 MHz), and ``scan_mode`` is 0
      - ``pdr``, both clocks with free edges
      - proved
-     - 27
-     - 24 s
+     - 29
+     - 25 s
      - fails at step 15 without the clock rule
    * - 15
      - ``siso_normalize``
@@ -784,17 +788,18 @@ and a counterexample is given by the step in which the property fails.
      - none
      - ``&scorr``, then ``pdr``
      - proved
-     - 91
-     - 11 s
+     - 90
+     - 12 s
      - mutant 96 fails at step 21
    * - 25
-     - both ``siso_core`` and ``bank_xbar``, metric RAMs cut
+     - core 1 (metric RAMs cut), ``bank_xbar`` and both cores' valids, in
+       three parts
      - Ports: ``scan_en`` is 0
-     - ``&scorr``, then ``pdr``
-     - undecided (time-out)
-     - 16
-     - 603 s
-     - not run
+     - ``&scorr``, then ``ind`` for core 1 and ``pdr`` for the others
+     - proved
+     - see below
+     - 324 s
+     - mutants 21 and 29 fail, as do free fields (see below)
    * - 30
      - not attempted
      -
@@ -830,17 +835,159 @@ output-phase invariant, in the cycle in which its sequencer enters
 also removes the reset of ``stage_enable``, the flop that hides the stage's
 old value.
 
-Mutant 25 stays open. Its change is hidden only by the half-iteration
-schedule. Core 1's backward recursion loads its first window at count 37,
-the first valid result comes at count 41, and the crossbar writes the core's
-fields only with a valid result. ``pdr`` did not find that invariant by
-itself. Trials that added a ghost count of the gated edges since the first
-window load, and allowed each stage to differ only up to a set count, were
-stopped undecided after 5 to 15 minutes, on the whole group and on core 1
-alone with its results compared only under their valid (``pdr``, and
-``smtbmc`` induction of depth 1). They were not kept. Core 1 alone, the
-crossbar's use of the results only under core 0's valid, and the two cores'
-valids in step are the three smaller proofs that would close it.
+Mutant 25's change is hidden only by the half-iteration schedule. Core 1's
+backward recursion loads its first window at count 37, the first valid
+result comes at count 41, and the crossbar writes the core's fields only
+with a valid result. No prover closed the whole group (both cores and the
+crossbar) within 10 minutes. At commit acf478a ``&scorr`` and ``pdr`` stopped
+in frame 16 at 603 s, and trials with a ghost count of gated edges, on the
+whole group and on core 1 alone, were stopped undecided after 5 to 15
+minutes. The mutant is therefore proved in three parts, each a task of
+``tests/formal/mutant25/proof.sby``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Task
+     - Copies compared
+     - Outputs compared
+   * - ``core``
+     - Core 1 alone (``siso_core`` with ``FIRST`` 0 and ``LAST`` 1, harness
+       ``core.sv``), original and mutant, metric RAMs cut
+     - ``out_x0``, ``out_x1``, ``out_x2`` and ``out_papp`` only while
+       ``out_valid`` is high, every other output and every macro input in
+       every cycle
+   * - ``crossbar``
+     - ``bank_xbar`` (harness ``crossbar.sv``) against itself, where the
+       second copy takes free values for core 1's four result fields in
+       every cycle in which ``core_out_valid[0]`` is low
+     - every output in every cycle
+   * - ``lockstep``
+     - Both cores of the original with shared controls and free data
+       (harness ``lockstep.sv``). One copy shows core 0's ``out_valid`` and
+       the other core 1's, and both copies are the same design with the
+       same inputs and start state.
+     - ``out_valid`` of core 0 against that of core 1 in every cycle
+
+Together the three parts show that no output of the group differs. Take the
+first cycle in which one of these fails: core 0's outputs are equal, core 1's
+are equal (its result fields only while its ``out_valid`` is high), and the
+crossbar's are equal. Every output of both cores comes from a flop, so core
+1's outputs in that cycle depend only on its inputs in earlier cycles. Those
+are inputs of the group, core 0's metrics and the crossbar's ``core_in_*``
+outputs, all equal before that cycle, and the ``core`` proof holds for any
+inputs that both copies share, so core 1's part holds in the cycle. Core 0 is
+the same in both copies and has seen the same inputs, so its outputs are
+equal too. By the ``lockstep`` proof core 1's ``out_valid`` equals
+``core_out_valid[0]``, so up to that cycle core 1's fields differ only in
+cycles in which ``core_out_valid[0]`` is low. That is the freedom that the
+``crossbar`` proof gives its second copy, so the crossbar's outputs are equal
+in the cycle as well, and no such cycle exists. The crossbar reads core 1's
+results only through these four fields (``core_out_valid[1]``,
+``core_out_step[1]`` and ``core_done[1]`` are unused), and the only interface
+rule assumed is ``scan_en`` at 0.
+
+The ``core`` property includes helper invariants, proved together with the
+outputs and never assumed. Three relate the core's count to the flops that
+are decoded from it: all eight backward loads are set at count 37,
+``backward_sample`` is set only from count 69, and ``out_valid`` only from
+count 41. The others allow a stage of the backward pass to differ between the
+copies only up to a count (``--equal-unless`` of ``tests/formal/miter.py``,
+limits in ``core.sv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - State of core 1
+     - May differ up to count
+   * - ``u_input_stack.read_data``
+     - 0
+   * - ``u_backward.branch``
+     - 1
+   * - ``u_soft_output.branch_stage``, ``systematic_stage``,
+       ``systematic``
+     - 2, 3 and 4
+   * - ``u_backward.metric``, ``u_soft_output.pair_best`` and
+       ``beta_zero``
+     - 37
+   * - ``u_backward_normalize.metric_stage``, ``larger_low`` and
+       ``larger_high``
+     - 38, and never while ``stage_enable`` is high
+   * - ``u_soft_output.total``
+     - 38
+   * - ``u_soft_output.ratio`` and ``parity_ratio``
+     - 39
+   * - ``u_soft_output.out_x0``, ``out_x1``, ``out_x2`` and ``out_papp``
+     - 40
+
+Every other state bit that has the same name in both copies is proved equal
+in every cycle (``--equal-rest``). With these terms the property is
+inductive over one step once ``&scorr`` has merged the shared flops, and
+ABC's ``ind`` proves that step. The ``core_base`` task checks the first three
+steps from the reset with ``bmc3``, which is the base case. After ``ind`` has
+proved the property ABC skips ``pdr``, and sby reports ``UNKNOWN``, so
+``run.sh`` counts the task as passed only when the engine log holds ABC's
+``Networks are equivalent`` line. In ``core_mutant21`` that line is missing,
+``pdr`` runs after ``ind`` and finds the counterexample. On core 1 alone ``&scorr`` and ``pdr``
+stopped at the 600 s limit in frame 9 without the helper terms and in frame
+16 with them. Mutant 25's tasks unmap the flops' enables before
+``async2sync`` (the other folders do it after), and the compared state of
+``core`` includes the clock gate's latch.
+
+``make proofs`` at commit 0075a5b gives these results for mutant 25's
+tasks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 34 18
+
+   * - Task
+     - Engine
+     - Result
+     - Time
+   * - ``core``
+     - ``&scorr``, ``ind``
+     - proved, induction over one step
+     - 286 s
+   * - ``core_base``
+     - ``bmc3``
+     - no failure in 3 steps
+     - 30 s
+   * - ``crossbar``
+     - ``&scorr``, ``pdr``
+     - proved, frame 1
+     - 5 s
+   * - ``lockstep``
+     - ``&scorr``, ``pdr``
+     - proved, frame 1
+     - 3 s
+   * - ``core_mutant21``
+     - ``&scorr``, ``ind``, ``pdr``
+     - fails at step 38
+     - 42 s
+   * - ``crossbar_free_fields``
+     - ``&scorr``, ``pdr``
+     - fails at step 3
+     - 5 s
+   * - ``lockstep_mutant29``
+     - ``&scorr``, ``pdr``
+     - fails at step 42
+     - 3 s
+
+``core_mutant21`` puts mutant 21, which the bench catches (bit 8 of core 1's
+third backward branch metric stuck at 0), in the mutant copy of core 1. Its
+counterexample fails on the helper term of ``u_backward.branch`` at count 2.
+In ``crossbar_free_fields`` the second copy takes free fields in every
+cycle, which leaves out the condition that the other two parts supply, and
+port B's write data differs at step 3. ``lockstep_mutant29`` puts mutant 29,
+which the bench also catches (core 1's clock gate enable stuck at 0), into
+core 1 of the copy that shows core 1's valid. It fails at step 42, when core
+0's first result is valid. Mutant 25 has no reach task, and this
+counterexample shows in its place that the rules leave the cores room to
+reach a valid result. The earlier run at commit acf478a, with the whole group
+in one proof, stopped undecided as described above.
 
 Mutants 30 and 12 were not attempted. Mutant 30 is hidden only because core
 writes, Q reads and sign reads fall in different phases of the sequencer.
