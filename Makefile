@@ -66,7 +66,7 @@ signoff:
 
 signoff-base: eco-closing2
 	mkdir -p $(SIGNOFF_STATUS); status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(CONFIG) -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory scan-shift four-state targets-check || status=1; \
+	$(MAKE) --no-print-directory scan-shift four-state targets-check proofs || status=1; \
 	mkdir -p $(SIGNOFF_STATUS) && echo $$status > $(SIGNOFF_STATUS)/base
 
 signoff-eco: eco-kit2

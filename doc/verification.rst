@@ -749,7 +749,12 @@ one folder. The whole target takes about 8 minutes on one core, 5 of them
 in mutant 25's core proof.
 
 The figures below are from ``make proofs`` of 26 December 2026 at commit
-0075a5b, in which every run ended as expected. A depth is the deepest frame
+0075a5b, in which every run ended as expected. ``proofs-2``, the same target
+at the merge commit 18e0c6c (08:57 to 09:06, 508 s), ended every run as
+expected too. The frames that ``pdr`` reached differ between runs of the
+same files (32 for mutant 28 and 81 for mutant 5 in ``proofs-2``), and so can
+the step of a counterexample (mutant 96's was 25 in an earlier run at
+e382d0e). A depth is the deepest frame
 that ``pdr`` built, a time is the task's wall-clock time with the model's
 build, and a counterexample is given by the step in which the property
 fails.

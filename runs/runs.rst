@@ -499,6 +499,18 @@ sign-off's own extraction at each corner.
      -
      - 0.059% (VDD), 0.090% (VSS) at 150 um per net; at most 0.74% with one
        strap per net; see runs/ir_feed.rst
+   * - ``proofs-1``, ``proofs-2``
+     - e382d0e, 18e0c6c
+     - ``make proofs`` (own equivalence proofs of the surviving mutants)
+     -
+     -
+     -
+     -
+     -
+     - ``proofs-1``: mutants 28, 15 and 5 proved, 25 stopped undecided at
+       600 s (frame 16), 698 s; ``proofs-2``: 28, 15, 5 and 25 proved and
+       every variant failing as expected, 508 s; see doc/verification.rst
+       (Own proofs)
 
 Records
 -------

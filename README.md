@@ -73,7 +73,7 @@ measures name the earlier run that does.
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | 10,628 | bench run `workload`, each run's `figures` line |
 | Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | the same | `release-eco-1`, `release-base-1` (bench, gatesim) |
 | Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | passed | `release-eco-1`, `release-base-1`, `signoff-4` (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | the same | `release-eco-1`, `release-base-1` (mutants), again with the added interface checks (`bench-mutants-2`) and at patience 32 (`mutants-patience32`); own proofs: 5, 15 and 28 change no output, 25 undecided, 12 and 30 neither tested nor proved (`make proofs`, `proofs-1`) |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | the same | `release-eco-1`, `release-base-1` (mutants), again with the added interface checks (`bench-mutants-2`) and at patience 32 (`mutants-patience32`); own proofs: 5, 15, 25 and 28 change no output, 12 and 30 neither tested nor proved (`make proofs`, `proofs-2`) |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
 | Setup, every mode, slow corner, routed | met | met; +0.010 ns in `func` | met; +0.208 ns | `release-eco-1`, `release-base-1` (slack, 39 of 39) |
 | Hold, every mode, fast corner, routed | met | met; +0.034 ns | met; +0.039 ns | same |
@@ -134,9 +134,9 @@ Open, each with its figure in `signoff/pending` or the table above:
   its limits (20 s and 36 s of CPU time) do not grow with `patience`. Seven
   checks of what the interface document defines were added to the bench,
   and none catches a survivor. The own proofs (`make proofs`) show that
-  mutants 5, 15 and 28 change no output of their module groups; the proof of
-  25 is undecided, and 12 and 30 have neither a test nor a proof
-  (verification guide, Mutants). `make proofs` fails on mutant 25.
+  mutants 5, 15, 25 and 28 change no output of their module groups; 12 and
+  30 have neither a test nor a proof (verification guide, Mutants), so the
+  rows are not the tool's alone.
 - SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
   (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
@@ -177,7 +177,7 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`) and both passes of the kit ECO (variant `kit2`); the complete sign-off of `closing2` under `signoff/tdec.toml` with the three own checks below (`make signoff-base`), beside the kit ECO, and then that of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check` and the scan shift of `kit2` (`make signoff-eco`), each with `--record`; a lock holds every sign-off run apart from the others; fails if either line does |
+| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`) and both passes of the kit ECO (variant `kit2`); the complete sign-off of `closing2` under `signoff/tdec.toml` with the own checks below and `make proofs` (`make signoff-base`), beside the kit ECO, and then that of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check` and the scan shift of `kit2` (`make signoff-eco`), each with `--record`; a lock holds every sign-off run apart from the others; fails if either line does |
 | `make scan-shift` | shifts a stream through each scan chain of the final database, variant `closing2` unless `FINAL_VARIANT` names another (`tests/scan_shift/run.sh`) |
 | `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
 | `make targets-check` | utilization, zone C density, SRAM clock lead, hold buffers on SRAM inputs and port-register clocks of the final database, timed with the sign-off's extraction in `SIGNOFF_RC` (`tests/targets_check.py`) |
@@ -193,6 +193,7 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned thread count (6), then `make kit-check eco-check` on it (runs/eco_kit.rst) |
 | `make eco-kit2` | the kit ECO's second pass on `kit`, timed with the sign-off's extraction of `kit`, as the variant `kit2`, which `make signoff` signs off as `tdec_eco` (`flow/scripts/eco_kit_finish.tcl`) |
 | `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `KIT_FINAL` (default `kit2`; `flow/scripts/kit_check.tcl`) |
+| `make proofs` | the own equivalence proofs of the surviving mutants, each with its variant that must fail, with SymbiYosys (`tests/formal/run.sh`, about 8 minutes on one core) |
 | `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
 | `make chip-feed` | feed points of assumed chip TopMetal2 straps (`CHIP_FEED_PITCH`, `CHIP_FEED_WIDTH`, `CHIP_FEED_OFFSET` in um) on the TopMetal1 straps of `KIT_FINAL`, written to `signoff/chip_feed.toml` for the sign-off's ir check (`flow/scripts/chip_feed.tcl`, runs/ir_feed.rst) |
 
@@ -226,7 +227,7 @@ far:
 | Sign-off of `kit2`, with every DRC rule set | 8 | 2 h 53 min | `signoff-eco-5` |
 | Release run of `closing2` (main DRC rule sets) | 6 | 50 min | `release-base-1` |
 | Release run of `kit2` (main DRC rule sets) | 8 | 47 min | `release-eco-1` |
-| Own checks after each sign-off | 1 to 3 | about 20 min | `signoff-9` |
+| Own checks after each sign-off | 1 to 3 | about 20 min, and 8.5 min of `make proofs` after the bases | `signoff-9`, `proofs-2` |
 
 The kit ECO runs beside the base's sign-off, so `make signoff` from an
 empty build folder takes about 17 and a half hours, and up to 3 hours 20 minutes more
