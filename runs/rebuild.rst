@@ -106,6 +106,11 @@ resumes across sessions through its stamps, with no stage run by hand.
      - ``6_final.odb``, ``.v`` and ``.def`` equal; ``6_final.gds`` equal to
        the signed-off line's by ``strmcmp``, its digest other by the write
        dates
+   * - Closing ECO, first pass (``closing``), with the sign-off's
+       extraction of the final database
+     - 8
+     - 5,276 s
+     - ``6_final.odb``, ``.v`` and ``.def`` equal; GDS equal by ``strmcmp``
 
 Time in the kit ECO's first pass
 --------------------------------
