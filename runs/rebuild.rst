@@ -159,8 +159,53 @@ made three calls, the first route (1 h 3 min) and two antenna rounds for 42
 and then 2 nets (about 36 and 35 minutes). The antenna rounds, not the
 number of nets, are the largest share that a change could remove.
 
+``kit-trial-1`` measured the first change. It ran the first pass from
+``closing2`` with 6 threads, the pass's scripts of 3993f98 and one change in
+a scratch copy of ``eco::strip_touched``: an ``sg13g2_inv_1`` that became an
+``sg13g2_inv_2`` at the same origin kept its wires (09:29 end, beside
+``rebuild-1`` and the proofs):
+
+.. code-block:: text
+
+   [INFO FLW-0983] ECO touched 23789 cells of 383688 and 38072 nets.
+   [INFO FLW-0982] Trial: 6206 inverters widened in place kept their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco-kit-5``
+     - ``kit-trial-1``
+   * - Nets stripped
+     - 48,426
+     - 38,072
+   * - Pin access of the first call (the same work in both)
+     - 15 min 12 s
+     - 11 min 32 s
+   * - First detailed route, violations after its first iteration
+     - 1 h 3 min, 44,348
+     - 54 min, 47,007
+   * - Antenna rounds (nets, diodes)
+     - 42 and 2 nets, 60 and 2 diodes, 67 min
+     - 44 and 5 nets, 76 and 8 diodes, 53 min
+   * - Route step
+     - 9,227 s
+     - 7,517 s
+   * - Setup and hold after routing (the pass's own extraction)
+     - +0.038 ns, -0.002 ns
+     - +0.053 ns, -0.001 ns
+
+The trial ran on a less loaded machine: its pin access, which does the same
+work in both runs, took 24% less time, and its first route only 14% less.
+The kept wires gave the router 6% more violations to clear, since their ends
+no longer match the wider cells' pins. A smaller reroute therefore does not
+shorten the stage. Its time is in the whole-block work of each
+``detailed_route`` call (pin access and the iterations' sweeps), and the
+antenna rounds, each a further call, are the share that a change could
+remove.
+
 Neither change was made for this release. Either one changes the routing of
 ``kit`` and ``kit2``, so the rebuild could no longer be compared with the
 signed-off ``kit2`` byte for byte, and the new ``kit2`` would need its own
-complete sign-off (about 9 hours with both ECO passes). They stay open until
-the one-piece run has compared ``kit2``.
+complete sign-off (about 9 hours with both ECO passes). The antenna rounds stay open until
+the one-piece run has compared ``kit2``; the smaller reroute is dropped.

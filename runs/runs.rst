@@ -511,6 +511,18 @@ sign-off's own extraction at each corner.
        600 s (frame 16), 698 s; ``proofs-2``: 28, 15, 5 and 25 proved and
        every variant failing as expected, 508 s; see doc/verification.rst
        (Own proofs)
+   * - ``kit-trial-1``
+     - 3993f98, variant ``kit_trial``
+     - the kit ECO's first pass from ``closing2`` with the wires of inverters
+       widened in place kept (scratch copy of the pass)
+     - +0.053 (session, after routing)
+     -
+     - -0.001 (session)
+     -
+     - 0 routing violations after two antenna rounds
+     - 38,072 nets stripped (48,426 in ``eco-kit-5``), route step 7,517 s
+       on a less loaded machine, no shorter relative to the pin access; see
+       runs/rebuild.rst
 
 Records
 -------

@@ -153,11 +153,12 @@ Open, each with its figure in `signoff/pending` or the table above:
   KLayout's `strmcmp`, its digest other by its write dates), and resumes
   through its stamps from the closing ECO's second pass. `closing2` and `kit2` are still
   to be compared, and both to be signed off by it.
-- The kit ECO's first pass reroutes about 48,000 nets. Inverters widened in
-  place could keep their wires (21% of those nets), and the two antenna
-  rounds cost more than the first route (runs/rebuild.rst). No cut is made
-  while `rebuild-1` compares `kit2` with the signed-off database, since
-  either changes its routing.
+- The kit ECO's first pass reroutes about 48,000 nets. A trial that kept
+  the wires of inverters widened in place (38,000 nets rerouted) did not
+  shorten the route, whose time is in whole-block work per router call; the
+  two antenna rounds (about an hour) are the share that could be cut
+  (runs/rebuild.rst). No cut is made while `rebuild-1` compares `kit2` with
+  the signed-off database, since it would change its routing.
 - `flow/scripts/eco_kit_finish.tcl` repeats the closing ECO second pass's
   lines that read the sign-off's SPEF and report the timing; moving them
   into `flow/scripts/eco_repair.tcl` reruns both ECO lines, so it waits for
