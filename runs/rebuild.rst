@@ -195,8 +195,9 @@ a scratch copy of ``eco::strip_touched``: an ``sg13g2_inv_1`` that became an
      - +0.038 ns, -0.002 ns
      - +0.053 ns, -0.001 ns
 
-The trial ran on a less loaded machine: its pin access, which does the same
-work in both runs, took 24% less time, and its first route only 14% less.
+The machine's load differed between the two runs: the trial's pin access,
+which does the same work in both, took 24% less time, and its first route
+only 14% less.
 The kept wires gave the router 6% more violations to clear, since their ends
 no longer match the wider cells' pins. A smaller reroute therefore does not
 shorten the stage. Its time is in the whole-block work of each

@@ -521,7 +521,7 @@ sign-off's own extraction at each corner.
      -
      - 0 routing violations after two antenna rounds
      - 38,072 nets stripped (48,426 in ``eco-kit-5``), route step 7,517 s
-       on a less loaded machine, no shorter relative to the pin access; see
+       against 9,227 s, no shorter relative to the same pin access; see
        runs/rebuild.rst
 
 Records
