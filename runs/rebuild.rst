@@ -111,6 +111,11 @@ resumes across sessions through its stamps, with no stage run by hand.
      - 8
      - 5,276 s
      - ``6_final.odb``, ``.v`` and ``.def`` equal; GDS equal by ``strmcmp``
+   * - Closing ECO, second pass (``closing2``, the signed-off base), with
+       the sign-off's extraction of ``closing``
+     - 8
+     - 2,907 s
+     - ``6_final.odb``, ``.v`` and ``.def`` equal; GDS equal by ``strmcmp``
 
 Time in the kit ECO's first pass
 --------------------------------
@@ -210,3 +215,12 @@ Neither change was made for this release. Either one changes the routing of
 signed-off ``kit2`` byte for byte, and the new ``kit2`` would need its own
 complete sign-off (about 9 hours with both ECO passes). The antenna rounds stay open until
 the one-piece run has compared ``kit2``; the smaller reroute is dropped.
+
+At 10:04 the run had rebuilt ``closing2``, the database that ``signoff-9``
+and ``release-base-1`` signed, byte for byte. It then started the base's
+sign-off and the kit ECO, which the end of the session stopped. The next
+session updates the clone to main and starts ``make signoff`` there again;
+no input of a finished stage has changed since 3993f98, so the stamps keep
+them, and the run goes on with the kit ECO's two passes, whose ``kit`` and
+``kit2`` are to be compared with ``eco-kit-5`` and ``kit2-1``, and both
+sign-offs.

@@ -452,10 +452,11 @@ sign-off's own extraction at each corner.
      -
      -
      -
-     - synthesis, floorplan, placement, clock tree, routing, final database
-       and ``closing`` equal to the signed-off line byte for byte, in 235,
-       289, 2,286, 1,161, 6,198, 1,042 and 5,276 s (GDS equal by
-       ``strmcmp``); see runs/rebuild.rst
+     - synthesis, floorplan, placement, clock tree, routing, final database,
+       ``closing`` and ``closing2`` equal to the signed-off line byte for
+       byte, in 235, 289, 2,286, 1,161, 6,198, 1,042, 5,276 and 2,907 s (GDS
+       equal by ``strmcmp``); the kit ECO and the sign-offs still to run;
+       see runs/rebuild.rst
    * - ``mutants-patience32``
      - 3993f98
      - ``signoff run`` of ``signoff/tdec.toml`` with ``patience = 32``,

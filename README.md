@@ -148,11 +148,11 @@ Open, each with its figure in `signoff/pending` or the table above:
   its steps in order, and `make -j4 synth` on a clean checkout passes
   (runs/rebuild.rst). Its one-piece run `rebuild-1`, on a clean clone of
   3993f98 with an empty build folder, has rebuilt synthesis, floorplan,
-  placement, clock tree, routing, the final database and the closing ECO's
-  first pass equal to the signed-off line byte for byte (each GDS equal by
-  KLayout's `strmcmp`, its digest other by its write dates), and resumes
-  through its stamps from the closing ECO's second pass. `closing2` and `kit2` are still
-  to be compared, and both to be signed off by it.
+  placement, clock tree, routing, the final database and both passes of the
+  closing ECO equal to the signed-off line byte for byte, `closing2`
+  included (each GDS equal by KLayout's `strmcmp`, its digest other by its
+  write dates). It resumes through its stamps from the kit ECO; `kit` and
+  `kit2` are still to be compared, and both designs to be signed off by it.
 - The kit ECO's first pass reroutes about 48,000 nets. A trial that kept
   the wires of inverters widened in place (38,000 nets rerouted) did not
   shorten the route, whose time is in whole-block work per router call; the
@@ -221,7 +221,7 @@ far:
 | Routing (global 44 min, detailed with its antenna round the rest) | 8 | 2 h 31 min (1 h 43 min) | ab51a4c |
 | Final report and GDS | 8 | 27 min (17 min) | ab51a4c |
 | Closing ECO, first pass | 8 | 1 h 59 min (1 h 28 min) | cb7a79e |
-| Closing ECO, second pass | 8 | 1 h 6 min | `closing2-3` |
+| Closing ECO, second pass | 8 | 1 h 6 min (48 min) | `closing2-3` |
 | Kit ECO, first pass (2 h 34 min of it rerouting 48,000 nets) | 6 | 3 h 21 min | `eco-kit-5` |
 | Kit ECO, second pass (three antenna rounds of about 14 min each) | 6 | 2 h 50 min | `kit2-1` |
 | Sign-off of `closing2`, with every DRC rule set | 8 | 3 h 20 min | `signoff-9` |
