@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
-.PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco lock ci floorplan-check clean
+.PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco signoff-base-run signoff-eco-run lock ci floorplan-check clean
 .PHONY: scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study chip-feed proofs
 
 all: bench
@@ -64,17 +64,40 @@ signoff:
 	  if [ -f $(SIGNOFF_STATUS)/$$part ]; then s=$$(cat $(SIGNOFF_STATUS)/$$part); else s=missing; fi; \
 	  echo "make signoff: $$part $$s"; [ "$$s" = 0 ] || status=1; done; exit $$status
 
+# A sign-off part runs again only when the content of what it judges changes (flow/scripts/stamped.sh):
+# every committed file but the records (runs/, which --record writes), the documents (doc/) and the
+# README; the databases, GDS and netlist that its configuration names; and, for the kit line, the updated
+# kit. The stamp is written only when the sign-off ends PASS or OPEN and every own check passes, so a
+# part that failed or was stopped always runs again, and a restarted make signoff keeps a finished part.
+SIGNOFF_SOURCES = $(shell git ls-files -- . ':!runs' ':!doc' ':!README.md')
+TDEC_RESULTS = build/tdec/results/ihp-sg13g2/tdec
+
 signoff-base: eco-closing2
-	mkdir -p $(SIGNOFF_STATUS); status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(CONFIG) -j 8 --record || status=1; \
+	mkdir -p $(SIGNOFF_STATUS); status=0; \
+	$(STAMPED) signoff/base build/signoff/tdec/report.json $(SIGNOFF_SOURCES) \
+		$(TDEC_RESULTS)/closing2/6_final.odb $(TDEC_RESULTS)/closing2/6_final.gds $(TDEC_RESULTS)/main/1_2_yosys.v jobs=8 -- \
+		$(MAKE) --no-print-directory signoff-base-run || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/base
+
+signoff-base-run:
+	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(CONFIG) -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory scan-shift four-state targets-check proofs || status=1; \
-	mkdir -p $(SIGNOFF_STATUS) && echo $$status > $(SIGNOFF_STATUS)/base
+	exit $$status
 
 signoff-eco: eco-kit2
-	mkdir -p $(SIGNOFF_STATUS); status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j 8 --record || status=1; \
+	mkdir -p $(SIGNOFF_STATUS); status=0; \
+	$(STAMPED) signoff/eco build/signoff/tdec_eco/report.json $(SIGNOFF_SOURCES) \
+		$(TDEC_RESULTS)/kit2/6_final.odb $(TDEC_RESULTS)/kit2/6_final.gds $(TDEC_RESULTS)/closing2/6_final.odb \
+		$(TDEC_RESULTS)/main/1_2_yosys.v $(KIT)/sg13g2_tech.lef $(KIT_RULES) jobs=8 -- \
+		$(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/eco
+
+signoff-eco-run:
+	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb || status=1; \
 	SCAN_SHIFT_BUILD=build/scan_shift_$(KIT_FINAL) $(MAKE) --no-print-directory scan-shift \
 		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb || status=1; \
-	mkdir -p $(SIGNOFF_STATUS) && echo $$status > $(SIGNOFF_STATUS)/eco
+	exit $$status
 
 # Own checks of the final design
 FINAL_VARIANT ?= closing2
