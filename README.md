@@ -28,7 +28,7 @@ Status.
 
 ## Release 1.0
 
-Release 1.0 is commit 3426ead (tag `v1.0`), the commit at which `release-eco-1` ran; the commits after it add records and documents only. Its runs, all on this machine:
+Release 1.0 is commit 3426ead, the commit at which `release-eco-1` ran. Releases are named by commit, and no tag is kept in the repository; the commits after it add records and documents only. Its runs, all on this machine:
 
 | Run | Command | Commit | Result |
 | --- | --- | --- | --- |
@@ -203,8 +203,12 @@ The test command is `make ci`.
 Each flow stage reruns only when the content of its own settings
 (`flow/stages/*.mk`), its scripts or the stage before it changes, never on
 dates, so a fresh checkout over a kept build folder redoes nothing. A stopped
-`make signoff` therefore resumes from its last finished stage; a stopped
-sign-off run starts again from its beginning. Each stage runs with the thread count
+`make signoff` therefore resumes from its last finished stage. Each of its
+two sign-off parts is stamped the same way, on every committed file but the
+records in `runs/`, the documents and this README, and on the databases,
+netlist and kit that it judges; the stamp is written only when the sign-off
+ends PASS or OPEN and the part's own checks pass. A finished part is kept,
+and a stopped or failed one starts again from its beginning. Each stage runs with the thread count
 that made the signed-off databases, pinned in `flow/flow.mk` and part of its
 stamp, and records its wall time (`build/tdec/stamps/times.log`) and the
 SHA-256 of its outputs; `make rebuild-compare` compares them with those of
