@@ -24,6 +24,12 @@ runs=(
   "mutant25 core_mutant21 FAIL"
   "mutant25 crossbar_free_fields FAIL"
   "mutant25 lockstep_mutant29 FAIL"
+  "mutant30 banks PASS"
+  "mutant30 banks_reach PASS"
+  "mutant30 banks_free_meet FAIL"
+  "mutant30 requesters PASS"
+  "mutant30 requesters_reach PASS"
+  "mutant30 requesters_free_start FAIL"
 )
 if [ $# -gt 0 ]; then
   selected=()

@@ -1,0 +1,27 @@
+// Formal statements for the wrappers, which read_slang reads without assertions
+
+module assumed_low (
+  input value
+);
+  always @* assume (!value);
+endmodule
+
+// Check from the second step on. The first step is the reset, in which every flop shows its
+// reset value, and sby leaves a failure in step 0 out of its summary.
+module asserted_low (
+  input value
+);
+  always @* if (!$initstate) assert (!value);
+endmodule
+
+module reset_first (
+  input rst_n
+);
+  always @* if ($initstate) assume (!rst_n);
+endmodule
+
+module reached_high (
+  input value
+);
+  always @* cover (value);
+endmodule
