@@ -1,5 +1,7 @@
-// Formal statements for the wrappers, which read_slang reads without assertions
+// Formal statements of the wrappers
 
+// The RTL is read with --ignore-assertions, so the wrappers state their rules and checks through
+// these modules, which read_verilog reads with -formal
 module assumed_low (
   input value
 );
