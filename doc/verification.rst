@@ -462,15 +462,14 @@ c42ee7b, and running it with ``+signoff_mutant=N``:
    * - 30
      - port B's read enable of extrinsic bank 0 held high during writes
      - The macro model then also loads a port B write into its output,
-       which the original keeps at the last word read. The crossbar
-       registers port B's output in the cycle after a Q read of the
-       re-estimator or a sign read of the output unit reaches the macro,
-       and uses only that copy. A write could therefore show only if it
-       took port B in place of one of those reads. The core writes, the
-       only ones served ahead of them, come in the half-iterations, while
-       the Q reads come in the re-estimation and the sign reads in the
-       output, and a Q write waits while either read is requested
-       (``q_blocked``). Equivalent.
+       which the original keeps at the last word read. The crossbar uses
+       port B's output only for a Q read of the re-estimator or a sign read
+       of the output unit, so a write could show only if it took port B in
+       the cycle of one of those reads. The own proofs below show that the
+       change reaches no output of the crossbar and banks unless a core
+       write meets such a read, and that the sequencer, core 0, the
+       re-estimator and the output unit never let them meet, whatever their
+       other inputs do. Equivalent.
    * - 90
      - ``!is_data`` stuck at 1 in the ingest's block start
      - A data beat would start a block only with bit 57 set, which the
@@ -688,8 +687,8 @@ values of zero and Verilator seed 3.
    * - 30
      - A, B
      - no
-     - It shows only if a write took port B of extrinsic bank 0 in place of
-       a read, and no port-level check can choose that cycle.
+     - It shows only if a core write took port B of extrinsic bank 0 in
+       place of a read, which no stimulus brings about (own proofs below).
 
 ``signoff run signoff/tdec.toml --only lock,design,bench,coverage,mutants
 -j 4`` at commit d211016 draws the same mutants. It catches 24 of 30 over all
@@ -711,7 +710,7 @@ each proof failing once on a changed input. Each survivor that was tried has
 a folder in ``tests/formal`` with the patch that makes the mutant copy of the
 changed modules, the group as it is wired in ``tdec``, and a ``proof.sby``
 whose tasks are the proof, a reach check and the failing variant (mutant 25's
-are described below). The patch renames the
+and mutant 30's are described below). The patch renames the
 changed modules (``_mutant``), so that both copies can be read together. The
 patches are applied to copies of ``rtl/`` in ``build/formal``, so ``rtl/``
 itself is never changed. Every other patch in a folder (``variant.patch``,
@@ -725,7 +724,8 @@ first core reset, which is how the sign-off's bench starts. The flops that
 this reset clears start from their reset value, and every other flop of the
 original starts from the same free value as its namesake in the mutant
 (``tests/formal/miter.py``). Beyond that, only rules of the interface
-document are assumed, each named by its section in the harness.
+document are assumed, each named by its section in the harness, and a lemma
+that another task of the folder proves (mutant 30).
 
 Where the group holds a metric RAM, each pair of ``RM_IHPSG13_1P_64x64``
 macros is cut. Both copies read one free value in its place, and the proof
@@ -745,8 +745,8 @@ invariant is proved and never assumed.
 A run that ends in a time-out or an error counts as a miss, and the runner
 then exits with 1, so ``make proofs`` fails. ``build/formal/summary.txt``
 lists every run, and ``bash tests/formal/run.sh mutant28`` runs the tasks of
-one folder. The whole target takes about 8 minutes on one core, 5 of them
-in mutant 25's core proof.
+one folder. The whole target takes about 11 minutes on one core, 5 of them
+in mutant 25's core proof and 2.5 in mutant 30's six tasks.
 
 The figures below are from ``make proofs`` of 26 December 2026 at commit
 0075a5b, in which every run ended as expected. ``proofs-2``, the same target
@@ -754,7 +754,12 @@ at the merge commit 18e0c6c (08:57 to 09:06, 508 s), ended every run as
 expected too. The frames that ``pdr`` reached differ between runs of the
 same files (32 for mutant 28 and 81 for mutant 5 in ``proofs-2``), and so can
 the step of a counterexample (mutant 96's was 25 in an earlier run at
-e382d0e). A depth is the deepest frame
+e382d0e). Mutant 30's row is from ``make proofs`` at commit 17578fd
+(11:39 to 11:51), in which its six tasks and those of mutants 28, 15 and 5
+ended as expected. In that run four of mutant 25's tasks (``core``,
+``core_base``, ``crossbar`` and ``core_mutant21``) were killed with signal 9
+while the machine was short of memory, so they count as misses there and give
+no figures. A depth is the deepest frame
 that ``pdr`` built, a time is the task's wall-clock time with the model's
 build, and a counterexample is given by the step in which the property
 fails.
@@ -806,13 +811,16 @@ fails.
      - 324 s
      - mutants 21 and 29 fail, as do free fields (see below)
    * - 30
-     - not attempted
-     -
-     -
-     -
-     -
-     -
-     -
+     - ``bank_xbar`` with both extrinsic banks (array left abstract), then
+       ``sequencer``, core 0, ``reestimator``, ``output_unit`` and
+       ``bank_xbar``, in two parts
+     - none
+     - ``&scorr``, then ``pdr``, and ``pdr``
+     - proved
+     - 6 and 160
+     - 36 s
+     - fails at step 8 without the second part's lemma, and at step 1
+       without the start in reset
    * - 12
      - not attempted
      -
@@ -994,14 +1002,175 @@ counterexample shows in its place that the rules leave the cores room to
 reach a valid result. The earlier run at commit acf478a, with the whole group
 in one proof, stopped undecided as described above.
 
-Mutants 30 and 12 were not attempted. Mutant 30 is hidden only because core
-writes, Q reads and sign reads fall in different phases of the sequencer.
-With the crossbar's inputs free, a core write and a Q read can meet in one
-cycle, so its proof needs the sequencer, both cores, the re-estimator and the
-output unit around the crossbar, and a model of the dual-port macro. By the
-finding above, mutant 12 can move the cycle in which the re-estimation sweep
-ends, and a cycle-by-cycle comparison of the demapper's outputs would report
-that. Its words and status can only be compared over the whole decoder.
+Mutant 12 was not attempted. By the finding above, mutant 12 can move the
+cycle in which the re-estimation sweep ends, and a cycle-by-cycle comparison
+of the demapper's outputs would report that. Its words and status can only
+be compared over the whole decoder.
+
+Mutant 30
+^^^^^^^^^
+
+Mutant 30 ties port B's read enable of extrinsic bank 0 high
+(``.B_REN (1'b1)`` in ``sram_ext``). The kit's behavioural model of the
+two-port macro (``SRAM_2P_behavioral_bm_bist``) then loads a port B write
+into the port's output register as well, where the original keeps the last
+word read. The crossbar takes port B's output only into ``app_q_word`` and
+``sign_word[1]``, three cycles after it has issued a Q read (``a1_valid``)
+or a sign read (``sign_request``) on port B. A core write (``w1_valid``) is
+served ahead of both, so the change can only show when a core write and one
+of these reads are requested in the same cycle.
+
+No bench check was added, because no stimulus can make them meet, legal or
+not. The second part of the proof below holds with every input of its group
+free, and the first part shows that without such a cycle no output differs.
+
+Both parts are tasks of ``tests/formal/mutant30/proof.sby``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - Task
+     - Group
+     - Assumed
+     - Checked
+   * - ``banks``
+     - ``bank_xbar`` with ``u_ext0`` and ``u_ext1`` as in ``tdec`` (harness
+       ``banks.sv``), the original against a copy whose ``u_ext0`` is the
+       mutant ``sram_ext``
+     - in the original copy, no cycle with ``w1_valid`` and either
+       ``a1_valid`` or ``sign_request``
+     - every output in every cycle, and the inputs of both copies' arrays
+   * - ``requesters``
+     - the original ``sequencer``, core 0, ``reestimator``,
+       ``output_unit`` and ``bank_xbar`` as wired in ``tdec`` (harness
+       ``requesters.sv``), one copy
+     - ``rst_n`` low in the first step
+     - no such cycle, with the helper invariants below
+
+Together the parts show that no output of ``tdec`` differs. The
+``requesters`` group holds every source of ``w1_valid``, ``a1_valid`` and
+``sign_request``, and its other inputs are free, so its lemma holds in the
+original decoder whatever the other modules do. Now give the mutant's
+``banks`` group, in every cycle, the inputs that the original decoder gives
+its own. By the ``banks`` proof its outputs are then those of the original's
+group. The rest of the mutant decoder is the same logic as the original's,
+so it sees the same values and gives the group the same inputs. That run is
+therefore the mutant decoder's own, which is the only one for a given start
+and input, since ``tdec`` has no combinational loop. Core 1 is left out of
+the ``requesters`` group with its outputs free, because the crossbar starts
+a core write on core 0's valid alone.
+
+In the ``banks`` group the macro is modelled by ``macro.sv``, which loads
+both output registers as the kit's model does and takes the stored words
+from a blackbox array (``array.v``). ``--cut macro_array`` of
+``tests/formal/miter.py`` gives the arrays of both copies one free word per
+port and step, and asserts that both arrays get the same enables,
+addresses, data and masks. This is sound because an array's contents follow
+only from the writes that it has taken. While both arrays take the same
+writes, which the proof asserts in every step, they hold the same contents
+and return the same word for the same address, and a free word covers every
+content. The BIST multiplexers are left out, since ``sram_ext`` ties both
+``BIST_EN`` inputs low.
+
+The lemma alone is not inductive. In a trial of the group with the lemma
+alone (26 December 2026, not committed), ``pdr`` stopped at the 600 s limit
+in frame 42. The property of
+``requesters`` therefore also holds the invariants below, which are proved
+together with the lemma and never assumed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - State
+     - Invariant
+   * - core 0
+     - ``running``, ``out_valid`` and ``done`` follow the count: running
+       from count 1, results valid from 41 to 552, done at 553
+   * - read sweep
+     - While ``read_active`` is high, ``r_valid``, ``core_in_valid`` and
+       core 0's count are fixed by ``read_step`` (the count is
+       ``read_step`` less 4 from step 5 on). After the sweep the last input
+       reaches the core at count 511, so ``done`` never comes while inputs
+       are in flight.
+   * - pass
+     - Core 0 counts and the sweep is busy only in ``PASS_START`` and
+       ``PASS_WAIT``, where the core clock is enabled. ``half_start`` finds
+       the core idle, and ``w1_valid`` is high only in ``PASS_WAIT``.
+   * - re-estimation
+     - A Q read is requested only while the re-estimator is ``active``,
+       which it is only in ``REEST_WAIT`` with its clock enabled and
+       ``done`` low. ``reest_start`` comes only in the first cycle of
+       ``REEST_WAIT``, and ``a1_valid`` only in ``REEST_WAIT`` and
+       ``REEST_DRAIN``.
+   * - output
+     - mutant 5's output-phase invariant, and ``sign_request`` only in
+       ``OUTPUT_WAIT``
+
+The RTL is read with ``--ignore-assertions`` as in the other folders, so the
+harnesses state their rules and checks through the small modules of
+``checks.v``, which ``read_verilog -formal`` reads. The property of
+``requesters`` is checked from the second step on. The first step is the
+reset, in which the flops that it reads show their reset values, and sby
+leaves a failure in step 0 out of its summary, which ``run.sh`` reads. The
+clock gates of core 0 and the re-estimator are modelled by
+``tests/unit/sg13g2_slgcp_1.sv`` and turned into enables by ``formalff
+-declockgate``. That pass takes the latch's input as the enable, a
+multiplexer on ``clk`` whose other input is undefined, and ``opt_expr
+-mux_undef`` on these two multiplexers leaves ``GATE | SCE``, which the
+latch holds at the rising edge. The task then stops unless every flop is on
+``clk`` and no other cell reads ``clk``. ``scan_en`` is free, so the lemma
+holds in scan shift too, and no rule of the interface document is assumed in
+either part.
+
+``make proofs`` at commit 17578fd gives these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 34 18
+
+   * - Task
+     - Engine
+     - Result
+     - Time
+   * - ``banks``
+     - ``&scorr``, ``pdr``
+     - proved, frame 6
+     - 9 s
+   * - ``banks_reach``
+     - ``smtbmc``
+     - a Q read of bank 0 after a write to it, at step 7
+     - 5 s
+   * - ``banks_free_meet``
+     - ``&scorr``, ``pdr``
+     - fails at step 8
+     - 8 s
+   * - ``requesters``
+     - ``pdr``
+     - proved, frame 160
+     - 27 s
+   * - ``requesters_reach``
+     - ``smtbmc``
+     - a core write, at step 57
+     - 94 s
+   * - ``requesters_free_start``
+     - ``pdr``
+     - fails at step 1
+     - 8 s
+
+``banks_free_meet`` leaves the lemma out. In its counterexample a core write
+and a Q read are requested together in step 4, and the mutant copy's
+``app_q_word`` differs in step 8. ``requesters_free_start`` leaves out the
+start in reset and fails from an arbitrary state. No mutant that the bench
+catches in the ``requesters`` modules was kept as a failing variant. In the
+first pass the property reads only core 0's count and the sweep, which none
+of them changes. The output phase, where mutant 7 (a bit of the output
+unit's word count stuck at 1) ends the block early while sign reads are
+still issued, comes only after two passes of about 1,100 cycles each and
+the re-estimation. A trial with mutant 7 (26 December 2026, not committed)
+was stopped at frame 455 of ``pdr``, after about 3 minutes, without a
+counterexample.
 
 Coverage
 --------

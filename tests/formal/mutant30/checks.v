@@ -8,8 +8,8 @@ module assumed_low (
   always @* assume (!value);
 endmodule
 
-// Check from the second step on. The first step is the reset, in which every flop shows its
-// reset value, and sby leaves a failure in step 0 out of its summary.
+// Check from the second step on. The first step is the reset, in which the flops that the
+// property reads show their reset values, and sby leaves a failure in step 0 out of its summary.
 module asserted_low (
   input value
 );
