@@ -745,8 +745,9 @@ invariant is proved and never assumed.
 A run that ends in a time-out or an error counts as a miss, and the runner
 then exits with 1, so ``make proofs`` fails. ``build/formal/summary.txt``
 lists every run, and ``bash tests/formal/run.sh mutant28`` runs the tasks of
-one folder. The whole target takes about 11 minutes on one core, 5 of them
-in mutant 25's core proof and 2.5 in mutant 30's six tasks.
+one folder. The whole target took about 8 minutes on one core at commit
+0075a5b, 5 of them in mutant 25's core proof, and mutant 30's six tasks add
+about 3 minutes.
 
 The figures below are from ``make proofs`` of 26 December 2026 at commit
 0075a5b, in which every run ended as expected. ``proofs-2``, the same target
@@ -759,7 +760,10 @@ e382d0e). Mutant 30's row is from ``make proofs`` at commit 17578fd
 ended as expected. In that run four of mutant 25's tasks (``core``,
 ``core_base``, ``crossbar`` and ``core_mutant21``) were killed with signal 9
 while the machine was short of memory, so they count as misses there and give
-no figures. A depth is the deepest frame
+no figures. ``bash tests/formal/run.sh mutant25`` at commit 3d4f786, with its
+memory limited to 6 GiB, then ended all seven as expected in 581 s (``core``
+429 s, ``core_mutant21`` failing at step 38), on the same shared machine. A
+depth is the deepest frame
 that ``pdr`` built, a time is the task's wall-clock time with the model's
 build, and a counterexample is given by the step in which the property
 fails.
@@ -1124,7 +1128,7 @@ latch holds at the rising edge. The task then stops unless every flop is on
 holds in scan shift too, and no rule of the interface document is assumed in
 either part.
 
-``make proofs`` at commit 17578fd gives these results:
+``make proofs`` of 26 December 2026 at commit 17578fd gives these results:
 
 .. list-table::
    :header-rows: 1
@@ -1140,7 +1144,7 @@ either part.
      - 9 s
    * - ``banks_reach``
      - ``smtbmc``
-     - a Q read of bank 0 after a write to it, at step 7
+     - a Q read after a port B write to bank 0, at step 7
      - 5 s
    * - ``banks_free_meet``
      - ``&scorr``, ``pdr``

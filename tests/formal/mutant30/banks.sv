@@ -182,7 +182,7 @@ module banks (
 `endif
 `endif
 
-  // Note a Q read of bank 0 that follows a core write to it
+  // Note a Q read that follows a port B write to bank 0
   logic written;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -333,13 +333,14 @@ module requesters (
   assign read_valid = u_xbar.r_valid;
   assign sweep_idle = !u_xbar.read_active && read_valid == 3'd0 && !core_in_valid;
 
-  // Core 0's flags follow its count, which starts with the first input and ends at done
+  // Tie core 0's flags to its count, which starts with the first input and ends at done
   assign core_held = count <= 10'd553
                    && u_core0.running == (count != 10'd0)
                    && u_core0.out_valid == (count >= 10'd41 && count < 10'd553)
                    && u_core0.done == (count == 10'd553);
 
-  // The sweep feeds core 0 five cycles behind its read step, and the last input comes at count 511
+  // Tie the sweep to core 0's count. The core counts five cycles behind the read step, and its
+  // last input comes at count 511.
   assign sweep_held = u_xbar.read_active
                     ? (read_step <= 10'd511
                        && read_valid == {read_step >= 10'd3, read_step >= 10'd2, read_step >= 10'd1}
@@ -350,7 +351,7 @@ module requesters (
                        : (count >= 10'd508 && count <= 10'd511 && core_in_valid
                           && read_valid == {count <= 10'd510, count <= 10'd509, count <= 10'd508}));
 
-  // Core 0 runs only in a pass, with its clock enabled, and a sweep starts only with an idle core
+  // Keep core 0 and the sweep inside a pass, with the core clock enabled
   assign pass_held = state <= OUTPUT_WAIT
                    && ((state == PASS_START || state == PASS_WAIT)
                        ? core_clock_enable
@@ -359,7 +360,7 @@ module requesters (
                    && (!half_start || (state == PASS_WAIT && count == 10'd0 && sweep_idle))
                    && (!u_xbar.w1_valid || state == PASS_WAIT);
 
-  // The re-estimator reads only while it is active, and it is active only in REEST_WAIT
+  // Keep the Q reads inside REEST_WAIT, where the re-estimator is active
   assign reestimate_held = (!app_request || u_reestimator.active)
                          && (!u_reestimator.active
                              || (state == REEST_WAIT && reest_clock_enable && !reest_done))
@@ -367,8 +368,8 @@ module requesters (
                              || (state == REEST_WAIT && u_sequencer.settle == 2'd3 && reest_clock_enable))
                          && (!u_xbar.a1_valid || state == REEST_WAIT || state == REEST_DRAIN);
 
-  // Sign reads issued equal responses taken plus those in flight, and outside the output phase
-  // the output unit has nothing left to send
+  // Count the sign reads as mutant 5's proof does. Those issued equal the responses taken plus
+  // those in flight, and outside the output phase nothing is left to send.
   logic [9:0] issued;
   logic [9:0] received;
   logic [9:0] in_flight;
@@ -394,7 +395,7 @@ module requesters (
                      && (!output_start || (state == OUTPUT_WAIT && quiet))
                      && (!sign_request || state == OUTPUT_WAIT);
 
-  // Never a core write on port B together with a Q read or a sign read
+  // Check that no core write on port B meets a Q read or a sign read
   logic meet;
 
   assign meet = u_xbar.w1_valid && (u_xbar.a1_valid || sign_request);
