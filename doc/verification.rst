@@ -1163,6 +1163,10 @@ either part.
      - fails at step 1
      - 8 s
 
+``bash tests/formal/run.sh mutant30`` at commit 4c48837, which changed only
+comments of the harnesses, ended all six tasks as expected again, with
+``requesters`` proved in frame 167 and 191 s for the six together.
+
 ``banks_free_meet`` leaves the lemma out. In its counterexample a core write
 and a Q read are requested together in step 4, and the mutant copy's
 ``app_q_word`` differs in step 8. ``requesters_free_start`` leaves out the
