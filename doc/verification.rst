@@ -1079,9 +1079,9 @@ content. The BIST multiplexers are left out, since ``sram_ext`` ties both
 
 The lemma alone is not inductive. In a trial of the group with the lemma
 alone (26 December 2026, not committed), ``pdr`` stopped at the 600 s limit
-in frame 42. The property of
-``requesters`` therefore also holds the invariants below, which are proved
-together with the lemma and never assumed:
+in frame 42. The property of ``requesters`` therefore also holds the
+invariants below, which are proved together with the lemma and never
+assumed:
 
 .. list-table::
    :header-rows: 1
