@@ -48,6 +48,7 @@ fi
 for tool in sby yosys yosys-abc yices-smt2 patch python3; do
   command -v $tool > /dev/null || { echo "formal: $tool is missing"; exit 1; }
 done
+[ -n "${PDK_ROOT:-}" ] || { echo "formal: PDK_ROOT is not set, and tdec.f reads the SRAM macros from the PDK"; exit 1; }
 
 mkdir -p "$out"
 summary=$out/summary.txt
