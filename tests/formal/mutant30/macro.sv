@@ -1,6 +1,6 @@
 // Two-port extrinsic macro with an abstract array
 
-module RM_IHPSG13_2P_512x32_c2_bm_bist (
+module ext_macro (
   input  logic        A_CLK,
   input  logic        A_MEN,
   input  logic        A_WEN,
