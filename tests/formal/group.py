@@ -21,7 +21,13 @@ def directed_bits(cell, direction):
             for bit in cell["connections"][port] if isinstance(bit, int)]
 
 
-def cut(module, keep, outputs):
+def net_bits(netnames, name):
+    if name not in netnames:
+        sys.exit(f"group: no net {name}")
+    return netnames[name]["bits"]
+
+
+def cut(module, args):
     netnames = module["netnames"]
     cells = module["cells"]
     ports = module["ports"]
@@ -38,6 +44,7 @@ def cut(module, keep, outputs):
             if owner.get(bit, where) != where:
                 sys.exit(f"group: bit {bit} of {name} is shared by {owner[bit]} and {where}")
             owner[bit] = where
+
     # Give the unnamed nets the instance of the logic around them
     changed = True
     while changed:
@@ -53,10 +60,10 @@ def cut(module, keep, outputs):
                 changed = True
 
     scopes = {where for where in owner.values() if where}
-    missing = [path for path in keep if path.split(".")[0] not in scopes]
+    missing = [path for path in args.keep if path.split(".")[0] not in scopes]
     if missing:
         sys.exit(f"group: no instance {', '.join(missing)}")
-    kept = {path.split(".")[0] for path in keep}
+    kept = {path.split(".")[0] for path in args.keep}
     removed = sorted(scopes - kept)
     removed_set = set(removed)
 
@@ -78,14 +85,7 @@ def cut(module, keep, outputs):
         name = names.pop()
         return name, netnames[name]["bits"]
 
-    drivers = {}
-    for name, cell in cells.items():
-        for bit in directed_bits(cell, "output"):
-            drivers[bit] = name
-    port_bits = {bit for port in ports.values() if port["direction"] == "input"
-                 for bit in port["bits"] if isinstance(bit, int)}
-
-    # Free what the removed instances drive, and expose what the group feeds into them
+    # Free what the removed instances drive, and keep what the group feeds into them
     free = {}
     leaving = {}
     fed = {}
@@ -108,8 +108,43 @@ def cut(module, keep, outputs):
             doomed.append(name)
     for name in doomed:
         del cells[name]
-    gone = set(doomed)
-    drivers = {bit: name for bit, name in drivers.items() if name not in gone}
+
+    # Feed the group from a net of its own where a removed instance drove it
+    for pair in args.redrive:
+        old, new = pair.split("=")
+        if old not in free:
+            sys.exit(f"group: {old} is no output of a removed instance")
+        old_bits = free[old]
+        new_bits = net_bits(netnames, new)
+        if len(new_bits) != len(old_bits):
+            sys.exit(f"group: {old} and {new} differ in width")
+        moved = 0
+        for name, wire in leaving.items():
+            cell = cells[name]
+            if wire != old or scope(new) in {owner.get(bit) for bit in cell["connections"]["Y"]}:
+                continue
+            cell["connections"]["A"] = [new_bits[old_bits.index(bit)] for bit in cell["connections"]["A"]]
+            moved += 1
+        if moved == 0:
+            sys.exit(f"group: nothing reads {old} but {new}")
+
+    # Free the nets that a check leaves undriven
+    for name in args.free:
+        bits = net_bits(netnames, name)
+        for cell_name, cell in list(cells.items()):
+            if cell["type"] == "$buf" and cell["connections"]["Y"] == bits \
+                    and all(bit == "x" for bit in cell["connections"]["A"]):
+                del cells[cell_name]
+                break
+        else:
+            sys.exit(f"group: {name} is not left undriven")
+        ports[name] = {"direction": "input", "bits": bits}
+
+    drivers = {}
+    for name, cell in cells.items():
+        for bit in directed_bits(cell, "output"):
+            drivers[bit] = name
+    port_bits = {bit for port in ports.values() if port["direction"] == "input" for bit in port["bits"]}
     free_bits = {bit for bits in free.values() for bit in bits}
 
     def from_free(bits):
@@ -123,22 +158,18 @@ def cut(module, keep, outputs):
                 return False
         return True
 
-    # Show only what the group drives
-    shown = 0
+    # Show what the group drives
     for name, port in list(ports.items()):
-        if port["direction"] == "output" and (outputs is not None or from_free(port["bits"])):
+        if port["direction"] == "output" and (args.only or from_free(port["bits"])):
             del ports[name]
-    if outputs is None:
-        for wire, bits in sorted(fed.items()):
-            if not from_free(bits):
-                ports[wire] = {"direction": "output", "bits": bits}
-                shown += 1
-    else:
-        for name in outputs:
-            if name not in netnames:
-                sys.exit(f"group: no net {name} to show")
-            ports[name] = {"direction": "output", "bits": netnames[name]["bits"]}
-            shown += 1
+    shown = list(args.expose)
+    if not args.only:
+        unknown = [name for name in args.hide if name not in fed]
+        if unknown:
+            sys.exit(f"group: {', '.join(unknown)} feed no removed instance")
+        shown += [wire for wire, bits in sorted(fed.items()) if wire not in args.hide and not from_free(bits)]
+    for name in shown:
+        ports[name] = {"direction": "output", "bits": fed[name] if name in fed else net_bits(netnames, name)}
 
     # Drop the free inputs that only fed other removed instances
     needed = {bit for name, cell in cells.items() if name not in leaving for bit in directed_bits(cell, "input")}
@@ -153,7 +184,7 @@ def cut(module, keep, outputs):
             ports[wire] = {"direction": "input", "bits": bits}
     read = {bit for cell in cells.values() for bit in directed_bits(cell, "input")}
     for name, port in list(ports.items()):
-        if port["direction"] == "input" and not read & set(port["bits"]):
+        if port["direction"] == "input" and name not in args.free and not read & set(port["bits"]):
             del ports[name]
 
     # Check that every bit that the group reads is driven, by the group or a free input
@@ -165,21 +196,28 @@ def cut(module, keep, outputs):
         names = sorted({name for name, net in netnames.items() if undriven & set(net["bits"])})
         sys.exit(f"group: {len(undriven)} bits read but not driven, in {', '.join(names[:4])}")
 
-    print(f"group: kept {', '.join(sorted(keep))}")
+    print(f"group: kept {', '.join(sorted(args.keep))}")
     print(f"group: removed {', '.join(removed)}")
-    print(f"group: {len(used)} free inputs, {shown} outputs shown")
+    print(f"group: {len(used) + len(args.free)} free inputs, {len(shown)} outputs shown")
+
+
+def names(text):
+    return text.split(",") if text else []
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("model", nargs="+", help="JSON netlist, cut in place")
     parser.add_argument("--top", default="tdec")
-    parser.add_argument("--keep", required=True, help="comma-separated instances of the group")
-    parser.add_argument("--show", help="comma-separated nets that are the only outputs")
+    parser.add_argument("--keep", type=names, required=True, help="instances of the group")
+    parser.add_argument("--expose", type=names, default=[], help="nets of the group shown as outputs too")
+    parser.add_argument("--hide", type=names, default=[], help="nets fed to a removed instance but not shown")
+    parser.add_argument("--only", action="store_true", help="show the exposed nets alone")
+    parser.add_argument("--free", type=names, default=[], help="undriven nets of a check that become free inputs")
+    parser.add_argument("--redrive", type=names, default=[], metavar="OLD=NEW",
+                        help="net of the group that replaces an output of a removed instance where the group reads it")
     args = parser.parse_args()
 
-    keep = args.keep.split(",")
-    outputs = args.show.split(",") if args.show else None
     for path in args.model:
         with open(path) as handle:
             design = json.load(handle)
@@ -187,7 +225,7 @@ def main():
         if module is None:
             sys.exit(f"group: no module {args.top} in {path}")
         print(f"group: {path}")
-        cut(module, keep, outputs)
+        cut(module, args)
         with open(path, "w") as handle:
             json.dump(design, handle)
 
