@@ -97,6 +97,12 @@ def cut(module, args):
             continue
         if all(inside(bit) for bit in sources + results):
             doomed.append(name)
+        elif all(owner.get(bit) in kept for bit in results):
+            # A check reads a removed instance through a hierarchical name
+            for bit in sources:
+                if inside(bit):
+                    wire, bits = wire_of([bit])
+                    free[wire] = bits
         elif cell["type"] != "$buf":
             sys.exit(f"group: {name} ({cell['type']}) joins a removed instance to the rest")
         elif any(inside(bit) for bit in sources):

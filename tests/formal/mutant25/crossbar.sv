@@ -1,80 +1,18 @@
-// Crossbar as in tdec
+// Core 1 fields of the crossbar group
 
-module crossbar (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  half_start,
-  input  logic                  half_interleaved,
-  input  logic                  half_zero_apriori,
-  input  logic                  half_last_iteration,
-  output logic                  half_done,
-  output logic                  core_in_valid,
-  output logic [1:0][6:0]       core_in_la,
-  output logic [1:0][6:0]       core_in_lb,
-  output logic [1:0][6:0]       core_in_lp,
-  output logic [1:0][6:0]       core_in_apriori_01,
-  output logic [1:0][6:0]       core_in_apriori_10,
-  output logic [1:0][6:0]       core_in_apriori_11,
-  input  logic [1:0]            core_out_valid,
-  input  logic [1:0][9:0]       core_out_step,
-  input  logic [1:0][6:0]       core_out_x0,
-  input  logic [1:0][6:0]       core_out_x1,
-  input  logic [1:0][6:0]       core_out_x2,
-  input  logic [1:0][3:0]       core_out_papp,
-  input  logic [1:0]            core_done,
-  input  logic                  copy_request,
-  input  logic                  copy_write,
-  input  logic [8:0]            copy_address,
-  input  logic [1:0][23:0]      copy_write_data,
-  output logic [1:0][23:0]      copy_read_data,
-  input  logic                  duo_valid,
-  output logic                  duo_ready,
-  input  logic [8:0]            duo_index,
-  input  logic [1:0][6:0]       duo_la,
-  input  logic [1:0][6:0]       duo_lb,
-  input  logic [1:0][6:0]       duo_lp,
-  input  logic [1:0][6:0]       duo_lq,
-  input  logic [1:0][3:0]       duo_write,
-  output logic                  duo_idle,
-  input  logic                  app_request,
-  output logic                  app_ready,
-  input  logic [8:0]            app_duo,
-  output logic                  app_valid,
-  output logic [1:0][31:0]      app_word,
-  output logic [1:0][31:0]      app_q_word,
-  input  logic                  sign_request,
-  input  logic [9:0]            sign_address,
-  output logic                  sign_valid,
-  output logic [1:0][31:0]      sign_word,
-  output logic [1:0]            llr_request,
-  output logic [1:0]            llr_write,
-  output logic [1:0][8:0]       llr_address,
-  output logic [1:0][31:0]      llr_write_data,
-  output logic [1:0][31:0]      llr_write_mask,
-  input  logic [1:0][31:0]      llr_read_data,
-  output logic [1:0]            ext_a_request,
-  output logic [1:0]            ext_a_write,
-  output logic [1:0][8:0]       ext_a_address,
-  output logic [1:0][31:0]      ext_a_write_data,
-  output logic [1:0][31:0]      ext_a_write_mask,
-  input  logic [1:0][31:0]      ext_a_read_data,
-  output logic [1:0]            ext_b_request,
-  output logic [1:0]            ext_b_write,
-  output logic [1:0][8:0]       ext_b_address,
-  output logic [1:0][31:0]      ext_b_write_data,
-  output logic [1:0][31:0]      ext_b_write_mask,
-  input  logic [1:0][31:0]      ext_b_read_data,
-  input  logic [6:0]            other_x0,
-  input  logic [6:0]            other_x1,
-  input  logic [6:0]            other_x2,
-  input  logic [3:0]            other_papp
+module free_fields (
+  input logic [1:0] core_out_valid
 );
 
-  logic [1:0][6:0] x0;
-  logic [1:0][6:0] x1;
-  logic [1:0][6:0] x2;
-  logic [1:0][3:0] papp;
-  logic            taken;
+  logic [6:0] other_x0;
+  logic [6:0] other_x1;
+  logic [6:0] other_x2;
+  logic [3:0] other_papp;
+  logic       taken;
+  logic [6:0] x0;
+  logic [6:0] x1;
+  logic [6:0] x2;
+  logic [3:0] papp;
 
   // Core 1's fields: in the mutant copy other values in every cycle without core 0's valid
   // result, and in the variant in every cycle
@@ -87,77 +25,12 @@ module crossbar (
 `else
   assign taken = 1'b1;
 `endif
-  assign x0 = {taken ? core_out_x0[1] : other_x0, core_out_x0[0]};
-  assign x1 = {taken ? core_out_x1[1] : other_x1, core_out_x1[0]};
-  assign x2 = {taken ? core_out_x2[1] : other_x2, core_out_x2[0]};
-  assign papp = {taken ? core_out_papp[1] : other_papp, core_out_papp[0]};
-
-  bank_xbar #(
-    .CORES (2)
-  ) u_xbar (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .half_start          (half_start),
-    .half_interleaved    (half_interleaved),
-    .half_zero_apriori   (half_zero_apriori),
-    .half_last_iteration (half_last_iteration),
-    .half_done           (half_done),
-    .core_in_valid       (core_in_valid),
-    .core_in_la          (core_in_la),
-    .core_in_lb          (core_in_lb),
-    .core_in_lp          (core_in_lp),
-    .core_in_apriori_01  (core_in_apriori_01),
-    .core_in_apriori_10  (core_in_apriori_10),
-    .core_in_apriori_11  (core_in_apriori_11),
-    .core_out_valid      (core_out_valid),
-    .core_out_step       (core_out_step),
-    .core_out_x0         (x0),
-    .core_out_x1         (x1),
-    .core_out_x2         (x2),
-    .core_out_papp       (papp),
-    .core_done           (core_done),
-    .copy_request        (copy_request),
-    .copy_write          (copy_write),
-    .copy_address        (copy_address),
-    .copy_write_data     (copy_write_data),
-    .copy_read_data      (copy_read_data),
-    .duo_valid           (duo_valid),
-    .duo_ready           (duo_ready),
-    .duo_index           (duo_index),
-    .duo_la              (duo_la),
-    .duo_lb              (duo_lb),
-    .duo_lp              (duo_lp),
-    .duo_lq              (duo_lq),
-    .duo_write           (duo_write),
-    .duo_idle            (duo_idle),
-    .app_request         (app_request),
-    .app_ready           (app_ready),
-    .app_duo             (app_duo),
-    .app_valid           (app_valid),
-    .app_word            (app_word),
-    .app_q_word          (app_q_word),
-    .sign_request        (sign_request),
-    .sign_address        (sign_address),
-    .sign_valid          (sign_valid),
-    .sign_word           (sign_word),
-    .llr_request         (llr_request),
-    .llr_write           (llr_write),
-    .llr_address         (llr_address),
-    .llr_write_data      (llr_write_data),
-    .llr_write_mask      (llr_write_mask),
-    .llr_read_data       (llr_read_data),
-    .ext_a_request       (ext_a_request),
-    .ext_a_write         (ext_a_write),
-    .ext_a_address       (ext_a_address),
-    .ext_a_write_data    (ext_a_write_data),
-    .ext_a_write_mask    (ext_a_write_mask),
-    .ext_a_read_data     (ext_a_read_data),
-    .ext_b_request       (ext_b_request),
-    .ext_b_write         (ext_b_write),
-    .ext_b_address       (ext_b_address),
-    .ext_b_write_data    (ext_b_write_data),
-    .ext_b_write_mask    (ext_b_write_mask),
-    .ext_b_read_data     (ext_b_read_data)
-  );
+  assign x0 = taken ? g_core1.u_core1.out_x0 : other_x0;
+  assign x1 = taken ? g_core1.u_core1.out_x1 : other_x1;
+  assign x2 = taken ? g_core1.u_core1.out_x2 : other_x2;
+  assign papp = taken ? g_core1.u_core1.out_papp : other_papp;
 
 endmodule
+
+// Attach the fields to the decoder
+bind tdec free_fields u_fields (.*);
