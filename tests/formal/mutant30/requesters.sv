@@ -9,10 +9,7 @@ module requesters (
   input logic       reest_start,
   input logic       reest_done,
   input logic       app_request,
-  input logic       output_start,
-  input logic       output_done,
-  input logic       sign_request,
-  input logic       sign_valid
+  input logic       sign_request
 );
 
   // Start in the first cycle of a core reset
@@ -80,32 +77,10 @@ module requesters (
                              || (state == REEST_WAIT && u_sequencer.settle == 2'd3 && reest_clock_enable))
                          && (!u_xbar.a1_valid || state == REEST_WAIT || state == REEST_DRAIN);
 
-  // Count the sign reads as mutant 5's proof does. Those issued equal the responses taken plus
-  // those in flight, and outside the output phase nothing is left to send.
-  logic [9:0] issued;
-  logic [9:0] received;
-  logic [9:0] in_flight;
-  logic       counted;
-  logic       quiet;
-  logic       last_held;
-  logic       outside_output;
-  logic       output_held;
+  // Count the sign reads as mutant 5's proof does, and keep them inside OUTPUT_WAIT
+  logic output_held;
 
-  assign issued = {1'b0, u_output.read_word, u_output.read_slot};
-  assign received = {1'b0, u_output.response_word, u_output.response_slot};
-  assign in_flight = 10'(sign_request) + 10'(u_xbar.s_valid[0]) + 10'(u_xbar.s_valid[1])
-                   + 10'(u_xbar.s_valid[2]) + 10'(sign_valid);
-  assign counted = u_output.reading ? (received + in_flight == issued)
-                                    : (received + in_flight == 10'd0 || received + in_flight == 10'd512);
-  assign quiet = !u_output.reading && received + in_flight == 10'd0;
-  assign last_held = (u_output.mac_valid && u_output.mac_last) || (u_output.pending_valid && u_output.pending_last)
-                   || output_done;
-  assign outside_output = state != OUTPUT_WAIT && !output_start;
-  assign output_held = counted
-                     && (!outside_output || (quiet && !u_output.mac_valid && !u_output.pending_valid && !output_done))
-                     && (!last_held || quiet)
-                     && (!output_start || (state == OUTPUT_WAIT && quiet))
-                     && (!sign_request || state == OUTPUT_WAIT);
+  assign output_held = u_output_phase.invariant && (!sign_request || state == OUTPUT_WAIT);
 
   // Check that no core write on port B meets a Q read or a sign read
   logic meet;
@@ -123,4 +98,5 @@ module requesters (
 endmodule
 
 // Attach the checks to the decoder
+bind tdec output_phase u_output_phase (.*);
 bind tdec requesters u_requesters (.*);
