@@ -708,13 +708,42 @@ Own proofs
 that a survivor's change reaches no output of a group of modules, and shows
 each proof failing once on a changed input. Each survivor that was tried has
 a folder in ``tests/formal`` with the patch that makes the mutant copy of the
-changed modules, the group as it is wired in ``tdec``, and a ``proof.sby``
-whose tasks are the proof, a reach check and the failing variant (mutant 25's
-and mutant 30's are described below). The patch renames the
-changed modules (``_mutant``), so that both copies can be read together. The
-patches are applied to copies of ``rtl/`` in ``build/formal``, so ``rtl/``
-itself is never changed. Every other patch in a folder (``variant.patch``,
-``mutant21.patch``) gets its own patched copy, named after the patch.
+changed modules, the checks of its group, and a ``proof.sby`` whose tasks are
+the proof, a reach check and the failing variant (mutant 25's and mutant 30's
+are described below). The patch renames the changed modules (``_mutant``), so
+that both copies can be read together. The patches are applied to copies of
+``rtl/`` in ``build/formal``, so ``rtl/`` itself is never changed. Every other
+patch in a folder (``variant.patch``, ``mutant21.patch``) gets its own patched
+copy, named after the patch.
+
+The groups of mutants 5, 25 and 30 are cut out of ``tdec`` itself, so that a
+proof covers the wiring of ``rtl/tdec.sv`` as it is and no harness repeats
+it. Each copy reads the whole decoder with ``read_slang``, whose options and
+the PDK's SRAM macros are listed in ``tests/formal/tdec.f`` (``run.sh``
+stops if ``PDK_ROOT`` is not set). A SystemVerilog configuration in the
+folder's check file puts the renamed module in place of the instance that the
+mutant changes (``instance tdec.u_sequencer use sequencer_mutant``). Then
+``tests/formal/group.py`` removes from the flattened netlist every instance
+of ``tdec`` that is not named by ``--keep`` in ``proof.sby``:
+
+* What a removed instance drove into the group becomes a free input, named
+  after the instance's port (``u_core_reset.sync_rst_n`` is the core reset).
+  Both copies are cut alike, so the miter gives them the same free inputs.
+* What the group feeds into a removed instance becomes an output, named
+  after the port that it feeds (``u_ingest.copy_read_data``), and is compared
+  in every cycle. Nets that only pass a free input on through the wiring of
+  ``tdec`` are left out, since they are equal in both copies anyway.
+* The checks are small modules bound into ``tdec`` with ``bind``. They read
+  the group's nets through their ports and its state through hierarchical
+  names (``u_output.read_word``), and ``--expose`` shows the nets that the
+  proof compares besides the group's outputs.
+
+``group.py`` stops if a named instance or net is missing, or if a bit that
+the group reads is left without a driver. Both stops were seen once on 26
+December 2026, with a misspelt instance (``--keep u_sequencr``) and with the
+buffer that drives ``u_sequencer.rst_n`` deleted from mutant 5's netlist.
+Mutants 28 and 15 keep their own wrappers (``cfg_sync`` with both reset
+synchronizers, and ``siso_normalize`` alone).
 
 The original and the mutant copy of the group get the same inputs, and every
 output of the group is compared in every cycle. An input that the group does
@@ -723,9 +752,9 @@ does. Both copies start from one arbitrary state in the first cycle of the
 first core reset, which is how the sign-off's bench starts. The flops that
 this reset clears start from their reset value, and every other flop of the
 original starts from the same free value as its namesake in the mutant
-(``tests/formal/miter.py``). Beyond that, only rules of the interface
-document are assumed, each named by its section in the harness, and a lemma
-that another task of the folder proves (mutant 30).
+(``tests/formal/miter.py``). Beyond that, only rules of the interface document
+are assumed, each named by its section where it is applied, and a lemma that
+another task of the folder proves (mutant 30).
 
 Where the group holds a metric RAM, each pair of ``RM_IHPSG13_1P_64x64``
 macros is cut. Both copies read one free value in its place, and the proof
@@ -736,37 +765,33 @@ asserts that the two macros get the same inputs. The clock gate cell is modelled
 Every proof but one uses ABC's ``pdr``, which is unbounded. For the larger
 groups ABC's signal correspondence (``&scorr``) first merges the flops that
 both copies share. Mutant 25's core proof uses ABC's induction (``ind``) in
-place of ``pdr``, as described below. Mutant 5's proof adds an invariant of the output phase to the
-property, written in its wrapper, and proves it together with the outputs.
-The sign reads issued equal the responses taken plus those in flight, and
-outside ``OUTPUT_WAIT`` the output unit has nothing left to send. The
-invariant is proved and never assumed.
+place of ``pdr``, as described below. Mutant 5's proof adds an invariant of
+the output phase to the property, written in ``tests/formal/output_phase.sv``,
+and proves it together with the outputs. The sign reads issued equal the
+responses taken plus those in flight, and outside ``OUTPUT_WAIT`` the output
+unit has nothing left to send. The invariant is proved and never assumed.
 
 A run that ends in a time-out or an error counts as a miss, and the runner
 then exits with 1, so ``make proofs`` fails. ``build/formal/summary.txt``
 lists every run, and ``bash tests/formal/run.sh mutant28`` runs the tasks of
-one folder. The whole target took about 8 minutes on one core at commit
-0075a5b, 5 of them in mutant 25's core proof, and mutant 30's six tasks add
-about 3 minutes.
+one folder. ``bash tests/formal/run.sh`` took 19 minutes on one core at
+commit 4305723, 8 of them in mutant 25's core proof.
 
-The figures below are from ``make proofs`` of 26 December 2026 at commit
-0075a5b, in which every run ended as expected. ``proofs-2``, the same target
-at the merge commit 18e0c6c (08:57 to 09:06, 508 s), ended every run as
-expected too. The frames that ``pdr`` reached differ between runs of the
-same files (32 for mutant 28 and 81 for mutant 5 in ``proofs-2``), and so can
-the step of a counterexample (mutant 96's was 25 in an earlier run at
-e382d0e). Mutant 30's row is from ``make proofs`` at commit 17578fd
-(11:39 to 11:51), in which its six tasks and those of mutants 28, 15 and 5
-ended as expected. In that run four of mutant 25's tasks (``core``,
-``core_base``, ``crossbar`` and ``core_mutant21``) were killed with signal 9
-while the machine was short of memory, so they count as misses there and give
-no figures. ``bash tests/formal/run.sh mutant25`` at commit 3d4f786, with its
-memory limited to 6 GiB, then ended all seven as expected in 581 s (``core``
-429 s, ``core_mutant21`` failing at step 38), on the same shared machine. A
-depth is the deepest frame
-that ``pdr`` built, a time is the task's wall-clock time with the model's
-build, and a counterexample is given by the step in which the property
-fails.
+The figures below are from that run (26 December 2026, 12:40 to 12:59, 1,137
+s), in which every run ended as expected. It was made on the shared machine
+with a load average of about 12 on 15 cores, so its times are longer than
+those of earlier runs. The earlier runs built the same groups from wrappers
+that repeated the wiring of ``tdec``. ``make proofs`` at commit 0075a5b and at
+the merge commit 18e0c6c (``proofs-2``, 08:57 to 09:06, 508 s) ended every run
+as expected, as did mutant 30's six tasks in ``make proofs`` at 17578fd and
+mutant 25's seven tasks at 3d4f786 (581 s, with the memory limited to 6 GiB).
+In ``make proofs`` at 17578fd four of mutant 25's tasks were killed with
+signal 9 while the machine was short of memory. The frames that ``pdr``
+reached differ between runs of the same files (32 for mutant 28 and 81 for
+mutant 5 in ``proofs-2``), and so can the step of a counterexample (mutant
+96's was 25 in runs at e382d0e and e48ed53). A depth is the deepest frame that
+``pdr`` built, a time is the task's wall-clock time with the model's build,
+and a counterexample is given by the step in which the property fails.
 
 .. list-table::
    :header-rows: 1
@@ -786,8 +811,8 @@ fails.
        ``ring_clk`` (120 and 25 MHz), and ``scan_mode`` is 0
      - ``pdr``, both clocks with free edges
      - proved
-     - 29
-     - 25 s
+     - 34
+     - 48 s
      - fails at step 15 without the clock rule
    * - 15
      - ``siso_normalize``
@@ -795,15 +820,15 @@ fails.
      - ``pdr``, free clock
      - proved
      - 5
-     - 6 s
+     - 9 s
      - fails at step 3 with ``stage_enable`` also without reset
    * - 5
      - ``sequencer``, ``output_unit`` and ``bank_xbar``
      - none
      - ``&scorr``, then ``pdr``
      - proved
-     - 90
-     - 12 s
+     - 87
+     - 20 s
      - mutant 96 fails at step 21
    * - 25
      - core 1 (metric RAMs cut), ``bank_xbar`` and both cores' valids, in
@@ -812,7 +837,7 @@ fails.
      - ``&scorr``, then ``ind`` for core 1 and ``pdr`` for the others
      - proved
      - see below
-     - 324 s
+     - 580 s
      - mutants 21 and 29 fail, as do free fields (see below)
    * - 30
      - ``bank_xbar`` with both extrinsic banks (array left abstract), then
@@ -821,8 +846,8 @@ fails.
      - none
      - ``&scorr``, then ``pdr``, and ``pdr``
      - proved
-     - 6 and 160
-     - 36 s
+     - 6 and 177
+     - 62 s
      - fails at step 8 without the second part's lemma, and at step 1
        without the start in reset
    * - 12
@@ -870,19 +895,19 @@ minutes. The mutant is therefore proved in three parts, each a task of
      - Copies compared
      - Outputs compared
    * - ``core``
-     - Core 1 alone (``siso_core`` with ``FIRST`` 0 and ``LAST`` 1, harness
+     - Core 1 alone (``g_core1.u_core1`` of ``tdec``, checks in
        ``core.sv``), original and mutant, metric RAMs cut
      - ``out_x0``, ``out_x1``, ``out_x2`` and ``out_papp`` only while
        ``out_valid`` is high, every other output and every macro input in
        every cycle
    * - ``crossbar``
-     - ``bank_xbar`` (harness ``crossbar.sv``) against itself, where the
-       second copy takes free values for core 1's four result fields in
-       every cycle in which ``core_out_valid[0]`` is low
+     - ``u_xbar`` of ``tdec`` (checks in ``crossbar.sv``) against itself,
+       where the second copy takes free values for core 1's four result
+       fields in every cycle in which ``core_out_valid[0]`` is low
      - every output in every cycle
    * - ``lockstep``
-     - Both cores of the original with shared controls and free data
-       (harness ``lockstep.sv``). One copy shows core 0's ``out_valid`` and
+     - Both cores of the original ``tdec`` with shared controls and free data
+       (checks in ``lockstep.sv``). One copy shows core 0's ``out_valid`` and
        the other core 1's, and both copies are the same design with the
        same inputs and start state.
      - ``out_valid`` of core 0 against that of core 1 in every cycle
@@ -903,7 +928,16 @@ cycles in which ``core_out_valid[0]`` is low. That is the freedom that the
 in the cycle as well, and no such cycle exists. The crossbar reads core 1's
 results only through these four fields (``core_out_valid[1]``,
 ``core_out_step[1]`` and ``core_done[1]`` are unused), and the only interface
-rule assumed is ``scan_en`` at 0.
+rule assumed is ``scan_en`` at 0, which ``proof.sby`` ties low in the miter.
+
+In ``core`` the crossbar's raw fields are left out of the outputs
+(``--hide`` of ``group.py``), and the check module's masked fields are
+compared in their place. In ``crossbar`` the check module computes core 1's
+fields for the crossbar (``u_fields.x0``), and ``group.py`` feeds the
+crossbar from them in place of core 1's free outputs (``--redrive``). The
+other values are undriven nets of the check, which ``--free`` turns into free
+inputs of both copies. ``lockstep`` shows the chosen ``out_valid`` alone
+(``--only``).
 
 The ``core`` property includes helper invariants, proved together with the
 outputs and never assumed. Three relate the core's count to the flops that
@@ -953,8 +987,7 @@ stopped at the 600 s limit in frame 9 without the helper terms and in frame
 ``async2sync`` (the other folders do it after), and the compared state of
 ``core`` includes the clock gate's latch.
 
-``make proofs`` at commit 0075a5b gives these results for mutant 25's
-tasks:
+The run at commit 4305723 gives these results for mutant 25's tasks:
 
 .. list-table::
    :header-rows: 1
@@ -967,31 +1000,39 @@ tasks:
    * - ``core``
      - ``&scorr``, ``ind``
      - proved, induction over one step
-     - 286 s
+     - 501 s
    * - ``core_base``
      - ``bmc3``
      - no failure in 3 steps
-     - 30 s
+     - 52 s
    * - ``crossbar``
      - ``&scorr``, ``pdr``
      - proved, frame 1
-     - 5 s
+     - 15 s
    * - ``lockstep``
      - ``&scorr``, ``pdr``
      - proved, frame 1
-     - 3 s
+     - 12 s
    * - ``core_mutant21``
      - ``&scorr``, ``ind``, ``pdr``
      - fails at step 38
-     - 42 s
+     - 68 s
    * - ``crossbar_free_fields``
      - ``&scorr``, ``pdr``
      - fails at step 3
-     - 5 s
+     - 19 s
    * - ``lockstep_mutant29``
      - ``&scorr``, ``pdr``
      - fails at step 42
-     - 3 s
+     - 14 s
+
+In ``core`` ABC's ``ind`` took 437 s of its 480 s limit, against 286 s for the
+whole task at 0075a5b and 334 s for the whole task in a run of the same checks
+just before that commit. The model has the same 5,621 latches and 135,204 AND
+gates as the wrapper's in ``proofs-2``, and 54 more inputs, which are core 0's
+halves of the ports that core 1 shares with it. The longer time is therefore
+put down to the machine's load, and on a busy machine ``core`` can reach the
+limit and count as a miss.
 
 ``core_mutant21`` puts mutant 21, which the bench catches (bit 8 of core 1's
 third backward branch metric stuck at 0), in the mutant copy of core 1. Its
@@ -1039,7 +1080,7 @@ Both parts are tasks of ``tests/formal/mutant30/proof.sby``:
      - Assumed
      - Checked
    * - ``banks``
-     - ``bank_xbar`` with ``u_ext0`` and ``u_ext1`` as in ``tdec`` (harness
+     - ``u_xbar``, ``u_ext0`` and ``u_ext1`` of ``tdec`` (checks in
        ``banks.sv``), the original against a copy whose ``u_ext0`` is the
        mutant ``sram_ext``
      - in the original copy, no cycle with ``w1_valid`` and either
@@ -1047,7 +1088,7 @@ Both parts are tasks of ``tests/formal/mutant30/proof.sby``:
      - every output in every cycle, and the inputs of both copies' arrays
    * - ``requesters``
      - the original ``sequencer``, core 0, ``reestimator``,
-       ``output_unit`` and ``bank_xbar`` as wired in ``tdec`` (harness
+       ``output_unit`` and ``bank_xbar`` of ``tdec`` (checks in
        ``requesters.sv``), one copy
      - ``rst_n`` low in the first step
      - no such cycle, with the helper invariants below
@@ -1065,17 +1106,18 @@ and input, since ``tdec`` has no combinational loop. Core 1 is left out of
 the ``requesters`` group with its outputs free, because the crossbar starts
 a core write on core 0's valid alone.
 
-In the ``banks`` group the macro is modelled by ``macro.sv``, which loads
-both output registers as the kit's model does and takes the stored words
-from a blackbox array (``array.v``). ``--cut macro_array`` of
+In the ``banks`` group the macro is modelled by ``macro.sv`` (``ext_macro``),
+which the configurations of ``banks.sv`` put in place of both banks' macros.
+The model loads both output registers as the kit's model does and takes the
+stored words from a blackbox array (``array.v``). ``--cut macro_array`` of
 ``tests/formal/miter.py`` gives the arrays of both copies one free word per
-port and step, and asserts that both arrays get the same enables,
-addresses, data and masks. This is sound because an array's contents follow
-only from the writes that it has taken. While both arrays take the same
-writes, which the proof asserts in every step, they hold the same contents
-and return the same word for the same address, and a free word covers every
-content. The BIST multiplexers are left out, since ``sram_ext`` ties both
-``BIST_EN`` inputs low.
+port and step, and asserts that both arrays get the same enables, addresses,
+data and masks. This is sound because an array's contents follow only from the
+writes that it has taken. While both arrays take the same writes, which the
+proof asserts in every step, they hold the same contents and return the same
+word for the same address, and a free word covers every content. The BIST
+multiplexers are left out, since ``sram_ext`` ties both ``BIST_EN`` inputs
+low.
 
 The lemma alone is not inductive. In a trial of the group with the lemma
 alone (26 December 2026, not committed), ``pdr`` stopped at the 600 s limit
@@ -1113,7 +1155,7 @@ assumed:
        ``OUTPUT_WAIT``
 
 The RTL is read with ``--ignore-assertions`` as in the other folders, so the
-harnesses state their rules and checks through the small modules of
+check files state their rules and checks through the small modules of
 ``checks.v``, which ``read_verilog -formal`` reads. The property of
 ``requesters`` is checked from the second step on. The first step is the
 reset, in which the flops that it reads show their reset values, and sby
@@ -1128,7 +1170,7 @@ latch holds at the rising edge. The task then stops unless every flop is on
 holds in scan shift too, and no rule of the interface document is assumed in
 either part.
 
-``make proofs`` of 26 December 2026 at commit 17578fd gives these results:
+The run at commit 4305723 gives these results:
 
 .. list-table::
    :header-rows: 1
@@ -1141,44 +1183,48 @@ either part.
    * - ``banks``
      - ``&scorr``, ``pdr``
      - proved, frame 6
-     - 9 s
+     - 19 s
    * - ``banks_reach``
      - ``smtbmc``
      - a Q read after a port B write to bank 0, at step 7
-     - 5 s
+     - 17 s
    * - ``banks_free_meet``
      - ``&scorr``, ``pdr``
-     - fails at step 8
-     - 8 s
+     - fails at step 7
+     - 23 s
    * - ``requesters``
      - ``pdr``
-     - proved, frame 160
-     - 27 s
+     - proved, frame 177
+     - 43 s
    * - ``requesters_reach``
      - ``smtbmc``
      - a core write, at step 57
-     - 94 s
+     - 154 s
    * - ``requesters_free_start``
      - ``pdr``
      - fails at step 1
-     - 8 s
+     - 18 s
 
-``bash tests/formal/run.sh mutant30`` at commit 4c48837, which changed only
-comments of the harnesses, ended all six tasks as expected again, with
-``requesters`` proved in frame 167 and 191 s for the six together.
+With the wrappers, ``make proofs`` at commit 17578fd proved ``requesters`` in
+frame 160 (27 s), and ``banks_free_meet`` failed at step 8. After the
+output-phase invariants moved into one file, ``bash tests/formal/run.sh`` of
+mutant 5 and of the three ``requesters`` tasks at commit 7b097bb ended all
+six as expected again, with ``requesters`` proved in frame 148 (40 s).
 
-``banks_free_meet`` leaves the lemma out. In its counterexample a core write
-and a Q read are requested together in step 4, and the mutant copy's
-``app_q_word`` differs in step 8. ``requesters_free_start`` leaves out the
-start in reset and fails from an arbitrary state. No mutant that the bench
-catches in the ``requesters`` modules was kept as a failing variant. In the
-first pass the property reads only core 0's count and the sweep, which none
-of them changes. The output phase, where mutant 7 (a bit of the output
-unit's word count stuck at 1) ends the block early while sign reads are
-still issued, comes only after two passes of about 1,100 cycles each and
-the re-estimation. A trial with mutant 7 (26 December 2026, not committed)
-was stopped at frame 455 of ``pdr``, after about 3 minutes, without a
-counterexample.
+``banks_free_meet`` leaves the lemma out. In its counterexample at commit
+9cba78c a core write is requested together with a sign read in step 2 and with
+a Q read in step 3, and the mutant copy's ``sign_word`` differs from step 6
+and its ``app_q_word`` in step 7. At 17578fd a core write and a Q read were
+requested together in step 4, and ``app_q_word`` differed in step 8.
+``requesters_free_start`` leaves out the start in reset and fails from an
+arbitrary state. No mutant that the bench catches in the ``requesters``
+modules was kept as a failing variant. In the first pass the property reads
+only core 0's count and the sweep, which none of them changes. The output
+phase, where mutant 7 (a bit of the output unit's word count stuck at 1) ends
+the block early while sign reads are still issued, comes only after two passes
+of about 1,100 cycles each and the re-estimation. A trial with mutant 7 (26
+December 2026, not committed) was stopped at frame 455 of ``pdr``, after about
+3 minutes, without a counterexample.
 
 Coverage
 --------
