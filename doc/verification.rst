@@ -1031,8 +1031,10 @@ whole task at 0075a5b and 334 s for the whole task in a run of the same checks
 just before that commit. The model has the same 5,621 latches and 135,204 AND
 gates as the wrapper's in ``proofs-2``, and 54 more inputs, which are core 0's
 halves of the ports that core 1 shares with it. The longer time is therefore
-put down to the machine's load, and on a busy machine ``core`` can reach the
-limit and count as a miss.
+put down to the machine's load. To keep a busy machine from turning that
+into a miss, ``ind`` in ``core`` and ``core_mutant21`` now has 900 s and the
+folder's tasks 1,200 s each. A longer limit changes no verdict that the
+engine reaches, and a task that still runs out of time counts as a miss.
 
 ``core_mutant21`` puts mutant 21, which the bench catches (bit 8 of core 1's
 third backward branch metric stuck at 0), in the mutant copy of core 1. Its
