@@ -24,6 +24,8 @@ runs=(
   "mutant25 core_mutant21 FAIL"
   "mutant25 crossbar_free_fields FAIL"
   "mutant25 lockstep_mutant29 FAIL"
+  "mutant12 proof PASS"
+  "mutant12 same_end FAIL"
 )
 if [ $# -gt 0 ]; then
   selected=()
