@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+# Bench outputs of the original and mutant 12, cycle by cycle
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/formal/mutant12
+out=${FORMAL_BUILD:-$root/build/formal}/mutant12_compare
+jobs=${JOBS:-1}
+sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+for tool in verilator python3 patch; do
+  command -v $tool > /dev/null || { echo "compare: $tool is missing"; exit 1; }
+done
+[ -d "$sram" ] || { echo "compare: no SRAM models in $sram"; exit 1; }
+
+rm -rf "$out"
+mkdir -p "$out"
+
+# Make the mutant copy under the original module name
+mkdir -p "$out/original" "$out/mutant"
+cp -r "$root/rtl" "$out/original/rtl"
+cp -r "$root/rtl" "$out/mutant/rtl"
+patch -s -p1 -d "$out/mutant" < "$here/mutant.patch" || { echo "compare: the mutant patch does not apply"; exit 1; }
+sed -i 's/^module demapper_mutant (/module demapper (/' "$out/mutant/rtl/demapper.sv"
+grep -q "13'd4100" "$out/mutant/rtl/demapper.sv" || { echo "compare: the mutant copy lacks its change"; exit 1; }
+
+# Lay out the cases with the notched blocks in place of symbol0_overfill
+mkdir -p "$out/run/tests/cases"
+for case in "$root"/tests/cases/*/; do
+  name=$(basename "$case")
+  [ "$name" = symbol0_overfill ] || ln -s "$case" "$out/run/tests/cases/$name"
+done
+echo "compare: writing the notched blocks"
+python3 "$here/blocks.py" "$out/run/tests/cases/symbol0_overfill" > "$out/blocks.log" 2>&1 \
+  || { cat "$out/blocks.log"; echo "compare: the blocks could not be written"; exit 1; }
+cat "$out/blocks.log"
+
+# Build and run the bench on both copies
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json")
+for copy in original mutant; do
+  echo "compare: building the bench on the $copy RTL ($jobs jobs)"
+  start=$(date +%s)
+  sources=()
+  for file in $files; do
+    sources+=("$out/$copy/$file")
+  done
+  if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+       --top-module trace -Mdir "$out/$copy/obj" -o bench \
+       "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+       "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+       "$sram"/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+       "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+       "$sram"/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+       "$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+       "$root/tests/unit/sg13g2_slgcp_1.sv" "${sources[@]}" "$root/tb/tdec_tb.sv" "$here/trace.sv" \
+       > "$out/$copy/build.log" 2>&1; then
+    tail -20 "$out/$copy/build.log"
+    echo "compare: the $copy build failed"
+    exit 1
+  fi
+  echo "compare: built in $(( $(date +%s) - start )) s"
+  (cd "$out/run" && "$out/$copy/obj/bench" +test=fill_iters +period_ns=8.333) > "$out/$copy/run.log" 2>&1
+  if ! grep -q "^BENCH PASS$" "$out/$copy/run.log" || grep -q "^BENCH FAIL" "$out/$copy/run.log"; then
+    grep "^BENCH FAIL" "$out/$copy/run.log" | head -5
+    echo "compare: the bench did not pass on the $copy RTL"
+    exit 1
+  fi
+  grep "^OUT " "$out/$copy/run.log" > "$out/$copy/outputs.txt"
+  [ -s "$out/$copy/outputs.txt" ] || { echo "compare: no outputs printed by the $copy run"; exit 1; }
+done
+
+# Report each block and each re-estimation sweep end
+for copy in original mutant; do
+  echo "compare: $copy"
+  grep -E "done as symbol0_overfill|^SWEEP .* before" "$out/$copy/run.log" | sed 's/^/  /'
+done
+
+# Compare every output in every cycle
+if cmp -s "$out/original/outputs.txt" "$out/mutant/outputs.txt"; then
+  echo "compare: every output equal in every cycle ($(wc -l < "$out/original/outputs.txt") lines)"
+else
+  line=$(cmp "$out/original/outputs.txt" "$out/mutant/outputs.txt" | awk '{print $NF}')
+  echo "compare: first difference at line $line of the output trace"
+  echo "  original: $(sed -n "${line}p" "$out/original/outputs.txt")"
+  echo "  mutant:   $(sed -n "${line}p" "$out/mutant/outputs.txt")"
+  echo "compare: $(diff "$out/original/outputs.txt" "$out/mutant/outputs.txt" | grep -c '^<') of $(wc -l < "$out/original/outputs.txt") lines differ"
+fi
+
+# Compare the words and status taken by the MAC, whatever their cycle
+for copy in original mutant; do
+  awk '$2 == "clk" && $5 == "1" {print $6, $7, $8}' "$out/$copy/outputs.txt" | uniq > "$out/$copy/words.txt"
+done
+if cmp -s "$out/original/words.txt" "$out/mutant/words.txt"; then
+  echo "compare: the same words and status offered in the same order"
+else
+  echo "compare: the words or status differ"
+fi
