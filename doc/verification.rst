@@ -418,16 +418,16 @@ c42ee7b, and running it with ``+signoff_mutant=N``:
    * - 12
      - the 4,096-bit limit of the symbol-0 end in the demapper's
        re-estimation sweep changed to 4,100
-     - It differs only when symbol 0 alone passes 4,096 bits. The stream
-       position then stops at 4,097, and the sweep ends on the sequencer's
-       finish pulse instead of on its position. The original can end it
-       earlier only in a cycle in which no carrier is taken or in flight,
-       and even then the carriers that follow carry no bits, so only the
-       timing could change, which the bench does not check. The
-       ``symbol0_overfill`` and ``framing`` blocks, and a trial block with
-       1024-QAM on every carrier that was not kept as a case, give the same
-       words, status and cycle counts with the mutant (10,745 cycles for
-       the trial block).
+     - Not equivalent, and no check of the interface document can see it.
+       When symbol 0 alone passes 4,096 bits, the mutant ends the
+       re-estimation sweep on the sequencer's finish pulse, and the
+       original ends it on its position as soon as no carrier is taken or
+       in flight. That happens only if the re-estimator's carriers pause
+       long enough after symbol 0 is full, which a notch of 7 unloaded
+       pairs there does and one of 6 does not. Pass 2 and every later
+       output then come 11 to 14 cycles later with the mutant, with the
+       same words and status. No case has such a notch. See Mutant 12 under
+       Own proofs.
    * - 14
      - a constant bit of port A's write data in the arm that serves sign
        reads
@@ -668,8 +668,9 @@ values of zero and Verilator seed 3.
      - A, B
      - no
      - It can change only the decoding time of a block whose symbol 0 passes
-       4,096 bits (``symbol0_overfill``, ``framing``). The document bounds
-       no decoding time, and the cost check ends at the block-end beat.
+       4,096 bits and whose carriers after that point hold a notch of 7 or
+       more unloaded pairs, which no case has. The document bounds no
+       decoding time, and the cost check ends at the block-end beat.
    * - 15
      - A, B
      - no
@@ -814,13 +815,14 @@ fails.
      -
      -
    * - 12
-     - not attempted
-     -
-     -
-     -
-     -
-     -
-     -
+     - ``demapper``, whose flush entry is compared with the one that the
+       mutant's limit gives from the same state
+     - none
+     - ``pdr``
+     - not equivalent, the condition of the difference proved
+     - 5
+     - 4 s
+     - fails at step 1,051 without the early end
 
 Mutant 28's proof assumes no rule on the length of a reset, so it holds
 without the four-cycle rule of the Resets section. After ``rst_n`` rises, the
@@ -994,14 +996,134 @@ counterexample shows in its place that the rules leave the cores room to
 reach a valid result. The earlier run at commit acf478a, with the whole group
 in one proof, stopped undecided as described above.
 
-Mutants 30 and 12 were not attempted. Mutant 30 is hidden only because core
+Mutant 30 was not attempted. It is hidden only because core
 writes, Q reads and sign reads fall in different phases of the sequencer.
 With the crossbar's inputs free, a core write and a Q read can meet in one
 cycle, so its proof needs the sequencer, both cores, the re-estimator and the
-output unit around the crossbar, and a model of the dual-port macro. By the
-finding above, mutant 12 can move the cycle in which the re-estimation sweep
-ends, and a cycle-by-cycle comparison of the demapper's outputs would report
-that. Its words and status can only be compared over the whole decoder.
+output unit around the crossbar, and a model of the dual-port macro.
+
+Mutant 12
+~~~~~~~~~
+
+Mutant 12 raises the symbol-0 end of the demapper's re-estimation sweep
+(``end0``) from 4,096 to 4,100 for a block whose symbol 1 starts past bit
+4,096, which is a block whose symbol 0 alone carries more than 4,096 coded
+bits. Both streams saturate at position 4,097, so the mutant then never
+reaches its end on the positions and ends the sweep only on the
+sequencer's finish pulse, which comes once the re-estimator has sent its
+last carrier. The original can end the sweep on the positions, in the first
+cycle after symbol 0's stream has reached bit 4,096 in which no carrier is
+taken or in flight. The carriers that it takes after that carry no bits.
+
+The proof in ``tests/formal/mutant12`` makes this exact for the demapper.
+The wrapper ``sweep_end.sv`` holds the original demapper with every input
+free from the first reset, and computes from its state the flush entry that
+the mutant's limit gives. The mutant differs from the original in this end
+alone, and only the flush entry reads it, so the two demappers are in the
+same state until the first cycle in which the two entries differ. The
+``proof`` task shows that they differ only where the original enters its
+flush in a re-estimation sweep before the finish pulse, with
+``symbol1_position`` at 4,097 and symbol 0's position at 4,096 or 4,097.
+It proves with it, as a helper invariant, that both positions and
+``symbol1_position`` never exceed 4,097. The ``same_end`` task claims that
+the two entries never differ. Its harness steers the inputs through one
+block, a data sweep of 1024-QAM pairs past bit 4,096 without a symbol-1
+carrier and then a re-estimation sweep whose carriers stop once symbol 0 is
+full, and ABC's simulation (``sim3``) refutes the claim at step 1,051. The
+steering only narrows the inputs, so the failure holds for free inputs as
+well. In ``make proofs`` of 26 December 2026 at commit 568e8d3 (746 s, every
+run as expected), ``proof`` passed in 4 s with ``pdr`` at frame 5 and
+``same_end`` failed in 25 s, which are the figures of mutant 12's row in the
+table above. Without the helper invariant, ``pdr`` was still in frame 15
+after 124 s in a trial and was stopped.
+
+In the decoder the re-estimator sends the two symbols of each loaded pair
+in turn and skips the unloaded pairs, so the carriers in flight keep the
+original from ending early unless the stream pauses for a run of unloaded
+pairs. ``tests/formal/mutant12/compare.sh`` shows where that happens. It
+builds the bench, unchanged, on the original RTL and on a copy with the
+mutant, and runs ``+test=fill_iters`` with the ``symbol0_overfill`` case
+replaced by five blocks from ``blocks.py``. Each block has the
+``symbol0_overfull`` map, whose symbol 0 passes bit 4,096 on carrier 482,
+with a notch of unloaded pairs from pair 320 on. A trace wrapper
+(``trace.sv``) prints every output at every clock edge, and the script
+compares the two traces line by line and the words offered. ``bash
+tests/formal/mutant12/compare.sh`` took 23 minutes on 26 December 2026 at
+commit 568e8d3, most of it in the two Verilator builds on one thread (696 s
+and 638 s). The bench passed on both copies, with these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - Notch
+     - Original's re-estimation sweep
+     - Block cycles, original
+     - Block cycles, mutant
+   * - none
+     - ends after the finish pulse
+     - 10,636
+     - 10,636
+   * - 6 pairs
+     - ends after the finish pulse
+     - 10,635
+     - 10,635
+   * - 7 pairs
+     - ends 377 cycles before the finish pulse
+     - 10,624
+     - 10,635
+   * - 8 pairs
+     - ends 375 cycles before the finish pulse
+     - 10,622
+     - 10,635
+   * - 32 pairs
+     - ends 358 cycles before the finish pulse
+     - 10,605
+     - 10,619
+
+The script printed::
+
+   compare: first difference at line 88132 of the output trace
+     original: OUT clk 72935 0 1 ef3664fa 0 00
+     mutant:   OUT clk 72935 0 0 319b2ca7 0 00
+   compare: 5691 of 138739 lines differ
+   compare: the same words and status offered in the same order
+
+The first difference is ``mac_valid`` of the 7-pair block, which rises 11
+cycles earlier in the original. The mutant's sweep always ends after the
+finish pulse, so pass 2 and the output of each block with a notch of 7
+pairs or more come later with the mutant, by the difference of the block
+counts above.
+
+Mutant 12 is therefore not equivalent, and no test can catch it under the
+interface document. The words and the status are the same and only come
+later. Of the 5,691 lines of the original's trace that differ, 1,942 are
+ring bytes. The bench reads ``STATUS`` and ``BLOCKS`` throughout each block,
+so a longer block gets more reads, and the bench found every answer
+allowed. The document gives no
+decoding time and no cycle for any output relative to the inputs, and the
+specification's bound of 11,000 cycles is far above both counts. The
+existing cases do not reach the difference, since the pairs after symbol 0's
+end in ``symbol0_overfill`` and ``framing`` are all loaded. The notched
+blocks are not kept as a case, because no check that the document allows
+would fail on them with the mutant.
+
+Trials on 26 December 2026 also show a hazard of the original that no
+check covers. They used a copy of the bench of commit 438c711 that runs one
+case by name, built on both RTL copies, and this copy is not part of the
+project. When the original ends a re-estimation sweep early, it takes the
+remaining loaded pairs in ``SWEEP_DONE``. The sequencer leaves
+``REEST_DRAIN`` on the cycle after the finish pulse and stops the
+demapper's clock with those carriers still in the lanes (``in_flight`` was
+9 at the finish pulse of a 32-pair block). They carry no bits, and a
+normal estimate phase drains them before the next data sweep starts. In a
+trial in which the next block had a single estimate beat before its first
+data beat, which the framing rules of the interface document allow, six
+of them left the lanes after that sweep had started. The sweep's
+``in_flight`` count then reached 0 with six real carriers still in the
+lanes, its flush began early, and the count read 26 when the sweep ended.
+In four such trials with different maps after the notched block, the
+words were the same as with the mutant, so no output was seen to change.
 
 Coverage
 --------
