@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import shutil
 import sys
 
 import numpy as np
@@ -25,15 +26,48 @@ def notched(pairs):
     return loads
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("folder", help="case folder to write, in the layout of tests/cases")
-    args = parser.parse_args()
+def single_estimate(beats):
+    """Move data beat 0 behind estimate beat 0, so that the other estimate beats arrive in the
+    data phase and are discarded (framing)."""
+    data = model.CARRIER_PAIRS
+    return [beats[0], beats[data]] + list(beats[1:data]) + list(beats[data + 1:])
 
-    # Write the blocks as one case, through the case generator
+
+def write_notched(folder):
     blocks = [(f"symbol0_overfull_notch{pairs}", notched(pairs), 0.05, 0) for pairs in NOTCH_PAIRS]
     rng = np.random.default_rng([2024, 12])
-    make_cases.decode_case("mutant12", model.Config(), blocks, rng, args.folder)
+    make_cases.decode_case("mutant12", model.Config(), blocks, rng, folder)
+
+
+def write_pair(first, second):
+    """The 32-pair block, then a QPSK block with a single estimate beat before its data."""
+    make_cases.EDITS["single_estimate"] = single_estimate
+    blocks = [("symbol0_overfull_notch32", notched(32), 0.05, 0),
+              ("qpsk_all", make_cases.qpsk_all(), 4000.0, 0, {"edit": "single_estimate"})]
+    rng = np.random.default_rng([2024, 200])
+    make_cases.decode_case("mutant12_pair", model.Config(), blocks, rng, first)
+
+    # Move the second block into a case of its own
+    os.makedirs(second, exist_ok=True)
+    for name in ("README", "config.hex", "info.txt"):
+        shutil.copy(os.path.join(first, name), os.path.join(second, name))
+    for kind in ("beats", "words"):
+        os.replace(os.path.join(first, f"block1_{kind}.hex"), os.path.join(second, f"block0_{kind}.hex"))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pair", nargs=2, metavar=("FIRST", "SECOND"),
+                        help="write the notched block and the block that follows it as two cases")
+    parser.add_argument("folder", nargs="?", help="case folder for the notched blocks, in the layout of tests/cases")
+    args = parser.parse_args()
+
+    if args.pair:
+        write_pair(*args.pair)
+    if args.folder:
+        write_notched(args.folder)
+    if not args.pair and not args.folder:
+        parser.error("give a folder or --pair")
     return 0
 
 

@@ -95,3 +95,31 @@ if cmp -s "$out/original/words.txt" "$out/mutant/words.txt"; then
 else
   echo "compare: the words or status differ"
 fi
+
+# Run the gaps run on both copies with the 32-pair block, then a block with a single estimate
+# beat before its data, in place of its qam1024 and mixed blocks
+mkdir -p "$out/pair/tests/cases"
+for case in "$root"/tests/cases/*/; do
+  name=$(basename "$case")
+  [ "$name" = qam1024 ] || [ "$name" = mixed ] || ln -s "$case" "$out/pair/tests/cases/$name"
+done
+echo "compare: writing the block pair"
+python3 "$here/blocks.py" --pair "$out/pair/tests/cases/qam1024" "$out/pair/tests/cases/mixed" > "$out/pair.log" 2>&1 \
+  || { cat "$out/pair.log"; echo "compare: the block pair could not be written"; exit 1; }
+cat "$out/pair.log"
+for seed in 1 2 3 4 5 6 7 8 9 10; do
+  line="compare: gaps +seed=$seed"
+  for copy in original mutant; do
+    log="$out/$copy/pair_seed$seed.log"
+    (cd "$out/pair" && timeout 300 "$out/$copy/obj/bench" +test=gaps +seed=$seed +period_ns=8.333) 2>&1 \
+      | grep -v "^OUT " > "$log"
+    if grep -q "^BENCH PASS$" "$log" && ! grep -q "^BENCH FAIL" "$log"; then
+      line+=", $copy PASS"
+    elif grep -q "^BENCH FAIL" "$log"; then
+      line+=", $copy FAIL ($(grep -m 1 "^BENCH FAIL" "$log" | sed 's/^BENCH FAIL at [0-9.]* us (cycle [0-9]*): //'))"
+    else
+      line+=", $copy ended without a verdict"
+    fi
+  done
+  echo "$line"
+done
