@@ -426,7 +426,10 @@ c42ee7b, and running it with ``+signoff_mutant=N``:
        long enough after symbol 0 is full, which a notch of 7 unloaded
        pairs there does and one of 6 does not. Pass 2 and every later
        output then come 11 to 14 cycles later with the mutant, with the
-       same words and status. No case has such a notch. See Mutant 12 under
+       same words and status. No case has such a notch. The original's
+       early end also leaves carriers in the demapper, which hung the next
+       block in three of ten ``gaps`` runs when that block had a single
+       estimate beat, while the mutant passed them all. See Mutant 12 under
        Own proofs.
    * - 14
      - a constant bit of port A's write data in the arm that serves sign
@@ -1048,9 +1051,10 @@ replaced by five blocks from ``blocks.py``. Each block has the
 with a notch of unloaded pairs from pair 320 on. A trace wrapper
 (``trace.sv``) prints every output at every clock edge, and the script
 compares the two traces line by line and the words offered. ``bash
-tests/formal/mutant12/compare.sh`` took 23 minutes on 26 December 2026 at
-commit 568e8d3, most of it in the two Verilator builds on one thread (696 s
-and 638 s). The bench passed on both copies, with these results:
+tests/formal/mutant12/compare.sh`` took 22 minutes on 26 December 2026 at
+commit e0f9465, most of it in the two Verilator builds on one thread (635 s
+and 639 s), and an earlier run at commit 568e8d3 gave the same figures. The
+bench passed on both copies, with these results:
 
 .. list-table::
    :header-rows: 1
@@ -1108,22 +1112,40 @@ end in ``symbol0_overfill`` and ``framing`` are all loaded. The notched
 blocks are not kept as a case, because no check that the document allows
 would fail on them with the mutant.
 
-Trials on 26 December 2026 also show a hazard of the original that no
-check covers. They used a copy of the bench of commit 438c711 that runs one
-case by name, built on both RTL copies, and this copy is not part of the
-project. When the original ends a re-estimation sweep early, it takes the
-remaining loaded pairs in ``SWEEP_DONE``. The sequencer leaves
-``REEST_DRAIN`` on the cycle after the finish pulse and stops the
-demapper's clock with those carriers still in the lanes (``in_flight`` was
-9 at the finish pulse of a 32-pair block). They carry no bits, and a
-normal estimate phase drains them before the next data sweep starts. In a
-trial in which the next block had a single estimate beat before its first
-data beat, which the framing rules of the interface document allow, six
-of them left the lanes after that sweep had started. The sweep's
-``in_flight`` count then reached 0 with six real carriers still in the
-lanes, its flush began early, and the count read 26 when the sweep ended.
-In four such trials with different maps after the notched block, the
-words were the same as with the mutant, so no output was seen to change.
+The original's early end can also stop the decoder, which is a fault of
+the original RTL and not a test of the mutant. After the early end the
+demapper still takes the remaining loaded pairs, in ``SWEEP_DONE``. The
+sequencer leaves ``REEST_DRAIN`` on the cycle after the finish pulse and
+stops the demapper's clock with those carriers still in the lanes. They
+carry no bits, and the 512 beats of a normal estimate phase drain them
+before the next data sweep starts. The framing rules of the interface
+document (FFT beats) also allow a block whose first data beat directly
+follows its marked estimate beat, with the other estimate beats discarded
+in the data phase. Its data sweep starts while the old carriers are still
+in the lanes, and each of them lowers the sweep's ``in_flight`` count as it
+leaves, so the count reaches 0 too early or never. The last part of
+``compare.sh`` runs ``+test=gaps`` on both copies with the 32-pair block
+followed by such a QPSK block (``blocks.py --pair``, in place of the
+``qam1024`` and ``mixed`` blocks of that run). In the run at commit e0f9465
+the mutant passed with seeds 1 to 10, and the original passed with seven of
+them and failed with seeds 4, 6 and 8::
+
+   compare: gaps +seed=4, original FAIL (watchdog: the run took longer than 1200.0 us of simulated time), mutant PASS
+
+With seed 4 the second block never came out. A copy of the bench of commit
+438c711 with the demapper's counts printed, run on the same blocks and
+seed, showed ``in_flight`` at 9 when the first block's finish pulse stopped
+the demapper, and at 31, one below zero, at the second block's finish
+pulse, so that data sweep could not end. In seven traced trials without
+gaps, each with another map for the second block, the count reached 0 while
+real carriers were still in the lanes, the flush began early, the count
+read 26 when the sweep ended, and the words were the same as with the
+mutant. The mutant passes because its re-estimation sweep takes every
+carrier before it ends. The sign-off counts a mutant as caught only when a
+run fails with it, and these runs fail without it, so the pair is not a
+case of the bench. The fault stays open until the RTL is changed, for
+example so that a re-estimation sweep ends only with no carrier in flight
+and takes none afterwards, or so that a sweep's start empties the lanes.
 
 Coverage
 --------
