@@ -30,6 +30,8 @@ runs=(
   "mutant30 requesters PASS"
   "mutant30 requesters_reach PASS"
   "mutant30 requesters_free_start FAIL"
+  "mutant12 proof PASS"
+  "mutant12 same_end FAIL"
 )
 if [ $# -gt 0 ]; then
   selected=()
