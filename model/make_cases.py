@@ -97,6 +97,14 @@ def symbol0_overfull():
     return loads
 
 
+def symbol0_overfull_notched(first=640, count=64):
+    """symbol0_overfull with a notch of unloaded carriers after symbol 0's last coded bit
+    (carrier 482)."""
+    loads = symbol0_overfull()
+    loads[first:first + count] = 0
+    return loads
+
+
 # Beat edits, each applied to the 1,536 beats of a block
 
 LOAD_FIELDS = (45, 49)
@@ -237,13 +245,26 @@ def case_specs(worst):
             "blocks": [("qam16_lower_half", qam16_lower_half(), 200.0, 0, {"estimate_var": 3000.0}),
                        ("qam16_lower_half", qam16_lower_half(), 200.0, 0, {"estimate_var": 3000.0})],
         },
+        # A notch of 32 unloaded pairs from pair 320, after symbol 0 has passed 4,096 coded bits.
+        # The re-estimator's carrier stream pauses there, so the demapper can end the
+        # re-estimation sweep on symbol 0's position before the sequencer's finish pulse.
+        "symbol0_notch": {
+            "config": model.Config(),
+            "blocks": [("symbol0_overfull_notch32", symbol0_overfull_notched(), 0.05, 0)],
+            "about": "A notched tone map after an overfull symbol 0: symbol 0 alone passes 4,096 coded "
+                     "bits on carrier 482, and carriers 640 to 703 (pairs 320 to 351) are unloaded. "
+                     "The pause of the re-estimator's carrier stream in the notch lets the demapper "
+                     "end the re-estimation sweep early, on symbol 0's position.",
+        },
     }
 
 
-def decode_case(name, config, blocks, rng, folder):
+def decode_case(name, config, blocks, rng, folder, about=None):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "README"), "w") as handle:
         handle.write(NOTICE + "\n")
+        if about:
+            handle.write(about + "\n")
     write_hex(os.path.join(folder, "config.hex"), [config.iters, config.erase_thr, config.est_gain], 2)
     lines = []
     results = []
@@ -335,7 +356,7 @@ def main():
             continue
         rng = np.random.default_rng([args.seed, number])
         print(f"case {name}", flush=True)
-        decode_case(name, spec["config"], spec["blocks"], rng, os.path.join(args.output, name))
+        decode_case(name, spec["config"], spec["blocks"], rng, os.path.join(args.output, name), spec.get("about"))
 
     # one block decoded with two configurations
     if not args.only or "config_a" in args.only or "config_b" in args.only:
