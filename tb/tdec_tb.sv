@@ -1704,7 +1704,8 @@ module tdec_tb;
   endtask
 
   task automatic run_fill_iters();
-    string names [$] = '{"underfill", "overfill", "iters_zero", "iters_odd", "symbol0_overfill", "framing"};
+    string names [$] = '{"underfill", "overfill", "iters_zero", "iters_odd", "symbol0_overfill",
+                          "symbol0_notch", "framing"};
     run_cases(names);
   endtask
 
