@@ -111,8 +111,9 @@ missing or malformed fails the run. The sign-off's design check allows at
 most twelve runs, so a new case joins the run that fits it best. The times
 are the wall times of the sign-off's own logs (Verilator 5.046, one thread)
 at commit 0e6a233, except for ``maps``, which gained the
-``reestimate_dense`` blocks at commit 65501d9 and was timed there on a
-machine shared with a flow run.
+``reestimate_dense`` blocks at commit 65501d9, and ``fill_iters``, which
+gained the ``symbol0_notch`` block at commit c988b0a. Both were timed at
+their commits on a machine shared with a flow run.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +193,13 @@ machine shared with a flow run.
      - pass
    * - ``+test=fill_iters``
      - The ``underfill`` (two blocks), ``overfill``, ``iters_zero``
-       (``ITERS`` = 0x00), ``iters_odd`` (0x21), ``symbol0_overfill`` and
-       ``framing`` blocks, output and status. These cover a capacity that
-       ends inside a duo, symbol 0 alone past 4,096 bits, loading fields
-       above 10, beats out of order and a block that ends on symbol 0.
-     - 0.70 s
+       (``ITERS`` = 0x00), ``iters_odd`` (0x21), ``symbol0_overfill``,
+       ``symbol0_notch`` and ``framing`` blocks, output and status. These
+       cover a capacity that ends inside a duo, symbol 0 alone past 4,096
+       bits, loading fields above 10, a notch after such a symbol 0 (the
+       early end of the re-estimation sweep), beats out of order and a
+       block that ends on symbol 0.
+     - 0.56 s
      - pass
    * - ``+test=ring``
      - Reset values of all registers. Writes and read-back, with bits 3 and
@@ -212,8 +215,9 @@ machine shared with a flow run.
 
 The sign-off's ``bench`` check gave 14.5 s for the twelve runs together
 (``rtl_simulation_s``) at commit 0e6a233, and 22.7 s at commit 65501d9 on
-the shared machine, where ``transfer_resets`` alone took 15.8 s. Both are
-within the 40 s allowed.
+the shared machine, where ``transfer_resets`` alone took 15.8 s. At commit
+c988b0a, with the ``symbol0_notch`` block, it gave 14.0 s on the shared
+machine. All are within the 40 s allowed.
 
 Transfer sweep
 ~~~~~~~~~~~~~~
@@ -293,6 +297,17 @@ from zero, gives the same counts. ``bench_block_cycles`` is 10,628. The
 ``symbol0_overfill`` block takes 10,636 cycles in ``fill_iters`` (1,803
 cycles of beats, 8,329 of decoding), so it is now the slowest map measured
 in the RTL. It is not part of the workload and stays below 11,000.
+
+The ``symbol0_notch`` block has the ``symbol0_overfill`` map with carriers
+640 to 703 (pairs 320 to 351) unloaded, which leaves 5,520 coded bits in
+symbol 0 and none in symbol 1. Tone maps of powerline channels carry such
+notches, and this one lies after carrier 482, where symbol 0 passes bit
+4,096. The re-estimator's carrier stream pauses in the notch, so the
+demapper ends the re-estimation sweep on symbol 0's position before the
+sequencer's finish pulse (Mutant 12, under Own proofs). In ``fill_iters``
+at commit c988b0a the block takes 10,605 cycles (1,803 of beats, 8,298 of
+decoding) with the model's words and status 0x02, and the ``framing``
+block that follows it decodes correctly.
 
 The scoreboard was also run on copies of the vectors with one data bit and
 one status bit inverted, and reported the first wrong word in each case.
@@ -426,7 +441,9 @@ c42ee7b, and running it with ``+signoff_mutant=N``:
        long enough after symbol 0 is full, which a notch of 7 unloaded
        pairs there does and one of 6 does not. Pass 2 and every later
        output then come 11 to 14 cycles later with the mutant, with the
-       same words and status. No case has such a notch. The original's
+       same words and status. The ``symbol0_notch`` block of
+       ``fill_iters`` has such a notch, and the mutant delays it by 14
+       cycles while the run passes, so it still survives. The original's
        early end also leaves carriers in the demapper, which hung the next
        block in three of ten ``gaps`` runs when that block had a single
        estimate beat, while the mutant passed them all. See Mutant 12 under
@@ -705,6 +722,45 @@ twelve runs pass, in 13.7 s together (``rtl_simulation_s``), and lines and
 branches stay at 99.91% and 98.97%. In the same runs, ``STATUS`` and
 ``BLOCKS`` were read during blocks 10,222 times in all, from 516 times in
 ``core_reset`` to 3,451 in ``maps``.
+
+The ``symbol0_notch`` block was added to ``fill_iters`` to reach mutant
+12's difference in the bench. ``signoff run signoff/tdec.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff/notch_mutants``
+on 26 December 2026 at commit c988b0a (1,090 s for the mutants check) draws
+the same mutants and gives each the same verdict as at d211016:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Draw
+     - Caught
+     - Other verdicts
+   * - all modules
+     - 24 of 30 (26 needed)
+     - mutant 8 proved equivalent, mutant 14 set aside, mutants 5, 12,
+       15, 25, 28 and 30 survive
+   * - control logic
+     - 16 of 20 (14 needed)
+     - mutant 97 proved equivalent, mutants 90, 91, 93 and 95 survive
+
+Mutant 12 survives, because the sign-off counts a mutant as caught only
+when a run fails or hangs, and ``fill_iters`` passes with it. The bench
+built on that run's mutated netlist (``mutants/bench0``) gives these lines
+for the block, without and with ``+signoff_mutant=12``::
+
+   block 7 done as symbol0_notch/block0, status 0x02, 10605 cycles (beats 1803, decoding 8298, output 504)
+   block 7 done as symbol0_notch/block0, status 0x02, 10619 cycles (beats 1803, decoding 8312, output 504)
+
+These are the original's and the mutant's counts of the 32-pair block in
+the comparison under Own proofs. The words and the status are the same, and
+every other block of the run keeps its count. All twelve runs pass on the
+RTL, in 14.0 s together (``rtl_simulation_s``), and lines and branches stay
+at 99.91% (2,222 of 2,224) and 98.97% (769 of 777). Its
+``coverage/uncovered.txt`` lists the same points as that of the full
+sign-off run of 25 December 2026 in ``build/signoff/tdec``, which read the
+same RTL, so the block reaches no line or branch that the other runs miss.
+
 Own proofs
 ~~~~~~~~~~
 
@@ -1328,11 +1384,13 @@ ring bytes. The bench reads ``STATUS`` and ``BLOCKS`` throughout each block,
 so a longer block gets more reads, and the bench found every answer
 allowed. The document gives no
 decoding time and no cycle for any output relative to the inputs, and the
-specification's bound of 11,000 cycles is far above both counts. The
-existing cases do not reach the difference, since the pairs after symbol 0's
-end in ``symbol0_overfill`` and ``framing`` are all loaded. The notched
-blocks are not kept as a case, because no check that the document allows
-would fail on them with the mutant.
+specification's bound of 11,000 cycles is far above both counts. The pairs
+after symbol 0's end in ``symbol0_overfill`` and ``framing`` are all loaded,
+so those cases do not reach the difference. The ``symbol0_notch`` case
+holds the 32-pair map with its own noise, because such notches are normal
+in powerline tone maps and the early end is otherwise never run. In
+``fill_iters`` the block takes 10,605 cycles on the RTL and 10,619 with the
+mutant (Mutants, above), and the run passes with both.
 
 The original's early end can also stop the decoder, which is a fault of
 the original RTL and not a test of the mutant. After the early end the
