@@ -181,6 +181,11 @@ again rather than the files edited.
      - 300 carriers at 1024-QAM, 300 at 64-QAM and 424 at QPSK (5,648 bits
        in symbol 0 alone), loading fields of 10 written as 10 to 15
      - 0x02
+   * - ``symbol0_notch``
+     - 33 0C 80
+     - the ``symbol0_overfill`` map with pairs 320 to 351 unloaded (5,520
+       bits in symbol 0)
+     - 0x02
    * - ``strong_channel``
      - 33 0C FF
      - QPSK with gains up to the 9-bit limit, N0 4000, estimate noise 3000
