@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
 .PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco signoff-base-run signoff-eco-run lock ci floorplan-check clean
-.PHONY: scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study chip-feed proofs
+.PHONY: early-end scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study chip-feed proofs
 
 all: bench
 
@@ -37,6 +37,10 @@ ci: model bench-mutants place early floorplan-check
 
 bench-mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
+
+# Block after an early re-estimation end. A known fault of the RTL, so it fails and stays out of ci.
+early-end:
+	bash tests/early_end/run.sh
 
 # Equivalence proofs of the mutants that the bench leaves alive
 proofs:

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Block after an early re-estimation end
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${EARLY_END_BUILD:-$root/build/early_end}
+jobs=${JOBS:-3}
+seeds=${SEEDS:-"1 2 3 4 5 6 7 8 9 10"}
+limit=${RUN_SECONDS:-300}
+sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+fault="early-end: FAIL, a block that directly follows an early end of the re-estimation sweep is not decoded"
+
+for tool in verilator python3 timeout; do
+  command -v $tool > /dev/null || { echo "early-end: $tool is missing"; echo "$fault (not run)"; exit 1; }
+done
+[ -d "$sram" ] || { echo "early-end: no SRAM models in $sram"; echo "$fault (not run)"; exit 1; }
+
+rm -rf "$out"
+mkdir -p "$out/run/tests/cases"
+
+# Lay out the cases with the block pair in place of qam1024 and mixed
+for case in "$root"/tests/cases/*/; do
+  name=$(basename "$case")
+  [ "$name" = qam1024 ] || [ "$name" = mixed ] || ln -s "$case" "$out/run/tests/cases/$name"
+done
+echo "early-end: writing the notched block and the single-estimate block"
+if ! python3 "$root/tests/formal/mutant12/blocks.py" --pair \
+     "$out/run/tests/cases/qam1024" "$out/run/tests/cases/mixed" > "$out/blocks.log" 2>&1; then
+  cat "$out/blocks.log"
+  echo "early-end: the blocks could not be written"
+  echo "$fault (not run)"
+  exit 1
+fi
+for name in qam1024 mixed; do
+  for kind in beats words; do
+    [ -s "$out/run/tests/cases/$name/block0_$kind.hex" ] \
+      || { echo "early-end: $name/block0_$kind.hex is missing"; echo "$fault (not run)"; exit 1; }
+  done
+done
+
+# Build the bench on the RTL
+echo "early-end: building the bench ($jobs jobs)"
+start=$(date +%s)
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json")
+sources=()
+for file in $files; do
+  sources+=("$root/$file")
+done
+if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+     --top-module tdec_tb -Mdir "$out/obj" -o bench \
+     "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+     "$sram"/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+     "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+     "$sram"/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+     "$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+     "$root/tests/unit/sg13g2_slgcp_1.sv" "${sources[@]}" "$root/tb/tdec_tb.sv" \
+     > "$out/build.log" 2>&1; then
+  tail -20 "$out/build.log"
+  echo "early-end: the bench build failed"
+  echo "$fault (not run)"
+  exit 1
+fi
+echo "early-end: built in $(( $(date +%s) - start )) s"
+
+# Run the gaps test on the pair with each seed
+failed=()
+for seed in $seeds; do
+  log="$out/gaps_seed$seed.log"
+  start=$(date +%s)
+  (cd "$out/run" && timeout "$limit" "$out/obj/bench" +test=gaps +seed=$seed +period_ns=8.333) > "$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  if [ $status -eq 0 ] && grep -q "^BENCH PASS$" "$log" && ! grep -q "^BENCH FAIL" "$log"; then
+    verdict=PASS
+  elif [ $status -eq 124 ]; then
+    verdict="FAIL (stopped after $limit s)"
+  elif grep -q "^BENCH FAIL" "$log"; then
+    verdict="FAIL ($(grep -m 1 "^BENCH FAIL" "$log" | sed 's/^BENCH FAIL at [0-9.]* us (cycle [0-9]*): //'))"
+  else
+    verdict="FAIL (ended without a verdict, exit status $status)"
+  fi
+  blocks=$(grep -c "done as" "$log")
+  echo "early-end: gaps +seed=$seed $verdict, $blocks of 2 blocks decoded, $seconds s"
+  [ "$verdict" = PASS ] || failed+=("$seed")
+done
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "$fault (gaps seeds ${failed[*]})"
+  exit 1
+fi
+echo "early-end: PASS, both blocks decoded with every seed ($seeds)"
