@@ -297,6 +297,42 @@ in the RTL. It is not part of the workload and stays below 11,000.
 The scoreboard was also run on copies of the vectors with one data bit and
 one status bit inverted, and reported the first wrong word in each case.
 
+Known faults
+------------
+
+A block can hang the decoder when the block before it ends its
+re-estimation sweep early. The first block has a tone map whose symbol 0
+passes bit 4,096 and whose pairs after that point hold a notch of unloaded
+pairs (the 32-pair block of Mutant 12, under Own proofs). The demapper ends
+the sweep on the notch, takes the remaining carriers afterwards, and reports
+the sweep done while they are still in its lanes, so the sequencer stops its
+clock with them inside. The second block is a QPSK block whose first data
+beat directly follows its marked estimate beat, which the interface
+document's FFT beats section allows. Its data sweep starts with the old
+carriers in the lanes, the sweep's ``in_flight`` count goes one below zero as
+they leave, and the sweep never ends. The interface document requires such a
+block to be decoded with what was received.
+
+``make early-end`` (``tests/early_end/run.sh``) shows it. The script writes
+the two blocks with ``blocks.py --pair`` into ``build/early_end`` in place of
+the ``qam1024`` and ``mixed`` cases, builds the unchanged bench on the RTL
+with Verilator (3 jobs, ``JOBS`` to change), and runs ``+test=gaps`` with
+seeds 1 to 10 (``SEEDS`` to change), each stopped after 300 s. It ends with
+``early-end: PASS`` and exit status 0 only when every run passes. A failed
+run, a run that is stopped or that ends without a verdict, a failed build or
+missing blocks end it with a line that starts with ``early-end: FAIL`` and
+exit status 1. On 26 December 2026 at commit 4d6abdf it took about 9
+minutes, 498 s of them in the build, and failed with seeds 4, 6 and 8::
+
+   early-end: gaps +seed=4 FAIL (watchdog: the run took longer than 1200.0 us of simulated time), 1 of 2 blocks decoded, 1 s
+   early-end: FAIL, a block that directly follows an early end of the re-estimation sweep is not decoded (gaps seeds 4 6 8)
+
+The test is a listed miss. It is not part of ``make ci`` and it has a row of
+its own in ``signoff/pending`` (``fault-early-end``). The blocks are not a
+case of the sign-off's bench, because every run there must pass on the RTL.
+The fault needs a change of the RTL, and with it a new implementation of the
+layout.
+
 Mutants
 -------
 
@@ -1367,7 +1403,8 @@ carrier before it ends. The sign-off counts a mutant as caught only when a
 run fails with it, and these runs fail without it, so the pair is not a
 case of the bench. The fault stays open until the RTL is changed, for
 example so that a re-estimation sweep ends only with no carrier in flight
-and takes none afterwards, or so that a sweep's start empties the lanes.
+and takes none afterwards, or so that a sweep's start empties the lanes. The
+fault and its test are listed under Known faults.
 
 Coverage
 --------
