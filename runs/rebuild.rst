@@ -116,6 +116,11 @@ resumes across sessions through its stamps, with no stage run by hand.
      - 8
      - 2,907 s
      - ``6_final.odb``, ``.v`` and ``.def`` equal; GDS equal by ``strmcmp``
+   * - Kit ECO, first pass (``kit``), with the sign-off's extraction of
+       ``closing2``, beside the base's sign-off
+     - 6
+     - 11,251 s
+     - ``6_final.odb``, ``.v`` and ``.def`` equal; GDS equal by ``strmcmp``
 
 Time in the kit ECO's first pass
 --------------------------------
@@ -218,9 +223,16 @@ the one-piece run has compared ``kit2``; the smaller reroute is dropped.
 
 At 10:04 the run had rebuilt ``closing2``, the database that ``signoff-9``
 and ``release-base-1`` signed, byte for byte. It then started the base's
-sign-off and the kit ECO, which the end of the session stopped. The next
-session updates the clone to main and starts ``make signoff`` there again;
-no input of a finished stage has changed since 3993f98, so the stamps keep
-them, and the run goes on with the kit ECO's two passes, whose ``kit`` and
-``kit2`` are to be compared with ``eco-kit-5`` and ``kit2-1``, and both
-sign-offs.
+sign-off and the kit ECO, which the end of the session stopped.
+
+``rebuild-2`` resumed it: the clone was updated to 438c711, whose
+``make signoff`` also stamps each sign-off part, and ``make signoff`` was
+started there again at 11:04:34 on 2026-12-26 (log
+``rebuild-2.log``). The stamps kept every stage up to ``closing2``, since no
+input of them had changed. The kit ECO's first pass ran beside the base's
+sign-off, took 11,251 s and ended at 14:12, and its ``kit`` equals
+``eco-kit-5``'s byte for byte (``make rebuild-compare`` with
+``COMPARE_REFERENCE=/var/cache/tdec/build``: 22 outputs equal or with the
+same layout, the four of ``kit2`` still missing). The run used up to 42.5 GB
+of the machine's 47 at 11:45, while the sign-off's rule sets and the kit
+ECO's detailed routing ran together (sampled once a minute).
