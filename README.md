@@ -24,7 +24,9 @@ item. Its release run, `release-eco-1`, passed 30 checks under the release bars 
 run `signoff-9` and SIGNOFF FAIL on it alone in its release run
 `release-base-1`. Neither configuration is signed off (only SIGNOFF PASS
 is), and every open item stands in `signoff/pending` or in the list under
-Status.
+Status. A functional fault found after 1.0 is open in both designs: a block
+that directly follows an early end of the re-estimation sweep can hang the
+decoder (Status, and the verification guide's Known faults).
 
 ## Release 1.0
 
@@ -132,11 +134,27 @@ Open, each with its figure in `signoff/pending` or the table above:
 - Mutants: 24 of 30 (26 needed) in both configurations, so neither release
   run passes. The sign-off's prover left all six survivors undecided, and
   its limits (20 s and 36 s of CPU time) do not grow with `patience`. Seven
-  checks of what the interface document defines were added to the bench,
-  and none catches a survivor. The own proofs (`make proofs`) show that
-  mutants 5, 15, 25 and 28 change no output of their module groups; 12 and
-  30 have neither a test nor a proof (verification guide, Mutants), so the
-  rows are not the tool's alone.
+  checks of what the interface document defines and a block with a notched
+  map after an overfull symbol 0 (`symbol0_notch`) were added to the bench,
+  and none catches a survivor. The own proofs (`make proofs`, 24 runs as
+  expected in 13 min at 3048a52) show that mutants 5, 15, 25, 28 and 30
+  change no output under the interface's rules. Mutant 12 is not
+  equivalent: after an overfull symbol 0 and a notch of 7 or more unloaded
+  pairs it delays pass 2 and the output by 11 to 14 cycles with the same
+  words and status, which no check of the interface document can see,
+  since it bounds the decoding time and does not fix it (verification
+  guide, Mutants). The rows are therefore not the tool's alone.
+- Fault: a block whose first data beat directly follows its marked
+  estimate beat hangs when the block before it ended the demapper's
+  re-estimation sweep early (an overfull symbol 0 followed by a notch of
+  unloaded pairs). The early end leaves carriers in the demapper's lanes,
+  and the next data sweep never ends. `make early-end` shows it (gaps
+  seeds 4, 6 and 8 of 10 hang) and fails; it is a listed miss, kept out of
+  `make ci` and out of the sign-off's bench, whose runs must all pass on
+  the RTL for its mutants check to count (verification guide, Known
+  faults; own row `fault-early-end`). Both signed-off layouts carry the
+  fault. The RTL change that removes it, with its results, waits on the
+  branch `h-fix` for a new implementation of the layout.
 - SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
   (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
@@ -146,13 +164,14 @@ Open, each with its figure in `signoff/pending` or the table above:
   stopped in its first minute, because the stock flow started the steps of
   one call together under the caller's `-j2`; every stock-flow call now runs
   its steps in order, and `make -j4 synth` on a clean checkout passes
-  (runs/rebuild.rst). Its one-piece run `rebuild-1`, on a clean clone of
-  3993f98 with an empty build folder, has rebuilt synthesis, floorplan,
-  placement, clock tree, routing, the final database and both passes of the
-  closing ECO equal to the signed-off line byte for byte, `closing2`
-  included (each GDS equal by KLayout's `strmcmp`, its digest other by its
-  write dates). It resumes through its stamps from the kit ECO; `kit` and
-  `kit2` are still to be compared, and both designs to be signed off by it.
+  (runs/rebuild.rst). Its one-piece run, `rebuild-1` on a clean clone of
+  3993f98 with an empty build folder, resumed as `rebuild-2` at 438c711,
+  has rebuilt every stage up to both passes of the closing ECO and the kit
+  ECO's first pass equal to the signed-off line byte for byte, `closing2`
+  and `kit` included (each GDS equal by KLayout's `strmcmp`, its digest
+  other by its write dates). It resumes through its stamps from the kit
+  ECO's second pass; `kit2` is still to be compared, and both designs to be
+  signed off by it.
 - The kit ECO's first pass reroutes about 48,000 nets. A trial that kept
   the wires of inverters widened in place (38,000 nets rerouted) did not
   shorten the route, whose time is in whole-block work per router call; the
@@ -214,8 +233,8 @@ that made the signed-off databases, pinned in `flow/flow.mk` and part of its
 stamp, and records its wall time (`build/tdec/stamps/times.log`) and the
 SHA-256 of its outputs; `make rebuild-compare` compares them with those of
 the signed-off line in `runs/stage_digests.sha256` (runs/rebuild.rst). The
-stages' wall times, in brackets those of the one-piece run `rebuild-1` so
-far:
+stages' wall times, in brackets those of the one-piece run (`rebuild-1`
+and its resumption `rebuild-2`) so far:
 
 | Stage | Threads | Wall time | Run |
 | --- | --- | --- | --- |
@@ -227,7 +246,7 @@ far:
 | Final report and GDS | 8 | 27 min (17 min) | ab51a4c |
 | Closing ECO, first pass | 8 | 1 h 59 min (1 h 28 min) | cb7a79e |
 | Closing ECO, second pass | 8 | 1 h 6 min (48 min) | `closing2-3` |
-| Kit ECO, first pass (2 h 34 min of it rerouting 48,000 nets) | 6 | 3 h 21 min | `eco-kit-5` |
+| Kit ECO, first pass (2 h 34 min of it rerouting 48,000 nets) | 6 | 3 h 21 min (3 h 8 min in `rebuild-2`, beside the base's sign-off) | `eco-kit-5` |
 | Kit ECO, second pass (three antenna rounds of about 14 min each) | 6 | 2 h 50 min | `kit2-1` |
 | Sign-off of `closing2`, with every DRC rule set | 8 | 3 h 20 min | `signoff-9` |
 | Sign-off of `kit2`, with every DRC rule set | 8 | 2 h 53 min | `signoff-eco-5` |
