@@ -524,6 +524,68 @@ sign-off's own extraction at each corner.
      - 38,072 nets stripped (48,426 in ``eco-kit-5``), route step 7,517 s
        against 9,227 s, no shorter relative to the same pin access; see
        runs/rebuild.rst
+   * - ``rebuild-2``
+     - 438c711
+     - ``make signoff`` resumed in the clone of ``rebuild-1``, updated to
+       438c711 (sign-off parts stamped)
+     -
+     -
+     -
+     -
+     -
+     - every stage up to ``closing2`` kept by its stamp; ``kit`` equal to
+       ``eco-kit-5``'s byte for byte in 11,251 s (GDS equal by ``strmcmp``);
+       the base's sign-off and ``kit2`` still running at the end of the
+       session; see runs/rebuild.rst
+   * - ``proofs-mutant30``, ``proofs-dedupe``, ``proofs-3``
+     - 17578fd, 4305723, 3048a52
+     - ``make proofs`` with mutant 30's proof, then with the groups cut out
+       of ``tdec`` (``tests/formal/group.py``), then with mutant 12's
+     -
+     -
+     -
+     -
+     -
+     - mutant 30 proved in two parts (36 s), four of mutant 25's tasks
+       stopped by a memory guard in ``proofs-mutant30`` and passed on their
+       own rerun (581 s); ``proofs-dedupe`` 22 runs as expected in 1,137 s;
+       ``proofs-3`` 24 runs as expected in 13 min; see doc/verification.rst
+       (Own proofs)
+   * - ``notch-mutants``
+     - c988b0a
+     - ``signoff run signoff/tdec.toml --only
+       lock,design,bench,coverage,mutants -j 3`` with the ``symbol0_notch``
+       case
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30 and 16 of 20, the same survivors; bench 14.0 s; coverage
+       99.91% and 98.97%; see doc/verification.rst (Mutants)
+   * - ``mutant12-compare``
+     - 568e8d3, e0f9465
+     - ``tests/formal/mutant12/compare.sh``: the bench on the RTL and on
+       mutant 12, every output compared in every cycle
+     -
+     -
+     -
+     -
+     -
+     - with a notch of 7 or more pairs the output comes 11 to 14 cycles
+       sooner on the RTL, with the same words and status; the gaps runs of
+       the notched block and a single-estimate block hang on the RTL with
+       seeds 4, 6 and 8; see doc/verification.rst (Mutant 12)
+   * - ``early-end-1``
+     - 4d6abdf
+     - ``make early-end``
+     -
+     -
+     -
+     -
+     -
+     - FAIL, gaps seeds 4, 6 and 8 of 10 hang, about 9 min; a listed miss,
+       see doc/verification.rst (Known faults)
 
 Records
 -------
