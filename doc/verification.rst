@@ -882,7 +882,11 @@ the merge commit 18e0c6c (``proofs-2``, 08:57 to 09:06, 508 s) ended every run
 as expected, as did mutant 30's six tasks in ``make proofs`` at 17578fd and
 mutant 25's seven tasks at 3d4f786 (581 s, with the memory limited to 6 GiB).
 In ``make proofs`` at 17578fd four of mutant 25's tasks were killed with
-signal 9 while the machine was short of memory. The frames that ``pdr``
+signal 9 by a watch script of the work machine (outside the repository),
+which stopped proof and test processes while less than 5 GB of memory was
+free beside the layout rebuild. The full run at 3048a52 (``proofs-3``, 13
+minutes beside the rebuild) ended all 24 runs as expected, mutant 25's
+``core`` in 315 s. The frames that ``pdr``
 reached differ between runs of the same files (32 for mutant 28 and 81 for
 mutant 5 in ``proofs-2``), and so can the step of a counterexample (mutant
 96's was 25 in runs at e382d0e and e48ed53). A depth is the deepest frame that
