@@ -236,3 +236,21 @@ sign-off, took 11,251 s and ended at 14:12, and its ``kit`` equals
 same layout, the four of ``kit2`` still missing). The run used up to 42.5 GB
 of the machine's 47 at 11:45, while the sign-off's rule sets and the kit
 ECO's detailed routing ran together (sampled once a minute).
+
+The base's sign-off in ``rebuild-2`` (``signoff run signoff/tdec.toml -j 8
+--record`` inside ``make signoff-base``, 11:12 to 14:27, its DRC with every
+rule set 11,580 s) judged the rebuilt ``closing2`` and ended as ``signoff-9``
+did::
+
+   SIGNOFF OPEN tdec (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Of its 87 figures, every timing, area, cell and wiring figure equals
+``signoff-9``'s (setup +0.208 ns, hold +0.039 ns, 142,718 synthesized cells,
+155,506 placed). Thirteen differ, all from the bench and the supplies: the
+bench's run time, the workload's length (343,128.9 ns against 343,008.9 ns,
+since the bench gained its interface checks after ``signoff-9``), and with it
+the power (135.68 mW against 135.70 mW) and its parts, and the IR drop
+(0.087% against 0.086% on VSS), which is now fed through the chip's assumed
+TopMetal2 straps (runs/ir_feed.rst). The own checks that follow it in the
+same make passed: scan shift (8 of 8 chains), four-state, and the targets
+check open on its two pending rows only.

@@ -601,5 +601,6 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
 
 ``runs/signoff.csv`` is written by the sign-off itself (``signoff run
---record``): the ``tdec`` rows last by ``signoff-9``, the ``tdec_eco`` rows
-by ``signoff-eco-5``.
+--record``): the ``tdec`` rows last by the base's sign-off in ``rebuild-2``
+(which changed only ``power_mw``, from 135.7 to 135.678), the ``tdec_eco``
+rows by ``signoff-eco-5``.

@@ -8,7 +8,7 @@ tdec,exceptions,16
 tdec,hold_slack_ns,0.038665
 tdec,max_delays_ns,8
 tdec,period_ns,8.333
-tdec,power_mw,135.7
+tdec,power_mw,135.678
 tdec,setup_slack_ns,0.207749
 tdec,synth_cells,142718
 tdec,timed_endpoints,87493
