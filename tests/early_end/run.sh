@@ -41,20 +41,7 @@ done
 # Build the bench on the RTL
 echo "early-end: building the bench ($jobs jobs)"
 start=$(date +%s)
-files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json")
-sources=()
-for file in $files; do
-  sources+=("$root/$file")
-done
-if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
-     --top-module tdec_tb -Mdir "$out/obj" -o bench \
-     "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-     "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-     "$sram"/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-     "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-     "$sram"/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-     "$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-     "$root/tests/unit/sg13g2_slgcp_1.sv" "${sources[@]}" "$root/tb/tdec_tb.sv" \
+if ! bash "$root/tests/bench/build.sh" "$root" "$out/obj" "$jobs" tdec_tb \
      > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "early-end: the bench build failed"

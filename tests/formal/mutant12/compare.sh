@@ -36,23 +36,10 @@ python3 "$here/blocks.py" "$out/run/tests/cases/symbol0_overfill" > "$out/blocks
 cat "$out/blocks.log"
 
 # Build and run the bench on both copies
-files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/design.json")
 for copy in original mutant; do
   echo "compare: building the bench on the $copy RTL ($jobs jobs)"
   start=$(date +%s)
-  sources=()
-  for file in $files; do
-    sources+=("$out/$copy/$file")
-  done
-  if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
-       --top-module trace -Mdir "$out/$copy/obj" -o bench \
-       "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-       "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-       "$sram"/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-       "$sram"/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-       "$sram"/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-       "$sram"/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-       "$root/tests/unit/sg13g2_slgcp_1.sv" "${sources[@]}" "$root/tb/tdec_tb.sv" "$here/trace.sv" \
+  if ! bash "$root/tests/bench/build.sh" "$out/$copy" "$out/$copy/obj" "$jobs" trace "$here/trace.sv" \
        > "$out/$copy/build.log" 2>&1; then
     tail -20 "$out/$copy/build.log"
     echo "compare: the $copy build failed"
