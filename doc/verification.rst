@@ -812,7 +812,7 @@ that both copies can be read together. The patches are applied to copies of
 patch in a folder (``variant.patch``, ``mutant21.patch``) gets its own patched
 copy, named after the patch.
 
-The groups of mutants 5, 25 and 30 are cut out of ``tdec`` itself, so that a
+The groups of mutants 5, 25, 30 and 12 are cut out of ``tdec`` itself, so that a
 proof covers the wiring of ``rtl/tdec.sv`` as it is and no harness repeats
 it. Each copy reads the whole decoder with ``read_slang``, whose options and
 the PDK's SRAM macros are listed in ``tests/formal/tdec.f`` (``run.sh``
@@ -956,8 +956,8 @@ and a counterexample is given by the step in which the property fails.
      - none
      - ``pdr``
      - not equivalent, the condition of the difference proved
-     - 5
-     - 4 s
+     - 12
+     - 5 s
      - fails at step 1,051 without the early end
 
 Mutant 28's proof assumes no rule on the length of a reset, so it holds
@@ -1337,26 +1337,41 @@ cycle after symbol 0's stream has reached bit 4,096 in which no carrier is
 taken or in flight. The carriers that it takes after that carry no bits.
 
 The proof in ``tests/formal/mutant12`` makes this exact for the demapper.
-The wrapper ``sweep_end.sv`` holds the original demapper with every input
-free from the first reset, and computes from its state the flush entry that
-the mutant's limit gives. The mutant differs from the original in this end
+It reads the whole decoder, and ``group.py`` keeps ``u_demapper`` and the
+check ``u_sweep_end`` alone (``--only``), so every input of the demapper is
+free from the first reset. The check (``sweep_end.sv``) is bound into
+``tdec`` and computes from the demapper's state the flush entry that the
+mutant's limit gives. The mutant differs from the original in this end
 alone, and only the flush entry reads it, so the two demappers are in the
-same state until the first cycle in which the two entries differ. The
-``proof`` task shows that they differ only where the original enters its
+same state until the first cycle in which the two entries differ. Only the
+original RTL is read. The assumption and the assertions are in
+``checks.v``, which is read with ``read_verilog -formal``. The ``proof``
+task shows that the entries differ only where the original enters its
 flush in a re-estimation sweep before the finish pulse, with
 ``symbol1_position`` at 4,097 and symbol 0's position at 4,096 or 4,097.
 It proves with it, as a helper invariant, that both positions and
 ``symbol1_position`` never exceed 4,097. The ``same_end`` task claims that
-the two entries never differ. Its harness steers the inputs through one
-block, a data sweep of 1024-QAM pairs past bit 4,096 without a symbol-1
-carrier and then a re-estimation sweep whose carriers stop once symbol 0 is
-full, and ABC's simulation (``sim3``) refutes the claim at step 1,051. The
-steering only narrows the inputs, so the failure holds for free inputs as
-well. In ``make proofs`` of 26 December 2026 at commit 568e8d3 (746 s, every
-run as expected), ``proof`` passed in 4 s with ``pdr`` at frame 5 and
-``same_end`` failed in 25 s, which are the figures of mutant 12's row in the
-table above. Without the helper invariant, ``pdr`` was still in frame 15
-after 124 s in a trial and was stopped.
+the two entries never differ. For it the check steers one block, a data
+sweep of 1024-QAM pairs past bit 4,096 without a symbol-1 carrier and then
+a re-estimation sweep whose carriers stop once symbol 0 is full, and
+``group.py`` feeds the steered nets to the demapper in place of the outputs
+of ``u_core_reset``, ``u_sequencer``, ``u_ingest`` and ``u_xbar``
+(``--redrive``). ``scan_en`` stays free, which does not change the
+demapper's clock while its clock enable is held at 1. ABC's simulation
+(``sim3``) refutes the claim at step 1,051. The steering only narrows the
+inputs, so the failure holds for free inputs as well.
+
+``bash tests/formal/run.sh mutant12`` at commit 4739b3a (26 December 2026,
+35 s, both tasks as expected) passed ``proof`` in 5 s with ``pdr`` at frame
+12, and failed ``same_end`` at step 1,051 in 30 s. These are the figures of
+mutant 12's row in the table above. The earlier wrapper, which repeated the
+demapper's ports and wiring, was run again from commit f772b44 in the same
+build folder. Its AIGER model has the same size (396 latches, 500 inputs and
+8,309 AND gates) but another order, and ``pdr`` proved it at frame 5 in 3 s.
+In ``make proofs`` at commit 568e8d3 that wrapper passed
+``proof`` in 4 s and failed ``same_end`` in 25 s. Without the helper
+invariant, ``pdr`` was still in frame 15 after 124 s in a trial and was
+stopped.
 
 In the decoder the re-estimator sends the two symbols of each loaded pair
 in turn and skips the unloaded pairs, so the carriers in flight keep the
