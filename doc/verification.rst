@@ -331,16 +331,22 @@ block to be decoded with what was received.
 ``make early-end`` (``tests/early_end/run.sh``) shows it. The script writes
 the two blocks with ``blocks.py --pair`` into ``build/early_end`` in place of
 the ``qam1024`` and ``mixed`` cases, builds the unchanged bench on the RTL
-with Verilator (3 jobs, ``JOBS`` to change), and runs ``+test=gaps`` with
-seeds 1 to 10 (``SEEDS`` to change), each stopped after 300 s. It ends with
-``early-end: PASS`` and exit status 0 only when every run passes. A failed
-run, a run that is stopped or that ends without a verdict, a failed build or
-missing blocks end it with a line that starts with ``early-end: FAIL`` and
-exit status 1. On 26 December 2026 at commit 4d6abdf it took about 9
-minutes, 498 s of them in the build, and failed with seeds 4, 6 and 8::
+with Verilator (``tests/bench/build.sh``, 3 jobs, ``JOBS`` to change), and
+runs ``+test=gaps`` with seeds 1 to 10 (``SEEDS`` to change), each stopped
+after 300 s. It ends with ``early-end: PASS`` and exit status 0 only when
+every run passes. A failed run, a run that is stopped or that ends without a
+verdict, a failed build or missing blocks end it with a line that starts with
+``early-end: FAIL`` and exit status 1. On 26 December 2026 at commit 4d6abdf
+it took about 9 minutes, 498 s of them in the build, and failed with seeds 4,
+6 and 8::
 
    early-end: gaps +seed=4 FAIL (watchdog: the run took longer than 1200.0 us of simulated time), 1 of 2 blocks decoded, 1 s
    early-end: FAIL, a block that directly follows an early end of the re-estimation sweep is not decoded (gaps seeds 4 6 8)
+
+With the build in ``tests/bench/build.sh``, ``JOBS=1 SEEDS=4 bash
+tests/early_end/run.sh`` on the files of commit 0010110 (26 December 2026,
+15:10 to 15:19) built the bench in 552 s on one job and failed with seed 4 in
+the same way, 1 of 2 blocks decoded, about 9 minutes in all.
 
 The test is a listed miss. It is not part of ``make ci`` and it has a row of
 its own in ``signoff/pending`` (``fault-early-end``). The blocks are not a
