@@ -1379,21 +1379,26 @@ In ``make proofs`` at commit 568e8d3 that wrapper passed
 invariant, ``pdr`` was still in frame 15 after 124 s in a trial and was
 stopped.
 
-In the decoder the re-estimator sends the two symbols of each loaded pair
-in turn and skips the unloaded pairs, so the carriers in flight keep the
-original from ending early unless the stream pauses for a run of unloaded
-pairs. ``tests/formal/mutant12/compare.sh`` shows where that happens. It
-builds the bench, unchanged, on the original RTL and on a copy with the
-mutant, and runs ``+test=fill_iters`` with the ``symbol0_overfill`` case
-replaced by five blocks from ``blocks.py``. Each block has the
-``symbol0_overfull`` map, whose symbol 0 passes bit 4,096 on carrier 482,
-with a notch of unloaded pairs from pair 320 on. A trace wrapper
-(``trace.sv``) prints every output at every clock edge, and the script
-compares the two traces line by line and the words offered. ``bash
-tests/formal/mutant12/compare.sh`` took 22 minutes on 26 December 2026 at
-commit e0f9465, most of it in the two Verilator builds on one thread (635 s
-and 639 s), and an earlier run at commit 568e8d3 gave the same figures. The
-bench passed on both copies, with these results:
+In the decoder the re-estimator sends the two symbols of each loaded pair in
+turn and skips the unloaded pairs, so the carriers in flight keep the original
+from ending early unless the stream pauses for a run of unloaded pairs.
+``tests/formal/mutant12/compare.sh`` shows where that happens. It builds the
+bench, unchanged, on the original RTL and on a copy with the mutant, and runs
+``+test=fill_iters`` with the ``symbol0_overfill`` case replaced by five
+blocks from ``blocks.py``. Each block has the ``symbol0_overfull`` map, whose
+symbol 0 passes bit 4,096 on carrier 482, with a notch of unloaded pairs from
+pair 320 on. A trace wrapper (``trace.sv``) prints every output at every clock
+edge, and the script compares the two traces line by line and the words
+offered. ``bash tests/formal/mutant12/compare.sh`` took 22 minutes on 26
+December 2026 at commit e0f9465, most of it in the two Verilator builds on one
+thread (635 s and 639 s), and an earlier run at commit 568e8d3 gave the same
+figures. With the build in ``tests/bench/build.sh``, ``JOBS=1 bash
+tests/formal/mutant12/compare.sh`` on the files of commit 0010110 (26 December
+2026, 15:15 to 15:34) took 19 minutes with builds of 553 s and 559 s. It gave
+the same block counts, the same first difference and the same gaps results.
+Its traces are longer (6,124 of 151,562 lines differ), because ``fill_iters``
+has run the ``symbol0_notch`` block after ``symbol0_overfill`` since commit
+c988b0a. The bench passed on both copies, with these results:
 
 .. list-table::
    :header-rows: 1
