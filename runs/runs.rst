@@ -586,6 +586,27 @@ sign-off's own extraction at each corner.
      -
      - FAIL, gaps seeds 4, 6 and 8 of 10 hang, about 9 min; a listed miss,
        see doc/verification.rst (Known faults)
+   * - ``early-end-2``, ``early-end-3``
+     - ce438c0, 0010110
+     - ``make early-end`` with the ``symbol0_notch`` case merged, then
+       ``SEEDS=4`` through the shared bench build (``tests/bench/build.sh``)
+     -
+     -
+     -
+     -
+     -
+     - FAIL again on seeds 4, 6 and 8 (7 min 31 s), and on seed 4 (about
+       9 min with one build job)
+   * - ``fix-place-1``
+     - ecfb3f9 (branch ``h-fix``)
+     - ``make place`` of the RTL with the early-end fix
+     - -0.53, TNS -106.81
+     -
+     -
+     -
+     -
+     - 142,439 synthesized cells; placement 2,335 s, against -0.22 and
+       -6.72 ns of ``place-5``; recorded on the branch
 
 Records
 -------
