@@ -600,8 +600,8 @@ sign-off's own extraction at each corner.
    * - ``fix-place-1``
      - ecfb3f9 (branch ``h-fix``)
      - ``make place`` of the RTL with the early-end fix
-     - -0.53, TNS -106.81
-     -
+     - -0.53
+     - -106.81
      -
      -
      -
