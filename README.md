@@ -153,8 +153,12 @@ Open, each with its figure in `signoff/pending` or the table above:
   `make ci` and out of the sign-off's bench, whose runs must all pass on
   the RTL for its mutants check to count (verification guide, Known
   faults; own row `fault-early-end`). Both signed-off layouts carry the
-  fault. The RTL change that removes it, with its results, waits on the
-  branch `h-fix` for a new implementation of the layout.
+  fault. The RTL change that removes it (the demapper reports a sweep done
+  only with no carrier in flight), with its results, waits on the branch
+  `h-fix`. A placement of that RTL (`fix-place-1`) ended at -0.53 ns worst
+  slack against the signed-off line's -0.22 ns, so a change of a few cells
+  on the routed database, as the kit ECO makes, is the likelier way to take
+  it in.
 - SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
   (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
