@@ -254,3 +254,14 @@ the power (135.68 mW against 135.70 mW) and its parts, and the IR drop
 TopMetal2 straps (runs/ir_feed.rst). The own checks that follow it in the
 same make passed: scan shift (8 of 8 chains), four-state, and the targets
 check open on its two pending rows only.
+
+The kit ECO's second pass started at 14:34:36, once the base's sign-off had
+freed the lock and the sign-off had extracted ``kit`` (7 minutes). Its router
+followed ``kit2-1``'s log step for step, 5 to 10% slower (the first
+detailed route 14 min 30 s against 13 min 19 s, then antenna rounds for 14
+and 2 nets, as in ``kit2-1``). At 16:06 it was in its second antenna round,
+with a third round, the final report and the GDS still to come, about an
+hour of work. The end of the session stops it, and the pass writes nothing
+before its routing ends, so the next session runs it again from its start;
+the stamps keep every stage before it and the base's sign-off
+(``signoff/base``, 13,032 s with the own checks, status 0).
