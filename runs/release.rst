@@ -130,6 +130,79 @@ After the run, ``make eco-check`` at the same commit against ``closing2``
 printed ``ECO CHECK PASS (0 failed)``: no barred instance, every macro in
 place, 905 touched cells (893 added, 12 resized), 0.58% of 155,328.
 
+release-base-2: the base rebuilt in one piece, ``tdec``
+-------------------------------------------------------
+
+``signoff run signoff/tdec.toml -j 6 --release --out
+build/signoff/tdec_release`` at commit f36845d, on ``closing2`` as the
+one-piece ``make signoff`` rebuilt it (``rebuild-1`` and ``rebuild-2``, byte
+for byte equal to ``closing2-3``, runs/rebuild.rst), in the clone's build
+folder. Of what it reads, f36845d differs from 438c711, at which the
+one-piece run rebuilt the databases, only in the bench (the
+``symbol0_notch`` case), the pending rows, the proofs, the documents and
+the records; the RTL, constraints, flow and configurations are the same.
+It ran from 16:57:39 to 17:54:05 (3,386 s), beside the kit ECO's second
+pass of the one-piece run (6 threads) and a trial of the early-end fix's
+ECO on the fix branch (8 threads; stopped at 17:30 by a guard that keeps
+available memory over 5 GB, and started again at 17:53). The lines it printed, notes left out
+but for the failing item:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 109 s
+   PASS  placement    3 of 3 items passed, 132 s
+   PASS  bench        16 of 16 items passed, 151 s
+   PASS  crossings    7 of 7 items passed, 297 s
+   PASS  equiv        6 of 6 items passed, 333 s
+   PASS  coverage     7 of 7 items passed, 396 s
+   PASS  grid         7 of 7 items passed, 494 s
+   PASS  antenna      1 of 1 items passed, 645 s
+   PASS  parasitics   3 of 3 items passed, 688 s
+   PASS  electrical   19 of 19 items passed, 689 s
+   PASS  slack        39 of 39 items passed, 695 s
+   PASS  corners      12 of 12 items passed, 696 s
+   PASS  exceptions   3 of 3 items passed, 1163 s
+   PASS  clocks       16 of 16 items passed, 1165 s
+   PASS  constrained  19 of 19 items passed, 1166 s
+   PASS  sdc          23 of 23 items passed, 1174 s
+   PASS  power        4 of 4 items passed, 1492 s
+   PASS  lvs          13 of 13 items passed, 2407 s
+   PASS  drc          3 of 3 items passed, 2677 s
+   PASS  routing      6 of 6 items passed, 2757 s
+   PASS  gatesim      24 of 24 items passed, 2765 s
+   PASS  macros       19 of 19 items passed, 2768 s
+   FAIL  mutants      1 of 2 items passed, 3198 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  rtl          7 of 7 items passed, 3225 s
+   PASS  ir           2 of 2 items passed, 3383 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_block_cycles=10628 synth_cells=1.4272e+05 die_area_um2=5.6895e+06 core_area_um2=5.5996e+06 cell_area_um2=2.2832e+06 wire_length_um=7.6268e+06 power_mw=135.68 period_ns=8.333 setup_slack_ns=0.20775 hold_slack_ns=0.038665 timed_endpoints=87493 exceptions=16 excepted_endpoints=27952 max_delays_ns=8
+   SIGNOFF FAIL tdec (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Left open by the release bars: the mutant shortfall, ``mutants:all``, 24 of
+30 caught, the one item that stands in ``signoff/pending`` for ``tdec``;
+the control set passed (16 of 20). Its reason, as printed, names the
+project's own proofs of survivors 5, 15, 25, 28 and 30 and says that 12 is
+not equivalent. Every other check passed. The ``record`` check found all 16
+figures equal to those in ``runs/signoff.csv``, which the base's sign-off
+in ``rebuild-2`` wrote on the same databases; against ``release-base-1``
+only ``power_mw`` differs (135.68 against 135.7 mW, from the bench's longer
+workload). The ir check fed each rail at the 504 crossings of the chip's
+assumed TopMetal2 straps (``signoff/chip_feed.toml``) and read 0.087%
+(1.047 mV). The drc check ran the main rule sets and notes that the extra
+rules were not run and density was not checked, as at every release of
+over 10,000 cells; the base's sign-off in ``rebuild-2`` ran every rule set
+on the same GDS. The rtl check notes again that 26 of 46,668 compare points
+rest on 20,000 random cycles.
+
 Open items at release 1.0
 -------------------------
 

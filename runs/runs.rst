@@ -607,6 +607,18 @@ sign-off's own extraction at each corner.
      -
      - 142,439 synthesized cells; placement 2,335 s, against -0.22 and
        -6.72 ns of ``place-5``; recorded on the branch
+   * - ``release-base-2``
+     - f36845d, variant ``closing2``
+     - ``signoff run signoff/tdec.toml -j 6 --release --out
+       build/signoff/tdec_release`` on ``closing2`` as ``make signoff``
+       rebuilt it in one piece
+     - +0.208
+     - 0
+     - +0.039
+     -
+     - 0 (main rule sets)
+     - SIGNOFF FAIL on mutants only (24 of 30), 29 checks passed, record 16
+       of 16, IR 0.087% with the chip's feed, 3,386 s; see runs/release.rst
 
 Records
 -------
