@@ -619,6 +619,19 @@ sign-off's own extraction at each corner.
      - 0 (main rule sets)
      - SIGNOFF FAIL on mutants only (24 of 30), 29 checks passed, record 16
        of 16, IR 0.087% with the chip's feed, 3,386 s; see runs/release.rst
+   * - ``fix-eco-2``, ``fix-check-1``, ``fix-check-2``
+     - 64c87ff (branch ``h-fix``)
+     - ``make eco-fix-run`` on ``kit2-1`` (variant ``kit3``), then the
+       sign-off's design, equiv, rtl and routing on ``kit3`` and its equiv on
+       ``kit2``, against the fixed RTL
+     -
+     -
+     -
+     -
+     - 0 routing and antenna violations
+     - three cells added; ``eco-check`` PASS (908 touched); ``kit3`` 4 of 4
+       checks passed, ``kit2`` fails equiv on 12 sequencer registers;
+       recorded on the branch
 
 Records
 -------

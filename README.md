@@ -156,9 +156,15 @@ Open, each with its figure in `signoff/pending` or the table above:
   fault. The RTL change that removes it (the demapper reports a sweep done
   only with no carrier in flight), with its results, waits on the branch
   `h-fix`. A placement of that RTL (`fix-place-1`) ended at -0.53 ns worst
-  slack against the signed-off line's -0.22 ns, so a change of a few cells
-  on the routed database, as the kit ECO makes, is the likelier way to take
-  it in.
+  slack against the signed-off line's -0.22 ns. On that branch a change
+  of three cells on the routed `kit2` takes it in instead (`make eco-fix`,
+  variant `kit3`, `fix-eco-2`): routed with 0 violations, `make eco-check`
+  passed, and the sign-off's design, equiv, rtl and routing checks pass
+  on `kit3` against the fixed RTL (`fix-check-1`), where `kit2` fails equiv
+  on the 12 sequencer registers that read the demapper's done
+  (`fix-check-2`). The rest of the sign-off has not run on `kit3`; the
+  signed-off line's synthesis needs the RTL before the fix, which the
+  branch no longer holds, and the base `closing2` needs the same change.
 - SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
   (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
