@@ -265,3 +265,25 @@ hour of work. The end of the session stops it, and the pass writes nothing
 before its routing ends, so the next session runs it again from its start;
 the stamps keep every stage before it and the base's sign-off
 (``signoff/base``, 13,032 s with the own checks, status 0).
+
+``rebuild-3`` resumed it in the same clone, still at 438c711 (no update, so
+that the base's sign-off part kept its stamp): ``make signoff`` started
+again at 16:56:45 on 2026-12-26 (log ``rebuild-3.log``). The stamps kept
+every stage up to ``kit`` and the base's sign-off part
+(``signoff/base: inputs unchanged since the last run``). The kit ECO's
+second pass extracted ``kit`` again (514 s), ran its ECO and ended at
+19:39:18 after 9,750 s (2 h 42 min), with three antenna rounds (14, then 2,
+then 1 net) and ``ECO CHECK PASS``; for about an hour of it the base's
+release run and a trial on the fix branch ran beside it.
+``make rebuild-compare COMPARE_REFERENCE=/var/cache/tdec/build`` then
+printed, for all 26 recorded outputs of the signed-off line (log
+``rebuild-compare-3.log``)::
+
+   compare_digests.sh: 26 outputs compared, none differs
+
+Every database, netlist and DEF is equal by its SHA-256, ``kit2`` included,
+and each of the five GDS files has the same layout as the signed-off one by
+KLayout's ``strmcmp``, its digest other by its write dates. The one-piece
+run has therefore rebuilt ``closing2`` and ``kit2`` byte for byte, with no
+stage run by hand. The sign-off of ``kit2`` (``signoff-eco`` part) started at
+19:39.

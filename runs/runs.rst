@@ -607,6 +607,17 @@ sign-off's own extraction at each corner.
      -
      - 142,439 synthesized cells; placement 2,335 s, against -0.22 and
        -6.72 ns of ``place-5``; recorded on the branch
+   * - ``rebuild-3``
+     - 438c711
+     - ``make signoff`` resumed in the clone of ``rebuild-1``: the kit ECO's
+       second pass, then the sign-off of ``kit2``
+     -
+     -
+     -
+     -
+     - 0 routing violations after three antenna rounds
+     - ``kit2`` in 9,750 s; ``make rebuild-compare``: 26 of 26 outputs of
+       the signed-off line equal (GDS by ``strmcmp``); see runs/rebuild.rst
    * - ``release-base-2``
      - f36845d, variant ``closing2``
      - ``signoff run signoff/tdec.toml -j 6 --release --out
