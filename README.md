@@ -170,24 +170,26 @@ Open, each with its figure in `signoff/pending` or the table above:
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
   still drive SRAM inputs. The closing ECO's retap estimated its moves before
   rerouting, and no later pass moved a tap. Zone C meets R4.
-- `make signoff` has not yet run in one piece. On an empty build folder it
-  stopped in its first minute, because the stock flow started the steps of
-  one call together under the caller's `-j2`; every stock-flow call now runs
-  its steps in order, and `make -j4 synth` on a clean checkout passes
-  (runs/rebuild.rst). Its one-piece run, `rebuild-1` on a clean clone of
-  3993f98 with an empty build folder, resumed as `rebuild-2` at 438c711,
-  has rebuilt every stage up to both passes of the closing ECO and the kit
-  ECO's first pass equal to the signed-off line byte for byte, `closing2`
-  and `kit` included (each GDS equal by KLayout's `strmcmp`, its digest
-  other by its write dates). It resumes through its stamps from the kit
-  ECO's second pass; `kit2` is still to be compared, and both designs to be
-  signed off by it.
+- `make signoff` on an empty build folder stopped in its first minute,
+  because the stock flow started the steps of one call together under the
+  caller's `-j2`; every stock-flow call now runs its steps in order, and
+  `make -j4 synth` on a clean checkout passes (runs/rebuild.rst). Its
+  one-piece run, `rebuild-1` on a clean clone of 3993f98 with an empty
+  build folder, resumed through its stamps as `rebuild-2` and `rebuild-3`
+  at 438c711 with no stage run by hand, has rebuilt every stage of the
+  signed-off line byte for byte: `make rebuild-compare` found all 26
+  recorded outputs equal, `closing2` and `kit2` included (each GDS equal by
+  KLayout's `strmcmp`, its digest other by its write dates). The base's
+  sign-off part ended SIGNOFF OPEN on mutants alone with its own checks
+  passed (`rebuild-2`); the sign-off of `kit2` started at 19:39 in
+  `rebuild-3`.
 - The kit ECO's first pass reroutes about 48,000 nets. A trial that kept
   the wires of inverters widened in place (38,000 nets rerouted) did not
   shorten the route, whose time is in whole-block work per router call; the
   two antenna rounds (about an hour) are the share that could be cut
-  (runs/rebuild.rst). No cut is made while `rebuild-1` compares `kit2` with
-  the signed-off database, since it would change its routing.
+  (runs/rebuild.rst). No cut is made: it would change the routing of
+  `kit` and `kit2`, which the one-piece run rebuilt equal to the signed-off
+  databases, and need their sign-off again.
 - `flow/scripts/eco_kit_finish.tcl` repeats the closing ECO second pass's
   lines that read the sign-off's SPEF and report the timing; moving them
   into `flow/scripts/eco_repair.tcl` reruns both ECO lines, so it waits for
@@ -244,7 +246,7 @@ stamp, and records its wall time (`build/tdec/stamps/times.log`) and the
 SHA-256 of its outputs; `make rebuild-compare` compares them with those of
 the signed-off line in `runs/stage_digests.sha256` (runs/rebuild.rst). The
 stages' wall times, in brackets those of the one-piece run (`rebuild-1`
-and its resumption `rebuild-2`) so far:
+and its resumptions `rebuild-2` and `rebuild-3`):
 
 | Stage | Threads | Wall time | Run |
 | --- | --- | --- | --- |
@@ -257,10 +259,10 @@ and its resumption `rebuild-2`) so far:
 | Closing ECO, first pass | 8 | 1 h 59 min (1 h 28 min) | cb7a79e |
 | Closing ECO, second pass | 8 | 1 h 6 min (48 min) | `closing2-3` |
 | Kit ECO, first pass (2 h 34 min of it rerouting 48,000 nets) | 6 | 3 h 21 min (3 h 8 min in `rebuild-2`, beside the base's sign-off) | `eco-kit-5` |
-| Kit ECO, second pass (three antenna rounds of about 14 min each) | 6 | 2 h 50 min | `kit2-1` |
+| Kit ECO, second pass (three antenna rounds of about 14 min each) | 6 | 2 h 50 min (2 h 42 min in `rebuild-3`) | `kit2-1` |
 | Sign-off of `closing2`, with every DRC rule set | 8 | 3 h 20 min | `signoff-9` |
 | Sign-off of `kit2`, with every DRC rule set | 8 | 2 h 53 min | `signoff-eco-5` |
-| Release run of `closing2` (main DRC rule sets) | 6 | 50 min | `release-base-1` |
+| Release run of `closing2` (main DRC rule sets) | 6 | 50 min (56 min in `release-base-2`, beside the kit ECO) | `release-base-1` |
 | Release run of `kit2` (main DRC rule sets) | 8 | 47 min | `release-eco-1` |
 | Own checks after each sign-off | 1 to 3 | about 20 min, and 8.5 min of `make proofs` after the bases | `signoff-9`, `proofs-2` |
 
