@@ -643,6 +643,18 @@ sign-off's own extraction at each corner.
      - three cells added; ``eco-check`` PASS (908 touched); ``kit3`` 4 of 4
        checks passed, ``kit2`` fails equiv on 12 sequencer registers;
        recorded on the branch
+   * - ``fix-eco-base-2``, ``fix-check-3``, ``fix-check-4``
+     - 5936400 (branch ``h-fix``)
+     - ``make eco-fix-run`` on ``closing2-3`` (variant ``closing3``), then
+       the sign-off's design, equiv, rtl and routing on it against the
+       fixed RTL
+     -
+     -
+     -
+     -
+     - 0 routing and antenna violations
+     - three cells added; 4 of 4 checks passed (routing in its rerun, after
+       a memory guard stopped the first); recorded on the branch
 
 Records
 -------

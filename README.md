@@ -162,9 +162,13 @@ Open, each with its figure in `signoff/pending` or the table above:
   passed, and the sign-off's design, equiv, rtl and routing checks pass
   on `kit3` against the fixed RTL (`fix-check-1`), where `kit2` fails equiv
   on the 12 sequencer registers that read the demapper's done
-  (`fix-check-2`). The rest of the sign-off has not run on `kit3`; the
-  signed-off line's synthesis needs the RTL before the fix, which the
-  branch no longer holds, and the base `closing2` needs the same change.
+  (`fix-check-2`). The same three cells on `closing2` give `closing3`
+  (`fix-eco-base-2`), which passes the same four checks (`fix-check-3`,
+  `fix-check-4`). The rest of the sign-off has not run on either. The
+  branch's flow synthesizes the signed-off line from release 1.0's RTL at
+  its commit, which gives the signed-off `1_synth.odb` byte for byte, and
+  chains each stage on the databases before it; the whole line and both
+  sign-offs are to run again on it.
 - SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
   (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
