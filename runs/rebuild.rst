@@ -287,3 +287,32 @@ KLayout's ``strmcmp``, its digest other by its write dates. The one-piece
 run has therefore rebuilt ``closing2`` and ``kit2`` byte for byte, with no
 stage run by hand. The sign-off of ``kit2`` (``signoff-eco`` part) started at
 19:39.
+
+The sign-off of ``kit2`` (``signoff run signoff/tdec_eco.toml -D
+variant=kit2 -j 8 --record`` inside ``make signoff-eco``, 19:39 to 22:17,
+its DRC with every rule set 9,433 s) judged the rebuilt ``kit2`` and ended
+as ``signoff-eco-5`` did::
+
+   SIGNOFF OPEN tdec_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Its figures equal ``signoff-eco-5``'s (setup +0.010 ns, hold +0.034 ns,
+wire length 7,694,200 um, cell area 2,345,200 um2) but the power, 138.782
+mW against 138.804 mW, from the bench's longer workload as on the base;
+``runs/signoff.csv`` takes that figure. The own checks that follow it in the
+same make passed: ``make kit-check`` and ``make eco-check`` (``ECO CHECK
+PASS``, 905 touched cells, 0.58%) and the scan shift of ``kit2`` (``SCAN
+SHIFT PASS``, 8 of 8 chains). The part is stamped (``signoff/eco``, 9,690
+s, status 0), and ``make signoff`` ended at 22:20:49 with::
+
+   make signoff: base 0
+   make signoff: eco 0
+
+The one-piece run is complete: from an empty build folder on a clean clone,
+resumed through its stamps in three sessions with no stage run by hand, it
+rebuilt both designs byte for byte and signed both off, SIGNOFF OPEN on the
+mutant shortfall alone, with every own check passed. Its stages took
+235 s (synthesis), 289 s, 2,286 s, 1,161 s, 6,198 s, 1,042 s, 5,276 s and
+2,907 s up to ``closing2`` (5 h 23 min), then 11,251 s for the kit ECO's
+first pass beside 13,032 s for the base's sign-off part, 9,750 s for its
+second pass and 9,690 s for the kit line's sign-off part: 13 h 55 min on
+the longest chain, or 17 h 32 min of stage time in all.

@@ -617,7 +617,11 @@ sign-off's own extraction at each corner.
      -
      - 0 routing violations after three antenna rounds
      - ``kit2`` in 9,750 s; ``make rebuild-compare``: 26 of 26 outputs of
-       the signed-off line equal (GDS by ``strmcmp``); see runs/rebuild.rst
+       the signed-off line equal (GDS by ``strmcmp``); sign-off of ``kit2``
+       SIGNOFF OPEN on mutants only, 29 checks passed, figures of
+       ``signoff-eco-5`` (setup +0.010, hold +0.034 ns) but power 138.782
+       mW, DRC with every rule set 0; own checks passed; ``make signoff:
+       base 0``, ``eco 0``; see runs/rebuild.rst
    * - ``release-base-2``
      - f36845d, variant ``closing2``
      - ``signoff run signoff/tdec.toml -j 6 --release --out
@@ -672,4 +676,5 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/signoff.csv`` is written by the sign-off itself (``signoff run
 --record``): the ``tdec`` rows last by the base's sign-off in ``rebuild-2``
 (which changed only ``power_mw``, from 135.7 to 135.678), the ``tdec_eco``
-rows by ``signoff-eco-5``.
+rows by the kit line's sign-off in ``rebuild-3`` (which changed only
+``power_mw``, from 138.804 to 138.782).

@@ -22,7 +22,7 @@ tdec_eco,exceptions,16
 tdec_eco,hold_slack_ns,0.034437
 tdec_eco,max_delays_ns,8
 tdec_eco,period_ns,8.333
-tdec_eco,power_mw,138.804
+tdec_eco,power_mw,138.782
 tdec_eco,setup_slack_ns,0.009742
 tdec_eco,synth_cells,142718
 tdec_eco,timed_endpoints,87493

@@ -185,8 +185,14 @@ Open, each with its figure in `signoff/pending` or the table above:
   recorded outputs equal, `closing2` and `kit2` included (each GDS equal by
   KLayout's `strmcmp`, its digest other by its write dates). The base's
   sign-off part ended SIGNOFF OPEN on mutants alone with its own checks
-  passed (`rebuild-2`); the sign-off of `kit2` started at 19:39 in
-  `rebuild-3`.
+  passed (`rebuild-2`), and so did the kit line's (`rebuild-3`: 29 checks
+  passed, the figures of `signoff-eco-5` but power 138.782 mW, DRC with
+  every rule set clean, kit, ECO and scan-shift checks passed);
+  `make signoff` ended with `base 0` and `eco 0`. The base's release run
+  at the release commit f36845d on the rebuilt `closing2`,
+  `release-base-2`, ended SIGNOFF FAIL on the mutant shortfall alone; the
+  release run of the rebuilt `kit2`, the hand-off check on it and the
+  release note of 1.0.1 are still to come.
 - The kit ECO's first pass reroutes about 48,000 nets. A trial that kept
   the wires of inverters widened in place (38,000 nets rerouted) did not
   shorten the route, whose time is in whole-block work per router call; the
@@ -264,17 +270,18 @@ and its resumptions `rebuild-2` and `rebuild-3`):
 | Closing ECO, second pass | 8 | 1 h 6 min (48 min) | `closing2-3` |
 | Kit ECO, first pass (2 h 34 min of it rerouting 48,000 nets) | 6 | 3 h 21 min (3 h 8 min in `rebuild-2`, beside the base's sign-off) | `eco-kit-5` |
 | Kit ECO, second pass (three antenna rounds of about 14 min each) | 6 | 2 h 50 min (2 h 42 min in `rebuild-3`) | `kit2-1` |
-| Sign-off of `closing2`, with every DRC rule set | 8 | 3 h 20 min | `signoff-9` |
-| Sign-off of `kit2`, with every DRC rule set | 8 | 2 h 53 min | `signoff-eco-5` |
+| Sign-off of `closing2`, with every DRC rule set | 8 | 3 h 20 min (3 h 37 min with its own checks in `rebuild-2`) | `signoff-9` |
+| Sign-off of `kit2`, with every DRC rule set | 8 | 2 h 53 min (2 h 42 min with its own checks in `rebuild-3`) | `signoff-eco-5` |
 | Release run of `closing2` (main DRC rule sets) | 6 | 50 min (56 min in `release-base-2`, beside the kit ECO) | `release-base-1` |
 | Release run of `kit2` (main DRC rule sets) | 8 | 47 min | `release-eco-1` |
 | Own checks after each sign-off | 1 to 3 | about 20 min, and 8.5 min of `make proofs` after the bases | `signoff-9`, `proofs-2` |
 
 The kit ECO runs beside the base's sign-off, so `make signoff` from an
-empty build folder takes about 17 and a half hours, and up to 3 hours 20 minutes more
-when the base's sign-off takes the lock ahead of the kit ECO's first
-extraction. It spans three sessions of this machine and has not run in one
-piece (see Status).
+empty build folder takes about 14 hours on its longest chain (13 h 55 min in
+`rebuild-1` to `rebuild-3`, 17 h 32 min of stage time in all), and up to 3
+hours 20 minutes more when the base's sign-off takes the lock ahead of the
+kit ECO's first extraction. It spans three sessions of this machine, and
+resumes through its stamps (runs/rebuild.rst).
 
 `build/` is where every result goes. Make it a link to a folder under
 `/var/cache` on a work machine (`ln -s /var/cache/tdec/build build`); CI starts
