@@ -448,3 +448,16 @@ early clock-to-output, the ``shift`` mode and the clock pins' tree paths are
 not compared. The abstract and the netlist are not compared with the GDS,
 and the netlist of ``closed2`` keeps the closing ECO's port naming fault at
 ``scan_in[2]`` to ``scan_in[4]`` (``signoff/pending``).
+
+handoff-5, the released design as the one-piece run rebuilt it
+---------------------------------------------------------------
+
+``make -j4 handoff`` and ``make handoff-check
+HANDOFF_SIGNOFF=build/signoff/tdec_eco`` at the release commit f36845d, on
+``kit2`` as ``make signoff`` rebuilt it (``rebuild-3``), against the timing
+of the kit line's sign-off in that run; 22:21:45 to 22:26:52 on 26 December
+2026 (5 minutes with four jobs). The check printed ``PASS 24 arcs compared,
+0 failures`` within 0.080 ns. Every view equals ``handoff-4``'s by its
+SHA-256 (GDS, abstract LEF, netlist, the three Liberty views and both SDC
+files) but the three SPEF files, which differ only in their ``*DATE``
+line.

@@ -622,6 +622,17 @@ sign-off's own extraction at each corner.
        ``signoff-eco-5`` (setup +0.010, hold +0.034 ns) but power 138.782
        mW, DRC with every rule set 0; own checks passed; ``make signoff:
        base 0``, ``eco 0``; see runs/rebuild.rst
+   * - ``handoff-5``
+     - f36845d, variant ``kit2``
+     - ``make -j4 handoff`` and ``make handoff-check`` on ``kit2`` as
+       ``rebuild-3`` rebuilt it, against that run's sign-off
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 arcs within 0.08 ns; views equal to ``handoff-4``'s but the
+       SPEF dates; see runs/handoff.rst
    * - ``release-base-2``
      - f36845d, variant ``closing2``
      - ``signoff run signoff/tdec.toml -j 6 --release --out

@@ -191,8 +191,9 @@ Open, each with its figure in `signoff/pending` or the table above:
   `make signoff` ended with `base 0` and `eco 0`. The base's release run
   at the release commit f36845d on the rebuilt `closing2`,
   `release-base-2`, ended SIGNOFF FAIL on the mutant shortfall alone; the
-  release run of the rebuilt `kit2`, the hand-off check on it and the
-  release note of 1.0.1 are still to come.
+  hand-off check on the rebuilt `kit2` passed (`handoff-5`, 24 of 24 arcs,
+  views equal to `handoff-4`'s but the SPEF dates); the release run of the
+  rebuilt `kit2` and the release note of 1.0.1 are still to come.
 - The kit ECO's first pass reroutes about 48,000 nets. A trial that kept
   the wires of inverters widened in place (38,000 nets rerouted) did not
   shorten the route, whose time is in whole-block work per router call; the
