@@ -4,8 +4,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
-.PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco signoff-base-run signoff-eco-run lock ci floorplan-check clean
-.PHONY: early-end scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study chip-feed proofs
+.PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco signoff-fix signoff-base-run signoff-eco-run signoff-fix-run lock ci floorplan-check clean
+.PHONY: early-end early-end-fixed scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study chip-feed proofs
 
 all: bench
 
@@ -38,9 +38,13 @@ ci: model bench-mutants place early floorplan-check
 bench-mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
-# Block after an early re-estimation end. A known fault of the RTL, so it fails and stays out of ci.
+# Block after an early re-estimation end. A known fault of the frozen RTL, so it fails and stays out of
+# ci; the ECO's patched RTL passes it.
 early-end:
 	bash tests/early_end/run.sh
+
+early-end-fixed: eco-rtl
+	EARLY_END_COPY=$(abspath $(ECO_RTL)) EARLY_END_BUILD=$(abspath build/early_end_fixed) bash tests/early_end/run.sh
 
 # Equivalence proofs of the mutants that the bench leaves alive
 proofs:
@@ -51,10 +55,12 @@ floorplan-check:
 
 # Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
 # the variant "closing2": the flow's routed database after both passes of the closing ECO. The kit
-# update's ECO (variants "kit" and "kit2", the second signed off as tdec_eco) starts from it. The base's
-# sign-off runs beside the kit ECO, and each line writes its status, so that one that fails does not stop
-# the other.
+# update's ECO (variants "kit" and "kit2", signed off as tdec_eco) starts from it, and the demapper's
+# fix on kit2 gives "kit3", signed off as tdec_fix against the patched RTL in build/eco. The base's
+# sign-off runs beside the kit ECO, and each part writes its status, so that one that fails does not stop
+# the others.
 ECO_CONFIG := signoff/tdec_eco.toml
+FIX_CONFIG := signoff/tdec_fix.toml
 SIGNOFF_STATUS = build/signoff/status
 
 # Hold apart the sign-off runs that make signoff can start together, the kit ECO's extractions included:
@@ -62,9 +68,9 @@ SIGNOFF_STATUS = build/signoff/status
 SIGNOFF_ONE_AT_A_TIME = flock $(SIGNOFF_STATUS)/run.lock
 
 signoff:
-	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/base $(SIGNOFF_STATUS)/eco
-	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
-	@status=0; for part in base eco; do \
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/base $(SIGNOFF_STATUS)/eco $(SIGNOFF_STATUS)/fix
+	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco signoff-fix
+	@status=0; for part in base eco fix; do \
 	  if [ -f $(SIGNOFF_STATUS)/$$part ]; then s=$$(cat $(SIGNOFF_STATUS)/$$part); else s=missing; fi; \
 	  echo "make signoff: $$part $$s"; [ "$$s" = 0 ] || status=1; done; exit $$status
 
@@ -98,9 +104,25 @@ signoff-eco: eco-kit2
 
 signoff-eco-run:
 	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb || status=1; \
-	SCAN_SHIFT_BUILD=build/scan_shift_$(KIT_FINAL) $(MAKE) --no-print-directory scan-shift \
-		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit2 || status=1; \
+	SCAN_SHIFT_BUILD=build/scan_shift_kit2 $(MAKE) --no-print-directory scan-shift \
+		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/kit2/6_final.odb || status=1; \
+	exit $$status
+
+signoff-fix: eco-fix synth-fixed
+	mkdir -p $(SIGNOFF_STATUS); status=0; \
+	$(STAMPED) signoff/fix build/signoff/tdec_fix/report.json $(SIGNOFF_SOURCES) \
+		$(TDEC_RESULTS)/kit3/6_final.odb $(TDEC_RESULTS)/kit3/6_final.gds $(TDEC_RESULTS)/closing2/6_final.odb \
+		$(TDEC_RESULTS)/fixed/1_2_yosys.v $(ECO_RTL)/design.json $(KIT)/sg13g2_tech.lef $(KIT_RULES) jobs=8 -- \
+		$(MAKE) --no-print-directory signoff-fix-run || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/fix
+
+signoff-fix-run:
+	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(FIX_CONFIG) -D variant=kit3 -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit3 || status=1; \
+	SCAN_SHIFT_BUILD=build/scan_shift_kit3 $(MAKE) --no-print-directory scan-shift \
+		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/kit3/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory early-end-fixed || status=1; \
 	exit $$status
 
 # Own checks of the final design
@@ -142,17 +164,17 @@ HANDOFF_DB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF = build/tdec/handoff/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-# The kit-update ECO (variants kit and kit2) is extracted with the updated kit's rules of each corner, which
+# The kit-update ECO (variants kit, kit2 and kit3) is extracted with the updated kit's rules of each corner, which
 # carry the corner's capacitance spread already, as signoff/tdec_eco.toml reads them; every other
 # variant with the kit's nominal rules and the sign-off's scale of each corner.
-ifneq ($(filter kit kit2,$(HANDOFF_VARIANT)),)
+ifneq ($(filter kit kit2 kit3,$(HANDOFF_VARIANT)),)
 RCX_RULES_slow ?= $(KIT)/slow_1p08V_125C.rules
 RCX_RULES_typical ?= $(KIT)/typ_1p20V_25C.rules
 RCX_RULES_fast ?= $(KIT)/fast_1p32V_m40C.rules
 RCX_SCALE_slow ?= 1
 RCX_SCALE_typical ?= 1
 RCX_SCALE_fast ?= 1
-HANDOFF_SIGNOFF ?= build/signoff/tdec_eco
+HANDOFF_SIGNOFF ?= build/signoff/$(if $(filter kit3,$(HANDOFF_VARIANT)),tdec_fix,tdec_eco)
 endif
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RCX_RULES_slow ?= $(RCX_RULES)

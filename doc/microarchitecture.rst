@@ -281,6 +281,15 @@ streams reach the positions at which they ended in the data phase, or at
 second way matters only where the loadings that the carrier store holds
 differ from those of the symbol-1 beats.
 
+A re-estimation sweep can also end on its positions before the re-estimator
+has sent its last carrier, when symbol 0 passes bit 4,096 and a run of
+unloaded pairs follows. The carriers taken after that carry no bits. In the
+frozen RTL ``done`` rises with them still in the lanes, and because the
+sequencer stops the demapper's clock on ``done``, a carrier left inside
+reaches the packer in the next sweep and upsets its count of carriers in
+flight. The ECO design's patch (``eco/demapper_done.patch``) makes ``done``
+wait until ``in_flight`` is 0 (verification guide, Known faults).
+
 Re-estimator
 ------------
 

@@ -348,11 +348,34 @@ tests/early_end/run.sh`` on the files of commit 0010110 (26 December 2026,
 15:10 to 15:19) built the bench in 552 s on one job and failed with seed 4 in
 the same way, 1 of 2 blocks decoded, about 9 minutes in all.
 
-The test is a listed miss. It is not part of ``make ci`` and it has a row of
-its own in ``signoff/pending`` (``fault-early-end``). The blocks are not a
+The test is a listed miss of the frozen RTL and of the designs built from
+it, ``closing2`` and ``kit2``. It is not part of ``make ci`` and it has a row
+of its own in ``signoff/pending`` (``fault-early-end``). The blocks are not a
 case of the sign-off's bench, because every run there must pass on the RTL.
-The fault needs a change of the RTL, and with it a new implementation of the
-layout.
+
+The fix is an ECO. The patch ``eco/demapper_done.patch`` makes the demapper
+raise ``done`` only when ``in_flight`` is 0 as well, so the sequencer stops
+its clock only once the late carriers have left the lanes, and the next sweep
+starts with them empty. The sweep still ends early on its positions, and the
+carriers that it takes afterwards still carry no bits. A data sweep, and a
+re-estimation sweep that ends at ``finish``, enter their flush with no
+carrier in flight and take none afterwards, so their ``done`` is unchanged.
+``make eco-rtl`` applies the patch to a copy of ``rtl/`` in ``build/eco``,
+with a design file that lists the copy, and ``signoff/tdec_fix.toml`` judges
+the ECO design ``kit3`` against it. ``make early-end-fixed`` runs the same
+test on the copy. On 26 December 2026 (23:31 to 23:42) it passed every
+seed::
+
+   early-end: PASS, both blocks decoded with every seed (1 2 3 4 5 6 7 8 9 10)
+
+The sign-off's bench on the copy (``signoff run signoff/tdec_fix.toml
+--only lock,design,bench``) passed its twelve runs, with
+``bench_block_cycles`` at 10,628 as on the frozen RTL.
+
+One case stays unchecked: a block that cuts another in its data phase and
+whose first data beat directly follows its marked estimate beat. The
+demapper's clock keeps running through a cut, and no run checks whether the
+cut block's carriers have left the lanes before the new data sweep starts.
 
 Mutants
 -------
@@ -1489,10 +1512,9 @@ read 26 when the sweep ended, and the words were the same as with the
 mutant. The mutant passes because its re-estimation sweep takes every
 carrier before it ends. The sign-off counts a mutant as caught only when a
 run fails with it, and these runs fail without it, so the pair is not a
-case of the bench. The fault stays open until the RTL is changed, for
-example so that a re-estimation sweep ends only with no carrier in flight
-and takes none afterwards, or so that a sweep's start empties the lanes. The
-fault and its test are listed under Known faults.
+case of the bench. The frozen RTL keeps the fault, and the ECO patch of
+Known faults removes it in the ECO design. The comparison above was made on
+the frozen RTL.
 
 Coverage
 --------

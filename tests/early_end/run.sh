@@ -4,6 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${EARLY_END_BUILD:-$root/build/early_end}
+# The RTL comes from COPY/rtl: the working tree, or the ECO's patched copy
+copy=${EARLY_END_COPY:-$root}
 jobs=${JOBS:-3}
 seeds=${SEEDS:-"1 2 3 4 5 6 7 8 9 10"}
 limit=${RUN_SECONDS:-300}
@@ -39,9 +41,9 @@ for name in qam1024 mixed; do
 done
 
 # Build the bench on the RTL
-echo "early-end: building the bench ($jobs jobs)"
+echo "early-end: building the bench on $copy/rtl ($jobs jobs)"
 start=$(date +%s)
-if ! bash "$root/tests/bench/build.sh" "$root" "$out/obj" "$jobs" tdec_tb \
+if ! bash "$root/tests/bench/build.sh" "$copy" "$out/obj" "$jobs" tdec_tb \
      > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "early-end: the bench build failed"
