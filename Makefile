@@ -33,12 +33,12 @@ early: build/tdec/placed.odb
 -include flow/flow.mk
 
 # Checks of every landing
-ci: model bench-mutants place early floorplan-check
+ci: model bench-mutants early-end place early floorplan-check
 
 bench-mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
-# Block after an early re-estimation end. A known fault of the RTL, so it fails and stays out of ci.
+# Block after an early re-estimation end
 early-end:
 	bash tests/early_end/run.sh
 
