@@ -258,7 +258,8 @@ The demapper takes a carrier pair per transfer and writes duos.
    * - ``done``
      - out
      - 1
-     - level: every duo of the sweep has been handed over
+     - level: every duo of the sweep has been handed over and no carrier
+       is left in the lanes
    * - ``underfill``, ``overfill``
      - out
      - 1
@@ -280,6 +281,13 @@ streams reach the positions at which they ended in the data phase, or at
 ``finish``, which the sequencer pulses once the re-estimator is done. The
 second way matters only where the loadings that the carrier store holds
 differ from those of the symbol-1 beats.
+
+A re-estimation sweep can also end on its positions before the re-estimator
+has sent its last carrier, when symbol 0 passes bit 4,096 and a run of
+unloaded pairs follows. The carriers taken after that carry no bits.
+``done`` waits until they have left the lanes, because the sequencer stops
+the demapper's clock on ``done``, and a carrier left inside would reach the
+packer in the next sweep and upset its count of carriers in flight.
 
 Re-estimator
 ------------

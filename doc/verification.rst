@@ -300,18 +300,19 @@ one status bit inverted, and reported the first wrong word in each case.
 Known faults
 ------------
 
-A block can hang the decoder when the block before it ends its
+A block could hang the decoder when the block before it ended its
 re-estimation sweep early. The first block has a tone map whose symbol 0
 passes bit 4,096 and whose pairs after that point hold a notch of unloaded
 pairs (the 32-pair block of Mutant 12, under Own proofs). The demapper ends
-the sweep on the notch, takes the remaining carriers afterwards, and reports
-the sweep done while they are still in its lanes, so the sequencer stops its
-clock with them inside. The second block is a QPSK block whose first data
-beat directly follows its marked estimate beat, which the interface
-document's FFT beats section allows. Its data sweep starts with the old
-carriers in the lanes, the sweep's ``in_flight`` count goes one below zero as
-they leave, and the sweep never ends. The interface document requires such a
-block to be decoded with what was received.
+the sweep on the notch and takes the remaining carriers afterwards. Up to
+commit 428367b it reported the sweep done while they were still in its
+lanes, so the sequencer stopped its clock with them inside. The second block
+is a QPSK block whose first data beat directly follows its marked estimate
+beat, which the interface document's FFT beats section allows. Its data
+sweep started with the old carriers in the lanes, the sweep's ``in_flight``
+count went one below zero as they left, and the sweep never ended. The
+interface document requires such a block to be decoded with what was
+received.
 
 ``make early-end`` (``tests/early_end/run.sh``) shows it. The script writes
 the two blocks with ``blocks.py --pair`` into ``build/early_end`` in place of
@@ -327,11 +328,63 @@ minutes, 498 s of them in the build, and failed with seeds 4, 6 and 8::
    early-end: gaps +seed=4 FAIL (watchdog: the run took longer than 1200.0 us of simulated time), 1 of 2 blocks decoded, 1 s
    early-end: FAIL, a block that directly follows an early end of the re-estimation sweep is not decoded (gaps seeds 4 6 8)
 
-The test is a listed miss. It is not part of ``make ci`` and it has a row of
-its own in ``signoff/pending`` (``fault-early-end``). The blocks are not a
-case of the sign-off's bench, because every run there must pass on the RTL.
-The fault needs a change of the RTL, and with it a new implementation of the
-layout.
+The demapper now raises ``done`` only when ``in_flight`` is 0 as well, so
+the sequencer stops its clock only once the late carriers have left the
+lanes and the next sweep starts with them empty. The sweep still ends early
+on its positions, and the carriers that it takes afterwards still carry no
+bits. A data sweep and a re-estimation sweep that ends at ``finish`` enter
+their flush with no carrier in flight and take none afterwards, so their
+``done`` is unchanged. The runs below were made on 26 December 2026 at
+commit ac5acb6 (the change) and at 4d6abdf (before it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Before the change
+     - With the change
+   * - ``make early-end``, seeds 1 to 10
+     - 7 pass, seeds 4, 6 and 8 stopped by the watchdog
+     - all 10 pass
+   * - decoding cycles of the notched block in those runs
+     - 8,298
+     - 8,307
+   * - decoding cycles of the QPSK block in those runs
+     - 7,812 to 7,814, where it came out
+     - 7,811
+   * - sign-off bench, twelve runs of ``design.json``
+     - all pass (commit c42ee7b)
+     - all pass
+   * - ``bench_block_cycles``
+     - 10,628
+     - 10,628
+   * - coverage, lines
+     - 99.91% (2,220 of 2,222, commit 0e6a233)
+     - 99.91% (2,222 of 2,224)
+   * - coverage, branches
+     - 98.97% (767 of 775, commit 0e6a233)
+     - 98.97% (769 of 777)
+   * - ``tests/unit/run_demapper.sh``
+     - not run
+     - 20 passed, 0 failed
+   * - ``make model``
+     - not run
+     - 52 passed
+
+The sign-off figures come from ``signoff run signoff/tdec.toml --only
+lock,design,bench,coverage -j 3`` (bench 151 s, coverage 157 s). The
+notched block's decoding takes 9 cycles more, because pass 2 now waits for
+the late carriers. In the runs that passed before the
+change, the QPSK block's decoding differed from the 7,811 cycles of every run
+with it, so the old carriers also changed the timing of its data sweep when
+they did not stop it. Its words were still right.
+
+``make early-end`` is part of ``make ci`` from commit ac5acb6 on. The
+layouts ``closing2`` and ``kit2`` and their netlists were built from the RTL
+before the change and still hold the fault, so the row ``fault-early-end``
+stays in ``signoff/pending`` until a new implementation of the layout is
+signed off.
 
 Mutants
 -------
@@ -1401,10 +1454,9 @@ read 26 when the sweep ended, and the words were the same as with the
 mutant. The mutant passes because its re-estimation sweep takes every
 carrier before it ends. The sign-off counts a mutant as caught only when a
 run fails with it, and these runs fail without it, so the pair is not a
-case of the bench. The fault stays open until the RTL is changed, for
-example so that a re-estimation sweep ends only with no carrier in flight
-and takes none afterwards, or so that a sweep's start empties the lanes. The
-fault and its test are listed under Known faults.
+case of the bench. The demapper now raises ``done`` only with no
+carrier in flight, which removes the fault (Known faults). The comparison
+above was made on the RTL before that change.
 
 Coverage
 --------
