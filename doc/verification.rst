@@ -371,9 +371,27 @@ commit ac5acb6 (the change) and at 4d6abdf (before it):
    * - ``make model``
      - not run
      - 52 passed
+   * - sign-off mutants, over all modules
+     - 24 of 30 caught (commit c42ee7b)
+     - 24 of 30 caught, the same draw and survivors
+   * - sign-off mutants, control logic
+     - 16 of 20 caught (commit c42ee7b)
+     - 16 of 20 caught
+   * - ``tests/formal/run.sh mutant12``
+     - ``proof`` passes, ``same_end`` fails (commit 568e8d3)
+     - the same, in 3 s and 17 s
+   * - cells of the demapper alone (Yosys ``synth`` and ABC on the
+       typical library)
+     - 26,862
+     - 26,758
 
 The sign-off figures come from ``signoff run signoff/tdec.toml --only
-lock,design,bench,coverage -j 3`` (bench 151 s, coverage 157 s). The
+lock,design,bench,coverage -j 3`` (bench 151 s, coverage 157 s), and the
+mutants from the same command with ``mutants`` added (1,105 s for the
+mutants). The mutants check still falls short of its bar, as the pending
+row ``tdec:mutants:all`` records. The cell counts come from a synthesis of
+the demapper alone and not from the flow, so they only show that the change
+is within the noise of ABC. The whole design was not synthesized. The
 notched block's decoding takes 9 cycles more, because pass 2 now waits for
 the late carriers. In the runs that passed before the
 change, the QPSK block's decoding differed from the 7,811 cycles of every run
