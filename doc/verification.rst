@@ -375,7 +375,7 @@ commit ac5acb6 (the change) and at 4d6abdf (before it):
      - 24 of 30 caught (commit c42ee7b)
      - 24 of 30 caught, the same draw and survivors
    * - sign-off mutants, control logic
-     - 16 of 20 caught (commit c42ee7b)
+     - 16 of 20 caught (commit d6e7ae7)
      - 16 of 20 caught
    * - ``tests/formal/run.sh mutant12``
      - ``proof`` passes, ``same_end`` fails (commit 568e8d3)
