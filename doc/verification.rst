@@ -391,14 +391,20 @@ mutants from the same command with ``mutants`` added (1,105 s for the
 mutants). The mutants check still falls short of its bar, as the pending
 row ``tdec:mutants:all`` records. The cell counts come from a synthesis of
 the demapper alone and not from the flow, so they only show that the change
-is within the noise of ABC. The whole design was not synthesized. The
-notched block's decoding takes 9 cycles more, because pass 2 now waits for
-the late carriers. In the runs that passed before the
-change, the QPSK block's decoding differed from the 7,811 cycles of every run
-with it, so the old carriers also changed the timing of its data sweep when
-they did not stop it. Its words were still right.
+is within the noise of ABC. The whole design was not synthesized.
 
-``make early-end`` is part of ``make ci`` from commit ac5acb6 on. The
+The notched block's decoding takes 9 cycles more, because pass 2 now waits
+for the late carriers. In the runs that passed before the change, the QPSK
+block's decoding differed from the 7,811 cycles of every run with it, so the
+old carriers also changed the timing of its data sweep when they did not
+stop it. Its words were still right.
+
+One case stays unchecked: a block that cuts another in its data phase and
+whose first data beat directly follows its marked estimate beat. The
+demapper's clock keeps running through a cut, and no run checks whether the
+cut block's carriers have left the lanes before the new data sweep starts.
+
+``make early-end`` is part of ``make ci`` from commit b4fae2c on. The
 layouts ``closing2`` and ``kit2`` and their netlists were built from the RTL
 before the change and still hold the fault, so the row ``fault-early-end``
 stays in ``signoff/pending`` until a new implementation of the layout is
