@@ -410,6 +410,16 @@ before the change and still hold the fault, so the row ``fault-early-end``
 stays in ``signoff/pending`` until a new implementation of the layout is
 signed off.
 
+``fix-place-1`` ran synthesis, floorplan and placement of this branch's RTL
+(``make place`` at commit ecfb3f9, 7 threads, beside the kit ECO's second
+pass of the rebuild). Synthesis gave 142,439 cells (142,718 on the line
+before the change). Placement ended with a worst slack of -0.53 ns and a
+total of -106.81 ns, where ``place-5`` of the signed-off line ended at
+-0.22 ns and -6.72 ns. The one-line change moves synthesis and placement as a
+whole, so a new implementation starts further from closure than the
+signed-off line did. A change of a few cells on the routed database, as the
+kit ECO does, keeps the closed layout and is the other way to take the fix in.
+
 Mutants
 -------
 
