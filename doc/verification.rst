@@ -111,8 +111,9 @@ missing or malformed fails the run. The sign-off's design check allows at
 most twelve runs, so a new case joins the run that fits it best. The times
 are the wall times of the sign-off's own logs (Verilator 5.046, one thread)
 at commit 0e6a233, except for ``maps``, which gained the
-``reestimate_dense`` blocks at commit 65501d9 and was timed there on a
-machine shared with a flow run.
+``reestimate_dense`` blocks at commit 65501d9, and ``fill_iters``, which
+gained the ``symbol0_notch`` block at commit c988b0a. Both were timed at
+their commits on a machine shared with a flow run.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +193,13 @@ machine shared with a flow run.
      - pass
    * - ``+test=fill_iters``
      - The ``underfill`` (two blocks), ``overfill``, ``iters_zero``
-       (``ITERS`` = 0x00), ``iters_odd`` (0x21), ``symbol0_overfill`` and
-       ``framing`` blocks, output and status. These cover a capacity that
-       ends inside a duo, symbol 0 alone past 4,096 bits, loading fields
-       above 10, beats out of order and a block that ends on symbol 0.
-     - 0.70 s
+       (``ITERS`` = 0x00), ``iters_odd`` (0x21), ``symbol0_overfill``,
+       ``symbol0_notch`` and ``framing`` blocks, output and status. These
+       cover a capacity that ends inside a duo, symbol 0 alone past 4,096
+       bits, loading fields above 10, a notch after such a symbol 0 (the
+       early end of the re-estimation sweep), beats out of order and a
+       block that ends on symbol 0.
+     - 0.56 s
      - pass
    * - ``+test=ring``
      - Reset values of all registers. Writes and read-back, with bits 3 and
@@ -212,8 +215,9 @@ machine shared with a flow run.
 
 The sign-off's ``bench`` check gave 14.5 s for the twelve runs together
 (``rtl_simulation_s``) at commit 0e6a233, and 22.7 s at commit 65501d9 on
-the shared machine, where ``transfer_resets`` alone took 15.8 s. Both are
-within the 40 s allowed.
+the shared machine, where ``transfer_resets`` alone took 15.8 s. At commit
+c988b0a, with the ``symbol0_notch`` block, it gave 14.0 s on the shared
+machine. All are within the 40 s allowed.
 
 Transfer sweep
 ~~~~~~~~~~~~~~
@@ -294,6 +298,17 @@ from zero, gives the same counts. ``bench_block_cycles`` is 10,628. The
 cycles of beats, 8,329 of decoding), so it is now the slowest map measured
 in the RTL. It is not part of the workload and stays below 11,000.
 
+The ``symbol0_notch`` block has the ``symbol0_overfill`` map with carriers
+640 to 703 (pairs 320 to 351) unloaded, which leaves 5,520 coded bits in
+symbol 0 and none in symbol 1. Tone maps of powerline channels carry such
+notches, and this one lies after carrier 482, where symbol 0 passes bit
+4,096. The re-estimator's carrier stream pauses in the notch, so the
+demapper ends the re-estimation sweep on symbol 0's position before the
+sequencer's finish pulse (Mutant 12, under Own proofs). In ``fill_iters``
+at commit c988b0a the block takes 10,605 cycles (1,803 of beats, 8,298 of
+decoding) with the model's words and status 0x02, and the ``framing``
+block that follows it decodes correctly.
+
 The scoreboard was also run on copies of the vectors with one data bit and
 one status bit inverted, and reported the first wrong word in each case.
 
@@ -317,16 +332,22 @@ received.
 ``make early-end`` (``tests/early_end/run.sh``) shows it. The script writes
 the two blocks with ``blocks.py --pair`` into ``build/early_end`` in place of
 the ``qam1024`` and ``mixed`` cases, builds the unchanged bench on the RTL
-with Verilator (3 jobs, ``JOBS`` to change), and runs ``+test=gaps`` with
-seeds 1 to 10 (``SEEDS`` to change), each stopped after 300 s. It ends with
-``early-end: PASS`` and exit status 0 only when every run passes. A failed
-run, a run that is stopped or that ends without a verdict, a failed build or
-missing blocks end it with a line that starts with ``early-end: FAIL`` and
-exit status 1. On 26 December 2026 at commit 4d6abdf it took about 9
-minutes, 498 s of them in the build, and failed with seeds 4, 6 and 8::
+with Verilator (``tests/bench/build.sh``, 3 jobs, ``JOBS`` to change), and
+runs ``+test=gaps`` with seeds 1 to 10 (``SEEDS`` to change), each stopped
+after 300 s. It ends with ``early-end: PASS`` and exit status 0 only when
+every run passes. A failed run, a run that is stopped or that ends without a
+verdict, a failed build or missing blocks end it with a line that starts with
+``early-end: FAIL`` and exit status 1. On 26 December 2026 at commit 4d6abdf
+it took about 9 minutes, 498 s of them in the build, and failed with seeds 4,
+6 and 8::
 
    early-end: gaps +seed=4 FAIL (watchdog: the run took longer than 1200.0 us of simulated time), 1 of 2 blocks decoded, 1 s
    early-end: FAIL, a block that directly follows an early end of the re-estimation sweep is not decoded (gaps seeds 4 6 8)
+
+With the build in ``tests/bench/build.sh``, ``JOBS=1 SEEDS=4 bash
+tests/early_end/run.sh`` on the files of commit 0010110 (26 December 2026,
+15:10 to 15:19) built the bench in 552 s on one job and failed with seed 4 in
+the same way, 1 of 2 blocks decoded, about 9 minutes in all.
 
 The demapper now raises ``done`` only when ``in_flight`` is 0 as well, so
 the sequencer stops its clock only once the late carriers have left the
@@ -549,7 +570,9 @@ c42ee7b, and running it with ``+signoff_mutant=N``:
        long enough after symbol 0 is full, which a notch of 7 unloaded
        pairs there does and one of 6 does not. Pass 2 and every later
        output then come 11 to 14 cycles later with the mutant, with the
-       same words and status. No case has such a notch. The original's
+       same words and status. The ``symbol0_notch`` block of
+       ``fill_iters`` has such a notch, and the mutant delays it by 14
+       cycles while the run passes, so it still survives. The original's
        early end also leaves carriers in the demapper, which hung the next
        block in three of ten ``gaps`` runs when that block had a single
        estimate beat, while the mutant passed them all. See Mutant 12 under
@@ -828,6 +851,45 @@ twelve runs pass, in 13.7 s together (``rtl_simulation_s``), and lines and
 branches stay at 99.91% and 98.97%. In the same runs, ``STATUS`` and
 ``BLOCKS`` were read during blocks 10,222 times in all, from 516 times in
 ``core_reset`` to 3,451 in ``maps``.
+
+The ``symbol0_notch`` block was added to ``fill_iters`` to reach mutant
+12's difference in the bench. ``signoff run signoff/tdec.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff/notch_mutants``
+on 26 December 2026 at commit c988b0a (1,090 s for the mutants check) draws
+the same mutants and gives each the same verdict as at d211016:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Draw
+     - Caught
+     - Other verdicts
+   * - all modules
+     - 24 of 30 (26 needed)
+     - mutant 8 proved equivalent, mutant 14 set aside, mutants 5, 12,
+       15, 25, 28 and 30 survive
+   * - control logic
+     - 16 of 20 (14 needed)
+     - mutant 97 proved equivalent, mutants 90, 91, 93 and 95 survive
+
+Mutant 12 survives, because the sign-off counts a mutant as caught only
+when a run fails or hangs, and ``fill_iters`` passes with it. The bench
+built on that run's mutated netlist (``mutants/bench0``) gives these lines
+for the block, without and with ``+signoff_mutant=12``::
+
+   block 7 done as symbol0_notch/block0, status 0x02, 10605 cycles (beats 1803, decoding 8298, output 504)
+   block 7 done as symbol0_notch/block0, status 0x02, 10619 cycles (beats 1803, decoding 8312, output 504)
+
+These are the original's and the mutant's counts of the 32-pair block in
+the comparison under Own proofs. The words and the status are the same, and
+every other block of the run keeps its count. All twelve runs pass on the
+RTL, in 14.0 s together (``rtl_simulation_s``), and lines and branches stay
+at 99.91% (2,222 of 2,224) and 98.97% (769 of 777). Its
+``coverage/uncovered.txt`` lists the same points as that of the full
+sign-off run of 25 December 2026 in ``build/signoff/tdec``, which read the
+same RTL, so the block reaches no line or branch that the other runs miss.
+
 Own proofs
 ~~~~~~~~~~
 
@@ -843,7 +905,7 @@ that both copies can be read together. The patches are applied to copies of
 patch in a folder (``variant.patch``, ``mutant21.patch``) gets its own patched
 copy, named after the patch.
 
-The groups of mutants 5, 25 and 30 are cut out of ``tdec`` itself, so that a
+The groups of mutants 5, 25, 30 and 12 are cut out of ``tdec`` itself, so that a
 proof covers the wiring of ``rtl/tdec.sv`` as it is and no harness repeats
 it. Each copy reads the whole decoder with ``read_slang``, whose options and
 the PDK's SRAM macros are listed in ``tests/formal/tdec.f`` (``run.sh``
@@ -913,7 +975,11 @@ the merge commit 18e0c6c (``proofs-2``, 08:57 to 09:06, 508 s) ended every run
 as expected, as did mutant 30's six tasks in ``make proofs`` at 17578fd and
 mutant 25's seven tasks at 3d4f786 (581 s, with the memory limited to 6 GiB).
 In ``make proofs`` at 17578fd four of mutant 25's tasks were killed with
-signal 9 while the machine was short of memory. The frames that ``pdr``
+signal 9 by a watch script of the work machine (outside the repository),
+which stopped proof and test processes while less than 5 GB of memory was
+free beside the layout rebuild. The full run at 3048a52 (``proofs-3``, 13
+minutes beside the rebuild) ended all 24 runs as expected, mutant 25's
+``core`` in 315 s. The frames that ``pdr``
 reached differ between runs of the same files (32 for mutant 28 and 81 for
 mutant 5 in ``proofs-2``), and so can the step of a counterexample (mutant
 96's was 25 in runs at e382d0e and e48ed53). A depth is the deepest frame that
@@ -983,8 +1049,8 @@ and a counterexample is given by the step in which the property fails.
      - none
      - ``pdr``
      - not equivalent, the condition of the difference proved
-     - 5
-     - 4 s
+     - 12
+     - 5 s
      - fails at step 1,051 without the early end
 
 Mutant 28's proof assumes no rule on the length of a reset, so it holds
@@ -1364,42 +1430,62 @@ cycle after symbol 0's stream has reached bit 4,096 in which no carrier is
 taken or in flight. The carriers that it takes after that carry no bits.
 
 The proof in ``tests/formal/mutant12`` makes this exact for the demapper.
-The wrapper ``sweep_end.sv`` holds the original demapper with every input
-free from the first reset, and computes from its state the flush entry that
-the mutant's limit gives. The mutant differs from the original in this end
+It reads the whole decoder, and ``group.py`` keeps ``u_demapper`` and the
+check ``u_sweep_end`` alone (``--only``), so every input of the demapper is
+free from the first reset. The check (``sweep_end.sv``) is bound into
+``tdec`` and computes from the demapper's state the flush entry that the
+mutant's limit gives. The mutant differs from the original in this end
 alone, and only the flush entry reads it, so the two demappers are in the
-same state until the first cycle in which the two entries differ. The
-``proof`` task shows that they differ only where the original enters its
+same state until the first cycle in which the two entries differ. Only the
+original RTL is read. The assumption and the assertions are in
+``checks.v``, which is read with ``read_verilog -formal``. The ``proof``
+task shows that the entries differ only where the original enters its
 flush in a re-estimation sweep before the finish pulse, with
 ``symbol1_position`` at 4,097 and symbol 0's position at 4,096 or 4,097.
 It proves with it, as a helper invariant, that both positions and
 ``symbol1_position`` never exceed 4,097. The ``same_end`` task claims that
-the two entries never differ. Its harness steers the inputs through one
-block, a data sweep of 1024-QAM pairs past bit 4,096 without a symbol-1
-carrier and then a re-estimation sweep whose carriers stop once symbol 0 is
-full, and ABC's simulation (``sim3``) refutes the claim at step 1,051. The
-steering only narrows the inputs, so the failure holds for free inputs as
-well. In ``make proofs`` of 26 December 2026 at commit 568e8d3 (746 s, every
-run as expected), ``proof`` passed in 4 s with ``pdr`` at frame 5 and
-``same_end`` failed in 25 s, which are the figures of mutant 12's row in the
-table above. Without the helper invariant, ``pdr`` was still in frame 15
-after 124 s in a trial and was stopped.
+the two entries never differ. For it the check steers one block, a data
+sweep of 1024-QAM pairs past bit 4,096 without a symbol-1 carrier and then
+a re-estimation sweep whose carriers stop once symbol 0 is full, and
+``group.py`` feeds the steered nets to the demapper in place of the outputs
+of ``u_core_reset``, ``u_sequencer``, ``u_ingest`` and ``u_xbar``
+(``--redrive``). ``scan_en`` stays free, which does not change the
+demapper's clock while its clock enable is held at 1. ABC's simulation
+(``sim3``) refutes the claim at step 1,051. The steering only narrows the
+inputs, so the failure holds for free inputs as well.
 
-In the decoder the re-estimator sends the two symbols of each loaded pair
-in turn and skips the unloaded pairs, so the carriers in flight keep the
-original from ending early unless the stream pauses for a run of unloaded
-pairs. ``tests/formal/mutant12/compare.sh`` shows where that happens. It
-builds the bench, unchanged, on the original RTL and on a copy with the
-mutant, and runs ``+test=fill_iters`` with the ``symbol0_overfill`` case
-replaced by five blocks from ``blocks.py``. Each block has the
-``symbol0_overfull`` map, whose symbol 0 passes bit 4,096 on carrier 482,
-with a notch of unloaded pairs from pair 320 on. A trace wrapper
-(``trace.sv``) prints every output at every clock edge, and the script
-compares the two traces line by line and the words offered. ``bash
-tests/formal/mutant12/compare.sh`` took 22 minutes on 26 December 2026 at
-commit e0f9465, most of it in the two Verilator builds on one thread (635 s
-and 639 s), and an earlier run at commit 568e8d3 gave the same figures. The
-bench passed on both copies, with these results:
+``bash tests/formal/run.sh mutant12`` at commit 4739b3a (26 December 2026,
+35 s, both tasks as expected) passed ``proof`` in 5 s with ``pdr`` at frame
+12, and failed ``same_end`` at step 1,051 in 30 s. These are the figures of
+mutant 12's row in the table above. The earlier wrapper, which repeated the
+demapper's ports and wiring, was run again from commit f772b44 in the same
+build folder. Its AIGER model has the same size (396 latches, 500 inputs and
+8,309 AND gates) but another order, and ``pdr`` proved it at frame 5 in 3 s.
+In ``make proofs`` at commit 568e8d3 that wrapper passed
+``proof`` in 4 s and failed ``same_end`` in 25 s. Without the helper
+invariant, ``pdr`` was still in frame 15 after 124 s in a trial and was
+stopped.
+
+In the decoder the re-estimator sends the two symbols of each loaded pair in
+turn and skips the unloaded pairs, so the carriers in flight keep the original
+from ending early unless the stream pauses for a run of unloaded pairs.
+``tests/formal/mutant12/compare.sh`` shows where that happens. It builds the
+bench, unchanged, on the original RTL and on a copy with the mutant, and runs
+``+test=fill_iters`` with the ``symbol0_overfill`` case replaced by five
+blocks from ``blocks.py``. Each block has the ``symbol0_overfull`` map, whose
+symbol 0 passes bit 4,096 on carrier 482, with a notch of unloaded pairs from
+pair 320 on. A trace wrapper (``trace.sv``) prints every output at every clock
+edge, and the script compares the two traces line by line and the words
+offered. ``bash tests/formal/mutant12/compare.sh`` took 22 minutes on 26
+December 2026 at commit e0f9465, most of it in the two Verilator builds on one
+thread (635 s and 639 s), and an earlier run at commit 568e8d3 gave the same
+figures. With the build in ``tests/bench/build.sh``, ``JOBS=1 bash
+tests/formal/mutant12/compare.sh`` on the files of commit 0010110 (26 December
+2026, 15:15 to 15:34) took 19 minutes with builds of 553 s and 559 s. It gave
+the same block counts, the same first difference and the same gaps results.
+Its traces are longer (6,124 of 151,562 lines differ), because ``fill_iters``
+has run the ``symbol0_notch`` block after ``symbol0_overfill`` since commit
+c988b0a. The bench passed on both copies, with these results:
 
 .. list-table::
    :header-rows: 1
@@ -1451,11 +1537,13 @@ ring bytes. The bench reads ``STATUS`` and ``BLOCKS`` throughout each block,
 so a longer block gets more reads, and the bench found every answer
 allowed. The document gives no
 decoding time and no cycle for any output relative to the inputs, and the
-specification's bound of 11,000 cycles is far above both counts. The
-existing cases do not reach the difference, since the pairs after symbol 0's
-end in ``symbol0_overfill`` and ``framing`` are all loaded. The notched
-blocks are not kept as a case, because no check that the document allows
-would fail on them with the mutant.
+specification's bound of 11,000 cycles is far above both counts. The pairs
+after symbol 0's end in ``symbol0_overfill`` and ``framing`` are all loaded,
+so those cases do not reach the difference. The ``symbol0_notch`` case
+holds the 32-pair map with its own noise, because such notches are normal
+in powerline tone maps and the early end is otherwise never run. In
+``fill_iters`` the block takes 10,605 cycles on the RTL and 10,619 with the
+mutant (Mutants, above), and the run passes with both.
 
 The original's early end can also stop the decoder, which is a fault of
 the original RTL and not a test of the mutant. After the early end the

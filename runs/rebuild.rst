@@ -116,6 +116,11 @@ resumes across sessions through its stamps, with no stage run by hand.
      - 8
      - 2,907 s
      - ``6_final.odb``, ``.v`` and ``.def`` equal; GDS equal by ``strmcmp``
+   * - Kit ECO, first pass (``kit``), with the sign-off's extraction of
+       ``closing2``, beside the base's sign-off
+     - 6
+     - 11,251 s
+     - ``6_final.odb``, ``.v`` and ``.def`` equal; GDS equal by ``strmcmp``
 
 Time in the kit ECO's first pass
 --------------------------------
@@ -218,9 +223,34 @@ the one-piece run has compared ``kit2``; the smaller reroute is dropped.
 
 At 10:04 the run had rebuilt ``closing2``, the database that ``signoff-9``
 and ``release-base-1`` signed, byte for byte. It then started the base's
-sign-off and the kit ECO, which the end of the session stopped. The next
-session updates the clone to main and starts ``make signoff`` there again;
-no input of a finished stage has changed since 3993f98, so the stamps keep
-them, and the run goes on with the kit ECO's two passes, whose ``kit`` and
-``kit2`` are to be compared with ``eco-kit-5`` and ``kit2-1``, and both
-sign-offs.
+sign-off and the kit ECO, which the end of the session stopped.
+
+``rebuild-2`` resumed it: the clone was updated to 438c711, whose
+``make signoff`` also stamps each sign-off part, and ``make signoff`` was
+started there again at 11:04:34 on 2026-12-26 (log
+``rebuild-2.log``). The stamps kept every stage up to ``closing2``, since no
+input of them had changed. The kit ECO's first pass ran beside the base's
+sign-off, took 11,251 s and ended at 14:12, and its ``kit`` equals
+``eco-kit-5``'s byte for byte (``make rebuild-compare`` with
+``COMPARE_REFERENCE=/var/cache/tdec/build``: 22 outputs equal or with the
+same layout, the four of ``kit2`` still missing). The run used up to 42.5 GB
+of the machine's 47 at 11:45, while the sign-off's rule sets and the kit
+ECO's detailed routing ran together (sampled once a minute).
+
+The base's sign-off in ``rebuild-2`` (``signoff run signoff/tdec.toml -j 8
+--record`` inside ``make signoff-base``, 11:12 to 14:27, its DRC with every
+rule set 11,580 s) judged the rebuilt ``closing2`` and ended as ``signoff-9``
+did::
+
+   SIGNOFF OPEN tdec (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Of its 87 figures, every timing, area, cell and wiring figure equals
+``signoff-9``'s (setup +0.208 ns, hold +0.039 ns, 142,718 synthesized cells,
+155,506 placed). Thirteen differ, all from the bench and the supplies: the
+bench's run time, the workload's length (343,128.9 ns against 343,008.9 ns,
+since the bench gained its interface checks after ``signoff-9``), and with it
+the power (135.68 mW against 135.70 mW) and its parts, and the IR drop
+(0.087% against 0.086% on VSS), which is now fed through the chip's assumed
+TopMetal2 straps (runs/ir_feed.rst). The own checks that follow it in the
+same make passed: scan shift (8 of 8 chains), four-state, and the targets
+check open on its two pending rows only.
