@@ -431,6 +431,10 @@ before the change and still hold the fault, so the row ``fault-early-end``
 stays in ``signoff/pending`` until a new implementation of the layout is
 signed off.
 
+After main was merged into this branch (commit 24e0e9b, with the
+``symbol0_notch`` case and the shared bench build), ``make early-end`` passed
+all ten seeds again, in 8 min 10 s with 3 build jobs.
+
 ``fix-place-1`` ran synthesis, floorplan and placement of this branch's RTL
 (``make place`` at commit ecfb3f9, 7 threads, beside the kit ECO's second
 pass of the rebuild). Synthesis gave 142,439 cells (142,718 on the line
