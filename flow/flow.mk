@@ -225,6 +225,34 @@ eco-kit2-run:
 	$(ORFS) FLOW_VARIANT=kit2 SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit2
 
+# Functional ECO of the demapper's done on the released design (flow/scripts/eco_fix.tcl), timed with
+# the sign-off's extraction of it under the updated kit, as the variant "kit3"
+FIX_BASE ?= kit2
+FIX_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(FIX_BASE)
+KIT3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/kit3
+KIT3_RC ?= build/signoff/kit3_rc
+FIX_THREADS = 8
+eco-fix eco-fix-run: override THREADS = $(FIX_THREADS)
+
+.PHONY: eco-fix eco-fix-run
+eco-fix: eco-kit2
+	$(STAMPED) eco_fix $(call VARIANT_OUTPUTS,kit3) threads=$(THREADS) \
+		$(FLOW_WORK)/stamps/eco_kit2 flow/scripts/eco_fix.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
+		signoff/tdec_eco.toml constraints/flow.sdc constraints/func.sdc constraints/shift.sdc flow/config.mk \
+		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
+		$(MAKE) --no-print-directory eco-fix-run
+
+eco-fix-run:
+	rm -f $(KIT3_RESULTS)/6_1_fill.odb
+	mkdir -p $(SIGNOFF_STATUS)
+	test -f $(KIT3_RC)/parasitics/slow_1p08V_125C.spef -a -n "$(FIX_KEEP_RC)" || \
+		$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/tdec_eco.toml -D variant=$(FIX_BASE) --only parasitics -j $(THREADS) --out $(KIT3_RC)
+	TDEC_ECO_BASE=$(FIX_BASE_RESULTS) TDEC_ECO_PARASITICS=$(KIT3_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
+	TDEC_KIT_BARRED=$(KIT)/barred_cells.txt \
+		$(ORFS) FLOW_VARIANT=kit3 run RUN_SCRIPT=flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix
+	$(ORFS) FLOW_VARIANT=kit3 SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
+	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit3
+
 # Own checks of a kit ECO variant (KIT_FINAL) against the base
 KIT_FINAL ?= kit2
 
