@@ -445,6 +445,48 @@ whole, so a new implementation starts further from closure than the
 signed-off line did. A change of a few cells on the routed database, as the
 kit ECO does, keeps the closed layout and is the other way to take the fix in.
 
+``fix-eco-2`` took the fix in that way: ``make eco-fix-run`` (the stage
+``eco-fix``, ``flow/scripts/eco_fix.tcl``, 8 threads) with the files of
+commit 64c87ff of this branch (committed after the run, unchanged), on the
+database of ``kit2-1`` and the slow and fast extraction
+of ``signoff-eco-5`` (``FIX_BASE_RESULTS``, ``KIT3_RC`` and
+``FIX_KEEP_RC=1`` on the command line, since this branch's build folder
+holds neither), beside the kit ECO's second pass of the rebuild. In
+the routed netlist the demapper's ``done`` is the net ``demap_done``, driven
+by one inverter of the state decode (``u_demapper/_0636_``) and read by one
+gate of the sequencer; the script checks that structure and stops
+otherwise. It moved the inverter's output to a new net and drove
+``demap_done`` from an ``sg13g2_and3_1`` of it and of a NOR3 and a NOR2 of
+the five ``in_flight`` bits. The three cells were legalised next to the
+inverter with every other cell locked, the 9 nets on their pins were
+routed again (detailed route 9 min 36 s, 0 violations, 0 antenna
+violations), and the session took 25 minutes, with the final report and GDS
+40 minutes in all (17:53 to 18:33, 26 December 2026), as the variant
+``kit3``. A first try at 17:30 had been stopped halfway through its routing
+by a guard that keeps 5 GB of memory free for the rebuild. On the ECO's
+own view, setup slack through ``demap_done`` was 4.383 ns before the edit
+and 4.166 ns after it (estimated, placed wires), hold 0.568 and 0.579 ns,
+and the worst slacks of the whole design stayed at +0.058 and +0.034 ns.
+``make eco-check`` against ``closing2`` passed with 908 touched cells (896
+added, 12 resized, 0.58%), three more than ``kit2``. The final report read
+the same worst slacks as ``kit2``'s (+0.06 and +0.03 ns at the typical
+corner).
+
+On ``kit3``, ``signoff run signoff/tdec_eco.toml -D variant=kit3 --only
+design,equiv,rtl,routing -j 4`` (``fix-check-1``; the netlist synthesized
+from this branch's RTL, by ``fix-place-1``, as the synthesized netlist)
+passed all four: equiv 6 of 6 in 194 s, routing 7 of 7, rtl 7 of 7, with
+25 of 46,668 compare points on 20,000 random cycles. The same equiv check on
+``kit2`` (``fix-check-2``) fails, as it should: 12 of 14,451 registers'
+next states differ, all of them in the sequencer, which reads ``done``
+(``block_overfill``, ``block_underfill``, ``core_clock_enable``,
+``demap_clock_enable``, ``iteration[0]`` and 7 more). Nothing else of the
+sign-off has run on ``kit3``: not the timing on its extraction, lvs, drc,
+the bench on its netlist or the frozen outline. The stage needs two more
+things before it can stand in the one-piece rebuild: the signed-off line's
+synthesis reads the RTL before the fix, which this branch no longer holds,
+and the base ``closing2`` needs the same change for its own configuration.
+
 Mutants
 -------
 

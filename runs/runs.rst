@@ -607,6 +607,29 @@ sign-off's own extraction at each corner.
      -
      - 142,439 synthesized cells; placement 2,335 s, against -0.22 and
        -6.72 ns of ``place-5``; recorded on the branch
+   * - ``fix-eco-2``
+     - 64c87ff (branch ``h-fix``), variant ``kit3``
+     - ``make eco-fix-run`` on ``kit2-1``: the demapper's done fix by three
+       cells
+     -
+     -
+     -
+     -
+     - 0 routing violations, 0 antenna violations
+     - ``eco-check`` PASS, 908 touched cells (896 added); 40 min; see
+       doc/verification.rst (Known faults)
+   * - ``fix-check-1``, ``fix-check-2``
+     - 64c87ff (branch ``h-fix``)
+     - ``signoff run signoff/tdec_eco.toml --only design,equiv,rtl,routing``
+       on ``kit3``, and ``--only design,equiv`` on ``kit2``, against the
+       fixed RTL
+     -
+     -
+     -
+     -
+     -
+     - ``kit3``: 4 of 4 checks passed; ``kit2``: equiv fails on 12
+       sequencer registers, as expected
 
 Records
 -------
