@@ -487,6 +487,15 @@ things before it can stand in the one-piece rebuild: the signed-off line's
 synthesis reads the RTL before the fix, which this branch no longer holds,
 and the base ``closing2`` needs the same change for its own configuration.
 
+For the first of those, ``frozen-synth-1`` synthesized the RTL of release
+1.0 (``git archive 3426ead rtl`` into ``build/frozen``, named through
+``FLOW_VERILOG``) as the variant ``frozen``, with 7 threads in 230 s. Its
+``1_synth.odb`` has the SHA-256 of the signed-off line's
+(``6ffc57e7...`` in ``runs/stage_digests.sha256``), which the floorplan
+reads; only ``1_2_yosys.v`` differs, since its ``src`` attributes name the
+files' paths. The signed-off line can therefore take its RTL from the
+release commit while the RTL in ``rtl/`` holds the fix.
+
 Mutants
 -------
 
