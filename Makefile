@@ -49,9 +49,11 @@ proofs:
 floorplan-check:
 	$(PYTHON) tests/floorplan_check.py build/tdec/placed.odb $(FLOW_RESULTS)/2_floorplan.odb
 
-# Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
-# the variant "closing2": the flow's routed database after both passes of the closing ECO. The kit
-# update's ECO (variants "kit" and "kit2", the second signed off as tdec_eco) starts from it. The base's
+# Full sign-off from a clean checkout, then the own checks even if it fails. The base is the variant
+# "closing3": the demapper's fix (eco-fix-base) on "closing2", the flow's routed database after both
+# passes of the closing ECO. The kit update's ECO (variants "kit" and "kit2") starts from closing2, and
+# the same fix on kit2 gives "kit3", signed off as tdec_eco. Both are compared with the netlist that
+# the RTL of the working tree synthesizes to (the variant "fixed"). The base's
 # sign-off runs beside the kit ECO, and each line writes its status, so that one that fails does not stop
 # the other.
 ECO_CONFIG := signoff/tdec_eco.toml
@@ -76,10 +78,10 @@ signoff:
 SIGNOFF_SOURCES = $(shell git ls-files -- . ':!runs' ':!doc' ':!README.md')
 TDEC_RESULTS = build/tdec/results/ihp-sg13g2/tdec
 
-signoff-base: eco-closing2
+signoff-base: eco-fix-base synth-fixed
 	mkdir -p $(SIGNOFF_STATUS); status=0; \
 	$(STAMPED) signoff/base build/signoff/tdec/report.json $(SIGNOFF_SOURCES) \
-		$(TDEC_RESULTS)/closing2/6_final.odb $(TDEC_RESULTS)/closing2/6_final.gds $(TDEC_RESULTS)/main/1_2_yosys.v jobs=8 -- \
+		$(TDEC_RESULTS)/$(FINAL_VARIANT)/6_final.odb $(TDEC_RESULTS)/$(FINAL_VARIANT)/6_final.gds $(TDEC_RESULTS)/fixed/1_2_yosys.v jobs=8 -- \
 		$(MAKE) --no-print-directory signoff-base-run || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/base
 
@@ -88,23 +90,23 @@ signoff-base-run:
 	$(MAKE) --no-print-directory scan-shift four-state targets-check proofs || status=1; \
 	exit $$status
 
-signoff-eco: eco-kit2
+signoff-eco: eco-fix synth-fixed
 	mkdir -p $(SIGNOFF_STATUS); status=0; \
 	$(STAMPED) signoff/eco build/signoff/tdec_eco/report.json $(SIGNOFF_SOURCES) \
-		$(TDEC_RESULTS)/kit2/6_final.odb $(TDEC_RESULTS)/kit2/6_final.gds $(TDEC_RESULTS)/closing2/6_final.odb \
-		$(TDEC_RESULTS)/main/1_2_yosys.v $(KIT)/sg13g2_tech.lef $(KIT_RULES) jobs=8 -- \
+		$(TDEC_RESULTS)/$(KIT_FINAL)/6_final.odb $(TDEC_RESULTS)/$(KIT_FINAL)/6_final.gds $(TDEC_RESULTS)/closing2/6_final.odb \
+		$(TDEC_RESULTS)/fixed/1_2_yosys.v $(KIT)/sg13g2_tech.lef $(KIT_RULES) jobs=8 -- \
 		$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/eco
 
 signoff-eco-run:
-	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j 8 --record || status=1; \
+	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -D variant=$(KIT_FINAL) -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb || status=1; \
 	SCAN_SHIFT_BUILD=build/scan_shift_$(KIT_FINAL) $(MAKE) --no-print-directory scan-shift \
 		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb || status=1; \
 	exit $$status
 
 # Own checks of the final design
-FINAL_VARIANT ?= closing2
+FINAL_VARIANT ?= closing3
 FINAL_RESULTS = build/tdec/results/ihp-sg13g2/tdec/$(FINAL_VARIANT)
 FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_RC ?= build/signoff/tdec/parasitics
@@ -142,10 +144,10 @@ HANDOFF_DB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF = build/tdec/handoff/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-# The kit-update ECO (variants kit and kit2) is extracted with the updated kit's rules of each corner, which
+# The kit-update ECO (variants kit, kit2 and kit3) is extracted with the updated kit's rules of each corner, which
 # carry the corner's capacitance spread already, as signoff/tdec_eco.toml reads them; every other
 # variant with the kit's nominal rules and the sign-off's scale of each corner.
-ifneq ($(filter kit kit2,$(HANDOFF_VARIANT)),)
+ifneq ($(filter kit kit2 kit3,$(HANDOFF_VARIANT)),)
 RCX_RULES_slow ?= $(KIT)/slow_1p08V_125C.rules
 RCX_RULES_typical ?= $(KIT)/typ_1p20V_25C.rules
 RCX_RULES_fast ?= $(KIT)/fast_1p32V_m40C.rules

@@ -15,7 +15,9 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(FLOW_VERILOG),VERILOG_FILES="$(FLOW_VERILOG)")
 
 # Each stage runs again only when the content of its inputs changes (flow/scripts/stamped.sh): its own
-# settings, scripts and thread count, and the stamp of the stage before it. The stock flow's own rules go
+# settings, scripts and thread count, and the digests of the databases that the stage before it wrote
+# (its .chain file), so that a stage that writes the same databases again does not start the stages
+# after it. The stock flow's own rules go
 # by dates. The stamping script also writes the SHA-256 of each stage's outputs.
 STAMPED = bash flow/scripts/stamped.sh
 STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
@@ -52,21 +54,47 @@ space := $(empty) $(empty)
 
 .PHONY: synth floorplan place cts route final
 
+# The signed-off line (the variant main and every stage after it) was synthesized from the RTL of
+# release 1.0. Fixes made after it are taken into its routed databases by ECOs (eco-fix), so its
+# synthesis reads that RTL from the release commit, written by git archive into build/tdec/line_rtl
+# (a clone with its history is needed). Synthesized from there, its 1_synth.odb, which the floorplan
+# reads, equals the signed-off one byte for byte; 1_2_yosys.v differs in the paths of its src
+# attributes. Any other variant, such as "fixed", whose netlist the sign-off compares with the ECO's
+# result, reads the RTL of the working tree.
+LINE_RTL_COMMIT = 3426ead
+LINE_RTL = $(FLOW_WORK)/line_rtl
+ifeq ($(FLOW_VARIANT),main)
+LINE_RTL_FILES = $(shell git show $(LINE_RTL_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+SYNTH_RTL = $(addprefix $(LINE_RTL)/,$(LINE_RTL_FILES))
+synth: FLOW_VERILOG = $(SYNTH_RTL)
+SYNTH_RTL_FROM = test -n "$(LINE_RTL_FILES)" && git archive $(LINE_RTL_COMMIT) rtl > $(LINE_RTL).tar \
+	&& tar -x -C $(LINE_RTL) -f $(LINE_RTL).tar && rm $(LINE_RTL).tar
+else
+SYNTH_RTL = design.json $(RTL_FILES)
+SYNTH_RTL_FROM = true
+endif
+
+# The netlist of the RTL in the working tree, which the sign-off compares with the fixed layouts
+.PHONY: synth-fixed
+synth-fixed:
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=fixed
+
 synth:
+	rm -rf $(LINE_RTL) && mkdir -p $(LINE_RTL) && $(SYNTH_RTL_FROM)
 	$(STAMPED) $(FLOW_VARIANT)/synth $(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/1_2_yosys.v threads=$(THREADS) \
-		design.json $(RTL_FILES) constraints/flow.sdc constraints/func.sdc flow/config.mk flow/stages/synth.mk -- \
+		$(SYNTH_RTL) constraints/flow.sdc constraints/func.sdc flow/config.mk flow/stages/synth.mk -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v
 
 floorplan: synth
 	$(STAMPED) $(FLOW_VARIANT)/floorplan $(FLOW_RESULTS)/2_floorplan.odb threads=$(THREADS) \
-		$(STAMPS)/synth flow/stages/floorplan.mk flow/scripts/make_tracks.tcl flow/scripts/scan_replace.tcl \
+		$(STAMPS)/synth.chain flow/stages/floorplan.mk flow/scripts/make_tracks.tcl flow/scripts/scan_replace.tcl \
 		flow/scripts/macro_place.tcl flow/scripts/pin_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl -- \
 		$(ORFS) do-floorplan
 
 place: floorplan
 	$(STAMPED) $(FLOW_VARIANT)/place $(FLOW_RESULTS)/3_place.odb threads=$(THREADS) \
-		$(STAMPS)/floorplan flow/stages/place.mk flow/scripts/layer_rc.tcl flow/scripts/zone_density.tcl \
+		$(STAMPS)/floorplan.chain flow/stages/place.mk flow/scripts/layer_rc.tcl flow/scripts/zone_density.tcl \
 		flow/scripts/scan_stitch.tcl flow/scripts/detail_place_pre.tcl flow/scripts/port_buffers.tcl flow/scripts/reset_tree.tcl \
 		flow/scripts/supplies.tcl flow/scripts/check_place.tcl -- \
 		$(ORFS) do-place
@@ -76,18 +104,18 @@ $(FLOW_WORK)/placed.odb: place
 
 cts: place
 	$(STAMPED) $(FLOW_VARIANT)/cts $(FLOW_RESULTS)/4_cts.odb threads=$(THREADS) \
-		$(STAMPS)/place flow/stages/cts.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+		$(STAMPS)/place.chain flow/stages/cts.mk flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
 		flow/scripts/memory_clock.tcl flow/scripts/clock_fanout.tcl -- \
 		$(ORFS) do-cts
 
 route: cts
 	$(STAMPED) $(FLOW_VARIANT)/route $(FLOW_RESULTS)/5_route.odb threads=$(THREADS) \
-		$(STAMPS)/cts flow/stages/route.mk flow/scripts/fastroute.tcl flow/scripts/route_pre.tcl -- \
+		$(STAMPS)/cts.chain flow/stages/route.mk flow/scripts/fastroute.tcl flow/scripts/route_pre.tcl -- \
 		$(ORFS) do-route
 
 final: route
 	$(STAMPED) $(FLOW_VARIANT)/final $(call VARIANT_OUTPUTS,$(FLOW_VARIANT)) threads=$(THREADS) \
-		$(STAMPS)/route flow/scripts/final_report_post.tcl -- \
+		$(STAMPS)/route.chain flow/scripts/final_report_post.tcl -- \
 		$(ORFS) do-finish do-gds
 
 # Closing ECO on the flow's routed database, timed with the sign-off's own extraction of it, as the
@@ -98,7 +126,7 @@ CLOSING_RC = build/signoff/$(FLOW_VARIANT)_rc
 .PHONY: eco-closing eco-closing-run
 eco-closing: final
 	$(STAMPED) $(FLOW_VARIANT)/closing $(call VARIANT_OUTPUTS,closing) threads=$(THREADS) \
-		$(STAMPS)/final flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl flow/scripts/memory_retap.tcl \
+		$(STAMPS)/final.chain flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl flow/scripts/memory_retap.tcl \
 		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
 		$(MAKE) --no-print-directory eco-closing-run
 
@@ -116,7 +144,7 @@ CLOSING2_RC = build/signoff/closing_rc
 .PHONY: eco-closing2 eco-closing2-run
 eco-closing2: eco-closing
 	$(STAMPED) $(FLOW_VARIANT)/closing2 $(call VARIANT_OUTPUTS,closing2) threads=$(THREADS) \
-		$(STAMPS)/closing flow/scripts/eco_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
+		$(STAMPS)/closing.chain flow/scripts/eco_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
 		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
 		$(MAKE) --no-print-directory eco-closing2-run
 
@@ -210,7 +238,7 @@ KIT2_RC = build/signoff/kit2_rc
 .PHONY: eco-kit2 eco-kit2-run
 eco-kit2: eco-kit
 	$(STAMPED) eco_kit2 $(call VARIANT_OUTPUTS,kit2) threads=$(THREADS) \
-		$(FLOW_WORK)/stamps/eco_kit flow/scripts/eco_kit_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
+		$(FLOW_WORK)/stamps/eco_kit.chain flow/scripts/eco_kit_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
 		signoff/tdec_eco.toml constraints/flow.sdc constraints/func.sdc constraints/shift.sdc flow/config.mk \
 		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
 		$(MAKE) --no-print-directory eco-kit2-run
@@ -225,43 +253,53 @@ eco-kit2-run:
 	$(ORFS) FLOW_VARIANT=kit2 SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit2
 
-# Functional ECO of the demapper's done on the released design (flow/scripts/eco_fix.tcl), timed with
-# the sign-off's extraction of it under the updated kit, as the variant "kit3"
-FIX_BASE ?= kit2
-FIX_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(FIX_BASE)
-KIT3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/kit3
-KIT3_RC ?= build/signoff/kit3_rc
+# Functional ECO of the demapper's done (flow/scripts/eco_fix.tcl) on both signed-off designs, each
+# timed with the sign-off's extraction of its base: the variant "kit3" from "kit2" under the updated kit,
+# and the variant "closing3" from the base "closing2"
 FIX_THREADS = 8
-eco-fix eco-fix-run: override THREADS = $(FIX_THREADS)
+eco-fix eco-fix-base eco-fix-run: override THREADS = $(FIX_THREADS)
+FIX_SCRIPTS = flow/scripts/eco_fix.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
+	constraints/flow.sdc constraints/func.sdc constraints/shift.sdc flow/config.mk
 
-.PHONY: eco-fix eco-fix-run
+.PHONY: eco-fix eco-fix-base eco-fix-run
 eco-fix: eco-kit2
 	$(STAMPED) eco_fix $(call VARIANT_OUTPUTS,kit3) threads=$(THREADS) \
-		$(FLOW_WORK)/stamps/eco_kit2 flow/scripts/eco_fix.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
-		signoff/tdec_eco.toml constraints/flow.sdc constraints/func.sdc constraints/shift.sdc flow/config.mk \
-		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
-		$(MAKE) --no-print-directory eco-fix-run
+		$(FLOW_WORK)/stamps/eco_kit2.chain $(FIX_SCRIPTS) signoff/tdec_eco.toml $(KIT)/barred_cells.txt $(KIT_RULES) -- \
+		$(MAKE) --no-print-directory eco-fix-run FIX_VARIANT=kit3 FIX_BASE=kit2 FIX_CONFIG=signoff/tdec_eco.toml FIX_KIT=1
+
+eco-fix-base: eco-closing2
+	$(STAMPED) eco_fix_base $(call VARIANT_OUTPUTS,closing3) threads=$(THREADS) \
+		$(STAMPS)/closing2.chain $(FIX_SCRIPTS) signoff/tdec.toml -- \
+		$(MAKE) --no-print-directory eco-fix-run FIX_VARIANT=closing3 FIX_BASE=closing2 FIX_CONFIG=signoff/tdec.toml
+
+# FIX_BASE_RESULTS and FIX_RC may name another build's base and its extraction, with FIX_KEEP_RC=1 to
+# read an extraction that is already there
+FIX_BASE_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(FIX_BASE)
+FIX_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(FIX_VARIANT)
+FIX_RC ?= build/signoff/$(FIX_VARIANT)_rc
 
 eco-fix-run:
-	rm -f $(KIT3_RESULTS)/6_1_fill.odb
+	test -n "$(FIX_VARIANT)" -a -n "$(FIX_BASE)" -a -n "$(FIX_CONFIG)"
+	rm -f $(FIX_RESULTS)/6_1_fill.odb
 	mkdir -p $(SIGNOFF_STATUS)
-	test -f $(KIT3_RC)/parasitics/slow_1p08V_125C.spef -a -n "$(FIX_KEEP_RC)" || \
-		$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/tdec_eco.toml -D variant=$(FIX_BASE) --only parasitics -j $(THREADS) --out $(KIT3_RC)
-	TDEC_ECO_BASE=$(FIX_BASE_RESULTS) TDEC_ECO_PARASITICS=$(KIT3_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
-	TDEC_KIT_BARRED=$(KIT)/barred_cells.txt \
-		$(ORFS) FLOW_VARIANT=kit3 run RUN_SCRIPT=flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix
-	$(ORFS) FLOW_VARIANT=kit3 SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
-	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit3
+	test -n "$(FIX_KEEP_RC)" -a -f $(FIX_RC)/parasitics/slow_1p08V_125C.spef || \
+		$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(FIX_CONFIG) -D variant=$(FIX_BASE) --only parasitics -j $(THREADS) --out $(FIX_RC)
+	TDEC_ECO_BASE=$(FIX_BASE_RESULTS) TDEC_ECO_PARASITICS=$(FIX_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
+	TDEC_KIT_BARRED=$(if $(FIX_KIT),$(KIT)/barred_cells.txt) \
+		$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) run RUN_SCRIPT=flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix
+	$(ORFS) FLOW_VARIANT=$(FIX_VARIANT) SKIP_REPORT_METRICS=1 \
+		$(if $(FIX_KIT),RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules)) do-6_report do-gds
+	$(if $(FIX_KIT),$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=$(FIX_VARIANT))
 
 # Own checks of a kit ECO variant (KIT_FINAL) against the base
-KIT_FINAL ?= kit2
+KIT_FINAL ?= kit3
 
 kit-check:
 	KIT_CHECK_ODB=$(FLOW_WORK)/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb KIT_CHECK_BASE=$(KIT_BASE_RESULTS)/6_final.odb \
 		openroad -no_splash -no_init -threads 1 -exit flow/scripts/kit_check.tcl
 
 # Digests of every stage's outputs in the build folder, against those of the signed-off line in
-# runs/stage_digests.sha256 (written by make stage-digests). A GDS carries its write date, so one that
+# runs/stage_digests.chain (written by make stage-digests). A GDS carries its write date, so one that
 # differs is compared again by KLayout's strmcmp.
 STAGE_DIGESTS = runs/stage_digests.sha256
 STAGE_OUTPUTS = $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb) \

@@ -4,8 +4,8 @@ design = "design.json"
 patience = 8
 
 [vars]
-variant = "closing2"
-flow = "main"
+variant = "closing3"
+flow = "fixed"
 
 [files]
 synth = "build/tdec/results/ihp-sg13g2/tdec/$flow/1_2_yosys.v"

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 8
 
 [vars]
-variant = "kit2"
+variant = "kit3"
 base = "closing2"
-flow = "main"
+flow = "fixed"
 
 [files]
 synth = "build/tdec/results/ihp-sg13g2/tdec/$flow/1_2_yosys.v"

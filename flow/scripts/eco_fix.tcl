@@ -1,4 +1,4 @@
-# Functional ECO of the demapper's done on a routed database (variant "kit3" from "kit2")
+# Functional ECO of the demapper's done on a routed database ("kit3" from "kit2", "closing3" from "closing2")
 #
 # The demapper reported done as soon as its sweep state machine reached SWEEP_DONE, with the carriers
 # of an early-ended re-estimation sweep still in its lanes; the sequencer then stopped the clock,
@@ -24,15 +24,18 @@ eco::read_timing $::env(TDEC_ECO_BASE) $::env(TDEC_ECO_SDC) \
   [dict create slow $rc/slow_1p08V_125C.spef fast $rc/fast_1p32V_m40C.spef]
 est::set_parasitics_src placement
 
-# Keep the barred cells of the kit update out of anything that the ECO adds
+# On the updated kit, keep its barred cells out of anything that the ECO adds (TDEC_KIT_BARRED names
+# the list; empty on the base's kit, which bars none)
 set barred {}
-foreach line [split [read [open $::env(TDEC_KIT_BARRED)]] \n] {
-  if {[string trim $line] ne ""} {
-    lappend barred [string trim $line]
+if {[info exists ::env(TDEC_KIT_BARRED)] && $::env(TDEC_KIT_BARRED) ne ""} {
+  foreach line [split [read [open $::env(TDEC_KIT_BARRED)]] \n] {
+    if {[string trim $line] ne ""} {
+      lappend barred [string trim $line]
+    }
   }
-}
-if {$barred eq {}} {
-  utl::error FLW 960 "The barred list $::env(TDEC_KIT_BARRED) is empty."
+  if {$barred eq {}} {
+    utl::error FLW 960 "The barred list $::env(TDEC_KIT_BARRED) is empty."
+  }
 }
 set_dont_use [concat $barred $::env(DONT_USE_CELLS)]
 

@@ -8,7 +8,9 @@
 # of every input file and setting. The stage is skipped when the stamp equals the inputs' digest and
 # the first output exists; otherwise COMMAND runs and, if it succeeds, the stamp is written, with the
 # SHA-256 of each output in build/tdec/stamps/NAME.sha256 and the wall time in build/tdec/stamps/times.log.
-# A missing input or output is an error, never a skip.
+# The stages after it take build/tdec/stamps/NAME.chain as their input: the same digests without the
+# GDS, which carries its write date, so that a stage that writes the same databases again does not
+# start the stages after it. A missing input or output is an error, never a skip.
 set -euo pipefail
 
 name=$1
@@ -40,8 +42,13 @@ done
 stamps=build/tdec/stamps
 mkdir -p "$(dirname "$stamps/$name")"
 digest=$( { sha256sum "${inputs[@]}"; printf '%s\n' "${settings[@]}"; } | sha256sum | cut -d' ' -f1)
+chain() {
+  grep -v '\.gds$' "$stamps/$name.sha256" > "$stamps/$name.chain.part"
+  mv "$stamps/$name.chain.part" "$stamps/$name.chain"
+}
 if [[ -f ${outputs[0]} && -f $stamps/$name && $(cat "$stamps/$name") == "$digest" ]]; then
   echo "$name: inputs unchanged since the last run, ${outputs[0]} kept"
+  [[ -f $stamps/$name.chain ]] || chain
   exit 0
 fi
 # Under make -n, say what would run and leave the stamp alone
@@ -52,7 +59,7 @@ if [[ $flags != *=* && ${flags#-} == *n* ]]; then
   exit 0
 fi
 
-rm -f "$stamps/$name" "$stamps/$name.sha256"
+rm -f "$stamps/$name" "$stamps/$name.sha256" "$stamps/$name.chain"
 start=$(date +%s)
 "$@"
 seconds=$(( $(date +%s) - start ))
@@ -61,6 +68,7 @@ seconds=$(( $(date +%s) - start ))
 echo "$name: digests of ${outputs[*]}"
 sha256sum "${outputs[@]}" > "$stamps/$name.sha256.part"
 mv "$stamps/$name.sha256.part" "$stamps/$name.sha256"
+chain
 echo "$digest" > "$stamps/$name"
 printf '%s %s %d\n' "$(date -u +%FT%TZ)" "$name" "$seconds" >> "$stamps/times.log"
 echo "$name: done in $seconds s"
