@@ -67,8 +67,8 @@ ifeq ($(FLOW_VARIANT),main)
 LINE_RTL_FILES = $(shell git show $(LINE_RTL_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 SYNTH_RTL = $(addprefix $(LINE_RTL)/,$(LINE_RTL_FILES))
 synth: FLOW_VERILOG = $(SYNTH_RTL)
-SYNTH_RTL_FROM = test -n "$(LINE_RTL_FILES)" && git archive $(LINE_RTL_COMMIT) rtl > $(LINE_RTL).tar \
-	&& tar -x -C $(LINE_RTL) -f $(LINE_RTL).tar && rm $(LINE_RTL).tar
+SYNTH_RTL_FROM = rm -rf $(LINE_RTL) && mkdir -p $(LINE_RTL) && test -n "$(LINE_RTL_FILES)" \
+	&& git archive $(LINE_RTL_COMMIT) rtl > $(LINE_RTL).tar && tar -x -C $(LINE_RTL) -f $(LINE_RTL).tar && rm $(LINE_RTL).tar
 else
 SYNTH_RTL = design.json $(RTL_FILES)
 SYNTH_RTL_FROM = true
@@ -80,7 +80,7 @@ synth-fixed:
 	$(MAKE) --no-print-directory synth FLOW_VARIANT=fixed
 
 synth:
-	rm -rf $(LINE_RTL) && mkdir -p $(LINE_RTL) && $(SYNTH_RTL_FROM)
+	$(SYNTH_RTL_FROM)
 	$(STAMPED) $(FLOW_VARIANT)/synth $(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/1_2_yosys.v threads=$(THREADS) \
 		$(SYNTH_RTL) constraints/flow.sdc constraints/func.sdc flow/config.mk flow/stages/synth.mk -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth

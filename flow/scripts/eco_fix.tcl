@@ -7,12 +7,12 @@
 #
 #   assign done = state == SWEEP_DONE && in_flight == 5'd0;
 #
-# In the routed netlist, done is the top net demap_done, driven by u_demapper/_0636_ (an inverter
-# of the NAND of state[0] and state[1]) and read by one gate of the sequencer. This ECO moves the
-# inverter's output to a new net and drives demap_done from an AND3 of it and the NORs of the five
-# in_flight bits: three new cells, placed next to the old driver, with every other cell locked,
-# and only the nets on the new and moved pins routed again. The sign-off's rtl and equiv checks
-# judge the result against the fixed RTL.
+# In the routed netlist, done is the top net demap_done, driven by u_demapper/_0636_, an inverter of
+# the NAND of state[0] and state[1] (sg13g2_inv_1 on closing2, sg13g2_inv_2 on kit2, whose kit bars
+# inv_1), and read by one gate of the sequencer. This ECO moves the inverter's output to a new net
+# and drives demap_done from an AND3 of it and the NORs of the five in_flight bits: three new cells,
+# placed next to the old driver, with every other cell locked, and only the nets on the new and
+# moved pins routed again. The sign-off's rtl and equiv checks judge the result against the fixed RTL.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -65,7 +65,7 @@ if {[llength $drivers] != 1 || [llength $readers] != 1} {
   utl::error FLW 962 "demap_done has [llength $drivers] drivers and [llength $readers] readers, not one of each."
 }
 set old [[lindex $drivers 0] getInst]
-if {[$old getName] ne "u_demapper/_0636_" || [[$old getMaster] getName] ne "sg13g2_inv_2"} {
+if {[$old getName] ne "u_demapper/_0636_" || ![string match sg13g2_inv_* [[$old getMaster] getName]]} {
   utl::error FLW 963 "demap_done is driven by [$old getName] ([[$old getMaster] getName]), not by the state decode's inverter."
 }
 set in_flight {}
