@@ -496,6 +496,42 @@ reads; only ``1_2_yosys.v`` differs, since its ``src`` attributes name the
 files' paths. The signed-off line can therefore take its RTL from the
 release commit while the RTL in ``rtl/`` holds the fix.
 
+The branch now builds the fix line that way (commits 42d71c7 and 5936400):
+
+- ``make synth`` of the signed-off line (variant ``main``) writes the RTL of
+  commit 3426ead into ``build/tdec/line_rtl`` with ``git archive`` and
+  synthesizes it; ``line-synth-1`` on this branch gave the signed-off
+  ``1_synth.odb`` again. A commit that does not exist stops it.
+- ``make synth-fixed`` synthesizes the RTL of the working tree as the
+  variant ``fixed`` (``fixed-synth-1``, 224 s), the netlist that both
+  sign-off configurations now compare the fixed layouts with (``flow =
+  "fixed"``).
+- ``make eco-fix`` writes ``kit3`` from ``kit2`` and ``make eco-fix-base``
+  writes ``closing3`` from ``closing2``, each after the sign-off's extraction
+  of its base; ``signoff/tdec_eco.toml`` and ``signoff/tdec.toml`` judge
+  ``kit3`` and ``closing3`` by default, and ``make signoff`` builds and signs
+  off both.
+- Each stage's stamp now takes the digests of the databases that the stage
+  before it wrote (``build/tdec/stamps/NAME.chain``, the outputs without the
+  GDS, whose digest carries its write date) instead of that stage's input
+  stamp, so a stage that writes the same databases again does not start the
+  stages after it. Every stamp of the line changes with this, so the next
+  one-piece run rebuilds the whole line once.
+
+``fix-eco-base-2`` ran ``make eco-fix-run`` for ``closing3`` on
+``closing2-3`` with the extraction of the base's sign-off in ``rebuild-2``
+(given on the command line), 8 threads, 19:29 to 20:09 on 26 December
+2026. The first try, ``fix-eco-base-1``, stopped at the script's check of
+the netlist: on ``closing2`` the inverter is an ``sg13g2_inv_1``, which the
+kit ECO later replaced by an ``sg13g2_inv_2``, and the check had named the
+drive; it now takes any ``sg13g2_inv_*``. The three cells went next to the
+inverter, 9 nets were routed again (detailed route 10 min 19 s, 61
+violations in its first iteration and 0 at its end, 0 antenna violations).
+Setup slack through ``demap_done`` went from 3.902 to 3.682 ns and hold from
+0.640 to 0.658 ns on the ECO's view, and the worst slacks stayed at +0.202
+and +0.039 ns; the final report read +0.20 and +0.04 ns, as for
+``closing2``.
+
 Mutants
 -------
 
