@@ -303,7 +303,8 @@ kit-check:
 # differs is compared again by KLayout's strmcmp.
 STAGE_DIGESTS = runs/stage_digests.sha256
 STAGE_OUTPUTS = $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb) \
-	$(foreach variant,$(FLOW_VARIANT) closing closing2 kit kit2,$(addprefix $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(variant)/,$(FINAL_OUTPUTS)))
+	$(foreach variant,$(FLOW_VARIANT) closing closing2 kit kit2 closing3 kit3,$(addprefix $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(variant)/,$(FINAL_OUTPUTS))) \
+	$(addprefix $(FLOW_WORK)/results/ihp-sg13g2/tdec/fixed/,1_2_yosys.v 1_synth.odb)
 
 .PHONY: stage-digests rebuild-compare
 stage-digests:
