@@ -532,6 +532,15 @@ Setup slack through ``demap_done`` went from 3.902 to 3.682 ns and hold from
 and +0.039 ns; the final report read +0.20 and +0.04 ns, as for
 ``closing2``.
 
+On ``closing3``, ``signoff run signoff/tdec.toml --only
+design,equiv,rtl,routing -j 4`` (``fix-check-3``, against the ``fixed``
+netlist) passed design, equiv (6 of 6, 184 s) and rtl (7 of 7, 25 of 46,668
+compare points on 20,000 random cycles). Its routing check ended in an
+error: the memory guard stopped one of its router processes (5.6 GB) while
+the rebuild's sign-off of ``kit2`` held most of the machine. Run again alone
+with ``--only routing -j 2`` (``fix-check-4``), routing passed 6 of 6 in
+1,338 s. The rest of the sign-off has not run on ``closing3``.
+
 Mutants
 -------
 

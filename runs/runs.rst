@@ -630,6 +630,18 @@ sign-off's own extraction at each corner.
      -
      - ``kit3``: 4 of 4 checks passed; ``kit2``: equiv fails on 12
        sequencer registers, as expected
+   * - ``fix-eco-base-2``, ``fix-check-3``, ``fix-check-4``
+     - 5936400 (branch ``h-fix``), variant ``closing3``
+     - ``make eco-fix-run`` on ``closing2-3``, then the sign-off's design,
+       equiv, rtl and routing on ``closing3`` against the fixed RTL
+     -
+     -
+     -
+     -
+     - 0 routing and antenna violations
+     - three cells added; design, equiv and rtl passed, routing stopped by
+       the memory guard in ``fix-check-3`` and passed 6 of 6 in
+       ``fix-check-4``
 
 Records
 -------
