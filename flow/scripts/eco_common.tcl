@@ -224,3 +224,17 @@ proc eco::fix_electrical {} {
   }
   utl::info FLW 986 "Inserted $fixed buffers where repair_design left capacitance, slew or fanout over the limits."
 }
+
+# The cells that the updated kit bars, one a line in the file at path; an empty list is an error
+proc eco::barred_cells {path} {
+  set barred {}
+  foreach line [split [read [open $path]] \n] {
+    if {[string trim $line] ne ""} {
+      lappend barred [string trim $line]
+    }
+  }
+  if {$barred eq {}} {
+    utl::error FLW 974 "The barred list $path is empty."
+  }
+  return $barred
+}

@@ -28,14 +28,7 @@ est::set_parasitics_src placement
 # the list; empty on the base's kit, which bars none)
 set barred {}
 if {[info exists ::env(TDEC_KIT_BARRED)] && $::env(TDEC_KIT_BARRED) ne ""} {
-  foreach line [split [read [open $::env(TDEC_KIT_BARRED)]] \n] {
-    if {[string trim $line] ne ""} {
-      lappend barred [string trim $line]
-    }
-  }
-  if {$barred eq {}} {
-    utl::error FLW 960 "The barred list $::env(TDEC_KIT_BARRED) is empty."
-  }
+  set barred [eco::barred_cells $::env(TDEC_KIT_BARRED)]
 }
 set_dont_use [concat $barred $::env(DONT_USE_CELLS)]
 

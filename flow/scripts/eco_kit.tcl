@@ -206,15 +206,7 @@ proc kit::count_touched {} {
   return $counts
 }
 
-set barred {}
-foreach line [split [read [open $::env(TDEC_KIT_BARRED)]] \n] {
-  if {[string trim $line] ne ""} {
-    lappend barred [string trim $line]
-  }
-}
-if {$barred eq {}} {
-  utl::error FLW 994 "The barred list $::env(TDEC_KIT_BARRED) is empty."
-}
+set barred [eco::barred_cells $::env(TDEC_KIT_BARRED)]
 utl::info FLW 995 "Barred cells: $barred"
 
 proc kit::read_spefs {rc} {

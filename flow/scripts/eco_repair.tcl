@@ -142,3 +142,29 @@ proc eco::strip_changed {before} {
   }
   utl::info FLW 979 "ECO stripped $changed more nets whose connections changed."
 }
+
+# Reads the base database (TDEC_ECO_BASE, TDEC_ECO_SDC) with the sign-off's extraction in rc, its slow
+# wires made 5% heavier in a copy of the slow SPEF whose capacitance unit goes from unit to
+# heavier_unit pF. Without a source, repair takes wire load models (EST-0027), which give no wire on
+# this kit; estimate_parasitics followed by read_spef stops repair with EST-0104, so the source is set
+# alone: changed nets are then estimated on placement with the calibrated layer RC, and the rest keep
+# the sign-off's parasitics.
+proc eco::read_heavier {rc unit heavier_unit} {
+  file mkdir $::env(RESULTS_DIR)
+  set heavier $::env(RESULTS_DIR)/eco_slow_margin.spef
+  exec sed -e "s/^\\*C_UNIT $unit PF/*C_UNIT $heavier_unit PF/" $rc/slow_1p08V_125C.spef > $heavier
+  if {[catch {exec grep -m1 -c "^\\*C_UNIT $heavier_unit PF" $heavier}]} {
+    utl::error FLW 980 "The sign-off's slow SPEF in $rc lacks its capacitance unit of $unit PF."
+  }
+  eco::read_timing $::env(TDEC_ECO_BASE) $::env(TDEC_ECO_SDC) \
+    [dict create slow $heavier fast $rc/fast_1p32V_m40C.spef]
+  est::set_parasitics_src placement
+}
+
+proc eco::finish_report {label} {
+  puts "timing $label:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -178,10 +178,13 @@ Open, each with its figure in `signoff/pending` or the table above:
   two antenna rounds (about an hour) are the share that could be cut
   (runs/rebuild.rst). No cut is made while `rebuild-1` compares `kit2` with
   the signed-off database, since it would change its routing.
-- `flow/scripts/eco_kit_finish.tcl` repeats the closing ECO second pass's
-  lines that read the sign-off's SPEF and report the timing; moving them
-  into `flow/scripts/eco_repair.tcl` reruns both ECO lines, so it waits for
-  their next change.
+- The closing ECO's second pass and the kit ECO's second pass read the
+  sign-off's SPEF and report the timing through one procedure each in
+  `flow/scripts/eco_repair.tcl`, and the kit ECO's passes and the fix ECO
+  read the barred list through one in `flow/scripts/eco_common.tcl`, on
+  this branch, whose line runs again in full anyway; whether its rebuild
+  still equals the signed-off databases byte for byte is for that run to
+  show.
 - The sign-off's rtl check rests 26 of 46,668 compare points, in the
   re-estimator's even lane, on 20,000 random cycles rather than a full
   proof, on both designs.
