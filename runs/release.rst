@@ -203,6 +203,74 @@ over 10,000 cells; the base's sign-off in ``rebuild-2`` ran every rule set
 on the same GDS. The rtl check notes again that 26 of 46,668 compare points
 rest on 20,000 random cycles.
 
+release-eco-2: the released design rebuilt in one piece, ``tdec_eco``
+------------------------------------------------------------------------
+
+``signoff run signoff/tdec_eco.toml -j 8 --release --out
+build/signoff/tdec_eco_release`` at commit f36845d, release 1.0.1, on
+``kit2`` as the one-piece ``make signoff`` rebuilt it (``rebuild-2`` and
+``rebuild-3``, byte for byte equal to ``kit2-1``, runs/rebuild.rst), in the
+clone's build folder. It ran alone from 23:17 on 26 December 2026 to 00:01 on
+27 December (2,650 s). The lines it printed, notes left out but for the
+failing item:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  bench        16 of 16 items passed, 93 s
+   PASS  structure    7 of 7 items passed, 118 s
+   PASS  placement    3 of 3 items passed, 202 s
+   PASS  antenna      1 of 1 items passed, 305 s
+   PASS  crossings    7 of 7 items passed, 336 s
+   PASS  equiv        6 of 6 items passed, 395 s
+   PASS  grid         7 of 7 items passed, 403 s
+   PASS  coverage     7 of 7 items passed, 452 s
+   PASS  frozen       4 of 4 items passed, 708 s
+   PASS  parasitics   3 of 3 items passed, 852 s
+   PASS  electrical   19 of 19 items passed, 852 s
+   PASS  slack        39 of 39 items passed, 860 s
+   PASS  corners      15 of 15 items passed, 862 s
+   PASS  gatesim      24 of 24 items passed, 1123 s
+   PASS  macros       19 of 19 items passed, 1371 s
+   PASS  constrained  19 of 19 items passed, 1377 s
+   PASS  exceptions   3 of 3 items passed, 1377 s
+   PASS  clocks       16 of 16 items passed, 1382 s
+   PASS  sdc          23 of 23 items passed, 1388 s
+   PASS  power        4 of 4 items passed, 1441 s
+   PASS  routing      7 of 7 items passed, 2013 s
+   FAIL  mutants      1 of 2 items passed, 2088 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  rtl          7 of 7 items passed, 2508 s
+   PASS  lvs          13 of 13 items passed, 2510 s
+   PASS  drc          3 of 3 items passed, 2560 s
+   PASS  ir           2 of 2 items passed, 2650 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_block_cycles=10628 synth_cells=1.4272e+05 die_area_um2=5.6895e+06 core_area_um2=5.5996e+06 cell_area_um2=2.3452e+06 wire_length_um=7.6942e+06 power_mw=138.78 period_ns=8.333 setup_slack_ns=0.009742 hold_slack_ns=0.034437 timed_endpoints=87493 exceptions=16 excepted_endpoints=27952 max_delays_ns=8
+   SIGNOFF FAIL tdec_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Left open by the release bars: the mutant shortfall, ``mutants:all``, 24 of
+30 caught, the one item that stands in ``signoff/pending`` for
+``tdec_eco``; the control set passed (16 of 20). The survivors are 5, 12, 15,
+25, 28 and 30, as in every run since d6e7ae7. Every other check passed. The
+``record`` check found all 16 figures equal to those that the kit line's
+sign-off in ``rebuild-3`` wrote to ``runs/signoff.csv`` on the same
+databases; against ``release-eco-1`` only ``power_mw`` differs (138.78
+against 138.8 mW, from the bench's longer workload). The ir check fed each
+rail at the 504 crossings of the chip's assumed TopMetal2 straps
+(``signoff/chip_feed.toml``) and read 0.090% on VSS (1.08 mV, at
+``clkbuf_leaf_289_clk_regs``, 1,207 um by 167 um) and 0.059% on VDD
+(0.71 mV). The drc check ran the main rule sets and notes that the extra
+rules were not run and density was not checked, as at every release of over
+10,000 cells; the kit line's sign-off in ``rebuild-3`` ran every rule set on
+the same GDS. The rtl check notes that 25 of 46,668 compare points rest on
+20,000 random cycles.
+
 Open items at release 1.0
 -------------------------
 
@@ -211,3 +279,18 @@ Open items at release 1.0
   survivors undecided (verification guide, Mutants).
 - The own targets of the SRAM clock leads and of the hold buffers on SRAM
   inputs (``signoff/pending``), which the sign-off does not judge.
+
+Open items at release 1.0.1
+---------------------------
+
+- The mutant shortfall, 24 of 30 caught against 26, in both configurations:
+  ``release-eco-2`` and ``release-base-2`` fail on it and on nothing else.
+  The sign-off's prover left the six survivors undecided. The project's own
+  proofs (``make proofs``) show that 5, 15, 25, 28 and 30 change no output
+  under the interface's rules. Mutant 12 has neither a test nor a proof: it
+  is not equivalent, and it only delays pass 2 and the output by 11 to 14
+  cycles within the decoding-time bound (verification guide, Mutants).
+- The own targets of the SRAM clock leads and of the hold buffers on SRAM
+  inputs (``signoff/pending``), which the sign-off does not judge.
+- The early-end fault of the demapper (``fault-early-end``), held by both
+  released designs.

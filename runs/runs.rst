@@ -645,6 +645,19 @@ sign-off's own extraction at each corner.
      - 0 (main rule sets)
      - SIGNOFF FAIL on mutants only (24 of 30), 29 checks passed, record 16
        of 16, IR 0.087% with the chip's feed, 3,386 s; see runs/release.rst
+   * - ``release-eco-2``
+     - f36845d, variant ``kit2``
+     - ``signoff run signoff/tdec_eco.toml -j 8 --release --out
+       build/signoff/tdec_eco_release`` on ``kit2`` as ``make signoff``
+       rebuilt it in one piece
+     - +0.010
+     - 0
+     - +0.034
+     -
+     - 0 (main rule sets)
+     - SIGNOFF FAIL on mutants only (24 of 30), 30 checks passed, record 16
+       of 16, IR 0.090% (VSS) and 0.059% (VDD) with the chip's feed, 2,650
+       s; see runs/release.rst
    * - ``fix-eco-2``, ``fix-check-1``, ``fix-check-2``
      - 64c87ff (branch ``h-fix``)
      - ``make eco-fix-run`` on ``kit2-1`` (variant ``kit3``), then the

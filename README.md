@@ -9,24 +9,64 @@ carriers for erasure, and sends 2,048 decoded bits a block to the MAC. It is
 one flat block with ten SRAM macros, a register ring on its own clock, and
 eight scan chains.
 
-![Routed tdec, release 1.0](runs/routed_kit2.png)
+![Routed tdec, release 1.0.1](runs/routed_kit2.png)
 
-Release 1.0 is the block taken through the kit update after freeze: the
+Release 1.0.1 is the block taken through the kit update after freeze: the
 flow variant `kit2`, the second pass of the kit ECO on the signed-off base
 `closing2`, judged by `signoff/tdec_eco.toml`. The picture shows its routed
 final database (macros light green, Metal2 to Metal5 wiring over the band).
-Its complete sign-off run, `signoff-eco-5`, passed 29 checks, among them
+It is the design of release 1.0, rebuilt from a clean checkout by
+`make signoff` in one piece and equal to it byte for byte. Its release run,
+`release-eco-2`, passed 30 checks under the release bars, among them
 setup (+0.010 ns) and hold (+0.034 ns) in both modes at every corner,
-electrical, lvs, rtl, the frozen outline and pins, IR and DRC with every
-rule set, and ended SIGNOFF OPEN with the mutant shortfall as its only open
-item. Its release run, `release-eco-1`, passed 30 checks under the release bars and ended SIGNOFF FAIL on that item alone. The base `closing2`, judged by
-`signoff/tdec.toml`, ended SIGNOFF OPEN on the same item in its complete
-run `signoff-9` and SIGNOFF FAIL on it alone in its release run
-`release-base-1`. Neither configuration is signed off (only SIGNOFF PASS
-is), and every open item stands in `signoff/pending` or in the list under
-Status. A functional fault found after 1.0 is open in both designs: a block
-that directly follows an early end of the re-estimation sweep can hang the
-decoder (Status, and the verification guide's Known faults).
+electrical, lvs, rtl, the frozen outline and pins, IR with the chip's
+assumed feed and DRC, and ended SIGNOFF FAIL on the mutant shortfall alone.
+The base `closing2`, judged by `signoff/tdec.toml`, ended the same way in its
+release run `release-base-2`. The complete runs of the one-piece rebuild,
+with DRC of every rule set, ended SIGNOFF OPEN on that item alone. Neither
+configuration is signed off (only SIGNOFF PASS is), and every open item
+stands in `signoff/pending` or in the list under Status. A functional fault
+found after 1.0 is open in both designs: a block that directly follows an
+early end of the re-estimation sweep can hang the decoder (Status, and the
+verification guide's Known faults).
+
+## Release 1.0.1
+
+Release 1.0.1 is commit f36845d, the commit at which both of its release
+runs ran. Releases are named by commit, and no tag is kept in the
+repository. Its design, RTL, constraints, flow and configurations are those
+of release 1.0 (3426ead). What 1.0.1 adds:
+
+- `make signoff` rebuilds both designs from a clean checkout in one piece.
+  Each call of the stock flow runs its steps in order whatever `-j` its
+  caller has, each stage's thread count is pinned in `flow/flow.mk`, and
+  each stage records the SHA-256 of its outputs, which `make rebuild-compare`
+  compares with those of the signed-off line in `runs/stage_digests.sha256`
+  (runs/rebuild.rst).
+- The bench case `symbol0_notch` and seven checks of what the interface
+  document defines, the own proofs of the surviving mutants
+  (`make proofs`), and a run of the mutants check at patience 32
+  (verification guide, Mutants).
+- The IR-drop check fed from the chip's assumed TopMetal2 straps
+  (`make chip-feed`, runs/ir_feed.rst), and the largest TopMetal2 pitch in
+  the integration guide.
+
+Its runs, all on this machine:
+
+| Run | Command | Commit | Result |
+| --- | --- | --- | --- |
+| `release-eco-2` | `signoff run signoff/tdec_eco.toml -j 8 --release --out build/signoff/tdec_eco_release` on `kit2` as `make signoff` rebuilt it | f36845d | SIGNOFF FAIL: 30 checks passed, mutants failed (24 of 30), 2,650 s |
+| `release-base-2` | `signoff run signoff/tdec.toml -j 6 --release --out build/signoff/tdec_release` on `closing2` as `make signoff` rebuilt it | f36845d | SIGNOFF FAIL: 29 checks passed, mutants failed (24 of 30), 3,386 s |
+| `rebuild-1` to `rebuild-3` | `make signoff` on a clean clone with an empty build folder, resumed through its stamps in three sessions | 3993f98, 438c711 | every stage rebuilt; `make rebuild-compare`: 26 outputs compared, none differs; both sign-off parts SIGNOFF OPEN on mutants alone with every rule set of DRC, their own checks passed; `make signoff: base 0`, `eco 0` |
+| `handoff-5` | `make -j4 handoff` and `make handoff-check` on the rebuilt `kit2` | f36845d | 24 of 24 arcs within 0.08 ns; views equal to release 1.0's but the SPEF dates |
+
+The own checks on the same databases ran inside `make signoff`: on
+`closing2` the scan shift (8 of 8 chains), four-state simulation, targets
+check (open on its two pending rows only) and `make proofs`; on `kit2`
+`make kit-check`, `make eco-check` (905 touched cells, 0.58%) and the scan
+shift (8 of 8 chains). The one-piece run rebuilt `closing2` and `kit2` equal
+to release 1.0's databases, so the figures of release 1.0's runs below hold
+for them as well.
 
 ## Release 1.0
 
@@ -63,32 +103,32 @@ hand-off check). What it leaves open is listed under Status.
 
 ## Targets and results
 
-Figures of the released design come from the release run `release-eco-1`
-(commit 3426ead) and the complete run `signoff-eco-5` (3be0576) on `kit2`,
-which measured the same figures, and those of the base from
-`release-base-1` (bd9d337) and `signoff-9` (6b84bb1) on `closing2`, or from
-the own checks named in the Run column. Figures that no run of `kit2`
-measures name the earlier run that does.
+Figures of the released design come from its release run `release-eco-2`
+(commit f36845d) on `kit2` as `make signoff` rebuilt it, and those of the
+base from `release-base-2` (f36845d) on `closing2`, or from the own checks
+named in the Run column. The one-piece run rebuilt both databases equal to
+release 1.0's byte for byte, so a figure that no run of 1.0.1 measures names
+the earlier run on the same database that does.
 
 | Target | Specification | Released design `kit2` | Base `closing2` | Run |
 | --- | --- | --- | --- | --- |
 | Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | 10,628 | bench run `workload`, each run's `figures` line |
-| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | the same | `release-eco-1`, `release-base-1` (bench, gatesim) |
-| Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | passed | `release-eco-1`, `release-base-1`, `signoff-4` (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | the same | `release-eco-1`, `release-base-1` (mutants), again with the added interface checks (`bench-mutants-2`) and at patience 32 (`mutants-patience32`); own proofs: 5, 15, 25 and 28 change no output, 12 and 30 neither tested nor proved (`make proofs`, `proofs-2`) |
+| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | the same | `release-eco-2`, `release-base-2` (bench, gatesim) |
+| Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | passed | `release-eco-2`, `release-base-2`, `signoff-4` (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | the same | `release-eco-2`, `release-base-2` (mutants), again with the added interface checks (`bench-mutants-2`) and at patience 32 (`mutants-patience32`); own proofs: 5, 15, 25, 28 and 30 change no output, 12 is not equivalent and has neither a test nor a proof (`make proofs` at 3048a52) |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
-| Setup, every mode, slow corner, routed | met | met; +0.010 ns in `func` | met; +0.208 ns | `release-eco-1`, `release-base-1` (slack, 39 of 39) |
+| Setup, every mode, slow corner, routed | met | met; +0.010 ns in `func` | met; +0.208 ns | `release-eco-2`, `release-base-2` (slack, 39 of 39) |
 | Hold, every mode, fast corner, routed | met | met; +0.034 ns | met; +0.039 ns | same |
 | Recovery and removal, every mode | met | met; recovery +3.288 ns in `func` and +1.246 ns in `shift` at slow | met; +3.669 ns and +1.373 ns | same (slack); the sign-off's `sta.tsv` of each mode |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | met, 19 of 19 | same (electrical) |
 | Synthesized cells | at most 1.5 times the 268,000 planned | 133,960 | 133,960 | same (size) |
-| Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-4` (goals); `release-eco-1` (frozen) |
+| Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-4` (goals); `release-eco-2` (frozen) |
 | Starting utilization | 52% | 52.77% | 52.77% | `make targets-check` |
-| Static IR drop | 3% per rail | passed; 0.05% (VDD) and 0.09% (VSS), fed at every TopMetal1 pin | passed; 0.05% and 0.09% | `release-eco-1`, `release-base-1` (ir) |
-| Static IR drop, fed from assumed chip TopMetal2 straps | 3% per rail | 0.059% (VDD) and 0.090% (VSS) at 150 um per net; at most 0.74% (8.84 mV) with one strap per net at either end | | `ir-feed-1` to `ir-feed-3` (runs/ir_feed.rst) |
-| Power, workload at typical | reported | 138.8 mW | 135.7 mW | same (power) |
-| DRC | clean | passed: main rule sets (590 rules) in `release-eco-1`, every rule set (862 rules) in `signoff-eco-5`, 0 markers | passed: main rule sets in `release-base-1`, main and extra in `signoff-9` | `release-eco-1`, `signoff-eco-5`, `release-base-1`, `signoff-9` (drc) |
-| LVS, antennas, routing | clean | passed, lvs 13 of 13, routing 7 of 7 | passed, lvs 13 of 13 | `release-eco-1`, `release-base-1` |
+| Static IR drop, fed from the chip's assumed TopMetal2 straps (10 um, 150 um per net, 504 points a rail) | 3% per rail | passed; 0.059% (VDD, 0.71 mV) and 0.090% (VSS, 1.08 mV) | passed; 0.058% (0.70 mV) and 0.087% (1.05 mV) | `release-eco-2`, `release-base-2` (ir) |
+| Static IR drop with fewer chip straps | 3% per rail | at most 0.74% (8.84 mV) with one strap per net at either end | | `ir-feed-2`, `ir-feed-3` (runs/ir_feed.rst) |
+| Power, workload at typical | reported | 138.78 mW | 135.68 mW | `release-eco-2`, `release-base-2` (power) |
+| DRC | clean | passed: main rule sets (590 rules) in `release-eco-2`, every rule set in `rebuild-3`'s sign-off of the same GDS, 0 markers | passed: main rule sets in `release-base-2`, every rule set in `rebuild-2`'s sign-off | `release-eco-2`, `release-base-2`, `rebuild-2`, `rebuild-3` (drc) |
+| LVS, antennas, routing | clean | passed, lvs 13 of 13, routing 7 of 7 | passed, lvs 13 of 13 | `release-eco-2`, `release-base-2` |
 | Equivalence, final to synthesized | proved | passed | passed | same (equiv) |
 | Final netlist to RTL | proved | 7 of 7 | 7 of 7 | same (rtl) |
 | Clock-domain crossings | listed schemes | passed | passed | same (crossings) |
@@ -97,20 +137,19 @@ measures name the earlier run that does.
 | Hold buffers on SRAM inputs | none | 2: missed | 2: missed | same |
 | Zone C local density (R4) | below 65% | 63.0% | 62.6% | same |
 | Port register skew | within the clock's setup uncertainty | 0.101 ns (`fft_*`), 0.047 ns (`mac_*`), 0.011 ns (`ring_*`) at slow | 0.088, 0.045 and 0.011 ns | same |
-| Scan chains shift | every chain | 8 of 8 | 8 of 8 | `scan-shift-kit2`, `make scan-shift` in `signoff-9`'s `make signoff-base` |
+| Scan chains shift | every chain | 8 of 8 | 8 of 8 | `make scan-shift` in `rebuild-3`'s and `rebuild-2`'s sign-off parts |
 | Control outputs after reset, four-state | never X or Z | none at 4,589 `clk` and 956 `ring_clk` edges (synthesized netlist, common to both) | | `tests/four_state/run.sh` |
-| Kit update: barred cells | none left | 0 of 27,200 | | `make eco-check` on `kit2` at 3426ead |
+| Kit update: barred cells | none left | 0 of 27,200 | | `make eco-check` on the rebuilt `kit2` in `rebuild-3` |
 | Kit update: touched cells | under 4% of the base's instances | 905, 0.58% of 155,328 | | same |
-| Kit update: macros, pins, outline | unchanged | unchanged | | `make eco-check`; `release-eco-1` (frozen) |
-| Hand-off views against the sign-off | agree with the sign-off's timing | 24 of 24 arcs within the check's 0.08 ns, largest 0.069 ns | | `handoff-4` (runs/handoff.rst) |
+| Kit update: macros, pins, outline | unchanged | unchanged | | `make eco-check`; `release-eco-2` (frozen) |
+| Hand-off views against the sign-off | agree with the sign-off's timing | 24 of 24 arcs within the check's 0.08 ns; largest 0.069 ns in `handoff-4`, whose views equal these but the SPEF dates | | `handoff-5` (runs/handoff.rst) |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
-single flat level with no partition. The release runs fed each net along every
-TopMetal1 strap. Both configurations now take the feed points of the chip's
-assumed TopMetal2 straps (10 um wide, 150 um per net; `make chip-feed`), with
-which the drop on `kit2` was 0.059% and 0.090% (`ir-feed-1`), and at most
-0.74% with a single strap per net (runs/ir_feed.rst). Setup on `kit2` is met by
-0.010 ns only, in the re-estimator's even lane (runs/eco_kit.rst).
+single flat level with no partition. Both configurations take the feed points
+of the chip's assumed TopMetal2 straps (`make chip-feed`); with a single strap
+per net at either end the drop stays at most 0.74% (runs/ir_feed.rst). Setup
+on `kit2` is met by 0.010 ns only, in the re-estimator's even lane
+(runs/eco_kit.rst).
 
 ## Status
 
@@ -128,6 +167,24 @@ IR and every other check of the sign-off but mutants on both designs; the
 hand-off views and their check (runs/handoff.rst); the release runs
 (runs/release.rst). The outline is frozen at 4,748.16 by 1,198.26 um
 (specification, Outline and RTL freeze).
+
+Closed in 1.0.1: `make signoff` from an empty build folder on a clean
+checkout. It first stopped in its first minute, because the stock flow
+started the steps of one call together under the caller's `-j2`; every
+stock-flow call now runs its steps in order, and `make -j4 synth` on a
+clean checkout passes (runs/rebuild.rst). Its one-piece run, `rebuild-1`
+on a clean clone of 3993f98, resumed through its stamps as `rebuild-2` and
+`rebuild-3` at 438c711 with no stage run by hand, rebuilt every stage of
+the signed-off line byte for byte: `make rebuild-compare` found all 26
+recorded outputs equal, `closing2` and `kit2` included (each GDS equal by
+KLayout's `strmcmp`, its digest other by its write dates). Both sign-off
+parts ended SIGNOFF OPEN on the mutant shortfall alone with every DRC rule
+set and their own checks passed, and `make signoff` ended with `base 0` and
+`eco 0`. The release runs at the release commit f36845d on the rebuilt
+databases, `release-eco-2` and `release-base-2`, ended SIGNOFF FAIL on the
+mutant shortfall alone, and the hand-off check on the rebuilt `kit2` passed
+(`handoff-5`). The IR drop with the chip's assumed feed and the largest
+TopMetal2 pitch are in the integration guide.
 
 Open, each with its figure in `signoff/pending` or the table above:
 
@@ -174,26 +231,6 @@ Open, each with its figure in `signoff/pending` or the table above:
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
   still drive SRAM inputs. The closing ECO's retap estimated its moves before
   rerouting, and no later pass moved a tap. Zone C meets R4.
-- `make signoff` on an empty build folder stopped in its first minute,
-  because the stock flow started the steps of one call together under the
-  caller's `-j2`; every stock-flow call now runs its steps in order, and
-  `make -j4 synth` on a clean checkout passes (runs/rebuild.rst). Its
-  one-piece run, `rebuild-1` on a clean clone of 3993f98 with an empty
-  build folder, resumed through its stamps as `rebuild-2` and `rebuild-3`
-  at 438c711 with no stage run by hand, has rebuilt every stage of the
-  signed-off line byte for byte: `make rebuild-compare` found all 26
-  recorded outputs equal, `closing2` and `kit2` included (each GDS equal by
-  KLayout's `strmcmp`, its digest other by its write dates). The base's
-  sign-off part ended SIGNOFF OPEN on mutants alone with its own checks
-  passed (`rebuild-2`), and so did the kit line's (`rebuild-3`: 29 checks
-  passed, the figures of `signoff-eco-5` but power 138.782 mW, DRC with
-  every rule set clean, kit, ECO and scan-shift checks passed);
-  `make signoff` ended with `base 0` and `eco 0`. The base's release run
-  at the release commit f36845d on the rebuilt `closing2`,
-  `release-base-2`, ended SIGNOFF FAIL on the mutant shortfall alone; the
-  hand-off check on the rebuilt `kit2` passed (`handoff-5`, 24 of 24 arcs,
-  views equal to `handoff-4`'s but the SPEF dates); the release run of the
-  rebuilt `kit2` and the release note of 1.0.1 are still to come.
 - The kit ECO's first pass reroutes about 48,000 nets. A trial that kept
   the wires of inverters widened in place (38,000 nets rerouted) did not
   shorten the route, whose time is in whole-block work per router call; the
@@ -205,9 +242,9 @@ Open, each with its figure in `signoff/pending` or the table above:
   lines that read the sign-off's SPEF and report the timing; moving them
   into `flow/scripts/eco_repair.tcl` reruns both ECO lines, so it waits for
   their next change.
-- The sign-off's rtl check rests 26 of 46,668 compare points, in the
-  re-estimator's even lane, on 20,000 random cycles rather than a full
-  proof, on both designs.
+- The sign-off's rtl check rests 26 of 46,668 compare points on `closing2`
+  and 25 on `kit2`, in the re-estimator's even lane, on 20,000 random cycles
+  rather than a full proof (`release-base-2`, `release-eco-2`).
 
 ## Using the repository
 
@@ -274,7 +311,7 @@ and its resumptions `rebuild-2` and `rebuild-3`):
 | Sign-off of `closing2`, with every DRC rule set | 8 | 3 h 20 min (3 h 37 min with its own checks in `rebuild-2`) | `signoff-9` |
 | Sign-off of `kit2`, with every DRC rule set | 8 | 2 h 53 min (2 h 42 min with its own checks in `rebuild-3`) | `signoff-eco-5` |
 | Release run of `closing2` (main DRC rule sets) | 6 | 50 min (56 min in `release-base-2`, beside the kit ECO) | `release-base-1` |
-| Release run of `kit2` (main DRC rule sets) | 8 | 47 min | `release-eco-1` |
+| Release run of `kit2` (main DRC rule sets) | 8 | 47 min (44 min in `release-eco-2`, alone) | `release-eco-1` |
 | Own checks after each sign-off | 1 to 3 | about 20 min, and 8.5 min of `make proofs` after the bases | `signoff-9`, `proofs-2` |
 
 The kit ECO runs beside the base's sign-off, so `make signoff` from an
