@@ -280,6 +280,19 @@ Open items at release 1.0
 - The own targets of the SRAM clock leads and of the hold buffers on SRAM
   inputs (``signoff/pending``), which the sign-off does not judge.
 
+After the run, ``make targets-check FINAL_VARIANT=kit2
+SIGNOFF_RC=build/signoff/tdec_eco_release/parasitics`` at f36845d timed the
+rebuilt ``kit2`` with this run's extraction (00:04 to 00:09, 27 December)
+and printed ``TARGETS CHECK OPEN (0 failed, 6 open)``: starting utilization
+52.77%, zone C at most 63.0%, port-register skew 0.101, 0.047 and 0.011 ns
+at slow, and open only on its two pending rows, with the SRAM clock leads of
+the table in the README (0.726 to 1.088 ns at slow, 0.270 to 0.439 ns at
+fast) and 2 hold buffers on SRAM inputs. The other own checks of the rebuilt
+databases ran inside ``make signoff`` (runs/rebuild.rst): on ``closing2`` the
+scan shift, four-state simulation, targets check and ``make proofs``, on
+``kit2`` the kit check, ECO check and scan shift; the hand-off check is
+``handoff-5`` (runs/handoff.rst).
+
 Open items at release 1.0.1
 ---------------------------
 
