@@ -123,7 +123,7 @@ signoff-fix-run:
 	SCAN_SHIFT_BUILD=build/scan_shift_kit3 $(MAKE) --no-print-directory scan-shift \
 		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/kit3/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory early-end-fixed || status=1; \
-	$(MAKE) --no-print-directory four-state FLOW_VARIANT=fixed || status=1; \
+	FOUR_STATE_BUILD=build/four_state_fixed $(MAKE) --no-print-directory four-state FLOW_VARIANT=fixed || status=1; \
 	$(MAKE) --no-print-directory targets-check FINAL_VARIANT=kit3 SIGNOFF_RC=build/signoff/tdec_fix/parasitics || status=1; \
 	exit $$status
 
