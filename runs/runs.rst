@@ -669,8 +669,8 @@ sign-off's own extraction at each corner.
      -
      - 0 routing and antenna violations
      - three cells added; ``eco-check`` PASS (908 touched); ``kit3`` 4 of 4
-       checks passed, ``kit2`` fails equiv on 12 sequencer registers;
-       recorded on the branch
+       checks passed, ``kit2`` fails equiv on 12 sequencer registers; see
+       runs/fix_eco.rst
    * - ``fix-eco-base-2``, ``fix-check-3``, ``fix-check-4``
      - 5936400 (branch ``h-fix``)
      - ``make eco-fix-run`` on ``closing2-3`` (variant ``closing3``), then
@@ -682,7 +682,21 @@ sign-off's own extraction at each corner.
      -
      - 0 routing and antenna violations
      - three cells added; 4 of 4 checks passed (routing in its rerun, after
-       a memory guard stopped the first); recorded on the branch
+       a memory guard stopped the first); the base is not taken further,
+       since the fix goes into ``kit2`` alone (runs/fix_eco.rst)
+   * - ``fix-eco-3``
+     - bbaca51, variant ``kit3``
+     - ``make signoff-fix`` in the one-piece run's build folder: the stage
+       ``eco_fix`` (extraction of ``kit2`` under ``signoff/tdec_fix.toml``,
+       the three-cell edit, final report and GDS) and ``make synth-fixed``
+     - +0.058 (ECO view)
+     - 0
+     - +0.034 (ECO view)
+     -
+     - 0 routing and antenna violations
+     - every stage to ``kit2`` kept its stamp; 4,056 s; ``eco-check`` PASS
+       (908 touched, 0.58%); ODB, Verilog and DEF equal to ``fix-eco-2``'s;
+       see runs/fix_eco.rst
 
 Records
 -------
@@ -691,8 +705,8 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/placement.rst``, ``runs/clock_tree.rst``, ``runs/routing.rst``,
 ``runs/eco.rst``, ``runs/closure.rst``, ``runs/worst_paths.rst``,
 ``runs/kit_update.rst``, ``runs/eco_kit.rst``, ``runs/signoff.rst``,
-``runs/handoff.rst``, ``runs/release.rst``, ``runs/ir_feed.rst`` and
-``runs/rebuild.rst``. The routed pictures are from
+``runs/handoff.rst``, ``runs/release.rst``, ``runs/ir_feed.rst``,
+``runs/rebuild.rst`` and ``runs/fix_eco.rst``. The routed pictures are from
 ``closing2-3`` (``runs/routed.png``) and ``kit2-1``
 (``runs/routed_kit2.png``), both by ``make routed-picture``, and
 ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).

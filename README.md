@@ -205,27 +205,16 @@ Open, each with its figure in `signoff/pending` or the table above:
   estimate beat hangs when the block before it ended the demapper's
   re-estimation sweep early (an overfull symbol 0 followed by a notch of
   unloaded pairs). The early end leaves carriers in the demapper's lanes,
-  and the next data sweep never ends. `make early-end` shows it (gaps
-  seeds 4, 6 and 8 of 10 hang) and fails; it is a listed miss, kept out of
-  `make ci` and out of the sign-off's bench, whose runs must all pass on
-  the RTL for its mutants check to count (verification guide, Known
-  faults; own row `fault-early-end`). Both signed-off layouts carry the
-  fault. The RTL change that removes it (the demapper reports a sweep done
-  only with no carrier in flight), with its results, waits on the branch
-  `h-fix`. A placement of that RTL (`fix-place-1`) ended at -0.53 ns worst
-  slack against the signed-off line's -0.22 ns. On that branch a change
-  of three cells on the routed `kit2` takes it in instead (`make eco-fix`,
-  variant `kit3`, `fix-eco-2`): routed with 0 violations, `make eco-check`
-  passed, and the sign-off's design, equiv, rtl and routing checks pass
-  on `kit3` against the fixed RTL (`fix-check-1`), where `kit2` fails equiv
-  on the 12 sequencer registers that read the demapper's done
-  (`fix-check-2`). The same three cells on `closing2` give `closing3`
-  (`fix-eco-base-2`), which passes the same four checks (`fix-check-3`,
-  `fix-check-4`). The rest of the sign-off has not run on either. The
-  branch's flow synthesizes the signed-off line from release 1.0's RTL at
-  its commit, which gives the signed-off `1_synth.odb` byte for byte, and
-  chains each stage on the databases before it; the whole line and both
-  sign-offs are to run again on it.
+  and the next data sweep never ends. `make early-end` shows it on the
+  frozen RTL (gaps seeds 4, 6 and 8 of 10 hang) and fails; it is a listed
+  miss of the frozen RTL, `closing2` and `kit2`, kept out of `make ci` and
+  out of the sign-off's bench (verification guide, Known faults; own row
+  `fault-early-end`). The fix is an ECO, so the frozen RTL and its line stay
+  as they are: the patch `eco/demapper_done.patch` makes the demapper
+  report a sweep done only with no carrier in flight, `make early-end-fixed`
+  passes all ten seeds on the patched copy, and `make eco-fix` takes it into
+  the routed `kit2` by three cells as `kit3`, which `signoff/tdec_fix.toml`
+  judges against the patched RTL (runs/fix_eco.rst). FIX_STATUS
 - SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
   (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
@@ -257,7 +246,7 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`) and both passes of the kit ECO (variant `kit2`); the complete sign-off of `closing2` under `signoff/tdec.toml` with the own checks below and `make proofs` (`make signoff-base`), beside the kit ECO, and then that of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check` and the scan shift of `kit2` (`make signoff-eco`), each with `--record`; a lock holds every sign-off run apart from the others; fails if either line does |
+| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`), both passes of the kit ECO (variant `kit2`) and the demapper fix ECO (variant `kit3`); the complete sign-off of `closing2` under `signoff/tdec.toml` with the own checks below and `make proofs` (`make signoff-base`), beside the kit ECO, then that of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check` and the scan shift of `kit2` (`make signoff-eco`), and that of `kit3` under `signoff/tdec_fix.toml` with `make kit-check eco-check`, the scan shift of `kit3`, `make early-end-fixed`, the four-state simulation of the fixed netlist and the targets check of `kit3` (`make signoff-fix`), each with `--record`; a lock holds every sign-off run apart from the others; fails if any part does |
 | `make scan-shift` | shifts a stream through each scan chain of the final database, variant `closing2` unless `FINAL_VARIANT` names another (`tests/scan_shift/run.sh`) |
 | `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
 | `make targets-check` | utilization, zone C density, SRAM clock lead, hold buffers on SRAM inputs and port-register clocks of the final database, timed with the sign-off's extraction in `SIGNOFF_RC` (`tests/targets_check.py`) |
@@ -275,6 +264,10 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `KIT_FINAL` (default `kit2`; `flow/scripts/kit_check.tcl`) |
 | `make proofs` | the own equivalence proofs of the surviving mutants, each with its variant that must fail, with SymbiYosys (`tests/formal/run.sh`, about 8 minutes on one core) |
 | `make early-end` | the gaps run with seeds 1 to 10 on a block that ends its re-estimation sweep early followed by a block with a single estimate beat (`tests/early_end/run.sh`, about 9 minutes with 3 jobs); a known fault of the RTL, so it fails and is not part of `make ci` (verification document, Known faults) |
+| `make eco-rtl` | the ECO design's RTL in `build/eco`: a copy of `rtl/` with the patches in `eco/` applied, and a design file that lists it, which `signoff/tdec_fix.toml` reads |
+| `make synth-fixed` | synthesis of `build/eco` as the variant `fixed`, the netlist that `signoff/tdec_fix.toml` compares `kit3` with |
+| `make eco-fix` | the demapper fix ECO on `kit2` (`flow/scripts/eco_fix.tcl`, three cells), timed with the sign-off's extraction of `kit2`, as the variant `kit3`, then `make kit-check eco-check` on it |
+| `make early-end-fixed` | `make early-end` on the ECO design's RTL in `build/eco`, which must pass |
 | `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
 | `make chip-feed` | feed points of assumed chip TopMetal2 straps (`CHIP_FEED_PITCH`, `CHIP_FEED_WIDTH`, `CHIP_FEED_OFFSET` in um) on the TopMetal1 straps of `KIT_FINAL`, written to `signoff/chip_feed.toml` for the sign-off's ir check (`flow/scripts/chip_feed.tcl`, runs/ir_feed.rst) |
 
