@@ -10,8 +10,10 @@ around the block and which views describe it.
 
 The block that you receive is the kit-update ECO after its second pass,
 flow variant ``kit2`` (``kit2-1`` in the run record Kit-update ECO on the
-routed database), released as 1.0. Every figure below is of ``kit2`` and
-names the run that made it. ``signoff-eco-5`` is the complete sign-off run
+routed database), released as 1.0 and, rebuilt byte for byte from a clean
+checkout, as 1.0.1. Every figure below is of ``kit2`` and names the run that
+made it. The demapper fix ECO on ``kit2`` gives the variant ``kit3``, which
+differs from it by three cells inside the block (see Demapper fix ECO). ``signoff-eco-5`` is the complete sign-off run
 on ``kit2`` (``signoff run signoff/tdec_eco.toml -j 8 --record``), and
 ``handoff-4`` is the run of the hand-off views and their check (run record
 Hand-off views). What the sign-off leaves open is listed under Known limits
@@ -24,10 +26,10 @@ Views
 ``build/tdec/handoff/<variant>``. It only reads what the flow has built and
 depends on no flow target, and it stops with a message when the database or
 the GDS of the variant is missing. ``HANDOFF_VARIANT`` names the flow variant
-under ``build/tdec/results/ihp-sg13g2/tdec`` (``kit2`` by default), so the
-released views come from::
+under ``build/tdec/results/ihp-sg13g2/tdec`` (``kit3``, the fix ECO, by
+default), so the views of release 1.0.1 come from::
 
-   make -j2 handoff
+   make -j2 handoff HANDOFF_VARIANT=kit2
 
 The variant sets the defaults of the other make variables:
 
@@ -35,7 +37,7 @@ The variant sets the defaults of the other make variables:
    :header-rows: 1
 
    * - Variable
-     - Default for ``kit2`` and ``kit``
+     - Default for ``kit3``, ``kit2`` and ``kit``
      - Default for other variants
      - Use
    * - ``RCX_RULES_slow``, ``_typical``, ``_fast``
@@ -52,7 +54,8 @@ The variant sets the defaults of the other make variables:
      - the same
      - folder of the cell Liberty files
    * - ``HANDOFF_SIGNOFF``
-     - ``build/signoff/tdec_eco``
+     - ``build/signoff/tdec_fix`` for ``kit3``, ``build/signoff/tdec_eco``
+       for the others
      - ``build/signoff/tdec``
      - sign-off run that ``make handoff-check`` compares with
 
@@ -352,10 +355,12 @@ Metal5 straps, to the SRAMs' supply pins. The sign-off's ``grid`` check
 passed on ``kit2`` (``signoff-eco-5``).
 
 The workload used 138.8 mW at the typical corner, about 116 mA at
-1.2 V on average (``signoff-eco-5``). The sign-off's ``ir`` check feeds each
-net along the whole length of every TopMetal1 strap, and found a static drop
-of 0.05% on VDD (0.65 mV) and 0.09% on VSS (1.06 mV) at worst
-(``signoff-eco-5``). The chip must provide:
+1.2 V on average (``signoff-eco-5``). Fed along the whole length of every
+TopMetal1 strap, the sign-off's ``ir`` check found a static drop of 0.05% on
+VDD (0.65 mV) and 0.09% on VSS (1.06 mV) at worst (``signoff-eco-5``). Fed
+from the chip's assumed TopMetal2 straps below, as the sign-off now is, the
+release run of 1.0.1 (``release-eco-2``) read 0.059% on VDD (0.71 mV) and
+0.090% on VSS (1.08 mV). The chip must provide:
 
 * Horizontal TopMetal2 straps across the block that cross every TopMetal1
   strap, with TopVia2 at each crossing of a strap of the same net.
@@ -457,19 +462,21 @@ counted from the mean ``ring_clk`` arrival of 0.473 ns at the slow corner
 Known limits and open items
 ---------------------------
 
-These hold for ``kit2``, release 1.0.
+These hold for ``kit2``, releases 1.0 and 1.0.1, and for ``kit3`` but
+where the Demapper fix ECO section says otherwise.
 
 * The block is not signed off. Its complete sign-off (``signoff-eco-5``)
   passed 29 checks, among them setup, hold, electrical, lvs, rtl, IR and DRC with every rule set, and ended SIGNOFF OPEN on the mutant item alone. The benches catch 24 of 30 mutants against the 26 needed
-  (``signoff/pending``), and the release run (``release-eco-1``) fails on
+  (``signoff/pending``), and the release runs (``release-eco-1``,
+  ``release-eco-2``) fail on
   that item alone. None of this changes what the chip must provide.
 * Setup is met by 0.010 ns at the slow corner, on paths inside the
   re-estimator's even lane. No port path is near its budget (see Port
   budgets), so the margin does not move the chip's constraints, but a
   derate larger than the sign-off's 5% would show misses there.
-* The sign-off's IR-drop check feeds every TopMetal1 strap along its whole
-  length. The runs with the chip's feed (see Power) are not part of the
-  sign-off, and leave out the drop in TopMetal2 and TopVia2.
+* The sign-off's IR-drop check feeds the block at the crossings of the
+  chip's assumed TopMetal2 straps with ideal supplies, and leaves out the
+  drop in TopMetal2 and TopVia2 (see Power).
 * The timing models carry no on-chip variation derate (see Views), and the
   hand-off check compares setup arcs and the late clock-to-output only.
 * The SRAM clock leads and the hold buffers on SRAM inputs miss their

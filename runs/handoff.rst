@@ -461,3 +461,21 @@ of the kit line's sign-off in that run; 22:21:45 to 22:26:52 on 26 December
 SHA-256 (GDS, abstract LEF, netlist, the three Liberty views and both SDC
 files) but the three SPEF files, which differ only in their ``*DATE``
 line.
+
+handoff-6, the demapper fix ECO
+-------------------------------
+
+``make handoff HANDOFF_VARIANT=kit3`` (one job) at commit bbaca51 on
+``kit3`` from ``fix-eco-3``, 01:21 to 01:45 on 27 December 2026 beside the
+sign-off of ``kit3``, then ``make handoff-check HANDOFF_VARIANT=kit3``
+against that sign-off's timing (``build/signoff/tdec_fix``) once its slack
+check had ended. The check printed ``PASS 24 arcs compared, 0 failures``,
+the largest difference 0.069 ns against the tolerance of 0.080 ns.
+
+Against the views of ``kit2`` (``handoff-5``), the abstract LEF is equal by
+its SHA-256, so the pins, obstructions and outline are unchanged. The three
+Liberty views differ by at most 3.3 ps in any table value (563 tables a
+corner) and by 2.5 um2 in area, the three added cells. The two SDC files
+name another register's clock pin as the ``-reference_pin`` of the port
+delays (``u_reestimator/u_stream/next_duo[13]`` in place of
+``next_duo[4]``), with the same delays. The netlist holds the three cells.

@@ -26,9 +26,12 @@ release run `release-base-2`. The complete runs of the one-piece rebuild,
 with DRC of every rule set, ended SIGNOFF OPEN on that item alone. Neither
 configuration is signed off (only SIGNOFF PASS is), and every open item
 stands in `signoff/pending` or in the list under Status. A functional fault
-found after 1.0 is open in both designs: a block that directly follows an
-early end of the re-estimation sweep can hang the decoder (Status, and the
-verification guide's Known faults).
+found after 1.0 is held by both designs of 1.0.1: a block that directly
+follows an early end of the re-estimation sweep can hang the decoder
+(verification guide, Known faults). Its fix is an ECO after 1.0.1: a patch of
+the demapper in `eco/`, taken into `kit2` by three cells as the variant
+`kit3` and judged by its own configuration, `signoff/tdec_fix.toml`
+(runs/fix_eco.rst). KIT3_SUMMARY
 
 ## Release 1.0.1
 
