@@ -475,7 +475,7 @@ the largest difference 0.069 ns against the tolerance of 0.080 ns.
 Against the views of ``kit2`` (``handoff-5``), the abstract LEF is equal by
 its SHA-256, so the pins, obstructions and outline are unchanged. The three
 Liberty views differ by at most 3.3 ps in any table value (563 tables a
-corner) and by 2.5 um2 in area, the three added cells. The two SDC files
+corner), and their area field by 2.5 um2. The two SDC files
 name another register's clock pin as the ``-reference_pin`` of the port
 delays (``u_reestimator/u_stream/next_duo[13]`` in place of
 ``next_duo[4]``), with the same delays. The netlist holds the three cells.
