@@ -459,6 +459,24 @@ The ring ports have 18 ns of the 40 ns period on each side of the block,
 counted from the mean ``ring_clk`` arrival of 0.473 ns at the slow corner
 (``signoff-eco-5``).
 
+Demapper fix ECO
+----------------
+
+The frozen RTL can hang on a block that directly follows an early end of the
+demapper's re-estimation sweep (verification guide, Known faults), and so can
+``kit2``. The variant ``kit3`` takes the fix in as an ECO on ``kit2``: three
+cells drive the demapper's ``done`` net (run record Demapper fix ECO), and
+``signoff/tdec_fix.toml`` judges the result against the frozen RTL with the
+patch in ``eco/`` applied. For the chip nothing else changes. The abstract of
+``kit3`` equals that of ``kit2``, so pins, obstructions, straps and outline
+are the same. Its Liberty views differ from those of ``kit2`` by at most
+3.3 ps, and the hand-off check passed on them (``handoff-6``, 24 of 24 arcs
+within 0.069 ns). Its sign-off
+(``fix-signoff-1``) passed setup (+0.010 ns) and hold (+0.034 ns) as on
+``kit2``, and had not ended its DRC with every rule set when this guide was
+written. ``kit3`` has had no release run yet, so the released design is still
+``kit2``.
+
 Known limits and open items
 ---------------------------
 

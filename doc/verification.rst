@@ -372,6 +372,11 @@ The sign-off's bench on the copy (``signoff run signoff/tdec_fix.toml
 --only lock,design,bench``) passed its twelve runs, with
 ``bench_block_cycles`` at 10,628 as on the frozen RTL.
 
+In the complete sign-off of ``kit3`` (``fix-signoff-1``, run record Demapper
+fix ECO) the bench, coverage, gate-level runs, equiv and rtl checks passed on
+the patched RTL, and the mutants check drew the same mutants as on the
+frozen RTL and left the same survivors.
+
 One case stays unchecked: a block that cuts another in its data phase and
 whose first data beat directly follows its marked estimate beat. The
 demapper's clock keeps running through a cut, and no run checks whether the

@@ -115,3 +115,65 @@ limit (1,000 each of STA-1648 and STA-1650) all name instances and nets that
 the kit ECO added (``kit_*``), which the session does not find, so those
 nets are estimated on placement inside the ECO. The sign-off reads its own
 extraction.
+
+fix-signoff-1: the sign-off of kit3
+-----------------------------------
+
+``signoff run signoff/tdec_fix.toml -D variant=kit3 -j 8 --record`` inside
+``make signoff-fix``, started at 01:16 on 27 December 2026 after the stage
+``eco_fix`` and the ``fixed`` synthesis. By 04:50 it had printed these lines
+(notes left out but for the open item):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  size         2 of 2 items passed, 105 s
+   PASS  structure    7 of 7 items passed, 179 s
+   PASS  bench        16 of 16 items passed, 200 s
+   PASS  placement    3 of 3 items passed, 354 s
+   PASS  antenna      1 of 1 items passed, 443 s
+   PASS  crossings    7 of 7 items passed, 521 s
+   PASS  equiv        6 of 6 items passed, 674 s
+   PASS  coverage     7 of 7 items passed, 740 s
+   PASS  grid         7 of 7 items passed, 817 s
+   PASS  frozen       4 of 4 items passed, 1102 s
+   PASS  parasitics   3 of 3 items passed, 1194 s
+   PASS  electrical   19 of 19 items passed, 1194 s
+   PASS  slack        39 of 39 items passed, 1209 s
+   PASS  corners      15 of 15 items passed, 1213 s
+   PASS  gatesim      24 of 24 items passed, 1681 s
+   PASS  macros       19 of 19 items passed, 1764 s
+   PASS  power        4 of 4 items passed, 1767 s
+   PASS  exceptions   3 of 3 items passed, 1968 s
+   PASS  constrained  19 of 19 items passed, 1971 s
+   PASS  clocks       16 of 16 items passed, 1972 s
+   PASS  sdc          23 of 23 items passed, 1980 s
+   OPEN  mutants      1 of 2 items passed, 2294 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  routing      7 of 7 items passed, 2645 s
+   PASS  ir           2 of 2 items passed, 3175 s
+   PASS  rtl          7 of 7 items passed, 3187 s
+   PASS  lvs          13 of 13 items passed, 3475 s
+
+The drc check, with every rule set, had started at 01:50; one extra rule set
+(``extra0``, one thread) was still running at 04:50, as in ``rebuild-3``,
+where the same check took 9,433 s. The run's verdict, its figures line and
+the own checks that ``make signoff-fix`` runs after it (kit and ECO checks,
+scan shift of ``kit3``, ``make early-end-fixed``, the four-state simulation
+of the ``fixed`` netlist and the targets check of ``kit3``) were not in when
+this record was written, and the part's stamp was not written. Up to there,
+every check passed but mutants, which stayed open on the pending row
+``tdec_fix:mutants:all``: the sign-off drew the same mutants on the patched
+RTL and left the same survivors (5, 12, 15, 25, 28 and 30, and 90, 91, 93 and
+95 in control logic). equiv proved ``kit3`` against the ``fixed`` netlist
+and rtl against the patched RTL (25 of 46,668 compare points on 20,000
+random cycles); the bench's twelve runs and the 24 gate-level runs passed;
+``frozen`` passed 4 of 4 against ``closing2``.
+
+From the sign-off's timing tables (``timing/<mode>/<corner>/sta.tsv``) the
+worst setup slack in ``func`` at slow is +0.00974 ns at
+``u_reestimator/u_odd/used``, and the worst hold slack at fast +0.0345 ns at
+``u_xbar/core_in_lb[1]``, in both modes, as on ``kit2`` (+0.009742 and
++0.034437 ns in ``release-eco-2``).

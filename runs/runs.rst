@@ -697,6 +697,19 @@ sign-off's own extraction at each corner.
      - every stage to ``kit2`` kept its stamp; 4,056 s; ``eco-check`` PASS
        (908 touched, 0.58%); ODB, Verilog and DEF equal to ``fix-eco-2``'s;
        see runs/fix_eco.rst
+   * - ``fix-signoff-1``, ``handoff-6``
+     - bbaca51, variant ``kit3``
+     - ``signoff run signoff/tdec_fix.toml -D variant=kit3 -j 8 --record``
+       inside ``make signoff-fix``; ``make handoff`` and ``make
+       handoff-check`` on ``kit3``
+     - +0.010
+     - 0
+     - +0.034
+     -
+     - not ended (every rule set)
+     - 27 checks passed, mutants open (24 of 30, same survivors); DRC with
+       every rule set, verdict and own checks not in by the end of the
+       session; hand-off check 24 of 24 arcs; see runs/fix_eco.rst
 
 Records
 -------

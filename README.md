@@ -31,7 +31,11 @@ follows an early end of the re-estimation sweep can hang the decoder
 (verification guide, Known faults). Its fix is an ECO after 1.0.1: a patch of
 the demapper in `eco/`, taken into `kit2` by three cells as the variant
 `kit3` and judged by its own configuration, `signoff/tdec_fix.toml`
-(runs/fix_eco.rst). KIT3_SUMMARY
+(runs/fix_eco.rst). Its complete sign-off (`fix-signoff-1`, inside `make
+signoff-fix`) passed every check that had ended by this record, 27 of them,
+setup (+0.010 ns) and hold (+0.034 ns) among them, with mutants open on the
+same shortfall; see Status for what had not ended. `kit3` has had no release
+run yet.
 
 ## Release 1.0.1
 
@@ -217,7 +221,17 @@ Open, each with its figure in `signoff/pending` or the table above:
   report a sweep done only with no carrier in flight, `make early-end-fixed`
   passes all ten seeds on the patched copy, and `make eco-fix` takes it into
   the routed `kit2` by three cells as `kit3`, which `signoff/tdec_fix.toml`
-  judges against the patched RTL (runs/fix_eco.rst). FIX_STATUS
+  judges against the patched RTL (runs/fix_eco.rst). `fix-eco-3` wrote
+  `kit3` with every stamp of the line kept, equal by SHA-256 to the
+  branch trial's, routed clean, with `make eco-check` passed (908 touched
+  cells). Its sign-off, `fix-signoff-1` (`make signoff-fix`, 01:16 on
+  27 December), passed 27 checks, among them bench, equiv, rtl, gatesim,
+  slack (setup +0.010 ns, hold +0.034 ns), frozen, lvs, routing and IR, and
+  left mutants open on the same 24 of 30 and the same survivors; the hand-off
+  check passed on `kit3` (`handoff-6`). Its DRC with every rule set was still
+  running when this record was written, so the part's verdict, its own
+  checks after it and its stamp are not in: the sign-off is not complete.
+  `make early-end-fixed` passed all ten seeds on the patched RTL on its own.
 - SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
   (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
