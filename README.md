@@ -248,6 +248,11 @@ Open, each with its figure in `signoff/pending` or the table above:
   lines that read the sign-off's SPEF and report the timing; moving them
   into `flow/scripts/eco_repair.tcl` reruns both ECO lines, so it waits for
   their next change.
+- The fix ECO's stage (`make eco-fix` in `flow/flow.mk`) and its sign-off
+  part (`make signoff-fix` in the Makefile) repeat the shape of the kit
+  ECO's second pass and of its sign-off part (two pairs found by the
+  duplicates tool). They are not folded into shared make functions yet,
+  since a change to the Makefile reruns every sign-off part.
 - The sign-off's rtl check rests 26 of 46,668 compare points on `closing2`
   and 25 on `kit2`, in the re-estimator's even lane, on 20,000 random cycles
   rather than a full proof (`release-base-2`, `release-eco-2`).
