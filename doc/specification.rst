@@ -414,20 +414,20 @@ half-iteration takes 559 cycles.
 Size
 ----
 
-The synthesis of the frozen RTL (``CORES`` = 2) has 142,560 cells, 133,803
-without buffers and ties, against the first estimate of 34,000. The SISO cores
-take about 28,000 each, the demapper 37,000 and the re-estimator 39,000, where
-the estimate allowed 11,000, 7,000 and 5,000. The count comes from the
-arithmetic that the algorithm above needs at two carriers per cycle, and the
-function was neither cut nor padded. ``CORES`` stays 2, since one core takes
-about 16,800 cycles a block. The per-unit figures are in the placement record
-of ``place-4``.
+The plan is the requirements' estimate of about 34,000 cells (``cells`` in
+the limits), and the sign-off's size check allows 1.5 times that, 51,000.
+The synthesized netlist of the released design has 142,718 cells
+(``synth_cells`` of ``release-eco-2`` and ``release-base-2``), 4.2 times the
+plan, so the size check fails and stands as a listed miss in
+``signoff/pending``.
 
-The planned size was therefore corrected to that first synthesis: the plan is
-now 268,000 cells, twice the 133,803 logic cells, because synthesis settings
-alone (the ABC script, the adder and multiplier maps) moved the count by up to
-half in the synthesis runs. The sign-off's size check allows 1.5 times the
-plan, and the frozen RTL passes it (133,800 of 268,000 planned).
+The SISO cores take about 28,000 cells each, the demapper 37,000 and the
+re-estimator 39,000, where the architecture's estimate allowed 11,000, 7,000
+and 5,000 (first synthesis, 133,803 cells without buffers and ties; the
+per-unit figures are in the placement record of ``place-4``). The count
+comes from the arithmetic that the algorithm above needs at two carriers per
+cycle, and the function was neither cut nor padded to reach a figure.
+``CORES`` stays 2, since one core takes about 16,800 cycles a block.
 
 Outline and RTL freeze
 ----------------------

@@ -1,10 +1,8 @@
 # Jellyfish-TDEC sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-# Planned size: the first synthesis at CORES = 2 counted 133,803 logic cells (buffers and
-# ties aside), against the first estimate of about 34,000; the plan is corrected to that
-# count, and set at twice it, since synthesis settings alone move the count by half.
-cells = 268000
+# Planned size: the requirements' estimate of about 34,000 instances
+cells = 34000
 
 [[corner]]
 name = "slow_1p08V_125C"

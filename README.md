@@ -128,7 +128,7 @@ the earlier run on the same database that does.
 | Hold, every mode, fast corner, routed | met | met; +0.034 ns | met; +0.039 ns | same |
 | Recovery and removal, every mode | met | met; recovery +3.288 ns in `func` and +1.246 ns in `shift` at slow | met; +3.669 ns and +1.373 ns | same (slack); the sign-off's `sta.tsv` of each mode |
 | Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | met, 19 of 19 | same (electrical) |
-| Synthesized cells | at most 1.5 times the 268,000 planned | 133,960 | 133,960 | same (size) |
+| Synthesized cells | about 34,000 (estimate); the size check allows 1.5 times | 142,718: missed | 142,718: missed | same (size), `synth_cells` |
 | Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-4` (goals); `release-eco-2` (frozen) |
 | Starting utilization | 52% | 52.77% | 52.77% | `make targets-check` |
 | Static IR drop, fed from the chip's assumed TopMetal2 straps (10 um, 150 um per net, 504 points a rail) | 3% per rail | passed; 0.059% (VDD, 0.71 mV) and 0.090% (VSS, 1.08 mV) | passed; 0.058% (0.70 mV) and 0.087% (1.05 mV) | `release-eco-2`, `release-base-2` (ir) |
@@ -195,6 +195,12 @@ TopMetal2 pitch are in the integration guide.
 
 Open, each with its figure in `signoff/pending` or the table above:
 
+- Size: the synthesized netlist has 142,718 cells (`release-eco-2`,
+  `release-base-2`), 4.2 times the requirements' estimate of about 34,000,
+  which is the plan; the size check allows 1.5 times the plan, so it fails
+  in every configuration and stands in `signoff/pending`. The cells go to
+  the arithmetic of the SISO cores, the demapper and the re-estimator
+  (specification, Size).
 - Mutants: 24 of 30 (26 needed) in both configurations, so neither release
   run passes. The sign-off's prover left all six survivors undecided, and
   its limits (20 s and 36 s of CPU time) do not grow with `patience`. Seven
