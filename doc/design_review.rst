@@ -64,7 +64,7 @@ specification and RTL were written.
        carrier pair index and a first-beat marker, and the ingest discards
        beats until a block's first estimate beat.
      - Bench runs ``core_reset`` (a reset in each phase, an access in the
-       first cycle after release) and ``preamble_cut``.
+       first cycle after release) and ``cut_preamble``.
    * - R6
      - medium
      - A ring reset while the core captures the iteration register leaves
@@ -74,7 +74,7 @@ specification and RTL were written.
        holds its data until the acknowledge falls, a transfer cut by a
        reset is sent again, and the core samples configuration only at
        block start.
-     - Bench run ``crossing_resets`` (a reset in each cycle of a
+     - Bench run ``transfer_resets`` (a reset in each cycle of a
        configuration and of a status transfer) and the ring unit test.
    * - R7
      - medium
@@ -84,7 +84,7 @@ specification and RTL were written.
      - Fields past the capacity are written with 0 and an excess is
        dropped, each with a status bit. Iteration counts of 0 are taken as
        1, with a status bit.
-     - Bench run ``tone_map_limits`` against the model's ``underfill``,
+     - Bench run ``fill_iters`` against the model's ``underfill``,
        ``overfill`` and ``iters_zero`` cases.
    * - R8
      - low

@@ -192,15 +192,16 @@ A loading above 10 is taken as 10. The estimate beat's index and the data
 beat's index and symbol number give the address, so beats need not be
 counted. The decoder expects the order of a normal block: estimate beats
 m = 0 to 511, symbol 0 data beats m = 0 to 511, symbol 1 data beats m = 0 to
-511. The loading of the symbol-0 beat is the carrier's tone-map entry. The
-symbol-1 beat is demapped with its own loading, and the decoder assumes it
-equals the tone map.
+511. The loading of the symbol-0 beat is the carrier's tone-map entry, and
+the symbol-1 beat must carry the same loading. With another loading, the
+block's words and its underfill and overfill status bits are free.
 
 Framing and recovery:
 
 * After reset, and after each block, every beat is discarded until an
   estimate beat with the first-beat marker arrives. That beat starts a
-  block. A stream cut by a reset therefore realigns on the next block.
+  block, and the beats discarded before it leave the block's framing bit
+  clear. A stream cut by a reset therefore realigns on the next block.
 * The first data beat after at least one estimate beat ends the estimate
   phase. A data beat that arrives before any estimate beat of the block is
   discarded.
@@ -208,7 +209,8 @@ Framing and recovery:
   then decodes and accepts no beat until the block's last word is taken by
   the MAC.
 * An estimate beat with the first-beat marker always starts a new block
-  while beats are accepted. A block cut this way is dropped without output.
+  while beats are accepted. A block cut this way is dropped without output,
+  and the cut leaves the new block's framing bit clear.
 * A beat whose index or symbol number is not the next of a normal block, or
   an estimate beat without the marker in the data phase (which is
   discarded), sets the framing status bit. The block is still decoded with
@@ -219,9 +221,10 @@ released, until the configuration has been received after a core reset,
 while a block is decoded or sent, and while the demapper cannot take the
 next beat. The demapper writes 8 coded bits a cycle, so a data beat costs
 the larger of one cycle and its coded bits over 8 (rounded up). The ingest
-and crossbar queues take beats ahead of that rate while they have room, so
-the data beats of a block offered without gaps are all accepted within the
-sum of their costs, and on dense maps sooner.
+and crossbar queues take beats ahead of that rate while they have room. The
+count starts at the last estimate beat, so the last data beat of a block
+offered without gaps is taken at most the sum of the data beats' costs after
+the last estimate beat, and on dense maps sooner.
 
 MAC words
 ---------
@@ -278,7 +281,8 @@ byte on one ring clock later. A frame is four bytes, the first marked by
      - passes it unchanged
    * - 2
      - data
-     - on a read that it takes, replaces it with the register's value
+     - on a read that it takes, replaces it with the register's value; on
+       a read of an unknown address it passes unchanged
    * - 3
      - response
      - on a frame that it takes and answers, replaces it with 0x01 (done)
@@ -286,8 +290,8 @@ byte on one ring clock later. A frame is four bytes, the first marked by
 
 A node that takes a frame for a core register while the core is in reset
 does not answer: bytes 2 and 3 pass unchanged. The core counts as in reset
-from the assertion of ``rst_n`` until it has sent its status again after the
-release, which takes at most 16 ring clocks. Bytes that arrive without a
+from at most two ring clocks after the assertion of ``rst_n`` until it has
+sent its status again after the release, which takes at most 16 ring clocks. Bytes that arrive without a
 frame start are passed unchanged. A start marker in the middle of a frame
 begins a new frame, and the cut frame has no effect: a write takes effect
 only when its response byte passes the node.
@@ -338,15 +342,18 @@ Registers:
 
 A write to ``ITERS``, ``ERASE_THR`` or ``EST_GAIN`` takes effect at the
 start of the next block, if its transfer to the core has completed by then
-(about 3 ring clocks after the frame's response byte). A block
+(within 6 ring clocks of the frame's response byte, or of the end of a
+transfer still in flight). A block
 that starts during a transfer keeps the previous values. Two writes in
 quick succession reach the core in order, and the core uses the later one
 from the first block that starts after its transfer completes.
 
-``STATUS`` and ``BLOCKS`` are the core's and reach the ring about 4 ring
-clocks after the block's last word is taken. They read their reset values
+``STATUS`` and ``BLOCKS`` are the core's and reach the ring within 8 ring
+clocks of the block's last word being taken. They read their reset values
 after a core reset, once the core has sent them again, and after a ring
-reset until the next block's status arrives.
+reset until the core's next status transfer arrives. A status transfer that
+a ring reset cuts is sent again after the release, so they then read that
+block's values.
 
 Resets
 ------

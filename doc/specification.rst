@@ -405,11 +405,16 @@ offered.
    * - Output, 1,024 pairs at two per cycle
      - 520
 
-The bound is 11,000 cycles for the worst tone map, without back-pressure.
-The model's schedule puts its worst map found at 10,680 cycles (see the
-reference model document). In the RTL the slowest map is 205 carriers at
-1024-QAM, at 10,628 cycles in the testbench's ``workload`` run, and a
-half-iteration takes 559 cycles.
+The bound is 11,000 cycles for the worst tone map, without back-pressure,
+and 22,000 cycles with ``CORES`` = 1, since the requirements let the
+throughput roughly halve with one core. The model's schedule puts its worst
+map found at 10,680 cycles (see the reference model document). The slowest
+maps measured on the RTL have nearly every carrier at 10 bits: four maps
+with all 1,024 carriers at loading 10 but 40 random carriers at loadings 1
+to 9 took 10,730 to 10,741 cycles (run ``dense-map-1``), and 16,874 to
+16,885 cycles with ``CORES`` = 1 (``dense-map-2``). The testbench's
+``workload`` run, on the model's worst map and on 205 carriers at 1024-QAM,
+gives 10,628 cycles, and a half-iteration takes 559 cycles.
 
 Size
 ----

@@ -710,6 +710,17 @@ sign-off's own extraction at each corner.
      - 27 checks passed, mutants open (24 of 30, same survivors); DRC with
        every rule set, verdict and own checks not in by the end of the
        session; hand-off check 24 of 24 arcs; see runs/fix_eco.rst
+   * - ``dense-map-1``, ``dense-map-2``
+     - 6751a91
+     - bench run ``workload`` on four maps with nearly every carrier at 10
+       bits, ``CORES`` = 2 and 1, in a scratch copy
+     -
+     -
+     -
+     -
+     -
+     - 10,730 to 10,741 cycles, and 16,874 to 16,885 with one core; see
+       runs/slowest_map.rst
 
 Records
 -------
@@ -719,7 +730,7 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/eco.rst``, ``runs/closure.rst``, ``runs/worst_paths.rst``,
 ``runs/kit_update.rst``, ``runs/eco_kit.rst``, ``runs/signoff.rst``,
 ``runs/handoff.rst``, ``runs/release.rst``, ``runs/ir_feed.rst``,
-``runs/rebuild.rst`` and ``runs/fix_eco.rst``. The routed pictures are from
+``runs/rebuild.rst``, ``runs/fix_eco.rst`` and ``runs/slowest_map.rst``. The routed pictures are from
 ``closing2-3`` (``runs/routed.png``) and ``kit2-1``
 (``runs/routed_kit2.png``), both by ``make routed-picture``, and
 ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).

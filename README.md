@@ -119,7 +119,7 @@ the earlier run on the same database that does.
 
 | Target | Specification | Released design `kit2` | Base `closing2` | Run |
 | --- | --- | --- | --- | --- |
-| Block of 2,048 bits, worst tone map | at most 11,000 cycles | 10,628 | 10,628 | bench run `workload`, each run's `figures` line |
+| Block of 2,048 bits, slowest tone map measured | at most 11,000 cycles | 10,741, on maps with nearly every carrier at 10 bits; the bench run `workload` gives 10,628 | the same | `dense-map-1` (runs/slowest_map.rst); `workload` in each run's `figures` line |
 | Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | the same | `release-eco-2`, `release-base-2` (bench, gatesim) |
 | Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | passed | `release-eco-2`, `release-base-2`, `signoff-4` (coverage) |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | the same | `release-eco-2`, `release-base-2` (mutants), again with the added interface checks (`bench-mutants-2`) and at patience 32 (`mutants-patience32`); own proofs: 5, 15, 25, 28 and 30 change no output, 12 is not equivalent and has neither a test nor a proof (`make proofs` at 3048a52) |
