@@ -423,7 +423,7 @@ The plan is the requirements' estimate of about 34,000 cells (``cells`` in
 the limits), and the sign-off's size check allows 1.5 times that, 51,000.
 The synthesized netlist of the released design has 142,718 cells
 (``synth_cells`` of ``release-eco-2`` and ``release-base-2``), 4.2 times the
-plan, so the size check fails and stands as a listed miss in
+plan, and 133,960 with buffers and ties aside as the check counts them, so the size check fails and stands as a listed miss in
 ``signoff/pending``.
 
 The SISO cores take about 28,000 cells each, the demapper 37,000 and the
