@@ -6,6 +6,8 @@ module demap_lane #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 advance,
+  input  logic                 clear,
+  input  logic                 valid_in,
   input  logic [17:0]          sample,
   input  logic [17:0]          estimate,
   input  logic [5:0]           noise,
@@ -13,6 +15,7 @@ module demap_lane #(
   input  logic                 erase,
   input  logic [TAG_WIDTH-1:0] tag_in,
   output logic [9:0][6:0]      llr,
+  output logic                 valid_out,
   output logic [TAG_WIDTH-1:0] tag_out
 );
 
@@ -42,8 +45,21 @@ module demap_lane #(
     end
   endfunction
 
-  // Carry the tag alongside the data
+  // Carry the valid bit and the tag alongside the data
+  logic [STAGES-1:0]                valid;
   logic [STAGES-1:0][TAG_WIDTH-1:0] tag;
+
+  // Drop every carrier in the lanes on clear, so that a new sweep never sees
+  // a carrier of the sweep before it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else if (clear) begin
+      valid <= '0;
+    end else if (advance) begin
+      valid <= {valid[STAGES-2:0], valid_in};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,6 +69,7 @@ module demap_lane #(
     end
   end
 
+  assign valid_out = valid[STAGES-1];
   assign tag_out = tag[STAGES-1];
 
   // Register the inputs

@@ -87,6 +87,8 @@ module demap_packer (
       pk2_emit_count <= '0;
       pk2_slot <= '0;
       pk2_filled <= '0;
+    end else if (clear) begin
+      pk2_valid <= 1'b0;
     end else if (advance) begin
       pk2_valid <= in_valid;
       pk2_context <= in_context;
@@ -307,7 +309,7 @@ module demap_packer (
   logic       pk2_valid_next;
   logic [1:0] pk2_emit_next;
 
-  assign pk2_valid_next = advance ? in_valid : pk2_valid;
+  assign pk2_valid_next = !clear && (advance ? in_valid : pk2_valid);
   assign pk2_emit_next = advance ? in_emit_count : pk2_emit_count;
 
   logic stall;
@@ -340,6 +342,8 @@ module demap_packer (
       duo_lp <= '0;
       duo_lq <= '0;
       duo_write <= '0;
+    end else if (clear) begin
+      duo_valid <= 1'b0;
     end else if (emit) begin
       duo_valid <= 1'b1;
       duo_index <= line_duo[0];

@@ -77,7 +77,8 @@ module demapper (
   logic [12:0] start_position;
   logic [12:0] next_position;
 
-  assign car_ready = advance && (state == SWEEP_RUN || state == SWEEP_DONE);
+  // Take no carrier in the start cycle, which clears the lanes and the packer
+  assign car_ready = advance && (state == SWEEP_RUN || state == SWEEP_DONE) && !start;
   assign accept = car_valid && car_ready;
   assign stream = sweep_reestimate && car_symbol;
   assign count0 = (car_load[0] > 4'd10) ? 4'd10 : car_load[0];
@@ -147,7 +148,9 @@ module demapper (
     end
   end
 
-  assign done = state == SWEEP_DONE;
+  // Report done only once the carriers taken after an early end of a re-estimation sweep
+  // have left the lanes, because the sequencer stops the clock on done
+  assign done = state == SWEEP_DONE && in_flight == 5'd0;
 
   // Advance the stream positions
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -199,53 +202,64 @@ module demapper (
   end
 
   // Demap both carriers
-  localparam int TAG_WIDTH = 23;
+  localparam int TAG_WIDTH = 22;
 
+  logic                 clear;
+  logic                 lane_valid;
   logic [TAG_WIDTH-1:0] tag_in;
   logic [TAG_WIDTH-1:0] tag_out;
   logic [9:0][6:0]      lane_llr0;
   logic [9:0][6:0]      lane_llr1;
+  logic                 unused_valid;
   logic                 unused_tag;
 
-  assign tag_in = {accept, stream, start_position, count0, count1};
+  // Clear every stage between the input and the duo port at the start of a sweep.
+  // A sweep can start with carriers of the one before it still inside, after a cut
+  // block or an early end of re-estimation, and they would upset in_flight.
+  assign clear = start;
+  assign tag_in = {stream, start_position, count0, count1};
 
   demap_lane #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_lane0 (
-    .clk      (gated_clk),
-    .rst_n    (rst_n),
-    .advance  (advance),
-    .sample   (car_y[0]),
-    .estimate (car_h[0]),
-    .noise    (car_noise[0]),
-    .load     (car_load[0]),
-    .erase    (car_erase[0]),
-    .tag_in   (tag_in),
-    .llr      (lane_llr0),
-    .tag_out  (tag_out)
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .advance   (advance),
+    .clear     (clear),
+    .valid_in  (accept),
+    .sample    (car_y[0]),
+    .estimate  (car_h[0]),
+    .noise     (car_noise[0]),
+    .load      (car_load[0]),
+    .erase     (car_erase[0]),
+    .tag_in    (tag_in),
+    .llr       (lane_llr0),
+    .valid_out (lane_valid),
+    .tag_out   (tag_out)
   );
 
   demap_lane #(
     .TAG_WIDTH (1)
   ) u_lane1 (
-    .clk      (gated_clk),
-    .rst_n    (rst_n),
-    .advance  (advance),
-    .sample   (car_y[1]),
-    .estimate (car_h[1]),
-    .noise    (car_noise[1]),
-    .load     (car_load[1]),
-    .erase    (car_erase[1]),
-    .tag_in   (1'b0),
-    .llr      (lane_llr1),
-    .tag_out  (unused_tag)
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .advance   (advance),
+    .clear     (clear),
+    .valid_in  (accept),
+    .sample    (car_y[1]),
+    .estimate  (car_h[1]),
+    .noise     (car_noise[1]),
+    .load      (car_load[1]),
+    .erase     (car_erase[1]),
+    .tag_in    (1'b0),
+    .llr       (lane_llr1),
+    .valid_out (unused_valid),
+    .tag_out   (unused_tag)
   );
 
   // Pack into duos
-  logic        clear;
   logic [9:0]  context1_duo;
 
-  assign clear = start;
   assign context1_duo = reestimate ? symbol1_position[12:3] : 10'd0;
 
   demap_packer u_packer (
@@ -259,7 +273,7 @@ module demapper (
     .idle         (packer_idle),
     .advance      (advance),
     .merged       (merged),
-    .in_valid     (tag_out[22]),
+    .in_valid     (lane_valid),
     .in_context   (tag_out[21]),
     .in_position  (tag_out[20:8]),
     .in_count0    (tag_out[7:4]),
