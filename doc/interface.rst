@@ -141,11 +141,11 @@ Estimate beat (bit 63 = 0):
    * - Bits
      - Field
    * - 8:0, 17:9
-     - channel estimate of carrier 2m, I and Q
+     - channel estimate of carrier 2m, I and Q, in units of 2\ :sup:`-F`
    * - 23:18
      - noise code of carrier 2m
    * - 32:24, 41:33
-     - channel estimate of carrier 2m+1, I and Q
+     - channel estimate of carrier 2m+1, I and Q, in units of 2\ :sup:`-F`
    * - 47:42
      - noise code of carrier 2m+1
    * - 56:48
@@ -157,8 +157,13 @@ Estimate beat (bit 63 = 0):
    * - 63
      - 0
 
-A noise code ``c`` (0 to 63) stands for a noise variance of
-2\ :sup:`c/4` in squared sample units, per complex sample.
+The channel estimate is sent in units of 2\ :sup:`-F` sample units, where
+``F = ceil(b/2) - 1`` for the carrier's tone-map loading ``b`` and F = 0 for
+b = 0 to 2. A gain of 4.3 - 2.6j on a 1024-QAM carrier (F = 4) is therefore
+sent as 69 and -42. The Jellyfish-TDEC specification, section Demapping,
+gives the decoder's use of it. A noise code ``c`` (0 to 63) stands for a
+noise variance of 2\ :sup:`c/4` in squared sample units, per complex
+sample.
 
 Data beat (bit 63 = 1):
 

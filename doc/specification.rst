@@ -79,6 +79,15 @@ demapper inverts.
 Demapping
 ---------
 
+The channel estimate ``h`` of a carrier with loading ``b`` is held in units
+of 2\ :sup:`-F` sample units, with ``F = ceil(b/2) - 1`` and F = 0 for b = 0
+to 2 (F = 1 for b = 3 and 4, up to F = 4 for b = 9 and 10). The outer level
+of the I axis, 2\ :sup:`ceil(b/2)` - 1, is at least 2\ :sup:`F`, so every
+gain whose outer point fits the 9-bit samples also fits the 9-bit estimate,
+and the outer point is resolved to about one sample unit at every loading.
+In the data phase F follows the loading of the data beat, in re-estimation
+the loading in the carrier store.
+
 Each lane demaps one carrier per cycle. For a received sample ``y``,
 channel estimate ``h`` (both 9+9-bit), noise code ``c`` and loading ``b``::
 
@@ -87,7 +96,10 @@ channel estimate ``h`` (both 9+9-bit), noise code ``c`` and loading ``b``::
    E  = hI*hI + hQ*hQ
    m  = [256, 215, 181, 152][c mod 4]
    s  = 6 + c/4
-   zI' = floor(zI*m / 2^s),  zQ' = floor(zQ*m / 2^s),  E' = floor(E*m / 2^s)
+   zI' = floor(zI*m / 2^(s+F)),  zQ' = floor(zQ*m / 2^(s+F)),  E' = floor(E*m / 2^(s+2F))
+
+An integer gain ``g`` sent as ``h = g*2^F`` gives the same LLRs as ``g``
+with F = 0.
 
 For an axis of ``n`` bits with scaled coordinate ``z'``::
 
@@ -256,13 +268,16 @@ For carrier ``c`` with loading ``b > 0`` and symbol ``s``:
 2. The hard bits (1 where ``v > 0``) give the decision ``x`` by the mapping
    above (0 on an axis without bits). The reliability ``r`` is the smallest
    ``|v|`` of the carrier-symbol.
-3. The residual is ``e = y - h*x`` (complex integers) and its power
-   ``p = |e|^2``.
-4. The carrier-symbol is erased when ``code(p) >= c + ERASE_THR``, and is
+3. The residual is ``e = 2^F*y - h*x`` (complex integers, in the
+   2\ :sup:`-F` units of ``h``) and its power ``p = |e|^2``. Per axis
+   ``|e|`` is at most 19,968 and ``p`` at most 415,498,240, so ``e`` takes
+   16 bits and ``p`` 29 bits, and the sums ``D`` and ``P`` below take 22
+   and 30 bits.
+4. The carrier-symbol is erased when ``codeF(p) >= c + ERASE_THR``, and is
    used for the update when it is not erased, has no bit past 4,096 and
-   ``r >= 8``. Since ``code()`` saturates at 63, nothing is erased on a
-   carrier whose noise code plus ``ERASE_THR`` exceeds 63. This is the soft symbol: the decision, weighted 1 when
-   reliable and 0 otherwise.
+   ``r >= 8``. Since ``codeF()`` saturates at 63, nothing is erased on a
+   carrier whose noise code plus ``ERASE_THR`` exceeds 63. This is the soft
+   symbol: the decision, weighted 1 when reliable and 0 otherwise.
 5. Over the used symbols::
 
      D = sum of e * conj(x),   N = sum of |x|^2,   P = sum of p,   u = count
@@ -272,17 +287,21 @@ For carrier ``c`` with loading ``b > 0`` and symbol ``s``:
 
      h = clip(h + floor((D * EST_GAIN * r + 2^(15 + e2)) / 2^(16 + e2)), -256, 255)     (each axis)
 
-   The correction is rounded to the nearest unit. With a floor, every
-   slightly negative ``D`` took one unit off ``h``, which on 1024-QAM
-   carriers (small ``h``) made the second pass decode worse than the first.
+   The correction is in units of 2\ :sup:`-F` and is rounded to the
+   nearest one. With a floor, every slightly negative ``D`` took one unit
+   off ``h``, which on 1024-QAM carriers (small ``h``) made the second pass
+   decode worse than the first.
 
    When u > 0::
 
-     c = floor((c + code(floor(P / u))) / 2)
+     c = floor((c + codeF(floor(P / u))) / 2)
 
-``code(v)`` is a quarter-octave logarithm: 0 for v = 0, otherwise
-``min(63, 4*floor(log2 v) + f)`` with ``f`` the two bits below the leading
-one (missing bits read 0).
+``codeF(v)`` is a quarter-octave logarithm of a power in units of
+2\ :sup:`-2F`: 0 for v < 2\ :sup:`2F`, otherwise
+``min(63, 4*floor(log2 v) + f - 8F)`` with ``f`` the two bits below the
+leading one (missing bits read 0). With F = 0 this is the code of a power
+in squared sample units, the scale of the noise code, and a residual that is
+a whole number of sample units gets the same code at every F.
 
 The carrier is then demapped with the new estimate, its erased
 carrier-symbols giving LLRs of 0, and its pairs are written again field by

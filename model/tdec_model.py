@@ -291,13 +291,21 @@ def block_beats(estimates, codes, samples, loads, symbol1_loads=None):
 
 # Quarter-octave logarithm
 
-def log_code(value):
+def log_code(value, fraction_bits=0):
+    """Quarter-octave code of a power held in units of 2^-2F (F = fraction_bits)."""
     value = int(value)
-    if value <= 0:
+    if value < 1 << (2 * fraction_bits):
         return 0
     exponent = value.bit_length() - 1
     fraction = ((value << 2) >> exponent) & 3
-    return min(63, 4 * exponent + fraction)
+    return min(63, 4 * exponent + fraction - 8 * fraction_bits)
+
+
+# Estimate resolution
+
+def estimate_fraction(load):
+    """Fraction bits F of a carrier's channel estimate: ceil(b/2) - 1, and 0 below loading 3."""
+    return max(0, (min(int(load), MAX_LOADING) + 1) // 2 - 1)
 
 
 # Demapper
@@ -311,9 +319,10 @@ def demap(y, h, code, load):
     energy = h_i * h_i + h_q * h_q
     multiplier = NOISE_MULTIPLIER[code % 4]
     shift = 6 + code // 4
-    z_i = (z_i * multiplier) >> shift
-    z_q = (z_q * multiplier) >> shift
-    energy = (energy * multiplier) >> shift
+    fraction = estimate_fraction(load)
+    z_i = (z_i * multiplier) >> (shift + fraction)
+    z_q = (z_q * multiplier) >> (shift + fraction)
+    energy = (energy * multiplier) >> (shift + 2 * fraction)
     llrs = []
     for z, n in zip((z_i, z_q), axis_bits(load)):
         metric = z
@@ -740,6 +749,7 @@ class Decoder:
                 carriers.append((h, code, (0, 0)))
                 continue
             n_i, _ = axis_bits(load)
+            fraction = estimate_fraction(load)
             sums = [0, 0, 0, 0, 0]
             erase = [0, 0]
             for symbol in range(2):
@@ -764,10 +774,10 @@ class Decoder:
                 x_i = pam_level(bits[:n_i])
                 x_q = pam_level(bits[n_i:load])
                 y = entry["sample"][symbol]
-                e_i = y[0] - (h[0] * x_i - h[1] * x_q)
-                e_q = y[1] - (h[0] * x_q + h[1] * x_i)
+                e_i = (y[0] << fraction) - (h[0] * x_i - h[1] * x_q)
+                e_q = (y[1] << fraction) - (h[0] * x_q + h[1] * x_i)
                 power = e_i * e_i + e_q * e_q
-                erased = log_code(power) >= code + config.erase_thr
+                erased = log_code(power, fraction) >= code + config.erase_thr
                 erase[symbol] = int(erased)
                 erased_total += int(erased)
                 if not erased and complete and reliability >= 8:
@@ -788,7 +798,7 @@ class Decoder:
                 new_h[1] = max(-256, min(255, h[1] + ((d_q * scale + half) >> shift)))
             new_code = code
             if used > 0:
-                new_code = (code + log_code(power_sum // used)) // 2
+                new_code = (code + log_code(power_sum // used, fraction)) // 2
             carriers.append((tuple(new_h), new_code, tuple(erase)))
 
         # write the estimates back, then demap again
@@ -903,6 +913,12 @@ def quantize(values, low=-256, high=255):
     return np.clip(np.floor(values + 0.5), low, high).astype(np.int64)
 
 
+def estimate_fields(gain, loads):
+    """Estimate fields of complex gains (1024, 2), rounded to the 2^-F grid of each loading."""
+    scale = np.array([1 << estimate_fraction(b) for b in loads], dtype=np.float64)
+    return quantize(np.asarray(gain, dtype=np.float64) * scale[:, None])
+
+
 def make_block(rng, loads, noise_var=2.0, impulses=0, impulse_sigma=60.0, estimate_var=None,
                info_bits=None, scale=165.0, taps=4, symbol1_loads=None):
     """One block over a multipath channel with AWGN and impulse-hit carrier-symbols.
@@ -926,7 +942,7 @@ def make_block(rng, loads, noise_var=2.0, impulses=0, impulse_sigma=60.0, estima
     if estimate_var is None:
         estimate_var = noise_var / 64
     estimate_noise = rng.normal(scale=np.sqrt(estimate_var / 2), size=(CARRIERS, 2))
-    estimates = quantize(gain + estimate_noise)
+    estimates = estimate_fields(gain + estimate_noise, loads)
     codes = np.full(CARRIERS, noise_code(noise_var + 1 / 6), dtype=np.int64)
 
     # received samples
@@ -944,6 +960,45 @@ def make_block(rng, loads, noise_var=2.0, impulses=0, impulse_sigma=60.0, estima
     samples = quantize(np.stack([clean_i, clean_q], axis=-1) + noise)
 
     beats = block_beats(estimates, codes, samples, loads, symbol1_loads)
+    return Block(beats, info_bits, loads, levels, gain, estimates, codes, samples, hits, noise_var)
+
+
+def constellation_energy(load):
+    n_i, n_q = axis_bits(int(load))
+    return ((4 ** n_i - 1) + (4 ** n_q - 1)) / 3
+
+
+def make_fractional_block(rng, loads, low, high, snr_db, code, info_bits=None):
+    """One block over flat gains A e^(j phi) per carrier, A uniform in [low, high], phi uniform.
+
+    The noise variance gives snr_db as Es/N0 at the mean amplitude of the loaded carriers'
+    loading; the preamble estimate is the exact gain rounded to the estimate fields' grid.
+    """
+    loads = np.minimum(np.asarray(loads, dtype=np.int64), MAX_LOADING)
+    if info_bits is None:
+        info_bits = rng.integers(0, 2, 2 * PAIRS)
+    info_bits = np.asarray(info_bits, dtype=np.int64)
+    levels = map_carriers(coded_stream(*encode_block(info_bits)), loads)
+
+    # gains and estimates
+    amplitude = rng.uniform(low, high, CARRIERS)
+    phase = rng.uniform(0, 2 * np.pi, CARRIERS)
+    response = amplitude * np.exp(1j * phase)
+    gain = np.stack([response.real, response.imag], axis=1)
+    estimates = estimate_fields(gain, loads)
+    codes = np.full(CARRIERS, code, dtype=np.int64)
+    loaded = loads[loads > 0]
+    energy = np.mean([constellation_energy(b) for b in loaded])
+    noise_var = ((low + high) / 2) ** 2 * energy / 10 ** (snr_db / 10)
+
+    # received samples
+    x = levels[..., 0] + 1j * levels[..., 1]
+    clean = response[None, :] * x
+    noise = rng.normal(scale=np.sqrt(noise_var / 2), size=(2, CARRIERS, 2))
+    samples = quantize(np.stack([clean.real, clean.imag], axis=-1) + noise)
+    hits = np.zeros((2, CARRIERS), dtype=bool)
+
+    beats = block_beats(estimates, codes, samples, loads)
     return Block(beats, info_bits, loads, levels, gain, estimates, codes, samples, hits, noise_var)
 
 

@@ -71,9 +71,10 @@ def test_stream_order_alternates_banks():
 def test_demapper_inverts_the_mapping(load):
     for bits in itertools.islice(itertools.product([0, 1], repeat=load), 256):
         x_i, x_q = model.carrier_point(list(bits), load)
+        scale = 1 << model.estimate_fraction(load)
         for h in ((5, 2), (-3, 4)):
             y = (h[0] * x_i - h[1] * x_q, h[0] * x_q + h[1] * x_i)
-            llrs = model.demap(y, h, 0, load)
+            llrs = model.demap(y, (h[0] * scale, h[1] * scale), 0, load)
             assert [int(v > 0) for v in llrs] == list(bits)
             assert all(v != 0 for v in llrs)
 
@@ -91,8 +92,8 @@ def test_demapper_scaling_example():
     # zI = 100 * 10 = 1000, m = 181, s = 6 + 2: floor(1000 * 181 / 256) = 707
     assert model.demap((100, 0), (10, 0), 10, 1) == [-63]
     assert model.demap((-3, 0), (1, 0), 10, 1) == [3]
-    # loading 3: two bits on I (l_1 = 2 * 1 - 1), one on Q with zQ = 0
-    assert model.demap((1, 0), (1, 0), 8, 3) == [-1, -1, 0]
+    # loading 3: F = 1, so a gain of 1 is sent as 2; two bits on I (l_1 = 2 * 1 - 1), one on Q
+    assert model.demap((1, 0), (2, 0), 8, 3) == [-1, -1, 0]
 
 
 # Beats
