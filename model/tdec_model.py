@@ -319,10 +319,10 @@ def demap(y, h, code, load):
     energy = h_i * h_i + h_q * h_q
     multiplier = NOISE_MULTIPLIER[code % 4]
     shift = 6 + code // 4
-    fraction = estimate_fraction(load)
-    z_i = (z_i * multiplier) >> (shift + fraction)
-    z_q = (z_q * multiplier) >> (shift + fraction)
-    energy = (energy * multiplier) >> (shift + 2 * fraction)
+    fraction_bits = estimate_fraction(load)
+    z_i = (z_i * multiplier) >> (shift + fraction_bits)
+    z_q = (z_q * multiplier) >> (shift + fraction_bits)
+    energy = (energy * multiplier) >> (shift + 2 * fraction_bits)
     llrs = []
     for z, n in zip((z_i, z_q), axis_bits(load)):
         metric = z
@@ -749,7 +749,7 @@ class Decoder:
                 carriers.append((h, code, (0, 0)))
                 continue
             n_i, _ = axis_bits(load)
-            fraction = estimate_fraction(load)
+            fraction_bits = estimate_fraction(load)
             sums = [0, 0, 0, 0, 0]
             erase = [0, 0]
             for symbol in range(2):
@@ -774,10 +774,10 @@ class Decoder:
                 x_i = pam_level(bits[:n_i])
                 x_q = pam_level(bits[n_i:load])
                 y = entry["sample"][symbol]
-                e_i = (y[0] << fraction) - (h[0] * x_i - h[1] * x_q)
-                e_q = (y[1] << fraction) - (h[0] * x_q + h[1] * x_i)
+                e_i = (y[0] << fraction_bits) - (h[0] * x_i - h[1] * x_q)
+                e_q = (y[1] << fraction_bits) - (h[0] * x_q + h[1] * x_i)
                 power = e_i * e_i + e_q * e_q
-                erased = log_code(power, fraction) >= code + config.erase_thr
+                erased = log_code(power, fraction_bits) >= code + config.erase_thr
                 erase[symbol] = int(erased)
                 erased_total += int(erased)
                 if not erased and complete and reliability >= 8:
@@ -798,7 +798,7 @@ class Decoder:
                 new_h[1] = max(-256, min(255, h[1] + ((d_q * scale + half) >> shift)))
             new_code = code
             if used > 0:
-                new_code = (code + log_code(power_sum // used, fraction)) // 2
+                new_code = (code + log_code(power_sum // used, fraction_bits)) // 2
             carriers.append((tuple(new_h), new_code, tuple(erase)))
 
         # write the estimates back, then demap again
