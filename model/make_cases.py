@@ -89,6 +89,12 @@ def qam16_lower_half():
     return loads
 
 
+def adjacent(load, count, first=0):
+    loads = np.zeros(model.CARRIERS, dtype=np.int64)
+    loads[first:first + count] = load
+    return loads
+
+
 def symbol0_overfull():
     """1024-QAM, 64-QAM and QPSK carriers that fill symbol 0 past the 4,096 coded bits."""
     loads = np.full(model.CARRIERS, 2)
@@ -256,6 +262,28 @@ def case_specs(worst):
                      "The pause of the re-estimator's carrier stream in the notch lets the demapper "
                      "end the re-estimation sweep early, on symbol 0's position.",
         },
+        # Gains A e^(j phi) with fractional parts. The tone maps, amplitude ranges, noise codes,
+        # register values and the Es/N0 of 40 dB are those of the two blocks that failed with a
+        # whole-unit estimate; the seeds and the second block of each case are chosen here.
+        # Both blocks of each case must decode without a bit error.
+        "fractional_256qam": {
+            "config": model.Config(),
+            "blocks": [("qam256_257", adjacent(8, 257), None, 0,
+                        {"fractional": (6.2, 10.4, 40.0, 1), "clean": True})] * 2,
+            "about": "257 adjacent carriers at 256-QAM (4,112 coded bits), flat gains A e^(j phi) with A "
+                     "from 6.2 to 10.4 and phi uniform, estimates rounded to the 2^-3 grid, noise code 1, "
+                     "Es/N0 40 dB, registers at reset. With the estimate in whole sample units the "
+                     "re-estimation erased most carrier-symbols and pass 2 lost the block.",
+        },
+        "fractional_1024qam": {
+            "config": model.Config(erase_thr=0xFF),
+            "blocks": [("qam1024_410", adjacent(10, 410), None, 0,
+                        {"fractional": (3.0, 5.0, 40.0, 0), "clean": True})] * 2,
+            "about": "410 adjacent carriers at 1024-QAM (overfull), flat gains A e^(j phi) with A from "
+                     "3.0 to 5.0 and phi uniform, estimates rounded to the 2^-4 grid, noise code 0, "
+                     "Es/N0 40 dB, ERASE_THR 0xFF. With the estimate in whole sample units pass 1 "
+                     "already had bit errors.",
+        },
     }
 
 
@@ -272,8 +300,13 @@ def decode_case(name, config, blocks, rng, folder, about=None):
         options = options[0] if options else {}
         if isinstance(loads, str):
             loads = random_exact(rng)
-        block = model.make_block(rng, loads, noise_var=noise_var, impulses=impulses, impulse_sigma=600.0,
-                                 estimate_var=options.get("estimate_var"), scale=options.get("scale", 165.0))
+        if "fractional" in options:
+            low, high, snr_db, code = options["fractional"]
+            block = model.make_fractional_block(rng, loads, low, high, snr_db, code)
+        else:
+            block = model.make_block(rng, loads, noise_var=noise_var, impulses=impulses, impulse_sigma=600.0,
+                                     estimate_var=options.get("estimate_var"),
+                                     scale=options.get("scale", 165.0))
         beats = block.beats
         if "edit" in options:
             beats = EDITS[options["edit"]](beats)
@@ -287,6 +320,8 @@ def decode_case(name, config, blocks, rng, folder, about=None):
         lines.append(f"block{index} map={map_name}{edit} snr_db={mean_snr_db(block):.1f} impulses={impulses} "
                      f"status=0x{result.status:02x} cycles={cycles} bit_errors={errors}")
         print(f"  {name} {lines[-1]}", flush=True)
+        if options.get("clean") and errors:
+            raise SystemExit(f"FAIL: {name} block{index} decodes with {errors} bit errors")
         results.append((block, result))
     with open(os.path.join(folder, "info.txt"), "w") as handle:
         handle.write("# " + NOTICE + "\n")

@@ -925,7 +925,7 @@ def make_block(rng, loads, noise_var=2.0, impulses=0, impulse_sigma=60.0, estima
 
     The true gain of a carrier is a complex integer sized so that its outermost point
     stays inside the 9-bit sample range; the preamble estimate adds estimate_var of noise
-    before rounding.
+    before rounding to whole sample units, and is sent as h*2^F.
     """
     loads = np.minimum(np.asarray(loads, dtype=np.int64), MAX_LOADING)
     if info_bits is None:
@@ -942,7 +942,7 @@ def make_block(rng, loads, noise_var=2.0, impulses=0, impulse_sigma=60.0, estima
     if estimate_var is None:
         estimate_var = noise_var / 64
     estimate_noise = rng.normal(scale=np.sqrt(estimate_var / 2), size=(CARRIERS, 2))
-    estimates = estimate_fields(gain + estimate_noise, loads)
+    estimates = estimate_fields(quantize(gain + estimate_noise), loads)
     codes = np.full(CARRIERS, noise_code(noise_var + 1 / 6), dtype=np.int64)
 
     # received samples
