@@ -96,6 +96,119 @@ def test_demapper_scaling_example():
     assert model.demap((1, 0), (2, 0), 8, 3) == [-1, -1, 0]
 
 
+# Estimate resolution
+
+def test_estimate_fraction_bits_per_loading():
+    assert [model.estimate_fraction(b) for b in range(16)] == [0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 4, 4, 4, 4, 4]
+
+
+def reference_demap(y, g, code, load):
+    """Demapper of a gain in whole sample units, as it was before the 2^-F estimate."""
+    z_i = y[0] * g[0] + y[1] * g[1]
+    z_q = y[1] * g[0] - y[0] * g[1]
+    energy = g[0] * g[0] + g[1] * g[1]
+    multiplier = model.NOISE_MULTIPLIER[code % 4]
+    shift = 6 + code // 4
+    z_i, z_q, energy = ((v * multiplier) >> shift for v in (z_i, z_q, energy))
+    llrs = []
+    for z, n in zip((z_i, z_q), model.axis_bits(load)):
+        metric = z
+        for i in range(n):
+            if i:
+                metric = (1 << (n - i)) * energy - abs(metric)
+            llrs.append(-max(-63, min(63, metric)))
+    return llrs
+
+
+@pytest.mark.parametrize("load", range(1, 11))
+def test_demapper_of_integer_gain_sent_as_h_times_2f_matches_whole_units(load):
+    rng = np.random.default_rng(40 + load)
+    scale = 1 << model.estimate_fraction(load)
+    largest = 2 ** model.axis_bits(load)[0] - 1
+    limit = max(1, 255 // (scale * largest))
+    for _ in range(300):
+        g = rng.integers(-limit, limit + 1, 2)
+        y = rng.integers(-256, 256, 2)
+        code = int(rng.integers(0, 64))
+        expected = reference_demap(y, g, code, load)
+        assert model.demap(y, (g[0] * scale, g[1] * scale), code, load) == expected
+
+
+def test_demapper_shifts_of_a_fractional_gain():
+    # loading 10, F = 4: h = 72 is a gain of 4.5, zI' = floor(100 * 72 * 256 / 2^10) = 1800,
+    # E' = floor(72^2 * 256 / 2^14) = 81 = 4 * 4.5^2; l_1 = 16 * 81 - 1800 = -504
+    assert model.demap((100, 0), (72, 0), 0, 10)[:2] == [-63, 63]
+    # loading 6, F = 2: h = 6 (1.5), y = 3: zI' = floor(18 * 256 / 2^8) = 18, E' = floor(36 * 256 / 2^10) = 9;
+    # I axis 18, 4 * 9 - 18, 2 * 9 - 18; Q axis 0, 4 * 9 - 0, 2 * 9 - 36
+    assert model.demap((3, 0), (6, 0), 0, 6) == [-18, -18, 0, 0, -36, 18]
+
+
+def test_log_code_with_fraction_bits():
+    for fraction_bits in range(5):
+        unit = 1 << (2 * fraction_bits)
+        assert model.log_code(unit - 1, fraction_bits) == 0
+        for value in (1, 2, 3, 5, 7, 12, 100, 1 << 15, 1 << 20):
+            assert model.log_code(value * unit, fraction_bits) == model.log_code(value)
+    # 1.5 and 3.5 squared sample units at F = 4
+    assert model.log_code(384, 4) == 2
+    assert model.log_code(896, 4) == 7
+    assert model.log_code(1 << 40, 4) == 63
+
+
+def test_reestimation_residual_scale(monkeypatch):
+    """An integer gain sent as h*2^F: same channel LLRs, erasures and nearly the same noise
+    codes as the same gain in whole units, where the codes may only rise by one from the
+    finer mean of two powers below 8 squared sample units."""
+    loads = np.zeros(model.CARRIERS, dtype=np.int64)
+    loads[:320] = np.tile(np.arange(3, 11), 40)
+    rng = np.random.default_rng(44)
+    block = model.make_block(rng, loads, noise_var=1.5, impulses=30, impulse_sigma=60.0, estimate_var=1e-6)
+    fractions = np.array([model.estimate_fraction(b) for b in loads])
+    whole = block.estimates >> fractions[:, None]
+    assert np.array_equal(whole << fractions[:, None], block.estimates)
+
+    def run(beats):
+        decoder = model.Decoder(model.Config(), trace=True)
+        estimates, data, _ = model.ingest(beats)
+        decoder.data_phase(estimates, data)
+        llrs = decoder.memory.llr.copy(), decoder.memory.ext.copy() >> 25
+        decoder.run_pass(1, 3)
+        decoder.reestimate()
+        lanes = [lane for t in decoder.trace["reestimate"] if t["symbol"] == 0 for lane in t["lanes"]]
+        erased = [lane[4] for t in decoder.trace["reestimate"] for lane in t["lanes"]]
+        return llrs, [lane[2] for lane in lanes], erased
+
+    llrs, codes, erased = run(block.beats)
+    monkeypatch.setattr(model, "estimate_fraction", lambda load: 0)
+    reference = model.block_beats(whole, block.codes, block.samples, loads)
+    llrs_whole, codes_whole, erased_whole = run(reference)
+
+    assert all(np.array_equal(a, b) for a, b in zip(llrs, llrs_whole))
+    assert sum(erased) > 0 and erased == erased_whole
+    rises = [new - old for new, old in zip(codes, codes_whole)]
+    print(f"noise codes: {rises.count(0)} equal, {rises.count(1)} one higher")
+    assert set(rises) <= {0, 1} and rises.count(0) > 0.8 * len(rises)
+
+
+@pytest.mark.parametrize("load,count,low,high,code,erase_thr", [
+    (8, 257, 6.2, 10.4, 1, 0x0C),
+    (10, 410, 3.0, 5.0, 0, 0xFF),
+])
+def test_fractional_gains_decode_without_error(load, count, low, high, code, erase_thr):
+    loads = np.zeros(model.CARRIERS, dtype=np.int64)
+    loads[:count] = load
+    rng = np.random.default_rng(45 + load)
+    block = model.make_fractional_block(rng, loads, low, high, 40.0, code)
+    fraction_bits = model.estimate_fraction(load)
+    assert np.abs(block.estimates[:count] - block.gain[:count] * (1 << fraction_bits)).max() <= 0.5
+    result = model.decode_block(block.beats, model.Config(erase_thr=erase_thr), trace=True)
+    pass1 = int((result.trace["pass1_bits"] != block.info_bits).sum())
+    errors = int((result.trace["bits"] != block.info_bits).sum())
+    print(f"loading {load}: {pass1} bit errors after pass 1, {errors} after pass 2, "
+          f"{result.trace['erased_total']} erased")
+    assert pass1 == 0 and errors == 0
+
+
 # Beats
 
 def test_beat_round_trip():
@@ -263,7 +376,8 @@ def test_committed_vectors_match_the_model(case):
 def test_all_cases_are_present():
     expected = {"workload", "mixed", "qam1024", "impulse", "underfill", "overfill", "iters_zero",
                 "iters_odd", "config_a", "config_b", "reset", "reestimate", "symbol0_overfill",
-                "strong_channel", "framing", "reestimate_dense"}
+                "strong_channel", "framing", "reestimate_dense", "symbol0_notch", "fractional_256qam",
+                "fractional_1024qam"}
     assert expected <= set(case_folders())
 
 
