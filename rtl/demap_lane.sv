@@ -117,9 +117,18 @@ module demap_lane #(
   logic [16:0]        s1_hq_hq;
   logic [4:0]         s1_terms;
   logic [4:0]         s1_shift;
+  logic [4:0]         s1_energy_shift;
   logic [2:0]         s1_bits_i;
   logic [2:0]         s1_bits_q;
   logic               s1_erase;
+
+  // Add the scale to the shifts. The estimate is held in units of 2^-F with
+  // F = ceil(b/2) - 1, so the point takes F more bits of shift and the energy 2F.
+  logic [2:0] scale;
+  logic [4:0] exponent;
+
+  assign scale = (s0_bits_i == 3'd0) ? 3'd0 : s0_bits_i - 3'd1;
+  assign exponent = 5'd6 + 5'(s0_noise[5:2]);
 
   // Weight m = 256 - k, with k = 0, 41, 75 or 104 as a sum of the terms
   // 64, 32, 8, 2 and 1 (bits 4 to 0)
@@ -142,6 +151,7 @@ module demap_lane #(
       s1_hq_hq <= '0;
       s1_terms <= '0;
       s1_shift <= '0;
+      s1_energy_shift <= '0;
       s1_bits_i <= '0;
       s1_bits_q <= '0;
       s1_erase <= 1'b0;
@@ -153,7 +163,8 @@ module demap_lane #(
       s1_hi_hi <= s0_h_i * s0_h_i;
       s1_hq_hq <= s0_h_q * s0_h_q;
       s1_terms <= terms;
-      s1_shift <= 5'd6 + 5'(s0_noise[5:2]);
+      s1_shift <= exponent + 5'(scale);
+      s1_energy_shift <= exponent + 5'({scale, 1'b0});
       s1_bits_i <= s0_bits_i;
       s1_bits_q <= s0_bits_q;
       s1_erase <= s0_erase;
@@ -166,6 +177,7 @@ module demap_lane #(
   logic [17:0]        s2_energy;
   logic [4:0]         s2_terms;
   logic [4:0]         s2_shift;
+  logic [4:0]         s2_energy_shift;
   logic [2:0]         s2_bits_i;
   logic [2:0]         s2_bits_q;
   logic               s2_erase;
@@ -177,6 +189,7 @@ module demap_lane #(
       s2_energy <= '0;
       s2_terms <= '0;
       s2_shift <= '0;
+      s2_energy_shift <= '0;
       s2_bits_i <= '0;
       s2_bits_q <= '0;
       s2_erase <= 1'b0;
@@ -186,6 +199,7 @@ module demap_lane #(
       s2_energy <= s1_hi_hi + s1_hq_hq;
       s2_terms <= s1_terms;
       s2_shift <= s1_shift;
+      s2_energy_shift <= s1_energy_shift;
       s2_bits_i <= s1_bits_i;
       s2_bits_q <= s1_bits_q;
       s2_erase <= s1_erase;
@@ -197,6 +211,7 @@ module demap_lane #(
   logic signed [27:0] s3_z_q;
   logic [26:0]        s3_energy;
   logic [4:0]         s3_shift;
+  logic [4:0]         s3_energy_shift;
   logic [2:0]         s3_bits_i;
   logic [2:0]         s3_bits_q;
   logic               s3_erase;
@@ -218,6 +233,7 @@ module demap_lane #(
       s3_z_q <= '0;
       s3_energy <= '0;
       s3_shift <= '0;
+      s3_energy_shift <= '0;
       s3_bits_i <= '0;
       s3_bits_q <= '0;
       s3_erase <= 1'b0;
@@ -226,13 +242,14 @@ module demap_lane #(
       s3_z_q <= weigh(s2_z_q, s2_terms);
       s3_energy <= 27'(weigh($signed({1'b0, s2_energy}), s2_terms));
       s3_shift <= s2_shift;
+      s3_energy_shift <= s2_energy_shift;
       s3_bits_i <= s2_bits_i;
       s3_bits_q <= s2_bits_q;
       s3_erase <= s2_erase;
     end
   end
 
-  // Shift by the noise exponent, rounding toward minus infinity
+  // Shift by the noise exponent and the scale, rounding toward minus infinity
   logic signed [21:0] s4_z_i;
   logic signed [21:0] s4_z_q;
   logic [19:0]        s4_energy;
@@ -251,7 +268,7 @@ module demap_lane #(
     end else if (advance) begin
       s4_z_i <= 22'(s3_z_i >>> s3_shift);
       s4_z_q <= 22'(s3_z_q >>> s3_shift);
-      s4_energy <= 20'(s3_energy >> s3_shift);
+      s4_energy <= 20'(s3_energy >> s3_energy_shift);
       s4_bits_i <= s3_bits_i;
       s4_bits_q <= s3_bits_q;
       s4_erase <= s3_erase;
