@@ -22,8 +22,8 @@ module reest_symbol #(
   output logic                  used,
   output logic                  erase,
   output logic [28:0]           power,
-  output logic signed [15:0]    product_re,
-  output logic signed [15:0]    product_im,
+  output logic signed [18:0]    product_re,
+  output logic signed [18:0]    product_im,
   output logic [10:0]           energy,
   output logic [17:0]           sample_out,
   output logic [17:0]           estimate_out,
@@ -34,6 +34,7 @@ module reest_symbol #(
   // Decide the point
   logic [2:0]        bits_i;
   logic [2:0]        bits_q;
+  logic [2:0]        scale;
   logic [9:0]        mask;
   logic [9:0]        hard_q;
   logic signed [5:0] level_i;
@@ -41,6 +42,7 @@ module reest_symbol #(
 
   assign bits_i = 3'((load + 4'd1) >> 1);
   assign bits_q = 3'(load >> 1);
+  assign scale = (bits_i == 3'd0) ? 3'd0 : bits_i - 3'd1;
   assign mask = 10'((11'd1 << load) - 11'd1);
   assign hard_q = hard >> bits_i;
 
@@ -65,6 +67,7 @@ module reest_symbol #(
   logic signed [8:0]    x_h_i;
   logic signed [8:0]    x_h_q;
   logic [5:0]           x_noise;
+  logic [2:0]           x_scale;
   logic [TAG_WIDTH-1:0] x_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,6 +81,7 @@ module reest_symbol #(
       x_h_i <= '0;
       x_h_q <= '0;
       x_noise <= '0;
+      x_scale <= '0;
       x_tag <= '0;
     end else if (step) begin
       x_i <= level_i;
@@ -89,11 +93,13 @@ module reest_symbol #(
       x_h_i <= estimate[8:0];
       x_h_q <= estimate[17:9];
       x_noise <= noise;
+      x_scale <= scale;
       x_tag <= tag_in;
     end
   end
 
-  // Multiply estimate and sample by the decision
+  // Multiply estimate and sample by the decision, and bring the sample to the
+  // estimate's units of 2^-F
   logic signed [14:0]   m1_hi_xi;
   logic signed [14:0]   m1_hq_xq;
   logic signed [14:0]   m1_hi_xq;
@@ -108,9 +114,12 @@ module reest_symbol #(
   logic                 m1_loaded;
   logic signed [8:0]    m1_y_i;
   logic signed [8:0]    m1_y_q;
+  logic signed [12:0]   m1_scaled_y_i;
+  logic signed [12:0]   m1_scaled_y_q;
   logic signed [8:0]    m1_h_i;
   logic signed [8:0]    m1_h_q;
   logic [5:0]           m1_noise;
+  logic [2:0]           m1_scale;
   logic [TAG_WIDTH-1:0] m1_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -129,9 +138,12 @@ module reest_symbol #(
       m1_loaded <= 1'b0;
       m1_y_i <= '0;
       m1_y_q <= '0;
+      m1_scaled_y_i <= '0;
+      m1_scaled_y_q <= '0;
       m1_h_i <= '0;
       m1_h_q <= '0;
       m1_noise <= '0;
+      m1_scale <= '0;
       m1_tag <= '0;
     end else if (step) begin
       m1_hi_xi <= x_h_i * x_i;
@@ -148,30 +160,39 @@ module reest_symbol #(
       m1_loaded <= x_loaded;
       m1_y_i <= x_y_i;
       m1_y_q <= x_y_q;
+      m1_scaled_y_i <= 13'(x_y_i) <<< x_scale;
+      m1_scaled_y_q <= 13'(x_y_q) <<< x_scale;
       m1_h_i <= x_h_i;
       m1_h_q <= x_h_q;
       m1_noise <= x_noise;
+      m1_scale <= x_scale;
       m1_tag <= x_tag;
     end
   end
 
-  // Form the residual, the correlation with the sample and the decision energy
+  // Form the residual 2^F*y - h*x, the correlation 2^F*y*conj(x) and the
+  // decision energy. Each residual axis is at most 19,968 at F = 4.
   logic signed [16:0]   residual_i;
   logic signed [16:0]   residual_q;
-  logic [13:0]          m2_magnitude_i;
-  logic [13:0]          m2_magnitude_q;
-  logic signed [15:0]   m2_product_re;
-  logic signed [15:0]   m2_product_im;
+  logic signed [15:0]   correlation_re;
+  logic signed [15:0]   correlation_im;
+  logic [14:0]          m2_magnitude_i;
+  logic [14:0]          m2_magnitude_q;
+  logic signed [18:0]   m2_product_re;
+  logic signed [18:0]   m2_product_im;
   logic [10:0]          m2_energy;
   logic                 m2_unreliable;
   logic                 m2_loaded;
   logic [17:0]          m2_sample;
   logic [17:0]          m2_estimate;
   logic [5:0]           m2_noise;
+  logic [2:0]           m2_scale;
   logic [TAG_WIDTH-1:0] m2_tag;
 
-  assign residual_i = m1_y_i - m1_hi_xi + m1_hq_xq;
-  assign residual_q = m1_y_q - m1_hi_xq - m1_hq_xi;
+  assign residual_i = m1_scaled_y_i - m1_hi_xi + m1_hq_xq;
+  assign residual_q = m1_scaled_y_q - m1_hi_xq - m1_hq_xi;
+  assign correlation_re = m1_yi_xi + m1_yq_xq;
+  assign correlation_im = m1_yq_xi - m1_yi_xq;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,45 +206,55 @@ module reest_symbol #(
       m2_sample <= '0;
       m2_estimate <= '0;
       m2_noise <= '0;
+      m2_scale <= '0;
       m2_tag <= '0;
     end else if (step) begin
-      m2_magnitude_i <= 14'(residual_i[16] ? -residual_i : residual_i);
-      m2_magnitude_q <= 14'(residual_q[16] ? -residual_q : residual_q);
-      m2_product_re <= m1_yi_xi + m1_yq_xq;
-      m2_product_im <= m1_yq_xi - m1_yi_xq;
+      m2_magnitude_i <= 15'(residual_i[16] ? -residual_i : residual_i);
+      m2_magnitude_q <= 15'(residual_q[16] ? -residual_q : residual_q);
+      m2_product_re <= 19'(correlation_re) <<< m1_scale;
+      m2_product_im <= 19'(correlation_im) <<< m1_scale;
       m2_energy <= m1_xi_xi + m1_xq_xq;
       m2_unreliable <= m1_unreliable;
       m2_loaded <= m1_loaded;
       m2_sample <= {m1_y_q, m1_y_i};
       m2_estimate <= {m1_h_q, m1_h_i};
       m2_noise <= m1_noise;
+      m2_scale <= m1_scale;
       m2_tag <= m1_tag;
     end
   end
 
   // Square the residual
-  logic [27:0]          m3_square_i;
-  logic [27:0]          m3_square_q;
-  logic signed [15:0]   m3_product_re;
-  logic signed [15:0]   m3_product_im;
+  logic [28:0]          m3_square_i;
+  logic [28:0]          m3_square_q;
+  logic signed [18:0]   m3_product_re;
+  logic signed [18:0]   m3_product_im;
   logic [10:0]          m3_energy;
   logic                 m3_unreliable;
   logic                 m3_loaded;
   logic [17:0]          m3_sample;
   logic [17:0]          m3_estimate;
   logic [5:0]           m3_noise;
-  logic [8:0]           m3_limit;
+  logic [8:0]           m3_bound;
+  logic                 m3_always;
+  logic                 m3_never;
   logic [TAG_WIDTH-1:0] m3_tag;
 
-  // Square from the upper triangle of the partial products
-  function automatic logic [27:0] square(input logic [13:0] value);
-    logic [27:0] total;
+  // Square from the upper triangle of the partial products. A residual axis
+  // stays within 19,968, so its square fits 29 bits.
+  function automatic logic [28:0] square(input logic [14:0] value);
+    logic [29:0] total;
     total = '0;
-    for (int i = 0; i < 14; i++) begin
-      total = total + ((((28'(value) >> (i + 1)) << (2 * i + 2)) | (28'd1 << (2 * i))) & {28{value[i]}});
+    for (int i = 0; i < 15; i++) begin
+      total = total + ((((30'(value) >> (i + 1)) << (2 * i + 2)) | (30'd1 << (2 * i))) & {30{value[i]}});
     end
-    square = total;
+    square = 29'(total);
   endfunction
+
+  // Move the erasure limit c + ERASE_THR by 8F onto the scale of the raw code
+  logic [8:0] limit;
+
+  assign limit = 9'(m2_noise) + 9'(threshold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,7 +268,9 @@ module reest_symbol #(
       m3_sample <= '0;
       m3_estimate <= '0;
       m3_noise <= '0;
-      m3_limit <= '0;
+      m3_bound <= '0;
+      m3_always <= 1'b0;
+      m3_never <= 1'b0;
       m3_tag <= '0;
     end else if (step) begin
       m3_square_i <= square(m2_magnitude_i);
@@ -250,14 +283,20 @@ module reest_symbol #(
       m3_sample <= m2_sample;
       m3_estimate <= m2_estimate;
       m3_noise <= m2_noise;
-      m3_limit <= 9'(m2_noise) + 9'(threshold);
+      m3_bound <= limit + 9'({m2_scale, 3'd0});
+      m3_always <= limit == 9'd0;
+      m3_never <= limit > 9'd63;
       m3_tag <= m2_tag;
     end
   end
 
-  // Test the residual power against the erasure limit
+  // Test the residual power against the erasure limit. With the limit at 1 to 63,
+  // codeF(p) >= limit holds exactly when the raw code 4*floor(log2 p) + f reaches
+  // limit + 8F, which spares the saturation and the subtraction on this path.
   logic [28:0] residual_power;
-  logic [5:0]  power_code;
+  logic [4:0]  power_exponent;
+  logic [1:0]  power_fraction;
+  logic [6:0]  power_raw;
   logic        erased;
 
   assign residual_power = m3_square_i + m3_square_q;
@@ -266,12 +305,13 @@ module reest_symbol #(
     .WIDTH (29)
   ) u_power_code (
     .value    (residual_power),
-    .exponent (),
-    .fraction (),
-    .code     (power_code)
+    .exponent (power_exponent),
+    .fraction (power_fraction),
+    .code     ()
   );
 
-  assign erased = m3_loaded && 9'(power_code) >= m3_limit;
+  assign power_raw = {power_exponent, power_fraction};
+  assign erased = m3_loaded && !m3_never && (m3_always || 9'(power_raw) >= m3_bound);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -12,13 +12,14 @@ module reest_update #(
   input  logic                          carrier_valid,
   input  logic                          carrier_last,
   input  logic [COMMON_WIDTH-1:0]       pair_common,
-  input  logic signed [16:0]            sum_re,
-  input  logic signed [16:0]            sum_im,
+  input  logic signed [19:0]            sum_re,
+  input  logic signed [19:0]            sum_im,
   input  logic [11:0]                   sum_energy,
   input  logic [29:0]                   sum_power,
   input  logic [1:0]                    sum_count,
   input  logic [17:0]                   estimate,
   input  logic [5:0]                    noise,
+  input  logic [2:0]                    scale,
 
   // New estimates of both carriers, with the odd carrier's step
   output logic                          result_valid,
@@ -33,7 +34,6 @@ module reest_update #(
   logic [1:0]         fraction1;
   logic [8:0]         reciprocal;
   logic [29:0]        mean_power;
-  logic [5:0]         power_code;
   logic [1:0]         count1;
   logic signed [8:0]  h_i1;
   logic signed [8:0]  h_q1;
@@ -65,8 +65,8 @@ module reest_update #(
   logic                    valid2;
   logic                    last2;
   logic [COMMON_WIDTH-1:0] common2;
-  logic signed [16:0]      sum_re2;
-  logic signed [16:0]      sum_im2;
+  logic signed [19:0]      sum_re2;
+  logic signed [19:0]      sum_im2;
   logic signed [20:0]      scaled_i2;
   logic signed [20:0]      scaled_q2;
   logic [8:0]              reciprocal2;
@@ -76,6 +76,7 @@ module reest_update #(
   logic                    update2;
   logic [17:0]             estimate2;
   logic [5:0]              noise2;
+  logic [2:0]              scale2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,6 +94,7 @@ module reest_update #(
       update2 <= 1'b0;
       estimate2 <= '0;
       noise2 <= '0;
+      scale2 <= '0;
     end else if (step) begin
       valid2 <= carrier_valid;
       last2 <= carrier_last;
@@ -108,18 +110,22 @@ module reest_update #(
       update2 <= energy1 != 12'd0;
       estimate2 <= estimate;
       noise2 <= noise;
+      scale2 <= scale;
     end
   end
 
-  // Form D = sum of y*conj(x) - h*N, which equals the sum of e*conj(x),
-  // the gain product and the new noise code
+  // Form D = sum of 2^F*y*conj(x) - h*N, which equals the sum of e*conj(x),
+  // the gain product and the raw code of the mean power
+  logic [4:0] power_exponent;
+  logic [1:0] power_fraction;
+
   reest_log_code #(
     .WIDTH (30)
   ) u_power_log (
     .value    (mean_power2),
-    .exponent (),
-    .fraction (),
-    .code     (power_code)
+    .exponent (power_exponent),
+    .fraction (power_fraction),
+    .code     ()
   );
 
   logic                    valid3;
@@ -132,6 +138,9 @@ module reest_update #(
   logic                    update3;
   logic [17:0]             estimate3;
   logic [5:0]              noise3;
+  logic [6:0]              power_raw3;
+  logic [1:0]              count3;
+  logic [2:0]              scale3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,6 +154,9 @@ module reest_update #(
       update3 <= 1'b0;
       estimate3 <= '0;
       noise3 <= '0;
+      power_raw3 <= '0;
+      count3 <= '0;
+      scale3 <= '0;
     end else if (step) begin
       valid3 <= valid2;
       last3 <= last2;
@@ -155,11 +167,29 @@ module reest_update #(
       exponent3 <= exponent2;
       update3 <= update2;
       estimate3 <= estimate2;
-      noise3 <= (count2 == 2'd0) ? noise2 : 6'((7'(noise2) + 7'(power_code)) >> 1);
+      noise3 <= noise2;
+      power_raw3 <= {power_exponent, power_fraction};
+      count3 <= count2;
+      scale3 <= scale2;
     end
   end
 
-  // Multiply D by EST_GAIN * r, in two halves of the weight
+  // Take the code of the mean power in 2^-F units: codeF(v) = 0 for v < 2^(2F),
+  // else min(63, 4*floor(log2 v) + f - 8F)
+  function automatic logic [5:0] scaled_code(input logic [6:0] raw, input logic [2:0] precision);
+    logic signed [7:0] difference;
+    difference = $signed({1'b0, raw}) - $signed({2'b00, precision, 3'd0});
+    if (difference < 8'sd0) begin
+      scaled_code = 6'd0;
+    end else if (difference > 8'sd63) begin
+      scaled_code = 6'd63;
+    end else begin
+      scaled_code = difference[5:0];
+    end
+  endfunction
+
+  // Multiply D by EST_GAIN * r, in two halves of the weight, and average the
+  // noise code
   logic                    valid4;
   logic                    last4;
   logic [COMMON_WIDTH-1:0] common4;
@@ -192,7 +222,7 @@ module reest_update #(
       exponent4 <= exponent3;
       update4 <= update3;
       estimate4 <= estimate3;
-      noise4 <= noise3;
+      noise4 <= (count3 == 2'd0) ? noise3 : 6'((7'(noise3) + 7'(scaled_code(power_raw3, scale3))) >> 1);
     end
   end
 

@@ -381,8 +381,8 @@ module reestimator (
   logic [1:0]                    used;
   logic [1:0]                    erase;
   logic [1:0][28:0]              power;
-  logic signed [1:0][15:0]       product_re;
-  logic signed [1:0][15:0]       product_im;
+  logic signed [1:0][18:0]       product_re;
+  logic signed [1:0][18:0]       product_im;
   logic [1:0][10:0]              energy;
   logic [1:0][17:0]              sample;
   logic [1:0][17:0]              estimate;
@@ -446,6 +446,7 @@ module reestimator (
   logic            token_symbol;
   logic [8:0]      token_pair;
   logic [1:0][3:0] token_load;
+  logic [1:0][2:0] token_scale;
 
   assign token_valid = tag_out[18];
   assign token_symbol = tag_out[17];
@@ -453,12 +454,20 @@ module reestimator (
   assign token_load[1] = tag_out[7:4];
   assign token_load[0] = tag_out[3:0];
 
+  // Find each carrier's estimate scale F = ceil(b/2) - 1 from its stored loading
+  for (genvar c = 0; c < 2; c++) begin : g_scale
+    logic [2:0] bits_i;
+
+    assign bits_i = 3'((token_load[c] + 4'd1) >> 1);
+    assign token_scale[c] = (bits_i == 3'd0) ? 3'd0 : bits_i - 3'd1;
+  end
+
   // Hold symbol 0's terms, then add symbol 1's
   logic [1:0]              held_used;
   logic [1:0]              held_erase;
   logic [1:0][28:0]        held_power;
-  logic signed [1:0][15:0] held_re;
-  logic signed [1:0][15:0] held_im;
+  logic signed [1:0][18:0] held_re;
+  logic signed [1:0][18:0] held_im;
   logic [1:0][10:0]        held_energy;
   logic [1:0][17:0]        held_sample;
 
@@ -496,32 +505,34 @@ module reestimator (
   logic                    sums_valid;
   logic                    sums_last;
   common_t                 sums_common;
-  logic signed [16:0]      sum_re;
-  logic signed [16:0]      sum_im;
+  logic signed [19:0]      sum_re;
+  logic signed [19:0]      sum_im;
   logic [11:0]             sum_energy;
   logic [29:0]             sum_power;
   logic [1:0]              sum_count;
   logic [17:0]             sum_estimate;
   logic [5:0]              sum_noise;
-  logic signed [16:0]      wait_re;
-  logic signed [16:0]      wait_im;
+  logic [2:0]              sum_scale;
+  logic signed [19:0]      wait_re;
+  logic signed [19:0]      wait_im;
   logic [11:0]             wait_energy;
   logic [29:0]             wait_power;
   logic [1:0]              wait_count;
   logic [17:0]             wait_estimate;
   logic [5:0]              wait_noise;
-  logic signed [1:0][16:0] total_re;
-  logic signed [1:0][16:0] total_im;
+  logic [2:0]              wait_scale;
+  logic signed [1:0][19:0] total_re;
+  logic signed [1:0][19:0] total_im;
   logic [1:0][11:0]        total_energy;
   logic [1:0][29:0]        total_power;
   logic [1:0][1:0]         total_count;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      total_re[c] = (held_used[c] ? 17'($signed(held_re[c])) : 17'sd0)
-                    + (used[c] ? 17'($signed(product_re[c])) : 17'sd0);
-      total_im[c] = (held_used[c] ? 17'($signed(held_im[c])) : 17'sd0)
-                    + (used[c] ? 17'($signed(product_im[c])) : 17'sd0);
+      total_re[c] = (held_used[c] ? 20'($signed(held_re[c])) : 20'sd0)
+                    + (used[c] ? 20'($signed(product_re[c])) : 20'sd0);
+      total_im[c] = (held_used[c] ? 20'($signed(held_im[c])) : 20'sd0)
+                    + (used[c] ? 20'($signed(product_im[c])) : 20'sd0);
       total_energy[c] = (held_used[c] ? 12'(held_energy[c]) : 12'd0) + (used[c] ? 12'(energy[c]) : 12'd0);
       total_power[c] = (held_used[c] ? 30'(held_power[c]) : 30'd0) + (used[c] ? 30'(power[c]) : 30'd0);
       total_count[c] = 2'(held_used[c]) + 2'(used[c]);
@@ -540,6 +551,7 @@ module reestimator (
       sum_count <= '0;
       sum_estimate <= '0;
       sum_noise <= '0;
+      sum_scale <= '0;
       wait_re <= '0;
       wait_im <= '0;
       wait_energy <= '0;
@@ -547,6 +559,7 @@ module reestimator (
       wait_count <= '0;
       wait_estimate <= '0;
       wait_noise <= '0;
+      wait_scale <= '0;
     end else if (step) begin
       if (token_valid && token_symbol) begin
         sums_valid <= 1'b1;
@@ -565,6 +578,7 @@ module reestimator (
         sum_count <= total_count[0];
         sum_estimate <= estimate[0];
         sum_noise <= noise[0];
+        sum_scale <= token_scale[0];
         wait_re <= total_re[1];
         wait_im <= total_im[1];
         wait_energy <= total_energy[1];
@@ -572,6 +586,7 @@ module reestimator (
         wait_count <= total_count[1];
         wait_estimate <= estimate[1];
         wait_noise <= noise[1];
+        wait_scale <= token_scale[1];
       end else if (sums_valid && !sums_last) begin
         sums_last <= 1'b1;
         sum_re <= wait_re;
@@ -581,6 +596,7 @@ module reestimator (
         sum_count <= wait_count;
         sum_estimate <= wait_estimate;
         sum_noise <= wait_noise;
+        sum_scale <= wait_scale;
       end else begin
         sums_valid <= 1'b0;
       end
@@ -619,6 +635,7 @@ module reestimator (
     .sum_count       (sum_count),
     .estimate        (sum_estimate),
     .noise           (sum_noise),
+    .scale           (sum_scale),
     .result_valid    (result_valid),
     .result_common   (result_bits),
     .result_estimate (result_estimate),
