@@ -211,7 +211,8 @@ The demapper takes a carrier pair per transfer and writes duos.
    * - ``start``
      - in
      - 1
-     - pulse before a sweep; ``reestimate`` is held through it
+     - pulse before a sweep; ``reestimate`` is held through it. It clears
+       every carrier in flight, and no carrier is taken in its cycle
    * - ``reestimate``
      - in
      - 1
@@ -234,7 +235,8 @@ The demapper takes a carrier pair per transfer and writes duos.
    * - ``car_y``, ``car_h``
      - in
      - 2 x 18
-     - sample and channel estimate per lane, I in the low 9 bits
+     - sample and channel estimate per lane, I in the low 9 bits, the
+       estimate in units of 2\ :sup:`-F`
    * - ``car_noise``, ``car_load``, ``car_erase``
      - in
      - 2 x 6, 2 x 4, 2 x 1
@@ -258,7 +260,8 @@ The demapper takes a carrier pair per transfer and writes duos.
    * - ``done``
      - out
      - 1
-     - level: every duo of the sweep has been handed over
+     - level: every duo of the sweep has been handed over and no carrier
+       is left in the lanes
    * - ``underfill``, ``overfill``
      - out
      - 1
@@ -275,20 +278,50 @@ hold, not from the duo that leaves in the same cycle. ``car_ready`` is that
 enable while a sweep runs, so neither ``car_ready`` nor any lane register
 depends on ``duo_ready`` in the same cycle.
 
+The channel estimate is held in units of 2\ :sup:`-F` (specification,
+Demapping). Each lane takes F = ceil(b/2) - 1 from the carrier's loading in
+its input stage and adds it to the noise exponent beside the multipliers.
+The shift stage then shifts the equalized point by s + F and the energy by
+s + 2F, each by its own registered amount, so no stage gets deeper. The
+lane's widths are unchanged, because the 9-bit fields bound every operand
+as before.
+
 A data-phase sweep ends at ``finish``. A re-estimation sweep ends when both
 streams reach the positions at which they ended in the data phase, or at
 ``finish``, which the sequencer pulses once the re-estimator is done. The
 second way matters only where the loadings that the carrier store holds
 differ from those of the symbol-1 beats.
 
+Sweep start
+~~~~~~~~~~~
+
+A sweep can start while carriers of the sweep before it are still inside
+the demapper. A new block's marked estimate beat can cut a block in its data
+phase, and its first data beat can follow at once, while the cut block's
+carriers are still in the lanes. A re-estimation sweep can end early (see
+below) and leave carriers in the lanes when the sequencer stops the clock.
+Left there, they would reach the packer in the new sweep, be merged into its
+duos and be counted against its ``in_flight``. The count would then reach 0
+with carriers of the new sweep still inside, which starts the flush early,
+or never reach 0, which leaves the sequencer waiting in ``FINISH``.
+
+``start`` therefore clears the lanes' valid bits, the packer's pair stage,
+partial duos and line, and the duo output register, and ``in_flight``
+restarts from 0. ``car_ready`` is low in the start cycle, so a carrier is
+never taken while the clear is under way. The first carrier of a data sweep
+arrives two cycles after ``start`` and that of a re-estimation sweep later
+still, and neither is dropped. Duo writes that the crossbar has already
+taken from the old sweep still land, ahead of every duo of the new sweep.
+A data sweep writes every field of the block, the fields past the capacity
+included, so they are all overwritten.
+
 A re-estimation sweep can also end on its positions before the re-estimator
 has sent its last carrier, when symbol 0 passes bit 4,096 and a run of
-unloaded pairs follows. The carriers taken after that carry no bits. In the
-frozen RTL ``done`` rises with them still in the lanes, and because the
-sequencer stops the demapper's clock on ``done``, a carrier left inside
-reaches the packer in the next sweep and upsets its count of carriers in
-flight. The ECO design's patch (``eco/demapper_done.patch``) makes ``done``
-wait until ``in_flight`` is 0 (verification guide, Known faults).
+unloaded pairs follows. The carriers taken after that carry no bits.
+``done`` rises only once ``in_flight`` is 0, so the sequencer, which stops
+the demapper's clock on ``done``, never stops it with carriers in the lanes.
+This is the change of the ECO design's patch (``eco/demapper_done.patch``),
+which the RTL now contains (verification guide, Known faults).
 
 Re-estimator
 ------------
@@ -346,6 +379,49 @@ Re-estimator
 The re-estimator holds up to two carrier pairs for the demapper and steps
 its pipeline while a slot is free, so ``car_ready`` reaches only the two
 slots and never the pipeline.
+
+The re-estimator works in the estimate's units of 2\ :sup:`-F`, with F
+from the loading in the carrier store. ``reest_symbol`` shifts the sample by
+F beside the decision multipliers, so the residual ``e = 2^F*y - h*x`` is
+formed exactly by the same three-input sum as before. It shifts the
+correlation ``y*conj(x)`` by F after its sum, and the update forms
+``D = sum of 2^F*y*conj(x) - h*N``. The widths follow from the 9-bit fields
+and the levels of the loading, largest at F = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Largest magnitude
+     - Width
+   * - residual axis
+     - 256 * (5 * 2^F - 2) = 19,968
+     - 17-bit sum, 15-bit magnitude
+   * - residual power ``p``, and each axis's square
+     - below 2^29, the square of ``2^F*|y| + |h|*|x|``
+     - 29 bits
+   * - correlation of one carrier-symbol
+     - 2^F * 2 * 256 * 31 = 253,952
+     - 19 bits signed
+   * - correlation sum of a carrier
+     - 507,904
+     - 20 bits signed
+   * - ``D``
+     - 507,904 + 256 * 3,844 = 1,491,968
+     - 22 bits signed
+   * - ``P``
+     - below 2^30
+     - 30 bits
+
+The erasure test compares the raw code ``4*floor(log2 p) + f`` with
+``c + ERASE_THR + 8F``, which is registered a stage ahead. For a limit
+``c + ERASE_THR`` of 1 to 63 this equals ``codeF(p) >= c + ERASE_THR``. A
+limit of 0 erases every loaded carrier-symbol and a limit above 63 none,
+as the saturation rule requires. The compare then needs neither the
+subtraction of 8F nor the saturation of the code. The noise update
+registers the raw code of ``floor(P/u)`` and, one stage later beside the
+multiplication of ``D``, subtracts 8F, limits the result to 0 to 63 and
+averages it with ``c``, so the update keeps its latency.
 
 Crossbar
 --------
