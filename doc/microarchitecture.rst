@@ -413,12 +413,14 @@ and the levels of the loading, largest at F = 4:
      - below 2^30
      - 30 bits
 
-The erasure test compares the raw code ``4*floor(log2 p) + f`` with
-``c + ERASE_THR + 8F``, which is registered a stage ahead. For a limit
-``c + ERASE_THR`` of 1 to 63 this equals ``codeF(p) >= c + ERASE_THR``. A
-limit of 0 erases every loaded carrier-symbol and a limit above 63 none,
-as the saturation rule requires. The compare then needs neither the
-subtraction of 8F nor the saturation of the code. The noise update
+The erasure test needs no logarithm on its path. For a limit
+``c + ERASE_THR`` of 1 to 63, ``codeF(p) >= c + ERASE_THR`` holds exactly
+when the code ``4*floor(log2 p) + f`` reaches ``c + ERASE_THR + 8F``, and so
+when ``p`` reaches the least power with that code: 2 for a code up to 4,
+3 up to 6, 4 up to 8, and ``(4 + code mod 4) * 2^(floor(code/4) - 2)``
+above. That power is at most 7 * 2^21 and is formed a stage ahead, and the
+test is the sign of the sum of the two squares less it. A limit of 0 erases every loaded carrier-symbol
+and a limit above 63 none, as the saturation rule requires. The noise update
 registers the raw code of ``floor(P/u)`` and, one stage later beside the
 multiplication of ``D``, subtracts 8F, limits the result to 0 to 63 and
 averages it with ``c``, so the update keeps its latency.

@@ -235,7 +235,7 @@ module reest_symbol #(
   logic [17:0]          m3_sample;
   logic [17:0]          m3_estimate;
   logic [5:0]           m3_noise;
-  logic [8:0]           m3_bound;
+  logic [23:0]          m3_least_power;
   logic                 m3_always;
   logic                 m3_never;
   logic [TAG_WIDTH-1:0] m3_tag;
@@ -251,10 +251,27 @@ module reest_symbol #(
     square = 29'(total);
   endfunction
 
-  // Move the erasure limit c + ERASE_THR by 8F onto the scale of the raw code
+  // Turn the erasure limit into the least power that reaches it. For a limit of
+  // 1 to 63, codeF(p) >= limit holds exactly when 4*floor(log2 p) + f reaches
+  // bound = limit + 8F, and so when p reaches the least power of that code, which
+  // keeps the logarithm off the erasure path.
+  function automatic logic [23:0] least_power(input logic [6:0] code);
+    if (code <= 7'd4) begin
+      least_power = 24'd2;
+    end else if (code <= 7'd6) begin
+      least_power = 24'd3;
+    end else if (code <= 7'd8) begin
+      least_power = 24'd4;
+    end else begin
+      least_power = 24'({1'b1, code[1:0]}) << (code[6:2] - 5'd2);
+    end
+  endfunction
+
   logic [8:0] limit;
+  logic [8:0] bound;
 
   assign limit = 9'(m2_noise) + 9'(threshold);
+  assign bound = limit + 9'({m2_scale, 3'd0});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -268,7 +285,7 @@ module reest_symbol #(
       m3_sample <= '0;
       m3_estimate <= '0;
       m3_noise <= '0;
-      m3_bound <= '0;
+      m3_least_power <= '0;
       m3_always <= 1'b0;
       m3_never <= 1'b0;
       m3_tag <= '0;
@@ -283,35 +300,21 @@ module reest_symbol #(
       m3_sample <= m2_sample;
       m3_estimate <= m2_estimate;
       m3_noise <= m2_noise;
-      m3_bound <= limit + 9'({m2_scale, 3'd0});
+      m3_least_power <= least_power(bound[6:0]);
       m3_always <= limit == 9'd0;
       m3_never <= limit > 9'd63;
       m3_tag <= m2_tag;
     end
   end
 
-  // Test the residual power against the erasure limit. With the limit at 1 to 63,
-  // codeF(p) >= limit holds exactly when the raw code 4*floor(log2 p) + f reaches
-  // limit + 8F, which spares the saturation and the subtraction on this path.
+  // Test the residual power against the erasure limit
   logic [28:0] residual_power;
-  logic [4:0]  power_exponent;
-  logic [1:0]  power_fraction;
-  logic [6:0]  power_raw;
+  logic [29:0] excess;
   logic        erased;
 
   assign residual_power = m3_square_i + m3_square_q;
-
-  reest_log_code #(
-    .WIDTH (29)
-  ) u_power_code (
-    .value    (residual_power),
-    .exponent (power_exponent),
-    .fraction (power_fraction),
-    .code     ()
-  );
-
-  assign power_raw = {power_exponent, power_fraction};
-  assign erased = m3_loaded && !m3_never && (m3_always || 9'(power_raw) >= m3_bound);
+  assign excess = 30'(m3_square_i) + 30'(m3_square_q) - 30'(m3_least_power);
+  assign erased = m3_loaded && !m3_never && (m3_always || !excess[29]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
