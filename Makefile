@@ -149,8 +149,12 @@ targets-check:
 BASE ?= build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb
 ECO ?= build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb
 
+# The touched instances go beside the sign-off report of the ECO's database, where the hand-off takes them
+ECO_SIGNOFF = build/signoff/$(if $(filter kit3,$(KIT_FINAL)),tdec_fix,tdec_eco)
+ECO_TOUCHED ?= $(ECO_SIGNOFF)/touched_$(KIT_FINAL).csv
+
 eco-check:
-	$(PYTHON) tests/eco_check.py --base $(BASE) --eco $(ECO) --barred $(KIT)/barred_cells.txt
+	$(PYTHON) tests/eco_check.py --base $(BASE) --eco $(ECO) --barred $(KIT)/barred_cells.txt --touched $(ECO_TOUCHED)
 
 # Timing of a routed database with the kit's and the updated wire capacitance
 STUDY_DB ?= $(FINAL_DB)
@@ -189,13 +193,25 @@ HANDOFF_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_CELLS=$(HANDOFF_CELLS) \
 	openroad -no_splash -exit -threads 1 flow/handoff.tcl
 
+# An ECO variant also hands over the instances that it touched, as make eco-check wrote them
+HANDOFF_TOUCHED = $(if $(filter kit kit2 kit3,$(HANDOFF_VARIANT)),$(HANDOFF)/tdec_touched.csv)
+
 handoff: $(HANDOFF)/tdec.gds $(HANDOFF)/tdec.lef $(HANDOFF)/tdec.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tdec_$(corner).spef $(HANDOFF)/tdec_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tdec_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tdec_$(mode).sdc) $(HANDOFF_TOUCHED)
 	@echo "Hand-off views of $(HANDOFF_VARIANT) in $(HANDOFF)"
 
 $(HANDOFF_DB) $(HANDOFF_RESULTS)/6_final.gds:
 	@echo "$@ is missing: build the variant $(HANDOFF_VARIANT) first" >&2; exit 1
+
+ifneq ($(HANDOFF_TOUCHED),)
+$(HANDOFF_SIGNOFF)/touched_$(HANDOFF_VARIANT).csv:
+	@echo "$@ is missing: run make eco-check KIT_FINAL=$(HANDOFF_VARIANT) first" >&2; exit 1
+
+$(HANDOFF_TOUCHED): $(HANDOFF_SIGNOFF)/touched_$(HANDOFF_VARIANT).csv
+	mkdir -p $(HANDOFF)
+	cp $< $@
+endif
 
 $(HANDOFF)/tdec.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)/logs
@@ -225,7 +241,8 @@ $(HANDOFF)/tdec_%.sdc: $(HANDOFF)/tdec_slow.spef flow/handoff.tcl constraints/%.
 HANDOFF_SIGNOFF ?= build/signoff/tdec
 
 handoff-check:
-	$(PYTHON) tests/handoff_check.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --cells $(HANDOFF_CELLS)
+	$(PYTHON) tests/handoff_check.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --cells $(HANDOFF_CELLS) \
+		$(if $(HANDOFF_TOUCHED),--touched $(HANDOFF_TOUCHED))
 
 # Feed points of the chip's TopMetal2 straps on the released database, for the sign-off's ir check
 CHIP_FEED_PITCH ?= 150
