@@ -3,12 +3,16 @@
 
 import argparse
 import bisect
+import csv
 import re
 import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 GROUPS = ["fft", "mac", "ring", "scan"]
 MODE = "func"
+TOUCHED_SETS = ("barred_swapped", "barred_removed", "barred_replacement", "added", "removed", "resized", "moved",
+                "pins_swapped", "reconnected")
+TOUCHED_COLUMNS = ["set", "instance", "base_cell", "eco_cell", "detail"]
 
 # The views have ideal transitions at every port, where the sign-off drives each port with sg13g2_buf_4.
 # At the slow corner that slows the clock's first buffer and an input's first cell by up to 55 ps, and the
@@ -296,15 +300,46 @@ def compare_input(signoff, pins, port, cells):
     return clock, line, expected, setup(pins, port, clock)
 
 
+def check_touched(path):
+    """The ECO's touched instances as make eco-check wrote them: header, columns and known sets."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Missing(f"cannot read {path}: {error}")
+    if not lines or not lines[0].startswith("# ") or "written by tests/eco_check.py" not in lines[0]:
+        raise Missing(f"{path} does not begin with the header line of tests/eco_check.py")
+    rows = list(csv.reader(lines[1:]))
+    if not rows or rows[0] != TOUCHED_COLUMNS:
+        raise Missing(f"{path} does not have the columns {','.join(TOUCHED_COLUMNS)}")
+    counts = dict.fromkeys(TOUCHED_SETS, 0)
+    seen = set()
+    for number, row in enumerate(rows[1:], start=3):
+        if len(row) != len(TOUCHED_COLUMNS) or row[0] not in counts or not row[1]:
+            raise Missing(f"{path} line {number} is no touched instance: {','.join(row)}")
+        if (row[0], row[1]) in seen:
+            raise Missing(f"{path} line {number} repeats {row[1]} in {row[0]}")
+        seen.add((row[0], row[1]))
+        counts[row[0]] += 1
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder with tdec_slow.lib, tdec_typical.lib and tdec_fast.lib")
     parser.add_argument("--signoff", required=True, help="the sign-off run's folder (build/signoff/NAME)")
     parser.add_argument("--cells", required=True, help="folder of the cell Liberty files that the sign-off read")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_NS)
+    parser.add_argument("--touched", help="the ECO's touched instances in the hand-off (tdec_touched.csv)")
     options = parser.parse_args()
 
     failures = []
+    if options.touched:
+        try:
+            counts = check_touched(options.touched)
+            print(f"Read {options.touched}: " + ", ".join(f"{count} {name}" for name, count in counts.items()))
+        except Missing as error:
+            failures.append(f"touched instances: {error}")
+
     runs = {}
     for corner, name in CORNERS.items():
         try:
