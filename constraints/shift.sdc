@@ -2,15 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
-# Core clock
+# Shift clocks
+# Give clk and ring_clk one waveform, both 25 MHz and rising together, as the tester drives them. Chain 7
+# crosses from clk to ring_clk at its lockup latch, which is safe only at a fixed phase, so the hop is
+# timed for setup and hold with clock latency and no exception stands between the clocks.
 set core_period 40.0
-create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name clk -period $core_period -waveform {0 20} [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# Ring clock
 set ring_period 40.0
-create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+create_clock -name ring_clk -period $ring_period -waveform {0 20} [get_ports ring_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
@@ -27,6 +29,10 @@ set_max_fanout 8 [current_design]
 # Hold scan_mode and scan_en high, because shift mode only moves the chains with the reset synchronizers bypassed.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+# Hold rst_n and ring_rst_n high, because the tester keeps both released while it shifts, and with
+# scan_mode high they reach every flop past the synchronizers.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -63,20 +69,14 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[
 set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 
-# Asynchronous resets
-# Count rst_n and ring_rst_n from their clock's edge and bound them instead of timing them to a period,
-# because both assert asynchronously and release through a two-stage synchronizer in their own domain.
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Drop the removal check of the raw resets, because their release is retimed by the synchronizers.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-
 # Clock domain crossings
-# Bound the handshake between clk and ring_clk to 8 ns, because the clocks are asynchronous and the held
-# data must settle before the two-stage synchronizer passes the request or acknowledge on.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Drop hold on the crossings, because the asynchronous clocks have no defined phase to hold against.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Disable the D-pin checks of the registers that capture the configuration and status handshakes, because
+# scan_en selects their scan input during shift and the scan flop's Liberty checks D whatever SCE holds.
+# The functional mode bounds these paths as asynchronous crossings.
+set handshake_captures [get_cells -of_objects [get_pins {
+  u_cfg_sync/u_sync_config_request/first_stage*/D u_cfg_sync/u_sync_status_acknowledge/first_stage*/D
+  u_cfg_sync/erase_threshold*/D u_cfg_sync/estimator_gain*/D u_cfg_sync/iterations_pass1*/D u_cfg_sync/iterations_pass2*/D
+  u_cfg_sync/u_sync_config_acknowledge/first_stage*/D u_cfg_sync/u_sync_status_request/first_stage*/D
+  u_cfg_sync/ring_block_count*/D u_cfg_sync/ring_status_byte*/D
+}]]
+set_disable_timing -from CLK -to D $handshake_captures
