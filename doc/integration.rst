@@ -91,6 +91,9 @@ the abstract's obstructions were widened (``handoff-4``).
      - the constraints of each mode as OpenSTA read them on the built tree
        at the slow corner, with the port budgets resolved to their
        reference registers
+   * - ``tdec_touched.csv``
+     - the instances that the ECO touched against ``closing2``, by set
+       (``kit``, ``kit2`` and ``kit3`` only)
 
 In ``handoff-3`` the three SPEF files equal the sign-off's own extraction of
 ``kit2`` line for line, apart from the date, and the two SDC files equal the
@@ -111,6 +114,56 @@ get the slow clock-to-output. Read the models with these properties in mind:
 * ``scan_out[0]``, ``scan_out[3]`` and ``scan_out[4]`` carry 0.24 to 0.44 pF
   of wire inside the block at the slow corner, within the tables' last load
   of 1.2 pF.
+
+``make eco-check`` (``tests/eco_check.py``) writes the touched instances of
+an ECO database beside its sign-off report, as
+``build/signoff/tdec_eco/touched_kit2.csv`` for ``kit2``
+(``touched_kit.csv`` for ``kit``) and
+``build/signoff/tdec_fix/touched_kit3.csv`` for ``kit3``, and ``make
+handoff`` copies that file to ``tdec_touched.csv``. If the file is missing,
+``make handoff`` stops and asks you to run ``make eco-check`` for the
+variant. The file begins with a comment line that names the two databases and
+the check, followed by the columns ``set``, ``instance``, ``base_cell``,
+``eco_cell`` and ``detail``. Fill, decap, tap and antenna cells are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Instances
+     - Detail
+   * - ``barred_swapped``
+     - a barred cell given an allowed master in place
+     -
+   * - ``barred_removed``
+     - a barred cell that was removed and replaced
+     -
+   * - ``barred_replacement``
+     - a cell added in place of a removed barred cell (``kit_<name>_<n>``)
+     -
+   * - ``added``, ``removed``
+     - any other cell that the ECO added or removed
+     -
+   * - ``resized``
+     - another master under the same name
+     -
+   * - ``moved``
+     - the same master at another place or orientation
+     - base and ECO location in database units, and orientation
+   * - ``pins_swapped``
+     - the same master, with its inputs trading nets among themselves, as
+       pin swapping in timing repair does
+     - the pins whose nets changed
+   * - ``reconnected``
+     - the same master, with a pin on another net, as behind an added or
+       removed buffer
+     - the pins whose nets changed
+
+A cell that was moved can also be listed under ``pins_swapped`` or
+``reconnected``. Nets are compared by name, and the touched share that
+``make eco-check`` holds under 4% counts the added, removed, resized and
+moved cells only. ``make handoff-check`` reads the copy in the hand-off as
+well, and fails if its header line is missing or a row names an unknown set.
 
 ``make handoff-check`` (``tests/handoff_check.py``)
 compares the models with the sign-off's own timing in the folder that
