@@ -478,21 +478,45 @@ lockup latch, so ``scan_out[7]`` is timed against ``ring_clk``.
    * - Mode
      - ``scan_mode``
      - ``scan_en``
+     - ``rst_n``, ``ring_rst_n``
      - Clocks
    * - functional
      - 0
      - 0
+     - free
      - ``clk`` 8.333 ns, ``ring_clk`` 40 ns
    * - shift
      - 1
      - 1
-     - both 40 ns (25 MHz)
+     - 1
+     - both 40 ns (25 MHz), rising together
 
 Hold ``scan_mode`` and ``scan_en`` low in functional operation. In test mode
 the reset synchronizers are bypassed and the clock gates are opened by
-``scan_en``. In the shift mode at the slow corner, the worst scan paths had
-18.978 ns (``scan_out[2]``) and 21.793 ns (``scan_in[0]``) of setup slack
-(``signoff-eco-5``). No test patterns come with the block.
+``scan_en``.
+
+While you shift, drive ``clk`` and ``ring_clk`` with one waveform, both at
+25 MHz with their rising edges together at the pins. Chain 7 passes from
+``clk`` to ``ring_clk`` through ``scan_lockup_latch_7``, which is open while
+``clk`` is low, and the first ``ring_clk`` flop samples it on the next
+``ring_clk`` rising edge. The shift constraints time this hop at that phase,
+for setup and hold and with the clock latencies. No other phase is checked,
+and some fail. The latch changes half a period plus the ``clk`` latency
+after a ``clk`` rising edge, so with the slow-corner latencies under Clocks
+a ``ring_clk`` rising edge about 21.5 to 23 ns after the ``clk`` edge
+samples it as it changes, and every pattern through chain 7 fails.
+
+Hold ``rst_n`` and ``ring_rst_n`` high for the whole shift. With
+``scan_mode`` high both pins reach every flop directly, past the
+synchronizers, and the shift constraints hold them at 1 by case analysis
+instead of timing their recovery and removal.
+
+The sign-off of ``kit2`` (``signoff-eco-5``) timed the shift mode with
+earlier constraints, which bounded the hop without clock latency and checked
+neither its hold nor the removal of the resets, so its shift figures leave
+the hop out. Its worst scan paths at the slow corner had 18.978 ns
+(``scan_out[2]``) and 21.793 ns (``scan_in[0]``) of setup slack. No test
+patterns come with the block.
 
 Ring
 ----
