@@ -65,7 +65,7 @@ def check_utilization(block):
     utilization = 100.0 * used / core_area
     report(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
            "starting utilization %.2f%% (cells with scan and macros over a core of %.0f by %.0f um), target %.0f%%"
-           % (utilization, core[2] - core[0], core[3] - core[1], TARGET_UTILIZATION))
+           % (utilization, core[2] - core[0], core[3] - core[1], TARGET_UTILIZATION), "floorplan-start-utilization")
     width = core[2] - core[0]
     height = core[3] - core[1]
     report(abs(width / height - 4.0) < 0.02, "outline aspect %.3f, long edges horizontal" % (width / height))
