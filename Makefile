@@ -4,8 +4,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tdec.toml
 
-.PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco signoff-fix signoff-base-run signoff-eco-run signoff-fix-run lock ci floorplan-check clean
-.PHONY: early-end early-end-fixed scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study chip-feed proofs
+.PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco signoff-base-run signoff-eco-run lock ci floorplan-check clean
+.PHONY: early-end closing-touched scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study chip-feed proofs
 
 all: bench
 
@@ -43,9 +43,6 @@ bench-mutants:
 early-end:
 	bash tests/early_end/run.sh
 
-early-end-fixed: eco-rtl
-	EARLY_END_COPY=$(abspath $(ECO_RTL)) EARLY_END_BUILD=$(abspath build/early_end_fixed) bash tests/early_end/run.sh
-
 # Equivalence proofs of the mutants that the bench leaves alive
 proofs:
 	bash tests/formal/run.sh
@@ -55,12 +52,10 @@ floorplan-check:
 
 # Full sign-off from a clean checkout, then the own checks even if it fails. The signed-off layout is
 # the variant "closing2": the flow's routed database after both passes of the closing ECO. The kit
-# update's ECO (variants "kit" and "kit2", signed off as tdec_eco) starts from it, and the demapper's
-# fix on kit2 gives "kit3", signed off as tdec_fix against the patched RTL in build/eco. The base's
-# sign-off runs beside the kit ECO, and each part writes its status, so that one that fails does not stop
-# the others.
+# update's ECO (variants "kit" and "kit2", signed off as tdec_eco) starts from it. The base's sign-off
+# runs beside the kit ECO, and each part writes its status, so that one that fails does not stop the
+# other.
 ECO_CONFIG := signoff/tdec_eco.toml
-FIX_CONFIG := signoff/tdec_fix.toml
 SIGNOFF_STATUS = build/signoff/status
 
 # Hold apart the sign-off runs that make signoff can start together, the kit ECO's extractions included:
@@ -68,9 +63,9 @@ SIGNOFF_STATUS = build/signoff/status
 SIGNOFF_ONE_AT_A_TIME = flock $(SIGNOFF_STATUS)/run.lock
 
 signoff:
-	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/base $(SIGNOFF_STATUS)/eco $(SIGNOFF_STATUS)/fix
-	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco signoff-fix
-	@status=0; for part in base eco fix; do \
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/base $(SIGNOFF_STATUS)/eco
+	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+	@status=0; for part in base eco; do \
 	  if [ -f $(SIGNOFF_STATUS)/$$part ]; then s=$$(cat $(SIGNOFF_STATUS)/$$part); else s=missing; fi; \
 	  echo "make signoff: $$part $$s"; [ "$$s" = 0 ] || status=1; done; exit $$status
 
@@ -91,7 +86,7 @@ signoff-base: eco-closing2
 
 signoff-base-run:
 	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(CONFIG) -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory scan-shift four-state targets-check proofs || status=1; \
+	$(MAKE) --no-print-directory scan-shift four-state targets-check proofs closing-touched || status=1; \
 	exit $$status
 
 signoff-eco: eco-kit2
@@ -107,24 +102,6 @@ signoff-eco-run:
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit2 || status=1; \
 	SCAN_SHIFT_BUILD=build/scan_shift_kit2 $(MAKE) --no-print-directory scan-shift \
 		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/kit2/6_final.odb || status=1; \
-	exit $$status
-
-signoff-fix: eco-fix synth-fixed
-	mkdir -p $(SIGNOFF_STATUS); status=0; \
-	$(STAMPED) signoff/fix build/signoff/tdec_fix/report.json $(SIGNOFF_SOURCES) \
-		$(TDEC_RESULTS)/kit3/6_final.odb $(TDEC_RESULTS)/kit3/6_final.gds $(TDEC_RESULTS)/closing2/6_final.odb \
-		$(TDEC_RESULTS)/fixed/1_2_yosys.v $(ECO_RTL)/design.json $(KIT)/sg13g2_tech.lef $(KIT_RULES) jobs=8 -- \
-		$(MAKE) --no-print-directory signoff-fix-run || status=1; \
-	echo $$status > $(SIGNOFF_STATUS)/fix
-
-signoff-fix-run:
-	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(FIX_CONFIG) -D variant=kit3 -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit3 || status=1; \
-	SCAN_SHIFT_BUILD=build/scan_shift_kit3 $(MAKE) --no-print-directory scan-shift \
-		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/kit3/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory early-end-fixed || status=1; \
-	FOUR_STATE_BUILD=build/four_state_fixed $(MAKE) --no-print-directory four-state FLOW_VARIANT=fixed || status=1; \
-	$(MAKE) --no-print-directory targets-check FINAL_VARIANT=kit3 SIGNOFF_RC=build/signoff/tdec_fix/parasitics || status=1; \
 	exit $$status
 
 # Own checks of the final design
@@ -150,11 +127,20 @@ BASE ?= build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb
 ECO ?= build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb
 
 # The touched instances go beside the sign-off report of the ECO's database, where the hand-off takes them
-ECO_SIGNOFF = build/signoff/$(if $(filter kit3,$(KIT_FINAL)),tdec_fix,tdec_eco)
+ECO_SIGNOFF = build/signoff/tdec_eco
 ECO_TOUCHED ?= $(ECO_SIGNOFF)/touched_$(KIT_FINAL).csv
 
 eco-check:
 	$(PYTHON) tests/eco_check.py --base $(BASE) --eco $(ECO) --barred $(KIT)/barred_cells.txt --touched $(ECO_TOUCHED)
+
+# Instances that the closing ECO touched in the signed-off base, against the flow's final database, beside
+# the base's sign-off report. The closing ECO is outside the kit update, so its barred cells and share are
+# not judged.
+CLOSING_TOUCHED = build/signoff/tdec/touched_closing2.csv
+
+closing-touched:
+	$(PYTHON) tests/eco_check.py --lists-only --base $(FLOW_RESULTS)/6_final.odb \
+		--eco build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb --touched $(CLOSING_TOUCHED)
 
 # Timing of a routed database with the kit's and the updated wire capacitance
 STUDY_DB ?= $(FINAL_DB)
@@ -170,17 +156,17 @@ HANDOFF_DB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF = build/tdec/handoff/$(HANDOFF_VARIANT)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-# The kit-update ECO (variants kit, kit2 and kit3) is extracted with the updated kit's rules of each corner, which
+# The kit-update ECO (variants kit and kit2) is extracted with the updated kit's rules of each corner, which
 # carry the corner's capacitance spread already, as signoff/tdec_eco.toml reads them; every other
 # variant with the kit's nominal rules and the sign-off's scale of each corner.
-ifneq ($(filter kit kit2 kit3,$(HANDOFF_VARIANT)),)
+ifneq ($(filter kit kit2,$(HANDOFF_VARIANT)),)
 RCX_RULES_slow ?= $(KIT)/slow_1p08V_125C.rules
 RCX_RULES_typical ?= $(KIT)/typ_1p20V_25C.rules
 RCX_RULES_fast ?= $(KIT)/fast_1p32V_m40C.rules
 RCX_SCALE_slow ?= 1
 RCX_SCALE_typical ?= 1
 RCX_SCALE_fast ?= 1
-HANDOFF_SIGNOFF ?= build/signoff/$(if $(filter kit3,$(HANDOFF_VARIANT)),tdec_fix,tdec_eco)
+HANDOFF_SIGNOFF ?= build/signoff/tdec_eco
 endif
 RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RCX_RULES_slow ?= $(RCX_RULES)
@@ -193,12 +179,14 @@ HANDOFF_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_CELLS=$(HANDOFF_CELLS) \
 	openroad -no_splash -exit -threads 1 flow/handoff.tcl
 
-# An ECO variant also hands over the instances that it touched, as make eco-check wrote them
-HANDOFF_TOUCHED = $(if $(filter kit kit2 kit3,$(HANDOFF_VARIANT)),$(HANDOFF)/tdec_touched.csv)
+# An ECO variant also hands over the instances that it touched, as make eco-check wrote them, and those
+# that the closing ECO touched in its base, as make closing-touched wrote them
+HANDOFF_TOUCHED = $(if $(filter kit kit2,$(HANDOFF_VARIANT)),$(HANDOFF)/tdec_touched.csv)
+HANDOFF_CLOSING_TOUCHED = $(if $(HANDOFF_TOUCHED),$(HANDOFF)/tdec_touched_closing2.csv)
 
 handoff: $(HANDOFF)/tdec.gds $(HANDOFF)/tdec.lef $(HANDOFF)/tdec.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tdec_$(corner).spef $(HANDOFF)/tdec_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tdec_$(mode).sdc) $(HANDOFF_TOUCHED)
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tdec_$(mode).sdc) $(HANDOFF_TOUCHED) $(HANDOFF_CLOSING_TOUCHED)
 	@echo "Hand-off views of $(HANDOFF_VARIANT) in $(HANDOFF)"
 
 $(HANDOFF_DB) $(HANDOFF_RESULTS)/6_final.gds:
@@ -209,6 +197,13 @@ $(HANDOFF_SIGNOFF)/touched_$(HANDOFF_VARIANT).csv:
 	@echo "$@ is missing: run make eco-check KIT_FINAL=$(HANDOFF_VARIANT) first" >&2; exit 1
 
 $(HANDOFF_TOUCHED): $(HANDOFF_SIGNOFF)/touched_$(HANDOFF_VARIANT).csv
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(CLOSING_TOUCHED):
+	@echo "$@ is missing: run make closing-touched first" >&2; exit 1
+
+$(HANDOFF_CLOSING_TOUCHED): $(CLOSING_TOUCHED)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 endif

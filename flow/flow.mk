@@ -52,14 +52,7 @@ space := $(empty) $(empty)
 
 .PHONY: synth floorplan place cts route final
 
-# The variant "fixed" synthesizes the frozen RTL with the ECO's patch applied (build/eco), which the
-# sign-off of kit3 compares with
-ifeq ($(FLOW_VARIANT),fixed)
-SYNTH_RTL = $(ECO_RTL)/design.json $(addprefix $(ECO_RTL)/,$(RTL_FILES))
-synth: FLOW_VERILOG = $(addprefix $(ECO_RTL)/,$(RTL_FILES))
-else
 SYNTH_RTL = design.json $(RTL_FILES)
-endif
 
 synth:
 	$(STAMPED) $(FLOW_VARIANT)/synth $(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/1_2_yosys.v threads=$(THREADS) \
@@ -234,50 +227,8 @@ eco-kit2-run:
 	$(ORFS) FLOW_VARIANT=kit2 SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit2
 
-# RTL of the ECO design: a copy of rtl/ with the patches in eco/ applied, and a design file that lists it
-ECO_RTL = build/eco
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-rtl synth-fixed
-eco-rtl:
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp -r rtl $(ECO_RTL)/rtl
-	for patch in $(ECO_PATCHES); do echo "eco-rtl: applying $$patch"; patch -p1 -s -d $(ECO_RTL) < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
-		json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_RTL)
-
-synth-fixed: eco-rtl
-	$(MAKE) --no-print-directory synth FLOW_VARIANT=fixed
-
-# Functional ECO of the demapper's done on kit2 (flow/scripts/eco_fix.tcl), timed with the sign-off's
-# extraction of kit2, as the variant "kit3", which signoff/tdec_fix.toml judges against the patched RTL
-# and the netlist of the variant "fixed". FIX_KEEP_RC=1 reads an extraction of kit2 already in KIT3_RC.
-FIX_THREADS = 8
-KIT3_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/tdec/kit3
-KIT3_RC = build/signoff/kit3_rc
-
-.PHONY: eco-fix eco-fix-run
-eco-fix eco-fix-run: override THREADS = $(FIX_THREADS)
-eco-fix: eco-kit2 eco-rtl
-	$(STAMPED) eco_fix $(call VARIANT_OUTPUTS,kit3) threads=$(THREADS) \
-		$(FLOW_WORK)/stamps/eco_kit2 flow/scripts/eco_fix.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
-		signoff/tdec_fix.toml constraints/flow.sdc constraints/func.sdc constraints/shift.sdc flow/config.mk \
-		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
-		$(MAKE) --no-print-directory eco-fix-run
-
-eco-fix-run:
-	rm -f $(KIT3_RESULTS)/6_1_fill.odb
-	mkdir -p $(SIGNOFF_STATUS)
-	test -n "$(FIX_KEEP_RC)" -a -f $(KIT3_RC)/parasitics/slow_1p08V_125C.spef || \
-		$(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run signoff/tdec_fix.toml -D variant=kit2 --only parasitics -j $(THREADS) --out $(KIT3_RC)
-	TDEC_ECO_BASE=$(KIT2_RESULTS) TDEC_ECO_PARASITICS=$(KIT3_RC)/parasitics TDEC_ECO_SDC=constraints/flow.sdc \
-		$(ORFS) FLOW_VARIANT=kit3 run RUN_SCRIPT=flow/scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_0_eco_fix
-	$(ORFS) FLOW_VARIANT=kit3 SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
-	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit3
-
 # Own checks of a kit ECO variant (KIT_FINAL) against the base
-KIT_FINAL ?= kit3
+KIT_FINAL ?= kit2
 
 kit-check:
 	KIT_CHECK_ODB=$(FLOW_WORK)/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb KIT_CHECK_BASE=$(KIT_BASE_RESULTS)/6_final.odb \
@@ -288,8 +239,7 @@ kit-check:
 # differs is compared again by KLayout's strmcmp.
 STAGE_DIGESTS = runs/stage_digests.sha256
 STAGE_OUTPUTS = $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb) \
-	$(foreach variant,$(FLOW_VARIANT) closing closing2 kit kit2 kit3,$(addprefix $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(variant)/,$(FINAL_OUTPUTS))) \
-	$(addprefix $(FLOW_WORK)/results/ihp-sg13g2/tdec/fixed/,1_2_yosys.v 1_synth.odb)
+	$(foreach variant,$(FLOW_VARIANT) closing closing2 kit kit2,$(addprefix $(FLOW_WORK)/results/ihp-sg13g2/tdec/$(variant)/,$(FINAL_OUTPUTS)))
 
 .PHONY: stage-digests rebuild-compare
 stage-digests:

@@ -209,7 +209,7 @@ def write_touched(path, sets, details, before, after, base_path, eco_path):
     report(True, "%d touched instances written to %s" % (len(rows), path))
 
 
-def check_touched(base, eco, barred, touched_path, base_path, eco_path):
+def check_touched(base, eco, barred, touched_path, base_path, eco_path, judge=True):
     before, after = cells(base), cells(eco)
     sets, details = touched_sets(before, after, barred)
     touched = len(sets["added"]) + len(sets["removed"]) + len(sets["resized"]) + len(sets["moved"])
@@ -222,8 +222,11 @@ def check_touched(base, eco, barred, touched_path, base_path, eco_path):
                                                                           len(sets["resized"]), len(sets["moved"])), flush=True)
     print("INFO same master, other nets: %d with swapped input pins, %d reconnected"
           % (len(sets["pins_swapped"]), len(sets["reconnected"])), flush=True)
-    report(bool(before) and share < TOUCHED_LIMIT_PCT, "%d touched cells, %.2f%% of the base's %d, under %.0f%%"
-           % (touched, share, len(before), TOUCHED_LIMIT_PCT))
+    if judge:
+        report(bool(before) and share < TOUCHED_LIMIT_PCT, "%d touched cells, %.2f%% of the base's %d, under %.0f%%"
+               % (touched, share, len(before), TOUCHED_LIMIT_PCT))
+    else:
+        print("INFO %d touched cells, %.2f%% of the base's %d, not judged" % (touched, share, len(before)), flush=True)
     if touched_path:
         write_touched(touched_path, sets, details, before, after, base_path, eco_path)
 
@@ -234,22 +237,33 @@ def main():
     parser.add_argument("--eco", default=ECO_DB)
     parser.add_argument("--barred", default=BARRED_FILE)
     parser.add_argument("--touched", help="CSV file for the touched instances, by set")
+    parser.add_argument("--lists-only", action="store_true",
+                        help="an ECO outside the kit update: write the touched instances and check the macros, "
+                             "without the barred cells and the touched limit")
     arguments = parser.parse_args()
+    if arguments.lists_only and not arguments.touched:
+        parser.error("--lists-only needs --touched")
     print("ECO check of %s against %s" % (arguments.eco, arguments.base), flush=True)
 
     # Drop an older list, so that a check that stops early leaves none
     if arguments.touched and os.path.exists(arguments.touched):
         os.remove(arguments.touched)
 
-    barred = read_barred(arguments.barred)
+    # An ECO outside the kit update is held to neither the barred cells nor the touched limit
+    if arguments.lists_only:
+        barred = set()
+        print("INFO lists only: barred cells and the touched limit are not judged", flush=True)
+    else:
+        barred = read_barred(arguments.barred)
     base = load(arguments.base, "base")
     eco = load(arguments.eco, "ECO")
-    if barred is not None and eco is not None:
+    if barred and eco is not None:
         check_barred(eco, barred)
     if base is not None and eco is not None:
         check_macros(base, eco)
         if barred is not None:
-            check_touched(base, eco, barred, arguments.touched, arguments.base, arguments.eco)
+            check_touched(base, eco, barred, arguments.touched, arguments.base, arguments.eco,
+                          judge=not arguments.lists_only)
 
     verdict = "FAIL" if failures else "PASS"
     print("ECO CHECK %s (%d failed)" % (verdict, len(failures)), flush=True)
