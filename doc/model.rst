@@ -24,10 +24,10 @@ Running the model
      - Time
    * - ``python3 -m pytest tests/test_model.py``
      - model tests, including a decode of every committed vector
-     - 15 s
+     - 20 s
    * - ``python3 model/make_cases.py``
      - writes the testbench vectors into ``tests/cases/``
-     - 15 s
+     - 20 s
    * - ``python3 model/dump_units.py``
      - writes the unit dumps of one block into ``tests/cases/unit_*``
      - 2 s
@@ -43,6 +43,9 @@ Running the model
    * - ``python3 model/decoding_gain.py``
      - decoding gain of the second pass, clean-channel check
      - 50 s
+   * - ``python3 model/estimate_resolution.py``
+     - fractional gains with the whole-unit and the 2\ :sup:`-F` estimate
+     - 130 s
 
 The main functions are these:
 
@@ -61,6 +64,12 @@ The main functions are these:
    * - ``make_block(rng, loads, noise_var, impulses, ...)``
      - a block over a multipath channel with AWGN and impulse-hit
        carrier-symbols, with the preamble estimate, noise code and beats
+   * - ``make_fractional_block(rng, loads, low, high, snr_db, code)``
+     - a block over flat gains with fractional parts, for the estimate
+       resolution
+   * - ``estimate_fraction(load)``, ``estimate_fields(gain, loads)``
+     - the fraction bits F of a loading, and gains rounded to the 2\ :sup:`-F`
+       grid of the estimate fields
    * - ``decode_block(beats, config, cores=2, trace=False)``
      - 64 output words, status and, with ``trace``, the memories after
        every phase and half-iteration, each core's input and output stream,
@@ -79,9 +88,17 @@ point of the carrier's constellation stays inside the 9-bit sample range.
 Noise of variance ``N0`` (squared sample units per complex sample) is added
 to every sample, and an impulse of standard deviation 600 to each hit
 carrier-symbol, before rounding and clipping to 9 bits. The preamble estimate
-is the gain plus noise of variance ``N0 / 64``, rounded, and the noise code
-is ``N0 + 1/6`` on the quarter-octave scale. SNR figures are the mean
-``Es/N0`` of the loaded carriers.
+is the gain plus noise of variance ``N0 / 64``, rounded to whole sample units
+and sent as ``h*2^F``, so the data phase gives the same LLRs as with an
+estimate in whole units. The noise code is ``N0 + 1/6`` on the
+quarter-octave scale. SNR figures are the mean ``Es/N0`` of the loaded
+carriers.
+
+``make_fractional_block`` gives each carrier a flat gain ``A e^(j phi)``,
+with ``A`` uniform between two bounds and ``phi`` uniform, and sends the
+exact gain rounded to the 2\ :sup:`-F` grid. Its noise variance sets the
+given ``Es/N0`` at the mean amplitude, and the noise code is given
+separately. There are no impulses.
 
 Readings of the specification
 -----------------------------
@@ -200,6 +217,16 @@ again rather than the files edited.
      - two blocks of 16-QAM on carriers 0 to 511 alone, N0 200, estimate
        noise 3000
      - 0x00 0x00
+   * - ``fractional_256qam``
+     - 33 0C 80
+     - two blocks of 256-QAM on carriers 0 to 256, flat gains with ``A``
+       from 6.2 to 10.4, noise code 1, 40 dB
+     - 0x12 0x02
+   * - ``fractional_1024qam``
+     - 33 FF 80
+     - two blocks of 1024-QAM on carriers 0 to 409, flat gains with ``A``
+       from 3.0 to 5.0, noise code 0, 40 dB
+     - 0x02 0x02
 
 ``config_a`` and ``config_b`` differ in all 64 words. The generator picks
 their block so that each of the eight mixtures of the two configurations'
@@ -210,8 +237,9 @@ second ``qam1024`` block ends with 14 (see below).
 
 The ``reestimate`` blocks start from preamble estimates with a noise
 variance of 3,000, and their threshold of 0x30 erases no carrier, so every
-loaded carrier is updated with the largest gain. They still end with 706 and
-703 bit errors. Their output therefore changes with almost any change in the
+loaded carrier is updated with the largest gain. They still end with 710 and
+706 bit errors, and 23 of their 4,096 estimate fields are clipped at the
+9-bit limit. Their output therefore changes with almost any change in the
 channel update, the odd-carrier residual or the extrinsic values, which makes
 them a sensitive check of the re-estimator and the soft output. The second
 block was added because the first one's output stays the same when the
@@ -222,7 +250,7 @@ The ``reestimate_dense`` blocks are made in the same way, with the loaded
 carriers next to each other instead of on the odd carriers alone. Both
 demapper lanes therefore carry the second sweep, in which the noise codes
 differ from carrier to carrier, and the packer stalls the lanes during
-that sweep. They end with 732 and 717 bit errors.
+that sweep. They end with 723 and 708 bit errors.
 
 The ``symbol0_overfill`` map fills symbol 0 alone past 4,096 bits, so
 symbol 1 carries no coded bit, and its 1024-QAM carriers carry 10 to 15 in
@@ -238,6 +266,10 @@ leave symbol-1 samples unwritten, which the RTL keeps from the previous
 block. These samples belong to notched carriers or to bits past 4,096, so
 only an erasure decision could read them, and the case sets ``ERASE_THR`` to
 0x40 so that nothing is erased.
+
+The ``fractional`` cases hold gains that are not whole sample units, where
+the estimate resolution decides the result. The generator stops with an
+error unless each of their blocks decodes without a bit error.
 
 The unit dumps in ``tests/cases/unit_siso``, ``unit_demapper`` and
 ``unit_reestimator`` come from one block of mixed loadings (capacity 5,520
@@ -445,7 +477,64 @@ without a bit error after both passes.
 Known behaviour
 ---------------
 
-The channel update rounds its correction to the nearest unit. An earlier
+The channel estimate was first a whole number of sample units. A 1024-QAM
+gain is at most about 5.8 units per axis, so rounding moved even the largest
+gain by up to 12% and its outer point by up to about 30 sample units. At 256-QAM the rounding
+error times ``|x|`` left a residual power well above the erasure point of a
+small noise code. ``python3 model/estimate_resolution.py`` decodes 40 draws
+of each block of the ``fractional`` cases at two values of ``Es/N0``, with
+the 2\ :sup:`-F` estimate and with the same gains rounded to whole units
+(F taken as 0, which is the earlier decoder exactly). With whole units pass 2
+ended with 793 (256-QAM) and 324 (1024-QAM) bit errors on average at 40 dB,
+and the 256-QAM blocks, clean after pass 1, lost most carrier-symbols to
+erasure. With the 2\ :sup:`-F` estimate every block decodes without a bit
+error after both passes.
+
+.. list-table:: Blocks with bit errors out of 40, and carrier-symbols erased per block
+   :header-rows: 1
+
+   * - Block
+     - Es/N0 (dB)
+     - Whole units, pass 1
+     - Whole units, pass 2
+     - 2\ :sup:`-F`, pass 1
+     - 2\ :sup:`-F`, pass 2
+     - Erased, whole units
+     - Erased, 2\ :sup:`-F`
+   * - 257 carriers at 256-QAM
+     - 40
+     - 0
+     - 40
+     - 0
+     - 0
+     - 364.1
+     - 1.8
+   * - 257 carriers at 256-QAM
+     - 35
+     - 0
+     - 40
+     - 0
+     - 0
+     - 377.4
+     - 51.3
+   * - 410 carriers at 1024-QAM
+     - 40
+     - 40
+     - 40
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 410 carriers at 1024-QAM
+     - 35
+     - 40
+     - 40
+     - 0
+     - 0
+     - 0
+     - 0
+
+The channel update rounds its correction to the nearest 2\ :sup:`-F` unit. An earlier
 reading with a floor took one unit of gain off every carrier whose
 correlation sum was slightly negative, and with 205 carriers at 1024-QAM
 pass 2 then ended with 907 and 1,949 bit errors over four blocks at N0 of 0.3
