@@ -477,18 +477,20 @@ without a bit error after both passes.
 Known behaviour
 ---------------
 
-The channel estimate was first a whole number of sample units. A 1024-QAM
-gain is at most about 5.8 units per axis, so rounding moved even the largest
-gain by up to 12% and its outer point by up to about 30 sample units. At 256-QAM the rounding
-error times ``|x|`` left a residual power well above the erasure point of a
-small noise code. ``python3 model/estimate_resolution.py`` decodes 40 draws
+With the channel estimate in whole sample units, rounding moves a 1024-QAM
+gain (at most about 5.8 units per axis) by up to 12% and its outer point by
+up to about 30 sample units, and at 256-QAM the rounding error times ``|x|``
+leaves a residual power well above the erasure point of a small noise code. ``python3 model/estimate_resolution.py`` decodes 40 draws
 of each block of the ``fractional`` cases at two values of ``Es/N0``, with
 the 2\ :sup:`-F` estimate and with the same gains rounded to whole units
 (F taken as 0, which is the earlier decoder exactly). With whole units pass 2
 ended with 793 (256-QAM) and 324 (1024-QAM) bit errors on average at 40 dB,
 and the 256-QAM blocks, clean after pass 1, lost most carrier-symbols to
 erasure. With the 2\ :sup:`-F` estimate every block decodes without a bit
-error after both passes.
+error after both passes. Every block keeps the noise code of its case (1 at
+256-QAM, 0 at 1024-QAM) at both values of ``Es/N0``, so at 35 dB, where
+``N0`` is 3.7 (code 8) on the 256-QAM blocks, their erasures follow from
+the small noise code as well as from the estimate.
 
 .. list-table:: Blocks with bit errors out of 40, and carrier-symbols erased per block
    :header-rows: 1

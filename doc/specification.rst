@@ -81,7 +81,8 @@ Demapping
 
 The channel estimate ``h`` of a carrier with loading ``b`` is held in units
 of 2\ :sup:`-F` sample units, with ``F = ceil(b/2) - 1`` and F = 0 for b = 0
-to 2 (F = 1 for b = 3 and 4, up to F = 4 for b = 9 and 10). The outer level
+to 2 (F = 1 for b = 3 and 4, up to F = 4 for b = 9 and 10, and for a
+loading above 10, which is taken as 10). The outer level
 of the I axis, 2\ :sup:`ceil(b/2)` - 1, is at least 2\ :sup:`F`, so every
 gain whose outer point fits the 9-bit samples also fits the 9-bit estimate,
 and the outer point is resolved to about one sample unit at every loading.
@@ -473,6 +474,22 @@ message. These changes were made after freeze:
      - the ``rtl`` check of ``signoff-1`` found loops through the entry only
        in the RTL and could not match 64 queue registers, and the synthesis
        log reports 48 logic loops at the same lines
+   * - 9d7ae11
+     - the demapper clears its lanes, pair stage and duo register at every
+       sweep start and takes no carrier in that cycle, and reports a sweep
+       done only with no carrier in flight
+     - a block cut in its data phase and followed by a block with a short
+       estimate phase hung the decoder, and a block after an early end of
+       the re-estimation sweep did too (bench runs ``cuts`` and ``gaps``)
+   * - 1463e03, 22b4b8d, 33a2cf1
+     - the channel estimate in units of 2\ :sup:`-F`: the lanes' shifts,
+       the re-estimator's residual, erasure test and noise update, and
+       the erasure test as a compare with the least power whose code
+       reaches the limit
+     - 1024-QAM blocks on gains that are not whole numbers of sample units
+       did not decode, and 256-QAM blocks that pass 1 decoded lost most
+       carrier-symbols to erasure in pass 2 (bench cases
+       ``fractional_1024qam`` and ``fractional_256qam``)
 
 The frozen outline follows from a starting utilization of 52% at a ratio of
 4:1. The area counted is the synthesized standard cells with their scan
@@ -491,13 +508,19 @@ flops plus the ten macros, over the core.
      - 962,901 um2
    * - Starting utilization, frozen RTL (``place-4``, floorplan check)
      - 52.75%
+   * - Starting utilization with the changes above (``place-6``, floorplan
+       check)
+     - 53.29%
 
 The core was sized from the first synthesis as (cells with scan + macros) /
 0.52, with the height rounded to whole rows and the width to whole sites.
 The frozen RTL's synthesis is 1.7% larger in cells than the first one, which
 is inside the 51% to 53% band that the floorplan check allows, so the outline
 was kept. The outline, the pins and the macro positions are fixed from here
-on.
+on. The changes after freeze add 25,500 um2 of synthesized cells, most in
+the re-estimator's wider residual, square and correlation, and take the
+starting utilization to 53.29%, outside the band. The outline stays
+frozen, and the miss is listed in ``signoff/pending``.
 
 Configuration and status
 ------------------------
