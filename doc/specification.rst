@@ -441,10 +441,12 @@ Size
 
 The plan is the requirements' estimate of about 34,000 cells (``cells`` in
 the limits), and the sign-off's size check allows 1.5 times that, 51,000.
-The synthesized netlist of the released design has 142,718 cells
-(``synth_cells`` of ``release-eco-2`` and ``release-base-2``), 4.2 times the
-plan, and 133,960 with buffers and ties aside as the check counts them, so the size check fails and stands as a listed miss in
-``signoff/pending``.
+The synthesized netlist of release 1.0.1 has 142,718 cells (``synth_cells``
+of ``release-eco-2`` and ``release-base-2``), 4.2 times the plan, and 133,960
+with buffers and ties aside as the check counts them. The RTL with the
+changes after freeze below synthesizes to 145,122 cells (136,123 as the
+check counts them). The size check therefore fails and stands as a listed
+miss in ``signoff/pending``.
 
 The SISO cores take about 28,000 cells each, the demapper 37,000 and the
 re-estimator 39,000, where the architecture's estimate allowed 11,000, 7,000
@@ -452,7 +454,8 @@ and 5,000 (first synthesis, 133,803 cells without buffers and ties; the
 per-unit figures are in the placement record of ``place-4``). The count
 comes from the arithmetic that the algorithm above needs at two carriers per
 cycle, and the function was neither cut nor padded to reach a figure.
-``CORES`` stays 2, since one core takes about 16,800 cycles a block.
+``CORES`` stays 2, since one core takes up to 16,885 cycles a block
+(``dense-map-2``).
 
 Outline and RTL freeze
 ----------------------
