@@ -721,6 +721,35 @@ sign-off's own extraction at each corner.
      -
      - 10,730 to 10,741 cycles, and 16,874 to 16,885 with one core; see
        runs/slowest_map.rst
+   * - ``place-6``
+     - 2e5b08b, variant ``main``
+     - placement of the mended RTL (synthesis and floorplan with it, 7
+       threads)
+     - -0.08 (ideal clock, calibrated wire RC)
+     - -0.12
+     - not reported
+     -
+     -
+     - 145,122 synthesized cells; 152,664 placed instances, 55.6%; starting
+       utilization 53.29% (listed miss); see runs/mend_layout.rst
+   * - ``cts-6``
+     - 2e5b08b
+     - clock tree and its repair
+     - -0.68
+     - -62.45
+     - met (606 hold buffers)
+     -
+     -
+     - 155,967 instances, 58.0%
+   * - ``route-3``
+     - 2e5b08b
+     - routing, final report and GDS (``make final``)
+     - not ended
+     -
+     -
+     -
+     -
+     - see runs/mend_layout.rst
 
 Records
 -------
@@ -730,7 +759,7 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/eco.rst``, ``runs/closure.rst``, ``runs/worst_paths.rst``,
 ``runs/kit_update.rst``, ``runs/eco_kit.rst``, ``runs/signoff.rst``,
 ``runs/handoff.rst``, ``runs/release.rst``, ``runs/ir_feed.rst``,
-``runs/rebuild.rst``, ``runs/fix_eco.rst`` and ``runs/slowest_map.rst``. The routed pictures are from
+``runs/rebuild.rst``, ``runs/fix_eco.rst``, ``runs/slowest_map.rst`` and ``runs/mend_layout.rst``. The routed pictures are from
 ``closing2-3`` (``runs/routed.png``) and ``kit2-1``
 (``runs/routed_kit2.png``), both by ``make routed-picture``, and
 ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).

@@ -1,0 +1,81 @@
+Layout of the mended RTL
+========================
+
+The RTL after release 1.0.1 mends the hang after a cut block, carries the
+early-end fix and holds the channel estimate in units of 2^-F sample
+units. Its changes reach every unit that the flow places, so its layout is
+a new run of the whole line, with the flow, the closing ECO and the kit ECO
+as they are, inside the frozen outline, pins and macro places. ``make
+signoff`` builds it; the runs below were started by hand as ``make cts``
+and ``make final`` on main, which run the same stamped stages.
+
+Synthesis and placement
+-----------------------
+
+``place-6`` ran synthesis, floorplan and placement at 2e5b08b with 7
+threads. Synthesis gave 145,122 cells (136,123 as the size check counts
+them) against release 1.0.1's 142,718. The mended re-estimator carries most
+of the growth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module (synthesized area, um2)
+     - Release 1.0.1 RTL
+     - Mended RTL
+   * - ``reest_symbol``, even and odd lanes
+     - 103,050 and 97,374
+     - 113,630 and 107,486
+   * - ``demap_lane``, lanes 0 and 1
+     - 175,109 and 161,404
+     - 176,615 and 164,178
+   * - ``reestimator`` (own logic)
+     - 138,160
+     - 142,454
+   * - Whole block
+     - 2,852,507
+     - 2,877,966
+
+The floorplan check puts the starting utilization at 53.29% of the frozen
+core, against 52.75% for the frozen RTL, outside its band of 52% plus or
+minus 1:
+
+.. code-block:: text
+
+   OPEN starting utilization 53.29% (cells with scan and macros over a core of 4733 by 1183 um), target 52%
+   PASS zone C local density at most 56.1% (bin at (3520, 908)), below 65%
+   FLOORPLAN CHECK OPEN (0 failed, 1 open)
+
+Every other item of the check passed: halos, keep-outs, orientations, zone
+C, pins, the eight chains (1,834 to 1,835 flops each, 14,678 scan flops)
+and the routing layers. Placement ended at a worst setup slack of -0.08 ns
+and a total of -0.12 ns with ideal clocks and the calibrated wire RC
+(``place-5``: -0.22 ns and -6.72 ns), with 152,664 instances at 55.6%.
+
+Clock tree
+----------
+
+``cts-6`` (8 threads, 461 s) built the tree and repaired setup and hold at
+both corners. It ended at -0.68 ns and -62.45 ns of setup with 606 hold
+buffers and hold met (``cts-5``: -0.67 ns, -57.46 ns, 724 hold buffers).
+The worst path before the repair ran from core 0's last scan flop to
+``scan_out[0]`` on the west edge, 4.7 mm away, since chain 0 is the
+eastmost slice. The memory clock report still lists all ten memory clock
+pins outside their lead window at one corner or both, and 2 hold buffers
+on memory inputs, as on the release line before its closing ECO:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 606 hold buffers.
+   [INFO FLW-0961] Memory clock pins outside their lead: 10.
+   [INFO FLW-0962] Hold buffers on memory input nets: 2.
+   worst slack max -0.68
+   worst slack min 0.02
+   tns max -62.45
+
+Routing
+-------
+
+``route-3`` (``make final``: global and detailed routing, then the final
+report and GDS, 8 threads) started at 16:07 on 27 December and had not
+ended when this record was written.

@@ -11,6 +11,21 @@ eight scan chains.
 
 ![Routed tdec, release 1.0.1](runs/routed_kit2.png)
 
+The RTL at this commit mends three faults found after release 1.0.1. A
+block cut in its data phase, or a block after an early end of the
+re-estimation sweep, no longer hangs the decoder. The channel estimate is
+held in units of 2^-F sample units, F set by each carrier's loading
+(interface, FFT beats), so 1024-QAM decodes on gains that are not whole
+numbers of sample units, and 256-QAM blocks that pass 1 decodes keep their
+clean carrier-symbols in pass 2. An FFT block for this RTL therefore sends
+its estimate in those units, where one for release 1.0.1 sends whole units.
+The shift mode is timed with both shift clocks on one waveform and the
+resets held released (integration guide, Scan). The layout of this RTL is
+the same flow and ECO line, from synthesis through `closing2` to `kit2`,
+and `make signoff` builds it; runs/mend_layout.rst records how far it has
+come. Until its sign-off, the figures below are those of release 1.0.1 on
+the earlier RTL, except where a row names a run of this RTL.
+
 Release 1.0.1 is the block taken through the kit update after freeze: the
 flow variant `kit2`, the second pass of the kit ECO on the signed-off base
 `closing2`, judged by `signoff/tdec_eco.toml`. The picture shows its routed
@@ -22,20 +37,13 @@ setup (+0.010 ns) and hold (+0.034 ns) in both modes at every corner,
 electrical, lvs, rtl, the frozen outline and pins, IR with the chip's
 assumed feed and DRC, and ended SIGNOFF FAIL on the mutant shortfall alone.
 The base `closing2`, judged by `signoff/tdec.toml`, ended the same way in its
-release run `release-base-2`. The complete runs of the one-piece rebuild,
-with DRC of every rule set, ended SIGNOFF OPEN on that item alone. Neither
-configuration is signed off (only SIGNOFF PASS is), and every open item
-stands in `signoff/pending` or in the list under Status. A functional fault
-found after 1.0 is held by both designs of 1.0.1: a block that directly
-follows an early end of the re-estimation sweep can hang the decoder
-(verification guide, Known faults). Its fix is an ECO after 1.0.1: a patch of
-the demapper in `eco/`, taken into `kit2` by three cells as the variant
-`kit3` and judged by its own configuration, `signoff/tdec_fix.toml`
-(runs/fix_eco.rst). Its complete sign-off (`fix-signoff-1`, inside `make
-signoff-fix`) passed every check that had ended by this record, 27 of them,
-setup (+0.010 ns) and hold (+0.034 ns) among them, with mutants open on the
-same shortfall; see Status for what had not ended. `kit3` has had no release
-run yet.
+release run `release-base-2`. Neither configuration is signed off (only
+SIGNOFF PASS is), and every open item stands in `signoff/pending` or in the
+list under Status. The demapper fix ECO on release 1.0.1's `kit2` (variant
+`kit3`, runs/fix_eco.rst) is outside the build, since the RTL now carries
+its change. Its patch (`eco/demapper_done.patch`), script
+(`flow/scripts/eco_fix.tcl`) and configuration (`eco/tdec_fix.toml`, then
+`signoff/tdec_fix.toml`) run at commit 355cacb with `make signoff-fix`.
 
 ## Release 1.0.1
 
@@ -162,8 +170,8 @@ on `kit2` is met by 0.010 ns only, in the re-estimator's even lane
 
 Closed: the specification, interface and integration notes; the bit-exact
 reference model and its vectors; the full RTL at `CORES` = 2, frozen at
-79f29ed with one reasoned change since (e96bc65, listed in the
-specification); the self-checking testbench; constraints for `func` and
+79f29ed with the reasoned changes since listed in the specification
+(Outline and RTL freeze); the self-checking testbench; constraints for `func` and
 `shift`; the flow from synthesis to GDS with the own floorplan, pins, power
 grid, scan chains, clock tree with early SRAM clocks, and routing; the
 two-pass closing ECO (runs/closure.rst); the updated kit written by script
@@ -195,10 +203,11 @@ TopMetal2 pitch are in the integration guide.
 
 Open, each with its figure in `signoff/pending` or the table above:
 
-- Size: the synthesized netlist has 142,718 cells (`release-eco-2`,
-  `release-base-2`), 4.2 times the requirements' estimate of about 34,000,
-  which is the plan; the size check allows 1.5 times the plan, so it fails
-  in every configuration and stands in `signoff/pending`. The cells go to
+- Size: the synthesized netlist has 142,718 cells in release 1.0.1
+  (`release-eco-2`, `release-base-2`) and 145,122 with the mended RTL, 4.2
+  and 4.3 times the requirements' estimate of about 34,000, which is the
+  plan; the size check allows 1.5 times the plan, so it fails in every
+  configuration and stands in `signoff/pending`. The cells go to
   the arithmetic of the SISO cores, the demapper and the re-estimator
   (specification, Size).
 - Mutants: 24 of 30 (26 needed) in both configurations, so neither release
@@ -214,30 +223,22 @@ Open, each with its figure in `signoff/pending` or the table above:
   words and status, which no check of the interface document can see,
   since it bounds the decoding time and does not fix it (verification
   guide, Mutants). The rows are therefore not the tool's alone.
-- Fault: a block whose first data beat directly follows its marked
-  estimate beat hangs when the block before it ended the demapper's
-  re-estimation sweep early (an overfull symbol 0 followed by a notch of
-  unloaded pairs). The early end leaves carriers in the demapper's lanes,
-  and the next data sweep never ends. `make early-end` shows it on the
-  frozen RTL (gaps seeds 4, 6 and 8 of 10 hang) and fails; it is a listed
-  miss of the frozen RTL, `closing2` and `kit2`, kept out of `make ci` and
-  out of the sign-off's bench (verification guide, Known faults; own row
-  `fault-early-end`). The fix is an ECO, so the frozen RTL and its line stay
-  as they are: the patch `eco/demapper_done.patch` makes the demapper
-  report a sweep done only with no carrier in flight, `make early-end-fixed`
-  passes all ten seeds on the patched copy, and `make eco-fix` takes it into
-  the routed `kit2` by three cells as `kit3`, which `signoff/tdec_fix.toml`
-  judges against the patched RTL (runs/fix_eco.rst). `fix-eco-3` wrote
-  `kit3` with every stamp of the line kept, equal by SHA-256 to the
-  branch trial's, routed clean, with `make eco-check` passed (908 touched
-  cells). Its sign-off, `fix-signoff-1` (`make signoff-fix`, 01:16 on
-  27 December), passed 27 checks, among them bench, equiv, rtl, gatesim,
-  slack (setup +0.010 ns, hold +0.034 ns), frozen, lvs, routing and IR, and
-  left mutants open on the same 24 of 30 and the same survivors; the hand-off
-  check passed on `kit3` (`handoff-6`). Its DRC with every rule set was still
-  running when this record was written, so the part's verdict, its own
-  checks after it and its stamp are not in: the sign-off is not complete.
-  `make early-end-fixed` passed all ten seeds on the patched RTL on its own.
+- The layout of the mended RTL: `make signoff` builds it through the same
+  stages as release 1.0.1, and runs/mend_layout.rst gives the stages
+  reached and their figures. Its sign-off, the own checks, the touched
+  instances of its ECO databases (`make eco-check`, `make closing-touched`)
+  and its hand-off views are still to come, so no figure of the targets
+  table comes from it yet.
+- Starting utilization: the mended RTL fills 53.29% of the frozen core
+  (`place-6`), outside the floorplan check's band of 52% plus or minus 1,
+  since the mends add 25,500 um2 of cells and the outline, pins and macros
+  stay frozen (own rows `floorplan-start-utilization` and
+  `targets-start-utilization`).
+- The shift mode's constraints time chain 7's hop with clock latency and
+  hold the resets by case analysis. They were checked on a clock-tree
+  database of the earlier RTL with placement parasitics (setup +14.3 ns and
+  hold +23.7 ns on the hop at slow), not yet by a sign-off run
+  (integration guide, Scan).
 - SRAM clock leads (R3): on `kit2` three pins lie outside the window at slow
   (`u_ext1` A 0.726 ns, B 1.088 ns, `u_llr1` 0.758 ns) and two under 0.3 ns
   at fast (`u_ext1` A 0.270 ns, `u_llr1` 0.292 ns), and 2 hold buffers
@@ -247,18 +248,12 @@ Open, each with its figure in `signoff/pending` or the table above:
   the wires of inverters widened in place (38,000 nets rerouted) did not
   shorten the route, whose time is in whole-block work per router call; the
   two antenna rounds (about an hour) are the share that could be cut
-  (runs/rebuild.rst). No cut is made: it would change the routing of
-  `kit` and `kit2`, which the one-piece run rebuilt equal to the signed-off
-  databases, and need their sign-off again.
+  (runs/rebuild.rst). No cut is made yet: the mended RTL's line reruns
+  both kit ECO passes with their scripts as they are.
 - `flow/scripts/eco_kit_finish.tcl` repeats the closing ECO second pass's
   lines that read the sign-off's SPEF and report the timing; moving them
-  into `flow/scripts/eco_repair.tcl` reruns both ECO lines, so it waits for
-  their next change.
-- The fix ECO's stage (`make eco-fix` in `flow/flow.mk`) and its sign-off
-  part (`make signoff-fix` in the Makefile) repeat the shape of the kit
-  ECO's second pass and of its sign-off part (two pairs found by the
-  duplicates tool). They are not folded into shared make functions yet,
-  since a change to the Makefile reruns every sign-off part.
+  into `flow/scripts/eco_repair.tcl` changes both ECO lines, which the
+  mended RTL's line runs as they are, so it is not done yet.
 - The sign-off's rtl check rests 26 of 46,668 compare points on `closing2`
   and 25 on `kit2`, in the re-estimator's even lane, on 20,000 random cycles
   rather than a full proof (`release-base-2`, `release-eco-2`).
@@ -274,7 +269,7 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`), both passes of the kit ECO (variant `kit2`) and the demapper fix ECO (variant `kit3`); the complete sign-off of `closing2` under `signoff/tdec.toml` with the own checks below and `make proofs` (`make signoff-base`), beside the kit ECO, then that of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check` and the scan shift of `kit2` (`make signoff-eco`), and that of `kit3` under `signoff/tdec_fix.toml` with `make kit-check eco-check`, the scan shift of `kit3`, `make early-end-fixed`, the four-state simulation of the fixed netlist and the targets check of `kit3` (`make signoff-fix`), each with `--record`; a lock holds every sign-off run apart from the others; fails if any part does |
+| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`) and both passes of the kit ECO (variant `kit2`); the complete sign-off of `closing2` under `signoff/tdec.toml` with the own checks below, `make proofs` and `make closing-touched` (`make signoff-base`), beside the kit ECO, then that of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check` and the scan shift of `kit2` (`make signoff-eco`), each with `--record`; a lock holds every sign-off run apart from the others; fails if any part does |
 | `make scan-shift` | shifts a stream through each scan chain of the final database, variant `closing2` unless `FINAL_VARIANT` names another (`tests/scan_shift/run.sh`) |
 | `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
 | `make targets-check` | utilization, zone C density, SRAM clock lead, hold buffers on SRAM inputs and port-register clocks of the final database, timed with the sign-off's extraction in `SIGNOFF_RC` (`tests/targets_check.py`) |
@@ -283,19 +278,16 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make eco-closing2` | the closing ECO's second pass on `closing`, timed with the sign-off's extraction of `closing`, as the variant `closing2`, which `signoff/tdec.toml` judges by default (`flow/scripts/eco_finish.tcl`) |
 | `make eco-timing`, `make eco-close` | the two ECO stages of the earlier line on the routed `base` variant, as `closed` and `closed2` (runs/eco.rst) |
 | `make routed-picture` | the routed picture in runs/ from the flow's final report: `runs/routed.png` of the base, `runs/routed_kit2.png` with `PICTURE_VARIANT=kit2` |
-| `make handoff` | the hand-off views of the released design (`HANDOFF_VARIANT`, default `kit2`) in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner (the kit variants with the updated kit's rules of each corner), and the SDC of each mode, each corner in a session of its own (16 minutes with one job; doc/integration.rst) |
+| `make handoff` | the hand-off views of the released design (`HANDOFF_VARIANT`, default `kit2`) in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner (the kit variants with the updated kit's rules of each corner), the SDC of each mode and, for the kit variants, the touched instances of the kit ECO and of the closing ECO (`tdec_touched.csv`, `tdec_touched_closing2.csv`), each corner in a session of its own (16 minutes with one job; doc/integration.rst) |
 | `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`build/signoff/tdec_eco` for the kit variants; `tests/handoff_check.py`) |
 | `make kit` | the updated kit of the requirements' kit update in `build/kit`: technology LEF and extraction rules with 12% more wire capacitance, and the barred cell list (`flow/scripts/kit_update.py`) |
-| `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`, default the variant `KIT_FINAL`) against its base (`BASE`), beside `signoff/tdec_eco.toml` (`tests/eco_check.py`) |
+| `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`, default the variant `KIT_FINAL`) against its base (`BASE`), beside `signoff/tdec_eco.toml`, and the touched instances by set, pin-swapped cells included, in `build/signoff/tdec_eco/touched_<variant>.csv` (`tests/eco_check.py`) |
+| `make closing-touched` | the instances that the closing ECO touched in `closing2` against the flow's final database, by set, in `build/signoff/tdec/touched_closing2.csv` (`tests/eco_check.py --lists-only`) |
 | `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned thread count (6), then `make kit-check eco-check` on it (runs/eco_kit.rst) |
 | `make eco-kit2` | the kit ECO's second pass on `kit`, timed with the sign-off's extraction of `kit`, as the variant `kit2`, which `make signoff` signs off as `tdec_eco` (`flow/scripts/eco_kit_finish.tcl`) |
 | `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `KIT_FINAL` (default `kit2`; `flow/scripts/kit_check.tcl`) |
 | `make proofs` | the own equivalence proofs of the surviving mutants, each with its variant that must fail, with SymbiYosys (`tests/formal/run.sh`, about 8 minutes on one core) |
-| `make early-end` | the gaps run with seeds 1 to 10 on a block that ends its re-estimation sweep early followed by a block with a single estimate beat (`tests/early_end/run.sh`, about 9 minutes with 3 jobs); a known fault of the RTL, so it fails and is not part of `make ci` (verification document, Known faults) |
-| `make eco-rtl` | the ECO design's RTL in `build/eco`: a copy of `rtl/` with the patches in `eco/` applied, and a design file that lists it, which `signoff/tdec_fix.toml` reads |
-| `make synth-fixed` | synthesis of `build/eco` as the variant `fixed`, the netlist that `signoff/tdec_fix.toml` compares `kit3` with |
-| `make eco-fix` | the demapper fix ECO on `kit2` (`flow/scripts/eco_fix.tcl`, three cells), timed with the sign-off's extraction of `kit2`, as the variant `kit3`, then `make kit-check eco-check` on it |
-| `make early-end-fixed` | `make early-end` on the ECO design's RTL in `build/eco`, which must pass |
+| `make early-end` | the gaps run with seeds 1 to 10 on a block that ends its re-estimation sweep early followed by a block with a single estimate beat (`tests/early_end/run.sh`, about 9 minutes with 3 jobs) |
 | `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
 | `make chip-feed` | feed points of assumed chip TopMetal2 straps (`CHIP_FEED_PITCH`, `CHIP_FEED_WIDTH`, `CHIP_FEED_OFFSET` in um) on the TopMetal1 straps of `KIT_FINAL`, written to `signoff/chip_feed.toml` for the sign-off's ir check (`flow/scripts/chip_feed.tcl`, runs/ir_feed.rst) |
 
