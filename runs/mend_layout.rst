@@ -60,9 +60,14 @@ both corners. It ended at -0.68 ns and -62.45 ns of setup with 606 hold
 buffers and hold met (``cts-5``: -0.67 ns, -57.46 ns, 724 hold buffers).
 The worst path before the repair ran from core 0's last scan flop to
 ``scan_out[0]`` on the west edge, 4.7 mm away, since chain 0 is the
-eastmost slice. The memory clock report still lists all ten memory clock
-pins outside their lead window at one corner or both, and 2 hold buffers
-on memory inputs, as on the release line before its closing ECO:
+eastmost slice. The memory clock report counts 10 misses over the 12
+memory clock pins, of the slow lead window (0.8 to 1.0 ns), the fast lead
+(at least 0.3 ns) and the earliest feeding flop (at least 0.25 ns): at slow
+``u_carrier0`` 1.072, ``u_ext1`` A 1.236 and B 0.687, ``u_llr0`` 1.289 and
+``u_llr1`` 0.747 ns, at fast ``u_ext1`` B 0.243 and ``u_llr1`` 0.290 ns,
+and feeding flops at 0.193 (``u_ext0`` A), 0.211 (``u_ext1`` B) and 0.123 ns
+(``u_llr1``). These are the tree's figures with placement parasitics,
+before the closing ECO's retap:
 
 .. code-block:: text
 
