@@ -12,8 +12,9 @@ The block that you receive is the kit-update ECO after its second pass,
 flow variant ``kit2`` (``kit2-1`` in the run record Kit-update ECO on the
 routed database), released as 1.0 and, rebuilt byte for byte from a clean
 checkout, as 1.0.1. Every figure below is of ``kit2`` and names the run that
-made it. The demapper fix ECO on ``kit2`` gives the variant ``kit3``, which
-differs from it by three cells inside the block (see Demapper fix ECO). ``signoff-eco-5`` is the complete sign-off run
+made it. The RTL after 1.0.1 mends two faults of ``kit2`` and changes the unit
+of the channel estimate that the FFT block sends (see Channel estimate unit).
+``signoff-eco-5`` is the complete sign-off run
 on ``kit2`` (``signoff run signoff/tdec_eco.toml -j 8 --record``), and
 ``handoff-4`` is the run of the hand-off views and their check (run record
 Hand-off views). What the sign-off leaves open is listed under Known limits
@@ -26,10 +27,10 @@ Views
 ``build/tdec/handoff/<variant>``. It only reads what the flow has built and
 depends on no flow target, and it stops with a message when the database or
 the GDS of the variant is missing. ``HANDOFF_VARIANT`` names the flow variant
-under ``build/tdec/results/ihp-sg13g2/tdec`` (``kit3``, the fix ECO, by
-default), so the views of release 1.0.1 come from::
+under ``build/tdec/results/ihp-sg13g2/tdec`` (``kit2`` by default), so the
+views of the released design come from::
 
-   make -j2 handoff HANDOFF_VARIANT=kit2
+   make -j2 handoff
 
 The variant sets the defaults of the other make variables:
 
@@ -37,7 +38,7 @@ The variant sets the defaults of the other make variables:
    :header-rows: 1
 
    * - Variable
-     - Default for ``kit3``, ``kit2`` and ``kit``
+     - Default for ``kit2`` and ``kit``
      - Default for other variants
      - Use
    * - ``RCX_RULES_slow``, ``_typical``, ``_fast``
@@ -54,8 +55,7 @@ The variant sets the defaults of the other make variables:
      - the same
      - folder of the cell Liberty files
    * - ``HANDOFF_SIGNOFF``
-     - ``build/signoff/tdec_fix`` for ``kit3``, ``build/signoff/tdec_eco``
-       for the others
+     - ``build/signoff/tdec_eco``
      - ``build/signoff/tdec``
      - sign-off run that ``make handoff-check`` compares with
 
@@ -92,8 +92,11 @@ the abstract's obstructions were widened (``handoff-4``).
        at the slow corner, with the port budgets resolved to their
        reference registers
    * - ``tdec_touched.csv``
-     - the instances that the ECO touched against ``closing2``, by set
-       (``kit``, ``kit2`` and ``kit3`` only)
+     - the instances that the kit ECO touched against ``closing2``, by set
+       (``kit`` and ``kit2`` only)
+   * - ``tdec_touched_closing2.csv``
+     - the instances that the closing ECO touched in ``closing2`` against
+       the flow's final database, by set (with ``kit`` and ``kit2``)
 
 In ``handoff-3`` the three SPEF files equal the sign-off's own extraction of
 ``kit2`` line for line, apart from the date, and the two SDC files equal the
@@ -118,11 +121,13 @@ get the slow clock-to-output. Read the models with these properties in mind:
 ``make eco-check`` (``tests/eco_check.py``) writes the touched instances of
 an ECO database beside its sign-off report, as
 ``build/signoff/tdec_eco/touched_kit2.csv`` for ``kit2``
-(``touched_kit.csv`` for ``kit``) and
-``build/signoff/tdec_fix/touched_kit3.csv`` for ``kit3``, and ``make
-handoff`` copies that file to ``tdec_touched.csv``. If the file is missing,
-``make handoff`` stops and asks you to run ``make eco-check`` for the
-variant. The file begins with a comment line that names the two databases and
+(``touched_kit.csv`` for ``kit``), and ``make handoff`` copies that file to
+``tdec_touched.csv``. ``make closing-touched`` writes the instances that the
+closing ECO touched in the frozen database ``closing2`` beside the base's
+sign-off report, as ``build/signoff/tdec/touched_closing2.csv``, with the
+same sets but no barred cells, and ``make handoff`` copies it to
+``tdec_touched_closing2.csv``. If a file is missing, ``make handoff`` stops
+and names the target that writes it. The file begins with a comment line that names the two databases and
 the check, followed by the columns ``set``, ``instance``, ``base_cell``,
 ``eco_cell`` and ``detail``. Fill, decap, tap and antenna cells are left out.
 
@@ -536,29 +541,25 @@ The ring ports have 18 ns of the 40 ns period on each side of the block,
 counted from the mean ``ring_clk`` arrival of 0.473 ns at the slow corner
 (``signoff-eco-5``).
 
-Demapper fix ECO
-----------------
+Channel estimate unit
+---------------------
 
-The frozen RTL can hang on a block that directly follows an early end of the
-demapper's re-estimation sweep (verification guide, Known faults), and so can
-``kit2``. The variant ``kit3`` takes the fix in as an ECO on ``kit2``: three
-cells drive the demapper's ``done`` net (run record Demapper fix ECO), and
-``signoff/tdec_fix.toml`` judges the result against the frozen RTL with the
-patch in ``eco/`` applied. For the chip nothing else changes. The abstract of
-``kit3`` equals that of ``kit2``, so pins, obstructions, straps and outline
-are the same. Its Liberty views differ from those of ``kit2`` by at most
-3.3 ps, and the hand-off check passed on them (``handoff-6``, 24 of 24 arcs
-within 0.069 ns). Its sign-off
-(``fix-signoff-1``) passed setup (+0.010 ns) and hold (+0.034 ns) as on
-``kit2``, and had not ended its DRC with every rule set when this guide was
-written. ``kit3`` has had no release run yet, so the released design is still
-``kit2``.
+``kit2`` takes the channel estimate of each estimate beat in whole sample
+units. It holds two faults that the RTL after 1.0.1 mends: a block that
+follows a block cut in its data phase, or an early end of the re-estimation
+sweep, can hang the decoder until ``rst_n``, and whole-unit estimates lose
+bits at 1024-QAM and at 256-QAM on gains that are not whole numbers of sample
+units (verification guide, Known faults). The mended RTL takes the estimate
+in units of 2\ :sup:`-F` sample units, with ``F = ceil(b/2) - 1`` for the
+carrier's tone-map loading ``b`` (interface, FFT beats). An FFT block for a
+layout of the mended RTL therefore scales each carrier's estimate by
+2\ :sup:`F` before it rounds it, and one for ``kit2`` does not. No layout of
+the mended RTL is handed over yet.
 
 Known limits and open items
 ---------------------------
 
-These hold for ``kit2``, releases 1.0 and 1.0.1, and for ``kit3`` but
-where the Demapper fix ECO section says otherwise.
+These hold for ``kit2``, releases 1.0 and 1.0.1.
 
 * The block is not signed off. Its complete sign-off (``signoff-eco-5``)
   passed 29 checks, among them setup, hold, electrical, lvs, rtl, IR and DRC with every rule set, and ended SIGNOFF OPEN on the mutant item alone. The benches catch 24 of 30 mutants against the 26 needed
