@@ -161,7 +161,8 @@ The channel estimate is sent in units of 2\ :sup:`-F` sample units, where
 ``F = ceil(b/2) - 1`` for the carrier's tone-map loading ``b``, F = 0 for
 b = 0 to 2, and F = 4 for a loading above 10, which is taken as 10. A gain of 4.3 - 2.6j on a 1024-QAM carrier (F = 4) is therefore
 sent as 69 and -42. The Jellyfish-TDEC specification, section Demapping,
-gives the decoder's use of it. A noise code ``c`` (0 to 63) stands for a
+gives the decoder's use of it. Releases up to 1.0.1 take the estimate in
+whole sample units, as with F = 0 at every loading. A noise code ``c`` (0 to 63) stands for a
 noise variance of 2\ :sup:`c/4` in squared sample units, per complex
 sample.
 
