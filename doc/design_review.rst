@@ -6,7 +6,9 @@ it, and each fault below was shown with a concrete failing case. The table
 keeps the case, its severity, the fix now in the specification and the test
 or run that covers it. Rows R1 to R8 come from the first reading of the plan,
 S1 to S4 from a second reading, and D1 to D4 were found while the
-specification and RTL were written.
+specification and RTL were written. E1 to E7 come from a reading of the
+changes after release 1.0.1, the channel estimate in units of 2^-F and the
+demapper's sweep start, by a reader who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +172,59 @@ specification and RTL were written.
      - Each carrier pair is demapped again right after its update, with two
        stream positions (symbol 0 and symbol 1) kept side by side.
      - The bench runs ``impulse`` and ``workload`` against the model.
+   * - E1
+     - high
+     - An FFT block built to the changed interface feeds release 1.0.1's
+       ``kit2``, which takes whole units, estimates up to 16 times too
+       large: the frozen RTL's bench on the new vectors decodes 8 of the 10
+       blocks of ``maps`` and all 4 fractional blocks wrongly.
+     - The interface and the integration guide say that releases up to
+       1.0.1 take whole units, and that the 2^-F unit belongs to layouts of
+       the mended RTL.
+     - The bench on the new vectors, which fails on the frozen RTL.
+   * - E2
+     - high
+     - The mended RTL fills 53.29% of the frozen core, outside the
+       floorplan check's band of 52% plus or minus 1 (52.77% before).
+     - None within the frozen outline, pins and macros: the miss is listed
+       (``floorplan-start-utilization``) and the outline stays.
+     - The floorplan check in ``make ci``, open on its row.
+   * - E3
+     - medium
+     - No bench run loaded the two fractional cases, and no other vector
+       carries estimate fields with fraction bits at F = 2 to 4.
+     - The bench run ``maps`` runs ``fractional_256qam`` and
+       ``fractional_1024qam`` and counts bit errors against the sent bits.
+     - Bench run ``maps``.
+   * - E4
+     - medium
+     - The hang after a cut block had no test, and the model's expected
+       words for the block after a cut must hold what the decoder keeps of
+       the cut block (its estimate beats for the carriers that the short
+       block does not send).
+     - ``model/cut_cases.py`` writes each trial's expected words from the
+       beats as the decoder holds them.
+     - Bench run ``cuts`` at ``CORES`` = 2 and ``tests/bench/cores1.sh`` at
+       ``CORES`` = 1.
+   * - E5
+     - low
+     - For a loading above 10, ``F = ceil(b/2) - 1`` gives 5 to 7, but the
+       decoder takes the loading as 10 and F as 4: an estimate sent by the
+       formula turns 4,096 of 10,240 hard bits wrong.
+     - The interface and the specification give F = 4 above loading 10.
+     - The model test of F per loading.
+   * - E6
+     - low
+     - The model guide's rows at 35 dB keep the noise code of the 40 dB
+       blocks, so their erasures count the small code as well as the
+       estimate.
+     - The model guide states the noise code of each row.
+     - ``model/estimate_resolution.py``.
+   * - E7
+     - low
+     - The specification's table of changes after freeze had no rows for
+       the mends, and the README and the verification guide still called
+       the early-end fault open.
+     - The table lists the mends with their reasons, and ``make early-end``
+       passes on the mended RTL.
+     - ``make early-end``; the bench run ``gaps``.
