@@ -23,7 +23,7 @@ module tdec_tb;
   localparam int BEATS          = 1536;
   localparam int ESTIMATE_BEATS = 512;
   localparam int WORDS          = 64;
-  localparam int LIBRARY_SIZE   = 40;
+  localparam int LIBRARY_SIZE   = 48;
   localparam int FRAME_SLOTS    = 256;
   localparam real RING_PERIOD   = 40.0;
   localparam int IDLE_LIMIT     = 40000;
@@ -41,6 +41,8 @@ module tdec_tb;
 
   string test_name = "workload";
   int    seed = 1;
+  int    cores = 2;
+  string words_kind = "words";
   real   clk_period = 8.333;
   real   ring_phase = 1.0;
   int    failures = 0;
@@ -98,6 +100,10 @@ module tdec_tb;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", seed)) begin end
     if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
+
+    // Expected words of a one-core build come from blockN_cores1.hex
+    if ($value$plusargs("cores=%d", cores)) begin end
+    if (cores == 1) words_kind = "cores1";
     ring_phase = 1.0 + real'((seed * 7919 + 17) % 38000) / 1000.0;
   end
 
@@ -206,9 +212,12 @@ module tdec_tb;
     end
   end
 
+  // Runs that are joined may add to deadline_ns after it is armed
   initial begin
+    realtime armed;
     wait (deadline_ns > 0.0);
-    #(deadline_ns);
+    armed = $realtime;
+    while ($realtime < armed + deadline_ns) #(armed + deadline_ns - $realtime);
     fail($sformatf("watchdog: the run took longer than %0.1f us of simulated time", deadline_ns / 1000.0));
     finish_run();
   end
@@ -256,13 +265,17 @@ module tdec_tb;
       end
       for (int i = 0; i < BEATS; i++) beats_file[i] = '0;
       for (int i = 0; i < WORDS; i++) words_file[i] = '0;
+      if (!file_exists($sformatf("%sblock%0d_%s.hex", directory, blocks, words_kind))) begin
+        fail($sformatf("case %s has no block%0d_%s.hex for CORES = %0d", name, blocks, words_kind, cores));
+        finish_run();
+      end
       $readmemh($sformatf("%sblock%0d_beats.hex", directory, blocks), beats_file);
-      $readmemh($sformatf("%sblock%0d_words.hex", directory, blocks), words_file);
+      $readmemh($sformatf("%sblock%0d_%s.hex", directory, blocks, words_kind), words_file);
       if (beats_file[0][63] || !beats_file[0][57] || !beats_file[BEATS-1][63] || !beats_file[BEATS-1][55])
         fail($sformatf("%sblock%0d_beats.hex does not hold a whole block", directory, blocks));
       for (int i = 0; i < WORDS; i++) begin
         if (words_file[i][40] != (i == WORDS - 1) || (i < WORDS - 1 && words_file[i][39:32] != 8'h00))
-          fail($sformatf("%sblock%0d_words.hex line %0d has a wrong last bit or status", directory, blocks, i));
+          fail($sformatf("%sblock%0d_%s.hex line %0d has a wrong last bit or status", directory, blocks, words_kind, i));
       end
       for (int i = 0; i < BEATS; i++) library_beats[library_count][i] = beats_file[i];
       for (int i = 0; i < WORDS; i++) library_words[library_count][i] = words_file[i];
@@ -1710,6 +1723,153 @@ module tdec_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Blocks after a cut block or an early sweep end
+
+  localparam int PLAN_SIZE   = 64;
+  localparam int READY_LIMIT = 32;
+
+  // Data beats of A and estimate beats of B, per trial
+  logic [15:0] cut_plan [PLAN_SIZE];
+
+  // Cycles that one trial may take, about twice a block at the core count
+  function automatic int trial_limit();
+    return cores == 1 ? 40000 : 24000;
+  endfunction
+
+  task automatic wait_done_within(input int count, input int limit, output bit done);
+    int waited;
+    waited = 0;
+    while (blocks_done < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    done = blocks_done >= count;
+  endtask
+
+  // The interface document, section FFT beats: fft_ready returns once the last word is taken
+  task automatic expect_ready(input string after);
+    int waited;
+    waited = 0;
+    while (fft_ready !== 1'b1 && waited < READY_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fft_ready !== 1'b1) fail($sformatf("fft_ready still low %0d cycles after %s", READY_LIMIT, after));
+  endtask
+
+  // Clear a hung decoder with a core reset, so that the trials after it still run
+  task automatic recover_core(input string what);
+    fail($sformatf("%s: no output within %0d cycles, %0d beats not taken, %0d words of the block sent, fft_ready %b",
+                   what, trial_limit(), beat_queue.size(), word_count, fft_ready));
+    #(pick_fraction() * clk_period);
+    assert_core_reset();
+    #(4.0 * clk_period);
+    rst_n = 1'b1;
+    wait (first_ready_seen);
+    note($sformatf("%s: decoder cleared by a core reset", what));
+  endtask
+
+  // Check that the second block of each trial holds the first block's estimates past its own
+  function automatic int read_cut_plan();
+    int trials;
+    trials = (case_blocks["cut_block"] - 1) / 2;
+    if (case_blocks["cut_block"] % 2 != 1 || trials > PLAN_SIZE / 2) begin
+      fail($sformatf("cut_block holds %0d blocks, expected pairs and one whole block", case_blocks["cut_block"]));
+      return 0;
+    end
+    for (int i = 0; i < PLAN_SIZE; i++) cut_plan[i] = 16'h0000;
+    $readmemh("tests/cases/cut_block/plan.hex", cut_plan);
+    for (int t = 0; t < trials; t++) begin
+      int first;
+      int second;
+      int estimates;
+      first = block_of("cut_block", 2 * t);
+      second = block_of("cut_block", 2 * t + 1);
+      estimates = int'(cut_plan[2 * t + 1]);
+      if (cut_plan[2 * t] < 1 || cut_plan[2 * t] > BEATS - ESTIMATE_BEATS - 1 || estimates < 1 || estimates >= ESTIMATE_BEATS) begin
+        fail($sformatf("cut_block plan.hex trial %0d: %0d data beats and %0d estimate beats are out of range",
+                       t, cut_plan[2 * t], estimates));
+        return 0;
+      end
+      for (int i = estimates; i < ESTIMATE_BEATS; i++)
+        if (library_beats[second][i] != library_beats[first][int'(library_beats[second][i][56:48])]) begin
+          fail($sformatf("%s beat %0d is not an estimate beat of %s", library_name[second], i, library_name[first]));
+          return 0;
+        end
+    end
+    return trials;
+  endfunction
+
+  task automatic run_cut_block();
+    int trials;
+    int hung;
+    bit done;
+    string what;
+    load_case("cut_block");
+    load_case("early_end");
+    trials = read_cut_plan();
+    if (trials == 0) finish_run();
+    deadline_ns += (trials + 4) * trial_limit() * clk_period;
+    note($sformatf("%0d trials of a block cut in its data phase, for CORES = %0d", trials, cores));
+    set_config(block_of("cut_block", 0));
+    hung = 0;
+
+    // Send A's estimate beats and first data beats, then B's first estimate beats and all its data beats
+    for (int t = 0; t < trials; t++) begin
+      int first;
+      int second;
+      int cut;
+      int estimates;
+      first = block_of("cut_block", 2 * t);
+      second = block_of("cut_block", 2 * t + 1);
+      cut = int'(cut_plan[2 * t]);
+      estimates = int'(cut_plan[2 * t + 1]);
+      what = $sformatf("trial %0d (%s cut after %0d data beats, %s with %0d estimate beats)",
+                       t, library_name[first], cut, library_name[second], estimates);
+      note(what);
+      push_beats(first, 0, ESTIMATE_BEATS + cut - 1);
+      push_beats(second, 0, estimates - 1);
+      push_beats(second, ESTIMATE_BEATS, BEATS - 1);
+      expect_primary.push_back(second);
+      expect_alternative.push_back(-1);
+      wait_done_within(blocks_done + 1, trial_limit(), done);
+      if (!done) begin
+        hung++;
+        recover_core(what);
+        continue;
+      end
+      if (!last_status[3]) fail($sformatf("%s: status 0x%02h without the framing bit", what, last_status));
+      expect_ready($sformatf("the last word of %s", what));
+    end
+
+    // The notched block ends its re-estimation sweep early; the block after it has one estimate beat
+    what = "early-end pair (early_end/block0, then early_end/block1 with one estimate beat)";
+    note(what);
+    push_block(block_of("early_end", 0));
+    push_block(block_of("early_end", 1));
+    wait_done_within(blocks_done + 2, 2 * trial_limit(), done);
+    if (!done) begin
+      hung++;
+      recover_core(what);
+    end else begin
+      expect_ready($sformatf("the last word of %s", what));
+    end
+
+    // A whole block must decode after every trial
+    what = $sformatf("whole block %s", library_name[block_of("cut_block", 2 * trials)]);
+    note(what);
+    push_block(block_of("cut_block", 2 * trials));
+    wait_done_within(blocks_done + 1, trial_limit(), done);
+    if (!done) begin
+      hung++;
+      recover_core(what);
+    end
+    settle_status();
+    check_status_registers(last_status, 8'(core_blocks), "after the cut trials");
+    note($sformatf("%0d hangs in %0d trials, the early-end pair and the whole block", hung, trials));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Start-up and dispatch
 
   initial begin
@@ -1730,6 +1890,10 @@ module tdec_tb;
     rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
 
+    if (cores != 1 && cores != 2) begin
+      fail($sformatf("+cores=%0d: the bench has vectors for CORES = 1 and 2 only", cores));
+      finish_run();
+    end
     case (test_name)
       "workload":        run_workload();
       "maps":            begin string names [$] = '{"mixed", "qam1024", "reestimate", "reestimate_dense", "strong_channel"}; run_cases(names); end
@@ -1740,6 +1904,8 @@ module tdec_tb;
       "both_resets":     run_both_resets();
       "transfer_resets": run_transfer_resets();
       "cut_preamble":    run_cut_preamble();
+      "cut_block":       run_cut_block();
+      "cuts":            begin run_cut_preamble(); run_cut_block(); end
       "fill_iters":      run_fill_iters();
       "ring":            run_ring_access();
       default:           fail($sformatf("unknown test %s", test_name));
