@@ -174,6 +174,7 @@ module tdec_tb;
   endfunction
 
   function void finish_run();
+    if (sent_checks > 0) note($sformatf("%0d blocks compared with their sent bits", sent_checks));
     if (cost_checks > 0)
       note($sformatf("%0d data phases within their beat cost, the closest %s, the widest %s",
                      cost_checks, cost_closest_text, cost_widest_text));
@@ -229,6 +230,8 @@ module tdec_tb;
   logic [40:0] library_words  [LIBRARY_SIZE][WORDS];
   logic [7:0]  library_config [LIBRARY_SIZE][3];
   string       library_name   [LIBRARY_SIZE];
+  logic [31:0] library_sent   [LIBRARY_SIZE][WORDS];
+  bit          library_has_sent [LIBRARY_SIZE];
   int          library_count = 0;
   int          case_first  [string];
   int          case_blocks [string];
@@ -247,6 +250,8 @@ module tdec_tb;
     logic [7:0]  config_file [0:2];
     logic [63:0] beats_file [0:BEATS-1];
     logic [40:0] words_file [0:WORDS-1];
+    logic [31:0] sent_file [0:WORDS-1];
+    string sent_path;
     int blocks;
     if (case_first.exists(name)) return;
     directory = {"tests/cases/", name, "/"};
@@ -281,6 +286,15 @@ module tdec_tb;
       for (int i = 0; i < WORDS; i++) library_words[library_count][i] = words_file[i];
       for (int i = 0; i < 3; i++) library_config[library_count][i] = config_file[i];
       library_name[library_count] = $sformatf("%s/block%0d", name, blocks);
+
+      // Sent bits, where the block must decode without a bit error
+      sent_path = $sformatf("tests/cases/sent_bits/%s_block%0d.hex", name, blocks);
+      library_has_sent[library_count] = file_exists(sent_path);
+      if (library_has_sent[library_count]) begin
+        for (int i = 0; i < WORDS; i++) sent_file[i] = 'x;
+        $readmemh(sent_path, sent_file);
+        for (int i = 0; i < WORDS; i++) library_sent[library_count][i] = sent_file[i];
+      end
       library_count++;
       blocks++;
     end
@@ -296,6 +310,15 @@ module tdec_tb;
   function automatic int block_of(string name, int index);
     return case_first[name] + index;
   endfunction
+
+  task automatic require_sent(string name);
+    load_case(name);
+    for (int k = 0; k < case_blocks[name]; k++)
+      if (!library_has_sent[block_of(name, k)]) begin
+        fail($sformatf("%s has no sent bits in tests/cases/sent_bits", library_name[block_of(name, k)]));
+        finish_run();
+      end
+  endtask
 
   function automatic bit same_config(int first, int second);
     return (library_config[first][0] & ITERS_MASK) == (library_config[second][0] & ITERS_MASK)
@@ -503,6 +526,8 @@ module tdec_tb;
     return $sformatf("last %0d status 0x%02h data 0x%08h", word[40], word[39:32], word[31:0]);
   endfunction
 
+  int sent_checks = 0;
+
   function void finish_block();
     int primary;
     int alternative;
@@ -523,6 +548,14 @@ module tdec_tb;
       if (alternative >= 0 && block_words[i] != library_words[alternative][i]) alternative_match = 1'b0;
     end
     last_match = primary_match ? 0 : (alternative_match ? 1 : -1);
+    if (library_has_sent[primary] && alternative < 0) begin
+      int errors;
+      errors = 0;
+      for (int i = 0; i < WORDS; i++) errors += $countones(block_words[i][31:0] ^ library_sent[primary][i]);
+      if (errors != 0) fail($sformatf("block %0d (%s): %0d bit errors against the sent bits", blocks_done + 1,
+                                      library_name[primary], errors));
+      sent_checks++;
+    end
     if (alternative >= 0 && last_match < 0)
       fail($sformatf("block %0d matches neither %s nor %s; first difference in word %0d: got %s, expected %s or %s",
                      blocks_done + 1, library_name[primary], library_name[alternative], first_bad,
@@ -1896,7 +1929,13 @@ module tdec_tb;
     end
     case (test_name)
       "workload":        run_workload();
-      "maps":            begin string names [$] = '{"mixed", "qam1024", "reestimate", "reestimate_dense", "strong_channel"}; run_cases(names); end
+      "maps": begin
+        string names [$] = '{"mixed", "qam1024", "reestimate", "reestimate_dense", "strong_channel",
+                             "fractional_256qam", "fractional_1024qam"};
+        require_sent("fractional_256qam");
+        require_sent("fractional_1024qam");
+        run_cases(names);
+      end
       "impulse":         begin string names [$] = '{"impulse"}; run_cases(names); end
       "gaps":            run_gaps();
       "core_reset":      run_core_reset();
