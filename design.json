@@ -81,7 +81,7 @@
       "+test=ring_reset +seed=3",
       "+test=both_resets +seed=4",
       "+test=transfer_resets",
-      "+test=cut_preamble",
+      "+test=cuts",
       "+test=fill_iters",
       "+test=ring",
       "+test=gaps +seed=7"
