@@ -49,6 +49,47 @@ def single_estimate(beats):
     return [beats[0], beats[data]] + list(beats[1:data]) + list(beats[data + 1:])
 
 
+def carriers_0_and_1():
+    """QPSK on carriers 0 and 1 alone, the carriers of estimate beat 0."""
+    loads = np.zeros(model.CARRIERS, dtype=np.int64)
+    loads[0:2] = 2
+    return loads
+
+
+def decode_on(memory, beats, config, cores):
+    """Decode a block on memories that earlier beats left, where the model starts from zero."""
+    original = model.Decoder
+
+    class Kept(original):
+        def __init__(self, *args, **kwargs):
+            super().__init__(*args, **kwargs)
+            self.memory = memory
+
+    try:
+        model.Decoder = Kept
+        return model.decode_block(beats, config, cores=cores)
+    finally:
+        model.Decoder = original
+
+
+def memory_after_block(beats, config, cores):
+    decoder = model.Decoder(config, cores)
+    estimates, data, _ = model.ingest(beats)
+    decoder.data_phase(estimates, data)
+    first, second, _ = config.iterations()
+    decoder.run_pass(1, first)
+    decoder.reestimate()
+    decoder.run_pass(2, second)
+    return decoder.memory
+
+
+def memory_after_cut(beats, cut, config, cores):
+    decoder = model.Decoder(config, cores)
+    estimates, data, _ = model.ingest(beats[:model.CARRIER_PAIRS + cut])
+    decoder.data_phase(estimates, data)
+    return decoder.memory
+
+
 def early_end_notch():
     """symbol0_overfull with pairs 320 to 351 unloaded, after symbol 0's last coded bit."""
     loads = symbol0_overfull()
@@ -89,6 +130,13 @@ def cut_block_lines(folder, config):
         lines.append(write_block(folder, 2 * trial, first.beats, config,
                                  f"role=cut map={map_name} cut_after={cut} snr_db={mean_snr_db(first):.1f}"))
         view = received_view(first.beats, second.beats, estimates)
+
+        # The view must decode as B's beats do on the memories that the cut block leaves
+        received = list(second.beats[:estimates]) + list(second.beats[model.CARRIER_PAIRS:])
+        for cores in (2, 1):
+            kept = decode_on(memory_after_cut(first.beats, cut, config, cores), received, config, cores)
+            if model.mac_words(kept) != model.mac_words(model.decode_block(view, config, cores=cores)):
+                raise SystemExit(f"FAIL: trial {trial}, the view of B decodes differently (CORES = {cores})")
         lines.append(write_block(folder, 2 * trial + 1, view, config,
                                  f"role=after_cut map=qpsk estimate_beats={estimates} "
                                  f"snr_db={mean_snr_db(second):.1f}"))
@@ -105,11 +153,19 @@ def cut_block_lines(folder, config):
 def early_end_lines(folder, config):
     rng = np.random.default_rng([SEED, 100])
     notched = model.make_block(rng, early_end_notch(), noise_var=0.05)
-    single = model.make_block(rng, qpsk_all(), noise_var=4000.0)
+    single = model.make_block(rng, carriers_0_and_1(), noise_var=4000.0)
+    beats = single_estimate(single.beats)
+
+    # The second block must not read a field that the first one leaves behind
+    for cores in (2, 1):
+        alone = model.decode_block(beats, config, cores=cores)
+        after = decode_on(memory_after_block(notched.beats, config, cores), beats, config, cores)
+        if model.mac_words(alone) != model.mac_words(after):
+            raise SystemExit(f"FAIL: early_end block1 decodes differently after block0 (CORES = {cores})")
     return [write_block(folder, 0, notched.beats, config,
                         f"map=symbol0_overfull_notch32 snr_db={mean_snr_db(notched):.1f}", notched.info_bits),
-            write_block(folder, 1, single_estimate(single.beats), config,
-                        f"map=qpsk edit=single_estimate snr_db={mean_snr_db(single):.1f}")]
+            write_block(folder, 1, beats, config,
+                        f"map=qpsk_carriers_0_1 edit=single_estimate snr_db={mean_snr_db(single):.1f}")]
 
 
 CUT_ABOUT = (
@@ -123,9 +179,10 @@ CUT_ABOUT = (
 
 EARLY_ABOUT = (
     "The 32-pair notched block, whose re-estimation sweep ends early on symbol 0's position, then a "
-    "QPSK block whose first data beat follows its marked estimate beat, so estimate beats 1 to 511 "
-    "arrive in the data phase and are discarded. blockN_words.hex is for CORES = 2, "
-    "blockN_cores1.hex for CORES = 1.")
+    "block whose first data beat follows its marked estimate beat, so estimate beats 1 to 511 arrive "
+    "in the data phase and are discarded. Only carriers 0 and 1, whose estimates arrive, are loaded, "
+    "so the second block reads no field that the first leaves behind. blockN_words.hex is for "
+    "CORES = 2, blockN_cores1.hex for CORES = 1.")
 
 
 def main():

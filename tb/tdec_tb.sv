@@ -135,6 +135,12 @@ module tdec_tb;
   int unsigned source_random   = 32'h2468_ace1;
   int unsigned sink_random     = 32'h1357_9bdf;
 
+  function void seed_random(int value);
+    director_random = next_random(32'h9e37_79b9 ^ value);
+    source_random = next_random(32'h85eb_ca6b ^ (value * 3));
+    sink_random = next_random(32'hc2b2_ae35 ^ (value * 5));
+  endfunction
+
   function int pick(int low, int high);
     director_random = next_random(director_random);
     return low + int'(director_random % (high - low + 1));
@@ -1138,13 +1144,7 @@ module tdec_tb;
     note($sformatf("largest block count %0d cycles", most));
   endtask
 
-  task automatic run_gaps();
-    int ids [$];
-    int most;
-    load_case("mixed");
-    load_case("qam1024");
-    ids.push_back(block_of("qam1024", 0));
-    ids.push_back(block_of("mixed", 0));
+  task automatic start_gaps();
     fft_gap_percent = pick(15, 50);
     fft_burst_permille = pick(2, 10);
     mac_gap_percent = pick(15, 60);
@@ -1157,6 +1157,27 @@ module tdec_tb;
     note($sformatf("fft_valid low in %0d%% of beats with bursts of 10 to 200, mac_ready low in %0d%% of cycles with bursts of 20 to 200",
                    fft_gap_percent, mac_gap_percent));
     note($sformatf("mac_ready low for %0d cycles at word %0d of each block", mac_stall_cycles, mac_stall_word));
+  endtask
+
+  function void stop_gaps();
+    fft_gap_percent = 0;
+    fft_burst_permille = 0;
+    fft_gap_left = 0;
+    mac_gap_percent = 0;
+    mac_burst_permille = 0;
+    mac_gap_left = 0;
+    mac_stall_word = -1;
+    mac_stall_left = 0;
+  endfunction
+
+  task automatic run_gaps();
+    int ids [$];
+    int most;
+    load_case("mixed");
+    load_case("qam1024");
+    ids.push_back(block_of("qam1024", 0));
+    ids.push_back(block_of("mixed", 0));
+    start_gaps();
     deadline_ns = 600000.0 * ids.size();
     run_blocks(ids, most);
   endtask
@@ -1760,13 +1781,15 @@ module tdec_tb;
 
   localparam int PLAN_SIZE   = 64;
   localparam int READY_LIMIT = 32;
+  localparam int EARLY_END_SEEDS [3] = '{4, 6, 8};
 
   // Data beats of A and estimate beats of B, per trial
   logic [15:0] cut_plan [PLAN_SIZE];
 
-  // Cycles that one trial may take, about twice a block at the core count
+  // Cycles that one trial may take. Two of them for a pair with gaps stay below the idle watchdog's
+  // limit after a hang in the pair's second block, so that the decoder is cleared and the run goes on.
   function automatic int trial_limit();
-    return cores == 1 ? 40000 : 24000;
+    return cores == 1 ? 28000 : 24000;
   endfunction
 
   task automatic wait_done_within(input int count, input int limit, output bit done);
@@ -1791,9 +1814,9 @@ module tdec_tb;
   endtask
 
   // Clear a hung decoder with a core reset, so that the trials after it still run
-  task automatic recover_core(input string what);
-    fail($sformatf("%s: no output within %0d cycles, %0d beats not taken, %0d words of the block sent, fft_ready %b",
-                   what, trial_limit(), beat_queue.size(), word_count, fft_ready));
+  task automatic recover_core(input string what, input int limit);
+    fail($sformatf("%s: not decoded within %0d cycles, %0d beats not taken, %0d words of the block sent, fft_ready %b",
+                   what, limit, beat_queue.size(), word_count, fft_ready));
     #(pick_fraction() * clk_period);
     assert_core_reset();
     #(4.0 * clk_period);
@@ -1842,7 +1865,7 @@ module tdec_tb;
     load_case("early_end");
     trials = read_cut_plan();
     if (trials == 0) finish_run();
-    deadline_ns += (trials + 4) * trial_limit() * clk_period;
+    deadline_ns += (trials + 12) * trial_limit() * clk_period;
     note($sformatf("%0d trials of a block cut in its data phase, for CORES = %0d", trials, cores));
     set_config(block_of("cut_block", 0));
     hung = 0;
@@ -1868,24 +1891,31 @@ module tdec_tb;
       wait_done_within(blocks_done + 1, trial_limit(), done);
       if (!done) begin
         hung++;
-        recover_core(what);
+        recover_core(what, trial_limit());
         continue;
       end
       if (!last_status[3]) fail($sformatf("%s: status 0x%02h without the framing bit", what, last_status));
       expect_ready($sformatf("the last word of %s", what));
     end
 
-    // The notched block ends its re-estimation sweep early; the block after it has one estimate beat
-    what = "early-end pair (early_end/block0, then early_end/block1 with one estimate beat)";
-    note(what);
-    push_block(block_of("early_end", 0));
-    push_block(block_of("early_end", 1));
-    wait_done_within(blocks_done + 2, 2 * trial_limit(), done);
-    if (!done) begin
-      hung++;
-      recover_core(what);
-    end else begin
-      expect_ready($sformatf("the last word of %s", what));
+    // The notched block ends its re-estimation sweep early, and the block after it has its first data
+    // beat right behind its marked estimate beat. Whether the late carriers meet that data sweep depends
+    // on the gaps, so the pair runs with the gaps of three seeds of the gaps run.
+    foreach (EARLY_END_SEEDS[k]) begin
+      what = $sformatf("early-end pair with the gaps of seed %0d", EARLY_END_SEEDS[k]);
+      note(what);
+      seed_random(EARLY_END_SEEDS[k]);
+      start_gaps();
+      push_block(block_of("early_end", 0));
+      push_block(block_of("early_end", 1));
+      wait_done_within(blocks_done + 2, 2 * trial_limit(), done);
+      stop_gaps();
+      if (!done) begin
+        hung++;
+        recover_core(what, 2 * trial_limit());
+      end else begin
+        expect_ready($sformatf("the last word of the %s", what));
+      end
     end
 
     // A whole block must decode after every trial
@@ -1895,20 +1925,18 @@ module tdec_tb;
     wait_done_within(blocks_done + 1, trial_limit(), done);
     if (!done) begin
       hung++;
-      recover_core(what);
+      recover_core(what, trial_limit());
     end
     settle_status();
     check_status_registers(last_status, 8'(core_blocks), "after the cut trials");
-    note($sformatf("%0d hangs in %0d trials, the early-end pair and the whole block", hung, trials));
+    note($sformatf("%0d hangs in %0d trials, %0d early-end pairs and the whole block", hung, trials, $size(EARLY_END_SEEDS)));
   endtask
 
   // ---------------------------------------------------------------------
   // Start-up and dispatch
 
   initial begin
-    director_random = next_random(32'h9e37_79b9 ^ seed);
-    source_random = next_random(32'h85eb_ca6b ^ (seed * 3));
-    sink_random = next_random(32'hc2b2_ae35 ^ (seed * 5));
+    seed_random(seed);
     #0.002;
     note($sformatf("seed %0d, clk period %0.3f ns, ring_clk phase %0.3f ns", seed, clk_period, ring_phase));
 
