@@ -6,13 +6,14 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${EARLY_END_BUILD:-$root/build/early_end}
 # The RTL comes from COPY/rtl: the working tree, or the ECO's patched copy
 copy=${EARLY_END_COPY:-$root}
+cases=${EARLY_END_CASES:-$root/tests/cases}
 jobs=${JOBS:-3}
 seeds=${SEEDS:-"1 2 3 4 5 6 7 8 9 10"}
 limit=${RUN_SECONDS:-300}
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 fault="early-end: FAIL, a block that directly follows an early end of the re-estimation sweep is not decoded"
 
-for tool in verilator python3 timeout; do
+for tool in verilator timeout; do
   command -v $tool > /dev/null || { echo "early-end: $tool is missing"; echo "$fault (not run)"; exit 1; }
 done
 [ -d "$sram" ] || { echo "early-end: no SRAM models in $sram"; echo "$fault (not run)"; exit 1; }
@@ -20,24 +21,22 @@ done
 rm -rf "$out"
 mkdir -p "$out/run/tests/cases"
 
-# Lay out the cases with the block pair in place of qam1024 and mixed
-for case in "$root"/tests/cases/*/; do
+# Lay out the cases with the pair of the early_end case in place of qam1024 and mixed
+pair=$cases/early_end
+for case in "$cases"/*/; do
   name=$(basename "$case")
   [ "$name" = qam1024 ] || [ "$name" = mixed ] || ln -s "$case" "$out/run/tests/cases/$name"
 done
-echo "early-end: writing the notched block and the single-estimate block"
-if ! python3 "$root/tests/formal/mutant12/blocks.py" --pair \
-     "$out/run/tests/cases/qam1024" "$out/run/tests/cases/mixed" > "$out/blocks.log" 2>&1; then
-  cat "$out/blocks.log"
-  echo "early-end: the blocks could not be written"
-  echo "$fault (not run)"
-  exit 1
-fi
-for name in qam1024 mixed; do
-  for kind in beats words; do
-    [ -s "$out/run/tests/cases/$name/block0_$kind.hex" ] \
-      || { echo "early-end: $name/block0_$kind.hex is missing"; echo "$fault (not run)"; exit 1; }
+echo "early-end: the notched block and the single-estimate block of $pair"
+for index in 0 1; do
+  slot=$([ $index = 0 ] && echo qam1024 || echo mixed)
+  mkdir -p "$out/run/tests/cases/$slot"
+  for file in config.hex block${index}_beats.hex block${index}_words.hex; do
+    [ -s "$pair/$file" ] || { echo "early-end: $pair/$file is missing"; echo "$fault (not run)"; exit 1; }
   done
+  cp "$pair/config.hex" "$out/run/tests/cases/$slot/"
+  cp "$pair/block${index}_beats.hex" "$out/run/tests/cases/$slot/block0_beats.hex"
+  cp "$pair/block${index}_words.hex" "$out/run/tests/cases/$slot/block0_words.hex"
 done
 
 # Build the bench on the RTL
