@@ -52,7 +52,9 @@ while read -r plusargs; do
   (cd "$root" && timeout "$limit" "$out/obj/bench" $plusargs +cores=1 +period_ns=8.333) > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
-  if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$log"; then
+  # Verilator's report follows the bench's last line, each of its lines starting with "- "
+  last=$(grep -v "^- " "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$log"; then
     verdict=PASS
   elif [ $status -eq 124 ]; then
     verdict="FAIL (stopped after $limit s)"
