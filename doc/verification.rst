@@ -48,6 +48,10 @@ ends with ``BENCH FAIL`` and the number of failed checks.
    * - ``+ring_window=N``, ``+core_window=N``
      - 100, 80
      - trials of the two parts of ``transfer_resets``
+   * - ``+cores=N``
+     - 2
+     - the ``CORES`` of the build, which selects the expected words: 1 reads
+       ``blockN_cores1.hex`` in place of ``blockN_words.hex``
 
 Stimulus and checks
 -------------------
@@ -110,10 +114,10 @@ Each run reads the cases that it needs with ``$readmemh``. A case that is
 missing or malformed fails the run. The sign-off's design check allows at
 most twelve runs, so a new case joins the run that fits it best. The times
 are the wall times of the sign-off's own logs (Verilator 5.046, one thread)
-at commit 0e6a233, except for ``maps``, which gained the
-``reestimate_dense`` blocks at commit 65501d9, and ``fill_iters``, which
-gained the ``symbol0_notch`` block at commit c988b0a. Both were timed at
-their commits on a machine shared with a flow run.
+at commit 0e6a233, except for ``fill_iters``, which gained the
+``symbol0_notch`` block at commit c988b0a and was timed there on a machine
+shared with a flow run, and for ``maps`` and ``cuts``, which were timed at
+commit ff570d6 on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +136,13 @@ their commits on a machine shared with a flow run.
      - 0.38 s
      - pass
    * - ``+test=maps``
-     - The ``mixed``, ``qam1024``, ``reestimate``, ``reestimate_dense`` and
-       ``strong_channel`` blocks, with their configurations.
-     - 1.78 s
+     - The ``mixed``, ``qam1024``, ``reestimate``, ``reestimate_dense``,
+       ``strong_channel``, ``fractional_256qam`` and ``fractional_1024qam``
+       blocks, with their configurations. The four fractional blocks must
+       also decode without a bit error against their sent bits in
+       ``tests/cases/sent_bits``, and the run fails if those files are
+       missing.
+     - 0.59 s
      - pass
    * - ``+test=impulse``
      - The ``impulse`` blocks, whose status carries erasure counts.
@@ -182,14 +190,15 @@ their commits on a machine shared with a flow run.
        status transfer, described below.
      - 10.0 s
      - pass
-   * - ``+test=cut_preamble``
-     - Stray data beats and estimate beats without the marker, three cut
+   * - ``+test=cuts``
+     - ``cut_preamble``, then ``cut_block``. ``cut_preamble`` sends stray
+       data beats and estimate beats without the marker, three cut
        preambles (a random length, the first beat alone, all 512 estimate
        beats), then a whole block. Then a block cut by a new block start
        after a random number of data beats, and stray data beats after the
-       last block. Only the two whole blocks may come out, and
-       ``BLOCKS`` must count two.
-     - 0.19 s
+       last block. Only the two whole blocks may come out, and ``BLOCKS``
+       must count two. ``cut_block`` is described below.
+     - 1.08 s
      - pass
    * - ``+test=fill_iters``
      - The ``underfill`` (two blocks), ``overfill``, ``iters_zero``
@@ -217,7 +226,71 @@ The sign-off's ``bench`` check gave 14.5 s for the twelve runs together
 (``rtl_simulation_s``) at commit 0e6a233, and 22.7 s at commit 65501d9 on
 the shared machine, where ``transfer_resets`` alone took 15.8 s. At commit
 c988b0a, with the ``symbol0_notch`` block, it gave 14.0 s on the shared
-machine. All are within the 40 s allowed.
+machine, and 8.5 s at commit ff570d6. All are within the 40 s allowed.
+
+Cut blocks
+~~~~~~~~~~
+
+``+test=cut_block`` runs the trials of the ``cut_block`` case, which
+``model/cut_cases.py`` writes. In each trial a block A sends its 512 estimate
+beats and its first data beats, and a QPSK block B then sends its first
+estimate beats and at once its 1,024 data beats. ``plan.hex`` gives the
+number of each per trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trials
+     - A's map
+     - A's data beats
+     - B's estimate beats
+   * - 1 (the first)
+     - QPSK
+     - 8
+     - 1
+   * - 6
+     - QPSK
+     - 4, 64
+     - 1, 8, 24
+   * - 6
+     - 1024-QAM on every carrier
+     - 4, 64
+     - 1, 8, 24
+   * - 2
+     - QPSK, 1024-QAM on every carrier
+     - 2, 64
+     - 1, 32
+
+B's carriers whose estimate beats are not sent keep A's estimates, so the
+case holds B as the decoder sees it: B's own estimate beats, then A's, then
+B's data beats. The bench checks that this view carries A's beats, sends only
+B's own, and compares B's 64 words with the model's, status included, which
+must have the framing bit set. ``fft_ready`` must rise within 32 cycles of
+B's last word. A trial that gives no block within 24,000 cycles (28,000 with
+``+cores=1``) fails, and a core reset clears the decoder for the next trial.
+
+The run then sends the ``early_end`` pair three times, each with the gaps
+that ``gaps`` draws with seeds 4, 6 and 8. The first block is the 32-pair
+notched block, whose re-estimation sweep ends early (Mutant 12, under Own
+proofs). The second loads only carriers 0 and 1 and has its first data beat
+right behind its marked estimate beat, so its estimate beats 1 to 511 are
+discarded, and it reads no field that the first block leaves behind. Both
+blocks must decode as the model says within 48,000 cycles. A whole QPSK
+block, compared with the model and with its sent bits, ends the run.
+
+The sign-off never overrides a parameter, so its runs are all at ``CORES``
+= 2. ``tests/bench/cores1.sh`` copies ``rtl/`` into ``build/cores1``, sets the
+default of ``CORES`` in the copy's ``tdec.sv`` to 1, builds the bench on the
+copy with ``tests/bench/build.sh`` and runs ``+test=cut_block +cores=1`` from
+the project's root::
+
+   bash tests/bench/cores1.sh
+
+It ends with ``cores1: PASS`` and exit status 0 when every run passes.
+``RUNS`` (plusargs entries separated by commas), ``JOBS`` (4),
+``RUN_SECONDS`` (120), ``CORES1_COPY`` (the folder whose ``rtl/`` is copied)
+and ``CORES1_BUILD`` change its defaults. Only ``cut_block`` and ``early_end``
+have one-core words.
 
 Transfer sweep
 ~~~~~~~~~~~~~~
@@ -259,7 +332,9 @@ Not checked
 
 * Scan: the scan inputs are held at 0 and ``scan_out`` is not looked at.
   The scan shift script below shifts the chains of the netlist instead.
-* ``CORES`` = 1, since the bench never overrides a parameter.
+* ``CORES`` = 1 in the sign-off's runs, since the bench never overrides a
+  parameter. Only ``cut_block`` runs with one core, through
+  ``tests/bench/cores1.sh``.
 * The stall-free metric RAMs, which the assertion in ``siso_core`` checks.
 * The exact cycle count of each phase. The data phase is held to the sum
   of its beats' costs (Interface checks added, under Mutants) and the block
@@ -315,72 +390,75 @@ one status bit inverted, and reported the first wrong word in each case.
 Known faults
 ------------
 
-A block can hang the decoder when the block before it ends its
-re-estimation sweep early. The first block has a tone map whose symbol 0
-passes bit 4,096 and whose pairs after that point hold a notch of unloaded
-pairs (the 32-pair block of Mutant 12, under Own proofs). The demapper ends
-the sweep on the notch, takes the remaining carriers afterwards, and reports
-the sweep done while they are still in its lanes, so the sequencer stops its
-clock with them inside. The second block is a QPSK block whose first data
-beat directly follows its marked estimate beat, which the interface
-document's FFT beats section allows. Its data sweep starts with the old
-carriers in the lanes, the sweep's ``in_flight`` count goes one below zero as
-they leave, and the sweep never ends. The interface document requires such a
-block to be decoded with what was received.
+The RTL mends the three faults of the table. The frozen RTL and the layouts
+built from it (``closing2``, ``kit2``) carry all three, and ``kit3``, whose
+ECO takes only the ``done`` change below, carries the last two.
 
-``make early-end`` (``tests/early_end/run.sh``) shows it. The script writes
-the two blocks with ``blocks.py --pair`` into ``build/early_end`` in place of
-the ``qam1024`` and ``mixed`` cases, builds the unchanged bench on the RTL
-with Verilator (``tests/bench/build.sh``, 3 jobs, ``JOBS`` to change), and
-runs ``+test=gaps`` with seeds 1 to 10 (``SEEDS`` to change), each stopped
-after 300 s. It ends with ``early-end: PASS`` and exit status 0 only when
-every run passes. A failed run, a run that is stopped or that ends without a
-verdict, a failed build or missing blocks end it with a line that starts with
-``early-end: FAIL`` and exit status 1. On 26 December 2026 at commit 4d6abdf
-it took about 9 minutes, 498 s of them in the build, and failed with seeds 4,
-6 and 8::
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - Fault
+     - Checked by
+     - Frozen RTL
+     - RTL
+   * - A block that follows a block whose re-estimation sweep ended early,
+       and whose first data beat directly follows its marked estimate beat,
+       is never decoded
+     - the ``early_end`` pairs of ``cut_block``, ``make early-end``
+     - each of the three pairs hangs, with one core and with two, and
+       ``make early-end`` fails seeds 4, 6 and 8
+     - pass
+   * - A block that cuts another in its data phase, with its data beats
+       right behind its first estimate beats, is decoded with the cut
+       block's carriers mixed in, or never
+     - ``cut_block`` (``+test=cuts``), ``tests/bench/cores1.sh``
+     - three trials, the first one included, give other words than the
+       model, one hangs and two data phases overrun their beat cost, with
+       one core and with two
+     - pass
+   * - 1024-QAM and 256-QAM blocks on gains with fractional parts decode
+       with bit errors, because the estimate holds whole sample units
+     - ``maps`` (``fractional_256qam``, ``fractional_1024qam``)
+     - all four blocks give other words than the model, the first three
+       with 855 to 1,069 bit errors
+     - pass
+
+In the first two faults, carriers of an earlier sweep are still inside the
+demapper when a data sweep starts. The early end of a re-estimation sweep
+leaves them in the lanes when the sequencer stops the demapper's clock, and
+a cut block leaves its last carriers in the lanes and the packer. They are
+then counted against the new sweep's ``in_flight`` and merged into its duos.
+The RTL clears every carrier in flight at each sweep start and raises
+``done`` only once ``in_flight`` is 0 (microarchitecture document, Sweep
+start). The third fault is mended by the estimate's unit of 2\ :sup:`-F`
+(specification, Demapping and Re-estimation).
+
+The frozen RTL reads the estimate fields as whole units, so it now gives
+other words than the model on every block with a loading above 2, the
+fractional ones included. The figures of the first two rows on the frozen
+RTL come from vectors that ``model/cut_cases.py`` wrote with the frozen
+model, so that only the faults show.
+
+``make early-end`` (``tests/early_end/run.sh``) builds the bench on the RTL
+with ``tests/bench/build.sh`` (3 jobs, ``JOBS`` to change) into
+``build/early_end``, puts the ``early_end`` pair in place of the ``qam1024``
+and ``mixed`` cases, and runs ``+test=gaps`` with seeds 1 to 10 (``SEEDS``),
+each stopped after 300 s. ``EARLY_END_COPY`` names another folder whose
+``rtl/`` is built and ``EARLY_END_CASES`` another case folder. It ends with
+``early-end: PASS`` and exit status 0 only when every run passes, and
+otherwise with a line that starts with ``early-end: FAIL`` and exit status
+1, as for a failed build or a missing block. On the RTL of commit ff570d6
+it passed every seed, with a build of 1,484 s on one job on a shared
+machine. On the frozen RTL, with the pair that ``model/cut_cases.py`` writes
+with the frozen model, it failed three seeds::
 
    early-end: gaps +seed=4 FAIL (watchdog: the run took longer than 1200.0 us of simulated time), 1 of 2 blocks decoded, 1 s
    early-end: FAIL, a block that directly follows an early end of the re-estimation sweep is not decoded (gaps seeds 4 6 8)
 
-With the build in ``tests/bench/build.sh``, ``JOBS=1 SEEDS=4 bash
-tests/early_end/run.sh`` on the files of commit 0010110 (26 December 2026,
-15:10 to 15:19) built the bench in 552 s on one job and failed with seed 4 in
-the same way, 1 of 2 blocks decoded, about 9 minutes in all.
-
-The test is a listed miss of the frozen RTL and of the designs built from
-it, ``closing2`` and ``kit2``. It is not part of ``make ci`` and it has a row
-of its own in ``signoff/pending`` (``fault-early-end``). The blocks are not a
-case of the sign-off's bench, because every run there must pass on the RTL.
-
-The fix is an ECO. The patch ``eco/demapper_done.patch`` makes the demapper
-raise ``done`` only when ``in_flight`` is 0 as well, so the sequencer stops
-its clock only once the late carriers have left the lanes, and the next sweep
-starts with them empty. The sweep still ends early on its positions, and the
-carriers that it takes afterwards still carry no bits. A data sweep, and a
-re-estimation sweep that ends at ``finish``, enter their flush with no
-carrier in flight and take none afterwards, so their ``done`` is unchanged.
-``make eco-rtl`` applies the patch to a copy of ``rtl/`` in ``build/eco``,
-with a design file that lists the copy, and ``signoff/tdec_fix.toml`` judges
-the ECO design ``kit3`` against it. ``make early-end-fixed`` runs the same
-test on the copy. On 26 December 2026 (23:31 to 23:42) it passed every
-seed::
-
-   early-end: PASS, both blocks decoded with every seed (1 2 3 4 5 6 7 8 9 10)
-
-The sign-off's bench on the copy (``signoff run signoff/tdec_fix.toml
---only lock,design,bench``) passed its twelve runs, with
-``bench_block_cycles`` at 10,628 as on the frozen RTL.
-
-In the complete sign-off of ``kit3`` (``fix-signoff-1``, run record Demapper
-fix ECO) the bench, coverage, gate-level runs, equiv and rtl checks passed on
-the patched RTL, and the mutants check drew the same mutants as on the
-frozen RTL and left the same survivors.
-
-One case stays unchecked: a block that cuts another in its data phase and
-whose first data beat directly follows its marked estimate beat. The
-demapper's clock keeps running through a cut, and no run checks whether the
-cut block's carriers have left the lanes before the new data sweep starts.
+``make early-end-fixed`` stops in ``make eco-rtl``, because the patch
+``eco/demapper_done.patch`` no longer applies to ``rtl/``, which holds its
+change.
 
 Mutants
 -------
