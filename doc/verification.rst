@@ -456,10 +456,6 @@ with the frozen model, it failed three seeds::
    early-end: gaps +seed=4 FAIL (watchdog: the run took longer than 1200.0 us of simulated time), 1 of 2 blocks decoded, 1 s
    early-end: FAIL, a block that directly follows an early end of the re-estimation sweep is not decoded (gaps seeds 4 6 8)
 
-``make early-end-fixed`` stops in ``make eco-rtl``, because the patch
-``eco/demapper_done.patch`` no longer applies to ``rtl/``, which holds its
-change.
-
 Mutants
 -------
 
