@@ -23,7 +23,7 @@ module tdec_tb;
   localparam int BEATS          = 1536;
   localparam int ESTIMATE_BEATS = 512;
   localparam int WORDS          = 64;
-  localparam int LIBRARY_SIZE   = 40;
+  localparam int LIBRARY_SIZE   = 48;
   localparam int FRAME_SLOTS    = 256;
   localparam real RING_PERIOD   = 40.0;
   localparam int IDLE_LIMIT     = 40000;
@@ -41,6 +41,8 @@ module tdec_tb;
 
   string test_name = "workload";
   int    seed = 1;
+  int    cores = 2;
+  string words_kind = "words";
   real   clk_period = 8.333;
   real   ring_phase = 1.0;
   int    failures = 0;
@@ -98,6 +100,10 @@ module tdec_tb;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", seed)) begin end
     if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
+
+    // Expected words of a one-core build come from blockN_cores1.hex
+    if ($value$plusargs("cores=%d", cores)) begin end
+    if (cores == 1) words_kind = "cores1";
     ring_phase = 1.0 + real'((seed * 7919 + 17) % 38000) / 1000.0;
   end
 
@@ -128,6 +134,12 @@ module tdec_tb;
   int unsigned director_random = 32'h1234_5678;
   int unsigned source_random   = 32'h2468_ace1;
   int unsigned sink_random     = 32'h1357_9bdf;
+
+  function void seed_random(int value);
+    director_random = next_random(32'h9e37_79b9 ^ value);
+    source_random = next_random(32'h85eb_ca6b ^ (value * 3));
+    sink_random = next_random(32'hc2b2_ae35 ^ (value * 5));
+  endfunction
 
   function int pick(int low, int high);
     director_random = next_random(director_random);
@@ -168,6 +180,7 @@ module tdec_tb;
   endfunction
 
   function void finish_run();
+    if (sent_checks > 0) note($sformatf("%0d blocks compared with their sent bits", sent_checks));
     if (cost_checks > 0)
       note($sformatf("%0d data phases within their beat cost, the closest %s, the widest %s",
                      cost_checks, cost_closest_text, cost_widest_text));
@@ -206,9 +219,12 @@ module tdec_tb;
     end
   end
 
+  // Runs that are joined may add to deadline_ns after it is armed
   initial begin
+    realtime armed;
     wait (deadline_ns > 0.0);
-    #(deadline_ns);
+    armed = $realtime;
+    while ($realtime < armed + deadline_ns) #(armed + deadline_ns - $realtime);
     fail($sformatf("watchdog: the run took longer than %0.1f us of simulated time", deadline_ns / 1000.0));
     finish_run();
   end
@@ -220,6 +236,8 @@ module tdec_tb;
   logic [40:0] library_words  [LIBRARY_SIZE][WORDS];
   logic [7:0]  library_config [LIBRARY_SIZE][3];
   string       library_name   [LIBRARY_SIZE];
+  logic [31:0] library_sent   [LIBRARY_SIZE][WORDS];
+  bit          library_has_sent [LIBRARY_SIZE];
   int          library_count = 0;
   int          case_first  [string];
   int          case_blocks [string];
@@ -238,6 +256,8 @@ module tdec_tb;
     logic [7:0]  config_file [0:2];
     logic [63:0] beats_file [0:BEATS-1];
     logic [40:0] words_file [0:WORDS-1];
+    logic [31:0] sent_file [0:WORDS-1];
+    string sent_path;
     int blocks;
     if (case_first.exists(name)) return;
     directory = {"tests/cases/", name, "/"};
@@ -256,18 +276,31 @@ module tdec_tb;
       end
       for (int i = 0; i < BEATS; i++) beats_file[i] = '0;
       for (int i = 0; i < WORDS; i++) words_file[i] = '0;
+      if (!file_exists($sformatf("%sblock%0d_%s.hex", directory, blocks, words_kind))) begin
+        fail($sformatf("case %s has no block%0d_%s.hex for CORES = %0d", name, blocks, words_kind, cores));
+        finish_run();
+      end
       $readmemh($sformatf("%sblock%0d_beats.hex", directory, blocks), beats_file);
-      $readmemh($sformatf("%sblock%0d_words.hex", directory, blocks), words_file);
+      $readmemh($sformatf("%sblock%0d_%s.hex", directory, blocks, words_kind), words_file);
       if (beats_file[0][63] || !beats_file[0][57] || !beats_file[BEATS-1][63] || !beats_file[BEATS-1][55])
         fail($sformatf("%sblock%0d_beats.hex does not hold a whole block", directory, blocks));
       for (int i = 0; i < WORDS; i++) begin
         if (words_file[i][40] != (i == WORDS - 1) || (i < WORDS - 1 && words_file[i][39:32] != 8'h00))
-          fail($sformatf("%sblock%0d_words.hex line %0d has a wrong last bit or status", directory, blocks, i));
+          fail($sformatf("%sblock%0d_%s.hex line %0d has a wrong last bit or status", directory, blocks, words_kind, i));
       end
       for (int i = 0; i < BEATS; i++) library_beats[library_count][i] = beats_file[i];
       for (int i = 0; i < WORDS; i++) library_words[library_count][i] = words_file[i];
       for (int i = 0; i < 3; i++) library_config[library_count][i] = config_file[i];
       library_name[library_count] = $sformatf("%s/block%0d", name, blocks);
+
+      // Sent bits, where the block must decode without a bit error
+      sent_path = $sformatf("tests/cases/sent_bits/%s_block%0d.hex", name, blocks);
+      library_has_sent[library_count] = file_exists(sent_path);
+      if (library_has_sent[library_count]) begin
+        for (int i = 0; i < WORDS; i++) sent_file[i] = 'x;
+        $readmemh(sent_path, sent_file);
+        for (int i = 0; i < WORDS; i++) library_sent[library_count][i] = sent_file[i];
+      end
       library_count++;
       blocks++;
     end
@@ -283,6 +316,15 @@ module tdec_tb;
   function automatic int block_of(string name, int index);
     return case_first[name] + index;
   endfunction
+
+  task automatic require_sent(string name);
+    load_case(name);
+    for (int k = 0; k < case_blocks[name]; k++)
+      if (!library_has_sent[block_of(name, k)]) begin
+        fail($sformatf("%s has no sent bits in tests/cases/sent_bits", library_name[block_of(name, k)]));
+        finish_run();
+      end
+  endtask
 
   function automatic bit same_config(int first, int second);
     return (library_config[first][0] & ITERS_MASK) == (library_config[second][0] & ITERS_MASK)
@@ -490,6 +532,8 @@ module tdec_tb;
     return $sformatf("last %0d status 0x%02h data 0x%08h", word[40], word[39:32], word[31:0]);
   endfunction
 
+  int sent_checks = 0;
+
   function void finish_block();
     int primary;
     int alternative;
@@ -510,6 +554,14 @@ module tdec_tb;
       if (alternative >= 0 && block_words[i] != library_words[alternative][i]) alternative_match = 1'b0;
     end
     last_match = primary_match ? 0 : (alternative_match ? 1 : -1);
+    if (library_has_sent[primary] && alternative < 0) begin
+      int errors;
+      errors = 0;
+      for (int i = 0; i < WORDS; i++) errors += $countones(block_words[i][31:0] ^ library_sent[primary][i]);
+      if (errors != 0) fail($sformatf("block %0d (%s): %0d bit errors against the sent bits", blocks_done + 1,
+                                      library_name[primary], errors));
+      sent_checks++;
+    end
     if (alternative >= 0 && last_match < 0)
       fail($sformatf("block %0d matches neither %s nor %s; first difference in word %0d: got %s, expected %s or %s",
                      blocks_done + 1, library_name[primary], library_name[alternative], first_bad,
@@ -1092,13 +1144,7 @@ module tdec_tb;
     note($sformatf("largest block count %0d cycles", most));
   endtask
 
-  task automatic run_gaps();
-    int ids [$];
-    int most;
-    load_case("mixed");
-    load_case("qam1024");
-    ids.push_back(block_of("qam1024", 0));
-    ids.push_back(block_of("mixed", 0));
+  task automatic start_gaps();
     fft_gap_percent = pick(15, 50);
     fft_burst_permille = pick(2, 10);
     mac_gap_percent = pick(15, 60);
@@ -1111,6 +1157,27 @@ module tdec_tb;
     note($sformatf("fft_valid low in %0d%% of beats with bursts of 10 to 200, mac_ready low in %0d%% of cycles with bursts of 20 to 200",
                    fft_gap_percent, mac_gap_percent));
     note($sformatf("mac_ready low for %0d cycles at word %0d of each block", mac_stall_cycles, mac_stall_word));
+  endtask
+
+  function void stop_gaps();
+    fft_gap_percent = 0;
+    fft_burst_permille = 0;
+    fft_gap_left = 0;
+    mac_gap_percent = 0;
+    mac_burst_permille = 0;
+    mac_gap_left = 0;
+    mac_stall_word = -1;
+    mac_stall_left = 0;
+  endfunction
+
+  task automatic run_gaps();
+    int ids [$];
+    int most;
+    load_case("mixed");
+    load_case("qam1024");
+    ids.push_back(block_of("qam1024", 0));
+    ids.push_back(block_of("mixed", 0));
+    start_gaps();
     deadline_ns = 600000.0 * ids.size();
     run_blocks(ids, most);
   endtask
@@ -1710,12 +1777,166 @@ module tdec_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Blocks after a cut block or an early sweep end
+
+  localparam int PLAN_SIZE   = 64;
+  localparam int READY_LIMIT = 32;
+  localparam int EARLY_END_SEEDS [3] = '{4, 6, 8};
+
+  // Data beats of A and estimate beats of B, per trial
+  logic [15:0] cut_plan [PLAN_SIZE];
+
+  // Cycles that one trial may take. Two of them for a pair with gaps stay below the idle watchdog's
+  // limit after a hang in the pair's second block, so that the decoder is cleared and the run goes on.
+  function automatic int trial_limit();
+    return cores == 1 ? 28000 : 24000;
+  endfunction
+
+  task automatic wait_done_within(input int count, input int limit, output bit done);
+    int waited;
+    waited = 0;
+    while (blocks_done < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    done = blocks_done >= count;
+  endtask
+
+  // The interface document, section FFT beats: fft_ready returns once the last word is taken
+  task automatic expect_ready(input string after);
+    int waited;
+    waited = 0;
+    while (fft_ready !== 1'b1 && waited < READY_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fft_ready !== 1'b1) fail($sformatf("fft_ready still low %0d cycles after %s", READY_LIMIT, after));
+  endtask
+
+  // Clear a hung decoder with a core reset, so that the trials after it still run
+  task automatic recover_core(input string what, input int limit);
+    fail($sformatf("%s: not decoded within %0d cycles, %0d beats not taken, %0d words of the block sent, fft_ready %b",
+                   what, limit, beat_queue.size(), word_count, fft_ready));
+    #(pick_fraction() * clk_period);
+    assert_core_reset();
+    #(4.0 * clk_period);
+    rst_n = 1'b1;
+    wait (first_ready_seen);
+    note($sformatf("%s: decoder cleared by a core reset", what));
+  endtask
+
+  // Check that the second block of each trial holds the first block's estimates past its own
+  function automatic int read_cut_plan();
+    int trials;
+    trials = (case_blocks["cut_block"] - 1) / 2;
+    if (case_blocks["cut_block"] % 2 != 1 || trials > PLAN_SIZE / 2) begin
+      fail($sformatf("cut_block holds %0d blocks, expected pairs and one whole block", case_blocks["cut_block"]));
+      return 0;
+    end
+    for (int i = 0; i < PLAN_SIZE; i++) cut_plan[i] = 16'h0000;
+    $readmemh("tests/cases/cut_block/plan.hex", cut_plan);
+    for (int t = 0; t < trials; t++) begin
+      int first;
+      int second;
+      int estimates;
+      first = block_of("cut_block", 2 * t);
+      second = block_of("cut_block", 2 * t + 1);
+      estimates = int'(cut_plan[2 * t + 1]);
+      if (cut_plan[2 * t] < 1 || cut_plan[2 * t] > BEATS - ESTIMATE_BEATS - 1 || estimates < 1 || estimates >= ESTIMATE_BEATS) begin
+        fail($sformatf("cut_block plan.hex trial %0d: %0d data beats and %0d estimate beats are out of range",
+                       t, cut_plan[2 * t], estimates));
+        return 0;
+      end
+      for (int i = estimates; i < ESTIMATE_BEATS; i++)
+        if (library_beats[second][i] != library_beats[first][int'(library_beats[second][i][56:48])]) begin
+          fail($sformatf("%s beat %0d is not an estimate beat of %s", library_name[second], i, library_name[first]));
+          return 0;
+        end
+    end
+    return trials;
+  endfunction
+
+  task automatic run_cut_block();
+    int trials;
+    int hung;
+    bit done;
+    string what;
+    load_case("cut_block");
+    load_case("early_end");
+    trials = read_cut_plan();
+    if (trials == 0) finish_run();
+    deadline_ns += (trials + 12) * trial_limit() * clk_period;
+    note($sformatf("%0d trials of a block cut in its data phase, for CORES = %0d", trials, cores));
+    set_config(block_of("cut_block", 0));
+    hung = 0;
+
+    // Send A's estimate beats and first data beats, then B's first estimate beats and all its data beats
+    for (int t = 0; t < trials; t++) begin
+      int first;
+      int second;
+      int cut;
+      int estimates;
+      first = block_of("cut_block", 2 * t);
+      second = block_of("cut_block", 2 * t + 1);
+      cut = int'(cut_plan[2 * t]);
+      estimates = int'(cut_plan[2 * t + 1]);
+      what = $sformatf("trial %0d (%s cut after %0d data beats, %s with %0d estimate beats)",
+                       t, library_name[first], cut, library_name[second], estimates);
+      note(what);
+      push_beats(first, 0, ESTIMATE_BEATS + cut - 1);
+      push_beats(second, 0, estimates - 1);
+      push_beats(second, ESTIMATE_BEATS, BEATS - 1);
+      expect_primary.push_back(second);
+      expect_alternative.push_back(-1);
+      wait_done_within(blocks_done + 1, trial_limit(), done);
+      if (!done) begin
+        hung++;
+        recover_core(what, trial_limit());
+        continue;
+      end
+      if (!last_status[3]) fail($sformatf("%s: status 0x%02h without the framing bit", what, last_status));
+      expect_ready($sformatf("the last word of %s", what));
+    end
+
+    // The notched block ends its re-estimation sweep early, and the block after it has its first data
+    // beat right behind its marked estimate beat. Whether the late carriers meet that data sweep depends
+    // on the gaps, so the pair runs with the gaps of three seeds of the gaps run.
+    foreach (EARLY_END_SEEDS[k]) begin
+      what = $sformatf("early-end pair with the gaps of seed %0d", EARLY_END_SEEDS[k]);
+      note(what);
+      seed_random(EARLY_END_SEEDS[k]);
+      start_gaps();
+      push_block(block_of("early_end", 0));
+      push_block(block_of("early_end", 1));
+      wait_done_within(blocks_done + 2, 2 * trial_limit(), done);
+      stop_gaps();
+      if (!done) begin
+        hung++;
+        recover_core(what, 2 * trial_limit());
+      end else begin
+        expect_ready($sformatf("the last word of the %s", what));
+      end
+    end
+
+    // A whole block must decode after every trial
+    what = $sformatf("whole block %s", library_name[block_of("cut_block", 2 * trials)]);
+    note(what);
+    push_block(block_of("cut_block", 2 * trials));
+    wait_done_within(blocks_done + 1, trial_limit(), done);
+    if (!done) begin
+      hung++;
+      recover_core(what, trial_limit());
+    end
+    settle_status();
+    check_status_registers(last_status, 8'(core_blocks), "after the cut trials");
+    note($sformatf("%0d hangs in %0d trials, %0d early-end pairs and the whole block", hung, trials, $size(EARLY_END_SEEDS)));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Start-up and dispatch
 
   initial begin
-    director_random = next_random(32'h9e37_79b9 ^ seed);
-    source_random = next_random(32'h85eb_ca6b ^ (seed * 3));
-    sink_random = next_random(32'hc2b2_ae35 ^ (seed * 5));
+    seed_random(seed);
     #0.002;
     note($sformatf("seed %0d, clk period %0.3f ns, ring_clk phase %0.3f ns", seed, clk_period, ring_phase));
 
@@ -1730,9 +1951,19 @@ module tdec_tb;
     rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
 
+    if (cores != 1 && cores != 2) begin
+      fail($sformatf("+cores=%0d: the bench has vectors for CORES = 1 and 2 only", cores));
+      finish_run();
+    end
     case (test_name)
       "workload":        run_workload();
-      "maps":            begin string names [$] = '{"mixed", "qam1024", "reestimate", "reestimate_dense", "strong_channel"}; run_cases(names); end
+      "maps": begin
+        string names [$] = '{"mixed", "qam1024", "reestimate", "reestimate_dense", "strong_channel",
+                             "fractional_256qam", "fractional_1024qam"};
+        require_sent("fractional_256qam");
+        require_sent("fractional_1024qam");
+        run_cases(names);
+      end
       "impulse":         begin string names [$] = '{"impulse"}; run_cases(names); end
       "gaps":            run_gaps();
       "core_reset":      run_core_reset();
@@ -1740,6 +1971,8 @@ module tdec_tb;
       "both_resets":     run_both_resets();
       "transfer_resets": run_transfer_resets();
       "cut_preamble":    run_cut_preamble();
+      "cut_block":       run_cut_block();
+      "cuts":            begin run_cut_preamble(); run_cut_block(); end
       "fill_iters":      run_fill_iters();
       "ring":            run_ring_access();
       default:           fail($sformatf("unknown test %s", test_name));
