@@ -38,8 +38,7 @@ ci: model bench-mutants place early floorplan-check
 bench-mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
-# Block after an early re-estimation end. A known fault of the frozen RTL, so it fails and stays out of
-# ci; the ECO's patched RTL passes it.
+# Block after an early end of the re-estimation sweep, under the gaps of ten seeds
 early-end:
 	bash tests/early_end/run.sh
 
