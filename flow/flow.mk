@@ -52,10 +52,13 @@ space := $(empty) $(empty)
 
 .PHONY: synth floorplan place cts route final
 
-SYNTH_RTL = design.json $(RTL_FILES)
+# Synthesis reads only the RTL files of design.json, in their order, so a change to its bench settings
+# leaves the layout's stamps alone
+SYNTH_RTL = $(RTL_FILES)
+RTL_ORDER = rtl_order=$(subst $(space),$(comma),$(RTL_FILES))
 
 synth:
-	$(STAMPED) $(FLOW_VARIANT)/synth $(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/1_2_yosys.v threads=$(THREADS) \
+	$(STAMPED) $(FLOW_VARIANT)/synth $(FLOW_RESULTS)/1_synth.odb,$(FLOW_RESULTS)/1_2_yosys.v threads=$(THREADS) $(RTL_ORDER) \
 		$(SYNTH_RTL) constraints/flow.sdc constraints/func.sdc flow/config.mk flow/stages/synth.mk -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(if $(filter main,$(FLOW_VARIANT)),cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v)
