@@ -81,6 +81,42 @@ before the closing ECO's retap:
 Routing
 -------
 
-``route-3`` (``make final``: global and detailed routing, then the final
-report and GDS, 8 threads) started at 16:07 on 27 December and had not
-ended when this record was written.
+``route-3`` (``make final`` at 2e5b08b: global and detailed routing, then
+the final report and GDS, 8 threads) took 3,643 s for routing and 532 s for
+the final report. Global routing ended with no overflow on any layer
+(Metal2 61%, Metal3 52%, Metal4 26%, Metal5 14% of their capacity) and its
+repair at -0.21 ns and -11.96 ns with 60 more hold buffers (``route-2``:
+-0.67 ns and -17.71 ns). The antenna repair took 202 violations to 0.
+Detailed routing took 46 minutes to 0 violations (96, 5, 1, 0 after its
+optimization iterations), with no antenna violation left. The final report,
+with the sign-off's capacitance scale:
+
+.. code-block:: text
+
+   Final timing with the sign-off's capacitance scale
+   worst slack max 0.30
+   worst slack min -0.12
+   tns max 0.00
+
+The flow's own final report counts 144 hold violations, 26 capacitance, 7
+fanout and 1 slew item, and with the sign-off's capacitance scale two
+carrier store data inputs exceed their slew limit (0.61 and 0.67 ns against
+0.60). The closing ECO works on these with the sign-off's own extraction, as on the release
+line (``final-2``: -0.19 ns and -0.26 ns of setup).
+
+A stage run twice
+-----------------
+
+Synthesis was stamped on the whole of ``design.json``, so the bench
+settings that the new bench runs added to it at 9f80798 changed the
+synthesis stamp and, through the chain of stamps, every stage after it.
+``make early`` then started synthesis and placement again while ``make
+final`` of ``route-3`` was ending, and the closing ECO that followed
+``route-3`` found its stamps out of date and started placement a second
+time, in the same build folder. Both were stopped within minutes, and
+``route-3``'s clock tree, routing and final databases were left as they
+were. Synthesis is now stamped on the RTL files of ``design.json`` and
+their order (``rtl_order``), so a change to the bench settings no longer
+reaches the layout. The line was started again at that commit as
+``layout-2`` (``make final``, then ``make eco-closing2``) at 17:25 on 27
+December; its stage digests are compared with ``route-3``'s below.
