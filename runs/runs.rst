@@ -744,6 +744,16 @@ sign-off's own extraction at each corner.
    * - ``route-3``
      - 2e5b08b
      - routing, final report and GDS (``make final``)
+     - -0.21 at global route; +0.30 in the final report
+     - -11.96 at global route; 0 in the final report
+     - 60 more hold buffers; -0.12 and 144 endpoints in the final report
+     - 0
+     - 0 routing and 0 antenna violations (flow)
+     - 7.77 m of wire; 58% utilization; see runs/mend_layout.rst
+   * - ``layout-2``
+     - the same RTL, synthesis stamped on the RTL files
+     - the same stages again, then the closing ECO (``make final``, ``make
+       eco-closing2``)
      - not ended
      -
      -
