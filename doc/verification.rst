@@ -459,6 +459,16 @@ with the frozen model, it failed three seeds::
 Mutants
 -------
 
+On the RTL as it stands, ``mutants-1`` (``signoff run signoff/tdec.toml
+--only lock,design,bench,coverage,mutants -j 6`` at 9f80798, 415 s for the
+mutants) catches 25 of the 30 mutants that it counts over all modules,
+where 26 are needed. It proves mutants 8 and 15 equivalent and sets 14
+aside, and mutants 5, 12, 25, 28 and 31 survive. These are the changes of
+the survivors 5, 12, 25, 28 and 30 below, mutant 31 being the earlier 30,
+so the own proofs (folder ``mutant30`` for mutant 31) cover all but 12. In
+control logic it catches 17 of 20, proves 93 and 97 equivalent, and 90, 91
+and 95 survive. The rest of this section was measured on the frozen RTL.
+
 The sign-off's mutants check draws 32 mutants over all modules and 21 in
 control logic. At commit d6e7ae7 it catches 24 of the 30 that it counts over
 all modules, where 26 are needed. Mutant 8 is proved equivalent, mutant 14 is
