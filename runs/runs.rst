@@ -760,6 +760,18 @@ sign-off's own extraction at each corner.
      -
      -
      - see runs/mend_layout.rst
+   * - ``mutants-1``, ``proofs-3``
+     - 9f80798 (the mended RTL and the new bench runs)
+     - ``signoff run signoff/tdec.toml --only
+       lock,design,bench,coverage,mutants -j 6``; ``make proofs``
+     -
+     -
+     -
+     -
+     -
+     - bench 16 of 16, coverage passed; mutants 25 of 30 (26 needed),
+       survivors 5, 12, 25, 28, 31; 17 of 20 in control; the own proofs
+       24 of 24 runs as expected
 
 Records
 -------
