@@ -66,7 +66,8 @@ demapper's sweep start, by a reader who had no part in them.
        carrier pair index and a first-beat marker, and the ingest discards
        beats until a block's first estimate beat.
      - Bench runs ``core_reset`` (a reset in each phase, an access in the
-       first cycle after release) and ``cut_preamble``.
+       first cycle after release) and ``cuts`` (its ``cut_preamble``
+       part).
    * - R6
      - medium
      - A ring reset while the core captures the iteration register leaves
