@@ -772,6 +772,15 @@ sign-off's own extraction at each corner.
      - bench 16 of 16, coverage passed; mutants 25 of 30 (26 needed),
        survivors 5, 12, 25, 28, 31; 17 of 20 in control; the own proofs
        24 of 24 runs as expected
+   * - ``early-3``
+     - 9f80798, placed database of ``layout-2``
+     - ``signoff run signoff/tdec.toml --early build/tdec/placed.odb -j 2``
+     -
+     -
+     -
+     -
+     -
+     - lock, constrained 19 of 19, exceptions 3 of 3, sdc 23 of 23 passed
 
 Records
 -------

@@ -138,7 +138,7 @@ the earlier run on the same database that does.
 | Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | met, 19 of 19 | same (electrical) |
 | Synthesized cells | about 34,000 (estimate); the size check allows 1.5 times | 142,718: missed | 142,718: missed | same (size), `synth_cells` |
 | Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-4` (goals); `release-eco-2` (frozen) |
-| Starting utilization | 52% | 52.77% | 52.77% | `make targets-check` |
+| Starting utilization | 52% | 52.77%; 53.29% with the mended RTL: missed | 52.77%; 53.29% with the mended RTL: missed | `make targets-check`; floorplan check of `place-6` |
 | Static IR drop, fed from the chip's assumed TopMetal2 straps (10 um, 150 um per net, 504 points a rail) | 3% per rail | passed; 0.059% (VDD, 0.71 mV) and 0.090% (VSS, 1.08 mV) | passed; 0.058% (0.70 mV) and 0.087% (1.05 mV) | `release-eco-2`, `release-base-2` (ir) |
 | Static IR drop with fewer chip straps | 3% per rail | at most 0.74% (8.84 mV) with one strap per net at either end | | `ir-feed-2`, `ir-feed-3` (runs/ir_feed.rst) |
 | Power, workload at typical | reported | 138.78 mW | 135.68 mW | `release-eco-2`, `release-base-2` (power) |
@@ -158,6 +158,20 @@ the earlier run on the same database that does.
 | Kit update: touched cells | under 4% of the base's instances | 905, 0.58% of 155,328 | | same |
 | Kit update: macros, pins, outline | unchanged | unchanged | | `make eco-check`; `release-eco-2` (frozen) |
 | Hand-off views against the sign-off | agree with the sign-off's timing | 24 of 24 arcs within the check's 0.08 ns; largest 0.069 ns in `handoff-4`, whose views equal these but the SPEF dates | | `handoff-5` (runs/handoff.rst) |
+
+The mended RTL at this commit has these figures so far, from runs of its
+own; the layout's sign-off has not run (runs/mend_layout.rst):
+
+| Target | Specification | Mended RTL | Run |
+| --- | --- | --- | --- |
+| Bench runs on RTL | every run passes | 16 of 16 bench items, the new `cuts` run and the fractional cases included | `mutants-1` (bench) |
+| Coverage | 90% of lines and of branches | passed | `mutants-1` (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30: missed; 17 of 20 | `mutants-1`; own proofs 24 of 24 runs as expected (`proofs-3`) |
+| Synthesized cells | about 34,000 (estimate); the size check allows 1.5 times | 145,122: missed | size check at 13f8b55 |
+| Starting utilization | 52% | 53.29%: missed | floorplan check of `place-6` |
+| Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.08 ns, TNS -0.12 ns | `place-6` |
+| Routing | no overflow, clean | no global-route overflow; 0 routing and 0 antenna violations (flow) | `route-3` |
+| Constraints before routing | sign-off's early checks | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | `early-3` |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
 single flat level with no partition. Both configurations take the feed points
