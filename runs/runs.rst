@@ -751,7 +751,7 @@ sign-off's own extraction at each corner.
      - 0 routing and 0 antenna violations (flow)
      - 7.77 m of wire; 58% utilization; see runs/mend_layout.rst
    * - ``layout-2``
-     - the same RTL, synthesis stamped on the RTL files
+     - 0540b0a, the same RTL, synthesis stamped on the RTL files
      - the same stages again, then the closing ECO (``make final``, ``make
        eco-closing2``)
      - not ended
@@ -773,7 +773,7 @@ sign-off's own extraction at each corner.
        survivors 5, 12, 25, 28, 31; 17 of 20 in control; the own proofs
        24 of 24 runs as expected
    * - ``early-3``
-     - 9f80798, placed database of ``layout-2``
+     - 0540b0a and later, placed database of ``layout-2``
      - ``signoff run signoff/tdec.toml --early build/tdec/placed.odb -j 2``
      -
      -
