@@ -119,4 +119,41 @@ were. Synthesis is now stamped on the RTL files of ``design.json`` and
 their order (``rtl_order``), so a change to the bench settings no longer
 reaches the layout. The line was started again at that commit as
 ``layout-2`` (``make final``, then ``make eco-closing2``) at 17:25 on 27
-December; its stage digests are compared with ``route-3``'s below.
+December. Its synthesis, floorplan, clock tree and routing equal those of
+the first run by the SHA-256 of every output, and so do the final
+database, netlist and DEF; the final GDS differs by its write dates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``layout-2`` wall time
+     - Outputs against the first run
+   * - Synthesis, floorplan
+     - 107 s, 107 s
+     - equal (also to the run that ``make early`` started at 17:09)
+   * - Placement, clock tree
+     - 947 s, 393 s
+     - clock tree equal
+   * - Routing
+     - 3,451 s
+     - equal
+   * - Final report and GDS
+     - 497 s
+     - ``6_final.odb``, ``.v``, ``.def`` equal; GDS other by its dates
+
+Closing ECO
+-----------
+
+The closing ECO's first pass started at 18:56 on ``layout-2``'s final
+database. The sign-off's extraction of it (``signoff run signoff/tdec.toml
+-D variant=main --only parasitics``, 247 s) passed, and on it the pass read
+setup met and hold short, before its repairs:
+
+.. code-block:: text
+
+   worst slack max 0.10
+   worst slack min -0.11
+   tns max 0.00
+   [INFO FLW-0996] Moved 3 memory clock taps.
+   [INFO FLW-0986] Inserted 55 buffers where repair_design left capacitance, slew or fanout over the limits.
