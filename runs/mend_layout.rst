@@ -119,9 +119,11 @@ were. Synthesis is now stamped on the RTL files of ``design.json`` and
 their order (``rtl_order``), so a change to the bench settings no longer
 reaches the layout. The line was started again at that commit as
 ``layout-2`` (``make final``, then ``make eco-closing2``) at 17:25 on 27
-December. Its synthesis, floorplan, clock tree and routing equal those of
-the first run by the SHA-256 of every output, and so do the final
-database, netlist and DEF; the final GDS differs by its write dates:
+December. Its clock tree and routing equal those of the first run by the
+SHA-256 of their databases, and so do the final database, netlist and DEF;
+the final GDS differs by its write dates. Its synthesis and floorplan equal
+those of the run that ``make early`` started at 17:09, whose first run's
+digests were overwritten:
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +133,7 @@ database, netlist and DEF; the final GDS differs by its write dates:
      - Outputs against the first run
    * - Synthesis, floorplan
      - 107 s, 107 s
-     - equal (also to the run that ``make early`` started at 17:09)
+     - equal to the 17:09 run
    * - Placement, clock tree
      - 947 s, 393 s
      - clock tree equal
