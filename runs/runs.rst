@@ -754,12 +754,13 @@ sign-off's own extraction at each corner.
      - 0540b0a, the same RTL, synthesis stamped on the RTL files
      - the same stages again, then the closing ECO (``make final``, ``make
        eco-closing2``)
-     - not ended
-     -
-     -
-     -
-     -
-     - see runs/mend_layout.rst
+     - +0.10 (sign-off extraction, before the closing ECO)
+     - 0
+     - -0.11 (same)
+     - 0
+     - 0 routing violations (flow)
+     - clock tree, route and final databases equal to ``route-3``'s; the
+       closing ECO had not ended by this record; see runs/mend_layout.rst
    * - ``mutants-1``, ``proofs-3``
      - 9f80798 (the mended RTL and the new bench runs)
      - ``signoff run signoff/tdec.toml --only

@@ -170,7 +170,8 @@ own; the layout's sign-off has not run (runs/mend_layout.rst):
 | Synthesized cells | about 34,000 (estimate); the size check allows 1.5 times | 145,122: missed | size check at 13f8b55 |
 | Starting utilization | 52% | 53.29%: missed | floorplan check of `place-6` |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.08 ns, TNS -0.12 ns | `place-6` |
-| Routing | no overflow, clean | no global-route overflow; 0 routing and 0 antenna violations (flow) | `route-3` |
+| Routing | no overflow, clean | no global-route overflow; 0 routing and 0 antenna violations (flow) | `route-3`, `layout-2` (equal) |
+| Setup and hold on the sign-off's extraction, before the closing ECO | met | setup +0.10 ns, hold -0.11 ns (the closing ECO's start) | `layout-2` |
 | Constraints before routing | sign-off's early checks | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | `early-3` |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
