@@ -104,6 +104,13 @@ carrier store data inputs exceed their slew limit (0.61 and 0.67 ns against
 0.60). The closing ECO works on these with the sign-off's own extraction, as on the release
 line (``final-2``: -0.19 ns and -0.26 ns of setup).
 
+.. image:: routed_main.png
+   :alt: Routed mended RTL before the closing ECO
+
+``runs/routed_main.png`` is ``route-3``'s final routing picture (``make
+routed-picture PICTURE_VARIANT=main``): macros light green, the band of
+logic between the rows, and zone C's cores on the east.
+
 A stage run twice
 -----------------
 
