@@ -20,28 +20,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 
-set rc $::env(TDEC_ECO_PARASITICS)
-file mkdir $::env(RESULTS_DIR)
-set heavier $::env(RESULTS_DIR)/eco_slow_margin.spef
-exec sed -e {s/^\*C_UNIT 1.12 PF/*C_UNIT 1.176 PF/} $rc/slow_1p08V_125C.spef > $heavier
-if {[catch {exec grep -m1 -c {^\*C_UNIT 1.176 PF} $heavier}]} {
-  utl::error FLW 980 "The sign-off's slow SPEF in $rc lacks its 1.12 capacitance unit."
-}
-eco::read_timing $::env(TDEC_ECO_BASE) $::env(TDEC_ECO_SDC) \
-  [dict create slow $heavier fast $rc/fast_1p32V_m40C.spef]
-# Without a source, repair takes wire load models (EST-0027). estimate_parasitics followed by
-# read_spef stops repair with EST-0104, so set the source alone: changed nets are then estimated
-# on placement with the calibrated layer RC, and the rest keep the sign-off's parasitics.
-est::set_parasitics_src placement
-
-proc finish_report {label} {
-  puts "timing $label:"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-finish_report start
+# Read the base's sign-off extraction, whose capacitance unit carries the slow corner's 1.12
+eco::read_heavier_timing $::env(TDEC_ECO_PARASITICS) 1.12 1.176 980
+eco::finish_report start
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
@@ -54,19 +35,19 @@ global_route -start_incremental
 set chains [eco::single_load_chains 0.1]
 puts "chains: [llength $chains] fanout-one rebuffer cells on setup paths within 0.1 ns: $chains"
 eco::remove_single_load $chains
-finish_report unbuffered
+eco::finish_report unbuffered
 
 # repair_timing's buffering strung 29 rebuffer cells with one load each on a side path of the odd
 # lane in the second run of this pass, which its estimates read as cheap and the sign-off at 3.6 ns:
 # repair here sizes and swaps only, and the flops that still miss borrow time from their outputs.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
-finish_report sized
+eco::finish_report sized
 set skewed [eco::skew_flops 0.1 1.0 3]
 puts "skew: [llength $skewed] flops behind three sg13g2_buf_2 on their clock pin: $skewed"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.04 -verbose
-finish_report repaired
+eco::finish_report repaired
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 3
 
 eco::place_new

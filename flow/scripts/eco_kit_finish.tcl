@@ -13,25 +13,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 
-set rc $::env(TDEC_ECO_PARASITICS)
-file mkdir $::env(RESULTS_DIR)
-set heavier $::env(RESULTS_DIR)/eco_slow_margin.spef
-exec sed -e {s/^\*C_UNIT 1 PF/*C_UNIT 1.05 PF/} $rc/slow_1p08V_125C.spef > $heavier
-if {[catch {exec grep -m1 -c {^\*C_UNIT 1.05 PF} $heavier}]} {
-  utl::error FLW 970 "The sign-off's slow SPEF in $rc lacks its unit capacitance of 1 PF."
-}
-eco::read_timing $::env(TDEC_ECO_BASE) $::env(TDEC_ECO_SDC) \
-  [dict create slow $heavier fast $rc/fast_1p32V_m40C.spef]
-est::set_parasitics_src placement
-
-proc finish_report {label} {
-  puts "timing $label:"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-finish_report start
+# Read the updated kit's extraction, whose rules carry each corner's spread at a unit of 1
+eco::read_heavier_timing $::env(TDEC_ECO_PARASITICS) 1 1.05 970
+eco::finish_report start
 
 # Keep the barred cells out
 set barred {}
@@ -64,7 +48,7 @@ set skewed [eco::skew_flops 0.05 1.0 3]
 puts "skew: [llength $skewed] flops behind three sg13g2_buf_2 on their clock pin: $skewed"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.04 -verbose
-finish_report repaired
+eco::finish_report repaired
 
 eco::place_new
 eco::strip_touched

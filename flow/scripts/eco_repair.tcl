@@ -142,3 +142,29 @@ proc eco::strip_changed {before} {
   }
   utl::info FLW 979 "ECO stripped $changed more nets whose connections changed."
 }
+
+# Read the sign-off's extraction in RC with the slow wires 5% heavier, from the capacitance unit
+# UNIT of its slow SPEF to HEAVIER. Without a source, repair takes wire load models (EST-0027), and
+# estimate_parasitics followed by read_spef stops repair with EST-0104, so set the source alone:
+# changed nets are then estimated on placement with the calibrated layer RC, and the rest keep the
+# sign-off's parasitics.
+proc eco::read_heavier_timing {rc unit heavier message} {
+  file mkdir $::env(RESULTS_DIR)
+  set spef $::env(RESULTS_DIR)/eco_slow_margin.spef
+  exec sed -e "s/^\\*C_UNIT $unit PF/*C_UNIT $heavier PF/" $rc/slow_1p08V_125C.spef > $spef
+  if {[catch {exec grep -m1 -c "^\\*C_UNIT $heavier PF" $spef}]} {
+    utl::error FLW $message "The sign-off's slow SPEF in $rc lacks its capacitance unit of $unit PF."
+  }
+  eco::read_timing $::env(TDEC_ECO_BASE) $::env(TDEC_ECO_SDC) \
+    [dict create slow $spef fast $rc/fast_1p32V_m40C.spef]
+  est::set_parasitics_src placement
+}
+
+# Report the worst slacks and the electrical misses under a label
+proc eco::finish_report {label} {
+  puts "timing $label:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -265,10 +265,6 @@ Open, each with its figure in `signoff/pending` or the table above:
   two antenna rounds (about an hour) are the share that could be cut
   (runs/rebuild.rst). No cut is made yet: the mended RTL's line reruns
   both kit ECO passes with their scripts as they are.
-- `flow/scripts/eco_kit_finish.tcl` repeats the closing ECO second pass's
-  lines that read the sign-off's SPEF and report the timing; moving them
-  into `flow/scripts/eco_repair.tcl` changes both ECO lines, which the
-  mended RTL's line runs as they are, so it is not done yet.
 - The sign-off's rtl check rests 26 of 46,668 compare points on `closing2`
   and 25 on `kit2`, in the re-estimator's even lane, on 20,000 random cycles
   rather than a full proof (`release-base-2`, `release-eco-2`).
