@@ -11,7 +11,7 @@ eight scan chains.
 
 ![Routed tdec, release 1.0.1](runs/routed_kit2.png)
 
-The RTL at this commit mends three faults found after release 1.0.1. A
+The RTL at this commit mends faults that release 1.0.1 holds. A
 block cut in its data phase, or a block after an early end of the
 re-estimation sweep, no longer hangs the decoder. The channel estimate is
 held in units of 2^-F sample units, F set by each carrier's loading
