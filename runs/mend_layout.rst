@@ -166,3 +166,24 @@ setup met and hold short, before its repairs:
    tns max 0.00
    [INFO FLW-0996] Moved 3 memory clock taps.
    [INFO FLW-0986] Inserted 55 buffers where repair_design left capacitance, slew or fanout over the limits.
+
+It repaired 27 slew, 7 fanout and 88 capacitance items (27 buffers and 10
+resized cells, then the 55 buffers above), resized one cell for setup and
+added 210 hold buffers for 215 endpoints, and ended its own timing at
++0.15 ns of setup and +0.04 ns of hold. It touched 306 of 384,602 cells and
+625 nets, routed them to 0 violations with 10 antenna diodes and no
+antenna violation left, and took 1,957 s with its final report and GDS
+(``eco-closing``: 5,276 s on the release line):
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 210 hold buffers.
+   worst slack max 0.15
+   worst slack min 0.04
+   [INFO FLW-0983] ECO touched 306 cells of 384602 and 625 nets.
+
+The second pass read the sign-off's extraction of ``closing`` (248 s),
+with the slow wires 5% heavier, through the shared procedures that both
+second passes now use, at +0.155 ns of setup and +0.024 ns of hold. It found
+no fanout-one rebuffer chain and no flop to delay, repaired hold to
++0.042 ns, and was routing when this record was written.
