@@ -186,4 +186,23 @@ The second pass read the sign-off's extraction of ``closing`` (248 s),
 with the slow wires 5% heavier, through the shared procedures that both
 second passes now use, at +0.155 ns of setup and +0.024 ns of hold. It found
 no fanout-one rebuffer chain and no flop to delay, repaired hold to
-+0.042 ns, and was routing when this record was written.
++0.042 ns, routed to 0 violations and ended after 1,385 s with its final
+report and GDS as ``closing2``, the base that ``signoff/tdec.toml`` judges
+(``eco-closing2``: 2,907 s on the release line). Its sign-off has not run.
+
+``make closing-touched`` then wrote the instances that the closing ECO
+touched in ``closing2`` against the flow's final database
+(``build/signoff/tdec/touched_closing2.csv``, 655 rows):
+
+.. code-block:: text
+
+   INFO base 156719 cells, ECO 157020 cells (fill, taps and antenna diodes aside)
+   INFO touched: 303 added, 2 removed, 12 resized, 0 moved
+   INFO same master, other nets: 0 with swapped input pins, 338 reconnected
+   INFO 317 touched cells, 0.20% of the base's 156719, not judged
+   PASS 655 touched instances written to build/signoff/tdec/touched_closing2.csv
+   ECO CHECK PASS (0 failed)
+
+Next in ``make signoff`` are the base's sign-off with its own checks and,
+beside it, both passes of the kit ECO, then the kit line's sign-off and the
+hand-off views.

@@ -759,8 +759,11 @@ sign-off's own extraction at each corner.
      - -0.11 (same)
      - 0
      - 0 routing violations (flow)
-     - clock tree, route and final databases equal to ``route-3``'s; the
-       closing ECO had not ended by this record; see runs/mend_layout.rst
+     - clock tree, route and final databases equal to ``route-3``'s;
+       closing ECO first pass 1,957 s (306 cells touched, +0.15 ns, +0.04
+       ns), second pass 1,385 s (+0.155 ns, hold +0.042 ns, 0 routing
+       violations) as ``closing2``; ``make closing-touched``: 317 touched,
+       655 rows; no sign-off yet; see runs/mend_layout.rst
    * - ``mutants-1``, ``proofs-3``
      - 9f80798 (the mended RTL and the new bench runs)
      - ``signoff run signoff/tdec.toml --only

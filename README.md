@@ -172,6 +172,8 @@ own; the layout's sign-off has not run (runs/mend_layout.rst):
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | -0.08 ns, TNS -0.12 ns | `place-6` |
 | Routing | no overflow, clean | no global-route overflow; 0 routing and 0 antenna violations (flow) | `route-3`, `layout-2` (equal) |
 | Setup and hold on the sign-off's extraction, before the closing ECO | met | setup +0.10 ns, hold -0.11 ns (the closing ECO's start) | `layout-2` |
+| Base `closing2` after both closing ECO passes | met at sign-off | +0.155 ns and +0.042 ns on the ECO's own reading of the sign-off's extraction of `closing`; its sign-off has not run | `layout-2` |
+| Instances that the closing ECO touched | listed in the hand-off | 317 cells (0.20%), 655 rows with the reconnected ones | `make closing-touched` on `closing2` |
 | Constraints before routing | sign-off's early checks | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 | `early-3` |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
@@ -240,10 +242,11 @@ Open, each with its figure in `signoff/pending` or the table above:
   guide, Mutants). The rows are therefore not the tool's alone.
 - The layout of the mended RTL: `make signoff` builds it through the same
   stages as release 1.0.1, and runs/mend_layout.rst gives the stages
-  reached and their figures. Its sign-off, the own checks, the touched
-  instances of its ECO databases (`make eco-check`, `make closing-touched`)
-  and its hand-off views are still to come, so no figure of the targets
-  table comes from it yet.
+  reached and their figures: the base `closing2` is built, and its touched
+  instances are listed (`make closing-touched`). Its sign-off and own
+  checks, the kit ECO with its touched instances (`make eco-check`), the
+  kit line's sign-off and the hand-off views are still to come, so no
+  figure of the targets table comes from it yet.
 - Starting utilization: the mended RTL fills 53.29% of the frozen core
   (`place-6`), outside the floorplan check's band of 52% plus or minus 1,
   since the mends add 25,500 um2 of cells and the outline, pins and macros
