@@ -125,9 +125,11 @@ targets-check:
 BASE ?= build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb
 ECO ?= build/tdec/results/ihp-sg13g2/tdec/$(KIT_FINAL)/6_final.odb
 
-# The touched instances go beside the sign-off report of the ECO's database, where the hand-off takes them
-ECO_SIGNOFF = build/signoff/tdec_eco
-ECO_TOUCHED ?= $(ECO_SIGNOFF)/touched_$(KIT_FINAL).csv
+# The touched instances go beside the sign-off report of the ECO's database, where the hand-off takes them.
+# They stand outside the sign-off's folder, which the sign-off empties and refuses to run in while it holds
+# a file of another writer.
+TOUCHED_DIR = build/signoff
+ECO_TOUCHED ?= $(TOUCHED_DIR)/touched_$(KIT_FINAL).csv
 
 eco-check:
 	$(PYTHON) tests/eco_check.py --base $(BASE) --eco $(ECO) --barred $(KIT)/barred_cells.txt --touched $(ECO_TOUCHED)
@@ -135,7 +137,7 @@ eco-check:
 # Instances that the closing ECO touched in the signed-off base, against the flow's final database, beside
 # the base's sign-off report. The closing ECO is outside the kit update, so its barred cells and share are
 # not judged.
-CLOSING_TOUCHED = build/signoff/tdec/touched_closing2.csv
+CLOSING_TOUCHED = $(TOUCHED_DIR)/touched_closing2.csv
 
 closing-touched:
 	$(PYTHON) tests/eco_check.py --lists-only --base $(FLOW_RESULTS)/6_final.odb \
@@ -178,24 +180,41 @@ HANDOFF_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_RUN = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_CELLS=$(HANDOFF_CELLS) \
 	openroad -no_splash -exit -threads 1 flow/handoff.tcl
 
-# An ECO variant also hands over the instances that it touched, as make eco-check wrote them, and those
-# that the closing ECO touched in its base, as make closing-touched wrote them
+# The hand-off carries the sign-off report of the handed-off database (tdec_signoff.json). An ECO variant
+# also hands over the instances that it touched, as make eco-check wrote them, and, for its base, the
+# sign-off report of closing2 and the instances that the closing ECO touched there, as make closing-touched
+# wrote them.
+BASE_SIGNOFF = build/signoff/tdec
+HANDOFF_REPORT = $(HANDOFF)/tdec_signoff.json
 HANDOFF_TOUCHED = $(if $(filter kit kit2,$(HANDOFF_VARIANT)),$(HANDOFF)/tdec_touched.csv)
 HANDOFF_CLOSING_TOUCHED = $(if $(HANDOFF_TOUCHED),$(HANDOFF)/tdec_touched_closing2.csv)
+HANDOFF_BASE_REPORT = $(if $(HANDOFF_TOUCHED),$(HANDOFF)/tdec_signoff_closing2.json)
 
 handoff: $(HANDOFF)/tdec.gds $(HANDOFF)/tdec.lef $(HANDOFF)/tdec.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tdec_$(corner).spef $(HANDOFF)/tdec_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tdec_$(mode).sdc) $(HANDOFF_TOUCHED) $(HANDOFF_CLOSING_TOUCHED)
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/tdec_$(mode).sdc) $(HANDOFF_REPORT) \
+	$(HANDOFF_TOUCHED) $(HANDOFF_CLOSING_TOUCHED) $(HANDOFF_BASE_REPORT)
 	@echo "Hand-off views of $(HANDOFF_VARIANT) in $(HANDOFF)"
 
 $(HANDOFF_DB) $(HANDOFF_RESULTS)/6_final.gds:
 	@echo "$@ is missing: build the variant $(HANDOFF_VARIANT) first" >&2; exit 1
 
+# The sign-off reports are copied as the last sign-off run wrote them; make handoff-check compares the
+# database digest that each names with the database in the build
+HANDOFF_SIGNOFF ?= $(BASE_SIGNOFF)
+
+$(sort $(HANDOFF_SIGNOFF)/report.json $(BASE_SIGNOFF)/report.json):
+	@echo "$@ is missing: run the sign-off of $(HANDOFF_VARIANT) first (make signoff)" >&2; exit 1
+
+$(HANDOFF_REPORT): $(HANDOFF_SIGNOFF)/report.json
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
 ifneq ($(HANDOFF_TOUCHED),)
-$(HANDOFF_SIGNOFF)/touched_$(HANDOFF_VARIANT).csv:
+$(TOUCHED_DIR)/touched_$(HANDOFF_VARIANT).csv:
 	@echo "$@ is missing: run make eco-check KIT_FINAL=$(HANDOFF_VARIANT) first" >&2; exit 1
 
-$(HANDOFF_TOUCHED): $(HANDOFF_SIGNOFF)/touched_$(HANDOFF_VARIANT).csv
+$(HANDOFF_TOUCHED): $(TOUCHED_DIR)/touched_$(HANDOFF_VARIANT).csv
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -203,6 +222,10 @@ $(CLOSING_TOUCHED):
 	@echo "$@ is missing: run make closing-touched first" >&2; exit 1
 
 $(HANDOFF_CLOSING_TOUCHED): $(CLOSING_TOUCHED)
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF_BASE_REPORT): $(BASE_SIGNOFF)/report.json
 	mkdir -p $(HANDOFF)
 	cp $< $@
 endif
@@ -231,12 +254,13 @@ $(HANDOFF)/tdec_%.sdc: $(HANDOFF)/tdec_slow.spef flow/handoff.tcl constraints/%.
 	HANDOFF_VIEW=sdc HANDOFF_CORNER=slow HANDOFF_MODE=$* \
 		$(HANDOFF_RUN) > $(HANDOFF)/logs/sdc_$*.log 2>&1 && test -s $@ || { tail $(HANDOFF)/logs/sdc_$*.log; exit 1; }
 
-# Hand-off views against the sign-off run's own timing
-HANDOFF_SIGNOFF ?= build/signoff/tdec
-
+# Hand-off views against the sign-off run's own timing, and each handed-off sign-off report against the
+# database that it names
 handoff-check:
 	$(PYTHON) tests/handoff_check.py --views $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --cells $(HANDOFF_CELLS) \
-		$(if $(HANDOFF_TOUCHED),--touched $(HANDOFF_TOUCHED))
+		--report $(HANDOFF_REPORT)=$(HANDOFF_DB) \
+		$(if $(HANDOFF_TOUCHED),--touched $(HANDOFF_TOUCHED) --report $(HANDOFF_BASE_REPORT)=$(BASE)) \
+		$(if $(HANDOFF_TOUCHED),--touched $(HANDOFF_CLOSING_TOUCHED))
 
 # Feed points of the chip's TopMetal2 straps on the released database, for the sign-off's ir check
 CHIP_FEED_PITCH ?= 150

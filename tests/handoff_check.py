@@ -4,6 +4,9 @@
 import argparse
 import bisect
 import csv
+import hashlib
+import json
+import os
 import re
 import sys
 
@@ -323,22 +326,63 @@ def check_touched(path):
     return counts
 
 
+def check_report(spec):
+    """A handed-off sign-off report (PATH=DATABASE): a whole run whose inputs hold the database as it is now."""
+    path, separator, database = spec.partition("=")
+    if not separator or not path or not database:
+        raise Missing(f"--report {spec} is not PATH=DATABASE")
+    try:
+        report = json.load(open(path))
+    except (OSError, ValueError) as error:
+        raise Missing(f"cannot read {path}: {error}")
+    for key in ("name", "verdict", "inputs", "checks"):
+        if key not in report:
+            raise Missing(f"{path} has no {key}")
+    if report["verdict"] not in ("PASS", "OPEN", "FAIL"):
+        raise Missing(f"{path} is no whole sign-off run (verdict {report['verdict']})")
+    if report.get("not_run"):
+        raise Missing(f"{path} left checks out: {', '.join(report['not_run'])}")
+    inputs = {os.path.normpath(name): digest for name, digest in report["inputs"].items()}
+    recorded = inputs.get(os.path.normpath(database))
+    if recorded is None:
+        raise Missing(f"{path} does not name {database} among its inputs")
+    try:
+        with open(database, "rb") as stream:
+            digest = hashlib.sha256()
+            for chunk in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(chunk)
+    except OSError as error:
+        raise Missing(f"cannot read {database}: {error}")
+    if digest.hexdigest() != recorded:
+        raise Missing(f"{path} judged another {database} (SHA-256 {recorded[:12]}, now {digest.hexdigest()[:12]})")
+    return report["name"], report["verdict"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder with tdec_slow.lib, tdec_typical.lib and tdec_fast.lib")
     parser.add_argument("--signoff", required=True, help="the sign-off run's folder (build/signoff/NAME)")
     parser.add_argument("--cells", required=True, help="folder of the cell Liberty files that the sign-off read")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_NS)
-    parser.add_argument("--touched", help="the ECO's touched instances in the hand-off (tdec_touched.csv)")
+    parser.add_argument("--touched", action="append", default=[],
+                        help="touched instances in the hand-off (tdec_touched.csv, tdec_touched_closing2.csv)")
+    parser.add_argument("--report", action="append", default=[],
+                        help="a handed-off sign-off report and the database that it judged, as PATH=DATABASE")
     options = parser.parse_args()
 
     failures = []
-    if options.touched:
+    for touched in options.touched:
         try:
-            counts = check_touched(options.touched)
-            print(f"Read {options.touched}: " + ", ".join(f"{count} {name}" for name, count in counts.items()))
+            counts = check_touched(touched)
+            print(f"Read {touched}: " + ", ".join(f"{count} {name}" for name, count in counts.items()))
         except Missing as error:
             failures.append(f"touched instances: {error}")
+    for spec in options.report:
+        try:
+            name, verdict = check_report(spec)
+            print(f"Read {spec.partition('=')[0]}: sign-off of {name}, SIGNOFF {verdict}, on {spec.partition('=')[2]} as it is")
+        except Missing as error:
+            failures.append(f"sign-off report: {error}")
 
     runs = {}
     for corner, name in CORNERS.items():
