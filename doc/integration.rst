@@ -91,9 +91,16 @@ the abstract's obstructions were widened (``handoff-4``).
      - the constraints of each mode as OpenSTA read them on the built tree
        at the slow corner, with the port budgets resolved to their
        reference registers
+   * - ``tdec_signoff.json``
+     - the sign-off report of the handed-off database, as its last whole
+       sign-off run wrote it (``build/signoff/tdec_eco/report.json`` for
+       ``kit`` and ``kit2``, ``build/signoff/tdec/report.json`` otherwise)
    * - ``tdec_touched.csv``
      - the instances that the kit ECO touched against ``closing2``, by set
        (``kit`` and ``kit2`` only)
+   * - ``tdec_signoff_closing2.json``
+     - the sign-off report of the frozen database ``closing2``
+       (``build/signoff/tdec/report.json``; with ``kit`` and ``kit2``)
    * - ``tdec_touched_closing2.csv``
      - the instances that the closing ECO touched in ``closing2`` against
        the flow's final database, by set (with ``kit`` and ``kit2``)
@@ -120,14 +127,18 @@ get the slow clock-to-output. Read the models with these properties in mind:
 
 ``make eco-check`` (``tests/eco_check.py``) writes the touched instances of
 an ECO database beside its sign-off report, as
-``build/signoff/tdec_eco/touched_kit2.csv`` for ``kit2``
-(``touched_kit.csv`` for ``kit``), and ``make handoff`` copies that file to
-``tdec_touched.csv``. ``make closing-touched`` writes the instances that the
-closing ECO touched in the frozen database ``closing2`` beside the base's
-sign-off report, as ``build/signoff/tdec/touched_closing2.csv``, with the
-same sets but no barred cells, and ``make handoff`` copies it to
-``tdec_touched_closing2.csv``. If a file is missing, ``make handoff`` stops
-and names the target that writes it. The file begins with a comment line that names the two databases and
+``build/signoff/touched_kit2.csv`` for ``kit2`` (``touched_kit.csv`` for
+``kit``), and ``make handoff`` copies that file to ``tdec_touched.csv``.
+``make closing-touched`` writes the instances that the closing ECO touched
+in the frozen database ``closing2`` as
+``build/signoff/touched_closing2.csv``, with the same sets but no barred
+cells, and ``make handoff`` copies it to ``tdec_touched_closing2.csv``. The
+lists stand outside the sign-off's folders, since a sign-off run empties
+its folder and refuses one that holds files of another writer. If a file or
+a sign-off report is missing, ``make handoff`` stops and names the target
+that writes it, and ``make handoff-check`` fails unless each handed-off
+report is a whole sign-off run whose inputs hold the present SHA-256 of the
+database that it judged. The file begins with a comment line that names the two databases and
 the check, followed by the columns ``set``, ``instance``, ``base_cell``,
 ``eco_cell`` and ``detail``. Fill, decap, tap and antenna cells are left out.
 

@@ -292,11 +292,11 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make eco-closing2` | the closing ECO's second pass on `closing`, timed with the sign-off's extraction of `closing`, as the variant `closing2`, which `signoff/tdec.toml` judges by default (`flow/scripts/eco_finish.tcl`) |
 | `make eco-timing`, `make eco-close` | the two ECO stages of the earlier line on the routed `base` variant, as `closed` and `closed2` (runs/eco.rst) |
 | `make routed-picture` | the routed picture in runs/ from the flow's final report: `runs/routed.png` of the base, `runs/routed_kit2.png` with `PICTURE_VARIANT=kit2` |
-| `make handoff` | the hand-off views of the released design (`HANDOFF_VARIANT`, default `kit2`) in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner (the kit variants with the updated kit's rules of each corner), the SDC of each mode and, for the kit variants, the touched instances of the kit ECO and of the closing ECO (`tdec_touched.csv`, `tdec_touched_closing2.csv`), each corner in a session of its own (16 minutes with one job; doc/integration.rst) |
-| `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`build/signoff/tdec_eco` for the kit variants; `tests/handoff_check.py`) |
+| `make handoff` | the hand-off views of the released design (`HANDOFF_VARIANT`, default `kit2`) in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner (the kit variants with the updated kit's rules of each corner), the SDC of each mode, the sign-off report of the database (`tdec_signoff.json`) and, for the kit variants, the touched instances of the kit ECO and of the closing ECO (`tdec_touched.csv`, `tdec_touched_closing2.csv`) and the sign-off report of `closing2` (`tdec_signoff_closing2.json`), each corner in a session of its own (16 minutes with one job; doc/integration.rst) |
+| `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`build/signoff/tdec_eco` for the kit variants), the touched lists' form, and each handed-off sign-off report against the present digest of the database that it judged (`tests/handoff_check.py`) |
 | `make kit` | the updated kit of the requirements' kit update in `build/kit`: technology LEF and extraction rules with 12% more wire capacitance, and the barred cell list (`flow/scripts/kit_update.py`) |
-| `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`, default the variant `KIT_FINAL`) against its base (`BASE`), beside `signoff/tdec_eco.toml`, and the touched instances by set, pin-swapped cells included, in `build/signoff/tdec_eco/touched_<variant>.csv` (`tests/eco_check.py`) |
-| `make closing-touched` | the instances that the closing ECO touched in `closing2` against the flow's final database, by set, in `build/signoff/tdec/touched_closing2.csv` (`tests/eco_check.py --lists-only`) |
+| `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`, default the variant `KIT_FINAL`) against its base (`BASE`), beside `signoff/tdec_eco.toml`, and the touched instances by set, pin-swapped cells included, in `build/signoff/touched_<variant>.csv` (`tests/eco_check.py`) |
+| `make closing-touched` | the instances that the closing ECO touched in `closing2` against the flow's final database, by set, in `build/signoff/touched_closing2.csv` (`tests/eco_check.py --lists-only`) |
 | `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned thread count (6), then `make kit-check eco-check` on it (runs/eco_kit.rst) |
 | `make eco-kit2` | the kit ECO's second pass on `kit`, timed with the sign-off's extraction of `kit`, as the variant `kit2`, which `make signoff` signs off as `tdec_eco` (`flow/scripts/eco_kit_finish.tcl`) |
 | `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `KIT_FINAL` (default `kit2`; `flow/scripts/kit_check.tcl`) |
