@@ -11,9 +11,9 @@
 # This pass reads the sign-off's extraction of the first pass's result, with the slow wires 5%
 # heavier as there, sets the placement estimate as the source for changed nets, bars the smallest
 # buffer and inverter, takes out chains of fanout-one rebuffer cells on paths within the setup
-# margin, repairs by sizing and pin swaps, delays the clock of flops that still miss where their
-# outputs have slack to give, and routes again every net whose cells or connections changed.
-# It moves no memory clock tap.
+# margin, buffers what repair_design leaves over its electrical limits, repairs by sizing and pin
+# swaps, delays the clock of flops that still miss where their outputs have slack to give, and
+# routes again every net whose cells or connections changed. It moves no memory clock tap.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -41,6 +41,9 @@ eco::finish_report unbuffered
 # lane in the second run of this pass, which its estimates read as cheap and the sign-off at 3.6 ns:
 # repair here sizes and swaps only, and the flops that still miss borrow time from their outputs.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Buffer the loads that repair_design leaves over a limit, such as SRAM outputs over their 64 fF at slow
+eco::fix_electrical
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 eco::finish_report sized
 set skewed [eco::skew_flops 0.1 1.0 3]
