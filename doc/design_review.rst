@@ -1,14 +1,13 @@
 Design review
 =============
 
-The plan was read against the requirements by readers who had no part in
-it, and each fault below was shown with a concrete failing case. The table
-keeps the case, its severity, the fix now in the specification and the test
-or run that covers it. Rows R1 to R8 come from the first reading of the plan,
-S1 to S4 from a second reading, and D1 to D4 were found while the
-specification and RTL were written. E1 to E7 come from a reading of the
-changes after release 1.0.1, the channel estimate in units of 2^-F and the
-demapper's sweep start, by a reader who had no part in them.
+Each fault below was shown with a concrete failing case. The table keeps
+the case, its severity, the fix now in the specification and the test or run
+that covers it. Rows R1 to R8 come from the first reading of the plan against
+the requirements, S1 to S4 from a second reading, and D1 to D4 were found
+while the specification and RTL were written. E1 to E7 come from a reading
+of the changes after release 1.0.1, the channel estimate in units of 2^-F
+and the demapper's sweep start.
 
 .. list-table::
    :header-rows: 1
@@ -228,4 +227,5 @@ demapper's sweep start, by a reader who had no part in them.
        the early-end fault open.
      - The table lists the mends with their reasons, and ``make early-end``
        passes on the mended RTL.
-     - ``make early-end``; the bench run ``gaps``.
+     - ``make early-end``; the ``early_end`` pairs of the bench run
+       ``cuts``.

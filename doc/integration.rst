@@ -12,8 +12,9 @@ The block that you receive is the kit-update ECO after its second pass,
 flow variant ``kit2`` (``kit2-1`` in the run record Kit-update ECO on the
 routed database), released as 1.0 and, rebuilt byte for byte from a clean
 checkout, as 1.0.1. Every figure below is of ``kit2`` and names the run that
-made it. The RTL after 1.0.1 mends two faults of ``kit2`` and changes the unit
-of the channel estimate that the FFT block sends (see Channel estimate unit).
+made it. The RTL after 1.0.1 mends three faults of ``kit2``, one of which
+needs a new unit for the channel estimate that the FFT block sends (see
+Channel estimate unit).
 ``signoff-eco-5`` is the complete sign-off run
 on ``kit2`` (``signoff run signoff/tdec_eco.toml -j 8 --record``), and
 ``handoff-4`` is the run of the hand-off views and their check (run record
@@ -234,7 +235,9 @@ To list the pins of another database, run
 Clocks
 ------
 
-``clk`` and ``ring_clk`` are asynchronous to each other. The mean arrival is
+In the functional mode ``clk`` and ``ring_clk`` are asynchronous to each
+other, and in the shift mode they share one waveform (see Scan). The mean
+arrival is
 the mean over the registers that each clock reaches (14,344 for ``clk`` and
 106 for ``ring_clk``), as the sign-off measures it, without derate.
 
@@ -299,12 +302,12 @@ The FFT block, the MAC and the decoder's core domain must share one
 sides of each port. ``ring_rst_n`` may be asserted on its own, and both may
 be asserted together in any order.
 
-You can drive either reset from any clock domain or from a pad. The
-constraints bound each reset pin to every register it reaches to 8 ns, not
-counting clock latency, and drop the removal check, because the
-synchronizers retime the release. In test mode (``scan_mode`` high) the
-synchronizers are bypassed, so the reset then reaches the registers
-directly, and the same 8 ns bound applies in the shift mode. At the slow
+You can drive either reset from any clock domain or from a pad. In the
+functional mode the constraints bound each reset pin to every register it
+reaches to 8 ns, not counting clock latency, and drop the removal check,
+because the synchronizers retime the release. In test mode (``scan_mode``
+high) the synchronizers are bypassed, and the shift constraints hold both
+resets released instead of timing them (see Scan). At the slow
 corner the worst reset paths left 4.611 ns (``rst_n``) and 7.132 ns
 (``ring_rst_n``) of that bound (``signoff-eco-5``). The timing models turn
 the bound into setup arcs of ``rst_n`` against ``clk`` and ``ring_clk`` and
@@ -556,13 +559,15 @@ Channel estimate unit
 ---------------------
 
 ``kit2`` takes the channel estimate of each estimate beat in whole sample
-units. It holds two faults that the RTL after 1.0.1 mends: a block that
-follows a block cut in its data phase, or an early end of the re-estimation
-sweep, can hang the decoder until ``rst_n``, and whole-unit estimates lose
-bits at 1024-QAM and at 256-QAM on gains that are not whole numbers of sample
-units (verification guide, Known faults). The mended RTL takes the estimate
-in units of 2\ :sup:`-F` sample units, with ``F = ceil(b/2) - 1`` for the
-carrier's tone-map loading ``b`` (interface, FFT beats). An FFT block for a
+units. It holds three faults that the RTL after 1.0.1 mends (verification
+guide, Known faults). A block that cuts another in its data phase can be
+decoded with the cut block's carriers mixed in or hang the decoder until
+``rst_n``, a block that follows an early end of the re-estimation sweep can
+hang it too, and whole-unit estimates lose bits at 1024-QAM and at 256-QAM
+on gains that are not whole numbers of sample units. The mended RTL takes the
+estimate in units of 2\ :sup:`-F` sample units, with ``F = ceil(b/2) - 1``
+for the carrier's tone-map loading ``b``, F = 0 for b = 0 to 2 and F = 4 for
+a loading above 10 (interface, FFT beats). An FFT block for a
 layout of the mended RTL therefore scales each carrier's estimate by
 2\ :sup:`F` before it rounds it, and one for ``kit2`` does not. No layout of
 the mended RTL is handed over yet.

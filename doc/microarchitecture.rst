@@ -279,8 +279,9 @@ enable while a sweep runs, so neither ``car_ready`` nor any lane register
 depends on ``duo_ready`` in the same cycle.
 
 The channel estimate is held in units of 2\ :sup:`-F` (specification,
-Demapping). Each lane takes F = ceil(b/2) - 1 from the carrier's loading in
-its input stage and adds it to the noise exponent beside the multipliers.
+Demapping). Each lane takes F = ceil(b/2) - 1 from the carrier's loading,
+limited to 10, in its input stage (0 for an unloaded carrier) and adds it to
+the noise exponent beside the multipliers.
 The shift stage then shifts the equalized point by s + F and the energy by
 s + 2F, each by its own registered amount, so no stage gets deeper. The
 lane's widths are unchanged, because the 9-bit fields bound every operand

@@ -390,8 +390,8 @@ Extrinsic word:
 The estimate copy of carrier ``c`` is bits 23:0 of word ``c/2`` of
 extrinsic bank ``c mod 2``: the channel estimate in bits 17:0 and the noise
 code in bits 23:18. The data phase reads it, so the carrier store takes only
-sample writes. Every write to an extrinsic word uses the bit mask to keep
-the fields that it does not own.
+the samples and, with each symbol-0 sample, the loading. Every write to an
+extrinsic word uses the bit mask to keep the fields that it does not own.
 
 A metric RAM holds the forward metrics of one window in words 0 to 30 (the
 last one goes straight from the recursion to the backward unit), and the
@@ -483,7 +483,8 @@ message. These changes were made after freeze:
        done only with no carrier in flight
      - a block cut in its data phase and followed by a block with a short
        estimate phase hung the decoder, and a block after an early end of
-       the re-estimation sweep did too (bench runs ``cuts`` and ``gaps``)
+       the re-estimation sweep did too (bench run ``cuts`` with its
+       ``early_end`` pairs, and ``make early-end``)
    * - 1463e03, 22b4b8d, 33a2cf1
      - the channel estimate in units of 2\ :sup:`-F`: the lanes' shifts,
        the re-estimator's residual, erasure test and noise update, and
