@@ -352,10 +352,11 @@ Not checked
 Results
 -------
 
-The last bench run was made with ``signoff run signoff/tdec.toml --only
-lock,design,bench,coverage,mutants -j 3`` at commit c42ee7b. The design and
-bench checks pass, all twelve runs pass, and ``bench_block_cycles`` is
-10,628.
+The last bench run on the frozen RTL was made with ``signoff run
+signoff/tdec.toml --only lock,design,bench,coverage,mutants -j 3`` at commit
+c42ee7b. The design and bench checks pass, all twelve runs pass, and
+``bench_block_cycles`` is 10,628. On the RTL as it stands, the bench check of
+``mutants-1`` at 9f80798 (Mutants) passed 16 of 16 items.
 
 Earlier, ``ring_reset`` and ``transfer_resets`` failed because the bench
 started a frame in the first ring clock after the ``ring_rst_n`` pin rose,
@@ -370,8 +371,9 @@ The workload alternates the model's worst map (9,856 cycles a block) with 205
 carriers at 1024-QAM (10,628 cycles). The top-level smoke test, which starts
 from zero, gives the same counts. ``bench_block_cycles`` is 10,628. The
 ``symbol0_overfill`` block takes 10,636 cycles in ``fill_iters`` (1,803
-cycles of beats, 8,329 of decoding), so it is now the slowest map measured
-in the RTL. It is not part of the workload and stays below 11,000.
+cycles of beats, 8,329 of decoding), the slowest map of the bench, though
+below the dense maps measured on the RTL (specification, Block phases and
+cycle budget). It is not part of the workload and stays below 11,000.
 
 The ``symbol0_notch`` block has the ``symbol0_overfill`` map with carriers
 640 to 703 (pairs 320 to 351) unloaded, which leaves 5,520 coded bits in
@@ -467,7 +469,9 @@ aside, and mutants 5, 12, 25, 28 and 31 survive. These are the changes of
 the survivors 5, 12, 25, 28 and 30 below, mutant 31 being the earlier 30,
 so the own proofs (folder ``mutant30`` for mutant 31) cover all but 12. In
 control logic it catches 17 of 20, proves 93 and 97 equivalent, and 90, 91
-and 95 survive. The rest of this section was measured on the frozen RTL.
+and 95 survive. ``make proofs`` at the same commit (``proofs-4``) ended all
+24 runs as expected. The rest of this section was measured on the frozen
+RTL.
 
 The sign-off's mutants check draws 32 mutants over all modules and 21 in
 control logic. At commit d6e7ae7 it catches 24 of the 30 that it counts over
@@ -795,9 +799,11 @@ These behaviors stay unchecked:
   the stitched netlist in the sign-off's gate simulation, where
   ``scan_out`` carries the chains.
 * The cycle in which ``fft_ready`` rises after the last word or after the
-  configuration transfer, and the arrival of a configuration or a status
-  on the other side. The document gives no bound, only "about 3" and
-  "about 4" ring clocks.
+  configuration transfer, for which the document gives no bound. Only the
+  ``cuts`` run bounds the rise after a last word (Cut blocks).
+* The exact arrival of a configuration at the core and of a status on the
+  ring, which the document bounds at 6 and 8 ring clocks (Ring). The bench
+  allows the 24 and 16 ring clocks of Stimulus and checks.
 * ``BLOCKS`` counting modulo 256. It takes 256 blocks, about 2.5 million
   ``clk`` cycles, which does not fit in the 40 s of the bench.
 * The clamped status bit with one of the two iteration counts at 0. The
@@ -999,13 +1005,11 @@ that repeated the wiring of ``tdec``. ``make proofs`` at commit 0075a5b and at
 the merge commit 18e0c6c (``proofs-2``, 08:57 to 09:06, 508 s) ended every run
 as expected, as did mutant 30's six tasks in ``make proofs`` at 17578fd and
 mutant 25's seven tasks at 3d4f786 (581 s, with the memory limited to 6 GiB).
-In ``make proofs`` at 17578fd four of mutant 25's tasks were killed with
-signal 9 by a watch script of the work machine (outside the repository),
-which stopped proof and test processes while less than 5 GB of memory was
-free beside the layout rebuild. The full run at 3048a52 (``proofs-3``, 13
-minutes beside the rebuild) ended all 24 runs as expected, mutant 25's
-``core`` in 315 s. The frames that ``pdr``
-reached differ between runs of the same files (32 for mutant 28 and 81 for
+In ``make proofs`` at 17578fd four of mutant 25's tasks were stopped with
+signal 9 while less than 5 GB of memory was free beside the layout rebuild.
+The full run at 3048a52 (``proofs-3``, 13 minutes beside the rebuild) ended
+all 24 runs as expected, mutant 25's ``core`` in 315 s. The frames that
+``pdr`` reached differ between runs of the same files (32 for mutant 28 and 81 for
 mutant 5 in ``proofs-2``), and so can the step of a counterexample (mutant
 96's was 25 in runs at e382d0e and e48ed53). A depth is the deepest frame that
 ``pdr`` built, a time is the task's wall-clock time with the model's build,
@@ -1570,13 +1574,13 @@ in powerline tone maps and the early end is otherwise never run. In
 ``fill_iters`` the block takes 10,605 cycles on the RTL and 10,619 with the
 mutant (Mutants, above), and the run passes with both.
 
-The original's early end can also stop the decoder, which is a fault of
-the original RTL and not a test of the mutant. After the early end the
-demapper still takes the remaining loaded pairs, in ``SWEEP_DONE``. The
-sequencer leaves ``REEST_DRAIN`` on the cycle after the finish pulse and
-stops the demapper's clock with those carriers still in the lanes. They
-carry no bits, and the 512 beats of a normal estimate phase drain them
-before the next data sweep starts. The framing rules of the interface
+On the frozen RTL the original's early end can also stop the decoder,
+which is a fault of that RTL and not a test of the mutant. After the early
+end the demapper still takes the remaining loaded pairs, in ``SWEEP_DONE``.
+The frozen RTL's sequencer leaves ``REEST_DRAIN`` on the cycle after the
+finish pulse and stops the demapper's clock with those carriers still in
+the lanes. They carry no bits, and the 512 beats of a normal estimate
+phase drain them before the next data sweep starts. The framing rules of the interface
 document (FFT beats) also allow a block whose first data beat directly
 follows its marked estimate beat, with the other estimate beats discarded
 in the data phase. Its data sweep starts while the old carriers are still
@@ -1601,9 +1605,9 @@ read 26 when the sweep ended, and the words were the same as with the
 mutant. The mutant passes because its re-estimation sweep takes every
 carrier before it ends. The sign-off counts a mutant as caught only when a
 run fails with it, and these runs fail without it, so the pair is not a
-case of the bench. The frozen RTL keeps the fault, and the ECO patch of
-Known faults removes it in the ECO design. The comparison above was made on
-the frozen RTL.
+case of the bench. The frozen RTL keeps the fault, which the RTL as it
+stands mends (Known faults), as the ECO design's patch does. The comparison
+above was made on the frozen RTL.
 
 Coverage
 --------
@@ -1694,13 +1698,15 @@ missing tool, file or database is a failure.
      - Input
    * - ``make scan-shift``
      - ``tests/scan_shift/run.sh``
-     - a database or netlist, ``build/tdec/final.odb`` by default
+     - a database or netlist, the final database of ``FINAL_VARIANT``
+       (``closing2`` by default) or ``FINAL_DB``
    * - ``make four-state``
      - ``tests/four_state/run.sh``
      - a netlist, the synthesized ``1_2_yosys.v`` by default
    * - ``make targets-check``
      - ``tests/targets_check.py``
-     - ``build/tdec/final.odb``, with the flow's ``6_final.spef``
+     - the same database, timed with the sign-off's extraction in
+       ``SIGNOFF_RC`` (``build/signoff/tdec/parasitics``)
 
 Scan shift
 ~~~~~~~~~~
@@ -1757,9 +1763,10 @@ The targets check reads the database with OpenROAD's Python for the layout
 figures, and starts one OpenROAD session for each corner for the clock
 figures. The slow session loads ``slow_1p08V_125C`` with the SRAMs' slow view,
 and the fast session ``fast_1p32V_m40C`` with the SRAMs' ``fast_1p32V_m55C``
-view. Each reads ``constraints/func.sdc`` against the built tree and the flow's
-SPEF (``--spef``). Without a SPEF the wires are estimated from placement, and
-the session says so.
+view. Each reads ``constraints/func.sdc`` against the built tree and the
+sign-off's extraction (``--parasitics``, as ``make targets-check`` passes it)
+or a SPEF (``--spef``, or the one beside the database). Without either the
+wires are estimated from placement, and the session says so.
 
 .. list-table::
    :header-rows: 1

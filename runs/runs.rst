@@ -764,7 +764,7 @@ sign-off's own extraction at each corner.
        ns), second pass 1,385 s (+0.155 ns, hold +0.042 ns, 0 routing
        violations) as ``closing2``; ``make closing-touched``: 317 touched,
        655 rows; no sign-off yet; see runs/mend_layout.rst
-   * - ``mutants-1``, ``proofs-3``
+   * - ``mutants-1``, ``proofs-4``
      - 9f80798 (the mended RTL and the new bench runs)
      - ``signoff run signoff/tdec.toml --only
        lock,design,bench,coverage,mutants -j 6``; ``make proofs``
