@@ -28,6 +28,15 @@ Running the model
    * - ``python3 model/make_cases.py``
      - writes the testbench vectors into ``tests/cases/``
      - 20 s
+   * - ``python3 model/cut_cases.py``
+     - writes the ``cut_block`` and ``early_end`` cases, with words for
+       ``CORES`` = 2 and 1
+     - not timed
+   * - ``python3 model/sent_bits.py``
+     - draws the error-free blocks again, checks them against the committed
+       beats and words and writes their sent bits, so it runs after the other
+       two generators
+     - not timed
    * - ``python3 model/dump_units.py``
      - writes the unit dumps of one block into ``tests/cases/unit_*``
      - 2 s
@@ -133,8 +142,10 @@ stream order, 16 hex digits) and ``block<N>_words.hex`` (64 words of 11 hex
 digits: ``mac_last`` in bit 40, ``mac_status`` in bits 39:32 and
 ``mac_data`` in bits 31:0). ``info.txt`` gives each block's tone map, SNR,
 impulse count, expected status, schedule estimate and bit errors after
-pass 2. Every file is written by ``model/make_cases.py``, which must be run
-again rather than the files edited.
+pass 2. Every file is written by a generator, which must be run again
+rather than the files edited: ``model/cut_cases.py`` for ``cut_block`` and
+``early_end``, ``model/sent_bits.py`` for ``sent_bits`` and
+``model/make_cases.py`` for the others.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +238,27 @@ again rather than the files edited.
      - two blocks of 1024-QAM on carriers 0 to 409, flat gains with ``A``
        from 3.0 to 5.0, noise code 0, 40 dB
      - 0x02 0x02
+   * - ``cut_block``
+     - 33 0C 80
+     - 15 trials of a QPSK or 1024-QAM block cut in its data phase by a QPSK
+       block whose data beats follow its first estimate beats, each second
+       block as the decoder holds it, then a whole QPSK block. ``plan.hex``
+       gives each trial's beats, and ``block<N>_cores1.hex`` the words for
+       ``CORES`` = 1.
+     - none for a cut block, 0xf8 after it, 0x00 for the whole block
+   * - ``early_end``
+     - 33 0C 80
+     - the ``symbol0_notch`` map, then QPSK on carriers 0 and 1 alone with
+       its first data beat right behind its marked estimate beat, with words
+       for ``CORES`` = 1 as well
+     - 0x02 0x09
+   * - ``sent_bits``
+     - none
+     - no beats: ``<case>_block<N>.hex`` holds the sent bits of a block that
+       must decode without a bit error (the whole block of ``cut_block``, the
+       first of ``early_end`` and those of both fractional cases), as 64
+       words in the layout of ``mac_data``
+     - none
 
 ``config_a`` and ``config_b`` differ in all 64 words. The generator picks
 their block so that each of the eight mixtures of the two configurations'
