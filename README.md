@@ -22,7 +22,7 @@ its estimate in those units, where one for release 1.0.1 sends whole units.
 The shift mode is timed with both shift clocks on one waveform and the
 resets held released (integration guide, Scan). The layout of this RTL is
 the same flow and ECO line, from synthesis through `closing2` to `kit2`,
-and `make signoff` builds it; runs/mend_layout.rst records how far it has
+and `make signoff` builds it; run record Layout of the mended RTL records how far it has
 come. Until its sign-off, the figures below are those of release 1.0.1 on
 the earlier RTL, except where a row names a run of this RTL.
 
@@ -40,7 +40,7 @@ The base `closing2`, judged by `signoff/tdec.toml`, ended the same way in its
 release run `release-base-2`. Neither configuration is signed off (only
 SIGNOFF PASS is), and every open item stands in `signoff/pending` or in the
 list under Status. The demapper fix ECO on release 1.0.1's `kit2` (variant
-`kit3`, runs/fix_eco.rst) is outside the build, since the RTL now carries
+`kit3`, run record Demapper fix ECO) is outside the build, since the RTL now carries
 its change. Its patch (`eco/demapper_done.patch`), script
 (`flow/scripts/eco_fix.tcl`) and configuration (`eco/tdec_fix.toml`, then
 `signoff/tdec_fix.toml`) run at commit 355cacb with `make signoff-fix`.
@@ -57,13 +57,13 @@ of release 1.0 (3426ead). What 1.0.1 adds:
   caller has, each stage's thread count is pinned in `flow/flow.mk`, and
   each stage records the SHA-256 of its outputs, which `make rebuild-compare`
   compares with those of the signed-off line in `runs/stage_digests.sha256`
-  (runs/rebuild.rst).
+  (run record Rebuild from a clean checkout).
 - The bench case `symbol0_notch` and seven checks of what the interface
   document defines, the own proofs of the surviving mutants
   (`make proofs`), and a run of the mutants check at patience 32
   (verification guide, Mutants).
 - The IR-drop check fed from the chip's assumed TopMetal2 straps
-  (`make chip-feed`, runs/ir_feed.rst), and the largest TopMetal2 pitch in
+  (`make chip-feed`, run record Static IR drop with the chip's feed), and the largest TopMetal2 pitch in
   the integration guide.
 
 Its runs, all on this machine:
@@ -112,7 +112,7 @@ What 1.0 holds: the RTL frozen at 79f29ed with one reasoned change
 GDS and both passes of the closing ECO; the updated kit written by script
 and both passes of the kit ECO, with no barred instance left and 0.58% of
 the base's cells touched; the hand-off views (`make handoff`) and the
-integration guide (doc/integration.rst); both sign-off configurations and
+integration guide; both sign-off configurations and
 the own checks (scan shift, four-state, targets, kit and ECO checks,
 hand-off check). What it leaves open is listed under Status.
 
@@ -127,11 +127,11 @@ the earlier run on the same database that does.
 
 | Target | Specification | Released design `kit2` | Base `closing2` | Run |
 | --- | --- | --- | --- | --- |
-| Block of 2,048 bits, slowest tone map measured | at most 11,000 cycles | 10,741, on maps with nearly every carrier at 10 bits; the bench run `workload` gives 10,628 | the same | `dense-map-1` (runs/slowest_map.rst); `workload` in each run's `figures` line |
+| Block of 2,048 bits, slowest tone map measured | at most 11,000 cycles | 10,741, on maps with nearly every carrier at 10 bits; the bench run `workload` gives 10,628 | the same | `dense-map-1` (run record Slowest tone map); `workload` in each run's `figures` line |
 | Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items; 24 of 24 gate-level items | the same | `release-eco-2`, `release-base-2` (bench, gatesim) |
 | Coverage | 90% of lines and of branches | passed; 99.91% of lines and 98.97% of branches in `signoff-4` | passed | `release-eco-2`, `release-base-2`, `signoff-4` (coverage) |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30: missed; 16 of 20 | the same | `release-eco-2`, `release-base-2` (mutants), again with the added interface checks (`bench-mutants-2`) and at patience 32 (`mutants-patience32`); own proofs: 5, 15, 25, 28 and 30 change no output, 12 is not equivalent and has neither a test nor a proof (`make proofs` at 3048a52) |
-| Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (runs/closure.rst) |
+| Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | | -0.22 ns, TNS -6.72 ns (calibrated wire RC) | `place-5` (run record Closure) |
 | Setup, every mode, slow corner, routed | met | met; +0.010 ns in `func` | met; +0.208 ns | `release-eco-2`, `release-base-2` (slack, 39 of 39) |
 | Hold, every mode, fast corner, routed | met | met; +0.034 ns | met; +0.039 ns | same |
 | Recovery and removal, every mode | met | met; recovery +3.288 ns in `func` and +1.246 ns in `shift` at slow | met; +3.669 ns and +1.373 ns | same (slack); the sign-off's `sta.tsv` of each mode |
@@ -140,7 +140,7 @@ the earlier run on the same database that does.
 | Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-4` (goals); `release-eco-2` (frozen) |
 | Starting utilization | 52% | 52.77%; 53.29% with the mended RTL: missed | 52.77%; 53.29% with the mended RTL: missed | `make targets-check`; floorplan check of `place-6` |
 | Static IR drop, fed from the chip's assumed TopMetal2 straps (10 um, 150 um per net, 504 points a rail) | 3% per rail | passed; 0.059% (VDD, 0.71 mV) and 0.090% (VSS, 1.08 mV) | passed; 0.058% (0.70 mV) and 0.087% (1.05 mV) | `release-eco-2`, `release-base-2` (ir) |
-| Static IR drop with fewer chip straps | 3% per rail | at most 0.74% (8.84 mV) with one strap per net at either end | | `ir-feed-2`, `ir-feed-3` (runs/ir_feed.rst) |
+| Static IR drop with fewer chip straps | 3% per rail | at most 0.74% (8.84 mV) with one strap per net at either end | | `ir-feed-2`, `ir-feed-3` (run record Static IR drop with the chip's feed) |
 | Power, workload at typical | reported | 138.78 mW | 135.68 mW | `release-eco-2`, `release-base-2` (power) |
 | DRC | clean | passed: main rule sets (590 rules) in `release-eco-2`, every rule set in `rebuild-3`'s sign-off of the same GDS, 0 markers | passed: main rule sets in `release-base-2`, every rule set in `rebuild-2`'s sign-off | `release-eco-2`, `release-base-2`, `rebuild-2`, `rebuild-3` (drc) |
 | LVS, antennas, routing | clean | passed, lvs 13 of 13, routing 7 of 7 | passed, lvs 13 of 13 | `release-eco-2`, `release-base-2` |
@@ -157,10 +157,10 @@ the earlier run on the same database that does.
 | Kit update: barred cells | none left | 0 of 27,200 | | `make eco-check` on the rebuilt `kit2` in `rebuild-3` |
 | Kit update: touched cells | under 4% of the base's instances | 905, 0.58% of 155,328 | | same |
 | Kit update: macros, pins, outline | unchanged | unchanged | | `make eco-check`; `release-eco-2` (frozen) |
-| Hand-off views against the sign-off | agree with the sign-off's timing | 24 of 24 arcs within the check's 0.08 ns; largest 0.069 ns in `handoff-4`, whose views equal these but the SPEF dates | | `handoff-5` (runs/handoff.rst) |
+| Hand-off views against the sign-off | agree with the sign-off's timing | 24 of 24 arcs within the check's 0.08 ns; largest 0.069 ns in `handoff-4`, whose views equal these but the SPEF dates | | `handoff-5` (run record Hand-off views) |
 
 The mended RTL at this commit has these figures so far, from runs of its
-own; the layout's sign-off has not run (runs/mend_layout.rst):
+own; the layout's sign-off has not run (run record Layout of the mended RTL):
 
 | Target | Specification | Mended RTL | Run |
 | --- | --- | --- | --- |
@@ -179,9 +179,9 @@ own; the layout's sign-off has not run (runs/mend_layout.rst):
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
 single flat level with no partition. Both configurations take the feed points
 of the chip's assumed TopMetal2 straps (`make chip-feed`); with a single strap
-per net at either end the drop stays at most 0.74% (runs/ir_feed.rst). Setup
+per net at either end the drop stays at most 0.74% (run record Static IR drop with the chip's feed). Setup
 on `kit2` is met by 0.010 ns only, in the re-estimator's even lane
-(runs/eco_kit.rst).
+(run record Kit-update ECO on the routed database).
 
 ## Status
 
@@ -191,20 +191,20 @@ reference model and its vectors; the full RTL at `CORES` = 2, frozen at
 (Outline and RTL freeze); the self-checking testbench; constraints for `func` and
 `shift`; the flow from synthesis to GDS with the own floorplan, pins, power
 grid, scan chains, clock tree with early SRAM clocks, and routing; the
-two-pass closing ECO (runs/closure.rst); the updated kit written by script
-(runs/kit_update.rst); the two-pass kit ECO, which replaced every barred
+two-pass closing ECO (run record Closure); the updated kit written by script
+(run record Kit update after freeze); the two-pass kit ECO, which replaced every barred
 instance and repaired setup, hold and every electrical item under the
-updated extraction (runs/eco_kit.rst); setup, hold, electrical, lvs, DRC,
+updated extraction (run record Kit-update ECO on the routed database); setup, hold, electrical, lvs, DRC,
 IR and every other check of the sign-off but mutants on both designs; the
-hand-off views and their check (runs/handoff.rst); the release runs
-(runs/release.rst). The outline is frozen at 4,748.16 by 1,198.26 um
+hand-off views and their check (run record Hand-off views); the release runs
+(run record Release runs). The outline is frozen at 4,748.16 by 1,198.26 um
 (specification, Outline and RTL freeze).
 
 Closed in 1.0.1: `make signoff` from an empty build folder on a clean
 checkout. It first stopped in its first minute, because the stock flow
 started the steps of one call together under the caller's `-j2`; every
 stock-flow call now runs its steps in order, and `make -j4 synth` on a
-clean checkout passes (runs/rebuild.rst). Its one-piece run, `rebuild-1`
+clean checkout passes (run record Rebuild from a clean checkout). Its one-piece run, `rebuild-1`
 on a clean clone of 3993f98, resumed through its stamps as `rebuild-2` and
 `rebuild-3` at 438c711 with no stage run by hand, rebuilt every stage of
 the signed-off line byte for byte: `make rebuild-compare` found all 26
@@ -241,7 +241,7 @@ Open, each with its figure in `signoff/pending` or the table above:
   since it bounds the decoding time and does not fix it (verification
   guide, Mutants). The rows are therefore not the tool's alone.
 - The layout of the mended RTL: `make signoff` builds it through the same
-  stages as release 1.0.1, and runs/mend_layout.rst gives the stages
+  stages as release 1.0.1, and run record Layout of the mended RTL gives the stages
   reached and their figures: the base `closing2` is built, and its touched
   instances are listed (`make closing-touched`). Its sign-off and own
   checks, the kit ECO with its touched instances (`make eco-check`), the
@@ -266,7 +266,7 @@ Open, each with its figure in `signoff/pending` or the table above:
   the wires of inverters widened in place (38,000 nets rerouted) did not
   shorten the route, whose time is in whole-block work per router call; the
   two antenna rounds (about an hour) are the share that could be cut
-  (runs/rebuild.rst). No cut is made yet: the mended RTL's line reruns
+  (run record Rebuild from a clean checkout). No cut is made yet: the mended RTL's line reruns
   both kit ECO passes with their scripts as they are.
 - The sign-off's rtl check rests 26 of 46,668 compare points on `closing2`
   and 25 on `kit2`, in the re-estimator's even lane, on 20,000 random cycles
@@ -290,20 +290,20 @@ Open, each with its figure in `signoff/pending` or the table above:
 | `make worst-paths` | the worst path of the ten worst endpoints in each path group, setup at slow and hold at fast, timed with the sign-off's extraction in `SIGNOFF_RC` (`tests/worst_paths/summary.py`) |
 | `make eco-closing` | the closing ECO's first pass on the flow's final database, timed with the sign-off's own extraction of it, as the variant `closing` |
 | `make eco-closing2` | the closing ECO's second pass on `closing`, timed with the sign-off's extraction of `closing`, as the variant `closing2`, which `signoff/tdec.toml` judges by default (`flow/scripts/eco_finish.tcl`) |
-| `make eco-timing`, `make eco-close` | the two ECO stages of the earlier line on the routed `base` variant, as `closed` and `closed2` (runs/eco.rst) |
+| `make eco-timing`, `make eco-close` | the two ECO stages of the earlier line on the routed `base` variant, as `closed` and `closed2` (run record Timing ECOs on the routed database) |
 | `make routed-picture` | the routed picture in runs/ from the flow's final report: `runs/routed.png` of the base, `runs/routed_kit2.png` with `PICTURE_VARIANT=kit2` |
-| `make handoff` | the hand-off views of the released design (`HANDOFF_VARIANT`, default `kit2`) in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner (the kit variants with the updated kit's rules of each corner), the SDC of each mode, the sign-off report of the database (`tdec_signoff.json`) and, for the kit variants, the touched instances of the kit ECO and of the closing ECO (`tdec_touched.csv`, `tdec_touched_closing2.csv`) and the sign-off report of `closing2` (`tdec_signoff_closing2.json`), each corner in a session of its own (16 minutes with one job; doc/integration.rst) |
+| `make handoff` | the hand-off views of the released design (`HANDOFF_VARIANT`, default `kit2`) in `build/tdec/handoff/<variant>`: GDS, abstract LEF, netlist, SPEF and Liberty at each corner (the kit variants with the updated kit's rules of each corner), the SDC of each mode, the sign-off report of the database (`tdec_signoff.json`) and, for the kit variants, the touched instances of the kit ECO and of the closing ECO (`tdec_touched.csv`, `tdec_touched_closing2.csv`) and the sign-off report of `closing2` (`tdec_signoff_closing2.json`), each corner in a session of its own (16 minutes with one job; integration guide) |
 | `make handoff-check` | one clock-to-output and one setup arc of each port group and corner of the Liberty views against the sign-off run in `HANDOFF_SIGNOFF` (`build/signoff/tdec_eco` for the kit variants), the touched lists' form, and each handed-off sign-off report against the present digest of the database that it judged (`tests/handoff_check.py`) |
 | `make kit` | the updated kit of the requirements' kit update in `build/kit`: technology LEF and extraction rules with 12% more wire capacitance, and the barred cell list (`flow/scripts/kit_update.py`) |
 | `make eco-check` | barred cells, macro places and touched cells of the kit-update ECO (`ECO`, default the variant `KIT_FINAL`) against its base (`BASE`), beside `signoff/tdec_eco.toml`, and the touched instances by set, pin-swapped cells included, in `build/signoff/touched_<variant>.csv` (`tests/eco_check.py`) |
 | `make closing-touched` | the instances that the closing ECO touched in `closing2` against the flow's final database, by set, in `build/signoff/touched_closing2.csv` (`tests/eco_check.py --lists-only`) |
-| `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned thread count (6), then `make kit-check eco-check` on it (runs/eco_kit.rst) |
+| `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned thread count (6), then `make kit-check eco-check` on it (run record Kit-update ECO on the routed database) |
 | `make eco-kit2` | the kit ECO's second pass on `kit`, timed with the sign-off's extraction of `kit`, as the variant `kit2`, which `make signoff` signs off as `tdec_eco` (`flow/scripts/eco_kit_finish.tcl`) |
 | `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `KIT_FINAL` (default `kit2`; `flow/scripts/kit_check.tcl`) |
 | `make proofs` | the own equivalence proofs of the surviving mutants, each with its variant that must fail, with SymbiYosys (`tests/formal/run.sh`, about 8 minutes on one core) |
 | `make early-end` | the gaps run with seeds 1 to 10 on a block that ends its re-estimation sweep early followed by a block with a single estimate beat (`tests/early_end/run.sh`, about 9 minutes with 3 jobs) |
 | `make cap-study` | times `STUDY_DB` at slow and fast with the kit's and the raised extraction (`tests/cap_study/run.sh`) |
-| `make chip-feed` | feed points of assumed chip TopMetal2 straps (`CHIP_FEED_PITCH`, `CHIP_FEED_WIDTH`, `CHIP_FEED_OFFSET` in um) on the TopMetal1 straps of `KIT_FINAL`, written to `signoff/chip_feed.toml` for the sign-off's ir check (`flow/scripts/chip_feed.tcl`, runs/ir_feed.rst) |
+| `make chip-feed` | feed points of assumed chip TopMetal2 straps (`CHIP_FEED_PITCH`, `CHIP_FEED_WIDTH`, `CHIP_FEED_OFFSET` in um) on the TopMetal1 straps of `KIT_FINAL`, written to `signoff/chip_feed.toml` for the sign-off's ir check (`flow/scripts/chip_feed.tcl`, run record Static IR drop with the chip's feed) |
 
 The test command is `make ci`.
 
@@ -319,7 +319,7 @@ and a stopped or failed one starts again from its beginning. Each stage runs wit
 that made the signed-off databases, pinned in `flow/flow.mk` and part of its
 stamp, and records its wall time (`build/tdec/stamps/times.log`) and the
 SHA-256 of its outputs; `make rebuild-compare` compares them with those of
-the signed-off line in `runs/stage_digests.sha256` (runs/rebuild.rst). The
+the signed-off line in `runs/stage_digests.sha256` (run record Rebuild from a clean checkout). The
 stages' wall times, in brackets those of the one-piece run (`rebuild-1`
 and its resumptions `rebuild-2` and `rebuild-3`):
 
@@ -346,7 +346,7 @@ empty build folder takes about 14 hours on its longest chain (13 h 55 min in
 `rebuild-1` to `rebuild-3`, 17 h 32 min of stage time in all), and up to 3
 hours 20 minutes more when the base's sign-off takes the lock ahead of the
 kit ECO's first extraction. It spans three sessions of this machine, and
-resumes through its stamps (runs/rebuild.rst).
+resumes through its stamps (run record Rebuild from a clean checkout).
 
 `build/` is where every result goes. Make it a link to a folder under
 `/var/cache` on a work machine (`ln -s /var/cache/tdec/build build`); CI starts
