@@ -191,8 +191,8 @@ report and GDS as ``closing2``, the base that ``signoff/tdec.toml`` judges
 (``eco-closing2``: 2,907 s on the release line). Its sign-off has not run.
 
 ``make closing-touched`` then wrote the instances that the closing ECO
-touched in ``closing2`` against the flow's final database
-(``build/signoff/tdec/touched_closing2.csv``, 655 rows):
+touched in ``closing2`` against the flow's final database (655 rows; the
+list now stands in ``build/signoff/touched_closing2.csv``):
 
 .. code-block:: text
 
@@ -203,6 +203,49 @@ touched in ``closing2`` against the flow's final database
    PASS 655 touched instances written to build/signoff/tdec/touched_closing2.csv
    ECO CHECK PASS (0 failed)
 
-Next in ``make signoff`` are the base's sign-off with its own checks and,
-beside it, both passes of the kit ECO, then the kit line's sign-off and the
-hand-off views.
+Base sign-off, first attempts
+-----------------------------
+
+The first ``make signoff`` on this ``closing2`` stopped its base part at
+once: the list above lay in the sign-off's own folder, and the sign-off
+refuses a folder that holds files of another writer.
+
+.. code-block:: text
+
+   SIGNOFF ERROR: /var/cache/tdec/build/signoff/tdec holds files that signoff did not write; give another --out
+
+The touched lists now go to ``build/signoff/touched_<variant>.csv``, beside
+the sign-off folders (df3a6e3). The base's sign-off then ran
+(``make signoff-base``) and failed electrical on two SRAM outputs, in
+``func`` and ``shift`` alike, while slack (36 of 36), corners, clocks, sdc,
+power, gatesim and every earlier check passed:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 470 s
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_ext1/u_macro/A_DOUT[17] 68.43 fF (at most 64), u_carrier0/u_macro/A_DOUT[50] 65.07 fF (at most 64)
+
+The closing ECO's second pass had read three SRAM outputs over 64 fF from
+its start (the third in a metric bank of core 0), and ``repair_design``
+left all three. The first pass buffers what ``repair_design`` leaves
+(``eco::fix_electrical``), the second did not. It now does (c30d45a), and
+the sign-off run and the kit ECO that had started on the old ``closing2``
+were stopped before they ended, since both judge or build on it.
+
+The second pass ran again in 1,394 s. It put 3 buffers on the far loads of
+the three outputs, left no capacitance violator in its own reading,
+repaired hold from +0.024 ns to +0.042 ns with 9 buffers, and routed with 0
+violations and 0 antenna violations:
+
+.. code-block:: text
+
+   [INFO FLW-0986] Inserted 3 buffers where repair_design left capacitance, slew or fanout over the limits.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   Final timing with the sign-off's capacitance scale
+   worst slack max 0.31
+   worst slack min 0.04
+
+Next in ``make signoff`` are the base's sign-off of this ``closing2`` with its
+own checks and, beside it, both passes of the kit ECO, then the kit line's
+sign-off and the hand-off views.
