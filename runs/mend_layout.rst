@@ -246,6 +246,85 @@ violations and 0 antenna violations:
    worst slack max 0.31
    worst slack min 0.04
 
-Next in ``make signoff`` are the base's sign-off of this ``closing2`` with its
-own checks and, beside it, both passes of the kit ECO, then the kit line's
-sign-off and the hand-off views.
+Base sign-off
+-------------
+
+``signoff-10`` (``make signoff-base`` inside ``make signoff``, the tree at
+69557a5) judged this ``closing2`` with every DRC rule set and ended SIGNOFF
+OPEN after 6,593 s with its own checks, open on the mutant shortfall and the
+size miss alone:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 415 s
+   PASS  slack        36 of 36 items passed, 465 s
+   PASS  drc          3 of 3 items passed, 5863 s
+   SIGNOFF OPEN tdec (not signed off): 27 passed; open: mutants, size; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``closing2``, ``signoff-10``
+   * - setup, ``func``, slow
+     - +0.331 ns
+   * - setup, ``shift``, slow (chain 7's hop into ``ring_clk``)
+     - +15.351 ns
+   * - hold, both modes, fast
+     - +0.042 ns
+   * - hold of chain 7's hop, fast
+     - +21.168 ns
+   * - recovery and removal, ``func``, slow
+     - +3.705 ns and +0.628 ns
+   * - IR drop with the chip's assumed feed
+     - 0.053% (VDD) and 0.059% (VSS)
+   * - power, workload at typical
+     - 135.43 mW
+
+In ``shift`` the sign-off times chain 7's hop from ``scan_lockup_latch_7``
+into ``u_cfg_sync/u_sync_config_acknowledge/first_stage`` with clock latency
+on both shift clocks, and reports no recovery or removal item, since the
+resets are held at 1. Its own checks passed: the scan shift (8 of 8 chains),
+four-state simulation (4,589 ``clk`` and 956 ``ring_clk`` edges, no unknown
+sample), ``make proofs`` (every run as expected), the targets check (open
+on its pending rows only) and ``make closing-touched`` (320 cells, 0.20%,
+661 rows). The text of the two SRAM rows in ``signoff/pending`` was brought
+to the targets check's figures after this run.
+
+Kit ECO
+-------
+
+The kit ECO's first pass (``eco-kit-6``, 6 threads, beside the base's
+sign-off) read the base under the updated kit at -0.096 ns of setup with 10
+capacitance violators, replaced every barred instance, repaired and rerouted
+48,704 nets in 4,637 s, and ended after 5,637 s at +0.101 ns and +0.025 ns on
+its own routed reading. ``make eco-check`` passed on ``kit`` (404 touched
+cells, 0.26%).
+
+.. code-block:: text
+
+   timing before   setup   -0.096 ns  hold    0.041 ns  slew    2  capacitance   10  fanout    0
+   [INFO FLW-0998] Swapped 25295 cells in place and split 2190.
+   timing repaired setup    0.120 ns  hold    0.040 ns  slew    4  capacitance    0  fanout    0
+   timing routed   setup    0.101 ns  hold    0.025 ns  slew    0  capacitance    2  fanout    1
+
+The second pass needs the sign-off's extraction of ``kit``, which waits on
+the lock that holds sign-off runs apart, and the base's sign-off then held it
+in its last DRC deck. The waiting pass was stopped and started again by hand
+as ``make eco-kit2 SIGNOFF_ONE_AT_A_TIME=``, since an extraction alone fits
+in memory beside one DRC deck. ``kit2-2`` read ``kit`` at -0.084 ns, put 58
+buffers where ``repair_design`` left electrical items and 15 hold buffers,
+routed with 0 violations after its antenna rounds, and ended after 2,675 s
+(final report +0.21 ns and +0.04 ns with the sign-off's capacitance scale).
+``make kit-check`` and ``make eco-check`` passed on ``kit2``:
+
+.. code-block:: text
+
+   INFO barred cells replaced: 25295 swapped in place, 2190 removed, 4380 replacement cells added
+   INFO touched: 504 added, 0 removed, 5 resized, 0 moved
+   INFO same master, other nets: 0 with swapped input pins, 200 reconnected
+   PASS 509 touched cells, 0.32% of the base's 157023, under 4%
+   PASS 32574 touched instances written to build/signoff/touched_kit2.csv
+   ECO CHECK PASS (0 failed)
+
+KIT2_SIGNOFF_SECTION
