@@ -9,27 +9,28 @@ TopMetal2 is left to the chip. This guide tells you what the chip must provide
 around the block and which views describe it.
 
 The block that you receive is the kit-update ECO after its second pass,
-flow variant ``kit2`` (``kit2-1`` in the run record Kit-update ECO on the
-routed database), released as 1.0 and, rebuilt byte for byte from a clean
-checkout, as 1.0.1. Every figure below is of ``kit2`` and names the run that
-made it. The RTL after 1.0.1 mends three faults of ``kit2``, one of which
-needs a new unit for the channel estimate that the FFT block sends (see
-Channel estimate unit).
-``signoff-eco-5`` is the complete sign-off run
-on ``kit2`` (``signoff run signoff/tdec_eco.toml -j 8 --record``), and
-``handoff-4`` is the run of the hand-off views and their check (run record
-Hand-off views). What the sign-off leaves open is listed under Known limits
-and open items.
+flow variant ``kit2``, on the layout of the mended RTL (``kit2-2``, after
+the first pass ``eco-kit-6``). The RTL mends three faults of release
+1.0.1, one of which needs a new unit for the channel estimate that the FFT
+block sends (see Channel estimate unit). This ``kit2`` is not a release.
+The last release is still 1.0.1 (commit f36845d), which holds the earlier
+RTL and a ``kit2`` built from it. Every figure below is of the new ``kit2``
+and names the run that made it, and a figure that is still of release
+1.0.1 says so. ``signoff-eco-6`` is the complete sign-off run on ``kit2``
+(``signoff run signoff/tdec_eco.toml -D variant=kit2 -j 8 --record``),
+``signoff-10`` that of its base ``closing2`` (``make signoff-base``), and
+``handoff-7`` is the run of the hand-off views. What the sign-off leaves
+open is listed under Known limits and open items.
 
 Views
 -----
 
-``make handoff`` writes the views of the released database into
+``make handoff`` writes the views of the handed-over database into
 ``build/tdec/handoff/<variant>``. It only reads what the flow has built and
 depends on no flow target, and it stops with a message when the database or
 the GDS of the variant is missing. ``HANDOFF_VARIANT`` names the flow variant
 under ``build/tdec/results/ihp-sg13g2/tdec`` (``kit2`` by default), so the
-views of the released design come from::
+views of the block handed over come from::
 
    make -j2 handoff
 
@@ -62,12 +63,11 @@ The variant sets the defaults of the other make variables:
 
 The rules of the updated kit in ``build/kit`` (written by ``make kit``)
 already carry each corner's capacitance spread and the kit update's 12% on
-the wiring layers, so they are read at scale 1, as ``signoff-eco-5`` reads
-them. The cell Liberty files are the flow's, the ones that ``signoff-eco-5``
-read, because the updated kit brings no cell timing of its own. The whole
-target took about 16 minutes with one job on ``kit2`` (``handoff-3``), and
-the layout, Liberty and SDC views about 12 minutes more with two jobs once
-the abstract's obstructions were widened (``handoff-4``).
+the wiring layers, so they are read at scale 1, as ``signoff-eco-6`` reads
+them. The cell Liberty files are the flow's, the ones that ``signoff-eco-6``
+reads, because the updated kit brings no cell timing of its own. The views
+of ``kit2`` took 4 minutes 21 seconds (``handoff-7``, 23:31:49 to 23:36:10,
+beside its sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -106,10 +106,12 @@ the abstract's obstructions were widened (``handoff-4``).
      - the instances that the closing ECO touched in ``closing2`` against
        the flow's final database, by set (with ``kit`` and ``kit2``)
 
-In ``handoff-3`` the three SPEF files equal the sign-off's own extraction of
-``kit2`` line for line, apart from the date, and the two SDC files equal the
-constraints that the sign-off read at the slow corner, apart from the
-unit of the loads (pF in the views, fF in the sign-off's copy). Each timing
+On release 1.0.1's ``kit2`` (``handoff-3``) the three SPEF files equalled
+the sign-off's own extraction line for line, apart from the date, and the
+two SDC files equalled the constraints that the sign-off read at the slow
+corner, apart from the unit of the loads (pF in the views, fF in the
+sign-off's copy). The views of the new ``kit2`` have not yet been compared
+with its sign-off's files. Each timing
 model is written in an OpenROAD session that loads one corner and that
 corner's own SPEF, because with several corners loaded the fast model would
 get the slow clock-to-output. Read the models with these properties in mind:
@@ -122,9 +124,9 @@ get the slow clock-to-output. Read the models with these properties in mind:
   clock-to-output tables at the pin's own capacitance plus your load, since
   the pin capacitance holds the block's wire to the port. The check below
   reads them so.
-* ``scan_out[0]``, ``scan_out[3]`` and ``scan_out[4]`` carry 0.24 to 0.44 pF
-  of wire inside the block at the slow corner, within the tables' last load
-  of 1.2 pF.
+* ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]`` and ``scan_out[4]``
+  carry 0.30 to 0.53 pF of wire inside the block at the slow corner
+  (``handoff-7``), within their tables' last load of 2.4 pF.
 
 ``make eco-check`` (``tests/eco_check.py``) writes the touched instances of
 an ECO database beside its sign-off report, as
@@ -186,9 +188,11 @@ well, and fails if its header line is missing or a row names an unknown set.
 compares the models with the sign-off's own timing in the folder that
 ``HANDOFF_SIGNOFF`` names. For each port group and corner it reads one
 clock-to-output and one setup arc and the same path in the sign-off's
-reports. On ``kit2`` all 24 arcs agreed within 0.069 ns, against a tolerance
-of 0.08 ns (``handoff-4``). The run record Hand-off views explains the
-mapping and the tolerance.
+reports. On release 1.0.1's ``kit2`` all 24 arcs agreed within 0.069 ns,
+against a tolerance of 0.08 ns (``handoff-4``). The check has not yet been
+run on the views of the new ``kit2``, since it reads the timing of
+``signoff-eco-6``. The run record Hand-off views explains the mapping and
+the tolerance.
 
 Pins
 ----
@@ -197,9 +201,13 @@ Every signal pin lies on the block's edge. North and south pins are Metal2
 shapes of 0.2 by 0.8 um, and west pins are Metal3 shapes of 0.8 by 0.2 um.
 Positions are the pin centres along the edge, from the south-west corner of
 the outline. The table was written by ``flow/scripts/pin_table.py`` from the
-abstract of ``kit2`` (``handoff-4``). The ECO was not allowed to move ports,
-pins or the outline, and the sign-off's ``frozen`` check found them equal to
-those of the base database ``closing2`` (``signoff-eco-5``).
+abstract of ``kit2`` (``handoff-7``), and it equals that of release 1.0.1.
+The ECO was not allowed to move ports, pins or the outline. ``make
+kit-check`` found 0 of 151 ports on another net than in the base database
+``closing2`` (after ``kit2-2``). The sign-off's ``frozen`` check, which
+compares ports, pins and outline with those of ``closing2``, passed on
+release 1.0.1's ``kit2`` (``signoff-eco-5``), and its result on the new
+``kit2`` is not yet recorded.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +247,8 @@ In the functional mode ``clk`` and ``ring_clk`` are asynchronous to each
 other, and in the shift mode they share one waveform (see Scan). The mean
 arrival is
 the mean over the registers that each clock reaches (14,344 for ``clk`` and
-106 for ``ring_clk``), as the sign-off measures it, without derate.
+106 for ``ring_clk`` on release 1.0.1's ``kit2``), as the sign-off measures
+it, without derate.
 
 .. list-table::
    :header-rows: 1
@@ -254,21 +263,23 @@ the mean over the registers that each clock reaches (14,344 for ``clk`` and
      - 8.333 ns (120 MHz)
      - 40 ns
      - 0.25 ns, 0.05 ns
-     - 142 fF
+     - 150 fF
      - 2.796, 1.806, 1.246 ns
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - 40 ns
      - 1.2 ns, 0.05 ns
-     - 41 fF
+     - 33 fF
      - 0.473, 0.301, 0.204 ns
 
 Periods and uncertainties are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc``, the mean arrivals are from ``signoff-eco-5``, and
-the pin capacitances from the slow model of ``handoff-4``. The sign-off drove
+``constraints/shift.sdc``, and the pin capacitances are from the slow model
+of ``handoff-7``. The mean arrivals and the driver figures below are still
+those of release 1.0.1's ``kit2`` (``signoff-eco-5``), since those of the
+new ``kit2`` are not yet recorded. The sign-off drove
 each clock pin with ``sg13g2_buf_4``, which gave ``clk`` a transition of
 0.238 ns and a delay of 0.198 ns into the pin at the slow corner, with the
-late derate (``signoff-eco-5``). The mean arrivals count from the clock
+late derate. The mean arrivals count from the clock
 source ahead of that driver, so they include its delay. Without derate that
 delay is 0.189 ns for ``clk`` and 0.055 ns for ``ring_clk`` at the slow
 corner, so the mean arrivals from the pin are 2.607 ns and 0.418 ns there.
@@ -278,15 +289,15 @@ Balance the chip's tree so that the FFT and MAC registers on the other side
 of the ports are clocked at the block's pin arrival plus the block's mean
 arrival from the pin. Each model also states the earliest and latest clock
 arrival inside the block as ``min_clock_tree_path`` and
-``max_clock_tree_path`` at the clock pin: 1.66 to 3.02 ns for ``clk`` and
-0.37 to 0.39 ns for ``ring_clk`` at the slow corner, from the pin and
-without derate (``handoff-4``).
+``max_clock_tree_path`` at the clock pin: 1.68 to 2.92 ns for ``clk`` and
+0.36 to 0.39 ns for ``ring_clk`` at the slow corner, from the pin and
+without derate (``handoff-7``).
 
 The registers behind the ports are clocked close to the mean. The
-sign-off's ``clocks`` check passed 16 of 16 items on ``kit2``
-(``signoff-eco-5``), so at every corner each register on a port path is
-clocked within 0.5 ns of the mean arrival for ``clk`` and within 1.2 ns for
-``ring_clk``.
+sign-off's ``clocks`` check holds each register on a port path within 0.5 ns
+of the mean arrival for ``clk`` and within 1.2 ns for ``ring_clk`` at every
+corner. It passed 16 of 16 items on release 1.0.1's ``kit2``
+(``signoff-eco-5``) and on the base ``closing2`` (``signoff-10``).
 
 Resets
 ------
@@ -308,11 +319,12 @@ reaches to 8 ns, not counting clock latency, and drop the removal check,
 because the synchronizers retime the release. In test mode (``scan_mode``
 high) the synchronizers are bypassed, and the shift constraints hold both
 resets released instead of timing them (see Scan). At the slow
-corner the worst reset paths left 4.611 ns (``rst_n``) and 7.132 ns
-(``ring_rst_n``) of that bound (``signoff-eco-5``). The timing models turn
+corner the worst reset paths of release 1.0.1's ``kit2`` left 4.611 ns
+(``rst_n``) and 7.132 ns (``ring_rst_n``) of that bound (``signoff-eco-5``).
+The timing models turn
 the bound into setup arcs of ``rst_n`` against ``clk`` and ``ring_clk`` and
-of ``ring_rst_n`` against ``ring_clk`` (-2.317, +0.029 and -0.044 ns at the
-slow corner, ``handoff-4``). Where the chip's reset is asynchronous to these
+of ``ring_rst_n`` against ``ring_clk`` (-2.207, +0.079 and -0.010 ns at the
+slow corner, ``handoff-7``). Where the chip's reset is asynchronous to these
 clocks, constrain the reset pins as the block does, with a bound of their
 own.
 
@@ -322,8 +334,9 @@ Port budgets
 The block was closed to these budgets, in both directions. Every budget
 counts from the mean clock arrival at the block's registers. The constraints
 take that arrival at the register nearest the mean (``at_mean_arrival``),
-which ``tdec_func.sdc`` names (``u_reestimator/u_stream/next_duo[4]`` for
-``clk`` and ``u_cfg_sync/config_pending`` for ``ring_clk`` at slow). The
+which ``tdec_func.sdc`` names (``g_core1.u_core1/u_metric_b/read_data[59]``
+for ``clk`` and ``u_cfg_sync/ring_block_count[5]`` for ``ring_clk`` at slow,
+``handoff-7``). The
 ECO's repairs moved the register nearest the mean, so these names differ
 from those of earlier databases. The
 functional mode uses the figures below. In the shift mode every port of
@@ -379,8 +392,10 @@ follows from the budgets:
   neighbour's capture register must not be clocked later than the block's
   mean arrival.
 
-The worst port paths in ``signoff-eco-5`` (``func`` mode, setup at the slow
-corner, hold at the fast corner) show the room left inside the block:
+The worst port paths of the new ``kit2`` are not yet recorded, so the table
+gives those of release 1.0.1's ``kit2`` in ``signoff-eco-5`` (``func`` mode,
+setup at the slow corner, hold at the fast corner), which show the room that
+was left inside that block:
 
 .. list-table::
    :header-rows: 1
@@ -411,9 +426,10 @@ corner, hold at the fast corner) show the room left inside the block:
      - 0.054 ns (``scan_in[7]``)
      - 0.223 ns (``scan_out[7]``)
 
-Every port meets its budget at every corner. The hold margins at the inputs
-are small (0.035 to 0.082 ns at fast), so a neighbour that launches before
-the block's mean clock arrival takes them away first.
+Every port of release 1.0.1's ``kit2`` met its budget at every corner. The
+hold margins at the inputs were small (0.035 to 0.082 ns at fast), so a
+neighbour that launches before the block's mean clock arrival takes them
+away first.
 
 Power
 -----
@@ -421,34 +437,39 @@ Power
 The supply pins are 63 VDD and 63 VSS straps on TopMetal1, 4.0 um wide, that
 run the whole height of the core (y from about 7 to 1,191 um). The left
 edges of the VSS straps lie at x = 19.28 + 75.6 n um and those of the VDD
-straps at x = 27.28 + 75.6 n um, for n = 0 to 62 (abstract of ``handoff-4``).
-The block's grid joins them down to the Metal1 cell rails and, through
-Metal5 straps, to the SRAMs' supply pins. The sign-off's ``grid`` check
-passed on ``kit2`` (``signoff-eco-5``).
+straps at x = 27.28 + 75.6 n um, for n = 0 to 62 (abstract of ``handoff-7``),
+where they lay in release 1.0.1. The block's grid joins them down to the
+Metal1 cell rails and, through Metal5 straps, to the SRAMs' supply pins. The
+sign-off's ``grid`` check passed on release 1.0.1's ``kit2``
+(``signoff-eco-5``) and on the base ``closing2`` (``signoff-10``).
 
-The workload used 138.8 mW at the typical corner, about 116 mA at
-1.2 V on average (``signoff-eco-5``). Fed along the whole length of every
-TopMetal1 strap, the sign-off's ``ir`` check found a static drop of 0.05% on
-VDD (0.65 mV) and 0.09% on VSS (1.06 mV) at worst (``signoff-eco-5``). Fed
-from the chip's assumed TopMetal2 straps below, as the sign-off now is, the
-release run of 1.0.1 (``release-eco-2``) read 0.059% on VDD (0.71 mV) and
-0.090% on VSS (1.08 mV). The chip must provide:
+The power and IR figures of the new ``kit2`` are not yet recorded. Its base
+``closing2`` used 135.4 mW on the workload at the typical corner, about
+113 mA at 1.2 V on average, and, fed from the chip's assumed TopMetal2
+straps below, the sign-off's ``ir`` check found a static drop of 0.053% on
+VDD (0.64 mV) and 0.059% on VSS (0.71 mV) at worst (``signoff-10``).
+Release 1.0.1's ``kit2`` used 138.8 mW, about 116 mA (``signoff-eco-5``),
+and its release run read 0.059% on VDD (0.71 mV) and 0.090% on VSS
+(1.08 mV) with the same feed (``release-eco-2``). The chip must provide:
 
 * Horizontal TopMetal2 straps across the block that cross every TopMetal1
   strap, with TopVia2 at each crossing of a strap of the same net.
 * A feed whose own drop, added to the block's, stays within the 3% per rail
   that the specification allows.
 
-The block was also checked with the feed of the TopMetal2 straps that the
-chip is assumed to use: 10 um wide, VDD and VSS alternating, at a pitch of
-150 um per net, with a feed point at every crossing of a TopMetal1 strap of
-the same net (run record Static IR drop with the chip's feed, which gives
-the reasons from the kit's rules). The drop was then 0.059% on VDD (0.71 mV)
-and 0.090% on VSS (1.08 mV) (``ir-feed-1``). With a single strap per net at
-either end of the TopMetal1 straps it was at most 0.74% (8.84 mV on VDD)
-(``ir-feed-2``, ``ir-feed-3``), so the block's own drop sets no limit on your
-pitch. The largest pitch per net that keeps the block within 3% per rail is
-1,173 um for 10 um straps. It is set by geometry: the TopMetal1 straps span
+The TopMetal2 straps that the chip is assumed to use are 10 um wide, VDD and
+VSS alternating, at a pitch of 150 um per net, with a feed point at every
+crossing of a TopMetal1 strap of the same net (run record Static IR drop
+with the chip's feed, which gives the reasons from the kit's rules). Other
+feeds were tried on release 1.0.1's ``kit2``, whose straps lie where those
+of the new ``kit2`` lie. Fed along the whole length of every TopMetal1
+strap, its drop was 0.054% on VDD (0.65 mV) and 0.089% on VSS (1.06 mV)
+(``signoff-eco-5``), and with the assumed straps 0.059% and 0.090%
+(``ir-feed-1``). With a single strap per net at either end of the TopMetal1
+straps it was at most 0.74% (8.84 mV on VDD) (``ir-feed-2``,
+``ir-feed-3``), so the block's own drop sets no limit on your pitch. The
+largest pitch per net that keeps the block within 3% per rail is 1,173 um
+for 10 um straps. It is set by geometry: the TopMetal1 straps span
 y = 7.34 to 1,190.92 um, and at that pitch each of them meets a strap of its
 net wherever your grid lies.
 
@@ -464,7 +485,8 @@ which took 26 to 34 minutes with 4 threads (``ir-feed-1`` to
 
 The feed points are ideal, so your drop in TopMetal2 and TopVia2 comes on
 top and will limit the pitch in practice. As an estimate from the kit's
-0.0145 ohm per square and the current of ``signoff-eco-5``, a 10 um strap
+0.0145 ohm per square and the current of release 1.0.1's ``kit2``
+(``signoff-eco-5``), a 10 um strap
 that carries an eighth of the block's current, held at the supply at both
 ends of the block, drops about 12 mV (1.0%) along its 4,748 um. With one
 strap per net it would drop about 100 mV, well over the limit.
@@ -484,11 +506,13 @@ chip decides the halo around it.
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds
-1,807 flops and chains 1 to 7 hold 1,806 each, and all eight shifted
-correctly on ``kit2`` (``tests/scan_shift/run.sh`` on its database, run
-``scan-shift-kit2``) as on the base ``closing2``. Chains 0 to 6
-are clocked by ``clk``. Chain 7 ends on the ring node's registers behind a
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. On the base
+``closing2`` of the mended RTL chains 0 to 5 hold 1,835 flops and chains 6
+and 7 hold 1,834 each, and all eight shifted correctly
+(``tests/scan_shift/run.sh`` on its database, after ``signoff-10``). The
+same test on the new ``kit2`` is not yet recorded. On release 1.0.1's
+``kit2`` it passed as on that release's base (``scan-shift-kit2``). Chains
+0 to 6 are clocked by ``clk``. Chain 7 ends on the ring node's registers behind a
 lockup latch, so ``scan_out[7]`` is timed against ``ring_clk``.
 
 .. list-table::
@@ -530,12 +554,17 @@ Hold ``rst_n`` and ``ring_rst_n`` high for the whole shift. With
 synchronizers, and the shift constraints hold them at 1 by case analysis
 instead of timing their recovery and removal.
 
-The sign-off of ``kit2`` (``signoff-eco-5``) timed the shift mode with
+The shift figures of the new ``kit2`` are not yet recorded. The sign-off of
+release 1.0.1's ``kit2`` (``signoff-eco-5``) timed the shift mode with
 earlier constraints, which bounded the hop without clock latency and checked
 neither its hold nor the removal of the resets, so its shift figures leave
 the hop out. Its worst scan paths at the slow corner had 18.978 ns
-(``scan_out[2]``) and 21.793 ns (``scan_in[0]``) of setup slack. No test
-patterns come with the block.
+(``scan_out[2]``) and 21.793 ns (``scan_in[0]``) of setup slack. The
+sign-off of the base ``closing2`` (``signoff-10``) timed the hop with the
+present constraints, and its worst shift setup path, from
+``scan_lockup_latch_7`` to the first ``ring_clk`` flop of chain 7, had
+15.351 ns of slack at the slow corner. No test patterns come with the
+block.
 
 Ring
 ----
@@ -553,48 +582,55 @@ interface document (Ring).
 
 The ring ports have 18 ns of the 40 ns period on each side of the block,
 counted from the mean ``ring_clk`` arrival of 0.473 ns at the slow corner
-(``signoff-eco-5``).
+on release 1.0.1's ``kit2`` (``signoff-eco-5``).
 
 Channel estimate unit
 ---------------------
 
-``kit2`` takes the channel estimate of each estimate beat in whole sample
-units. It holds three faults that the RTL after 1.0.1 mends (verification
-guide, Known faults). A block that cuts another in its data phase can be
-decoded with the cut block's carriers mixed in or hang the decoder until
-``rst_n``, a block that follows an early end of the re-estimation sweep can
-hang it too, and whole-unit estimates lose bits at 1024-QAM and at 256-QAM
-on gains that are not whole numbers of sample units. The mended RTL takes the
-estimate in units of 2\ :sup:`-F` sample units, with ``F = ceil(b/2) - 1``
-for the carrier's tone-map loading ``b``, F = 0 for b = 0 to 2 and F = 4 for
-a loading above 10 (interface, FFT beats). An FFT block for a
-layout of the mended RTL therefore scales each carrier's estimate by
-2\ :sup:`F` before it rounds it, and one for ``kit2`` does not. No layout of
-the mended RTL is handed over yet.
+Release 1.0.1 takes the channel estimate of each estimate beat in whole
+sample units. It holds three faults that the mended RTL removes
+(verification guide, Known faults). A block that cuts another in its data
+phase can be decoded with the cut block's carriers mixed in or hang the
+decoder until ``rst_n``, a block that follows an early end of the
+re-estimation sweep can hang it too, and whole-unit estimates lose bits at
+1024-QAM and at 256-QAM on gains that are not whole numbers of sample units.
+The mended RTL takes the estimate in units of 2\ :sup:`-F` sample units,
+with ``F = ceil(b/2) - 1`` for the carrier's tone-map loading ``b``, F = 0
+for b = 0 to 2 and F = 4 for a loading above 10 (interface, FFT beats). The
+``kit2`` handed over is a layout of the mended RTL, so the FFT block must
+scale each carrier's estimate by 2\ :sup:`F` before it rounds it. An FFT
+block for release 1.0.1 does not.
 
 Known limits and open items
 ---------------------------
 
-These hold for ``kit2``, releases 1.0 and 1.0.1.
+These hold for the new ``kit2``.
 
-* The block is not signed off. Its complete sign-off (``signoff-eco-5``)
-  passed 29 checks, among them setup, hold, electrical, lvs, rtl, IR and DRC with every rule set, and ended SIGNOFF OPEN on the mutant item alone. The benches catch 24 of 30 mutants against the 26 needed
-  (``signoff/pending``), and the release runs (``release-eco-1``,
-  ``release-eco-2``) fail on
-  that item alone. None of this changes what the chip must provide.
-* Setup is met by 0.010 ns at the slow corner, on paths inside the
-  re-estimator's even lane. No port path is near its budget (see Port
-  budgets), so the margin does not move the chip's constraints, but a
-  derate larger than the sign-off's 5% would show misses there.
+* The block is not signed off. The verdict of its complete sign-off
+  (``signoff-eco-6``) is not yet recorded. Its base ``closing2`` passed 27
+  checks, among them setup, hold, electrical, lvs, rtl, IR and DRC with
+  every rule set, and ended SIGNOFF OPEN on the mutant and size items
+  (``signoff-10``). The benches catch 25 of 30 mutants of the mended RTL
+  against the 26 needed, and synthesis gives 136,123 cells as the size check
+  counts them against the 51,000 it allows (``signoff/pending``). None of
+  this changes what the chip must provide.
+* The setup margin of the new ``kit2`` is not yet recorded. Its base
+  ``closing2`` meets setup by 0.331 ns at the slow corner (``signoff-10``),
+  and release 1.0.1's ``kit2`` met it by 0.010 ns (``signoff-eco-5``). A
+  derate larger than the sign-off's 5% would show misses first on the
+  paths of least margin.
 * The sign-off's IR-drop check feeds the block at the crossings of the
   chip's assumed TopMetal2 straps with ideal supplies, and leaves out the
   drop in TopMetal2 and TopVia2 (see Power).
 * The timing models carry no on-chip variation derate (see Views), and the
   hand-off check compares setup arcs and the late clock-to-output only.
 * The SRAM clock leads and the hold buffers on SRAM inputs miss their
-  targets (``signoff/pending``). At the slow corner the leads of ``u_ext1``
-  port A (0.726 ns), port B (1.088 ns) and ``u_llr1`` (0.758 ns) lie outside
-  0.8 to 1.0 ns, at the fast corner ``u_ext1`` port A (0.270 ns) and
-  ``u_llr1`` (0.292 ns) lie below 0.3 ns, and two hold buffers drive SRAM
-  inputs (``make targets-check`` with the sign-off's extraction of
-  ``kit2``). The sign-off's setup and hold checks on these paths passed.
+  targets (``signoff/pending``). On the base ``closing2``, with the
+  extraction of ``signoff-10``, the leads of ``u_carrier0`` (0.688 ns),
+  ``u_carrier1`` (0.718 ns) and ``u_ext1`` port A (0.748 ns) lie outside
+  0.8 to 1.0 ns at the slow corner, the same three (0.267, 0.285 and
+  0.295 ns) lie below 0.3 ns at the fast corner, and two hold buffers drive
+  ``A_DIN[2]`` and ``A_DIN[9]`` of LLR bank 1 (``make targets-check``). The
+  kit ECO moves no clock tap, and the leads of the new ``kit2`` have not
+  been measured. The sign-off's setup and hold checks on these paths passed
+  on ``closing2``.
