@@ -106,12 +106,11 @@ beside its sign-off).
      - the instances that the closing ECO touched in ``closing2`` against
        the flow's final database, by set (with ``kit`` and ``kit2``)
 
-On release 1.0.1's ``kit2`` (``handoff-3``) the three SPEF files equalled
-the sign-off's own extraction line for line, apart from the date, and the
-two SDC files equalled the constraints that the sign-off read at the slow
-corner, apart from the unit of the loads (pF in the views, fF in the
-sign-off's copy). The views of the new ``kit2`` have not yet been compared
-with its sign-off's files. Each timing
+In ``handoff-7`` the three SPEF files equal the extraction of
+``signoff-eco-6`` line for line (6,325,252 lines each), apart from the date,
+and the two SDC files equal the constraints that the sign-off read at the
+slow corner (485 lines for ``func``, 509 for ``shift``), apart from the
+unit of the loads (pF in the views, fF in the sign-off's copy). Each timing
 model is written in an OpenROAD session that loads one corner and that
 corner's own SPEF, because with several corners loaded the fast model would
 get the slow clock-to-output. Read the models with these properties in mind:
@@ -190,9 +189,8 @@ compares the models with the sign-off's own timing in the folder that
 clock-to-output and one setup arc and the same path in the sign-off's
 reports. On release 1.0.1's ``kit2`` all 24 arcs agreed within 0.069 ns,
 against a tolerance of 0.08 ns (``handoff-4``). The check has not yet been
-run on the views of the new ``kit2``, since it reads the timing of
-``signoff-eco-6``. The run record Hand-off views explains the mapping and
-the tolerance.
+run on the views of the new ``kit2`` against ``signoff-eco-6``. The run
+record Hand-off views explains the mapping and the tolerance.
 
 Pins
 ----
@@ -202,12 +200,10 @@ shapes of 0.2 by 0.8 um, and west pins are Metal3 shapes of 0.8 by 0.2 um.
 Positions are the pin centres along the edge, from the south-west corner of
 the outline. The table was written by ``flow/scripts/pin_table.py`` from the
 abstract of ``kit2`` (``handoff-7``), and it equals that of release 1.0.1.
-The ECO was not allowed to move ports, pins or the outline. ``make
-kit-check`` found 0 of 151 ports on another net than in the base database
-``closing2`` (after ``kit2-2``). The sign-off's ``frozen`` check, which
-compares ports, pins and outline with those of ``closing2``, passed on
-release 1.0.1's ``kit2`` (``signoff-eco-5``), and its result on the new
-``kit2`` is not yet recorded.
+The ECO was not allowed to move ports, pins or the outline, and the
+sign-off's ``frozen`` check found them equal to those of the base database
+``closing2`` (4 of 4 items, ``signoff-eco-6``). ``make kit-check`` also
+found 0 of 151 ports on another net.
 
 .. list-table::
    :header-rows: 1
@@ -246,9 +242,8 @@ Clocks
 In the functional mode ``clk`` and ``ring_clk`` are asynchronous to each
 other, and in the shift mode they share one waveform (see Scan). The mean
 arrival is
-the mean over the registers that each clock reaches (14,344 for ``clk`` and
-106 for ``ring_clk`` on release 1.0.1's ``kit2``), as the sign-off measures
-it, without derate.
+the mean over the registers that each clock reaches (14,573 for ``clk`` and
+106 for ``ring_clk``), as the sign-off measures it, without derate.
 
 .. list-table::
    :header-rows: 1
@@ -264,25 +259,23 @@ it, without derate.
      - 40 ns
      - 0.25 ns, 0.05 ns
      - 150 fF
-     - 2.796, 1.806, 1.246 ns
+     - 2.793, 1.808, 1.248 ns
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - 40 ns
      - 1.2 ns, 0.05 ns
      - 33 fF
-     - 0.473, 0.301, 0.204 ns
+     - 0.449, 0.284, 0.193 ns
 
 Periods and uncertainties are those of ``constraints/func.sdc`` and
-``constraints/shift.sdc``, and the pin capacitances are from the slow model
-of ``handoff-7``. The mean arrivals and the driver figures below are still
-those of release 1.0.1's ``kit2`` (``signoff-eco-5``), since those of the
-new ``kit2`` are not yet recorded. The sign-off drove
+``constraints/shift.sdc``, the mean arrivals are from ``signoff-eco-6``, and
+the pin capacitances from the slow model of ``handoff-7``. The sign-off drove
 each clock pin with ``sg13g2_buf_4``, which gave ``clk`` a transition of
-0.238 ns and a delay of 0.198 ns into the pin at the slow corner, with the
-late derate. The mean arrivals count from the clock
+0.250 ns and a delay of 0.209 ns into the pin at the slow corner, with the
+late derate (``signoff-eco-6``). The mean arrivals count from the clock
 source ahead of that driver, so they include its delay. Without derate that
-delay is 0.189 ns for ``clk`` and 0.055 ns for ``ring_clk`` at the slow
-corner, so the mean arrivals from the pin are 2.607 ns and 0.418 ns there.
+delay is 0.199 ns for ``clk`` and 0.044 ns for ``ring_clk`` at the slow
+corner, so the mean arrivals from the pin are 2.594 ns and 0.405 ns there.
 The models assume an ideal transition at the pin.
 
 Balance the chip's tree so that the FFT and MAC registers on the other side
@@ -296,8 +289,7 @@ without derate (``handoff-7``).
 The registers behind the ports are clocked close to the mean. The
 sign-off's ``clocks`` check holds each register on a port path within 0.5 ns
 of the mean arrival for ``clk`` and within 1.2 ns for ``ring_clk`` at every
-corner. It passed 16 of 16 items on release 1.0.1's ``kit2``
-(``signoff-eco-5``) and on the base ``closing2`` (``signoff-10``).
+corner. It passed 16 of 16 items on ``kit2`` (``signoff-eco-6``).
 
 Resets
 ------
@@ -319,9 +311,8 @@ reaches to 8 ns, not counting clock latency, and drop the removal check,
 because the synchronizers retime the release. In test mode (``scan_mode``
 high) the synchronizers are bypassed, and the shift constraints hold both
 resets released instead of timing them (see Scan). At the slow
-corner the worst reset paths of release 1.0.1's ``kit2`` left 4.611 ns
-(``rst_n``) and 7.132 ns (``ring_rst_n``) of that bound (``signoff-eco-5``).
-The timing models turn
+corner the worst reset paths left 4.576 ns (``rst_n``) and 7.133 ns
+(``ring_rst_n``) of that bound (``signoff-eco-6``). The timing models turn
 the bound into setup arcs of ``rst_n`` against ``clk`` and ``ring_clk`` and
 of ``ring_rst_n`` against ``ring_clk`` (-2.207, +0.079 and -0.010 ns at the
 slow corner, ``handoff-7``). Where the chip's reset is asynchronous to these
@@ -392,10 +383,8 @@ follows from the budgets:
   neighbour's capture register must not be clocked later than the block's
   mean arrival.
 
-The worst port paths of the new ``kit2`` are not yet recorded, so the table
-gives those of release 1.0.1's ``kit2`` in ``signoff-eco-5`` (``func`` mode,
-setup at the slow corner, hold at the fast corner), which show the room that
-was left inside that block:
+The worst port paths in ``signoff-eco-6`` (``func`` mode, setup at the slow
+corner, hold at the fast corner) show the room left inside the block:
 
 .. list-table::
    :header-rows: 1
@@ -406,30 +395,29 @@ was left inside that block:
      - Hold, input
      - Hold, output
    * - ``fft``
-     - 2.470 ns (``fft_data[63]``)
-     - 3.360 ns (``fft_ready``)
-     - 0.035 ns (``fft_data[10]``)
-     - 0.377 ns (``fft_ready``)
+     - 1.496 ns (``fft_data[63]``)
+     - 3.184 ns (``fft_ready``)
+     - 0.041 ns (``fft_data[3]``)
+     - 0.424 ns (``fft_ready``)
    * - ``mac``
-     - 1.534 ns (``mac_ready``)
-     - 3.201 ns (``mac_valid``)
-     - 0.040 ns (``mac_ready``)
-     - 0.240 ns (``mac_data[18]``)
+     - 1.596 ns (``mac_ready``)
+     - 3.203 ns (``mac_status[3]``)
+     - 0.108 ns (``mac_ready``)
+     - 0.182 ns (``mac_data[9]``)
    * - ``ring``
-     - 18.446 ns (``ring_in[0]``)
-     - 20.114 ns (``ring_out[4]``)
-     - 0.082 ns (``ring_in_start``)
-     - 0.152 ns (``ring_out[3]``)
+     - 18.663 ns (``ring_in[0]``)
+     - 20.182 ns (``ring_out[6]``)
+     - 0.115 ns (``ring_in_start``)
+     - 0.144 ns (``ring_out[7]``)
    * - ``scan``
-     - 2.793 ns (``scan_in[0]``)
-     - 1.561 ns (``scan_out[2]``)
-     - 0.054 ns (``scan_in[7]``)
-     - 0.223 ns (``scan_out[7]``)
+     - 2.790 ns (``scan_in[1]``)
+     - 2.188 ns (``scan_out[3]``)
+     - 0.064 ns (``scan_in[5]``)
+     - 0.162 ns (``scan_out[7]``)
 
-Every port of release 1.0.1's ``kit2`` met its budget at every corner. The
-hold margins at the inputs were small (0.035 to 0.082 ns at fast), so a
-neighbour that launches before the block's mean clock arrival takes them
-away first.
+Every port meets its budget at every corner. The hold margins at the inputs
+are small (0.041 to 0.115 ns at fast), so a neighbour that launches before
+the block's mean clock arrival takes them away first.
 
 Power
 -----
@@ -440,17 +428,13 @@ edges of the VSS straps lie at x = 19.28 + 75.6 n um and those of the VDD
 straps at x = 27.28 + 75.6 n um, for n = 0 to 62 (abstract of ``handoff-7``),
 where they lay in release 1.0.1. The block's grid joins them down to the
 Metal1 cell rails and, through Metal5 straps, to the SRAMs' supply pins. The
-sign-off's ``grid`` check passed on release 1.0.1's ``kit2``
-(``signoff-eco-5``) and on the base ``closing2`` (``signoff-10``).
+sign-off's ``grid`` check passed on ``kit2`` (``signoff-eco-6``).
 
-The power and IR figures of the new ``kit2`` are not yet recorded. Its base
-``closing2`` used 135.4 mW on the workload at the typical corner, about
-113 mA at 1.2 V on average, and, fed from the chip's assumed TopMetal2
-straps below, the sign-off's ``ir`` check found a static drop of 0.053% on
-VDD (0.64 mV) and 0.059% on VSS (0.71 mV) at worst (``signoff-10``).
-Release 1.0.1's ``kit2`` used 138.8 mW, about 116 mA (``signoff-eco-5``),
-and its release run read 0.059% on VDD (0.71 mV) and 0.090% on VSS
-(1.08 mV) with the same feed (``release-eco-2``). The chip must provide:
+The workload used 138.4 mW at the typical corner, about 115 mA at
+1.2 V on average (``signoff-eco-6``). Fed from the chip's assumed TopMetal2
+straps below, the sign-off's ``ir`` check found a static drop of 0.052% on
+VDD (0.62 mV) and 0.061% on VSS (0.73 mV) at worst (``signoff-eco-6``).
+The chip must provide:
 
 * Horizontal TopMetal2 straps across the block that cross every TopMetal1
   strap, with TopVia2 at each crossing of a strap of the same net.
@@ -485,8 +469,7 @@ which took 26 to 34 minutes with 4 threads (``ir-feed-1`` to
 
 The feed points are ideal, so your drop in TopMetal2 and TopVia2 comes on
 top and will limit the pitch in practice. As an estimate from the kit's
-0.0145 ohm per square and the current of release 1.0.1's ``kit2``
-(``signoff-eco-5``), a 10 um strap
+0.0145 ohm per square and the current of ``signoff-eco-6``, a 10 um strap
 that carries an eighth of the block's current, held at the supply at both
 ends of the block, drops about 12 mV (1.0%) along its 4,748 um. With one
 strap per net it would drop about 100 mV, well over the limit.
@@ -506,14 +489,13 @@ chip decides the halo around it.
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. On the base
-``closing2`` of the mended RTL chains 0 to 5 hold 1,835 flops and chains 6
-and 7 hold 1,834 each, and all eight shifted correctly
-(``tests/scan_shift/run.sh`` on its database, after ``signoff-10``). The
-same test on the new ``kit2`` is not yet recorded. On release 1.0.1's
-``kit2`` it passed as on that release's base (``scan-shift-kit2``). Chains
-0 to 6 are clocked by ``clk``. Chain 7 ends on the ring node's registers behind a
-lockup latch, so ``scan_out[7]`` is timed against ``ring_clk``.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 hold
+1,835 flops and chains 6 and 7 hold 1,834 each, and all eight shifted
+correctly on ``kit2`` (``tests/scan_shift/run.sh`` on its database, in
+``build/scan_shift_kit2`` after ``signoff-eco-6``) as on the base
+``closing2``. Chains 0 to 6 are clocked by ``clk``. Chain 7 ends on the ring
+node's registers behind a lockup latch, so ``scan_out[7]`` is timed against
+``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -554,17 +536,14 @@ Hold ``rst_n`` and ``ring_rst_n`` high for the whole shift. With
 synchronizers, and the shift constraints hold them at 1 by case analysis
 instead of timing their recovery and removal.
 
-The shift figures of the new ``kit2`` are not yet recorded. The sign-off of
-release 1.0.1's ``kit2`` (``signoff-eco-5``) timed the shift mode with
-earlier constraints, which bounded the hop without clock latency and checked
-neither its hold nor the removal of the resets, so its shift figures leave
-the hop out. Its worst scan paths at the slow corner had 18.978 ns
-(``scan_out[2]``) and 21.793 ns (``scan_in[0]``) of setup slack. The
-sign-off of the base ``closing2`` (``signoff-10``) timed the hop with the
-present constraints, and its worst shift setup path, from
-``scan_lockup_latch_7`` to the first ``ring_clk`` flop of chain 7, had
-15.351 ns of slack at the slow corner. No test patterns come with the
-block.
+The sign-off of ``kit2`` (``signoff-eco-6``) timed the shift mode with these
+constraints. The hop from ``scan_lockup_latch_7`` to the first ``ring_clk``
+flop of chain 7 had 15.196 ns of setup slack at the slow corner and
+21.218 ns of hold slack at the fast corner, and the worst scan port paths at
+the slow corner had 19.605 ns (``scan_out[3]``) and 21.790 ns
+(``scan_in[1]``) of setup slack. The sign-off of release 1.0.1's ``kit2``
+(``signoff-eco-5``) had timed the shift mode with earlier constraints, which
+left the hop out. No test patterns come with the block.
 
 Ring
 ----
@@ -581,8 +560,8 @@ and ``ring_out`` stay low. The registers and the frame rules are in the
 interface document (Ring).
 
 The ring ports have 18 ns of the 40 ns period on each side of the block,
-counted from the mean ``ring_clk`` arrival of 0.473 ns at the slow corner
-on release 1.0.1's ``kit2`` (``signoff-eco-5``).
+counted from the mean ``ring_clk`` arrival of 0.449 ns at the slow corner
+(``signoff-eco-6``).
 
 Channel estimate unit
 ---------------------
@@ -606,31 +585,28 @@ Known limits and open items
 
 These hold for the new ``kit2``.
 
-* The block is not signed off. The verdict of its complete sign-off
-  (``signoff-eco-6``) is not yet recorded. Its base ``closing2`` passed 27
-  checks, among them setup, hold, electrical, lvs, rtl, IR and DRC with
-  every rule set, and ended SIGNOFF OPEN on the mutant and size items
-  (``signoff-10``). The benches catch 25 of 30 mutants of the mended RTL
-  against the 26 needed, and synthesis gives 136,123 cells as the size check
-  counts them against the 51,000 it allows (``signoff/pending``). None of
-  this changes what the chip must provide.
-* The setup margin of the new ``kit2`` is not yet recorded. Its base
-  ``closing2`` meets setup by 0.331 ns at the slow corner (``signoff-10``),
-  and release 1.0.1's ``kit2`` met it by 0.010 ns (``signoff-eco-5``). A
-  derate larger than the sign-off's 5% would show misses first on the
-  paths of least margin.
+* The block is not signed off. Its complete sign-off (``signoff-eco-6``)
+  passed 28 checks, among them setup, hold, electrical, lvs, rtl, IR and
+  DRC with every rule set, and ended SIGNOFF OPEN on the mutant and size
+  items, as its base ``closing2`` did (``signoff-10``). The benches catch 25
+  of 30 mutants of the mended RTL against the 26 needed, and synthesis gives
+  136,123 cells as the size check counts them against the 51,000 it allows
+  (``signoff/pending``). None of this changes what the chip must provide.
+* Setup is met by 0.173 ns at the slow corner, on paths inside the SISO
+  cores' soft-output units (``u_soft_output``, ``signoff-eco-6``). No port
+  path is near its budget (see Port budgets), so the margin does not move
+  the chip's constraints, but a derate larger than the sign-off's 5% would
+  show misses there first.
 * The sign-off's IR-drop check feeds the block at the crossings of the
   chip's assumed TopMetal2 straps with ideal supplies, and leaves out the
   drop in TopMetal2 and TopVia2 (see Power).
 * The timing models carry no on-chip variation derate (see Views), and the
   hand-off check compares setup arcs and the late clock-to-output only.
 * The SRAM clock leads and the hold buffers on SRAM inputs miss their
-  targets (``signoff/pending``). On the base ``closing2``, with the
-  extraction of ``signoff-10``, the leads of ``u_carrier0`` (0.688 ns),
-  ``u_carrier1`` (0.718 ns) and ``u_ext1`` port A (0.748 ns) lie outside
-  0.8 to 1.0 ns at the slow corner, the same three (0.267, 0.285 and
-  0.295 ns) lie below 0.3 ns at the fast corner, and two hold buffers drive
-  ``A_DIN[2]`` and ``A_DIN[9]`` of LLR bank 1 (``make targets-check``). The
-  kit ECO moves no clock tap, and the leads of the new ``kit2`` have not
-  been measured. The sign-off's setup and hold checks on these paths passed
-  on ``closing2``.
+  targets (``signoff/pending``). At the slow corner the leads of
+  ``u_carrier0`` (0.688 ns), ``u_carrier1`` (0.730 ns) and ``u_ext1`` port A
+  (0.763 ns) lie outside 0.8 to 1.0 ns, at the fast corner the same three
+  (0.264, 0.287 and 0.297 ns) lie below 0.3 ns, and two hold buffers drive
+  SRAM inputs (``make targets-check`` with the extraction of
+  ``signoff-eco-6``). The sign-off's setup and hold checks on these paths
+  passed.
