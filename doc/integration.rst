@@ -187,10 +187,11 @@ well, and fails if its header line is missing or a row names an unknown set.
 compares the models with the sign-off's own timing in the folder that
 ``HANDOFF_SIGNOFF`` names. For each port group and corner it reads one
 clock-to-output and one setup arc and the same path in the sign-off's
-reports. On release 1.0.1's ``kit2`` all 24 arcs agreed within 0.069 ns,
-against a tolerance of 0.08 ns (``handoff-4``). The check has not yet been
-run on the views of the new ``kit2`` against ``signoff-eco-6``. The run
-record Hand-off views explains the mapping and the tolerance.
+reports. On ``kit2`` all 24 arcs agreed within 0.071 ns (the setup arc of
+``mac_ready`` at slow), against a tolerance of 0.08 ns, and both handed-off
+sign-off reports named their databases as they are (``handoff-7``, against
+``signoff-eco-6``). The run record Hand-off views explains the mapping and
+the tolerance.
 
 Pins
 ----
