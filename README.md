@@ -34,7 +34,7 @@ both shift clocks on one waveform and the resets held released
 
 The base's sign-off `signoff-10` ended SIGNOFF OPEN with 27 checks passed,
 DRC with every rule set clean, and open on the mutant shortfall and the
-size miss alone; `kit2`'s sign-off `signoff-eco-6` KIT2_VERDICT. Neither
+size miss alone; `kit2`'s sign-off `signoff-eco-6` ended SIGNOFF OPEN with 28 checks passed, DRC with every rule set clean, and open on the same two. Neither
 design is signed off (only SIGNOFF PASS is), and every open item stands in
 `signoff/pending` or in the list under Status. No release run has judged
 this layout: the last release is 1.0.1 (commit f36845d), which holds the
@@ -50,43 +50,43 @@ change. Its patch (`eco/demapper_done.patch`), script
 
 Figures of the base `closing2` come from its sign-off `signoff-10`
 (`make signoff-base` at 69557a5) and the own checks that ran inside it;
-those of `kit2` from `signoff-eco-6` (`make signoff-eco` at KIT2_COMMIT)
+those of `kit2` from `signoff-eco-6` (`make signoff-eco` at 1368446)
 and its own checks, or from the run named in the Run column.
 
 | Target | Specification | Handed-over design `kit2` | Base `closing2` | Run |
 | --- | --- | --- | --- | --- |
 | Block of 2,048 bits, slowest tone map measured | at most 11,000 cycles | 10,741, on maps with nearly every carrier at 10 bits; the bench run `workload` gives 10,628 | the same | `dense-map-1` (run record Slowest tone map); `workload` in each sign-off's `figures` |
-| Bench runs on RTL, synthesized and final netlists | every run passes | KIT2_BENCH | 16 of 16 bench items, among them `cuts` and the fractional cases; 24 of 24 gate-level items | `signoff-eco-6`, `signoff-10` (bench, gatesim) |
-| Coverage | 90% of lines and of branches | KIT2_COVERAGE | 99.83% of lines, 98.87% of branches | same (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | KIT2_MUTANTS | 25 of 30: missed; 17 of 20 | same (mutants); own proofs: 5, 25, 28 and 31 change no output, 12 is not equivalent and has neither a test nor a proof (`make proofs` inside `signoff-10`, every run as expected) |
+| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items, among them `cuts` and the fractional cases; 24 of 24 gate-level items | 16 of 16 bench items, among them `cuts` and the fractional cases; 24 of 24 gate-level items | `signoff-eco-6`, `signoff-10` (bench, gatesim) |
+| Coverage | 90% of lines and of branches | 99.83% of lines, 98.87% of branches | 99.83% of lines, 98.87% of branches | same (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30: missed; 17 of 20 | 25 of 30: missed; 17 of 20 | same (mutants); own proofs: 5, 25, 28 and 31 change no output, 12 is not equivalent and has neither a test nor a proof (`make proofs` inside `signoff-10`, every run as expected) |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | | -0.08 ns, TNS -0.12 ns (calibrated wire RC) | `place-6` (run record Layout of the mended RTL) |
-| Setup, every mode, slow corner, routed | met | KIT2_SETUP | met; +0.331 ns in `func`, +15.351 ns in `shift` | `signoff-eco-6`, `signoff-10` (slack) |
-| Hold, every mode, fast corner, routed | met | KIT2_HOLD | met; +0.042 ns in both modes | same |
-| Recovery and removal | met in `func`; the resets are held released in `shift` | KIT2_RECOVERY | met; recovery +3.705 ns and removal +0.628 ns at slow, removal +0.223 ns at fast | same (slack) |
-| Scan hop of chain 7 (`clk` to `ring_clk`), shift mode | timed with clock latency, met | KIT2_HOP | setup +15.351 ns at slow, hold +21.168 ns at fast | same, the sign-off's `sta.tsv` of `shift` |
-| Slew, capacitance, fanout | Liberty and SDC limits | KIT2_ELECTRICAL | met, 19 of 19 items | same (electrical) |
+| Setup, every mode, slow corner, routed | met | met; +0.173 ns in `func`, +15.196 ns in `shift` | met; +0.331 ns in `func`, +15.351 ns in `shift` | `signoff-eco-6`, `signoff-10` (slack) |
+| Hold, every mode, fast corner, routed | met | met; +0.040 ns in both modes | met; +0.042 ns in both modes | same |
+| Recovery and removal | met in `func`; the resets are held released in `shift` | met; recovery +3.677 ns and removal +0.640 ns at slow, removal +0.225 ns at fast | met; recovery +3.705 ns and removal +0.628 ns at slow, removal +0.223 ns at fast | same (slack) |
+| Scan hop of chain 7 (`clk` to `ring_clk`), shift mode | timed with clock latency, met | setup +15.196 ns at slow, hold +21.218 ns at fast | setup +15.351 ns at slow, hold +21.168 ns at fast | same, the sign-off's `sta.tsv` of `shift` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | met, 19 of 19 items | same (electrical) |
 | Synthesized cells | about 34,000 (estimate); the size check allows 1.5 times | 145,122: missed | 145,122: missed | same (size), `synth_cells` |
 | Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-10` (goals); `signoff-eco-6` (frozen) |
 | Starting utilization | 52% | 53.29%: missed | 53.29%: missed | targets check inside `signoff-10`; floorplan check of `place-6` |
-| Static IR drop, fed from the chip's assumed TopMetal2 straps (10 um, 150 um per net, 504 points a rail) | 3% per rail | KIT2_IR | passed; 0.053% (VDD, 0.64 mV) and 0.059% (VSS, 0.71 mV) | same (ir) |
-| Power, workload at typical | reported | KIT2_POWER | 135.43 mW | same (power) |
-| DRC | clean | KIT2_DRC | passed, every rule set, 0 markers (5,863 s) | same (drc) |
-| LVS, antennas, routing | clean | KIT2_LVS | passed; lvs 13 of 13, routing 6 of 6, 0 router violations | same |
-| Equivalence, final to synthesized | proved | KIT2_EQUIV | passed | same (equiv) |
-| Final netlist to RTL | proved | KIT2_RTL | 7 of 7; 33 of 47,355 compare points rest on 20,000 random cycles | same (rtl) |
-| Clock-domain crossings | listed schemes | KIT2_CROSSINGS | passed, 7 of 7 | same (crossings) |
-| Netlist structure | no undriven or fighting nets | KIT2_STRUCTURE | 7 of 7 | same (structure) |
+| Static IR drop, fed from the chip's assumed TopMetal2 straps (10 um, 150 um per net, 504 points a rail) | 3% per rail | passed; 0.052% (VDD, 0.62 mV) and 0.061% (VSS, 0.73 mV) | passed; 0.053% (VDD, 0.64 mV) and 0.059% (VSS, 0.71 mV) | same (ir) |
+| Power, workload at typical | reported | 138.37 mW | 135.43 mW | same (power) |
+| DRC | clean | passed, every rule set, 0 markers (5,684 s) | passed, every rule set, 0 markers (5,863 s) | same (drc) |
+| LVS, antennas, routing | clean | passed; lvs 13 of 13, routing 7 of 7, 0 router violations | passed; lvs 13 of 13, routing 6 of 6, 0 router violations | same |
+| Equivalence, final to synthesized | proved | passed | passed | same (equiv) |
+| Final netlist to RTL | proved | 7 of 7; 34 of 47,355 compare points rest on 20,000 random cycles | 7 of 7; 33 of 47,355 compare points rest on 20,000 random cycles | same (rtl) |
+| Clock-domain crossings | listed schemes | passed, 7 of 7 | passed, 7 of 7 | same (crossings) |
+| Netlist structure | no undriven or fighting nets | 7 of 7 | 7 of 7 | same (structure) |
 | SRAM clock lead (design review, R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.688 to 0.942 ns at slow (`u_carrier0` 0.688, `u_carrier1` 0.730, `u_ext1` A 0.763 ns under 0.8) and 0.264 to 0.418 ns at fast (the same three under 0.3): missed | 0.688 to 0.929 ns at slow (three pins under 0.8) and 0.267 to 0.408 ns at fast (three under 0.3): missed | targets check with each design's sign-off extraction |
 | Hold buffers on SRAM inputs | none | 2 (LLR bank 1, A_DIN[2] and A_DIN[9]): missed | 2 (LLR bank 1, A_DIN[2] and A_DIN[9]): missed | same |
 | Zone C local density (design review, R4) | below 65% | 63.4% | 60.7% | same |
 | Port register skew | within the clock's setup uncertainty | 0.173 ns (`fft_*`), 0.045 ns (`mac_*`), 0.016 ns (`ring_*`) at slow | 0.167 ns (`fft_*`), 0.039 ns (`mac_*`), 0.017 ns (`ring_*`) at slow | same |
-| Scan chains shift | every chain | KIT2_SCAN | 8 of 8 | `make scan-shift` in each sign-off part |
+| Scan chains shift | every chain | 8 of 8 | 8 of 8 | `make scan-shift` in each sign-off part |
 | Control outputs after reset, four-state | never X or Z | | none at 4,589 `clk` and 956 `ring_clk` edges (synthesized netlist, common to both) | `make four-state` inside `signoff-10` |
 | Kit update: barred cells | none left | 0 of 27,485 (25,295 swapped in place, 2,190 removed) | | `make eco-check` on `kit2` (`kit2-2`) |
 | Kit update: touched cells | under 4% of the base's instances | 509, 0.32% of 157,023 | | same |
 | Kit update: macros, pins, outline | unchanged | unchanged | | `make eco-check`; `signoff-eco-6` (frozen) |
 | Instances that each ECO touched | listed in the hand-off | 32,574 rows against `closing2` (`tdec_touched.csv`) | 661 rows, 320 cells (0.20%), against the flow's final database (`tdec_touched_closing2.csv`) | `make eco-check`, `make closing-touched` |
-| Hand-off views against the sign-off | agree with the sign-off's timing | KIT2_HANDOFF | | `handoff-7` (run record Hand-off views) |
+| Hand-off views against the sign-off | agree with the sign-off's timing | 24 of 24 arcs within the check's 0.08 ns, largest 0.071 ns; both handed-off sign-off reports judge their databases as they are | | `handoff-7` (run record Hand-off views) |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
 single flat level with no partition. Both configurations take the feed points
@@ -153,7 +153,7 @@ Open, each with its figure in `signoff/pending` or the table above:
   `eco-kit-6`). The two antenna rounds are the share that could be cut
   (run record Rebuild from a clean checkout); no cut is made.
 - The sign-off's rtl check rests 33 of 47,355 compare points on `closing2`
-  KIT2_RTL_POINTS, in the re-estimator's even lane, on 20,000 random cycles
+  and 34 on `kit2`, in the re-estimator's even lane, on 20,000 random cycles
   rather than a full proof (`signoff-10`, `signoff-eco-6`).
 - The testbench's weaknesses: the early-end hang is reproduced only under
   the input gaps of seeds 4, 6 and 8 (`make early-end` runs ten seeds); the
@@ -326,13 +326,13 @@ run `rebuild-1` to `rebuild-3`):
 | Kit ECO, first pass (most of it rerouting about 48,000 nets) | 6 | 1 h 34 min, beside the base's sign-off | `eco-kit-6` | 3 h 21 min (3 h 8 min) | `eco-kit-5` |
 | Kit ECO, second pass (with its antenna rounds) | 6 | 45 min | `kit2-2` | 2 h 50 min (2 h 42 min) | `kit2-1` |
 | Sign-off of `closing2`, every DRC rule set, with its own checks | 8 | 1 h 50 min (DRC 1 h 38 min) | `signoff-10` | 3 h 20 min (3 h 37 min) | `signoff-9` |
-| Sign-off of `kit2`, every DRC rule set, with its own checks | 8 | KIT2_SIGNOFF_TIME | `signoff-eco-6` | 2 h 53 min (2 h 42 min) | `signoff-eco-5` |
+| Sign-off of `kit2`, every DRC rule set, with its own checks | 8 | 1 h 37 min (DRC 1 h 35 min) | `signoff-eco-6` | 2 h 53 min (2 h 42 min) | `signoff-eco-5` |
 | Release run of `closing2` (main DRC rule sets) | 6 | not run | | 50 min (56 min) | `release-base-1` |
 | Release run of `kit2` (main DRC rule sets) | 8 | not run | | 47 min (44 min) | `release-eco-1` |
 
 The kit ECO runs beside the base's sign-off, so the longest chain of `make
 signoff` from an empty build folder is the flow, the closing ECO, both kit
-ECO passes with their extractions and the kit line's sign-off: KIT2_CHAIN
+ECO passes with their extractions and the kit line's sign-off: about 6 h 30 min
 on the mended line's machine, and 13 h 55 min for release 1.0.1's line
 (`rebuild-1` to `rebuild-3`, 17 h 32 min of stage time in all). A part that
 waits on the lock for another's sign-off takes that much longer: on the
