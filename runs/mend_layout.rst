@@ -327,4 +327,69 @@ routed with 0 violations after its antenna rounds, and ended after 2,675 s
    PASS 32574 touched instances written to build/signoff/touched_kit2.csv
    ECO CHECK PASS (0 failed)
 
-KIT2_SIGNOFF_SECTION
+Kit line sign-off and hand-off
+------------------------------
+
+``signoff-eco-6`` (``make signoff-eco`` at 1368446, started by hand once
+``kit2`` was built, since the first ``make signoff`` had stopped its eco part
+with the waiting pass) judged ``kit2`` with every DRC rule set and ended
+SIGNOFF OPEN after 5,820 s with its own checks, open on the mutant shortfall
+and the size miss alone:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 409 s
+   PASS  slack        36 of 36 items passed, 546 s
+   PASS  drc          3 of 3 items passed, 5684 s
+   SIGNOFF OPEN tdec_eco (not signed off): 28 passed; open: mutants, size; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``kit2``, ``signoff-eco-6``
+     - ``closing2``, ``signoff-10``
+   * - setup, ``func``, slow
+     - +0.173 ns
+     - +0.331 ns
+   * - setup, ``shift``, slow (chain 7's hop)
+     - +15.196 ns
+     - +15.351 ns
+   * - hold, both modes, fast
+     - +0.040 ns
+     - +0.042 ns
+   * - hold of chain 7's hop, fast
+     - +21.218 ns
+     - +21.168 ns
+   * - IR drop, VDD and VSS
+     - 0.052% and 0.061%
+     - 0.053% and 0.059%
+   * - power, workload at typical
+     - 138.37 mW
+     - 135.43 mW
+   * - rtl compare points on random cycles
+     - 34 of 47,355
+     - 33 of 47,355
+
+Its own checks passed: ``make kit-check`` (0 of 157,078 base nets missing,
+0 of 151 ports on another net), ``make eco-check`` as above and the scan
+shift of ``kit2`` (8 of 8 chains). The targets check on ``kit2`` with this
+run's extraction (``make targets-check FINAL_VARIANT=kit2
+SIGNOFF_RC=build/signoff/tdec_eco/parasitics``) was open on its pending rows
+only: the same three SRAM clock pins outside their lead (0.688, 0.730 and
+0.763 ns at slow, 0.264, 0.287 and 0.297 ns at fast), the same 2 hold
+buffers, zone C at 63.4%.
+
+``handoff-7`` (``make -j2`` of the views on ``kit2`` beside the sign-off,
+then ``make handoff`` and ``make handoff-check``) wrote every view and
+copied both sign-off reports and both touched lists:
+
+.. code-block:: text
+
+   Read build/tdec/handoff/kit2/tdec_signoff.json: sign-off of tdec_eco, SIGNOFF OPEN, on build/tdec/results/ihp-sg13g2/tdec/kit2/6_final.odb as it is
+   Read build/tdec/handoff/kit2/tdec_signoff_closing2.json: sign-off of tdec, SIGNOFF OPEN, on build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb as it is
+   Tolerance 0.080 ns
+   PASS 24 arcs compared, 0 failures
+
+The largest difference was 0.071 ns, on the setup arc of ``mac_ready`` at
+slow. No release run has judged this layout.

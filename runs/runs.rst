@@ -785,6 +785,65 @@ sign-off's own extraction at each corner.
      -
      -
      - lock, constrained 19 of 19, exceptions 3 of 3, sdc 23 of 23 passed
+   * - ``closing2-4``
+     - c30d45a, variant ``closing2``
+     - the closing ECO's second pass again, with ``eco::fix_electrical``
+       after ``repair_design`` (``make eco-closing2`` inside ``make
+       signoff``)
+     - +0.155 (ECO reading); +0.31 in the final report
+     - 0
+     - +0.042 (ECO reading)
+     -
+     - 0 routing and 0 antenna violations (flow)
+     - 1,394 s; 3 buffers on three SRAM outputs over 64 fF, 9 hold
+       buffers; see the run record Layout of the mended RTL
+   * - ``signoff-10``
+     - 69557a5, variant ``closing2`` of ``closing2-4``
+     - ``make signoff-base`` (``signoff run signoff/tdec.toml -j 8
+       --record`` and the own checks)
+     - +0.331 (``func``), +15.351 (``shift``)
+     - 0
+     - +0.042
+     -
+     - passed, every rule set
+     - SIGNOFF OPEN, 27 passed, open on mutants and size; scan shift 8 of
+       8, four-state, proofs, targets check open on its rows only,
+       closing-touched 661 rows; 6,593 s
+   * - ``eco-kit-6``
+     - 69557a5, variant ``kit``
+     - the kit ECO's first pass on ``closing2-4`` (6 threads, beside
+       ``signoff-10``)
+     - +0.101 (ECO's routed reading)
+     - 0
+     - +0.025 (same)
+     -
+     - 0 routing and 0 antenna violations (flow)
+     - 27,485 barred instances replaced, 0 left; 48,704 nets rerouted;
+       ``eco-check`` PASS, 404 touched (0.26%); 5,637 s
+   * - ``kit2-2``
+     - 1368446, variant ``kit2``
+     - the kit ECO's second pass (``make eco-kit2
+       SIGNOFF_ONE_AT_A_TIME=``, started by hand)
+     - +0.093 (ECO reading); +0.21 in the final report
+     - 0
+     - +0.040 (ECO reading)
+     -
+     - 0 routing and 0 antenna violations (flow)
+     - 58 electrical and 15 hold buffers; ``kit-check`` and ``eco-check``
+       PASS, 509 touched (0.32%), 32,574 rows; 2,675 s
+   * - ``signoff-eco-6``, ``handoff-7``
+     - 1368446, variant ``kit2``
+     - ``make signoff-eco`` (``signoff run signoff/tdec_eco.toml -D
+       variant=kit2 -j 8 --record`` and the own checks); the hand-off views,
+       ``make handoff`` and ``make handoff-check``
+     - +0.173 (``func``), +15.196 (``shift``)
+     - 0
+     - +0.040
+     -
+     - passed, every rule set
+     - SIGNOFF OPEN, 28 passed, open on mutants and size; scan shift 8 of
+       8; 5,820 s; hand-off check 24 of 24 arcs within 0.071 ns, both
+       sign-off reports on their databases
 
 Records
 -------
