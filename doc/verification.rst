@@ -393,8 +393,9 @@ Known faults
 ------------
 
 The RTL mends the three faults of the table. The frozen RTL and the layouts
-built from it (``closing2``, ``kit2``) carry all three, and ``kit3``, whose
-ECO takes only the ``done`` change below, carries the last two.
+of release 1.0.1 built from it (``closing2``, ``kit2``) carry all three, and
+``kit3``, whose ECO takes only the ``done`` change below, carries the last
+two.
 
 .. list-table::
    :header-rows: 1
@@ -1930,6 +1931,28 @@ and ``5_1_grt.odb`` use placement estimates for the wires.
      - ``6_final.odb`` of ``kit2``, commit bd9d337
      - ``SCAN SHIFT PASS (0 of 8 chains failed)``, 1,807 flops on chain 0
        and 1,806 on each other chain, 1,808 or 1,809 bits out
+   * - Targets
+     - ``6_final.odb`` of ``closing2`` of the mended RTL with the extraction
+       of ``signoff-10``, inside it (commit 69557a5)
+     - 53.29% starting utilization (OPEN), zone C at most 60.7% (PASS), 2
+       hold buffers on SRAM inputs (OPEN). SRAM clock leads of 0.688 to
+       0.929 ns at slow, with ``u_carrier0``, ``u_carrier1`` and ``u_ext1``
+       A under 0.8 (OPEN), and 0.267 to 0.408 ns at fast, the same three
+       under 0.3 (OPEN). Port registers within 0.167, 0.039 and 0.017 ns at
+       slow (PASS). ``TARGETS CHECK OPEN (0 failed, 8 open)``
+   * - Targets
+     - ``6_final.odb`` of ``kit2`` of the mended RTL with the extraction of
+       ``signoff-eco-6`` (commit 1368446)
+     - 53.29% (OPEN), zone C at most 63.4% (PASS), 2 hold buffers (OPEN),
+       SRAM clock leads of 0.688 to 0.942 ns at slow and 0.264 to 0.418 ns
+       at fast, the same three pins outside (OPEN), port registers within
+       0.173, 0.045 and 0.016 ns at slow (PASS). ``TARGETS CHECK OPEN (0
+       failed, 8 open)``
+   * - Scan shift
+     - ``6_final.odb`` of ``closing2`` and of ``kit2`` of the mended RTL,
+       inside ``signoff-10`` and ``signoff-eco-6``
+     - ``SCAN SHIFT PASS (0 of 8 chains failed)`` on both, 1,835 flops on
+       chains 0 to 5 and 1,834 on chains 6 and 7
 
 The zone C figure of ``placed.odb`` agrees with the floorplan check on the
 same database, which therefore fails the pending row for zone C, since nothing

@@ -4,9 +4,10 @@ Hand-off views
 ``make handoff`` writes the views that chip integration receives (abstract,
 netlist, GDS, SPEF, timing models and SDC) from the final database, and
 ``make handoff-check`` compares the timing models with the sign-off's own
-timing. ``handoff-3`` and ``handoff-4`` are the runs on the released design,
-the kit-update ECO's second pass (variant ``kit2``), whose views the
-integration guide describes. ``handoff-2``, on the first pass ``kit``, and
+timing. ``handoff-7`` is the run on the design handed over now, ``kit2`` of
+the mended RTL, whose views the integration guide describes (at the end).
+``handoff-3`` and ``handoff-4`` are the runs on release 1.0.1's ``kit2``.
+``handoff-2``, on the first pass ``kit``, and
 ``handoff-1``, on the closing ECO's database ``closed2``, are kept below as
 history.
 
@@ -479,3 +480,27 @@ corner), and their area field by 2.5 um2. The two SDC files
 name another register's clock pin as the ``-reference_pin`` of the port
 delays (``u_reestimator/u_stream/next_duo[13]`` in place of
 ``next_duo[4]``), with the same delays. The netlist holds the three cells.
+
+handoff-7, the mended RTL's kit2
+--------------------------------
+
+``handoff-7`` wrote the views of ``kit2`` of the mended RTL's line (``kit2-2``)
+with ``make -j2`` beside its sign-off ``signoff-eco-6``, in 4 min 21 s, then
+copied both sign-off reports and both touched lists with ``make handoff``,
+and ran ``make handoff-check`` against ``signoff-eco-6``. The three SPEF
+views equal the sign-off's extraction but for the date, and the two SDC
+views its effective constraints but for the unit of the loads.
+
+.. code-block:: text
+
+   Read build/tdec/handoff/kit2/tdec_touched.csv: 25295 barred_swapped, 2190 barred_removed, 4380 barred_replacement, 504 added, 0 removed, 5 resized, 0 moved, 0 pins_swapped, 200 reconnected
+   Read build/tdec/handoff/kit2/tdec_touched_closing2.csv: 0 barred_swapped, 0 barred_removed, 0 barred_replacement, 306 added, 2 removed, 12 resized, 0 moved, 0 pins_swapped, 341 reconnected
+   Read build/tdec/handoff/kit2/tdec_signoff.json: sign-off of tdec_eco, SIGNOFF OPEN, on build/tdec/results/ihp-sg13g2/tdec/kit2/6_final.odb as it is
+   Read build/tdec/handoff/kit2/tdec_signoff_closing2.json: sign-off of tdec, SIGNOFF OPEN, on build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb as it is
+   slow     mac   setup mac_ready    clk         1.596    -0.272   -0.201  +0.071 ok
+   slow     fft   c2q   fft_ready    clk         3.184     4.117    4.047  -0.070 ok
+   PASS 24 arcs compared, 0 failures
+
+Every arc agreed within the check's 0.08 ns. The largest differences, 0.071
+and 0.070 ns, are the slow corner's, where the views' ideal transitions
+differ most from the sign-off's driven ports.
