@@ -854,8 +854,9 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/kit_update.rst``, ``runs/eco_kit.rst``, ``runs/signoff.rst``,
 ``runs/handoff.rst``, ``runs/release.rst``, ``runs/ir_feed.rst``,
 ``runs/rebuild.rst``, ``runs/fix_eco.rst``, ``runs/slowest_map.rst`` and ``runs/mend_layout.rst``. The routed pictures are from
-``closing2-3`` (``runs/routed.png``), ``kit2-1``
-(``runs/routed_kit2.png``) and ``route-3`` of the mended RTL
+``closing2-3`` of release 1.0.1 (``runs/routed.png``), ``kit2-2`` of the
+mended RTL (``runs/routed_kit2.png``, which showed release 1.0.1's
+``kit2-1`` up to e1fc06b) and ``route-3`` of the mended RTL
 (``runs/routed_main.png``), all by ``make routed-picture``, and
 ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
 
