@@ -6,6 +6,7 @@ CONFIG := signoff/tdec.toml
 
 .PHONY: all model cases unit bench bench-mutants early signoff signoff-base signoff-eco signoff-base-run signoff-eco-run lock ci floorplan-check clean
 .PHONY: early-end closing-touched scan-shift four-state targets-check worst-paths handoff handoff-check eco-check cap-study chip-feed proofs
+.PHONY: antenna-check antenna-cases
 
 all: bench
 
@@ -33,7 +34,7 @@ early: build/tdec/placed.odb
 -include flow/flow.mk
 
 # Checks of every landing
-ci: model bench-mutants place early floorplan-check
+ci: model antenna-cases bench-mutants place early floorplan-check
 
 bench-mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
@@ -85,7 +86,7 @@ signoff-base: eco-closing2
 
 signoff-base-run:
 	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(CONFIG) -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory scan-shift four-state targets-check proofs closing-touched || status=1; \
+	$(MAKE) --no-print-directory scan-shift four-state targets-check proofs closing-touched antenna-check || status=1; \
 	exit $$status
 
 signoff-eco: eco-kit2
@@ -101,6 +102,7 @@ signoff-eco-run:
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit2 || status=1; \
 	SCAN_SHIFT_BUILD=build/scan_shift_kit2 $(MAKE) --no-print-directory scan-shift \
 		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/kit2/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory antenna-check FINAL_VARIANT=kit2 || status=1; \
 	exit $$status
 
 # Own checks of the final design
@@ -117,6 +119,20 @@ four-state:
 
 worst-paths:
 	$(PYTHON) tests/worst_paths/summary.py $(FINAL_DB) $(SIGNOFF_RC) build/worst_paths/$(FINAL_VARIANT)
+
+# Antenna ratios of the final GDS, the macros' own metal and gates included, by a strict copy of the
+# kit's antenna deck that counts a driver or diode only from the layer that joins it; the sign-off's
+# antenna check reads the macros' abstracts and its DRC counts a diffusion for every layer (pending list)
+ANTENNA_THREADS ?= 4
+
+antenna-check:
+	$(PYTHON) tests/antenna/antenna_check.py --gds $(FINAL_RESULTS)/6_final.gds --top tdec --odb $(FINAL_DB) \
+		--out build/antenna/$(FINAL_VARIANT) --threads $(ANTENNA_THREADS)
+
+# The same check on three small layouts: a gate under a large Metal1 plate, with a diode on that Metal1,
+# and with the diode joined only through Metal2; the first and last must fail
+antenna-cases:
+	$(PYTHON) tests/antenna/antenna_check.py --cases --out build/antenna/cases --threads 2
 
 targets-check:
 	$(PYTHON) tests/targets_check.py --parasitics $(SIGNOFF_RC) --floorplan $(FLOW_RESULTS)/2_floorplan.odb $(FINAL_DB)
