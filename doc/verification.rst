@@ -1683,10 +1683,11 @@ run reaches them:
 Netlist and layout checks
 -------------------------
 
-Three scripts check what the sign-off run leaves out: that the scan chains
+Four scripts check what the sign-off run leaves out: that the scan chains
 shift, that the control outputs come out of reset with known values in a
-four-state simulator, and the layout and clock targets of the floorplan
-document. ``make signoff`` runs all three after the sign-off command, even when
+four-state simulator, the layout and clock targets of the floorplan
+document, and the antenna ratios of the GDS with the SRAM macros' own metal
+and gates. ``make signoff`` runs all four after the sign-off command, even when
 that fails, and each has a target of its own. Each script prints its progress,
 a PASS or FAIL line for every item, and a last line with its verdict. A
 missing tool, file or database is a failure.
@@ -1708,6 +1709,10 @@ missing tool, file or database is a failure.
      - ``tests/targets_check.py``
      - the same database, timed with the sign-off's extraction in
        ``SIGNOFF_RC`` (``build/signoff/tdec/parasitics``)
+   * - ``make antenna-check``
+     - ``tests/antenna/antenna_check.py``
+     - the final GDS of ``FINAL_VARIANT``, with its database to name the
+       gates; ``make antenna-cases`` runs it on three small layouts
 
 Scan shift
 ~~~~~~~~~~
@@ -1756,6 +1761,38 @@ sampled at every rising edge of its own clock and must be 0 or 1:
      - ``ring_out_start``, ``ring_out``, ``scan_out[7]``
 
 The two reads must pass on 0x71 and 0x33 with the response 0x01.
+
+Antennas with the macros' metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's antenna check runs ``check_antennas`` on the routed wires,
+which reads the SRAM macros' LEF abstracts: they carry none of the macros'
+own metal or gates. Its DRC runs the kit's KLayout antenna deck on the GDS,
+which counts a net's diffusion, a driver or a diode, for every metal layer
+once any layer joins it. A gate is charged, though, by each layer that is
+made before its diffusion is joined, so a net into a macro input, routed up
+to Metal4 before it reaches its driver, passes both. The own row
+``antenna-strict`` of the pending list says so.
+
+The script writes a copy of the installed deck into its output folder at
+run time, with three edits: the diode flag is always 0, so every gate is
+judged against the limits without diode (200 for the cumulative metal ratio,
+Ant.b, and 20 for the cumulative via ratio, Ant.d); and each layer's ratio
+is evaluated with the net's diffusion as the layers up to it connect it, and
+is 0 where a diffusion of more than 0.16 um2 is joined by then. Each edit
+must match the installed deck exactly once, or the check fails. KLayout
+runs the copy on the whole GDS, the macros' cells included, with
+``ANTENNA_THREADS`` threads (4). The check passes only when the deck reached
+its last rule and its report holds no item; for each gate over a limit it
+prints the first layer over, its ratio, the highest ratio, and the instance
+that holds the gate, with the nearest signal pin and net for a macro.
+
+``make antenna-cases`` writes three small layouts and runs the check on
+each: a 0.13 um2 gate under a 100 um2 Metal1 plate must fail (Ant.b from
+Metal1, ratio 769), the same with an n-diffusion diode on that Metal1 must
+pass, and the same with the diode joined only through Via1 and Metal2 must
+fail. The kit's deck, run on the third by hand, reported nothing. ``make
+ci`` runs the cases.
 
 Targets
 ~~~~~~~

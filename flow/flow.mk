@@ -27,10 +27,10 @@ SYNTH_THREADS = 7
 FLOORPLAN_THREADS = 7
 PLACE_THREADS = 7
 CTS_THREADS = 8
-ROUTE_THREADS = 8
-FINAL_THREADS = 8
-CLOSING_THREADS = 8
-CLOSING2_THREADS = 8
+ROUTE_THREADS = 12
+FINAL_THREADS = 12
+CLOSING_THREADS = 10
+CLOSING2_THREADS = 10
 KIT_THREADS = 6
 
 synth: override THREADS = $(SYNTH_THREADS)
@@ -87,7 +87,8 @@ cts: place
 
 route: cts
 	$(STAMPED) $(FLOW_VARIANT)/route $(FLOW_RESULTS)/5_route.odb threads=$(THREADS) \
-		$(STAMPS)/cts flow/stages/route.mk flow/scripts/fastroute.tcl flow/scripts/route_pre.tcl -- \
+		$(STAMPS)/cts flow/stages/route.mk flow/scripts/fastroute.tcl flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
+		flow/scripts/macro_diodes.tcl flow/scripts/supplies.tcl -- \
 		$(ORFS) do-route
 
 final: route
@@ -103,7 +104,7 @@ CLOSING_RC = build/signoff/$(FLOW_VARIANT)_rc
 .PHONY: eco-closing eco-closing-run
 eco-closing: final
 	$(STAMPED) $(FLOW_VARIANT)/closing $(call VARIANT_OUTPUTS,closing) threads=$(THREADS) \
-		$(STAMPS)/final flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl flow/scripts/memory_retap.tcl \
+		$(STAMPS)/final flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/macro_diodes.tcl flow/scripts/port_buffers.tcl flow/scripts/memory_retap.tcl \
 		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
 		$(MAKE) --no-print-directory eco-closing-run
 
@@ -121,7 +122,7 @@ CLOSING2_RC = build/signoff/closing_rc
 .PHONY: eco-closing2 eco-closing2-run
 eco-closing2: eco-closing
 	$(STAMPED) $(FLOW_VARIANT)/closing2 $(call VARIANT_OUTPUTS,closing2) threads=$(THREADS) \
-		$(STAMPS)/closing flow/scripts/eco_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
+		$(STAMPS)/closing flow/scripts/eco_finish.tcl flow/scripts/eco_common.tcl flow/scripts/macro_diodes.tcl flow/scripts/eco_repair.tcl \
 		constraints/flow.sdc constraints/func.sdc constraints/shift.sdc -- \
 		$(MAKE) --no-print-directory eco-closing2-run
 
@@ -163,7 +164,7 @@ CLOSE_RC = build/signoff/closed_rc
 
 eco-close: eco-timing
 	$(STAMPED) closed2 $(CLOSE_RESULTS)/6_final.gds \
-		flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/port_buffers.tcl constraints/flow.sdc constraints/func.sdc flow/config.mk $(ECO_RESULTS)/6_final.odb -- \
+		flow/scripts/eco_close.tcl flow/scripts/eco_common.tcl flow/scripts/macro_diodes.tcl flow/scripts/port_buffers.tcl constraints/flow.sdc constraints/func.sdc flow/config.mk $(ECO_RESULTS)/6_final.odb -- \
 		$(MAKE) --no-print-directory eco-close-run
 
 eco-close-run:
@@ -191,7 +192,7 @@ KIT_RULES = $(KIT)/slow_1p08V_125C.rules $(KIT)/fast_1p32V_m40C.rules $(KIT)/typ
 .PHONY: eco-kit eco-kit-run kit-check
 eco-kit: kit $(if $(filter closing2,$(KIT_BASE)),eco-closing2)
 	$(STAMPED) eco_kit $(call VARIANT_OUTPUTS,kit) threads=$(THREADS) \
-		flow/scripts/eco_kit.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl flow/scripts/kit_check.tcl signoff/tdec_eco.toml \
+		flow/scripts/eco_kit.tcl flow/scripts/eco_common.tcl flow/scripts/macro_diodes.tcl flow/scripts/eco_repair.tcl flow/scripts/kit_check.tcl signoff/tdec_eco.toml \
 		constraints/flow.sdc constraints/func.sdc flow/config.mk $(KIT_BASE_RESULTS)/6_final.odb \
 		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
 		$(MAKE) --no-print-directory eco-kit-run
@@ -215,7 +216,7 @@ KIT2_RC = build/signoff/kit2_rc
 .PHONY: eco-kit2 eco-kit2-run
 eco-kit2: eco-kit
 	$(STAMPED) eco_kit2 $(call VARIANT_OUTPUTS,kit2) threads=$(THREADS) \
-		$(FLOW_WORK)/stamps/eco_kit flow/scripts/eco_kit_finish.tcl flow/scripts/eco_common.tcl flow/scripts/eco_repair.tcl \
+		$(FLOW_WORK)/stamps/eco_kit flow/scripts/eco_kit_finish.tcl flow/scripts/eco_common.tcl flow/scripts/macro_diodes.tcl flow/scripts/eco_repair.tcl \
 		signoff/tdec_eco.toml constraints/flow.sdc constraints/func.sdc constraints/shift.sdc flow/config.mk \
 		$(KIT)/barred_cells.txt $(KIT_RULES) -- \
 		$(MAKE) --no-print-directory eco-kit2-run

@@ -1,7 +1,7 @@
 # Steps shared by the ECO stages on the routed database
 #
-# A stage records every cell before its edits (eco::snapshot), moves only the new and resized
-# cells (eco::place_new), strips the wires of every net on a changed cell (eco::strip_touched),
+# A stage records every cell before its edits (eco::snapshot), adds the antenna diodes that its edits
+# left missing at the SRAM macros and moves only the new and resized cells (eco::place_new), strips the wires of every net on a changed cell (eco::strip_touched),
 # and routes those nets again, repairs antennas, fills and writes the database as the fill stage
 # of its variant (eco::route_and_write). The hook runs these inside a procedure, so the state
 # lives in the namespace.
@@ -40,9 +40,13 @@ proc eco::snapshot {} {
   }
 }
 
-# Legalises the new and resized cells with every other cell locked in place
+source flow/scripts/macro_diodes.tcl
+
+# Adds the antenna diodes that the edits left missing on nets across an SRAM macro's edge, then
+# legalises the new and resized cells with every other cell locked in place
 proc eco::place_new {} {
   variable before
+  macro_diodes::insert $::env(FLOW_VARIANT)
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]

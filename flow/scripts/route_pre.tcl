@@ -9,3 +9,8 @@ source flow/scripts/supplies.tcl
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Antenna diodes on every net across an SRAM macro's edge, legalized with every other cell in place
+source flow/scripts/macro_diodes.tcl
+macro_diodes::insert grt
+macro_diodes::legalize

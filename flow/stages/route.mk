@@ -2,6 +2,7 @@
 
 export FASTROUTE_TCL = flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/route_post.tcl
 
 # Final report at each corner with the sign-off's capacitance scale
 export POST_FINAL_REPORT_TCL = flow/scripts/final_report_post.tcl

@@ -1,5 +1,5 @@
 """Writes small layouts that the strict antenna check must judge: one gate under a Metal1 plate of
-about 385 times its area, alone (bad_plain), with an n-diffusion diode under the same Metal1 (good_diode),
+about 769 times its area, alone (bad_plain), with an n-diffusion diode under the same Metal1 (good_diode),
 and with the diode joined only through Via1 and Metal2 (bad_late). The kit's antenna deck passes the
 third, since it counts the diode for every layer; the strict copy counts it only from Metal2.
 
@@ -21,8 +21,8 @@ def case(name, diode, late):
     def box(layer, x1, y1, x2, y2):
         top.shapes(layout.layer(*layer)).insert(db.DBox(x1, y1, x2, y2))
 
-    # One n-transistor: a 2 um wide active strip crossed by 0.13 um of poly, which runs on to a contact
-    # on field oxide; the gate area is 0.26 um2
+    # One n-transistor: a 1 um tall active strip crossed by 0.13 um of poly, which runs on to a contact
+    # on field oxide; the gate area is 0.13 um2
     box(ACTIV, 0, 0, 2, 1)
     box(GATPOLY, 0.935, -0.4, 1.065, 1.8)
     box(GATPOLY, 0.8, 1.4, 1.2, 1.8)
