@@ -75,17 +75,20 @@ signoff:
 # kit. The stamp is written only when the sign-off ends PASS or OPEN and every own check passes, so a
 # part that failed or was stopped always runs again, and a restarted make signoff keeps a finished part.
 SIGNOFF_SOURCES = $(shell git ls-files -- . ':!runs' ':!doc' ':!README.md')
+# Jobs of each sign-off run: 8 where the two parts run beside the kit ECO; a part that runs alone may
+# take more, since the count changes no figure
+SIGNOFF_JOBS ?= 8
 TDEC_RESULTS = build/tdec/results/ihp-sg13g2/tdec
 
 signoff-base: eco-closing2
 	mkdir -p $(SIGNOFF_STATUS); status=0; \
 	$(STAMPED) signoff/base build/signoff/tdec/report.json $(SIGNOFF_SOURCES) \
-		$(TDEC_RESULTS)/closing2/6_final.odb $(TDEC_RESULTS)/closing2/6_final.gds $(TDEC_RESULTS)/main/1_2_yosys.v jobs=8 -- \
+		$(TDEC_RESULTS)/closing2/6_final.odb $(TDEC_RESULTS)/closing2/6_final.gds $(TDEC_RESULTS)/main/1_2_yosys.v -- \
 		$(MAKE) --no-print-directory signoff-base-run || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/base
 
 signoff-base-run:
-	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(CONFIG) -j 8 --record || status=1; \
+	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory scan-shift four-state targets-check proofs closing-touched antenna-check || status=1; \
 	exit $$status
 
@@ -93,12 +96,12 @@ signoff-eco: eco-kit2
 	mkdir -p $(SIGNOFF_STATUS); status=0; \
 	$(STAMPED) signoff/eco build/signoff/tdec_eco/report.json $(SIGNOFF_SOURCES) \
 		$(TDEC_RESULTS)/kit2/6_final.odb $(TDEC_RESULTS)/kit2/6_final.gds $(TDEC_RESULTS)/closing2/6_final.odb \
-		$(TDEC_RESULTS)/main/1_2_yosys.v $(KIT)/sg13g2_tech.lef $(KIT_RULES) jobs=8 -- \
+		$(TDEC_RESULTS)/main/1_2_yosys.v $(KIT)/sg13g2_tech.lef $(KIT_RULES) -- \
 		$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/eco
 
 signoff-eco-run:
-	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j 8 --record || status=1; \
+	status=0; $(SIGNOFF_ONE_AT_A_TIME) $(SIGNOFF) run $(ECO_CONFIG) -D variant=kit2 -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit2 || status=1; \
 	SCAN_SHIFT_BUILD=build/scan_shift_kit2 $(MAKE) --no-print-directory scan-shift \
 		FINAL_DB=build/tdec/results/ihp-sg13g2/tdec/kit2/6_final.odb || status=1; \
@@ -125,8 +128,14 @@ worst-paths:
 # antenna check reads the macros' abstracts and its DRC counts a diffusion for every layer (pending list)
 ANTENNA_THREADS ?= 4
 
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+# It runs again only when the GDS, the database, the script or the kit's deck changes, and keeps its
+# stamp only when it passes
 antenna-check:
-	$(PYTHON) tests/antenna/antenna_check.py --gds $(FINAL_RESULTS)/6_final.gds --top tdec --odb $(FINAL_DB) \
+	$(STAMPED) antenna/$(FINAL_VARIANT) build/antenna/$(FINAL_VARIANT)/antenna.lyrdb \
+		tests/antenna/antenna_check.py $(ANTENNA_DECK) $(FINAL_RESULTS)/6_final.gds $(FINAL_DB) -- \
+		$(PYTHON) tests/antenna/antenna_check.py --gds $(FINAL_RESULTS)/6_final.gds --top tdec --odb $(FINAL_DB) \
 		--out build/antenna/$(FINAL_VARIANT) --threads $(ANTENNA_THREADS)
 
 # The same check on three small layouts: a gate under a large Metal1 plate, with a diode on that Metal1,
