@@ -132,6 +132,31 @@ proc eco::find_pin {name} {
   utl::error FLW 985 "ECO cannot find the pin $name that the timer reports."
 }
 
+# Moves each antenna diode whose nearest load went behind a new buffer onto the buffer's output net
+# (the net of the moved loads now), so that the driver no longer carries the wire to it
+proc eco::follow_diodes {diodes loads far net} {
+  set moved {}
+  foreach load $far {
+    dict set moved [lindex $load 0] 1
+  }
+  foreach diode $diodes {
+    lassign [$diode getAvgXY] ok dx dy
+    set best ""
+    set nearest ""
+    foreach load $loads {
+      set gap [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}]
+      if {$best eq "" || $gap < $best} {
+        set best $gap
+        set nearest [lindex $load 0]
+      }
+    }
+    if {[dict exists $moved $nearest]} {
+      $diode disconnect
+      $diode connect $net
+    }
+  }
+}
+
 # Fixes what repair_design leaves: the far loads of each driver over its capacitance limit behind a
 # buffer at their centre (a repeater half way for a single load), a buffer right before each load
 # pin over its slew limit, and the far half of the loads of a driver over the fanout limit behind
@@ -147,9 +172,15 @@ proc eco::fix_electrical {} {
       continue
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok driver_x driver_y
+    # Antenna diodes are no loads to split: each goes with the gate nearest to it
     set loads {}
+    set diodes {}
     foreach iterm [$db_net getITerms] {
       if {![$iterm isOutputSignal]} {
+        if {[macro_diodes::is_diode [$iterm getInst]]} {
+          lappend diodes $iterm
+          continue
+        }
         lassign [$iterm getAvgXY] ok x y
         set load [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         lappend loads [list $load $x $y \
@@ -183,11 +214,15 @@ proc eco::fix_electrical {} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_cap_$tag -net_name eco_cap_net_$tag
+    eco::follow_diodes $diodes $loads $far [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   }
   foreach name [eco::violators max_slew] {
     set pin [eco::find_pin $name]
     set net [get_nets -of_objects $pin]
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[macro_diodes::is_diode [[sta::sta_to_db_pin $pin] getInst]]} {
       continue
     }
     set tag [incr fixed]
