@@ -22,6 +22,17 @@ and names the run that made it, and a figure that is still of release
 ``handoff-7`` is the run of the hand-off views. What the sign-off leaves
 open is listed under Known limits and open items.
 
+The flow at this commit also puts an antenna diode beside each SRAM macro
+input and beside each gate that a macro output drives, since the sign-off's
+antenna checks cannot see the macros' own metal and gates (run record
+Antenna diodes at the SRAM macros). Its base ``closing2`` has been built
+with them (``closing2-5``), and the closing ECO that buffers the SRAM
+outputs was mended after that build; its ``kit2`` has not been built yet,
+so the figures and views below are those of ``kit2-2``, the layout before
+the diodes. The diodes are standard cells inside the core rows: the outline,
+pins, macro places and supply straps stay as they are, and the stages up to
+the clock tree are the same databases, digest for digest.
+
 Views
 -----
 
@@ -585,6 +596,16 @@ Known limits and open items
 ---------------------------
 
 These hold for the new ``kit2``.
+
+* The sign-off's antenna check reads the SRAM macros' abstracts, which carry
+  none of their own metal or gates, and the kit's antenna deck counts a
+  net's driver or diode for every metal layer once any layer joins it, so
+  neither can judge a net that crosses a macro's edge (own row
+  ``antenna-strict`` of the pending list). ``make antenna-check`` stands in,
+  a strict copy of the kit's deck on the whole GDS. ``kit2-2``, whose views
+  this guide describes, has no diodes at the macros and has not been judged
+  by it; the base built with the diodes, ``closing2-5``, passed it (run
+  record Antenna diodes at the SRAM macros).
 
 * The block is not signed off. Its complete sign-off (``signoff-eco-6``)
   passed 28 checks, among them setup, hold, electrical, lvs, rtl, IR and

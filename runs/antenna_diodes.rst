@@ -59,3 +59,109 @@ final GDS (4 threads, 45 minutes, 6.2 GB at most):
 
 The GDS read held 414 cells, the SRAMs' bit cells among them, and the
 deck ran to its last rule (Ant.i) with an empty report.
+
+Closing ECO
+-----------
+
+Both passes ran as before, with ``eco::place_new`` now adding the diodes
+that their edits left missing (10 threads each, inside the same ``make
+eco-closing2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Start, on the sign-off's extraction
+     - Repairs
+     - Macro diodes added
+     - Touched
+     - ECO reading after repair
+     - Routing
+     - Time
+   * - ``closing-5``
+     - setup -0.20 ns, hold -0.10 ns (of ``route-4``)
+     - 11 resized, 46 buffers by ``repair_design``, 57 more on what it
+       left, 3 resized for setup, 206 hold buffers
+     - 66 of 3,164 pins
+     - 391 cells, 669 nets
+     - +0.11 ns, +0.04 ns
+     - 0 violations; antenna rounds of 13 and 1 nets (21 and 1 diodes)
+     - 3,594 s
+   * - ``closing2-5``
+     - setup -0.255 ns, hold +0.036 ns (of ``closing-5``)
+     - 23 buffers by ``repair_design``, 13 more on what it left, 2 resized
+       for setup, 5 hold buffers
+     - 33 of 3,155 pins
+     - 76 cells, 87 nets
+     - +0.111 ns, +0.040 ns
+     - 0 violations; one antenna round of 2 nets (3 diodes)
+     - 2,319 s
+
+The ECO readings are estimates on the rerouted nets; the sign-off's
+extraction of ``closing2`` is in the next section.
+
+Checks of closing2-5
+--------------------
+
+Three runs judged ``closing2-5`` side by side on the tree of 5ada03d: the
+strict antenna check (3 threads), the sign-off's DRC alone (``signoff run
+signoff/tdec.toml --only drc -j 8 --out build/signoff/tdec_drc``,
+``signoff-drc-1``) and every other group of the sign-off but the RTL-level
+bench, coverage and mutants, which judge the same RTL and bench as
+``signoff-10`` (``--only`` with the remaining 27 groups, ``-j 4``, ``--out
+build/signoff/tdec_rest``, ``signoff-rest-1``).
+
+``antenna-2`` (2,430 s):
+
+.. code-block:: text
+
+   ANTENNA PASS: no gate of build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.gds is over a limit
+
+``signoff-rest-1`` ended SIGNOFF FAIL after 31 minutes, with 22 checks
+passed, size open on its pending row, and two failures:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 573 s
+           fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_llr0/u_macro/A_DOUT[1] 77.97 fF (at most 64), u_ext1/u_macro/A_DOUT[24] 74.22 fF (at most 64)
+           note: antenna diodes count as capacitance, and not as fanout
+
+and ``goals``, whose item ``bench_block_cycles`` needs the bench run that
+this part left out (the outline's two items passed). The four pins over
+64 fF at slow are ``u_llr0`` A_DOUT[1] (77.97 fF), ``u_ext1`` A_DOUT[24]
+(74.22), A_DOUT[14] (72.25) and A_DOUT[13] (68.61); three of them are over
+at typical as well. Each net runs 250 to 310 um from the SRAM pin to a
+cluster of loads within 25 um of each other: on A_DOUT[1] the flop, a buffer of
+``eco::fix_electrical`` (``sg13g2_buf_4``) and two diodes; on the three
+``u_ext1`` nets a buffer of ``eco::fix_electrical`` and one diode. The
+procedure splits a driver's loads by distance and puts the far half behind
+a buffer at their centre; with the diodes a gate and its diode were two
+loads side by side, so the buffer took one of them and sat beside it, and
+the SRAM still drove the whole wire. Buffers of the first pass that drive
+a diode alone stand in ``closing2-5`` too. 8cc08e9 leaves the diodes out of the split and moves
+each onto the buffer's net with the load nearest to it. The changed
+procedure, run on ``closing2-5`` with the sign-off's extraction of
+``signoff-rest-1`` read as the closing ECO's second pass reads it (slow
+wires 5% heavier; no routing), found six pins over at slow and left none
+by the timer's estimate (``electrical-fix-1``). The closing ECO has not run again with it.
+
+Every other figure of ``signoff-rest-1``: setup +0.148 ns (``func``) and
++15.251 ns (``shift``) at slow; hold +0.035 ns at fast in both modes;
+recovery +3.669 ns and removal +0.632 ns at slow, removal +0.225 ns at
+fast; the scan hop of chain 7 +15.251 ns setup at slow and +21.189 ns hold
+at fast; IR 0.053% on VDD (0.641 mV) and 0.059% on VSS (0.711 mV); 135.48
+mW; lvs 13 of 13, routing 6 of 6 (0 opens, shorts and rule violations),
+antenna 1 of 1, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 (34 of 47,355
+compare points on random cycles), crossings 7 of 7, structure 7 of 7,
+macros 19 of 19, grid 7 of 7.
+
+The own checks on ``closing2-5``, after it: ``make scan-shift``, 8 of 8
+chains; ``make targets-check SIGNOFF_RC=build/signoff/tdec_rest/parasitics``,
+open on its rows only (starting utilization 53.29%; at slow ``u_carrier1``
+0.754 ns and ``u_ext1`` A 0.776 ns under the 0.8 ns lead, the other ten
+clock pins 0.806 to 0.922 ns; at fast every pin 0.306 to 0.404 ns; the
+same 2 hold buffers on LLR bank 1's inputs; zone C at most 61.2%; port
+register skew 0.163, 0.034 and 0.023 ns at slow); ``make
+closing-touched``, 369 touched cells (0.24% of 156,770), 717 rows. The
+synthesized netlist is the one that ``signoff-10``'s four-state run
+judged, so that run was not repeated.

@@ -1,9 +1,12 @@
 Runs of tdec
 ============
 
-Every run below was made on this machine with the thread count pinned
-(8 threads for the flow, 7 for synthesis to placement of the signed-off
-line, 6 for the kit ECO). Slack is at the slow corner (``slow_1p08V_125C``),
+Every run below up to ``signoff-eco-6`` was made on the earlier work machine
+with the thread count pinned (8 threads for the flow, 7 for synthesis to
+placement of the signed-off line, 6 for the kit ECO); the runs from
+``cts-7`` on were made on the present one, 1.6 to 1.7 times slower at the
+same counts, with 12 threads for routing and the final stage and 10 for
+each closing pass. Slack is at the slow corner (``slow_1p08V_125C``),
 in the ``func`` mode, from the flow's own reports. Placement figures use ideal
 clocks; global-route figures use the built clock tree and placement
 parasitics. Only the ``signoff-*`` rows are sign-off figures, from the
@@ -844,6 +847,80 @@ sign-off's own extraction at each corner.
      - SIGNOFF OPEN, 28 passed, open on mutants and size; scan shift 8 of
        8; 5,820 s; hand-off check 24 of 24 arcs within 0.071 ns, both
        sign-off reports on their databases
+   * - ``cts-7``
+     - 2611593, variant ``main``
+     - synthesis to clock tree (``make cts``) on the present machine
+     -
+     -
+     -
+     -
+     -
+     - every output equal to the recorded digests of the mended line;
+       179, 190, 1,516 and 661 s
+   * - ``route-4``
+     - ab89bf2
+     - routing and final stage with the antenna diodes at the SRAM macros
+       (inside ``make eco-closing2``, 12 threads)
+     - -0.216 at global route; +0.42 in the final report
+     - -40.0 at global route; 0 in the final report
+     - 65 hold buffers; 128 hold violations in the final report
+     - 0
+     - 0 routing and 0 antenna violations (flow)
+     - 3,148 diodes before global routing and 48 after its repairs;
+       10.50 m of global-route wire; 4,534 s and 724 s; see
+       runs/antenna_diodes.rst
+   * - ``antenna-1``
+     - ab89bf2, variant ``main``
+     - ``make antenna-check FINAL_VARIANT=main`` (4 threads)
+     -
+     -
+     -
+     -
+     - ANTENNA PASS, no gate over a limit
+     - 45 minutes
+   * - ``closing-5``, ``closing2-5``
+     - ab89bf2, variants ``closing`` and ``closing2``
+     - both closing ECO passes with the diodes (10 threads)
+     - +0.11 and +0.111 (ECO readings)
+     - 0
+     - +0.04 and +0.040 (ECO readings)
+     -
+     - 0 routing and 0 antenna violations (flow)
+     - 66 and 33 diodes for new gates; 391 and 76 cells touched; 3,594 s
+       and 2,319 s
+   * - ``antenna-2``
+     - 5ada03d, variant ``closing2``
+     - ``make antenna-check`` (3 threads)
+     -
+     -
+     -
+     -
+     - ANTENNA PASS, no gate over a limit
+     - 2,430 s
+   * - ``signoff-rest-1``
+     - 5ada03d, variant ``closing2`` of ``closing2-5``
+     - ``signoff run signoff/tdec.toml --only`` every group but bench,
+       coverage, mutants and drc, ``-j 4``, ``--out build/signoff/tdec_rest``
+     - +0.148 (``func``), +15.251 (``shift``)
+     - 0
+     - +0.035
+     -
+     -
+     - SIGNOFF FAIL: electrical (four SRAM outputs 68.61 to 77.97 fF over
+       64 at slow) and goals (``bench_block_cycles`` needs the bench run
+       left out); 22 passed; then scan shift 8 of 8, targets check open on
+       its rows only, closing-touched 717 rows; 31 minutes
+   * - ``electrical-fix-1``
+     - 8cc08e9 (``eco::fix_electrical`` as changed), on ``closing2-5``
+     - the procedure alone, with the extraction of ``signoff-rest-1``, no
+       routing
+     -
+     -
+     -
+     -
+     -
+     - six pins over the capacitance limit before, none after, by the
+       timer's estimate
 
 Records
 -------
@@ -853,8 +930,10 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/eco.rst``, ``runs/closure.rst``, ``runs/worst_paths.rst``,
 ``runs/kit_update.rst``, ``runs/eco_kit.rst``, ``runs/signoff.rst``,
 ``runs/handoff.rst``, ``runs/release.rst``, ``runs/ir_feed.rst``,
-``runs/rebuild.rst``, ``runs/fix_eco.rst``, ``runs/slowest_map.rst`` and ``runs/mend_layout.rst``. The routed pictures are from
-``closing2-3`` of release 1.0.1 (``runs/routed.png``), ``kit2-2`` of the
+``runs/rebuild.rst``, ``runs/fix_eco.rst``, ``runs/slowest_map.rst``, ``runs/mend_layout.rst`` and
+``runs/antenna_diodes.rst``. The routed pictures are from
+``closing2-5`` with the antenna diodes (``runs/routed.png``, which showed
+``closing2-3`` of release 1.0.1 up to ab89bf2), ``kit2-2`` of the
 mended RTL (``runs/routed_kit2.png``, which showed release 1.0.1's
 ``kit2-1`` up to e1fc06b) and ``route-3`` of the mended RTL
 (``runs/routed_main.png``), all by ``make routed-picture``, and
