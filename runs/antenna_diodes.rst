@@ -50,6 +50,14 @@ reads +0.42 ns of setup, 0 setup violations, 128 hold violations, 32
 capacitance, 26 fanout and 1 slew item (``route-3``: +0.30 ns, 144 hold
 violations), which the closing ECO repairs on the sign-off's extraction.
 
+``runs/diodes_closing2.png`` shows the first 240 um of LLR bank 0's pin
+edge in ``closing2-5`` (``python3 flow/scripts/diode_picture.py
+build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb u_llr0/u_macro
+runs/diodes_closing2.png``): the macro grey, its signal pins blue along its
+south edge, the flow's diodes red in the first row past the 20 um halo,
+102 of them in the window, and a few more beside the gates that the
+macro's outputs drive.
+
 ``antenna-1``, ``make antenna-check FINAL_VARIANT=main`` on the flow's
 final GDS (4 threads, 45 minutes, 6.2 GB at most):
 

@@ -933,7 +933,8 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/rebuild.rst``, ``runs/fix_eco.rst``, ``runs/slowest_map.rst``, ``runs/mend_layout.rst`` and
 ``runs/antenna_diodes.rst``. The routed pictures are from
 ``closing2-5`` with the antenna diodes (``runs/routed.png``, which showed
-``closing2-3`` of release 1.0.1 up to ab89bf2), ``kit2-2`` of the
+``closing2-3`` of release 1.0.1 up to ab89bf2; ``runs/diodes_closing2.png``
+shows its diodes at one macro edge, by ``flow/scripts/diode_picture.py``), ``kit2-2`` of the
 mended RTL (``runs/routed_kit2.png``, which showed release 1.0.1's
 ``kit2-1`` up to e1fc06b) and ``route-3`` of the mended RTL
 (``runs/routed_main.png``), all by ``make routed-picture``, and
