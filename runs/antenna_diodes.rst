@@ -163,6 +163,11 @@ antenna 1 of 1, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 (34 of 47,355
 compare points on random cycles), crossings 7 of 7, structure 7 of 7,
 macros 19 of 19, grid 7 of 7.
 
+``signoff-drc-1``, the sign-off's DRC alone on ``closing2-5`` with 8
+jobs, had finished eight of its rule-set runs and was still in one of the
+extra rule sets, on one core, 1 h 53 min in, when the session's runs
+stopped; it gave no verdict, so no DRC run has judged the diodes yet.
+
 The own checks on ``closing2-5``, after it: ``make scan-shift``, 8 of 8
 chains; ``make targets-check SIGNOFF_RC=build/signoff/tdec_rest/parasitics``,
 open on its rows only (starting utilization 53.29%; at slow ``u_carrier1``
@@ -173,3 +178,17 @@ register skew 0.163, 0.034 and 0.023 ns at slow); ``make
 closing-touched``, 369 touched cells (0.24% of 156,770), 717 rows. The
 synthesized netlist is the one that ``signoff-10``'s four-state run
 judged, so that run was not repeated.
+
+The closing ECO's first pass with the mend
+------------------------------------------
+
+``closing-6`` (``make eco-closing`` at 3b6f558, 10 threads, 3,221 s, beside
+``signoff-drc-1``) ran the first pass again with the changed
+``eco::fix_electrical``. It started from the same -0.20 ns and -0.10 ns,
+put 46 buffers by ``repair_design``, 57 more on what that left and 206
+hold buffers, read +0.11 ns and +0.04 ns after repair, added 64 diodes for
+new gates, touched 389 cells and 669 nets, and routed to 0 violations with
+antenna rounds of 13 and 2 nets (21 and 2 diodes). Of its 56 buffers named
+``eco_cap``, none drives only diodes; in ``closing2-5``, 17 of 69 did. The
+second pass and the checks have not run on it.
+

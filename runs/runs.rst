@@ -910,6 +910,17 @@ sign-off's own extraction at each corner.
        64 at slow) and goals (``bench_block_cycles`` needs the bench run
        left out); 22 passed; then scan shift 8 of 8, targets check open on
        its rows only, closing-touched 717 rows; 31 minutes
+   * - ``signoff-drc-1``
+     - 5ada03d, variant ``closing2`` of ``closing2-5``
+     - ``signoff run signoff/tdec.toml --only drc -j 8 --out
+       build/signoff/tdec_drc``
+     -
+     -
+     -
+     -
+     - no verdict: stopped with the session after 1 h 53 min, eight rule-set
+       runs finished and one extra rule set still running
+     -
    * - ``electrical-fix-1``
      - 8cc08e9 (``eco::fix_electrical`` as changed), on ``closing2-5``
      - the procedure alone, with the extraction of ``signoff-rest-1``, no
@@ -921,6 +932,18 @@ sign-off's own extraction at each corner.
      -
      - six pins over the capacitance limit before, none after, by the
        timer's estimate
+   * - ``closing-6``
+     - 3b6f558, variant ``closing``
+     - the closing ECO's first pass with the mended ``eco::fix_electrical``
+       (``make eco-closing``, 10 threads, beside ``signoff-drc-1``)
+     - +0.11 (ECO reading)
+     - 0
+     - +0.04 (ECO reading)
+     -
+     - 0 routing and 0 antenna violations (flow)
+     - 64 diodes for new gates; 389 cells touched; none of its 56
+       ``eco_cap`` buffers drives only diodes (17 of 69 in ``closing2-5``);
+       3,221 s; the second pass has not run on it
 
 Records
 -------
