@@ -164,9 +164,8 @@ compare points on random cycles), crossings 7 of 7, structure 7 of 7,
 macros 19 of 19, grid 7 of 7.
 
 ``signoff-drc-1``, the sign-off's DRC alone on ``closing2-5`` with 8
-jobs, had finished eight of its rule-set runs and was still in one of the
-extra rule sets, on one core, 1 h 53 min in, when the session's runs
-stopped; it gave no verdict, so no DRC run has judged the diodes yet.
+jobs, ended SIGNOFF PARTIAL with drc passed, 3 of 3 items, after 7,118 s
+(its notes: the SRAMs are the kit's black boxes, density was not checked).
 
 The own checks on ``closing2-5``, after it: ``make scan-shift``, 8 of 8
 chains; ``make targets-check SIGNOFF_RC=build/signoff/tdec_rest/parasitics``,

@@ -918,9 +918,9 @@ sign-off's own extraction at each corner.
      -
      -
      -
-     - no verdict: stopped with the session after 1 h 53 min, eight rule-set
-       runs finished and one extra rule set still running
-     -
+     - passed, 3 of 3 items (SIGNOFF PARTIAL, drc alone)
+     - 7,118 s; notes: the SRAMs are the kit's black boxes, density not
+       checked
    * - ``electrical-fix-1``
      - 8cc08e9 (``eco::fix_electrical`` as changed), on ``closing2-5``
      - the procedure alone, with the extraction of ``signoff-rest-1``, no

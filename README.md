@@ -51,8 +51,7 @@ passed. The ECO's buffering of those outputs counted the new diodes as
 loads; commit 8cc08e9 mends it, so `make signoff` at this commit runs both
 closing ECO passes and the base's sign-off again; of these only the first
 closing pass has run (`closing-6`). `signoff-drc-1`, the sign-off's DRC
-alone on `closing2-5`, had not ended when this session's runs stopped, so
-the layout with the diodes has no DRC figure yet (Status). The `kit2` of the layout with the diodes has not been built:
+alone on `closing2-5`, passed (3 of 3 items, 7,118 s). The `kit2` of the layout with the diodes has not been built:
 its figures below are those of `kit2-2`, the layout before the diodes
 (`signoff-eco-6`, SIGNOFF OPEN on mutants and size), which the strict
 antenna check has not judged. Neither design is signed off (only SIGNOFF
@@ -94,7 +93,7 @@ Run column.
 | Starting utilization | 52% | 53.29%: missed | 53.29%: missed | targets check on `closing2-5`; floorplan check of `place-6` |
 | Static IR drop, fed from the chip's assumed TopMetal2 straps (10 um, 150 um per net, 504 points a rail) | 3% per rail | passed; 0.052% (VDD, 0.62 mV) and 0.061% (VSS, 0.73 mV) | passed; 0.053% (VDD, 0.64 mV) and 0.059% (VSS, 0.71 mV) | `signoff-eco-6`; `signoff-rest-1` (ir) |
 | Power, workload at typical | reported | 138.37 mW | 135.48 mW | same (power) |
-| DRC | clean | passed, every rule set, 0 markers (5,684 s) | not judged: `signoff-drc-1` gave no verdict before the session's runs stopped (Status) | `signoff-eco-6` (drc); `signoff-drc-1` |
+| DRC | clean | passed, every rule set, 0 markers (5,684 s) | passed, 3 of 3 items (7,118 s; its notes: the SRAMs are the kit's black boxes, density not checked) | `signoff-eco-6` (drc); `signoff-drc-1` |
 | LVS, antennas, routing | clean | passed; lvs 13 of 13, routing 7 of 7, 0 router violations | passed; lvs 13 of 13, antenna 1 of 1, routing 6 of 6 (0 opens, shorts or rule violations) | `signoff-eco-6`; `signoff-rest-1` |
 | Antennas with the SRAM macros' own metal and gates (strict copy of the kit's deck, own check) | no gate over the kit's limits (200 for metal, 20 for vias) | not judged | no gate over a limit; the flow's final database before the closing ECO, too | `antenna-2` (`make antenna-check`), `antenna-1` |
 | Equivalence, final to synthesized | proved | passed | passed | `signoff-eco-6`; `signoff-rest-1` (equiv) |
@@ -159,13 +158,6 @@ Open, each with its figure in `signoff/pending` or the table above:
   and `kit2`, none of which has run since the mend on this machine: on it the flow to `closing2` took 3 h 49 min (its stages up to
   the clock tree 1.6 to 1.7 times the earlier machine's time at the same
   thread counts), and the strict check 40 to 45 minutes a design.
-- DRC of the layout with the diodes: `signoff-drc-1` (`signoff run
-  signoff/tdec.toml --only drc -j 8` on `closing2-5`) had finished eight
-  of its rule-set runs and was still in one of the extra rule sets, on one
-  core, after 1 h 53 min, when the session's runs stopped; it gave no
-  verdict. The diodes are the kit's own cells on the rows, legalized
-  like any other, and the router's checks found 0 violations, but no DRC
-  run has judged them.
 - The sign-off cannot judge antennas across an SRAM macro's edge (own row
   `antenna-strict`, reason starting 'tool:'): its antenna check reads the
   macros' abstracts, and the kit's deck counts a driver or diode for every
@@ -382,7 +374,7 @@ run `rebuild-1` to `rebuild-3`):
 | Closing ECO, second pass | 8 | 23 min | `closing2-4` | 1 h 6 min (48 min) | `closing2-3` | 39 min (10) | `closing2-5` |
 | Kit ECO, first pass (most of it rerouting about 48,000 nets) | 6 | 1 h 34 min, beside the base's sign-off | `eco-kit-6` | 3 h 21 min (3 h 8 min) | `eco-kit-5` | not run | |
 | Kit ECO, second pass (with its antenna rounds) | 6 | 45 min | `kit2-2` | 2 h 50 min (2 h 42 min) | `kit2-1` | not run | |
-| Sign-off of `closing2`, every DRC rule set, with its own checks | 8 | 1 h 50 min (DRC 1 h 38 min) | `signoff-10` | 3 h 20 min (3 h 37 min) | `signoff-9` | without DRC and the RTL-level checks, 31 min (4 jobs); DRC alone not ended after 1 h 53 min (8 jobs) | `signoff-rest-1`, `signoff-drc-1` |
+| Sign-off of `closing2`, every DRC rule set, with its own checks | 8 | 1 h 50 min (DRC 1 h 38 min) | `signoff-10` | 3 h 20 min (3 h 37 min) | `signoff-9` | without DRC and the RTL-level checks, 31 min (4 jobs); DRC alone 1 h 59 min (8 jobs) | `signoff-rest-1`, `signoff-drc-1` |
 | Sign-off of `kit2`, every DRC rule set, with its own checks | 8 | 1 h 37 min (DRC 1 h 35 min) | `signoff-eco-6` | 2 h 53 min (2 h 42 min) | `signoff-eco-5` | not run | |
 | Release run of `closing2` (main DRC rule sets) | 6 | not run | | 50 min (56 min) | `release-base-1` | not run | |
 | Release run of `kit2` (main DRC rule sets) | 8 | not run | | 47 min (44 min) | `release-eco-1` | not run | |
