@@ -25,11 +25,14 @@ open is listed under Known limits and open items.
 The flow at this commit also puts an antenna diode beside each SRAM macro
 input and beside each gate that a macro output drives, since the sign-off's
 antenna checks cannot see the macros' own metal and gates (run record
-Antenna diodes at the SRAM macros). Its base ``closing2`` has been built
-with them (``closing2-5``), and the closing ECO that buffers the SRAM
-outputs was mended after that build; its ``kit2`` has not been built yet,
-so the figures and views below are those of ``kit2-2``, the layout before
-the diodes. The diodes are standard cells inside the core rows: the outline,
+Antenna diodes at the SRAM macros). Its base ``closing2`` with them,
+``closing2-6``, ended its sign-off SIGNOFF OPEN on mutants and size
+(``signoff-11``) and
+passed the strict antenna check (``antenna-3``). Its ``kit2`` with them,
+``kit2-3``, has been built, but fails the strict check on two gates of one
+flop's scan-data pin (200.61 against 200, ``antenna-4``) and has no whole
+sign-off, so the figures and views below are those of ``kit2-2``, the
+layout before the diodes. The diodes are standard cells inside the core rows: the outline,
 pins, macro places and supply straps stay as they are, and the stages up to
 the clock tree are the same databases, digest for digest.
 
@@ -604,8 +607,10 @@ These hold for the new ``kit2``.
   ``antenna-strict`` of the pending list). ``make antenna-check`` stands in,
   a strict copy of the kit's deck on the whole GDS. ``kit2-2``, whose views
   this guide describes, has no diodes at the macros and has not been judged
-  by it; the base built with the diodes, ``closing2-5``, passed it (run
-  record Antenna diodes at the SRAM macros).
+  by it; the base built with the diodes, ``closing2-6``, passed it
+  (``antenna-3``), and ``kit2-3`` fails it on one flop's scan-data pin, a
+  net that no SRAM touches (``antenna-4``) (run record Antenna
+  diodes at the SRAM macros).
 
 * The block is not signed off. Its complete sign-off (``signoff-eco-6``)
   passed 28 checks, among them setup, hold, electrical, lvs, rtl, IR and

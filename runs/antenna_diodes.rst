@@ -51,7 +51,7 @@ capacitance, 26 fanout and 1 slew item (``route-3``: +0.30 ns, 144 hold
 violations), which the closing ECO repairs on the sign-off's extraction.
 
 ``runs/diodes_closing2.png`` shows the first 240 um of LLR bank 0's pin
-edge in ``closing2-5`` (``python3 flow/scripts/diode_picture.py
+edge in ``closing2-6`` (``closing2-5`` up to 376af74; ``python3 flow/scripts/diode_picture.py
 build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.odb u_llr0/u_macro
 runs/diodes_closing2.png``): the macro grey, its signal pins blue along its
 south edge, the flow's diodes red in the first row past the 20 um halo,
@@ -151,7 +151,8 @@ each onto the buffer's net with the load nearest to it. The changed
 procedure, run on ``closing2-5`` with the sign-off's extraction of
 ``signoff-rest-1`` read as the closing ECO's second pass reads it (slow
 wires 5% heavier; no routing), found six pins over at slow and left none
-by the timer's estimate (``electrical-fix-1``). The closing ECO has not run again with it.
+by the timer's estimate (``electrical-fix-1``). Both closing passes ran again with it
+(``closing-6``, ``closing2-6``, below).
 
 Every other figure of ``signoff-rest-1``: setup +0.148 ns (``func``) and
 +15.251 ns (``shift``) at slow; hold +0.035 ns at fast in both modes;
@@ -188,6 +189,146 @@ put 46 buffers by ``repair_design``, 57 more on what that left and 206
 hold buffers, read +0.11 ns and +0.04 ns after repair, added 64 diodes for
 new gates, touched 389 cells and 669 nets, and routed to 0 violations with
 antenna rounds of 13 and 2 nets (21 and 2 diodes). Of its 56 buffers named
-``eco_cap``, none drives only diodes; in ``closing2-5``, 17 of 69 did. The
-second pass and the checks have not run on it.
+``eco_cap``, none drives only diodes; in ``closing2-5``, 17 of 69 did.
 
+The closing ECO's second pass with the mend
+-------------------------------------------
+
+``closing2-6`` (``make eco-kit2`` at 376af74, which ran the second pass
+first, 10 threads, 2,446 s) started on the sign-off's extraction of
+``closing-6`` at -0.239 ns of setup and +0.036 ns of hold. ``repair_design``
+put 11 buffers on 42 nets and ``eco::fix_electrical`` 2 more on what it
+left, two gates were sized up and one swapped its pins for setup, and 4
+hold buffers went in; the ECO read +0.111 ns and +0.040 ns after repair.
+It added 19 diodes for new gates (of 3,148 pins across the macros'
+edges), touched 38 cells and 39 nets, and routed to 0 violations (211, 87,
+81, 2, 2, 0), with one antenna round of 1 net and 1 diode. Of its 57
+buffers named ``eco_cap``, none drives only diodes (a query of the routed
+database in OpenROAD, which the repository does not hold).
+
+Sign-off of closing2-6
+----------------------
+
+``signoff-11`` (``make signoff-base`` at 376af74: ``signoff run
+signoff/tdec.toml -j 8 --record`` and the own checks, beside the kit
+ECO's first pass) ended SIGNOFF OPEN, 27 checks passed, open on mutants
+and size only, after 1 h 46 min (DRC 6,376 s):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 447 s
+   PASS  slack        36 of 36 items passed, 450 s
+   PASS  drc          3 of 3 items passed, 6376 s
+   SIGNOFF OPEN tdec (not signed off): 27 passed; open: mutants, size; not applicable: frozen, rebuilt, levels, faults, record
+
+The largest SRAM output load is now ``u_carrier0`` A_DOUT[50] at 61.82 fF
+(at most 64) at slow. Setup +0.165 ns (``func``) and +15.251 ns
+(``shift``) at slow; hold +0.035 ns at fast in both modes; recovery
++3.671 ns and removal +0.632 ns at slow, removal +0.225 ns at fast; the
+scan hop of chain 7 +15.251 ns setup at slow and +21.189 ns hold at fast;
+IR 0.053% on VDD (0.641 mV) and 0.059% on VSS (0.711 mV); 135.47 mW at
+typical; lvs 13 of 13, routing 6 of 6, antenna 1 of 1, gatesim 24 of 24,
+equiv 6 of 6, rtl 7 of 7 (34 of 47,355 compare points on 20,000 random
+cycles), bench 16 of 16 (10,628 cycles for the workload), coverage 7 of 7
+(99.83% of lines, 98.87% of branches). Mutants caught 24 of 30 (80%),
+one fewer than the 25 of its pending row: mutant 15 (a register of the
+forward normalization left without reset), which the sign-off proved
+equivalent in its earlier runs on the same RTL and bench, survived in
+this one; the pending row covers the item, so it stays open.
+
+The own checks that ``make signoff-base`` ran after it: ``make
+scan-shift``, 8 of 8 chains; ``make four-state``, no unknown sample at
+4,589 ``clk`` and 956 ``ring_clk`` edges; ``make targets-check``, open on
+its rows only (starting utilization 53.29%; at slow ``u_carrier1`` 0.754
+ns and ``u_ext1`` A 0.772 ns under the 0.8 ns lead, the other ten clock
+pins 0.805 to 0.922 ns; at fast every pin 0.303 to 0.404 ns; the same 2
+hold buffers on LLR bank 1's inputs; zone C at most 61.2%; port register
+skew 0.162, 0.034 and 0.023 ns at slow); ``make proofs``, every run as
+expected; ``make closing-touched``, 345 touched cells (0.22% of 156,770),
+692 rows; ``make antenna-check`` (``antenna-3``), below.
+
+``antenna-3``, the strict antenna check of ``closing2-6`` (4 threads,
+2,026 s, 6.2 GB at most), with the deck run to its last rule (Ant.i):
+
+.. code-block:: text
+
+   ANTENNA PASS: no gate of build/tdec/results/ihp-sg13g2/tdec/closing2/6_final.gds is over a limit
+
+``make signoff-base`` wrote its stamp after 9,185 s, the own checks
+included.
+
+Kit ECO with the diodes
+-----------------------
+
+``eco-kit-7`` (the kit ECO's first pass on ``closing2-6``, 6 threads,
+5,596 s, beside ``signoff-11``) started at -0.263 ns and +0.037 ns on the
+sign-off's extraction under the updated kit, swapped 25,357 barred cells
+in place and split 2,190 (+0.203 ns, -0.083 ns after), put 56 buffers on
+what ``repair_design`` left and 68 hold buffers (+0.198 ns, +0.040 ns),
+added 30 diodes for new gates, and rerouted 48,688 nets to 0 violations
+with antenna rounds of 48 and 4 nets (84 and 4 diodes); its routed
+reading was +0.151 ns and +0.007 ns with 1 slew, 3 capacitance and 9
+fanout items left for the second pass. ``make kit-check eco-check``:
+PASS, 0 barred instances, 309 touched cells (0.20% of 157,096), 32,349
+rows, macros, pins and outline unchanged.
+
+``kit2-3`` (the kit ECO's second pass on ``eco-kit-7``, 6 threads, 5,514
+s, its extraction after an 18-minute wait for ``signoff-11``'s lock)
+started at -0.043 ns and +0.007 ns on the sign-off's extraction of
+``kit``. ``repair_design`` put 45 buffers on 143 nets and
+``eco::fix_electrical`` 42 more on what it left, and 59 hold buffers went
+in (+0.057 ns, +0.040 ns after repair). It added 28 diodes for new gates,
+touched 182 cells and 323 nets, and routed to 0 violations, with antenna
+rounds of 14 and 1 nets (23 and 1 diodes). ``make kit-check eco-check``:
+PASS, 0 barred instances, 463 touched cells (0.29% of 157,096), 32,579
+rows, macros, pins and outline unchanged.
+
+Its whole sign-off has not run. ``kit2-quick-1`` (``signoff run
+signoff/tdec_eco.toml -D variant=kit2 --only parasitics,electrical,slack
+-j 6 --out build/signoff/kit2_quick``, beside the strict check, 328 s)
+passed its three groups, SIGNOFF PARTIAL as any ``--only`` run:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 326 s
+   PASS  parasitics   3 of 3 items passed, 328 s
+   PASS  slack        36 of 36 items passed, 328 s
+
+Setup +0.133 ns (``func``) and +15.073 ns (``shift``) at slow; hold
++0.041 ns at fast in both modes; recovery +3.552 ns and removal +0.643 ns
+at slow, removal +0.229 ns at fast; the scan hop of chain 7 +15.073 ns
+setup at slow and +21.248 ns hold at fast; the largest SRAM output load
+63.25 fF (``u_core0`` metric B A_DOUT[23], at most 64) at slow.
+
+Own checks on ``kit2-3`` with that extraction: ``make targets-check
+FINAL_VARIANT=kit2 SIGNOFF_RC=build/signoff/kit2_quick/parasitics``, open
+on its rows only (at slow ``u_carrier1`` 0.777 ns and ``u_ext1`` A 0.776 ns
+under the 0.8 ns lead, the other ten clock pins 0.814 to 0.986 ns; at fast
+every pin 0.302 to 0.415 ns; the same 2 hold buffers on LLR bank 1's
+inputs; zone C at most 63.1%; port register skew 0.167, 0.041 and 0.024 ns
+at slow); ``make scan-shift`` on its database, 8 of 8 chains.
+
+``antenna-4``, ``make antenna-check FINAL_VARIANT=kit2`` on ``kit2-3`` (4
+threads, 37 minutes, beside ``kit2-quick-1`` and the own checks), ran the
+deck to its last rule and failed:
+
+.. code-block:: text
+
+   Ant.b_Metal4: ratio 201 (highest 201) at 220.25 273.12: u_reestimator/u_odd/m2_product_im\[2\]$_DFFE_PN0P_ sg13g2_sdfrbpq_1 - -
+   Ant.b_Metal4: ratio 201 (highest 201) at 221.13 274.72: u_reestimator/u_odd/m2_product_im\[2\]$_DFFE_PN0P_ sg13g2_sdfrbpq_1 - -
+   ANTENNA FAIL: 2 gates over a limit (8 items) in build/tdec/results/ihp-sg13g2/tdec/kit2/6_final.gds
+
+The two gates lie under the scan-data pin (SCD) of the flop
+``u_reestimator/u_odd/m2_product_im[2]``, at 200.61 times their area on the
+cumulative metal ratio up to Metal4 (and so for Metal5, TopMetal1 and
+TopMetal2, the eight items; Ant.b, at most 200). Its net,
+``u_reestimator/u_odd/m2_magnitude_i[10]``, is no SRAM net: a flop's
+output 208 um away (at y = 64 um against 273 um) drives it, with six loads
+besides this pin. OpenROAD's ``check_antennas -net ... -verbose`` on the
+same database reads a cumulative ratio of 6.97 for the pin at Metal4 and
+finds no violation, so the ECO's antenna rounds, which run on that check,
+could not see it; the flow's diodes go only to SRAM nets. The other gates
+of ``kit2-3``, the SRAM pins among them, are under the limits.
+
+No flow step yet puts a diode where only the strict check finds a fault,
+so ``kit2-3`` stays a listed miss.

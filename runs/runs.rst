@@ -943,7 +943,88 @@ sign-off's own extraction at each corner.
      - 0 routing and 0 antenna violations (flow)
      - 64 diodes for new gates; 389 cells touched; none of its 56
        ``eco_cap`` buffers drives only diodes (17 of 69 in ``closing2-5``);
-       3,221 s; the second pass has not run on it
+       3,221 s
+   * - ``closing2-6``
+     - 376af74, variant ``closing2``
+     - the closing ECO's second pass on ``closing-6`` (inside ``make
+       eco-kit2``, 10 threads)
+     - -0.239 at the start; +0.111 (ECO reading)
+     - 0
+     - +0.036 at the start; +0.040 (ECO reading)
+     -
+     - 0 routing and 0 antenna violations (flow)
+     - 13 buffers for electrical items, 2 sized up, 4 hold buffers, 19
+       diodes for new gates; 38 cells touched; 2,446 s
+   * - ``signoff-11``
+     - 376af74, variant ``closing2`` of ``closing2-6``
+     - ``make signoff-base`` (``signoff run signoff/tdec.toml -j 8
+       --record`` and the own checks), beside ``eco-kit-7``
+     - +0.165 (``func``), +15.251 (``shift``)
+     - 0
+     - +0.035
+     -
+     - passed, 3 of 3 items
+     - SIGNOFF OPEN, 27 passed, open on mutants (24 of 30) and size;
+       electrical 19 of 19 (largest SRAM output load 61.82 fF); scan shift
+       8 of 8, four-state, proofs, targets check open on its rows only,
+       closing-touched 692 rows, strict antenna check ``antenna-3``; 1 h
+       46 min, 9,185 s with the own checks
+   * - ``antenna-3``
+     - 376af74, variant ``closing2`` of ``closing2-6``
+     - ``make antenna-check`` (4 threads, inside ``signoff-11``)
+     -
+     -
+     -
+     -
+     - ANTENNA PASS, no gate over a limit
+     - 2,026 s
+   * - ``eco-kit-7``
+     - 376af74, variant ``kit``
+     - the kit ECO's first pass on ``closing2-6`` (6 threads, beside
+       ``signoff-11``)
+     - -0.263 at the start; +0.151 (ECO's routed reading)
+     - 0
+     - +0.037 at the start; +0.007 (same)
+     -
+     - 0 routing and 0 antenna violations (flow)
+     - 27,547 barred instances replaced (25,357 swapped, 2,190 split), 0
+       left; 30 diodes for new gates and 88 in two antenna rounds; 48,688
+       nets rerouted; ``eco-check`` PASS, 309 touched (0.20%); 5,596 s
+   * - ``kit2-3``
+     - 376af74, variant ``kit2``
+     - the kit ECO's second pass on ``eco-kit-7`` (inside ``make eco-kit2``,
+       6 threads)
+     - -0.043 at the start; +0.057 (ECO reading)
+     - 0
+     - +0.007 at the start; +0.040 (ECO reading)
+     -
+     - 0 routing and 0 antenna violations (flow)
+     - 87 buffers for electrical items, 59 hold buffers, 28 diodes for new
+       gates and 24 in two antenna rounds; 182 cells touched; ``eco-check``
+       PASS, 463 touched (0.29%); 5,514 s
+   * - ``kit2-quick-1``
+     - 376af74, variant ``kit2`` of ``kit2-3``
+     - ``signoff run signoff/tdec_eco.toml -D variant=kit2 --only
+       parasitics,electrical,slack -j 6 --out build/signoff/kit2_quick``
+     - +0.133 (``func``), +15.073 (``shift``)
+     - 0
+     - +0.041
+     -
+     -
+     - SIGNOFF PARTIAL, the three groups passed (electrical 19 of 19,
+       largest SRAM output load 63.25 fF); then targets check open on its
+       rows only, scan shift 8 of 8; 328 s
+   * - ``antenna-4``
+     - 376af74, variant ``kit2`` of ``kit2-3``
+     - ``make antenna-check FINAL_VARIANT=kit2`` (4 threads)
+     -
+     -
+     -
+     -
+     - ANTENNA FAIL: 2 gates over a limit, ratio 200.61 at Metal4 under
+       the SCD pin of ``u_reestimator/u_odd/m2_product_im[2]`` (no SRAM
+       net)
+     - 37 minutes
 
 Records
 -------
@@ -955,8 +1036,8 @@ The records of the runs that decided something are ``runs/synthesis.rst``,
 ``runs/handoff.rst``, ``runs/release.rst``, ``runs/ir_feed.rst``,
 ``runs/rebuild.rst``, ``runs/fix_eco.rst``, ``runs/slowest_map.rst``, ``runs/mend_layout.rst`` and
 ``runs/antenna_diodes.rst``. The routed pictures are from
-``closing2-5`` with the antenna diodes (``runs/routed.png``, which showed
-``closing2-3`` of release 1.0.1 up to ab89bf2; ``runs/diodes_closing2.png``
+``closing2-6`` with the antenna diodes (``runs/routed.png``, which showed
+``closing2-3`` of release 1.0.1 up to ab89bf2 and ``closing2-5`` up to 376af74; ``runs/diodes_closing2.png``
 shows its diodes at one macro edge, by ``flow/scripts/diode_picture.py``), ``kit2-2`` of the
 mended RTL (``runs/routed_kit2.png``, which showed release 1.0.1's
 ``kit2-1`` up to e1fc06b) and ``route-3`` of the mended RTL
@@ -964,7 +1045,7 @@ mended RTL (``runs/routed_kit2.png``, which showed release 1.0.1's
 ``runs/placed.png`` from ``place-4`` (``flow/scripts/layout_picture.py``).
 
 ``runs/signoff.csv`` is written by the sign-off itself (``signoff run
---record``): the ``tdec`` rows last by the base's sign-off in ``rebuild-2``
-(which changed only ``power_mw``, from 135.7 to 135.678), the ``tdec_eco``
+--record``): the ``tdec`` rows last by the base's sign-off in ``signoff-11``
+(``closing2-6``, the base with the antenna diodes), the ``tdec_eco``
 rows by the kit line's sign-off in ``rebuild-3`` (which changed only
 ``power_mw``, from 138.804 to 138.782).

@@ -1,18 +1,18 @@
 name,figure,value
 tdec,bench_block_cycles,10628
-tdec,cell_area_um2,2.30614e+06
+tdec,cell_area_um2,2.32416e+06
 tdec,core_area_um2,5.59956e+06
 tdec,die_area_um2,5.68953e+06
 tdec,excepted_endpoints,108
 tdec,exceptions,13
-tdec,hold_slack_ns,0.042285
+tdec,hold_slack_ns,0.035298
 tdec,max_delays_ns,8
 tdec,period_ns,8.333
-tdec,power_mw,135.434
-tdec,setup_slack_ns,0.331308
+tdec,power_mw,135.474
+tdec,setup_slack_ns,0.165131
 tdec,synth_cells,145122
 tdec,timed_endpoints,74723
-tdec,wire_length_um,7.7676e+06
+tdec,wire_length_um,7.784e+06
 tdec_eco,bench_block_cycles,10628
 tdec_eco,cell_area_um2,2.366e+06
 tdec_eco,core_area_um2,5.59956e+06

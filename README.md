@@ -20,7 +20,7 @@ KLayout antenna deck on the whole GDS (own row `antenna-strict` of
 `closing2` is the flow's routed database after both passes of the closing
 ECO, judged by `signoff/tdec.toml`, and the block handed over is `kit2`,
 the second pass of the kit-update ECO on that base, judged by
-`signoff/tdec_eco.toml`. The picture shows the routed `closing2-5`
+`signoff/tdec_eco.toml`. The picture shows the routed `closing2-6`
 (macros light green, Metal2 to Metal5 wiring over the band). `make
 signoff` builds both from a clean checkout and signs them off with their
 own checks.
@@ -38,25 +38,26 @@ estimate in those units, where one for release 1.0.1 sends whole units
 both shift clocks on one waveform and the resets held released
 (integration guide, Scan).
 
-Where this commit stands. `closing2-5` is the base built with the diodes
-(flow at ab89bf2); the strict antenna check passed on it and on the flow's
-final database before the closing ECO (`antenna-2`, `antenna-1`), with no
-gate over a limit. Its sign-off ran in two parts on this machine:
-`signoff-rest-1`, every check but the RTL-level ones (bench, coverage,
-mutants, which judge the same RTL and bench as `signoff-10`) and DRC,
-failed on electrical, since four SRAM outputs carry 68.6 to 78.0 fF
-against 64 at slow, and on the goals item of the block's cycle count,
-which needs the bench run that this part left out; every other check
-passed. The ECO's buffering of those outputs counted the new diodes as
-loads; commit 8cc08e9 mends it, so `make signoff` at this commit runs both
-closing ECO passes and the base's sign-off again; of these only the first
-closing pass has run (`closing-6`). `signoff-drc-1`, the sign-off's DRC
-alone on `closing2-5`, passed (3 of 3 items, 7,118 s). The `kit2` of the layout with the diodes has not been built:
-its figures below are those of `kit2-2`, the layout before the diodes
+Where this commit stands. `closing2-6` is the base built with the diodes
+and the mended closing ECO (flow at ab89bf2, first closing pass
+`closing-6` at 3b6f558, second `closing2-6` at 376af74, with the same
+ECO scripts). Its whole sign-off, `signoff-11` (`make signoff-base`), ended
+SIGNOFF OPEN on mutants and size, which `signoff/pending` lists, with
+every other check passed, electrical among them (the largest SRAM output
+load 61.82 fF against 64 at slow), and the strict antenna check passed on
+it (`antenna-3`), with no gate over a limit. The `kit2` with the diodes,
+`kit2-3`, has been built on it (`eco-kit-7`, `kit2-3`) and passed the
+sign-off's parasitics, electrical and slack groups (`kit2-quick-1`, setup
++0.133 ns, hold +0.041 ns), but fails the strict antenna check
+(`antenna-4`): two gates under one flop's scan-data pin
+(`u_reestimator/u_odd/m2_product_im[2]`, on a net that no SRAM touches)
+read 200.61 against 200 at Metal4, where OpenROAD's antenna check reads
+6.97 for that pin. Its whole sign-off has not run. The `kit2` figures
+below are therefore still those of `kit2-2`, the layout before the diodes
 (`signoff-eco-6`, SIGNOFF OPEN on mutants and size), which the strict
 antenna check has not judged. Neither design is signed off (only SIGNOFF
-PASS is). No release run has judged this layout: the last release is 1.0.1
-(commit f36845d), which holds the earlier RTL (Releases, below).
+PASS is). No release run has judged this layout: the last release is 1.0.1 (commit f36845d),
+which holds the earlier RTL (Releases, below).
 
 The demapper fix ECO on release 1.0.1's `kit2` (variant `kit3`, run record
 Demapper fix ECO) is outside the build, since the RTL now carries its
@@ -66,50 +67,47 @@ change. Its patch (`eco/demapper_done.patch`), script
 
 ## Targets and results
 
-Figures of the base come from `closing2-5`, the base with the antenna
-diodes: its sign-off without DRC and the RTL-level checks
-(`signoff-rest-1`, `signoff run signoff/tdec.toml --only ...` with every
-other group, on the tree of 5ada03d), DRC alone (`signoff-drc-1`), and the
-own checks run on it after them. The RTL-level checks judge the same RTL
-and bench as `signoff-10`, whose figures they keep. Figures of `kit2` are
+Figures of the base come from `closing2-6`, the base with the antenna
+diodes: its whole sign-off `signoff-11` (`make signoff-base` at 376af74)
+and the own checks that it ran. Figures of `kit2` are
 of `kit2-2`, the layout before the diodes, from `signoff-eco-6` (`make
 signoff-eco` at 1368446) and its own checks, or from the run named in the
 Run column.
 
-| Target | Specification | Handed-over design `kit2` (`kit2-2`, before the diodes) | Base `closing2` (`closing2-5`, with the diodes) | Run |
+| Target | Specification | Handed-over design `kit2` (`kit2-2`, before the diodes) | Base `closing2` (`closing2-6`, with the diodes) | Run |
 | --- | --- | --- | --- | --- |
-| Block of 2,048 bits, slowest tone map measured | at most 11,000 cycles | 10,741, on maps with nearly every carrier at 10 bits; the bench run `workload` gives 10,628 | the same RTL | `dense-map-1` (run record Slowest tone map); `workload` in `signoff-eco-6` and `signoff-10` |
-| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items, among them `cuts` and the fractional cases; 24 of 24 gate-level items | 24 of 24 gate-level items; the bench items judge the RTL, 16 of 16 in `signoff-10` | `signoff-eco-6`; `signoff-rest-1` (gatesim) |
-| Coverage | 90% of lines and of branches | 99.83% of lines, 98.87% of branches | the same RTL and bench | `signoff-eco-6`, `signoff-10` (coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30: missed; 17 of 20 | the same RTL and bench | same (mutants); own proofs: 5, 25, 28 and 31 change no output, 12 is not equivalent and has neither a test nor a proof (`make proofs` inside `signoff-10`, every run as expected) |
+| Block of 2,048 bits, slowest tone map measured | at most 11,000 cycles | 10,741, on maps with nearly every carrier at 10 bits; the bench run `workload` gives 10,628 | the same RTL | `dense-map-1` (run record Slowest tone map); `workload` in `signoff-eco-6` and `signoff-11` |
+| Bench runs on RTL, synthesized and final netlists | every run passes | 16 of 16 bench items, among them `cuts` and the fractional cases; 24 of 24 gate-level items | 16 of 16 bench items; 24 of 24 gate-level items | `signoff-eco-6`; `signoff-11` |
+| Coverage | 90% of lines and of branches | 99.83% of lines, 98.87% of branches | 99.83% of lines, 98.87% of branches | `signoff-eco-6`, `signoff-11` (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30: missed; 17 of 20 | 24 of 30: missed; 17 of 20 (mutant 15, proved equivalent by the sign-off in its earlier runs on the same RTL and bench, survived in this one) | same (mutants); own proofs: 5, 25, 28 and 31 change no output, 12 is not equivalent and has neither a test nor a proof (`make proofs` inside `signoff-11`, every run as expected) |
 | Placed setup, slow corner, ideal clock | WNS no worse than -0.42 ns | | -0.08 ns, TNS -0.12 ns (calibrated wire RC) | `place-6` (run record Layout of the mended RTL); `cts-7` rebuilt the same databases |
-| Setup, every mode, slow corner, routed | met | met; +0.173 ns in `func`, +15.196 ns in `shift` | met; +0.148 ns in `func`, +15.251 ns in `shift` | `signoff-eco-6`; `signoff-rest-1` (slack) |
+| Setup, every mode, slow corner, routed | met | met; +0.173 ns in `func`, +15.196 ns in `shift` | met; +0.165 ns in `func`, +15.251 ns in `shift` | `signoff-eco-6`; `signoff-11` (slack) |
 | Hold, every mode, fast corner, routed | met | met; +0.040 ns in both modes | met; +0.035 ns in both modes | same |
-| Recovery and removal | met in `func`; the resets are held released in `shift` | met; recovery +3.677 ns and removal +0.640 ns at slow, removal +0.225 ns at fast | met; recovery +3.669 ns and removal +0.632 ns at slow, removal +0.225 ns at fast | same (slack) |
+| Recovery and removal | met in `func`; the resets are held released in `shift` | met; recovery +3.677 ns and removal +0.640 ns at slow, removal +0.225 ns at fast | met; recovery +3.671 ns and removal +0.632 ns at slow, removal +0.225 ns at fast | same (slack) |
 | Scan hop of chain 7 (`clk` to `ring_clk`), shift mode | timed with clock latency, met | setup +15.196 ns at slow, hold +21.218 ns at fast | setup +15.251 ns at slow, hold +21.189 ns at fast | same, the sign-off's `sta.tsv` of `shift` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | failed, 15 of 19 items: four SRAM outputs over 64 fF at slow (`u_llr0` A_DOUT[1] 77.97 fF, `u_ext1` A_DOUT[24] 74.22, [14] 72.25 and [13] 68.61 fF), in both modes; the ECO that buffers them is mended at 8cc08e9 and has not run again | same (electrical) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, 19 of 19 items | met, 19 of 19 items; the largest SRAM output load 61.82 fF (`u_carrier0` A_DOUT[50], at most 64) at slow | same (electrical) |
 | Synthesized cells | about 34,000 (estimate); the size check allows 1.5 times | 145,122: missed | 145,122: missed | same (size), `synth_cells` |
-| Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-rest-1` (goals); `signoff-eco-6` (frozen) |
-| Starting utilization | 52% | 53.29%: missed | 53.29%: missed | targets check on `closing2-5`; floorplan check of `place-6` |
-| Static IR drop, fed from the chip's assumed TopMetal2 straps (10 um, 150 um per net, 504 points a rail) | 3% per rail | passed; 0.052% (VDD, 0.62 mV) and 0.061% (VSS, 0.73 mV) | passed; 0.053% (VDD, 0.64 mV) and 0.059% (VSS, 0.71 mV) | `signoff-eco-6`; `signoff-rest-1` (ir) |
-| Power, workload at typical | reported | 138.37 mW | 135.48 mW | same (power) |
-| DRC | clean | passed, every rule set, 0 markers (5,684 s) | passed, 3 of 3 items (7,118 s; its notes: the SRAMs are the kit's black boxes, density not checked) | `signoff-eco-6` (drc); `signoff-drc-1` |
-| LVS, antennas, routing | clean | passed; lvs 13 of 13, routing 7 of 7, 0 router violations | passed; lvs 13 of 13, antenna 1 of 1, routing 6 of 6 (0 opens, shorts or rule violations) | `signoff-eco-6`; `signoff-rest-1` |
-| Antennas with the SRAM macros' own metal and gates (strict copy of the kit's deck, own check) | no gate over the kit's limits (200 for metal, 20 for vias) | not judged | no gate over a limit; the flow's final database before the closing ECO, too | `antenna-2` (`make antenna-check`), `antenna-1` |
-| Equivalence, final to synthesized | proved | passed | passed | `signoff-eco-6`; `signoff-rest-1` (equiv) |
+| Outline | 5,689,000 to 5,690,000 um2 | 5,689,530 um2 (4,748.16 by 1,198.26 um), frozen | the same | `signoff-11` (goals); `signoff-eco-6` (frozen) |
+| Starting utilization | 52% | 53.29%: missed | 53.29%: missed | targets check on `closing2-6`; floorplan check of `place-6` |
+| Static IR drop, fed from the chip's assumed TopMetal2 straps (10 um, 150 um per net, 504 points a rail) | 3% per rail | passed; 0.052% (VDD, 0.62 mV) and 0.061% (VSS, 0.73 mV) | passed; 0.053% (VDD, 0.64 mV) and 0.059% (VSS, 0.71 mV) | `signoff-eco-6`; `signoff-11` (ir) |
+| Power, workload at typical | reported | 138.37 mW | 135.47 mW | same (power) |
+| DRC | clean | passed, every rule set, 0 markers (5,684 s) | passed, 3 of 3 items (6,376 s; its notes: the SRAMs are the kit's black boxes, density not checked) | `signoff-eco-6`; `signoff-11` (drc) |
+| LVS, antennas, routing | clean | passed; lvs 13 of 13, routing 7 of 7, 0 router violations | passed; lvs 13 of 13, antenna 1 of 1, routing 6 of 6 (0 opens, shorts or rule violations) | `signoff-eco-6`; `signoff-11` |
+| Antennas with the SRAM macros' own metal and gates (strict copy of the kit's deck, own check) | no gate over the kit's limits (200 for metal, 20 for vias) | `kit2-2` not judged; `kit2-3`, with the diodes: failed, 2 gates at 200.61 (Metal4) under the SCD pin of `u_reestimator/u_odd/m2_product_im[2]` | no gate over a limit | `antenna-4`; `antenna-3` (`make antenna-check` inside `signoff-11`) |
+| Equivalence, final to synthesized | proved | passed | passed | `signoff-eco-6`; `signoff-11` (equiv) |
 | Final netlist to RTL | proved | 7 of 7; 34 of 47,355 compare points rest on 20,000 random cycles | 7 of 7; 34 of 47,355 compare points rest on 20,000 random cycles | same (rtl) |
 | Clock-domain crossings | listed schemes | passed, 7 of 7 | passed, 7 of 7 | same (crossings) |
 | Netlist structure | no undriven or fighting nets | 7 of 7 | 7 of 7 | same (structure) |
-| SRAM clock lead (design review, R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.688 to 0.942 ns at slow (`u_carrier0` 0.688, `u_carrier1` 0.730, `u_ext1` A 0.763 ns under 0.8) and 0.264 to 0.418 ns at fast (the same three under 0.3): missed | 0.754 to 0.922 ns at slow (`u_carrier1` 0.754 and `u_ext1` A 0.776 ns under 0.8) and 0.306 to 0.404 ns at fast: missed at slow | targets check with each design's sign-off extraction |
+| SRAM clock lead (design review, R3) | 0.8 to 1.0 ns at slow, at least 0.3 ns at fast | 0.688 to 0.942 ns at slow (`u_carrier0` 0.688, `u_carrier1` 0.730, `u_ext1` A 0.763 ns under 0.8) and 0.264 to 0.418 ns at fast (the same three under 0.3): missed | 0.754 to 0.922 ns at slow (`u_carrier1` 0.754 and `u_ext1` A 0.772 ns under 0.8) and 0.303 to 0.404 ns at fast: missed at slow | targets check with each design's sign-off extraction |
 | Hold buffers on SRAM inputs | none | 2 (LLR bank 1, A_DIN[2] and A_DIN[9]): missed | 2 (the same two): missed | same |
 | Zone C local density (design review, R4) | below 65% | 63.4% | 61.2% | same |
-| Port register skew | within the clock's setup uncertainty | 0.173 ns (`fft_*`), 0.045 ns (`mac_*`), 0.016 ns (`ring_*`) at slow | 0.163 ns (`fft_*`), 0.034 ns (`mac_*`), 0.023 ns (`ring_*`) at slow | same |
+| Port register skew | within the clock's setup uncertainty | 0.173 ns (`fft_*`), 0.045 ns (`mac_*`), 0.016 ns (`ring_*`) at slow | 0.162 ns (`fft_*`), 0.034 ns (`mac_*`), 0.023 ns (`ring_*`) at slow | same |
 | Scan chains shift | every chain | 8 of 8 | 8 of 8 | `make scan-shift` on each design |
-| Control outputs after reset, four-state | never X or Z | | none at 4,589 `clk` and 956 `ring_clk` edges (synthesized netlist, common to both, equal in `cts-7`) | `make four-state` inside `signoff-10` |
+| Control outputs after reset, four-state | never X or Z | | none at 4,589 `clk` and 956 `ring_clk` edges (synthesized netlist, common to both, equal in `cts-7`) | `make four-state` inside `signoff-11` |
 | Kit update: barred cells | none left | 0 of 27,485 (25,295 swapped in place, 2,190 removed) | | `make eco-check` on `kit2` (`kit2-2`) |
 | Kit update: touched cells | under 4% of the base's instances | 509, 0.32% of 157,023 | | same |
 | Kit update: macros, pins, outline | unchanged | unchanged | | `make eco-check`; `signoff-eco-6` (frozen) |
-| Instances that each ECO touched | listed in the hand-off | 32,574 rows against `closing2` of `signoff-10` (`tdec_touched.csv`) | 717 rows, 369 cells (0.24%), against the flow's final database (`make closing-touched`) | `make eco-check`, `make closing-touched` |
+| Instances that each ECO touched | listed in the hand-off | 32,574 rows against `closing2` of `signoff-10` (`tdec_touched.csv`) | 692 rows, 345 cells (0.22%), against the flow's final database (`make closing-touched`) | `make eco-check`, `make closing-touched` |
 | Hand-off views against the sign-off | agree with the sign-off's timing | 24 of 24 arcs within the check's 0.08 ns, largest 0.071 ns; both handed-off sign-off reports judge their databases as they are | | `handoff-7` (run record Hand-off views) |
 
 Timing across the block is the sign-off's own flat timing, since `tdec` is a
@@ -138,38 +136,39 @@ touched, and the sign-off reports, in the hand-off; setup, hold,
 electrical, lvs, DRC, IR and every other check of the sign-off but mutants
 and size on both designs of the mended layout before the antenna diodes
 (run record Layout of the mended RTL); the antenna diodes at the SRAM
-macros, with the strict antenna check passed on the base with them and on
-the flow's final database (run record Antenna diodes at the SRAM macros). The outline is frozen at 4,748.16 by 1,198.26 um
+macros, with the base built with them (`closing2-6`) through its whole
+sign-off, open on mutants and size only, and the strict antenna check
+passed on it and on the flow's final database (run record Antenna diodes
+at the SRAM macros). The outline is frozen at 4,748.16 by 1,198.26 um
 (specification, Outline and RTL freeze).
 
 Open, each with its figure in `signoff/pending` or the table above:
 
-- The layout with the diodes is not through the line. On `closing2-5`
-  the sign-off's electrical check failed on four SRAM outputs over their
-  64 fF at slow (68.61 to 77.97 fF), since the closing ECO's buffering
-  counted the new diodes as loads and put its buffers beside the far flop;
-  8cc08e9 mends that, and a run of the changed procedure on `closing2-5`
-  left no pin over its limit by the timer's estimate. The first closing
-  pass has run with it (`closing-6`: none of its capacitance buffers
-  drives only diodes, where 17 did in `closing2-5`); the second has not.
-  `make signoff` at this commit therefore runs, after the stages that a
-  build folder already holds, the second closing pass, the kit ECO's two
-  passes, both sign-offs whole and the strict antenna check of `closing2`
-  and `kit2`, none of which has run since the mend on this machine: on it the flow to `closing2` took 3 h 49 min (its stages up to
-  the clock tree 1.6 to 1.7 times the earlier machine's time at the same
-  thread counts), and the strict check 40 to 45 minutes a design.
+- The line with the diodes is not through. `closing2-6` ended its whole
+  sign-off SIGNOFF OPEN on mutants and size and passed the strict antenna
+  check (`signoff-11`, `antenna-3`).
+  `kit2-3`, the `kit2` with the diodes, fails the strict antenna check on
+  two gates of one flop's SCD pin at 200.61 against 200 (`antenna-4`; run
+  record Antenna diodes at the SRAM macros): the flow's diodes go only to
+  SRAM nets, and the ECO's antenna rounds run on OpenROAD's check, which
+  reads 6.97 for that pin. No flow step yet puts a diode where only the
+  strict check finds a fault. The kit line's whole sign-off has not run on
+  `kit2-3`, and no hand-off views have been written from it.
 - The sign-off cannot judge antennas across an SRAM macro's edge (own row
   `antenna-strict`, reason starting 'tool:'): its antenna check reads the
   macros' abstracts, and the kit's deck counts a driver or diode for every
   layer once any joins it. `make antenna-check` stands in. `kit2-2`, the
   handed-over design of the table, has no diodes at the macros and has not
   been judged by it.
-- Size: the synthesized netlist has 145,122 cells (`signoff-10`), 4.3 times
+- Size: the synthesized netlist has 145,122 cells (`signoff-11`), 4.3 times
   the requirements' estimate of about 34,000, which is the plan; the size
   check allows 1.5 times the plan, so it fails in every configuration and
   stands in `signoff/pending`. The cells go to the arithmetic of the SISO
   cores, the demapper and the re-estimator (specification, Size).
-- Mutants: 25 of 30 (26 needed) in both configurations. The own proofs
+- Mutants: 25 of 30 (26 needed) in both configurations in the runs before
+  this machine (`signoff-10`, `signoff-eco-6`), 24 of 30 in `signoff-11`,
+  where mutant 15 (a register of the forward normalization left without
+  reset), which the sign-off had proved equivalent, survived. The own proofs
   (`make proofs`) show that mutants 5, 25, 28 and 31 change no output under
   the interface's rules. Mutant 12 is not equivalent: after an overfull
   symbol 0 and a notch of 7 or more unloaded pairs it delays pass 2 and the
@@ -182,24 +181,24 @@ Open, each with its figure in `signoff/pending` or the table above:
   mends add 25,500 um2 of cells and the outline, pins and macros stay
   frozen (own rows `floorplan-start-utilization` and
   `targets-start-utilization`).
-- SRAM clock leads (design review, R3): on `closing2-5` two clock pins
-  lie under 0.8 ns at slow (`u_carrier1` 0.754 ns, `u_ext1` A 0.776 ns)
+- SRAM clock leads (design review, R3): on `closing2-6` two clock pins
+  lie under 0.8 ns at slow (`u_carrier1` 0.754 ns, `u_ext1` A 0.772 ns)
   and every pin reaches 0.3 ns at fast; on `kit2-2` three pins read 0.688,
   0.730 and 0.763 ns at slow and 0.264, 0.287 and 0.297 ns at fast. 2 hold
   buffers drive LLR bank 1's inputs of each design. The closing ECO's
   first pass moves memory clock taps by estimates made before rerouting,
   and no later pass moves one. Zone C meets R4.
 - No release run has judged the mended layout, so the last release is
-  1.0.1, on the earlier RTL. `signoff-10` and `signoff-eco-6` are whole
+  1.0.1, on the earlier RTL. `signoff-11` and `signoff-eco-6` are whole
   sign-off runs with `--record`, not runs under the release bars, which
   would fail on the two misses above.
-- The kit ECO's first pass reroutes about 48,700 nets (5,637 s in
-  `eco-kit-6`). The two antenna rounds are the share that could be cut
+- The kit ECO's first pass reroutes about 48,700 nets (5,596 s in
+  `eco-kit-7`). The two antenna rounds are the share that could be cut
   (run record Rebuild from a clean checkout); no cut is made.
 - The sign-off's rtl check rests 34 of 47,355 compare points on
-  `closing2-5` (33 on the base of `signoff-10`) and 34 on `kit2-2`, in the
+  `closing2-6` (33 on the base of `signoff-10`) and 34 on `kit2-2`, in the
   re-estimator's even lane, on 20,000 random cycles rather than a full
-  proof (`signoff-rest-1`, `signoff-10`, `signoff-eco-6`).
+  proof (`signoff-11`, `signoff-10`, `signoff-eco-6`).
 - The testbench's weaknesses: the early-end hang is reproduced only under
   the input gaps of seeds 4, 6 and 8 (`make early-end` runs ten seeds); the
   cut-block trials expect the carriers that a short estimate phase leaves
@@ -370,11 +369,11 @@ run `rebuild-1` to `rebuild-3`):
 | Clock tree | 8 | 6.5 min | `layout-2` | 23 min (19 min) | e96bc65 | 11 min (8) | `cts-7` |
 | Routing with its antenna round | 8 | 58 min | `layout-2` | 2 h 31 min (1 h 43 min) | ab51a4c | 1 h 16 min (12), with two antenna rounds | `route-4` |
 | Final report and GDS | 8 | 8 min | `layout-2` | 27 min (17 min) | ab51a4c | 12 min (12) | `route-4` |
-| Closing ECO, first pass | 8 | 33 min | `layout-2` | 1 h 59 min (1 h 28 min) | cb7a79e | 1 h 0 min (10) | `closing-5` |
-| Closing ECO, second pass | 8 | 23 min | `closing2-4` | 1 h 6 min (48 min) | `closing2-3` | 39 min (10) | `closing2-5` |
-| Kit ECO, first pass (most of it rerouting about 48,000 nets) | 6 | 1 h 34 min, beside the base's sign-off | `eco-kit-6` | 3 h 21 min (3 h 8 min) | `eco-kit-5` | not run | |
-| Kit ECO, second pass (with its antenna rounds) | 6 | 45 min | `kit2-2` | 2 h 50 min (2 h 42 min) | `kit2-1` | not run | |
-| Sign-off of `closing2`, every DRC rule set, with its own checks | 8 | 1 h 50 min (DRC 1 h 38 min) | `signoff-10` | 3 h 20 min (3 h 37 min) | `signoff-9` | without DRC and the RTL-level checks, 31 min (4 jobs); DRC alone 1 h 59 min (8 jobs) | `signoff-rest-1`, `signoff-drc-1` |
+| Closing ECO, first pass | 8 | 33 min | `layout-2` | 1 h 59 min (1 h 28 min) | cb7a79e | 54 min (10) | `closing-6` |
+| Closing ECO, second pass | 8 | 23 min | `closing2-4` | 1 h 6 min (48 min) | `closing2-3` | 41 min (10) | `closing2-6` |
+| Kit ECO, first pass (most of it rerouting about 48,000 nets) | 6 | 1 h 34 min, beside the base's sign-off | `eco-kit-6` | 3 h 21 min (3 h 8 min) | `eco-kit-5` | 1 h 33 min (6), beside the base's sign-off | `eco-kit-7` |
+| Kit ECO, second pass (with its antenna rounds) | 6 | 45 min | `kit2-2` | 2 h 50 min (2 h 42 min) | `kit2-1` | 1 h 32 min (6), its extraction 18 min behind the base's sign-off lock | `kit2-3` |
+| Sign-off of `closing2`, every DRC rule set, with its own checks | 8 | 1 h 50 min (DRC 1 h 38 min) | `signoff-10` | 3 h 20 min (3 h 37 min) | `signoff-9` | 1 h 46 min (DRC 1 h 46 min; 8 jobs, beside the kit ECO), then its own checks 46 min, the strict antenna check 34 min of them | `signoff-11` |
 | Sign-off of `kit2`, every DRC rule set, with its own checks | 8 | 1 h 37 min (DRC 1 h 35 min) | `signoff-eco-6` | 2 h 53 min (2 h 42 min) | `signoff-eco-5` | not run | |
 | Release run of `closing2` (main DRC rule sets) | 6 | not run | | 50 min (56 min) | `release-base-1` | not run | |
 | Release run of `kit2` (main DRC rule sets) | 8 | not run | | 47 min (44 min) | `release-eco-1` | not run | |
