@@ -80,7 +80,7 @@ SIGNOFF_SOURCES = $(shell git ls-files -- . ':!runs' ':!doc' ':!README.md')
 SIGNOFF_JOBS ?= 8
 TDEC_RESULTS = build/tdec/results/ihp-sg13g2/tdec
 
-signoff-base: eco-closing2
+signoff-base: antenna-fix-closing2
 	mkdir -p $(SIGNOFF_STATUS); status=0; \
 	$(STAMPED) signoff/base build/signoff/tdec/report.json $(SIGNOFF_SOURCES) \
 		$(TDEC_RESULTS)/closing2/6_final.odb $(TDEC_RESULTS)/closing2/6_final.gds $(TDEC_RESULTS)/main/1_2_yosys.v -- \
@@ -92,7 +92,7 @@ signoff-base-run:
 	$(MAKE) --no-print-directory scan-shift four-state targets-check proofs closing-touched antenna-check || status=1; \
 	exit $$status
 
-signoff-eco: eco-kit2
+signoff-eco: antenna-fix-kit2
 	mkdir -p $(SIGNOFF_STATUS); status=0; \
 	$(STAMPED) signoff/eco build/signoff/tdec_eco/report.json $(SIGNOFF_SOURCES) \
 		$(TDEC_RESULTS)/kit2/6_final.odb $(TDEC_RESULTS)/kit2/6_final.gds $(TDEC_RESULTS)/closing2/6_final.odb \

@@ -609,7 +609,8 @@ These hold for the new ``kit2``.
   this guide describes, has no diodes at the macros and has not been judged
   by it; the base built with the diodes, ``closing2-6``, passed it
   (``antenna-3``), and ``kit2-3`` fails it on one flop's scan-data pin, a
-  net that no SRAM touches (``antenna-4``) (run record Antenna
+  net that no SRAM touches (``antenna-4``); the flow's antenna fix step
+  (``make antenna-fix-kit2``) now puts a diode at such a gate (run record Antenna
   diodes at the SRAM macros).
 
 * The block is not signed off. Its complete sign-off (``signoff-eco-6``)

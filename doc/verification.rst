@@ -1794,6 +1794,15 @@ pass, and the same with the diode joined only through Via1 and Metal2 must
 fail. The kit's deck, run on the third by hand, reported nothing. ``make
 ci`` runs the cases.
 
+The flow runs the same check after the ECO stage of each variant that the
+sign-off judges (``make antenna-fix-closing2``, ``make antenna-fix-kit2``,
+``flow/scripts/antenna_fix.sh``) and, while it fails, puts a diode beside
+each gate under its markers and routes the nets again. A gate inside the
+core can fail here too, since ``check_antennas`` counts a net's driver for
+every layer: under one flop's scan-data pin of ``kit2-3`` the check read
+200.61 where ``check_antennas`` read 6.97 (run record Antenna diodes at the
+SRAM macros). The sign-off parts run the check again on the final GDS.
+
 Targets
 ~~~~~~~
 

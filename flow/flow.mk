@@ -42,6 +42,8 @@ final: override THREADS = $(FINAL_THREADS)
 eco-closing eco-closing-run: override THREADS = $(CLOSING_THREADS)
 eco-closing2 eco-closing2-run: override THREADS = $(CLOSING2_THREADS)
 eco-kit eco-kit-run eco-kit2 eco-kit2-run: override THREADS = $(KIT_THREADS)
+antenna-fix-closing2: override THREADS = $(CLOSING2_THREADS)
+antenna-fix-kit2: override THREADS = $(KIT_THREADS)
 
 # Outputs of each stage, whose digests are recorded. The first of each list tells whether the stage has run.
 FINAL_OUTPUTS = 6_final.gds 6_final.odb 6_final.v 6_final.def
@@ -190,7 +192,7 @@ KIT_RC = build/signoff/kit_rc
 KIT_RULES = $(KIT)/slow_1p08V_125C.rules $(KIT)/fast_1p32V_m40C.rules $(KIT)/typ_1p20V_25C.rules
 
 .PHONY: eco-kit eco-kit-run kit-check
-eco-kit: kit $(if $(filter closing2,$(KIT_BASE)),eco-closing2)
+eco-kit: kit $(if $(filter closing2,$(KIT_BASE)),antenna-fix-closing2)
 	$(STAMPED) eco_kit $(call VARIANT_OUTPUTS,kit) threads=$(THREADS) \
 		flow/scripts/eco_kit.tcl flow/scripts/eco_common.tcl flow/scripts/macro_diodes.tcl flow/scripts/eco_repair.tcl flow/scripts/kit_check.tcl signoff/tdec_eco.toml \
 		constraints/flow.sdc constraints/func.sdc flow/config.mk $(KIT_BASE_RESULTS)/6_final.odb \
@@ -230,6 +232,25 @@ eco-kit2-run:
 		$(ORFS) FLOW_VARIANT=kit2 run RUN_SCRIPT=flow/scripts/eco_kit_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_kit_finish
 	$(ORFS) FLOW_VARIANT=kit2 SKIP_REPORT_METRICS=1 RCX_RULES=$(abspath $(KIT)/typ_1p20V_25C.rules) do-6_report do-gds
 	$(MAKE) --no-print-directory kit-check eco-check BASE=$(KIT_BASE_RESULTS)/6_final.odb KIT_FINAL=kit2
+
+# Strict antenna check of each ECO variant that the sign-off judges, after the stage that wrote it,
+# with a diode beside each gate that it finds over a limit (flow/scripts/antenna_fix.sh): OpenROAD's
+# check_antennas, on which the ECO's antenna rounds run, counts a net's driver for every layer. The step
+# starts from the ECO stage's recorded outputs, edits the variant in place and records its own digests;
+# the kit ECO starts from closing2 after this step.
+ANTENNA_FIX_INPUTS = flow/scripts/antenna_fix.sh flow/scripts/antenna_fix.tcl flow/scripts/eco_common.tcl \
+	flow/scripts/macro_diodes.tcl tests/antenna/antenna_check.py $(ANTENNA_DECK) constraints/flow.sdc
+
+.PHONY: antenna-fix-closing2 antenna-fix-kit2
+antenna-fix-closing2: eco-closing2
+	$(STAMPED) $(FLOW_VARIANT)/closing2_antenna $(call VARIANT_OUTPUTS,closing2) threads=$(THREADS) \
+		$(STAMPS)/closing2 $(ANTENNA_FIX_INPUTS) -- \
+		env ORFS="$(ORFS)" bash flow/scripts/antenna_fix.sh closing2 $(FLOW_VARIANT)/closing2
+
+antenna-fix-kit2: eco-kit2
+	$(STAMPED) eco_kit2_antenna $(call VARIANT_OUTPUTS,kit2) threads=$(THREADS) \
+		$(FLOW_WORK)/stamps/eco_kit2 $(ANTENNA_FIX_INPUTS) $(KIT)/typ_1p20V_25C.rules -- \
+		env ORFS="$(ORFS)" bash flow/scripts/antenna_fix.sh kit2 eco_kit2 $(KIT)/typ_1p20V_25C.rules
 
 # Own checks of a kit ECO variant (KIT_FINAL) against the base
 KIT_FINAL ?= kit2

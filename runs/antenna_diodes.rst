@@ -330,5 +330,34 @@ finds no violation, so the ECO's antenna rounds, which run on that check,
 could not see it; the flow's diodes go only to SRAM nets. The other gates
 of ``kit2-3``, the SRAM pins among them, are under the limits.
 
-No flow step yet puts a diode where only the strict check finds a fault,
-so ``kit2-3`` stays a listed miss.
+Diodes where the strict check fails
+-----------------------------------
+
+The flow now runs the strict check after the ECO stage of each variant
+that the sign-off judges, as a step of its own (``make
+antenna-fix-closing2``, ``make antenna-fix-kit2``,
+``flow/scripts/antenna_fix.sh``), and while it fails puts an
+``sg13g2_antennanp`` beside each gate under its markers
+(``flow/scripts/antenna_fix.tcl``): the input pin of the standard cell under
+the marker, a diode at the cell's corner on that pin's net, legalized with
+every other cell locked, the net stripped and routed again with the ECO's
+own routing and antenna rounds, then the final report and GDS, for at most
+two rounds. It starts from the ECO stage's outputs by their recorded
+digests, so a run after a change to the step alone starts from the same
+database.
+
+``antenna-fix-1`` ran the OpenROAD part by hand on a copy of ``kit2-3``'s
+database (variant ``kit2fix``, 6 threads, the markers of ``antenna-4``
+given as points, before the message's marker count was mended to count
+pairs): it found the SCD pin of ``u_reestimator/u_odd/m2_product_im[2]``,
+added one diode on ``u_reestimator/u_odd/m2_magnitude_i[10]``, and the
+macro-diode pass of ``eco::place_new`` added 2 more for macro-net pins that
+``kit2-3`` left without a diode within reach; 3 cells and 3 nets touched,
+largest legalization move 16.6 um, detailed routing 47, 35, 35, 4, 4, 0
+violations, no antenna violation by OpenROAD's check, 19 minutes.
+The final report, GDS and strict check of the copy followed; the check had
+no verdict when this was written.
+
+``make antenna-fix-closing2`` on ``closing2-6`` kept its outputs aside, found
+the strict check's stamp of ``antenna-3`` for the same GDS and database, and
+ended after 0 rounds in 2 s.

@@ -1025,6 +1025,19 @@ sign-off's own extraction at each corner.
        the SCD pin of ``u_reestimator/u_odd/m2_product_im[2]`` (no SRAM
        net)
      - 37 minutes
+   * - ``antenna-fix-1``
+     - ``flow/scripts/antenna_fix.tcl`` before commit, on a copy of
+       ``kit2-3`` (variant ``kit2fix``)
+     - the fix's OpenROAD step by hand with the markers of ``antenna-4``,
+       then the final report, GDS and strict check (6 threads)
+     -
+     -
+     -
+     -
+     - 0 routing and 0 antenna violations (flow); the
+       strict check of the copy had no verdict when this was written
+     - 1 diode at the SCD pin and 2 by the macro-diode pass; 19 minutes
+       for the ECO
 
 Records
 -------

@@ -52,7 +52,9 @@ sign-off's parasitics, electrical and slack groups (`kit2-quick-1`, setup
 (`antenna-4`): two gates under one flop's scan-data pin
 (`u_reestimator/u_odd/m2_product_im[2]`, on a net that no SRAM touches)
 read 200.61 against 200 at Metal4, where OpenROAD's antenna check reads
-6.97 for that pin. Its whole sign-off has not run. The `kit2` figures
+6.97 for that pin. A step that puts a diode where the strict check
+fails now follows each ECO variant (Status, below). The whole sign-off
+of `kit2-3` has not run. The `kit2` figures
 below are therefore still those of `kit2-2`, the layout before the diodes
 (`signoff-eco-6`, SIGNOFF OPEN on mutants and size), which the strict
 antenna check has not judged. Neither design is signed off (only SIGNOFF
@@ -151,9 +153,18 @@ Open, each with its figure in `signoff/pending` or the table above:
   two gates of one flop's SCD pin at 200.61 against 200 (`antenna-4`; run
   record Antenna diodes at the SRAM macros): the flow's diodes go only to
   SRAM nets, and the ECO's antenna rounds run on OpenROAD's check, which
-  reads 6.97 for that pin. No flow step yet puts a diode where only the
-  strict check finds a fault. The kit line's whole sign-off has not run on
-  `kit2-3`, and no hand-off views have been written from it.
+  reads 6.97 for that pin. The flow now follows each of `closing2` and
+  `kit2` with an antenna fix step (`make antenna-fix-closing2`, `make
+  antenna-fix-kit2`), which puts a diode beside each gate that the strict
+  check finds over a limit and routes its net again; on `closing2-6` it
+  ended after 0 rounds, and its OpenROAD part, run by hand on a copy of
+  `kit2-3` (`antenna-fix-1`), put a diode on that pin's net and routed it
+  with no violation; the strict check of that copy has no verdict at this
+  commit. The step has not run
+  on `kit2` itself. `make signoff` at this commit therefore runs it and the
+  kit line's whole sign-off, and the base's sign-off again, since the flow's
+  files changed; none of these has run, and no hand-off views have been
+  written from `kit2-3`.
 - The sign-off cannot judge antennas across an SRAM macro's edge (own row
   `antenna-strict`, reason starting 'tool:'): its antenna check reads the
   macros' abstracts, and the kit's deck counts a driver or diode for every
@@ -315,7 +326,7 @@ hand-off check). What it left open is listed under Status at its commit.
 | `make place` | synthesis, floorplan and placement under `build/tdec` |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs on every landing (the test command) |
-| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`) and both passes of the kit ECO (variant `kit2`); the complete sign-off of `closing2` under `signoff/tdec.toml` with the own checks below, `make proofs`, `make closing-touched` and `make antenna-check` (`make signoff-base`), beside the kit ECO, then that of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check`, the scan shift and the antenna check of `kit2` (`make signoff-eco`), each with `--record` and `-j $(SIGNOFF_JOBS)` (8); a lock holds every sign-off run apart from the others; fails if any part does |
+| `make signoff` | the flow from a clean checkout to GDS, both passes of the closing ECO (variant `closing2`) and both passes of the kit ECO (variant `kit2`), each variant followed by its antenna fix step (`make antenna-fix-closing2`, `make antenna-fix-kit2`); the complete sign-off of `closing2` under `signoff/tdec.toml` with the own checks below, `make proofs`, `make closing-touched` and `make antenna-check` (`make signoff-base`), beside the kit ECO, then that of `kit2` under `signoff/tdec_eco.toml` with `make kit-check eco-check`, the scan shift and the antenna check of `kit2` (`make signoff-eco`), each with `--record` and `-j $(SIGNOFF_JOBS)` (8); a lock holds every sign-off run apart from the others; fails if any part does |
 | `make scan-shift` | shifts a stream through each scan chain of the final database, variant `closing2` unless `FINAL_VARIANT` names another (`tests/scan_shift/run.sh`) |
 | `make four-state` | four-state simulation of the synthesized netlist through reset and idle (`tests/four_state/run.sh`) |
 | `make antenna-check` | the strict antenna check of the final GDS of `FINAL_VARIANT` (`closing2` unless named), the SRAM macros' own metal and gates included, by a copy of the kit's KLayout antenna deck, written at run time, that counts a driver or diode only from the metal layer that joins it (`tests/antenna/antenna_check.py`, about 45 minutes with `ANTENNA_THREADS` = 4); stamped on the GDS, database, script and deck |
@@ -333,6 +344,7 @@ hand-off check). What it left open is listed under Status at its commit.
 | `make closing-touched` | the instances that the closing ECO touched in `closing2` against the flow's final database, by set, in `build/signoff/touched_closing2.csv` (`tests/eco_check.py --lists-only`) |
 | `make eco-kit` | the kit-update ECO's first pass on `KIT_BASE` (default `closing2`, built first), timed with the sign-off's extraction under `signoff/tdec_eco.toml`, as the variant `kit`, with its own pinned thread count (6), then `make kit-check eco-check` on it (run record Kit-update ECO on the routed database) |
 | `make eco-kit2` | the kit ECO's second pass on `kit`, timed with the sign-off's extraction of `kit`, as the variant `kit2`, which `make signoff` signs off as `tdec_eco` (`flow/scripts/eco_kit_finish.tcl`) |
+| `make antenna-fix-closing2`, `make antenna-fix-kit2` | after the ECO stage that wrote the variant, `make antenna-check` on it and, while it fails, a diode beside each gate under its markers with the nets rerouted and the final report and GDS written again, at most two rounds (`flow/scripts/antenna_fix.sh`, `flow/scripts/antenna_fix.tcl`); it starts from the ECO stage's recorded outputs (kept in `<variant>/before_antenna_fix`), edits the variant in place and fails if the check still fails; the kit ECO starts from `closing2` after it |
 | `make kit-check` | every net of the kit ECO's base keeps its name, and every port its net, in the variant `KIT_FINAL` (default `kit2`; `flow/scripts/kit_check.tcl`) |
 | `make proofs` | the own equivalence proofs of the surviving mutants, each with its variant that must fail, with SymbiYosys (`tests/formal/run.sh`, about 8 minutes on one core) |
 | `make early-end` | the gaps run with seeds 1 to 10 on a block that ends its re-estimation sweep early followed by a block with a single estimate beat (`tests/early_end/run.sh`, about 9 minutes with 3 jobs) |
