@@ -355,8 +355,15 @@ macro-diode pass of ``eco::place_new`` added 2 more for macro-net pins that
 ``kit2-3`` left without a diode within reach; 3 cells and 3 nets touched,
 largest legalization move 16.6 um, detailed routing 47, 35, 35, 4, 4, 0
 violations, no antenna violation by OpenROAD's check, 19 minutes.
-The final report, GDS and strict check of the copy followed; the check had
-no verdict when this was written.
+The final report and GDS of the copy followed (9 minutes), then the strict
+check (6 threads, 41 minutes), run to its last rule:
+
+.. code-block:: text
+
+   ANTENNA PASS: no gate of build/tdec/results/ihp-sg13g2/tdec/kit2fix/6_final.gds is over a limit
+
+The copy is outside the line: ``make antenna-fix-kit2`` has not run on
+``kit2`` itself, and no sign-off has judged the copy.
 
 ``make antenna-fix-closing2`` on ``closing2-6`` kept its outputs aside, found
 the strict check's stamp of ``antenna-3`` for the same GDS and database, and

@@ -1034,8 +1034,8 @@ sign-off's own extraction at each corner.
      -
      -
      -
-     - 0 routing and 0 antenna violations (flow); the
-       strict check of the copy had no verdict when this was written
+     - 0 routing and 0 antenna violations (flow); then
+       ANTENNA PASS, no gate over a limit (41 minutes)
      - 1 diode at the SCD pin and 2 by the macro-diode pass; 19 minutes
        for the ECO
 

@@ -159,8 +159,8 @@ Open, each with its figure in `signoff/pending` or the table above:
   check finds over a limit and routes its net again; on `closing2-6` it
   ended after 0 rounds, and its OpenROAD part, run by hand on a copy of
   `kit2-3` (`antenna-fix-1`), put a diode on that pin's net and routed it
-  with no violation; the strict check of that copy has no verdict at this
-  commit. The step has not run
+  with no violation, and the strict check then passed that copy (no gate
+  over a limit). The step has not run
   on `kit2` itself. `make signoff` at this commit therefore runs it and the
   kit line's whole sign-off, and the base's sign-off again, since the flow's
   files changed; none of these has run, and no hand-off views have been
